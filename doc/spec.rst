@@ -1,0 +1,451 @@
+Token search engine specification
+=================================
+
+The token search engine takes decompressed log text, cuts it into tokens,
+looks every token up in a hashed dictionary spread over eight banks, and
+reports each log record in which one of 32 phrase queries matched. It is
+built in ASAP7 at 1.0625 GHz (941 ps) as one top level, ``tse_top``, that
+holds eight placements (``u_bank0`` to ``u_bank7``) of one hardened
+partition, ``tse_bank``, with the shared logic in a strip between them.
+
+Sizes and encodings named here in capitals are the constants of the
+package ``tse_pkg``. ``LANES`` is 4.
+
+Data flow
+---------
+
+A log beat passes these stages. The edge numbers count from the rising edge
+at which the beat transfers on ``s_axis`` (edge 0) for a beat whose tokens
+fit one group and find the pipeline empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - unit
+   * - 0
+     - input register slice
+     - ``tse_axis_in``
+   * - 1, 2
+     - delimiter classification, token extraction into lanes
+     - ``tse_tokenizer``
+   * - 3, 4
+     - bank bits of the hash, credit and window check
+     - ``tse_hash``, ``tse_issue``
+   * - 5
+     - lane request register (lookup cycle 0)
+     - ``tse_issue``
+   * - 6 to 10
+     - bank input register to bank response register (lookup cycles 1 to 5)
+     - ``tse_bank``
+   * - 11
+     - top response register (lookup cycle 6)
+     - ``tse_reorder``
+   * - 12
+     - reorder window entry, the registered result (lookup cycle 7)
+     - ``tse_reorder``
+   * - 13
+     - sequencer state and record word
+     - ``tse_sequencer``
+   * - 14, 15
+     - output queue, output register slice
+     - ``tse_axis_out``
+   * - 16
+     - the record word transfers on ``m_axis`` with ``m_axis_tready`` high
+     -
+
+The front depth is therefore 5 edges (beat transfer to lane request
+register) and the back depth 4 edges (window entry to the transfer on
+``m_axis``). The lookup latency of the requirements is the end-to-end figure
+less these two, and is exactly 7 for every bank. The split of the front
+five edges between the tokenizer and the hash is the design's choice; the
+totals are fixed.
+
+Tokens and records
+------------------
+
+Bytes
+~~~~~
+
+A beat carries ``s_axis_tdata[8*i+7:8*i]`` as byte i, byte 0 first in the
+stream. ``s_axis_tkeep`` marks the valid bytes and is contiguous from byte 0
+(all ones, or ones up to some byte and zeros above). Bytes above the last
+kept byte are ignored. A beat with ``s_axis_tkeep`` all zero carries no
+bytes, and may still carry ``s_axis_tlast``.
+
+Delimiters
+~~~~~~~~~~
+
+A byte is a delimiter when it equals 0x00, any of the eight programmable
+delimiter bytes, or the record-end byte. After reset the delimiter bytes are
+0x20 (space), 0x09 (tab), 0x0D (carriage return) and five entries of 0x00,
+and the record-end byte is 0x0A (newline). An unused entry holds 0x00, which
+is a delimiter anyway.
+
+A token is a maximal run of non-delimiter bytes. It may span any number of
+beats. Adjacent delimiters produce no empty token. A token of 1 to 16 bytes
+is placed left-aligned in a 16-byte key (byte 0 of the token in key byte 0,
+``key[7:0]``), zero-padded, with its length (1 to 16) beside it. A token of
+17 bytes or more is overlong. It still takes a lane in its group, sends no
+bank request, and counts as a token that matches nothing. Its key and
+length are not used.
+
+Records
+~~~~~~~
+
+A record ends at each record-end byte. It also ends at ``s_axis_tlast``,
+unless the last log byte received before the end of that beat was a
+record-end byte (then ``tlast`` adds nothing). After reset the engine is at
+the start of a record, as if a record-end byte had just been received, so a
+lone ``tlast`` before any byte adds no record. Empty records count: in
+``a\n\nb\n`` the second newline ends an empty record. ``s_axis_tlast`` also
+ends a token that runs up to it.
+
+The record number counts records since reset, or since the last
+``OP_RECORD_NUMBER`` command, modulo 2^32. The first record after reset is
+number 0. When the count wraps from 0xFFFFFFFF to 0, a status word of kind
+``KIND_WRAP`` is sent on ``m_axis`` after the record numbered 0xFFFFFFFF
+(and after its record word, if it matched).
+
+Token groups
+~~~~~~~~~~~~
+
+The tokenizer emits at most one group a cycle. A group holds up to
+``LANES`` tokens in stream order, lane 0 first. A token is emitted in the
+beat in which it ends. Each token carries ``ends_after``, the number of
+record ends between it and the next token of the same beat (or the end of
+the beat). Each group carries ``ends_before``, the number of record ends in
+its beat before its first token, and this is non-zero only in a beat's first
+group. A beat that ends no token but ends records emits one group with no
+tokens. A beat that ends neither emits nothing. A beat that ends N tokens
+emits ceil(N / ``LANES``) groups in consecutive cycles and is held in the
+tokenizer meanwhile. A beat ends at most 8 tokens, so it needs at most two
+groups at four lanes.
+
+Examples at four lanes, with newline as record end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat (16 bytes)
+     - groups
+   * - ``ab\ndisk full on`` then more bytes
+     - one group: ``ab`` (ends_after 1), ``disk``, ``full``; ``on`` carries
+   * - ``\n\n`` and 14 spaces
+     - one group with no tokens, ends_before 2
+   * - ``a b c d e f g h``
+     - two groups of four tokens
+
+Hash
+----
+
+The token hash is an H3 function of 133 input bits: bit 8b+k is bit k of key
+byte b, and bits 128 to 132 are the token length. Each input bit that is set
+XORs its row of ``H3_MATRIX`` into the 19-bit hash. The matrix is typed once,
+here:
+
+.. literalinclude:: ../rtl/tse_pkg.sv
+   :language: systemverilog
+   :start-after: // begin H3 matrix
+   :end-before: // end H3 matrix
+
+Bits 2:0 of the hash select the bank. Bits 10:3 are the left row and bits
+18:11 the right row.
+
+Dictionary
+----------
+
+Buckets and ways
+~~~~~~~~~~~~~~~~
+
+Each bank holds a dictionary of 256 rows in five SRAMs of 256 x 128 bits. A
+token has two half-rows in its bank: the left half-row (ways 0 and 1, key
+SRAMs 0 and 1 at the left row) and the right half-row (ways 2 and 3, key
+SRAMs 2 and 3 at the right row). Key SRAM w holds the 16 key bytes of way
+w. A lookup reads all four ways in one access.
+
+Meta SRAM row r holds 32 bits for each way: bits 31:0 for way 0 and 63:32
+for way 1 of left row r, 95:64 for way 2 and 127:96 for way 3 of right row
+r. Each 32-bit field is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - valid
+   * - 5:1
+     - token length (1 to 16)
+   * - 14:6
+     - posting 0: query (4:0) and position mask (8:5)
+   * - 23:15
+     - posting 1, same layout
+   * - 24
+     - parity
+   * - 31:25
+     - zero
+
+A posting whose position mask is zero is empty. The parity bit is the XOR of
+the way's 128 key bits, its length and both postings, so a way whose key,
+length, postings and parity are read back unchanged has even parity over
+all of them.
+
+Dictionary rules
+~~~~~~~~~~~~~~~~
+
+These hold after every completed write and are what the lookup relies on:
+
+* every way of one token lies in one half-row, so a lookup finds at most one
+  half-row that holds the token;
+* a token occupies one or two ways, and both hold the same key and length;
+* an invalid way holds an all-zero key word and an all-zero meta field;
+* a token has at most one posting for each query.
+
+Lookup
+~~~~~~
+
+A lookup compares the request key with the four key words read. Because no
+token holds byte 0x00 and invalid ways hold zero keys, a key match alone
+picks the half-row. That half-row's row then addresses the meta SRAM. A way
+hits when its key matches, its valid bit is set, its length equals the
+request's and its parity is even. A valid, key-matching way with odd parity
+is dropped and reported by ``rsp_parity_error``. The response carries the
+four postings of the half-row in ``rsp_postings``: bits 8:0 and 17:9 are
+postings 0 and 1 of the half-row's first way (way 0 or 2), bits 26:18 and
+35:27 those of its second way. The postings of a way that does not hit are
+zero. ``rsp_hit`` is set when any way hits.
+
+Needle write
+~~~~~~~~~~~~
+
+A needle is a token T with a query q and a phrase position p (0 to 3); its
+posting is (q, 1 << p). The bank reads both half-rows of T and then:
+
+1. If T is stored and has a posting of query q: if that posting's mask
+   already has bit p, the outcome is ``STATUS_DUPLICATE`` and nothing is
+   written. Otherwise bit p is ORed in: ``STATUS_MERGED``.
+2. Else if T is stored and one of its ways has an empty posting (ways in
+   order, posting 0 before posting 1), (q, 1 << p) is written there:
+   ``STATUS_MERGED``.
+3. Else if T is stored in one way and the other way of its half-row is
+   free, T is copied into that way with the posting in posting 0:
+   ``STATUS_MERGED``.
+4. Else if T is stored in one way and the other way holds a different token
+   U, U is moved out by the relocation walk below, starting with U as the
+   first token carried and T's half-row as the first half-row left. T then
+   takes the freed way as in 3, ``STATUS_MERGED``. If the walk fails, every
+   move is undone and the outcome is ``STATUS_POSTINGS_FULL``.
+5. Else if T is stored (in both ways, all four postings used):
+   ``STATUS_POSTINGS_FULL``.
+6. Else T is new. If either half-row has a free way, T goes to the
+   half-row with more free ways (the left one on a tie), into its
+   lower-numbered free way, with the posting in posting 0:
+   ``STATUS_ADDED``.
+7. Else T enters by the relocation walk, with T as the token carried into
+   its left half-row, or into its right half-row when the left one has no
+   movable token. If neither has one, or the walk fails, every move is
+   undone and the outcome is ``STATUS_DICTIONARY_FULL``; otherwise
+   ``STATUS_ADDED``.
+
+Relocation walk. A token is movable when it occupies one way of its
+half-row. Each step has a carried token C and a full half-row H to place it
+in:
+
+1. The candidates are the ways of H whose token is movable. With two
+   candidates, bit 0 of the bank's LFSR picks the way (0 the lower way);
+   with one, it is taken. The LFSR advances once for every step.
+2. The occupant V of the picked way is evicted and C is written there.
+3. V's other half-row H' is the half-row of V's hash on the other side (left
+   if H is a right half-row, else right), computed in the bank from V's key
+   and length. If H' has a free way, V goes into its lower-numbered free way
+   and the walk succeeds.
+4. Otherwise V becomes the carried token, H' becomes H, and the walk goes
+   on. After 64 evictions without success the walk fails.
+
+In write 4 the first eviction is forced: U is the first V and no LFSR bit is
+used for it. A failed walk restores every way it wrote, in reverse order,
+so the dictionary is as before the needle.
+
+The LFSR is 16 bits, Fibonacci form with taps at bits 16, 14, 13 and 11
+(x^16 + x^14 + x^13 + x^11 + 1), shifting left with the feedback into bit 0,
+and is loaded with 0xACE1 by reset and by every clear sweep. The model
+keeps one for each bank.
+
+Clear sweep
+~~~~~~~~~~~
+
+After reset, and on a clear request, each bank writes zeros into all 256
+rows of all five SRAMs, one row a cycle. ``bank_ready`` is low during the
+sweep. No SRAM is otherwise reset.
+
+Bank interface protocol
+-----------------------
+
+Each lane has one request link to every bank. A request is 148 bits: key
+(128), length (5), tag (5), write flag (1) and posting (9). The lane drives
+its payload to all eight banks and raises ``req_valid`` at one bank only.
+A lookup has the write flag low and a zero posting. A needle write has the
+write flag high and a posting with a non-zero mask. A write with a zero
+posting mask is a clear request, which runs the clear sweep and is
+answered with ``STATUS_CLEARED`` when it ends.
+
+Credits. The top keeps one credit counter for each (lane, bank) pair,
+``QUEUE_DEPTH`` (8) after reset. A lane sends a request to a bank only
+while it holds a credit for it, and spends the credit on sending. The bank
+pulses ``credit_return[lane]`` once for every request of that lane that it
+grants, one cycle after the grant; the top registers it once more, so a
+credit is reusable four cycles after the grant. A bank never drops a
+request: the credits guarantee queue space.
+
+Queues and grants. Each bank registers the requests at its port edge (bank
+input register) and then either queues them (one queue of 8 entries a
+lane) or, when the lane's queue is empty and the request wins the grant,
+bypasses the queue and drives the SRAM addresses in the same cycle. The
+arbiter grants one lookup a cycle, round robin over the lanes that have a
+request. A write is granted only when no lookup is in the bank's pipeline,
+and then runs alone; no lookup is granted until its response leaves.
+
+Responses. Every request gets exactly one response, in the order of the
+bank's grants: ``rsp_valid`` for one cycle with ``rsp_lane``, ``rsp_tag``,
+``rsp_hit``, ``rsp_postings``, ``rsp_status`` and ``rsp_parity_error``.
+There is no back-pressure on responses. A lookup's response leaves the bank
+response register exactly 5 cycles after the request enters the bank input
+register when it is granted at once (lookup cycles 1 to 5).
+
+Tags. For a lookup, tag bits 3:0 are the window slot of its group and bit 4
+is low. Configuration writes use tag 5'b10000.
+
+Reorder window and sequencer
+----------------------------
+
+A group issues when every token in it that needs a lookup holds a credit
+for its bank and the window has a free slot. Groups therefore keep their
+order at issue, and occupy the 16 window slots in order. A response is
+written into its group's slot at its lane. The sequencer retires the head
+group once every looked-up token in it has its result.
+
+Each query q has a phrase length len_q (1 to 4), an enable bit and a 4-bit
+vector of active phrase positions. For each token of a group, in lane
+order, ``positions_q`` is the OR of the position masks of the token's
+postings with query q (zero for a miss or an overlong token), and
+
+``vector_q = ((vector_q << 1) | 1) & positions_q`` (4 bits),
+
+and the query matches when bit len_q - 1 of ``vector_q`` is set and the
+query is enabled. A match sets bit q of the record mask. The group's
+``ends_before`` record ends are applied before its lane 0 and each token's
+``ends_after`` after it. At each record end, a non-zero mask is queued as a
+record word with the current record number, the record number advances,
+and every vector and the mask are cleared. All lanes of a group are applied
+in one cycle; the sequencer stalls only when a group closes two or more
+matching records, since the output queue takes one word a cycle.
+
+Output words
+------------
+
+Every word on ``m_axis`` has ``m_axis_tlast`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - ``m_axis_tuser``
+     - ``m_axis_tdata[63:32]``
+     - ``m_axis_tdata[31:0]``
+   * - record
+     - 0
+     - record number
+     - query mask, bit q for query q
+   * - status
+     - 1
+     - record number of the next record
+     - kind (31:28), last needle outcome (27:24), failed needles (23:12),
+       parity errors (11:0)
+
+Kind is ``KIND_REPLY`` (1) for a reply to ``OP_STATUS`` and ``KIND_WRAP``
+(2) at a record number wrap. The last needle outcome is the
+``rsp_status`` code of the most recent needle write. Failed needles counts
+``STATUS_POSTINGS_FULL`` and ``STATUS_DICTIONARY_FULL`` outcomes, and
+parity errors counts responses with ``rsp_parity_error``, both since reset
+and saturating at all ones.
+
+Configuration packets
+---------------------
+
+A beat with ``s_axis_tuser`` high is a configuration beat. Each carries one
+command in byte 0, except the second beat of a needle. ``s_axis_tkeep`` is
+ignored on configuration beats. Unknown opcodes are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - command
+     - operands
+   * - 0x01 ``OP_DELIMITERS``
+     - set the delimiter bytes and the record-end byte
+     - bytes 1 to 8: delimiters (0x00 for an unused entry); byte 9: record
+       end
+   * - 0x02 ``OP_QUERY``
+     - set one query
+     - byte 1: query (0 to 31); byte 2: phrase length (1 to 4); byte 3 bit
+       0: enable
+   * - 0x03 ``OP_NEEDLE``
+     - add a needle; the next beat holds the 16 key bytes, zero-padded
+     - byte 1: query; byte 2: position (0 to 3); byte 3: length (1 to 16)
+   * - 0x04 ``OP_STATUS``
+     - queue a status word of kind ``KIND_REPLY``
+     -
+   * - 0x05 ``OP_RECORD_NUMBER``
+     - set the number of the next record
+     - bytes 1 to 4: number, byte 1 least significant
+   * - 0x06 ``OP_CLEAR``
+     - clear the dictionary in every bank; queries, delimiters and the
+       record number are kept
+     -
+
+Barrier. The first configuration beat after a log beat waits until nothing
+from earlier log beats is left anywhere: the input slice, the tokenizer
+(a beat still being split into groups), the hash and issue stages, the
+reorder window, the sequencer and the output queue. A partial token carried
+across beats and the state of the record in progress (vectors and mask) are
+not in flight and are kept; tokens after the packet are judged by the new
+settings. The commands then act in stream order. A needle or clear command
+sends its write on lane 0 and waits for its response before the next beat
+is taken, so the log stream resumes only after every write of the packet has
+been answered. Needles accumulate in the dictionary until ``OP_CLEAR``; to
+replace a query, send ``OP_CLEAR`` and load the remaining needles again.
+
+A status word queued by ``OP_STATUS`` leaves after every record word of
+earlier records, because the barrier has emptied the output queue.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``. It is registered at the
+pin, passes one pipeline register in the strip, and is registered again at
+each bank's port edge. From the first rising edge that samples ``rst_n``
+low, ``s_axis_tready`` and ``m_axis_tvalid`` are low, and they stay low
+until the reset has ended and every bank has finished its clear sweep
+(``bank_ready``). A beat transferred before that edge is discarded. The
+minimum reset length is 16 cycles.
+
+Reset clears every valid bit and pipeline, the queues, the credits (to
+``QUEUE_DEPTH``), the window, the sequencer vectors and mask, the record
+number (to 0), the status counters, the LFSRs (to 0xACE1), and the
+configuration registers to: the delimiters and record end above, every
+query disabled with phrase length 1. The SRAMs are cleared by the sweep
+that follows. After a scan shift a reset is needed before functional use.
+
+Scan
+----
+
+Both levels declare ``scan_en``, ``scan_in`` and ``scan_out`` in the RTL,
+with ``scan_out`` tied low there. The chains are stitched after synthesis,
+``SCAN_CHAINS_BANK`` (28) in each bank and ``SCAN_CHAINS_TOP`` (24) in the
+top's own logic, no chain longer than 300 flops. The top's ``scan_in`` and
+``scan_out`` are ``SCAN_PORTS_TOP`` (248) bits wide: bits 23:0 are the top's
+chains and bits 24 + 28b + c are chain c of bank b. ``scan_en`` forces every
+clock gate on. ``scan_en`` is held low in functional use.
