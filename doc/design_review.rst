@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed by reading it against the requirements, before any
+design work, and again later by a second reading that worked concrete cases
+through it. Each row below is a fault that held for the plan, with the case
+that shows it, its severity, the fix and what covers it now. A bench run is
+named by its plusargs (``top: test=records`` is the top testbench's run
+``+test=records``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - 6,000 distinct needles hashed into 2,048 buckets of four ways leave
+       about 600 needles without a way
+     - serious
+     - two-choice bucket (left and right half-rows read in one access) and
+       a relocation walk of up to 64 evictions with undo
+     - ``top: test=capacity`` loads 6,000 needles and finds each; the
+       model's fill test
+   * - R2
+     - a beat holding several short records takes one group per record, and
+       a record end with no token of its own shifts the record number
+     - serious
+     - record ends counted per token (``ends_after``) and per group
+       (``ends_before``), applied between lanes by the sequencer
+     - ``top: test=records``
+   * - R3
+     - a token used by three queries, or by one phrase at three positions,
+       has no room for its third posting
+     - serious
+     - postings are a query with a position mask, and a token may take the
+       second way of its half-row; a fifth query is reported as postings full
+     - ``top: test=postings``
+   * - R4
+     - a register in front of the SRAM puts the window write in cycle 8
+     - serious
+     - the grant drives the SRAM address pins directly
+     - ``top: test=latency`` and the latency assertions in ``tse_reorder``
+       and ``tse_bank``
+   * - R5
+     - with the tokenizer west of the request registers about 1,380 wires
+       cross the strip west of centre
+     - serious
+     - front-end units placed together just west of centre, strip 50 um
+     - the top's global-route congestion map
+   * - R6
+     - the south-west clock pin is about 700 um from the far partition,
+       which leaves no margin under 595 ps with RVT buffers
+     - serious
+     - designed LVT/SLVT trunk on M6 and M7, 300 ps to the partition pin
+       and 250 ps inside
+     - trial clock trees at both levels; insertion and skew from the routed
+       flat design
+   * - R7
+     - the SRAM rows put about 1.4 W/mm2 along the die edges
+     - serious
+     - 0.4% of drop inside the partition and 1.6% in the top, bumps modelled
+       as feed points over 16 um pads, M8 and M9 pitch set at the SRAM rows
+     - the sign-off ``ir`` check at both levels
+   * - R8
+     - under output back-pressure a configuration packet overtakes a
+       matching record
+     - moderate
+     - configuration acts as a barrier, status replies queue behind records
+     - ``top: test=barrier``
+   * - R9
+     - the kit's SRAM model ORs writes, so the sweep leaves unknowns and
+       parity never falls
+     - moderate
+     - own SRAM model in which a write replaces the word, sweep of all five
+       SRAMs, parity on valid ways only
+     - four-state Icarus run after reset; the parity counter in every bench
+       run
+   * - R10
+     - the 32-bit record number wraps in about 14 s
+     - moderate
+     - status word at each wrap, command to set the record number
+     - ``top: test=wrap``
+   * - R11
+     - top clusters balanced at SS arrive early at FF and miss hold at the
+       partition inputs
+     - moderate
+     - balance at SS and FF, minimum input delay in the partition budgets
+     - flat hold at FF after the clock tree
+   * - R12
+     - crossbar repeaters and boundary hold cells are missing from the top's
+       cell estimate
+     - moderate
+     - counted as placed cells apart from the synthesized count
+     - cell counts in the run records
+   * - R13
+     - the first partition outline leaves no room for taps at 54%
+     - moderate
+     - outline set from the synthesized area with taps
+     - the utilization of the first placement
+   * - S1
+     - a configuration packet right after a single record from idle is
+       applied while the record is still in the tokenizer, hash or issue
+       stage, so the record is judged with the new settings
+     - serious
+     - the barrier waits for every front-end stage as well as the window,
+       sequencer and output queue
+     - ``top: test=barrier``
+   * - S2
+     - a token's third query is refused when another token holds the other
+       way of its half-row
+     - serious
+     - the neighbouring token is moved by the relocation walk, and postings
+       full is reported only if that fails
+     - ``top: test=postings``, ``bank: test=writes``
+   * - S3
+     - loading a new needle for a query leaves its old needles in the
+       dictionary, so they keep matching
+     - moderate
+     - ``OP_CLEAR`` runs the clear sweep in every bank behind the barrier and
+       keeps the record number; needles accumulate until it is sent
+     - ``top: test=reload``

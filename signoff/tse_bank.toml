@@ -1,0 +1,46 @@
+# Dictionary-bank partition: implementation side of the sign-off configuration
+include = "signoff/tse_bank.limits.toml"
+design = "designs/tse_bank.json"
+
+[files]
+synth = "build/tse_bank/1_synth.v"
+odb = "build/tse_bank/8_final.odb"
+gds = "build/tse_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tse_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tse_bank.shift.sdc"]
+
+# Scan shift at 100 MHz: every port gets 3 ns outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Partition budgets in func, derived from the top in the specification.
+# Every input is registered at the port edge, and the earliest a top
+# register can change it is its clock-to-output plus the shortest wire.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.03, 0.450]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6.0
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"

@@ -1,0 +1,33 @@
+# Token search engine top level: implementation side of the sign-off configuration
+include = "signoff/tse_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/tse_top/1_synth.v"
+odb = "build/tse_top/8_final.odb"
+gds = "build/tse_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tse_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tse_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "tse_bank"
+lef = "build/tse_bank/abstract/tse_bank.lef"
+gds = "build/tse_bank/final.gds"
+lib = { slow = "build/tse_bank/abstract/tse_bank_ss.lib", typical = "build/tse_bank/abstract/tse_bank_tt.lib", fast = "build/tse_bank/abstract/tse_bank_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
