@@ -32,4 +32,195 @@ module tse_bank
   output logic [SCAN_CHAINS_BANK-1:0]   scan_out
 );
 
+  logic                          bank_rst_n;
+
+  logic [LANES-1:0]              input_valid;
+  logic [LANES*REQ_BITS-1:0]     input_request;
+  logic [LANES-1:0]              head_valid;
+  logic [LANES*REQ_BITS-1:0]     head_request;
+  logic [LANES-1:0]              push;
+  logic [LANES-1:0]              pop;
+
+  logic                          grant_valid;
+  logic                          grant_write;
+  logic [LANE_BITS-1:0]          grant_lane;
+  logic [KEY_BITS-1:0]           grant_key;
+  logic [LEN_BITS-1:0]           grant_length;
+  logic [TAG_BITS-1:0]           grant_tag;
+  logic [POSTING_BITS-1:0]       grant_posting;
+
+  logic [ROW_BITS-1:0]           left_row;
+  logic [ROW_BITS-1:0]           right_row;
+
+  logic [KEY_BITS-1:0]           request_key;
+  logic [LEN_BITS-1:0]           request_length;
+  logic [POSTING_BITS-1:0]       request_posting;
+  logic [WAYS-1:0]               way_match;
+  logic                          key_parity;
+  logic                          lookup_meta_enable;
+  logic [ROW_BITS-1:0]           lookup_meta_row;
+  logic                          pipeline_busy;
+
+  logic [WAYS*KEY_BITS-1:0]      key_read_data;
+  logic [WAYS*META_WAY_BITS-1:0] meta_read_data;
+  logic                          store_active;
+  logic                          carry_load;
+  logic [KEY_BITS-1:0]           carry_key;
+  logic [LEN_BITS-1:0]           carry_length;
+  logic                          store_response_valid;
+  logic [2:0]                    store_response_status;
+  logic                          write_done;
+
+  // Reset register at the port edge
+  always_ff @(posedge clk) begin
+    bank_rst_n <= rst_n;
+  end
+
+  // Input registers and queues
+  tse_bank_input u_input (
+    .clk           (clk),
+    .rst_n         (bank_rst_n),
+    .scan_en       (scan_en),
+    .req_valid     (req_valid),
+    .req_key       (req_key),
+    .req_length    (req_length),
+    .req_tag       (req_tag),
+    .req_write     (req_write),
+    .req_posting   (req_posting),
+    .input_valid   (input_valid),
+    .input_request (input_request)
+  );
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_queue
+    tse_bank_queue u_queue (
+      .clk          (clk),
+      .rst_n        (bank_rst_n),
+      .scan_en      (scan_en),
+      .push         (push[lane]),
+      .push_request (input_request[lane*REQ_BITS +: REQ_BITS]),
+      .pop          (pop[lane]),
+      .head_valid   (head_valid[lane]),
+      .head_request (head_request[lane*REQ_BITS +: REQ_BITS])
+    );
+  end
+
+  // Grant
+  assign write_done = rsp_valid && rsp_status != STATUS_LOOKUP;
+
+  tse_bank_arbiter u_arbiter (
+    .clk           (clk),
+    .rst_n         (bank_rst_n),
+    .input_valid   (input_valid),
+    .input_request (input_request),
+    .head_valid    (head_valid),
+    .head_request  (head_request),
+    .push          (push),
+    .pop           (pop),
+    .bank_ready    (bank_ready),
+    .pipeline_busy (pipeline_busy),
+    .write_done    (write_done),
+    .grant_valid   (grant_valid),
+    .grant_write   (grant_write),
+    .grant_lane    (grant_lane),
+    .grant_key     (grant_key),
+    .grant_length  (grant_length),
+    .grant_tag     (grant_tag),
+    .grant_posting (grant_posting),
+    .credit_return (credit_return)
+  );
+
+  // Rows of the granted request, or of the store's carried token
+  tse_bank_hash u_hash (
+    .select_carry (store_active),
+    .grant_key    (grant_key),
+    .grant_length (grant_length),
+    .carry_key    (request_key),
+    .carry_length (request_length),
+    .left_row     (left_row),
+    .right_row    (right_row)
+  );
+
+  // Compare and response
+  tse_bank_match u_match (
+    .clk                   (clk),
+    .rst_n                 (bank_rst_n),
+    .scan_en               (scan_en),
+    .grant_valid           (grant_valid),
+    .grant_write           (grant_write),
+    .grant_lane            (grant_lane),
+    .grant_key             (grant_key),
+    .grant_length          (grant_length),
+    .grant_tag             (grant_tag),
+    .grant_posting         (grant_posting),
+    .left_row              (left_row),
+    .right_row             (right_row),
+    .carry_load            (carry_load),
+    .carry_key             (carry_key),
+    .carry_length          (carry_length),
+    .key_read_data         (key_read_data),
+    .meta_read_data        (meta_read_data),
+    .request_key           (request_key),
+    .request_length        (request_length),
+    .request_posting       (request_posting),
+    .way_match             (way_match),
+    .key_parity            (key_parity),
+    .lookup_meta_enable    (lookup_meta_enable),
+    .lookup_meta_row       (lookup_meta_row),
+    .pipeline_busy         (pipeline_busy),
+    .store_response_valid  (store_response_valid),
+    .store_response_status (store_response_status),
+    .rsp_valid             (rsp_valid),
+    .rsp_lane              (rsp_lane),
+    .rsp_tag               (rsp_tag),
+    .rsp_hit               (rsp_hit),
+    .rsp_postings          (rsp_postings),
+    .rsp_status            (rsp_status),
+    .rsp_parity_error      (rsp_parity_error)
+  );
+
+  // SRAMs, clear sweep and needle writes
+  tse_bank_store u_store (
+    .clk                (clk),
+    .rst_n              (bank_rst_n),
+    .scan_en            (scan_en),
+    .grant_valid        (grant_valid),
+    .grant_write        (grant_write),
+    .grant_mask         (grant_posting[QUERY_BITS +: PHRASE_MAX]),
+    .left_row           (left_row),
+    .right_row          (right_row),
+    .lookup_meta_enable (lookup_meta_enable),
+    .lookup_meta_row    (lookup_meta_row),
+    .request_key        (request_key),
+    .request_length     (request_length),
+    .request_posting    (request_posting),
+    .way_match          (way_match),
+    .key_parity         (key_parity),
+    .key_read_data      (key_read_data),
+    .meta_read_data     (meta_read_data),
+    .store_active       (store_active),
+    .carry_load         (carry_load),
+    .carry_key          (carry_key),
+    .carry_length       (carry_length),
+    .response_valid     (store_response_valid),
+    .response_status    (store_response_status),
+    .bank_ready         (bank_ready)
+  );
+
+  // Scan chains are stitched after synthesis, so the ports are placeholders here
+  logic unused_scan_in;
+
+  assign unused_scan_in = ^scan_in;
+  assign scan_out = '0;
+
+  // Lookup latency at the registers: a lookup granted in an idle bank is in the
+  // response register four cycles after its grant
+  logic idle_lookup_grant;
+
+  assign idle_lookup_grant = grant_valid && !grant_write && !pipeline_busy;
+
+  a_lookup_latency: assert property (@(posedge clk) disable iff (!bank_rst_n)
+    !$past(idle_lookup_grant, 4)
+    || (rsp_valid && rsp_status == STATUS_LOOKUP
+        && rsp_lane == $past(grant_lane, 4) && rsp_tag == $past(grant_tag, 4)));
+
 endmodule

@@ -1,0 +1,114 @@
+# Partition tse_bank: synthesis to placement, trial clock tree and abstract
+
+BANK_DESIGN ?= designs/tse_bank.json
+BANK_BUILD ?= build/tse_bank
+BANK_SDC ?= constraints/tse_bank.func.sdc
+BANK_SHIFT_SDC ?= constraints/tse_bank.shift.sdc
+BANK_ABSTRACT_SOURCE ?= $(BANK_BUILD)/4_place.odb
+THREADS ?= 4
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+
+BANK_STAMPS := $(BANK_BUILD)/stamps
+BANK_RTL = $(shell $(PYTHON_EXE) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BANK_DESIGN))
+BANK_COMMON := flow/common.tcl flow/bank_settings.tcl
+BANK_ENV = BUILD_DIR=$(BANK_BUILD) LIB_COPY_DIR=$(BANK_BUILD)/lib BANK_SDC=$(BANK_SDC) \
+  THREADS=$(THREADS) PYTHON_EXE=$(PYTHON_EXE)
+
+# Runs one tool into its log and shows the log's end when it fails
+define bank_run
+	@mkdir -p $(BANK_BUILD)/logs $(BANK_BUILD)/reports
+	@echo "bank: $(1)"
+	@start=$$(date +%s); \
+	if $(2) > $(BANK_BUILD)/logs/$(1).log 2>&1; then \
+	  echo "bank: $(1) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 30 $(BANK_BUILD)/logs/$(1).log; echo "bank: $(1) failed, see $(BANK_BUILD)/logs/$(1).log"; exit 1; \
+	fi
+endef
+
+.PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-abstract \
+  bank-check-floorplan check-floorplan-selftest bank-early bank-clean bank-stamp-force
+
+bank-synth: $(BANK_BUILD)/1_synth.v
+bank-floorplan: $(BANK_BUILD)/2_floorplan.odb
+bank-pdn: $(BANK_BUILD)/3_pdn.odb
+bank-place: $(BANK_BUILD)/4_place.odb
+bank-cts: $(BANK_BUILD)/5_cts.odb
+bank-abstract: $(BANK_BUILD)/abstract/tse_bank.lef $(BANK_BUILD)/abstract/tse_bank_ss.lib \
+  $(BANK_BUILD)/abstract/tse_bank_tt.lib $(BANK_BUILD)/abstract/tse_bank_ff.lib
+
+# Stamps follow the content of each stage's inputs
+bank-stamp-force:
+
+$(BANK_STAMPS)/synth: bank-stamp-force
+	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/yosys_synth.tcl $(BANK_COMMON) $(BANK_DESIGN) $(BANK_RTL)
+
+$(BANK_STAMPS)/floorplan: $(BANK_BUILD)/1_synth.v bank-stamp-force
+	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/bank_floorplan.tcl flow/bank_pins.tcl flow/scan.tcl \
+	  $(BANK_COMMON) $(BANK_SDC) $(BANK_BUILD)/1_synth.v
+
+$(BANK_STAMPS)/pdn: $(BANK_BUILD)/2_floorplan.odb bank-stamp-force
+	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/bank_pdn.tcl $(BANK_COMMON) $(BANK_BUILD)/2_floorplan.odb
+
+$(BANK_STAMPS)/place: $(BANK_BUILD)/3_pdn.odb bank-stamp-force
+	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/bank_place.tcl flow/scan.tcl $(BANK_COMMON) $(BANK_SDC) \
+	  $(BANK_BUILD)/3_pdn.odb
+
+$(BANK_STAMPS)/cts: $(BANK_BUILD)/4_place.odb bank-stamp-force
+	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/bank_cts.tcl $(BANK_COMMON) $(BANK_SDC) $(BANK_BUILD)/4_place.odb
+
+$(BANK_STAMPS)/abstract: $(BANK_ABSTRACT_SOURCE) bank-stamp-force
+	@scripts/stamp.sh $@ -s "source $(BANK_ABSTRACT_SOURCE)" flow/bank_abstract.tcl $(BANK_COMMON) $(BANK_SDC) \
+	  $(BANK_ABSTRACT_SOURCE)
+
+# Stages
+$(BANK_BUILD)/1_synth.v: $(BANK_STAMPS)/synth
+	$(call bank_run,1_synth,$(BANK_ENV) DESIGN=tse_bank DESIGN_JSON=$(BANK_DESIGN) CLOCK_PERIOD_PS=941 \
+	  $(YOSYS) -c flow/yosys_synth.tcl)
+	@cp $(BANK_SDC) $(BANK_BUILD)/1_synth.sdc
+
+$(BANK_BUILD)/2_floorplan.odb: $(BANK_STAMPS)/floorplan
+	$(call bank_run,2_floorplan,$(BANK_ENV) $(OPENROAD) -no_init -no_splash -exit flow/bank_floorplan.tcl)
+
+$(BANK_BUILD)/3_pdn.odb: $(BANK_STAMPS)/pdn
+	$(call bank_run,3_pdn,$(BANK_ENV) $(OPENROAD) -no_init -no_splash -exit flow/bank_pdn.tcl)
+
+$(BANK_BUILD)/4_place.odb: $(BANK_STAMPS)/place
+	$(call bank_run,4_place,$(BANK_ENV) $(OPENROAD) -no_init -no_splash -exit flow/bank_place.tcl)
+
+$(BANK_BUILD)/5_cts.odb: $(BANK_STAMPS)/cts
+	$(call bank_run,5_cts,$(BANK_ENV) $(OPENROAD) -no_init -no_splash -exit flow/bank_cts.tcl)
+
+# Abstract: the LEF, then each corner's timing view in a session of its own
+$(BANK_BUILD)/abstract/tse_bank.lef: $(BANK_STAMPS)/abstract
+	$(call bank_run,abstract_lef,$(BANK_ENV) ABSTRACT_SOURCE=$(BANK_ABSTRACT_SOURCE) ABSTRACT_VIEW=lef \
+	  $(OPENROAD) -no_init -no_splash -exit flow/bank_abstract.tcl)
+
+$(BANK_BUILD)/abstract/tse_bank_%.lib: $(BANK_STAMPS)/abstract
+	$(call bank_run,abstract_$*,$(BANK_ENV) ABSTRACT_SOURCE=$(BANK_ABSTRACT_SOURCE) ABSTRACT_VIEW=$* \
+	  $(OPENROAD) -no_init -no_splash -exit flow/bank_abstract.tcl)
+
+# Floorplan and scan targets on the placed design, and the check seen failing
+bank-check-floorplan: $(BANK_BUILD)/4_place.odb
+	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  -settings flow/bank_settings.tcl -database $(BANK_BUILD)/4_place.odb
+
+check-floorplan-selftest:
+	@mkdir -p $(BANK_BUILD)/logs
+	@for case in tests/cases/floorplan_bad_*.tcl; do \
+	  if $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl -settings $$case \
+	       > $(BANK_BUILD)/logs/selftest_$$(basename $$case .tcl).log 2>&1; then \
+	    echo "check-floorplan-selftest: $$case passed the check but breaks a rule"; exit 1; \
+	  fi; \
+	  grep -h "^FLOORPLAN FAIL" $(BANK_BUILD)/logs/selftest_$$(basename $$case .tcl).log || \
+	    { echo "check-floorplan-selftest: $$case stopped without a rule failure"; exit 1; }; \
+	done
+	@echo "check-floorplan-selftest: every bad case was refused"
+
+bank-early: $(BANK_BUILD)/4_place.odb
+	signoff run signoff/tse_bank.toml --early $(BANK_BUILD)/4_place.odb --out $(BANK_BUILD)/early
+
+bank-clean:
+	rm -rf $(BANK_BUILD)/stamps $(BANK_BUILD)/*.odb $(BANK_BUILD)/1_synth.* $(BANK_BUILD)/abstract

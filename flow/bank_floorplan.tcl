@@ -1,0 +1,156 @@
+# Partition floorplan: outline, scan swap, SRAM row, taps and port edge
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/bank_settings.tcl
+source $flow_dir/scan.tcl
+
+set build_dir $::env(BUILD_DIR)
+set_threads
+read_physical_views
+read_corners {SS FF}
+read_verilog $build_dir/1_synth.v
+link_design tse_bank
+read_flow_sdc $::env(BANK_SDC)
+set_design_dont_use
+
+set block [ord::get_db_block]
+set db_units [$block getDbUnitsPerMicron]
+proc to_dbu {microns} {
+  return [expr {round($microns * $::db_units)}]
+}
+proc to_microns {dbu} {
+  return [expr {double($dbu) / $::db_units}]
+}
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+# Scan flops
+scan_swap_flops scan_en
+
+# SRAMs by query, sorted by name
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    lappend macros $inst
+  }
+}
+set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
+if {[llength $macros] != $macro_count} {
+  error "found [llength $macros] instances of $macro_master, expected $macro_count"
+}
+
+# The meta SRAM takes the middle of the row: its address comes from the
+# compare of all four key words, and key SRAMs 0 and 1 (left row) stay west
+# of it, 2 and 3 (right row) east.
+set meta [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] *meta*]
+set row_order $macros
+set macro_master_object [[lindex $macros 0] getMaster]
+if {[llength $meta] == 1} {
+  set meta_inst [$block findInst [lindex $meta 0]]
+  set keys [lsearch -all -inline -not -exact $macros $meta_inst]
+  set row_order [concat [lrange $keys 0 1] [list $meta_inst] [lrange $keys 2 end]]
+} else {
+  utl::warn FLW 1 "no single meta SRAM among [lmap inst $macros {$inst getName}]; row kept in name order"
+}
+
+# Outline: the width is set by the SRAM row, the height by the utilization
+set core_width [expr {$die_width - 2 * $core_margin}]
+set slot_width [expr {$core_width / $macro_count}]
+set macro_width [to_microns [$macro_master_object getWidth]]
+set macro_height [to_microns [$macro_master_object getHeight]]
+if {$slot_width - $macro_width < $pin_channel_width} {
+  error "a core $core_width um wide leaves no $pin_channel_width um pin channel beside each SRAM"
+}
+
+proc placed_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc remove_taps {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+set row_pair 0.54
+set area [placed_area]
+set core_height [snap_up [expr {100.0 * $area / $target_utilization / $core_width}] $row_pair]
+
+for {set attempt 0} {$attempt < 6} {incr attempt} {
+  set die_height [expr {$core_height + 2 * $core_margin}]
+  initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+
+  # SRAM row along the north edge, each right-aligned in its slot so that
+  # its pins on the west edge face a channel
+  set core_top [expr {$die_height - $core_margin}]
+  set macro_y [snap_down [expr {$core_top - $macro_height}] 0.048]
+  set slot 0
+  foreach inst $row_order {
+    set slot_right [expr {$core_margin + ($slot + 1) * $slot_width}]
+    set macro_x [expr {$core_margin + [snap_down [expr {$slot_right - $macro_width - $core_margin}] 0.054]}]
+    $inst setOrient $macro_orientation
+    $inst setLocation [to_dbu $macro_x] [to_dbu $macro_y]
+    $inst setPlacementStatus FIRM
+    incr slot
+  }
+
+  # Taps, with rows cut around the SRAMs. The kit needs no end caps.
+  tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+  set utilization [core_utilization]
+  utl::report [format "Outline %.3f x %.3f um: utilization %.2f%%" $die_width $die_height $utilization]
+  if {abs($utilization - $target_utilization) <= 0.3} break
+  set area [placed_area]
+  set core_height [snap_up [expr {100.0 * $area / $target_utilization / $core_width}] $row_pair]
+  remove_taps
+  foreach inst $row_order {
+    $inst setPlacementStatus NONE
+  }
+}
+if {abs($utilization - $target_utilization) > 0.3} {
+  error [format "utilization %.2f%% did not settle at %.1f%%" $utilization $target_utilization]
+}
+odb::dbDoubleProperty_create $block floorplan_utilization $utilization
+
+# Routing layers and tracks
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Pin channels are kept clear of the global placer, since every SRAM pin
+# leaves west on M4 through them and a full channel overflows at its mouth.
+# The blockages are soft, so hold and repair buffers may still go there.
+set channel_left $core_margin
+foreach inst $row_order {
+  set box [$inst getBBox]
+  set blockage [odb::dbBlockage_create $block [to_dbu $channel_left] [expr {[$box yMin] - [to_dbu $macro_halo]}] \
+                  [$box xMin] [to_dbu $core_top]]
+  $blockage setSoft
+  set channel_left [to_microns [$box xMax]]
+}
+
+# Port edge
+source $flow_dir/bank_pins.tcl
+
+write_db $build_dir/2_floorplan.odb
+report_cells_by_module 2_floorplan
+set channel [open [report_file 2_floorplan.rpt] w]
+puts $channel [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+puts $channel [format "utilization %.2f%% (cells, taps and SRAMs over the core)" $utilization]
+foreach inst $row_order {
+  set box [$inst getBBox]
+  puts $channel [format "%-40s %s x %.3f y %.3f" [$inst getName] [$inst getOrient] [to_microns [$box xMin]] [to_microns [$box yMin]]]
+}
+close $channel
+puts [exec cat [report_file 2_floorplan.rpt]]

@@ -1,0 +1,46 @@
+# Top power grid: rails and M5/M6 straps where cells sit, M7 straps that land
+# on the partitions' M6 supply pins, and an M8/M9 mesh for the bumps
+source [file join [file dirname [info script]] top_common.tcl]
+
+open_checkpoint 2_floorplan.odb
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+
+# M6 is the strip's main horizontal signal layer, so its straps are sparse
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+
+# M7 crosses the partitions and picks up their M6 supply pins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+
+# Mesh under the bumps, which stand 50 um apart for each rail
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0
+
+# The kit's default via arrays break the cut spacing from V6 upwards, so the
+# cut pitch is set on those connections
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions: their M6 supply pins join the M7 straps above them
+define_pdn_grid -name partitions -macro -cells $bank_cell -voltage_domains CORE -halo {2 2 2 2} -grid_over_boundary
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.08
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $build_dir/3_pdn.odb

@@ -1,0 +1,78 @@
+# Synthesis of one level to ASAP7 cells
+yosys -import
+source [file join [file dirname [info script]] common.tcl]
+
+set top $::env(DESIGN)
+set build_dir $::env(BUILD_DIR)
+set period_ps $::env(CLOCK_PERIOD_PS)
+file mkdir $build_dir/reports $build_dir/logs
+
+# Sources in the order of the design file
+set sources [exec $::env(PYTHON_EXE) -c {
+import json, sys
+print("\n".join(json.load(open(sys.argv[1]))["files"]))
+} $::env(DESIGN_JSON)]
+
+# Cell and macro views
+set libraries [liberty_files SS]
+lappend libraries $sram_lib
+if {[info exists ::env(EXTRA_LIBERTY)]} {
+  lappend libraries {*}$::env(EXTRA_LIBERTY)
+}
+foreach lib $libraries {
+  read_liberty -lib $lib
+}
+
+set blackbox_args {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    lappend blackbox_args --blackboxed-module $module
+  }
+}
+
+# Elaborate
+read_slang --top $top --keep-hierarchy --ignore-assertions {*}$blackbox_args {*}$sources
+hierarchy -check -top $top
+
+# Generic synthesis, module by module
+synth -top $top -noabc
+opt_clean -purge
+
+# Flops keep their register names, and map to DFFHQN for the later scan swap
+splitnets
+yosys rename -wire t:*DFF*
+set lib_args {}
+foreach lib [liberty_files SS] {
+  lappend lib_args -liberty $lib
+}
+set dont_use_args {}
+foreach cell $dont_use_cells {
+  lappend dont_use_args -dont_use $cell
+}
+set seq_lib [lsearch -inline [liberty_files SS] *SEQ_${primary_tag}VT_SS*]
+dfflibmap -liberty $seq_lib {*}$dont_use_args
+opt
+
+# Gate mapping against the clock period
+set constraint_file $build_dir/abc.constr
+set channel [open $constraint_file w]
+puts $channel "set_driving_cell BUFx2_ASAP7_75t_$primary_tag"
+puts $channel "set_load 3.9"
+close $channel
+abc -D $period_ps -constr $constraint_file {*}$lib_args {*}$dont_use_args
+opt_clean -purge
+
+tee -q -o $build_dir/reports/synth_stat.txt stat {*}$lib_args
+
+# One netlist, with cell names that keep their module path
+flatten
+opt_clean -purge
+hilomap -singleton -hicell $tie_high_cell H -locell $tie_low_cell L
+setundef -zero
+splitnets
+opt_clean -purge
+insbuf -buf BUFx2_ASAP7_75t_$primary_tag A Y
+
+tee -q -o $build_dir/reports/synth_check.txt check -assert
+tee -q -o $build_dir/reports/synth_stat_flat.txt stat {*}$lib_args
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v

@@ -1,0 +1,900 @@
+#!/usr/bin/env python3
+"""Write the dictionary-bank testbench vectors, tests/cases/bank_*.hex, from the reference model.
+
+The vector files are generated: change this script and run it again rather than editing them.
+"""
+
+import argparse
+import os
+import random
+import sys
+
+import tse_model as model
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+CASES = os.path.join(ROOT, "tests", "cases")
+
+# Command words, 256 bits, opcode in bits 255:252
+OP_END = 0x0
+OP_REQUEST = 0x1
+OP_QUIET = 0x2
+OP_IDLE = 0x3
+OP_RESET = 0x4
+OP_PHASE = 0x5
+OP_HEADER = 0xF
+MAGIC = 0x42414E4B
+
+# Phase checks (argument bits of OP_PHASE)
+PHASE_STREAM = 1
+PHASE_ROTATION = 2
+PHASE_BOUND = 4
+
+LANES = model.LANES
+RESET_CYCLES = 16
+EPOCH_LIMIT = 1 << 12
+
+# Bytes of generated tokens: printable, never a zero byte
+ALPHABET = list(range(0x21, 0x7F))
+
+# Byte contributions to the hash; H3 is linear, so a key's hash is the
+# XOR of its bytes' contributions and the length's.
+_EMPTY = {length: model.token_hash(b"", length) for length in range(1, 17)}
+_CONTRIBUTION = [[model.token_hash(bytes(position) + bytes([value]), 16) ^ _EMPTY[16]
+                  for value in range(256)] for position in range(16)]
+
+ROW_MASK_LEFT = 0xFF << 3
+ROW_MASK_RIGHT = 0xFF << 11
+
+
+def result_bits(hit, postings, status, parity):
+    return (int(hit) << 40) | (postings << 4) | (status << 1) | int(parity)
+
+
+class Stream:
+    """One test: a list of bench commands with the model's expected results."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.bank = model.Bank()
+        self.commands = []
+        self.region = []
+        self.epoch = 0
+        self.used = set()
+        self.requests = 0
+        self.statuses = {}
+
+    # Tokens
+
+    def new_token(self, length=None):
+        while True:
+            size = length or self.rng.randint(1, 16)
+            token = bytes(self.rng.choice(ALPHABET) for _ in range(size))
+            if token not in self.used:
+                self.used.add(token)
+                return token
+
+    def find_token(self, left=None, right=None, length=None):
+        """Search random tokens for one whose rows are the given left and right rows."""
+        mask = (ROW_MASK_LEFT if left is not None else 0) | (ROW_MASK_RIGHT if right is not None else 0)
+        target = ((left or 0) << 3 | (right or 0) << 11) & mask
+        while True:
+            size = length or self.rng.randint(5, 16)
+            prefix = bytes(self.rng.choice(ALPHABET) for _ in range(size - 3))
+            base = model.token_hash(prefix, size)
+            first, second, third = size - 3, size - 2, size - 1
+            pairs = {}
+            for one in ALPHABET:
+                for two in ALPHABET:
+                    value = (_CONTRIBUTION[first][one] ^ _CONTRIBUTION[second][two]) & mask
+                    pairs.setdefault(value, []).append((one, two))
+            thirds = list(ALPHABET)
+            self.rng.shuffle(thirds)
+            for three in thirds:
+                need = (target ^ base ^ _CONTRIBUTION[third][three]) & mask
+                for one, two in pairs.get(need, []):
+                    token = prefix + bytes([one, two, three])
+                    rows = model.hash_rows(token, size)
+                    assert left is None or rows[0] == left
+                    assert right is None or rows[1] == right
+                    if token not in self.used:
+                        self.used.add(token)
+                        return token
+
+    def fresh_rows(self, count):
+        """Rows that no earlier scenario of this stream used and that hold nothing on either side."""
+        if not hasattr(self, "free_rows"):
+            self.free_rows = list(range(model.ROWS))
+            self.rng.shuffle(self.free_rows)
+        self.free_rows = [row for row in self.free_rows
+                          if all(self.bank.way_entry(row, way) is None for way in range(4))]
+        assert len(self.free_rows) >= count
+        rows, self.free_rows = self.free_rows[:count], self.free_rows[count:]
+        return rows
+
+    def where(self, token):
+        """Return (side, row, ways) of a stored token in the model, or None."""
+        word = model.key_word(token)
+        left, right = model.hash_rows(token, len(token))
+        for side, row in ((0, left), (1, right)):
+            ways = [way for way in (2 * side, 2 * side + 1)
+                    if (entry := self.bank.way_entry(row, way)) is not None
+                    and entry[0] == word and entry[1] == len(token)]
+            if ways:
+                return side, row, ways
+        return None
+
+    # Commands
+
+    def command(self, op, argument=0, note=""):
+        self.commands.append({"op": op, "argument": argument, "note": note})
+
+    def quiet(self):
+        self.resolve()
+        self.command(OP_QUIET, note="quiet")
+
+    def idle(self, cycles):
+        self.command(OP_IDLE, cycles, note=f"idle {cycles}")
+
+    def phase(self, checks=0, lanes=0):
+        self.command(OP_PHASE, checks | lanes << 8, note=f"phase {checks} lanes {lanes}")
+
+    def reset(self, cycles=RESET_CYCLES):
+        self.resolve()
+        self.command(OP_RESET, cycles, note=f"reset {cycles}")
+        self.bank = model.Bank()
+        self.epoch = 0
+
+    def issue(self, group, latency=False):
+        """One group of requests presented in one cycle: [(lane, token, posting or None), ...].
+
+        A posting of None is a lookup, an int a write (mask zero for a clear)."""
+        lanes = [lane for lane, _, _ in group]
+        assert len(set(lanes)) == len(lanes)
+        for index, (lane, token, posting) in enumerate(group):
+            request = {"op": OP_REQUEST, "lane": lane, "token": token,
+                       "write": posting is not None, "posting": posting or 0,
+                       "chain": index < len(group) - 1, "latency": latency}
+            self.region.append(request)
+            self.commands.append(request)
+            self.requests += 1
+
+    def lookup(self, lane, token, latency=False):
+        self.issue([(lane, token, None)], latency)
+
+    def write(self, lane, token, query, position, expect=None):
+        """A needle write on its own, as the top sends it; returns the model's outcome."""
+        self.quiet()
+        self.issue([(lane, token, model.make_posting(query, 1 << position))])
+        self.quiet()
+        status = self.last_status
+        if expect is not None:
+            assert status == expect, (self.name, token, query, position, status, expect)
+        return status
+
+    def clear(self, lane, token=b"", query=0):
+        self.quiet()
+        self.issue([(lane, token, model.make_posting(query, 0))])
+        self.quiet()
+        assert self.last_status == model.STATUS_CLEARED
+
+    # Expected results
+
+    def apply(self, request):
+        token, posting = request["token"], request["posting"]
+        if posting >> 5 == 0:
+            self.bank.clear()
+            status = model.STATUS_CLEARED
+        else:
+            position = (posting >> 5).bit_length() - 1
+            status = self.bank.write(token, posting & 31, position)
+        self.statuses[status] = self.statuses.get(status, 0) + 1
+        self.last_status = status
+        return result_bits(False, 0, status, False)
+
+    def looked_up(self, token):
+        hit, postings, parity = self.bank.lookup(token)
+        assert not parity
+        return result_bits(hit, postings, model.STATUS_LOOKUP, parity)
+
+    def resolve(self):
+        """Give each request of the region since the last quiet point its expected results.
+
+        Writes take effect in bank grant order, which the bench tracks by counting
+        write responses (the epoch). With one write in a region, a lookup on another
+        lane may be granted before or after it, so it carries both results."""
+        region, self.region = self.region, []
+        writes = [request for request in region if request["write"]]
+        write_lanes = {request["lane"] for request in writes}
+        assert len(write_lanes) <= 1, "writes of one region must share a lane"
+        if len(writes) > 1:
+            assert all(request["lane"] in write_lanes for request in region)
+
+        if len(writes) == 1:
+            lane = writes[0]["lane"]
+            before = {id(request): self.looked_up(request["token"]) for request in region if not request["write"]}
+            writes[0]["epoch"] = self.epoch
+            writes[0]["expect"] = (self.apply(writes[0]), 0)
+            writes[0]["window"] = False
+            seen_write = False
+            for request in region:
+                if request["write"]:
+                    seen_write = True
+                    continue
+                after = self.looked_up(request["token"])
+                if request["lane"] != lane:
+                    request.update(epoch=self.epoch, window=True, expect=(before[id(request)], after))
+                elif seen_write:
+                    request.update(epoch=self.epoch + 1, window=False, expect=(after, 0))
+                else:
+                    request.update(epoch=self.epoch, window=False, expect=(before[id(request)], 0))
+            self.epoch += 1
+        else:
+            for request in region:
+                if request["write"]:
+                    request.update(epoch=self.epoch, window=False, expect=(self.apply(request), 0))
+                    self.epoch += 1
+                else:
+                    request.update(epoch=self.epoch, window=False, expect=(self.looked_up(request["token"]), 0))
+        assert self.epoch < EPOCH_LIMIT
+
+    # Output
+
+    def encode(self, entry):
+        op = entry["op"]
+        if op != OP_REQUEST:
+            return op << 252 | entry["argument"], entry["note"]
+        token = entry["token"]
+        expect0, expect1 = entry["expect"]
+        word = (OP_REQUEST << 252 | entry["lane"] << 250 | int(entry["write"]) << 249
+                | int(entry["chain"]) << 248 | int(entry["latency"]) << 247 | int(entry["window"]) << 246
+                | entry["epoch"] << 234 | model.key_word(token) << 106 | len(token) << 101
+                | entry["posting"] << 92 | expect0 << 51 | expect1 << 10)
+        kind = "write" if entry["write"] else "lookup"
+        text = token.decode("ascii").replace("/", ".").replace("*", ".")
+        return word, f"lane {entry['lane']} {kind} {text}"
+
+    def save(self, folder):
+        self.quiet()
+        self.command(OP_END, note="end")
+        lines = [f"// {self.name}: generated by model/gen_bank_cases.py from the reference model, do not edit"]
+        lines.append(f"{OP_HEADER << 252 | len(self.commands) << 32 | MAGIC:064x} // header")
+        for entry in self.commands:
+            word, note = self.encode(entry)
+            lines.append(f"{word:064x} // {note}")
+        path = os.path.join(folder, f"bank_{self.name}.hex")
+        with open(path, "w", encoding="ascii") as handle:
+            handle.write("\n".join(lines) + "\n")
+        return path
+
+
+# Building blocks
+
+def preload(stream, count, lane=None, postings=1):
+    """Write count new tokens with one to postings queries each; return them."""
+    tokens = []
+    for index in range(count):
+        token = stream.new_token()
+        queries = stream.rng.sample(range(model.QUERIES), stream.rng.randint(1, postings))
+        for query in queries:
+            stream.write(lane if lane is not None else index % LANES, token, query, stream.rng.randrange(4))
+        tokens.append(token)
+    return tokens
+
+
+def full_groups(stream, lanes, count, pool):
+    for _ in range(count):
+        stream.issue([(lane, stream.rng.choice(pool), None) for lane in lanes])
+
+
+def feeder(stream):
+    """Fill a left half-row z so that later tokens of left row z go to their right half-rows."""
+    z, spare = stream.fresh_rows(2)
+    first = stream.find_token(left=z, right=spare)
+    second = stream.find_token(left=z, right=spare)
+    third = stream.find_token(left=z, right=spare)
+    stream.write(0, first, 30, 0, model.STATUS_ADDED)
+    stream.write(1, second, 30, 1, model.STATUS_ADDED)
+    stream.write(2, third, 30, 2, model.STATUS_ADDED)
+    assert stream.where(first) == (0, z, [0])
+    assert stream.where(second) == (1, spare, [2])
+    assert stream.where(third) == (0, z, [1])
+    return z
+
+
+def place_right(stream, z, right, query, lane=0):
+    """A new token stored in the right half-row at row right, fed through the full left row z."""
+    token = stream.find_token(left=z, right=right)
+    stream.write(lane, token, query, 0, model.STATUS_ADDED)
+    assert stream.where(token)[:2] == (1, right)
+    return token
+
+
+def chain_walk(stream, shared_meta_row=False):
+    """Scenario: a new token whose walk takes exactly three evictions whatever the LFSR picks."""
+    z = feeder(stream)
+    a, b, d, e1, e2 = stream.fresh_rows(5)
+    c = a if shared_meta_row else stream.fresh_rows(1)[0]
+
+    place_right(stream, z, e2, 20)
+    r1 = stream.find_token(left=d, right=e1)
+    r2 = stream.find_token(left=d, right=e2)
+    stream.write(0, r1, 1, 0, model.STATUS_ADDED)
+    stream.write(1, r2, 2, 1, model.STATUS_ADDED)
+    assert stream.where(r1) == (0, d, [0]) and stream.where(r2) == (0, d, [1])
+
+    q1 = stream.find_token(left=d, right=c)
+    q2 = stream.find_token(left=d, right=c)
+    stream.write(2, q1, 3, 2, model.STATUS_ADDED)
+    stream.write(3, q2, 4, 3, model.STATUS_ADDED)
+    assert stream.where(q1) == (1, c, [2]) and stream.where(q2) == (1, c, [3])
+
+    p1 = stream.find_token(left=a, right=c)
+    p2 = stream.find_token(left=a, right=c)
+    stream.write(0, p1, 5, 0, model.STATUS_ADDED)
+    stream.write(0, p2, 6, 1, model.STATUS_ADDED)
+    assert stream.where(p1) == (0, a, [0]) and stream.where(p2) == (0, a, [1])
+
+    place_right(stream, z, b, 7)
+    place_right(stream, z, b, 8)
+
+    token = stream.find_token(left=a, right=b)
+    stream.write(1, token, 9, 2, model.STATUS_ADDED)
+    assert stream.bank.last_evictions == 3
+    assert stream.where(token) in ((0, a, [0]), (0, a, [1]))
+    return [r1, r2, q1, q2, p1, p2, token]
+
+
+def ping_pong(stream, issue_last=True):
+    """Scenario: four tokens of one row pair fill both half-rows; a fifth walks 64 steps and fails."""
+    a, b = stream.fresh_rows(2)
+    tokens = [stream.find_token(left=a, right=b) for _ in range(5)]
+    for index, token in enumerate(tokens[:4]):
+        stream.write(index, token, 10 + index, index, model.STATUS_ADDED)
+    assert stream.where(tokens[0]) == (0, a, [0]) and stream.where(tokens[1]) == (1, b, [2])
+    assert stream.where(tokens[2]) == (0, a, [1]) and stream.where(tokens[3]) == (1, b, [3])
+    if issue_last:
+        stream.write(0, tokens[4], 14, 0, model.STATUS_DICTIONARY_FULL)
+        assert stream.bank.last_evictions == model.RELOCATION_STEPS
+    return tokens
+
+
+def neighbour_move(stream):
+    """Scenario: a token's third query moves the token that holds the other way of its half-row."""
+    z = feeder(stream)
+    a, b, c, d = stream.fresh_rows(4)
+    token = stream.find_token(left=a, right=b)
+    stream.write(0, token, 1, 0, model.STATUS_ADDED)
+    w1 = stream.find_token(left=d, right=c)
+    w2 = stream.find_token(left=d, right=c)
+    stream.write(1, w1, 2, 0, model.STATUS_ADDED)
+    stream.write(2, w2, 3, 0, model.STATUS_ADDED)
+    assert stream.where(w2) == (1, c, [2])
+    neighbour = stream.find_token(left=a, right=c)
+    stream.write(3, neighbour, 4, 1, model.STATUS_ADDED)
+    assert stream.where(neighbour) == (0, a, [1])
+    stream.write(0, token, 5, 1, model.STATUS_MERGED)
+    stream.write(0, token, 6, 2, model.STATUS_MERGED)
+    assert stream.where(token) == (0, a, [0, 1]) and stream.where(neighbour) == (1, c, [3])
+    assert stream.bank.last_evictions == 1
+
+    # longer: the neighbour's other half-row is full, and the walk goes on through z
+    a, b, c = stream.fresh_rows(3)
+    token = stream.find_token(left=a, right=b)
+    stream.write(1, token, 7, 0, model.STATUS_ADDED)
+    place_right(stream, z, c, 8)
+    neighbour = stream.find_token(left=a, right=c)
+    stream.write(2, neighbour, 9, 0, model.STATUS_ADDED)
+    place_right(stream, z, c, 10)
+    assert stream.where(neighbour) == (0, a, [1])
+    stream.write(1, token, 11, 3, model.STATUS_MERGED)
+    stream.write(1, token, 12, 3, model.STATUS_MERGED)
+    assert stream.where(token) == (0, a, [0, 1]) and stream.bank.last_evictions == 3
+    return [token, neighbour]
+
+
+def neighbour_stuck(stream):
+    """Scenario: the neighbour's other half-row holds one two-way token, so the walk fails and is undone."""
+    z = feeder(stream)
+    a, b, c = stream.fresh_rows(3)
+    token = stream.find_token(left=a, right=b)
+    stream.write(0, token, 1, 0, model.STATUS_ADDED)
+    blocker = place_right(stream, z, c, 2)
+    stream.write(1, blocker, 3, 0, model.STATUS_MERGED)
+    stream.write(2, blocker, 4, 0, model.STATUS_MERGED)
+    assert stream.where(blocker) == (1, c, [2, 3])
+    neighbour = stream.find_token(left=a, right=c)
+    stream.write(3, neighbour, 5, 0, model.STATUS_ADDED)
+    assert stream.where(neighbour) == (0, a, [1])
+    stream.write(0, token, 6, 0, model.STATUS_MERGED)
+    stream.write(0, token, 7, 0, model.STATUS_POSTINGS_FULL)
+    assert stream.where(token) == (0, a, [0]) and stream.where(neighbour) == (0, a, [1])
+    return [token, blocker, neighbour]
+
+
+def right_first(stream):
+    """Scenario: the left half-row is one two-way token, so a new token walks from its right half-row."""
+    z = feeder(stream)
+    a, b, e = stream.fresh_rows(3)
+    owner = stream.find_token(left=a, right=e)
+    for query in (1, 2, 3):
+        stream.write(query % LANES, owner, query, 0)
+    assert stream.where(owner) == (0, a, [0, 1])
+    s2 = place_right(stream, z, b, 5, lane=1)
+    s3 = place_right(stream, z, b, 6, lane=2)
+    assert stream.where(s2) == (1, b, [2]) and stream.where(s3) == (1, b, [3])
+
+    # distinct tokens in the other halves of both rows, so no key word pair there is equal by chance
+    r1, r2 = stream.fresh_rows(2)
+    place_right(stream, z, r2, 8)
+    x1 = stream.find_token(left=b, right=r1)
+    x2 = stream.find_token(left=b, right=r2)
+    stream.write(0, x1, 9, 0, model.STATUS_ADDED)
+    stream.write(1, x2, 10, 0, model.STATUS_ADDED)
+    assert stream.where(x1) == (0, b, [0]) and stream.where(x2) == (0, b, [1])
+    y1 = place_right(stream, z, a, 11)
+    y2 = place_right(stream, z, a, 12)
+
+    token = stream.find_token(left=a, right=b)
+    stream.write(3, token, 7, 0, model.STATUS_ADDED)
+    assert stream.where(token)[:2] == (1, b) and stream.bank.last_evictions >= 1
+    return [owner, s2, s3, x1, x2, y1, y2, token]
+
+
+def look_all(stream, tokens, latency=False):
+    stream.quiet()
+    for index, token in enumerate(tokens):
+        stream.lookup(index % LANES, token, latency)
+        if latency:
+            stream.quiet()
+    stream.quiet()
+
+
+# Tests
+
+def test_bypass(stream):
+    rng = stream.rng
+    stream.lookup(0, stream.new_token(), latency=True)
+    pool = preload(stream, 12, postings=3)
+
+    # one request into an idle bank, every lane, hit and miss
+    for lane in range(LANES):
+        stream.quiet()
+        stream.lookup(lane, rng.choice(pool), latency=True)
+        stream.quiet()
+        stream.lookup(lane, stream.new_token(), latency=True)
+
+    # one lane at a request a cycle finds its queue empty every time
+    for lane in range(LANES):
+        stream.quiet()
+        stream.phase(PHASE_STREAM | PHASE_BOUND)
+        for _ in range(24):
+            stream.lookup(lane, rng.choice(pool + [stream.new_token()]), latency=True)
+        stream.quiet()
+        stream.phase()
+
+    # a request a cycle, rotating over the lanes
+    stream.phase(PHASE_STREAM | PHASE_BOUND)
+    for index in range(32):
+        stream.lookup(index % LANES, rng.choice(pool), latency=True)
+    stream.quiet()
+    stream.phase()
+
+    # several lanes in one cycle into an idle bank: one bypasses, the rest queue
+    for lanes in ((0, 1), (2, 3), (1, 2, 3), (0, 1, 2, 3), (3, 0)):
+        stream.quiet()
+        stream.phase(PHASE_STREAM | PHASE_ROTATION | PHASE_BOUND, len(lanes))
+        full_groups(stream, lanes, 1, pool)
+        stream.quiet()
+        stream.phase()
+
+    # after a write and after a gap
+    stream.write(2, pool[0], 31, 3)
+    stream.lookup(1, pool[0], latency=True)
+    stream.quiet()
+    stream.idle(40)
+    stream.lookup(3, pool[1], latency=True)
+
+
+def test_full_rate(stream):
+    rng = stream.rng
+    pool = preload(stream, 40, postings=4)
+    absent = [stream.new_token() for _ in range(20)]
+    mix = pool + absent
+
+    # four lanes at full rate into one bank
+    stream.quiet()
+    stream.phase(PHASE_STREAM | PHASE_ROTATION | PHASE_BOUND, LANES)
+    full_groups(stream, range(LANES), 96, mix)
+    stream.quiet()
+    stream.phase()
+
+    # queues fill to their depth behind a long write
+    tokens = ping_pong(stream, issue_last=False)
+    stream.quiet()
+    full_groups(stream, (1, 2, 3), 2, mix)
+    stream.issue([(0, tokens[4], model.make_posting(14, 1)), (1, rng.choice(mix), None),
+                  (2, rng.choice(tokens), None), (3, rng.choice(mix), None)])
+    full_groups(stream, (1, 2, 3), 12, mix + tokens)
+    stream.quiet()
+    assert stream.last_status == model.STATUS_DICTIONARY_FULL
+    stream.quiet()
+
+    # random subsets of lanes with gaps
+    stream.phase(PHASE_BOUND)
+    for _ in range(300):
+        lanes = [lane for lane in range(LANES) if rng.random() < 0.6] or [rng.randrange(LANES)]
+        full_groups(stream, lanes, 1, mix)
+        if rng.random() < 0.1:
+            stream.idle(rng.randint(1, 6))
+    stream.quiet()
+    stream.phase()
+
+
+def test_arbitration(stream):
+    rng = stream.rng
+    pool = preload(stream, 16, postings=2)
+    pool += [stream.new_token() for _ in range(6)]
+
+    for lanes in ((0, 1, 2, 3), (0, 2), (1, 3), (1, 2, 3), (0, 1), (2, 3, 0), (3,), (2,)):
+        stream.quiet()
+        stream.phase(PHASE_STREAM | PHASE_ROTATION | PHASE_BOUND, len(lanes))
+        full_groups(stream, lanes, 40, pool)
+        stream.quiet()
+        stream.phase()
+
+    # a lane that joins a busy bank now and then is served within a round
+    for late in range(LANES):
+        busy = [lane for lane in range(LANES) if lane != late]
+        stream.quiet()
+        stream.phase(PHASE_BOUND)
+        for index in range(48):
+            lanes = busy + ([late] if index % 7 == 3 else [])
+            full_groups(stream, sorted(lanes), 1, pool)
+        stream.quiet()
+        stream.phase()
+
+
+def test_writes(stream):
+    rng = stream.rng
+    z = feeder(stream)
+    a, b, c, d = stream.fresh_rows(4)
+    lane = iter(range(10 ** 6))
+
+    def next_lane():
+        return next(lane) % LANES
+
+    token = stream.find_token(left=a, right=b)
+    stream.write(next_lane(), token, 3, 0, model.STATUS_ADDED)
+    assert stream.where(token) == (0, a, [0])
+    look_all(stream, [token], latency=True)
+    stream.write(next_lane(), token, 3, 0, model.STATUS_DUPLICATE)
+    stream.write(next_lane(), token, 3, 2, model.STATUS_MERGED)
+    stream.write(next_lane(), token, 7, 1, model.STATUS_MERGED)
+    look_all(stream, [token])
+    stream.write(next_lane(), token, 9, 3, model.STATUS_MERGED)
+    assert stream.where(token) == (0, a, [0, 1])
+    stream.write(next_lane(), token, 11, 0, model.STATUS_MERGED)
+    stream.write(next_lane(), token, 12, 0, model.STATUS_POSTINGS_FULL)
+    stream.write(next_lane(), token, 9, 0, model.STATUS_MERGED)
+    stream.write(next_lane(), token, 11, 0, model.STATUS_DUPLICATE)
+    stream.write(next_lane(), token, 7, 1, model.STATUS_DUPLICATE)
+    look_all(stream, [token], latency=True)
+
+    # a new token with its left half-row full goes right
+    right = stream.find_token(left=a, right=c)
+    stream.write(next_lane(), right, 1, 0, model.STATUS_ADDED)
+    assert stream.where(right) == (1, c, [2])
+    second = stream.find_token(left=d, right=c)
+    stream.write(next_lane(), second, 2, 1, model.STATUS_ADDED)
+    assert stream.where(second) == (0, d, [0])
+
+    # a token of both ways in the right half-row, then a token with no room and nothing movable
+    owner = stream.find_token(left=a, right=b)
+    stream.write(next_lane(), owner, 4, 0, model.STATUS_ADDED)
+    assert stream.where(owner) == (1, b, [2])
+    stream.write(next_lane(), owner, 5, 1, model.STATUS_MERGED)
+    stream.write(next_lane(), owner, 6, 2, model.STATUS_MERGED)
+    assert stream.where(owner) == (1, b, [2, 3])
+    full = stream.find_token(left=a, right=b)
+    stream.write(next_lane(), full, 8, 0, model.STATUS_DICTIONARY_FULL)
+    assert stream.bank.last_evictions == 0
+    look_all(stream, [token, right, second, owner, full], latency=True)
+
+    # shortest and longest tokens, and tokens sharing a prefix
+    short = [stream.new_token(1) for _ in range(6)]
+    long = [stream.new_token(16) for _ in range(6)]
+    stem = stream.new_token(8)
+    prefixed = [stem[:length] for length in range(1, 9)] + [stem + b"A", stem + b"B"]
+    stream.used.update(prefixed)
+    for index, item in enumerate(short + long + prefixed[::2]):
+        stream.write(next_lane(), item, index % 32, index % 4)
+    look_all(stream, short + long + prefixed)
+
+    # every query value and every position bit
+    spread = [stream.new_token() for _ in range(9)]
+    for query in range(model.QUERIES):
+        stream.write(next_lane(), spread[query // 4], query, query % 4)
+        stream.write(next_lane(), spread[query // 4], query, (query + 1) % 4)
+    for position in range(4):
+        stream.write(next_lane(), spread[8], 17, position)
+    look_all(stream, spread)
+
+    # clear on each lane, then the old tokens are gone
+    stream.clear(3, token)
+    look_all(stream, [token, right, owner, short[0], long[0]] + spread, latency=True)
+    stream.write(next_lane(), token, 3, 0, model.STATUS_ADDED)
+    stream.clear(1, b"", 5)
+    stream.clear(2, long[1])
+    stream.clear(0)
+    look_all(stream, [token, long[1]], latency=True)
+    stream.write(next_lane(), token, 3, 1, model.STATUS_ADDED)
+    look_all(stream, [token])
+    assert all(stream.statuses.get(status) for status in range(1, 7)), stream.statuses
+
+
+def test_relocation(stream):
+    chain = chain_walk(stream)
+    look_all(stream, chain)
+    shared = chain_walk(stream, shared_meta_row=True)
+    look_all(stream, shared)
+
+    stuck = ping_pong(stream)
+    look_all(stream, stuck, latency=True)
+
+    moved = neighbour_move(stream)
+    look_all(stream, moved)
+    blocked = neighbour_stuck(stream)
+    look_all(stream, blocked)
+    first = right_first(stream)
+    look_all(stream, first)
+
+    # the LFSR has moved on by every step, failed walks included
+    again = chain_walk(stream)
+    look_all(stream, chain + shared + stuck + moved + blocked + first + again)
+
+
+def test_serialize(stream):
+    rng = stream.rng
+    pool = preload(stream, 24, postings=2)
+
+    # lookups in flight on other lanes while a write waits for the pipeline and runs alone
+    for round_index in range(6):
+        target = stream.new_token() if round_index % 2 == 0 else rng.choice(pool)
+        watch = [target] + rng.sample(pool, 3)
+        write_lane = round_index % LANES
+        others = [lane for lane in range(LANES) if lane != write_lane]
+        stream.quiet()
+        full_groups(stream, others, 3, watch)
+        group = [(lane, rng.choice(watch), None) for lane in others]
+        group.append((write_lane, target, model.make_posting(rng.randrange(32), 1 << rng.randrange(4))))
+        stream.issue(sorted(group, key=lambda item: item[0]))
+        full_groups(stream, others, 6, watch)
+        stream.issue([(write_lane, target, None)] + [(lane, target, None) for lane in others[:1]])
+        full_groups(stream, range(LANES), 4, watch)
+        stream.quiet()
+
+    # a successful walk moves tokens that other lanes are looking up
+    chain = chain_walk(stream)
+    stream.quiet()
+    z = feeder(stream)
+    a, b, c1, c2 = stream.fresh_rows(4)
+    p1 = stream.find_token(left=a, right=c1)
+    p2 = stream.find_token(left=a, right=c2)
+    pre = [place_right(stream, z, c1, 1), place_right(stream, z, c2, 3)]
+    stream.write(0, p1, 2, 0, model.STATUS_ADDED)
+    stream.write(1, p2, 4, 0, model.STATUS_ADDED)
+    place_right(stream, z, b, 5)
+    place_right(stream, z, b, 6)
+    assert stream.where(p1) == (0, a, [0]) and stream.where(p2) == (0, a, [1])
+    newcomer = stream.find_token(left=a, right=b)
+    watch = [p1, p2, newcomer] + chain[:2]
+    stream.quiet()
+    full_groups(stream, (1, 2, 3), 5, watch)
+    stream.issue([(0, newcomer, model.make_posting(8, 1)), (1, p1, None), (2, p2, None), (3, newcomer, None)])
+    full_groups(stream, (1, 2, 3), 10, watch)
+    stream.quiet()
+    assert stream.last_status == model.STATUS_ADDED
+
+    # a failing walk holds every other lane until it is undone
+    stuck = ping_pong(stream, issue_last=False)
+    stream.quiet()
+    full_groups(stream, (0, 1, 3), 3, stuck + pool)
+    stream.issue([(0, stuck[0], None), (1, stuck[1], None), (2, stuck[4], model.make_posting(20, 4)),
+                  (3, stuck[3], None)])
+    full_groups(stream, (0, 1, 3), 12, stuck + pool)
+    stream.quiet()
+    assert stream.last_status == model.STATUS_DICTIONARY_FULL
+
+    # several writes queued on one lane behind and between its own lookups
+    stream.quiet()
+    for _ in range(4):
+        token = stream.new_token()
+        stream.lookup(0, token)
+        stream.issue([(0, token, model.make_posting(rng.randrange(32), 1 << rng.randrange(4)))])
+        stream.lookup(0, token)
+        stream.issue([(0, rng.choice(pool), model.make_posting(rng.randrange(32), 1 << rng.randrange(4)))])
+    stream.quiet()
+    look_all(stream, pool + pre)
+
+
+def test_load(stream):
+    """About 73% of the ways: the share of 6,000 needles that falls to one of eight banks."""
+    rng = stream.rng
+    tokens = [stream.new_token() for _ in range(750)]
+    outcomes = {}
+    walks = [0, 0]
+    for token in tokens:
+        status = stream.write(0, token, rng.randrange(32), rng.randrange(4))
+        outcomes[status] = outcomes.get(status, 0) + 1
+        walks[0] += stream.bank.last_evictions > 0
+
+    # second and third queries on stored tokens; a third moves a neighbour when its half-row is full
+    for token in rng.sample(tokens, 100):
+        for query in rng.sample(range(model.QUERIES), 2):
+            status = stream.write(rng.randrange(LANES), token, query, rng.randrange(4))
+            outcomes[status] = outcomes.get(status, 0) + 1
+            walks[1] += stream.bank.last_evictions > 0
+    absent = [stream.new_token() for _ in range(250)]
+    everything = tokens + absent
+    rng.shuffle(everything)
+    stream.quiet()
+    stream.phase(PHASE_STREAM | PHASE_BOUND)
+    for start in range(0, len(everything), LANES):
+        stream.issue([(lane, token, None) for lane, token in enumerate(everything[start:start + LANES])])
+    stream.quiet()
+    stream.phase()
+    stored = sum(1 for token in tokens if stream.where(token))
+    print(f"  load: {stored} of {len(tokens)} tokens stored, outcomes {outcomes}, "
+          f"{stream.bank.valid_ways()} ways valid, walks {walks[0]} while loading and {walks[1]} for later queries")
+
+
+def test_clear(stream):
+    chain = chain_walk(stream)
+    look_all(stream, chain)
+    stuck = ping_pong(stream)
+    again = chain_walk(stream)
+    pool = preload(stream, 20, postings=2)
+    stream.clear(1, pool[0], 9)
+    stream.quiet()
+    stream.phase(PHASE_STREAM | PHASE_BOUND)
+    full_groups(stream, range(LANES), 16, chain + stuck + again + pool)
+    stream.quiet()
+    stream.phase()
+
+    # the LFSR starts again from its seed after a clear
+    stream.free_rows = list(range(model.ROWS))
+    stream.rng.shuffle(stream.free_rows)
+    first = chain_walk(stream)
+    look_all(stream, first)
+    stream.clear(3)
+    stream.clear(0)
+    stream.clear(2, b"q", 31)
+    look_all(stream, first, latency=True)
+    preload(stream, 8)
+
+
+def test_reset(stream):
+    rng = stream.rng
+    pool = preload(stream, 12, postings=2)
+
+    # alone, then a lookup in the first cycle after bank_ready
+    stream.reset()
+    stream.lookup(2, pool[0], latency=True)
+    look_all(stream, pool)
+
+    # in mid-traffic, with every queue full
+    pool = preload(stream, 12, postings=2)
+    stream.quiet()
+    full_groups(stream, range(LANES), 12, pool)
+    stream.reset()
+    stream.lookup(0, pool[1], latency=True)
+    stream.quiet()
+    stream.phase(PHASE_STREAM | PHASE_ROTATION | PHASE_BOUND, LANES)
+    full_groups(stream, range(LANES), 24, pool)
+    stream.quiet()
+    stream.phase()
+
+    # during a failing walk, then the LFSR starts from its seed
+    stuck = ping_pong(stream, issue_last=False)
+    stream.quiet()
+    stream.issue([(1, stuck[4], model.make_posting(3, 2))])
+    stream.idle(30)
+    stream.reset()
+    stream.lookup(3, stuck[0], latency=True)
+    chain = chain_walk(stream)
+    look_all(stream, chain + stuck)
+
+    # during a clear request's sweep, and during the sweep after a reset
+    stream.quiet()
+    stream.issue([(2, b"", 0)])
+    stream.idle(100)
+    stream.reset()
+    stream.idle(120)
+    stream.reset()
+    stream.lookup(1, chain[0], latency=True)
+
+    # two resets one cycle apart, and a write queued behind lookups
+    stream.quiet()
+    stream.reset()
+    stream.reset()
+    pool = preload(stream, 6)
+    stream.quiet()
+    full_groups(stream, (1, 2, 3), 4, pool)
+    stream.issue([(0, stream.new_token(), model.make_posting(1, 1))])
+    stream.reset()
+    stream.issue([(lane, pool[lane], None) for lane in range(LANES)])
+    look_all(stream, pool)
+
+
+def test_random(stream):
+    rng = stream.rng
+    pool = [stream.new_token() for _ in range(40)]
+    for _ in range(140):
+        kind = rng.random()
+        if kind < 0.45:
+            # burst of lookups on random lanes
+            stream.quiet()
+            for _ in range(rng.randint(1, 30)):
+                lanes = [lane for lane in range(LANES) if rng.random() < 0.5] or [rng.randrange(LANES)]
+                full_groups(stream, lanes, 1, pool)
+                if rng.random() < 0.15:
+                    stream.idle(rng.randint(1, 8))
+        elif kind < 0.85:
+            # needle writes, some with lookups in flight on the other lanes
+            for _ in range(rng.randint(1, 6)):
+                token = rng.choice(pool)
+                posting = model.make_posting(rng.randrange(32), 1 << rng.randrange(4))
+                write_lane = rng.randrange(LANES)
+                stream.quiet()
+                if rng.random() < 0.5:
+                    others = [lane for lane in range(LANES) if lane != write_lane]
+                    full_groups(stream, others, rng.randint(0, 4), pool)
+                    stream.issue([(write_lane, token, posting)])
+                    full_groups(stream, others, rng.randint(0, 6), [token] + pool)
+                else:
+                    stream.issue([(write_lane, token, posting)])
+        elif kind < 0.97:
+            stream.quiet()
+            stream.idle(rng.randint(1, 20))
+        elif kind < 0.99:
+            stream.clear(rng.randrange(LANES), rng.choice(pool), rng.randrange(32))
+        else:
+            stream.quiet()
+            stream.reset()
+    look_all(stream, pool)
+
+
+TESTS = {
+    "bypass": test_bypass,
+    "full_rate": test_full_rate,
+    "arbitration": test_arbitration,
+    "writes": test_writes,
+    "relocation": test_relocation,
+    "serialize": test_serialize,
+    "load": test_load,
+    "clear": test_clear,
+    "reset": test_reset,
+    "random": test_random,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("tests", nargs="*", default=sorted(TESTS))
+    parser.add_argument("--out", default=CASES)
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+
+    os.makedirs(arguments.out, exist_ok=True)
+    for index, name in enumerate(arguments.tests):
+        stream = Stream(name, arguments.seed * 1000 + sorted(TESTS).index(name))
+        TESTS[name](stream)
+        path = stream.save(arguments.out)
+        writes = sum(stream.statuses.values())
+        print(f"{os.path.relpath(path, ROOT)}: {len(stream.commands)} commands, "
+              f"{stream.requests} requests, {writes} writes, outcomes {dict(sorted(stream.statuses.items()))}")
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,881 @@
+#!/usr/bin/env python3
+"""Generate the top-level testbench's vectors, tests/cases/top_*.hex, from the reference model.
+
+Every file is generated; edit this script and run it again instead of editing a file:
+
+    python3 model/gen_top_cases.py            # every run
+    python3 model/gen_top_cases.py records    # some runs
+
+A line is 40 hex digits (160 bits): kind in 159:152, flags in 151:144, keep or
+extra operands in 143:128 and data in 127:0. The bench reads it with $readmemh.
+
+    kind  line     operands
+    0x0f  header   31:0 lines in the file, 63:32 expected words, 95:64 magic 0x54534531
+    0x01  beat     flags bit 0 tuser, bit 1 tlast, bit 2 latency probe; 143:128 tkeep; 127:0 tdata
+    0x09  needle   the two beats of OP_NEEDLE: flags bit 0 and 1 tlast of each beat;
+                   143:136 query, 135:133 position, 132:128 length, 127:0 key
+    0x02  expect   flags bit 0 tuser, bit 1 tlast, bit 2 latency probe; 63:0 tdata
+    0x03  idle     31:0 cycles with s_axis_tvalid low
+    0x04  sync     wait for every expected word so far, then 31:0 more cycles
+    0x05  reset    31:0 cycles of rst_n low; flags bit 0 offer a status beat during reset,
+                   bit 1 drop the expected words still missing (reset in mid-traffic)
+    0x06  mode     7:0 percent of cycles with a beat offered, 15:8 percent with m_axis_tready high
+    0x07  hold     m_axis_tready low for 31:0 cycles from now
+    0x08  mark     7:0 1 workload start, 2 workload end, 3 full-rate start, 4 full-rate end;
+                   47:16 cycles allowed over one a beat at a full-rate end
+    0x00  end
+"""
+
+import os
+import random
+import sys
+
+MODEL_DIR = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(MODEL_DIR)
+sys.path.insert(0, MODEL_DIR)
+
+import tse_model as model  # noqa: E402
+
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+
+LINE_END = 0x00
+LINE_BEAT = 0x01
+LINE_EXPECT = 0x02
+LINE_IDLE = 0x03
+LINE_SYNC = 0x04
+LINE_RESET = 0x05
+LINE_MODE = 0x06
+LINE_HOLD = 0x07
+LINE_MARK = 0x08
+LINE_NEEDLE = 0x09
+LINE_HEADER = 0x0F
+
+MARK_WORKLOAD_START = 1
+MARK_WORKLOAD_END = 2
+MARK_RATE_START = 3
+MARK_RATE_END = 4
+
+VECTOR_MAGIC = 0x54534531
+PROGRAM_LINES = 65536
+EXPECTED_WORDS = 32768
+RESET_CYCLES = 16
+FULL_RATE_SLACK = 2
+
+LETTERS = b"abcdefghijklmnopqrstuvwxyz"
+WORD_BYTES = LETTERS + b"0123456789_.-"
+
+
+# Vector file
+
+class Vectors:
+    """One run's vector lines, with the model's expected words placed after the beats that cause them."""
+
+    def __init__(self, name):
+        self.name = name
+        self.lines = []
+        self.engine = model.Engine()
+        self.expected = 0
+        self.pending_key = False
+
+    def _line(self, kind, flags=0, keep=0, data=0):
+        self.lines.append(kind << 152 | flags << 144 | keep << 128 | data)
+
+    def send(self, beats, probe=False):
+        """Offer beats in order; return the words the model expects from them."""
+        beats = list(beats)
+        index = 0
+        while index < len(beats):
+            tdata, tkeep, tlast, tuser = beats[index]
+            if tuser and not self.pending_key and self._needle_pair(beats, index):
+                key_beat = beats[index + 1]
+                header = tdata.to_bytes(16, "little")
+                extra = header[1] << 8 | header[2] << 5 | header[3]
+                flags = int(tlast) | int(key_beat[2]) << 1
+                self._line(LINE_NEEDLE, flags, extra, key_beat[0])
+                index += 2
+                continue
+            if tuser:
+                if self.pending_key:
+                    self.pending_key = False
+                elif tdata & 0xFF == model.OP_NEEDLE:
+                    self.pending_key = True
+            flags = int(tuser) | int(tlast) << 1 | int(probe) << 2
+            self._line(LINE_BEAT, flags, tkeep, tdata)
+            index += 1
+
+        words = self.engine.run(beats)
+        for tuser, tdata in words:
+            self._line(LINE_EXPECT, int(tuser) | 1 << 1 | int(probe) << 2, 0, tdata)
+            self.expected += 1
+        return words
+
+    @staticmethod
+    def _needle_pair(beats, index):
+        if index + 1 >= len(beats):
+            return False
+        tdata, tkeep, _, _ = beats[index]
+        key_data, key_keep, _, key_user = beats[index + 1]
+        header = tdata.to_bytes(16, "little")
+        return (header[0] == model.OP_NEEDLE and tkeep == 0xFFFF and key_user and key_keep == 0xFFFF
+                and not any(header[4:]) and header[1] < 256 and header[2] < 8 and 1 <= header[3] <= 16)
+
+    def text(self, data, last=False, probe=False):
+        return self.send(model.log_beats(data, last), probe)
+
+    def config(self, *commands):
+        return self.send(model.cfg_packet(*commands))
+
+    def idle(self, cycles):
+        self._line(LINE_IDLE, data=cycles)
+
+    def sync(self, cycles=0):
+        self._line(LINE_SYNC, data=cycles)
+
+    def reset(self, poison=True, cut=False, length=RESET_CYCLES):
+        if not cut:
+            self.sync()
+        self._line(LINE_RESET, int(poison) | int(cut) << 1, 0, length)
+        self.engine.reset()
+        self.pending_key = False
+
+    def mode(self, offer_percent=100, ready_percent=100):
+        self._line(LINE_MODE, data=offer_percent | ready_percent << 8)
+
+    def hold(self, cycles):
+        self._line(LINE_HOLD, data=cycles)
+
+    def mark(self, mark, slack=0):
+        self._line(LINE_MARK, data=mark | slack << 16)
+
+    def full_rate(self, beats):
+        """Stream beats that the specification lets through at one a cycle, and check the rate."""
+        self.sync(20)
+        self.mark(MARK_RATE_START)
+        words = self.send(beats)
+        self.mark(MARK_RATE_END, FULL_RATE_SLACK)
+        return words
+
+    def write(self):
+        self._line(LINE_END)
+        total = len(self.lines) + 1
+        if total > PROGRAM_LINES or self.expected > EXPECTED_WORDS:
+            raise ValueError(f"{self.name}: {total} lines and {self.expected} words exceed the bench's arrays")
+        header = LINE_HEADER << 152 | VECTOR_MAGIC << 64 | self.expected << 32 | total
+        path = os.path.join(CASES_DIR, f"top_{self.name}.hex")
+        with open(path, "w", encoding="ascii") as handle:
+            handle.write(f"// Generated by model/gen_top_cases.py from the reference model; do not edit.\n")
+            handle.write(f"{header:040x}\n")
+            for line in self.lines:
+                handle.write(f"{line:040x}\n")
+        return total
+
+
+# Beats and tokens
+
+def beat(data, keep_bytes=None, last=False, junk=b""):
+    """One log beat of up to 16 bytes; bytes above keep_bytes are filled with junk that must be ignored."""
+    data = bytes(data)
+    if len(data) > 16:
+        raise ValueError("beat longer than 16 bytes")
+    if keep_bytes is None:
+        keep_bytes = len(data)
+    payload = (data[:keep_bytes] + junk)[:16].ljust(16, b"\0")
+    return (int.from_bytes(payload, "little"), (1 << keep_bytes) - 1, bool(last), False)
+
+
+def split_beats(data, last=False):
+    """Full 16-byte beats of a byte string whose length is a multiple of 16."""
+    if len(data) % 16:
+        raise ValueError("not a whole number of beats")
+    beats = [beat(data[start:start + 16]) for start in range(0, len(data), 16)]
+    if last:
+        tdata, tkeep, _, tuser = beats[-1]
+        beats[-1] = (tdata, tkeep, True, tuser)
+    return beats
+
+
+def bank_of(token):
+    return model.hash_bank(token, len(token))
+
+
+def random_token(rng, low, high, alphabet=LETTERS):
+    return bytes(rng.choice(alphabet) for _ in range(rng.randint(low, high)))
+
+
+def token_in_bank(rng, bank, low=3, high=8, avoid=()):
+    while True:
+        token = random_token(rng, low, high)
+        if bank_of(token) == bank and token not in avoid:
+            return token
+
+
+def needles(query, phrase):
+    return model.phrase_needles(query, phrase)
+
+
+def enable(query, phrase):
+    """Commands that enable a query and load its phrase."""
+    return [model.cfg_query(query, len(phrase), True), needles(query, phrase)]
+
+
+def status_fields(word):
+    tuser, tdata = word
+    assert tuser
+    return tdata >> 28 & 15, tdata >> 24 & 15, tdata >> 12 & 0xFFF, tdata & 0xFFF
+
+
+# Runs
+
+def case_latency():
+    vectors = Vectors("latency")
+    rng = random.Random(11)
+    probes = [token_in_bank(rng, bank, 3, 3) for bank in range(8)]
+    commands = []
+    for bank, token in enumerate(probes):
+        commands += enable(bank, [token])
+    vectors.config(*commands)
+
+    for order, last in ((range(8), False), (reversed(range(8)), True)):
+        for bank in order:
+            vectors.sync()
+            vectors.idle(24)
+            words = vectors.send([beat(probes[bank] + b"\n", last=last)], probe=True)
+            assert words == [model.record_word(vectors.engine.record_number - 1, 1 << bank)]
+    return vectors
+
+
+def case_records():
+    vectors = Vectors("records")
+    rng = random.Random(21)
+
+    # A lone tlast right after reset adds no record.
+    vectors.send([beat(b"", last=True)])
+    assert vectors.engine.record_number == 0
+
+    hits = [token_in_bank(rng, bank, 2, 2) for bank in range(8)]
+    misses = [token_in_bank(rng, bank, 2, 2, avoid=hits) for bank in range(8)]
+    commands = []
+    for query, token in enumerate(hits):
+        commands += enable(query, [token])
+    vectors.config(*commands)
+
+    # Two to four record ends a beat at full rate, at most one matching record a beat
+    beats = []
+    for index in range(240):
+        banks = rng.sample(range(8), 4)
+        ends = rng.randint(2, 4)
+        matching = rng.choice(list(range(ends)) + [None])
+        parts = []
+        for slot in range(4):
+            token = hits[banks[slot]] if slot == matching else misses[banks[slot]]
+            parts.append(token + (b"\n" if slot < ends else b" "))
+        if index % 7 == 3:
+            parts[1] = parts[1][:-1] + b"\n\n"
+        data = b"".join(parts)[:16].ljust(16, b" ")
+        beats.append(beat(data))
+    vectors.full_rate(beats)
+    vectors.sync()
+
+    # Four matching records in one group
+    vectors.text(hits[0] + b"\n" + hits[1] + b"\n" + hits[2] + b"\n" + hits[3] + b"\n    ")
+    vectors.text(b"\n".join(hits[4:8]) + b"\n\n\n\n\n")
+
+    # Empty records
+    vectors.text(hits[0] + b"\n\n" + hits[1] + b"\n\n\n" + hits[2] + b"\n")
+    vectors.text(b"\n\n\n\n\n\n\n\n\n\n\n\n\n\n\n\n")
+    vectors.text(hits[3] + b"\n")
+
+    # A record end at a beat's first byte, after a token and after a space
+    vectors.send([beat(b"xxxxxxxxxxxxx " + hits[4]), beat(b"\n" + hits[5] + b" " + hits[6] + b" ")])
+    vectors.send([beat(b"\n" + hits[7] + b"         ")])
+    vectors.send([beat(b"yyyyyyyyyy " + hits[0] + b"\r"), beat(b"\n")])
+
+    # CR LF across a beat edge, and a full beat of them
+    vectors.send([beat(b"zzzzzzzzzzz " + hits[1] + b"\r"), beat(b"\n" + hits[2] + b"\r\n" + hits[3] + b"\r")])
+    vectors.send([beat(b"\n" + b"\r\n" * 7 + b"\r"), beat(b"\n" + hits[4] + b"\n")])
+
+    # tlast after a newline, tlast without one, and tlast on an empty beat
+    vectors.send([beat(hits[5] + b"\n", last=True)])
+    vectors.send([beat(hits[6], last=True)])
+    vectors.send([beat(b"", last=True), beat(hits[6] + b"\n")])
+    vectors.send([beat(hits[7] + b" ", last=True)])
+    vectors.send([beat(hits[0] + b"\n"), beat(b"", last=True)])
+    vectors.send([beat(hits[1] + b" " + hits[2]), beat(b"", last=True)])
+    vectors.send([beat(hits[3] + b"\n" + hits[4] + b"\n", last=True), beat(hits[5] + b"\n")])
+
+    # tlast in the middle of a token splits it
+    split = hits[6] + hits[7]
+    vectors.send([beat(split[:1], last=True), beat(split[1:] + b"\n")])
+
+    # A long record that matches only at its end
+    filler = b" ".join(misses * 4) + b" "
+    vectors.text(filler + hits[2] + b"\n")
+
+    # Records of every length from 1 to 40 bytes, back to back
+    data = b""
+    for length in range(41):
+        if length >= 3:
+            data += b"w" * (length - 3) + b" " + hits[length % 8] + b"\n"
+        else:
+            data += b"w" * length + b"\n"
+    vectors.text(data, last=True)
+
+    vectors.config(model.cfg_status())
+    return vectors
+
+
+def case_tokens():
+    vectors = Vectors("tokens")
+    rng = random.Random(31)
+    letters = [bytes([byte]) for byte in b"abcdefgh"]
+    sixteen = b"sixteen_bytes_ok"
+    seventeen_prefix = b"seventeen_bytesx"
+    assert len(sixteen) == 16 and len(seventeen_prefix) == 16
+    three_beats = b"crossing3"
+
+    commands = []
+    for query in range(8):
+        commands += enable(query, [letters[query]])
+    commands += enable(8, [b"c", b"d", b"e", b"f"])
+    commands += enable(9, [b"e", b"f", b"g", b"h"])
+    commands += enable(10, [sixteen])
+    commands += enable(11, [seventeen_prefix])
+    commands += enable(12, [b"x", b"y", b"z"])
+    commands += enable(13, [three_beats])
+    commands += enable(14, [b"alpha", b"beta"])
+    vectors.config(*commands)
+
+    # Beats with 5 to 8 tokens
+    for count in range(5, 9):
+        vectors.send([beat(b" ".join(letters[:count]) + b"\n")])
+    vectors.send([beat(b"a b c d e f g h ")])
+    vectors.send([beat(b"h g f e d c b a ")])
+    vectors.send([beat(b"\n"), beat(b"a\nb c d e\nf g h")])
+    vectors.send([beat(b"\n")])
+    for _ in range(40):
+        count = rng.randint(5, 8)
+        vectors.send([beat(b" ".join(rng.choice(letters) for _ in range(count)).ljust(15) + b"\n")])
+    vectors.send([beat(b"abcd efgh abcd e"), beat(b"\n")])
+
+    # Tokens of 16 and 17 bytes, in one beat and across two
+    vectors.send([beat(sixteen), beat(b"\n")])
+    vectors.send([beat(b"x " + sixteen[:14]), beat(sixteen[14:] + b"\n")])
+    vectors.send([beat(seventeen_prefix), beat(b"\n")])
+    vectors.send([beat(seventeen_prefix), beat(b"y\n")])
+    vectors.send([beat(b"x " + seventeen_prefix[:14]), beat(seventeen_prefix[14:] + b"y y z\n")])
+    vectors.text(b"x y z\n")
+    vectors.text(b"x " + b"o" * 17 + b" y z\n")
+    vectors.text(b"x " + b"o" * 16 + b" y z\n")
+    vectors.text(b"x y " + b"z" * 40 + b" z\n")
+
+    # Tokens across two and three beats, with partial tkeep and junk above it
+    vectors.send([beat(b"xxxxxxxxxxxxx cr"), beat(b"ossing3", 7, junk=b"\nd\n"), beat(b"\n")])
+    vectors.send([beat(b"xxxxxxxxxxxxxx c"), beat(b"ross", 4, junk=b" a\n"), beat(b"ing3\n", 5, junk=b"b\n")])
+    vectors.send([beat(b"cro", 3, junk=b"\n"), beat(b"", 0, junk=b"e\n"), beat(b"ssi", 3), beat(b"ng3 \n")])
+    vectors.send([beat(b"c", 1), beat(b"r", 1), beat(b"o", 1), beat(b"s", 1), beat(b"sing3\n", 6)])
+    vectors.send([beat(b"alp", 3, junk=b"\n" * 13), beat(b"ha be", 5, junk=b"\n" * 11), beat(b"ta\n", 3)])
+    vectors.send([beat(b"alpha beta", 10, junk=b"\n" * 6, last=True)])
+
+    # A 17-byte token spread over three beats
+    vectors.send([beat(b"      seventeen_"), beat(b"bytes", 5), beat(b"xy\n")])
+    vectors.send([beat(b"      seventeen_"), beat(b"bytes", 5), beat(b"x\n")])
+
+    # Every delimiter byte, then a new set and record end
+    vectors.text(b"alpha\tbeta\n alpha\rbeta\nalpha\x00beta\n")
+    vectors.config(model.cfg_delimiters(b",;=:/|[]", ord("#")))
+    vectors.config(*enable(15, [b"k\nv"]), *enable(16, [b"x y"]))
+    vectors.text(b"a,b;c=d:e/f|g[h]#alpha beta#alpha,beta#k\nv#x y#")
+    vectors.text(b"a\x00b\x00c d e f\n#x y z#", last=True)
+    vectors.text(b"alpha\x00beta\n\n#\r\t#")
+    vectors.config(model.cfg_delimiters(b" \t\r", ord("\n")))
+    vectors.text(b"x y\nk\nv\nalpha beta\n")
+    vectors.config(model.cfg_delimiters(b"", ord(";")))
+    vectors.text(b"a\x00b;c\x00d;alpha beta;")
+    vectors.config(model.cfg_delimiters(b" \t\r", ord("\n")))
+
+    # Random text over the token set
+    pool = letters + [sixteen, seventeen_prefix, seventeen_prefix + b"z", three_beats, b"alpha", b"beta",
+                      b"x", b"y", b"z", b"o" * 20]
+    data = b""
+    for _ in range(300):
+        data += rng.choice(pool) + rng.choice([b" ", b" ", b"\t", b"\n", b"\r\n", b"  "])
+    vectors.text(data, last=True)
+    vectors.config(model.cfg_status())
+    return vectors
+
+
+def case_postings():
+    vectors = Vectors("postings")
+    rng = random.Random(41)
+
+    def needle_status(*commands):
+        words = vectors.config(*commands, model.cfg_status())
+        return status_fields(words[-1])
+
+    # Phrase 0 0 0: one posting with three positions
+    vectors.config(model.cfg_query(6, 3, True))
+    assert needle_status(model.cfg_needle(6, 0, b"0"))[1] == model.STATUS_ADDED
+    assert needle_status(model.cfg_needle(6, 1, b"0"))[1] == model.STATUS_MERGED
+    assert needle_status(model.cfg_needle(6, 2, b"0"))[1] == model.STATUS_MERGED
+    vectors.text(b"0 0 0\n0 0\n0 0 0 0\n0 1 0 0\n1 0 0 0 1\n0\t0\r0\n0 0\n0\n")
+
+    # A token on three and four queries, a duplicate, then a fifth query
+    seconds = [b"disk", b"network", b"timeout", b"memory", b"power"]
+    for query, second in enumerate(seconds, start=1):
+        vectors.config(model.cfg_query(query, 2, True))
+    outcomes = []
+    for query, second in enumerate(seconds[:4], start=1):
+        outcomes.append(needle_status(model.cfg_needle(query, 0, b"error"), model.cfg_needle(query, 1, second)))
+        if query == 3:
+            vectors.text(b"error disk\nerror network\nerror timeout\nerror memory\n")
+    assert [fields[2] for fields in outcomes] == [0, 0, 0, 0]
+    vectors.text(b"error disk\nerror network\nerror timeout\nerror memory\nerror power\n")
+    vectors.text(b"disk error\nerror error disk\nerror  \t timeout\n")
+
+    assert needle_status(model.cfg_needle(1, 0, b"error"))[1] == model.STATUS_DUPLICATE
+    assert needle_status(model.cfg_needle(2, 1, b"network"))[1] == model.STATUS_DUPLICATE
+    fifth = needle_status(model.cfg_needle(5, 0, b"error"), model.cfg_needle(5, 1, b"power"))
+    assert fifth[1] == model.STATUS_ADDED and fifth[2] == 1
+    fifth = needle_status(model.cfg_needle(5, 0, b"error"))
+    assert fifth[1] == model.STATUS_POSTINGS_FULL and fifth[2] == 2
+    vectors.text(b"error power\nerror disk power\nerror memory\n")
+
+    # A second position for a query the token already has
+    vectors.config(model.cfg_query(7, 4, True))
+    for position, token in enumerate([b"ab", b"cd", b"ab", b"ef"]):
+        vectors.config(model.cfg_needle(7, position, token))
+    vectors.text(b"ab cd ab ef\nab cd cd ef\nab ab cd ab ef\ncd ab ef\n")
+
+    # The third query of a token T whose half-row neighbour is another token U
+    token, filler, neighbour = relocation_tokens(rng)
+    for query in (8, 9, 10, 11):
+        vectors.config(model.cfg_query(query, 1, True))
+    bank = vectors.engine.banks[bank_of(token)]
+    assert needle_status(model.cfg_needle(8, 0, token))[1] == model.STATUS_ADDED
+    assert needle_status(model.cfg_needle(9, 0, token))[1] == model.STATUS_MERGED
+    assert needle_status(model.cfg_needle(11, 0, filler))[1] == model.STATUS_ADDED
+    assert needle_status(model.cfg_needle(11, 0, neighbour))[1] == model.STATUS_ADDED
+    left = model.hash_rows(token, len(token))[0]
+    assert bank.way_entry(left, 1) is not None and bank.way_entry(left, 1)[0] == model.key_word(neighbour)
+    vectors.text(token + b" x\n" + neighbour + b"\n" + filler + b"\n")
+    assert needle_status(model.cfg_needle(10, 0, token))[1] == model.STATUS_MERGED
+    assert bank.last_evictions == 1
+    assert bank.way_entry(left, 1)[0] == model.key_word(token)
+    vectors.text(token + b"\n" + neighbour + b"\n" + filler + b"\n" + neighbour + b" " + token + b"\n")
+    assert needle_status(model.cfg_needle(12, 0, token))[1] == model.STATUS_MERGED
+    assert needle_status(model.cfg_needle(13, 0, token))[1] == model.STATUS_POSTINGS_FULL
+    vectors.config(model.cfg_query(12, 1, True), model.cfg_query(13, 1, True))
+    vectors.text(token + b"\n")
+    return vectors
+
+
+def relocation_tokens(rng):
+    """Three tokens of one bank and left row, the last two also of one right row."""
+    places = {}
+    while True:
+        token = random_token(rng, 5, 7)
+        value = model.token_hash(token, len(token))
+        group = places.setdefault(value & 0x7FF, {})
+        rights = group.setdefault(value >> 11, [])
+        if token in rights:
+            continue
+        rights.append(token)
+        pairs = [tokens for tokens in group.values() if len(tokens) >= 2]
+        singles = [tokens[0] for right, tokens in group.items() if len(tokens) == 1]
+        if pairs and singles:
+            return singles[0], pairs[0][0], pairs[0][1]
+
+
+def case_capacity():
+    vectors = Vectors("capacity")
+    rng = random.Random(51)
+    commands = [model.cfg_query(query, 1, True) for query in range(32)]
+    vectors.config(*commands)
+
+    # 6,000 distinct needles, query i mod 32
+    tokens = []
+    seen = set()
+    while len(tokens) < 6000:
+        token = random_token(rng, 3, 16, WORD_BYTES)
+        if token not in seen:
+            seen.add(token)
+            tokens.append(token)
+    for start in range(0, len(tokens), 40):
+        chunk = [model.cfg_needle(index % 32, 0, tokens[index]) for index in range(start, start + 40)]
+        vectors.config(*chunk)
+    words = vectors.config(model.cfg_status())
+    assert status_fields(words[-1])[2] == 0, "the model stored fewer than 6,000 needles"
+    assert vectors.engine.stored_needles() == 6000
+
+    # Every needle found: 32 of them a record, one for each query
+    misses = []
+    while len(misses) < 200:
+        token = random_token(rng, 3, 16, WORD_BYTES)
+        if token not in seen:
+            misses.append(token)
+    data = b""
+    for start in range(0, len(tokens), 32):
+        record = tokens[start:start + 32] + rng.sample(misses, 3)
+        rng.shuffle(record)
+        data += b" ".join(record) + b"\n"
+    vectors.text(data)
+
+    # Shared tokens on several queries next to other tokens in the full dictionary
+    shared = [random_token(rng, 4, 10, LETTERS) for _ in range(6)]
+    commands = []
+    for index, token in enumerate(shared):
+        for query in rng.sample(range(32), 2 + index % 3):
+            commands.append(model.cfg_needle(query, 0, token))
+    commands.append(model.cfg_status())
+    vectors.config(*commands)
+    data = b""
+    for index in range(60):
+        data += rng.choice(tokens) + b" " + rng.choice(shared) + b" " + rng.choice(misses) + b"\n"
+        data += rng.choice(shared) + b"\n"
+    vectors.text(data, last=True)
+    vectors.config(model.cfg_status())
+    return vectors
+
+
+def case_barrier():
+    vectors = Vectors("barrier")
+    vectors.config(*enable(0, [b"alarm"]), *enable(1, [b"disk", b"full"]), model.cfg_query(2, 1, True))
+
+    # A query change and a status request under output back-pressure
+    vectors.hold(400)
+    for _ in range(12):
+        vectors.text(b"alarm disk full\nalarm\n")
+    vectors.config(model.cfg_query(0, 1, False), model.cfg_status())
+    vectors.text(b"alarm\ndisk full\nalarm disk full\n")
+    vectors.hold(300)
+    vectors.text(b"disk full\n" * 4)
+    vectors.config(model.cfg_status())
+    vectors.config(model.cfg_query(0, 1, True))
+    vectors.text(b"alarm\n")
+    vectors.sync()
+
+    # A configuration packet right behind a single record from idle
+    for packet in ([model.cfg_query(0, 1, False)], [model.cfg_record_number(1000)],
+                   [model.cfg_delimiters(b" \t\r", ord(";"))], [model.cfg_clear()], [model.cfg_status()]):
+        vectors.sync(30)
+        words = vectors.text(b"alarm\n")
+        assert words and not words[0][0]
+        vectors.config(*packet)
+        vectors.text(b"alarm;" if packet[0][0][0] & 0xFF == model.OP_DELIMITERS else b"alarm\n")
+        vectors.config(model.cfg_delimiters(b" \t\r", ord("\n")), *enable(0, [b"alarm"]),
+                       model.cfg_record_number(2000))
+
+    # A record in progress keeps its vectors and mask across a packet
+    vectors.sync(30)
+    vectors.text(b"alarm ")
+    vectors.config(model.cfg_query(0, 1, False))
+    vectors.text(b"\n")
+    vectors.text(b"disk ")
+    vectors.config(model.cfg_status())
+    vectors.text(b"full\n")
+    vectors.text(b"dis")
+    vectors.config(model.cfg_status())
+    vectors.text(b"k full\n")
+    vectors.text(b"ful")
+    vectors.config(model.cfg_delimiters(b" \t\rl", ord("\n")))
+    vectors.text(b"l disk fu\n")
+    vectors.config(model.cfg_delimiters(b" \t\r", ord("\n")), model.cfg_query(0, 1, True))
+
+    # A needle write right behind a lookup of the same token, and a lookup right behind a write
+    for index, token in enumerate([b"newtoken", b"second", b"third"]):
+        vectors.sync(30)
+        words = vectors.text(token + b"\n")
+        assert not words
+        vectors.config(model.cfg_needle(2, 0, token))
+        words = vectors.text(token + b"\n")
+        assert words
+    vectors.text(b"late ")
+    vectors.config(model.cfg_needle(2, 0, b"late"))
+    vectors.text(b"late\n")
+    vectors.config(model.cfg_needle(2, 0, b"fresh"))
+    vectors.text(b"fresh\n")
+
+    # Status requests among records under random back-pressure
+    vectors.mode(100, 30)
+    for index in range(40):
+        vectors.text(b"alarm\ndisk full\n" + (b"x\n" * (index % 4)))
+        if index % 3 == 0:
+            vectors.config(model.cfg_status())
+        if index % 5 == 0:
+            vectors.config(model.cfg_query(0, 1, index % 2 == 0), model.cfg_status())
+    vectors.mode()
+    return vectors
+
+
+def case_wrap():
+    vectors = Vectors("wrap")
+    vectors.config(*enable(0, [b"hit"]), *enable(1, [b"two", b"words"]))
+
+    vectors.config(model.cfg_record_number(0xFFFFFFFD))
+    vectors.text(b"hit\nmiss\nhit\nhit\n")
+    vectors.config(model.cfg_status())
+
+    # Several records and the wrap in one group
+    vectors.config(model.cfg_record_number(0xFFFFFFFE))
+    vectors.send([beat(b"hit\nhit\nhit\nhit\n")])
+    vectors.config(model.cfg_record_number(0xFFFFFFFE))
+    vectors.send([beat(b"x\nhit\nhit\n\n\n\n\nx\n")])
+
+    # The wrapping record ends at tlast, does not match, or is empty
+    vectors.config(model.cfg_record_number(0xFFFFFFFF))
+    vectors.send([beat(b"two words", last=True)])
+    vectors.config(model.cfg_record_number(0xFFFFFFFF))
+    vectors.text(b"miss\nhit\n")
+    vectors.config(model.cfg_record_number(0xFFFFFFFF))
+    vectors.text(b"\n\nhit\n")
+    vectors.config(model.cfg_record_number(0xFFFFFFF0))
+    vectors.text(b"hit\n\n" * 10 + b"two\nwords\n", last=True)
+    vectors.config(model.cfg_status())
+
+    # Across the wrap under back-pressure, with status requests
+    vectors.mode(80, 25)
+    for round_index in range(6):
+        vectors.config(model.cfg_record_number(0xFFFFFFFF - round_index))
+        vectors.text(b"hit two words\n" * 3 + b"hit\n" * (round_index % 3) + b"\n")
+        vectors.config(model.cfg_status())
+    vectors.mode()
+    return vectors
+
+
+def case_backpressure():
+    vectors = Vectors("backpressure")
+    rng = random.Random(61)
+    pool, commands = query_set(rng, 24)
+    vectors.config(*commands)
+    for offer, ready, records in ((70, 50, 300), (100, 10, 150), (30, 90, 150), (100, 50, 200), (50, 3, 60)):
+        vectors.mode(offer, ready)
+        vectors.text(random_text(rng, pool, records, match_rate=0.6))
+        if ready < 20:
+            vectors.config(model.cfg_status())
+    vectors.mode()
+    return vectors
+
+
+def query_set(rng, queries):
+    """Random phrase queries over a small token pool; returns (pool, configuration commands).
+
+    The pool ends with the phrases themselves, joined by spaces, so that random text holds whole phrases.
+    """
+    words = [random_token(rng, 1, 12) for _ in range(24)]
+    phrases = []
+    commands = []
+    for query in range(queries):
+        phrase = [rng.choice(words) for _ in range(rng.choice([1, 1, 2, 2, 3, 4]))]
+        phrases.append(b" ".join(phrase))
+        commands += enable(query, phrase)
+    return words + phrases, commands
+
+
+def random_text(rng, pool, records, match_rate=0.5):
+    data = b""
+    for _ in range(records):
+        tokens = [rng.choice(pool) if rng.random() < match_rate else random_token(rng, 1, 20)
+                  for _ in range(rng.randint(0, 6))]
+        separators = [rng.choice([b" ", b" ", b"  ", b"\t", b"\r"]) for _ in tokens]
+        data += b"".join(token + separator for token, separator in zip(tokens, separators))
+        data += rng.choice([b"\n", b"\n", b"\r\n", b"\n\n"])
+    return data
+
+
+def case_reset():
+    vectors = Vectors("reset")
+    rng = random.Random(71)
+
+    def load():
+        pool, commands = query_set(rng, 12)
+        vectors.config(*commands)
+        return pool
+
+    # The first beat is offered at the end of the bench's own reset.
+    pool = load()
+    vectors.text(random_text(rng, pool, 40, 0.7))
+
+    # Reset alone, then traffic that must match
+    vectors.reset()
+    pool = load()
+    vectors.text(random_text(rng, pool, 40, 0.7))
+
+    # Reset in mid-traffic, with words in flight
+    vectors.text(random_text(rng, pool, 20, 0.9))
+    vectors.reset(cut=True)
+    vectors.text(b"a b c\n")
+    pool = load()
+    vectors.text(random_text(rng, pool, 40, 0.7))
+
+    # Reset with records held by m_axis_tready
+    vectors.hold(200)
+    vectors.text(random_text(rng, pool, 30, 0.9))
+    vectors.reset(cut=True)
+    pool = load()
+    vectors.text(random_text(rng, pool, 20, 0.7))
+
+    # Reset during the clear sweep of a reset, and of OP_CLEAR
+    vectors.reset()
+    vectors.idle(100)
+    vectors.reset()
+    pool = load()
+    vectors.text(random_text(rng, pool, 20, 0.7))
+    vectors.config(model.cfg_clear())
+    vectors.idle(50)
+    vectors.reset()
+    pool = load()
+    vectors.text(random_text(rng, pool, 20, 0.7))
+
+    # Reset from a random start: random traffic and commands first
+    for _ in range(3):
+        vectors.mode(rng.randint(40, 100), rng.randint(20, 100))
+        for _ in range(8):
+            vectors.send(random_beats(rng, pool, 12))
+            vectors.config(*random_commands(rng, pool, 3))
+        vectors.reset(cut=True, poison=rng.random() < 0.5)
+        vectors.mode()
+        pool = load()
+        vectors.text(random_text(rng, pool, 30, 0.7))
+        vectors.config(model.cfg_status())
+    return vectors
+
+
+def random_beats(rng, pool, count):
+    """Beats of random text with random tkeep and tlast; bytes above tkeep are random too."""
+    beats = []
+    alphabet = b"abcdefghij \t\r\n\n\x00"
+    for _ in range(count):
+        if rng.random() < 0.5:
+            data = b" ".join(rng.choice(pool) for _ in range(3))[:16]
+        else:
+            data = bytes(rng.choice(alphabet) for _ in range(16))
+        keep = rng.choice([16, 16, 16, rng.randint(0, 16)])
+        junk = bytes(rng.randrange(256) for _ in range(16))
+        beats.append(beat(data, min(keep, len(data)), last=rng.random() < 0.1, junk=junk))
+    return beats
+
+
+def random_commands(rng, pool, count):
+    commands = []
+    for _ in range(count):
+        choice = rng.randrange(7)
+        if choice == 0:
+            commands.append(model.cfg_query(rng.randrange(32), rng.randint(1, 4), rng.random() < 0.7))
+        elif choice in (1, 2):
+            token = rng.choice(pool).split()[0][:16]
+            commands.append(model.cfg_needle(rng.randrange(32), rng.randrange(4), token))
+        elif choice == 3:
+            commands.append(model.cfg_status())
+        elif choice == 4:
+            commands.append(model.cfg_record_number(rng.choice([rng.randrange(1 << 32), 0xFFFFFFFE])))
+        elif choice == 5:
+            delimiters = bytes(rng.choice(b" \t\r,;:=") for _ in range(rng.randint(0, 8)))
+            commands.append(model.cfg_delimiters(delimiters, rng.choice(b"\n\n\n;")))
+        else:
+            commands.append(model.cfg_clear() if rng.random() < 0.3 else model.cfg_status())
+    return commands
+
+
+def case_reload():
+    vectors = Vectors("reload")
+    phrases = {0: [b"disk", b"full"], 1: [b"alpha"], 2: [b"beta", b"gamma"], 3: [b"full"]}
+    commands = []
+    for query, phrase in phrases.items():
+        commands += enable(query, phrase)
+    vectors.config(*commands)
+    stream = b"disk full\nalpha\nbeta gamma\nfan fail\ndisk full alpha\n"
+    vectors.text(stream)
+
+    # A clear with the stream right behind it: nothing matches until the reload
+    vectors.config(model.cfg_clear())
+    words = vectors.text(stream)
+    assert not words
+    vectors.config(model.cfg_status())
+
+    # Query 0 replaced in mid-record: clear, new phrase, the other queries reloaded
+    phrases[0] = [b"fan", b"fail"]
+    commands = [model.cfg_query(0, 2, True), needles(0, phrases[0])]
+    for query in (1, 2, 3):
+        commands.append(needles(query, phrases[query]))
+    vectors.config(*commands)
+    vectors.text(stream)
+    vectors.text(b"disk ")
+    vectors.config(model.cfg_clear(), model.cfg_query(0, 2, True), needles(0, [b"disk", b"full"]),
+                   needles(1, phrases[1]), model.cfg_status())
+    vectors.text(b"full\n" + stream)
+
+    for round_index in range(4):
+        old = phrases[0]
+        phrases[0] = [b"new%d" % round_index, b"phrase"]
+        commands = [model.cfg_clear(), needles(0, phrases[0])]
+        for query in (1, 2, 3):
+            commands.append(needles(query, phrases[query]))
+        commands.append(model.cfg_status())
+        vectors.config(*commands)
+        first = vectors.engine.record_number
+        words = vectors.text(b" ".join(old) + b"\n" + b" ".join(phrases[0]) + b"\n" + stream)
+        assert not any(word[1] >> 32 == first and word[1] & 1 for word in words if not word[0])
+        assert any(word[1] >> 32 == first + 1 and word[1] & 1 for word in words if not word[0])
+    return vectors
+
+
+def case_random():
+    vectors = Vectors("random")
+    rng = random.Random(81)
+    pool, commands = query_set(rng, 32)
+    vectors.config(*commands)
+    for _ in range(60):
+        vectors.mode(rng.choice([100, 100, 80, 50]), rng.choice([100, 100, 70, 40, 10]))
+        if rng.random() < 0.6:
+            vectors.text(random_text(rng, pool, rng.randint(2, 15), 0.6), last=rng.random() < 0.3)
+        else:
+            vectors.send(random_beats(rng, pool, rng.randint(2, 20)))
+        if rng.random() < 0.5:
+            vectors.config(*random_commands(rng, pool, rng.randint(1, 4)))
+        if rng.random() < 0.2:
+            vectors.config(model.cfg_delimiters(b" \t\r", ord("\n")), *commands)
+    vectors.mode()
+    vectors.config(model.cfg_status())
+    return vectors
+
+
+def case_workload():
+    import workload
+
+    vectors = Vectors("workload")
+    setup, stream = workload.vectors()
+    vectors.send(setup)
+    vectors.sync(20)
+    vectors.mark(MARK_WORKLOAD_START)
+    vectors.send(stream)
+    vectors.mark(MARK_WORKLOAD_END)
+    vectors.config(model.cfg_status())
+    return vectors
+
+
+CASES = {
+    "workload": case_workload,
+    "latency": case_latency,
+    "capacity": case_capacity,
+    "records": case_records,
+    "postings": case_postings,
+    "barrier": case_barrier,
+    "wrap": case_wrap,
+    "tokens": case_tokens,
+    "backpressure": case_backpressure,
+    "reset": case_reset,
+    "reload": case_reload,
+    "random": case_random,
+}
+
+
+def main(names):
+    os.makedirs(CASES_DIR, exist_ok=True)
+    for name in names or CASES:
+        vectors = CASES[name]()
+        lines = vectors.write()
+        print(f"top_{name}.hex: {lines} lines, {vectors.expected} expected words")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])

@@ -1,0 +1,147 @@
+// Output queue and m_axis register slice.
+// Words from the sequencer enter a short queue, or go straight to the output register when the
+// queue is empty. Status words get their counter fields as they enter the output register, and a
+// record word marked wrap_after is followed by a wrap status word made here.
+module tse_axis_out
+  import tse_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        output_enable,
+
+  // Words from the sequencer
+  input  logic        word_valid,
+  output logic        word_ready,
+  input  logic        word_user,
+  input  logic [63:0] word_data,
+  input  logic        word_wrap_after,
+
+  // Last needle outcome, failed needles and parity errors
+  input  logic [27:0] status_fields,
+
+  output logic [63:0] m_axis_tdata,
+  output logic        m_axis_tuser,
+  output logic        m_axis_tlast,
+  output logic        m_axis_tvalid,
+  input  logic        m_axis_tready,
+
+  output logic        empty
+);
+
+  localparam int QUEUE_WORDS = 2;
+  localparam int POINTER_BITS = $clog2(QUEUE_WORDS);
+  localparam int ENTRY_BITS = 66;
+
+  logic [ENTRY_BITS-1:0]   queue_entry [QUEUE_WORDS];
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS:0]   count;
+  logic                    queue_full;
+
+  logic                    out_valid;
+  logic                    out_user;
+  logic [63:0]             out_data;
+  logic                    out_wrap_after;
+
+  logic                    transfer;
+  logic                    out_free;
+  logic                    word_accept;
+  logic                    bypass;
+  logic                    pop;
+  logic                    push;
+  logic                    out_load;
+  logic [ENTRY_BITS-1:0]   out_next;
+
+  assign transfer = m_axis_tvalid && m_axis_tready;
+  assign out_free = !out_valid || transfer;
+
+  // Ready depends on registers only
+  assign queue_full = count == (POINTER_BITS+1)'(QUEUE_WORDS);
+  assign word_ready = !queue_full;
+  assign word_accept = word_valid && word_ready;
+
+  // Output register source: the wrap word, the queue head, or the input word
+  always_comb begin
+    pop = 1'b0;
+    bypass = 1'b0;
+    out_load = 1'b0;
+    out_next = {1'b1, 1'b0, 32'h0, KIND_WRAP, 28'h0};
+    if (out_free) begin
+      if (out_valid && out_wrap_after) begin
+        out_load = 1'b1;
+      end else if (count != '0) begin
+        pop = 1'b1;
+        out_load = 1'b1;
+        out_next = queue_entry[read_pointer];
+      end else if (word_accept) begin
+        bypass = 1'b1;
+        out_load = 1'b1;
+        out_next = {word_user, word_wrap_after, word_data};
+      end
+    end
+    if (out_next[ENTRY_BITS-1]) begin
+      out_next[27:0] = status_fields;
+    end
+  end
+
+  assign push = word_accept && !bypass;
+
+  // Queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
+    end
+  end
+
+  for (genvar entry = 0; entry < QUEUE_WORDS; entry++) begin : g_entry
+    logic                  entry_clk;
+    logic [ENTRY_BITS-1:0] entry_q;
+
+    tse_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push && write_pointer == POINTER_BITS'(entry)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= {word_user, word_wrap_after, word_data};
+    end
+
+    assign queue_entry[entry] = entry_q;
+  end
+
+  // Output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (out_free) begin
+      out_valid <= out_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      {out_user, out_wrap_after, out_data} <= out_next;
+    end
+  end
+
+  assign m_axis_tvalid = out_valid && output_enable;
+  assign m_axis_tdata = out_data;
+  assign m_axis_tuser = out_user;
+  assign m_axis_tlast = 1'b1;
+
+  assign empty = !out_valid && count == '0;
+
+endmodule

@@ -1,0 +1,234 @@
+// Lookup compare and response: key match of four ways, meta row select, hit, parity and postings.
+// The granted request is held in the request register while the key SRAMs are read, and the
+// matching half's row addresses the meta SRAM at the next edge. The meta fields of that half are
+// then checked for valid, length and parity, and the hit and postings go to the response register,
+// which also carries the store's write responses.
+module tse_bank_match
+  import tse_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+
+  // Grant and its rows
+  input  logic                        grant_valid,
+  input  logic                        grant_write,
+  input  logic [LANE_BITS-1:0]        grant_lane,
+  input  logic [KEY_BITS-1:0]         grant_key,
+  input  logic [LEN_BITS-1:0]         grant_length,
+  input  logic [TAG_BITS-1:0]         grant_tag,
+  input  logic [POSTING_BITS-1:0]     grant_posting,
+  input  logic [ROW_BITS-1:0]         left_row,
+  input  logic [ROW_BITS-1:0]         right_row,
+
+  // Token carried by the store
+  input  logic                        carry_load,
+  input  logic [KEY_BITS-1:0]         carry_key,
+  input  logic [LEN_BITS-1:0]         carry_length,
+
+  // SRAM read data
+  input  logic [WAYS*KEY_BITS-1:0]    key_read_data,
+  input  logic [WAYS*META_WAY_BITS-1:0] meta_read_data,
+
+  // Request register and compare results for the store
+  output logic [KEY_BITS-1:0]         request_key,
+  output logic [LEN_BITS-1:0]         request_length,
+  output logic [POSTING_BITS-1:0]     request_posting,
+  output logic [WAYS-1:0]             way_match,
+  output logic                        key_parity,
+
+  // Meta SRAM address of a lookup
+  output logic                        lookup_meta_enable,
+  output logic [ROW_BITS-1:0]         lookup_meta_row,
+  output logic                        pipeline_busy,
+
+  // Write response from the store
+  input  logic                        store_response_valid,
+  input  logic [2:0]                  store_response_status,
+
+  // Response register
+  output logic                        rsp_valid,
+  output logic [LANE_BITS-1:0]        rsp_lane,
+  output logic [TAG_BITS-1:0]         rsp_tag,
+  output logic                        rsp_hit,
+  output logic [RSP_POSTING_BITS-1:0] rsp_postings,
+  output logic [2:0]                  rsp_status,
+  output logic                        rsp_parity_error
+);
+
+  localparam int HALF_BITS = 2 * META_WAY_BITS;
+
+  // Request register: key read stage
+  logic                    request_valid;
+  logic                    lookup_valid;
+  logic [LANE_BITS-1:0]    request_lane;
+  logic [TAG_BITS-1:0]     request_tag;
+  logic [ROW_BITS-1:0]     request_left_row;
+  logic [ROW_BITS-1:0]     request_right_row;
+  logic                    key_clk;
+  logic                    request_clk;
+
+  // Way match register: meta read stage
+  logic                    match_valid;
+  logic                    match_right;
+  logic [LANE_BITS-1:0]    match_lane;
+  logic [TAG_BITS-1:0]     match_tag;
+  logic [LEN_BITS-1:0]     match_length;
+
+  // Meta read data register
+  logic                    meta_valid;
+  logic [HALF_BITS-1:0]    meta_half;
+  logic [1:0]              meta_way_match;
+  logic                    meta_key_parity;
+  logic [LANE_BITS-1:0]    meta_lane;
+  logic [TAG_BITS-1:0]     meta_tag;
+  logic [LEN_BITS-1:0]     meta_length;
+
+  logic [WAYS-1:0]         key_equal;
+  logic [1:0]              way_hit;
+  logic [1:0]              way_parity_error;
+  logic [RSP_POSTING_BITS-1:0] hit_postings;
+  logic                    response_clk;
+
+  // Request register, reused by the store as its carried token
+  tse_clock_gate u_key_gate (
+    .clk       (clk),
+    .enable    (grant_valid || carry_load),
+    .scan_en   (scan_en),
+    .gated_clk (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    if (carry_load) begin
+      request_key <= carry_key;
+      request_length <= carry_length;
+    end else begin
+      request_key <= grant_key;
+      request_length <= grant_length;
+    end
+  end
+
+  tse_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (grant_valid),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_lane <= grant_lane;
+    request_tag <= grant_tag;
+    request_posting <= grant_posting;
+    request_left_row <= left_row;
+    request_right_row <= right_row;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+      lookup_valid <= 1'b0;
+    end else begin
+      request_valid <= grant_valid;
+      lookup_valid <= grant_valid && !grant_write;
+    end
+  end
+
+  // Key compare, the path into the meta SRAM address
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      key_equal[way] = key_read_data[way*KEY_BITS +: KEY_BITS] == request_key;
+    end
+  end
+
+  assign lookup_meta_enable = lookup_valid;
+  assign lookup_meta_row = (key_equal[0] || key_equal[1]) ? request_left_row : request_right_row;
+
+  // Way match register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match_valid <= 1'b0;
+    end else begin
+      match_valid <= lookup_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_valid) begin
+      way_match <= key_equal;
+      match_right <= !(key_equal[0] || key_equal[1]);
+      key_parity <= ^request_key;
+      match_lane <= request_lane;
+      match_tag <= request_tag;
+      match_length <= request_length;
+    end
+  end
+
+  // Meta read data register, the matching half only
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta_valid <= 1'b0;
+    end else begin
+      meta_valid <= match_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    meta_half <= match_right ? meta_read_data[HALF_BITS +: HALF_BITS] : meta_read_data[HALF_BITS-1:0];
+    meta_way_match <= match_right ? way_match[3:2] : way_match[1:0];
+    meta_key_parity <= key_parity;
+    meta_lane <= match_lane;
+    meta_tag <= match_tag;
+    meta_length <= match_length;
+  end
+
+  // Hit and parity of the two ways of the half
+  always_comb begin
+    for (int way = 0; way < 2; way++) begin
+      logic [24:0] field;
+      logic        parity_odd;
+      logic        present;
+      field = meta_half[way*META_WAY_BITS +: 25];
+      parity_odd = meta_key_parity ^ (^field[24:1]);
+      present = meta_way_match[way] && field[0];
+      way_hit[way] = present && field[5:1] == meta_length && !parity_odd;
+      way_parity_error[way] = present && parity_odd;
+      hit_postings[way*2*POSTING_BITS +: 2*POSTING_BITS] = way_hit[way] ? field[23:6] : '0;
+    end
+  end
+
+  // Response register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+    end else begin
+      rsp_valid <= meta_valid || store_response_valid;
+    end
+  end
+
+  tse_clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (meta_valid || store_response_valid),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
+  // A write's lane and tag are held in the meta stage for the whole write
+  always_ff @(posedge response_clk) begin
+    rsp_lane <= meta_lane;
+    rsp_tag <= meta_tag;
+    if (store_response_valid) begin
+      rsp_hit <= 1'b0;
+      rsp_postings <= '0;
+      rsp_status <= store_response_status;
+      rsp_parity_error <= 1'b0;
+    end else begin
+      rsp_hit <= way_hit != '0;
+      rsp_postings <= hit_postings;
+      rsp_status <= STATUS_LOOKUP;
+      rsp_parity_error <= way_parity_error != '0;
+    end
+  end
+
+  assign pipeline_busy = lookup_valid || match_valid || meta_valid || (rsp_valid && rsp_status == STATUS_LOOKUP);
+
+endmodule

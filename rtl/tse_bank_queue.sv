@@ -1,0 +1,82 @@
+// Request queue of one lane
+module tse_bank_queue
+  import tse_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  input  logic                push,
+  input  logic [REQ_BITS-1:0] push_request,
+  input  logic                pop,
+
+  output logic                head_valid,
+  output logic [REQ_BITS-1:0] head_request
+);
+
+  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   count;
+  logic [REQ_BITS-1:0]     entries [QUEUE_DEPTH];
+
+  // Pointers and fill level
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      if (push && !pop) begin
+        count <= count + 1'b1;
+        head_valid <= 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+        head_valid <= (count != 1);
+      end
+    end
+  end
+
+  // Entries, each behind its own clock gate
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic                entry_clk;
+    logic [REQ_BITS-1:0] entry_request;
+
+    tse_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (push && write_pointer == entry),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_request <= push_request;
+    end
+
+    assign entries[entry] = entry_request;
+  end
+
+  // Head read as an AND-OR over the entries, cheaper than a mux tree in this library
+  always_comb begin
+    head_request = '0;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      head_request = head_request | (entries[entry] & {REQ_BITS{read_pointer == POINTER_BITS'(entry)}});
+    end
+  end
+
+  // Credits leave room for every request
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    !(push && !pop && count == (POINTER_BITS+1)'(QUEUE_DEPTH)));
+
+  a_no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+    !(pop && !head_valid));
+
+endmodule

@@ -1,0 +1,555 @@
+// Dictionary store: the five SRAMs, the clear sweep and the needle write sequence.
+// Lookups address the key SRAMs from the grant and the meta SRAM from the key compare. After reset
+// and on a clear request every row of every SRAM is written with zeros. A needle write reads both
+// half-rows of its token, decides the outcome, and then updates one way or runs the relocation walk,
+// which logs the way of each eviction so that a failed walk can be undone in reverse order.
+module tse_bank_store
+  import tse_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+
+  // Grant
+  input  logic                          grant_valid,
+  input  logic                          grant_write,
+  input  logic [PHRASE_MAX-1:0]         grant_mask,
+
+  // Rows of the grant, or of the carried token while the store is active
+  input  logic [ROW_BITS-1:0]           left_row,
+  input  logic [ROW_BITS-1:0]           right_row,
+
+  // Meta access of a lookup
+  input  logic                          lookup_meta_enable,
+  input  logic [ROW_BITS-1:0]           lookup_meta_row,
+
+  // Request register and compare results
+  input  logic [KEY_BITS-1:0]           request_key,
+  input  logic [LEN_BITS-1:0]           request_length,
+  input  logic [POSTING_BITS-1:0]       request_posting,
+  input  logic [WAYS-1:0]               way_match,
+  input  logic                          key_parity,
+
+  // SRAM read data
+  output logic [WAYS*KEY_BITS-1:0]      key_read_data,
+  output logic [WAYS*META_WAY_BITS-1:0] meta_read_data,
+
+  // Carried token
+  output logic                          store_active,
+  output logic                          carry_load,
+  output logic [KEY_BITS-1:0]           carry_key,
+  output logic [LEN_BITS-1:0]           carry_length,
+
+  // Write response and readiness
+  output logic                          response_valid,
+  output logic [2:0]                    response_status,
+  output logic                          bank_ready
+);
+
+  localparam int META_BITS = WAYS * META_WAY_BITS;
+  localparam int COUNT_BITS = $clog2(RELOCATION_STEPS + 1);
+  localparam int MASK_LSB = QUERY_BITS;
+  localparam int PARITY_BIT = 24;
+  localparam logic [15:0] LFSR_SEED = 16'hACE1;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    SWEEP,
+    READ_LEFT,
+    READ_RIGHT,
+    DECIDE,
+    PLACE_READ,
+    PLACE_WRITE,
+    WALK_READ,
+    WALK_CHECK,
+    WALK_STEP,
+    UNDO_READ,
+    UNDO_WRITE
+  } state_t;
+
+  typedef enum logic [1:0] {
+    ACTION_NONE,
+    ACTION_PLACE,
+    ACTION_WALK
+  } action_t;
+
+  // Sequencer state
+  state_t                  state;
+  logic [ROW_BITS-1:0]     sweep_row;
+  logic                    clearing;
+  logic [15:0]             lfsr;
+  logic                    side;
+  logic                    way;
+  logic                    forced;
+  logic                    write_key;
+  logic [2:0]              success_status;
+  logic [COUNT_BITS-1:0]   evictions;
+  logic [RELOCATION_STEPS-1:0] way_log;
+  logic [1:0]              pair_equal;
+  logic [1:0]              free_ways;
+  logic [2*META_WAY_BITS-1:0] left_fields;
+  logic [META_WAY_BITS-1:0] carry_meta;
+
+  // SRAM ports
+  logic [WAYS-1:0]         key_enable;
+  logic [WAYS-1:0]         key_write;
+  logic [ROW_BITS-1:0]     key_address [WAYS];
+  logic [KEY_BITS-1:0]     key_write_data;
+  logic                    meta_enable;
+  logic                    meta_write;
+  logic [ROW_BITS-1:0]     meta_address;
+  logic [META_BITS-1:0]    meta_write_data;
+
+  logic                    sweeping;
+  logic                    sweep_last;
+  logic                    access_way;
+  logic [1:0]              access_field;
+  logic [WAYS-1:0]         key_store_access;
+  logic [WAYS-1:0]         key_store_write;
+  logic                    meta_store_read;
+  logic                    meta_store_write;
+  logic [ROW_BITS-1:0]     store_row;
+  logic [META_WAY_BITS-1:0] carry_field;
+  logic [2:0]              failure_status;
+
+  // Walk step decision
+  logic                    walk_place;
+  logic                    walk_fail;
+  logic                    walk_evict;
+  logic                    free_way;
+  logic                    picked_way;
+
+  // Needle decision
+  action_t                 decide_action;
+  logic [2:0]              decide_status;
+  logic                    decide_side;
+  logic                    decide_way;
+  logic                    decide_forced;
+  logic                    decide_write_key;
+  logic [META_WAY_BITS-1:0] decide_field;
+
+  assign sweeping = state == SWEEP;
+  assign sweep_last = sweep_row == '1;
+  assign store_active = state != IDLE;
+
+  // Walk step: place into a free way, fail, or evict the picked way
+  assign walk_place = free_ways != '0;
+  assign free_way = !free_ways[0];
+  assign walk_fail = !walk_place && (evictions == COUNT_BITS'(RELOCATION_STEPS) || (!forced && pair_equal[side]));
+  assign walk_evict = state == WALK_STEP && !walk_place && !walk_fail;
+  assign picked_way = forced ? way : lfsr[0];
+
+  always_comb begin
+    case (state)
+      WALK_STEP:              access_way = walk_place ? free_way : picked_way;
+      UNDO_READ, UNDO_WRITE:  access_way = way_log[0];
+      default:                access_way = way;
+    endcase
+  end
+
+  assign access_field = {side, access_way};
+
+  // Key SRAM control
+  always_comb begin
+    for (int sram = 0; sram < WAYS; sram++) begin
+      logic on_side;
+      logic on_way;
+      on_side = (sram >= 2) == side;
+      on_way = on_side && (sram % 2 == 1) == access_way;
+      key_store_write[sram] = on_way && ((state == WALK_STEP && !walk_fail)
+                                         || (state == PLACE_WRITE && write_key)
+                                         || state == UNDO_WRITE);
+      key_store_access[sram] = key_store_write[sram]
+                               || (state == WALK_READ && on_side)
+                               || (state == UNDO_READ && on_way);
+      key_enable[sram] = grant_valid || sweeping || key_store_access[sram];
+      key_write[sram] = sweeping || key_store_write[sram];
+      key_address[sram] = sweeping ? sweep_row : ((sram < 2) ? left_row : right_row);
+    end
+  end
+
+  assign key_write_data = sweeping ? '0 : request_key;
+
+  // Meta SRAM control; a lookup's row comes late from the key compare
+  assign meta_store_read = state == READ_LEFT || state == READ_RIGHT || state == PLACE_READ
+                           || state == WALK_READ || state == UNDO_READ;
+  assign meta_store_write = sweeping || state == PLACE_WRITE || (state == WALK_STEP && !walk_fail)
+                            || state == UNDO_WRITE;
+  assign meta_enable = lookup_meta_enable || meta_store_read || meta_store_write;
+  assign meta_write = meta_store_write;
+
+  always_comb begin
+    if (sweeping) begin
+      store_row = sweep_row;
+    end else if (state == READ_RIGHT || (state != READ_LEFT && side)) begin
+      store_row = right_row;
+    end else begin
+      store_row = left_row;
+    end
+  end
+
+  assign meta_address = store_active ? store_row : lookup_meta_row;
+
+  // Meta rows are written back whole, with one field replaced
+  always_comb begin
+    for (int field = 0; field < WAYS; field++) begin
+      if (sweeping) begin
+        meta_write_data[field*META_WAY_BITS +: META_WAY_BITS] = '0;
+      end else if (2'(field) == access_field) begin
+        meta_write_data[field*META_WAY_BITS +: META_WAY_BITS] = carry_meta;
+      end else begin
+        meta_write_data[field*META_WAY_BITS +: META_WAY_BITS] = meta_read_data[field*META_WAY_BITS +: META_WAY_BITS];
+      end
+    end
+  end
+
+  // SRAMs
+  for (genvar sram = 0; sram < WAYS; sram++) begin : g_key
+    tse_sram_256x128 u_key_sram (
+      .clk        (clk),
+      .enable     (key_enable[sram]),
+      .write      (key_write[sram]),
+      .address    (key_address[sram]),
+      .write_data (key_write_data),
+      .read_data  (key_read_data[sram*KEY_BITS +: KEY_BITS])
+    );
+  end
+
+  tse_sram_256x128 u_meta_sram (
+    .clk        (clk),
+    .enable     (meta_enable),
+    .write      (meta_write),
+    .address    (meta_address),
+    .write_data (meta_write_data),
+    .read_data  (meta_read_data)
+  );
+
+  // Token evicted, or restored by the undo
+  assign carry_load = walk_evict || state == UNDO_WRITE;
+  assign carry_key = key_read_data[access_field*KEY_BITS +: KEY_BITS];
+  assign carry_field = meta_read_data[access_field*META_WAY_BITS +: META_WAY_BITS];
+  assign carry_length = carry_field[5:1];
+
+  // Needle decision, from the left fields and the right row still on the meta SRAM output
+  always_comb begin
+    logic [META_WAY_BITS-1:0] bucket_field [WAYS];
+    logic [WAYS-1:0]          bucket_valid;
+    logic [WAYS-1:0]          stored;
+    logic                     token_side;
+    logic [1:0]               half_stored;
+    logic [1:0]               half_valid;
+    logic                     query_found;
+    logic [1:0]               query_way;
+    logic                     query_slot;
+    logic                     empty_found;
+    logic [1:0]               empty_way;
+    logic                     empty_slot;
+    logic [QUERY_BITS-1:0]    query;
+    logic [PHRASE_MAX-1:0]    mask;
+    logic [PHRASE_MAX-1:0]    old_mask;
+    logic                     merge_slot;
+    logic [META_WAY_BITS-1:0] merge_field;
+    logic [META_WAY_BITS-1:0] new_field;
+    logic [1:0]               free_left;
+    logic [1:0]               free_right;
+
+    query = request_posting[QUERY_BITS-1:0];
+    mask = request_posting[MASK_LSB +: PHRASE_MAX];
+
+    for (int field = 0; field < WAYS; field++) begin
+      bucket_field[field] = (field < 2) ? left_fields[field*META_WAY_BITS +: META_WAY_BITS]
+                                        : meta_read_data[field*META_WAY_BITS +: META_WAY_BITS];
+      bucket_valid[field] = bucket_field[field][0];
+      stored[field] = way_match[field] && bucket_valid[field] && bucket_field[field][5:1] == request_length;
+    end
+
+    // Half-row of the token, left when stored there
+    token_side = !(stored[0] || stored[1]);
+    half_stored = token_side ? stored[3:2] : stored[1:0];
+    half_valid = token_side ? bucket_valid[3:2] : bucket_valid[1:0];
+
+    // Posting of the same query, and the first empty posting, ways in order
+    query_found = 1'b0;
+    query_way = '0;
+    query_slot = 1'b0;
+    empty_found = 1'b0;
+    empty_way = '0;
+    empty_slot = 1'b0;
+    for (int field = 0; field < WAYS; field++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        logic [POSTING_BITS-1:0] posting;
+        posting = bucket_field[field][6 + slot*POSTING_BITS +: POSTING_BITS];
+        if (stored[field] && ((field >= 2) == token_side)) begin
+          if (!query_found && posting[MASK_LSB +: PHRASE_MAX] != '0 && posting[QUERY_BITS-1:0] == query) begin
+            query_found = 1'b1;
+            query_way = 2'(field);
+            query_slot = 1'(slot);
+          end
+          if (!empty_found && posting[MASK_LSB +: PHRASE_MAX] == '0) begin
+            empty_found = 1'b1;
+            empty_way = 2'(field);
+            empty_slot = 1'(slot);
+          end
+        end
+      end
+    end
+
+    // Field with the posting merged in, and the field of a new way
+    merge_field = bucket_field[query_found ? query_way : empty_way];
+    merge_slot = query_found ? query_slot : empty_slot;
+    old_mask = merge_field[6 + merge_slot*POSTING_BITS + MASK_LSB +: PHRASE_MAX];
+    if (query_found) begin
+      merge_field[6 + merge_slot*POSTING_BITS + MASK_LSB +: PHRASE_MAX] = old_mask | mask;
+    end else begin
+      merge_field[6 + merge_slot*POSTING_BITS +: POSTING_BITS] = request_posting;
+    end
+    merge_field[PARITY_BIT] = key_parity ^ (^merge_field[PARITY_BIT-1:1]);
+
+    new_field = '0;
+    new_field[0] = 1'b1;
+    new_field[5:1] = request_length;
+    new_field[14:6] = request_posting;
+    new_field[PARITY_BIT] = key_parity ^ (^request_length) ^ (^request_posting);
+
+    free_left = 2'(!bucket_valid[0]) + 2'(!bucket_valid[1]);
+    free_right = 2'(!bucket_valid[2]) + 2'(!bucket_valid[3]);
+
+    decide_action = ACTION_NONE;
+    decide_status = STATUS_DUPLICATE;
+    decide_side = token_side;
+    decide_way = 1'b0;
+    decide_forced = 1'b0;
+    decide_write_key = 1'b0;
+    decide_field = new_field;
+
+    if (half_stored != '0) begin
+      if (query_found) begin
+        if ((old_mask | mask) != old_mask) begin
+          decide_action = ACTION_PLACE;
+          decide_status = STATUS_MERGED;
+          decide_way = query_way[0];
+          decide_field = merge_field;
+        end
+      end else if (empty_found) begin
+        decide_action = ACTION_PLACE;
+        decide_status = STATUS_MERGED;
+        decide_way = empty_way[0];
+        decide_field = merge_field;
+      end else if (half_stored != 2'b11) begin
+        // Copy into the other way of the half-row, moving its token out first when it holds one
+        decide_status = STATUS_MERGED;
+        decide_way = half_stored[0];
+        if (half_valid[half_stored[0]]) begin
+          decide_action = ACTION_WALK;
+          decide_forced = 1'b1;
+        end else begin
+          decide_action = ACTION_PLACE;
+          decide_write_key = 1'b1;
+        end
+      end else begin
+        decide_status = STATUS_POSTINGS_FULL;
+      end
+    end else if (free_left != '0 || free_right != '0) begin
+      decide_action = ACTION_PLACE;
+      decide_status = STATUS_ADDED;
+      decide_side = free_right > free_left;
+      decide_way = (free_right > free_left) ? bucket_valid[2] : bucket_valid[0];
+      decide_write_key = 1'b1;
+    end else if (pair_equal != 2'b11) begin
+      decide_action = ACTION_WALK;
+      decide_status = STATUS_ADDED;
+      decide_side = pair_equal[0];
+    end else begin
+      decide_status = STATUS_DICTIONARY_FULL;
+    end
+  end
+
+  // Sequencer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= SWEEP;
+      sweep_row <= '0;
+      clearing <= 1'b0;
+      bank_ready <= 1'b0;
+      lfsr <= LFSR_SEED;
+      evictions <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (grant_valid && grant_write) begin
+            if (grant_mask == '0) begin
+              state <= SWEEP;
+              clearing <= 1'b1;
+              bank_ready <= 1'b0;
+              lfsr <= LFSR_SEED;
+            end else begin
+              state <= READ_LEFT;
+            end
+          end
+        end
+        SWEEP: begin
+          sweep_row <= sweep_row + 1'b1;
+          if (sweep_last) begin
+            state <= IDLE;
+            clearing <= 1'b0;
+            bank_ready <= 1'b1;
+          end
+        end
+        READ_LEFT: begin
+          state <= READ_RIGHT;
+        end
+        READ_RIGHT: begin
+          state <= DECIDE;
+        end
+        DECIDE: begin
+          evictions <= '0;
+          case (decide_action)
+            ACTION_PLACE: state <= PLACE_READ;
+            ACTION_WALK:  state <= WALK_READ;
+            default:      state <= IDLE;
+          endcase
+        end
+        PLACE_READ: begin
+          state <= PLACE_WRITE;
+        end
+        PLACE_WRITE: begin
+          state <= IDLE;
+        end
+        WALK_READ: begin
+          state <= WALK_CHECK;
+        end
+        WALK_CHECK: begin
+          state <= WALK_STEP;
+        end
+        WALK_STEP: begin
+          if (walk_place) begin
+            state <= IDLE;
+          end else if (walk_fail) begin
+            state <= (evictions == '0) ? IDLE : UNDO_READ;
+          end else begin
+            state <= WALK_READ;
+            evictions <= evictions + 1'b1;
+            lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+          end
+        end
+        UNDO_READ: begin
+          state <= UNDO_WRITE;
+        end
+        UNDO_WRITE: begin
+          state <= (evictions == 1) ? IDLE : UNDO_READ;
+          evictions <= evictions - 1'b1;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Walk registers; sides alternate with every eviction and every undone one
+  always_ff @(posedge clk) begin
+    if (state == DECIDE) begin
+      side <= decide_side;
+      way <= decide_way;
+      forced <= decide_forced;
+      write_key <= decide_write_key;
+      success_status <= decide_status;
+    end
+    if (walk_evict) begin
+      forced <= 1'b0;
+    end
+    if (walk_evict || (state == WALK_STEP && walk_fail) || state == UNDO_WRITE) begin
+      side <= !side;
+    end
+    if (state == READ_LEFT || state == WALK_CHECK) begin
+      pair_equal[0] <= key_read_data[0 +: KEY_BITS] == key_read_data[KEY_BITS +: KEY_BITS];
+      pair_equal[1] <= key_read_data[2*KEY_BITS +: KEY_BITS] == key_read_data[3*KEY_BITS +: KEY_BITS];
+    end
+    if (state == WALK_CHECK) begin
+      free_ways[0] <= !meta_read_data[(2*side)*META_WAY_BITS];
+      free_ways[1] <= !meta_read_data[(2*side+1)*META_WAY_BITS];
+    end
+  end
+
+  // Eviction log, a stack of way bits; the rows follow from the tokens' hashes on the undo
+  logic log_clk;
+
+  tse_clock_gate u_log_gate (
+    .clk       (clk),
+    .enable    (walk_evict || state == UNDO_WRITE),
+    .scan_en   (scan_en),
+    .gated_clk (log_clk)
+  );
+
+  always_ff @(posedge log_clk) begin
+    if (walk_evict) begin
+      way_log <= {way_log[RELOCATION_STEPS-2:0], picked_way};
+    end else begin
+      way_log <= {1'b0, way_log[RELOCATION_STEPS-1:1]};
+    end
+  end
+
+  // Left half of the bucket, read one cycle before the right half
+  logic left_clk;
+
+  tse_clock_gate u_left_gate (
+    .clk       (clk),
+    .enable    (state == READ_RIGHT),
+    .scan_en   (scan_en),
+    .gated_clk (left_clk)
+  );
+
+  always_ff @(posedge left_clk) begin
+    left_fields <= meta_read_data[2*META_WAY_BITS-1:0];
+  end
+
+  // Meta field of the carried token
+  logic carry_clk;
+
+  tse_clock_gate u_carry_gate (
+    .clk       (clk),
+    .enable    (state == DECIDE || carry_load),
+    .scan_en   (scan_en),
+    .gated_clk (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    carry_meta <= carry_load ? carry_field : decide_field;
+  end
+
+  // Write response
+  assign failure_status = (success_status == STATUS_MERGED) ? STATUS_POSTINGS_FULL : STATUS_DICTIONARY_FULL;
+
+  always_comb begin
+    response_valid = 1'b0;
+    response_status = success_status;
+    case (state)
+      SWEEP: begin
+        response_valid = clearing && sweep_last;
+        response_status = STATUS_CLEARED;
+      end
+      DECIDE: begin
+        response_valid = decide_action == ACTION_NONE;
+        response_status = decide_status;
+      end
+      PLACE_WRITE: begin
+        response_valid = 1'b1;
+      end
+      WALK_STEP: begin
+        if (walk_place) begin
+          response_valid = 1'b1;
+        end else if (walk_fail && evictions == '0) begin
+          response_valid = 1'b1;
+          response_status = failure_status;
+        end
+      end
+      UNDO_WRITE: begin
+        response_valid = evictions == 1;
+        response_status = failure_status;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+endmodule

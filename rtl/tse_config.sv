@@ -1,0 +1,301 @@
+// Configuration decoder, settings, dictionary writes and status counters.
+// A configuration beat waits at the input slice until nothing from earlier log beats is left in
+// the engine, then its command is applied. Needle and clear commands send their writes on lane 0
+// and take their last beat only when every response is back, so the log stream resumes after the
+// dictionary has settled. The status counters feed the status words at the output.
+module tse_config
+  import tse_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+
+  // Configuration beats at the input slice output
+  input  logic                    beat_valid,
+  output logic                    beat_ready,
+  input  logic [127:0]            beat_data,
+  input  logic                    log_beat_taken,
+
+  // Barrier: every stage empty of earlier log beats
+  input  logic                    tokenizer_busy,
+  input  logic                    hash_busy,
+  input  logic                    issue_busy,
+  input  logic                    window_empty,
+  input  logic                    sequencer_idle,
+  input  logic                    output_empty,
+
+  // Settings
+  output logic [63:0]             delimiters,
+  output logic [7:0]              record_end,
+  output logic [QUERIES-1:0]      query_enable,
+  output logic [QUERIES*2-1:0]    query_last,
+
+  // Dictionary writes on lane 0
+  output logic                    cfg_write_valid,
+  input  logic                    cfg_write_ready,
+  output logic [KEY_BITS-1:0]     cfg_write_key,
+  output logic [LEN_BITS-1:0]     cfg_write_length,
+  output logic [POSTING_BITS-1:0] cfg_write_posting,
+  output logic [BANK_BITS-1:0]    cfg_write_bank,
+  output logic [TAG_BITS-1:0]     cfg_write_tag,
+  input  logic [BANKS-1:0]        cfg_response_valid,
+  input  logic [2:0]              cfg_response_status,
+  input  logic [BANKS-1:0]        parity_error,
+
+  // Sequencer commands
+  output logic                    number_write,
+  output logic [31:0]             number_value,
+  output logic                    status_request,
+  input  logic                    status_ack,
+
+  output logic [27:0]             status_fields
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    NEEDLE_KEY,
+    NEEDLE_SEND,
+    NEEDLE_WAIT,
+    CLEAR_SEND,
+    CLEAR_WAIT
+  } state_t;
+
+  localparam int COUNTER_BITS = 12;
+
+  state_t                  state;
+  logic                    barrier_armed;
+  logic                    quiet;
+  logic                    start;
+  logic [7:0]              opcode;
+  logic                    query_command_valid;
+  logic [QUERY_BITS-1:0]   needle_query;
+  logic [1:0]              needle_position;
+  logic [LEN_BITS-1:0]     needle_length;
+  logic [BANK_BITS-1:0]    needle_bank;
+  logic [BANK_BITS-1:0]    clear_bank;
+  logic [BANK_BITS+1:0]    clear_responses;
+  logic [BANK_BITS+1:0]    clear_responses_next;
+  logic                    delimiters_load;
+  logic                    delimiters_clk;
+  logic                    needle_response;
+  logic [3:0]              last_outcome;
+  logic [COUNTER_BITS-1:0] failed_needles;
+  logic [COUNTER_BITS-1:0] parity_errors;
+  logic [COUNTER_BITS:0]   parity_sum;
+
+  // Barrier: armed by every log beat, passed by the first configuration beat after it
+  assign quiet = !tokenizer_busy && !hash_busy && !issue_busy && window_empty && sequencer_idle
+                 && output_empty;
+  assign start = state == IDLE && beat_valid && (!barrier_armed || quiet);
+  assign opcode = beat_data[7:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      barrier_armed <= 1'b0;
+    end else if (log_beat_taken) begin
+      barrier_armed <= 1'b1;
+    end else if (start) begin
+      barrier_armed <= 1'b0;
+    end
+  end
+
+  // Command sequence
+  always_comb begin
+    beat_ready = 1'b0;
+    status_request = 1'b0;
+    number_write = 1'b0;
+    cfg_write_valid = 1'b0;
+    case (state)
+      IDLE: begin
+        if (start) begin
+          case (opcode)
+            OP_STATUS: begin
+              status_request = 1'b1;
+              beat_ready = status_ack;
+            end
+            OP_RECORD_NUMBER: begin
+              number_write = 1'b1;
+              beat_ready = 1'b1;
+            end
+            OP_CLEAR: begin
+              beat_ready = 1'b0;
+            end
+            default: begin
+              beat_ready = 1'b1;
+            end
+          endcase
+        end
+      end
+      NEEDLE_SEND, CLEAR_SEND: begin
+        cfg_write_valid = 1'b1;
+      end
+      NEEDLE_WAIT: begin
+        beat_ready = needle_response;
+      end
+      CLEAR_WAIT: begin
+        beat_ready = clear_responses_next == (BANK_BITS+2)'(BANKS);
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign needle_response = cfg_response_valid != '0;
+
+  always_comb begin
+    clear_responses_next = clear_responses;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      clear_responses_next = clear_responses_next + (BANK_BITS+2)'(cfg_response_valid[bank]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      clear_bank <= '0;
+      clear_responses <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          clear_bank <= '0;
+          clear_responses <= '0;
+          if (start && opcode == OP_NEEDLE) begin
+            state <= NEEDLE_KEY;
+          end else if (start && opcode == OP_CLEAR) begin
+            state <= CLEAR_SEND;
+          end
+        end
+        NEEDLE_KEY: begin
+          if (log_beat_taken) begin
+            state <= IDLE;
+          end else if (beat_valid) begin
+            state <= NEEDLE_SEND;
+          end
+        end
+        NEEDLE_SEND: begin
+          if (cfg_write_ready) begin
+            state <= NEEDLE_WAIT;
+          end
+        end
+        NEEDLE_WAIT: begin
+          if (needle_response) begin
+            state <= IDLE;
+          end
+        end
+        CLEAR_SEND: begin
+          clear_responses <= clear_responses_next;
+          if (cfg_write_ready) begin
+            clear_bank <= clear_bank + 1'b1;
+            if (clear_bank == BANK_BITS'(BANKS - 1)) begin
+              state <= CLEAR_WAIT;
+            end
+          end
+        end
+        CLEAR_WAIT: begin
+          clear_responses <= clear_responses_next;
+          if (beat_ready) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Needle operands, and the bank from the key beat held in the input slice
+  always_ff @(posedge clk) begin
+    if (state == IDLE && start && opcode == OP_NEEDLE) begin
+      needle_query <= beat_data[8 +: QUERY_BITS];
+      needle_position <= beat_data[16 +: 2];
+      needle_length <= beat_data[24 +: LEN_BITS];
+    end
+    if (state == NEEDLE_KEY) begin
+      needle_bank <= BANK_BITS'(token_hash(beat_data, needle_length));
+    end
+  end
+
+  // A clear is a write with an empty posting mask to every bank
+  assign cfg_write_key = beat_data;
+  assign cfg_write_length = needle_length;
+  assign cfg_write_tag = {1'b1, {(TAG_BITS-1){1'b0}}};
+
+  always_comb begin
+    if (state == CLEAR_SEND) begin
+      cfg_write_bank = clear_bank;
+      cfg_write_posting = '0;
+    end else begin
+      cfg_write_bank = needle_bank;
+      cfg_write_posting = {PHRASE_MAX'(1) << needle_position, needle_query};
+    end
+  end
+
+  // Delimiters and record end
+  assign delimiters_load = start && opcode == OP_DELIMITERS;
+
+  tse_clock_gate u_delimiters_gate (
+    .clk       (clk),
+    .enable    (delimiters_load || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (delimiters_clk)
+  );
+
+  always_ff @(posedge delimiters_clk) begin
+    if (!rst_n) begin
+      delimiters <= {40'h0, 8'h0D, 8'h09, 8'h20};
+      record_end <= 8'h0A;
+    end else begin
+      delimiters <= beat_data[8 +: 64];
+      record_end <= beat_data[72 +: 8];
+    end
+  end
+
+  // Queries; a query number or phrase length out of range leaves the settings unchanged
+  assign query_command_valid = start && opcode == OP_QUERY && beat_data[15:8] < 8'(QUERIES)
+                               && beat_data[23:16] >= 8'd1 && beat_data[23:16] <= 8'(PHRASE_MAX);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      query_enable <= '0;
+      query_last <= '0;
+    end else if (query_command_valid) begin
+      for (int query = 0; query < QUERIES; query++) begin
+        if (beat_data[8 +: QUERY_BITS] == QUERY_BITS'(query)) begin
+          query_enable[query] <= beat_data[24];
+          query_last[query*2 +: 2] <= 2'(beat_data[23:16] - 8'd1);
+        end
+      end
+    end
+  end
+
+  // Record number and status counters
+  assign number_value = beat_data[8 +: 32];
+
+  always_comb begin
+    parity_sum = {1'b0, parity_errors};
+    for (int bank = 0; bank < BANKS; bank++) begin
+      parity_sum = parity_sum + (COUNTER_BITS+1)'(parity_error[bank]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_outcome <= '0;
+      failed_needles <= '0;
+      parity_errors <= '0;
+    end else begin
+      if (state == NEEDLE_WAIT && needle_response) begin
+        last_outcome <= {1'b0, cfg_response_status};
+        if ((cfg_response_status == STATUS_POSTINGS_FULL
+             || cfg_response_status == STATUS_DICTIONARY_FULL) && failed_needles != '1) begin
+          failed_needles <= failed_needles + 1'b1;
+        end
+      end
+      parity_errors <= parity_sum[COUNTER_BITS] ? '1 : parity_sum[COUNTER_BITS-1:0];
+    end
+  end
+
+  assign status_fields = {last_outcome, failed_needles, parity_errors};
+
+endmodule

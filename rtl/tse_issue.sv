@@ -1,0 +1,233 @@
+// Group issue into the lane request registers.
+// A token group from the hash stage issues as a whole when every token that needs a lookup holds
+// a credit for its bank and the reorder window has a free slot, so groups keep their order. The
+// lane request registers drive the request links of all eight banks directly, with one valid bit
+// for each (lane, bank) pair. Configuration writes use lane 0 while the configuration barrier
+// holds the token stream.
+module tse_issue
+  import tse_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+
+  // Token groups from the hash stage
+  input  logic                          group_valid,
+  output logic                          group_ready,
+  input  logic [ENDS_BITS-1:0]          group_ends_before,
+  input  logic [LANES-1:0]              token_valid,
+  input  logic [LANES-1:0]              token_overlong,
+  input  logic [LANES*KEY_BITS-1:0]     token_key,
+  input  logic [LANES*LEN_BITS-1:0]     token_length,
+  input  logic [LANES*ENDS_BITS-1:0]    token_ends_after,
+  input  logic [LANES*BANK_BITS-1:0]    token_bank,
+
+  // Configuration writes on lane 0
+  input  logic                          cfg_write_valid,
+  output logic                          cfg_write_ready,
+  input  logic [KEY_BITS-1:0]           cfg_write_key,
+  input  logic [LEN_BITS-1:0]           cfg_write_length,
+  input  logic [POSTING_BITS-1:0]       cfg_write_posting,
+  input  logic [BANK_BITS-1:0]          cfg_write_bank,
+  input  logic [TAG_BITS-1:0]           cfg_write_tag,
+
+  // Reorder window allocation
+  input  logic                          window_free,
+  input  logic [WINDOW_BITS-1:0]        window_tail,
+  output logic                          alloc_valid,
+  output logic [ENDS_BITS-1:0]          alloc_ends_before,
+  output logic [LANES-1:0]              alloc_token_valid,
+  output logic [LANES-1:0]              alloc_lookup,
+  output logic [LANES*ENDS_BITS-1:0]    alloc_ends_after,
+
+  // Request links, the valid bit of lane l to bank b at b*LANES + l
+  output logic [BANKS*LANES-1:0]        req_valid,
+  output logic [LANES*KEY_BITS-1:0]     req_key,
+  output logic [LANES*LEN_BITS-1:0]     req_length,
+  output logic [LANES*TAG_BITS-1:0]     req_tag,
+  output logic [LANES-1:0]              req_write,
+  output logic [LANES*POSTING_BITS-1:0] req_posting,
+  input  logic [BANKS*LANES-1:0]        credit_return,
+
+  output logic                          busy
+);
+
+  localparam int CREDIT_BITS = $clog2(QUEUE_DEPTH + 1);
+
+  logic [LANES-1:0]       lookup;
+  logic [BANKS-1:0]       lane_bank [LANES];
+  logic [BANKS*LANES-1:0] has_credit;
+  logic [LANES-1:0]       lane_credit_ok;
+  logic [BANKS-1:0]       cfg_bank_select;
+  logic                   issue;
+  logic                   cfg_fire;
+  logic [BANKS*LANES-1:0] request_next;
+  logic [LANES-1:0]       lane_load;
+  logic [LANES-1:0]       lane_clk;
+  logic [BANKS*LANES-1:0] credit_return_q;
+  logic [CREDIT_BITS-1:0] credit_count [BANKS*LANES];
+
+  // Tokens that need a lookup, and their banks one-hot
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lookup[lane] = token_valid[lane] && !token_overlong[lane];
+      lane_bank[lane] = BANKS'(1) << token_bank[lane*BANK_BITS +: BANK_BITS];
+    end
+  end
+
+  assign cfg_bank_select = BANKS'(1) << cfg_write_bank;
+
+  // Credit check
+  always_comb begin
+    for (int index = 0; index < BANKS*LANES; index++) begin
+      has_credit[index] = credit_count[index] != '0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_credit_ok[lane] = !lookup[lane];
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (lane_bank[lane][bank] && has_credit[bank*LANES + lane]) begin
+          lane_credit_ok[lane] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Issue rule: the whole group or nothing, and configuration writes first
+  assign group_ready = window_free && (&lane_credit_ok) && !cfg_write_valid;
+  assign issue = group_valid && group_ready;
+
+  always_comb begin
+    cfg_write_ready = 1'b0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (cfg_bank_select[bank] && has_credit[bank*LANES]) begin
+        cfg_write_ready = 1'b1;
+      end
+    end
+  end
+
+  assign cfg_fire = cfg_write_valid && cfg_write_ready;
+
+  // Window allocation at the same edge as the lane request registers
+  assign alloc_valid = issue;
+  assign alloc_ends_before = group_ends_before;
+  assign alloc_token_valid = token_valid;
+  assign alloc_lookup = lookup;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      alloc_ends_after[lane*ENDS_BITS +: ENDS_BITS] =
+        token_ends_after[lane*ENDS_BITS +: ENDS_BITS] & {ENDS_BITS{token_valid[lane]}};
+    end
+  end
+
+  // Valid bits of the next cycle, one for each (lane, bank)
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        request_next[bank*LANES + lane] = issue && lookup[lane] && lane_bank[lane][bank];
+      end
+      request_next[bank*LANES] = request_next[bank*LANES] || (cfg_fire && cfg_bank_select[bank]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid <= '0;
+    end else begin
+      req_valid <= request_next;
+    end
+  end
+
+  // Lane request registers, clocked only when the lane sends
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_load[lane] = issue && lookup[lane];
+    end
+    lane_load[0] = lane_load[0] || cfg_fire;
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [KEY_BITS-1:0] key_q;
+    logic [LEN_BITS-1:0] length_q;
+    logic [TAG_BITS-1:0] tag_q;
+
+    tse_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (lane_load[lane]),
+      .scan_en   (scan_en),
+      .gated_clk (lane_clk[lane])
+    );
+
+    if (lane == 0) begin : g_config
+      logic                    write_q;
+      logic [POSTING_BITS-1:0] posting_q;
+
+      // A configuration write never meets an issuing group
+      always_ff @(posedge lane_clk[lane]) begin
+        if (cfg_write_valid) begin
+          key_q <= cfg_write_key;
+          length_q <= cfg_write_length;
+          tag_q <= cfg_write_tag;
+          write_q <= 1'b1;
+          posting_q <= cfg_write_posting;
+        end else begin
+          key_q <= token_key[0 +: KEY_BITS];
+          length_q <= token_length[0 +: LEN_BITS];
+          tag_q <= {1'b0, window_tail};
+          write_q <= 1'b0;
+          posting_q <= '0;
+        end
+      end
+
+      assign req_write[lane] = write_q;
+      assign req_posting[lane*POSTING_BITS +: POSTING_BITS] = posting_q;
+    end else begin : g_lookup
+      always_ff @(posedge lane_clk[lane]) begin
+        key_q <= token_key[lane*KEY_BITS +: KEY_BITS];
+        length_q <= token_length[lane*LEN_BITS +: LEN_BITS];
+        tag_q <= {1'b0, window_tail};
+      end
+
+      // Lanes above 0 carry lookups only
+      assign req_write[lane] = 1'b0;
+      assign req_posting[lane*POSTING_BITS +: POSTING_BITS] = '0;
+    end
+
+    assign req_key[lane*KEY_BITS +: KEY_BITS] = key_q;
+    assign req_length[lane*LEN_BITS +: LEN_BITS] = length_q;
+    assign req_tag[lane*TAG_BITS +: TAG_BITS] = tag_q;
+  end
+
+  // Credits: returns are registered once here, then counted
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return_q <= '0;
+    end else begin
+      credit_return_q <= credit_return;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int index = 0; index < BANKS*LANES; index++) begin
+        credit_count[index] <= CREDIT_BITS'(QUEUE_DEPTH);
+      end
+    end else begin
+      for (int index = 0; index < BANKS*LANES; index++) begin
+        credit_count[index] <= credit_count[index] - CREDIT_BITS'(request_next[index])
+                                                    + CREDIT_BITS'(credit_return_q[index]);
+      end
+    end
+  end
+
+  assign busy = |req_valid;
+
+  // Credit bounds
+  for (genvar index = 0; index < BANKS*LANES; index++) begin : g_credit_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     credit_count[index] <= CREDIT_BITS'(QUEUE_DEPTH));
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     request_next[index] |-> has_credit[index]);
+  end
+
+endmodule
