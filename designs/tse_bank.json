@@ -13,21 +13,62 @@
     "rtl/tse_bank.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tse_bank_tb",
-    "files": ["tb/tse_bank_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/tse_bank_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=bypass",
+      "+test=full_rate",
+      "+test=arbitration",
+      "+test=writes",
+      "+test=relocation",
+      "+test=serialize",
+      "+test=load",
+      "+test=clear",
+      "+test=reset",
+      "+test=random",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+7"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/tse_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/bank.mk", "sdc": ["constraints/tse_bank.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/bank.mk",
+    "sdc": [
+      "constraints/tse_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -98,7 +98,9 @@ A record ends at each record-end byte. It also ends at ``s_axis_tlast``,
 unless the last log byte received before the end of that beat was a
 record-end byte (then ``tlast`` adds nothing). After reset the engine is at
 the start of a record, as if a record-end byte had just been received, so a
-lone ``tlast`` before any byte adds no record. Empty records count: in
+lone ``tlast`` before any byte adds no record. The rule looks at bytes
+only, so a beat with no kept bytes and ``tlast`` that follows a record ended
+by ``tlast`` ends another, empty, record. Empty records count: in
 ``a\n\nb\n`` the second newline ends an empty record. ``s_axis_tlast`` also
 ends a token that runs up to it.
 
@@ -120,7 +122,8 @@ its beat before its first token, and this is non-zero only in a beat's first
 group. A beat that ends no token but ends records emits one group with no
 tokens. A beat that ends neither emits nothing. A beat that ends N tokens
 emits ceil(N / ``LANES``) groups in consecutive cycles and is held in the
-tokenizer meanwhile. A beat ends at most 8 tokens, so it needs at most two
+tokenizer meanwhile. A beat ends at most 9 tokens (a carried token ending at
+byte 0, then ``a b c d e f g h`` with ``tlast``), so it needs at most three
 groups at four lanes.
 
 Examples at four lanes, with newline as record end:
@@ -264,21 +267,30 @@ in:
 4. Otherwise V becomes the carried token, H' becomes H, and the walk goes
    on. After 64 evictions without success the walk fails.
 
-In write 4 the first eviction is forced: U is the first V and no LFSR bit is
-used for it. A failed walk restores every way it wrote, in reverse order,
-so the dictionary is as before the needle.
+A walk that reaches a half-row with no movable token (one token in both
+ways) fails at once. In write 4 the first eviction is forced: U is the first
+V and T's copy is written into U's way, so no LFSR bit picks it, although
+the LFSR still advances. A failed walk restores every way it wrote, in
+reverse order, so the dictionary is as before the needle. The LFSR is not
+restored.
 
-The LFSR is 16 bits, Fibonacci form with taps at bits 16, 14, 13 and 11
-(x^16 + x^14 + x^13 + x^11 + 1), shifting left with the feedback into bit 0,
-and is loaded with 0xACE1 by reset and by every clear sweep. The model
-keeps one for each bank.
+The LFSR is 16 bits, Fibonacci form for x^16 + x^14 + x^13 + x^11 + 1:
+it shifts left, and the new bit 0 is the XOR of bits 15, 13, 12 and 10. A
+step reads bit 0 before it shifts. It is loaded with 0xACE1 by reset and by
+every clear sweep. The model keeps one for each bank.
 
 Clear sweep
 ~~~~~~~~~~~
 
 After reset, and on a clear request, each bank writes zeros into all 256
 rows of all five SRAMs, one row a cycle. ``bank_ready`` is low during the
-sweep. No SRAM is otherwise reset.
+sweep and rises when it ends, at least 256 cycles after it fell. A clear
+request is answered after its sweep. No SRAM is otherwise reset.
+
+Writes ignore parity. A write's response carries its outcome in
+``rsp_status`` with ``rsp_parity_error`` low; its ``rsp_hit`` and
+``rsp_postings`` are undefined. A request key that holds 0x00 within its
+length, or non-zero bytes above it, is not a token and must not be sent.
 
 Bank interface protocol
 -----------------------
@@ -304,8 +316,11 @@ input register) and then either queues them (one queue of 8 entries a
 lane) or, when the lane's queue is empty and the request wins the grant,
 bypasses the queue and drives the SRAM addresses in the same cycle. The
 arbiter grants one lookup a cycle, round robin over the lanes that have a
-request. A write is granted only when no lookup is in the bank's pipeline,
-and then runs alone; no lookup is granted until its response leaves.
+request. A write is granted only when no lookup is in the bank's pipeline
+(up to and including the bank response register), and then runs alone; no
+lookup is granted until the write's response has left the response
+register. The response fields other than ``rsp_valid`` are undefined while
+``rsp_valid`` is low.
 
 Responses. Every request gets exactly one response, in the order of the
 bank's grants: ``rsp_valid`` for one cycle with ``rsp_lane``, ``rsp_tag``,
@@ -323,7 +338,9 @@ Reorder window and sequencer
 A group issues when every token in it that needs a lookup holds a credit
 for its bank and the window has a free slot. Groups therefore keep their
 order at issue, and occupy the 16 window slots in order. A response is
-written into its group's slot at its lane. The sequencer retires the head
+written into its group's slot at its lane. Up to eight responses, one
+from each bank, arrive in one cycle, for different slots or lanes, and are
+all written in that cycle. The sequencer retires the head
 group once every looked-up token in it has its result.
 
 Each query q has a phrase length len_q (1 to 4), an enable bit and a 4-bit
@@ -406,6 +423,13 @@ ignored on configuration beats. Unknown opcodes are ignored.
        record number are kept
      -
 
+``s_axis_tlast`` on a configuration beat only ends the packet, never a record.
+Operands outside their stated range give undefined results and must not be
+sent. ``OP_CLEAR`` sends one clear request to each of the eight banks and
+waits for all eight answers. ``STATUS_CLEARED`` is not a needle outcome, and
+a clear resets no status counter. ``OP_RECORD_NUMBER`` inside a record gives
+the record in progress the new number.
+
 Barrier. The first configuration beat after a log beat waits until nothing
 from earlier log beats is left anywhere: the input slice, the tokenizer
 (a beat still being split into groups), the hash and issue stages, the
@@ -420,6 +444,75 @@ replace a query, send ``OP_CLEAR`` and load the remaining needles again.
 
 A status word queued by ``OP_STATUS`` leaves after every record word of
 earlier records, because the barrier has emptied the output queue.
+
+Sustained workload
+------------------
+
+The sustained run measures throughput on synthetic text that reads like a
+service log. The generator in ``model/workload.py`` makes 2,000 records from a
+fixed seed, so the model and the testbench see the same 220,863 bytes (13,804
+beats). A record holds a date, a time, a level, a component, a message of 3 to
+10 words with up to two numbers, one to six key=value pairs and sometimes a
+quoted message. About 12% of the messages carry a file path and 4% a UUID,
+which gives the workload its few overlong tokens. One record in ten ends in CR
+LF, and one in twenty separates its fields with tabs.
+
+One configuration packet comes first. It sets the delimiters, enables all 32
+queries and loads 1,641 needles. Twenty-eight queries are phrases of fixed
+tokens, some with alternatives at a position. Four match lists: 400 user names
+after ``user``, 512 host addresses after ``src``, 512 request ids on their own,
+and 128 host addresses between ``dst`` and ``port``. Every needle is stored
+(1,622 added, 19 merged), and 511 records match.
+
+Throughput depends mainly on the number of tokens that end in a beat, because
+a beat with more tokens than lanes takes one cycle for each group. The
+workload averages 3.14 tokens a beat, and 5.7% of the beats end five or more.
+The log beats are sent back to back with ``m_axis_tready`` held high. The
+figure is the number of log beats divided by the cycles from the first log
+beat's transfer to the last one's. The capacity test with 6,000 distinct
+needles is a separate run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - seed
+     - 20250311
+   * - records
+     - 2,000, from 48 to 248 bytes, median 108, mean 110
+   * - delimiters
+     - space, tab, CR, ``=``, ``,``, ``:``, ``/``, ``"``; newline ends a record
+   * - token lengths (43,397 tokens, mean 4.0 bytes)
+     - 1 or 2: 36.9%, 3 or 4: 32.3%, 5 or 6: 16.9%, 7 or 8: 5.8%, 9 to 12:
+       7.6%, 13 to 16: 0.2%, 17 or more: 0.2%
+   * - tokens ending in a beat
+     - 0 to 2: 20.4%, 3: 47.1%, 4: 26.9%, 5: 5.3%, 6 or 7: 0.4%
+   * - queries
+     - 32 enabled, phrase lengths 1 (4 queries), 2 (21), 3 (4) and 4 (3)
+   * - needles
+     - 1,641 in one packet, up to 400 on one phrase position
+   * - log stream
+     - 13,804 beats, ``s_axis_tlast`` on the last one only
+
+The model in ``model/throughput.py`` gives these figures (``make
+model-throughput``). It runs the tokens of each beat through a tokenizer that
+emits one group a cycle, credits of 8 for each lane and bank that come back 4
+cycles after the grant, round-robin grants in each bank and a window of 16
+groups. At three lanes it gives the 0.75 beats a cycle that the requirements
+name for three lanes, which checks the workload's definition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - beats per cycle
+   * - 3
+     - 0.754
+   * - 4
+     - 0.946
+   * - 5
+     - 0.996
 
 Reset
 -----

@@ -240,6 +240,10 @@ class Stream:
 
     # Output
 
+    # Request word: opcode 255:252, lane 251:250, write 249, chained to the next request 248,
+    # latency check 247, result window 246, epoch 245:234, key 233:106, length 105:101,
+    # posting 100:92, result at the epoch 91:51, result one write later 50:10. A result is
+    # hit 40, postings 39:4, status 3:1, parity error 0. Other words carry an argument in 31:0.
     def encode(self, entry):
         op = entry["op"]
         if op != OP_REQUEST:

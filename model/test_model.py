@@ -100,6 +100,22 @@ def test_spec_group_examples():
     assert m.Engine(lanes=3).groups(8, 0) == 3
 
 
+def test_beat_with_tlast_ends_nine_tokens():
+    engine = m.Engine(lanes=4, trace=True)
+    engine.run(m.log_beats(b"x" * 16, last=False) + m.log_beats(b" a b c d e f g h", last=True))
+    tokens, ends = engine.trace[-1]
+    assert len(tokens) == 9 and ends == 1
+    assert engine.groups(len(tokens), ends) == 3
+
+
+def test_record_number_set_inside_a_record():
+    engine = loaded_engine({0: [b"abcdef"]})
+    assert records(engine, b"abc", last=False) == []
+    engine.run(m.cfg_record_number(100))
+    assert records(engine, b"def\nx\n", last=False) == [(100, 1)]
+    assert engine.record_number == 102
+
+
 def test_token_of_16_bytes_matches_and_17_never():
     token16 = b"abcdefghijklmnop"
     engine = loaded_engine({0: [token16]})
@@ -251,8 +267,10 @@ def test_relocation_of_neighbouring_token():
     assert dictionary.way_entry(left, 0)[0] == m.key_word(token)
     assert dictionary.way_entry(left, 1)[0] == m.key_word(neighbour)
 
-    # third query on T moves U to its right half-row
+    # third query on T moves U to its right half-row; the first eviction is forced,
+    # so an LFSR bit that would pick way 0 changes nothing
     assert dictionary.write(token, 3, 0) == m.STATUS_MERGED
+    dictionary.lfsr = 0x1234
     lfsr = dictionary.lfsr
     assert dictionary.write(token, 5, 0) == m.STATUS_MERGED
     assert dictionary.last_evictions == 1

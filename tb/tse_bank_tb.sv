@@ -20,7 +20,9 @@ module tse_bank_tb;
   localparam int PHASE_ROTATION = 2;
   localparam int PHASE_BOUND = 4;
 
-  // Timing rules
+  // Timing rules. The bench stands for the top's lane request register (lookup cycle 0) and its
+  // response register (cycle 6), so an uncontended lookup is sampled 6 edges after the edge that
+  // drove req_valid. Its credit, one cycle after the grant, is sampled 3 edges before its response.
   localparam int BYPASS_LATENCY = 6;
   localparam int CREDIT_TO_RESPONSE = 3;
   localparam int EARLIEST_CREDIT = 3;

@@ -1,4 +1,12 @@
 -- Credit links, bank queues, responses, reorder window and configuration barrier
+--
+-- Every step is one message moving, in any order, so no timing is assumed.
+-- Left out: the lane request and bank input registers (a request goes straight
+-- into its queue, which keeps one lane's order), the bank pipeline's cycles (an
+-- ordered list of two granted requests), the dictionary (a version bit a bank
+-- stands for its content, flipped by each write), the tokenizer, sequencer and
+-- output queue, and sizes: 2 lanes, 2 banks, 2 credits and queue entries, 2
+-- window slots.
 
 const
   LANES: 2;

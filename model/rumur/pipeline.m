@@ -1,4 +1,13 @@
 -- Bank pipeline, credit return path and reorder window, cycle by cycle
+--
+-- One rule is one clock edge. The issue stage chooses freely each cycle between
+-- no group, any group its credits and the window allow, and the steps of a
+-- configuration packet. Left out: everything before the lane request
+-- registers, the hash and the SRAM contents (a hit or miss takes the same
+-- cycles), the steps inside a needle write (it runs for any number of cycles),
+-- the sequencer's records and output queue (a group retires in the cycle after
+-- its last result), and sizes: 2 lanes, 2 banks, 2 credits and queue entries,
+-- 3 window slots.
 
 const
   LANES: 2;
