@@ -22,21 +22,64 @@
     "rtl/tse_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tse_top_tb",
-    "files": ["tb/tse_top_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/tse_top_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=capacity",
+      "+test=records",
+      "+test=postings",
+      "+test=barrier",
+      "+test=wrap",
+      "+test=tokens",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=reload",
+      "+test=random"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/tse_model.py",
-  "macros": ["fakeram_256x128", "tse_bank"],
+  "macros": [
+    "fakeram_256x128",
+    "tse_bank"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top.mk", "sdc": ["constraints/tse_top.func.sdc"]},
-  "goal": {"figure": "bench_workload_beats_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top.mk",
+    "sdc": [
+      "constraints/tse_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_workload_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -358,6 +358,10 @@ def case_tokens():
         vectors.send([beat(b" ".join(rng.choice(letters) for _ in range(count)).ljust(15) + b"\n")])
     vectors.send([beat(b"abcd efgh abcd e"), beat(b"\n")])
 
+    # Nine tokens ending in one beat: a carried token ended at byte 0, then eight ended by tlast
+    vectors.send([beat(b"xxxxxxxxxxxxxx c"), beat(b" d e f g h a b c", last=True)])
+    vectors.send([beat(b"xxxxxxxxxxxxxxxx"), beat(b"xxxxxxxxxxxxxx e"), beat(b" f g h h g f e d", last=True)])
+
     # Tokens of 16 and 17 bytes, in one beat and across two
     vectors.send([beat(sixteen), beat(b"\n")])
     vectors.send([beat(b"x " + sixteen[:14]), beat(sixteen[14:] + b"\n")])
@@ -730,6 +734,14 @@ def case_wrap():
     vectors.text(b"miss\nhit\n")
     vectors.config(model.cfg_record_number(0xFFFFFFFF))
     vectors.text(b"\n\nhit\n")
+    # A new number inside a record is the number of that record
+    vectors.text(b"hit ")
+    vectors.config(model.cfg_record_number(0xFFFFFFFF))
+    vectors.text(b"two words\nhit\n")
+    vectors.text(b"two ")
+    vectors.config(model.cfg_record_number(0x12345678))
+    vectors.text(b"words\n")
+
     vectors.config(model.cfg_record_number(0xFFFFFFF0))
     vectors.text(b"hit\n\n" * 10 + b"two\nwords\n", last=True)
     vectors.config(model.cfg_status())
