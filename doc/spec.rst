@@ -439,7 +439,8 @@ not in flight and are kept; tokens after the packet are judged by the new
 settings. The commands then act in stream order. A needle or clear command
 sends its write on lane 0 and waits for its response before the next beat
 is taken, so the log stream resumes only after every write of the packet has
-been answered. Needles accumulate in the dictionary until ``OP_CLEAR``; to
+been answered. The input slice may take the log beat that follows the
+packet, and that beat then waits there. Needles accumulate in the dictionary until ``OP_CLEAR``; to
 replace a query, send ``OP_CLEAR`` and load the remaining needles again.
 
 A status word queued by ``OP_STATUS`` leaves after every record word of
