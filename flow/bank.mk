@@ -3,6 +3,7 @@
 BANK_DESIGN ?= designs/tse_bank.json
 BANK_BUILD ?= build/tse_bank
 BANK_SDC ?= constraints/tse_bank.func.sdc
+BANK_SETTINGS ?= flow/bank_settings.tcl
 BANK_SHIFT_SDC ?= constraints/tse_bank.shift.sdc
 BANK_ABSTRACT_SOURCE ?= $(BANK_BUILD)/4_place.odb
 THREADS ?= 4
@@ -12,8 +13,8 @@ PYTHON_EXE ?= python3
 
 BANK_STAMPS := $(BANK_BUILD)/stamps
 BANK_RTL = $(shell $(PYTHON_EXE) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BANK_DESIGN))
-BANK_COMMON := flow/common.tcl flow/bank_settings.tcl
-BANK_ENV = BUILD_DIR=$(BANK_BUILD) LIB_COPY_DIR=$(BANK_BUILD)/lib BANK_SDC=$(BANK_SDC) \
+BANK_COMMON = flow/common.tcl $(BANK_SETTINGS)
+BANK_ENV = BUILD_DIR=$(BANK_BUILD) LIB_COPY_DIR=$(BANK_BUILD)/lib BANK_SDC=$(BANK_SDC) BANK_SETTINGS=$(BANK_SETTINGS) \
   THREADS=$(THREADS) PYTHON_EXE=$(PYTHON_EXE)
 
 # Runs one tool into its log and shows the log's end when it fails
@@ -29,7 +30,7 @@ define bank_run
 endef
 
 .PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-abstract \
-  bank-check-floorplan check-floorplan-selftest bank-early bank-clean bank-stamp-force
+  check-floorplan-bank check-floorplan-selftest bank-early bank-clean bank-stamp-force
 
 bank-synth: $(BANK_BUILD)/1_synth.v
 bank-floorplan: $(BANK_BUILD)/2_floorplan.odb
@@ -91,19 +92,28 @@ $(BANK_BUILD)/abstract/tse_bank_%.lib: $(BANK_STAMPS)/abstract
 	  $(OPENROAD) -no_init -no_splash -exit flow/bank_abstract.tcl)
 
 # Floorplan and scan targets on the placed design, and the check seen failing
-bank-check-floorplan: $(BANK_BUILD)/4_place.odb
-	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
-	  -settings flow/bank_settings.tcl -database $(BANK_BUILD)/4_place.odb
+check-floorplan-bank: $(BANK_BUILD)/4_place.odb
+	CHECK_SETTINGS=$(BANK_SETTINGS) CHECK_DATABASE=$(BANK_BUILD)/4_place.odb LIB_COPY_DIR=$(BANK_BUILD)/lib \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# Each case names the rule it breaks in a line '# breaks: RULE'
 check-floorplan-selftest:
 	@mkdir -p $(BANK_BUILD)/logs
-	@for case in tests/cases/floorplan_bad_*.tcl; do \
-	  if $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl -settings $$case \
-	       > $(BANK_BUILD)/logs/selftest_$$(basename $$case .tcl).log 2>&1; then \
-	    echo "check-floorplan-selftest: $$case passed the check but breaks a rule"; exit 1; \
+	@for case in tests/cases/floorplan_bad_*; do \
+	  name=$$(basename $$case); log=$(BANK_BUILD)/logs/selftest_$$name.log; \
+	  rule=$$(sed -n 's/^# breaks: //p' $$case); \
+	  case $$case in \
+	    *.def) settings=$(BANK_SETTINGS); database=$$case ;; \
+	    *) settings=$$case; database= ;; \
+	  esac; \
+	  if CHECK_SETTINGS=$$settings CHECK_DATABASE=$$database LIB_COPY_DIR=$(BANK_BUILD)/lib \
+	       $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "check-floorplan-selftest: $$name passed the check but breaks $$rule"; exit 1; \
 	  fi; \
-	  grep -h "^FLOORPLAN FAIL" $(BANK_BUILD)/logs/selftest_$$(basename $$case .tcl).log || \
-	    { echo "check-floorplan-selftest: $$case stopped without a rule failure"; exit 1; }; \
+	  if ! grep -q "^FLOORPLAN FAIL $$rule:" $$log; then \
+	    echo "check-floorplan-selftest: $$name did not fail on $$rule, see $$log"; exit 1; \
+	  fi; \
+	  grep "^FLOORPLAN FAIL $$rule:" $$log; \
 	done
 	@echo "check-floorplan-selftest: every bad case was refused"
 

@@ -1,6 +1,6 @@
 # Partition floorplan: outline, scan swap, SRAM row, taps and port edge
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/bank_settings.tcl
+source [bank_settings_file]
 source $flow_dir/scan.tcl
 
 set build_dir $::env(BUILD_DIR)
@@ -13,13 +13,6 @@ read_flow_sdc $::env(BANK_SDC)
 set_design_dont_use
 
 set block [ord::get_db_block]
-set db_units [$block getDbUnitsPerMicron]
-proc to_dbu {microns} {
-  return [expr {round($microns * $::db_units)}]
-}
-proc to_microns {dbu} {
-  return [expr {double($dbu) / $::db_units}]
-}
 proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-9) * $grid}]
 }
@@ -82,6 +75,56 @@ proc remove_taps {} {
   }
 }
 
+# The checkerboard leaves the short rows in the pin channels untapped. A tap
+# serves both wells of its row, so every other channel row gets one at its
+# west end, and so do the first and last rows of each channel.
+proc tap_channel_rows {} {
+  global tap_cell tap_distance
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $tap_cell]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set core_bottom [[$block getCoreArea] yMin]
+
+  set tapped [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+    set box [$inst getBBox]
+    dict lappend tapped [$box yMin] [$box xMin]
+  }
+
+  set short [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box dx] > [to_dbu $tap_distance]} continue
+    set covered 0
+    if {[dict exists $tapped [$box yMin]]} {
+      foreach x [dict get $tapped [$box yMin]] {
+        if {$x >= [$box xMin] && $x < [$box xMax]} {
+          set covered 1
+        }
+      }
+    }
+    if {!$covered} {
+      dict set short [$box xMin],[expr {([$box yMin] - $core_bottom) / $row_height}] $row
+    }
+  }
+
+  set added 0
+  dict for {key row} $short {
+    lassign [split $key ,] x index
+    set even [expr {$index % 2 == 0}]
+    set edge [expr {![dict exists $short $x,[expr {$index - 1}]] || ![dict exists $short $x,[expr {$index + 1}]]}]
+    if {!$even && !$edge} continue
+    set box [$row getBBox]
+    set tap [odb::dbInst_create $block $master TAP_CHANNEL_$added]
+    $tap setOrient [$row getOrient]
+    $tap setLocation [$box xMin] [$box yMin]
+    $tap setPlacementStatus FIRM
+    incr added
+  }
+  utl::report "Taps: $added more in the pin channel rows"
+}
+
 set row_pair 0.54
 set area [placed_area]
 set core_height [snap_up [expr {100.0 * $area / $target_utilization / $core_width}] $row_pair]
@@ -108,6 +151,7 @@ for {set attempt 0} {$attempt < 6} {incr attempt} {
 
   # Taps, with rows cut around the SRAMs. The kit needs no end caps.
   tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+  tap_channel_rows
 
   set utilization [core_utilization]
   utl::report [format "Outline %.3f x %.3f um: utilization %.2f%%" $die_width $die_height $utilization]

@@ -1,6 +1,6 @@
 # Partition power grid: M1/M2 rails, M5 straps onto the SRAM pins, M6 straps as supply pins
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/bank_settings.tcl
+source [bank_settings_file]
 
 set build_dir $::env(BUILD_DIR)
 set_threads

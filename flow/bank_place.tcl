@@ -1,6 +1,6 @@
 # Partition placement: global placement, scan stitch, repair, detailed placement
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/bank_settings.tcl
+source [bank_settings_file]
 source $flow_dir/scan.tcl
 
 set build_dir $::env(BUILD_DIR)

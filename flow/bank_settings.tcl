@@ -9,7 +9,9 @@ set target_utilization 54.0
 set core_margin 1.08
 set macro_master fakeram_256x128
 set macro_count 5
-set macro_orientation R0
+# Flipped so that the clock, address and enable pins come to the south end
+# of each pin edge, next to the logic, and the read data to the north end
+set macro_orientation MX
 set pin_channel_width 8.0
 set macro_halo 2.0
 set tap_distance 25

@@ -3,6 +3,14 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname $flow_dir]
 
+# Settings of the partition's flow, unless a run names its own file
+proc bank_settings_file {} {
+  if {[info exists ::env(BANK_SETTINGS)] && $::env(BANK_SETTINGS) ne ""} {
+    return $::env(BANK_SETTINGS)
+  }
+  return $::flow_dir/bank_settings.tcl
+}
+
 # Platform
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_source_dir $platform_dir/lib/NLDM
@@ -103,9 +111,12 @@ proc set_wire_parasitics {} {
 
 # The functional SDC as the flow reads it: scan_en is left free so that
 # shift paths also get hold repair; each mode's SDC holds it for sign-off.
+# Its setup paths are timed in neither mode, since it is constant in both,
+# so the flow leaves them out instead of sizing its tree to 450 ps.
 proc read_flow_sdc {sdc} {
   source $sdc
   unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 proc set_design_dont_use {} {
@@ -166,6 +177,15 @@ proc report_cells_by_module {stage} {
     puts $channel [format "%-40s %8d %12.1f" $module [dict get $count $module] [dict get $area $module]]
   }
   close $channel
+}
+
+# Database units
+proc to_dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc to_microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
 # Utilization as sign-off counts it: cells, taps and macros over the core

@@ -120,6 +120,32 @@ proc scan_stitch_chains {chain_count chain_limit} {
 }
 
 # Each chain's flops in order from scan_in to scan_out, traced through SI
+# and through any buffers or inverters that repair put on the way
+proc scan_next_flop {net seen_cells} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|INV|HB)} [$master getName]] && ![dict exists $seen_cells [$inst getName]]} {
+        dict set seen_cells [$inst getName] 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return "NULL"
+}
+
 proc scan_trace_chains {chain_count} {
   set block [ord::get_db_block]
   set chains {}
@@ -128,13 +154,7 @@ proc scan_trace_chains {chain_count} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set seen [dict create]
     while {$net ne "NULL"} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set next [$iterm getInst]
-          break
-        }
-      }
+      set next [scan_next_flop $net [dict create]]
       if {$next eq "NULL"} break
       if {[dict exists $seen [$next getName]]} {
         error "chain $chain loops at [$next getName]"

@@ -1,5 +1,7 @@
 # Views, checkpoints and reports shared by the top's OpenROAD stages
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/top_settings.tcl
+source $flow_dir/scan.tcl
 
 set build_dir $::env(BUILD_DIR)
 set bank_views $::env(BANK_VIEWS)
@@ -23,14 +25,7 @@ proc open_checkpoint {name} {
   read_flow_sdc $sdc_file
   set_wire_parasitics
   set_design_dont_use
-}
-
-proc microns {dbu} {
-  return [ord::dbu_to_microns $dbu]
-}
-
-proc dbu {microns} {
-  return [ord::microns_to_dbu $microns]
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_clock_layer-$::max_routing_layer
 }
 
 proc bank_instances {} {
@@ -41,11 +36,19 @@ proc bank_instances {} {
       lappend found $inst
     }
   }
-  return [lsort -command compare_names $found]
+  return [lsort -command compare_bank_numbers $found]
 }
 
-proc compare_names {a b} {
-  return [string compare [$a getName] [$b getName]]
+# The partition's number, whether the RTL names it u_bank3 or g_bank[3].u_bank
+proc bank_number {inst} {
+  if {![regexp {([0-9]+)} [$inst getName] -> number]} {
+    error "no bank number in [$inst getName]"
+  }
+  return $number
+}
+
+proc compare_bank_numbers {a b} {
+  return [expr {[bank_number $a] - [bank_number $b]}]
 }
 
 # The strip between the rows: {x0 y0 x1 y1} in microns
@@ -55,19 +58,19 @@ proc strip_box {} {
   foreach inst [bank_instances] {
     set box [$inst getBBox]
     if {[$inst getOrient] eq "MX"} {
-      set bottom [expr {max($bottom, [microns [$box yMax]])}]
+      set bottom [expr {max($bottom, [to_microns [$box yMax]])}]
     } else {
-      set top [expr {min($top, [microns [$box yMin]])}]
+      set top [expr {min($top, [to_microns [$box yMin]])}]
     }
   }
   set die [[ord::get_db_block] getDieArea]
-  return [list [microns [$die xMin]] $bottom [microns [$die xMax]] $top]
+  return [list [to_microns [$die xMin]] $bottom [to_microns [$die xMax]] $top]
 }
 
 # Centre of an instance pin in microns
 proc pin_centre {inst pin} {
   set box [[$inst findITerm $pin] getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  return [list [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
 # Instance counts: partitions, flops, clock gates, flow-inserted buffers and
@@ -87,7 +90,7 @@ proc report_cell_counts {stage} {
       dict incr counts partitions
       continue
     }
-    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set area [expr {$area + [to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
     if {[string match TAPCELL* $cell]} {
       dict incr counts taps
     } elseif {[string match {*DFF*} $cell] || [string match {SDF*} $cell]} {
@@ -96,9 +99,9 @@ proc report_cell_counts {stage} {
       dict incr counts clock_gates
     } elseif {[regexp {^hold[0-9]} $name]} {
       dict incr counts hold_cells
-    } elseif {[regexp {^(clkbuf|clkload|trunk_|cts_|delaybuf|split)} $name] && [string match BUF* $cell]} {
+    } elseif {[regexp {^(clkbuf|clkload|clock_)} $name]} {
       dict incr counts clock_buffers
-    } elseif {[regexp {^(rebuffer|wire|split|max_cap|max_length|load_slew|input|output|fanout|buffer|gate_clone)[0-9_]} $name]} {
+    } elseif {[regexp {^(place|wire|split|rebuffer|max_cap|max_length|load_slew|input|output|fanout|buffer|gate_clone)[0-9_]} $name]} {
       dict incr counts repeaters
     } else {
       dict incr counts logic
@@ -119,4 +122,33 @@ proc report_cell_counts {stage} {
   puts $channel [format "%-14s %8.2f %%" utilization [core_utilization]]
   close $channel
   puts [exec cat [report_file ${stage}_cells.rpt]]
+}
+
+# Worst setup slack into and out of each partition at one corner: the
+# request paths end at its req_ pins, the response paths start at its rsp_
+# and credit_return pins
+proc worst_slack_of {scene args} {
+  sta::redirect_string_begin
+  report_checks {*}$args -path_delay max -scenes $scene -format end
+  set text [sta::redirect_string_end]
+  if {![regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} {
+    error "no constrained path for $args"
+  }
+  return $slack
+}
+
+proc report_bank_paths {stage scene} {
+  set channel [open [report_file ${stage}_bank_paths_${scene}.rpt] w]
+  puts $channel [format "%-8s %12s %12s" bank request_ps response_ps]
+  foreach inst [bank_instances] {
+    set name [$inst getName]
+    set request [worst_slack_of $scene -to [get_pins $name/req_*]]
+    set response [worst_slack_of $scene -through [get_pins "$name/rsp_* $name/credit_return*"]]
+    puts $channel [format "%-8s %12.1f %12.1f" $name $request $response]
+  }
+  close $channel
+  puts [exec cat [report_file ${stage}_bank_paths_${scene}.rpt]]
+  set far [lindex [bank_instances] end]
+  report_checks -to [get_pins [$far getName]/req_*] -path_delay max -scenes $scene -fields {slew cap fanout} -digits 1 \
+    > [report_file ${stage}_far_request_${scene}.rpt]
 }

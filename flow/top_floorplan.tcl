@@ -10,19 +10,17 @@ read_verilog $build_dir/1_synth.v
 link_design tse_top
 read_flow_sdc $sdc_file
 
+# Every flop becomes its scan twin before anything is placed
+scan_swap_flops scan_en
+
 # Outline from the partition's size: two rows of four about the strip
 set bank_master [[ord::get_db] findMaster $bank_cell]
-set bank_width [microns [$bank_master getWidth]]
-set bank_height [microns [$bank_master getHeight]]
-set edge_channel 12.0
-set bank_channel 10.0
-set strip_height 50.0
-set row_margin 5.0
+set bank_width [to_microns [$bank_master getWidth]]
+set bank_height [to_microns [$bank_master getHeight]]
 set die_width [expr {2 * $edge_channel + 4 * $bank_width + 3 * $bank_channel}]
 set die_height [expr {2 * $row_margin + 2 * $bank_height + $strip_height}]
 
 # Core edges on the row and site grid
-set core_margin 1.08
 set core_right [expr {$core_margin + floor(($die_width - 2 * $core_margin) / 0.054) * 0.054}]
 set core_top [expr {$core_margin + floor(($die_height - 2 * $core_margin) / 0.27) * 0.27}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
@@ -33,20 +31,25 @@ source $platform_dir/openRoad/make_tracks.tcl
 # (MX), west to east, so that every port edge faces the strip
 set south_y $row_margin
 set north_y [expr {$die_height - $row_margin - $bank_height}]
-for {set column 0} {$column < 4} {incr column} {
+foreach inst [bank_instances] {
+  set bank [bank_number $inst]
+  set column [expr {$bank % 4}]
   set x [expr {$edge_channel + $column * ($bank_width + $bank_channel)}]
-  place_macro -macro_name u_bank$column -location [list $x $north_y] -orientation R0
-  place_macro -macro_name u_bank[expr {$column + 4}] -location [list $x $south_y] -orientation MX
+  if {$bank < 4} {
+    place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation $north_orientation
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation $south_orientation
+  }
 }
 foreach inst [bank_instances] {
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
-  puts [format "%-8s %-3s at (%.3f, %.3f)" [$inst getName] [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]]]
+  puts [format "%-8s %-3s at (%.3f, %.3f)" [$inst getName] [$inst getOrient] [to_microns [$box xMin]] [to_microns [$box yMin]]]
 }
 
 # Rows stay 2 um clear of the partitions, and taps go in every row
-cut_rows -halo_width_x 2 -halo_width_y 2
-tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
+cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
 # Pins
 lassign [strip_box] strip_left strip_bottom strip_right strip_top
@@ -100,34 +103,30 @@ proc bus_bits {name first last} {
 
 # Log stream, scan enable and the top's own scan inputs on the west edge in
 # the strip, results and the top's own scan outputs on the east edge
-set top_chains 24
-set bank_chains 28
 set west_pins [concat [port_names s_axis_tdata*] [port_names s_axis_tkeep*] \
-  s_axis_tlast s_axis_tuser s_axis_tvalid s_axis_tready scan_en [bus_bits scan_in 0 [expr {$top_chains - 1}]]]
-place_edge_pins $west_pins west M4 [expr {$strip_bottom + 2}] [expr {$strip_top - 2}]
+  s_axis_tlast s_axis_tuser s_axis_tvalid s_axis_tready scan_en [bus_bits scan_in 0 [expr {$scan_chain_count - 1}]]]
+place_edge_pins $west_pins west $stream_pin_layer [expr {$strip_bottom + 2}] [expr {$strip_top - 2}]
 set east_pins [concat [port_names m_axis_tdata*] m_axis_tuser m_axis_tlast m_axis_tvalid m_axis_tready \
-  [bus_bits scan_out 0 [expr {$top_chains - 1}]]]
-place_edge_pins $east_pins east M4 [expr {$strip_bottom + 2}] [expr {$strip_top - 2}]
+  [bus_bits scan_out 0 [expr {$scan_chain_count - 1}]]]
+place_edge_pins $east_pins east $stream_pin_layer [expr {$strip_bottom + 2}] [expr {$strip_top - 2}]
 
 # Clock and reset at the south-west corner, in the west channel
-place_edge_pins {clk rst_n} south M5 2 [expr {$edge_channel - 2}]
+place_edge_pins {clk rst_n} south $clock_pin_layer 2 [expr {$edge_channel - 2}]
 
 # Each partition's chain ends on the die edge beyond it, on M7, which is the
 # only layer that crosses a partition
 foreach inst [bank_instances] {
-  regexp {u_bank([0-9]+)} [$inst getName] -> bank
-  set first [expr {$top_chains + $bank * $bank_chains}]
-  set last [expr {$first + $bank_chains - 1}]
+  set first [expr {$scan_chain_count + [bank_number $inst] * $bank_scan_chains}]
+  set last [expr {$first + $bank_scan_chains - 1}]
   set names [concat [bus_bits scan_in $first $last] [bus_bits scan_out $first $last]]
   set box [$inst getBBox]
   set edge [expr {[$inst getOrient] eq "MX" ? "south" : "north"}]
-  place_edge_pins $names $edge M7 [expr {[microns [$box xMin]] + 10}] [expr {[microns [$box xMax]] - 10}]
+  place_edge_pins $names $edge $bank_scan_pin_layer [expr {[to_microns [$box xMin]] + 10}] [expr {[to_microns [$box xMax]] - 10}]
 }
 
 # Unit regions in the strip: the front end with the lane request registers
 # just west of the centre, the response side just east. Each region's width
 # follows from its cells' area at the target density.
-set region_density 0.45
 set centre [expr {$die_width / 2}]
 set block [ord::get_db_block]
 proc unit_instances {units} {
@@ -144,15 +143,12 @@ proc cell_area {insts} {
   set area 0.0
   foreach inst $insts {
     set master [$inst getMaster]
-    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set area [expr {$area + [to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
   }
   return $area
 }
 
-set regions {
-  front {u_config u_tokenizer u_hash u_issue} west
-  back {u_reorder u_sequencer u_axis_out} east
-}
+set regions [list front $front_units west back $back_units east]
 set region_rows_bottom [expr {$strip_bottom + 2}]
 set region_rows_top [expr {$strip_top - 2}]
 foreach {name units side} $regions {
@@ -171,7 +167,7 @@ foreach {name units side} $regions {
   }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [dbu $x0] [dbu $region_rows_bottom] [dbu $x1] [dbu $region_rows_top]
+  odb::dbBox_create $region [to_dbu $x0] [to_dbu $region_rows_bottom] [to_dbu $x1] [to_dbu $region_rows_top]
   foreach inst $insts {
     $region addInst $inst
   }

@@ -1,27 +1,52 @@
-# Top placement: global placement, repeaters on the crossbar, timing repair,
-# detailed placement
+# Top placement: global placement, scan stitch, crossbar repeaters, timing
+# repair, detailed placement
 source [file join [file dirname [info script]] top_common.tcl]
 
 open_checkpoint 3_pdn.odb
 
+# Until the tree is built, the partitions' clock pins are set early by their
+# own insertion delay, which the tree will add ahead of the top's clusters.
+# Their views count that delay into every arc, so ideal clocks would
+# otherwise favour the request paths by that much.
+set bank_latency $::env(BANK_CLOCK_LATENCY_PS)
+foreach inst [bank_instances] {
+  set_clock_latency -$bank_latency [get_pins [$inst getName]/clk]
+}
+
 # Global placement
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_placement -density 0.55 -timing_driven -routability_driven -pad_left 1 -pad_right 1
-report_cell_counts global_place
+global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
+step_done global_placement
+
+# Scan chains by location; the RTL's constant on scan_out then drives nothing
+scan_stitch_chains $scan_chain_count $scan_chain_limit
+eliminate_dead_logic
+step_done scan_stitch
+report_cell_counts 4_place_global
 
 # Repeaters: every request bit fans out to eight partitions across the die
+repair_tie_fanout -separation 2 [get_lib_pins */$tie_low_cell/L]
+repair_tie_fanout -separation 2 [get_lib_pins */$tie_high_cell/H]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-report_cell_counts repair_design
+step_done repair_design
+report_cell_counts 4_place_repair_design
 
 # Setup repair at SS before legalising
 repair_timing -setup -setup_margin 10 -repair_tns 100
+step_done repair_timing
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+step_done detailed_placement
 
 estimate_parasitics -placement
-report_cell_counts place
-report_cells_by_module place
-report_timing_summary place
 write_db $build_dir/4_place.odb
+
+# Reports
+report_cell_counts 4_place
+report_cells_by_module 4_place
+report_timing_summary 4_place
+report_bank_paths 4_place ss
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file 4_place_electrical.rpt]
+set lengths [lmap chain [scan_trace_chains $scan_chain_count] {llength $chain}]
+puts "scan chains $scan_chain_count of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"

@@ -37,7 +37,7 @@ module tse_bank
   logic [LANES-1:0]              input_valid;
   logic [LANES*REQ_BITS-1:0]     input_request;
   logic [LANES-1:0]              head_valid;
-  logic [LANES*REQ_BITS-1:0]     head_request;
+  logic [LANES*REQ_BITS-1:0]     offered_request;
   logic [LANES-1:0]              push;
   logic [LANES-1:0]              pop;
 
@@ -55,6 +55,8 @@ module tse_bank
   logic [KEY_BITS-1:0]           request_key;
   logic [LEN_BITS-1:0]           request_length;
   logic [POSTING_BITS-1:0]       request_posting;
+  logic [ROW_BITS-1:0]           request_left_row;
+  logic [ROW_BITS-1:0]           request_right_row;
   logic [WAYS-1:0]               way_match;
   logic                          key_parity;
   logic                          lookup_meta_enable;
@@ -93,14 +95,14 @@ module tse_bank
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_queue
     tse_bank_queue u_queue (
-      .clk          (clk),
-      .rst_n        (bank_rst_n),
-      .scan_en      (scan_en),
-      .push         (push[lane]),
-      .push_request (input_request[lane*REQ_BITS +: REQ_BITS]),
-      .pop          (pop[lane]),
-      .head_valid   (head_valid[lane]),
-      .head_request (head_request[lane*REQ_BITS +: REQ_BITS])
+      .clk             (clk),
+      .rst_n           (bank_rst_n),
+      .scan_en         (scan_en),
+      .push            (push[lane]),
+      .push_request    (input_request[lane*REQ_BITS +: REQ_BITS]),
+      .pop             (pop[lane]),
+      .head_valid      (head_valid[lane]),
+      .offered_request (offered_request[lane*REQ_BITS +: REQ_BITS])
     );
   end
 
@@ -108,25 +110,24 @@ module tse_bank
   assign write_done = rsp_valid && rsp_status != STATUS_LOOKUP;
 
   tse_bank_arbiter u_arbiter (
-    .clk           (clk),
-    .rst_n         (bank_rst_n),
-    .input_valid   (input_valid),
-    .input_request (input_request),
-    .head_valid    (head_valid),
-    .head_request  (head_request),
-    .push          (push),
-    .pop           (pop),
-    .bank_ready    (bank_ready),
-    .pipeline_busy (pipeline_busy),
-    .write_done    (write_done),
-    .grant_valid   (grant_valid),
-    .grant_write   (grant_write),
-    .grant_lane    (grant_lane),
-    .grant_key     (grant_key),
-    .grant_length  (grant_length),
-    .grant_tag     (grant_tag),
-    .grant_posting (grant_posting),
-    .credit_return (credit_return)
+    .clk             (clk),
+    .rst_n           (bank_rst_n),
+    .input_valid     (input_valid),
+    .head_valid      (head_valid),
+    .offered_request (offered_request),
+    .push            (push),
+    .pop             (pop),
+    .bank_ready      (bank_ready),
+    .pipeline_busy   (pipeline_busy),
+    .write_done      (write_done),
+    .grant_valid     (grant_valid),
+    .grant_write     (grant_write),
+    .grant_lane      (grant_lane),
+    .grant_key       (grant_key),
+    .grant_length    (grant_length),
+    .grant_tag       (grant_tag),
+    .grant_posting   (grant_posting),
+    .credit_return   (credit_return)
   );
 
   // Rows of the granted request, or of the store's carried token
@@ -162,6 +163,8 @@ module tse_bank
     .request_key           (request_key),
     .request_length        (request_length),
     .request_posting       (request_posting),
+    .request_left_row      (request_left_row),
+    .request_right_row     (request_right_row),
     .way_match             (way_match),
     .key_parity            (key_parity),
     .lookup_meta_enable    (lookup_meta_enable),
@@ -188,6 +191,8 @@ module tse_bank
     .grant_mask         (grant_posting[QUERY_BITS +: PHRASE_MAX]),
     .left_row           (left_row),
     .right_row          (right_row),
+    .request_left_row   (request_left_row),
+    .request_right_row  (request_right_row),
     .lookup_meta_enable (lookup_meta_enable),
     .lookup_meta_row    (lookup_meta_row),
     .request_key        (request_key),

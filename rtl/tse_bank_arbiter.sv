@@ -9,9 +9,8 @@ module tse_bank_arbiter
   input  logic                          rst_n,
 
   input  logic [LANES-1:0]              input_valid,
-  input  logic [LANES*REQ_BITS-1:0]     input_request,
   input  logic [LANES-1:0]              head_valid,
-  input  logic [LANES*REQ_BITS-1:0]     head_request,
+  input  logic [LANES*REQ_BITS-1:0]     offered_request,
   output logic [LANES-1:0]              push,
   output logic [LANES-1:0]              pop,
 
@@ -52,8 +51,7 @@ module tse_bank_arbiter
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_request[lane] = head_valid[lane] || input_valid[lane];
-      lane_write[lane] = head_valid[lane] ? head_request[lane*REQ_BITS + WRITE_BIT]
-                                          : input_request[lane*REQ_BITS + WRITE_BIT];
+      lane_write[lane] = offered_request[lane*REQ_BITS + WRITE_BIT];
     end
   end
 
@@ -67,19 +65,12 @@ module tse_bank_arbiter
   assign grant = grant_allowed ? winner : '0;
   assign grant_valid = grant != '0;
 
-  // Grant bus, an AND-OR over the queue heads and input registers selected by the winner,
-  // since it is used only with grant_valid
+  // Grant bus, an AND-OR selected by the winner, since it is used only with grant_valid
   always_comb begin
     granted_request = '0;
     grant_lane = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      logic select_head;
-      logic select_input;
-      select_head = winner[lane] && head_valid[lane];
-      select_input = winner[lane] && !head_valid[lane];
-      granted_request = granted_request
-                        | (head_request[lane*REQ_BITS +: REQ_BITS] & {REQ_BITS{select_head}})
-                        | (input_request[lane*REQ_BITS +: REQ_BITS] & {REQ_BITS{select_input}});
+      granted_request = granted_request | (offered_request[lane*REQ_BITS +: REQ_BITS] & {REQ_BITS{winner[lane]}});
       if (winner[lane]) begin
         grant_lane = LANE_BITS'(lane);
       end

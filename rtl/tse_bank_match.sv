@@ -34,6 +34,8 @@ module tse_bank_match
   output logic [KEY_BITS-1:0]         request_key,
   output logic [LEN_BITS-1:0]         request_length,
   output logic [POSTING_BITS-1:0]     request_posting,
+  output logic [ROW_BITS-1:0]         request_left_row,
+  output logic [ROW_BITS-1:0]         request_right_row,
   output logic [WAYS-1:0]             way_match,
   output logic                        key_parity,
 
@@ -63,8 +65,6 @@ module tse_bank_match
   logic                    lookup_valid;
   logic [LANE_BITS-1:0]    request_lane;
   logic [TAG_BITS-1:0]     request_tag;
-  logic [ROW_BITS-1:0]     request_left_row;
-  logic [ROW_BITS-1:0]     request_right_row;
   logic                    key_clk;
   logic                    request_clk;
 
@@ -119,6 +119,10 @@ module tse_bank_match
     request_lane <= grant_lane;
     request_tag <= grant_tag;
     request_posting <= grant_posting;
+  end
+
+  // Rows of the request, loaded every cycle so that they also follow the store's carried token
+  always_ff @(posedge clk) begin
     request_left_row <= left_row;
     request_right_row <= right_row;
   end

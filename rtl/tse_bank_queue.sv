@@ -1,4 +1,4 @@
-// Request queue of one lane
+// Request queue of one lane, offering its head, or the input register while it is empty
 module tse_bank_queue
   import tse_pkg::*;
 (
@@ -11,7 +11,7 @@ module tse_bank_queue
   input  logic                pop,
 
   output logic                head_valid,
-  output logic [REQ_BITS-1:0] head_request
+  output logic [REQ_BITS-1:0] offered_request
 );
 
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
@@ -64,11 +64,13 @@ module tse_bank_queue
     assign entries[entry] = entry_request;
   end
 
-  // Head read as an AND-OR over the entries, cheaper than a mux tree in this library
+  // Offered request as one AND-OR over the entries and the input register, selected from
+  // registers only, so that it settles while the arbiter decides
   always_comb begin
-    head_request = '0;
+    offered_request = push_request & {REQ_BITS{!head_valid}};
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      head_request = head_request | (entries[entry] & {REQ_BITS{read_pointer == POINTER_BITS'(entry)}});
+      offered_request = offered_request
+                        | (entries[entry] & {REQ_BITS{head_valid && read_pointer == POINTER_BITS'(entry)}});
     end
   end
 

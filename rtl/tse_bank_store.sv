@@ -1,8 +1,7 @@
 // Dictionary store: the five SRAMs, the clear sweep and the needle write sequence.
-// Lookups address the key SRAMs from the grant and the meta SRAM from the key compare. After reset
-// and on a clear request every row of every SRAM is written with zeros. A needle write reads both
-// half-rows of its token, decides the outcome, and then updates one way or runs the relocation walk,
-// which logs the way of each eviction so that a failed walk can be undone in reverse order.
+// After reset and on a clear request every row of every SRAM is written with zeros. A needle write
+// reads both half-rows of its token, decides the outcome, and then updates one way or runs the
+// relocation walk, which logs the way of each eviction so that a failed walk can be undone.
 module tse_bank_store
   import tse_pkg::*;
 (
@@ -15,9 +14,11 @@ module tse_bank_store
   input  logic                          grant_write,
   input  logic [PHRASE_MAX-1:0]         grant_mask,
 
-  // Rows of the grant, or of the carried token while the store is active
+  // Rows of the grant, and the registered rows of the request or carried token
   input  logic [ROW_BITS-1:0]           left_row,
   input  logic [ROW_BITS-1:0]           right_row,
+  input  logic [ROW_BITS-1:0]           request_left_row,
+  input  logic [ROW_BITS-1:0]           request_right_row,
 
   // Meta access of a lookup
   input  logic                          lookup_meta_enable,
@@ -57,12 +58,15 @@ module tse_bank_store
     SWEEP,
     READ_LEFT,
     READ_RIGHT,
+    TAKE_RIGHT,
     DECIDE,
     PLACE_READ,
     PLACE_WRITE,
+    WALK_HASH,
     WALK_READ,
     WALK_CHECK,
     WALK_STEP,
+    UNDO_HASH,
     UNDO_READ,
     UNDO_WRITE
   } state_t;
@@ -88,6 +92,7 @@ module tse_bank_store
   logic [1:0]              pair_equal;
   logic [1:0]              free_ways;
   logic [2*META_WAY_BITS-1:0] left_fields;
+  logic [2*META_WAY_BITS-1:0] right_fields;
   logic [META_WAY_BITS-1:0] carry_meta;
 
   // SRAM ports
@@ -149,7 +154,9 @@ module tse_bank_store
 
   assign access_field = {side, access_way};
 
-  // Key SRAM control
+  // Key SRAM control. The store addresses the SRAMs from the registered rows of its carried token,
+  // so a read waits one cycle after the token changes. This keeps the grant and the hash off the
+  // meta SRAM address.
   always_comb begin
     for (int sram = 0; sram < WAYS; sram++) begin
       logic on_side;
@@ -164,7 +171,13 @@ module tse_bank_store
                                || (state == UNDO_READ && on_way);
       key_enable[sram] = grant_valid || sweeping || key_store_access[sram];
       key_write[sram] = sweeping || key_store_write[sram];
-      key_address[sram] = sweeping ? sweep_row : ((sram < 2) ? left_row : right_row);
+      if (sweeping) begin
+        key_address[sram] = sweep_row;
+      end else if (store_active) begin
+        key_address[sram] = (sram < 2) ? request_left_row : request_right_row;
+      end else begin
+        key_address[sram] = (sram < 2) ? left_row : right_row;
+      end
     end
   end
 
@@ -182,9 +195,9 @@ module tse_bank_store
     if (sweeping) begin
       store_row = sweep_row;
     end else if (state == READ_RIGHT || (state != READ_LEFT && side)) begin
-      store_row = right_row;
+      store_row = request_right_row;
     end else begin
-      store_row = left_row;
+      store_row = request_left_row;
     end
   end
 
@@ -230,7 +243,7 @@ module tse_bank_store
   assign carry_field = meta_read_data[access_field*META_WAY_BITS +: META_WAY_BITS];
   assign carry_length = carry_field[5:1];
 
-  // Needle decision, from the left fields and the right row still on the meta SRAM output
+  // Needle decision, from the registered fields of both half-rows
   always_comb begin
     logic [META_WAY_BITS-1:0] bucket_field [WAYS];
     logic [WAYS-1:0]          bucket_valid;
@@ -258,7 +271,7 @@ module tse_bank_store
 
     for (int field = 0; field < WAYS; field++) begin
       bucket_field[field] = (field < 2) ? left_fields[field*META_WAY_BITS +: META_WAY_BITS]
-                                        : meta_read_data[field*META_WAY_BITS +: META_WAY_BITS];
+                                        : right_fields[(field-2)*META_WAY_BITS +: META_WAY_BITS];
       bucket_valid[field] = bucket_field[field][0];
       stored[field] = way_match[field] && bucket_valid[field] && bucket_field[field][5:1] == request_length;
     end
@@ -399,6 +412,9 @@ module tse_bank_store
           state <= READ_RIGHT;
         end
         READ_RIGHT: begin
+          state <= TAKE_RIGHT;
+        end
+        TAKE_RIGHT: begin
           state <= DECIDE;
         end
         DECIDE: begin
@@ -415,6 +431,9 @@ module tse_bank_store
         PLACE_WRITE: begin
           state <= IDLE;
         end
+        WALK_HASH: begin
+          state <= WALK_READ;
+        end
         WALK_READ: begin
           state <= WALK_CHECK;
         end
@@ -427,16 +446,19 @@ module tse_bank_store
           end else if (walk_fail) begin
             state <= (evictions == '0) ? IDLE : UNDO_READ;
           end else begin
-            state <= WALK_READ;
+            state <= WALK_HASH;
             evictions <= evictions + 1'b1;
             lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
           end
+        end
+        UNDO_HASH: begin
+          state <= UNDO_READ;
         end
         UNDO_READ: begin
           state <= UNDO_WRITE;
         end
         UNDO_WRITE: begin
-          state <= (evictions == 1) ? IDLE : UNDO_READ;
+          state <= (evictions == 1) ? IDLE : UNDO_HASH;
           evictions <= evictions - 1'b1;
         end
         default: begin
@@ -466,8 +488,8 @@ module tse_bank_store
       pair_equal[1] <= key_read_data[2*KEY_BITS +: KEY_BITS] == key_read_data[3*KEY_BITS +: KEY_BITS];
     end
     if (state == WALK_CHECK) begin
-      free_ways[0] <= !meta_read_data[(2*side)*META_WAY_BITS];
-      free_ways[1] <= !meta_read_data[(2*side+1)*META_WAY_BITS];
+      free_ways[0] <= side ? !meta_read_data[2*META_WAY_BITS] : !meta_read_data[0];
+      free_ways[1] <= side ? !meta_read_data[3*META_WAY_BITS] : !meta_read_data[META_WAY_BITS];
     end
   end
 
@@ -489,8 +511,9 @@ module tse_bank_store
     end
   end
 
-  // Left half of the bucket, read one cycle before the right half
+  // Fields of both half-rows, registered so that the decision starts from flops
   logic left_clk;
+  logic right_clk;
 
   tse_clock_gate u_left_gate (
     .clk       (clk),
@@ -501,6 +524,17 @@ module tse_bank_store
 
   always_ff @(posedge left_clk) begin
     left_fields <= meta_read_data[2*META_WAY_BITS-1:0];
+  end
+
+  tse_clock_gate u_right_gate (
+    .clk       (clk),
+    .enable    (state == TAKE_RIGHT),
+    .scan_en   (scan_en),
+    .gated_clk (right_clk)
+  );
+
+  always_ff @(posedge right_clk) begin
+    right_fields <= meta_read_data[META_BITS-1:2*META_WAY_BITS];
   end
 
   // Meta field of the carried token

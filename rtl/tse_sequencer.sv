@@ -1,9 +1,9 @@
 // Phrase sequencer and record counter.
 // The head group of the reorder window is first decoded into a 4-bit position mask for every
 // (lane, query) pair. The next cycle applies all lanes in order to the 32 query vectors, with the
-// record ends before lane 0 and after each lane clearing the vectors and the record mask, and builds
-// the record words of the records that close. The first word of a group goes to the word register
-// at once and any further words wait in a small buffer, which stalls the next group meanwhile.
+// record ends before lane 0 and after each lane clearing the vectors and the record mask, and
+// registers the word of every record-end point of the group. These words leave one a cycle, and
+// the next group waits only while more than one of them is left.
 module tse_sequencer
   import tse_pkg::*;
 (
@@ -43,14 +43,13 @@ module tse_sequencer
   // Record-end points: 0 before lane 0, and l + 1 after lane l
   localparam int POINTS = LANES + 1;
   localparam int OFFSET_BITS = 8;
-  localparam int WORD_BITS = 66;
 
   // Decode stage
   logic                    decode_valid;
   logic                    decode_load;
   logic                    decode_clk;
   logic [LANES-1:0]        decode_token_valid;
-  logic [ENDS_BITS-1:0]    decode_ends [POINTS];
+  logic [OFFSET_BITS-1:0]  decode_offset [1:POINTS];
   logic [POINTS-1:0]       decode_has_end;
   logic [PHRASE_MAX-1:0]   decode_positions [LANES][QUERIES];
   logic [PHRASE_MAX-1:0]   positions [LANES][QUERIES];
@@ -61,16 +60,9 @@ module tse_sequencer
   logic [QUERIES-1:0]      mask;
   logic [31:0]             number;
 
-  // Word register and buffer
   logic                    word_free;
-  logic [POINTS-1:1]       pending_valid;
-  logic                    pending_any;
-  logic                    pending_clk;
-  logic [WORD_BITS-1:0]    pending_word [1:POINTS-1];
 
-  assign word_free = !word_valid || word_ready;
-  assign pending_any = pending_valid != '0;
-  assign loop_fire = decode_valid && !pending_any && word_free;
+  assign loop_fire = decode_valid && word_free;
   assign decode_load = head_valid && (!decode_valid || loop_fire);
   assign head_take = decode_load;
 
@@ -108,14 +100,27 @@ module tse_sequencer
     .gated_clk (decode_clk)
   );
 
+  // Record ends counted up to each point, so that the loop adds only once
+  logic [OFFSET_BITS-1:0] head_offset [POINTS+1];
+
+  always_comb begin
+    head_offset[0] = '0;
+    head_offset[1] = OFFSET_BITS'(head_ends_before);
+    for (int lane = 0; lane < LANES; lane++) begin
+      head_offset[lane+2] = head_offset[lane+1]
+                            + OFFSET_BITS'(head_ends_after[lane*ENDS_BITS +: ENDS_BITS]);
+    end
+  end
+
   always_ff @(posedge decode_clk) begin
     decode_token_valid <= head_token_valid;
-    decode_ends[0] <= head_ends_before;
     decode_has_end[0] <= head_ends_before != '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      decode_ends[lane+1] <= head_ends_after[lane*ENDS_BITS +: ENDS_BITS];
       decode_has_end[lane+1] <= head_ends_after[lane*ENDS_BITS +: ENDS_BITS] != '0;
       decode_positions[lane] <= positions[lane];
+    end
+    for (int point = 1; point <= POINTS; point++) begin
+      decode_offset[point] <= head_offset[point];
     end
   end
 
@@ -123,6 +128,7 @@ module tse_sequencer
   logic [PHRASE_MAX-1:0] vector_next [QUERIES];
   logic [QUERIES-1:0]    mask_next;
   logic [QUERIES-1:0]    point_mask [POINTS];
+  logic [LANES-1:0]      lane_match;
 
   always_comb begin
     logic [PHRASE_MAX-1:0] chain [QUERIES];
@@ -136,11 +142,13 @@ module tse_sequencer
       accumulated = '0;
     end
     for (int lane = 0; lane < LANES; lane++) begin
+      lane_match[lane] = 1'b0;
       if (decode_token_valid[lane]) begin
         for (int query = 0; query < QUERIES; query++) begin
           chain[query] = {chain[query][PHRASE_MAX-2:0], 1'b1} & decode_positions[lane][query];
           if (query_enable[query] && chain[query][query_last[query*2 +: 2]]) begin
             accumulated[query] = 1'b1;
+            lane_match[lane] = 1'b1;
           end
         end
       end
@@ -154,7 +162,7 @@ module tse_sequencer
     mask_next = accumulated;
   end
 
-  // Record numbers at the points. The low byte is added and the carry picks the upper bits, since
+  // Record numbers at the points. The low byte is added and its carry picks the upper bits, since
   // a group never ends more than 255 records.
   logic [OFFSET_BITS-1:0] offset [POINTS+1];
   logic [OFFSET_BITS:0]   low_sum [POINTS+1];
@@ -168,8 +176,8 @@ module tse_sequencer
 
   always_comb begin
     offset[0] = '0;
-    for (int point = 0; point < POINTS; point++) begin
-      offset[point+1] = offset[point] + OFFSET_BITS'(decode_ends[point]);
+    for (int point = 1; point <= POINTS; point++) begin
+      offset[point] = decode_offset[point];
     end
     for (int point = 0; point <= POINTS; point++) begin
       low_sum[point] = {1'b0, number[7:0]} + {1'b0, offset[point]};
@@ -181,37 +189,42 @@ module tse_sequencer
 
   // Words of the points: a record word for a closing record with a non-empty mask, and a wrap
   // word where record 0xFFFFFFFF closes. A wrap behind a record word of the same point rides on it.
-  logic [POINTS-1:0]    point_record;
-  logic [POINTS-1:0]    point_wrap;
-  logic [POINTS-1:0]    point_word;
-  logic [WORD_BITS-1:0] point_content [POINTS];
-  logic [POINTS-1:1]    earlier_word;
-  logic                 first_found;
-  logic [WORD_BITS-1:0] first_content;
+  logic [POINTS-1:0] point_record;
+  logic [POINTS-1:0] point_wrap;
+
+  // A point closes a matching record when a token since the last record end matched, or when the
+  // mask was already set and no end came before it. Built from the lane matches rather than the
+  // point masks, since this is the latest signal of the loop.
+  logic [POINTS-1:0] point_word;
+  logic              group_single;
 
   always_comb begin
+    logic live;
+
+    live = mask != '0;
     for (int point = 0; point < POINTS; point++) begin
-      point_record[point] = decode_has_end[point] && point_mask[point] != '0;
+      if (point > 0) begin
+        live = live || lane_match[point-1];
+      end
+      point_record[point] = decode_has_end[point] && live;
+      if (decode_has_end[point]) begin
+        live = 1'b0;
+      end
       point_wrap[point] = !past_wrap[point] && past_wrap[point+1];
-      point_word[point] = point_record[point] || point_wrap[point];
-      if (point_record[point]) begin
-        point_content[point] = {1'b0, point_wrap[point], point_number[point], point_mask[point]};
-      end else begin
-        point_content[point] = {1'b1, 1'b0, 32'h0, KIND_WRAP, 28'h0};
+    end
+    point_word = point_record | point_wrap;
+
+    // At most one word, with the last point tested last
+    group_single = 1'b1;
+    for (int point = 0; point < POINTS - 1; point++) begin
+      for (int other = point + 1; other < POINTS - 1; other++) begin
+        if (point_word[point] && point_word[other]) begin
+          group_single = 1'b0;
+        end
       end
     end
-
-    for (int point = 1; point < POINTS; point++) begin
-      earlier_word[point] = (point_word & POINTS'((1 << point) - 1)) != '0;
-    end
-
-    first_found = 1'b0;
-    first_content = point_content[0];
-    for (int point = 0; point < POINTS; point++) begin
-      if (point_word[point] && !first_found) begin
-        first_found = 1'b1;
-        first_content = point_content[point];
-      end
+    if (point_word[POINTS-1] && point_word[POINTS-2:0] != '0) begin
+      group_single = 1'b0;
     end
   end
 
@@ -234,80 +247,134 @@ module tse_sequencer
     end
   end
 
-  // Words after the first of a group
-  logic [POINTS-1:1]    pending_first;
-  logic [WORD_BITS-1:0] pending_content;
+  // Word registers, one a point, loaded with the whole group so that the choice of the next word
+  // to send is made from registers in the following cycle. A status reply uses point 0.
+  logic [POINTS-1:0] word_pending;
+  logic [POINTS-1:0] word_record;
+  logic [POINTS-1:0] word_wrap;
+  logic              word_reply;
+  logic [31:0]       word_number [POINTS];
+  logic [QUERIES-1:0] word_mask [POINTS];
+  logic [POINTS-1:0] word_select;
+  logic [POINTS-1:0] word_clk;
 
   always_comb begin
     logic found;
 
     found = 1'b0;
-    pending_content = pending_word[1];
-    for (int point = 1; point < POINTS; point++) begin
-      pending_first[point] = pending_valid[point] && !found;
-      if (pending_first[point]) begin
-        found = 1'b1;
-        pending_content = pending_word[point];
+    for (int point = 0; point < POINTS; point++) begin
+      word_select[point] = word_pending[point] && !found;
+      found = found || word_pending[point];
+    end
+  end
+
+  // The next group may start while the last word of the current one leaves. Whether at most one
+  // word is left is kept in a register of its own, since loop_fire enables the whole loop state.
+  logic [POINTS-1:0] pending_next;
+  logic              word_last;
+
+  assign word_free = word_last && (word_pending == '0 || word_ready);
+  assign status_ack = status_request && !decode_valid && word_free;
+
+  always_comb begin
+    if (loop_fire) begin
+      pending_next = point_word;
+    end else if (status_ack) begin
+      pending_next = POINTS'(1);
+    end else if (word_ready) begin
+      pending_next = word_pending & ~word_select;
+    end else begin
+      pending_next = word_pending;
+    end
+  end
+
+  logic [POINTS-1:0] pending_left;
+
+  assign pending_left = word_pending & ~word_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_pending <= '0;
+      word_last <= 1'b1;
+      word_reply <= 1'b0;
+    end else begin
+      word_pending <= pending_next;
+      if (loop_fire) begin
+        word_last <= group_single;
+      end else if (status_ack) begin
+        word_last <= 1'b1;
+      end else if (word_ready) begin
+        word_last <= (pending_left & (pending_left - 1'b1)) == '0;
+      end
+      if (loop_fire) begin
+        word_reply <= 1'b0;
+      end else if (status_ack) begin
+        word_reply <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending_valid <= '0;
-    end else if (loop_fire) begin
-      pending_valid <= point_word[POINTS-1:1] & earlier_word[POINTS-1:1];
-    end else if (word_free) begin
-      pending_valid <= pending_valid & ~pending_first;
-    end
-  end
-
-  tse_clock_gate u_pending_gate (
-    .clk       (clk),
-    .enable    (loop_fire && decode_has_end[POINTS-1:1] != '0),
-    .scan_en   (scan_en),
-    .gated_clk (pending_clk)
-  );
-
-  always_ff @(posedge pending_clk) begin
-    for (int point = 1; point < POINTS; point++) begin
-      pending_word[point] <= point_content[point];
-    end
-  end
-
-  // Word register
-  logic                 word_load;
-  logic [WORD_BITS-1:0] word_next;
-
-  assign status_ack = status_request && !decode_valid && !pending_any && word_free;
-
-  always_comb begin
-    if (pending_any) begin
-      word_next = pending_content;
-      word_load = word_free;
+    if (loop_fire) begin
+      word_record <= point_record;
+      word_wrap <= point_wrap;
     end else if (status_ack) begin
-      word_next = {1'b1, 1'b0, number, KIND_REPLY, 28'h0};
-      word_load = 1'b1;
-    end else begin
-      word_next = first_content;
-      word_load = loop_fire && first_found;
+      word_record[0] <= 1'b0;
+      word_wrap[0] <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      word_valid <= 1'b0;
-    end else if (word_free) begin
-      word_valid <= word_load;
+  for (genvar point = 0; point < POINTS; point++) begin : g_word
+    logic [31:0]        number_q;
+    logic [QUERIES-1:0] mask_q;
+
+    if (point == 0) begin : g_reply
+      tse_clock_gate u_gate (
+        .clk       (clk),
+        .enable    ((loop_fire && decode_has_end[point]) || status_ack),
+        .scan_en   (scan_en),
+        .gated_clk (word_clk[point])
+      );
+    end else begin : g_record
+      tse_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (loop_fire && decode_has_end[point]),
+        .scan_en   (scan_en),
+        .gated_clk (word_clk[point])
+      );
+    end
+
+    always_ff @(posedge word_clk[point]) begin
+      number_q <= point_number[point];
+      mask_q <= point_mask[point];
+    end
+
+    assign word_number[point] = number_q;
+    assign word_mask[point] = mask_q;
+  end
+
+  // Word to the output queue
+  always_comb begin
+    word_user = 1'b0;
+    word_wrap_after = 1'b0;
+    word_data = '0;
+    for (int point = 0; point < POINTS; point++) begin
+      if (word_select[point]) begin
+        if (word_record[point]) begin
+          word_wrap_after = word_wrap[point];
+          word_data = {word_number[point], word_mask[point]};
+        end else if (point == 0 && word_reply) begin
+          word_user = 1'b1;
+          word_data = {word_number[point], KIND_REPLY, 28'h0};
+        end else begin
+          word_user = 1'b1;
+          word_data = {32'h0, KIND_WRAP, 28'h0};
+        end
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_load) begin
-      {word_user, word_wrap_after, word_data} <= word_next;
-    end
-  end
-
-  assign idle = !decode_valid && !pending_any && !word_valid;
+  assign word_valid = word_pending != '0;
+  assign idle = !decode_valid && word_pending == '0;
 
 endmodule

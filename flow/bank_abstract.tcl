@@ -1,0 +1,48 @@
+# Partition abstract for the top: the LEF, or one corner's timing view per session
+source [file join [file dirname [info script]] common.tcl]
+source [bank_settings_file]
+
+set build_dir $::env(BUILD_DIR)
+set source $::env(ABSTRACT_SOURCE)
+set view $::env(ABSTRACT_VIEW)
+set out_dir $build_dir/abstract
+file mkdir $out_dir
+set_threads
+read_physical_views
+
+if {$view eq "lef"} {
+  read_db $source
+  write_abstract_lef -bloat_occupied_layers $out_dir/tse_bank.lef
+  exit
+}
+
+# One corner alone, or the fast view would get the slow clock-to-output
+read_corners [list [string toupper $view]]
+read_db $source
+
+# The view is written from the functional SDC without its driving cells,
+# because write_timing_model would count the clock port's driver into
+# every arc. Scan enable stays free so that the shift arcs are kept.
+set channel [open $::env(BANK_SDC)]
+set text [read $channel]
+close $channel
+set kept {}
+foreach line [split $text "\n"] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    lappend kept $line
+  }
+}
+set abstract_sdc $out_dir/tse_bank_$view.sdc
+set channel [open $abstract_sdc w]
+puts $channel [join $kept "\n"]
+close $channel
+
+set tree_cells [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clkbuf*]]
+set ::clock_tree_built [expr {$tree_cells > 0}]
+read_flow_sdc $abstract_sdc
+set_wire_parasitics
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name tse_bank_$view -cell_name tse_bank $out_dir/tse_bank_$view.lib
+utl::report "Abstract $view from $source, clock tree [expr {$::clock_tree_built ? "built" : "ideal"}]"

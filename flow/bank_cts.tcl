@@ -1,0 +1,193 @@
+# Trial clock tree: registers only, then the SRAM clock pins on the register tree
+source [file join [file dirname [info script]] common.tcl]
+source [bank_settings_file]
+
+set build_dir $::env(BUILD_DIR)
+set_threads
+read_physical_views
+read_corners {SS FF}
+read_db $build_dir/4_place.odb
+read_flow_sdc $::env(BANK_SDC)
+set_design_dont_use
+set_wire_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+set block [ord::get_db_block]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    lappend macros $inst
+  }
+}
+set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# far from the flops. Their clock pins leave the net until the tree is built.
+set root_net [[[lindex $macros 0] findITerm clk] getNet]
+foreach inst $macros {
+  [$inst findITerm clk] disconnect
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -repair_clock_nets
+step_done clock_tree_synthesis
+set ::clock_tree_built 1
+read_flow_sdc $::env(BANK_SDC)
+estimate_parasitics -placement
+
+# Clock arrival of a pin at one corner, in ps, midway between early and late
+proc clock_arrival {pin_name scene} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $pin_name]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found clk $scene]} {
+    return ""
+  }
+  return [expr {[dict get $found clk $scene] * 1e12}]
+}
+
+proc flop_arrivals {scene} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [[[$pin instance] cell] name]
+    if {[string match ICG* $cell] || $cell eq $::macro_master} continue
+    set time [clock_arrival [get_full_name $pin] $scene]
+    if {$time ne ""} {
+      lappend arrivals $time
+    }
+  }
+  return $arrivals
+}
+
+proc box_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Each SRAM gets a buffer of its own, set beside a driver of the ungated
+# register tree and wired up its pin channel to the clock pin at the top of
+# the macro. The driver is picked so that the pin's arrival comes closest to
+# the flops' mean less the lead, which gives the SRAMs' 50 ps hold time room
+# at the cost of the same time on their read paths. The buffer keeps the
+# pin's 25 fF and the long wire off the tree.
+set target [expr {[mean [flop_arrivals ss]] - $sram_clock_lead_ps}]
+
+# The ungated register tree: nets reached from the clock port through buffers
+set tree_drivers {}
+set pending [list $root_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {[$output getNet] ne "NULL"} {
+      lappend tree_drivers $output
+      lappend pending [$output getNet]
+    }
+  }
+}
+
+# Delay of the SRAM's own buffer and wire, modelled as a + b * distance and
+# refitted from each round's measurement
+proc branch_delay {distance fit} {
+  lassign $fit fixed per_dbu
+  return [expr {$fixed + $per_dbu * $distance}]
+}
+
+proc pick_tree_driver {pin_x pin_y fit} {
+  global tree_drivers target
+  set best ""
+  set best_error 1e9
+  foreach driver $tree_drivers {
+    lassign [box_center [[$driver getInst] getBBox]] driver_x driver_y
+    set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+    set time [clock_arrival [[$driver getInst] getName]/Y ss]
+    if {$time eq ""} continue
+    set error [expr {abs($time + [branch_delay $distance $fit] - $target)}]
+    if {$error < $best_error} {
+      set best $driver
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+set buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 2]]
+set buffers {}
+set index 0
+foreach inst $macros {
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  lassign [box_center [[$inst findITerm clk] getBBox]] pin_x pin_y
+  lappend buffers [list $inst $buffer $pin_x $pin_y [list 25.0 [expr {0.5 / [to_dbu 1.0]}]]]
+  incr index
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set fitted {}
+  foreach entry $buffers {
+    lassign $entry inst buffer pin_x pin_y fit
+    set driver [pick_tree_driver $pin_x $pin_y $fit]
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect [$driver getNet]
+    set driver_box [[$driver getInst] getBBox]
+    $buffer setLocation [$driver_box xMax] [$driver_box yMin]
+    $buffer setPlacementStatus PLACED
+    lappend fitted [list $inst $buffer $pin_x $pin_y $fit $driver]
+  }
+  estimate_parasitics -placement
+  set buffers {}
+  foreach entry $fitted {
+    lassign $entry inst buffer pin_x pin_y fit driver
+    lassign [box_center [[$driver getInst] getBBox]] driver_x driver_y
+    set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+    set measured [expr {[clock_arrival [$inst getName]/clk ss] - [clock_arrival [[$driver getInst] getName]/Y ss]}]
+    lassign $fit fixed per_dbu
+    set per_dbu [expr {max(0.0, ($measured - $fixed) / max($distance, 1))}]
+    lappend buffers [list $inst $buffer $pin_x $pin_y [list $fixed $per_dbu]]
+  }
+}
+
+set channel [open [report_file 5_cts_sram_clock.rpt] w]
+foreach entry $buffers {
+  lassign $entry inst buffer
+  puts $channel "[$inst getName] through [$buffer getName] from [[[$buffer findITerm A] getNet] getName]"
+}
+close $channel
+estimate_parasitics -placement
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+write_db $build_dir/5_cts.odb
+step_done hang_srams
+
+# Insertion delay and skew at SS and FF
+set channel [open [report_file 5_cts_clock.rpt] w]
+foreach scene {ss ff} {
+  set flops [flop_arrivals $scene]
+  puts $channel [format "%s flops: %d sinks, insertion min %.1f mean %.1f max %.1f ps, skew %.1f ps" \
+                   $scene [llength $flops] [tcl::mathfunc::min {*}$flops] [mean $flops] \
+                   [tcl::mathfunc::max {*}$flops] [expr {[tcl::mathfunc::max {*}$flops] - [tcl::mathfunc::min {*}$flops]}]]
+  foreach inst $macros {
+    set time [clock_arrival [$inst getName]/clk $scene]
+    puts $channel [format "%s SRAM %-36s insertion %.1f ps, %+.1f ps against the flops' mean" \
+                     $scene [$inst getName] $time [expr {$time - [mean $flops]}]]
+  }
+}
+close $channel
+report_clock_skew -setup > [report_file 5_cts_skew.rpt]
+report_clock_skew -hold >> [report_file 5_cts_skew.rpt]
+report_timing_summary 5_cts
+report_cells_by_module 5_cts
+puts [exec cat [report_file 5_cts_clock.rpt]]

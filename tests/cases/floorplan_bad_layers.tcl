@@ -1,0 +1,46 @@
+# Partition settings with signals allowed up to M7, which the partition must leave to the top
+# breaks: settings/routing_layers
+
+# Synthesis
+set clock_period_ps 941
+
+# Floorplan
+set die_width 130.032
+set target_utilization 54.0
+set core_margin 1.08
+set macro_master fakeram_256x128
+set macro_count 5
+set macro_orientation R0
+set pin_channel_width 8.0
+set macro_halo 2.0
+set tap_distance 25
+
+# Pins
+set pin_edge south
+set pin_layer M5
+set pin_length 0.384
+set pin_strap_clearance 0.12
+
+# Power grid
+set rail_layers {M1 M2}
+set strap_layers {M5 M6}
+set supply_pin_layer M6
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set macro_signal_layers {M5 M6}
+
+# Scan
+set scan_chain_count 28
+set scan_chain_limit 300
+
+# Placement
+set place_density 0.60
+set utilization_growth_limit 10.0
+
+# Clock tree
+set sram_clock_lead_ps 40
