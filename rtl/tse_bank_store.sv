@@ -50,16 +50,20 @@ module tse_bank_store
   localparam int META_BITS = WAYS * META_WAY_BITS;
   localparam int COUNT_BITS = $clog2(RELOCATION_STEPS + 1);
   localparam int MASK_LSB = QUERY_BITS;
+  localparam int POSTING0_LSB = 6;
+  localparam int POSTING1_LSB = 6 + POSTING_BITS;
   localparam int PARITY_BIT = 24;
   localparam logic [15:0] LFSR_SEED = 16'hACE1;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     IDLE,
     SWEEP,
     READ_LEFT,
     READ_RIGHT,
     TAKE_RIGHT,
+    FIND,
     DECIDE,
+    RESPOND,
     PLACE_READ,
     PLACE_WRITE,
     WALK_HASH,
@@ -90,7 +94,6 @@ module tse_bank_store
   logic [COUNT_BITS-1:0]   evictions;
   logic [RELOCATION_STEPS-1:0] way_log;
   logic [1:0]              pair_equal;
-  logic [1:0]              free_ways;
   logic [2*META_WAY_BITS-1:0] left_fields;
   logic [2*META_WAY_BITS-1:0] right_fields;
   logic [META_WAY_BITS-1:0] carry_meta;
@@ -108,6 +111,8 @@ module tse_bank_store
   logic                    sweeping;
   logic                    sweep_last;
   logic                    access_way;
+  logic                    free_lower_way;
+  logic                    free_upper_way;
   logic [1:0]              access_field;
   logic [WAYS-1:0]         key_store_access;
   logic [WAYS-1:0]         key_store_write;
@@ -121,8 +126,25 @@ module tse_bank_store
   logic                    walk_place;
   logic                    walk_fail;
   logic                    walk_evict;
-  logic                    free_way;
   logic                    picked_way;
+
+  // Token's ways and postings in the bucket, registered before the decision
+  logic [META_WAY_BITS-1:0] bucket_field [WAYS];
+  logic [WAYS-1:0]         bucket_valid;
+  logic [WAYS-1:0]         find_stored;
+  logic                    find_query_found;
+  logic [1:0]              find_query_way;
+  logic                    find_query_slot;
+  logic                    find_empty_found;
+  logic [1:0]              find_empty_way;
+  logic                    find_empty_slot;
+  logic [WAYS-1:0]         stored;
+  logic                    query_found;
+  logic [1:0]              query_way;
+  logic                    query_slot;
+  logic                    empty_found;
+  logic [1:0]              empty_way;
+  logic                    empty_slot;
 
   // Needle decision
   action_t                 decide_action;
@@ -133,26 +155,17 @@ module tse_bank_store
   logic                    decide_write_key;
   logic [META_WAY_BITS-1:0] decide_field;
 
-  assign sweeping = state == SWEEP;
   assign sweep_last = sweep_row == '1;
   assign store_active = state != IDLE;
 
   // Walk step: place into a free way, fail, or evict the picked way
-  assign walk_place = free_ways != '0;
-  assign free_way = !free_ways[0];
   assign walk_fail = !walk_place && (evictions == COUNT_BITS'(RELOCATION_STEPS) || (!forced && pair_equal[side]));
   assign walk_evict = state == WALK_STEP && !walk_place && !walk_fail;
   assign picked_way = forced ? way : lfsr[0];
 
-  always_comb begin
-    case (state)
-      WALK_STEP:              access_way = walk_place ? free_way : picked_way;
-      UNDO_READ, UNDO_WRITE:  access_way = way_log[0];
-      default:                access_way = way;
-    endcase
-  end
-
   assign access_field = {side, access_way};
+  assign free_lower_way = side ? !meta_read_data[2*META_WAY_BITS] : !meta_read_data[0];
+  assign free_upper_way = side ? !meta_read_data[3*META_WAY_BITS] : !meta_read_data[META_WAY_BITS];
 
   // Key SRAM control. The store addresses the SRAMs from the registered rows of its carried token,
   // so a read waits one cycle after the token changes. This keeps the grant and the hash off the
@@ -243,21 +256,74 @@ module tse_bank_store
   assign carry_field = meta_read_data[access_field*META_WAY_BITS +: META_WAY_BITS];
   assign carry_length = carry_field[5:1];
 
-  // Needle decision, from the registered fields of both half-rows
+  // Fields of the bucket, left half-row in ways 0 and 1
   always_comb begin
-    logic [META_WAY_BITS-1:0] bucket_field [WAYS];
-    logic [WAYS-1:0]          bucket_valid;
-    logic [WAYS-1:0]          stored;
+    for (int field = 0; field < WAYS; field++) begin
+      bucket_field[field] = (field < 2) ? left_fields[field*META_WAY_BITS +: META_WAY_BITS]
+                                        : right_fields[(field-2)*META_WAY_BITS +: META_WAY_BITS];
+      bucket_valid[field] = bucket_field[field][0];
+    end
+  end
+
+  // Ways holding the token, its posting of the same query and its first empty posting, ways in
+  // order; only the token's own half-row counts, the left one when it is stored in both
+  always_comb begin
+    logic side_right;
+
+    for (int field = 0; field < WAYS; field++) begin
+      find_stored[field] = way_match[field] && bucket_valid[field] && bucket_field[field][5:1] == request_length;
+    end
+    side_right = !(find_stored[0] || find_stored[1]);
+    if (side_right) begin
+      find_stored[1:0] = '0;
+    end else begin
+      find_stored[3:2] = '0;
+    end
+
+    find_query_found = 1'b0;
+    find_query_way = '0;
+    find_query_slot = 1'b0;
+    find_empty_found = 1'b0;
+    find_empty_way = '0;
+    find_empty_slot = 1'b0;
+    for (int field = 0; field < WAYS; field++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        logic [POSTING_BITS-1:0] posting;
+        posting = bucket_field[field][6 + slot*POSTING_BITS +: POSTING_BITS];
+        if (find_stored[field]) begin
+          if (!find_query_found && posting[MASK_LSB +: PHRASE_MAX] != '0
+              && posting[QUERY_BITS-1:0] == request_posting[QUERY_BITS-1:0]) begin
+            find_query_found = 1'b1;
+            find_query_way = 2'(field);
+            find_query_slot = 1'(slot);
+          end
+          if (!find_empty_found && posting[MASK_LSB +: PHRASE_MAX] == '0) begin
+            find_empty_found = 1'b1;
+            find_empty_way = 2'(field);
+            find_empty_slot = 1'(slot);
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == FIND) begin
+      stored <= find_stored;
+      query_found <= find_query_found;
+      query_way <= find_query_way;
+      query_slot <= find_query_slot;
+      empty_found <= find_empty_found;
+      empty_way <= find_empty_way;
+      empty_slot <= find_empty_slot;
+    end
+  end
+
+  // Needle decision
+  always_comb begin
     logic                     token_side;
     logic [1:0]               half_stored;
     logic [1:0]               half_valid;
-    logic                     query_found;
-    logic [1:0]               query_way;
-    logic                     query_slot;
-    logic                     empty_found;
-    logic [1:0]               empty_way;
-    logic                     empty_slot;
-    logic [QUERY_BITS-1:0]    query;
     logic [PHRASE_MAX-1:0]    mask;
     logic [PHRASE_MAX-1:0]    old_mask;
     logic                     merge_slot;
@@ -266,55 +332,25 @@ module tse_bank_store
     logic [1:0]               free_left;
     logic [1:0]               free_right;
 
-    query = request_posting[QUERY_BITS-1:0];
     mask = request_posting[MASK_LSB +: PHRASE_MAX];
-
-    for (int field = 0; field < WAYS; field++) begin
-      bucket_field[field] = (field < 2) ? left_fields[field*META_WAY_BITS +: META_WAY_BITS]
-                                        : right_fields[(field-2)*META_WAY_BITS +: META_WAY_BITS];
-      bucket_valid[field] = bucket_field[field][0];
-      stored[field] = way_match[field] && bucket_valid[field] && bucket_field[field][5:1] == request_length;
-    end
-
-    // Half-row of the token, left when stored there
-    token_side = !(stored[0] || stored[1]);
+    token_side = stored[3:2] != '0;
     half_stored = token_side ? stored[3:2] : stored[1:0];
     half_valid = token_side ? bucket_valid[3:2] : bucket_valid[1:0];
-
-    // Posting of the same query, and the first empty posting, ways in order
-    query_found = 1'b0;
-    query_way = '0;
-    query_slot = 1'b0;
-    empty_found = 1'b0;
-    empty_way = '0;
-    empty_slot = 1'b0;
-    for (int field = 0; field < WAYS; field++) begin
-      for (int slot = 0; slot < 2; slot++) begin
-        logic [POSTING_BITS-1:0] posting;
-        posting = bucket_field[field][6 + slot*POSTING_BITS +: POSTING_BITS];
-        if (stored[field] && ((field >= 2) == token_side)) begin
-          if (!query_found && posting[MASK_LSB +: PHRASE_MAX] != '0 && posting[QUERY_BITS-1:0] == query) begin
-            query_found = 1'b1;
-            query_way = 2'(field);
-            query_slot = 1'(slot);
-          end
-          if (!empty_found && posting[MASK_LSB +: PHRASE_MAX] == '0) begin
-            empty_found = 1'b1;
-            empty_way = 2'(field);
-            empty_slot = 1'(slot);
-          end
-        end
-      end
-    end
 
     // Field with the posting merged in, and the field of a new way
     merge_field = bucket_field[query_found ? query_way : empty_way];
     merge_slot = query_found ? query_slot : empty_slot;
-    old_mask = merge_field[6 + merge_slot*POSTING_BITS + MASK_LSB +: PHRASE_MAX];
-    if (query_found) begin
-      merge_field[6 + merge_slot*POSTING_BITS + MASK_LSB +: PHRASE_MAX] = old_mask | mask;
+    // Constant selects: a variable part-select here came out of Yosys
+    // wrongly in simulation of its netlist.
+    old_mask = merge_slot ? merge_field[POSTING1_LSB + MASK_LSB +: PHRASE_MAX] : merge_field[POSTING0_LSB + MASK_LSB +: PHRASE_MAX];
+    if (query_found && merge_slot) begin
+      merge_field[POSTING1_LSB + MASK_LSB +: PHRASE_MAX] = old_mask | mask;
+    end else if (query_found) begin
+      merge_field[POSTING0_LSB + MASK_LSB +: PHRASE_MAX] = old_mask | mask;
+    end else if (merge_slot) begin
+      merge_field[POSTING1_LSB +: POSTING_BITS] = request_posting;
     end else begin
-      merge_field[6 + merge_slot*POSTING_BITS +: POSTING_BITS] = request_posting;
+      merge_field[POSTING0_LSB +: POSTING_BITS] = request_posting;
     end
     merge_field[PARITY_BIT] = key_parity ^ (^merge_field[PARITY_BIT-1:1]);
 
@@ -381,6 +417,7 @@ module tse_bank_store
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= SWEEP;
+      sweeping <= 1'b1;
       sweep_row <= '0;
       clearing <= 1'b0;
       bank_ready <= 1'b0;
@@ -392,6 +429,7 @@ module tse_bank_store
           if (grant_valid && grant_write) begin
             if (grant_mask == '0) begin
               state <= SWEEP;
+              sweeping <= 1'b1;
               clearing <= 1'b1;
               bank_ready <= 1'b0;
               lfsr <= LFSR_SEED;
@@ -404,6 +442,7 @@ module tse_bank_store
           sweep_row <= sweep_row + 1'b1;
           if (sweep_last) begin
             state <= IDLE;
+            sweeping <= 1'b0;
             clearing <= 1'b0;
             bank_ready <= 1'b1;
           end
@@ -415,6 +454,9 @@ module tse_bank_store
           state <= TAKE_RIGHT;
         end
         TAKE_RIGHT: begin
+          state <= FIND;
+        end
+        FIND: begin
           state <= DECIDE;
         end
         DECIDE: begin
@@ -422,13 +464,13 @@ module tse_bank_store
           case (decide_action)
             ACTION_PLACE: state <= PLACE_READ;
             ACTION_WALK:  state <= WALK_READ;
-            default:      state <= IDLE;
+            default:      state <= RESPOND;
           endcase
         end
         PLACE_READ: begin
           state <= PLACE_WRITE;
         end
-        PLACE_WRITE: begin
+        RESPOND, PLACE_WRITE: begin
           state <= IDLE;
         end
         WALK_HASH: begin
@@ -488,8 +530,25 @@ module tse_bank_store
       pair_equal[1] <= key_read_data[2*KEY_BITS +: KEY_BITS] == key_read_data[3*KEY_BITS +: KEY_BITS];
     end
     if (state == WALK_CHECK) begin
-      free_ways[0] <= side ? !meta_read_data[2*META_WAY_BITS] : !meta_read_data[0];
-      free_ways[1] <= side ? !meta_read_data[3*META_WAY_BITS] : !meta_read_data[META_WAY_BITS];
+      walk_place <= free_lower_way || free_upper_way;
+    end
+
+    // Way that the next write or undo step accesses, registered ahead so that the SRAM write
+    // data and enables decode flops only
+    if (state == DECIDE) begin
+      access_way <= decide_way;
+    end
+    if (state == WALK_CHECK) begin
+      if (free_lower_way) begin
+        access_way <= 1'b0;
+      end else if (free_upper_way) begin
+        access_way <= 1'b1;
+      end else begin
+        access_way <= picked_way;
+      end
+    end
+    if ((state == WALK_STEP && walk_fail) || state == UNDO_HASH) begin
+      access_way <= way_log[0];
     end
   end
 
@@ -548,7 +607,7 @@ module tse_bank_store
   );
 
   always_ff @(posedge carry_clk) begin
-    carry_meta <= carry_load ? carry_field : decide_field;
+    carry_meta <= (state == DECIDE) ? decide_field : carry_field;
   end
 
   // Write response
@@ -562,11 +621,7 @@ module tse_bank_store
         response_valid = clearing && sweep_last;
         response_status = STATUS_CLEARED;
       end
-      DECIDE: begin
-        response_valid = decide_action == ACTION_NONE;
-        response_status = decide_status;
-      end
-      PLACE_WRITE: begin
+      RESPOND, PLACE_WRITE: begin
         response_valid = 1'b1;
       end
       WALK_STEP: begin
