@@ -69,9 +69,9 @@ Ports
      - in
      - scan shift enable, low in functional use; forces every clock gate on
    * - ``scan_in``, ``scan_out``
-     - 248, 248
+     - 252, 252
      - in, out
-     - chain ends: bits 23:0 the top's own chains, bit 24 + 28b + c chain c
+     - chain ends: bits 27:0 the top's own chains, bit 28 + 28b + c chain c
        of bank b
 
 The engine accepts a log beat every cycle as long as its pipeline is not

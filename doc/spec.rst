@@ -538,8 +538,8 @@ Scan
 
 Both levels declare ``scan_en``, ``scan_in`` and ``scan_out`` in the RTL,
 with ``scan_out`` tied low there. The chains are stitched after synthesis,
-``SCAN_CHAINS_BANK`` (28) in each bank and ``SCAN_CHAINS_TOP`` (24) in the
+``SCAN_CHAINS_BANK`` (28) in each bank and ``SCAN_CHAINS_TOP`` (28) in the
 top's own logic, no chain longer than 300 flops. The top's ``scan_in`` and
-``scan_out`` are ``SCAN_PORTS_TOP`` (248) bits wide: bits 23:0 are the top's
-chains and bits 24 + 28b + c are chain c of bank b. ``scan_en`` forces every
+``scan_out`` are ``SCAN_PORTS_TOP`` (252) bits wide: bits 27:0 are the top's
+chains and bits 28 + 28b + c are chain c of bank b. ``scan_en`` forces every
 clock gate on. ``scan_en`` is held low in functional use.
