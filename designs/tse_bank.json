@@ -41,11 +41,11 @@
       "+test=bypass",
       "+test=full_rate",
       "+test=arbitration",
-      "+test=writes",
+      "+test=writes +sram_flip=g_key[1].u_key_sram.u_macro,210,6,0",
       "+test=relocation",
       "+test=serialize",
       "+test=load",
-      "+test=clear",
+      "+test=clear +sram_flip=u_meta_sram.u_macro,90,12,4",
       "+test=reset",
       "+test=random",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+7"

@@ -40,6 +40,8 @@ bank-cts: $(BANK_BUILD)/5_cts.odb
 bank-abstract: $(BANK_BUILD)/abstract/tse_bank.lef $(BANK_BUILD)/abstract/tse_bank_ss.lib \
   $(BANK_BUILD)/abstract/tse_bank_tt.lib $(BANK_BUILD)/abstract/tse_bank_ff.lib
 
+.DELETE_ON_ERROR:
+
 # Stamps follow the content of each stage's inputs
 bank-stamp-force:
 

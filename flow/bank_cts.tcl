@@ -68,12 +68,19 @@ proc mean {values} {
 }
 
 # Each SRAM gets a buffer of its own, set beside a driver of the ungated
-# register tree and wired up its pin channel to the clock pin at the top of
-# the macro. The driver is picked so that the pin's arrival comes closest to
-# the flops' mean less the lead, which gives the SRAMs' 50 ps hold time room
-# at the cost of the same time on their read paths. The buffer keeps the
-# pin's 25 fF and the long wire off the tree.
-set target [expr {[mean [flop_arrivals ss]] - $sram_clock_lead_ps}]
+# register tree and wired to the macro's clock pin. The driver is picked so
+# that the pin arrives ahead of the flops' mean by the lead at SS, and by the
+# lead scaled with the tree at FF, which gives the SRAMs' 50 ps hold time
+# room at the cost of the same time on their read paths. The buffer keeps
+# the pin's 25 fF and its wire off the tree.
+set targets [dict create]
+foreach scene {ss ff} {
+  dict set means $scene [mean [flop_arrivals $scene]]
+}
+foreach scene {ss ff} {
+  set lead [expr {$sram_clock_lead_ps * [dict get $means $scene] / [dict get $means ss]}]
+  dict set targets $scene [expr {[dict get $means $scene] - $lead}]
+}
 
 # The ungated register tree: nets reached from the clock port through buffers
 set tree_drivers {}
@@ -92,23 +99,25 @@ while {[llength $pending]} {
   }
 }
 
-# Delay of the SRAM's own buffer and wire, modelled as a + b * distance and
-# refitted from each round's measurement
-proc branch_delay {distance fit} {
-  lassign $fit fixed per_dbu
-  return [expr {$fixed + $per_dbu * $distance}]
-}
-
-proc pick_tree_driver {pin_x pin_y fit} {
-  global tree_drivers target
+# Delay of the SRAM's own buffer and wire at each corner, modelled as
+# a + b * distance and refitted from each round's measurement
+proc pick_tree_driver {pin_x pin_y fits} {
+  global tree_drivers targets
   set best ""
   set best_error 1e9
   foreach driver $tree_drivers {
     lassign [box_center [[$driver getInst] getBBox]] driver_x driver_y
     set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
-    set time [clock_arrival [[$driver getInst] getName]/Y ss]
-    if {$time eq ""} continue
-    set error [expr {abs($time + [branch_delay $distance $fit] - $target)}]
+    set error 0.0
+    foreach scene {ss ff} {
+      set time [clock_arrival [[$driver getInst] getName]/Y $scene]
+      if {$time eq ""} {
+        set error 1e9
+        break
+      }
+      lassign [dict get $fits $scene] fixed per_dbu
+      set error [expr {$error + abs($time + $fixed + $per_dbu * $distance - [dict get $targets $scene])}]
+    }
     if {$error < $best_error} {
       set best $driver
       set best_error $error
@@ -120,6 +129,7 @@ proc pick_tree_driver {pin_x pin_y fit} {
 set buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 2]]
 set buffers {}
 set index 0
+set first_fit [list 25.0 [expr {0.5 / [to_dbu 1.0]}]]
 foreach inst $macros {
   set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
@@ -127,15 +137,15 @@ foreach inst $macros {
   [$buffer findITerm Y] connect $net
   [$inst findITerm clk] connect $net
   lassign [box_center [[$inst findITerm clk] getBBox]] pin_x pin_y
-  lappend buffers [list $inst $buffer $pin_x $pin_y [list 25.0 [expr {0.5 / [to_dbu 1.0]}]]]
+  lappend buffers [list $inst $buffer $pin_x $pin_y [dict create ss $first_fit ff $first_fit]]
   incr index
 }
 
 for {set round 0} {$round < 3} {incr round} {
   set fitted {}
   foreach entry $buffers {
-    lassign $entry inst buffer pin_x pin_y fit
-    set driver [pick_tree_driver $pin_x $pin_y $fit]
+    lassign $entry inst buffer pin_x pin_y fits
+    set driver [pick_tree_driver $pin_x $pin_y $fits]
     set input [$buffer findITerm A]
     if {[$input getNet] ne "NULL"} {
       $input disconnect
@@ -144,18 +154,20 @@ for {set round 0} {$round < 3} {incr round} {
     set driver_box [[$driver getInst] getBBox]
     $buffer setLocation [$driver_box xMax] [$driver_box yMin]
     $buffer setPlacementStatus PLACED
-    lappend fitted [list $inst $buffer $pin_x $pin_y $fit $driver]
+    lappend fitted [list $inst $buffer $pin_x $pin_y $fits $driver]
   }
   estimate_parasitics -placement
   set buffers {}
   foreach entry $fitted {
-    lassign $entry inst buffer pin_x pin_y fit driver
+    lassign $entry inst buffer pin_x pin_y fits driver
     lassign [box_center [[$driver getInst] getBBox]] driver_x driver_y
     set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
-    set measured [expr {[clock_arrival [$inst getName]/clk ss] - [clock_arrival [[$driver getInst] getName]/Y ss]}]
-    lassign $fit fixed per_dbu
-    set per_dbu [expr {max(0.0, ($measured - $fixed) / max($distance, 1))}]
-    lappend buffers [list $inst $buffer $pin_x $pin_y [list $fixed $per_dbu]]
+    foreach scene {ss ff} {
+      set measured [expr {[clock_arrival [$inst getName]/clk $scene] - [clock_arrival [[$driver getInst] getName]/Y $scene]}]
+      lassign [dict get $fits $scene] fixed per_dbu
+      dict set fits $scene [list $fixed [expr {max(0.0, ($measured - $fixed) / max($distance, 1))}]]
+    }
+    lappend buffers [list $inst $buffer $pin_x $pin_y $fits]
   }
 }
 

@@ -69,7 +69,8 @@ close $channel
 
 # Congestion from a trial global route, not kept
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-global_route -congestion_iterations 30 -allow_congestion \
-  -congestion_report_file [report_file 4_place_congestion.rpt]
+set congested_cells [report_file 4_place_congestion_cells.rpt]
+tee -file [report_file 4_place_congestion.rpt] -quiet \
+  "global_route -verbose -congestion_iterations 30 -allow_congestion -congestion_report_file $congested_cells"
 step_done global_route
 puts [exec cat [report_file 4_place.rpt]]

@@ -161,7 +161,7 @@ proc report_cells_by_module {stage} {
     set name [$inst getName]
     set module [lindex [split $name "."] 0]
     if {$module eq $name} {
-      set module "(top)"
+      set module "(top level and flat logic)"
     }
     set master [$inst getMaster]
     set cell_area [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]

@@ -57,11 +57,17 @@ proc add_clock_buffer {name cell x y input} {
   return $net
 }
 
+# Repeaters for a run of some length
+proc run_steps {length} {
+  return [expr {max(1, int(ceil($length / $::trunk_repeater_distance - 0.05)))}]
+}
+
 # A straight run with repeaters at even steps, the last one at its end
-proc add_clock_run {name input x0 y0 x1 y1} {
-  global trunk_buffer trunk_repeater_distance
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set steps [expr {max(1, int(ceil($length / $trunk_repeater_distance)))}]
+proc add_clock_run {name input x0 y0 x1 y1 {steps 0}} {
+  global trunk_buffer
+  if {!$steps} {
+    set steps [run_steps [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+  }
   set net $input
   for {set step 1} {$step <= $steps} {incr step} {
     set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
@@ -76,13 +82,15 @@ set root [add_clock_buffer clock_root $trunk_buffer $port_x 2.0 $clock_net]
 set corner [add_clock_run clock_trunk_north $root $trunk_x 2.0 $trunk_x $trunk_y]
 set centre_net [add_clock_run clock_trunk_east $corner $trunk_x $trunk_y $centre $trunk_y]
 
-# Balanced branches: centre to half, half to column, the same length for
-# every column
+# Balanced branches: centre to half, half to column, with the same
+# repeaters on both sides
+set half_steps [run_steps [expr {max($centre - $west_half, $east_half - $centre) + $trunk_y - $branch_y}]]
+set column_steps [run_steps [expr {max($column1 - $west_half, $east_half - $column2)}]]
 set column_nets {}
 foreach {side half near far} [list west $west_half $column1 $column0 east $east_half $column2 $column3] {
-  set half_net [add_clock_run clock_${side}_half $centre_net $centre $trunk_y $half $branch_y]
-  lappend column_nets [add_clock_run clock_${side}_near $half_net $half $branch_y $near $branch_y]
-  lappend column_nets [add_clock_run clock_${side}_far $half_net $half $branch_y $far $branch_y]
+  set half_net [add_clock_run clock_${side}_half $centre_net $centre $trunk_y $half $branch_y $half_steps]
+  lappend column_nets [add_clock_run clock_${side}_near $half_net $half $branch_y $near $branch_y $column_steps]
+  lappend column_nets [add_clock_run clock_${side}_far $half_net $half $branch_y $far $branch_y $column_steps]
 }
 set column_nets [list [lindex $column_nets 1] [lindex $column_nets 0] [lindex $column_nets 2] [lindex $column_nets 3]]
 
@@ -246,7 +254,7 @@ proc lengthen_chain {column kind count} {
 set buffer_delay [expr {[clock_arrival clock_delay_0_flops_0/Y ss] - [clock_arrival clock_delay_0_flops_0/A ss]}]
 for {set round 0} {$round < 3} {incr round} {
   set target [expr {[mean [pin_arrivals ss]] + $bank_latency}]
-  set changed 0
+  set additions {}
   dict for {column kinds} $taps {
     dict for {kind net} $kinds {
       set short [expr {$target - [mean [lmap pin [flops_below $net] {clock_arrival $pin ss}]]}]
@@ -254,12 +262,14 @@ for {set round 0} {$round < 3} {incr round} {
       utl::report [format "Cluster balance: column %d %s %.1f ps short at SS, %d buffers of %.1f ps added" \
         $column $kind $short [expr {max(0, $count)}] $buffer_delay]
       if {$count > 0} {
-        lengthen_chain $column $kind $count
-        set changed 1
+        lappend additions $column $kind $count
       }
     }
   }
-  if {!$changed} break
+  if {![llength $additions]} break
+  foreach {column kind count} $additions {
+    lengthen_chain $column $kind $count
+  }
   detailed_placement
   estimate_parasitics -placement
 }

@@ -53,9 +53,11 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # Pins
 lassign [strip_box] strip_left strip_bottom strip_right strip_top
-set strip_middle [expr {($strip_bottom + $strip_top) / 2}]
 
-proc on_track {value offset pitch} {
+# Track offset and pitch of the pin layers, as the platform's tracks set them
+set pin_tracks {M4 {0.012 0.048} M5 {0.012 0.048} M7 {0.016 0.064}}
+proc on_track {value layer} {
+  lassign [dict get $::pin_tracks $layer] offset pitch
   return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
 }
 
@@ -70,10 +72,10 @@ proc place_edge_pins {names edge layer from to} {
   set position [expr {$from + $step / 2}]
   foreach name $names {
     switch $edge {
-      west  { set location [list 0 [on_track $position 0.012 0.048]] }
-      east  { set location [list $die_width [on_track $position 0.012 0.048]] }
-      south { set location [list [on_track $position 0.016 0.064] 0] }
-      north { set location [list [on_track $position 0.016 0.064] $die_height] }
+      west  { set location [list 0 [on_track $position $layer]] }
+      east  { set location [list $die_width [on_track $position $layer]] }
+      south { set location [list [on_track $position $layer] 0] }
+      north { set location [list [on_track $position $layer] $die_height] }
     }
     if {$edge in {west east}} {
       set size {0.4 0.024}

@@ -14,7 +14,7 @@ foreach inst [bank_instances] {
 }
 
 # Global placement
-global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
+global_placement -density $place_density -pad_left 1 -pad_right 1
 step_done global_placement
 
 # Scan chains by location; the RTL's constant on scan_out then drives nothing

@@ -29,7 +29,7 @@ set top_supply_layer M9
 
 # Scan
 set scan_chain_count 24
-set scan_chain_limit 300
+set scan_chain_limit 310
 set bank_scan_chains 28
 
 # Placement

@@ -38,9 +38,6 @@ hierarchy -check -top $top
 synth -top $top -noabc
 opt_clean -purge
 
-# Flops keep their register names, and map to DFFHQN for the later scan swap
-splitnets
-yosys rename -wire t:*DFF*
 set lib_args {}
 foreach lib [liberty_files SS] {
   lappend lib_args -liberty $lib
@@ -50,29 +47,45 @@ foreach cell $dont_use_cells {
   lappend dont_use_args -dont_use $cell
 }
 set seq_lib [lsearch -inline [liberty_files SS] *SEQ_${primary_tag}VT_SS*]
-dfflibmap -liberty $seq_lib {*}$dont_use_args
-opt
-
-# Gate mapping against the clock period
 set constraint_file $build_dir/abc.constr
 set channel [open $constraint_file w]
 puts $channel "set_driving_cell BUFx2_ASAP7_75t_$primary_tag"
 puts $channel "set_load 3.9"
 close $channel
-abc -D $period_ps -constr $constraint_file {*}$lib_args {*}$dont_use_args
-opt_clean -purge
 
+# Flops keep their register names, and map to DFFHQN for the later scan swap
+proc map_cells {} {
+  global seq_lib dont_use_args lib_args constraint_file period_ps
+  splitnets
+  yosys rename -wire t:*DFF*
+  dfflibmap -liberty $seq_lib {*}$dont_use_args
+  opt
+  abc -D $period_ps -constr $constraint_file {*}$lib_args {*}$dont_use_args
+  opt_clean -purge
+}
+
+# Cells by module come from a mapping that keeps the hierarchy. The netlist
+# itself is mapped flat: mapped module by module, ABC sees each module's
+# inputs at time zero, and the grant to SRAM address path through four
+# modules came out 150 ps slower at placement.
+design -save generic
+map_cells
 tee -q -o $build_dir/reports/synth_stat.txt stat {*}$lib_args
+design -load generic
 
-# One netlist, with cell names that keep their module path
+# One netlist; flops and clock gates keep their module path in their names
 flatten
+opt -full
+techmap
+opt -fast
 opt_clean -purge
+map_cells
 hilomap -singleton -hicell $tie_high_cell H -locell $tie_low_cell L
 setundef -zero
 splitnets
 opt_clean -purge
 insbuf -buf BUFx2_ASAP7_75t_$primary_tag A Y
 
-tee -q -o $build_dir/reports/synth_check.txt check -assert
+tee -q -o $build_dir/reports/synth_check.txt check -assert -mapped
 tee -q -o $build_dir/reports/synth_stat_flat.txt stat {*}$lib_args
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v

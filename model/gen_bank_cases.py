@@ -5,6 +5,7 @@ The vector files are generated: change this script and run it again rather than 
 """
 
 import argparse
+import json
 import os
 import random
 import sys
@@ -45,6 +46,16 @@ _CONTRIBUTION = [[model.token_hash(bytes(position) + bytes([value]), 16) ^ _EMPT
 ROW_MASK_LEFT = 0xFF << 3
 ROW_MASK_RIGHT = 0xFF << 11
 
+# Single-bit upsets, made by the SRAM model's +sram_flip=INSTANCE,ROW,BIT,WRITES in a run's
+# plusargs. A one-byte token with one set bit is the only key that an upset of a zero word can equal.
+UPSET_TOKEN = b"@"
+PARITY_ROW = 90
+UPSETS = {
+    "writes": ("g_key[1].u_key_sram.u_macro", model.hash_rows(UPSET_TOKEN, 1)[0], 6, 0),
+    "clear": ("u_meta_sram.u_macro", PARITY_ROW, 12, 4),
+}
+DESIGN = os.path.join(ROOT, "designs", "tse_bank.json")
+
 
 def result_bits(hit, postings, status, parity):
     return (int(hit) << 40) | (postings << 4) | (status << 1) | int(parity)
@@ -63,6 +74,7 @@ class Stream:
         self.used = set()
         self.requests = 0
         self.statuses = {}
+        self.upsets = 0
 
     # Tokens
 
@@ -192,9 +204,15 @@ class Stream:
         self.last_status = status
         return result_bits(False, 0, status, False)
 
+    def upset(self, row, way, key_bit=None, meta_bit=None):
+        """The bit that the run's +sram_flip turns over at this point, in the model as well."""
+        self.quiet()
+        self.bank.corrupt(row, way, key_bit, meta_bit)
+        self.upsets += 1
+
     def looked_up(self, token):
         hit, postings, parity = self.bank.lookup(token)
-        assert not parity
+        assert self.upsets or not parity
         return result_bits(hit, postings, model.STATUS_LOOKUP, parity)
 
     def resolve(self):
@@ -445,6 +463,77 @@ def right_first(stream):
     return [owner, s2, s3, x1, x2, y1, y2, token]
 
 
+def upper_way_first(stream, z):
+    """Scenario: a token that took way 3 first gets a second position for its posting 1 query, then
+    a copy into way 2, whose posting 1 is then its first empty one although way 3 comes later."""
+    c, y, d, e = stream.fresh_rows(4)
+    resident = stream.find_token(left=y, right=d)
+    stream.write(0, resident, 3, 0, model.STATUS_ADDED)
+    lower = stream.find_token(left=y, right=c)
+    stream.write(1, lower, 1, 0, model.STATUS_ADDED)
+    upper = place_right(stream, z, c, 2)
+    assert stream.where(lower) == (1, c, [2]) and stream.where(upper) == (1, c, [3])
+
+    # the merge must not take its slot from an earlier write's right half-row
+    stream.write(2, upper, 5, 1, model.STATUS_MERGED)
+    other = stream.find_token(left=d, right=e)
+    stream.write(3, other, 9, 0, model.STATUS_ADDED)
+    stream.write(0, upper, 5, 2, model.STATUS_MERGED)
+    look_all(stream, [lower, upper, other])
+
+    stream.write(1, upper, 7, 0, model.STATUS_MERGED)
+    assert stream.where(upper) == (1, c, [2, 3]) and stream.where(lower) == (0, y, [1])
+    assert stream.bank.last_evictions == 1
+    stream.write(2, upper, 8, 3, model.STATUS_MERGED)
+    stream.write(3, upper, 7, 2, model.STATUS_MERGED)
+    stream.write(0, upper, 9, 1, model.STATUS_POSTINGS_FULL)
+    look_all(stream, [resident, lower, upper, other], latency=True)
+    return [resident, lower, upper, other]
+
+
+def upset_repair(stream):
+    """Scenario: an upset in a valid way is dropped and reported, and the next needle repairs it."""
+    _, row, bit, writes = UPSETS["clear"]
+
+    # The token takes way 1 first and is copied into way 0 later, so way 0 holds one posting
+    resident = stream.find_token(left=row)
+    stream.write(0, resident, 3, 0, model.STATUS_ADDED)
+    z = feeder(stream)
+    right = stream.fresh_rows(1)[0]
+    place_right(stream, z, right, 4)
+    token = stream.find_token(left=row, right=right)
+    stream.write(1, token, 5, 2, model.STATUS_ADDED)
+    stream.write(2, token, 6, 3, model.STATUS_MERGED)
+    assert stream.where(token) == (0, row, [1])
+    stream.write(3, token, 7, 1, model.STATUS_MERGED)
+    assert stream.where(token) == (0, row, [0, 1]) and stream.bank.last_evictions == 1
+
+    # The copy was the fourth write to the meta row. Bit 12 is the only mask bit of way 0's
+    # posting 0, so both its postings read as empty and its parity is odd.
+    assert writes == 4
+    stream.upset(row, 0, meta_bit=bit)
+    look_all(stream, [token, resident], latency=True)
+    for lane in range(LANES):
+        stream.lookup(lane, token)
+
+    # a token in the right half-row of the same meta row keeps its parity
+    neighbour = stream.find_token(left=z, right=row)
+    stream.write(0, neighbour, 8, 0, model.STATUS_ADDED)
+    assert stream.where(neighbour) == (1, row, [2])
+    pool = [token, resident, neighbour, stream.new_token()]
+    full_groups(stream, range(LANES), 6, pool)
+    stream.quiet()
+
+    # the first empty posting is way 0's posting 0, and the write makes its parity even again
+    stream.write(1, token, 9, 0, model.STATUS_MERGED)
+    look_all(stream, pool, latency=True)
+    stream.write(2, token, 10, 2, model.STATUS_MERGED)
+    stream.write(3, token, 11, 0, model.STATUS_POSTINGS_FULL)
+    full_groups(stream, range(LANES), 6, pool)
+    look_all(stream, pool)
+    return pool
+
+
 def look_all(stream, tokens, latency=False):
     stream.quiet()
     for index, token in enumerate(tokens):
@@ -561,6 +650,17 @@ def test_arbitration(stream):
 
 def test_writes(stream):
     rng = stream.rng
+
+    # An upset right after the sweep gives an empty way 1 the key word of the one-byte token. The
+    # way is not valid, so neither lookup of the token reports a parity error.
+    _, row, bit, _ = UPSETS["writes"]
+    stream.upset(row, 1, key_bit=bit)
+    stream.used.add(UPSET_TOKEN)
+    look_all(stream, [UPSET_TOKEN], latency=True)
+    stream.write(0, UPSET_TOKEN, 1, 0, model.STATUS_ADDED)
+    assert stream.where(UPSET_TOKEN) == (0, row, [0])
+    look_all(stream, [UPSET_TOKEN], latency=True)
+
     z = feeder(stream)
     a, b, c, d = stream.fresh_rows(4)
     lane = iter(range(10 ** 6))
@@ -604,6 +704,7 @@ def test_writes(stream):
     stream.write(next_lane(), full, 8, 0, model.STATUS_DICTIONARY_FULL)
     assert stream.bank.last_evictions == 0
     look_all(stream, [token, right, second, owner, full], latency=True)
+    upper_way_first(stream, z)
 
     # shortest and longest tokens, and tokens sharing a prefix
     short = [stream.new_token(1) for _ in range(6)]
@@ -676,6 +777,21 @@ def test_serialize(stream):
         full_groups(stream, others, 6, watch)
         stream.issue([(write_lane, target, None)] + [(lane, target, None) for lane in others[:1]])
         full_groups(stream, range(LANES), 4, watch)
+        stream.quiet()
+
+    # A write that the turn reaches by wrapping round waits for the pipeline. Lanes that then join
+    # between the old turn and the write's lane must wait behind it.
+    for write_lane in range(LANES):
+        busy = (write_lane + 1) % LANES
+        joiners = [(write_lane + 2) % LANES, (write_lane + 3) % LANES]
+        target = rng.choice(pool)
+        stream.quiet()
+        for _ in range(3):
+            stream.lookup(busy, rng.choice(pool))
+        stream.issue([(write_lane, target, model.make_posting(rng.randrange(32), 1 << rng.randrange(4)))])
+        for lane in joiners + [busy]:
+            stream.lookup(lane, rng.choice([target] + pool))
+        full_groups(stream, joiners + [busy], 2, [target] + pool)
         stream.quiet()
 
     # a successful walk moves tokens that other lanes are looking up
@@ -754,6 +870,7 @@ def test_load(stream):
 
 
 def test_clear(stream):
+    upset = upset_repair(stream)
     chain = chain_walk(stream)
     look_all(stream, chain)
     stuck = ping_pong(stream)
@@ -762,7 +879,7 @@ def test_clear(stream):
     stream.clear(1, pool[0], 9)
     stream.quiet()
     stream.phase(PHASE_STREAM | PHASE_BOUND)
-    full_groups(stream, range(LANES), 16, chain + stuck + again + pool)
+    full_groups(stream, range(LANES), 16, upset + chain + stuck + again + pool)
     stream.quiet()
     stream.phase()
 
@@ -883,6 +1000,19 @@ TESTS = {
 }
 
 
+def check_upset(name):
+    """The run list must give the test the upset that its expected results assume."""
+    with open(DESIGN, encoding="ascii") as handle:
+        runs = [entry.split() for entry in json.load(handle)["bench"]["plusargs"]]
+    found = [[word for word in run if word.startswith("+sram_flip=")] for run in runs if f"+test={name}" in run]
+    wanted = []
+    if name in UPSETS:
+        wanted = ["+sram_flip=" + ",".join(str(field) for field in UPSETS[name])]
+    if not found or any(flips != wanted for flips in found):
+        raise SystemExit(f"{os.path.relpath(DESIGN, ROOT)}: every run of test {name} needs "
+                         f"{' '.join(wanted) or 'no +sram_flip'}, found {found}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("tests", nargs="*", default=sorted(TESTS))
@@ -894,6 +1024,8 @@ def main():
     for index, name in enumerate(arguments.tests):
         stream = Stream(name, arguments.seed * 1000 + sorted(TESTS).index(name))
         TESTS[name](stream)
+        if arguments.out == CASES:
+            check_upset(name)
         path = stream.save(arguments.out)
         writes = sum(stream.statuses.values())
         print(f"{os.path.relpath(path, ROOT)}: {len(stream.commands)} commands, "

@@ -401,6 +401,15 @@ def case_tokens():
     # Tokens carried across beat edges at full rate, each beat ending at most four in distinct banks
     vectors.full_rate(split_beats(carried_text(rng, letters + [b"alpha", b"beta", three_beats], 200)))
 
+    # Beats that end no token pass at full rate while matching records wait for m_axis_tready
+    vectors.sync(20)
+    vectors.hold(600)
+    vectors.send([beat(b"a\n"), beat(b"b\n"), beat(b"c\n"), beat(b"d\n"), beat(b"e\n"), beat(b"f\n")])
+    vectors.mark(MARK_RATE_START)
+    vectors.send([beat(b" " * 16)] * 24 + [beat(b"x" * 16)] * 24)
+    vectors.mark(MARK_RATE_END, FULL_RATE_SLACK)
+    vectors.text(b" g\n")
+
     # Random text over the token set
     pool = letters + [sixteen, seventeen_prefix, seventeen_prefix + b"z", three_beats, b"alpha", b"beta",
                       b"x", b"y", b"z", b"o" * 20]
@@ -544,7 +553,148 @@ def case_postings():
     full = needle_status(model.cfg_needle(30, 0, triple[2]))
     assert full[1] == model.STATUS_DICTIONARY_FULL and bank.last_evictions == 1
     vectors.text(b"\n".join(list(triple) + [mover, holder]) + b"\n")
+
+    # The write rules once in every bank, from an empty dictionary
+    vectors.config(model.cfg_clear(), *[model.cfg_query(query, 1, True) for query in range(32)])
+    for bank_index in range(8):
+        neighbours(vectors, needle_status, token_in_bank(rng, bank_index, 4, 9), bank_index)
+    for bank_index in range(8):
+        forced_walk_undo(vectors, needle_status, rng, bank_index)
+    for bank_index in range(8):
+        posting_layouts(vectors, needle_status, rng, bank_index)
     return vectors
+
+
+def free_token(rng, bank, left=None, right=None, low=4, high=9):
+    """A token of a bank whose left and right half-rows are empty, optionally on given rows."""
+    while True:
+        token = random_token(rng, low, high)
+        value = model.token_hash(token, len(token))
+        token_left, token_right = value >> 3 & 0xFF, value >> 11
+        if value & 7 != bank.index or (left is not None and token_left != left):
+            continue
+        if right is not None and token_right != right:
+            continue
+        if all(bank.way_entry(token_left, way) is None for way in (0, 1)) and \
+                all(bank.way_entry(token_right, way) is None for way in (2, 3)):
+            return token, token_left, token_right
+
+
+def posting_layouts(vectors, needle_status, rng, bank_index):
+    """Every posting of a token in both ways of each half-row, found by duplicates and merges.
+
+    A fills ways 0 and 1 of its left half-row. B fills ways 2 and 3 of its right half-row, because
+    a token on its left row came first. T is first placed in way 1 beside U, and its third query moves
+    U out, so T's copy in way 0 holds an empty posting that comes before T's own posting of query 0.
+    """
+    bank = vectors.engine.banks[bank_index]
+    bank.index = bank_index
+
+    def load(token, queries, places):
+        outcomes = [needle_status(model.cfg_needle(query, 0, token))[1] for query in queries]
+        assert outcomes == [model.STATUS_ADDED] + [model.STATUS_MERGED] * (len(queries) - 1)
+        for row, way in places:
+            assert bank.way_entry(row, way)[0] == model.key_word(token)
+
+    def probe(token, queries, full_query):
+        for query in queries:
+            assert needle_status(model.cfg_needle(query, 0, token))[1] == model.STATUS_DUPLICATE
+        for query in (queries[0], queries[-1]):
+            assert needle_status(model.cfg_needle(query, 3, token))[1] == model.STATUS_MERGED
+        assert needle_status(model.cfg_needle(full_query, 0, token))[1] == model.STATUS_POSTINGS_FULL
+
+    first, first_left, _ = free_token(rng, bank)
+    load(first, (2, 3, 4, 5), ((first_left, 0), (first_left, 1)))
+    probe(first, (2, 3, 4, 5), 6)
+
+    filler, filler_left, _ = free_token(rng, bank)
+    second, _, second_right = free_token(rng, bank, left=filler_left)
+    load(filler, (15,), ((filler_left, 0),))
+    load(second, (10, 11, 12, 13), ((second_right, 2), (second_right, 3)))
+    probe(second, (10, 11, 12, 13), 14)
+
+    neighbour, shared_left, _ = free_token(rng, bank)
+    load(neighbour, (15,), ((shared_left, 0),))
+    token, _, token_right = free_token(rng, bank, left=shared_left)
+    blocker = free_token(rng, bank, left=shared_left, right=token_right)[0]
+    load(blocker, (15,), ((token_right, 2),))
+    load(token, (0, 7, 8), ((shared_left, 1), (shared_left, 0)))
+    assert bank.last_evictions == 1
+    assert needle_status(model.cfg_needle(0, 0, token))[1] == model.STATUS_DUPLICATE
+    assert needle_status(model.cfg_needle(0, 1, token))[1] == model.STATUS_MERGED
+    assert needle_status(model.cfg_needle(9, 0, token))[1] == model.STATUS_MERGED
+    vectors.text(b"\n".join([first, second, filler, neighbour, blocker, token]) + b"\n")
+
+
+def neighbours(vectors, needle_status, token, bank_index):
+    """Queries 2k + 1 and 2k on one token, then a duplicate and a second position of the same query."""
+    odd = 2 * bank_index + 1
+    even = 2 * bank_index
+    assert needle_status(model.cfg_needle(odd, 0, token))[1] == model.STATUS_ADDED
+    assert needle_status(model.cfg_needle(even, 0, token))[1] == model.STATUS_MERGED
+    assert needle_status(model.cfg_needle(odd, 0, token))[1] == model.STATUS_DUPLICATE
+    assert needle_status(model.cfg_needle(even, 2, token))[1] == model.STATUS_MERGED
+    assert needle_status(model.cfg_needle(even, 0, token))[1] == model.STATUS_DUPLICATE
+    words = vectors.text(token + b"\n")
+    assert words == [model.record_word(vectors.engine.record_number - 1, 3 << even)]
+
+
+def forced_walk_undo(vectors, needle_status, rng, bank_index):
+    """A forced walk that fails at its second eviction and undoes both moves.
+
+    T shares its left half-row with U. U's right half-row holds C and D, one way each, and C and D
+    also share a left half-row that P fills in both ways. T's third query evicts U into C's or D's
+    way, whichever the LFSR picks, and that token finds no movable way beside P, so both moves are
+    undone. P is 8 to 15 bytes long and the others 3 to 7, so the walk also depends on the length
+    bits of the hash.
+    """
+    single, pair, pair_row, right_row = walk_undo_tokens(rng, bank_index)
+    holder, mover, token = single
+    first, second = pair
+    bank = vectors.engine.banks[bank_index]
+    for query in (16, 17, 18):
+        assert needle_status(model.cfg_needle(query, 0, holder))[1] in (model.STATUS_ADDED, model.STATUS_MERGED)
+    assert bank.way_entry(pair_row, 1)[0] == model.key_word(holder)
+    for query, entry in ((19, first), (20, second)):
+        assert needle_status(model.cfg_needle(query, 0, entry))[1] == model.STATUS_ADDED
+    assert needle_status(model.cfg_needle(21, 0, token))[1] == model.STATUS_ADDED
+    assert needle_status(model.cfg_needle(22, 0, mover))[1] == model.STATUS_ADDED
+    assert {bank.way_entry(right_row, way)[0] for way in (2, 3)} == {model.key_word(first), model.key_word(second)}
+    assert needle_status(model.cfg_needle(23, 0, token))[1] == model.STATUS_MERGED
+    outcome = needle_status(model.cfg_needle(24, 0, token))
+    assert outcome[1] == model.STATUS_POSTINGS_FULL and bank.last_evictions == 2
+    vectors.text(b"\n".join([holder, first, second, token, mover, token + b" " + mover]) + b"\n")
+
+
+def walk_undo_tokens(rng, bank_index):
+    """Tokens for forced_walk_undo: ((P, U, T), (C, D), left row of C and D, right row of U, C and D)."""
+    seen = {}
+    while True:
+        token = random_token(rng, 3, 7)
+        value = model.token_hash(token, len(token))
+        if value & 7 != bank_index:
+            continue
+        if value in seen and seen[value] != token:
+            pair = (seen[value], token)
+            break
+        seen[value] = token
+    pair_row, right_row = value >> 3 & 0xFF, value >> 11
+    while True:
+        holder = random_token(rng, 8, 15)
+        value = model.token_hash(holder, len(holder))
+        if value & 0x7FF == bank_index | pair_row << 3:
+            break
+    while True:
+        mover = random_token(rng, 3, 7)
+        value = model.token_hash(mover, len(mover))
+        if value & 7 == bank_index and value >> 11 == right_row and value >> 3 & 0xFF != pair_row:
+            mover_row = value >> 3 & 0xFF
+            break
+    while True:
+        token = random_token(rng, 3, 7)
+        value = model.token_hash(token, len(token))
+        if value & 0x7FF == bank_index | mover_row << 3 and token != mover and value >> 11 != right_row:
+            return (holder, mover, token), pair, pair_row, right_row
 
 
 def walk_failure_tokens(rng):

@@ -155,6 +155,7 @@ module tse_bank
     .grant_posting         (grant_posting),
     .left_row              (left_row),
     .right_row             (right_row),
+    .store_active          (store_active),
     .carry_load            (carry_load),
     .carry_key             (carry_key),
     .carry_length          (carry_length),

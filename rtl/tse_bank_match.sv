@@ -22,6 +22,7 @@ module tse_bank_match
   input  logic [ROW_BITS-1:0]         right_row,
 
   // Token carried by the store
+  input  logic                        store_active,
   input  logic                        carry_load,
   input  logic [KEY_BITS-1:0]         carry_key,
   input  logic [LEN_BITS-1:0]         carry_length,
@@ -98,8 +99,10 @@ module tse_bank_match
     .gated_clk (key_clk)
   );
 
+  // The store's loads select by its active flag rather than by the late carry_load, since no
+  // grant comes while the store is active
   always_ff @(posedge key_clk) begin
-    if (carry_load) begin
+    if (store_active) begin
       request_key <= carry_key;
       request_length <= carry_length;
     end else begin

@@ -89,7 +89,6 @@ module tse_reorder
   // Window state
   logic [WINDOW_GROUPS-1:0]    slot_valid;
   logic [LANES-1:0]            slot_done [WINDOW_GROUPS];
-  logic [WINDOW_BITS-1:0]      head;
   logic [WINDOW_BITS-1:0]      tail;
   logic [ENDS_BITS-1:0]        slot_ends_before [WINDOW_GROUPS];
   logic [LANES-1:0]            slot_token_valid [WINDOW_GROUPS];
@@ -122,16 +121,28 @@ module tse_reorder
     end
   end
 
-  // Head and tail
+  // Head and tail. Both are also kept one-hot, since the head selects the wide read multiplexer
+  // and the tail enables the slot clocks.
+  logic [WINDOW_GROUPS-1:0] head_select;
+  logic [WINDOW_GROUPS-1:0] tail_select;
+  logic [WINDOW_GROUPS-1:0] slot_complete;
+
+  always_comb begin
+    for (int slot = 0; slot < WINDOW_GROUPS; slot++) begin
+      slot_complete[slot] = slot_valid[slot] && ((slot_done[slot] | ~slot_lookup[slot]) == '1);
+    end
+  end
+
   assign window_tail = tail;
-  assign window_free = !slot_valid[tail];
+  assign window_free = (slot_valid & tail_select) == '0;
   assign window_empty = slot_valid == '0;
-  assign head_valid = slot_valid[head] && ((slot_done[head] | ~slot_lookup[head]) == '1);
+  assign head_valid = (slot_complete & head_select) != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head <= '0;
       tail <= '0;
+      head_select <= WINDOW_GROUPS'(1);
+      tail_select <= WINDOW_GROUPS'(1);
       slot_valid <= '0;
       for (int slot = 0; slot < WINDOW_GROUPS; slot++) begin
         slot_done[slot] <= '0;
@@ -139,16 +150,17 @@ module tse_reorder
     end else begin
       if (alloc_valid) begin
         tail <= tail + 1'b1;
+        tail_select <= {tail_select[WINDOW_GROUPS-2:0], tail_select[WINDOW_GROUPS-1]};
       end
       if (head_take) begin
-        head <= head + 1'b1;
+        head_select <= {head_select[WINDOW_GROUPS-2:0], head_select[WINDOW_GROUPS-1]};
       end
       for (int slot = 0; slot < WINDOW_GROUPS; slot++) begin
-        if (alloc_valid && tail == WINDOW_BITS'(slot)) begin
+        if (alloc_valid && tail_select[slot]) begin
           slot_valid[slot] <= 1'b1;
           slot_done[slot] <= '0;
         end else begin
-          if (head_take && head == WINDOW_BITS'(slot)) begin
+          if (head_take && head_select[slot]) begin
             slot_valid[slot] <= 1'b0;
           end
           slot_done[slot] <= slot_done[slot] | entry_write[slot];
@@ -167,7 +179,7 @@ module tse_reorder
 
     tse_clock_gate u_group_gate (
       .clk       (clk),
-      .enable    (alloc_valid && tail == WINDOW_BITS'(slot)),
+      .enable    (alloc_valid && tail_select[slot]),
       .scan_en   (scan_en),
       .gated_clk (group_clk)
     );
@@ -203,15 +215,24 @@ module tse_reorder
     end
   end
 
-  // Head group
-  assign head_ends_before = slot_ends_before[head];
-  assign head_token_valid = slot_token_valid[head];
-  assign head_lookup = slot_lookup[head];
-  assign head_ends_after = slot_ends_after[head];
-
+  // Head group, an AND-OR multiplexer on the one-hot head
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      head_postings[lane*RSP_POSTING_BITS +: RSP_POSTING_BITS] = slot_postings[head][lane];
+    head_ends_before = '0;
+    head_token_valid = '0;
+    head_lookup = '0;
+    head_ends_after = '0;
+    head_postings = '0;
+    for (int slot = 0; slot < WINDOW_GROUPS; slot++) begin
+      head_ends_before = head_ends_before | (slot_ends_before[slot] & {ENDS_BITS{head_select[slot]}});
+      head_token_valid = head_token_valid | (slot_token_valid[slot] & {LANES{head_select[slot]}});
+      head_lookup = head_lookup | (slot_lookup[slot] & {LANES{head_select[slot]}});
+      head_ends_after = head_ends_after
+                        | (slot_ends_after[slot] & {(LANES*ENDS_BITS){head_select[slot]}});
+      for (int lane = 0; lane < LANES; lane++) begin
+        head_postings[lane*RSP_POSTING_BITS +: RSP_POSTING_BITS] =
+          head_postings[lane*RSP_POSTING_BITS +: RSP_POSTING_BITS]
+          | (slot_postings[slot][lane] & {RSP_POSTING_BITS{head_select[slot]}});
+      end
     end
   end
 

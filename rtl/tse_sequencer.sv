@@ -44,44 +44,83 @@ module tse_sequencer
   localparam int POINTS = LANES + 1;
   localparam int OFFSET_BITS = 8;
 
-  // Decode stage
-  logic                    decode_valid;
-  logic                    decode_load;
-  logic                    decode_clk;
-  logic [LANES-1:0]        decode_token_valid;
-  logic [OFFSET_BITS-1:0]  decode_offset [1:POINTS];
-  logic [POINTS-1:0]       decode_has_end;
-  logic [PHRASE_MAX-1:0]   decode_positions [LANES][QUERIES];
-  logic [PHRASE_MAX-1:0]   positions [LANES][QUERIES];
+  logic                   decode_valid;
+  logic                   decode_load;
+  logic                   loop_fire;
+  logic                   word_free;
+  logic [POINTS-1:0]      word_pending;
 
-  // Loop state
-  logic                    loop_fire;
-  logic [PHRASE_MAX-1:0]   vector [QUERIES];
-  logic [QUERIES-1:0]      mask;
-  logic [31:0]             number;
-
-  logic                    word_free;
-
+  // A group enters the loop when at most one word of the previous group is left and it leaves now
+  assign word_free = (word_pending & (word_pending - 1'b1)) == '0
+                     && (word_pending == '0 || word_ready);
   assign loop_fire = decode_valid && word_free;
   assign decode_load = head_valid && (!decode_valid || loop_fire);
   assign head_take = decode_load;
 
-  // Posting decode
+  // Record ends before each lane and at each point
+  logic [LANES-1:0]       clear_before;
+  logic [POINTS-1:0]      head_has_end;
+  logic                   head_end_clear;
+  logic [OFFSET_BITS-1:0] head_offset [POINTS+1];
+
+  always_comb begin
+    head_has_end[0] = head_ends_before != '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      head_has_end[lane+1] = head_ends_after[lane*ENDS_BITS +: ENDS_BITS] != '0;
+      clear_before[lane] = head_has_end[lane];
+    end
+
+    // A clear after the last token of the group empties the vectors for the next group
+    head_end_clear = 1'b0;
+    for (int point = 0; point < POINTS; point++) begin
+      if (head_has_end[point] && (head_token_valid >> point) == '0) begin
+        head_end_clear = 1'b1;
+      end
+    end
+
+    // Record ends counted up to each point, so that the loop adds only once
+    head_offset[0] = '0;
+    head_offset[1] = OFFSET_BITS'(head_ends_before);
+    for (int lane = 0; lane < LANES; lane++) begin
+      head_offset[lane+2] = head_offset[lane+1]
+                            + OFFSET_BITS'(head_ends_after[lane*ENDS_BITS +: ENDS_BITS]);
+    end
+  end
+
+  // Posting decode. A record end before a token clears the vectors, which we apply here by
+  // dropping positions 1 to 3 of that token, so that the loop has no clear inside its chain.
+  logic [PHRASE_MAX-1:0] positions [LANES][QUERIES];
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+      logic [PHRASE_MAX-1:0] posting_mask [POSTINGS];
+      logic [QUERY_BITS-1:0] posting_query [POSTINGS];
+
+      for (int posting = 0; posting < POSTINGS; posting++) begin
+        posting_query[posting] = head_postings[(lane*POSTINGS + posting)*POSTING_BITS +: QUERY_BITS];
+        posting_mask[posting] =
+          head_postings[(lane*POSTINGS + posting)*POSTING_BITS + QUERY_BITS +: PHRASE_MAX]
+          & {{(PHRASE_MAX-1){!clear_before[lane]}}, 1'b1} & {PHRASE_MAX{head_lookup[lane]}};
+      end
+
       for (int query = 0; query < QUERIES; query++) begin
         positions[lane][query] = '0;
         for (int posting = 0; posting < POSTINGS; posting++) begin
-          if (head_lookup[lane]
-              && head_postings[(lane*POSTINGS + posting)*POSTING_BITS +: QUERY_BITS]
-                 == QUERY_BITS'(query)) begin
-            positions[lane][query] = positions[lane][query]
-              | head_postings[(lane*POSTINGS + posting)*POSTING_BITS + QUERY_BITS +: PHRASE_MAX];
+          if (posting_query[posting] == QUERY_BITS'(query)) begin
+            positions[lane][query] = positions[lane][query] | posting_mask[posting];
           end
         end
       end
     end
   end
+
+  // Decode register
+  logic                   decode_clk;
+  logic [LANES-1:0]       decode_token_valid;
+  logic [POINTS-1:0]      decode_has_end;
+  logic                   decode_end_clear;
+  logic [OFFSET_BITS-1:0] decode_offset [1:POINTS];
+  logic [PHRASE_MAX-1:0]  decode_positions [LANES][QUERIES];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -100,87 +139,92 @@ module tse_sequencer
     .gated_clk (decode_clk)
   );
 
-  // Record ends counted up to each point, so that the loop adds only once
-  logic [OFFSET_BITS-1:0] head_offset [POINTS+1];
-
-  always_comb begin
-    head_offset[0] = '0;
-    head_offset[1] = OFFSET_BITS'(head_ends_before);
-    for (int lane = 0; lane < LANES; lane++) begin
-      head_offset[lane+2] = head_offset[lane+1]
-                            + OFFSET_BITS'(head_ends_after[lane*ENDS_BITS +: ENDS_BITS]);
-    end
-  end
-
   always_ff @(posedge decode_clk) begin
     decode_token_valid <= head_token_valid;
-    decode_has_end[0] <= head_ends_before != '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      decode_has_end[lane+1] <= head_ends_after[lane*ENDS_BITS +: ENDS_BITS] != '0;
-      decode_positions[lane] <= positions[lane];
-    end
+    decode_has_end <= head_has_end;
+    decode_end_clear <= head_end_clear;
+    decode_positions <= positions;
     for (int point = 1; point <= POINTS; point++) begin
       decode_offset[point] <= head_offset[point];
     end
   end
 
-  // Vector chain over the lanes, with the clears at record ends
+  // Loop state
+  logic                  state_clk;
+  logic [PHRASE_MAX-1:0] vector [QUERIES];
+  logic [QUERIES-1:0]    mask;
+  logic [31:0]           number;
+
+  // Vector chain over the lanes, and the matches of each token
   logic [PHRASE_MAX-1:0] vector_next [QUERIES];
-  logic [QUERIES-1:0]    mask_next;
-  logic [QUERIES-1:0]    point_mask [POINTS];
-  logic [LANES-1:0]      lane_match;
+  logic [QUERIES-1:0]    query_match [LANES];
 
   always_comb begin
     logic [PHRASE_MAX-1:0] chain [QUERIES];
-    logic [QUERIES-1:0]    accumulated;
 
     chain = vector;
-    accumulated = mask;
-    point_mask[0] = accumulated;
-    if (decode_has_end[0]) begin
-      chain = '{default: '0};
-      accumulated = '0;
-    end
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_match[lane] = 1'b0;
-      if (decode_token_valid[lane]) begin
-        for (int query = 0; query < QUERIES; query++) begin
-          chain[query] = {chain[query][PHRASE_MAX-2:0], 1'b1} & decode_positions[lane][query];
-          if (query_enable[query] && chain[query][query_last[query*2 +: 2]]) begin
-            accumulated[query] = 1'b1;
-            lane_match[lane] = 1'b1;
-          end
+      for (int query = 0; query < QUERIES; query++) begin
+        logic [PHRASE_MAX-1:0] shifted;
+
+        // The match is taken from the vector before the shift, one step earlier in the chain
+        shifted = {chain[query][PHRASE_MAX-2:0], 1'b1};
+        query_match[lane][query] = decode_token_valid[lane] && query_enable[query]
+                                   && decode_positions[lane][query][query_last[query*2 +: 2]]
+                                   && shifted[query_last[query*2 +: 2]];
+        if (decode_token_valid[lane]) begin
+          chain[query] = shifted & decode_positions[lane][query];
         end
       end
-      point_mask[lane+1] = accumulated;
-      if (decode_has_end[lane+1]) begin
-        chain = '{default: '0};
+    end
+    for (int query = 0; query < QUERIES; query++) begin
+      vector_next[query] = decode_end_clear ? '0 : chain[query];
+    end
+  end
+
+  // Record masks at the points, cleared after each point with record ends
+  logic [QUERIES-1:0] point_mask [POINTS];
+  logic [QUERIES-1:0] mask_next;
+  logic [LANES-1:0]   lane_match;
+
+  always_comb begin
+    logic [QUERIES-1:0] accumulated;
+
+    accumulated = mask;
+    for (int point = 0; point < POINTS; point++) begin
+      if (point > 0) begin
+        accumulated = accumulated | query_match[point-1];
+      end
+      point_mask[point] = accumulated;
+      if (decode_has_end[point]) begin
         accumulated = '0;
       end
     end
-    vector_next = chain;
     mask_next = accumulated;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_match[lane] = |query_match[lane];
+    end
   end
 
   // Record numbers at the points. The low byte is added and its carry picks the upper bits, since
   // a group never ends more than 255 records.
-  logic [OFFSET_BITS-1:0] offset [POINTS+1];
-  logic [OFFSET_BITS:0]   low_sum [POINTS+1];
-  logic [31:0]            point_number [POINTS+1];
-  logic [POINTS:0]        past_wrap;
-  logic [23:0]            number_high_next;
-  logic                   number_high_ones;
+  logic [OFFSET_BITS:0] low_sum [POINTS+1];
+  logic [31:0]          point_number [POINTS+1];
+  logic [POINTS:0]      past_wrap;
+  logic [23:0]          number_high_next;
+  logic                 number_high_ones;
 
   assign number_high_next = number[31:8] + 1'b1;
   assign number_high_ones = number[31:8] == '1;
 
   always_comb begin
-    offset[0] = '0;
-    for (int point = 1; point <= POINTS; point++) begin
-      offset[point] = decode_offset[point];
-    end
     for (int point = 0; point <= POINTS; point++) begin
-      low_sum[point] = {1'b0, number[7:0]} + {1'b0, offset[point]};
+      if (point == 0) begin
+        low_sum[point] = {1'b0, number[7:0]};
+      end else begin
+        low_sum[point] = {1'b0, number[7:0]} + {1'b0, decode_offset[point]};
+      end
       point_number[point] = {low_sum[point][OFFSET_BITS] ? number_high_next : number[31:8],
                              low_sum[point][7:0]};
       past_wrap[point] = low_sum[point][OFFSET_BITS] && number_high_ones;
@@ -188,15 +232,11 @@ module tse_sequencer
   end
 
   // Words of the points: a record word for a closing record with a non-empty mask, and a wrap
-  // word where record 0xFFFFFFFF closes. A wrap behind a record word of the same point rides on it.
+  // word where record 0xFFFFFFFF closes. A wrap behind a record word of the same point rides on
+  // it. Whether a record matched is built from the lane matches rather than the point masks,
+  // since it is the latest signal of the loop.
   logic [POINTS-1:0] point_record;
   logic [POINTS-1:0] point_wrap;
-
-  // A point closes a matching record when a token since the last record end matched, or when the
-  // mask was already set and no end came before it. Built from the lane matches rather than the
-  // point masks, since this is the latest signal of the loop.
-  logic [POINTS-1:0] point_word;
-  logic              group_single;
 
   always_comb begin
     logic live;
@@ -212,51 +252,38 @@ module tse_sequencer
       end
       point_wrap[point] = !past_wrap[point] && past_wrap[point+1];
     end
-    point_word = point_record | point_wrap;
-
-    // At most one word, with the last point tested last
-    group_single = 1'b1;
-    for (int point = 0; point < POINTS - 1; point++) begin
-      for (int other = point + 1; other < POINTS - 1; other++) begin
-        if (point_word[point] && point_word[other]) begin
-          group_single = 1'b0;
-        end
-      end
-    end
-    if (point_word[POINTS-1] && point_word[POINTS-2:0] != '0) begin
-      group_single = 1'b0;
-    end
   end
 
-  // Loop state
-  always_ff @(posedge clk) begin
+  // Loop state, clocked when a group enters the loop
+  tse_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (loop_fire || number_write || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       vector <= '{default: '0};
       mask <= '0;
       number <= '0;
+    end else if (number_write) begin
+      number <= number_value;
     end else begin
-      if (loop_fire) begin
-        vector <= vector_next;
-        mask <= mask_next;
-      end
-      if (number_write) begin
-        number <= number_value;
-      end else if (loop_fire) begin
-        number <= point_number[POINTS];
-      end
+      vector <= vector_next;
+      mask <= mask_next;
+      number <= point_number[POINTS];
     end
   end
 
   // Word registers, one a point, loaded with the whole group so that the choice of the next word
   // to send is made from registers in the following cycle. A status reply uses point 0.
-  logic [POINTS-1:0] word_pending;
-  logic [POINTS-1:0] word_record;
-  logic [POINTS-1:0] word_wrap;
-  logic              word_reply;
-  logic [31:0]       word_number [POINTS];
+  logic [POINTS-1:0]  word_record;
+  logic [POINTS-1:0]  word_wrap;
+  logic               word_reply;
+  logic [31:0]        word_number [POINTS];
   logic [QUERIES-1:0] word_mask [POINTS];
-  logic [POINTS-1:0] word_select;
-  logic [POINTS-1:0] word_clk;
+  logic [POINTS-1:0]  word_select;
 
   always_comb begin
     logic found;
@@ -268,49 +295,20 @@ module tse_sequencer
     end
   end
 
-  // The next group may start while the last word of the current one leaves. Whether at most one
-  // word is left is kept in a register of its own, since loop_fire enables the whole loop state.
-  logic [POINTS-1:0] pending_next;
-  logic              word_last;
-
-  assign word_free = word_last && (word_pending == '0 || word_ready);
   assign status_ack = status_request && !decode_valid && word_free;
-
-  always_comb begin
-    if (loop_fire) begin
-      pending_next = point_word;
-    end else if (status_ack) begin
-      pending_next = POINTS'(1);
-    end else if (word_ready) begin
-      pending_next = word_pending & ~word_select;
-    end else begin
-      pending_next = word_pending;
-    end
-  end
-
-  logic [POINTS-1:0] pending_left;
-
-  assign pending_left = word_pending & ~word_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_pending <= '0;
-      word_last <= 1'b1;
       word_reply <= 1'b0;
-    end else begin
-      word_pending <= pending_next;
-      if (loop_fire) begin
-        word_last <= group_single;
-      end else if (status_ack) begin
-        word_last <= 1'b1;
-      end else if (word_ready) begin
-        word_last <= (pending_left & (pending_left - 1'b1)) == '0;
-      end
-      if (loop_fire) begin
-        word_reply <= 1'b0;
-      end else if (status_ack) begin
-        word_reply <= 1'b1;
-      end
+    end else if (loop_fire) begin
+      word_pending <= point_record | point_wrap;
+      word_reply <= 1'b0;
+    end else if (status_ack) begin
+      word_pending <= POINTS'(1);
+      word_reply <= 1'b1;
+    end else if (word_ready) begin
+      word_pending <= word_pending & ~word_select;
     end
   end
 
@@ -325,26 +323,26 @@ module tse_sequencer
   end
 
   for (genvar point = 0; point < POINTS; point++) begin : g_word
+    logic               word_clk;
+    logic               word_load;
     logic [31:0]        number_q;
     logic [QUERIES-1:0] mask_q;
 
+    // Only points with record ends can have a word
     if (point == 0) begin : g_reply
-      tse_clock_gate u_gate (
-        .clk       (clk),
-        .enable    ((loop_fire && decode_has_end[point]) || status_ack),
-        .scan_en   (scan_en),
-        .gated_clk (word_clk[point])
-      );
+      assign word_load = (loop_fire && decode_has_end[point]) || status_ack;
     end else begin : g_record
-      tse_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (loop_fire && decode_has_end[point]),
-        .scan_en   (scan_en),
-        .gated_clk (word_clk[point])
-      );
+      assign word_load = loop_fire && decode_has_end[point];
     end
 
-    always_ff @(posedge word_clk[point]) begin
+    tse_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (word_load),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
       number_q <= point_number[point];
       mask_q <= point_mask[point];
     end

@@ -1,9 +1,9 @@
 #!/bin/bash
 # Scan shift simulation of every chain of one level: scripts/scan_shift_sim.sh LEVEL ODB_OR_NETLIST [PARTITION]
-# To see it fail, cut one chain in a copy of the netlist, for example
-#   sed 's/\.SI(_01234_)/.SI()/' build/checks/scan_shift/tse_bank/tse_bank.v > /tmp/cut.v
+# To see it fail, cut one chain in a copy of a written netlist and give the copy,
+#   sed 's/\.SI(_00191_)/.SI()/' build/checks/scan_shift/tse_bank/tse_bank.v > /tmp/cut.v
 #   scripts/scan_shift_sim.sh tse_bank /tmp/cut.v
-# or lower the chain limit below the longest chain with SCAN_CHAIN_LIMIT=200.
+# or set the chain limit below the longest chain (SCAN_CHAIN_LIMIT=200).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -393,10 +393,10 @@ with open(f"{work}/expected.txt", "w") as output:
     for chain in range(chains):
         flops, inversions, fault = trace(level, chain)
         if fault:
-            print(chain, "fault", fault.replace(" ", "_"), file=output)
+            print(chain, "fault", fault, sep="\t", file=output)
         else:
-            print(chain, flops, inversions, file=output)
-    print("flops", flop_count(level), file=output)
+            print(chain, flops, inversions, sep="\t", file=output)
+    print("flops", flop_count(level), sep="\t", file=output)
 print("traced", chains, "chains", file=log)
 PYTHON
 
@@ -423,7 +423,7 @@ work, limit, name = sys.argv[1], int(sys.argv[2]), sys.argv[3]
 expected = {}
 flops = None
 for line in open(f"{work}/expected.txt"):
-    fields = line.split()
+    fields = line.rstrip("\n").split("\t")
     if fields[0] == "flops":
         flops = int(fields[1])
     else:
@@ -437,13 +437,15 @@ for line in open(f"{work}/shift.log"):
 
 faults = []
 lengths = []
+columns = []
 for chain, values in sorted(expected.items()):
     result = simulated.get(chain)
+    columns.append(f"{result[0]:3d}" if isinstance(result, tuple) else " --")
     if result is None:
         faults.append(f"chain {chain}: no result from the simulation")
         continue
     if values[0] == "fault":
-        faults.append(f"chain {chain}: {values[1].replace('_', ' ')}; simulated {result}")
+        faults.append(f"chain {chain}: {values[1]}; simulated {result}")
         continue
     length, inverted = int(values[0]), int(values[1])
     if isinstance(result, str):
@@ -462,8 +464,8 @@ if flops is None:
 elif not faults and on_chains != flops:
     faults.append(f"{on_chains} flops on chains, the netlist has {flops}")
 # Lengths in chain order, sixteen to a line
-for first in range(0, len(lengths), 16):
-    print(f"chains {first:3d}+: " + " ".join(f"{length:3d}" for length in lengths[first:first + 16]))
+for first in range(0, len(columns), 16):
+    print(f"chains {first:3d}+: " + " ".join(columns[first:first + 16]))
 for fault in faults[:20]:
     print(fault)
 figure = f"{len(expected)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, {on_chains} of {flops} flops"

@@ -203,6 +203,11 @@ module tse_bank_tb;
   int fifo_credited [LANES];
   int outstanding;
 
+  // Round robin: the lane after the last grant has the turn
+  int turn;
+  logic ready_before;
+  int turns_checked;
+
   // Write serialization
   int writes_answered;
   logic write_running;
@@ -269,6 +274,7 @@ module tse_bank_tb;
     write_running = 1'b0;
     last_lookup_credit = -100;
     last_write_response = -100;
+    turn = 0;
     phase_checks = 0;
     resets_done++;
   endtask
@@ -294,6 +300,8 @@ module tse_bank_tb;
     write_after_lookup_min = 1 << 30;
     lookup_after_write_min = 1 << 30;
     phase_checks = 0;
+    turns_checked = 0;
+    ready_before = 1'b0;
     for (int lane = 0; lane < LANES; lane++)
       tag_count[lane] = 0;
     start_reset(RESET_CYCLES);
@@ -309,13 +317,49 @@ module tse_bank_tb;
     scan_in = '0;
   end
 
-  // Credits: one return a cycle at most, each after its request could have been granted
+  // Credits: one return a cycle at most, each after its request could have been granted.
+  // A credit sampled now answers a grant two cycles back, so the arbiter's choice is rebuilt
+  // for that cycle: the requests it saw, whether a write ran, and bank_ready then.
   task automatic take_credits(output logic [LANES-1:0] returned);
     int slot;
     int command;
+    logic [LANES-1:0] requesting;
+    logic [LANES-1:0] writing;
+    logic may_grant;
+    int pick;
     returned = '0;
     if ($countones(credit_return) > 1)
       fail($sformatf("credit_return %b: more than one grant in a cycle", credit_return));
+
+    // round robin over the lanes with a request, where a write that waits for the pipeline keeps the turn
+    requesting = '0;
+    writing = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (fifo_credited[lane] < fifo_count[lane]) begin
+        slot = (fifo_head[lane] + fifo_credited[lane]) % FIFO_DEPTH;
+        if (edge_count - fifo_sent[lane][slot] >= EARLIEST_CREDIT) begin
+          requesting[lane] = 1'b1;
+          writing[lane] = is_write(program_words[fifo_command[lane][slot]]);
+        end
+      end
+    end
+    pick = -1;
+    for (int step = LANES - 1; step >= 0; step--)
+      if (requesting[(turn + step) % LANES])
+        pick = (turn + step) % LANES;
+    may_grant = ready_before && !write_running && edge_count - last_write_response > 1;
+    if (credit_return != '0) begin
+      turns_checked++;
+      if (pick < 0 || !credit_return[pick])
+        fail($sformatf("credit_return %b: lane %0d has the turn among requests %b", credit_return, pick, requesting));
+      for (int lane = 0; lane < LANES; lane++)
+        if (credit_return[lane])
+          turn = (lane + 1) % LANES;
+    end else if (pick >= 0 && may_grant) begin
+      if (!writing[pick])
+        fail($sformatf("no grant with requests %b waiting and lane %0d's lookup at the turn", requesting, pick));
+      turn = pick;
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       if (!credit_return[lane])
         continue;
@@ -664,6 +708,7 @@ module tse_bank_tb;
         fail($sformatf("lane %0d: %0d credits, more than were spent", lane, credits[lane]));
     end
     credit_pipe = returned;
+    ready_before = bank_ready;
 
     // end of the program: drain, then look for stray responses
     if (finished && outstanding == 0 && ready_state == READY_UP) begin
@@ -678,6 +723,7 @@ module tse_bank_tb;
                  latency_min, latency_max, bypass_checked, BYPASS_LATENCY, write_latency_max);
         $display("deepest queue %0d; closest grants: write %0d after a lookup, lookup answered %0d after a write",
                  deepest_queue, write_after_lookup_min, lookup_after_write_min);
+        $display("%0d grants checked against the round robin", turns_checked);
         if (errors == 0 && pc == command_count)
           $display("BENCH PASS");
         else

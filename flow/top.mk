@@ -1,0 +1,105 @@
+# Top level tse_top: synthesis to global route, with a trial clock tree
+
+TOP_DESIGN ?= design.json
+TOP_BUILD ?= build/tse_top
+TOP_SDC ?= constraints/tse_top.func.sdc
+TOP_BANK_VIEWS ?= build/tse_bank/abstract
+TOP_BANK_CLOCK_REPORT ?= build/tse_bank/reports/5_cts_clock.rpt
+TOP_GUI ?= xvfb-run -a
+TOP_SYNTH_SCRIPT ?= flow/yosys_synth.tcl
+THREADS ?= 4
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_RTL = $(shell $(PYTHON_EXE) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
+TOP_COMMON := flow/common.tcl flow/scan.tcl flow/top_common.tcl flow/top_settings.tcl
+TOP_BANK_FILES = $(TOP_BANK_VIEWS)/tse_bank.lef $(TOP_BANK_VIEWS)/tse_bank_ss.lib $(TOP_BANK_VIEWS)/tse_bank_ff.lib
+
+# The partitions' own insertion delay at SS and FF (mean over their flops),
+# which the top's register clusters are balanced to
+top_bank_latency = $(shell awk '$$1 == "$(1)" && $$2 == "flops:" {print $$9}' $(TOP_BANK_CLOCK_REPORT) 2>/dev/null)
+TOP_BANK_LATENCY_SS ?= $(call top_bank_latency,ss)
+TOP_BANK_LATENCY_FF ?= $(call top_bank_latency,ff)
+
+TOP_ENV = BUILD_DIR=$(TOP_BUILD) LIB_COPY_DIR=$(TOP_BUILD)/lib SDC=$(TOP_SDC) BANK_VIEWS=$(TOP_BANK_VIEWS) \
+  BANK_CLOCK_LATENCY_PS=$(TOP_BANK_LATENCY_SS) BANK_CLOCK_LATENCY_FF_PS=$(TOP_BANK_LATENCY_FF) \
+  THREADS=$(THREADS) PYTHON_EXE=$(PYTHON_EXE)
+
+# Runs one tool into its log and shows the log's end when it fails
+define top_run
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	@echo "top: $(1)"
+	@start=$$(date +%s); \
+	if $(2) > $(TOP_BUILD)/logs/$(1).log 2>&1; then \
+	  echo "top: $(1) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 30 $(TOP_BUILD)/logs/$(1).log; echo "top: $(1) failed, see $(TOP_BUILD)/logs/$(1).log"; exit 1; \
+	fi
+endef
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-clean top-stamp-force top-bank-latency
+
+top-synth: $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-pdn: $(TOP_BUILD)/3_pdn.odb
+top-place: $(TOP_BUILD)/4_place.odb
+top-cts: $(TOP_BUILD)/5_cts.odb
+top-grt: $(TOP_BUILD)/6_grt.odb
+
+# Placement and the tree need the partitions' insertion delay
+top-bank-latency:
+	@if [ -z "$(TOP_BANK_LATENCY_SS)" ] || [ -z "$(TOP_BANK_LATENCY_FF)" ]; then \
+	  echo "top: no partition insertion delay in $(TOP_BANK_CLOCK_REPORT); run make bank-cts"; exit 1; fi
+
+# Stamps follow the content of each stage's inputs
+top-stamp-force:
+
+$(TOP_STAMPS)/synth: top-stamp-force
+	@scripts/stamp.sh $@ -s "threads $(THREADS)" $(TOP_SYNTH_SCRIPT) flow/common.tcl $(TOP_DESIGN) $(TOP_RTL)
+
+$(TOP_STAMPS)/floorplan: $(TOP_BUILD)/1_synth.v top-stamp-force
+	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/top_floorplan.tcl $(TOP_COMMON) $(TOP_SDC) \
+	  $(TOP_BANK_FILES) $(TOP_BUILD)/1_synth.v
+
+$(TOP_STAMPS)/pdn: $(TOP_BUILD)/2_floorplan.odb top-stamp-force
+	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/top_pdn.tcl $(TOP_COMMON) $(TOP_BANK_FILES) \
+	  $(TOP_BUILD)/2_floorplan.odb
+
+$(TOP_STAMPS)/place: $(TOP_BUILD)/3_pdn.odb top-stamp-force top-bank-latency
+	@scripts/stamp.sh $@ -s "threads $(THREADS) latency $(TOP_BANK_LATENCY_SS)" flow/top_place.tcl $(TOP_COMMON) \
+	  $(TOP_SDC) $(TOP_BANK_FILES) $(TOP_BUILD)/3_pdn.odb
+
+$(TOP_STAMPS)/cts: $(TOP_BUILD)/4_place.odb top-stamp-force top-bank-latency
+	@scripts/stamp.sh $@ -s "threads $(THREADS) latency $(TOP_BANK_LATENCY_SS) $(TOP_BANK_LATENCY_FF)" \
+	  flow/top_cts.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_BANK_FILES) $(TOP_BUILD)/4_place.odb
+
+$(TOP_STAMPS)/grt: $(TOP_BUILD)/5_cts.odb top-stamp-force
+	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/top_grt.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_BANK_FILES) \
+	  $(TOP_BUILD)/5_cts.odb
+
+# Stages
+$(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth
+	$(call top_run,1_synth,$(TOP_ENV) DESIGN=tse_top DESIGN_JSON=$(TOP_DESIGN) CLOCK_PERIOD_PS=941 \
+	  SYNTH_BLACKBOXES=tse_bank $(YOSYS) -c $(TOP_SYNTH_SCRIPT))
+	@cp $(TOP_SDC) $(TOP_BUILD)/1_synth.sdc
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
+	$(call top_run,2_floorplan,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top_floorplan.tcl)
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_STAMPS)/pdn
+	$(call top_run,3_pdn,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top_pdn.tcl)
+
+$(TOP_BUILD)/4_place.odb: $(TOP_STAMPS)/place
+	$(call top_run,4_place,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top_place.tcl)
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_STAMPS)/cts
+	$(call top_run,5_cts,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top_cts.tcl)
+
+# The congestion map is drawn by the GUI, which runs on a virtual display
+$(TOP_BUILD)/6_grt.odb: $(TOP_STAMPS)/grt
+	$(call top_run,6_grt,$(TOP_ENV) $(TOP_GUI) $(OPENROAD) -no_init -no_splash -gui -exit flow/top_grt.tcl)
+
+top-clean:
+	rm -rf $(TOP_STAMPS) $(TOP_BUILD)/*.odb $(TOP_BUILD)/1_synth.* $(TOP_BUILD)/*.png

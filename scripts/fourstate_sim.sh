@@ -1,0 +1,148 @@
+#!/usr/bin/env bash
+# Four-state Icarus run of one level after reset: no control output may be unknown
+#
+#   scripts/fourstate_sim.sh LEVEL [NETLIST...]
+#
+# LEVEL is tse_top or tse_bank. Without a netlist the RTL is read by Yosys (read_slang) and written
+# out after a generic synth, because Icarus cannot parse the package's unpacked array parameter or
+# the RTL's assertions. A netlist of tse_top that instantiates tse_bank needs the bank's netlist as
+# a second file. RTL_DIR points the RTL run at another copy of rtl/.
+#
+# Seen failing on a bad input, a copy of the RTL with the reset of the bank's response valid removed:
+#   cp -r rtl /tmp/fourstate_bad_rtl
+#   sed -i '/rsp_valid <= 1.b0;/d' /tmp/fourstate_bad_rtl/tse_bank_match.sv
+#   RTL_DIR=/tmp/fourstate_bad_rtl scripts/fourstate_sim.sh tse_bank
+# which ends with "FOURSTATE FAIL tse_bank: rsp_valid unknown at cycle 5" and exit status 1.
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+fail() {
+  echo "fourstate_sim: FAIL: $*" >&2
+  exit 1
+}
+
+[ $# -ge 1 ] || fail "usage: scripts/fourstate_sim.sh tse_top|tse_bank [NETLIST...]"
+level=$1
+shift
+netlists=("$@")
+
+case $level in
+  tse_top)  design_file=design.json; bench=fourstate_top_tb ;;
+  tse_bank) design_file=designs/tse_bank.json; bench=fourstate_bank_tb ;;
+  *) fail "unknown level $level" ;;
+esac
+
+for tool in yosys iverilog vvp python3; do
+  command -v $tool > /dev/null || fail "$tool not found"
+done
+
+models=(tb/models/fakeram_256x128.v tb/models/ICGx2_ASAP7_75t_L.v)
+for file in "${models[@]}" tb/fourstate_tb.sv rtl/tse_pkg.sv "$design_file"; do
+  [ -r "$file" ] || fail "cannot read $file"
+done
+
+work=${FOURSTATE_DIR:-build/fourstate/$level}
+rm -rf "$work"
+mkdir -p "$work"
+
+# Sizes from the package
+package_value() {
+  sed -n "s/^ *localparam int $1 = \([0-9]*\);.*/\1/p" rtl/tse_pkg.sv
+}
+lanes=$(package_value LANES)
+banks=$(package_value BANKS)
+chains_bank=$(package_value SCAN_CHAINS_BANK)
+chains_top=$(package_value SCAN_CHAINS_TOP)
+[ -n "$lanes" ] && [ -n "$banks" ] && [ -n "$chains_bank" ] && [ -n "$chains_top" ] \
+  || fail "sizes not found in rtl/tse_pkg.sv"
+
+if [ ${#netlists[@]} -eq 0 ]; then
+
+  # RTL through Yosys, with the SRAM and clock gate cell as black boxes
+  rtl_dir=${RTL_DIR:-rtl}
+  [ -d "$rtl_dir" ] || fail "cannot read $rtl_dir"
+  mapfile -t sources < <(python3 -c '
+import json, sys
+for name in json.load(open(sys.argv[1]))["files"]:
+    print(name.replace("rtl/", sys.argv[2] + "/", 1) if name.startswith("rtl/") else name)
+' "$design_file" "$rtl_dir")
+  [ ${#sources[@]} -gt 0 ] || fail "no RTL files in $design_file"
+  for file in "${sources[@]}"; do
+    [ -r "$file" ] || fail "cannot read $file"
+  done
+
+  echo "fourstate_sim: reading the RTL of $level with Yosys"
+  yosys -q -l "$work/yosys.log" -p "
+    read_verilog -lib ${models[*]}
+    read_slang --top $level --ignore-assertions ${sources[*]}
+    hierarchy -check -top $level
+    synth -top $level -flatten
+    write_verilog -noattr $work/$level.v
+  " > /dev/null || fail "Yosys could not read the RTL of $level, see $work/yosys.log"
+  sim_sources=("$work/$level.v" "${models[@]}")
+
+else
+
+  # Netlists with the kit's cell models, renamed for each threshold voltage they use
+  for file in "${netlists[@]}"; do
+    [ -r "$file" ] || fail "cannot read $file"
+    [ -s "$file" ] || fail "$file is empty"
+  done
+  grep -qE "^ *module +$level\b" "${netlists[@]}" || fail "no module $level in ${netlists[*]}"
+  if [ "$level" = tse_top ] && grep -qE "^ *tse_bank\b" "${netlists[@]}"; then
+    grep -qE "^ *module +tse_bank\b" "${netlists[@]}" || fail "tse_top instantiates tse_bank: give its netlist too"
+  fi
+  cell_dir=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
+  [ -d "$cell_dir" ] || fail "cannot read $cell_dir"
+
+  python3 - "$cell_dir" "$work/cells.v" "${netlists[@]}" <<'PYTHON' || fail "cell models could not be built"
+import glob
+import re
+import sys
+
+cell_dir, output, netlists = sys.argv[1], sys.argv[2], sys.argv[3:]
+used = set()
+for path in netlists:
+    used |= set(re.findall(r"\b(\w+_ASAP7_75t_(?:R|L|SL))\b", open(path).read()))
+used.discard("ICGx2_ASAP7_75t_L")
+
+modules = {}
+primitives = {}
+for path in sorted(glob.glob(cell_dir + "/asap7sc7p5t_*.v")):
+    text = open(path).read()
+    for match in re.finditer(r"^primitive\s+(\w+).*?^endprimitive", text, re.M | re.S):
+        primitives.setdefault(match.group(1), match.group(0))
+    for match in re.finditer(r"^module\s+(\w+)_ASAP7_75t_R\b.*?^endmodule", text, re.M | re.S):
+        modules.setdefault(match.group(1), match.group(0))
+
+missing = []
+parts = list(primitives.values())
+for cell in sorted(used):
+    base, corner = re.match(r"(\w+)_ASAP7_75t_(R|L|SL)$", cell).groups()
+    if base not in modules:
+        missing.append(cell)
+        continue
+    parts.append(re.sub(r"\b(\w+)_ASAP7_75t_R\b", r"\1_ASAP7_75t_" + corner, modules[base]))
+if missing:
+    sys.exit("no model for " + " ".join(missing))
+open(output, "w").write("`timescale 1ns/1ps\n" + "\n\n".join(parts) + "\n")
+print(f"fourstate_sim: {len(used)} cell models")
+PYTHON
+  sim_sources=("${netlists[@]}" "$work/cells.v" "${models[@]}")
+
+fi
+
+# Compile and run
+iverilog -g2012 -o "$work/sim.vvp" -s "$bench" \
+  $( [ "$level" = tse_top ] && echo "-P$bench.SCAN_PORTS=$((chains_top + banks * chains_bank))" ) \
+  $( [ "$level" = tse_bank ] && echo "-P$bench.LANES=$lanes -P$bench.SCAN_CHAINS=$chains_bank" ) \
+  tb/fourstate_tb.sv "${sim_sources[@]}" > "$work/iverilog.log" 2>&1 \
+  || { tail -20 "$work/iverilog.log" >&2; fail "Icarus could not compile $level, see $work/iverilog.log"; }
+
+echo "fourstate_sim: simulating $level"
+timeout 1800 vvp -n "$work/sim.vvp" > "$work/sim.log" 2>&1 || true
+grep "^fourstate\|^FOURSTATE" "$work/sim.log" || true
+grep -q "^FOURSTATE PASS $level" "$work/sim.log" || fail "$level: no pass in $work/sim.log"
