@@ -316,7 +316,10 @@ input register) and then either queues them (one queue of 8 entries a
 lane) or, when the lane's queue is empty and the request wins the grant,
 bypasses the queue and drives the SRAM addresses in the same cycle. The
 arbiter grants one lookup a cycle, round robin over the lanes that have a
-request. A write is granted only when no lookup is in the bank's pipeline
+request. The turn passes to the lane after the last granted one. A write at
+the turn keeps it while the pipeline drains, so no other lane is granted
+before it. A lookup at the turn is granted in every cycle in which the bank
+is ready and no write runs. A write is granted only when no lookup is in the bank's pipeline
 (up to and including the bank response register), and then runs alone; no
 lookup is granted until the write's response has left the response
 register. The response fields other than ``rsp_valid`` are undefined while
