@@ -5,6 +5,9 @@ source [file join [file dirname [info script]] common.tcl]
 set top $::env(DESIGN)
 set build_dir $::env(BUILD_DIR)
 set period_ps $::env(CLOCK_PERIOD_PS)
+if {[info exists ::env(SYNTH_DELAY_TARGET_PS)] && $::env(SYNTH_DELAY_TARGET_PS) ne ""} {
+  set period_ps $::env(SYNTH_DELAY_TARGET_PS)
+}
 file mkdir $build_dir/reports $build_dir/logs
 
 # Sources in the order of the design file
@@ -33,6 +36,14 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 # Elaborate
 read_slang --top $top --keep-hierarchy --ignore-assertions {*}$blackbox_args {*}$sources
 hierarchy -check -top $top
+
+# read_slang leaves a stray parameter on black-boxed instances, which
+# OpenROAD's Verilog reader rejects
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    setparam -unset lane t:$module
+  }
+}
 
 # Generic synthesis, module by module
 synth -top $top -noabc
@@ -65,15 +76,15 @@ proc map_cells {} {
 }
 
 # Cells by module come from a mapping that keeps the hierarchy. The netlist
-# itself is mapped flat: mapped module by module, ABC sees each module's
-# inputs at time zero, and the grant to SRAM address path through four
-# modules came out 150 ps slower at placement.
+# itself is mapped flat, since ABC sees each module's inputs at time zero
+# and maps a module by itself as if it had the whole cycle.
 design -save generic
 map_cells
 tee -q -o $build_dir/reports/synth_stat.txt stat {*}$lib_args
 design -load generic
 
-# One netlist; flops and clock gates keep their module path in their names
+# One netlist; gates, flops and clock gates keep their module path in their names
+autoname
 flatten
 opt -full
 techmap

@@ -293,30 +293,190 @@ module tse_top
 
   localparam int BANK_SCAN_BASE = SCAN_CHAINS_TOP;
 
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    tse_bank u_bank (
-      .clk              (clk),
-      .rst_n            (reset_n),
-      .req_valid        (req_valid[bank*LANES +: LANES]),
-      .req_key          (req_key),
-      .req_length       (req_length),
-      .req_tag          (req_tag),
-      .req_write        (req_write),
-      .req_posting      (req_posting),
-      .rsp_valid        (rsp_valid[bank]),
-      .rsp_lane         (rsp_lane[bank*LANE_BITS +: LANE_BITS]),
-      .rsp_tag          (rsp_tag[bank*TAG_BITS +: TAG_BITS]),
-      .rsp_hit          (rsp_hit[bank]),
-      .rsp_postings     (rsp_postings[bank*RSP_POSTING_BITS +: RSP_POSTING_BITS]),
-      .rsp_status       (rsp_status[bank*3 +: 3]),
-      .rsp_parity_error (rsp_parity_error[bank]),
-      .credit_return    (credit_return[bank*LANES +: LANES]),
-      .bank_ready       (bank_ready[bank]),
-      .scan_en          (scan_en),
-      .scan_in          (scan_in[BANK_SCAN_BASE + bank*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]),
-      .scan_out         (scan_out[BANK_SCAN_BASE + bank*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK])
-    );
-  end
+  // The plan names the placements u_bank0 to u_bank7, so they are written out
+  tse_bank u_bank0 (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .req_valid        (req_valid[0*LANES +: LANES]),
+    .req_key          (req_key),
+    .req_length       (req_length),
+    .req_tag          (req_tag),
+    .req_write        (req_write),
+    .req_posting      (req_posting),
+    .rsp_valid        (rsp_valid[0]),
+    .rsp_lane         (rsp_lane[0*LANE_BITS +: LANE_BITS]),
+    .rsp_tag          (rsp_tag[0*TAG_BITS +: TAG_BITS]),
+    .rsp_hit          (rsp_hit[0]),
+    .rsp_postings     (rsp_postings[0*RSP_POSTING_BITS +: RSP_POSTING_BITS]),
+    .rsp_status       (rsp_status[0*3 +: 3]),
+    .rsp_parity_error (rsp_parity_error[0]),
+    .credit_return    (credit_return[0*LANES +: LANES]),
+    .bank_ready       (bank_ready[0]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[BANK_SCAN_BASE +: SCAN_CHAINS_BANK]),
+    .scan_out         (scan_out[BANK_SCAN_BASE +: SCAN_CHAINS_BANK])
+  );
+
+  tse_bank u_bank1 (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .req_valid        (req_valid[1*LANES +: LANES]),
+    .req_key          (req_key),
+    .req_length       (req_length),
+    .req_tag          (req_tag),
+    .req_write        (req_write),
+    .req_posting      (req_posting),
+    .rsp_valid        (rsp_valid[1]),
+    .rsp_lane         (rsp_lane[1*LANE_BITS +: LANE_BITS]),
+    .rsp_tag          (rsp_tag[1*TAG_BITS +: TAG_BITS]),
+    .rsp_hit          (rsp_hit[1]),
+    .rsp_postings     (rsp_postings[1*RSP_POSTING_BITS +: RSP_POSTING_BITS]),
+    .rsp_status       (rsp_status[1*3 +: 3]),
+    .rsp_parity_error (rsp_parity_error[1]),
+    .credit_return    (credit_return[1*LANES +: LANES]),
+    .bank_ready       (bank_ready[1]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[BANK_SCAN_BASE + 1*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]),
+    .scan_out         (scan_out[BANK_SCAN_BASE + 1*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK])
+  );
+
+  tse_bank u_bank2 (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .req_valid        (req_valid[2*LANES +: LANES]),
+    .req_key          (req_key),
+    .req_length       (req_length),
+    .req_tag          (req_tag),
+    .req_write        (req_write),
+    .req_posting      (req_posting),
+    .rsp_valid        (rsp_valid[2]),
+    .rsp_lane         (rsp_lane[2*LANE_BITS +: LANE_BITS]),
+    .rsp_tag          (rsp_tag[2*TAG_BITS +: TAG_BITS]),
+    .rsp_hit          (rsp_hit[2]),
+    .rsp_postings     (rsp_postings[2*RSP_POSTING_BITS +: RSP_POSTING_BITS]),
+    .rsp_status       (rsp_status[2*3 +: 3]),
+    .rsp_parity_error (rsp_parity_error[2]),
+    .credit_return    (credit_return[2*LANES +: LANES]),
+    .bank_ready       (bank_ready[2]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[BANK_SCAN_BASE + 2*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]),
+    .scan_out         (scan_out[BANK_SCAN_BASE + 2*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK])
+  );
+
+  tse_bank u_bank3 (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .req_valid        (req_valid[3*LANES +: LANES]),
+    .req_key          (req_key),
+    .req_length       (req_length),
+    .req_tag          (req_tag),
+    .req_write        (req_write),
+    .req_posting      (req_posting),
+    .rsp_valid        (rsp_valid[3]),
+    .rsp_lane         (rsp_lane[3*LANE_BITS +: LANE_BITS]),
+    .rsp_tag          (rsp_tag[3*TAG_BITS +: TAG_BITS]),
+    .rsp_hit          (rsp_hit[3]),
+    .rsp_postings     (rsp_postings[3*RSP_POSTING_BITS +: RSP_POSTING_BITS]),
+    .rsp_status       (rsp_status[3*3 +: 3]),
+    .rsp_parity_error (rsp_parity_error[3]),
+    .credit_return    (credit_return[3*LANES +: LANES]),
+    .bank_ready       (bank_ready[3]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[BANK_SCAN_BASE + 3*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]),
+    .scan_out         (scan_out[BANK_SCAN_BASE + 3*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK])
+  );
+
+  tse_bank u_bank4 (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .req_valid        (req_valid[4*LANES +: LANES]),
+    .req_key          (req_key),
+    .req_length       (req_length),
+    .req_tag          (req_tag),
+    .req_write        (req_write),
+    .req_posting      (req_posting),
+    .rsp_valid        (rsp_valid[4]),
+    .rsp_lane         (rsp_lane[4*LANE_BITS +: LANE_BITS]),
+    .rsp_tag          (rsp_tag[4*TAG_BITS +: TAG_BITS]),
+    .rsp_hit          (rsp_hit[4]),
+    .rsp_postings     (rsp_postings[4*RSP_POSTING_BITS +: RSP_POSTING_BITS]),
+    .rsp_status       (rsp_status[4*3 +: 3]),
+    .rsp_parity_error (rsp_parity_error[4]),
+    .credit_return    (credit_return[4*LANES +: LANES]),
+    .bank_ready       (bank_ready[4]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[BANK_SCAN_BASE + 4*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]),
+    .scan_out         (scan_out[BANK_SCAN_BASE + 4*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK])
+  );
+
+  tse_bank u_bank5 (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .req_valid        (req_valid[5*LANES +: LANES]),
+    .req_key          (req_key),
+    .req_length       (req_length),
+    .req_tag          (req_tag),
+    .req_write        (req_write),
+    .req_posting      (req_posting),
+    .rsp_valid        (rsp_valid[5]),
+    .rsp_lane         (rsp_lane[5*LANE_BITS +: LANE_BITS]),
+    .rsp_tag          (rsp_tag[5*TAG_BITS +: TAG_BITS]),
+    .rsp_hit          (rsp_hit[5]),
+    .rsp_postings     (rsp_postings[5*RSP_POSTING_BITS +: RSP_POSTING_BITS]),
+    .rsp_status       (rsp_status[5*3 +: 3]),
+    .rsp_parity_error (rsp_parity_error[5]),
+    .credit_return    (credit_return[5*LANES +: LANES]),
+    .bank_ready       (bank_ready[5]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[BANK_SCAN_BASE + 5*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]),
+    .scan_out         (scan_out[BANK_SCAN_BASE + 5*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK])
+  );
+
+  tse_bank u_bank6 (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .req_valid        (req_valid[6*LANES +: LANES]),
+    .req_key          (req_key),
+    .req_length       (req_length),
+    .req_tag          (req_tag),
+    .req_write        (req_write),
+    .req_posting      (req_posting),
+    .rsp_valid        (rsp_valid[6]),
+    .rsp_lane         (rsp_lane[6*LANE_BITS +: LANE_BITS]),
+    .rsp_tag          (rsp_tag[6*TAG_BITS +: TAG_BITS]),
+    .rsp_hit          (rsp_hit[6]),
+    .rsp_postings     (rsp_postings[6*RSP_POSTING_BITS +: RSP_POSTING_BITS]),
+    .rsp_status       (rsp_status[6*3 +: 3]),
+    .rsp_parity_error (rsp_parity_error[6]),
+    .credit_return    (credit_return[6*LANES +: LANES]),
+    .bank_ready       (bank_ready[6]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[BANK_SCAN_BASE + 6*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]),
+    .scan_out         (scan_out[BANK_SCAN_BASE + 6*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK])
+  );
+
+  tse_bank u_bank7 (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .req_valid        (req_valid[7*LANES +: LANES]),
+    .req_key          (req_key),
+    .req_length       (req_length),
+    .req_tag          (req_tag),
+    .req_write        (req_write),
+    .req_posting      (req_posting),
+    .rsp_valid        (rsp_valid[7]),
+    .rsp_lane         (rsp_lane[7*LANE_BITS +: LANE_BITS]),
+    .rsp_tag          (rsp_tag[7*TAG_BITS +: TAG_BITS]),
+    .rsp_hit          (rsp_hit[7]),
+    .rsp_postings     (rsp_postings[7*RSP_POSTING_BITS +: RSP_POSTING_BITS]),
+    .rsp_status       (rsp_status[7*3 +: 3]),
+    .rsp_parity_error (rsp_parity_error[7]),
+    .credit_return    (credit_return[7*LANES +: LANES]),
+    .bank_ready       (bank_ready[7]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[BANK_SCAN_BASE + 7*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]),
+    .scan_out         (scan_out[BANK_SCAN_BASE + 7*SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK])
+  );
 
   // Top chains are stitched after synthesis
   logic unused_scan_in;

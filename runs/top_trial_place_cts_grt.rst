@@ -59,8 +59,8 @@ before a single repeater or hold cell is counted.
 
 The scan swap found 7,308 flops, which do not fit 24 chains of 300. The run
 was stitched with a limit of 310 (chains of 304 and 305 flops) to get past
-the step. That setting was put back to 300, so the flow stops at the stitch
-until the top has at least 25 chains or fewer flops.
+the step, and the limit was then put back to 300. The package now gives the
+top 28 chains of its own, and the settings follow it.
 
 Placement
 ---------
@@ -143,14 +143,41 @@ because the tree under a tap with 2,000 flops is deeper than under one with
 130 and gated flops sit a gate further down. A chain for each column and
 kind, balanced on its own flops, brought the spread to 83 ps.
 
+The west columns' pins came out 22 ps later than the east ones. The trunk
+report showed why: rounding gave the west half-branch two repeaters and the
+east one a single one. Both sides now take the repeater count of the longer
+side, so the pins should meet within a few ps. That change has not been run
+on the real top yet.
+
+Hold repair then found 4,618 endpoints, worst -89.6 ps at a scan input
+(``u_issue`` request register, SI pin), and had not finished its first pass
+after 43 minutes, so the run was stopped there. The 83 ps spread among the
+top registers, taken across the location-ordered scan chains, is the likely
+cause. No hold-cell count exists yet. The global route below ran on the same
+tree without hold repair.
+
 Open after this run
 -------------------
 
 The split is about 330 + 220 ps against the plan's 300 + 250, so the top
-registers reach 619 ps at SS, over the 595 ps limit. The west columns' pins
-are 22 ps later than the east ones.
+registers reach 619 ps at SS, over the 595 ps limit. The top registers must
+come within about 40 ps of each other for hold repair to finish in time.
 
 Global route
 ------------
 
-See the figures below, filled from the global route reports.
+Global routing was started on the tree without hold repair (50 and then 3
+congestion iterations) and did not finish. After the first pass the router
+reported overflow (``GRT-0101 Running extra iterations to remove
+overflow``), then kept taking the non-default rule off clock nets to gain
+room (``GRT-0273 Disabled NDR (to reduce congestion) for net:
+clknet_0_u_reorder.g_slot[2].g_lane[0].entry_clk``, 43 nets) and starting
+its extra iterations again. Both runs were stopped after 22 and 12 minutes.
+No overflow figure and no congestion map exist yet, so R5 is still open.
+The nets it gave up on are the reorder window's gated clock nets, which
+suggests that the east region, with 23,000 cells of ``u_reorder``, is where
+the strip overflows, not the request crossbar west of the centre.
+
+The stage now runs 10 congestion iterations. Its pictures are drawn by the
+GUI on a virtual display, which writes an image only when ``save_image``
+is given the die as its area.
