@@ -61,12 +61,24 @@ hierarchical mapping of the same RTL, written to ``synth_stat.txt``.
      - -0.6
      - 2,873
      - 22%
+   * - flat, target 700 ps
+     - +5.5
+     - 0
+     - 2,918
+     - 20%
 
 The first row was measured with the scan enable paths left out afterwards.
 The second and third rows ran with two threads, and the RTL changed by a
 few flops between runs, so the figures compare the mappings and not the
-last decimal. The flat run at four threads on later RTL ended at -6.1 ps
-WNS and -7.9 ps TNS.
+last decimal.
+
+ABC also sees no SRAM clock-to-output (240 ps with the derate) and no wire,
+so at a 941 ps target it leaves the SRAM paths to the resizer. At 700 ps
+the netlist entered repair at -350 ps instead of -532 ps, and repair took
+682 s instead of 1,036 s at four threads. The flow now maps flat at 700 ps.
+The run of the current RTL with these settings placed 18,055 cells at
+55.4% and met setup at SS with 9.0 ps to spare (ideal clocks), with no
+global route overflow.
 
 Taps in the pin channels
 ------------------------
