@@ -565,58 +565,75 @@ def case_postings():
     return vectors
 
 
-def free_token(rng, bank, left=None, right=None, low=4, high=9):
-    """A token of a bank whose left and right half-rows are empty, optionally on given rows."""
+def free_token(rng, bank, bank_index, left=None):
+    """A token of a bank on empty half-rows, or on a given left row and an empty right half-row."""
     while True:
-        token = random_token(rng, low, high)
+        token = random_token(rng, 4, 9)
         value = model.token_hash(token, len(token))
         token_left, token_right = value >> 3 & 0xFF, value >> 11
-        if value & 7 != bank.index or (left is not None and token_left != left):
+        if value & 7 != bank_index or (left is not None and token_left != left):
             continue
-        if right is not None and token_right != right:
-            continue
-        if all(bank.way_entry(token_left, way) is None for way in (0, 1)) and \
+        if (left is not None or all(bank.way_entry(token_left, way) is None for way in (0, 1))) and \
                 all(bank.way_entry(token_right, way) is None for way in (2, 3)):
             return token, token_left, token_right
+
+
+def twin_tokens(rng, bank, bank_index):
+    """Two tokens of a bank with one hash, on empty half-rows."""
+    seen = {}
+    while True:
+        token = random_token(rng, 4, 9)
+        value = model.token_hash(token, len(token))
+        token_left, token_right = value >> 3 & 0xFF, value >> 11
+        if value & 7 != bank_index or any(bank.way_entry(token_left, way) for way in (0, 1)) or \
+                any(bank.way_entry(token_right, way) for way in (2, 3)):
+            continue
+        if value in seen and seen[value] != token:
+            return seen[value], token, token_left, token_right
+        seen[value] = token
 
 
 def posting_layouts(vectors, needle_status, rng, bank_index):
     """Every posting of a token in both ways of each half-row, found by duplicates and merges.
 
-    A fills ways 0 and 1 of its left half-row. B fills ways 2 and 3 of its right half-row, because
-    a token on its left row came first. T is first placed in way 1 beside U, and its third query moves
-    U out, so T's copy in way 0 holds an empty posting that comes before T's own posting of query 0.
+    The first token fills ways 0 and 1 of its left half-row. The second fills ways 2 and 3 of its
+    right half-row, because the filler took its left row first. The last token goes to way 1 beside
+    the neighbour, since the blocker, a token of the same hash, holds one way of its right half-row.
+    Its third query moves the neighbour out, so its copy in way 0 holds an empty posting that comes
+    before its own posting of query 0.
     """
     bank = vectors.engine.banks[bank_index]
-    bank.index = bank_index
 
-    def load(token, queries, places):
-        outcomes = [needle_status(model.cfg_needle(query, 0, token))[1] for query in queries]
+    def load(token, queries, places, position=0):
+        outcomes = [needle_status(model.cfg_needle(query, position, token))[1] for query in queries]
         assert outcomes == [model.STATUS_ADDED] + [model.STATUS_MERGED] * (len(queries) - 1)
         for row, way in places:
             assert bank.way_entry(row, way)[0] == model.key_word(token)
 
+    # Postings load at position 1, so that the single-token queries match only once a probe has
+    # merged position 0 into the right posting
     def probe(token, queries, full_query):
         for query in queries:
-            assert needle_status(model.cfg_needle(query, 0, token))[1] == model.STATUS_DUPLICATE
-        for query in (queries[0], queries[-1]):
-            assert needle_status(model.cfg_needle(query, 3, token))[1] == model.STATUS_MERGED
+            assert needle_status(model.cfg_needle(query, 1, token))[1] == model.STATUS_DUPLICATE
+        assert not vectors.text(token + b"\n")
+        for query in queries:
+            assert needle_status(model.cfg_needle(query, 0, token))[1] == model.STATUS_MERGED
         assert needle_status(model.cfg_needle(full_query, 0, token))[1] == model.STATUS_POSTINGS_FULL
+        assert vectors.text(token + b"\n")
 
-    first, first_left, _ = free_token(rng, bank)
-    load(first, (2, 3, 4, 5), ((first_left, 0), (first_left, 1)))
+    first, first_left, _ = free_token(rng, bank, bank_index)
+    load(first, (2, 3, 4, 5), ((first_left, 0), (first_left, 1)), 1)
     probe(first, (2, 3, 4, 5), 6)
 
-    filler, filler_left, _ = free_token(rng, bank)
-    second, _, second_right = free_token(rng, bank, left=filler_left)
+    filler, filler_left, _ = free_token(rng, bank, bank_index)
     load(filler, (15,), ((filler_left, 0),))
-    load(second, (10, 11, 12, 13), ((second_right, 2), (second_right, 3)))
+    second, _, second_right = free_token(rng, bank, bank_index, left=filler_left)
+    load(second, (10, 11, 12, 13), ((second_right, 2), (second_right, 3)), 1)
     probe(second, (10, 11, 12, 13), 14)
 
-    neighbour, shared_left, _ = free_token(rng, bank)
+    token, blocker, shared_left, token_right = twin_tokens(rng, bank, bank_index)
+    neighbour = free_token(rng, bank, bank_index, left=shared_left)[0]
     load(neighbour, (15,), ((shared_left, 0),))
-    token, _, token_right = free_token(rng, bank, left=shared_left)
-    blocker = free_token(rng, bank, left=shared_left, right=token_right)[0]
     load(blocker, (15,), ((token_right, 2),))
     load(token, (0, 7, 8), ((shared_left, 1), (shared_left, 0)))
     assert bank.last_evictions == 1
@@ -640,61 +657,63 @@ def neighbours(vectors, needle_status, token, bank_index):
 
 
 def forced_walk_undo(vectors, needle_status, rng, bank_index):
-    """A forced walk that fails at its second eviction and undoes both moves.
+    """Forced walks that fail at their second eviction and undo both moves.
 
-    T shares its left half-row with U. U's right half-row holds C and D, one way each, and C and D
-    also share a left half-row that P fills in both ways. T's third query evicts U into C's or D's
-    way, whichever the LFSR picks, and that token finds no movable way beside P, so both moves are
-    undone. P is 8 to 15 bytes long and the others 3 to 7, so the walk also depends on the length
-    bits of the hash.
+    The token and the mover share one hash, and so do the first and second tokens, on the same
+    right row. The holder fills the left half-row of the first and second tokens in both ways, so
+    those two sit in the right half-row. The token takes way 0 of its left half-row and the mover
+    way 1. The token's third query evicts the mover into the first or second token's way, whichever
+    the LFSR picks, and the token moved out finds no movable way beside the holder, so both moves
+    are undone. Four such needles each see another LFSR bit. The holder is 8 to 15 bytes long and
+    the others 3 to 7, so the walk also depends on the length bits of the hash.
     """
-    single, pair, pair_row, right_row = walk_undo_tokens(rng, bank_index)
-    holder, mover, token = single
-    first, second = pair
+    token, mover, first, second, pair_row, right_row = walk_undo_tokens(rng, bank_index)
+    holder = walk_holder(rng, bank_index, pair_row)
     bank = vectors.engine.banks[bank_index]
     for query in (16, 17, 18):
         assert needle_status(model.cfg_needle(query, 0, holder))[1] in (model.STATUS_ADDED, model.STATUS_MERGED)
     assert bank.way_entry(pair_row, 1)[0] == model.key_word(holder)
-    for query, entry in ((19, first), (20, second)):
+    for query, entry in ((19, first), (20, second), (21, token), (22, mover)):
         assert needle_status(model.cfg_needle(query, 0, entry))[1] == model.STATUS_ADDED
-    assert needle_status(model.cfg_needle(21, 0, token))[1] == model.STATUS_ADDED
-    assert needle_status(model.cfg_needle(22, 0, mover))[1] == model.STATUS_ADDED
     assert {bank.way_entry(right_row, way)[0] for way in (2, 3)} == {model.key_word(first), model.key_word(second)}
+    left_row = model.hash_rows(token, len(token))[0]
+    assert [bank.way_entry(left_row, way)[0] for way in (0, 1)] == [model.key_word(token), model.key_word(mover)]
     assert needle_status(model.cfg_needle(23, 0, token))[1] == model.STATUS_MERGED
-    outcome = needle_status(model.cfg_needle(24, 0, token))
-    assert outcome[1] == model.STATUS_POSTINGS_FULL and bank.last_evictions == 2
-    vectors.text(b"\n".join([holder, first, second, token, mover, token + b" " + mover]) + b"\n")
+    for query in (24, 25, 26, 27):
+        outcome = needle_status(model.cfg_needle(query, 0, token))
+        assert outcome[1] == model.STATUS_POSTINGS_FULL and bank.last_evictions == 2
+        vectors.text(b"\n".join([holder, first, second, token, mover]) + b"\n")
 
 
 def walk_undo_tokens(rng, bank_index):
-    """Tokens for forced_walk_undo: ((P, U, T), (C, D), left row of C and D, right row of U, C and D)."""
-    seen = {}
+    """Two pairs of tokens, each pair of one hash, both pairs on one bank and right row.
+
+    Returns the first pair, the second pair, the second pair's left row and the common right row.
+    """
+    buckets = {}
     while True:
         token = random_token(rng, 3, 7)
         value = model.token_hash(token, len(token))
         if value & 7 != bank_index:
             continue
-        if value in seen and seen[value] != token:
-            pair = (seen[value], token)
-            break
-        seen[value] = token
-    pair_row, right_row = value >> 3 & 0xFF, value >> 11
+        lefts = buckets.setdefault(value >> 11, {})
+        tokens = lefts.setdefault(value >> 3 & 0xFF, [])
+        if token in tokens:
+            continue
+        tokens.append(token)
+        pairs = [(left, found[:2]) for left, found in lefts.items() if len(found) >= 2]
+        if len(pairs) >= 2:
+            (_, (token, mover)), (pair_row, (first, second)) = pairs[:2]
+            return token, mover, first, second, pair_row, value >> 11
+
+
+def walk_holder(rng, bank_index, row):
+    """A token of 8 to 15 bytes on a bank and left row."""
     while True:
         holder = random_token(rng, 8, 15)
         value = model.token_hash(holder, len(holder))
-        if value & 0x7FF == bank_index | pair_row << 3:
-            break
-    while True:
-        mover = random_token(rng, 3, 7)
-        value = model.token_hash(mover, len(mover))
-        if value & 7 == bank_index and value >> 11 == right_row and value >> 3 & 0xFF != pair_row:
-            mover_row = value >> 3 & 0xFF
-            break
-    while True:
-        token = random_token(rng, 3, 7)
-        value = model.token_hash(token, len(token))
-        if value & 0x7FF == bank_index | mover_row << 3 and token != mover and value >> 11 != right_row:
-            return (holder, mover, token), pair, pair_row, right_row
+        if value & 0x7FF == bank_index | row << 3:
+            return holder
 
 
 def walk_failure_tokens(rng):
@@ -917,6 +936,18 @@ def case_backpressure():
         if ready < 20:
             vectors.config(model.cfg_status())
     vectors.mode()
+
+    # Four tokens of one bank in every beat, so that each lane's queue in that bank fills to its
+    # credits and then drains
+    for bank_index in range(8):
+        hits = [token_in_bank(rng, bank_index, 2, 2) for _ in range(3)]
+        vectors.config(*enable(24 + bank_index, [hits[0]]))
+        beats = []
+        for index in range(16):
+            tokens = [rng.choice(hits) for _ in range(4)]
+            ending = b"\n" if index % 4 == 3 else b" "
+            beats.append(beat(b" ".join(tokens).ljust(15) + ending))
+        vectors.send(beats)
     return vectors
 
 

@@ -122,18 +122,25 @@ module tse_axis_out
     assign queue_entry[entry] = entry_q;
   end
 
-  // Output register
+  // Output register; tuser is reset too, since it is a port that must never be unknown
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else if (out_free) begin
-      out_valid <= out_load;
+      out_user <= 1'b0;
+      out_wrap_after <= 1'b0;
+    end else begin
+      if (out_free) begin
+        out_valid <= out_load;
+      end
+      if (out_load) begin
+        {out_user, out_wrap_after} <= out_next[ENTRY_BITS-1 -: 2];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (out_load) begin
-      {out_user, out_wrap_after, out_data} <= out_next;
+      out_data <= out_next[63:0];
     end
   end
 

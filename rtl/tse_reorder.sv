@@ -96,7 +96,9 @@ module tse_reorder
   logic [LANES*ENDS_BITS-1:0]  slot_ends_after [WINDOW_GROUPS];
   logic [RSP_POSTING_BITS-1:0] slot_postings [WINDOW_GROUPS][LANES];
 
-  // Lookup responses to (slot, lane) entries; one bank at most writes an entry in a cycle
+  // Lookup responses to (slot, lane) entries. Any bank can answer any entry, and under contention
+  // several banks answer the same lane in one cycle, so each entry selects among all eight
+  // response registers. One bank at most writes an entry in a cycle.
   logic [LANES-1:0]            entry_write [WINDOW_GROUPS];
   logic [RSP_POSTING_BITS-1:0] entry_data [WINDOW_GROUPS][LANES];
   logic [BANKS-1:0]            lookup_response;

@@ -51,6 +51,15 @@ proc clock_session {} {
   unset_timing_derate
   set nominal [clock_arrivals $banks]
 
+  set channel [open $flat_work/${mode}_${corner}_pins.txt w]
+  foreach sink $nominal late $derated {
+    if {[lindex $sink 0] ne [lindex $late 0]} {
+      error "clock pins came in another order without the derates"
+    }
+    puts $channel [format "%8.1f %8.1f %s" [lindex $sink 2] [lindex $late 2] [lindex $sink 0]]
+  }
+  close $channel
+
   set result [dict create sinks [llength $nominal] srams 0]
   set late [lsort -real -index 2 $derated]
   dict set result derated_max [lindex $late end 2]
@@ -130,6 +139,7 @@ proc clock_main {arguments} {
     }
     lappend figures [format "%s insertion %.1f ps, skew %.1f ps" [string toupper $corner] $late $skew]
   }
+  puts "\narrival at every pin, nominal then derated: $flat_work/clock_*_pins.txt"
   foreach fault $faults {
     puts "miss: $fault"
   }

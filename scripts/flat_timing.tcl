@@ -236,7 +236,7 @@ proc flat_crossings {bank} {
     set name [get_property $pin lib_pin_name]
     set direction [get_property $pin direction]
     set net [get_nets -quiet -of_objects $pin]
-    if {$name eq "clk" || $net eq ""} continue
+    if {$name eq "clk" || $net in {"" NULL}} continue
     set loads {}
     set iterator [$net connected_pin_iterator]
     while {[$iterator has_next]} {
@@ -296,7 +296,7 @@ proc flat_unannotated {} {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
       incr count
     }
   }
@@ -343,6 +343,7 @@ proc flat_session {} {
   set channel [open $report w]
   puts $channel "Flat timing, $mode at $corner"
   close $channel
+  set reported {}
   foreach bank $banks {
     set name [get_full_name $bank]
     set groups [flat_crossings $bank]
@@ -354,7 +355,8 @@ proc flat_session {} {
         }
         lassign [flat_worst $pins $side] slack pin
         dict set result bank $name $group $check $slack
-        if {$group ne "credit" && $pin ne ""} {
+        if {$group ne "credit" && $pin ne "" && "$pin $side" ni $reported} {
+          lappend reported "$pin $side"
           report_checks -through $pin -path_delay $side -fields {slew cap fanout} -digits 1 >> $report
         }
       }

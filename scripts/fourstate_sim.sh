@@ -12,7 +12,7 @@
 #   cp -r rtl /tmp/fourstate_bad_rtl
 #   sed -i '/rsp_valid <= 1.b0;/d' /tmp/fourstate_bad_rtl/tse_bank_match.sv
 #   RTL_DIR=/tmp/fourstate_bad_rtl scripts/fourstate_sim.sh tse_bank
-# which ends with "FOURSTATE FAIL tse_bank: rsp_valid unknown at cycle 5" and exit status 1.
+# which ends with "FOURSTATE FAIL tse_bank: rsp_valid unknown at cycle 4" and exit status 1.
 
 set -euo pipefail
 
@@ -74,15 +74,30 @@ for name in json.load(open(sys.argv[1]))["files"]:
     [ -r "$file" ] || fail "cannot read $file"
   done
 
-  echo "fourstate_sim: reading the RTL of $level with Yosys"
-  yosys -q -l "$work/yosys.log" -p "
-    read_verilog -lib ${models[*]}
-    read_slang --top $level --ignore-assertions ${sources[*]}
-    hierarchy -check -top $level
-    synth -top $level -flatten
-    write_verilog -noattr $work/$level.v
-  " > /dev/null || fail "Yosys could not read the RTL of $level, see $work/yosys.log"
-  sim_sources=("$work/$level.v" "${models[@]}")
+  # The top keeps tse_bank as a black box and gets one netlist of it, as in the hardened build.
+  # A flat netlist of all eight banks takes Icarus the better part of an hour to compile.
+  sim_sources=("${models[@]}")
+  modules=("$level")
+  [ "$level" = tse_top ] && modules+=(tse_bank)
+  for module in "${modules[@]}"; do
+    # read_slang leaves a stray parameter on a black-boxed instance, which Icarus rejects
+    boxes=""
+    unset_stray=""
+    if [ "$module" = tse_top ]; then
+      boxes="--blackboxed-module tse_bank"
+      unset_stray="setparam -unset lane t:tse_bank"
+    fi
+    echo "fourstate_sim: reading the RTL of $module with Yosys"
+    yosys -q -l "$work/yosys_$module.log" -p "
+      read_verilog -lib ${models[*]}
+      read_slang --top $module --ignore-assertions $boxes ${sources[*]}
+      hierarchy -check -top $module
+      $unset_stray
+      synth -top $module -flatten
+      write_verilog -noattr $work/$module.v
+    " > /dev/null || fail "Yosys could not read the RTL of $module, see $work/yosys_$module.log"
+    sim_sources+=("$work/$module.v")
+  done
 
 else
 
@@ -111,7 +126,7 @@ used.discard("ICGx2_ASAP7_75t_L")
 
 modules = {}
 primitives = {}
-for path in sorted(glob.glob(cell_dir + "/asap7sc7p5t_*.v")):
+for path in sorted(glob.glob(cell_dir + "/asap7sc7p5t_*.v")) + [cell_dir + "/empty.v"]:
     text = open(path).read()
     for match in re.finditer(r"^primitive\s+(\w+).*?^endprimitive", text, re.M | re.S):
         primitives.setdefault(match.group(1), match.group(0))

@@ -23,14 +23,13 @@ name=scan_shift/$level
 limit=${SCAN_CHAIN_LIMIT:-300}
 work=${CHECK_WORK:-$root/build/checks}/scan_shift/$level
 kit_models=$FLOW_HOME/platforms/asap7/verilog/stdcell
-mkdir -p "$work"
-rm -f "$work"/*.v "$work"/*.txt "$work"/*.log "$work"/*.vvp
-
 case $level in
   tse_bank | tse_top) ;;
   *) fail "unknown level $level" ;;
 esac
 [ -f "$input" ] || fail "no file $input"
+mkdir -p "$work"
+rm -f "$work"/*.v "$work"/*.txt "$work"/*.log "$work"/*.vvp
 
 # Netlist from a database, or as given
 netlist() {
