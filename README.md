@@ -92,11 +92,5 @@ the checkout. A stage is redone when the content of its inputs changes.
 - Hold repair at the top, flat timing, insertion delay and skew from a
   routed design, IR drop, the SLVT share at the top and the scan shift
   simulation at the top are open.
-- Mutants at the top: 13 of 20 control mutants caught against 14 needed,
-  listed in `signoff/pending`; the survivors are in the partition's write
-  sequencer, which the partition's own bench reaches.
-- The four-state simulation after reset (`scripts/fourstate_sim.sh`) found
-  `m_axis_tuser` unknown after reset on the RTL; the fix (a reset on that
-  register) has not landed yet.
 - The own SRAM model takes `+sram_flip`, a fault hook used by the
   partition bench to show parity errors; it does nothing without it.
