@@ -98,6 +98,7 @@ module tse_bank
       .clk             (clk),
       .rst_n           (bank_rst_n),
       .scan_en         (scan_en),
+      .load            (input_valid[lane]),
       .push            (push[lane]),
       .push_request    (input_request[lane*REQ_BITS +: REQ_BITS]),
       .pop             (pop[lane]),

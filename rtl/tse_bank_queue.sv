@@ -6,6 +6,7 @@ module tse_bank_queue
   input  logic                rst_n,
   input  logic                scan_en,
 
+  input  logic                load,
   input  logic                push,
   input  logic [REQ_BITS-1:0] push_request,
   input  logic                pop,
@@ -45,14 +46,16 @@ module tse_bank_queue
     end
   end
 
-  // Entries, each behind its own clock gate
+  // Entries, each behind its own clock gate. The gate opens for every request in the input
+  // register, whether it is pushed or taken straight by the arbiter, so that its enable does not
+  // wait for the grant. An entry written but not pushed lies beyond the tail and is never offered.
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
     logic                entry_clk;
     logic [REQ_BITS-1:0] entry_request;
 
     tse_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (push && write_pointer == entry),
+      .enable    (load && write_pointer == entry),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -77,6 +80,11 @@ module tse_bank_queue
   // Credits leave room for every request
   a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     !(push && !pop && count == (POINTER_BITS+1)'(QUEUE_DEPTH)));
+
+  // A request taken straight from the input register leaves an empty queue, so the entry that its
+  // gate wrote holds nothing live
+  a_load_free_entry: assert property (@(posedge clk) disable iff (!rst_n)
+    load && !push |-> count == '0);
 
   a_no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
     !(pop && !head_valid));
