@@ -1,12 +1,14 @@
-# Partition tse_bank: synthesis to placement, trial clock tree and abstract
+# Partition tse_bank: synthesis to GDS and the abstract for the top
 
 BANK_DESIGN ?= designs/tse_bank.json
 BANK_BUILD ?= build/tse_bank
 BANK_SDC ?= constraints/tse_bank.func.sdc
 BANK_SETTINGS ?= flow/bank_settings.tcl
-BANK_SHIFT_SDC ?= constraints/tse_bank.shift.sdc
-BANK_ABSTRACT_SOURCE ?= $(BANK_BUILD)/4_place.odb
+BANK_ABSTRACT_SOURCE ?= $(BANK_BUILD)/8_final.odb
 THREADS ?= 4
+# ABC's delay target: it sees no SRAM clock-to-output (240 ps with the
+# derate) and no wires, so a 941 ps target leaves the SRAM paths to repair
+BANK_SYNTH_TARGET_PS ?= 700
 YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
@@ -29,7 +31,7 @@ define bank_run
 	fi
 endef
 
-.PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-abstract \
+.PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-grt bank-route bank-final bank-abstract \
   check-floorplan-bank check-floorplan-selftest bank-early bank-clean bank-stamp-force
 
 bank-synth: $(BANK_BUILD)/1_synth.v
@@ -37,6 +39,9 @@ bank-floorplan: $(BANK_BUILD)/2_floorplan.odb
 bank-pdn: $(BANK_BUILD)/3_pdn.odb
 bank-place: $(BANK_BUILD)/4_place.odb
 bank-cts: $(BANK_BUILD)/5_cts.odb
+bank-grt: $(BANK_BUILD)/6_grt.odb
+bank-route: $(BANK_BUILD)/7_route.odb
+bank-final: $(BANK_BUILD)/8_final.odb $(BANK_BUILD)/final.gds
 bank-abstract: $(BANK_BUILD)/abstract/tse_bank.lef $(BANK_BUILD)/abstract/tse_bank_ss.lib \
   $(BANK_BUILD)/abstract/tse_bank_tt.lib $(BANK_BUILD)/abstract/tse_bank_ff.lib
 
@@ -46,7 +51,7 @@ bank-abstract: $(BANK_BUILD)/abstract/tse_bank.lef $(BANK_BUILD)/abstract/tse_ba
 bank-stamp-force:
 
 $(BANK_STAMPS)/synth: bank-stamp-force
-	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/yosys_synth.tcl $(BANK_COMMON) $(BANK_DESIGN) $(BANK_RTL)
+	@scripts/stamp.sh $@ -s "target $(BANK_SYNTH_TARGET_PS)" flow/yosys_synth.tcl $(BANK_COMMON) $(BANK_DESIGN) $(BANK_RTL)
 
 $(BANK_STAMPS)/floorplan: $(BANK_BUILD)/1_synth.v bank-stamp-force
 	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/bank_floorplan.tcl flow/bank_pins.tcl flow/scan.tcl \
@@ -62,6 +67,18 @@ $(BANK_STAMPS)/place: $(BANK_BUILD)/3_pdn.odb bank-stamp-force
 $(BANK_STAMPS)/cts: $(BANK_BUILD)/4_place.odb bank-stamp-force
 	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/bank_cts.tcl $(BANK_COMMON) $(BANK_SDC) $(BANK_BUILD)/4_place.odb
 
+$(BANK_STAMPS)/grt: $(BANK_BUILD)/5_cts.odb bank-stamp-force
+	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/bank_grt.tcl $(BANK_COMMON) $(BANK_SDC) $(BANK_BUILD)/5_cts.odb
+
+$(BANK_STAMPS)/route: $(BANK_BUILD)/6_grt.odb bank-stamp-force
+	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/bank_route.tcl $(BANK_COMMON) $(BANK_BUILD)/6_grt.odb
+
+$(BANK_STAMPS)/final: $(BANK_BUILD)/7_route.odb bank-stamp-force
+	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/bank_final.tcl $(BANK_COMMON) $(BANK_SDC) $(BANK_BUILD)/7_route.odb
+
+$(BANK_STAMPS)/gds: $(BANK_BUILD)/8_final.odb bank-stamp-force
+	@scripts/stamp.sh $@ scripts/stream_gds.py $(BANK_BUILD)/final.def
+
 $(BANK_STAMPS)/abstract: $(BANK_ABSTRACT_SOURCE) bank-stamp-force
 	@scripts/stamp.sh $@ -s "source $(BANK_ABSTRACT_SOURCE)" flow/bank_abstract.tcl $(BANK_COMMON) $(BANK_SDC) \
 	  $(BANK_ABSTRACT_SOURCE)
@@ -69,6 +86,7 @@ $(BANK_STAMPS)/abstract: $(BANK_ABSTRACT_SOURCE) bank-stamp-force
 # Stages
 $(BANK_BUILD)/1_synth.v: $(BANK_STAMPS)/synth
 	$(call bank_run,1_synth,$(BANK_ENV) DESIGN=tse_bank DESIGN_JSON=$(BANK_DESIGN) CLOCK_PERIOD_PS=941 \
+	  SYNTH_DELAY_TARGET_PS=$(BANK_SYNTH_TARGET_PS) \
 	  $(YOSYS) -c flow/yosys_synth.tcl)
 	@cp $(BANK_SDC) $(BANK_BUILD)/1_synth.sdc
 
@@ -83,6 +101,25 @@ $(BANK_BUILD)/4_place.odb: $(BANK_STAMPS)/place
 
 $(BANK_BUILD)/5_cts.odb: $(BANK_STAMPS)/cts
 	$(call bank_run,5_cts,$(BANK_ENV) $(OPENROAD) -no_init -no_splash -exit flow/bank_cts.tcl)
+
+$(BANK_BUILD)/6_grt.odb: $(BANK_STAMPS)/grt
+	$(call bank_run,6_grt,$(BANK_ENV) $(OPENROAD) -no_init -no_splash -exit flow/bank_grt.tcl)
+
+$(BANK_BUILD)/7_route.odb: $(BANK_STAMPS)/route
+	$(call bank_run,7_route,$(BANK_ENV) $(OPENROAD) -no_init -no_splash -exit flow/bank_route.tcl)
+
+$(BANK_BUILD)/8_final.odb: $(BANK_STAMPS)/final
+	$(call bank_run,8_final,$(BANK_ENV) $(OPENROAD) -no_init -no_splash -exit flow/bank_final.tcl)
+
+# The SRAM has no layout in the kit and stays a black box in the GDS
+BANK_PLATFORM = $(FLOW_HOME)/platforms/asap7
+BANK_CELL_LEFS = $(foreach vt,L R SL,$(BANK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+BANK_CELL_GDS = $(foreach vt,L R SL,$(BANK_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BANK_BUILD)/final.gds: $(BANK_STAMPS)/gds
+	$(call bank_run,gds,$(PYTHON_EXE) scripts/stream_gds.py --def $(BANK_BUILD)/final.def --top tse_bank \
+	  --out $@ --lef $(BANK_PLATFORM)/lef/asap7_tech_1x_201209.lef $(BANK_CELL_LEFS) \
+	  $(BANK_PLATFORM)/lef/fakeram_256x128.lef --gds $(BANK_CELL_GDS) \
+	  --allow-empty 'fakeram_*')
 
 # Abstract: the LEF, then each corner's timing view in a session of its own
 $(BANK_BUILD)/abstract/tse_bank.lef: $(BANK_STAMPS)/abstract
@@ -123,4 +160,5 @@ bank-early: $(BANK_BUILD)/4_place.odb
 	signoff run signoff/tse_bank.toml --early $(BANK_BUILD)/4_place.odb --out $(BANK_BUILD)/early
 
 bank-clean:
-	rm -rf $(BANK_BUILD)/stamps $(BANK_BUILD)/*.odb $(BANK_BUILD)/1_synth.* $(BANK_BUILD)/abstract
+	rm -rf $(BANK_BUILD)/stamps $(BANK_BUILD)/*.odb $(BANK_BUILD)/1_synth.* $(BANK_BUILD)/abstract \
+	  $(BANK_BUILD)/final.*

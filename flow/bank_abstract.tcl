@@ -12,7 +12,19 @@ read_physical_views
 
 if {$view eq "lef"} {
   read_db $source
-  write_abstract_lef -bloat_occupied_layers $out_dir/tse_bank.lef
+  write_abstract_lef -bloat_occupied_layers $out_dir/tse_bank.lef.part
+
+  # The top places the partition R0 or MX, so its LEF allows the flip
+  set channel [open $out_dir/tse_bank.lef.part]
+  set text [read $channel]
+  close $channel
+  if {![regsub {(\n  CLASS BLOCK ;\n)} $text "\\1  SYMMETRY X ;\n" text]} {
+    error "no CLASS BLOCK line in the abstract LEF"
+  }
+  set channel [open $out_dir/tse_bank.lef w]
+  puts -nonewline $channel $text
+  close $channel
+  file delete $out_dir/tse_bank.lef.part
   exit
 }
 
@@ -40,8 +52,13 @@ close $channel
 set tree_cells [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clkbuf*]]
 set ::clock_tree_built [expr {$tree_cells > 0}]
 read_flow_sdc $abstract_sdc
-set_wire_parasitics
-estimate_parasitics -placement
+# Routed wires are extracted, placed ones estimated
+if {[grt::have_detailed_route [ord::get_db_block]]} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  set_wire_parasitics
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name tse_bank_$view -cell_name tse_bank $out_dir/tse_bank_$view.lib

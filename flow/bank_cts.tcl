@@ -1,4 +1,4 @@
-# Trial clock tree: registers only, then the SRAM clock pins on the register tree
+# Clock tree: registers only, then the SRAM clock pins on the register tree, then repair
 source [file join [file dirname [info script]] common.tcl]
 source [bank_settings_file]
 
@@ -179,10 +179,23 @@ foreach entry $buffers {
 close $channel
 estimate_parasitics -placement
 detailed_placement
+estimate_parasitics -placement
+step_done hang_srams
+report_timing_summary 5_cts_pre_repair
+
+# Repair against the built tree. Hold keeps a margin, because flat timing
+# reads hold inside a partition a few picoseconds worse than its own run.
+set growth_limit [expr {$target_utilization + $utilization_growth_limit}]
+repair_timing -setup -setup_margin 5 -max_utilization $growth_limit
+step_done repair_setup
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $growth_limit
+step_done repair_hold
+detailed_placement
+optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 write_db $build_dir/5_cts.odb
-step_done hang_srams
+step_done write
 
 # Insertion delay and skew at SS and FF
 set channel [open [report_file 5_cts_clock.rpt] w]

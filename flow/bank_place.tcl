@@ -22,7 +22,8 @@ scan_stitch_chains $scan_chain_count $scan_chain_limit
 eliminate_dead_logic
 step_done scan_stitch
 
-# Electrical repair
+# Electrical repair; every port that switches gets its own buffer
+buffer_ports
 repair_tie_fanout -separation 2 [get_lib_pins */$tie_low_cell/L]
 repair_tie_fanout -separation 2 [get_lib_pins */$tie_high_cell/H]
 estimate_parasitics -placement

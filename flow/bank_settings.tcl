@@ -1,8 +1,5 @@
 # Partition implementation settings
 
-# Synthesis
-set clock_period_ps 941
-
 # Floorplan
 set die_width 130.032
 set target_utilization 54.0
@@ -43,5 +40,9 @@ set scan_chain_limit 300
 set place_density 0.60
 set utilization_growth_limit 10.0
 
-# Clock tree
+# Clock tree and repair
 set sram_clock_lead_ps 40
+set hold_margin_ps 10
+
+# Global route
+set layer_adjustments {M2 0.45 M3 0.25 M4 0.2 M5 0.2 M6 0.2}

@@ -45,9 +45,11 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
   }
 }
 
-# Generic synthesis, module by module
+# Generic synthesis, module by module; flops are named after their registers
 synth -top $top -noabc
 opt_clean -purge
+splitnets
+yosys rename -wire t:*DFF*
 
 set lib_args {}
 foreach lib [liberty_files SS] {
@@ -64,11 +66,9 @@ puts $channel "set_driving_cell BUFx2_ASAP7_75t_$primary_tag"
 puts $channel "set_load 3.9"
 close $channel
 
-# Flops keep their register names, and map to DFFHQN for the later scan swap
+# Flops map to DFFHQN for the later scan swap
 proc map_cells {} {
   global seq_lib dont_use_args lib_args constraint_file period_ps
-  splitnets
-  yosys rename -wire t:*DFF*
   dfflibmap -liberty $seq_lib {*}$dont_use_args
   opt
   abc -D $period_ps -constr $constraint_file {*}$lib_args {*}$dont_use_args

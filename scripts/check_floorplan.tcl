@@ -1,6 +1,4 @@
-# Floorplan and scan targets of the partition, held against its settings and database.
-# Environment: CHECK_SETTINGS (settings file), CHECK_DATABASE (.odb or .def, optional).
-# Prints FLOORPLAN PASS or FLOORPLAN FAIL per rule and exits 1 on any failure.
+# Partition settings and database held to the floorplan and scan targets
 
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
 set flow_dir $project_dir/flow

@@ -26,8 +26,8 @@ step() {
 }
 
 # Function
-step bank_function signoff run signoff/tse_bank.toml --only lock,design,bench,mutants --out "$out/bank_function"
-step top_function signoff run signoff/tse_top.toml --only lock,design,bench,mutants --out "$out/top_function"
+step bank_function signoff run signoff/tse_bank.toml --only lock,design,bench,coverage,mutants --out "$out/bank_function"
+step top_function signoff run signoff/tse_top.toml --only lock,design,bench,coverage,mutants --out "$out/top_function"
 step model_tests python3 -m pytest -q model
 
 # Partition flow through global placement, then early sign-off

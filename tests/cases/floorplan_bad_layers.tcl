@@ -1,16 +1,15 @@
 # Partition settings with signals allowed up to M7, which the partition must leave to the top
 # breaks: settings/routing_layers
 
-# Synthesis
-set clock_period_ps 941
-
 # Floorplan
 set die_width 130.032
 set target_utilization 54.0
 set core_margin 1.08
 set macro_master fakeram_256x128
 set macro_count 5
-set macro_orientation R0
+# Flipped so that the clock, address and enable pins come to the south end
+# of each pin edge, next to the logic, and the read data to the north end
+set macro_orientation MX
 set pin_channel_width 8.0
 set macro_halo 2.0
 set tap_distance 25

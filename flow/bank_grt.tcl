@@ -1,0 +1,43 @@
+# Partition global route: congestion map, repair on the routed estimate
+source [file join [file dirname [info script]] common.tcl]
+source [bank_settings_file]
+
+set build_dir $::env(BUILD_DIR)
+set_threads
+read_physical_views
+read_corners {SS FF}
+read_db $build_dir/5_cts.odb
+set ::clock_tree_built 1
+read_flow_sdc $::env(BANK_SDC)
+set_design_dont_use
+set_wire_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Rails take much of M2, so it gets the largest share kept back
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set congested_cells [report_file 6_grt_congestion_cells.rpt]
+tee -file [report_file 6_grt_congestion.rpt] \
+  "global_route -congestion_iterations 30 -verbose -congestion_report_file $congested_cells"
+step_done global_route
+
+# ASAP7's technology LEF has no antenna rules, so there is nothing to repair
+estimate_parasitics -global_routing
+report_timing_summary 6_grt_pre_repair
+
+# Repair on the routed estimate, routed again incrementally
+set growth_limit [expr {$target_utilization + $utilization_growth_limit}]
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -max_utilization $growth_limit
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $growth_limit
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file 6_grt_incremental_congestion.rpt]
+step_done repair
+check_placement -verbose
+estimate_parasitics -global_routing
+
+write_db $build_dir/6_grt.odb
+step_done write
+report_timing_summary 6_grt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file 6_grt_electrical.rpt]
