@@ -42,6 +42,7 @@ module tse_bank
   logic [LANES-1:0]              pop;
 
   logic                          grant_valid;
+  logic [LANES-1:0]              grant_select;
   logic                          grant_write;
   logic [LANE_BITS-1:0]          grant_lane;
   logic [KEY_BITS-1:0]           grant_key;
@@ -51,6 +52,10 @@ module tse_bank
 
   logic [ROW_BITS-1:0]           left_row;
   logic [ROW_BITS-1:0]           right_row;
+  logic [LANES*ROW_BITS-1:0]     lane_left_row;
+  logic [LANES*ROW_BITS-1:0]     lane_right_row;
+  logic [ROW_BITS-1:0]           carry_left_row;
+  logic [ROW_BITS-1:0]           carry_right_row;
 
   logic [KEY_BITS-1:0]           request_key;
   logic [LEN_BITS-1:0]           request_length;
@@ -122,6 +127,7 @@ module tse_bank
     .pipeline_busy   (pipeline_busy),
     .write_done      (write_done),
     .grant_valid     (grant_valid),
+    .grant_select    (grant_select),
     .grant_write     (grant_write),
     .grant_lane      (grant_lane),
     .grant_key       (grant_key),
@@ -131,16 +137,33 @@ module tse_bank
     .credit_return   (credit_return)
   );
 
-  // Rows of the granted request, or of the store's carried token
-  tse_bank_hash u_hash (
-    .select_carry (store_active),
-    .grant_key    (grant_key),
-    .grant_length (grant_length),
-    .carry_key    (request_key),
-    .carry_length (request_length),
-    .left_row     (left_row),
-    .right_row    (right_row)
+  // Rows of every lane's offered request and of the store's carried token. Each lane is hashed
+  // before the grant, because the grant arrives too late to pass a key through the hash.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_hash
+    tse_bank_hash u_hash (
+      .key       (offered_request[lane*REQ_BITS +: KEY_BITS]),
+      .length    (offered_request[lane*REQ_BITS + KEY_BITS +: LEN_BITS]),
+      .left_row  (lane_left_row[lane*ROW_BITS +: ROW_BITS]),
+      .right_row (lane_right_row[lane*ROW_BITS +: ROW_BITS])
+    );
+  end
+
+  tse_bank_hash u_carry_hash (
+    .key       (request_key),
+    .length    (request_length),
+    .left_row  (carry_left_row),
+    .right_row (carry_right_row)
   );
+
+  // Row select
+  always_comb begin
+    left_row = carry_left_row & {ROW_BITS{store_active}};
+    right_row = carry_right_row & {ROW_BITS{store_active}};
+    for (int lane = 0; lane < LANES; lane++) begin
+      left_row = left_row | (lane_left_row[lane*ROW_BITS +: ROW_BITS] & {ROW_BITS{!store_active && grant_select[lane]}});
+      right_row = right_row | (lane_right_row[lane*ROW_BITS +: ROW_BITS] & {ROW_BITS{!store_active && grant_select[lane]}});
+    end
+  end
 
   // Compare and response
   tse_bank_match u_match (

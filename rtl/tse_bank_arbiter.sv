@@ -19,6 +19,7 @@ module tse_bank_arbiter
   input  logic                          write_done,
 
   output logic                          grant_valid,
+  output logic [LANES-1:0]              grant_select,
   output logic                          grant_write,
   output logic [LANE_BITS-1:0]          grant_lane,
   output logic [KEY_BITS-1:0]           grant_key,
@@ -77,6 +78,7 @@ module tse_bank_arbiter
     end
   end
 
+  assign grant_select = winner;
   assign grant_key = granted_request[KEY_BITS-1:0];
   assign grant_length = granted_request[LENGTH_LSB +: LEN_BITS];
   assign grant_tag = granted_request[TAG_LSB +: TAG_BITS];
