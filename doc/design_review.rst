@@ -123,3 +123,20 @@ named by its plusargs (``top: test=records`` is the top testbench's run
      - ``OP_CLEAR`` runs the clear sweep in every bank behind the barrier and
        keeps the record number; needles accumulate until it is sent
      - ``top: test=reload``
+   * - F1
+     - after the partition's clock tree the enable of each queue entry's
+       clock gate, which waited for the grant, missed setup by 164 ps at SS
+     - serious
+     - the gate opens on the input register's valid and the write pointer;
+       an entry written but not pushed lies beyond the tail
+     - the assertion ``a_load_free_entry`` in ``tse_bank_queue`` in every
+       partition and top bench run; the partition's run records
+   * - F2
+     - after the partition's clock tree the path from a queue's
+       ``head_valid`` through the grant, the key select and the row hash to
+       the key SRAM address missed setup by 102 ps at SS
+     - serious
+     - every lane's offered request is hashed in parallel with the
+       arbiter, and the grant selects 16 row bits
+     - ``bank: test=arbitration`` and ``bank: test=random``; the partition's
+       run records

@@ -52,6 +52,8 @@ module tse_bank
 
   logic [ROW_BITS-1:0]           left_row;
   logic [ROW_BITS-1:0]           right_row;
+  logic [LANES*ROW_BITS-1:0]     input_left_row;
+  logic [LANES*ROW_BITS-1:0]     input_right_row;
   logic [LANES*ROW_BITS-1:0]     lane_left_row;
   logic [LANES*ROW_BITS-1:0]     lane_right_row;
   logic [ROW_BITS-1:0]           carry_left_row;
@@ -98,17 +100,30 @@ module tse_bank
     .input_request (input_request)
   );
 
+  // Rows of each lane's request, hashed at the input register and queued with it, because the
+  // grant arrives too late to pass a key through the hash
   for (genvar lane = 0; lane < LANES; lane++) begin : g_queue
+    tse_bank_hash u_hash (
+      .key       (input_request[lane*REQ_BITS +: KEY_BITS]),
+      .length    (input_request[lane*REQ_BITS + KEY_BITS +: LEN_BITS]),
+      .left_row  (input_left_row[lane*ROW_BITS +: ROW_BITS]),
+      .right_row (input_right_row[lane*ROW_BITS +: ROW_BITS])
+    );
+
     tse_bank_queue u_queue (
-      .clk             (clk),
-      .rst_n           (bank_rst_n),
-      .scan_en         (scan_en),
-      .load            (input_valid[lane]),
-      .push            (push[lane]),
-      .push_request    (input_request[lane*REQ_BITS +: REQ_BITS]),
-      .pop             (pop[lane]),
-      .head_valid      (head_valid[lane]),
-      .offered_request (offered_request[lane*REQ_BITS +: REQ_BITS])
+      .clk               (clk),
+      .rst_n             (bank_rst_n),
+      .scan_en           (scan_en),
+      .load              (input_valid[lane]),
+      .push              (push[lane]),
+      .push_request      (input_request[lane*REQ_BITS +: REQ_BITS]),
+      .push_left_row     (input_left_row[lane*ROW_BITS +: ROW_BITS]),
+      .push_right_row    (input_right_row[lane*ROW_BITS +: ROW_BITS]),
+      .pop               (pop[lane]),
+      .head_valid        (head_valid[lane]),
+      .offered_request   (offered_request[lane*REQ_BITS +: REQ_BITS]),
+      .offered_left_row  (lane_left_row[lane*ROW_BITS +: ROW_BITS]),
+      .offered_right_row (lane_right_row[lane*ROW_BITS +: ROW_BITS])
     );
   end
 
@@ -137,17 +152,7 @@ module tse_bank
     .credit_return   (credit_return)
   );
 
-  // Rows of every lane's offered request and of the store's carried token. Each lane is hashed
-  // before the grant, because the grant arrives too late to pass a key through the hash.
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_hash
-    tse_bank_hash u_hash (
-      .key       (offered_request[lane*REQ_BITS +: KEY_BITS]),
-      .length    (offered_request[lane*REQ_BITS + KEY_BITS +: LEN_BITS]),
-      .left_row  (lane_left_row[lane*ROW_BITS +: ROW_BITS]),
-      .right_row (lane_right_row[lane*ROW_BITS +: ROW_BITS])
-    );
-  end
-
+  // Rows of the granted request, or of the store's carried token
   tse_bank_hash u_carry_hash (
     .key       (request_key),
     .length    (request_length),

@@ -9,10 +9,14 @@ module tse_bank_queue
   input  logic                load,
   input  logic                push,
   input  logic [REQ_BITS-1:0] push_request,
+  input  logic [ROW_BITS-1:0] push_left_row,
+  input  logic [ROW_BITS-1:0] push_right_row,
   input  logic                pop,
 
   output logic                head_valid,
-  output logic [REQ_BITS-1:0] offered_request
+  output logic [REQ_BITS-1:0] offered_request,
+  output logic [ROW_BITS-1:0] offered_left_row,
+  output logic [ROW_BITS-1:0] offered_right_row
 );
 
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
@@ -21,6 +25,8 @@ module tse_bank_queue
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   count;
   logic [REQ_BITS-1:0]     entries [QUEUE_DEPTH];
+  logic [ROW_BITS-1:0]     entry_left_rows [QUEUE_DEPTH];
+  logic [ROW_BITS-1:0]     entry_right_rows [QUEUE_DEPTH];
 
   // Pointers and fill level
   always_ff @(posedge clk) begin
@@ -52,6 +58,8 @@ module tse_bank_queue
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
     logic                entry_clk;
     logic [REQ_BITS-1:0] entry_request;
+    logic [ROW_BITS-1:0] entry_left_row;
+    logic [ROW_BITS-1:0] entry_right_row;
 
     tse_clock_gate u_entry_gate (
       .clk       (clk),
@@ -62,18 +70,28 @@ module tse_bank_queue
 
     always_ff @(posedge entry_clk) begin
       entry_request <= push_request;
+      entry_left_row <= push_left_row;
+      entry_right_row <= push_right_row;
     end
 
     assign entries[entry] = entry_request;
+    assign entry_left_rows[entry] = entry_left_row;
+    assign entry_right_rows[entry] = entry_right_row;
   end
 
   // Offered request as one AND-OR over the entries and the input register, selected from
   // registers only, so that it settles while the arbiter decides
   always_comb begin
     offered_request = push_request & {REQ_BITS{!head_valid}};
+    offered_left_row = push_left_row & {ROW_BITS{!head_valid}};
+    offered_right_row = push_right_row & {ROW_BITS{!head_valid}};
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       offered_request = offered_request
                         | (entries[entry] & {REQ_BITS{head_valid && read_pointer == POINTER_BITS'(entry)}});
+      offered_left_row = offered_left_row
+                         | (entry_left_rows[entry] & {ROW_BITS{head_valid && read_pointer == POINTER_BITS'(entry)}});
+      offered_right_row = offered_right_row
+                          | (entry_right_rows[entry] & {ROW_BITS{head_valid && read_pointer == POINTER_BITS'(entry)}});
     end
   end
 
