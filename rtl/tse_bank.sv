@@ -58,6 +58,8 @@ module tse_bank
   logic [LANES*ROW_BITS-1:0]     lane_right_row;
   logic [ROW_BITS-1:0]           carry_left_row;
   logic [ROW_BITS-1:0]           carry_right_row;
+  logic [ROW_BITS-1:0]           grant_left_row;
+  logic [ROW_BITS-1:0]           grant_right_row;
 
   logic [KEY_BITS-1:0]           request_key;
   logic [LEN_BITS-1:0]           request_length;
@@ -160,15 +162,20 @@ module tse_bank
     .right_row (carry_right_row)
   );
 
-  // Row select
+  // Row select. The key SRAMs take the grant's rows alone, because the store addresses them
+  // from the registered rows while it is active, so the carried token's hash stays off their
+  // address pins.
   always_comb begin
-    left_row = carry_left_row & {ROW_BITS{store_active}};
-    right_row = carry_right_row & {ROW_BITS{store_active}};
+    grant_left_row = '0;
+    grant_right_row = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      left_row = left_row | (lane_left_row[lane*ROW_BITS +: ROW_BITS] & {ROW_BITS{!store_active && grant_select[lane]}});
-      right_row = right_row | (lane_right_row[lane*ROW_BITS +: ROW_BITS] & {ROW_BITS{!store_active && grant_select[lane]}});
+      grant_left_row = grant_left_row | (lane_left_row[lane*ROW_BITS +: ROW_BITS] & {ROW_BITS{grant_select[lane]}});
+      grant_right_row = grant_right_row | (lane_right_row[lane*ROW_BITS +: ROW_BITS] & {ROW_BITS{grant_select[lane]}});
     end
   end
+
+  assign left_row = store_active ? carry_left_row : grant_left_row;
+  assign right_row = store_active ? carry_right_row : grant_right_row;
 
   // Compare and response
   tse_bank_match u_match (
@@ -219,8 +226,8 @@ module tse_bank
     .grant_valid        (grant_valid),
     .grant_write        (grant_write),
     .grant_mask         (grant_posting[QUERY_BITS +: PHRASE_MAX]),
-    .left_row           (left_row),
-    .right_row          (right_row),
+    .grant_left_row     (grant_left_row),
+    .grant_right_row    (grant_right_row),
     .request_left_row   (request_left_row),
     .request_right_row  (request_right_row),
     .lookup_meta_enable (lookup_meta_enable),

@@ -15,8 +15,8 @@ module tse_bank_store
   input  logic [PHRASE_MAX-1:0]         grant_mask,
 
   // Rows of the grant, and the registered rows of the request or carried token
-  input  logic [ROW_BITS-1:0]           left_row,
-  input  logic [ROW_BITS-1:0]           right_row,
+  input  logic [ROW_BITS-1:0]           grant_left_row,
+  input  logic [ROW_BITS-1:0]           grant_right_row,
   input  logic [ROW_BITS-1:0]           request_left_row,
   input  logic [ROW_BITS-1:0]           request_right_row,
 
@@ -189,7 +189,7 @@ module tse_bank_store
       end else if (store_active) begin
         key_address[sram] = (sram < 2) ? request_left_row : request_right_row;
       end else begin
-        key_address[sram] = (sram < 2) ? left_row : right_row;
+        key_address[sram] = (sram < 2) ? grant_left_row : grant_right_row;
       end
     end
   end
