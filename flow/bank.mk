@@ -65,7 +65,7 @@ $(BANK_STAMPS)/place: $(BANK_BUILD)/3_pdn.odb bank-stamp-force
 	  $(BANK_BUILD)/3_pdn.odb
 
 $(BANK_STAMPS)/cts: $(BANK_BUILD)/4_place.odb bank-stamp-force
-	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/bank_cts.tcl $(BANK_COMMON) $(BANK_SDC) $(BANK_BUILD)/4_place.odb
+	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/bank_cts.tcl flow/scan.tcl flow/scan_restitch.tcl $(BANK_COMMON) $(BANK_SDC) $(BANK_BUILD)/4_place.odb
 
 $(BANK_STAMPS)/grt: $(BANK_BUILD)/5_cts.odb bank-stamp-force
 	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/bank_grt.tcl $(BANK_COMMON) $(BANK_SDC) $(BANK_BUILD)/5_cts.odb

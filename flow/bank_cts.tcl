@@ -1,6 +1,8 @@
 # Clock tree: registers only, then the SRAM clock pins on the register tree, then repair
 source [file join [file dirname [info script]] common.tcl]
 source [bank_settings_file]
+source $flow_dir/scan.tcl
+source $flow_dir/scan_restitch.tcl
 
 set build_dir $::env(BUILD_DIR)
 set_threads
@@ -66,6 +68,19 @@ proc box_center {box} {
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
+
+# Scan chains follow the clock arrival at FF, where shift hold is tightest
+set scan_arrivals [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+    dict set scan_arrivals [[$iterm getInst] getName] [clock_arrival [get_full_name $pin] ff]
+  }
+}
+scan_restitch_by_clock $scan_chain_count $scan_arrivals $scan_bin_ps
+eliminate_dead_logic
+estimate_parasitics -placement
+step_done scan_restitch
 
 # Each SRAM gets a buffer of its own, set beside a driver of the ungated
 # register tree and wired to the macro's clock pin. The driver is picked so

@@ -41,8 +41,9 @@ set place_density 0.60
 set utilization_growth_limit 10.0
 
 # Clock tree and repair
-set sram_clock_lead_ps 40
-set hold_margin_ps 10
+set sram_clock_lead_ps 20
+set hold_margin_ps 6
+set scan_bin_ps 6
 
 # Global route
 set layer_adjustments {M2 0.45 M3 0.25 M4 0.2 M5 0.2 M6 0.2}
