@@ -54,6 +54,27 @@ set core_width [expr {$die_width - 2 * $core_margin}]
 set slot_width [expr {$core_width / $macro_count}]
 set macro_width [to_microns [$macro_master_object getWidth]]
 set macro_height [to_microns [$macro_master_object getHeight]]
+
+# The SRAM's pins are 24 nm squares on M4, reached only on an M4 track
+# (offset 12 nm, pitch 48 nm). Flipped, a pin lands at the mirror of its
+# LEF height, half a pitch off the grid unless the row is shifted for it.
+set macro_pin [lindex [[$macro_master_object findMTerm "rd_out\[0\]"] getMPins] 0]
+set macro_pin_box [lindex [$macro_pin getGeometry] 0]
+set macro_pin_y [to_microns [expr {([$macro_pin_box yMin] + [$macro_pin_box yMax]) / 2}]]
+proc macro_row_y {top} {
+  global macro_height macro_pin_y macro_orientation
+  set y [snap_down [expr {$top - $macro_height}] 0.048]
+  if {$macro_orientation eq "MX"} {
+    set pin_y [expr {$y + $macro_height - $macro_pin_y}]
+  } else {
+    set pin_y [expr {$y + $macro_pin_y}]
+  }
+  set off_track [expr {fmod($pin_y - 0.012 + 1000 * 0.048, 0.048)}]
+  if {$off_track > 0.0005 && $off_track < 0.0475} {
+    set y [expr {$y - $off_track}]
+  }
+  return [expr {round($y * 1000) / 1000.0}]
+}
 if {$slot_width - $macro_width < $pin_channel_width} {
   error "a core $core_width um wide leaves no $pin_channel_width um pin channel beside each SRAM"
 }
@@ -138,7 +159,7 @@ for {set attempt 0} {$attempt < 6} {incr attempt} {
   # SRAM row along the north edge, each right-aligned in its slot so that
   # its pins on the west edge face a channel
   set core_top [expr {$die_height - $core_margin}]
-  set macro_y [snap_down [expr {$core_top - $macro_height}] 0.048]
+  set macro_y [macro_row_y $core_top]
   set slot 0
   foreach inst $row_order {
     set slot_right [expr {$core_margin + ($slot + 1) * $slot_width}]

@@ -10,7 +10,8 @@ if {![grt::have_routes]} {
   error "6_grt.odb holds no global route"
 }
 
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+detailed_route \
   -output_drc [report_file 7_route_drc.rpt] -verbose 1
 step_done detailed_route
 
