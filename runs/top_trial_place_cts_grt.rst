@@ -18,8 +18,9 @@ Synthesis
 ---------
 
 Yosys gave 46,855 cells (6,327 um2), with 7,503 flops and 100 clock gates.
-That is almost three times the plan's 15,600, and above the limit of 34,000
-before a single repeater or hold cell is counted.
+That is almost three times the plan's 15,600. The specification's size
+limit counts synthesized cells against 1.5 times its 34,000, so 51,000,
+which this count meets.
 
 .. list-table::
    :header-rows: 1

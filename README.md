@@ -13,9 +13,11 @@ the two rows of banks.
 
 The top's floorplan from its trial run: eight partition placements (north row R0, south row MX, ports facing the strip) and the unit regions of the strip. The picture predates the renaming of the placements to `u_bank0` to `u_bank7`.
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size on their designed floorplans, with trial clock trees. Routing, GDS and
-the full sign-off run are the next work (see "Open items").
+**Status: not signed off.** The partition `tse_bank` has been taken
+through every stage to GDS and its abstract; its sign-off run and the
+figures it gives are in `runs/`. The top has been placed on the
+partition's real outline; its clock tree, routing and GDS are open (see
+"Open items").
 
 ## Targets and results
 
@@ -24,19 +26,28 @@ the full sign-off run are the next work (see "Open items").
 | sustained throughput | at least 0.9 beats a cycle | 0.946 (946 per 1000 cycles) | top bench `+test=workload`, RTL |
 | lookup latency | at most 7 cycles, equal for every bank | 7 to 7 cycles | top bench `+test=latency`, RTL |
 | 6,000 distinct needles stored | all | all 6,000 stored and found | top bench `+test=capacity`, RTL |
-| partition cells | about 19,000 | 16,036 synthesized, 17,239 placed | `runs/index.rst`, run ci-cf6689f |
-| top cells | about 17,000 | 46,855 synthesized, 54,868 placed (8,385 repeaters) | `runs/top_trial_place_cts_grt.rst` |
-| setup at SS, 5% OCV | met | -6.1 ps partition, -37.6 ps top, at placement | run records |
-| hold at SS and FF | met | not yet judged on a routed design | |
-| clock insertion delay | at most 595 ps | trial trees only, see the run records | |
-| skew over both levels | 100 ps | trial trees only | |
-| partition utilization | 54% | 55.21% at placement | `runs/index.rst`, run ci-cf6689f |
-| SLVT share | at most 35% of cells | 19.5% partition at placement | `runs/index.rst`, run ci-cf6689f |
-| static IR drop | 2% (0.4% partition, 1.6% top) | not run | |
-| scan chains | none over 300 flops | partition 28 chains of 213 to 214 | `runs/index.rst`, run ci-cf6689f |
+| partition cells | about 19,000 | 20,208 synthesized, 21,760 placed, 4,634 hold buffers after the tree and global route | `runs/bank_tree_route.rst`, run bank-3171ba6 |
+| top cells | about 17,000 (limit 51,000 synthesized) | 46,855 synthesized | `runs/top_trial_place_cts_grt.rst` |
+| partition setup at SS, 5% OCV | met | +5.8 ps after the tree, -3.9 ps at global route | run bank-3171ba6 |
+| partition hold at SS and FF | met | +6.0 / +0.3 ps after the tree, +6.2 / -9.0 ps at global route | run bank-3171ba6 |
+| partition clock | insertion at most 595 ps, skew 100 ps | flops 208.8 to 240.3 ps at SS (31.5 ps), 123.2 to 143.8 ps at FF | run bank-3171ba6, `5_cts_clock.rpt` |
+| skew over both levels | 100 ps | not measured, the top has no routed tree | |
+| partition utilization | 54% | 54.21% floorplan, 55.09% placed | run bank-3171ba6 |
+| SLVT share | at most 35% of cells | 7.7% partition at placement | run bank-3171ba6 |
+| static IR drop | 2% (0.4% partition, 1.6% top) | see the partition's sign-off run | |
+| scan chains | none over 300 flops | partition 28 chains of 231 to 232 | run bank-3171ba6 |
 
-The throughput and latency figures come from the RTL testbench. No figure
-here comes from a routed or extracted design yet.
+Run bank-3171ba6 is `make bank-final bank-abstract THREADS=8` on commit
+3171ba6. The throughput and latency figures come from the RTL testbench.
+
+## Outlines
+
+The partition's outline is set by its floorplan script from the
+synthesized area with taps at 54% utilization, on a fixed width of
+130.032 um: 130.032 x 163.620 um (21,276 um2) for the RTL of commit
+abd72d5. The top's outline follows from eight such partitions, the 50 um
+strip and the channels, and is not yet fixed. RTL freeze is not declared,
+since the top has not been through its clock tree and routing.
 
 ## Using the repository
 
@@ -48,13 +59,14 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | command | what it does |
 | --- | --- |
 | `make test` | the checks that CI runs on every landing (below) |
-| `make bank-place`, `make bank-cts` | the partition's flow to placement and its trial clock tree |
-| `make bank-abstract` | the partition's LEF and Liberty views for the top |
+| `make bank-place` | the partition's flow through placement |
+| `make bank-final` | the partition to GDS: tree, global and detailed route, fill, `build/tse_bank/final.gds` |
+| `make bank-abstract` | the partition's LEF and Liberty views for the top, from its final database |
 | `make top-place`, `make top-cts`, `make top-grt` | the top's flow with the partition's abstract |
 | `make model` | both Rumur protocol models (about four minutes, outside CI) |
 | `make model-throughput` | the model's beats a cycle at 3, 4 and 5 lanes |
 
-`make test` runs `signoff run ... --only lock,design,bench,mutants` at both
+`make test` runs `signoff run ... --only lock,design,bench,coverage,mutants` at both
 levels, the model's unit tests, the partition's flow through placement with
 early sign-off on its placed database, the own floorplan check and its
 self-test, and the top's synthesis with early sign-off on its netlist. It
