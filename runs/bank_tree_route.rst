@@ -71,3 +71,33 @@ Global route
 
 No overflow, 27.3% of the resources used (M3 44.7%, M2 28.7%), 361,560 um
 of wire.
+
+Detailed route and finish
+-------------------------
+
+The first detailed route stopped with DRT-0255 at the key SRAMs' read and
+write data pins. Those pins are 24 nm squares on M4 and can be reached
+only on an M4 track (offset 12 nm, pitch 48 nm). Flipped about x at
+y = 78.528 um, each pin fell half a pitch between two tracks. The
+floorplan now places the row at y = 78.504 um, where every flipped pin
+lies on a track.
+
+Detailed routing then took 7,224 s at 8 threads, with 10,231 violations
+after the first pass, mostly M2 end-of-line keep-out, and none after the
+sixth stubborn-tile pass. The routed partition has 311,578 um of signal
+wire and 58.13% utilization before fill. Timing on wires extracted with
+the platform's rules (``8_final_timing.rpt``, not sign-off's extraction)::
+
+  ss  setup WNS    129.3 ps  TNS        0.0 ps  hold WNS    -19.9 ps
+  ff  setup WNS    331.3 ps  TNS        0.0 ps  hold WNS    -15.7 ps
+
+The hold misses after extraction were not repaired. An ECO stage on the
+routed database (repair on extracted wires and an incremental route) is
+the next step; it was not run.
+
+.. image:: ../doc/images/tse_bank_layout.png
+   :width: 50%
+
+The routed partition without the supply grid and fill: the SRAM row along
+the north edge with the pin channels west of each SRAM, and the logic
+below it, to the south of which lies the port edge.

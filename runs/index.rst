@@ -3,8 +3,7 @@ Runs
 
 One row for each run that reached a stage. Slack is at SS with 5% derates
 and the specification's uncertainty, with ideal clocks before the tree;
-hold is at FF. No run has been routed yet, so overflow and DRC counts are
-empty.
+hold is at FF.
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +26,15 @@ empty.
      -
      -
      - 55.21% utilization, 17,239 cells
+   * - ``bank-3171ba6`` (``make bank-final bank-abstract``, 8 threads, commit 3171ba6; see ``bank_tree_route.rst``)
+     - ``tse_bank``
+     - routed, GDS and abstract
+     - +129.3 (routed, platform extraction); +5.8 after the tree
+     - 0
+     - -15.7 (FF), -19.9 (SS) routed; +0.3 (FF) after the tree
+     - 0
+     - 0 router violations
+     - 58.13% utilization before fill, 21,760 placed cells, 4,634 hold buffers
    * - ``top-trial`` (see ``top_trial_place_cts_grt.rst``)
      - ``tse_top``
      - placement, trial clock tree; global route stopped
@@ -37,7 +45,9 @@ empty.
      -
      - 81.8% of the strip, 54,868 cells
 
-The ``top-trial`` run used a hand-made stand-in for the partition's
+Records of the partition's key address path and of its tree and route
+are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The
+``top-trial`` run used a hand-made stand-in for the partition's
 abstract, so its figures across the partition boundary are estimates.
 
 Bench figures

@@ -9,15 +9,20 @@ partition, `tse_bank` (five 256x128 SRAMs each, 40 in all), with the
 tokenizer, request crossbar, reorder window and sequencer in a strip between
 the two rows of banks.
 
+![Partition layout](doc/images/tse_bank_layout.png)
+
+The routed partition of run bank-3171ba6, without the supply grid and fill.
+
 ![Top floorplan](doc/images/tse_top_floorplan.png)
 
 The top's floorplan from its trial run: eight partition placements (north row R0, south row MX, ports facing the strip) and the unit regions of the strip. The picture predates the renaming of the placements to `u_bank0` to `u_bank7`.
 
 **Status: not signed off.** The partition `tse_bank` has been taken
-through every stage to GDS and its abstract; its sign-off run and the
-figures it gives are in `runs/`. The top has been placed on the
-partition's real outline; its clock tree, routing and GDS are open (see
-"Open items").
+through every stage to GDS and its abstract, and routed with no
+violation; its sign-off run and the misses it found are listed in
+`signoff/pending`. The top has been placed only on a trial abstract of an
+earlier placed partition; its placement on the final abstract, its clock
+tree, routing and GDS are open (see "Open items").
 
 ## Targets and results
 
@@ -27,12 +32,12 @@ partition's real outline; its clock tree, routing and GDS are open (see
 | lookup latency | at most 7 cycles, equal for every bank | 7 to 7 cycles | top bench `+test=latency`, RTL |
 | 6,000 distinct needles stored | all | all 6,000 stored and found | top bench `+test=capacity`, RTL |
 | partition cells | about 19,000 | 20,208 synthesized, 21,760 placed, 4,634 hold buffers after the tree and global route | `runs/bank_tree_route.rst`, run bank-3171ba6 |
-| top cells | about 17,000 (limit 51,000 synthesized) | 46,855 synthesized | `runs/top_trial_place_cts_grt.rst` |
-| partition setup at SS, 5% OCV | met | +5.8 ps after the tree, -3.9 ps at global route | run bank-3171ba6 |
-| partition hold at SS and FF | met | +6.0 / +0.3 ps after the tree, +6.2 / -9.0 ps at global route | run bank-3171ba6 |
+| top cells | about 17,000 (limit 51,000 synthesized) | 46,855 synthesized, 55,687 placed on a trial abstract (10,342 repeaters) | `runs/top_trial_place_cts_grt.rst` |
+| partition setup at SS, 5% OCV | met | +5.8 ps after the tree, -3.9 ps at global route, +129.3 ps routed (platform extraction) | run bank-3171ba6 |
+| partition hold at SS and FF | met | +6.0 / +0.3 ps after the tree, +6.2 / -9.0 ps at global route, -19.9 / -15.7 ps routed (platform extraction) | run bank-3171ba6 |
 | partition clock | insertion at most 595 ps, skew 100 ps | flops 208.8 to 240.3 ps at SS (31.5 ps), 123.2 to 143.8 ps at FF | run bank-3171ba6, `5_cts_clock.rpt` |
 | skew over both levels | 100 ps | not measured, the top has no routed tree | |
-| partition utilization | 54% | 54.21% floorplan, 55.09% placed | run bank-3171ba6 |
+| partition utilization | 54% | 54.21% floorplan, 55.09% placed, 58.13% routed before fill | run bank-3171ba6 |
 | SLVT share | at most 35% of cells | 7.7% partition at placement | run bank-3171ba6 |
 | static IR drop | 2% (0.4% partition, 1.6% top) | see the partition's sign-off run | |
 | scan chains | none over 300 flops | partition 28 chains of 231 to 232 | run bank-3171ba6 |
@@ -92,17 +97,28 @@ the checkout. A stage is redone when the content of its inputs changes.
 
 ## Open items
 
-- Routing, GDS and the full `signoff run` at both levels have not been run.
-- The top has been placed only on a hand-made stand-in of the partition's
-  abstract; the flow that writes the real abstract is not finished.
-- The top's global route did not finish (R5 congestion open), and the top
-  registers reach 619 ps of insertion delay at SS in the trial tree, over
-  the 595 ps limit (R6).
+- Partition: hold after extraction (-19.9 ps at SS, -15.7 ps at FF on the
+  platform's extraction in `8_final_timing.rpt`) is not repaired. An ECO
+  stage on the routed database is the next step. The misses of the
+  partition's full sign-off run are rows of `signoff/pending`, each with
+  its figure.
+- Partition: 4,634 hold buffers, almost all on scan hops between clock
+  branches (`runs/bank_tree_route.rst`). Restitching the chains by clock
+  arrival did not cut them much.
+- Top: not yet placed on the final partition abstract (130.032 x 163.620
+  um); the last placement used a trial abstract of an earlier, shorter
+  partition and gave -104.1 ps at SS with 55,687 cells and 10,342
+  repeaters. Its clock tree, global route with the congestion map (R5),
+  detailed route, GDS, abstract-based sign-off and flat timing are open.
+  The scripts `flow/top_route.tcl` and `flow/top_final.tcl` exist but
+  have not been run.
 - The top is 46,855 cells at synthesis against the plan's 17,000 (the
   limit allows 51,000). The reorder window alone is 23,000, because every
   window entry can be written from every bank.
-- Hold repair at the top, flat timing, insertion delay and skew from a
-  routed design, IR drop, the SLVT share at the top and the scan shift
-  simulation at the top are open.
+- Flat timing, insertion delay and skew over both levels, the top's IR
+  drop, SLVT share and scan shift simulation need the routed top and are
+  open. The own scripts for them are in `scripts/` and have been run only
+  on placed data.
+- RTL freeze is not declared.
 - The own SRAM model takes `+sram_flip`, a fault hook used by the
   partition bench to show parity errors; it does nothing without it.
