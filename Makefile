@@ -9,6 +9,7 @@ all: top-place
 -include flow/bank.mk
 -include flow/top.mk
 -include model/model.mk
+-include flow/signoff.mk
 
 # Checks that CI runs on every landing
 ci:

@@ -140,3 +140,17 @@ named by its plusargs (``top: test=records`` is the top testbench's run
        arbiter, and the grant selects 16 row bits
      - ``bank: test=arbitration`` and ``bank: test=random``; the partition's
        run records
+   * - F3
+     - the flipped SRAM row put every SRAM pin half an M4 pitch off the
+       track grid, and detailed routing could not reach them (DRT-0255)
+     - serious
+     - the floorplan shifts the row so that the mirrored pins lie on the
+       M4 tracks
+     - the partition's detailed route (run bank-3171ba6, no violation)
+   * - F4
+     - the partition's shift-mode budget let its inputs change at the
+       clock edge, and 392 port paths missed hold at FF in shift
+     - moderate
+     - the shift budget takes the same 30 ps minimum input delay as func,
+       since the same top registers drive the ports
+     - the partition's sign-off ``slack`` check in shift mode

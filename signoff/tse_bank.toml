@@ -15,11 +15,13 @@ sdc = ["constraints/tse_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/tse_bank.shift.sdc"]
 
-# Scan shift at 100 MHz: every port gets 3 ns outside
+# Scan shift at 100 MHz: every port gets 3 ns outside. The inputs come
+# from the same top registers as in func, so their earliest change is the
+# same 30 ps after the clock.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_ns = [0.03, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
