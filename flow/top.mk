@@ -1,10 +1,11 @@
-# Top level tse_top: synthesis to global route, with a trial clock tree
+# Top level tse_top: synthesis to GDS
 
 TOP_DESIGN ?= design.json
 TOP_BUILD ?= build/tse_top
 TOP_SDC ?= constraints/tse_top.func.sdc
 TOP_BANK_VIEWS ?= build/tse_bank/abstract
 TOP_BANK_CLOCK_REPORT ?= build/tse_bank/reports/5_cts_clock.rpt
+TOP_BANK_GDS ?= build/tse_bank/final.gds
 TOP_GUI ?= xvfb-run -a
 TOP_SYNTH_SCRIPT ?= flow/yosys_synth.tcl
 THREADS ?= 4
@@ -25,7 +26,7 @@ TOP_BANK_LATENCY_FF ?= $(call top_bank_latency,ff)
 
 TOP_ENV = BUILD_DIR=$(TOP_BUILD) LIB_COPY_DIR=$(TOP_BUILD)/lib SDC=$(TOP_SDC) BANK_VIEWS=$(TOP_BANK_VIEWS) \
   BANK_CLOCK_LATENCY_PS=$(TOP_BANK_LATENCY_SS) BANK_CLOCK_LATENCY_FF_PS=$(TOP_BANK_LATENCY_FF) \
-  THREADS=$(THREADS) PYTHON_EXE=$(PYTHON_EXE)
+  BANK_CLOCK_REPORT=$(TOP_BANK_CLOCK_REPORT) THREADS=$(THREADS) PYTHON_EXE=$(PYTHON_EXE)
 
 # Runs one tool into its log and shows the log's end when it fails
 define top_run
@@ -39,7 +40,8 @@ define top_run
 	fi
 endef
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-clean top-stamp-force top-bank-latency
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds top-clean \
+  top-stamp-force top-bank-latency
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -47,6 +49,9 @@ top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-place: $(TOP_BUILD)/4_place.odb
 top-cts: $(TOP_BUILD)/5_cts.odb
 top-grt: $(TOP_BUILD)/6_grt.odb
+top-route: $(TOP_BUILD)/7_route.odb
+top-final: $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/final.gds
+top-gds: $(TOP_BUILD)/final.gds
 
 # Placement and the tree need the partitions' insertion delay
 top-bank-latency:
@@ -72,12 +77,23 @@ $(TOP_STAMPS)/place: $(TOP_BUILD)/3_pdn.odb top-stamp-force top-bank-latency
 	  $(TOP_SDC) $(TOP_BANK_FILES) $(TOP_BUILD)/3_pdn.odb
 
 $(TOP_STAMPS)/cts: $(TOP_BUILD)/4_place.odb top-stamp-force top-bank-latency
-	@scripts/stamp.sh $@ -s "threads $(THREADS) latency $(TOP_BANK_LATENCY_SS) $(TOP_BANK_LATENCY_FF)" \
-	  flow/top_cts.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_BANK_FILES) $(TOP_BUILD)/4_place.odb
+	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/top_cts.tcl flow/top_clock.tcl $(TOP_COMMON) $(TOP_SDC) \
+	  $(TOP_BANK_FILES) $(TOP_BANK_CLOCK_REPORT) $(TOP_BUILD)/4_place.odb
 
 $(TOP_STAMPS)/grt: $(TOP_BUILD)/5_cts.odb top-stamp-force
 	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/top_grt.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_BANK_FILES) \
 	  $(TOP_BUILD)/5_cts.odb
+
+$(TOP_STAMPS)/route: $(TOP_BUILD)/6_grt.odb top-stamp-force
+	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/top_route.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_BANK_FILES) \
+	  $(TOP_BUILD)/6_grt.odb
+
+$(TOP_STAMPS)/final: $(TOP_BUILD)/7_route.odb top-stamp-force top-bank-latency
+	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/top_final.tcl flow/top_clock.tcl $(TOP_COMMON) $(TOP_SDC) \
+	  $(TOP_BANK_FILES) $(TOP_BANK_CLOCK_REPORT) $(TOP_BUILD)/7_route.odb
+
+$(TOP_STAMPS)/gds: $(TOP_BUILD)/8_final.odb top-stamp-force
+	@scripts/stamp.sh $@ scripts/stream_gds.py $(TOP_BANK_VIEWS)/tse_bank.lef $(TOP_BANK_GDS) $(TOP_BUILD)/final.def
 
 # Stages
 $(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth
@@ -101,5 +117,23 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_STAMPS)/cts
 $(TOP_BUILD)/6_grt.odb: $(TOP_STAMPS)/grt
 	$(call top_run,6_grt,$(TOP_ENV) $(TOP_GUI) $(OPENROAD) -no_init -no_splash -gui -exit flow/top_grt.tcl)
 
+$(TOP_BUILD)/7_route.odb: $(TOP_STAMPS)/route
+	$(call top_run,7_route,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top_route.tcl)
+
+# The final stage also draws the routed layout
+$(TOP_BUILD)/8_final.odb: $(TOP_STAMPS)/final
+	$(call top_run,8_final,$(TOP_ENV) $(TOP_GUI) $(OPENROAD) -no_init -no_splash -gui -exit flow/top_final.tcl)
+
+# The partitions' own GDS takes the place of their abstract; the SRAMs have
+# no layout in the kit and stay black boxes
+TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
+$(TOP_BUILD)/final.gds: $(TOP_STAMPS)/gds
+	$(call top_run,final_gds,$(PYTHON_EXE) scripts/stream_gds.py --def $(TOP_BUILD)/final.def --top tse_top \
+	  --out $@ --lef $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(TOP_PLATFORM)/lef/fakeram_256x128.lef $(TOP_BANK_VIEWS)/tse_bank.lef \
+	  --gds $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --block $(TOP_BANK_GDS) --allow-empty 'fakeram*')
+
 top-clean:
-	rm -rf $(TOP_STAMPS) $(TOP_BUILD)/*.odb $(TOP_BUILD)/1_synth.* $(TOP_BUILD)/*.png
+	rm -rf $(TOP_STAMPS) $(TOP_BUILD)/*.odb $(TOP_BUILD)/1_synth.* $(TOP_BUILD)/*.png $(TOP_BUILD)/final.*

@@ -23,6 +23,11 @@ proc open_checkpoint {name} {
   read_bank_timing
   read_db $build_dir/$name
   read_flow_sdc $sdc_file
+
+  # The partitions' views set no slew limit on their pins, so the kit's own
+  # default is set for every pin: left open, the far request wires reached
+  # 850 ps at the partition pins
+  set_max_transition 320 [current_design]
   set_wire_parasitics
   set_design_dont_use
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_clock_layer-$::max_routing_layer
@@ -65,6 +70,59 @@ proc strip_box {} {
   }
   set die [[ord::get_db_block] getDieArea]
   return [list [to_microns [$die xMin]] $bottom [to_microns [$die xMax]] $top]
+}
+
+# The top's chains run west to east, each through one horizontal band of
+# the flops, so that they start by their scan_in pins on the west edge and
+# end by their scan_out pins on the east edge. Cut into vertical strips,
+# a chain could end 550 um from its scan_out pin, past the functional
+# output budget.
+proc stitch_top_chains {chain_count chain_limit} {
+  set block [ord::get_db_block]
+  set placed {}
+  foreach inst [scan_flops] {
+    lassign [inst_center $inst] x y
+    lappend placed [list $inst $x $y]
+  }
+  set total [llength $placed]
+  if {$total > $chain_count * $chain_limit} {
+    error "$total scan flops do not fit $chain_count chains of $chain_limit"
+  }
+  set placed [lsort -integer -index 2 $placed]
+
+  set lengths {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set order [lsort -integer -index 1 [lrange $placed $first $last]]
+
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      error "scan ports of chain $chain are missing"
+    }
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $scan_in connect $previous
+    }
+    foreach entry $order {
+      set inst [lindex $entry 0]
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+        $output connect $previous
+      }
+    }
+
+    # The port's own net only held a constant from the RTL
+    $scan_out disconnect
+    $scan_out connect $previous
+    lappend lengths [llength $order]
+  }
+  utl::report "Scan stitch: $total flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
 }
 
 # Centre of an instance pin in microns

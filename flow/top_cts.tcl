@@ -1,9 +1,10 @@
-# Trial clock tree: a trunk from the south-west clock pin up the west channel
-# and along the strip, balanced branches to the eight partition clock pins
-# and to one register cluster a column, then trees under the cluster taps
+# Clock tree: a trunk from the south-west clock pin up the west channel and
+# along the strip, balanced branches to the eight partition clock pins, and a
+# tap at the centre of the strip for the top's own registers
 source [file join [file dirname [info script]] top_common.tcl]
 
 open_checkpoint 4_place.odb
+source $flow_dir/top_clock.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -42,7 +43,12 @@ set east_half [expr {($column2 + $column3) / 2}]
 set port_box [$clock_port getBBox]
 set port_x [to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 
-# Tree pieces
+# Tree pieces: SLVT on the trunk and at the pins to keep the insertion
+# within the limit, LVT in the delay chains like the partitions' own tree
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set pin_buffer BUFx8_ASAP7_75t_SL
+set delay_buffer BUFx4_ASAP7_75t_L
+set trunk_repeater_distance 150.0
 set trunk_nets {}
 proc add_clock_buffer {name cell x y input} {
   global block db trunk_nets
@@ -103,203 +109,89 @@ foreach inst [bank_instances] {
   [$inst findITerm clk] connect $net
 }
 
-# Each column also feeds two delay chains, one to the tap of the flops
-# nearest to it and one to the tap of the clock gates nearest to it. The
-# chains stand for the partitions' own insertion delay, so that the top's
-# registers are clocked with the partitions' registers. Gated flops sit a
-# gate and a tree further down, so their chain is balanced on its own.
-set taps {}
-for {set column 0} {$column < 4} {incr column} {
-  set x [lindex $columns $column]
-  foreach kind {flops gates} offset {-4.0 -6.0} {
-    set name clock_delay_${column}_$kind
-    set net [add_clock_buffer ${name}_0 $delay_buffer [expr {$x + 2.0}] [expr {$branch_y + $offset}] [lindex $column_nets $column]]
-    dict set taps $column $kind $net
-  }
-}
+# The top's registers and clock gates hang on one tap at the centre
+set tap_net [add_clock_buffer clock_tap $trunk_buffer $centre [expr {$branch_y - 4.0}] $centre_net]
 foreach iterm $register_sinks {
-  set box [[$iterm getInst] getBBox]
-  set x [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set nearest 0
-  for {set column 1} {$column < 4} {incr column} {
-    if {abs($x - [lindex $columns $column]) < abs($x - [lindex $columns $nearest])} {
-      set nearest $column
-    }
-  }
-  set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "flops"}]
-  $iterm connect [dict get $taps $nearest $kind]
+  $iterm connect $tap_net
 }
-set tap_nets {}
-dict for {column kinds} $taps {
-  dict for {kind net} $kinds {
-    if {[llength [$net getITerms]] > 1} {
-      lappend tap_nets $net
-    } else {
-      odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
-      set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $net]
-      odb::dbNet_destroy $net
-      dict unset taps $column $kind
-    }
-  }
-}
+set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $tap_net]
 detailed_placement
 step_done trunk
 
 # Double width and spacing on the trunk and the branches
 create_ndr -name clock_trunk -spacing {*2} -width {*2}
 foreach net $trunk_nets {
-  if {$net ni $tap_nets} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
+  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# Trees under the taps and under the clock gates that hang on them
-set tree_nets [lmap net $tap_nets {$net getName}]
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -repair_clock_nets
+# The tree under the tap is built with the clock defined at the tap, so the
+# builder leaves the trunk alone and still balances the gated branches
+# against the free ones. Its own nets get no rule: on gated nets the router
+# dropped them under congestion and restarted, and repair can trip on them.
+create_clock -name clk -period 941 [get_pins clock_tap/Y]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
 set ::clock_tree_built 1
 read_flow_sdc $sdc_file
-set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 step_done clock_tree_synthesis
-if {[info exists ::env(CTS_DEBUG)]} { write_db $build_dir/cts_debug.odb }
 
-# Clock arrival of a pin at one corner in ps, midway between early and late
-proc clock_arrival {pin scene} {
-  sta::worst_slack_cmd max
-  set found [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
-  if {![dict exists $found clk $scene]} {
-    return ""
-  }
-  return [expr {[dict get $found clk $scene] * 1e12}]
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# Arrivals at the top's flops
-proc register_arrivals {scene} {
-  set times {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[[[$pin instance] cell] name] eq $::bank_cell} continue
-    set time [clock_arrival [get_full_name $pin] $scene]
-    if {$time ne ""} {
-      lappend times $time
-    }
-  }
-  return $times
-}
-
-# Insertion delay at the partition pins and at the top's registers, and
-# what the partitions add inside
-set bank_latency $::env(BANK_CLOCK_LATENCY_PS)
-set bank_latency_fast $::env(BANK_CLOCK_LATENCY_FF_PS)
-
-proc pin_arrivals {scene} {
-  return [lmap inst [bank_instances] {clock_arrival [$inst getName]/clk $scene}]
-}
-
-# Flop clock pins below a net, through the tree's buffers and the gates
-proc flops_below {net} {
-  set found {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set cell [[$inst getMaster] getName]
-      if {[regexp {^(BUF|ICG)} $cell]} {
-        set output [$inst findITerm [expr {[string match ICG* $cell] ? "GCLK" : "Y"}]]
-        if {[$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      } elseif {[regexp {^(SDF|DFF)} $cell]} {
-        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $found
-}
-
-# Lengthen a chain at its column end by a number of buffers
-proc lengthen_chain {column kind count} {
-  global columns column_nets branch_y delay_buffer
-  set column_net [lindex $column_nets $column]
-  foreach iterm [$column_net getITerms] {
-    if {[string match clock_delay_${column}_${kind}_* [[$iterm getInst] getName]]} {
-      set first $iterm
-    }
-  }
-  set index [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clock_delay_${column}_${kind}_*]]
+# Lengthen the way into an instance's clock input by some buffers, set in
+# a row beside it
+proc delay_input {inst_name count} {
+  global delay_buffer
+  set inst [[ord::get_db_block] findInst $inst_name]
+  set input [$inst findITerm A]
+  lassign [inst_center $inst] x y
   for {set step 0} {$step < $count} {incr step} {
-    $first disconnect
-    set x [expr {[lindex $columns $column] + 2.0 + 0.5 * $index}]
-    set net [add_clock_buffer clock_delay_${column}_${kind}_$index $::delay_buffer $x [expr {$branch_y - 8.0}] $column_net]
-    $first connect $net
-    set first [[[ord::get_db_block] findInst clock_delay_${column}_${kind}_$index] findITerm A]
-    incr index
+    set index 0
+    while {[[ord::get_db_block] findInst ${inst_name}_delay_$index] ne "NULL"} {
+      incr index
+    }
+    set net [$input getNet]
+    $input disconnect
+    set delayed [add_clock_buffer ${inst_name}_delay_$index $delay_buffer \
+      [expr {[to_microns $x] - 1.0 - 0.5 * $index}] [to_microns $y] $net]
+    $input connect $delayed
   }
 }
 
-# Each tap's chain is lengthened until its flops sit no earlier than the
-# partitions' registers at SS, within half a buffer
-set buffer_delay [expr {[clock_arrival clock_delay_0_flops_0/Y ss] - [clock_arrival clock_delay_0_flops_0/A ss]}]
-for {set round 0} {$round < 3} {incr round} {
-  set target [expr {[mean [pin_arrivals ss]] + $bank_latency}]
-  set additions {}
-  dict for {column kinds} $taps {
-    dict for {kind net} $kinds {
-      set short [expr {$target - [mean [lmap pin [flops_below $net] {clock_arrival $pin ss}]]}]
-      set count [expr {int(round($short / $buffer_delay))}]
-      utl::report [format "Cluster balance: column %d %s %.1f ps short at SS, %d buffers of %.1f ps added" \
-        $column $kind $short [expr {max(0, $count)}] $buffer_delay]
-      if {$count > 0} {
-        lappend additions $column $kind $count
-      }
+# The top's registers are set to meet the partitions' flops at SS: a chain
+# before the tap when they come early, or before every pin buffer when they
+# come late. The buffer's delay is a first guess until a chain exists.
+set buffer_delay 18.0
+for {set round 0} {$round < 4} {incr round} {
+  set target [expr {[mean [pin_arrivals ss]] + [lindex [dict get $bank_inside ss flops] 1]}]
+  set offset [expr {[mean [register_arrivals ss]] - $target}]
+  set count [expr {int(round(abs($offset) / $buffer_delay))}]
+  utl::report [format "Clock balance: top registers %+.1f ps against the partitions' flops at SS, %d buffers of %.1f ps" \
+    $offset $count $buffer_delay]
+  if {!$count} break
+  if {$offset < 0} {
+    delay_input clock_tap $count
+  } else {
+    foreach inst [bank_instances] {
+      delay_input clock_pin_[bank_number $inst] $count
     }
-  }
-  if {![llength $additions]} break
-  foreach {column kind count} $additions {
-    lengthen_chain $column $kind $count
   }
   detailed_placement
   estimate_parasitics -placement
+  if {[[ord::get_db_block] findInst clock_tap_delay_0] ne "NULL"} {
+    set buffer_delay [expr {[clock_arrival clock_tap_delay_0/Y ss] - [clock_arrival clock_tap_delay_0/A ss]}]
+  }
 }
 step_done balance
 
-set channel [open [report_file 5_cts_clock.rpt] w]
-foreach scene {ss ff} inside [list $bank_latency $bank_latency_fast] {
-  set pins [pin_arrivals $scene]
-  foreach inst [bank_instances] time $pins {
-    puts $channel [format "%s partition pin %-16s insertion %6.1f ps" $scene [$inst getName] $time]
-  }
-  set registers [register_arrivals $scene]
-  set pin_mean [mean $pins]
-  set register_mean [mean $registers]
-  puts $channel [format "%s partition pins: min %.1f mean %.1f max %.1f ps, skew %.1f ps" $scene \
-    [tcl::mathfunc::min {*}$pins] $pin_mean [tcl::mathfunc::max {*}$pins] \
-    [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
-  puts $channel [format "%s top registers: %d, min %.1f mean %.1f max %.1f ps, skew %.1f ps" $scene \
-    [llength $registers] [tcl::mathfunc::min {*}$registers] $register_mean [tcl::mathfunc::max {*}$registers] \
-    [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]]
-  puts $channel [format "%s partition registers at pin + %.1f ps: mean %.1f ps, top registers %+.1f ps against them" \
-    $scene $inside [expr {$pin_mean + $inside}] [expr {$register_mean - $pin_mean - $inside}]]
-}
-close $channel
-puts [exec cat [report_file 5_cts_clock.rpt]]
+report_clock_levels [report_file 5_cts_clock.rpt]
 report_clock_skew -setup > [report_file 5_cts_skew.rpt]
 report_clock_skew -hold >> [report_file 5_cts_skew.rpt]
+report_timing_summary 5_cts_tree
 
-# Hold repair at SS and FF, with setup kept
-repair_timing -hold -hold_margin 10 -setup_margin 0
+# Setup, then hold at SS and FF with setup kept. The hold margin leaves room
+# for flat timing, which reads hold inside a partition a few ps worse.
+repair_timing -setup -setup_margin 0 -repair_tns 100
+step_done repair_setup
+repair_timing -hold -hold_margin 8 -setup_margin 0
 step_done repair_hold
 detailed_placement
 check_placement -verbose

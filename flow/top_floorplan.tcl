@@ -1,4 +1,4 @@
-# Top floorplan: outline, partitions, pins, unit regions, taps
+# Top floorplan: outline, partitions, pins, taps
 source [file join [file dirname [info script]] top_common.tcl]
 
 set_threads
@@ -45,6 +45,20 @@ foreach inst [bank_instances] {
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts [format "%-8s %-3s at (%.3f, %.3f)" [$inst getName] [$inst getOrient] [to_microns [$box xMin]] [to_microns [$box yMin]]]
+}
+
+# Every port edge must face the strip: the request pins of the north row lie
+# on its south edge and those of the south row on its north edge
+foreach inst [bank_instances] {
+  set box [$inst getBBox]
+  lassign [pin_centre $inst req_valid[0]] pin_x pin_y
+  set to_south [expr {abs($pin_y - [to_microns [$box yMin]])}]
+  set to_north [expr {abs([to_microns [$box yMax]] - $pin_y)}]
+  set facing [expr {$to_south < $to_north ? "south" : "north"}]
+  set wanted [expr {[bank_number $inst] < 4 ? "south" : "north"}]
+  if {$facing ne $wanted || min($to_south, $to_north) > 1.0} {
+    error "[$inst getName]: port edge faces $facing, the strip lies $wanted"
+  }
 }
 
 # Rows stay 2 um clear of the partitions, and taps go in every row
@@ -116,64 +130,19 @@ place_edge_pins $east_pins east $stream_pin_layer [expr {$strip_bottom + 2}] [ex
 place_edge_pins {clk rst_n} south $clock_pin_layer 2 [expr {$edge_channel - 2}]
 
 # Each partition's chain ends on the die edge beyond it, on M7, which is the
-# only layer that crosses a partition
+# only layer that crosses a partition. Every port sits straight above or
+# below its partition pin, so that its wire needs no jog over the partition,
+# where no horizontal layer is free.
 foreach inst [bank_instances] {
-  set first [expr {$scan_chain_count + [bank_number $inst] * $bank_scan_chains}]
-  set last [expr {$first + $bank_scan_chains - 1}]
-  set names [concat [bus_bits scan_in $first $last] [bus_bits scan_out $first $last]]
-  set box [$inst getBBox]
-  set edge [expr {[$inst getOrient] eq "MX" ? "south" : "north"}]
-  place_edge_pins $names $edge $bank_scan_pin_layer [expr {[to_microns [$box xMin]] + 10}] [expr {[to_microns [$box xMax]] - 10}]
-}
-
-# Unit regions in the strip: the front end with the lane request registers
-# just west of the centre, the response side just east. Each region's width
-# follows from its cells' area at the target density.
-set centre [expr {$die_width / 2}]
-set block [ord::get_db_block]
-proc unit_instances {units} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^([a-z_]+)[./]} [$inst getName] -> unit] && $unit in $units} {
-      lappend found $inst
+  set edge_y [expr {[$inst getOrient] eq "MX" ? 0 : $die_height}]
+  for {set chain 0} {$chain < $bank_scan_chains} {incr chain} {
+    set port [expr {$scan_chain_count + [bank_number $inst] * $bank_scan_chains + $chain}]
+    foreach kind {scan_in scan_out} {
+      set x [on_track [lindex [pin_centre $inst "$kind\[$chain\]"] 0] $bank_scan_pin_layer]
+      place_pin -pin_name "$kind\[$port\]" -layer $bank_scan_pin_layer -location [list $x $edge_y] \
+        -pin_size {0.032 0.4} -force_to_die_boundary
     }
   }
-  return $found
-}
-
-proc cell_area {insts} {
-  set area 0.0
-  foreach inst $insts {
-    set master [$inst getMaster]
-    set area [expr {$area + [to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
-  }
-  return $area
-}
-
-set regions [list front $front_units west back $back_units east]
-set region_rows_bottom [expr {$strip_bottom + 2}]
-set region_rows_top [expr {$strip_top - 2}]
-foreach {name units side} $regions {
-  set insts [unit_instances $units]
-  if {![llength $insts]} {
-    error "no cells of $units for region $name"
-  }
-  set area [cell_area $insts]
-  set width [expr {$area / ($region_density * ($region_rows_top - $region_rows_bottom))}]
-  if {$side eq "west"} {
-    set x0 [expr {$centre - $width}]
-    set x1 $centre
-  } else {
-    set x0 $centre
-    set x1 [expr {$centre + $width}]
-  }
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [to_dbu $x0] [to_dbu $region_rows_bottom] [to_dbu $x1] [to_dbu $region_rows_top]
-  foreach inst $insts {
-    $region addInst $inst
-  }
-  puts [format "region %-6s %5d cells %8.1f um2  x %.1f to %.1f" $name [llength $insts] $area $x0 $x1]
 }
 
 report_cells_by_module floorplan

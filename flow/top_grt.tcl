@@ -1,32 +1,70 @@
-# Top global route: congestion map and overflow of the strip, timing on the
-# routed estimate, pictures
+# Top global route: congestion report and map, repair on the routed estimate
 source [file join [file dirname [info script]] top_common.tcl]
 
 open_checkpoint 5_cts.odb
 set ::clock_tree_built 1
 read_flow_sdc $sdc_file
 
+proc save_die_image {path} {
+  set die [[ord::get_db_block] getDieArea]
+  save_image -area [list 0 0 [to_microns [$die xMax]] [to_microns [$die yMax]]] -width 1600 $path
+}
+
+# Picture of the placed top, without the supply grid
+if {[gui::enabled]} {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  save_die_image $build_dir/tse_top_placed.png
+}
+
 # Rails take M2, and the upper layers keep some room for the detailed router
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-M7 0.2
-global_route -congestion_iterations 50 -allow_congestion -verbose \
-  -congestion_report_file [report_file 6_grt_congestion.rpt]
+tee -file [report_file 6_grt_congestion.rpt] "global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file [report_file 6_grt_congestion_cells.rpt]"
 step_done global_route
+
+# Overflow from the router's last congestion table
+proc total_overflow {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^Total\s.*\s([0-9]+)\s*$} [lindex [regexp -all -inline -line {^Total\s.*$} $text] end] -> overflow]} {
+    error "no congestion table in $path"
+  }
+  return $overflow
+}
+
+# The congestion map is drawn before the overflow is judged
+if {[gui::enabled]} {
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  save_die_image $build_dir/tse_top_congestion.png
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible false
+}
+set overflow [total_overflow [report_file 6_grt_congestion.rpt]]
+utl::report "Global route: overflow $overflow"
+if {$overflow} {
+  write_db $build_dir/6_grt_failed.odb
+  error "global route left an overflow of $overflow, see [report_file 6_grt_congestion_cells.rpt]"
+}
+
+estimate_parasitics -global_routing
+report_timing_summary 6_grt_before_repair
+
+# Repair on the routed estimate; the new cells are routed incrementally
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 8 -setup_margin 0
+detailed_placement
+check_placement -verbose
+tee -file [report_file 6_grt_incremental.rpt] "global_route -end_incremental \
+  -congestion_report_file [report_file 6_grt_incremental_cells.rpt]"
+step_done repair
 
 estimate_parasitics -global_routing
 write_db $build_dir/6_grt.odb
 report_cell_counts 6_grt
 report_timing_summary 6_grt
 report_bank_paths 6_grt ss
-report_bank_paths 6_grt ff
-
-# Pictures: the layout without the supply grid, and the congestion map
-if {[gui::enabled]} {
-  set die [[ord::get_db_block] getDieArea]
-  set area [list 0 0 [to_microns [$die xMax]] [to_microns [$die yMax]]]
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
-  save_image -area $area -width 1600 $build_dir/tse_top_layout.png
-  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-  save_image -area $area -width 1600 $build_dir/tse_top_congestion.png
-}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file 6_grt_electrical.rpt]

@@ -18,10 +18,13 @@ global_placement -density $place_density -pad_left 1 -pad_right 1
 step_done global_placement
 
 # Scan chains by location; the RTL's constant on scan_out then drives nothing
-scan_stitch_chains $scan_chain_count $scan_chain_limit
+stitch_top_chains $scan_chain_count $scan_chain_limit
 eliminate_dead_logic
 step_done scan_stitch
 report_cell_counts 4_place_global
+
+# Every port gets its own buffer beside the pin
+buffer_ports
 
 # Repeaters: every request bit fans out to eight partitions across the die
 repair_tie_fanout -separation 2 [get_lib_pins */$tie_low_cell/L]

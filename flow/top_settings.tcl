@@ -3,7 +3,11 @@
 # Floorplan: two rows of four partitions about the strip
 set edge_channel 12.0
 set bank_channel 10.0
-set strip_height 50.0
+# The strip carries every horizontal wire of the top, since only M7 crosses
+# a partition. With a 50 um strip the global route overflowed by 439,000
+# gcell edges and detoured over the partitions. At 100 um the outline is
+# 574 x 437 um (1.31:1).
+set strip_height 100.0
 set row_margin 5.0
 set core_margin 1.08
 set bank_halo 2.0
@@ -16,11 +20,6 @@ set stream_pin_layer M4
 set clock_pin_layer M5
 set bank_scan_pin_layer M7
 
-# Unit regions in the strip
-set front_units {u_config u_tokenizer u_hash u_issue}
-set back_units {u_reorder u_sequencer u_axis_out}
-set region_density 0.45
-
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
@@ -28,17 +27,12 @@ set min_clock_layer M4
 set top_supply_layer M9
 
 # Scan
-set scan_chain_count 24
-set scan_chain_limit 310
+set scan_chain_count 28
+set scan_chain_limit 300
 set bank_scan_chains 28
 
-# Placement
-set place_density 0.55
-
-# Clock tree
-set trunk_buffer BUFx16f_ASAP7_75t_L
-set branch_buffer BUFx12f_ASAP7_75t_L
-set pin_buffer BUFx8_ASAP7_75t_L
-set delay_buffer BUFx4_ASAP7_75t_L
-set trunk_repeater_distance 150.0
-set trunk_layers {M6 M7}
+# Placement. The units are left where their wires pull them: held in
+# regions beside the centre as planned, they overflowed the global route
+# 3.6 times as much. At a density of 0.55 the reorder window's wiring used
+# up to 1.3 times the capacity over it, at 0.40 up to 1.17 times.
+set place_density 0.30

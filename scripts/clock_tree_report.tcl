@@ -1,24 +1,41 @@
 #!/bin/sh
-# Clock insertion delay and skew over both levels at SS and FF:
-#   scripts/clock_tree_report.tcl [-insertion PS] [-skew PS] [TOP BANK]
-# TOP and BANK as for scripts/flat_timing.tcl. To see it fail, tighten a limit
-# (scripts/clock_tree_report.tcl -skew 10), or give a top without a clock tree.
-# Restart under openroad with the arguments in the environment \
-CHECK_ARGS="$*" exec openroad -no_init -no_splash -exit "$0"
+# Clock insertion delay and skew over both levels at SS and FF: scripts/clock_tree_report.tcl [TOP BANK]
+# TOP and BANK as for scripts/flat_timing.tcl.
+# Runs itself under openroad. A crash or an exit without a verdict is a failure. \
+name=clock_tree; log=$(mktemp); \
+{ CHECK_ARGS="$*" openroad -no_init -no_splash -exit "$0" 2>&1; echo "status $?"; } | tee "$log" | grep -v '^status '; \
+status=$(sed -n 's/^status //p' "$log"); \
+if [ "$status" = 0 ] && grep -q "^CHECK $name[^ ]* PASS" "$log"; then rm -f "$log"; exit 0; fi; \
+grep -q "^CHECK $name[^ ]* FAIL" "$log" || echo "CHECK $name FAIL openroad stopped with status $status before its verdict"; \
+rm -f "$log"; exit 1
 
 set ::flat_library_only 1
 source [file join [file dirname [file normalize [info script]]] flat_timing.tcl]
 set clock_script [file normalize [info script]]
 
-# Rising clock arrival at every register and SRAM clock pin, in ps, as
-# {pin group arrival}; the group is the partition or the top
+# Rising clock arrival in ps at every flop and SRAM clock pin, as
+# {pin group arrival sram}; the group is the partition or the top.
+# Clock gates and latches are no sinks.
 proc clock_arrivals {banks} {
   set prefixes {}
   foreach bank $banks {
     lappend prefixes "[get_full_name $bank]/"
   }
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne $::flat_sram} {
+      lappend pins $pin 0
+    }
+  }
+  foreach cell [get_cells -hierarchical -filter "ref_name == $::flat_sram" *] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "clk"} {
+        lappend pins $pin 1
+      }
+    }
+  }
   set found {}
-  foreach pin [all_registers -clock_pins] {
+  foreach {pin sram} $pins {
     set name [get_full_name $pin]
     set group top
     foreach prefix $prefixes {
@@ -31,13 +48,27 @@ proc clock_arrivals {banks} {
     if {![string is double -strict $arrival]} {
       error "no clock arrives at $name"
     }
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    lappend found [list $name $group $arrival [expr {$cell eq $::flat_sram}]]
+    lappend found [list $name $group $arrival $sram]
   }
   if {![llength $found]} {
-    error "no register clock pins"
+    error "no flop or SRAM clock pins"
   }
   return $found
+}
+
+# Arrival at the first cells behind the clock pin, which holds the SDC's
+# driving cell at the pin; it is counted in the insertion delay
+proc clock_root_arrival {} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_nets clk]] {
+    if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "the clock pin drives no cell"
+  }
+  return [tcl::mathfunc::max {*}$arrivals]
 }
 
 proc clock_session {} {
@@ -46,12 +77,14 @@ proc clock_session {} {
   set banks [flat_load $corner]
   flat_constraints func 1
 
-  # With the derates, then as the tree stands; limits are judged on the latter
+  # Insertion is judged as the tree stands, without the derates
   set derated [clock_arrivals $banks]
   unset_timing_derate
   set nominal [clock_arrivals $banks]
+  set root [clock_root_arrival]
 
   set channel [open $flat_work/${mode}_${corner}_pins.txt w]
+  puts $channel "# arrival in ps, nominal and derated, then the sink"
   foreach sink $nominal late $derated {
     if {[lindex $sink 0] ne [lindex $late 0]} {
       error "clock pins came in another order without the derates"
@@ -60,7 +93,7 @@ proc clock_session {} {
   }
   close $channel
 
-  set result [dict create sinks [llength $nominal] srams 0]
+  set result [dict create sinks [llength $nominal] srams 0 root $root]
   set late [lsort -real -index 2 $derated]
   dict set result derated_max [lindex $late end 2]
   set sorted [lsort -real -index 2 $nominal]
@@ -84,26 +117,24 @@ proc clock_session {} {
   close $channel
 }
 
+# The specification's limit in ps, or a tighter one from the environment
+proc clock_limit {variable limit} {
+  if {![info exists ::env($variable)]} {
+    return $limit
+  }
+  set value $::env($variable)
+  if {![string is double -strict $value] || $value < 0 || $value > $limit} {
+    error "$variable '$value' is not a number from 0 to $limit"
+  }
+  return $value
+}
+
 proc clock_main {arguments} {
   global flat_work clock_script
-  set insertion_limit 595.0
-  set skew_limit 100.0
-  set positional {}
-  while {[llength $arguments]} {
-    set arguments [lassign $arguments word]
-    switch -- $word {
-      -insertion { set arguments [lassign $arguments insertion_limit] }
-      -skew { set arguments [lassign $arguments skew_limit] }
-      default { lappend positional $word }
-    }
-  }
-  foreach limit [list $insertion_limit $skew_limit] {
-    if {![string is double -strict $limit]} {
-      error "limit '$limit' is not a number"
-    }
-  }
+  set insertion_limit [clock_limit CLOCK_INSERTION_LIMIT_PS 595.0]
+  set skew_limit [clock_limit CLOCK_SKEW_LIMIT_PS 100.0]
 
-  set inputs [flat_prepare $positional]
+  set inputs [flat_prepare $arguments]
   foreach level {tse_top tse_bank} {
     if {![dict get $inputs $level tree]} {
       error "$level has no clock tree in [dict get $inputs $level stage]"
@@ -112,24 +143,35 @@ proc clock_main {arguments} {
   set sessions {{clock ss} {clock ff}}
   set failed [flat_sessions $clock_script $sessions]
   if {[llength $failed]} {
-    error "clock sessions [join $failed {, }] failed (see $flat_work/*.log)"
+    error "clock sessions failed: [join $failed {; }] (see $flat_work/*.log)"
   }
 
   set faults {}
   set figures {}
   foreach session $sessions {
     set corner [lindex $session 1]
-    set result [exec cat $flat_work/clock_$corner.result]
+    set channel [open $flat_work/clock_$corner.result]
+    set result [read $channel]
+    close $channel
+    foreach key {sinks srams root derated_max early late group} {
+      if {[catch {dict exists $result $key} present] || !$present} {
+        error "$flat_work/clock_$corner.result has no $key"
+      }
+    }
     lassign [dict get $result early] early_pin early_group early
     lassign [dict get $result late] late_pin late_group late
     set skew [expr {$late - $early}]
     puts [format "\n%s: %d clock pins (%d SRAMs), insertion %.1f ps (%.1f ps with the derates), skew %.1f ps" \
             [string toupper $corner] [dict get $result sinks] [dict get $result srams] $late [dict get $result derated_max] $skew]
+    puts [format "  arrival at the root of the tree %.1f ps, with the SDC's driving cell at the clock pin" [dict get $result root]]
     puts "  earliest $early_pin"
     puts "  latest   $late_pin"
     puts [format "  %-26s %6s %8s %8s %8s" group pins min mean max]
     dict for {group values} [dict get $result group] {
       puts [format "  %-26s %6d %8.1f %8.1f %8.1f" $group {*}$values]
+    }
+    if {[dict get $result srams] != 40} {
+      lappend faults "$corner: [dict get $result srams] SRAM clock pins, not 40"
     }
     if {$late > $insertion_limit} {
       lappend faults [format "%s insertion %.1f ps over %.0f" $corner $late $insertion_limit]
@@ -144,6 +186,9 @@ proc clock_main {arguments} {
     puts "miss: $fault"
   }
   set figure [format "%s (limits %.0f and %.0f ps); %s" [join $figures "; "] $insertion_limit $skew_limit [flat_basis $inputs]]
+  if {[llength $faults]} {
+    set figure "[join $faults {, }]; $figure"
+  }
   return [list [expr {[llength $faults] ? "FAIL" : "PASS"}] $figure]
 }
 

@@ -1,11 +1,14 @@
 #!/bin/sh
 # Flat timing of the top with its eight partitions: scripts/flat_timing.tcl [TOP BANK]
-# TOP and BANK are each an .odb or a sign-off output folder (layout/final.v, parasitics/*.spef);
-# by default each level's sign-off output, else its furthest checkpoint under build/.
-# To see it fail, give a damaged copy, e.g. a top checkpoint cut short:
-#   head -c 1000000 build/tse_top/4_place.odb > /tmp/cut.odb; scripts/flat_timing.tcl /tmp/cut.odb build/tse_bank/4_place.odb
-# Restart under openroad with the arguments in the environment \
-CHECK_ARGS="$*" exec openroad -no_init -no_splash -exit "$0"
+# TOP and BANK are sign-off output folders (layout/final.v, parasitics/CORNER.spef), by default
+# build/signoff/tse_top and build/signoff/tse_bank. An .odb may stand in for a trial before sign-off.
+# Runs itself under openroad. A crash or an exit without a verdict is a failure. \
+name=flat_timing; log=$(mktemp); \
+{ CHECK_ARGS="$*" openroad -no_init -no_splash -exit "$0" 2>&1; echo "status $?"; } | tee "$log" | grep -v '^status '; \
+status=$(sed -n 's/^status //p' "$log"); \
+if [ "$status" = 0 ] && grep -q "^CHECK $name[^ ]* PASS" "$log"; then rm -f "$log"; exit 0; fi; \
+grep -q "^CHECK $name[^ ]* FAIL" "$log" || echo "CHECK $name FAIL openroad stopped with status $status before its verdict"; \
+rm -f "$log"; exit 1
 
 set flat_root [file dirname [file dirname [file normalize [info script]]]]
 set flat_script [file normalize [info script]]
@@ -27,7 +30,7 @@ proc flat_liberty {corner} {
         error "no $group $vt $corner Liberty in the platform"
       }
       set source [lindex $found 0]
-      set target $flat_work/lib/[file tail [file rootname $source]].lib
+      set target $flat_work/lib/[file tail [file rootname $source]]
       if {[file extension $source] ne ".gz"} {
         set target $source
       } elseif {![file exists $target]} {
@@ -40,38 +43,28 @@ proc flat_liberty {corner} {
   return $files
 }
 
-# Database or sign-off output of a level: the argument, else the furthest there is
+# Sign-off output of a level (or an .odb for a trial), as given or by default
 proc flat_source {level argument} {
   global flat_root
-  if {$argument ne ""} {
-    if {![file exists $argument]} {
-      error "$level: no such file or folder $argument"
-    }
-    return [file normalize $argument]
+  set source [expr {$argument ne "" ? $argument : "$flat_root/build/signoff/$level"}]
+  if {![file exists $source]} {
+    error "$level: no sign-off output or database $source"
   }
-  set signoff $flat_root/build/signoff/$level
-  if {[file exists $signoff/layout/final.v] && [llength [glob -nocomplain $signoff/parasitics/*.spef]]} {
-    return $signoff
-  }
-  foreach stage {8_final 7_route 6_grt 5_cts 4_place} {
-    if {[file exists $flat_root/build/$level/$stage.odb]} {
-      return $flat_root/build/$level/$stage.odb
-    }
-  }
-  error "$level: no sign-off output and no placed database under build/$level"
+  return [file normalize $source]
 }
 
-# Netlist and parasitics of one level, kept until its database changes
+# Netlist and parasitics of one level
 proc flat_prepare_level {level source} {
   global flat_work
   set folder $flat_work/$level
   file mkdir $folder
   if {[file isdirectory $source]} {
-    set spefs [glob -nocomplain $source/parasitics/*.spef]
-    if {![file exists $source/layout/final.v] || ![llength $spefs]} {
-      error "$level: $source holds no layout/final.v or parasitics/*.spef"
+    set netlist $source/layout/final.v
+    if {![file isfile $netlist] || [file size $netlist] == 0} {
+      error "$level: no netlist $netlist"
     }
-    set info [dict create netlist $source/layout/final.v stage "sign-off output $source" parasitics extracted tree 1]
+    set info [dict create netlist $netlist stage "sign-off output $source" parasitics extracted tree 1]
+    set spefs [glob -nocomplain $source/parasitics/*.spef]
     foreach spef $spefs {
       set corner [string tolower [file rootname [file tail $spef]]]
       if {$corner in {slow ss max}} {
@@ -82,24 +75,18 @@ proc flat_prepare_level {level source} {
     }
     foreach corner {ss ff} {
       if {![dict exists $info spef_$corner]} {
-        error "$level: no $corner parasitics among [lmap spef $spefs {file tail $spef}]"
+        error "$level: no $corner parasitics among [lmap spef $spefs {file tail $spef}] in $source/parasitics"
+      }
+      if {[file size [dict get $info spef_$corner]] == 0} {
+        error "$level: [dict get $info spef_$corner] is empty"
       }
     }
     return $info
   }
   if {[file extension $source] ne ".odb"} {
-    error "$level: $source is neither an .odb nor a sign-off output folder"
+    error "$level: $source is neither a sign-off output folder nor an .odb"
   }
-
-  set stamp "$source [file size $source] [file mtime $source]"
-  if {!([file exists $folder/source.txt] && [string trim [exec cat $folder/source.txt]] eq $stamp &&
-        [file exists $folder/facts.tcl] && [file exists $folder/$level.v] && [file exists $folder/$level.spef])} {
-    file delete -force $folder/source.txt $folder/facts.tcl
-    flat_write_level $level $source $folder
-    set channel [open $folder/source.txt w]
-    puts $channel $stamp
-    close $channel
-  }
+  flat_write_level $level $source $folder
   source $folder/facts.tcl
   return [dict create netlist $folder/$level.v spef_ss $folder/$level.spef spef_ff $folder/$level.spef \
             stage [file tail $source] parasitics [expr {$routed ? "extracted" : "estimated from placement"}] tree $tree]
@@ -109,6 +96,7 @@ proc flat_prepare_level {level source} {
 # clock nets on M5. Whether it is routed or has a tree is read from it.
 proc flat_write_level {level source folder} {
   global flat_platform
+  file delete -force $folder/$level.v $folder/$level.spef $folder/facts.tcl
   set script $folder/prepare.tcl
   set channel [open $script w]
   foreach lib [flat_liberty SS] {
@@ -117,6 +105,9 @@ proc flat_write_level {level source folder} {
   puts $channel "read_liberty $::flat_sram_lib"
   puts $channel "read_db $source"
   puts $channel [string map [list @folder@ $folder @platform@ $flat_platform @level@ $level] {
+if {[[ord::get_db_block] getName] ne "@level@"} {
+  error "the database holds [[ord::get_db_block] getName], not @level@"
+}
 set routed 0
 set clock_nets 0
 foreach net [[ord::get_db_block] getNets] {
@@ -142,8 +133,9 @@ puts $facts "set tree [expr {$clock_nets > 1}]"
 close $facts
 }]
   close $channel
-  if {[catch {exec openroad -no_init -no_splash -exit $script > $folder/prepare.log 2>@1} message]} {
-    error "$level: netlist and parasitics of $source failed (see $folder/prepare.log)"
+  if {[catch {exec openroad -no_init -no_splash -exit $script > $folder/prepare.log 2>@1}]} {
+    set reason [exec sh -c "grep -m 1 -E '^(Error|\\\[ERROR)' $folder/prepare.log || true"]
+    error "$level: netlist and parasitics of $source failed: $reason (see $folder/prepare.log)"
   }
   foreach file [list $folder/$level.v $folder/$level.spef $folder/facts.tcl] {
     if {![file exists $file] || [file size $file] == 0} {
@@ -155,7 +147,13 @@ close $facts
 # Inputs of both levels, written for the timing sessions
 proc flat_prepare {arguments} {
   global flat_levels flat_work
+  if {[llength $arguments] > 2} {
+    error "usage: scripts/flat_timing.tcl \[TOP BANK\]"
+  }
   file mkdir $flat_work
+  foreach stale [glob -nocomplain $flat_work/*.result $flat_work/*.log $flat_work/*.rpt $flat_work/*_pins.txt] {
+    file delete $stale
+  }
   set inputs [dict create]
   foreach level $flat_levels argument [lrange [concat $arguments {{} {}}] 0 1] {
     dict set inputs $level [flat_prepare_level $level [flat_source $level $argument]]
@@ -185,6 +183,9 @@ proc flat_basis {inputs} {
 proc flat_sessions {script sessions} {
   global flat_work
   set threads [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 2}]
+  if {![string is integer -strict $threads] || $threads < 1 || $threads > 4} {
+    error "CHECK_THREADS '$threads' is not from 1 to 4"
+  }
   set failed {}
   for {set first 0} {$first < [llength $sessions]} {incr first $threads} {
     set running {}
@@ -197,7 +198,8 @@ proc flat_sessions {script sessions} {
     }
     foreach {label channel} $running {
       if {[catch {close $channel}] || ![file exists $flat_work/$label.result]} {
-        lappend failed $label
+        set reason [exec sh -c "grep -m 1 -E '^(Error|\\\[ERROR)' $flat_work/$label.log || true"]
+        lappend failed "$label[expr {$reason ne "" ? " ($reason)" : ""}]"
       }
     }
   }
@@ -303,6 +305,28 @@ proc flat_unannotated {} {
   return $count
 }
 
+# Flops and SRAMs that no clock reaches
+proc flat_unclocked {} {
+  set pins [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set pins [get_full_name $pin] $pin
+  }
+  foreach cell [get_cells -hierarchical -filter "ref_name == $::flat_sram" *] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "clk"} {
+        dict set pins [get_full_name $pin] $pin
+      }
+    }
+  }
+  set count 0
+  dict for {name pin} $pins {
+    if {![string is double -strict [get_property $pin arrival_max_rise]]} {
+      incr count
+    }
+  }
+  return [list $count [dict size $pins]]
+}
+
 proc flat_constraints {mode tree} {
   global flat_root flat_sram
   if {$tree} {
@@ -318,6 +342,14 @@ proc flat_constraints {mode tree} {
   cd $flat_root
   source constraints/tse_top.$mode.sdc
   cd $here
+
+  # The specification's uncertainty and derates, whatever the SDC holds
+  set_clock_uncertainty -setup 28 [all_clocks]
+  set_clock_uncertainty -hold 8 [all_clocks]
+  foreach kind {-cell_delay -net_delay} {
+    set_timing_derate -early 0.95 $kind
+    set_timing_derate -late 1.05 $kind
+  }
   if {$tree} {
     set_propagated_clock [all_clocks]
   }
@@ -329,10 +361,9 @@ proc flat_session {} {
   set banks [flat_load $corner]
   set tree [expr {[dict get $::flat_inputs tse_top tree] && [dict get $::flat_inputs tse_bank tree]}]
   flat_constraints $mode $tree
-  set sides [expr {$corner eq "ss" ? {max min} : {min}}]
 
-  set result [dict create unannotated [flat_unannotated] tree $tree]
-  foreach side $sides {
+  set result [dict create unannotated [flat_unannotated] unclocked [flat_unclocked] tree $tree]
+  foreach side {max min} {
     set check [expr {$side eq "max" ? "setup" : "hold"}]
     dict set result $check wns [sta::time_sta_ui [sta::worst_slack_cmd $side]]
     dict set result $check tns [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
@@ -347,7 +378,7 @@ proc flat_session {} {
   foreach bank $banks {
     set name [get_full_name $bank]
     set groups [flat_crossings $bank]
-    foreach side $sides {
+    foreach side {max min} {
       set check [expr {$side eq "max" ? "setup" : "hold"}]
       dict for {group pins} $groups {
         if {![llength $pins]} {
@@ -370,6 +401,19 @@ proc flat_session {} {
   close $channel
 }
 
+proc flat_read_result {label} {
+  global flat_work
+  set channel [open $flat_work/$label.result]
+  set result [read $channel]
+  close $channel
+  foreach key {unannotated unclocked setup hold bank} {
+    if {[catch {dict exists $result $key} present] || !$present} {
+      error "$flat_work/$label.result has no $key"
+    }
+  }
+  return $result
+}
+
 proc flat_main {arguments} {
   global flat_work flat_script
   set inputs [flat_prepare $arguments]
@@ -379,21 +423,24 @@ proc flat_main {arguments} {
   set sessions {{func ss} {func ff} {shift ss} {shift ff}}
   set failed [flat_sessions $flat_script $sessions]
   if {[llength $failed]} {
-    error "timing sessions [join $failed {, }] failed (see $flat_work/*.log)"
+    error "timing sessions failed: [join $failed {; }] (see $flat_work/*.log)"
   }
 
   set faults {}
   set worst [dict create setup {} hold {}]
+  set results [dict create]
   foreach session $sessions {
     lassign $session mode corner
-    set channel [open $flat_work/${mode}_${corner}.result]
-    set result [read $channel]
-    close $channel
+    set result [flat_read_result ${mode}_${corner}]
+    dict set results $mode $corner $result
     if {[dict get $result unannotated]} {
       lappend faults "$mode $corner: [dict get $result unannotated] loaded drivers without parasitics"
     }
+    lassign [dict get $result unclocked] unclocked sinks
+    if {$unclocked || !$sinks} {
+      lappend faults "$mode $corner: $unclocked of $sinks flop and SRAM clock pins reached by no clock"
+    }
     foreach check {setup hold} {
-      if {![dict exists $result $check]} continue
       set wns [dict get $result $check wns]
       set tns [dict get $result $check tns]
       puts [format "%-5s %s %-5s WNS %8.1f ps  TNS %10.1f ps" $mode $corner $check $wns $tns]
@@ -406,9 +453,9 @@ proc flat_main {arguments} {
     }
   }
 
-  # Boundary tables from the functional sessions, hold the lower of SS and FF
-  set ss [dict get [exec cat $flat_work/func_ss.result] bank]
-  set ff [dict get [exec cat $flat_work/func_ff.result] bank]
+  # Boundary tables from the functional sessions: setup at SS, hold at the lower of SS and FF
+  set ss [dict get $results func ss bank]
+  set ff [dict get $results func ff bank]
   set groups {into out_of request response credit}
   foreach check {setup hold} {
     puts "\nfunc $check slack in ps across the partition pins[expr {$check eq "setup" ? " at SS" : " at SS and FF"}]"
@@ -416,7 +463,7 @@ proc flat_main {arguments} {
     dict for {bank values} $ss {
       set row {}
       foreach group $groups {
-        set slacks [dict get $values $group $check]
+        set slacks [list [dict get $values $group $check]]
         if {$check eq "hold"} {
           lappend slacks [dict get $ff $bank $group hold]
         }
@@ -434,6 +481,9 @@ proc flat_main {arguments} {
   puts "paths: $flat_work/*_paths.rpt"
   foreach fault [lrange $faults 0 9] {
     puts "miss: $fault"
+  }
+  if {[llength $faults]} {
+    set figure "[lindex $faults 0]; $figure"
   }
   return [list [expr {[llength $faults] ? "FAIL" : "PASS"}] $figure]
 }

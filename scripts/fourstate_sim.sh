@@ -1,39 +1,32 @@
 #!/usr/bin/env bash
-# Four-state Icarus run of one level after reset: no control output may be unknown
-#
-#   scripts/fourstate_sim.sh LEVEL [NETLIST...]
-#
-# LEVEL is tse_top or tse_bank. Without a netlist the RTL is read by Yosys (read_slang) and written
-# out after a generic synth, because Icarus cannot parse the package's unpacked array parameter or
-# the RTL's assertions. A netlist of tse_top that instantiates tse_bank needs the bank's netlist as
-# a second file. RTL_DIR points the RTL run at another copy of rtl/.
-#
-# Seen failing on a bad input, a copy of the RTL with the reset of the bank's response valid removed:
-#   cp -r rtl /tmp/fourstate_bad_rtl
-#   sed -i '/rsp_valid <= 1.b0;/d' /tmp/fourstate_bad_rtl/tse_bank_match.sv
-#   RTL_DIR=/tmp/fourstate_bad_rtl scripts/fourstate_sim.sh tse_bank
-# which ends with "FOURSTATE FAIL tse_bank: rsp_valid unknown at cycle 4" and exit status 1.
-
-set -euo pipefail
+# Four-state Icarus run of one level after reset, in which no control output may be unknown:
+#   scripts/fourstate_sim.sh tse_bank|tse_top [rtl | NETLIST...]
+# Without arguments the level's final netlist is read (for the top, with the partition's).
+# 'rtl' reads the RTL through Yosys, from RTL_DIR if set.
+set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-
+name=fourstate
 fail() {
-  echo "fourstate_sim: FAIL: $*" >&2
+  echo "CHECK $name FAIL $*"
   exit 1
 }
+trap 'fail "stopped at line $LINENO of $0"' ERR
 
-[ $# -ge 1 ] || fail "usage: scripts/fourstate_sim.sh tse_top|tse_bank [NETLIST...]"
-level=$1
-shift
-netlists=("$@")
-
+level=${1:-}
 case $level in
   tse_top)  design_file=design.json; bench=fourstate_top_tb ;;
   tse_bank) design_file=designs/tse_bank.json; bench=fourstate_bank_tb ;;
-  *) fail "unknown level $level" ;;
+  *) fail "usage: scripts/fourstate_sim.sh tse_top|tse_bank [rtl | NETLIST...]" ;;
 esac
+name=fourstate/$level
+shift
+netlists=("$@")
+if [ ${#netlists[@]} -eq 0 ]; then
+  netlists=("build/$level/final.v")
+  [ "$level" = tse_top ] && netlists+=(build/tse_bank/final.v)
+fi
 
 for tool in yosys iverilog vvp python3; do
   command -v $tool > /dev/null || fail "$tool not found"
@@ -44,7 +37,7 @@ for file in "${models[@]}" tb/fourstate_tb.sv rtl/tse_pkg.sv "$design_file"; do
   [ -r "$file" ] || fail "cannot read $file"
 done
 
-work=${FOURSTATE_DIR:-build/fourstate/$level}
+work=${CHECK_WORK:-build/checks}/fourstate/$level
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -59,7 +52,7 @@ chains_top=$(package_value SCAN_CHAINS_TOP)
 [ -n "$lanes" ] && [ -n "$banks" ] && [ -n "$chains_bank" ] && [ -n "$chains_top" ] \
   || fail "sizes not found in rtl/tse_pkg.sv"
 
-if [ ${#netlists[@]} -eq 0 ]; then
+if [ "${netlists[*]}" = rtl ]; then
 
   # RTL through Yosys, with the SRAM and clock gate cell as black boxes
   rtl_dir=${RTL_DIR:-rtl}
@@ -73,6 +66,7 @@ for name in json.load(open(sys.argv[1]))["files"]:
   for file in "${sources[@]}"; do
     [ -r "$file" ] || fail "cannot read $file"
   done
+  source_text="RTL from $rtl_dir"
 
   # The top keeps tse_bank as a black box and gets one netlist of it, as in the hardened build.
   # A flat netlist of all eight banks takes Icarus the better part of an hour to compile.
@@ -112,8 +106,11 @@ else
   fi
   cell_dir=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
   [ -d "$cell_dir" ] || fail "cannot read $cell_dir"
+  source_text="netlists ${netlists[*]}"
 
-  python3 - "$cell_dir" "$work/cells.v" "${netlists[@]}" <<'PYTHON' || fail "cell models could not be built"
+  # Sequential cells get 20 ps from clock to output, so that a flop behind
+  # more zero-delay clock buffers can't take its neighbour's new bit on the same edge
+  python3 - "$cell_dir" "$work/cells.v" "${netlists[@]}" <<'PYTHON' > "$work/cells.log" 2>&1 ||
 import glob
 import re
 import sys
@@ -131,7 +128,10 @@ for path in sorted(glob.glob(cell_dir + "/asap7sc7p5t_*.v")) + [cell_dir + "/emp
     for match in re.finditer(r"^primitive\s+(\w+).*?^endprimitive", text, re.M | re.S):
         primitives.setdefault(match.group(1), match.group(0))
     for match in re.finditer(r"^module\s+(\w+)_ASAP7_75t_R\b.*?^endmodule", text, re.M | re.S):
-        modules.setdefault(match.group(1), match.group(0))
+        body = match.group(0)
+        if "_SEQ_" in path:
+            body = re.sub(r"^(\s*)buf \((QN?), ", r"\1buf #(0.02) (\2, ", body, flags=re.M)
+        modules.setdefault(match.group(1), body)
 
 missing = []
 parts = list(primitives.values())
@@ -146,18 +146,25 @@ if missing:
 open(output, "w").write("`timescale 1ns/1ps\n" + "\n\n".join(parts) + "\n")
 print(f"fourstate_sim: {len(used)} cell models")
 PYTHON
+    fail "cell models could not be built: $(tail -n 1 "$work/cells.log")"
+  cat "$work/cells.log"
   sim_sources=("${netlists[@]}" "$work/cells.v" "${models[@]}")
 
 fi
 
 # Compile and run
-iverilog -g2012 -o "$work/sim.vvp" -s "$bench" \
-  $( [ "$level" = tse_top ] && echo "-P$bench.SCAN_PORTS=$((chains_top + banks * chains_bank))" ) \
-  $( [ "$level" = tse_bank ] && echo "-P$bench.LANES=$lanes -P$bench.SCAN_CHAINS=$chains_bank" ) \
-  tb/fourstate_tb.sv "${sim_sources[@]}" > "$work/iverilog.log" 2>&1 \
-  || { tail -20 "$work/iverilog.log" >&2; fail "Icarus could not compile $level, see $work/iverilog.log"; }
+parameters=("-P$bench.SCAN_PORTS=$((chains_top + banks * chains_bank))")
+[ "$level" = tse_bank ] && parameters=("-P$bench.LANES=$lanes" "-P$bench.SCAN_CHAINS=$chains_bank")
+iverilog -g2012 -o "$work/sim.vvp" -s "$bench" "${parameters[@]}" \
+  tb/fourstate_tb.sv "${sim_sources[@]}" > "$work/iverilog.log" 2>&1 ||
+  fail "Icarus could not compile $level (see $work/iverilog.log: $(grep -m 1 -i error "$work/iverilog.log"))"
 
-echo "fourstate_sim: simulating $level"
-timeout 1800 vvp -n "$work/sim.vvp" > "$work/sim.log" 2>&1 || true
+echo "fourstate_sim: simulating $level from $source_text"
+timeout 3600 vvp -n "$work/sim.vvp" > "$work/sim.log" 2>&1 || fail "the simulation stopped or ran out of time (see $work/sim.log)"
 grep "^fourstate\|^FOURSTATE" "$work/sim.log" || true
-grep -q "^FOURSTATE PASS $level" "$work/sim.log" || fail "$level: no pass in $work/sim.log"
+verdict=$(grep "^FOURSTATE " "$work/sim.log" | tail -n 1 || true)
+case $verdict in
+  "FOURSTATE PASS $level: "*) echo "CHECK $name PASS ${verdict#FOURSTATE PASS $level: } ($source_text)" ;;
+  "FOURSTATE FAIL $level: "*) fail "${verdict#FOURSTATE FAIL $level: } ($source_text)" ;;
+  *) fail "no verdict in $work/sim.log" ;;
+esac

@@ -1,10 +1,7 @@
 #!/bin/bash
-# Scan shift simulation of every chain of one level: scripts/scan_shift_sim.sh LEVEL ODB_OR_NETLIST [PARTITION]
-# To see it fail, cut one chain in a copy of a written netlist and give the copy,
-#   sed 's/\.SI(_00191_)/.SI()/' build/checks/scan_shift/tse_bank/tse_bank.v > /tmp/cut.v
-#   scripts/scan_shift_sim.sh tse_bank /tmp/cut.v
-# or set the chain limit below the longest chain (SCAN_CHAIN_LIMIT=200).
-set -euo pipefail
+# Scan shift simulation of every chain of one level:
+#   scripts/scan_shift_sim.sh tse_bank|tse_top [NETLIST_OR_ODB [PARTITION_NETLIST_OR_ODB]]
+set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 name=scan_shift
@@ -12,33 +9,37 @@ fail() {
   echo "CHECK $name FAIL $*"
   exit 1
 }
+trap 'fail "stopped at line $LINENO of $0"' ERR
 
-if [ $# -lt 2 ]; then
-  fail "usage: $0 tse_bank|tse_top ODB_OR_NETLIST [PARTITION_ODB_OR_NETLIST]"
-fi
-level=$1
-input=$2
-partition=${3:-}
-name=scan_shift/$level
-limit=${SCAN_CHAIN_LIMIT:-300}
-work=${CHECK_WORK:-$root/build/checks}/scan_shift/$level
-kit_models=$FLOW_HOME/platforms/asap7/verilog/stdcell
+level=${1:-}
 case $level in
   tse_bank | tse_top) ;;
-  *) fail "unknown level $level" ;;
+  *) fail "usage: $0 tse_bank|tse_top [NETLIST_OR_ODB [PARTITION_NETLIST_OR_ODB]]" ;;
 esac
-[ -f "$input" ] || fail "no file $input"
+name=scan_shift/$level
+input=${2:-$root/build/$level/final.v}
+partition=${3:-$root/build/tse_bank/final.v}
+
+# The specification's chain limit; a run may only tighten it
+limit=${SCAN_CHAIN_LIMIT:-300}
+[[ $limit =~ ^[0-9]+$ ]] && [ "$limit" -le 300 ] || fail "SCAN_CHAIN_LIMIT '$limit' is not a whole number up to 300"
+
+work=${CHECK_WORK:-$root/build/checks}/scan_shift/$level
+kit_models=${FLOW_HOME:?}/platforms/asap7/verilog/stdcell
+for tool in openroad python3 iverilog vvp; do
+  command -v $tool > /dev/null || fail "$tool not found"
+done
 mkdir -p "$work"
-rm -f "$work"/*.v "$work"/*.txt "$work"/*.log "$work"/*.vvp
+rm -rf "$work"/*
 
 # Netlist from a database, or as given
 netlist() {
   local source=$1
   local target=$2
+  [ -f "$source" ] || fail "no file $source"
   case $source in
     *.odb)
-      echo "read_db $source
-write_verilog $target" > "$work/write_verilog.tcl"
+      printf 'read_db %s\nwrite_verilog %s\n' "$source" "$target" > "$work/write_verilog.tcl"
       openroad -no_init -no_splash -exit "$work/write_verilog.tcl" > "$work/write_verilog.log" 2>&1 ||
         fail "openroad could not write the netlist of $source (see $work/write_verilog.log)"
       ;;
@@ -49,22 +50,13 @@ write_verilog $target" > "$work/write_verilog.tcl"
 }
 
 netlist "$input" "$work/$level.v"
+echo "$level from $input"
 netlists=("$work/$level.v")
 if [ "$level" = tse_top ]; then
-  if [ -z "$partition" ]; then
-    for candidate in final.v 8_final.odb 7_route.odb 6_grt.odb 5_cts.odb 4_place.odb; do
-      if [ -f "$root/build/tse_bank/$candidate" ]; then
-        partition=$root/build/tse_bank/$candidate
-        break
-      fi
-    done
-  fi
-  [ -n "$partition" ] && [ -f "$partition" ] || fail "no partition netlist or database for the top"
-  echo "partition from $partition"
   netlist "$partition" "$work/tse_bank.v"
+  echo "partitions from $partition"
   netlists+=("$work/tse_bank.v")
 fi
-echo "$level from $input"
 
 # The kit models have RVT names only, and every threshold shares their function
 for file in "${netlists[@]}"; do
@@ -79,7 +71,7 @@ sed -E 's/^(\s*)buf \((QN?), /\1buf #(0.02) (\2, /' "$kit_models"/asap7sc7p5t_SE
 grep -q 'buf #(0.02) (QN,' "$work/models/seq.v" || fail "kit's flop model has changed: no QN buffer to delay"
 
 # Chains as the netlist connects them
-python3 - "$root" "$level" "$limit" "$work" "${netlists[@]}" <<'PYTHON' || fail "$(tail -n 1 "$work/trace.log" 2>/dev/null || echo 'netlist trace failed')"
+python3 - "$root" "$level" "$limit" "$work" "${netlists[@]}" <<'PYTHON' || fail "netlist trace: $(tail -n 1 "$work/trace.log" 2>/dev/null)"
 import re
 import sys
 
@@ -323,7 +315,7 @@ traced = {}
 
 
 def trace(name, chain):
-    # (flops, inversions, fault) of one chain from scan_in[chain] to scan_out[chain]
+    # (flops, inversions, blocks crossed, fault) of one chain from scan_in[chain] to scan_out[chain]
     if (name, chain) in traced:
         return traced[(name, chain)]
     module = modules[name]
@@ -331,6 +323,7 @@ def trace(name, chain):
     net = f"scan_in[{chain}]"
     flops = 0
     inversions = 0
+    crossed = []
     seen = set()
     fault = None
     while True:
@@ -356,21 +349,23 @@ def trace(name, chain):
         else:
             instance, index = target
             block = module.cells[instance]
-            inner_flops, inner_inversions, inner_fault = trace(block, index)
+            inner_flops, inner_inversions, _, inner_fault = trace(block, index)
             if inner_fault:
                 fault = f"inside {instance}: {inner_fault}"
                 break
+            crossed.append((instance, index))
             flops += inner_flops
             inversions += inner_inversions
             net = module.bits[instance].get(f"scan_out[{index}]")
         if net is None or net == "constant":
             fault = f"unconnected output after {flops} flops"
             break
-    traced[(name, chain)] = (flops, inversions % 2, fault)
+    traced[(name, chain)] = (flops, inversions % 2, crossed, fault)
     return traced[(name, chain)]
 
 
-# Chain count from the package
+# Chain counts from the package: each level has its own, and the top's
+# bits 28 + 28b + c carry chain c of bank b
 package = open(f"{root}/rtl/tse_pkg.sv").read()
 constants = {}
 for key in ("SCAN_CHAINS_BANK", "SCAN_CHAINS_TOP", "BANKS"):
@@ -378,8 +373,10 @@ for key in ("SCAN_CHAINS_BANK", "SCAN_CHAINS_TOP", "BANKS"):
     if not match:
         stop(f"{key} not found in the package")
     constants[key] = int(match.group(1))
-expected_chains = constants["SCAN_CHAINS_BANK"] if level == "tse_bank" else \
-    constants["SCAN_CHAINS_TOP"] + constants["BANKS"] * constants["SCAN_CHAINS_BANK"]
+own_chains = constants["SCAN_CHAINS_BANK"] if level == "tse_bank" else constants["SCAN_CHAINS_TOP"]
+if own_chains != 28:
+    stop(f"the package gives {level} {own_chains} chains of its own, the specification 28")
+expected_chains = own_chains if level == "tse_bank" else own_chains + constants["BANKS"] * constants["SCAN_CHAINS_BANK"]
 top = modules[level]
 if "scan_in" not in top.ports or "scan_out" not in top.ports:
     stop(f"{level} has no scan_in or scan_out port")
@@ -387,10 +384,30 @@ high, low = top.ports["scan_in"][1] or (0, 0)
 chains = abs(high - low) + 1
 if chains != expected_chains:
     stop(f"{level} has {chains} scan ports, the package gives {expected_chains}")
+banks = {}
+for instance, cell in top.cells.items():
+    if cell == "tse_bank":
+        match = re.fullmatch(r"u_bank(\d+)", instance)
+        if not match:
+            stop(f"partition instance {instance} is not named u_bank0 to u_bank7")
+        banks[int(match.group(1))] = instance
+if level == "tse_top" and sorted(banks) != list(range(constants["BANKS"])):
+    stop(f"the top holds partitions {sorted(banks)}, not 0 to {constants['BANKS'] - 1}")
+
+
+def expected_blocks(chain):
+    if level == "tse_bank" or chain < own_chains:
+        return []
+    bank, index = divmod(chain - own_chains, constants["SCAN_CHAINS_BANK"])
+    return [(banks[bank], index)]
+
 
 with open(f"{work}/expected.txt", "w") as output:
     for chain in range(chains):
-        flops, inversions, fault = trace(level, chain)
+        flops, inversions, crossed, fault = trace(level, chain)
+        if not fault and crossed != expected_blocks(chain):
+            route = ", ".join(f"{instance} chain {index}" for instance, index in crossed) or "no partition"
+            fault = f"passes {route}, the specification's order gives {expected_blocks(chain) or 'none'}"
         if fault:
             print(chain, "fault", fault, sep="\t", file=output)
         else:
@@ -410,11 +427,11 @@ iverilog -g2012 -o "$work/shift.vvp" \
   "$kit_models"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_*.v "$work/models/seq.v" "$kit_models/empty.v" \
   "$root/tb/models/fakeram_256x128.v" > "$work/compile.log" 2>&1 ||
   fail "Icarus could not build the bench (see $work/compile.log)"
-vvp -n "$work/shift.vvp" > "$work/shift.log" 2>&1 || fail "simulation stopped (see $work/shift.log)"
+timeout 3600 vvp -n "$work/shift.vvp" > "$work/shift.log" 2>&1 || fail "simulation stopped (see $work/shift.log)"
 grep -q '^SHIFT DONE' "$work/shift.log" || fail "simulation ended early (see $work/shift.log)"
 
 # Simulated chains against the netlist's
-python3 - "$work" "$limit" "$name" <<'PYTHON'
+python3 - "$work" "$limit" "$name" <<'PYTHON' > "$work/result.txt" 2>&1 || true
 import re
 import sys
 
@@ -428,13 +445,18 @@ for line in open(f"{work}/expected.txt"):
     else:
         expected[int(fields[0])] = fields[1:]
 simulated = {}
+unread = []
 for line in open(f"{work}/shift.log"):
-    match = re.match(r"CHAIN (\d+) (LENGTH (\d+) INVERTED (\d)|BROKEN (.*))$", line.strip())
-    if match:
-        chain = int(match.group(1))
-        simulated[chain] = (int(match.group(3)), int(match.group(4))) if match.group(3) else match.group(5)
+    if not line.startswith("CHAIN"):
+        continue
+    match = re.fullmatch(r"CHAIN (\d+) (LENGTH (\d+) INVERTED (\d)|BROKEN (.*))", line.strip())
+    if not match:
+        unread.append(line.strip())
+        continue
+    chain = int(match.group(1))
+    simulated[chain] = (int(match.group(3)), int(match.group(4))) if match.group(3) else match.group(5)
 
-faults = []
+faults = [f"unread line in the simulation log: {line}" for line in unread[:3]]
 lengths = []
 columns = []
 for chain, values in sorted(expected.items()):
@@ -444,7 +466,8 @@ for chain, values in sorted(expected.items()):
         faults.append(f"chain {chain}: no result from the simulation")
         continue
     if values[0] == "fault":
-        faults.append(f"chain {chain}: {values[1]}; simulated {result}")
+        broken = f"broken in simulation ({result})" if isinstance(result, str) else f"simulated as {result[0]} flops"
+        faults.append(f"chain {chain}: {values[1]}; {broken}")
         continue
     length, inverted = int(values[0]), int(values[1])
     if isinstance(result, str):
@@ -462,6 +485,7 @@ if flops is None:
     faults.append("no flop count from the trace")
 elif not faults and on_chains != flops:
     faults.append(f"{on_chains} flops on chains, the netlist has {flops}")
+
 # Lengths in chain order, sixteen to a line
 for first in range(0, len(columns), 16):
     print(f"chains {first:3d}+: " + " ".join(columns[first:first + 16]))
@@ -469,7 +493,13 @@ for fault in faults[:20]:
     print(fault)
 figure = f"{len(expected)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, {on_chains} of {flops} flops"
 if faults:
-    print(f"CHECK {name} FAIL {len(faults)} faults; {figure}")
+    print(f"CHECK {name} FAIL {faults[0]} ({len(faults)} faults); {figure}")
     sys.exit(1)
 print(f"CHECK {name} PASS {figure}")
 PYTHON
+cat "$work/result.txt"
+case $(grep '^CHECK ' "$work/result.txt" | tail -n 1) in
+  "CHECK $name PASS "*) exit 0 ;;
+  "CHECK $name FAIL "*) exit 1 ;;
+  *) fail "the comparison of the simulation with the trace stopped (see $work/result.txt)" ;;
+esac

@@ -1,8 +1,12 @@
 #!/bin/sh
-# Partition utilization: scripts/utilization.tcl ODB [TARGET_PCT [GROWTH_PCT [HALO_UM]]]
-# To see it fail, allow no growth (scripts/utilization.tcl build/tse_bank/4_place.odb 54 0).
-# Restart under openroad with the arguments in the environment \
-CHECK_ARGS="$*" exec openroad -no_init -no_splash -exit "$0"
+# Partition utilization: scripts/utilization.tcl [FINAL_ODB [FLOORPLAN_ODB]]
+# Runs itself under openroad. A crash or an exit without a verdict is a failure. \
+name=utilization; log=$(mktemp); \
+{ CHECK_ARGS="$*" openroad -no_init -no_splash -exit "$0" 2>&1; echo "status $?"; } | tee "$log" | grep -v '^status '; \
+status=$(sed -n 's/^status //p' "$log"); \
+if [ "$status" = 0 ] && grep -q "^CHECK $name[^ ]* PASS" "$log"; then rm -f "$log"; exit 0; fi; \
+grep -q "^CHECK $name[^ ]* FAIL" "$log" || echo "CHECK $name FAIL openroad stopped with status $status before its verdict"; \
+rm -f "$log"; exit 1
 
 set name utilization
 proc verdict {result figure} {
@@ -10,124 +14,111 @@ proc verdict {result figure} {
   exit [expr {$result ne "PASS"}]
 }
 
-# Area of a union of rectangles {x0 y0 x1 y1}, on a grid of their edges
-proc union_area {boxes} {
-  set xs {}
-  set ys {}
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    lappend xs $x0 $x1
-    lappend ys $y0 $y1
-  }
-  set xs [lsort -real -unique $xs]
-  set ys [lsort -real -unique $ys]
-  set area 0.0
-  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
-    set left [lindex $xs $i]
-    set right [lindex $xs [expr {$i + 1}]]
-    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
-      set bottom [lindex $ys $j]
-      set top [lindex $ys [expr {$j + 1}]]
-      foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x0 <= $left && $x1 >= $right && $y0 <= $bottom && $y1 >= $top} {
-          set area [expr {$area + ($right - $left) * ($top - $bottom)}]
-          break
-        }
-      }
-    }
-  }
-  return $area
-}
-
-if {[catch {
-  set arguments [expr {[info exists ::env(CHECK_ARGS)] ? $::env(CHECK_ARGS) : ""}]
-  lassign $arguments database target growth halo
-  foreach {variable default} {target 54.0 growth 25.0 halo 2.0} {
-    if {[set $variable] eq ""} {
-      set $variable $default
-    }
-    if {![string is double -strict [set $variable]]} {
-      error "$variable '[set $variable]' is not a number"
-    }
-  }
-  if {$database eq "" || ![file exists $database]} {
-    error "no database '$database' (usage: scripts/utilization.tcl ODB \[TARGET_PCT \[GROWTH_PCT \[HALO_UM\]\]\])"
-  }
-  read_db $database
-  set block [ord::get_db_block]
-  set name utilization/[$block getName]
-  if {[$block getName] ne "tse_bank"} {
-    error "the utilization target is the partition's, and this is [$block getName]"
-  }
+# Cell, tap and macro area of a block in um2, without fillers and decaps
+proc block_areas {block} {
   set unit [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
-  set core_area [expr {double([$core dx]) * [$core dy] / $unit / $unit}]
-  if {$core_area <= 0} {
-    error "$database has no core area"
-  }
-
-  # Placed cells, taps and macros; fillers and decaps only take what is left
-  set cells 0.0
-  set taps 0.0
-  set macros 0.0
+  set areas [dict create cells 0.0 taps 0.0 macros 0.0]
   set counts [dict create cells 0 taps 0 macros 0 fill 0]
-  set keepouts {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
-    set cell [$master getName]
+    set type [$master getType]
     if {[$master isBlock]} {
-      set macros [expr {$macros + $area}]
-      dict incr counts macros
-      set box [$inst getBBox]
-      set keepout [$inst getHalo]
-      if {$keepout ne "NULL"} {
-        set grow [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]]
-      } else {
-        set step [expr {round($halo * $unit)}]
-        set grow [list $step $step $step $step]
-      }
-      lassign $grow west south east north
-      lassign $core_box core_x0 core_y0 core_x1 core_y1
-      lappend keepouts [list [expr {max([$box xMin] - $west, $core_x0)}] [expr {max([$box yMin] - $south, $core_y0)}] \
-                          [expr {min([$box xMax] + $east, $core_x1)}] [expr {min([$box yMax] + $north, $core_y1)}]]
-    } elseif {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* $cell]} {
-      set taps [expr {$taps + $area}]
-      dict incr counts taps
-    } elseif {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} $cell]} {
+      set kind macros
+    } elseif {$type eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
+      set kind taps
+    } elseif {$type eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} {
       dict incr counts fill
-    } elseif {[string match CORE* [$master getType]]} {
-      set cells [expr {$cells + $area}]
-      dict incr counts cells
+      continue
+    } elseif {[string match CORE* $type]} {
+      set kind cells
     } else {
-      error "[$inst getName] is a [$master getType] cell ($cell), which this count does not know"
+      error "[$inst getName] is a $type cell ([$master getName]), which this count does not know"
+    }
+    dict set areas $kind [expr {[dict get $areas $kind] + $area}]
+    dict incr counts $kind
+  }
+  set core [$block getCoreArea]
+  dict set areas core [expr {double([$core dx]) * [$core dy] / $unit / $unit}]
+  dict set areas outline [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  return [dict merge $areas [dict create counts $counts]]
+}
+
+proc read_block {path} {
+  if {![file isfile $path]} {
+    error "no database $path"
+  }
+  set database [odb::dbDatabase_create]
+  if {[catch {odb::read_db $database $path} message]} {
+    error "cannot read $path: $message"
+  }
+  set chip [$database getChip]
+  if {$chip eq "NULL" || [$chip getBlock] eq "NULL"} {
+    error "$path holds no design"
+  }
+  set block [$chip getBlock]
+  if {[$block getName] ne "tse_bank"} {
+    error "$path holds [$block getName], and the utilization target is the partition's"
+  }
+  return $block
+}
+
+if {[catch {
+  set root [file dirname [file dirname [file normalize [info script]]]]
+  set arguments [expr {[info exists ::env(CHECK_ARGS)] ? $::env(CHECK_ARGS) : ""}]
+  lassign $arguments final floorplan
+  if {$final eq ""} {
+    set final $root/build/tse_bank/8_final.odb
+  }
+  if {$floorplan eq ""} {
+    set floorplan [file dirname $final]/2_floorplan.odb
+  }
+
+  # The specification's target, with the band in which the floorplan settles it
+  set target 54.0
+  set tolerance 0.5
+  if {[info exists ::env(UTILIZATION_TOLERANCE_PCT)]} {
+    set tolerance $::env(UTILIZATION_TOLERANCE_PCT)
+    if {![string is double -strict $tolerance] || $tolerance < 0 || $tolerance > 0.5} {
+      error "UTILIZATION_TOLERANCE_PCT '$tolerance' is not a number from 0 to 0.5"
     }
   }
-  if {![dict get $counts macros] || ![dict get $counts cells]} {
-    error "$database holds [dict get $counts cells] cells and [dict get $counts macros] macros"
+
+  set planned [block_areas [read_block $floorplan]]
+  set built [block_areas [read_block $final]]
+  set name utilization/tse_bank
+
+  if {[dict get $planned outline] ne [dict get $built outline]} {
+    error "the core of $final ([dict get $built outline]) is not that of $floorplan ([dict get $planned outline])"
+  }
+  foreach areas [list $planned $built] {
+    if {![dict get $areas counts macros] || ![dict get $areas counts cells]} {
+      error "a database holds [dict get $areas counts cells] cells and [dict get $areas counts macros] macros"
+    }
   }
 
-  set blocked [expr {[union_area $keepouts] / $unit / $unit}]
-  set free [expr {$core_area - $blocked}]
-  set overall [expr {100.0 * ($cells + $taps + $macros) / $core_area}]
-  set logic [expr {100.0 * ($cells + $taps) / $free}]
+  # Utilization of the synthesized netlist (scan flops swapped in) with taps and SRAMs
+  set core [dict get $planned core]
+  set used [expr {[dict get $planned cells] + [dict get $planned taps] + [dict get $planned macros]}]
+  set synthesized [expr {100.0 * $used / $core}]
+  set final_used [expr {[dict get $built cells] + [dict get $built taps] + [dict get $built macros]}]
+  set placed [expr {100.0 * $final_used / $core}]
 
-  # The outline was sized for the target with the cell area at RTL freeze.
-  # Placement, the tree and repairs add cells, so the cells and taps may
-  # grow by GROWTH_PCT of what the target left them beside the macros.
-  set macro_share [expr {100.0 * $macros / $core_area}]
-  set limit [expr {$macro_share + ($target - $macro_share) * (1.0 + $growth / 100.0)}]
+  puts [format "core %.1f um2, SRAMs %.1f um2 (%d)" $core [dict get $planned macros] [dict get $planned counts macros]]
+  foreach {label areas file} [list floorplan $planned $floorplan final $built $final] {
+    puts [format "%-9s cells %8.1f um2 (%6d), taps %6.1f um2 (%4d), utilization %.2f%%  %s" $label \
+            [dict get $areas cells] [dict get $areas counts cells] [dict get $areas taps] [dict get $areas counts taps] \
+            [expr {100.0 * ([dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]) / $core}] $file]
+  }
+  puts [format "cell area grew %.1f%% after the floorplan" \
+          [expr {100.0 * ([dict get $built cells] / [dict get $planned cells] - 1.0)}]]
 
-  puts [format "core %.1f um2, macros %.1f um2 (%d), cells %.1f um2 (%d), taps %.1f um2 (%d), %d fillers and decaps left out" \
-          $core_area $macros [dict get $counts macros] $cells [dict get $counts cells] $taps [dict get $counts taps] [dict get $counts fill]]
-  puts [format "cells, taps and macros over the core: %.2f%%" $overall]
-  puts [format "cells and taps over the core less macros and %.1f um halos (%.1f um2 free): %.2f%%" $halo $free $logic]
-  puts [format "limit %.2f%%: target %.1f%%, of which %.2f points are macros, with %.0f%% growth of the cells and taps" \
-          $limit $target $macro_share $growth]
-  set figure [format "%.2f%% (limit %.2f%%), logic %.2f%% of the free core" $overall $limit $logic]
-  set result [expr {$overall <= $limit ? "PASS" : "FAIL"}]
+  set figure [format "%.2f%% from the synthesized area with taps (target %.1f%% within %.1f), %.2f%% as built" \
+                $synthesized $target $tolerance $placed]
+  if {abs($synthesized - $target) > $tolerance} {
+    set figure "off the specification's $target%: $figure"
+  }
+  set result [expr {abs($synthesized - $target) <= $tolerance ? "PASS" : "FAIL"}]
 } message]} {
   verdict FAIL $message
 }

@@ -1,0 +1,111 @@
+# Top final stage: fill, final views, extracted timing, clock levels, supply
+# drop at the bumps and the picture of the routed top
+source [file join [file dirname [info script]] top_common.tcl]
+
+open_checkpoint 7_route.odb
+source $flow_dir/top_clock.tcl
+set ::clock_tree_built 1
+read_flow_sdc $sdc_file
+set block [ord::get_db_block]
+
+# Fill every gap in the rows, then tie the new cells to the rails. Plain
+# filler only: decap cells placed after routing can break spacing to wires.
+set fill_cells [list FILLER_ASAP7_75t_$primary_tag FILLERxp5_ASAP7_75t_$primary_tag]
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+step_done fill
+
+# Views. The database and the DEF are written before extraction, which
+# drops the router's patches. The netlist leaves out taps and fill.
+write_db $build_dir/8_final.odb.part
+file rename -force $build_dir/8_final.odb.part $build_dir/8_final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [concat $tap_cell $fill_cells] $build_dir/final.v
+step_done views
+
+# Extracted parasitics, read at each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/reports/8_final.spef
+foreach scene {ss ff} {
+  read_spef -corner $scene $build_dir/reports/8_final.spef
+}
+step_done extraction
+
+report_cell_counts 8_final
+report_timing_summary 8_final
+report_bank_paths 8_final ss
+report_bank_paths 8_final ff
+report_clock_levels [report_file 8_final_clock.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file 8_final_electrical.rpt]
+
+# Supply drop in the top grid, fed at the bumps. Every rail has a bump each
+# 50 um, VSS offset by half a pitch both ways, and each bump is modelled as
+# points along its M9 strap under a 16 um pad. The platform gives M8 and M9
+# no resistance, which stops the analysis, so they take the extraction
+# rules' figures here.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+set supply_volts {VDD 0.7 VSS 0.0}
+set bump_pitch 50.0
+set pad_size 16.0
+set die [$block getDieArea]
+set die_width [to_microns [$die xMax]]
+set die_height [to_microns [$die yMax]]
+
+# Centres of the M9 straps of one net
+proc strap_centres {net_name} {
+  set found {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend found [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+  }
+  return [lsort -real -unique $found]
+}
+
+# Every other strap of a net carries bumps, from the first strap that
+# leaves half a pad to the die edge. The bumps go to a report for sign-off's
+# sources, and each becomes feed points every 4 um along the strap.
+set bump_channel [open [report_file 8_final_bumps.csv] w]
+puts $bump_channel "net,x_um,y_um"
+foreach net {VDD VSS} y_start [list [expr {$bump_pitch / 2}] $bump_pitch] {
+  set source_channel [open [report_file 8_final_sources_$net.csv] w]
+  set x_last -1e9
+  foreach x [strap_centres $net] {
+    if {$x < $pad_size / 2 || $x > $die_width - $pad_size / 2 || $x - $x_last < $bump_pitch - 1.0} continue
+    set x_last $x
+    for {set y $y_start} {$y <= $die_height - $pad_size / 2} {set y [expr {$y + $bump_pitch}]} {
+      puts $bump_channel [format "%s,%.3f,%.3f" $net $x $y]
+      for {set point [expr {-$pad_size / 2}]} {$point <= $pad_size / 2} {set point [expr {$point + 4.0}]} {
+        puts $source_channel [format "%.3f, %.3f, 1.6, %.2f" $x [expr {$y + $point}] [dict get $supply_volts $net]]
+      }
+    }
+  }
+  close $source_channel
+}
+close $bump_channel
+
+# Each partition draws its own estimate at SS with default activity, its
+# five SRAMs at 3 mW each, through its M6 supply pins
+foreach inst [bank_instances] {
+  set_pdnsim_inst_power -inst [$inst getName] -power 0.038
+}
+file delete [report_file 8_final_ir.rpt]
+foreach net {VDD VSS} {
+  set_pdnsim_net_voltage -net $net -voltage [dict get $supply_volts $net]
+  tee -file [report_file 8_final_ir.rpt] -append {
+    analyze_power_grid -net $net -corner ss -vsrc [report_file 8_final_sources_$net.csv]
+  }
+}
+step_done supply_drop
+
+# Picture of the routed top, without the supply grid
+if {[gui::enabled]} {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  save_image -area [list 0 0 $die_width $die_height] -width 1600 $build_dir/tse_top_routed.png
+}
