@@ -36,10 +36,10 @@ tree, routing and GDS are open (see "Open items").
 | partition setup at SS, 5% OCV | met | +5.8 ps after the tree, -3.9 ps at global route, +129.3 ps routed (platform extraction) | run bank-3171ba6 |
 | partition hold at SS and FF | met | +6.0 / +0.3 ps after the tree, +6.2 / -9.0 ps at global route, -19.9 / -15.7 ps routed (platform extraction) | run bank-3171ba6 |
 | partition clock | insertion at most 595 ps, skew 100 ps | flops 208.8 to 240.3 ps at SS (31.5 ps), 123.2 to 143.8 ps at FF | run bank-3171ba6, `5_cts_clock.rpt` |
-| skew over both levels | 100 ps | not measured, the top has no routed tree | |
+| skew over both levels | 100 ps | not measured, the top has no routed tree; partition alone 38.4 ps (sign-off) | `runs/bank_signoff.rst` |
 | partition utilization | 54% | 54.21% floorplan, 55.09% placed, 58.13% routed before fill | run bank-3171ba6 |
 | SLVT share | at most 35% of cells | 7.7% partition at placement | run bank-3171ba6 |
-| static IR drop | 2% (0.4% partition, 1.6% top) | see the partition's sign-off run | |
+| static IR drop | 2% (0.4% partition, 1.6% top) | 0.284% partition | `runs/bank_signoff.rst` |
 | scan chains | none over 300 flops | partition 28 chains of 231 to 232 | run bank-3171ba6 |
 
 Run bank-3171ba6 is `make bank-final bank-abstract THREADS=8` on commit
@@ -97,11 +97,11 @@ the checkout. A stage is redone when the content of its inputs changes.
 
 ## Open items
 
-- Partition: hold after extraction (-19.9 ps at SS, -15.7 ps at FF on the
-  platform's extraction in `8_final_timing.rpt`) is not repaired. An ECO
-  stage on the routed database is the next step. The misses of the
-  partition's full sign-off run are rows of `signoff/pending`, each with
-  its figure.
+- Partition: the full sign-off run is OPEN with 26 checks passed and
+  `slack` open: -16.0 ps setup at SS on 8 endpoints and -7.7 ps hold at FF
+  on 19 scan hops (`runs/bank_signoff.rst`, rows in `signoff/pending`). An
+  ECO stage on the routed database is the next step; a draft was written
+  but not run and is not part of the repository.
 - Partition: 4,634 hold buffers, almost all on scan hops between clock
   branches (`runs/bank_tree_route.rst`). Restitching the chains by clock
   arrival did not cut them much.
