@@ -40,7 +40,7 @@ fit one group and find the pipeline empty.
      - bank input register to bank response register (lookup cycles 1 to 5)
      - ``tse_bank``
    * - 11
-     - top response register (lookup cycle 6)
+     - top response register, with the window slot and lane decoded (lookup cycle 6)
      - ``tse_reorder``
    * - 12
      - reorder window entry, the registered result (lookup cycle 7)

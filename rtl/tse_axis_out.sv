@@ -104,13 +104,15 @@ module tse_axis_out
     end
   end
 
+  // An entry also loads a word that bypasses it. The entry is free then and its pointer stays,
+  // and the gate's enable does not wait for m_axis_tready.
   for (genvar entry = 0; entry < QUEUE_WORDS; entry++) begin : g_entry
     logic                  entry_clk;
     logic [ENTRY_BITS-1:0] entry_q;
 
     tse_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push && write_pointer == POINTER_BITS'(entry)),
+      .enable    (word_accept && write_pointer == POINTER_BITS'(entry)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );

@@ -56,11 +56,34 @@ module tse_reorder
   logic [2:0]                  response_status [BANKS];
   logic [BANKS-1:0]            response_parity_error;
 
+  // Window slot and lane of each lookup response, decoded ahead of the register, since the
+  // entry clock gates' enables would otherwise compare every bank's tag and lane in one cycle
+  logic [WINDOW_GROUPS-1:0]    response_slot_hit [BANKS];
+  logic [LANES-1:0]            response_lane_hit [BANKS];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_valid <= '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        response_slot_hit[bank] <= '0;
+      end
     end else begin
       response_valid <= rsp_valid;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int slot = 0; slot < WINDOW_GROUPS; slot++) begin
+          response_slot_hit[bank][slot] <= rsp_valid[bank]
+                                           && !rsp_tag[bank*TAG_BITS + TAG_BITS - 1]
+                                           && rsp_tag[bank*TAG_BITS +: WINDOW_BITS] == WINDOW_BITS'(slot);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        response_lane_hit[bank][lane] <= rsp_lane[bank*LANE_BITS +: LANE_BITS] == LANE_BITS'(lane);
+      end
     end
   end
 
@@ -112,9 +135,7 @@ module tse_reorder
         entry_write[slot][lane] = 1'b0;
         entry_data[slot][lane] = '0;
         for (int bank = 0; bank < BANKS; bank++) begin
-          if (lookup_response[bank]
-              && response_tag[bank][WINDOW_BITS-1:0] == WINDOW_BITS'(slot)
-              && response_lane[bank] == LANE_BITS'(lane)) begin
+          if (response_slot_hit[bank][slot] && response_lane_hit[bank][lane]) begin
             entry_write[slot][lane] = 1'b1;
             entry_data[slot][lane] = entry_data[slot][lane] | response_postings[bank];
           end
@@ -259,6 +280,8 @@ module tse_reorder
 
       assert property (@(posedge clk) disable iff (!rst_n)
                        $onehot0(writers));
+      assert property (@(posedge clk) disable iff (!rst_n)
+                       entry_write[slot][lane] == (writers != '0));
       assert property (@(posedge clk) disable iff (!rst_n)
                        entry_write[slot][lane] |-> slot_valid[slot] && slot_lookup[slot][lane]
                                                    && !slot_done[slot][lane]);
