@@ -154,3 +154,21 @@ named by its plusargs (``top: test=records`` is the top testbench's run
      - the shift budget takes the same 30 ps minimum input delay as func,
        since the same top registers drive the ports
      - the partition's sign-off ``slack`` check in shift mode
+   * - F5
+     - after the top's clock tree each window entry's clock-gate enable
+       compared all eight banks' tags and lanes in one cycle and missed
+       setup by 358 ps at SS, since a gate is clocked about 180 ps ahead of
+       its flops
+     - serious
+     - the response register holds each bank's window slot and lane
+       decoded one-hot, so the enable is one AND-OR of registers
+     - the assertion in ``tse_reorder`` that the enable equals the full
+       compare, every top bench run, and the top's placed and tree timing
+   * - F6
+     - the output queue's clock-gate enables waited for
+       ``m_axis_tready``, whose input budget leaves 410 ps inside, and
+       missed setup by 345 ps at SS after the tree
+     - moderate
+     - an entry also loads a word that bypasses the queue, so the enable
+       no longer depends on ``m_axis_tready``
+     - the top bench's back-pressure runs and the top's tree timing

@@ -126,10 +126,12 @@ foreach net $trunk_nets {
 
 # The tree under the tap is built with the clock defined at the tap, so the
 # builder leaves the trunk alone and still balances the gated branches
-# against the free ones. Its own nets get no rule: on gated nets the router
-# dropped them under congestion and restarted, and repair can trip on them.
+# against the free ones, level by level. Its own nets get no rule: on gated
+# nets the router dropped them under congestion and restarted, and repair
+# can trip on them.
 create_clock -name clk -period 941 [get_pins clock_tap/Y]
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+set tree_buffers [list BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL]
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 set ::clock_tree_built 1
 read_flow_sdc $sdc_file
@@ -138,10 +140,10 @@ step_done clock_tree_synthesis
 
 # Lengthen the way into an instance's clock input by some buffers, set in
 # a row beside it
-proc delay_input {inst_name count} {
+proc delay_input {inst_name pin count} {
   global delay_buffer
   set inst [[ord::get_db_block] findInst $inst_name]
-  set input [$inst findITerm A]
+  set input [$inst findITerm $pin]
   lassign [inst_center $inst] x y
   for {set step 0} {$step < $count} {incr step} {
     set index 0
@@ -156,6 +158,93 @@ proc delay_input {inst_name count} {
   }
 }
 
+# Flops under a clock gate, through the tree's buffers
+proc gated_flops {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+# Clock arrival at every flop, by instance name, in one pass
+proc flop_arrivals {scene} {
+  sta::worst_slack_cmd max
+  set arrivals [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $found clk $scene]} {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      dict set arrivals [$inst getName] [expr {[dict get $found clk $scene] * 1e12}]
+    }
+  }
+  return $arrivals
+}
+
+proc mean_flop_arrival {flops arrivals} {
+  return [mean [lmap inst $flops {dict get $arrivals [$inst getName]}]]
+}
+
+# The builder clocks the gates up to 130 ps ahead of the free registers, and
+# their enable paths lose that time. Each gate's clock input is delayed until
+# its flops meet the free registers' mean at SS.
+set clock_gates {}
+set gated [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_gates $inst
+    foreach flop [gated_flops $inst] {
+      dict set gated [$flop getName] 1
+    }
+  }
+}
+set free_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [dict exists $gated [$inst getName]]} continue
+  if {[string match SDFH* [$master getName]]} {
+    lappend free_flops $inst
+  }
+}
+set gate_buffer_delay 30.0
+for {set round 0} {$round < 3} {incr round} {
+  set arrivals [flop_arrivals ss]
+  set target [mean_flop_arrival $free_flops $arrivals]
+  set added 0
+  foreach gate $clock_gates {
+    set flops [gated_flops $gate]
+    if {![llength $flops]} continue
+    set count [expr {int(floor(($target - [mean_flop_arrival $flops $arrivals]) / $gate_buffer_delay))}]
+    if {$count > 0} {
+      delay_input [$gate getName] CLK $count
+      incr added $count
+    }
+  }
+  utl::report [format "Clock gate balance: free registers at %.1f ps at SS, %d buffers of %.1f ps" \
+    $target $added $gate_buffer_delay]
+  if {!$added} break
+  detailed_placement
+  estimate_parasitics -placement
+  set probe [lindex $clock_gates 0]
+  set first [[ord::get_db_block] findInst [$probe getName]_delay_0]
+  if {$first ne "NULL"} {
+    set gate_buffer_delay [expr {max(8.0, [clock_arrival [$first getName]/Y ss] - [clock_arrival [$first getName]/A ss])}]
+  }
+}
+step_done clock_gate_balance
+
 # The top's registers are set to meet the partitions' flops at SS: a chain
 # before the tap when they come early, or before every pin buffer when they
 # come late. The buffer's delay is a first guess until a chain exists.
@@ -168,10 +257,10 @@ for {set round 0} {$round < 4} {incr round} {
     $offset $count $buffer_delay]
   if {!$count} break
   if {$offset < 0} {
-    delay_input clock_tap $count
+    delay_input clock_tap A $count
   } else {
     foreach inst [bank_instances] {
-      delay_input clock_pin_[bank_number $inst] $count
+      delay_input clock_pin_[bank_number $inst] A $count
     }
   }
   detailed_placement
@@ -187,11 +276,10 @@ report_clock_skew -setup > [report_file 5_cts_skew.rpt]
 report_clock_skew -hold >> [report_file 5_cts_skew.rpt]
 report_timing_summary 5_cts_tree
 
-# Setup, then hold at SS and FF with setup kept. The hold margin leaves room
-# for flat timing, which reads hold inside a partition a few ps worse.
-repair_timing -setup -setup_margin 0 -repair_tns 100
-step_done repair_setup
-repair_timing -hold -hold_margin 8 -setup_margin 0
+# Hold at SS and FF. Setup is repaired on the routed estimate, since the
+# estimate here puts the trunk on M5 at single width. The hold margin leaves
+# room for flat timing, which reads hold inside a partition a few ps worse.
+repair_timing -hold -hold_margin 8 -allow_setup_violations
 step_done repair_hold
 detailed_placement
 check_placement -verbose

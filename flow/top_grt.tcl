@@ -17,8 +17,10 @@ if {[gui::enabled]} {
   save_die_image $build_dir/tse_top_placed.png
 }
 
-# Rails take M2, and the upper layers keep some room for the detailed router
-set_global_routing_layer_adjustment M2 0.5
+# Every layer keeps some room for the detailed router. M2 keeps less than
+# half, which it had at first: it then carried half of the overflow, and
+# the rails are already blockages in the router's grid.
+set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3-M7 0.2
 tee -file [report_file 6_grt_congestion.rpt] "global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file [report_file 6_grt_congestion_cells.rpt]"

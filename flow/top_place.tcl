@@ -13,6 +13,23 @@ foreach inst [bank_instances] {
   set_clock_latency -$bank_latency [get_pins [$inst getName]/clk]
 }
 
+# The output slice stays by the east edge. Left to the placer it sat 175 um
+# from m_axis_tready, whose input budget leaves 410 ps to reach the slice's
+# count and data enables, and the wire alone took 180 ps.
+set block [ord::get_db_block]
+set output_slice_width 20.0
+lassign [strip_box] strip_left strip_bottom strip_right strip_top
+set region [odb::dbRegion_create $block output_slice]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [to_dbu [expr {$strip_right - $core_margin - $output_slice_width}]] \
+  [to_dbu [expr {$strip_bottom + 2.0}]] [to_dbu [expr {$strip_right - $core_margin}]] [to_dbu [expr {$strip_top - 2.0}]]
+set group [odb::dbGroup_create $region output_slice]
+foreach inst [$block getInsts] {
+  if {[string match u_axis_out.* [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+
 # Global placement
 global_placement -density $place_density -pad_left 1 -pad_right 1
 step_done global_placement

@@ -4,10 +4,11 @@
 set edge_channel 12.0
 set bank_channel 10.0
 # The strip carries every horizontal wire of the top, since only M7 crosses
-# a partition. With a 50 um strip the global route overflowed by 439,000
-# gcell edges and detoured over the partitions. At 100 um the outline is
-# 574 x 437 um (1.31:1).
-set strip_height 100.0
+# a partition. At 50 um the global route overflowed it by 439,000 gcell
+# edges and detoured over the partitions. At 100 um the reorder window's
+# wiring still took 1.1 times the capacity over a band of 40 um, so the
+# strip is 120 um and the outline 574 x 457 um (1.26:1).
+set strip_height 120.0
 set row_margin 5.0
 set core_margin 1.08
 set bank_halo 2.0
