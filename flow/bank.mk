@@ -4,7 +4,8 @@ BANK_DESIGN ?= designs/tse_bank.json
 BANK_BUILD ?= build/tse_bank
 BANK_SDC ?= constraints/tse_bank.func.sdc
 BANK_SETTINGS ?= flow/bank_settings.tcl
-BANK_ABSTRACT_SOURCE ?= $(BANK_BUILD)/8_final.odb
+BANK_ECO_DATABASE = $(BANK_BUILD)/9_eco.odb
+BANK_ABSTRACT_SOURCE ?= $(BANK_ECO_DATABASE)
 THREADS ?= 4
 # ABC's delay target: it sees no SRAM clock-to-output (240 ps with the
 # derate) and no wires, so a 941 ps target leaves the SRAM paths to repair
@@ -31,7 +32,7 @@ define bank_run
 	fi
 endef
 
-.PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-grt bank-route bank-final bank-abstract \
+.PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-grt bank-route bank-final bank-eco bank-abstract \
   check-floorplan-bank check-floorplan-selftest bank-early bank-clean bank-stamp-force
 
 bank-synth: $(BANK_BUILD)/1_synth.v
@@ -42,6 +43,7 @@ bank-cts: $(BANK_BUILD)/5_cts.odb
 bank-grt: $(BANK_BUILD)/6_grt.odb
 bank-route: $(BANK_BUILD)/7_route.odb
 bank-final: $(BANK_BUILD)/8_final.odb $(BANK_BUILD)/final.gds
+bank-eco: $(BANK_ECO_DATABASE) $(BANK_BUILD)/final.def $(BANK_BUILD)/final.v
 bank-abstract: $(BANK_BUILD)/abstract/tse_bank.lef $(BANK_BUILD)/abstract/tse_bank_ss.lib \
   $(BANK_BUILD)/abstract/tse_bank_tt.lib $(BANK_BUILD)/abstract/tse_bank_ff.lib
 
@@ -76,7 +78,19 @@ $(BANK_STAMPS)/route: $(BANK_BUILD)/6_grt.odb bank-stamp-force
 $(BANK_STAMPS)/final: $(BANK_BUILD)/7_route.odb bank-stamp-force
 	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/bank_final.tcl $(BANK_COMMON) $(BANK_SDC) $(BANK_BUILD)/7_route.odb
 
-$(BANK_STAMPS)/gds: $(BANK_BUILD)/8_final.odb bank-stamp-force
+# The ECO is timed on sign-off's parasitics of the database that it edits
+$(BANK_STAMPS)/spef_8_final: $(BANK_BUILD)/8_final.odb bank-stamp-force
+	@scripts/stamp.sh $@ $(BANK_BUILD)/8_final.odb
+
+$(BANK_STAMPS)/eco: $(BANK_BUILD)/8_final.odb $(BANK_BUILD)/spef_8_final/parasitics/SS.spef bank-stamp-force
+	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/bank_eco.tcl $(BANK_COMMON) $(BANK_SDC) $(BANK_BUILD)/8_final.odb
+
+# The finish stage writes final.def and final.v too, so a new finish also
+# brings the ECO's views back
+$(BANK_STAMPS)/views: $(BANK_ECO_DATABASE) $(BANK_STAMPS)/final bank-stamp-force
+	@scripts/stamp.sh $@ $(BANK_ECO_DATABASE) $(BANK_STAMPS)/final
+
+$(BANK_STAMPS)/gds: $(BANK_BUILD)/final.def bank-stamp-force
 	@scripts/stamp.sh $@ scripts/stream_gds.py $(BANK_BUILD)/final.def
 
 $(BANK_STAMPS)/abstract: $(BANK_ABSTRACT_SOURCE) bank-stamp-force
@@ -110,6 +124,20 @@ $(BANK_BUILD)/7_route.odb: $(BANK_STAMPS)/route
 
 $(BANK_BUILD)/8_final.odb: $(BANK_STAMPS)/final
 	$(call bank_run,8_final,$(BANK_ENV) $(OPENROAD) -no_init -no_splash -exit flow/bank_final.tcl)
+
+# ECO: sign-off's extraction of the finished database, then the repair
+$(BANK_BUILD)/spef_8_final/parasitics/SS.spef: $(BANK_STAMPS)/spef_8_final
+	$(call bank_run,spef_8_final,signoff run signoff/tse_bank.toml --only parasitics -D bank_build=$(BANK_BUILD) \
+	  -D bank_stage=8_final --out $(BANK_BUILD)/spef_8_final)
+	@test -s $(BANK_BUILD)/spef_8_final/parasitics/TT.spef && test -s $(BANK_BUILD)/spef_8_final/parasitics/FF.spef
+
+$(BANK_ECO_DATABASE): $(BANK_STAMPS)/eco
+	$(call bank_run,9_eco,$(BANK_ENV) ECO_STAGE=9_eco ECO_SOURCE=$(BANK_BUILD)/8_final.odb \
+	  ECO_SPEF_DIR=$(BANK_BUILD)/spef_8_final/parasitics $(OPENROAD) -no_init -no_splash -exit flow/bank_eco.tcl)
+
+$(BANK_BUILD)/final.def $(BANK_BUILD)/final.v &: $(BANK_STAMPS)/views
+	cp $(BANK_ECO_DATABASE:.odb=.def) $(BANK_BUILD)/final.def
+	cp $(BANK_ECO_DATABASE:.odb=.v) $(BANK_BUILD)/final.v
 
 # The SRAM has no layout in the kit and stays a black box in the GDS
 BANK_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -161,4 +189,4 @@ bank-early: $(BANK_BUILD)/4_place.odb
 
 bank-clean:
 	rm -rf $(BANK_BUILD)/stamps $(BANK_BUILD)/*.odb $(BANK_BUILD)/1_synth.* $(BANK_BUILD)/abstract \
-	  $(BANK_BUILD)/final.*
+	  $(BANK_BUILD)/final.* $(BANK_BUILD)/9_eco.* $(BANK_BUILD)/spef_*

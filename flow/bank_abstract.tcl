@@ -52,9 +52,13 @@ close $channel
 set tree_cells [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clkbuf*]]
 set ::clock_tree_built [expr {$tree_cells > 0}]
 read_flow_sdc $abstract_sdc
-# Routed wires are extracted, placed ones estimated
+# Routed wires are extracted, placed ones estimated. The extraction goes
+# through a SPEF file, since extract_parasitics alone left every net
+# unannotated in the timer and the views without their wires.
 if {[grt::have_detailed_route [ord::get_db_block]]} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/tse_bank_$view.spef
+  read_spef $out_dir/tse_bank_$view.spef
 } else {
   set_wire_parasitics
   estimate_parasitics -placement

@@ -2,10 +2,16 @@
 include = "signoff/tse_bank.limits.toml"
 design = "designs/tse_bank.json"
 
+# The ECO stage gives the signed-off database. Its parasitics come from a
+# run on the routed database before it: -D bank_stage=8_final
+[vars]
+bank_build = "build/tse_bank"
+bank_stage = "9_eco"
+
 [files]
-synth = "build/tse_bank/1_synth.v"
-odb = "build/tse_bank/8_final.odb"
-gds = "build/tse_bank/final.gds"
+synth = "$bank_build/1_synth.v"
+odb = "$bank_build/$bank_stage.odb"
+gds = "$bank_build/final.gds"
 
 [[mode]]
 name = "func"
