@@ -85,165 +85,108 @@ proc report_eco_timing {name} {
 report_eco_timing ${stage}_before
 step_done read
 
-# Placement and pins of every cell and signal net before the repair
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                    [$inst getLocation] [$inst getOrient]]
-  }
-  return [lsort $pins]
-}
-
-remove_fillers
+# Threshold swaps only. A swap keeps a cell's layout and pins, so every
+# route stays. Repair with new hold buffers was tried first: routing 346
+# touched nets took the router 25 minutes a pass over the whole partition,
+# with 584 violations after the first, where new cells sat under old wires.
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  dict set pins_before [$net getName] [net_pins $net]
+
+proc swap_threshold {inst tag} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> base old]} {
+    return 0
+  }
+  if {$old eq $tag || [string match ICG* $master] || [string match TAP* $master]} {
+    return 0
+  }
+  set new [[ord::get_db] findMaster $base$tag]
+  if {$new eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $new
+  return 1
 }
 
-# Repair on the old routes, then the new and resized cells are legalized
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+proc failing_paths {kind scene margin} {
+  return [sta::find_timing_paths -path_delay $kind -scenes $scene -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]]
 }
-set growth_limit [expr {$target_utilization + $utilization_growth_limit}]
+
+# The clock buffer that drives a flop
+proc clock_driver {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "no clock driver for [$inst getName]"
+}
+
+# Setup: every cell on a path short of the margin at SS goes to SLVT.
+# Hold: the flop that launches a path short of the margin at any corner
+# goes from LVT to RVT, which lengthens its clock-to-output by about 7 ps
+# at FF. Where that is not enough, its leaf clock buffer goes to RVT too,
+# which delays the few flops on that leaf by some picoseconds; the
+# partition's mean insertion, to which the top is balanced, barely moves.
 set setup_margin_ps 5
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $growth_limit
-step_done repair_setup
-repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $growth_limit
-step_done repair_hold
-
-# repair_timing can leave a few hold endpoints (RSZ-0064). Each gets a
-# delay cell in front of it, about 20 ps at FF.
-set delay_cell HB2xp67_ASAP7_75t_R
-set patched 0
-foreach scene [string tolower $corners] {
-  foreach path [sta::find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
-                  -endpoint_path_count 1 -slack_max 0] {
-    set pin [$path pin]
-    if {[$pin is_top_level_port]} continue
-    set net [get_full_name [get_nets -of_objects $pin]]
-    insert_buffer -buffer_cell $delay_cell -net $net -load_pins [list $pin] \
-      -buffer_name eco_hold_$patched -net_name eco_hold_net_$patched
-    incr patched
+set swapped_setup 0
+set swapped_hold 0
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  foreach path [failing_paths max ss $setup_margin_ps] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} continue
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[swap_threshold $inst SL]} {
+        incr changed
+        incr swapped_setup
+      }
+    }
   }
-}
-utl::report "Delay cells added after hold repair: $patched"
-
-# Only new and resized cells move
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
-    lappend held [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
+  foreach scene [string tolower $corners] {
+    foreach path [failing_paths min $scene $hold_margin_ps] {
+      set pin [get_property $path startpoint]
+      if {[$pin is_top_level_port]} continue
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match SDFH* $master]} continue
+      if {[string match *_L $master]} {
+        set swapped [swap_threshold $inst R]
+      } else {
+        set swapped [swap_threshold [clock_driver $inst] R]
+      }
+      incr changed $swapped
+      incr swapped_hold $swapped
+    }
   }
+  utl::report "Threshold swaps, round $round: $changed"
+  if {!$changed} break
 }
-detailed_placement
-foreach entry $held {
-  lassign $entry inst status
-  $inst setPlacementStatus $status
-}
-check_placement -verbose
-step_done legalize
+step_done swap
 
 set channel [open [report_file ${stage}_cells.rpt] w]
-set added [dict create]
+set swaps [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $cells_before $name]} {
-    dict incr added "added $master"
-  } elseif {[dict get $cells_before $name] ne $master} {
-    dict incr added "resized to $master"
+  set before [dict get $cells_before [$inst getName]]
+  set after [[$inst getMaster] getName]
+  if {$before ne $after} {
+    dict incr swaps "$before -> $after"
   }
 }
-set removed 0
-dict for {name master} $cells_before {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
+dict for {change count} $swaps {
+  puts $channel [format "%-64s %5d" $change $count]
 }
-dict for {change count} $added {
-  puts $channel [format "%-44s %5d" $change $count]
-}
-puts $channel [format "%-44s %5d" removed $removed]
+puts $channel [format "%-64s %5d" "swapped for setup" $swapped_setup]
+puts $channel [format "%-64s %5d" "swapped for hold" $swapped_hold]
 close $channel
 puts [exec cat [report_file ${stage}_cells.rpt]]
+report_eco_timing ${stage}_swapped
 
-# Old wires go wherever a pin was added, removed or moved
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
-utl::report "Nets to route again: $rerouted"
-global_route -end_incremental -congestion_report_file [report_file ${stage}_congestion.rpt]
-step_done global_route
-
-# The router can stop on a pin without an access point (DRT-1231), also on
-# nets that the repair did not touch. Such a net loses its wires and the
-# route runs again. The nets that stopped an earlier run of this stage go
-# without their wires from the start, since each stop costs a full route.
-set stopped_nets [list {input_request\[21\]}]
-foreach name $stopped_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "no net $name in the database"
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set route_log [report_file ${stage}_route.log]
-set attempts 0
-while {[catch {tee -file $route_log "detailed_route -output_drc [report_file ${stage}_drc.rpt] -verbose 1"} message]} {
-  set channel [open $route_log]
-  set text [read $channel]
-  close $channel
-  incr attempts
-  if {$attempts > 2 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin_name]} {
-    error $message
-  }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  set net [[$inst findITerm $pin_name] getNet]
-  utl::warn FLW 1 "Net [$net getName] routed again after DRT-1231 at $inst_name/$pin_name"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-step_done detailed_route
-
-# Fill as in the finish stage, then tie every new cell to the rails
-set fill_cells {}
-foreach tag $vt_tags {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${name}_ASAP7_75t_$tag
-  }
-}
-filler_placement $fill_cells
-check_placement -verbose
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-step_done fill
-
-# Extraction drops the router's patches, so the views are written first
+# Views of the swapped database
 write_db $build_dir/$stage.odb.part
 file rename -force $build_dir/$stage.odb.part $build_dir/$stage.odb
 write_def $build_dir/$stage.def
