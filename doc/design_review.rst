@@ -49,8 +49,11 @@ named by its plusargs (``top: test=records`` is the top testbench's run
      - with the tokenizer west of the request registers about 1,380 wires
        cross the strip west of centre
      - serious
-     - front-end units placed together just west of centre, strip 50 um
-     - the top's global-route congestion map
+     - front-end units placed together just west of centre, strip 50 um;
+       the strip is now 120 um and the units are placed by their wires
+     - the top's global-route congestion map: still open, the overflow
+       now lies around the reorder window in the centre of the strip
+       (run record of the top's global route)
    * - R6
      - the south-west clock pin is about 700 um from the far partition,
        which leaves no margin under 595 ps with RVT buffers

@@ -35,6 +35,24 @@ hold is at FF.
      - 0
      - 0 router violations
      - 58.13% utilization before fill, 21,760 placed cells, 4,634 hold buffers
+   * - ``bank-eco-17d7d10`` (``make bank-final bank-eco bank-abstract THREADS=8``, commit 17d7d10; see ``bank_eco.rst``)
+     - ``tse_bank``
+     - ECO by threshold swaps on the routed database, GDS and abstract
+     - 0.0 (met) at SS on the stage's extraction read back; -16.0 before on sign-off's
+     - 0
+     - +0.5 (FF), -0.1 (SS, 1 endpoint) on the stage's extraction; -7.7 (FF) before
+     -
+     - routes unchanged
+     - 40 threshold swaps, no cell added
+   * - ``bank-eco-buffers`` (first version of the ECO stage; see ``bank_eco.rst``)
+     - ``tse_bank``
+     - repair with 169 hold buffers; detailed route not finished
+     - +7.6 estimated after repair
+     - 0
+     - +6.0 estimated after repair
+     -
+     - 584 router violations after the first pass
+     - 4 cells resized, 169 hold buffers
    * - ``top-trial`` (see ``top_trial_place_cts_grt.rst``)
      - ``tse_top``
      - placement, trial clock tree; global route stopped
@@ -44,6 +62,33 @@ hold is at FF.
      - not finished
      -
      - 81.8% of the strip, 54,868 cells
+   * - ``top-b811aca`` (``make top-cts THREADS=4`` on the views of ``bank-3171ba6``, commit b811aca; see ``top_place_tree.rst``)
+     - ``tse_top``
+     - placement, clock tree with hold repair
+     - -42.0 placed; -159.2 after the tree, before setup repair
+     - -1,636 placed; -33,862 after the tree
+     - +7.8 (FF), +16.0 (SS) after the tree
+     -
+     -
+     - 69.71% of the core with the partitions, 68,980 cells, 9,715 hold buffers
+   * - ``top-b811aca-grt`` (``flow/top_grt.tcl`` at 8 threads, outside make; see ``top_global_route.rst``)
+     - ``tse_top``
+     - global route stopped in its 11th congestion iteration after 50 minutes
+     -
+     -
+     -
+     - 34,763 after two iterations (diagnostic copy)
+     -
+     -
+   * - ``top-routability`` (placement with ``-routability_driven``, diagnostic; see ``top_global_route.rst``)
+     - ``tse_top``
+     - placement, global route (two iterations)
+     - -106.0
+     - -51,087
+     - not judged
+     - 9,047
+     -
+     - 59,311 cells, 12,448 repeaters
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The

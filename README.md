@@ -13,16 +13,15 @@ the two rows of banks.
 
 The routed partition of run bank-3171ba6, without the supply grid and fill.
 
-![Top floorplan](doc/images/tse_top_floorplan.png)
-
-The top's floorplan from its trial run: eight partition placements (north row R0, south row MX, ports facing the strip) and the unit regions of the strip. The picture predates the renaming of the placements to `u_bank0` to `u_bank7`.
-
-**Status: not signed off.** The partition `tse_bank` has been taken
-through every stage to GDS and its abstract, and routed with no
-violation; its sign-off run and the misses it found are listed in
-`signoff/pending`. The top has been placed only on a trial abstract of an
-earlier placed partition; its placement on the final abstract, its clock
-tree, routing and GDS are open (see "Open items").
+**Status: the partition is signed off, the top is not.** The partition
+`tse_bank` has been taken through every stage to GDS, an ECO on its
+routed database and its abstract, and its full sign-off run gives
+`SIGNOFF PASS` (run bank-eco-17d7d10, `runs/bank_eco.rst`), with less than
+a picosecond to spare in setup at SS and hold at FF. The top has been placed on the partition's abstract
+of run bank-3171ba6 and has its clock tree, but its global route does not converge: the
+reorder window's wiring overflows the centre of the strip
+(`runs/top_global_route.rst`). The top's detailed route, GDS, sign-off
+run and flat timing are open.
 
 ## Targets and results
 
@@ -32,27 +31,33 @@ tree, routing and GDS are open (see "Open items").
 | lookup latency | at most 7 cycles, equal for every bank | 7 to 7 cycles | top bench `+test=latency`, RTL |
 | 6,000 distinct needles stored | all | all 6,000 stored and found | top bench `+test=capacity`, RTL |
 | partition cells | about 19,000 | 20,208 synthesized, 21,760 placed, 4,634 hold buffers after the tree and global route | `runs/bank_tree_route.rst`, run bank-3171ba6 |
-| top cells | about 17,000 (limit 51,000 synthesized) | 46,855 synthesized, 55,687 placed on a trial abstract (10,342 repeaters) | `runs/top_trial_place_cts_grt.rst` |
-| partition setup at SS, 5% OCV | met | +5.8 ps after the tree, -3.9 ps at global route, +129.3 ps routed (platform extraction) | run bank-3171ba6 |
-| partition hold at SS and FF | met | +6.0 / +0.3 ps after the tree, +6.2 / -9.0 ps at global route, -19.9 / -15.7 ps routed (platform extraction) | run bank-3171ba6 |
-| partition clock | insertion at most 595 ps, skew 100 ps | flops 208.8 to 240.3 ps at SS (31.5 ps), 123.2 to 143.8 ps at FF | run bank-3171ba6, `5_cts_clock.rpt` |
-| skew over both levels | 100 ps | not measured, the top has no routed tree; partition alone 38.4 ps (sign-off) | `runs/bank_signoff.rst` |
-| partition utilization | 54% | 54.21% floorplan, 55.09% placed, 58.13% routed before fill | run bank-3171ba6 |
-| SLVT share | at most 35% of cells | 7.7% partition at placement | run bank-3171ba6 |
+| top cells | about 17,000 (limit 51,000 synthesized) | 46,049 synthesized, 57,675 placed (10,820 repeaters), 68,980 after the tree (9,715 hold buffers) | `runs/top_place_tree.rst`, run top-b811aca |
+| partition setup at SS, 5% OCV | met | +0.006 ps in sign-off after the ECO (-16.0 ps before) | run bank-eco-17d7d10, `runs/bank_eco.rst` |
+| partition hold at SS, TT and FF | met | +6.2 / +8.2 / +0.5 ps in sign-off after the ECO (-7.7 ps at FF before) | run bank-eco-17d7d10 |
+| top setup at SS | met | -42.0 ps placed, -159.2 ps after the tree before setup repair | run top-b811aca |
+| clock insertion, both levels | at most 595 ps | 590.8 ps at SS, 415.1 ps at FF (estimated wires, after the tree) | run top-b811aca, `5_cts_clock.rpt` |
+| skew over both levels | 100 ps | 74.2 ps at SS, 63.1 ps at FF (estimated wires); partition alone 38.4 ps in sign-off | run top-b811aca; `runs/bank_signoff.rst` |
+| partition utilization | 54% | 54.21% from the synthesized area with taps, 58.13% routed before fill | own check on run bank-eco-17d7d10 |
+| SLVT share | at most 35% of cells | 7.8% partition (routed), 12.2% top (after the tree) | own check on runs bank-eco-17d7d10 and top-b811aca |
 | static IR drop | 2% (0.4% partition, 1.6% top) | 0.284% partition | `runs/bank_signoff.rst` |
-| scan chains | none over 300 flops | partition 28 chains of 231 to 232 | run bank-3171ba6 |
+| scan chains | none over 300 flops | partition 28 chains of 231 to 232, shifted through in the own simulation; top 28 chains of 265 to 266 | own check on run bank-eco-17d7d10; top placement |
+| top global route | no overflow | 34,763 gcell edges after two congestion iterations | `runs/top_global_route.rst` |
 
 Run bank-3171ba6 is `make bank-final bank-abstract THREADS=8` on commit
-3171ba6. The throughput and latency figures come from the RTL testbench.
+3171ba6, and run bank-eco-17d7d10 is `make bank-final bank-eco
+bank-abstract THREADS=8` on commit 17d7d10, which starts from it. Run
+top-b811aca is `make top-cts THREADS=4` on commit b811aca with the
+partition views of run bank-3171ba6. The throughput and latency figures come from the RTL testbench.
 
 ## Outlines
 
 The partition's outline is set by its floorplan script from the
 synthesized area with taps at 54% utilization, on a fixed width of
-130.032 um: 130.032 x 163.620 um (21,276 um2) for the RTL of commit
-abd72d5. The top's outline follows from eight such partitions, the 50 um
-strip and the channels, and is not yet fixed. RTL freeze is not declared,
-since the top has not been through its clock tree and routing.
+130.032 um: 130.032 x 163.620 um (21,276 um2). The top's outline follows
+from eight partitions, 12 um edge channels, 10 um channels between
+partitions and a 120 um strip: 574.128 x 457.240 um (262,514 um2, 1.26:1).
+RTL freeze is not declared, since the top's global route does not
+converge and its fix is likely to change the reorder window.
 
 ## Using the repository
 
@@ -65,8 +70,9 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | --- | --- |
 | `make test` | the checks that CI runs on every landing (below) |
 | `make bank-place` | the partition's flow through placement |
-| `make bank-final` | the partition to GDS: tree, global and detailed route, fill, `build/tse_bank/final.gds` |
-| `make bank-abstract` | the partition's LEF and Liberty views for the top, from its final database |
+| `make bank-final` | the partition to GDS: tree, global and detailed route, fill, ECO, `build/tse_bank/final.gds` |
+| `make bank-eco` | the partition's timing ECO on its routed database, on sign-off's parasitics (runs `signoff run --only parasitics` first) |
+| `make bank-abstract` | the partition's LEF and Liberty views for the top, from its ECO database |
 | `make top-place`, `make top-cts`, `make top-grt` | the top's flow with the partition's abstract |
 | `make model` | both Rumur protocol models (about four minutes, outside CI) |
 | `make model-throughput` | the model's beats a cycle at 3, 4 and 5 lanes |
@@ -97,28 +103,29 @@ the checkout. A stage is redone when the content of its inputs changes.
 
 ## Open items
 
-- Partition: the full sign-off run is OPEN with 26 checks passed and
-  `slack` open: -16.0 ps setup at SS on 8 endpoints and -7.7 ps hold at FF
-  on 19 scan hops (`runs/bank_signoff.rst`, rows in `signoff/pending`). An
-  ECO stage on the routed database is the next step; a draft was written
-  but not run and is not part of the repository.
+- Top: the global route does not converge. After two congestion
+  iterations 34,763 gcell edges overflow, all in the centre of the strip
+  around the reorder window, whose 64 entries each take every bank's
+  response (`runs/top_global_route.rst`). Lower density, a wider strip
+  and routability-driven placement reduced it but did not remove it. The
+  fix needs an RTL change to the window. The top's detailed route, GDS,
+  sign-off run, flat timing, the routed clock figures, its IR drop and
+  its scan shift simulation are open; `flow/top_route.tcl` and
+  `flow/top_final.tcl` have not been run.
+- Top: setup after the tree is -159 ps at SS before setup repair, with
+  clock-gate enables behind the window's head pointer the worst. Setup
+  repair runs at global route, which has not finished.
+- Top: 46,049 cells at synthesis against the plan's 17,000 (the limit
+  allows 51,000). The reorder window alone is about 23,000.
+- Top: its last run used the partition views of run bank-3171ba6, from
+  before the ECO and before the views carried the partition's wires. A new
+  top run must start from the current views.
 - Partition: 4,634 hold buffers, almost all on scan hops between clock
-  branches (`runs/bank_tree_route.rst`). Restitching the chains by clock
-  arrival did not cut them much.
-- Top: not yet placed on the final partition abstract (130.032 x 163.620
-  um); the last placement used a trial abstract of an earlier, shorter
-  partition and gave -104.1 ps at SS with 55,687 cells and 10,342
-  repeaters. Its clock tree, global route with the congestion map (R5),
-  detailed route, GDS, abstract-based sign-off and flat timing are open.
-  The scripts `flow/top_route.tcl` and `flow/top_final.tcl` exist but
-  have not been run.
-- The top is 46,855 cells at synthesis against the plan's 17,000 (the
-  limit allows 51,000). The reorder window alone is 23,000, because every
-  window entry can be written from every bank.
-- Flat timing, insertion delay and skew over both levels, the top's IR
-  drop, SLVT share and scan shift simulation need the routed top and are
-  open. The own scripts for them are in `scripts/` and have been run only
-  on placed data.
+  branches (`runs/bank_tree_route.rst`).
+- The flow's own timing after the finish stage read +129.3 ps where
+  sign-off read -16.0 ps, because `extract_parasitics` left the timer
+  without wires. The ECO stage and the abstract now write and read a SPEF;
+  the finish stage's own report still has the fault.
 - RTL freeze is not declared.
 - The own SRAM model takes `+sram_flip`, a fault hook used by the
   partition bench to show parity errors; it does nothing without it.
