@@ -60,6 +60,14 @@ The worst endpoints after placement are the partitions' ``scan_in`` pins
 in func (-42 ps), which the flow times because it leaves ``scan_en`` free.
 Utilization of the core, partitions included, is 69.28%.
 
+.. image:: ../doc/images/tse_top_placed.png
+
+The placed top as the global route stage draws it, supply grid hidden:
+the eight partitions and the output slice's fence (the grey box at the
+east edge of the strip). The GUI does not draw the standard cells at this
+scale; where they lie shows in the congestion maps of the global route's
+record.
+
 Clock tree
 ----------
 
