@@ -31,10 +31,16 @@ write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 step_done write
 
-# Timing on wires extracted with the platform's rules
+# Timing on wires extracted with the platform's rules. The extraction goes
+# through a SPEF file, since extract_parasitics alone left every net
+# unannotated in the timer.
 set ::clock_tree_built 1
 read_flow_sdc $::env(BANK_SDC)
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef [report_file 8_final.spef]
+foreach scene {ss ff} {
+  read_spef -corner $scene [report_file 8_final.spef]
+}
 report_timing_summary 8_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file 8_final_electrical.rpt]
 report_cells_by_module 8_final

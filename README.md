@@ -124,8 +124,11 @@ the checkout. A stage is redone when the content of its inputs changes.
   branches (`runs/bank_tree_route.rst`).
 - The flow's own timing after the finish stage read +129.3 ps where
   sign-off read -16.0 ps, because `extract_parasitics` left the timer
-  without wires. The ECO stage and the abstract now write and read a SPEF;
-  the finish stage's own report still has the fault.
+  without wires. The finish and ECO stages and the abstract now write and
+  read a SPEF; the finish stage's script, run alone on the routed database
+  of run bank-3171ba6, then reads -16.0 ps at SS and -7.7 ps hold at FF,
+  as sign-off did. The partition views that the top's last run used were
+  written before this fix.
 - RTL freeze is not declared.
 - The own SRAM model takes `+sram_flip`, a fault hook used by the
   partition bench to show parity errors; it does nothing without it.
