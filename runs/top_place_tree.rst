@@ -60,6 +60,64 @@ The worst endpoints after placement are the partitions' ``scan_in`` pins
 in func (-42 ps), which the flow times because it leaves ``scan_en`` free.
 Utilization of the core, partitions included, is 69.28%.
 
+The worst slack at SS of the paths into and out of each partition
+(``4_place_bank_paths_ss.rpt`` and, after the tree, ``5_cts_bank_paths_ss.rpt``).
+The request paths run from the lane request registers to the partition's
+input pins, the response paths from its output pins to the window's
+response registers. The far east partitions (3 and 7) have the least.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - request, placed (ps)
+     - response, placed (ps)
+     - request, tree (ps)
+     - response, tree (ps)
+   * - ``u_bank0``
+     - +280.8
+     - +610.2
+     - +316.8
+     - +415.5
+   * - ``u_bank1``
+     - +335.3
+     - +718.0
+     - +377.9
+     - +441.5
+   * - ``u_bank2``
+     - +186.0
+     - +659.6
+     - +238.1
+     - +384.7
+   * - ``u_bank3``
+     - +86.5
+     - +540.8
+     - +136.6
+     - +354.9
+   * - ``u_bank4``
+     - +381.6
+     - +539.1
+     - +406.4
+     - +343.8
+   * - ``u_bank5``
+     - +332.2
+     - +662.0
+     - +374.8
+     - +410.3
+   * - ``u_bank6``
+     - +178.9
+     - +628.3
+     - +224.3
+     - +439.6
+   * - ``u_bank7``
+     - +78.5
+     - +555.9
+     - +123.2
+     - +353.0
+
+The key-to-meta SRAM path lies inside the partition and is timed in its
+own runs (``bank_key_address_path.rst``, ``bank_eco.rst``).
+
 .. image:: ../doc/images/tse_top_placed.png
 
 The placed top as the global route stage draws it, supply grid hidden:
