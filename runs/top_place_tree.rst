@@ -65,6 +65,9 @@ The worst slack at SS of the paths into and out of each partition
 The request paths run from the lane request registers to the partition's
 input pins, the response paths from its output pins to the window's
 response registers. The far east partitions (3 and 7) have the least.
+The partition views of this run were written before the abstract stage
+read its extraction back, so the partitions' own wires inside these arcs
+are missing and the figures are somewhat optimistic.
 
 .. list-table::
    :header-rows: 1
