@@ -80,6 +80,15 @@ hold is at FF.
      - 34,763 after two iterations (diagnostic copy)
      -
      -
+   * - ``top-8d798a6`` (``make top-cts THREADS=4`` in a build folder of its own, views of ``bank-eco-17d7d10``, commit 8d798a6; see ``top_place_tree.rst``)
+     - ``tse_top``
+     - placement (tree not finished when recorded)
+     - -48.2
+     - -3,288
+     - not judged
+     -
+     -
+     - 57,881 cells, 11,029 repeaters
    * - ``top-routability`` (placement with ``-routability_driven``, diagnostic; see ``top_global_route.rst``)
      - ``tse_top``
      - placement, global route (two iterations)

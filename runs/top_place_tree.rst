@@ -173,3 +173,45 @@ response registers in the window take the data with no logic between, and
 at the log-stream inputs, whose minimum input delay is zero. After it,
 hold is +16.0 ps at SS and +7.8 ps at FF, and the top has 68,980 cells
 (11,200 um2, 69.71% of the core with the partitions).
+
+Placement on the partition's final views
+----------------------------------------
+
+The top was placed once more on the views of run bank-eco-17d7d10, which
+carry the partition's wires (``make top-cts THREADS=4`` into a build
+folder of its own, commit 8d798a6; the tree had not finished when this
+record was written). At SS the placement reads -48.2 ps (TNS -3,288 ps),
+again at the partitions' ``scan_in[11]`` pins, with 57,881 cells and
+11,029 repeaters. The request paths lose 70 to 90 ps against the views
+without wires, and the far east partitions are nearly at zero:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - request (ps)
+     - response (ps)
+   * - ``u_bank0``
+     - +189.5
+     - +507.6
+   * - ``u_bank1``
+     - +264.4
+     - +615.7
+   * - ``u_bank2``
+     - +114.9
+     - +556.9
+   * - ``u_bank3``
+     - +13.6
+     - +439.0
+   * - ``u_bank4``
+     - +290.9
+     - +437.0
+   * - ``u_bank5``
+     - +274.9
+     - +558.9
+   * - ``u_bank6``
+     - +129.9
+     - +525.5
+   * - ``u_bank7``
+     - +33.5
+     - +449.6

@@ -34,7 +34,7 @@ run and flat timing are open.
 | top cells | about 17,000 (limit 51,000 synthesized) | 46,049 synthesized, 57,675 placed (10,820 repeaters), 68,980 after the tree (9,715 hold buffers) | `runs/top_place_tree.rst`, run top-b811aca |
 | partition setup at SS, 5% OCV | met | +0.006 ps in sign-off after the ECO (-16.0 ps before) | run bank-eco-17d7d10, `runs/bank_eco.rst` |
 | partition hold at SS, TT and FF | met | +6.2 / +8.2 / +0.5 ps in sign-off after the ECO (-7.7 ps at FF before) | run bank-eco-17d7d10 |
-| top setup at SS | met | -42.0 ps placed, -159.2 ps after the tree before setup repair | run top-b811aca |
+| top setup at SS | met | -42.0 ps placed, -159.2 ps after the tree before setup repair; -48.2 ps placed on the current partition views | runs top-b811aca, top-8d798a6 |
 | clock insertion, both levels | at most 595 ps | 590.8 ps at SS, 415.1 ps at FF (estimated wires, after the tree) | run top-b811aca, `5_cts_clock.rpt` |
 | skew over both levels | 100 ps | 74.2 ps at SS, 63.1 ps at FF (estimated wires); partition alone 38.4 ps in sign-off | run top-b811aca; `runs/bank_signoff.rst` |
 | partition utilization | 54% | 54.21% from the synthesized area with taps, 58.13% routed before fill | own check on run bank-eco-17d7d10 |
@@ -117,9 +117,11 @@ the checkout. A stage is redone when the content of its inputs changes.
   repair runs at global route, which has not finished.
 - Top: 46,049 cells at synthesis against the plan's 17,000 (the limit
   allows 51,000). The reorder window alone is about 23,000.
-- Top: its last run used the partition views of run bank-3171ba6, from
-  before the ECO and before the views carried the partition's wires. A new
-  top run must start from the current views.
+- Top: its tree and hold figures come from a run on the partition views
+  of run bank-3171ba6, from before the ECO and before the views carried
+  the partition's wires. On the current views the top has been placed
+  (-48.2 ps at SS, the far east request paths at +13.6 and +33.5 ps) but
+  its tree has not been judged (run top-8d798a6).
 - Partition: 4,634 hold buffers, almost all on scan hops between clock
   branches (`runs/bank_tree_route.rst`).
 - The flow's own timing after the finish stage read +129.3 ps where
