@@ -210,3 +210,183 @@ proc report_bank_paths {stage scene} {
   report_checks -to [get_pins [$far getName]/req_*] -path_delay max -scenes $scene -fields {slew cap fanout} -digits 1 \
     > [report_file ${stage}_far_request_${scene}.rpt]
 }
+
+# Crossbar columns. Each net that feeds the same input of several
+# partitions gets one buffer for each column of two partitions (north and
+# south have their pins at the same x), placed straight between the two
+# pins at a height of its own in [y_low, y_high]. Each partition output
+# whose loads lie more than far_output um to the side gets a buffer above
+# its pin in the same way. The heights follow the golden ratio over the
+# bits in pin order, so that neighbouring bits' trunks lie far apart.
+proc split_bank_columns {cell y_low y_high far_output} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "no cell $cell"
+  }
+  set half_width [expr {[to_microns [$master getWidth]] / 2}]
+  set fans {}
+  set outputs {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set columns [dict create]
+    set inputs 0
+    set driver NULL
+    set others {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        if {[[$iterm getMTerm] getName] eq "clk"} {
+          set inputs -1000
+          break
+        }
+        if {[$iterm isInputSignal]} {
+          dict lappend columns [expr {[bank_number $inst] % 4}] $iterm
+          incr inputs
+        } elseif {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      } else {
+        lappend others $iterm
+      }
+    }
+    if {$inputs >= 2} {
+      lappend fans [list $net $columns]
+    } elseif {$inputs == 0 && $driver ne "NULL" && [llength $others] && [llength [$net getBTerms]] == 0} {
+      lassign [pin_centre [$driver getInst] [[$driver getMTerm] getName]] pin_x pin_y
+      set far 0.0
+      foreach iterm $others {
+        lassign [inst_center [$iterm getInst]] x y
+        set far [expr {max($far, abs([to_microns $x] - $pin_x))}]
+      }
+      if {$far > $far_output} {
+        lappend outputs [list $net $driver $pin_x]
+      }
+    }
+  }
+
+  # One list of columns to buffer, in pin order: {x net load_iterms}
+  set jobs {}
+  foreach fan $fans {
+    lassign $fan net columns
+    dict for {column iterms} $columns {
+      set xs [lmap iterm $iterms {lindex [pin_centre [$iterm getInst] [[$iterm getMTerm] getName]] 0}]
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+      lappend jobs [list $x $net $iterms input]
+    }
+  }
+  foreach output $outputs {
+    lassign $output net driver x
+    lappend jobs [list $x $net [list $driver] output]
+  }
+  set jobs [lsort -real -index 0 $jobs]
+
+  set golden 0.6180339887
+  set index 0
+  set span [expr {$y_high - $y_low}]
+  foreach job $jobs {
+    lassign $job x net iterms kind
+    set y [expr {$y_low + fmod($index * $golden, 1.0) * $span}]
+    set buffer [odb::dbInst_create $block $master buffer_column_$index]
+    set new_net [odb::dbNet_create $block buffer_column_net_$index]
+    if {$kind eq "input"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+    } else {
+      # The partition drives the new net, which feeds the buffer, and the
+      # buffer takes over the old net with its loads
+      set driver [lindex $iterms 0]
+      $driver disconnect
+      $driver connect $new_net
+      [$buffer findITerm A] connect $new_net
+      [$buffer findITerm Y] connect $net
+    }
+    $buffer setLocation [to_dbu [expr {$x - $half_width}]] [to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  utl::report "Crossbar columns: [llength $fans] nets into several partitions, [llength $outputs] far partition outputs, $index buffers"
+}
+
+# Cuts every row outside the strip (below y_low or above y_high, in dbu)
+# where it crosses one of the channels {x_left x_right} (dbu), and removes
+# the taps that stood there
+proc cut_channel_rows {channels y_low y_high} {
+  set block [ord::get_db_block]
+  set removed_taps 0
+  foreach inst [$block getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] >= $y_low && [$box yMax] <= $y_high} {
+      continue
+    }
+    foreach channel $channels {
+      lassign $channel left right
+      if {[$box xMax] > $left && [$box xMin] < $right} {
+        odb::dbInst_destroy $inst
+        incr removed_taps
+        break
+      }
+    }
+  }
+  set cut 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y_low && [$box yMax] <= $y_high} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set pieces [list [list [$box xMin] [$box xMax]]]
+    foreach channel $channels {
+      lassign $channel left right
+      set kept {}
+      foreach piece $pieces {
+        lassign $piece from to
+        if {$to <= $left || $from >= $right} {
+          lappend kept $piece
+          continue
+        }
+        if {$from < $left} {
+          lappend kept [list $from $left]
+        }
+        if {$to > $right} {
+          lappend kept [list $right $to]
+        }
+      }
+      set pieces $kept
+    }
+    if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list [$box xMin] [$box xMax]]} {
+      continue
+    }
+    set name [$row getName]
+    set origin_x [$box xMin]
+    set origin_y [lindex [$row getOrigin] 1]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    odb::dbRow_destroy $row
+    set part 0
+    foreach piece $pieces {
+      lassign $piece from to
+      # Whole sites from the row's own origin
+      set first [expr {int(ceil(double($from - $origin_x) / $site_width))}]
+      set last [expr {int(floor(double($to - $origin_x) / $site_width))}]
+      set count [expr {$last - $first}]
+      if {$count > 0} {
+        odb::dbRow_create $block ${name}_$part $site [expr {$origin_x + $first * $site_width}] $origin_y \
+          $orient $direction $count $site_width
+        incr part
+      }
+    }
+    incr cut
+  }
+  utl::report "Channel rows: $cut rows cut, $removed_taps taps removed"
+}

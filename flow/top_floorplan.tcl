@@ -132,13 +132,50 @@ place_edge_pins {clk rst_n} south $clock_pin_layer 2 [expr {$edge_channel - 2}]
 # Each partition's chain ends on the die edge beyond it, on M7, which is the
 # only layer that crosses a partition. Every port sits straight above or
 # below its partition pin, so that its wire needs no jog over the partition,
-# where no horizontal layer is free.
+# where no horizontal layer is free. A port whose pin lies under a pair of
+# M7 supply straps moves to the nearest free track beside the pair, and its
+# wire jogs in the strip: straight under the straps, the global route found
+# no way across the partition and overflowed all along it.
+proc under_m7_straps {x} {
+  global core_margin m7_strap_width m7_strap_spacing m7_strap_pitch m7_strap_offset
+  set clearance 0.1
+  set pair [expr {2 * $m7_strap_width + $m7_strap_spacing}]
+  set first [expr {$core_margin + $m7_strap_offset}]
+  set index [expr {floor(($x - $first) / $m7_strap_pitch)}]
+  foreach k [list $index [expr {$index + 1}]] {
+    set start [expr {$first + $k * $m7_strap_pitch - $clearance}]
+    set end [expr {$first + $k * $m7_strap_pitch + $pair + $clearance}]
+    if {$x >= $start && $x <= $end} {
+      return [list $start $end]
+    }
+  }
+  return {}
+}
+
+# The nearest M7 track to x that is clear of the straps and not yet taken
+# on this edge
+proc free_m7_track {x taken} {
+  lassign [dict get $::pin_tracks M7] offset pitch
+  set base [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
+  for {set step 0} {$step < 100} {incr step} {
+    foreach candidate [list [expr {$base - $step * $pitch}] [expr {$base + $step * $pitch}]] {
+      set key [format %.3f $candidate]
+      if {![llength [under_m7_straps $candidate]] && ![dict exists $taken $key]} {
+        return $candidate
+      }
+    }
+  }
+  error "no free M7 track near $x"
+}
+
+set taken_tracks [dict create 0 [dict create] $die_height [dict create]]
 foreach inst [bank_instances] {
   set edge_y [expr {[$inst getOrient] eq "MX" ? 0 : $die_height}]
   for {set chain 0} {$chain < $bank_scan_chains} {incr chain} {
     set port [expr {$scan_chain_count + [bank_number $inst] * $bank_scan_chains + $chain}]
     foreach kind {scan_in scan_out} {
-      set x [on_track [lindex [pin_centre $inst "$kind\[$chain\]"] 0] $bank_scan_pin_layer]
+      set x [free_m7_track [lindex [pin_centre $inst "$kind\[$chain\]"] 0] [dict get $taken_tracks $edge_y]]
+      dict set taken_tracks $edge_y [format %.3f $x] 1
       place_pin -pin_name "$kind\[$port\]" -layer $bank_scan_pin_layer -location [list $x $edge_y] \
         -pin_size {0.032 0.4} -force_to_die_boundary
     }

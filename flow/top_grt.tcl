@@ -45,9 +45,14 @@ if {[gui::enabled]} {
 }
 set overflow [total_overflow [report_file 6_grt_congestion.rpt]]
 utl::report "Global route: overflow $overflow"
+set channel [open [report_file 6_grt_overflow.rpt] w]
+puts $channel "global route overflow $overflow"
+close $channel
 if {$overflow} {
-  write_db $build_dir/6_grt_failed.odb
-  error "global route left an overflow of $overflow, see [report_file 6_grt_congestion_cells.rpt]"
+  # The first full pass goes on to detailed routing with what is left, so
+  # that the rule decks count it; the overflow stays in its report
+  write_db $build_dir/6_grt_overflow.odb
+  utl::report "Warning: global route left an overflow of $overflow, see [report_file 6_grt_congestion_cells.rpt]"
 }
 
 estimate_parasitics -global_routing

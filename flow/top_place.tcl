@@ -30,6 +30,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# No cell between the partitions outside the strip: the rows there are cut
+# away with their taps. Repair had put crossbar repeaters up to 90 um down
+# these channels, and their wires then ran along the channels and the port
+# edges, where only M7 crosses a partition. Placement blockages would do
+# the same, but the global placer counts their whole area into the output
+# slice's region and diverges.
+set columns {}
+foreach inst [bank_instances] {
+  if {[bank_number $inst] < 4} {
+    set box [$inst getBBox]
+    lappend columns [list [$box xMin] [$box xMax]]
+  }
+}
+set columns [lsort -integer -index 0 $columns]
+set channels {}
+for {set column 0} {$column < [llength $columns] - 1} {incr column} {
+  lappend channels [list [lindex $columns $column 1] [lindex $columns [expr {$column + 1}] 0]]
+}
+cut_channel_rows $channels [to_dbu $strip_bottom] [to_dbu $strip_top]
+
 # Global placement
 global_placement -density $place_density -pad_left 1 -pad_right 1
 step_done global_placement
@@ -42,6 +62,16 @@ report_cell_counts 4_place_global
 
 # Every port gets its own buffer beside the pin
 buffer_ports
+
+# Crossbar columns. Every request bit reaches the same pin of all eight
+# partitions, and the router's trees ran its trunks along the port edges,
+# where all 600 of them met the partitions' own pins: the global route
+# overflowed there and in the centre. Each column of two partitions now
+# gets one buffer for the bit, straight between its two pins, and the
+# bits' buffers are spread over the strip's height, so that the trunks
+# spread too. Partition outputs that travel far get the same.
+split_bank_columns $crossbar_buffer_cell [expr {$strip_bottom + $crossbar_edge_clearance}] \
+  [expr {$strip_top - $crossbar_edge_clearance}] $crossbar_far_output
 
 # Repeaters: every request bit fans out to eight partitions across the die
 repair_tie_fanout -separation 2 [get_lib_pins */$tie_low_cell/L]

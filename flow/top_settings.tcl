@@ -35,5 +35,25 @@ set bank_scan_chains 28
 # Placement. The units are left where their wires pull them: held in
 # regions beside the centre as planned, they overflowed the global route
 # 3.6 times as much. At a density of 0.55 the reorder window's wiring used
-# up to 1.3 times the capacity over it, at 0.40 up to 1.17 times.
-set place_density 0.30
+# up to 1.3 times the capacity over it, at 0.40 up to 1.17 times. On the
+# current partition views, 0.30 left 16,300 overflowing gcell edges in the
+# strip after two congestion iterations and 0.20 left 5,900 (with channel
+# rows cut, no crossbar columns), for 51 ps of WNS after placement.
+set place_density 0.20
+
+# Crossbar columns: one buffer for each request bit and column of two
+# partitions, kept this far from the port edges, and a buffer on each
+# partition output whose loads lie further away than this
+set crossbar_buffer_cell BUFx4f_ASAP7_75t_R
+set crossbar_edge_clearance 12.0
+set crossbar_far_output 40.0
+
+# M7 supply straps over the partitions, in pairs: the partitions' scan
+# wires cross the partitions on M7 and must run between them
+set m7_strap_width 0.544
+set m7_strap_spacing 0.48
+set m7_strap_pitch 10.8
+set m7_strap_offset 2.0
+
+# Detailed routing passes at most
+set droute_end_iter 30
