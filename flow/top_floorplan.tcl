@@ -126,8 +126,16 @@ set east_pins [concat [port_names m_axis_tdata*] m_axis_tuser m_axis_tlast m_axi
   [bus_bits scan_out 0 [expr {$scan_chain_count - 1}]]]
 place_edge_pins $east_pins east $stream_pin_layer [expr {$strip_bottom + 2}] [expr {$strip_top - 2}]
 
-# Clock and reset at the south-west corner, in the west channel
-place_edge_pins {clk rst_n} south $clock_pin_layer 2 [expr {$edge_channel - 2}]
+# Clock at the south-west corner, in the west channel
+place_edge_pins {clk} south $clock_pin_layer 2 [expr {$edge_channel - 2}]
+
+# Reset at the foot of the middle channel between the partitions. Its pin
+# register and the two port enables that sample it directly, for
+# s_axis_tready at the west edge and m_axis_tvalid at the east edge, are
+# then both about 450 um away; from the south-west corner the east enable
+# was 600 um away and missed setup by 163 ps after placement.
+set middle_channel [expr {$edge_channel + 2 * $bank_width + 1.5 * $bank_channel}]
+place_edge_pins {rst_n} south $clock_pin_layer [expr {$middle_channel - 1}] [expr {$middle_channel + 1}]
 
 # Each partition's chain ends on the die edge beyond it, on M7, which is the
 # only layer that crosses a partition. Every port sits straight above or
@@ -138,7 +146,7 @@ place_edge_pins {clk rst_n} south $clock_pin_layer 2 [expr {$edge_channel - 2}]
 # no way across the partition and overflowed all along it.
 proc under_m7_straps {x} {
   global core_margin m7_strap_width m7_strap_spacing m7_strap_pitch m7_strap_offset
-  set clearance 0.1
+  set clearance 1.5
   set pair [expr {2 * $m7_strap_width + $m7_strap_spacing}]
   set first [expr {$core_margin + $m7_strap_offset}]
   set index [expr {floor(($x - $first) / $m7_strap_pitch)}]

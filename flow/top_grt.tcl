@@ -22,7 +22,7 @@ if {[gui::enabled]} {
 # the rails are already blockages in the router's grid.
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3-M7 0.2
-tee -file [report_file 6_grt_congestion.rpt] "global_route -congestion_iterations 30 -allow_congestion -verbose \
+tee -file [report_file 6_grt_congestion.rpt] "global_route -congestion_iterations $grt_congestion_iterations -allow_congestion -verbose \
   -congestion_report_file [report_file 6_grt_congestion_cells.rpt]"
 step_done global_route
 

@@ -57,3 +57,7 @@ set m7_strap_offset 2.0
 
 # Detailed routing passes at most
 set droute_end_iter 30
+
+# Congestion iterations of the global route. Past the tenth, each one took
+# five minutes and more on the full top without converging.
+set grt_congestion_iterations 10
