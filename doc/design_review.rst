@@ -175,3 +175,25 @@ named by its plusargs (``top: test=records`` is the top testbench's run
      - an entry also loads a word that bypasses the queue, so the enable
        no longer depends on ``m_axis_tready``
      - the top bench's back-pressure runs and the top's tree timing
+   * - F7
+     - the top's global route overflowed where the plan put no logic:
+       repair put crossbar repeaters in the channels between partitions,
+       the request bits' trunks ran along the port edges beside the
+       partitions' own pins, and the partitions' scan wires, which can
+       cross a partition only on M7, ran under the M7 supply straps
+     - serious
+     - rows in the channels are cut, each request bit gets one buffer for
+       each column of two partitions with the bits spread over the strip's
+       height, the scan ports stand 1.5 um clear of the straps, and the
+       strip is placed at a density of 0.20
+     - the top's global-route runs in the congestion record; the
+       remaining overflow around the reorder window is open
+   * - F8
+     - ``rst_n`` is sampled directly by the port enables of both stream
+       edges, 574 um apart, within its 470 ps input budget; from the
+       south-west pin the east enable missed setup by 163 ps after
+       placement
+     - moderate
+     - the reset pin stands at the foot of the middle channel, about
+       450 um from each enable
+     - the top's placed and routed timing; whether it closes is open

@@ -137,56 +137,87 @@ place_edge_pins {clk} south $clock_pin_layer 2 [expr {$edge_channel - 2}]
 set middle_channel [expr {$edge_channel + 2 * $bank_width + 1.5 * $bank_channel}]
 place_edge_pins {rst_n} south $clock_pin_layer [expr {$middle_channel - 1}] [expr {$middle_channel + 1}]
 
-# Each partition's chain ends on the die edge beyond it, on M7, which is the
-# only layer that crosses a partition. Every port sits straight above or
-# below its partition pin, so that its wire needs no jog over the partition,
-# where no horizontal layer is free. A port whose pin lies under a pair of
-# M7 supply straps moves to the nearest free track beside the pair, and its
-# wire jogs in the strip: straight under the straps, the global route found
-# no way across the partition and overflowed all along it.
-proc under_m7_straps {x} {
+# Each partition's chain ends come out on the die edge beyond it, in the
+# channels beside it: the half of its chains nearer a channel goes to that
+# channel. The global router gives no capacity over a partition, M7 too,
+# so wires straight across a partition (ports above their pins) overflowed
+# all along it by some 10,000 gcell edges; up a channel, they climb into
+# the strip and run to their pins there. The ports keep clear of the M7
+# supply straps, in the order of their pins.
+proc under_m7_straps {x clearance} {
   global core_margin m7_strap_width m7_strap_spacing m7_strap_pitch m7_strap_offset
-  set clearance 1.5
   set pair [expr {2 * $m7_strap_width + $m7_strap_spacing}]
   set first [expr {$core_margin + $m7_strap_offset}]
   set index [expr {floor(($x - $first) / $m7_strap_pitch)}]
-  foreach k [list $index [expr {$index + 1}]] {
+  foreach k [list [expr {$index - 1}] $index [expr {$index + 1}]] {
     set start [expr {$first + $k * $m7_strap_pitch - $clearance}]
     set end [expr {$first + $k * $m7_strap_pitch + $pair + $clearance}]
     if {$x >= $start && $x <= $end} {
-      return [list $start $end]
+      return 1
     }
   }
-  return {}
+  return 0
 }
 
-# The nearest M7 track to x that is clear of the straps and not yet taken
-# on this edge
-proc free_m7_track {x taken} {
+# Free M7 tracks from left to right, clear of the straps by 0.4 um
+proc channel_tracks {left right} {
   lassign [dict get $::pin_tracks M7] offset pitch
-  set base [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
-  for {set step 0} {$step < 100} {incr step} {
-    foreach candidate [list [expr {$base - $step * $pitch}] [expr {$base + $step * $pitch}]] {
-      set key [format %.3f $candidate]
-      if {![llength [under_m7_straps $candidate]] && ![dict exists $taken $key]} {
-        return $candidate
-      }
+  set tracks {}
+  set x [expr {$offset + ceil(($left - $offset) / $pitch) * $pitch}]
+  while {$x <= $right} {
+    if {![under_m7_straps $x 0.4]} {
+      lappend tracks $x
     }
+    set x [expr {$x + $pitch}]
   }
-  error "no free M7 track near $x"
+  return $tracks
 }
 
-set taken_tracks [dict create 0 [dict create] $die_height [dict create]]
+# Gaps beside the partitions of one row, west to east: {left right}
+set row_columns {}
+foreach inst [bank_instances] {
+  if {[$inst getOrient] eq "MX"} {
+    set box [$inst getBBox]
+    lappend row_columns [list [to_microns [$box xMin]] [to_microns [$box xMax]]]
+  }
+}
+set row_columns [lsort -real -index 0 $row_columns]
+set gaps [list [list 0.0 [lindex $row_columns 0 0]]]
+for {set column 0} {$column < [llength $row_columns] - 1} {incr column} {
+  lappend gaps [list [lindex $row_columns $column 1] [lindex $row_columns [expr {$column + 1}] 0]]
+}
+lappend gaps [list [lindex $row_columns end 1] $die_width]
+
+# Ports for each (edge, gap), with their pins' x
+set channel_ports [dict create]
 foreach inst [bank_instances] {
   set edge_y [expr {[$inst getOrient] eq "MX" ? 0 : $die_height}]
+  set column [expr {[bank_number $inst] % 4}]
   for {set chain 0} {$chain < $bank_scan_chains} {incr chain} {
     set port [expr {$scan_chain_count + [bank_number $inst] * $bank_scan_chains + $chain}]
+    set gap [expr {$chain < $bank_scan_chains / 2 ? $column : $column + 1}]
     foreach kind {scan_in scan_out} {
-      set x [free_m7_track [lindex [pin_centre $inst "$kind\[$chain\]"] 0] [dict get $taken_tracks $edge_y]]
-      dict set taken_tracks $edge_y [format %.3f $x] 1
-      place_pin -pin_name "$kind\[$port\]" -layer $bank_scan_pin_layer -location [list $x $edge_y] \
-        -pin_size {0.032 0.4} -force_to_die_boundary
+      set pin_x [lindex [pin_centre $inst "$kind\[$chain\]"] 0]
+      dict lappend channel_ports "$edge_y $gap" [list $pin_x "$kind\[$port\]"]
     }
+  }
+}
+dict for {key ports} $channel_ports {
+  lassign $key edge_y gap
+  lassign [lindex $gaps $gap] left right
+  set tracks [channel_tracks [expr {$left + 1.0}] [expr {$right - 1.0}]]
+  set ports [lsort -real -index 0 $ports]
+  if {[llength $tracks] < [llength $ports]} {
+    error "channel $gap holds [llength $tracks] free M7 tracks for [llength $ports] scan ports"
+  }
+  # Spread over the free tracks, in pin order
+  set count [llength $ports]
+  set index 0
+  foreach entry $ports {
+    set track [lindex $tracks [expr {int(($index + 0.5) * [llength $tracks] / $count)}]]
+    place_pin -pin_name [lindex $entry 1] -layer $bank_scan_pin_layer -location [list $track $edge_y] \
+      -pin_size {0.032 0.4} -force_to_die_boundary
+    incr index
   }
 }
 
