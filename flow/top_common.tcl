@@ -390,3 +390,71 @@ proc cut_channel_rows {channels y_low y_high} {
   }
   utl::report "Channel rows: $cut rows cut, $removed_taps taps removed"
 }
+
+# The partitions' scan ports stand in the channels beside the partitions,
+# and no wire can cross a partition. Each port's net between its port
+# buffer and the partition pin gets a buffer in the strip at the top of the
+# channel, and the channel's stretch of the net is kept from repair, which
+# had put its repeaters under the partitions, straight between the port
+# and the pin. The channel stretch stays marked do-not-touch in the
+# database for every later stage.
+proc buffer_scan_channels {cell first_port strip_bottom strip_top clearance} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set half_width [expr {[to_microns [$master getWidth]] / 2}]
+  set count 0
+  set kept {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_(in|out)\[([0-9]+)\]$} [$bterm getName] -> kind port]} {
+      continue
+    }
+    if {$port < $first_port} {
+      continue
+    }
+    # The port buffer's other net reaches the partition pin
+    set port_net [$bterm getNet]
+    set port_buffer NULL
+    foreach iterm [$port_net getITerms] {
+      set port_buffer [$iterm getInst]
+    }
+    if {$port_buffer eq "NULL" || [llength [$port_net getITerms]] != 1} {
+      error "scan port [$bterm getName] has no port buffer of its own"
+    }
+    set side [expr {$kind eq "in" ? "Y" : "A"}]
+    set net [[$port_buffer findITerm $side] getNet]
+    set bank_iterm NULL
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set bank_iterm $iterm
+      }
+    }
+    if {$bank_iterm eq "NULL" || [llength [$net getITerms]] != 2} {
+      error "scan port [$bterm getName] does not reach one partition pin alone"
+    }
+    set box [$bterm getBBox]
+    set x [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [expr {[to_microns [$box yMin]] < 1.0 ? $strip_bottom + $clearance : $strip_top - $clearance}]
+    set buffer [odb::dbInst_create $block $master buffer_scan_channel_$count]
+    set strip_net [odb::dbNet_create $block buffer_scan_channel_net_$count]
+    if {$kind eq "in"} {
+      # port buffer -> channel -> buffer -> strip -> partition pin
+      $bank_iterm disconnect
+      $bank_iterm connect $strip_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $strip_net
+    } else {
+      # partition pin -> strip -> buffer -> channel -> port buffer
+      $bank_iterm disconnect
+      $bank_iterm connect $strip_net
+      [$buffer findITerm A] connect $strip_net
+      [$buffer findITerm Y] connect $net
+    }
+    $buffer setLocation [to_dbu [expr {$x - $half_width}]] [to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    $net setDoNotTouch 1
+    lappend kept [$net getName]
+    incr count
+  }
+  utl::report "Scan channels: $count partition scan ports buffered at the strip"
+  return $kept
+}

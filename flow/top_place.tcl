@@ -62,6 +62,8 @@ report_cell_counts 4_place_global
 
 # Every port gets its own buffer beside the pin
 buffer_ports
+buffer_scan_channels $crossbar_buffer_strong_cell $scan_chain_count \
+  $strip_bottom $strip_top 3.0
 
 # Crossbar columns. Every request bit reaches the same pin of all eight
 # partitions, and the router's trees ran its trunks along the port edges,

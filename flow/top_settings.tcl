@@ -61,3 +61,7 @@ set droute_end_iter 30
 # Congestion iterations of the global route. Past the tenth, each one took
 # five minutes and more on the full top without converging.
 set grt_congestion_iterations 10
+
+# The buffer at the top of each channel on a partition's scan wire, which
+# drives the 170 um up or down the channel
+set crossbar_buffer_strong_cell BUFx12f_ASAP7_75t_R
