@@ -98,6 +98,51 @@ hold is at FF.
      - 9,047
      -
      - 59,311 cells, 12,448 repeaters
+   * - ``top_e1``, ``top_v3``, ``top_e2``, ``top_e3`` (placements of commit f42b59c's power grid with the channel rows cut, 4 threads, scripts outside make; see ``top_global_route.rst``)
+     - ``tse_top``
+     - placement, global route (two iterations)
+     - -111.8 to -163.3
+     - -17,292 to -34,324
+     - not judged
+     - 67,159 to 93,957 (strip alone 5,915 to 16,382)
+     -
+     - see the record
+   * - ``top-s4a`` (``make top-final THREADS=8``, commit cae2b79; see ``top_first_pass.rst``)
+     - ``tse_top``
+     - clock tree with hold repair; global route stopped in its 22nd iteration
+     - -163.3 placed; -288.2 after the tree
+     - -34,297 placed; -89,865 after the tree
+     - +7.9 (FF), +10.3 (SS) after the tree
+     - 62,988 after two iterations on the placement (diagnostic)
+     -
+     - 68,990 cells, 8,016 hold buffers, 1,607 clock buffers
+   * - ``top-s4b`` (``make top-final THREADS=8``, commit f92d3c6; see ``top_first_pass.rst``)
+     - ``tse_top``
+     - clock tree; global route stopped in its second round
+     - -92.2 placed; -231.4 after the tree
+     - -34,642 placed; -99,061 after the tree
+     - +7.9 (FF), +12.0 (SS) after the tree
+     - 63,777 after two iterations on the placement (diagnostic)
+     -
+     - 69,471 cells after the tree
+   * - ``top-s4c`` (``make top-final THREADS=8``, commit d3d470f; see ``top_first_pass.rst``)
+     - ``tse_top``
+     - clock tree (-292.8 at SS, -99.3 at FF); global route stopped, superseded by ``top-s4d``
+     - -371.6 placed (scan_in ports in func mode); -92.3 on the functional registers
+     - -43,171 placed
+     - not judged
+     - 13,320 after two iterations on the placement (diagnostic)
+     -
+     -
+   * - ``top-s4d`` (``make top-final THREADS=8``, commit c719f1c; see ``top_first_pass.rst``)
+     - ``tse_top``
+     - placement; tree and later stages running at the time of writing
+     - -92.3 placed
+     - -44,752 placed
+     - not judged
+     - 3,990 after two iterations on the placement (diagnostic)
+     -
+     -
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The

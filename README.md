@@ -17,11 +17,16 @@ The routed partition of run bank-3171ba6, without the supply grid and fill.
 `tse_bank` has been taken through every stage to GDS, an ECO on its
 routed database and its abstract, and its full sign-off run gives
 `SIGNOFF PASS` (run bank-eco-17d7d10, `runs/bank_eco.rst`), with less than
-a picosecond to spare in setup at SS and hold at FF. The top has been placed on the partition's abstract
-of run bank-3171ba6 and has its clock tree, but its global route does not converge: the
-reorder window's wiring overflows the centre of the strip
-(`runs/top_global_route.rst`). The top's detailed route, GDS, sign-off
-run and flat timing are open.
+a picosecond to spare in setup at SS and hold at FF. The top has been
+placed and given its clock tree on the partition's final views. Its
+global route no longer fails across the whole strip: the overflow after
+two congestion iterations fell from 34,763 gcell edges to 3,990, all in the
+centre of the strip around the reorder window (`runs/top_global_route.rst`,
+`runs/top_first_pass.rst`, run top-s4d). The top's detailed route, GDS,
+sign-off run and flat timing had not ended when this was written, and
+the top misses setup by about 290 ps after its tree and the 595 ps
+insertion limit by up to 70 ps (runs top-s4a to top-s4c). RTL freeze is
+not declared.
 
 ## Targets and results
 
@@ -31,23 +36,25 @@ run and flat timing are open.
 | lookup latency | at most 7 cycles, equal for every bank | 7 to 7 cycles | top bench `+test=latency`, RTL |
 | 6,000 distinct needles stored | all | all 6,000 stored and found | top bench `+test=capacity`, RTL |
 | partition cells | about 19,000 | 20,208 synthesized, 21,760 placed, 4,634 hold buffers after the tree and global route | `runs/bank_tree_route.rst`, run bank-3171ba6 |
-| top cells | about 17,000 (limit 51,000 synthesized) | 46,049 synthesized, 57,675 placed (10,820 repeaters), 68,980 after the tree (9,715 hold buffers) | `runs/top_place_tree.rst`, run top-b811aca |
+| top cells | about 17,000 (limit 51,000 synthesized) | 46,049 synthesized; 59,263 placed, 68,990 after the tree (8,016 hold buffers) | runs top-s4b (placed), top-s4a (tree) |
 | partition setup at SS, 5% OCV | met | +0.006 ps in sign-off after the ECO (-16.0 ps before) | run bank-eco-17d7d10, `runs/bank_eco.rst` |
 | partition hold at SS, TT and FF | met | +6.2 / +8.2 / +0.5 ps in sign-off after the ECO (-7.7 ps at FF before) | run bank-eco-17d7d10 |
-| top setup at SS | met | -42.0 ps placed, -159.2 ps after the tree before setup repair; -48.2 ps placed on the current partition views | runs top-b811aca, top-8d798a6 |
-| clock insertion, both levels | at most 595 ps | 590.8 ps at SS, 415.1 ps at FF (estimated wires, after the tree) | run top-b811aca, `5_cts_clock.rpt` |
-| skew over both levels | 100 ps | 74.2 ps at SS, 63.1 ps at FF (estimated wires); partition alone 38.4 ps in sign-off | run top-b811aca; `runs/bank_signoff.rst` |
+| top setup at SS | met | -92.3 ps placed; -292.8 ps after the tree before setup repair (clock-gate enables, configuration registers) | runs top-s4d (placed), top-s4c (tree) |
+| clock insertion, both levels | at most 595 ps | 579 to 664 ps at SS, 384 to 457 ps at FF (estimated wires, after the tree) | run top-s4a, `5_cts_clock.rpt` |
+| skew over both levels | 100 ps | 85.0 ps at SS, 73.5 ps at FF (estimated wires); partition alone 38.4 ps in sign-off | run top-s4a; `runs/bank_signoff.rst` |
 | partition utilization | 54% | 54.21% from the synthesized area with taps, 58.13% routed before fill | own check on run bank-eco-17d7d10 |
 | SLVT share | at most 35% of cells | 7.8% partition (routed), 12.2% top (after the tree) | own check on runs bank-eco-17d7d10 and top-b811aca |
 | static IR drop | 2% (0.4% partition, 1.6% top) | 0.284% partition | `runs/bank_signoff.rst` |
 | scan chains | none over 300 flops | partition 28 chains of 231 to 232, shifted through in the own simulation; top 28 chains of 265 to 266 | own check on run bank-eco-17d7d10; top placement |
-| top global route | no overflow | 34,763 gcell edges after two congestion iterations | `runs/top_global_route.rst` |
+| top global route | no overflow | 3,990 gcell edges after two congestion iterations (34,763 at the session's start) | run top-s4d, `runs/top_first_pass.rst` |
 
 Run bank-3171ba6 is `make bank-final bank-abstract THREADS=8` on commit
 3171ba6, and run bank-eco-17d7d10 is `make bank-final bank-eco
 bank-abstract THREADS=8` on commit 17d7d10, which starts from it. Run
 top-b811aca is `make top-cts THREADS=4` on commit b811aca with the
-partition views of run bank-3171ba6. The throughput and latency figures come from the RTL testbench.
+partition views of run bank-3171ba6. Runs top-s4a to top-s4d are `make
+top-final THREADS=8` on commits cae2b79, f92d3c6, d3d470f and c719f1c with
+the views of run bank-eco-17d7d10, each in a build folder of its own. The throughput and latency figures come from the RTL testbench.
 
 ## Outlines
 
@@ -56,8 +63,8 @@ synthesized area with taps at 54% utilization, on a fixed width of
 130.032 um: 130.032 x 163.620 um (21,276 um2). The top's outline follows
 from eight partitions, 12 um edge channels, 10 um channels between
 partitions and a 120 um strip: 574.128 x 457.240 um (262,514 um2, 1.26:1).
-RTL freeze is not declared, since the top's global route does not
-converge and its fix is likely to change the reorder window.
+RTL freeze is not declared: the top's timing after its tree calls for
+RTL changes to clock-gate enables and to the configuration barrier.
 
 ## Using the repository
 
@@ -103,25 +110,27 @@ the checkout. A stage is redone when the content of its inputs changes.
 
 ## Open items
 
-- Top: the global route does not converge. After two congestion
-  iterations 34,763 gcell edges overflow, all in the centre of the strip
-  around the reorder window, whose 64 entries each take every bank's
-  response (`runs/top_global_route.rst`). Lower density, a wider strip
-  and routability-driven placement reduced it but did not remove it. The
-  fix needs an RTL change to the window. The top's detailed route, GDS,
-  sign-off run, flat timing, the routed clock figures, its IR drop and
-  its scan shift simulation are open; `flow/top_route.tcl` and
-  `flow/top_final.tcl` have not been run.
-- Top: setup after the tree is -159 ps at SS before setup repair, with
-  clock-gate enables behind the window's head pointer the worst. Setup
-  repair runs at global route, which has not finished.
+- Top: the global route still overflows in the centre of the strip
+  around the reorder window (3,990 gcell edges after two iterations, run
+  top-s4d). Channels, port edges and the partitions' scan wires were
+  cleared (review row F7, `runs/top_global_route.rst`). The top's detailed
+  route, GDS, sign-off run, flat timing, routed clock figures, IR drop and
+  scan shift simulation are open until run top-s4d ends.
+- Top: setup after the tree is about -290 ps at SS before setup repair.
+  The worst endpoints are clock-gate enables (input slice, window entries,
+  tokenizer, sequencer), which are clocked ahead of their flops, and the
+  configuration registers, which wait for the output queue's count at the
+  east edge. Both call for RTL changes (earlier enables, a registered
+  queue-empty flag), which are not made.
+- Top: insertion reaches 664 to 706 ps at SS over both levels (limit
+  595 ps); the trunk reaches the partitions' clock pins at 374 ps against
+  the plan's 300.
+- Top: in the functional mode the partitions' `scan_in` pins keep their
+  setup arcs in the partition's view, and their wires up the channels
+  miss the 470 ps input budget; `scan_en` is held low there and no scan
+  input reaches a register. The functional constraints do not yet say so.
 - Top: 46,049 cells at synthesis against the plan's 17,000 (the limit
   allows 51,000). The reorder window alone is about 23,000.
-- Top: its tree and hold figures come from a run on the partition views
-  of run bank-3171ba6, from before the ECO and before the views carried
-  the partition's wires. On the current views the top has been placed
-  (-48.2 ps at SS, the far east request paths at +13.6 and +33.5 ps) but
-  its tree has not been judged (run top-8d798a6).
 - Partition: 4,634 hold buffers, almost all on scan hops between clock
   branches (`runs/bank_tree_route.rst`).
 - The flow's own timing after the finish stage read +129.3 ps where
@@ -131,6 +140,6 @@ the checkout. A stage is redone when the content of its inputs changes.
   of run bank-3171ba6, then reads -16.0 ps at SS and -7.7 ps hold at FF,
   as sign-off did. The partition views that the top's last run used were
   written before this fix.
-- RTL freeze is not declared.
+- RTL freeze is not declared (see Outlines).
 - The own SRAM model takes `+sram_flip`, a fault hook used by the
   partition bench to show parity errors; it does nothing without it.
