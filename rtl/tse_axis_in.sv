@@ -40,8 +40,6 @@ module tse_axis_in (
   assign s_axis_tready = ready_register && accept_enable;
   assign accept = s_axis_tvalid && s_axis_tready;
   assign main_open = !beat_valid || beat_ready;
-  assign main_load = main_open && (skid_valid || accept);
-  assign skid_load = !main_open && accept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -57,8 +55,13 @@ module tse_axis_in (
     end
   end
 
-  // Main and skid registers
+  // Main and skid registers. Their gates open on local flops only, because s_axis_tvalid arrives
+  // late and a gate is clocked ahead of its flops. A register may then load a beat that was not
+  // accepted, but only while its valid flag falls or stays low. The skid is always empty while
+  // ready_register is high.
   assign input_fields = {s_axis_tuser, s_axis_tlast, s_axis_tkeep, s_axis_tdata};
+  assign main_load = main_open;
+  assign skid_load = !main_open && ready_register;
 
   tse_clock_gate u_main_gate (
     .clk       (clk),

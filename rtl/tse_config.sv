@@ -65,6 +65,7 @@ module tse_config
   state_t                  state;
   logic                    barrier_armed;
   logic                    quiet;
+  logic                    quiet_q;
   logic                    start;
   logic [7:0]              opcode;
   logic                    query_command_valid;
@@ -86,8 +87,20 @@ module tse_config
   // Barrier: armed by every log beat, passed by the first configuration beat after it
   assign quiet = !tokenizer_busy && !hash_busy && !issue_busy && window_empty && sequencer_idle
                  && output_empty;
-  assign start = state == IDLE && beat_valid && (!barrier_armed || quiet);
+  assign start = state == IDLE && beat_valid && (!barrier_armed || quiet_q);
   assign opcode = beat_data[7:0];
+
+  // The barrier reads a registered copy of quiet, since output_empty comes from the east edge. Each
+  // stage's valid rises at the edge where the stage before it lets the beat go, so an engine that
+  // is empty stays empty until the next log beat is taken. A beat taken in the sampled cycle is in
+  // the tokenizer after the edge, so that cycle does not count as quiet.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet_q <= 1'b0;
+    end else begin
+      quiet_q <= quiet && !log_beat_taken;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -132,9 +132,11 @@ module tse_sequencer
     end
   end
 
+  // The decode gate opens whenever the register is free, without head_valid from the window. A
+  // head that is not complete is then loaded and ignored, since decode_valid stays low.
   tse_clock_gate u_decode_gate (
     .clk       (clk),
-    .enable    (decode_load),
+    .enable    (!decode_valid || word_free),
     .scan_en   (scan_en),
     .gated_clk (decode_clk)
   );

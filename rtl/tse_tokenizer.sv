@@ -169,9 +169,12 @@ module tse_tokenizer
   logic                             s1_last_record;
   logic                             s1_partial;
 
+  // Each stage register's gate opens whenever the stage can take a beat, with or without one, so
+  // that its enable is the ready chain from the issue stage alone. The data is read only under the
+  // stage's valid flag.
   tse_clock_gate u_s1_gate (
     .clk       (clk),
-    .enable    (s1_load),
+    .enable    (beat_ready),
     .scan_en   (scan_en),
     .gated_clk (s1_clk)
   );
@@ -331,7 +334,7 @@ module tse_tokenizer
 
   tse_clock_gate u_s2_gate (
     .clk       (clk),
-    .enable    (s1_leave),
+    .enable    (s2_open),
     .scan_en   (scan_en),
     .gated_clk (s2_clk)
   );
@@ -498,7 +501,7 @@ module tse_tokenizer
 
   tse_clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (s3_load),
+    .enable    (s3_open),
     .scan_en   (scan_en),
     .gated_clk (out_clk)
   );
