@@ -46,14 +46,19 @@ checks-selftest:
 checks-selftest-final:
 	scripts/checks_selftest.sh final
 
-# Every level from a clean build folder. The top's run follows the
-# partition's, since its levels check reads the partition's result.
+# Every level from a clean build folder. The partition's sign-off runs
+# beside the top's flow, and the top's run follows the top's flow, since its
+# levels check reads the partition's result.
 signoff:
 	rm -rf $(BANK_BUILD) $(TOP_BUILD) $(SIGNOFF_DIR) $(CHECKS_DIR)
 	$(MAKE) bank-final bank-abstract
-	$(MAKE) top-final
+	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; \
-	signoff run signoff/tse_bank.toml --out $(CHECK_BANK_SIGNOFF) || status=1; \
-	signoff run signoff/tse_top.toml --out $(CHECK_TOP_SIGNOFF) || status=1; \
+	signoff run signoff/tse_bank.toml --record --out $(CHECK_BANK_SIGNOFF) > $(SIGNOFF_DIR)/tse_bank.log 2>&1 & \
+	bank_signoff=$$!; \
+	$(MAKE) top-final || status=1; \
+	wait $$bank_signoff || status=1; \
+	tail -n 5 $(SIGNOFF_DIR)/tse_bank.log; \
+	signoff run signoff/tse_top.toml --record --out $(CHECK_TOP_SIGNOFF) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
