@@ -420,6 +420,11 @@ proc buffer_scan_channels {cell first_port strip_bottom strip_top clearance} {
     if {$port_buffer eq "NULL" || [llength [$port_net getITerms]] != 1} {
       error "scan port [$bterm getName] has no port buffer of its own"
     }
+    # An input's port buffer drives the channel stretch, which repair may
+    # not touch: at BUFx2 its slew there was 200 ps
+    if {$kind eq "in"} {
+      $port_buffer swapMaster $master
+    }
     set side [expr {$kind eq "in" ? "Y" : "A"}]
     set net [[$port_buffer findITerm $side] getNet]
     set bank_iterm NULL
