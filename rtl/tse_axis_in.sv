@@ -2,7 +2,6 @@
 module tse_axis_in (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
   input  logic         accept_enable,
 
   // Stream in
@@ -33,8 +32,6 @@ module tse_axis_in (
   logic [FIELD_BITS-1:0] input_fields;
   logic [FIELD_BITS-1:0] main_fields;
   logic [FIELD_BITS-1:0] skid_fields;
-  logic                  main_clk;
-  logic                  skid_clk;
 
   // Handshake
   assign s_axis_tready = ready_register && accept_enable;
@@ -55,34 +52,21 @@ module tse_axis_in (
     end
   end
 
-  // Main and skid registers. Their gates open on local flops only, because s_axis_tvalid arrives
-  // late and a gate is clocked ahead of its flops. A register may then load a beat that was not
-  // accepted, but only while its valid flag falls or stays low. The skid is always empty while
-  // ready_register is high.
+  // Main and skid registers. They take plain load enables, not clock gates: a gate is clocked
+  // about 180 ps ahead of its 146 flops, and the enable comes from the tokenizer's ready across the
+  // strip. The main register may load a beat that was not accepted, but only while beat_valid falls
+  // or stays low.
   assign input_fields = {s_axis_tuser, s_axis_tlast, s_axis_tkeep, s_axis_tdata};
   assign main_load = main_open;
-  assign skid_load = !main_open && ready_register;
+  assign skid_load = !main_open && accept;
 
-  tse_clock_gate u_main_gate (
-    .clk       (clk),
-    .enable    (main_load),
-    .scan_en   (scan_en),
-    .gated_clk (main_clk)
-  );
-
-  always_ff @(posedge main_clk) begin
-    main_fields <= skid_valid ? skid_fields : input_fields;
-  end
-
-  tse_clock_gate u_skid_gate (
-    .clk       (clk),
-    .enable    (skid_load),
-    .scan_en   (scan_en),
-    .gated_clk (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_fields <= input_fields;
+  always_ff @(posedge clk) begin
+    if (main_load) begin
+      main_fields <= skid_valid ? skid_fields : input_fields;
+    end
+    if (skid_load) begin
+      skid_fields <= input_fields;
+    end
   end
 
   assign {beat_user, beat_last, beat_keep, beat_data} = main_fields;

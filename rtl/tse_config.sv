@@ -54,6 +54,7 @@ module tse_config
   typedef enum logic [2:0] {
     IDLE,
     NEEDLE_KEY,
+    NEEDLE_HASH,
     NEEDLE_SEND,
     NEEDLE_WAIT,
     CLEAR_SEND,
@@ -73,12 +74,16 @@ module tse_config
   logic [1:0]              needle_position;
   logic [LEN_BITS-1:0]     needle_length;
   logic [BANK_BITS-1:0]    needle_bank;
+  logic [KEY_BITS-1:0]     needle_key;
+  logic                    key_clk;
   logic [BANK_BITS-1:0]    clear_bank;
   logic [BANK_BITS+1:0]    clear_responses;
   logic [BANK_BITS+1:0]    clear_responses_next;
   logic                    delimiters_load;
   logic                    delimiters_clk;
   logic                    needle_response;
+  logic [BANKS-1:0]        response_valid_q;
+  logic [2:0]              response_status_q;
   logic [3:0]              last_outcome;
   logic [COUNTER_BITS-1:0] failed_needles;
   logic [COUNTER_BITS-1:0] parity_errors;
@@ -153,12 +158,23 @@ module tse_config
     endcase
   end
 
-  assign needle_response = cfg_response_valid != '0;
+  // The window's responses are registered here first, because the wait states' beat_ready goes
+  // on to the input slice's clock gates at the west edge. A write's answer takes one cycle more.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid_q <= '0;
+    end else begin
+      response_valid_q <= cfg_response_valid;
+    end
+    response_status_q <= cfg_response_status;
+  end
+
+  assign needle_response = response_valid_q != '0;
 
   always_comb begin
     clear_responses_next = clear_responses;
     for (int bank = 0; bank < BANKS; bank++) begin
-      clear_responses_next = clear_responses_next + (BANK_BITS+2)'(cfg_response_valid[bank]);
+      clear_responses_next = clear_responses_next + (BANK_BITS+2)'(response_valid_q[bank]);
     end
   end
 
@@ -182,8 +198,11 @@ module tse_config
           if (log_beat_taken) begin
             state <= IDLE;
           end else if (beat_valid) begin
-            state <= NEEDLE_SEND;
+            state <= NEEDLE_HASH;
           end
+        end
+        NEEDLE_HASH: begin
+          state <= NEEDLE_SEND;
         end
         NEEDLE_SEND: begin
           if (cfg_write_ready) begin
@@ -217,16 +236,29 @@ module tse_config
     end
   end
 
-  // Needle operands, and the bank from the key beat held in the input slice
+  // Needle operands, and the bank from a copy of the key beat
   always_ff @(posedge clk) begin
     if (state == IDLE && start && opcode == OP_NEEDLE) begin
       needle_query <= beat_data[8 +: QUERY_BITS];
       needle_position <= beat_data[16 +: 2];
       needle_length <= beat_data[24 +: LEN_BITS];
     end
-    if (state == NEEDLE_KEY) begin
-      needle_bank <= BANK_BITS'(token_hash(beat_data, needle_length));
+    if (state == NEEDLE_HASH) begin
+      needle_bank <= BANK_BITS'(token_hash(needle_key, needle_length));
     end
+  end
+
+  // The key beat is copied here before it is hashed, since the input slice sits at the west edge
+  // and the hash takes most of a cycle on its own
+  tse_clock_gate u_key_gate (
+    .clk       (clk),
+    .enable    (state == NEEDLE_KEY),
+    .scan_en   (scan_en),
+    .gated_clk (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    needle_key <= beat_data;
   end
 
   // A clear is a write with an empty posting mask to every bank
@@ -299,9 +331,9 @@ module tse_config
       parity_errors <= '0;
     end else begin
       if (state == NEEDLE_WAIT && needle_response) begin
-        last_outcome <= {1'b0, cfg_response_status};
-        if ((cfg_response_status == STATUS_POSTINGS_FULL
-             || cfg_response_status == STATUS_DICTIONARY_FULL) && failed_needles != '1) begin
+        last_outcome <= {1'b0, response_status_q};
+        if ((response_status_q == STATUS_POSTINGS_FULL
+             || response_status_q == STATUS_DICTIONARY_FULL) && failed_needles != '1) begin
           failed_needles <= failed_needles + 1'b1;
         end
       end

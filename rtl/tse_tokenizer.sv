@@ -2,8 +2,9 @@
 // cycle as one token group, each token left-aligned in its key with its length and the record ends
 // that follow it. Stage 1 classifies the bytes and counts run starts and record-end bytes, stage 2
 // picks the run of each lane by its rank and holds the beat while it needs further groups, and
-// stage 3 shifts each run down into its key. A token still open at the end of a beat is kept as the
-// raw beat with its start and length, and lane 0 joins it to the head of the next beat.
+// stage 3 shifts each run down into its key, reading a skid entry that keeps a stage 2 word while
+// the output register waits. A token still open at the end of a beat is kept as the raw beat with
+// its start and length, and lane 0 joins it to the head of the next beat.
 module tse_tokenizer
   import tse_pkg::*;
 (
@@ -60,25 +61,32 @@ module tse_tokenizer
   logic                  s2_emits;
   logic                  s2_last_group;
   logic                  s2_open;
-  logic                  s2_leave;
+  logic                  skid_valid;
+  logic                  skid_load;
+  logic                  s3_valid;
+  logic                  s3_emits;
+  logic                  s3_last_group;
   logic                  s3_open;
   logic                  s3_load;
+  logic                  s3_leave;
   logic                  carry_load;
 
   assign s3_open = !group_valid || group_ready;
-  assign s3_load = s2_valid && s2_emits && s3_open;
-  assign s2_leave = s2_valid && (s3_open || !s2_emits);
-  assign s2_open = !s2_valid || s2_leave;
+  assign s3_valid = skid_valid || s2_valid;
+  assign s3_load = s3_valid && s3_emits && s3_open;
+  assign s3_leave = s3_valid && (s3_open || !s3_emits);
+  assign s2_open = !s2_valid || !skid_valid;
   assign s1_leave = s1_valid && s2_open;
   assign beat_ready = !s1_valid || (s2_open && s1_last_group);
   assign s1_load = beat_valid && beat_ready;
-  assign busy = s1_valid || s2_valid || group_valid;
+  assign busy = s1_valid || s2_valid || skid_valid || group_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s1_group <= '0;
       s2_valid <= 1'b0;
+      skid_valid <= 1'b0;
       group_valid <= 1'b0;
     end else begin
       if (beat_ready) begin
@@ -92,8 +100,9 @@ module tse_tokenizer
       if (s2_open) begin
         s2_valid <= s1_valid;
       end
+      skid_valid <= s3_valid && s3_emits && !s3_open;
       if (s3_open) begin
-        group_valid <= s2_valid && s2_emits;
+        group_valid <= s3_valid && s3_emits;
       end
     end
   end
@@ -170,8 +179,7 @@ module tse_tokenizer
   logic                             s1_partial;
 
   // Each stage register's gate opens whenever the stage can take a beat, with or without one, so
-  // that its enable is the ready chain from the issue stage alone. The data is read only under the
-  // stage's valid flag.
+  // that its enable is the stage's ready alone. The data is read only under the stage's valid flag.
   tse_clock_gate u_s1_gate (
     .clk       (clk),
     .enable    (beat_ready),
@@ -363,6 +371,55 @@ module tse_tokenizer
   end
 
   // ---------------------------------------------------------------------------------------------
+  // Skid entry in front of stage 3
+
+  // The stage 2 word moves on at every edge unless the skid entry is full, into the output register
+  // or, while the hash stage holds that register, into the skid entry. This keeps the issue stage's
+  // credit check out of the ready to stage 1 and the input slice. The skid gate opens on local flops
+  // whenever the word could be left behind, and the skid flag decides whether the load counts.
+  localparam int WORD_BITS = 8*BYTES + SELECTORS + LANES*POSITION_BITS + LANES*LEN_BITS
+                             + SELECTORS*ENDS_BITS + 2*ENDS_BITS + 5 + 2*POSITION_BITS;
+
+  logic                                    skid_clk;
+  logic [WORD_BITS-1:0]                    s2_word;
+  logic [WORD_BITS-1:0]                    skid_word;
+  logic [WORD_BITS-1:0]                    s3_word;
+  logic [8*BYTES-1:0]                      s3_data;
+  logic [SELECTORS-1:0]                    s3_select_valid;
+  logic [LANES-1:0][POSITION_BITS-1:0]     s3_start;
+  logic [LANES-1:0][LEN_BITS-1:0]          s3_length;
+  logic [SELECTORS-1:0][ENDS_BITS-1:0]     s3_record;
+  logic [ENDS_BITS-1:0]                    s3_record_total;
+  logic [ENDS_BITS-1:0]                    s3_ends_before;
+  logic                                    s3_merged;
+  logic                                    s3_open_run;
+  logic                                    s3_continuing;
+  logic [POSITION_BITS-1:0]                s3_open_start;
+  logic [POSITION_BITS-1:0]                s3_last_position;
+
+  assign s2_word = {s2_data, s2_select_valid, s2_start, s2_length, s2_record, s2_record_total,
+                    s2_ends_before, s2_emits, s2_last_group, s2_merged, s2_open_run,
+                    s2_continuing, s2_open_start, s2_last_position};
+  assign skid_load = !skid_valid && s2_valid && s2_emits && group_valid;
+
+  tse_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_word <= s2_word;
+  end
+
+  // Stage 3 input, the skid entry first
+  assign s3_word = skid_valid ? skid_word : s2_word;
+  assign {s3_data, s3_select_valid, s3_start, s3_length, s3_record, s3_record_total,
+          s3_ends_before, s3_emits, s3_last_group, s3_merged, s3_open_run,
+          s3_continuing, s3_open_start, s3_last_position} = s3_word;
+
+  // ---------------------------------------------------------------------------------------------
   // Stage 3: keys
 
   // Carried token: the raw beat it started in (or its joined key), its start there and its length
@@ -405,15 +462,15 @@ module tse_tokenizer
       logic [8*BYTES-1:0] head;
       logic [8*BYTES-1:0] raised;
 
-      assign source = s2_merged ? carry_data : s2_data;
-      assign amount = s2_merged ? carry_start : s2_start[0];
-      assign joined_length = s2_merged ? ({1'b0, carry_length} + {1'b0, s2_length[0]})
-                                       : {1'b0, s2_length[0]};
+      assign source = s3_merged ? carry_data : s3_data;
+      assign amount = s3_merged ? carry_start : s3_start[0];
+      assign joined_length = s3_merged ? ({1'b0, carry_length} + {1'b0, s3_length[0]})
+                                       : {1'b0, s3_length[0]};
 
       always_comb begin
         for (int b = 0; b < BYTES; b++) begin
-          if (LEN_BITS'(b) < s2_length[0]) begin
-            head[8*b +: 8] = s2_data[8*b +: 8];
+          if (LEN_BITS'(b) < s3_length[0]) begin
+            head[8*b +: 8] = s3_data[8*b +: 8];
           end else begin
             head[8*b +: 8] = 8'h00;
           end
@@ -433,13 +490,13 @@ module tse_tokenizer
 
       always_comb begin
         for (int b = 0; b < BYTES; b++) begin
-          if (s2_merged) begin
+          if (s3_merged) begin
             if (LEN_BITS'(b) < carry_length) begin
               lane_key[8*b +: 8] = shifted[8*b +: 8];
             end else begin
               lane_key[8*b +: 8] = raised[8*b +: 8];
             end
-          end else if (LEN_BITS'(b) < s2_length[0]) begin
+          end else if (LEN_BITS'(b) < s3_length[0]) begin
             lane_key[8*b +: 8] = shifted[8*b +: 8];
           end else begin
             lane_key[8*b +: 8] = 8'h00;
@@ -448,32 +505,32 @@ module tse_tokenizer
       end
 
       assign length[0] = joined_length[LEN_BITS-1:0];
-      assign overlong[0] = s2_merged
+      assign overlong[0] = s3_merged
                            && (carry_overlong || (joined_length > (LEN_BITS + 1)'(KEY_BYTES)));
     end else begin : g_plain
-      assign source = s2_data[8*BYTES-1:8*FIRST];
-      assign amount = s2_start[lane];
+      assign source = s3_data[8*BYTES-1:8*FIRST];
+      assign amount = s3_start[lane];
 
       always_comb begin
         lane_key = '0;
         for (int b = 0; b < WIDTH; b++) begin
-          if (LEN_BITS'(b) < s2_length[lane]) begin
+          if (LEN_BITS'(b) < s3_length[lane]) begin
             lane_key[8*b +: 8] = shifted[8*b +: 8];
           end
         end
       end
 
-      assign length[lane] = s2_length[lane];
+      assign length[lane] = s3_length[lane];
       assign overlong[lane] = 1'b0;
     end
 
     assign key[lane] = lane_key;
-    assign ends_after[lane] = (s2_select_valid[lane+1] ? s2_record[lane+1] : s2_record_total)
-                              - s2_record[lane];
+    assign ends_after[lane] = (s3_select_valid[lane+1] ? s3_record[lane+1] : s3_record_total)
+                              - s3_record[lane];
   end
 
   // Carry register, written when a beat leaves a run open
-  assign carry_load = s2_leave && s2_last_group && (s2_open_run || s2_continuing);
+  assign carry_load = s3_leave && s3_last_group && (s3_open_run || s3_continuing);
 
   tse_clock_gate u_carry_gate (
     .clk       (clk),
@@ -483,15 +540,15 @@ module tse_tokenizer
   );
 
   always_ff @(posedge carry_clk) begin
-    if (s2_continuing) begin
+    if (s3_continuing) begin
       carry_data <= key[0];
       carry_start <= '0;
       carry_length <= joined_length[LEN_BITS-1:0];
       carry_overlong <= overlong[0];
     end else begin
-      carry_data <= s2_data;
-      carry_start <= s2_open_start;
-      carry_length <= LEN_BITS'(s2_last_position) - LEN_BITS'(s2_open_start) + LEN_BITS'(1);
+      carry_data <= s3_data;
+      carry_start <= s3_open_start;
+      carry_length <= LEN_BITS'(s3_last_position) - LEN_BITS'(s3_open_start) + LEN_BITS'(1);
       carry_overlong <= 1'b0;
     end
   end
@@ -510,12 +567,12 @@ module tse_tokenizer
     if (!rst_n) begin
       token_valid <= '0;
     end else if (s3_load) begin
-      token_valid <= s2_select_valid[LANES-1:0];
+      token_valid <= s3_select_valid[LANES-1:0];
     end
   end
 
   always_ff @(posedge out_clk) begin
-    group_ends_before <= s2_ends_before;
+    group_ends_before <= s3_ends_before;
     token_overlong <= overlong;
     token_key <= key;
     token_length <= length;

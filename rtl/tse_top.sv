@@ -76,7 +76,6 @@ module tse_top
   tse_axis_in u_axis_in (
     .clk           (clk),
     .rst_n         (reset_n),
-    .scan_en       (scan_en),
     .accept_enable (accept_enable),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
