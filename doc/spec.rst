@@ -28,7 +28,8 @@ fit one group and find the pipeline empty.
      - input register slice
      - ``tse_axis_in``
    * - 1, 2
-     - delimiter classification, token extraction into lanes
+     - delimiter classification, token extraction into lanes (a skid entry after edge 2 holds one
+       word while the hash stage holds the tokenizer's output, and adds no edge)
      - ``tse_tokenizer``
    * - 3, 4
      - bank bits of the hash, credit and window check
@@ -43,7 +44,7 @@ fit one group and find the pipeline empty.
      - top response register, with the window slot and lane decoded (lookup cycle 6)
      - ``tse_reorder``
    * - 12
-     - reorder window entry, the registered result (lookup cycle 7)
+     - reorder window entry and head register, the registered result (lookup cycle 7)
      - ``tse_reorder``
    * - 13
      - sequencer state and record word
@@ -346,6 +347,16 @@ from each bank, arrive in one cycle, for different slots or lanes, and are
 all written in that cycle. The sequencer retires the head
 group once every looked-up token in it has its result.
 
+The oldest group of the window is also held in a head register, and the
+sequencer reads the head from it alone. The register is loaded at the edge
+at which the group is allocated into an empty window, or at which the group
+before it is taken, from the allocation or from the group's slot. A response
+to the head group is written into its slot and into the register at the same
+edge, so the register adds no cycle: the head of an empty pipeline is
+complete at the window entry edge, and a group can be taken every cycle. The
+slot stays occupied until the sequencer takes the group, so its tag is not
+reused and the barrier sees it as part of the window.
+
 Each query q has a phrase length len_q (1 to 4), an enable bit and a 4-bit
 vector of active phrase positions. For each token of a group, in lane
 order, ``positions_q`` is the OR of the position masks of the token's
@@ -546,3 +557,32 @@ top's own logic, no chain longer than 300 flops. The top's ``scan_in`` and
 ``scan_out`` are ``SCAN_PORTS_TOP`` (252) bits wide: bits 27:0 are the top's
 chains and bits 28 + 28b + c are chain c of bank b. ``scan_en`` forces every
 clock gate on. ``scan_en`` is held low in functional use.
+
+RTL freeze and outlines
+-----------------------
+
+The RTL is frozen at commit fe0adb5. Later changes to ``rtl/`` are ECOs with
+their own sign-off configuration. The outlines below are fixed at the freeze.
+The partition's comes from its synthesized area with taps at 54% utilization
+on a fixed width. The top's follows from the eight partitions, 12 um edge
+channels, 10 um channels between partitions and the strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - ``tse_bank``
+     - 130.032
+     - 163.620
+     - 21,276
+   * - ``tse_top``
+     - 574.128
+     - 457.240
+     - 262,514
+
+The strip is 120 um high, not the 50 um first planned, because the reorder
+window's wiring overflowed the global route at 50 and 100 um. The die is
+therefore 1.26:1 where the plan asked for about 1.4:1.
