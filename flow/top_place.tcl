@@ -60,6 +60,52 @@ eliminate_dead_logic
 step_done scan_stitch
 report_cell_counts 4_place_global
 
+# The port enables sample rst_n directly, and the placer set the output's
+# 250 um east of the reset pin, which left the pin's 470 ps budget short by
+# 148 ps after the tree. Both go with the logic that feeds their D pins
+# alone to the strip's edge at the top of the reset pin's channel, from
+# where each has a full cycle to its port. In the margin rows by the pin
+# itself, the way back up the channel left m_axis_tvalid 100 ps short.
+set reset_box [[$block findBTerm rst_n] getBBox]
+set reset_x [to_microns [expr {([$reset_box xMin] + [$reset_box xMax]) / 2}]]
+set moved [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(output|accept)_enable\$} [$inst getName]]} {
+    dict set moved [$inst getName] $inst
+  }
+}
+if {[dict size $moved] != 2} {
+  error "found [dict size $moved] port enable flops, not 2"
+}
+for {set level 0} {$level < 4} {incr level} {
+  dict for {name inst} $moved {
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+      foreach driver [[$input getNet] getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[$master isBlock] || [$master isSequential] || [dict exists $moved [$source getName]]} continue
+        set private 1
+        foreach load [[$driver getNet] getITerms] {
+          if {[$load isInputSignal] && ![dict exists $moved [[$load getInst] getName]]} {
+            set private 0
+          }
+        }
+        if {$private && [llength [[$driver getNet] getBTerms]] == 0} {
+          dict set moved [$source getName] $source
+        }
+      }
+    }
+  }
+}
+set step 0
+dict for {name inst} $moved {
+  $inst setLocation [to_dbu [expr {$reset_x - 4.0 + 1.0 * $step}]] [to_dbu [expr {$strip_bottom + 2.0}]]
+  incr step
+}
+utl::report "Port enables: [dict size $moved] cells moved to the reset pin"
+
 # Every port gets its own buffer beside the pin
 buffer_ports
 buffer_scan_channels $crossbar_buffer_strong_cell $scan_chain_count \
