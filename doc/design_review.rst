@@ -195,5 +195,21 @@ named by its plusargs (``top: test=records`` is the top testbench's run
        placement
      - moderate
      - the reset pin stands at the foot of the middle channel, about
-       450 um from each enable
+       450 um from each enable, and both enables with their own logic are
+       placed at the top of that channel
      - the top's placed and routed timing; whether it closes is open
+   * - F9
+     - the top's ready chain ran from the issue stage's credit counters
+       through the hash and the tokenizer's three stages to the input
+       slice's clock gates, about 800 ps, and missed setup by 257 ps at SS
+       after the tree; the window's head multiplexer fed the sequencer's
+       decode register in the same cycle across the strip and missed by
+       318 ps at global route
+     - serious
+     - a skid entry in front of the tokenizer's stage 3 makes the ready to
+       stage 1 a flop; the window keeps the next head group in a register
+       of its own; the configuration decoder copies the needle key and
+       registers the window's responses; the input slice uses load
+       enables, not clock gates
+     - the top bench, coverage and mutants on the frozen RTL, and the
+       top's routed timing in the sign-off record

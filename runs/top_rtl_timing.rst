@@ -1,0 +1,116 @@
+Top: the last RTL timing changes
+================================
+
+Run top-s5a is ``make top-final THREADS=6`` on commit 54481c6 in a clone of
+its own, on the partition views of this machine's rebuild of the partition
+(``make bank-final bank-eco bank-abstract THREADS=8`` on the same commit,
+which gave the same figures as run bank-eco-17d7d10: -7.7 ps of hold at FF
+before the ECO, +0.006 ps of setup at SS after it). Commit 54481c6 already
+had the first RTL changes of this pass: the barrier reads a registered
+``quiet``, and the input slice, tokenizer and decode register gates no
+longer take the input port or the window's head in their enables.
+
+The run went through placement, the tree and the global route, and was
+stopped in the repair that follows the global route, once its reports had
+called for the changes below. Figures at SS with the 5% derates and the
+specification's uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - hold (ps)
+     - other
+   * - placement
+     - -98.5
+     - -34.9
+     - not judged
+     - -6.6 ps at FF
+   * - tree, with hold repair
+     - -256.7
+     - -92.1
+     - +8.2 SS, +7.8 FF
+     - 65,983 cells, 6,441 hold cells, 1,540 clock buffers
+   * - global route, before repair
+     - -317.8
+     - -208.3
+     - -45.5 SS, -72.9 FF
+     - overflow 5 gcell edges after ten congestion iterations (10.6 min)
+
+The global route nearly converged: five overflowing gcell edges, all on M4
+in the centre of the strip, against 3,990 after two iterations on run
+top-s4d. The map is still hottest over the reorder window.
+
+.. image:: ../doc/images/tse_top_congestion_s5a.png
+
+Clock tree at SS (estimated wires): the partitions' pins at 323.5 to 324.3
+ps, 50 ps earlier than on run top-s4a, the top's registers at 529.6 to
+631.6 ps. Only 15 of the 7,445 registers lie over 595 ps, the latest
+(``u_axis_in.skid_valid``, 631.6 ps) behind a repair buffer on a leaf net
+at the west edge. At FF the levels span 354.2 to 445.2 ps.
+
+Causes and changes
+------------------
+
+Each change passed the top bench (15 of 15, 946 beats a kcycle, lookup
+latency 7), coverage and mutants before it was committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path (run top-s5a)
+     - slack (ps)
+     - cause
+     - change (commit)
+   * - ``u_issue.credit_count`` to the input slice's skid gate
+     - -256.7 after the tree
+     - the ready chain ran from the issue stage's credit counters through
+       the hash and the tokenizer's three stage opens to the input slice,
+       about 800 ps, and a gate is clocked 180 ps ahead of its flops
+     - a skid entry in front of the tokenizer's stage 3 (217 bits), so the
+       ready to stage 1 is a flop (fe0adb5)
+   * - ``u_reorder.head_select`` to ``u_sequencer.decode_positions``
+     - -317.8 at global route
+     - the head multiplexer collects from all 16 slots across the window,
+       then the result crosses to the sequencer; mostly wire
+     - the window keeps the next head group in a register of its own, and
+       the sequencer decodes from it (fe0adb5)
+   * - ``u_axis_in.beat_data`` to ``u_config.needle_bank``
+     - -72.4 placed
+     - the needle's bank hash ran from the input slice at the west edge
+       through the hash in one cycle
+     - the key beat is copied into the configuration decoder and hashed in
+       a state of its own (fe0adb5)
+   * - ``u_reorder.response_valid`` to the input slice's gates
+     - hidden behind the first path
+     - the wait states' ``beat_ready`` came from the window's response
+       registers
+     - the configuration decoder registers the responses first (fe0adb5)
+   * - input slice gates
+     - -177.4 after the tree (from ``u_config.state``)
+     - the gates drive 146 flops each and are clocked 180 ps ahead of them
+     - plain load enables (fe0adb5)
+   * - ``rst_n`` to ``output_enable``
+     - -148.4 after the tree
+     - the placer set the flop 250 um east of the reset pin, beside the
+       output slice
+     - the two port enables and their own D logic are placed at the top of
+       the reset pin's channel (73e2329)
+   * - scan inputs to the partitions' ``scan_in`` pins, functional mode
+     - -69.1 placed
+     - the port buffer (BUFx2) drove the channel stretch, which repair may
+       not touch, with a 200 ps slew
+     - the channel's strong buffer as the port buffer (73145fe)
+
+Placement trials of the port enables on run top-s5a's RTL and power grid
+(``make top-place``, 6 threads): -80.6 ps with the two flops alone moved to
+the strip's edge above the reset pin (the channel's 168 um wire alone takes
+155 ps at placement), and -99.6 ps with flops and their own logic in the
+margin rows by the pin, where ``m_axis_tvalid`` must climb the channel
+again. The committed version moves flops and logic to the strip's edge; it
+was not placed on its own before the next run.
+
+What was not checked: the changes of fe0adb5 were not placed before the
+next full run started; their effect on timing is in that run's record.
