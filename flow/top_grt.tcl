@@ -17,6 +17,20 @@ if {[gui::enabled]} {
   save_die_image $build_dir/tse_top_placed.png
 }
 
+# The clock trunk's runs along the strip lose their double width and
+# spacing here. Under the centre's congestion the router dropped that rule
+# itself, one net a round of ten congestion iterations (nine minutes each),
+# and had dropped two after half an hour. The root and the run up the west
+# channel keep it.
+set single_width 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {^clock_(trunk_east|west_half|west_near|west_far|east_half|east_near|east_far)_[0-9]+_out$} [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr single_width
+  }
+}
+utl::report "Clock trunk: $single_width runs in the strip at single width"
+
 # Every layer keeps some room for the detailed router. M2 keeps less than
 # half, which it had at first: it then carried half of the overflow, and
 # the rails are already blockages in the router's grid.
