@@ -72,10 +72,13 @@ if {$overflow} {
 estimate_parasitics -global_routing
 report_timing_summary 6_grt_before_repair
 
-# Repair on the routed estimate; the new cells are routed incrementally.
-# Buffer removal is left out: its first move stopped the incremental router
-# with GRT-0229 (an edge usage of 65535, a count run below zero).
+# Repair on the placement's estimate; the new cells are routed
+# incrementally. On the routed estimate repair_design alone took over 30
+# minutes and had not ended (run top-s5b). Buffer removal is left out: its
+# first move stopped the incremental router with GRT-0229 (an edge usage of
+# 65535, a count run below zero).
 global_route -start_incremental
+estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 8 -setup_margin 0 -skip_buffer_removal
