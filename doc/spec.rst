@@ -44,7 +44,7 @@ fit one group and find the pipeline empty.
      - top response register, with the window slot and lane decoded (lookup cycle 6)
      - ``tse_reorder``
    * - 12
-     - reorder window entry and head register, the registered result (lookup cycle 7)
+     - reorder window entry, the registered result (lookup cycle 7)
      - ``tse_reorder``
    * - 13
      - sequencer state and record word
@@ -346,16 +346,6 @@ written into its group's slot at its lane. Up to eight responses, one
 from each bank, arrive in one cycle, for different slots or lanes, and are
 all written in that cycle. The sequencer retires the head
 group once every looked-up token in it has its result.
-
-The oldest group of the window is also held in a head register, and the
-sequencer reads the head from it alone. The register is loaded at the edge
-at which the group is allocated into an empty window, or at which the group
-before it is taken, from the allocation or from the group's slot. A response
-to the head group is written into its slot and into the register at the same
-edge, so the register adds no cycle: the head of an empty pipeline is
-complete at the window entry edge, and a group can be taken every cycle. The
-slot stays occupied until the sequencer takes the group, so its tag is not
-reused and the barrier sees it as part of the window.
 
 Each query q has a phrase length len_q (1 to 4), an enable bit and a 4-bit
 vector of active phrase positions. For each token of a group, in lane

@@ -1,11 +1,8 @@
 // Response registers and reorder window.
 // Each bank's response outputs are registered here first. A lookup response is then written into
 // the window slot named by its tag, at its lane, while configuration write responses (tag bit 4)
-// go to the configuration unit. The window holds 16 token groups in issue order. The oldest group is
-// copied into a head register, from the allocation or from its slot when the group before it leaves,
-// and responses to it are written into both, so the sequencer reads the head from flops. The head
-// is offered once every token in it that needed a lookup has its result, and its slot is retired
-// only when the sequencer takes it.
+// go to the configuration unit. The window holds 16 token groups in issue order, and the head group
+// is offered to the sequencer once every token in it that needed a lookup has its result.
 module tse_reorder
   import tse_pkg::*;
 (
@@ -151,12 +148,18 @@ module tse_reorder
   // and the tail enables the slot clocks.
   logic [WINDOW_GROUPS-1:0] head_select;
   logic [WINDOW_GROUPS-1:0] tail_select;
+  logic [WINDOW_GROUPS-1:0] slot_complete;
+
+  always_comb begin
+    for (int slot = 0; slot < WINDOW_GROUPS; slot++) begin
+      slot_complete[slot] = slot_valid[slot] && ((slot_done[slot] | ~slot_lookup[slot]) == '1);
+    end
+  end
 
   assign window_tail = tail;
   assign window_free = (slot_valid & tail_select) == '0;
-  // A group in the head register keeps its slot valid until the sequencer takes it, so the
-  // barrier sees it through window_empty and its tag is not reused while a response is due.
   assign window_empty = slot_valid == '0;
+  assign head_valid = (slot_complete & head_select) != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -235,144 +238,25 @@ module tse_reorder
     end
   end
 
-  // Next group, an AND-OR multiplexer on the slot after the head
-  logic [WINDOW_GROUPS-1:0]    next_select;
-  logic                        next_valid;
-  logic [ENDS_BITS-1:0]        next_ends_before;
-  logic [LANES-1:0]            next_token_valid;
-  logic [LANES-1:0]            next_lookup;
-  logic [LANES*ENDS_BITS-1:0]  next_ends_after;
-  logic [LANES-1:0]            next_done;
-  logic [RSP_POSTING_BITS-1:0] next_postings [LANES];
-
-  assign next_select = {head_select[WINDOW_GROUPS-2:0], head_select[WINDOW_GROUPS-1]};
-  assign next_valid = (slot_valid & next_select) != '0;
-
+  // Head group, an AND-OR multiplexer on the one-hot head
   always_comb begin
-    next_ends_before = '0;
-    next_token_valid = '0;
-    next_lookup = '0;
-    next_ends_after = '0;
-    next_done = '0;
-    next_postings = '{default: '0};
+    head_ends_before = '0;
+    head_token_valid = '0;
+    head_lookup = '0;
+    head_ends_after = '0;
+    head_postings = '0;
     for (int slot = 0; slot < WINDOW_GROUPS; slot++) begin
-      next_ends_before = next_ends_before | (slot_ends_before[slot] & {ENDS_BITS{next_select[slot]}});
-      next_token_valid = next_token_valid | (slot_token_valid[slot] & {LANES{next_select[slot]}});
-      next_lookup = next_lookup | (slot_lookup[slot] & {LANES{next_select[slot]}});
-      next_ends_after = next_ends_after
-                        | (slot_ends_after[slot] & {(LANES*ENDS_BITS){next_select[slot]}});
-      next_done = next_done | (slot_done[slot] & {LANES{next_select[slot]}});
+      head_ends_before = head_ends_before | (slot_ends_before[slot] & {ENDS_BITS{head_select[slot]}});
+      head_token_valid = head_token_valid | (slot_token_valid[slot] & {LANES{head_select[slot]}});
+      head_lookup = head_lookup | (slot_lookup[slot] & {LANES{head_select[slot]}});
+      head_ends_after = head_ends_after
+                        | (slot_ends_after[slot] & {(LANES*ENDS_BITS){head_select[slot]}});
       for (int lane = 0; lane < LANES; lane++) begin
-        next_postings[lane] = next_postings[lane]
-                              | (slot_postings[slot][lane] & {RSP_POSTING_BITS{next_select[slot]}});
+        head_postings[lane*RSP_POSTING_BITS +: RSP_POSTING_BITS] =
+          head_postings[lane*RSP_POSTING_BITS +: RSP_POSTING_BITS]
+          | (slot_postings[slot][lane] & {RSP_POSTING_BITS{head_select[slot]}});
       end
     end
-  end
-
-  // Responses to the group in the head register, or to the next group once the head is complete,
-  // since a complete head has no response due and an incomplete one is not taken. They come from
-  // the response registers rather than the entries, so that the head register is written at the
-  // same edge as the window.
-  logic [WINDOW_GROUPS-1:0]    write_select;
-  logic [BANKS-1:0]            response_head_hit;
-  logic [LANES-1:0]            head_write;
-  logic [RSP_POSTING_BITS-1:0] head_data [LANES];
-
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      response_head_hit[bank] = (response_slot_hit[bank] & write_select) != '0;
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      head_write[lane] = 1'b0;
-      head_data[lane] = '0;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        if (response_head_hit[bank] && response_lane_hit[bank][lane]) begin
-          head_write[lane] = 1'b1;
-          head_data[lane] = head_data[lane] | response_postings[bank];
-        end
-      end
-    end
-  end
-
-  // Head register state. The register mirrors the slot under head_select whenever that slot is
-  // valid. It loads when it is empty or its group leaves: from the next slot if that one is valid,
-  // else from the allocation, which then goes to the slot that becomes the head.
-  logic             head_loaded;
-  logic [LANES-1:0] head_done;
-  logic             head_complete;
-  logic             head_open;
-  logic             head_load;
-  logic             head_from_slot;
-
-  assign head_complete = head_loaded && ((head_done | ~head_lookup) == '1);
-  assign head_open = !head_loaded || head_complete;
-  assign head_load = !head_loaded || head_take;
-  assign head_from_slot = head_loaded && next_valid;
-  assign head_valid = head_complete;
-  assign write_select = head_complete ? next_select : head_select;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_loaded <= 1'b0;
-      head_done <= '0;
-    end else if (head_load) begin
-      head_loaded <= head_from_slot || alloc_valid;
-      head_done <= head_from_slot ? next_done | head_write : '0;
-    end else if (!head_complete) begin
-      head_done <= head_done | head_write;
-    end
-  end
-
-  // Head register. Its gates open on local flops alone: the group gate whenever the register may
-  // load, and each lane gate also while that lane's lookup is outstanding. head_take from the
-  // sequencer arrives late, so it only selects the data.
-  logic head_group_clk;
-
-  tse_clock_gate u_head_group_gate (
-    .clk       (clk),
-    .enable    (head_open),
-    .scan_en   (scan_en),
-    .gated_clk (head_group_clk)
-  );
-
-  always_ff @(posedge head_group_clk) begin
-    if (head_load) begin
-      if (head_from_slot) begin
-        head_ends_before <= next_ends_before;
-        head_token_valid <= next_token_valid;
-        head_lookup <= next_lookup;
-        head_ends_after <= next_ends_after;
-      end else begin
-        head_ends_before <= alloc_ends_before;
-        head_token_valid <= alloc_token_valid;
-        head_lookup <= alloc_lookup;
-        head_ends_after <= alloc_ends_after;
-      end
-    end
-  end
-
-  // A lane loaded from the allocation holds stale postings until its response, and a lane
-  // without a lookup keeps them; the sequencer masks both with head_lookup and head_valid.
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_head_lane
-    logic                        head_lane_clk;
-    logic [RSP_POSTING_BITS-1:0] postings_q;
-
-    tse_clock_gate u_head_lane_gate (
-      .clk       (clk),
-      .enable    (head_open || (head_lookup[lane] && !head_done[lane])),
-      .scan_en   (scan_en),
-      .gated_clk (head_lane_clk)
-    );
-
-    always_ff @(posedge head_lane_clk) begin
-      if (head_load) begin
-        postings_q <= head_write[lane] ? head_data[lane] : next_postings[lane];
-      end else if (!head_complete && head_write[lane]) begin
-        postings_q <= head_data[lane];
-      end
-    end
-
-    assign head_postings[lane*RSP_POSTING_BITS +: RSP_POSTING_BITS] = postings_q;
   end
 
   // Protocol checks
@@ -403,54 +287,6 @@ module tse_reorder
                                                    && !slot_done[slot][lane]);
     end
   end
-
-  // Head register against the head slot
-  logic                        head_slot_valid;
-  logic [ENDS_BITS-1:0]        head_slot_ends_before;
-  logic [LANES-1:0]            head_slot_token_valid;
-  logic [LANES-1:0]            head_slot_lookup;
-  logic [LANES*ENDS_BITS-1:0]  head_slot_ends_after;
-  logic [LANES-1:0]            head_slot_done;
-  logic [LANES-1:0]            head_lane_match;
-
-  always_comb begin
-    head_slot_valid = (slot_valid & head_select) != '0;
-    head_slot_ends_before = '0;
-    head_slot_token_valid = '0;
-    head_slot_lookup = '0;
-    head_slot_ends_after = '0;
-    head_slot_done = '0;
-    head_lane_match = '1;
-    for (int slot = 0; slot < WINDOW_GROUPS; slot++) begin
-      if (head_select[slot]) begin
-        head_slot_ends_before = slot_ends_before[slot];
-        head_slot_token_valid = slot_token_valid[slot];
-        head_slot_lookup = slot_lookup[slot];
-        head_slot_ends_after = slot_ends_after[slot];
-        head_slot_done = slot_done[slot];
-        for (int lane = 0; lane < LANES; lane++) begin
-          head_lane_match[lane] = !slot_done[slot][lane]
-                                  || head_postings[lane*RSP_POSTING_BITS +: RSP_POSTING_BITS]
-                                     == slot_postings[slot][lane];
-        end
-      end
-    end
-  end
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   $onehot(head_select) && head_loaded == head_slot_valid);
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   head_loaded |-> head_ends_before == head_slot_ends_before
-                                   && head_token_valid == head_slot_token_valid
-                                   && head_lookup == head_slot_lookup
-                                   && head_ends_after == head_slot_ends_after
-                                   && head_done == head_slot_done && head_lane_match == '1);
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   alloc_valid && !head_loaded |-> tail_select == head_select);
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   alloc_valid && head_take && !next_valid |-> tail_select == next_select);
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   head_take |-> head_valid);
 
   // Lookup latency at the registers. A lookup that leaves its lane request register while no other
   // request to its bank is in flight must be in the response register 6 cycles later, so that its
