@@ -207,9 +207,11 @@ named by its plusargs (``top: test=records`` is the top testbench's run
        318 ps at global route
      - serious
      - a skid entry in front of the tokenizer's stage 3 makes the ready to
-       stage 1 a flop; the window keeps the next head group in a register
-       of its own; the configuration decoder copies the needle key and
+       stage 1 a flop; the configuration decoder copies the needle key and
        registers the window's responses; the input slice uses load
-       enables, not clock gates
+       enables, not clock gates. A head register in the window was tried
+       and taken out again, since the sequencer's late take then ran into
+       its hold multiplexers (-357 ps after the tree); the head path stays
+       open
      - the top bench, coverage and mutants on the frozen RTL, and the
        top's routed timing in the sign-off record

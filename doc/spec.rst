@@ -551,7 +551,7 @@ clock gate on. ``scan_en`` is held low in functional use.
 RTL freeze and outlines
 -----------------------
 
-The RTL is frozen at commit fe0adb5. Later changes to ``rtl/`` are ECOs with
+The RTL is frozen at commit 2c06d1e. Later changes to ``rtl/`` are ECOs with
 their own sign-off configuration. The outlines below are fixed at the freeze.
 The partition's comes from its synthesized area with taps at 54% utilization
 on a fixed width. The top's follows from the eight partitions, 12 um edge

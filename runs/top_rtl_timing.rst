@@ -75,8 +75,8 @@ latency 7), coverage and mutants before it was committed.
      - -317.8 at global route
      - the head multiplexer collects from all 16 slots across the window,
        then the result crosses to the sequencer; mostly wire
-     - the window keeps the next head group in a register of its own, and
-       the sequencer decodes from it (fe0adb5)
+     - the window kept the next head group in a register of its own
+       (fe0adb5); taken out again after run top-s5b (2c06d1e), see below
    * - ``u_axis_in.beat_data`` to ``u_config.needle_bank``
      - -72.4 placed
      - the needle's bank hash ran from the input slice at the west edge
@@ -112,5 +112,45 @@ margin rows by the pin, where ``m_axis_tvalid`` must climb the channel
 again. The committed version moves flops and logic to the strip's edge; it
 was not placed on its own before the next run.
 
-What was not checked: the changes of fe0adb5 were not placed before the
-next full run started; their effect on timing is in that run's record.
+Run top-s5b: the head register taken out
+----------------------------------------
+
+Run top-s5b is ``make top-final THREADS=8`` on commit 73e2329 (RTL of
+fe0adb5) in a clone of its own, on the partition of this session's
+``make signoff`` run. The head register made the head path worse, not
+better: the sequencer's take arrives late (the output queue's count, the
+word registers' state) and now selected the register's hold multiplexers
+beside the window, across the strip from the sequencer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top-s5a (54481c6)
+     - top-s5b (fe0adb5)
+   * - placement, SS WNS / TNS
+     - -98.5 ps / -34.9 ns
+     - -268.9 ps / -183.6 ns
+   * - tree, SS WNS / TNS
+     - -256.7 ps / -92.1 ns
+     - -357.0 ps / -317.7 ns
+   * - global route, before repair, SS WNS
+     - -317.8 ps
+     - -600.1 ps
+   * - global route overflow
+     - 5
+     - 2,849 (with the trunk's runs in the strip at single width)
+   * - cells after the tree
+     - 65,983
+     - 72,882
+
+Its global route also showed two flow faults. With the trunk at double
+width, the router dropped the rule one net a round of ten congestion
+iterations, nine minutes a round, so the trunk's runs in the strip now
+start at single width (17cc555). The repair after the global route then
+stopped the incremental router with GRT-0229 at its first buffer removal
+on the official run of the old RTL; buffer removal is left out (0b93d81).
+repair_design on the routed estimate had not ended after 30 minutes, so the
+repair now works on the placement's estimate (10a1dad). The run was stopped
+there, and the head register was taken out (2c06d1e), which brings back
+the head multiplexer path of run top-s5a.
