@@ -76,7 +76,8 @@ report_timing_summary 6_grt_before_repair
 # incrementally. On the routed estimate repair_design alone took over 30
 # minutes and had not ended (run top-s5b). Buffer removal is left out: its
 # first move stopped the incremental router with GRT-0229 (an edge usage of
-# 65535, a count run below zero).
+# 65535, a count run below zero). Each global_route call sets whether
+# congestion may stay, so the closing one says so again.
 global_route -start_incremental
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
@@ -84,7 +85,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 8 -setup_margin 0 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
-tee -file [report_file 6_grt_incremental.rpt] "global_route -end_incremental \
+tee -file [report_file 6_grt_incremental.rpt] "global_route -end_incremental -allow_congestion \
   -congestion_report_file [report_file 6_grt_incremental_cells.rpt]"
 step_done repair
 

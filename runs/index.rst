@@ -143,6 +143,42 @@ hold is at FF.
      - 3,990 after two iterations on the placement (diagnostic)
      -
      -
+   * - ``bank-s5`` (``make signoff THREADS=8`` on a clean clone of commit 025b21c; the partition part, with its sign-off run beside the top's flow)
+     - ``tse_bank``
+     - GDS, ECO, abstract, full sign-off: ``SIGNOFF PASS``, 27 checks
+     - +0.006 at SS in sign-off (-16.0 before the ECO)
+     - 0
+     - +0.5 (FF) in sign-off (-7.7 before the ECO)
+     - 0
+     - 0
+     - the same figures as ``bank-eco-17d7d10``: 20,203 cells synthesized, 32.2 mW
+   * - ``top-s5a`` (``make top-final THREADS=6``, commit 54481c6, views of ``bank-s5``'s twin in ``build/``; see ``top_rtl_timing.rst``)
+     - ``tse_top``
+     - global route; stopped in the repair after it
+     - -98.5 placed; -256.7 after the tree; -317.8 at global route before repair
+     - -34,940 placed; -92,050 after the tree
+     - +8.2 (SS), +7.8 (FF) after the tree
+     - 5 after ten iterations
+     -
+     - 65,983 cells after the tree, 6,441 hold cells
+   * - ``top-signoff-s5`` (the top part of ``bank-s5``'s ``make signoff``, commit 73145fe, RTL of 54481c6)
+     - ``tse_top``
+     - global route; stopped by GRT-0229 in the repair after it
+     - -72.4 placed; -198.8 after the tree; -292.4 at global route
+     - -15,995 placed; -80,155 after the tree
+     - +8.2 (SS), +7.8 (FF) after the tree
+     - not read
+     -
+     -
+   * - ``top-s5b`` (``make top-final THREADS=8``, commit 73e2329 to 17cc555, RTL of fe0adb5; see ``top_rtl_timing.rst``)
+     - ``tse_top``
+     - global route; stopped in the repair after it
+     - -268.9 placed; -357.0 after the tree; -600.1 at global route before repair
+     - -183,632 placed; -317,742 after the tree
+     - +12.0 (SS), +7.7 (FF) after the tree
+     - 2,849 after ten iterations
+     -
+     - 72,882 cells after the tree, 8,410 hold cells
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The
