@@ -1,4 +1,5 @@
-# Top detailed route: signals on M2 to M7 over the global route's guides
+# Top detailed route over the global route's guides, on the layers that
+# open_checkpoint sets (signals M2 to M7)
 source [file join [file dirname [info script]] top_common.tcl]
 
 open_checkpoint 6_grt.odb
@@ -7,8 +8,7 @@ read_flow_sdc $sdc_file
 
 # The router stops after a set number of passes, so that a first pass
 # with congestion left ends in bounded time
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -droute_end_iter $droute_end_iter -output_drc [report_file 7_route_drc.rpt] -verbose 1
+detailed_route -droute_end_iter $droute_end_iter -output_drc [report_file 7_route_drc.rpt] -verbose 1
 step_done detailed_route
 
 # The router's own markers after its last pass
