@@ -97,9 +97,8 @@ foreach inst [bank_instances] {
 file delete [report_file 8_final_ir.rpt]
 foreach net {VDD VSS} {
   set_pdnsim_net_voltage -net $net -voltage [dict get $supply_volts $net]
-  tee -file [report_file 8_final_ir.rpt] -append {
-    analyze_power_grid -net $net -corner ss -vsrc [report_file 8_final_sources_$net.csv]
-  }
+  tee -file [report_file 8_final_ir.rpt] -append \
+    "analyze_power_grid -net $net -corner ss -vsrc [report_file 8_final_sources_$net.csv]"
 }
 step_done supply_drop
 
