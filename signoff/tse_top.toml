@@ -1,5 +1,5 @@
 # Token search engine top level: implementation side of the sign-off configuration
-include = "signoff/tse_top.limits.toml"
+include = ["signoff/tse_top.limits.toml", "signoff/tse_top.power.toml"]
 design = "design.json"
 patience = 4
 
