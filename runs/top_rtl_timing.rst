@@ -154,3 +154,62 @@ repair_design on the routed estimate had not ended after 30 minutes, so the
 repair now works on the placement's estimate (10a1dad). The run was stopped
 there, and the head register was taken out (2c06d1e), which brings back
 the head multiplexer path of run top-s5a.
+
+Run top-s5c: the frozen RTL through global route
+------------------------------------------------
+
+Run top-s5c is ``make top-final THREADS=8`` on the frozen RTL (commit
+2c06d1e; flow of commits 10a1dad to eced9ae, each stage rerun from the one
+that changed) in a clone of its own, on the partition of this session's
+``make signoff`` run. Two stops on the way were flow faults, both fixed and
+committed: the end of the incremental global route refused the congestion
+that its start had allowed (GRT-0116; 7f8fee0), and the detailed router
+refused its own layer options (DRT-0509; f9ed57c).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - hold (ps)
+     - other
+   * - placement
+     - -133.4
+     - -128.6
+     - not judged
+     - +11.7 ps at FF; worst: ``head_select`` into the sequencer's decode register
+   * - tree, with hold repair
+     - -235.4
+     - -259.9
+     - +13.5 SS, +8.0 FF
+     - worst: the input slice's data into the tokenizer's stage 1 counts
+   * - global route, before repair
+     - -333.8
+     - -430.9
+     - -52.2 SS, -82.1 FF
+     - overflow 32 gcell edges after ten congestion iterations (9.8 min)
+   * - after repair, on the routed estimate
+     - -325.7
+     - -355.3
+     - -52.2 SS, -82.1 FF
+     - 69,272 cells, 8,157 hold cells, 1,604 clock buffers
+
+Clock tree at SS (estimated wires): partition pins at 323 to 324 ps, the
+top's registers at 531.6 to 627.7 ps (skew over both levels 96.1 ps); at FF
+369.3 to 454.3 ps (85.0 ps).
+
+The hold misses on the routed estimate are scan hops between window
+entries (``u_reorder.g_slot[8].g_lane[3].postings_q[19]`` to
+``g_slot[10]``, -82.1 ps at FF), where the capture clock arrives 150 ps
+after the launch: the gated entry clocks detour through the congested
+centre on the routed estimate. The repair had worked on the placement's
+estimate and did not see them.
+
+.. image:: ../doc/images/tse_top_congestion_s5c.png
+
+The detailed route started at 07:47 and its first pass had reached 60% with
+24,985 violations after 35 minutes, against about 10 minutes for a whole
+first pass on the partition. The route was still in its first pass
+when this record landed, so no top GDS, top sign-off run, flat timing, routed clock figures or
+top scan simulation exist from this run.
