@@ -181,12 +181,12 @@ hold is at FF.
      - 72,882 cells after the tree, 8,410 hold cells
    * - ``top-s5c`` (``make top-final THREADS=8``, frozen RTL of 2c06d1e, flow to eced9ae; see ``top_rtl_timing.rst``)
      - ``tse_top``
-     - global route with repair; detailed route in its first pass at the session's end
+     - global route with repair; detailed route in its third pass when recorded
      - -133.4 placed; -235.4 after the tree; -325.7 after repair at global route
      - -128,638 placed; -259,871 after the tree; -355,255 at global route
      - +13.5 (SS), +8.0 (FF) after the tree; -52.2 (SS), -82.1 (FF) at global route
      - 32 after ten iterations
-     - 24,985 router violations at 60% of the first pass
+     - 42,863 router violations after the first pass, 10,792 after the second
      - 69,272 cells, 8,157 hold cells
 
 Records of the partition's key address path and of its tree and route

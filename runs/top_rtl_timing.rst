@@ -208,8 +208,9 @@ estimate and did not see them.
 
 .. image:: ../doc/images/tse_top_congestion_s5c.png
 
-The detailed route started at 07:47 and its first pass had reached 60% with
-24,985 violations after 35 minutes, against about 10 minutes for a whole
-first pass on the partition. The route was still in its first pass
-when this record landed, so no top GDS, top sign-off run, flat timing, routed clock figures or
-top scan simulation exist from this run.
+The detailed route started at 07:47. Its first pass left 42,863
+violations after about 35 minutes (a whole first pass took about 10
+minutes on the partition), its second 10,792 after 23 more, and it was in
+its third pass when this record landed. So no top GDS, top sign-off run,
+flat timing, routed clock figures or top scan simulation exist from this
+run yet.

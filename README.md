@@ -20,9 +20,10 @@ abstract, and a full sign-off run that gives `SIGNOFF PASS` with the same
 figures as run bank-eco-17d7d10 (27 checks; less than a picosecond to spare
 in setup at SS and hold at FF). The RTL is frozen (commit 2c06d1e). The
 top's frozen RTL has been placed, given its clock tree and globally routed
-with 32 overflowing gcell edges (run top-s5c), but its detailed route had
-not finished its first pass when this landed, so the top has no GDS, no
-sign-off run, no flat timing and no routed clock figures yet. After repair
+with 32 overflowing gcell edges (run top-s5c), but its detailed route was
+in its third pass (10,792 violations after the second) when this landed,
+so the top has no GDS, no sign-off run, no flat timing and no routed clock
+figures yet. After repair
 on the routed estimate the top misses setup by 326 ps at SS and hold by
 82 ps at FF (`runs/top_rtl_timing.rst`).
 
@@ -116,8 +117,9 @@ the checkout. A stage is redone when the content of its inputs changes.
 
 ## Open items
 
-- Top: the detailed route of the frozen RTL (run top-s5c) had not ended
-  its first pass after 35 minutes (24,985 violations at 60%), so the top's
+- Top: the detailed route of the frozen RTL (run top-s5c) was in its third
+  pass when this landed (42,863 violations after the first, 10,792 after
+  the second, about half an hour a pass), so the top's
   GDS, its `signoff run`, flat timing, routed insertion and skew, the top's
   sign-off IR drop and its scan shift simulation are open. No top miss is
   listed in `signoff/pending`, since no top sign-off run has been made on
