@@ -10,7 +10,10 @@ set block [ord::get_db_block]
 
 # Fill every gap in the rows, then tie the new cells to the rails. Plain
 # filler only: decap cells placed after routing can break spacing to wires.
-set fill_cells [list FILLER_ASAP7_75t_$primary_tag FILLERxp5_ASAP7_75t_$primary_tag]
+set fill_cells {}
+foreach tag $vt_tags {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
