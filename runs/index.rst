@@ -179,14 +179,14 @@ hold is at FF.
      - 2,849 after ten iterations
      -
      - 72,882 cells after the tree, 8,410 hold cells
-   * - ``top-s5c`` (``make top-final THREADS=8``, frozen RTL of 2c06d1e, flow to eced9ae; see ``top_rtl_timing.rst``)
+   * - ``top-s5c`` (``make top-final THREADS=8``, frozen RTL of 2c06d1e, flow to e24bfb5; see ``top_rtl_timing.rst``)
      - ``tse_top``
-     - global route with repair; detailed route in its third pass when recorded
-     - -133.4 placed; -235.4 after the tree; -325.7 after repair at global route
-     - -128,638 placed; -259,871 after the tree; -355,255 at global route
-     - +13.5 (SS), +8.0 (FF) after the tree; -52.2 (SS), -82.1 (FF) at global route
+     - GDS; sign-off run (see ``top_rtl_timing.rst``)
+     - -133.4 placed; -235.4 after the tree; -325.7 at global route; -305.8 routed (finish stage's extraction)
+     - -128,638 placed; -259,871 after the tree; -370,972 routed
+     - +13.5 (SS), +8.0 (FF) after the tree; -34.5 (SS), -71.4 (FF) routed
      - 32 after ten iterations
-     - 42,863 router violations after the first pass, 10,792 after the second
+     - 0 router violations after 26 passes
      - 69,272 cells, 8,157 hold cells
 
 Records of the partition's key address path and of its tree and route

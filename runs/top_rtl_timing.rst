@@ -159,7 +159,7 @@ Run top-s5c: the frozen RTL through global route
 ------------------------------------------------
 
 Run top-s5c is ``make top-final THREADS=8`` on the frozen RTL (commit
-2c06d1e; flow of commits 10a1dad to eced9ae, each stage rerun from the one
+2c06d1e; flow of commits 10a1dad to e24bfb5, each stage rerun from the one
 that changed) in a clone of its own, on the partition of this session's
 ``make signoff`` run. Two stops on the way were flow faults, both fixed and
 committed: the end of the incremental global route refused the congestion
@@ -208,9 +208,45 @@ estimate and did not see them.
 
 .. image:: ../doc/images/tse_top_congestion_s5c.png
 
-The detailed route started at 07:47. Its first pass left 42,863
-violations after about 35 minutes (a whole first pass took about 10
-minutes on the partition), its second 10,792 after 23 more, and it was in
-its third pass when this record landed. So no top GDS, top sign-off run,
-flat timing, routed clock figures or top scan simulation exist from this
-run yet.
+The detailed route started at 07:47 and ended with no violation after 26
+passes (42,863 after the first, 10,792 after the second, 307 after the
+fourth, 3 from the eighth to the 25th), in about 70 minutes. The finish
+stage first stopped on fill (DPL-0050, fill of one threshold flavour only;
+e24bfb5), then gave the top's GDS (``make top-final``, 874 s for the finish
+stage). Figures of the finish stage, on its own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS
+     - -305.8 ps, TNS -371.0 ns (worst: window responses into the entries,
+       and ``head_select`` into the sequencer's decode register)
+   * - setup at FF
+     - +12.4 ps
+   * - hold at SS, FF
+     - -34.5 ps, -71.4 ps (scan hops between window entries)
+   * - partition clock pins at SS, FF
+     - 432.5 to 445.8 ps, 332.5 to 344.8 ps
+   * - insertion over both levels at SS
+     - 634.9 to 797.7 ps (limit 595), skew 162.8 ps (limit 100)
+   * - insertion over both levels at FF
+     - 455.7 to 608.6 ps, skew 152.9 ps
+   * - router violations
+     - 0
+   * - supply drop at the bumps, SS, 335 mW estimate
+     - 3.00% VDD, 3.02% VSS (the top's share is 1.6%)
+   * - SLVT share (own check)
+     - 13.9% (9,658 of 69,272 logic cells)
+   * - four-state simulation of the routed netlists (own check)
+     - pass, control outputs known after reset
+   * - scan shift simulation of the routed netlists (own check)
+     - pass, 252 chains of 231 to 278 flops, 59,628 flops
+
+Routed, the trunk is slower than its estimate (partition pins at 437 ps
+against 324 ps), since its runs in the strip are at single width and the
+router detoured the gated clocks in the centre; the insertion and skew
+misses follow from that.
+
+.. image:: ../doc/images/tse_top_routed.png

@@ -31,3 +31,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tlast"]
+reason = "every output word is a packet of its own, so tlast is tied high, as the specification's Output words section states"
