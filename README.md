@@ -19,13 +19,18 @@ bank-s5, commit 025b21c): GDS, an ECO on its routed database, its
 abstract, and a full sign-off run that gives `SIGNOFF PASS` with the same
 figures as run bank-eco-17d7d10 (27 checks; less than a picosecond to spare
 in setup at SS and hold at FF). The RTL is frozen (commit 2c06d1e). The
-top's frozen RTL has been placed, given its clock tree and globally routed
-with 32 overflowing gcell edges (run top-s5c), but its detailed route was
-in its third pass (10,792 violations after the second) when this landed,
-so the top has no GDS, no sign-off run, no flat timing and no routed clock
-figures yet. After repair
-on the routed estimate the top misses setup by 326 ps at SS and hold by
-82 ps at FF (`runs/top_rtl_timing.rst`).
+top's frozen RTL has been taken to GDS (run top-s5c: global route with 32
+overflowing gcell edges, detailed route with no violation after 26
+passes), but it misses setup by 306 ps at SS, hold by 71 ps at FF, and the
+insertion and skew limits (798 ps and 163 ps at SS, routed). Its sign-off
+run (`signoff run signoff/tse_top.toml --record` in that run's clone) fails
+gatesim, rtl, lvs, drc, electrical, slack and clocks, each listed with its
+cause in `signoff/pending`; ir and power had not ended when this landed.
+
+![Routed top](doc/images/tse_top_routed.png)
+
+The routed top of run top-s5c, without the supply grid: the eight
+partitions and the strip between them.
 
 ## Targets and results
 
@@ -38,14 +43,14 @@ on the routed estimate the top misses setup by 326 ps at SS and hold by
 | top cells | about 17,000 (limit 51,000 synthesized) | 47,671 synthesized (flat); 59,170 placed, 69,272 after global route (8,157 hold cells) | run top-s5c |
 | partition setup at SS, 5% OCV | met | +0.006 ps in sign-off after the ECO (-16.0 ps before) | run bank-s5 (as bank-eco-17d7d10) |
 | partition hold at SS, TT and FF | met | +0.5 ps at FF in sign-off after the ECO (-7.7 ps before) | run bank-s5 |
-| top setup at SS | met | -133.4 ps placed; -235.4 ps after the tree; -325.7 ps after repair on the routed estimate | run top-s5c |
-| top hold at FF | met | +8.0 ps after the tree; -82.1 ps on the routed estimate (scan hops between window entries) | run top-s5c |
-| clock insertion, both levels | at most 595 ps | 531.6 to 627.7 ps at SS, 369.3 to 454.3 ps at FF (estimated wires, after the tree); not measured routed | run top-s5c, `5_cts_clock.rpt` |
-| skew over both levels | 100 ps | 96.1 ps at SS, 85.0 ps at FF (estimated wires); partition alone 38.4 ps in sign-off | run top-s5c; `runs/bank_signoff.rst` |
+| top setup at SS | met | -133.4 ps placed; -235.4 ps after the tree; -305.8 ps routed (finish stage's extraction) | run top-s5c |
+| top hold at FF | met | +8.0 ps after the tree; -71.4 ps routed (scan hops between window entries) | run top-s5c |
+| clock insertion, both levels | at most 595 ps | 634.9 to 797.7 ps at SS, 455.7 to 608.6 ps at FF routed (531.6 to 627.7 ps estimated after the tree) | run top-s5c, `8_final_clock.rpt` |
+| skew over both levels | 100 ps | 162.8 ps at SS, 152.9 ps at FF routed (96.1 ps estimated); partition alone 38.4 ps in sign-off | run top-s5c; `runs/bank_signoff.rst` |
 | partition utilization | 54% | 54.21% from the synthesized area with taps, 58.13% routed before fill | own check on run bank-eco-17d7d10 |
-| SLVT share | at most 35% of cells | 7.8% partition (routed), 12.2% top (after the tree) | own check on runs bank-eco-17d7d10 and top-b811aca |
-| static IR drop | 2% (0.4% partition, 1.6% top) | 0.284% partition in sign-off; top 2.97% at SS in the flow's own analysis at the bumps (335 mW estimate, default activity), not in sign-off | run bank-s5; finish stage's drop script on run top-s5c's routed estimate |
-| scan chains | none over 300 flops | partition 28 chains of 231 to 232, shifted through in the own simulation; top 28 chains of 277 to 278 | own check on run bank-eco-17d7d10; run top-s5c placement |
+| SLVT share | at most 35% of cells | 7.8% partition, 13.9% top (routed) | own check on runs bank-eco-17d7d10 and top-s5c |
+| static IR drop | 2% (0.4% partition, 1.6% top) | 0.284% partition in sign-off; top 3.02% at SS in the flow's own analysis at the bumps (335 mW estimate, default activity) | run bank-s5; run top-s5c finish stage |
+| scan chains | none over 300 flops | 252 chains of 231 to 278 flops over both levels, all 59,628 flops shifted through in the own simulation of the routed netlists | own check on run top-s5c |
 | top global route | no overflow | 32 gcell edges after ten congestion iterations | run top-s5c |
 
 Run bank-s5 is `make signoff THREADS=8` on a clean clone of commit
@@ -117,27 +122,23 @@ the checkout. A stage is redone when the content of its inputs changes.
 
 ## Open items
 
-- Top: the detailed route of the frozen RTL (run top-s5c) was in its third
-  pass when this landed (42,863 violations after the first, 10,792 after
-  the second, about half an hour a pass), so the top's
-  GDS, its `signoff run`, flat timing, routed insertion and skew, the top's
-  sign-off IR drop and its scan shift simulation are open. No top miss is
-  listed in `signoff/pending`, since no top sign-off run has been made on
-  a routed top.
-- Top: setup misses by 326 ps at SS after repair on the routed estimate.
+- Top: the sign-off run of run top-s5c is not signed off; its misses are
+  listed in `signoff/pending`. Flat timing across the partitions and the
+  clock report from sign-off's extraction (`make checks`) were not run.
+- Top: setup misses by 306 ps at SS, routed.
   The worst paths run from the window's `head_select` through the head
   multiplexer into the sequencer's decode register, and from the input
   slice's data into the tokenizer's stage 1 counts. A head register in the
   window made it worse and was taken out (`runs/top_rtl_timing.rst`);
   a head queue whose ready is a flop is the next candidate, as an ECO.
-- Top: hold misses by 82 ps at FF on the routed estimate, on scan hops
-  between window entries whose gated clocks detour through the congested
-  centre; the repair at global route works on the placement's estimate.
-- Top: insertion reaches 627.7 ps at SS over both levels (limit 595 ps)
-  with estimated wires; skew 96.1 ps. Routed figures are open.
-- Top: the flow's own drop analysis at the bumps reads 2.97% at SS on a
-  335 mW estimate, against the top's 1.6% share; sign-off's reading at the
-  workload's power is open.
+- Top: hold misses by 71 ps at FF routed, on scan hops between window
+  entries whose gated clocks detour through the congested centre; the
+  repair at global route works on the placement's estimate.
+- Top: insertion reaches 797.7 ps at SS over both levels routed (limit
+  595 ps), skew 162.8 ps (limit 100 ps); the trunk reaches the partition
+  pins at 437 ps routed against 324 ps estimated.
+- Top: the flow's own drop analysis at the bumps reads 3.02% at SS on a
+  335 mW estimate, against the top's 1.6% share.
 - Top: the clock trunk's runs along the strip are at single width, since
   the global router dropped their double width one net at a time under the
   centre's congestion (review row R6 asks for double width).
