@@ -254,13 +254,25 @@ module tse_bank
   assign unused_scan_in = ^scan_in;
   assign scan_out = '0;
 
+  // Assertions start at the first reset cycle. A random start leaves the registered reset
+  // high for the cycles before the pin's reset comes through, and the state is not yet
+  // defined then. The flag feeds only assertions, which synthesis ignores, so it leaves
+  // no register in the netlist.
+  logic assertions_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
+      assertions_on <= 1'b1;
+    end
+  end
+
   // Lookup latency at the registers: a lookup granted in an idle bank is in the
   // response register four cycles after its grant
   logic idle_lookup_grant;
 
   assign idle_lookup_grant = grant_valid && !grant_write && !pipeline_busy;
 
-  a_lookup_latency: assert property (@(posedge clk) disable iff (!bank_rst_n)
+  a_lookup_latency: assert property (@(posedge clk) disable iff (!bank_rst_n || !assertions_on)
     !$past(idle_lookup_grant, 4)
     || (rsp_valid && rsp_status == STATUS_LOOKUP
         && rsp_lane == $past(grant_lane, 4) && rsp_tag == $past(grant_tag, 4)));

@@ -95,16 +95,28 @@ module tse_bank_queue
     end
   end
 
+  // Assertions start at the first reset cycle. A random start leaves the registered reset
+  // high for the cycles before the pin's reset comes through, and the state is not yet
+  // defined then. The flag feeds only assertions, which synthesis ignores, so it leaves
+  // no register in the netlist.
+  logic assertions_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assertions_on <= 1'b1;
+    end
+  end
+
   // Credits leave room for every request
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !assertions_on)
     !(push && !pop && count == (POINTER_BITS+1)'(QUEUE_DEPTH)));
 
   // A request taken straight from the input register leaves an empty queue, so the entry that its
   // gate wrote holds nothing live
-  a_load_free_entry: assert property (@(posedge clk) disable iff (!rst_n)
+  a_load_free_entry: assert property (@(posedge clk) disable iff (!rst_n || !assertions_on)
     load && !push |-> count == '0);
 
-  a_no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_underflow: assert property (@(posedge clk) disable iff (!rst_n || !assertions_on)
     !(pop && !head_valid));
 
 endmodule

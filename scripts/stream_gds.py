@@ -68,16 +68,27 @@ def main():
     # A block's library cells are already here and are skipped
     block_options = db.LoadLayoutOptions()
     block_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+    boxes = {}
     for path, name in zip(args.block, block_names):
         layout.read(path, block_options)
         block = layout.cell(name)
         abstract = layout.cell(name + "_abstract")
         if block is None:
             sys.exit(f"stream_gds: {path} did not bring cell {name}")
-        if abstract is not None:
-            for instance in list(abstract.each_parent_inst()):
-                instance.inst().cell_index = block.cell_index()
-            layout.delete_cell(abstract.cell_index())
+        if abstract is None:
+            sys.exit(f"stream_gds: the DEF places no {name}")
+        # An instance taken from each_parent_inst() is a copy, so its cell
+        # cannot be set there: the parent's own instances are changed instead
+        parents = {parent.parent_cell_index() for parent in abstract.each_parent_inst()}
+        for parent_index in parents:
+            parent = layout.cell(parent_index)
+            for instance in list(parent.each_inst()):
+                if instance.cell_index == abstract.cell_index():
+                    boxes.setdefault(name, []).append(instance.dcplx_trans)
+                    instance.cell_index = block.cell_index()
+        if any(True for _ in abstract.each_parent_inst()):
+            sys.exit(f"stream_gds: {name} is still placed as its abstract")
+        layout.delete_cell(abstract.cell_index())
 
     # Every placed cell must now have a layout
     output = db.Layout()
@@ -94,6 +105,19 @@ def main():
         empty.append(cell.name)
     if empty:
         sys.exit(f"stream_gds: no layout for {len(empty)} cells: {' '.join(sorted(empty)[:20])}")
+
+    # Each block stands where its abstract stood, in the same orientation
+    for name, wanted in boxes.items():
+        block = output.cell(name)
+        placed = [] if block is None else [
+            instance.dcplx_trans for instance in output_top.each_inst()
+            if instance.cell_index == block.cell_index()]
+        if sorted(map(str, placed)) != sorted(map(str, wanted)):
+            sys.exit(f"stream_gds: {name} placed at {sorted(map(str, placed))}, "
+                     f"its abstract at {sorted(map(str, wanted))}")
+        print(f"stream_gds: {len(placed)} copies of {name} at their abstracts' places: "
+              + ", ".join(str(instance.dbbox()) for instance in output_top.each_inst()
+                          if instance.cell_index == block.cell_index()))
 
     writer = db.SaveLayoutOptions()
     writer.write_timestamps = False
