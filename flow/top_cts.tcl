@@ -118,8 +118,11 @@ set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $tap_net]
 detailed_placement
 step_done trunk
 
-# Double width and spacing on the trunk and the branches
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# Double width and spacing on the trunk and the branches. Double width only on
+# M6 and M7, where the trunk runs: the deck forbids even multiples of the
+# minimum width on M4 and M5 (M4.W.3, M5.W.3), where the stubs reach the
+# partitions' clock pins (8 markers on run top-s5c)
+create_ndr -name clock_trunk -spacing {*2} -width {M6 *2 M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
