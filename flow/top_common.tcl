@@ -231,6 +231,18 @@ proc split_bank_columns {cell y_low y_high far_output} {
     if {[$net getSigType] in {POWER GROUND CLOCK}} {
       continue
     }
+    # Tie nets are left to repair_tie_fanout, which gives each pin a tie
+    # cell of its own. Buffered by column, one buffer drove some 300
+    # constant partition pins, at a slew of 984 ps (run top-s5c)
+    set tie_driven 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match {TIE*} [[[$iterm getInst] getMaster] getName]]} {
+        set tie_driven 1
+      }
+    }
+    if {$tie_driven} {
+      continue
+    }
     set columns [dict create]
     set inputs 0
     set driver NULL
