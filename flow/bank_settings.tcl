@@ -42,7 +42,11 @@ set utilization_growth_limit 10.0
 
 # Clock tree and repair
 set sram_clock_lead_ps 20
-set hold_margin_ps 6
+# Hold margin of the tree and route repairs and the ECO. At 6 ps the
+# partition passed by 0.5 ps (run bank-s5), and a rebuild whose synthesis
+# differed by 7 cells missed by 12.3 ps at FF on 45 scan hops (run
+# bank-s6); flat timing also reads hold inside a block a few ps worse
+set hold_margin_ps 15
 set scan_bin_ps 6
 
 # Global route
