@@ -72,16 +72,21 @@ if {$overflow} {
 estimate_parasitics -global_routing
 report_timing_summary 6_grt_before_repair
 
-# Repair on the placement's estimate; the new cells are routed
-# incrementally. On the routed estimate repair_design alone took over 30
-# minutes and had not ended (run top-s5b). Buffer removal is left out: its
+# Repair on the global route's estimate; the new cells are routed
+# incrementally. On the placement's estimate (run top-s5c) it saw 11 slew
+# misses and met hold, and the routed design then missed hold by 71 ps at FF
+# with 3,013 slew misses: the routes detour round the centre. On this
+# estimate, tried on run top-s5c's tree: 654 slew misses mended (15 min),
+# setup -236.9 ps at SS against -325.7, hold +4.4 ps at FF against -82.1,
+# 35 min in all (runs/top_grt_repair.rst). Buffer removal is left out: its
 # first move stopped the incremental router with GRT-0229 (an edge usage of
 # 65535, a count run below zero). Each global_route call sets whether
 # congestion may stay, so the closing one says so again.
 global_route -start_incremental
-estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+step_done repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+step_done repair_setup
 repair_timing -hold -hold_margin 8 -setup_margin 0 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
