@@ -203,7 +203,8 @@ report_timing_summary 5_cts_pre_repair
 set growth_limit [expr {$target_utilization + $utilization_growth_limit}]
 repair_timing -setup -setup_margin 5 -max_utilization $growth_limit
 step_done repair_setup
-repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $growth_limit
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $growth_limit \
+  -max_buffer_percent $hold_buffer_percent
 step_done repair_hold
 detailed_placement
 optimize_mirroring

@@ -30,7 +30,8 @@ report_timing_summary 6_grt_pre_repair
 set growth_limit [expr {$target_utilization + $utilization_growth_limit}]
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -max_utilization $growth_limit
-repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $growth_limit
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $growth_limit \
+  -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file 6_grt_incremental_congestion.rpt]
 step_done repair
