@@ -28,10 +28,13 @@ report_timing_summary 6_grt_pre_repair
 
 # Repair on the routed estimate, routed again incrementally
 set growth_limit [expr {$target_utilization + $utilization_growth_limit}]
+# Buffer removal is left out, as at the top: with the 12 ps hold margin its
+# moves stopped the incremental router with GRT-0228 (an edge usage of
+# 65535, a count run below zero)
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -max_utilization $growth_limit
+repair_timing -setup -setup_margin 5 -max_utilization $growth_limit -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $growth_limit \
-  -max_buffer_percent $hold_buffer_percent
+  -max_buffer_percent $hold_buffer_percent -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file 6_grt_incremental_congestion.rpt]
 step_done repair
