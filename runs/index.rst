@@ -188,6 +188,33 @@ hold is at FF.
      - 32 after ten iterations
      - 0 router violations after 26 passes
      - 69,272 cells, 8,157 hold cells
+   * - ``bank-s6`` (``make signoff THREADS=8`` on a clean clone of commit 441ca08; the partition part, with its sign-off run beside the top's flow; see ``signoff_s6.rst``)
+     - ``tse_bank``
+     - GDS, ECO, abstract, full sign-off: ``SIGNOFF FAIL`` on slack alone (26 checks passed)
+     - +2.8 at SS in sign-off
+     - 0
+     - -12.3 (FF) in sign-off, 45 scan hops between queue entries
+     - 0
+     - 0
+     - 20,196 cells synthesized (7 fewer than ``bank-s5``: the assertion flag of commit 6ca6c81 changed Yosys's mapping though it leaves no cell), 32.18 mW; detailed route 44 min
+   * - ``top-s6`` (the top part of ``bank-s6``'s ``make signoff``, commit 441ca08, on ``bank-s6``'s views; see ``signoff_s6.rst``)
+     - ``tse_top``
+     - GDS with the eight partitions in place; sign-off run
+     - -133.4 placed; -273.8 after the tree; -240.0 at global route; -327.5 routed (finish stage's extraction)
+     - -128,610 placed; -264,629 after the tree; -214,159 routed
+     - +13.5 (SS), +8.0 (FF) after the tree; -141.5 (SS), -138.4 (FF) routed
+     - 0 after the congestion iterations
+     - 0 router violations after 5 passes (61 min)
+     - 69,258 cells after global route, 8,140 hold cells
+   * - ``grt-s6`` (trial: ``flow/top_grt.tcl`` repairing on the global route's estimate, from ``top-s5c``'s tree, 6 threads; see ``top_grt_repair.rst``)
+     - ``tse_top``
+     - global route and its repair
+     - -236.9 at global route after repair
+     - -286,804
+     - +15.5 (SS), +4.4 (FF) at global route
+     - 32 (``top-s5c``'s route)
+     -
+     - 72,520 cells, 10,245 hold cells
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The

@@ -1,13 +1,13 @@
 name,figure,value
-tse_bank,cell_area_um2,4936.32
+tse_bank,cell_area_um2,4989.17
 tse_bank,core_area_um2,20646.2
 tse_bank,die_area_um2,21275.8
 tse_bank,excepted_endpoints,0
 tse_bank,exceptions,2
-tse_bank,hold_slack_ns,0.000524
+tse_bank,hold_slack_ns,-0.012294
 tse_bank,period_ns,0.941
-tse_bank,power_mw,32.2132
-tse_bank,setup_slack_ns,6e-06
-tse_bank,synth_cells,20203
+tse_bank,power_mw,32.179
+tse_bank,setup_slack_ns,0.002824
+tse_bank,synth_cells,20196
 tse_bank,timed_endpoints,27554
-tse_bank,wire_length_um,311579
+tse_bank,wire_length_um,294373

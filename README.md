@@ -13,23 +13,25 @@ the two rows of banks.
 
 The routed partition of run bank-3171ba6, without the supply grid and fill.
 
-**Status: the partition is signed off, the top is not.** The partition
-`tse_bank` was rebuilt from a clean checkout by `make signoff` (run
-bank-s5, commit 025b21c): GDS, an ECO on its routed database, its
-abstract, and a full sign-off run that gives `SIGNOFF PASS` with the same
-figures as run bank-eco-17d7d10 (27 checks; less than a picosecond to spare
-in setup at SS and hold at FF). The RTL is frozen (commit 2c06d1e). The
-top's frozen RTL has been taken to GDS (run top-s5c: global route with 32
-overflowing gcell edges, detailed route with no violation after 26
-passes), but it misses setup by 306 ps at SS, hold by 71 ps at FF, and the
-insertion and skew limits (798 ps and 163 ps at SS, routed). Its sign-off
-run (`signoff run signoff/tse_top.toml --record` in that run's clone) fails
-gatesim, rtl, lvs, drc, electrical, slack and clocks, each listed with its
-cause in `signoff/pending`; ir and power had not ended when this landed.
+**Status: neither level is signed off.** Run bank-s6/top-s6 is `make
+signoff THREADS=8` on a clean clone of commit 441ca08: both levels to GDS,
+the partition's ECO and abstract, and `signoff run --record` at both
+levels. The partition passes 26 checks and misses hold by 12.3 ps at FF on
+45 scan hops between its queue entries (`SIGNOFF FAIL`, slack alone). Its
+rebuild (run bank-s5, commit 025b21c) had passed with 0.5 ps to spare; an
+assertion-only change to the partition's RTL (commit 6ca6c81, needed by the
+top's gate simulations) moved Yosys's mapping by 7 cells, and the thin
+margin did not hold. The flow now keeps a 12 ps hold margin in the
+partition (run bank-s6b, below). The top reaches GDS with the eight
+partitions in place (global route without overflow, detailed route with no
+violation), and misses setup by 328 ps at SS, hold by 138 ps at FF, and
+the insertion and skew limits; its sign-off misses are in
+`signoff/pending`. The RTL is frozen (commit 2c06d1e; one assertion-only
+change since).
 
 ![Routed top](doc/images/tse_top_routed.png)
 
-The routed top of run top-s5c, without the supply grid: the eight
+The routed top of run top-s6, without the supply grid: the eight
 partitions and the strip between them.
 
 ## Targets and results
@@ -39,32 +41,39 @@ partitions and the strip between them.
 | sustained throughput | at least 0.9 beats a cycle | 0.946 (946 per 1000 cycles) | top bench `+test=workload`, frozen RTL |
 | lookup latency | at most 7 cycles, equal for every bank | 7 to 7 cycles | top bench `+test=latency`, frozen RTL |
 | 6,000 distinct needles stored | all | all 6,000 stored and found | top bench `+test=capacity`, RTL |
-| partition cells | about 19,000 | 20,203 synthesized, 21,760 placed, 4,634 hold buffers after the tree and global route | run bank-s5; `runs/bank_tree_route.rst` |
-| top cells | about 17,000 (limit 51,000 synthesized) | 47,671 synthesized (flat); 59,170 placed, 69,272 after global route (8,157 hold cells) | run top-s5c |
-| partition setup at SS, 5% OCV | met | +0.006 ps in sign-off after the ECO (-16.0 ps before) | run bank-s5 (as bank-eco-17d7d10) |
-| partition hold at SS, TT and FF | met | +0.5 ps at FF in sign-off after the ECO (-7.7 ps before) | run bank-s5 |
-| top setup at SS | met | -133.4 ps placed; -235.4 ps after the tree; -305.8 ps routed (finish stage's extraction) | run top-s5c |
-| top hold at FF | met | +8.0 ps after the tree; -71.4 ps routed (scan hops between window entries) | run top-s5c |
-| clock insertion, both levels | at most 595 ps | 634.9 to 797.7 ps at SS, 455.7 to 608.6 ps at FF routed (531.6 to 627.7 ps estimated after the tree) | run top-s5c, `8_final_clock.rpt` |
-| skew over both levels | 100 ps | 162.8 ps at SS, 152.9 ps at FF routed (96.1 ps estimated); partition alone 38.4 ps in sign-off | run top-s5c; `runs/bank_signoff.rst` |
+| partition cells | about 19,000 | 20,196 synthesized (20,203 on run bank-s5), 4,634 hold buffers after the tree and global route on run bank-s5 | run bank-s6; `runs/bank_tree_route.rst` |
+| top cells | about 17,000 (limit 51,000 synthesized) | 47,671 synthesized (flat); 69,258 after global route (8,140 hold cells) | run top-s6 |
+| partition setup at SS, 5% OCV | met | +2.8 ps in sign-off after the ECO (+0.006 ps on run bank-s5) | run bank-s6 |
+| partition hold at SS, TT and FF | met | **-12.3 ps at FF** in sign-off after the ECO, 45 scan hops (+0.5 ps on run bank-s5) | run bank-s6 |
+| top setup at SS | met | -133.4 ps placed; -273.8 ps after the tree; -240.0 ps at global route; **-327.5 ps** routed (finish stage's extraction) | run top-s6 |
+| top hold at FF | met | +8.0 ps after the tree; **-138.4 ps** routed (scan hops from the window into the issue stage, across 200 ps of clock skew) | run top-s6 |
+| clock insertion, both levels | at most 595 ps | **584.0 to 784.5 ps** at SS, 408.7 to 586.6 ps at FF routed; partition pins 385.4 to 416.8 ps at SS | run top-s6, finish stage's `8_final_clock.rpt` |
+| skew over both levels | 100 ps | **200.6 ps** at SS, 177.9 ps at FF routed; partition alone 38.4 ps in sign-off (run bank-s5) | run top-s6 |
 | partition utilization | 54% | 54.21% from the synthesized area with taps, 58.13% routed before fill | own check on run bank-eco-17d7d10 |
 | SLVT share | at most 35% of cells | 7.8% partition, 13.9% top (routed) | own check on runs bank-eco-17d7d10 and top-s5c |
-| static IR drop | 2% (0.4% partition, 1.6% top) | 0.284% partition in sign-off; top 3.02% at SS in the flow's own analysis at the bumps (335 mW estimate, default activity) | run bank-s5; run top-s5c finish stage |
+| static IR drop | 2% (0.4% partition, 1.6% top) | 0.284% partition in sign-off (run bank-s5); top 3.00% at SS in the flow's own analysis at the bumps (390 mW estimate, default activity) | run top-s6 finish stage |
 | scan chains | none over 300 flops | 252 chains of 231 to 278 flops over both levels, all 59,628 flops shifted through in the own simulation of the routed netlists | own check on run top-s5c |
-| top global route | no overflow | 32 gcell edges after ten congestion iterations | run top-s5c |
+| top global route | no overflow | 0 after the congestion iterations (32 on run top-s5c) | run top-s6 |
 
-Run bank-s5 is `make signoff THREADS=8` on a clean clone of commit
-025b21c; its partition part ran to GDS, ECO, abstract and sign-off, and
-its top part (RTL of 54481c6) stopped in global route (GRT-0229, since
-fixed). Runs top-s5a to top-s5c are `make top-final` in clones of their
-own on that partition (`runs/index.rst`, `runs/top_rtl_timing.rst`). Runs
-bank-3171ba6 and bank-eco-17d7d10 are the earlier machine's partition runs
-with the same results. The throughput and latency figures come from the
-RTL testbench.
+Runs bank-s6 and top-s6 are one `make signoff THREADS=8` on a clean clone
+of commit 441ca08 (partition and top to GDS, both sign-off runs with
+`--record`, then `make checks`). Run bank-s5 is the same command on commit
+025b21c, whose top part stopped in global route (GRT-0229, since fixed);
+runs top-s5a to top-s5c are `make top-final` in clones of their own on
+that partition (`runs/index.rst`, `runs/top_rtl_timing.rst`). The
+throughput and latency figures come from the RTL testbench.
 
 ## Outlines and RTL freeze
 
 The RTL is frozen at commit 2c06d1e; later changes to `rtl/` are ECOs.
+One change since touches assertions alone: the partition's assertions start
+at the first reset cycle (commit 6ca6c81), since the top's gate
+simulations start from random states and the partition's registered reset
+is not yet low in the first cycles. The flag is read only by assertions,
+which synthesis ignores; the partition's synthesized netlist still came
+out 7 cells apart (run bank-s6 against bank-s5). Sign-off's rtl check
+passes on run bank-s6 (final netlist against the RTL, by proof and 20,000
+random cycles where the proof is incomplete).
 The partition's outline is set by its floorplan script from the
 synthesized area with taps at 54% utilization, on a fixed width of
 130.032 um: 130.032 x 163.620 um (21,276 um2). The top's outline follows
@@ -122,29 +131,41 @@ the checkout. A stage is redone when the content of its inputs changes.
 
 ## Open items
 
-- Top: the sign-off run of run top-s5c is not signed off; its misses are
-  listed in `signoff/pending`. Flat timing across the partitions and the
-  clock report from sign-off's extraction (`make checks`) were not run.
-- Top: setup misses by 306 ps at SS, routed.
-  The worst paths run from the window's `head_select` through the head
-  multiplexer into the sequencer's decode register, and from the input
-  slice's data into the tokenizer's stage 1 counts. A head register in the
-  window made it worse and was taken out (`runs/top_rtl_timing.rst`);
-  a head queue whose ready is a flop is the next candidate, as an ECO.
-- Top: hold misses by 71 ps at FF routed, on scan hops between window
-  entries whose gated clocks detour through the congested centre; the
-  repair at global route works on the placement's estimate.
-- Top: insertion reaches 797.7 ps at SS over both levels routed (limit
-  595 ps), skew 162.8 ps (limit 100 ps); the trunk reaches the partition
-  pins at 437 ps routed against 324 ps estimated.
-- Top: the flow's own drop analysis at the bumps reads 3.02% at SS on a
-  335 mW estimate, against the top's 1.6% share.
+- Partition: hold misses by 12.3 ps at FF in sign-off on run bank-s6 (45
+  scan hops between queue entries on different gated clocks). The flow
+  after commit 441ca08 keeps a 12 ps hold margin with a 30% buffer cap and
+  repairs after global route without buffer removal; run bank-s6b is its
+  first run (`runs/index.rst`).
+- Top: the sign-off run of run top-s6 is not signed off; each miss is
+  listed with its cause in `signoff/pending`. The rtl check's 5,221
+  differing registers (equiv passes) have no cause found.
+- Top: setup misses by 328 ps at SS routed (run top-s6). The worst paths
+  run from the window's responses into its entries and from the head
+  select into the sequencer's decode register. A head register in the
+  window made it worse and was taken out (`runs/top_rtl_timing.rst`); a
+  head queue whose ready is a flop is the next candidate, as an ECO.
+- Top: hold misses by 138 ps at FF routed (run top-s6), scan hops between
+  registers whose clocks differ by up to 200 ps. The flow after commit
+  441ca08 repairs after global route on the global route's estimate, which
+  met hold at +4.4 ps at FF in trial grt-s6 (`runs/top_grt_repair.rst`),
+  and gives each constant partition pin its own tie cell (the slew misses
+  on tie nets). Neither is in run top-s6.
+- Top: insertion reaches 784.5 ps at SS over both levels routed (limit
+  595 ps), skew 200.6 ps (limit 100 ps), run top-s6.
+- Top: the flow's own drop analysis at the bumps reads 3.00% at SS on a
+  390 mW estimate, against the top's 1.6% share (run top-s6).
 - Top: the clock trunk's runs along the strip are at single width, since
   the global router dropped their double width one net at a time under the
-  centre's congestion (review row R6 asks for double width).
+  centre's congestion (review row R6 asks for double width). The rule
+  doubles width on M6 and M7 only, since even multiples of the minimum
+  width break M4.W.3 and M5.W.3.
 - Top: 47,671 cells at synthesis against the plan's 17,000 (the limit
   allows 51,000). The reorder window alone is about 23,000.
-- Partition: 4,634 hold buffers, almost all on scan hops between clock
-  branches (`runs/bank_tree_route.rst`).
+- Partition: 4,634 hold buffers on run bank-s5, almost all on scan hops
+  between clock branches (`runs/bank_tree_route.rst`).
+- Weakness: the partition's assertion start flag is written twice, in
+  `tse_bank` and `tse_bank_queue` (duplicates tool); the tokenizer's
+  stage 2 and stage 3 word fields are declared twice. Both are left as
+  they are under the freeze.
 - The own SRAM model takes `+sram_flip`, a fault hook used by the
   partition bench to show parity errors; it does nothing without it.
