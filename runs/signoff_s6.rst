@@ -67,5 +67,12 @@ absorb that: the flow now keeps a 12 ps hold margin in the partition.
 Top sign-off (top-s6)
 ---------------------
 
-See the table below; filled from the run's log (``build/signoff/tse_top``
-in the run's clone).
+From the run's log. Passed: lock, size, design, bench (15 runs),
+structure, equiv, coverage, crossings, gatesim (24 runs: the assertion
+start flag mended the random starts), placement, mutants, lvs (the eight
+partitions now stand in the GDS and their pins were traced), grid, drc (the
+partitions in place; no M4.W.3 or M5.W.3 marker after the trunk rule
+change). Open: rtl, the same 5,221 registers as on run top-s5c. The checks
+after drc (routing, electrical, slack, clocks, ir, power and the rest) were
+still running when this was written; the figures that follow them are
+added when the run ends.
