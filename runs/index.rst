@@ -197,6 +197,15 @@ hold is at FF.
      - 0
      - 0
      - 20,196 cells synthesized (7 fewer than ``bank-s5``: the assertion flag of commit 6ca6c81 changed Yosys's mapping though it leaves no cell), 32.18 mW; detailed route 44 min
+   * - ``bank-s6b`` (``make bank-final bank-abstract THREADS=8`` then ``signoff run signoff/tse_bank.toml``, clone of commit 90d6483: hold margin 12 ps, 30% buffer cap, no buffer removal after global route)
+     - ``tse_bank``
+     - GDS, ECO, abstract, sign-off (ended after slack and lvs at the stop: slack fails on hold alone)
+     - -5.6 at global route; +0.9 after the ECO (flow's timing on sign-off's wires)
+     - -14.5 at global route
+     - -17.5 (FF) at global route; -15.5 before and -4.1 after the ECO (114 threshold swaps); -3.8 (FF) in sign-off, 13 scan hops
+     - 0
+     - 0
+     - detailed route 60 min
    * - ``top-s6`` (the top part of ``bank-s6``'s ``make signoff``, commit 441ca08, on ``bank-s6``'s views; see ``signoff_s6.rst``)
      - ``tse_top``
      - GDS with the eight partitions in place; sign-off run

@@ -64,6 +64,15 @@ partition modules. The flag is read only by assertions and synthesis drops
 it, but its presence changed Yosys's mapping. The margin was too thin to
 absorb that: the flow now keeps a 12 ps hold margin in the partition.
 
+Run bank-s6b (``make bank-final bank-abstract THREADS=8``, clone of commit
+90d6483, with that margin, a 30% hold buffer cap and no buffer removal
+after global route) came to -17.5 ps at FF at global route, -4.1 ps after
+the ECO's 114 threshold swaps, and -3.8 ps at FF in sign-off on 13 scan
+hops, again between ``g_queue[2]`` entries; every other check that had
+ended by the stop passed (lock to corners, lvs). A direct Q-to-SI hop has
+no gate to swap: the ECO needs hold buffers on these 13 hops, or the
+chains must not hop between those two clock branches.
+
 Top sign-off (top-s6)
 ---------------------
 
@@ -72,7 +81,14 @@ structure, equiv, coverage, crossings, gatesim (24 runs: the assertion
 start flag mended the random starts), placement, mutants, lvs (the eight
 partitions now stand in the GDS and their pins were traced), grid, drc (the
 partitions in place; no M4.W.3 or M5.W.3 marker after the trunk rule
-change). Open: rtl, the same 5,221 registers as on run top-s5c. The checks
-after drc (routing, electrical, slack, clocks, ir, power and the rest) were
-still running when this was written; the figures that follow them are
-added when the run ends.
+change). Open: rtl, the same 5,221 registers as on run top-s5c; electrical, 2,514
+slew pins at SS (worst 961 ps, crossbar column buffers on tie nets) and
+0.74 ns at TT on a window clock gate's SE pin; slack, setup -327.5 ps at
+SS (2,528 endpoints), -31.5 ps at TT (scan_in ports into the partitions),
+scan_out ports -129.9 ps at SS, hold -141.5 ps at SS and -138.4 ps at FF
+(1,257 endpoints, scan hops from the window into the issue stage). Also
+passed: macros, parasitics, corners. Exceptions, clocks, constrained,
+sdc, power, ir, routing and levels had not ended at the stop, and
+``make checks`` (flat timing, the routed clock report from sign-off's
+extraction) follows them in the same make; their results are not in the
+repository.

@@ -22,7 +22,7 @@ rebuild (run bank-s5, commit 025b21c) had passed with 0.5 ps to spare; an
 assertion-only change to the partition's RTL (commit 6ca6c81, needed by the
 top's gate simulations) moved Yosys's mapping by 7 cells, and the thin
 margin did not hold. The flow now keeps a 12 ps hold margin in the
-partition (run bank-s6b, below). The top reaches GDS with the eight
+partition; with it (run bank-s6b) 3.8 ps remain on 13 scan hops. The top reaches GDS with the eight
 partitions in place (global route without overflow, detailed route with no
 violation), and misses setup by 328 ps at SS, hold by 138 ps at FF, and
 the insertion and skew limits; its sign-off misses are in
@@ -134,8 +134,9 @@ the checkout. A stage is redone when the content of its inputs changes.
 - Partition: hold misses by 12.3 ps at FF in sign-off on run bank-s6 (45
   scan hops between queue entries on different gated clocks). The flow
   after commit 441ca08 keeps a 12 ps hold margin with a 30% buffer cap and
-  repairs after global route without buffer removal; run bank-s6b is its
-  first run (`runs/index.rst`).
+  repairs after global route without buffer removal; its first run,
+  bank-s6b, still misses by 3.8 ps at FF on 13 direct scan hops, which the
+  ECO's threshold swaps cannot mend (`runs/signoff_s6.rst`).
 - Top: the sign-off run of run top-s6 is not signed off; each miss is
   listed with its cause in `signoff/pending`. The rtl check's 5,221
   differing registers (equiv passes) have no cause found.
