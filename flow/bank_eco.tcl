@@ -131,9 +131,64 @@ proc clock_driver {inst} {
 # at FF. Where that is not enough, its leaf clock buffer goes to RVT too,
 # which delays the few flops on that leaf by some picoseconds; the
 # partition's mean insertion, to which the top is balanced, barely moves.
+# Where the launching side has nothing left to swap, the capturing flop's
+# leaf buffer goes to SLVT, which clocks that leaf's flops earlier, if
+# every setup check of those flops at SS has the capture margin to spare.
+# In run bank-s6b the launching side was spent on 14 scan hops in
+# g_queue[2], whose capturing leaf took 62 ps at FF against 33 ps at the
+# launching one. A leaf swapped to SLVT is not swapped back.
 set setup_margin_ps 5
+set capture_margin_ps 25
 set swapped_setup 0
 set swapped_hold 0
+set swapped_capture 0
+set capture_leaves [dict create]
+
+# Worst setup slack at SS, in ps, over the data pins of the flops on a net
+proc leaf_setup_slack {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    foreach name {D SI SE} {
+      if {[$inst findITerm $name] eq "NULL"} continue
+      set pin [sta::find_pin "[$inst getName]/$name"]
+      if {$pin eq "NULL" || $pin eq ""} {
+        error "no timing pin [$inst getName]/$name"
+      }
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    return -1e9
+  }
+  set paths [sta::find_timing_paths -path_delay max -scenes ss -to $pins -group_path_count 1 \
+               -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [expr {[get_property [lindex $paths 0] slack] * 1e12}]
+}
+
+# The capturing flop's leaf buffer to SLVT, once per leaf
+proc swap_capture_leaf {pin} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set driver [clock_driver $inst]
+  set name [$driver getName]
+  if {[dict exists $::capture_leaves $name]} {
+    return 0
+  }
+  dict set ::capture_leaves $name 1
+  set slack [leaf_setup_slack [[$inst findITerm CLK] getNet]]
+  if {$slack < $::capture_margin_ps} {
+    utl::report [format "Capture leaf %s kept: setup slack %.1f ps at SS" $name $slack]
+    return 0
+  }
+  return [swap_threshold $driver SL]
+}
 for {set round 0} {$round < 4} {incr round} {
   set changed 0
   foreach path [failing_paths max ss $setup_margin_ps] {
@@ -148,16 +203,27 @@ for {set round 0} {$round < 4} {incr round} {
     }
   }
   foreach scene [string tolower $corners] {
+    # Path objects go stale once a swap is timed, so their pins come first
+    set ends {}
     foreach path [failing_paths min $scene $hold_margin_ps] {
-      set pin [get_property $path startpoint]
+      lappend ends [list [get_property $path startpoint] [get_property $path endpoint]]
+    }
+    foreach end $ends {
+      lassign $end pin endpoint
       if {[$pin is_top_level_port]} continue
       set inst [[sta::sta_to_db_pin $pin] getInst]
       set master [[$inst getMaster] getName]
       if {![string match SDFH* $master]} continue
       if {[string match *_L $master]} {
         set swapped [swap_threshold $inst R]
-      } else {
+      } elseif {![dict exists $capture_leaves [[clock_driver $inst] getName]]} {
         set swapped [swap_threshold [clock_driver $inst] R]
+      } else {
+        set swapped 0
+      }
+      if {!$swapped} {
+        set swapped [swap_capture_leaf $endpoint]
+        incr swapped_capture $swapped
       }
       incr changed $swapped
       incr swapped_hold $swapped
@@ -182,6 +248,7 @@ dict for {change count} $swaps {
 }
 puts $channel [format "%-64s %5d" "swapped for setup" $swapped_setup]
 puts $channel [format "%-64s %5d" "swapped for hold" $swapped_hold]
+puts $channel [format "%-64s %5d" "of which capturing leaves to SLVT" $swapped_capture]
 close $channel
 puts [exec cat [report_file ${stage}_cells.rpt]]
 report_eco_timing ${stage}_swapped

@@ -41,6 +41,26 @@ step_done repair
 check_placement -verbose
 estimate_parasitics -global_routing
 
+# The incremental route moves the estimate: in run bank-s6b the repair met
+# its 12 ps hold margin at FF and the rerouted estimate read -17.5 ps, on
+# scan hops whose capturing clock leaves came out later once the hold
+# buffers were legalized and their nets rerouted. Hold is repaired again
+# on the new estimate, while the estimate still misses.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  lassign [slack_figures ff] setup total hold
+  lassign [slack_figures ss] setup_ss total_ss hold_ss
+  utl::report [format "Hold after incremental route %d: %.1f ps at FF, %.1f ps at SS" $pass $hold $hold_ss]
+  if {min($hold, $hold_ss) >= 0} break
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $growth_limit \
+    -max_buffer_percent $hold_buffer_percent -skip_buffer_removal
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [report_file 6_grt_incremental_congestion_$pass.rpt]
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  step_done hold_pass_$pass
+}
+
 write_db $build_dir/6_grt.odb
 step_done write
 report_timing_summary 6_grt
