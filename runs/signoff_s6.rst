@@ -87,8 +87,96 @@ slew pins at SS (worst 961 ps, crossbar column buffers on tie nets) and
 SS (2,528 endpoints), -31.5 ps at TT (scan_in ports into the partitions),
 scan_out ports -129.9 ps at SS, hold -141.5 ps at SS and -138.4 ps at FF
 (1,257 endpoints, scan hops from the window into the issue stage). Also
-passed: macros, parasitics, corners. Exceptions, clocks, constrained,
-sdc, power, ir, routing and levels had not ended at the stop, and
-``make checks`` (flat timing, the routed clock report from sign-off's
-extraction) follows them in the same make; their results are not in the
-repository.
+passed: macros, parasitics, corners.
+
+The run was stopped by the end of a working session after corners. The
+checks it had not reached were run on the same build folder with
+``signoff run signoff/tse_top.toml --only routing,antenna,power,ir,clocks,sdc,constrained,exceptions,frozen,rebuilt,levels,goals,faults,record``
+into a folder of their own (about 95 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figures
+   * - power
+     - PASS
+     - 277.72 mW (each partition counted at its own run's 32.18 mW)
+   * - exceptions, constrained, sdc
+     - PASS
+     -
+   * - routing
+     - PASS
+     - 2,008,200 um of wire
+   * - clocks
+     - OPEN
+     - port register skew 74.7 ps at SS (limit 47.05 ps, 7 of 389),
+       65.4 ps at TT, 60.4 ps at FF; clock slew 228.7 ps at TT (limit
+       60 ps) on 425 of 7,780 top sinks under the window's gated clocks
+   * - ir
+     - FAIL
+     - 2.67% on VDD and 2.66% on VSS (limit 1.6%), worst at ``u_bank0``
+       and ``u_bank6``
+   * - levels
+     - FAIL
+     - the partition's sign-off (run bank-s6) is a FAIL
+   * - goals
+     - ERROR
+     - the three goals need the bench's workload and latency figures,
+       which a run without the bench does not measure; not judged
+   * - record
+     - ERROR
+     - no ``tse_top`` row in ``runs/signoff.csv``, since the stopped run
+       never wrote its ``--record``
+   * - frozen, rebuilt, antenna, faults
+     - N/A
+     -
+
+So every check of the top has now run once on run top-s6, but goals and
+record only in a form that cannot judge them. The IR drop is new: the
+flow's own analysis read 3.00% at SS on a 390 mW estimate, sign-off reads
+2.67% on its workload's 277.7 mW, both over the top's 1.6% share.
+
+Own checks (``make checks``)
+----------------------------
+
+Run on the same build folder afterwards (``runs/excerpts/top-s6_*.txt``
+hold the logs' summaries):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figures
+   * - utilization
+     - pass
+     - 54.21% from the synthesized area with taps, 58.39% as built
+   * - SLVT share
+     - pass
+     - 7.3% partition, 13.8% top
+   * - four-state simulation
+     - pass
+     - both levels' final netlists, no unknown control output after reset
+   * - scan shift
+     - pass
+     - 28 chains of 231 to 232 flops in the partition; 252 chains of 231
+       to 278 flops over both levels, all 59,628 flops shifted through
+   * - clock tree (flat, sign-off's extraction)
+     - fail
+     - insertion 537.8 to 797.4 ps at SS and 388.5 to 595.6 ps at FF,
+       skew 259.6 ps at SS and 207.2 ps at FF (limits 595 and 100 ps);
+       top registers 597.3 to 797.4 ps at SS, the partitions' flops
+       541.6 to 645.9 ps
+   * - flat timing
+     - fail
+     - func setup -327.5 ps at SS and -11.3 ps at FF, hold -141.5 ps at SS
+       and -138.4 ps at FF; shift hold -7.2 ps at SS and -46.5 ps at FF;
+       across the partition pins the worst setup is -202.6 ps out of
+       ``u_bank3`` at SS and the worst hold -43.7 ps out of ``u_bank6``
+
+Flat timing's worst figures equal the top's sign-off figures, and the
+worst across the partition pins is smaller, so the worst paths lie in the
+strip. The two fails stand in ``signoff/pending`` under the keys
+``flat_timing`` and ``clock_tree``.
