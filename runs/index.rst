@@ -206,6 +206,15 @@ hold is at FF.
      - 0
      - 0
      - detailed route 60 min
+   * - ``bank-s7`` (``make bank-final bank-abstract THREADS=8`` on commit 716da83 from ``bank-s6b``'s tree, then ``signoff run signoff/tse_bank.toml --record``; see ``bank_hold_s7.rst``)
+     - ``tse_bank``
+     - GDS, ECO, abstract, full sign-off: ``SIGNOFF PASS`` (27 checks)
+     - -5.6 at global route; +4.3 in sign-off
+     - -14.5 at global route; 0 in sign-off
+     - +11.5 (FF) at global route after two more hold passes; +8.1 (FF) in sign-off
+     - 0
+     - 0 router violations (53 min)
+     - 20,196 cells synthesized, 5,213.5 um2 cell area, 32.19 mW
    * - ``top-s6`` (the top part of ``bank-s6``'s ``make signoff``, commit 441ca08, on ``bank-s6``'s views; see ``signoff_s6.rst``)
      - ``tse_top``
      - GDS with the eight partitions in place; sign-off run

@@ -13,21 +13,19 @@ the two rows of banks.
 
 The routed partition of run bank-3171ba6, without the supply grid and fill.
 
-**Status: neither level is signed off.** Run bank-s6/top-s6 is `make
-signoff THREADS=8` on a clean clone of commit 441ca08: both levels to GDS,
-the partition's ECO and abstract, and `signoff run --record` at both
-levels. The partition passes 26 checks and misses hold by 12.3 ps at FF on
-45 scan hops between its queue entries (`SIGNOFF FAIL`, slack alone). Its
-rebuild (run bank-s5, commit 025b21c) had passed with 0.5 ps to spare; an
-assertion-only change to the partition's RTL (commit 6ca6c81, needed by the
-top's gate simulations) moved Yosys's mapping by 7 cells, and the thin
-margin did not hold. The flow now keeps a 12 ps hold margin in the
-partition; with it (run bank-s6b) 3.8 ps remain on 13 scan hops. The top reaches GDS with the eight
-partitions in place (global route without overflow, detailed route with no
-violation), and misses setup by 328 ps at SS, hold by 138 ps at FF, and
-the insertion and skew limits; its sign-off misses are in
-`signoff/pending`. The RTL is frozen (commit 2c06d1e; one assertion-only
-change since).
+**Status: the partition is signed off; the top is not.** Run bank-s7
+(commit 716da83) gives `SIGNOFF PASS tse_bank` with 27 checks passed:
+setup +4.3 ps at SS, hold +8.1 ps at FF, 32.19 mW, drop 0.30%. Its
+synthesis, floorplan, placement and tree came from run bank-s6b, whose
+scripts for those stages are unchanged, so a `make signoff` from a clean
+checkout of the current commit has not yet been run end to end. The last
+such run, bank-s6/top-s6 on commit 441ca08, took both levels to GDS and
+through every sign-off check. The top reaches GDS with the eight
+partitions in place (global route without overflow, detailed route with
+no violation), and misses setup by 328 ps at SS, hold by 138 ps at FF,
+the insertion and skew limits, the port register skew and clock slew,
+and static IR drop (2.67%); its misses are in `signoff/pending`. The RTL
+is frozen (commit 2c06d1e; one assertion-only change since).
 
 ![Routed top](doc/images/tse_top_routed.png)
 
@@ -43,15 +41,16 @@ partitions and the strip between them.
 | 6,000 distinct needles stored | all | all 6,000 stored and found | top bench `+test=capacity`, RTL |
 | partition cells | about 19,000 | 20,196 synthesized (20,203 on run bank-s5), 4,634 hold buffers after the tree and global route on run bank-s5 | run bank-s6; `runs/bank_tree_route.rst` |
 | top cells | about 17,000 (limit 51,000 synthesized) | 47,671 synthesized (flat); 69,258 after global route (8,140 hold cells) | run top-s6 |
-| partition setup at SS, 5% OCV | met | +2.8 ps in sign-off after the ECO (+0.006 ps on run bank-s5) | run bank-s6 |
-| partition hold at SS, TT and FF | met | **-12.3 ps at FF** in sign-off after the ECO, 45 scan hops (+0.5 ps on run bank-s5) | run bank-s6 |
+| partition setup at SS, 5% OCV | met | +4.3 ps in sign-off (+2.8 ps on run bank-s6) | run bank-s7 |
+| partition hold at SS, TT and FF | met | +8.1 ps in sign-off, no ECO swap needed (-12.3 ps at FF on run bank-s6) | run bank-s7 |
 | top setup at SS | met | -133.4 ps placed; -273.8 ps after the tree; -240.0 ps at global route; **-327.5 ps** routed (finish stage's extraction) | run top-s6 |
 | top hold at FF | met | +8.0 ps after the tree; **-138.4 ps** routed (scan hops from the window into the issue stage, across 200 ps of clock skew) | run top-s6 |
-| clock insertion, both levels | at most 595 ps | **584.0 to 784.5 ps** at SS, 408.7 to 586.6 ps at FF routed; partition pins 385.4 to 416.8 ps at SS | run top-s6, finish stage's `8_final_clock.rpt` |
-| skew over both levels | 100 ps | **200.6 ps** at SS, 177.9 ps at FF routed; partition alone 38.4 ps in sign-off (run bank-s5) | run top-s6 |
+| flat timing over both levels | met | setup **-327.5 ps** at SS, -11.3 ps at FF; hold **-141.5 ps** at SS, -138.4 ps at FF; worst across partition pins -202.6 ps setup (out of u_bank3) | run top-s6 on bank-s6, `make checks` (`runs/excerpts/top-s6_flat_timing.txt`) |
+| clock insertion, both levels | at most 595 ps | **537.8 to 797.4 ps** at SS, 388.5 to 595.6 ps at FF, flat on sign-off's extraction (finish stage: 584.0 to 784.5 ps at SS) | run top-s6, `make checks` (`runs/excerpts/top-s6_clock_tree.txt`) |
+| skew over both levels | 100 ps | **259.6 ps** at SS, 207.2 ps at FF flat on sign-off's extraction; partition alone 39.8 ps in sign-off (run bank-s7) | run top-s6, `make checks` |
 | partition utilization | 54% | 54.21% from the synthesized area with taps, 58.13% routed before fill | own check on run bank-eco-17d7d10 |
 | SLVT share | at most 35% of cells | 7.8% partition, 13.9% top (routed) | own check on runs bank-eco-17d7d10 and top-s5c |
-| static IR drop | 2% (0.4% partition, 1.6% top) | 0.284% partition in sign-off (run bank-s5); top 3.00% at SS in the flow's own analysis at the bumps (390 mW estimate, default activity) | run top-s6 finish stage |
+| static IR drop | 2% (0.4% partition, 1.6% top) | 0.302% partition in sign-off (run bank-s7); top **2.67%** in sign-off at 277.7 mW (3.00% in the flow's own analysis at the bumps) | run top-s6 |
 | scan chains | none over 300 flops | 252 chains of 231 to 278 flops over both levels, all 59,628 flops shifted through in the own simulation of the routed netlists | own check on run top-s5c |
 | top global route | no overflow | 0 after the congestion iterations (32 on run top-s5c) | run top-s6 |
 
@@ -131,14 +130,12 @@ the checkout. A stage is redone when the content of its inputs changes.
 
 ## Open items
 
-- Partition: hold misses by 12.3 ps at FF in sign-off on run bank-s6 (45
-  scan hops between queue entries on different gated clocks). The flow
-  after commit 441ca08 keeps a 12 ps hold margin with a 30% buffer cap and
-  repairs after global route without buffer removal; its first run,
-  bank-s6b, still misses by 3.8 ps at FF on 13 direct scan hops, which the
-  ECO's threshold swaps cannot mend (`runs/signoff_s6.rst`).
 - Top: the sign-off run of run top-s6 is not signed off; each miss is
-  listed with its cause in `signoff/pending`. The rtl check's 5,221
+  listed with its cause in `signoff/pending`. It was stopped after 20
+  checks, and the rest ran in a second call on the same build folder
+  (`runs/signoff_s6.rst`), so goals (which need the bench's figures of
+  the same run) and record (which needs the stopped run's `--record`)
+  could not be judged. The rtl check's 5,221
   differing registers (equiv passes) have no cause found.
 - Top: setup misses by 328 ps at SS routed (run top-s6). The worst paths
   run from the window's responses into its entries and from the head
@@ -153,8 +150,10 @@ the checkout. A stage is redone when the content of its inputs changes.
   on tie nets). Neither is in run top-s6.
 - Top: insertion reaches 784.5 ps at SS over both levels routed (limit
   595 ps), skew 200.6 ps (limit 100 ps), run top-s6.
-- Top: the flow's own drop analysis at the bumps reads 3.00% at SS on a
-  390 mW estimate, against the top's 1.6% share (run top-s6).
+- Top: static IR drop 2.67% on VDD and 2.66% on VSS in sign-off at
+  277.7 mW (the flow's own analysis at the bumps read 3.00% on a 390 mW
+  estimate), against the top's 1.6% share (run top-s6); the cause is not
+  yet analysed.
 - Top: the clock trunk's runs along the strip are at single width, since
   the global router dropped their double width one net at a time under the
   centre's congestion (review row R6 asks for double width). The rule
@@ -162,7 +161,8 @@ the checkout. A stage is redone when the content of its inputs changes.
   width break M4.W.3 and M5.W.3.
 - Top: 47,671 cells at synthesis against the plan's 17,000 (the limit
   allows 51,000). The reorder window alone is about 23,000.
-- Partition: 4,634 hold buffers on run bank-s5, almost all on scan hops
+- Partition: 1,802 hold buffers at global route on run bank-s7 (4,634 after
+  the tree and global route on run bank-s5), almost all on scan hops
   between clock branches (`runs/bank_tree_route.rst`).
 - Weakness: the partition's assertion start flag is written twice, in
   `tse_bank` and `tse_bank_queue` (duplicates tool); the tokenizer's
