@@ -1,6 +1,6 @@
 # Clock tree: a trunk from the south-west clock pin up the west channel and
 # along the strip, balanced branches to the eight partition clock pins, and a
-# tap at the centre of the strip for the top's own registers
+# tap on each of the four column runs for the top's own registers
 source [file join [file dirname [info script]] top_common.tcl]
 
 open_checkpoint 4_place.odb
@@ -43,10 +43,9 @@ set east_half [expr {($column2 + $column3) / 2}]
 set port_box [$clock_port getBBox]
 set port_x [to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 
-# Tree pieces: SLVT on the trunk and at the pins to keep the insertion
+# Tree pieces: SLVT on the trunk to keep the insertion
 # within the limit, LVT in the delay chains like the partitions' own tree
 set trunk_buffer BUFx16f_ASAP7_75t_SL
-set pin_buffer BUFx8_ASAP7_75t_SL
 set delay_buffer BUFx4_ASAP7_75t_L
 set trunk_repeater_distance 150.0
 set trunk_nets {}
@@ -100,21 +99,95 @@ foreach {side half near far} [list west $west_half $column1 $column0 east $east_
 }
 set column_nets [list [lindex $column_nets 1] [lindex $column_nets 0] [lindex $column_nets 2] [lindex $column_nets 3]]
 
-# Each column drives its two partitions' pins through a buffer at the pin
+# Each column's last repeater drives its two partitions' pins. A buffer at
+# each pin (run s6c) cost 26 ps at SS, and the partitions' flops are the
+# latest sinks of both levels.
 foreach inst [bank_instances] {
   set column [expr {[bank_number $inst] % 4}]
-  lassign [pin_centre $inst clk] x y
-  set y [expr {$y < $branch_y ? $y + 3.0 : $y - 3.0}]
-  set net [add_clock_buffer clock_pin_[bank_number $inst] $pin_buffer $x $y [lindex $column_nets $column]]
-  [$inst findITerm clk] connect $net
+  [$inst findITerm clk] connect [lindex $column_nets $column]
 }
 
-# The top's registers and clock gates hang on one tap at the centre
-set tap_net [add_clock_buffer clock_tap $trunk_buffer $centre [expr {$branch_y - 4.0}] $centre_net]
-foreach iterm $register_sinks {
-  $iterm connect $tap_net
+# Column nearest to a point along the strip
+proc nearest_column {x} {
+  global columns
+  set nearest 0
+  for {set column 1} {$column < [llength $columns]} {incr column} {
+    if {abs($x - [lindex $columns $column]) < abs($x - [lindex $columns $nearest])} {
+      set nearest $column
+    }
+  }
+  return $nearest
 }
-set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $tap_net]
+
+# A clock gate whose flops lie in several columns gets a copy for each
+# further column, set among the flops that it takes over, so that no gated
+# branch runs along the strip. The reorder window's entries spread their
+# flops over up to 200 um, and those branches were the latest top sinks
+# (run clk-1).
+set gate_copies {}
+foreach iterm $register_sinks {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set groups [dict create]
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isOutputSignal]} continue
+    lassign [inst_center [$load getInst]] x y
+    dict lappend groups [nearest_column [to_microns $x]] $load
+  }
+  if {[dict size $groups] < 2} continue
+  lassign [inst_center $gate] x y
+  set kept [nearest_column [to_microns $x]]
+  if {![dict exists $groups $kept]} {
+    set kept [lindex [lsort -integer -decreasing -stride 2 -index 1 [dict map {column loads} $groups {llength $loads}]] 0]
+  }
+  dict for {column loads} $groups {
+    if {$column == $kept} continue
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_column_$column]
+    foreach pin {ENA SE} {
+      set net [[$gate findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$copy findITerm $pin] connect $net
+      }
+    }
+    set gated_net [odb::dbNet_create $block [$gate getName]_column_${column}_clk]
+    $gated_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $gated_net
+    set xs {}
+    set ys {}
+    foreach load $loads {
+      $load disconnect
+      $load connect $gated_net
+      lassign [inst_center [$load getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    $copy setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+    $copy setPlacementStatus PLACED
+    lappend gate_copies [$copy findITerm CLK]
+  }
+}
+utl::report "Clock gates: [llength $gate_copies] copies for flops in further columns"
+lappend register_sinks {*}$gate_copies
+
+# The top's registers and clock gates hang on four taps, one on each
+# column's last repeater beside its two partitions' pins, and each takes the
+# sinks nearest to it along the strip. With one tap at the centre (run s6c)
+# the tree below it spanned 410 um, 12 to 13 buffers and about 300 ps at SS,
+# and the window's gated branches crossed the congested centre.
+set taps {}
+set tap_nets {}
+foreach column_net $column_nets column_x $columns {
+  set tap [llength $taps]
+  lappend tap_nets [add_clock_buffer clock_tap_$tap $trunk_buffer $column_x [expr {$branch_y - 4.0}] $column_net]
+  lappend taps clock_tap_$tap
+}
+foreach iterm $register_sinks {
+  lassign [inst_center [$iterm getInst]] x y
+  $iterm connect [lindex $tap_nets [nearest_column [to_microns $x]]]
+}
+foreach tap_net $tap_nets {
+  set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $tap_net]
+}
 detailed_placement
 step_done trunk
 
@@ -127,12 +200,12 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# The tree under the tap is built with the clock defined at the tap, so the
-# builder leaves the trunk alone and still balances the gated branches
+# The trees under the taps are built with the clock defined at the taps, so
+# the builder leaves the trunk alone and still balances the gated branches
 # against the free ones, level by level. Its own nets get no rule: on gated
 # nets the router dropped them under congestion and restarted, and repair
 # can trip on them.
-create_clock -name clk -period 941 [get_pins clock_tap/Y]
+create_clock -name clk -period 941 [get_pins [lmap tap $taps {string cat $tap /Y}]]
 set tree_buffers [list BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
@@ -142,44 +215,64 @@ estimate_parasitics -placement
 step_done clock_tree_synthesis
 
 # Lengthen the way into an instance's clock input by some buffers, set in
-# a row beside it
-proc delay_input {inst_name pin count} {
+# a row beside it, or beside a point in microns, and named after the
+# instance or a name of their own
+proc delay_input {inst_name pin count {name ""} {location ""}} {
   global delay_buffer
   set inst [[ord::get_db_block] findInst $inst_name]
   set input [$inst findITerm $pin]
-  lassign [inst_center $inst] x y
+  if {$name eq ""} {
+    set name $inst_name
+  }
+  if {$location eq ""} {
+    lassign [inst_center $inst] x y
+    set location [list [to_microns $x] [to_microns $y]]
+  }
+  lassign $location x y
   for {set step 0} {$step < $count} {incr step} {
     set index 0
-    while {[[ord::get_db_block] findInst ${inst_name}_delay_$index] ne "NULL"} {
+    while {[[ord::get_db_block] findInst ${name}_delay_$index] ne "NULL"} {
       incr index
     }
     set net [$input getNet]
     $input disconnect
-    set delayed [add_clock_buffer ${inst_name}_delay_$index $delay_buffer \
-      [expr {[to_microns $x] - 1.0 - 0.5 * $index}] [to_microns $y] $net]
+    set delayed [add_clock_buffer ${name}_delay_$index $delay_buffer \
+      [expr {$x - 1.0 - 0.5 * $index}] $y $net]
     $input connect $delayed
   }
 }
 
-# Flops under a clock gate, through the tree's buffers
-proc gated_flops {gate} {
-  set found {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
+# Flops and clock gates under a clock pin, through the tree's buffers, and
+# under gates too unless only the free flops are asked for
+proc sinks_below {iterm {through_gates 1}} {
+  set flops {}
+  set gates {}
+  set nets [list [$iterm getNet]]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
     if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set inst [$load getInst]
+      set cell [[$inst getMaster] getName]
+      if {[string match BUF* $cell]} {
         lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend found $inst
+      } elseif {[string match ICG* $cell]} {
+        lappend gates $inst
+        if {$through_gates} {
+          lappend nets [[$inst findITerm GCLK] getNet]
+        }
+      } elseif {[[$load getMTerm] getName] eq "CLK"} {
+        lappend flops $inst
       }
     }
   }
-  return $found
+  return [list $flops $gates]
+}
+
+proc gated_flops {gate} {
+  return [lindex [sinks_below [$gate findITerm GCLK]] 0]
 }
 
 # Clock arrival at every flop, by instance name, in one pass
@@ -202,74 +295,94 @@ proc mean_flop_arrival {flops arrivals} {
 
 # The builder clocks the gates up to 130 ps ahead of the free registers, and
 # their enable paths lose that time. Each gate's clock input is delayed until
-# its flops meet the free registers' mean at SS.
-set clock_gates {}
-set gated [dict create]
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend clock_gates $inst
-    foreach flop [gated_flops $inst] {
-      dict set gated [$flop getName] 1
-    }
-  }
-}
+# its flops meet the mean of the free registers under the same tap at SS.
+set tap_free {}
+set tap_gates {}
 set free_flops {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [dict exists $gated [$inst getName]]} continue
-  if {[string match SDFH* [$master getName]]} {
-    lappend free_flops $inst
-  }
+foreach tap $taps {
+  lassign [sinks_below [[$block findInst $tap] findITerm Y] 0] free gates
+  lappend tap_free $free
+  lappend tap_gates $gates
+  lappend free_flops {*}$free
+  utl::report "Tap $tap: [llength $free] free flops, [llength $gates] clock gates"
 }
 set gate_buffer_delay 30.0
 for {set round 0} {$round < 3} {incr round} {
   set arrivals [flop_arrivals ss]
-  set target [mean_flop_arrival $free_flops $arrivals]
   set added 0
-  foreach gate $clock_gates {
-    set flops [gated_flops $gate]
-    if {![llength $flops]} continue
-    set count [expr {int(floor(($target - [mean_flop_arrival $flops $arrivals]) / $gate_buffer_delay))}]
-    if {$count > 0} {
-      delay_input [$gate getName] CLK $count
-      incr added $count
+  set targets {}
+  foreach free $tap_free gates $tap_gates {
+    if {![llength $free]} {
+      set free $free_flops
+    }
+    set target [mean_flop_arrival $free $arrivals]
+    lappend targets [format %.1f $target]
+    foreach gate $gates {
+      set flops [gated_flops $gate]
+      if {![llength $flops]} continue
+      set count [expr {int(floor(($target - [mean_flop_arrival $flops $arrivals]) / $gate_buffer_delay))}]
+      if {$count > 0} {
+        delay_input [$gate getName] CLK $count
+        incr added $count
+      }
     }
   }
-  utl::report [format "Clock gate balance: free registers at %.1f ps at SS, %d buffers of %.1f ps" \
-    $target $added $gate_buffer_delay]
+  utl::report [format "Clock gate balance: free registers at %s ps at SS by tap, %d buffers of %.1f ps" \
+    [join $targets ", "] $added $gate_buffer_delay]
   if {!$added} break
   detailed_placement
   estimate_parasitics -placement
-  set probe [lindex $clock_gates 0]
-  set first [[ord::get_db_block] findInst [$probe getName]_delay_0]
-  if {$first ne "NULL"} {
-    set gate_buffer_delay [expr {max(8.0, [clock_arrival [$first getName]/Y ss] - [clock_arrival [$first getName]/A ss])}]
+  foreach inst [$block getInsts] {
+    if {[string match *_delay_0 [$inst getName]]} {
+      set name [$inst getName]
+      set gate_buffer_delay [expr {max(8.0, [clock_arrival $name/Y ss] - [clock_arrival $name/A ss])}]
+      break
+    }
   }
 }
 step_done clock_gate_balance
 
-# The top's registers are set to meet the partitions' flops at SS: a chain
-# before the tap when they come early, or before every pin buffer when they
-# come late. The buffer's delay is a first guess until a chain exists.
-set buffer_delay 18.0
+# Each tap's registers are set to meet the partitions' flops at SS: a chain
+# before the tap when they come early, or before every partition pin, just
+# inside the strip, when the latest tap comes late. The chain buffer's delay
+# is the one measured under the gates. The first guess of 18 ps in run s6c
+# was half the real 38 ps, so the tap got too much, and the pins 31 ps for
+# nothing in the next round.
+set buffer_delay $gate_buffer_delay
+set tap_flops [lmap tap $taps {lindex [sinks_below [[$block findInst $tap] findITerm Y]] 0}]
 for {set round 0} {$round < 4} {incr round} {
+  set arrivals [flop_arrivals ss]
   set target [expr {[mean [pin_arrivals ss]] + [lindex [dict get $bank_inside ss flops] 1]}]
-  set offset [expr {[mean [register_arrivals ss]] - $target}]
-  set count [expr {int(round(abs($offset) / $buffer_delay))}]
-  utl::report [format "Clock balance: top registers %+.1f ps against the partitions' flops at SS, %d buffers of %.1f ps" \
-    $offset $count $buffer_delay]
-  if {!$count} break
-  if {$offset < 0} {
-    delay_input clock_tap A $count
-  } else {
+  set offsets [lmap flops $tap_flops {expr {[mean_flop_arrival $flops $arrivals] - $target}}]
+  set late [tcl::mathfunc::max {*}$offsets]
+  utl::report [format "Clock balance: taps %s ps against the partitions' flops at SS, buffers of %.1f ps" \
+    [join [lmap offset $offsets {format %+.1f $offset}] ", "] $buffer_delay]
+  set added 0
+  if {$late > 0.5 * $buffer_delay} {
+    set count [expr {int(round($late / $buffer_delay))}]
     foreach inst [bank_instances] {
-      delay_input clock_pin_[bank_number $inst] A $count
+      lassign [pin_centre $inst clk] x y
+      set y [expr {$y < $branch_y ? $y + 3.0 : $y - 3.0}]
+      delay_input [$inst getName] clk $count clock_pin_[bank_number $inst] [list $x $y]
+    }
+    incr added $count
+  } else {
+    foreach tap $taps offset $offsets {
+      set count [expr {int(round(-$offset / $buffer_delay))}]
+      if {$count > 0} {
+        delay_input $tap A $count
+        incr added $count
+      }
     }
   }
+  if {!$added} break
   detailed_placement
   estimate_parasitics -placement
-  if {[[ord::get_db_block] findInst clock_tap_delay_0] ne "NULL"} {
-    set buffer_delay [expr {[clock_arrival clock_tap_delay_0/Y ss] - [clock_arrival clock_tap_delay_0/A ss]}]
+  foreach tap $taps {
+    if {[$block findInst ${tap}_delay_0] ne "NULL"} {
+      set buffer_delay [expr {[clock_arrival ${tap}_delay_0/Y ss] - [clock_arrival ${tap}_delay_0/A ss]}]
+      break
+    }
   }
 }
 step_done balance
