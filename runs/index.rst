@@ -233,6 +233,15 @@ hold is at FF.
      - 32 (``top-s5c``'s route)
      -
      - 72,520 cells, 10,245 hold cells
+   * - ``clk-4`` (``make top-cts THREADS=4`` on ``s6c``'s placement and partition views, the tree of commit 9ff8b43; ``clk-1`` to ``clk-3`` led up to it; see ``top_clock_tree.rst``)
+     - ``tse_top``
+     - clock tree
+     - -207.8 after the tree
+     - -270,048
+     - +16.7 (SS), +8.0 (FF) after the tree
+     -
+     -
+     - 66,494 cells, 4,704 hold cells; clock over both levels 589.8 to 648.7 ps at SS (skew 59.0 ps), 428.8 to 483.8 ps at FF (skew 55.1 ps); on a trial global route without repair, 711.1 to 810.1 ps at SS (skew 99.1 ps)
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The

@@ -178,20 +178,54 @@ Routing
 In run top-s6, routing moved the partition pins 16 to 48 ps earlier than
 the tree stage's estimate, with 31 ps of spread between columns. The top's
 latest registers moved 71 ps later (713.2 to 784.5 ps in the flow's
-final report) and its earliest 30 ps earlier. In clk-4 a column's partitions and tap share the
-whole trunk, so the spread between columns now moves both levels together.
-The clock nets under the taps are shorter: 25 of them span more than
-100 um (HPWL) against 37 in run s6c, and the longest 197 um against 214 um.
-The longest are now leaves of the lane-3 window entries inside column 2,
-which still lie in the congested middle of the strip. At SS, clk-4 leaves
-41 ps of the 100 ps skew for routing, and 45 ps at FF. That covers the
-pin spread seen in top-s6 but not another 71 ps on the late tail, so the
-gated leaves of column 2 are the ones to watch at global route.
+final report) and its earliest 30 ps earlier. In clk-4 a column's
+partitions and tap share the whole trunk, so a spread between columns
+moves both levels together. The clock nets under the taps are shorter: 25
+of them span more than 100 um (HPWL) against 37 in run s6c, and the
+longest 197 um against 214 um. The longest are now leaves of the lane-3
+window entries inside column 2, which still lie in the congested middle of
+the strip. At the tree stage clk-4 leaves 41 ps of the 100 ps skew for
+routing at SS, and 45 ps at FF.
+
+Trial grt-clk (not a flow run): the start of ``flow/top_grt.tcl`` (the
+strip runs' rule removed, the same layer adjustments and congestion
+iterations, no repair) on the ``5_cts.odb`` of runs s6c and clk-4, 4
+threads each, then ``report_clock_levels`` on the global route's
+estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - partition pins, SS
+     - top registers, SS
+     - both levels, SS
+     - both levels, FF
+   * - s6c
+     - 452.2 to 462.0, 9.8
+     - 658.4 to 814.5, 156.1
+     - 650.8 to 814.5, 163.7
+     - 464.3 to 614.2, 149.8
+   * - clk-4
+     - 512.5 to 528.1, 15.6
+     - 721.4 to 810.1, 88.7
+     - 711.1 to 810.1, 99.1
+     - 538.8 to 630.4, 91.6
+
+On that estimate the new tree keeps the skew within the limit, with almost
+nothing to spare at SS, where the old one grows to 163.7 ps. Insertion
+grows by about 160 ps for both, and clk-4's partition pins come 60 ps
+later than run s6c's, although they came 39 ps earlier at the tree stage.
+That part of the trunk changed in two ways: the pin buffers are gone, so
+each column's last repeater drives the two 60 um runs to the pins and the
+tap, and the taps' trees now start there. Which of them costs the time on
+the global route was not found, since the trial kept no database.
 
 Open
 ----
 
-- Insertion still misses at the tree stage, by 53.7 ps at SS. The
+- Insertion still misses, by 53.7 ps at SS at the tree stage and by
+  215.1 ps on the global route's estimate. The
   partitions' own flops reach 632.0 ps behind pins at 394 ps. The trunk
   needs a faster layer. On run s6c's database, estimating the clock wires
   on M7 instead of M5 moves the partition pin from 432.9 to 350.4 ps
@@ -201,9 +235,10 @@ Open
   in the strip because of congestion, and the estimate ignores the rule.
   Holding the trunk on M6 and M7 at double width through global and
   detailed route is the next change. It was not tried.
-- No global route, detailed route or sign-off run was made on this tree,
-  so the routed figures above are only an outlook, and the insertion and
-  skew of a routed clk-4 are unmeasured.
+- Only the global-route trial above was made on this tree: no repair,
+  detailed route or sign-off. The routed insertion and skew of clk-4 are
+  unmeasured, and the 60 ps that its partition pins lose on the global
+  route against run s6c are not explained.
 - The gate copies change the netlist, with one more load on each of 22
   enable nets. The equivalence check and the scan shift simulation were
   not run on it.
