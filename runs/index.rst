@@ -233,7 +233,7 @@ hold is at FF.
      - 32 (``top-s5c``'s route)
      -
      - 72,520 cells, 10,245 hold cells
-   * - ``clk-4`` (``make top-cts THREADS=4`` on ``s6c``'s placement and partition views, the tree of commit 9ff8b43; ``clk-1`` to ``clk-3`` led up to it; see ``top_clock_tree.rst``)
+   * - ``clk-4`` (``make top-cts THREADS=4`` on ``s6c``'s placement and partition views, the tree of commit 8c74303; ``clk-1`` to ``clk-3`` led up to it; see ``top_clock_tree.rst``)
      - ``tse_top``
      - clock tree
      - -207.8 after the tree
