@@ -242,6 +242,33 @@ hold is at FF.
      -
      -
      - 66,494 cells, 4,704 hold cells; clock over both levels 589.8 to 648.7 ps at SS (skew 59.0 ps), 428.8 to 483.8 ps at FF (skew 55.1 ps); on a trial global route without repair, 711.1 to 810.1 ps at SS (skew 99.1 ps)
+   * - ``trunk-1`` (trial: the start of ``flow/top_grt.tcl`` at main, no repair, on ``clk-4``'s tree, database kept; see the record "Top: clock trunk on M6 and M7")
+     - ``tse_top``
+     - global route
+     -
+     -
+     -
+     - 11
+     -
+     - clock over both levels 711.1 to 810.1 ps at SS (skew 99.1 ps); the net from the centre to the half repeaters routed over 588 um
+   * - ``trunk-3`` (``make top-cts THREADS=4`` on ``s6c``'s placement and partition views, the trunk estimated on M6 and M7 by ``runs/patches/top_clock_trunk.patch``, not on main; see the record "Top: clock trunk on M6 and M7")
+     - ``tse_top``
+     - clock tree
+     - -205.0 after the tree
+     - -265,756
+     - +16.7 (SS), +8.0 (FF) after the tree
+     -
+     -
+     - 66,355 cells, 4,565 hold cells; clock over both levels 526.2 to 585.4 ps at SS (skew 59.1 ps), 367.7 to 422.7 ps at FF (skew 55.1 ps)
+   * - ``trunk-6`` (trial: as ``trunk-1`` with the trunk on M6 and M7 at double width, on ``trunk-3``'s tree; ``trunk-2``, ``-4``, ``-5`` and ``-7`` in the record "Top: clock trunk on M6 and M7")
+     - ``tse_top``
+     - global route
+     -
+     -
+     -
+     - 205
+     -
+     - clock over both levels 484.3 to 561.2 ps at SS (skew 76.8 ps), 325.2 to 398.7 ps at FF (skew 73.5 ps), on the global route's estimate
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The
