@@ -224,6 +224,15 @@ hold is at FF.
      - 0 after the congestion iterations
      - 0 router violations after 5 passes (61 min)
      - 69,258 cells after global route, 8,140 hold cells
+   * - ``top-s7`` (``make top-final THREADS=8`` of the top scripts at commit 1c7844d on ``bank-s6``'s views, resumed at the global route from run ``s6c``; signed off with ``--record`` on ``bank-s7``'s views and GDS; see ``top_s7.rst``)
+     - ``tse_top``
+     - GDS with the eight partitions in place; sign-off run
+     - -274.3 after the tree; -345.7 at global route after repair; -347.1 in sign-off
+     - -265,388 after the tree; -245,999 at global route; -225,068 routed (finish stage's extraction)
+     - +8.0 (FF) after the tree; +6.8 (FF) at global route; -9.2 (SS), -33.5 (FF) in sign-off
+     - 15 after the congestion iterations
+     - 0 router violations after 5 passes (84 min)
+     - 73,546 cells after global route, 10,480 hold cells
    * - ``grt-s6`` (trial: ``flow/top_grt.tcl`` repairing on the global route's estimate, from ``top-s5c``'s tree, 6 threads; see ``top_grt_repair.rst``)
      - ``tse_top``
      - global route and its repair

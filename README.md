@@ -17,19 +17,21 @@ The routed partition of run bank-3171ba6, without the supply grid and fill.
 (commit 716da83) gives `SIGNOFF PASS tse_bank` with 27 checks passed:
 setup +4.3 ps at SS, hold +8.1 ps at FF, 32.19 mW, drop 0.30%. Its
 synthesis, floorplan, placement and tree came from run bank-s6b, whose
-scripts for those stages are unchanged, so a `make signoff` from a clean
-checkout of the current commit has not yet been run end to end. The last
-such run, bank-s6/top-s6 on commit 441ca08, took both levels to GDS and
-through every sign-off check. The top reaches GDS with the eight
-partitions in place (global route without overflow, detailed route with
-no violation), and misses setup by 328 ps at SS, hold by 138 ps at FF,
-the insertion and skew limits, the port register skew and clock slew,
-and static IR drop (2.67%); its misses are in `signoff/pending`. The RTL
-is frozen (commit 2c06d1e; one assertion-only change since).
+scripts for those stages are unchanged. Run top-s7 routed the top on the
+partition's abstract (detailed route with no violation) and was signed
+off on bank-s7's views and GDS, whose LEF is the one it was built on. It
+misses setup by 347 ps at SS, hold by 34 ps at FF, the insertion and
+skew limits, slew on 438 pins, the port register skew and clock slew,
+and static IR drop; its misses are in `signoff/pending`
+(`runs/top_s7.rst`). The last `make signoff` from a clean checkout,
+bank-s6/top-s6 on commit 441ca08, took both levels to GDS and through
+every sign-off check; the current commit has not yet been run that way,
+and the top's new clock tree (commit 8c74303) has not yet been routed.
+The RTL is frozen (commit 2c06d1e; one assertion-only change since).
 
 ![Routed top](doc/images/tse_top_routed.png)
 
-The routed top of run top-s6, without the supply grid: the eight
+The routed top of run top-s7, without the supply grid: the eight
 partitions and the strip between them.
 
 ## Targets and results
@@ -39,28 +41,33 @@ partitions and the strip between them.
 | sustained throughput | at least 0.9 beats a cycle | 0.946 (946 per 1000 cycles) | top bench `+test=workload`, frozen RTL |
 | lookup latency | at most 7 cycles, equal for every bank | 7 to 7 cycles | top bench `+test=latency`, frozen RTL |
 | 6,000 distinct needles stored | all | all 6,000 stored and found | top bench `+test=capacity`, RTL |
-| partition cells | about 19,000 | 20,196 synthesized (20,203 on run bank-s5), 4,634 hold buffers after the tree and global route on run bank-s5 | run bank-s6; `runs/bank_tree_route.rst` |
-| top cells | about 17,000 (limit 51,000 synthesized) | 47,671 synthesized (flat); 69,258 after global route (8,140 hold cells) | run top-s6 |
+| partition cells | about 19,000 | 20,196 synthesized, 1,802 hold buffers at global route | run bank-s7; `runs/bank_hold_s7.rst` |
+| top cells | about 17,000 (limit 51,000 synthesized) | 47,671 synthesized (flat); 73,546 after global route (10,480 hold cells, 12,888 repeaters) | run top-s7 |
 | partition setup at SS, 5% OCV | met | +4.3 ps in sign-off (+2.8 ps on run bank-s6) | run bank-s7 |
 | partition hold at SS, TT and FF | met | +8.1 ps in sign-off, no ECO swap needed (-12.3 ps at FF on run bank-s6) | run bank-s7 |
-| top setup at SS | met | -133.4 ps placed; -273.8 ps after the tree; -240.0 ps at global route; **-327.5 ps** routed (finish stage's extraction) | run top-s6 |
-| top hold at FF | met | +8.0 ps after the tree; **-138.4 ps** routed (scan hops from the window into the issue stage, across 200 ps of clock skew) | run top-s6 |
-| flat timing over both levels | met | setup **-327.5 ps** at SS, -11.3 ps at FF; hold **-141.5 ps** at SS, -138.4 ps at FF; worst across partition pins -202.6 ps setup (out of u_bank3) | run top-s6 on bank-s6, `make checks` (`runs/excerpts/top-s6_flat_timing.txt`) |
-| clock insertion, both levels | at most 595 ps | **537.8 to 797.4 ps** at SS, 388.5 to 595.6 ps at FF, flat on sign-off's extraction (finish stage: 584.0 to 784.5 ps at SS) | run top-s6, `make checks` (`runs/excerpts/top-s6_clock_tree.txt`) |
-| skew over both levels | 100 ps | **259.6 ps** at SS, 207.2 ps at FF flat on sign-off's extraction; partition alone 39.8 ps in sign-off (run bank-s7) | run top-s6, `make checks` |
-| partition utilization | 54% | 54.21% from the synthesized area with taps, 58.13% routed before fill | own check on run bank-eco-17d7d10 |
-| SLVT share | at most 35% of cells | 7.8% partition, 13.9% top (routed) | own check on runs bank-eco-17d7d10 and top-s5c |
+| top setup at SS | met | -274.3 ps after the tree; -345.7 ps at global route after repair; **-347.1 ps** in sign-off (2,700 endpoints) | run top-s7 (-327.5 ps on run top-s6) |
+| top hold at FF | met | +8.0 ps after the tree; +6.8 ps at global route after repair; **-33.5 ps** in sign-off (342 endpoints, the window's status into the issue stage's scan inputs) | run top-s7 (-138.4 ps on run top-s6) |
+| flat timing over both levels | met | setup **-347.1 ps** at SS; hold -9.2 ps at SS, **-38.8 ps** at FF; worst across partition pins -151.2 ps setup and -15.4 ps hold (out of u_bank6) | run top-s7 on bank-s7, own flat timing (`runs/excerpts/top-s7_flat_timing.txt`) |
+| clock insertion, both levels | at most 595 ps | **544.3 to 802.7 ps** at SS, 399.7 to 601.7 ps at FF, flat on sign-off's extraction; the new tree reads 589.8 to 648.7 ps at SS at the tree stage (run clk-4) | run top-s7 (`runs/excerpts/top-s7_clock_tree.txt`) |
+| skew over both levels | 100 ps | **258.4 ps** at SS, 202.0 ps at FF flat on sign-off's extraction; partition alone 39.8 ps in sign-off (run bank-s7); new tree 59.0 ps at SS at the tree stage (run clk-4) | run top-s7 |
+| partition utilization | 54% | 54.21% from the synthesized area with taps, 59.48% routed before fill | own check on run bank-s7 |
+| SLVT share | at most 35% of cells | 6.0% partition, 13.3% top (routed) | own check on runs bank-s7 and top-s7 |
 | static IR drop | 2% (0.4% partition, 1.6% top) | 0.302% partition in sign-off (run bank-s7); top **2.67%** in sign-off at 277.7 mW (3.00% in the flow's own analysis at the bumps) | run top-s6 |
-| scan chains | none over 300 flops | 252 chains of 231 to 278 flops over both levels, all 59,628 flops shifted through in the own simulation of the routed netlists | own check on run top-s5c |
-| top global route | no overflow | 0 after the congestion iterations (32 on run top-s5c) | run top-s6 |
+| scan chains | none over 300 flops | 252 chains of 231 to 278 flops over both levels, all 59,628 flops shifted through in the own simulation of the routed netlists | own check on runs top-s7 and bank-s7 |
+| top global route | no overflow | 15 after the congestion iterations, cleared by the detailed router (0 on run top-s6) | run top-s7 |
 
-Runs bank-s6 and top-s6 are one `make signoff THREADS=8` on a clean clone
-of commit 441ca08 (partition and top to GDS, both sign-off runs with
-`--record`, then `make checks`). Run bank-s5 is the same command on commit
-025b21c, whose top part stopped in global route (GRT-0229, since fixed);
-runs top-s5a to top-s5c are `make top-final` in clones of their own on
-that partition (`runs/index.rst`, `runs/top_rtl_timing.rst`). The
-throughput and latency figures come from the RTL testbench.
+Run bank-s7 is `make bank-final bank-abstract THREADS=8` on commit 716da83
+from run bank-s6b's tree, with `signoff run --record`. Run top-s7 is `make
+top-final THREADS=8` of the top's scripts as they stand at commit 1c7844d
+on run bank-s6's views (synthesis to the tree in run s6c), signed off with
+`--record` on bank-s7's views, and the own checks run by hand with the
+command lines of `make checks` (`runs/top_s7.rst`). Runs bank-s6 and
+top-s6 are one `make signoff THREADS=8` on a clean clone of commit
+441ca08 (`runs/signoff_s6.rst`). Runs clk-1 to clk-4 and trunk-1 to
+trunk-7 are trials of the top's clock tree at the tree stage and on the
+global route's estimate (`runs/top_clock_tree.rst`,
+`runs/top_clock_trunk.rst`). The throughput and latency figures come
+from the RTL testbench.
 
 ## Outlines and RTL freeze
 
@@ -130,35 +137,37 @@ the checkout. A stage is redone when the content of its inputs changes.
 
 ## Open items
 
-- Top: the sign-off run of run top-s6 is not signed off; each miss is
-  listed with its cause in `signoff/pending`. It was stopped after 20
-  checks, and the rest ran in a second call on the same build folder
-  (`runs/signoff_s6.rst`), so goals (which need the bench's figures of
-  the same run) and record (which needs the stopped run's `--record`)
-  could not be judged. The rtl check's 5,221
-  differing registers (equiv passes) have no cause found.
-- Top: setup misses by 328 ps at SS routed (run top-s6). The worst paths
-  run from the window's responses into its entries and from the head
-  select into the sequencer's decode register. A head register in the
-  window made it worse and was taken out (`runs/top_rtl_timing.rst`); a
-  head queue whose ready is a flop is the next candidate, as an ECO.
-- Top: hold misses by 138 ps at FF routed (run top-s6), scan hops between
-  registers whose clocks differ by up to 200 ps. The flow after commit
-  441ca08 repairs after global route on the global route's estimate, which
-  met hold at +4.4 ps at FF in trial grt-s6 (`runs/top_grt_repair.rst`),
-  and gives each constant partition pin its own tie cell (the slew misses
-  on tie nets). Neither is in run top-s6.
-- Top: insertion reaches 784.5 ps at SS over both levels routed (limit
-  595 ps), skew 200.6 ps (limit 100 ps), run top-s6.
+- Top: run top-s7 is not signed off; each miss is listed with its cause
+  in `signoff/pending`. The rtl check's 5,221 differing registers (equiv
+  passes) have no cause found (the same on runs top-s5c, top-s6 and
+  top-s7).
+- Top: setup misses by 347 ps at SS in sign-off (run top-s7). The worst
+  paths run from the window's responses into its entries and from the
+  head select into the sequencer's decode register. A head register in
+  the window made it worse and was taken out (`runs/top_rtl_timing.rst`);
+  a head queue whose ready is a flop is the next candidate, as an ECO.
+- Top: hold misses by 33.5 ps at FF in sign-off (run top-s7, 342
+  endpoints), after the repair on the global route's estimate took it
+  from -138.4 ps on run top-s6. The misses are scan hops across the
+  clock skew between the window and the issue stage.
+- Top: insertion reaches 802.7 ps at SS over both levels routed (limit
+  595 ps), skew 258.4 ps (limit 100 ps), run top-s7. The four-tap tree of
+  commit 8c74303 brings the skew to 59.0 ps at the tree stage and 99.1 ps
+  on the global route's estimate, with insertion still over the limit
+  (`runs/top_clock_tree.rst`); it is in the flow but not yet routed. The
+  trunk held on M6 and M7 at double width meets both limits on the
+  global route's estimate but raises the overflow from 11 to 205, so it
+  is kept as `runs/patches/top_clock_trunk.patch`
+  (`runs/top_clock_trunk.rst`). Review row R6's double width is not met
+  in the flow: the global-route stage drops the rule from the trunk's
+  runs in the strip.
 - Top: static IR drop 2.67% on VDD and 2.66% on VSS in sign-off at
-  277.7 mW (the flow's own analysis at the bumps read 3.00% on a 390 mW
-  estimate), against the top's 1.6% share (run top-s6); the cause is not
+  277.7 mW on run top-s6 (the flow's own analysis at the bumps reads
+  3.02% on run top-s7), against the top's 1.6% share; the cause is not
   yet analysed.
-- Top: the clock trunk's runs along the strip are at single width, since
-  the global router dropped their double width one net at a time under the
-  centre's congestion (review row R6 asks for double width). The rule
-  doubles width on M6 and M7 only, since even multiples of the minimum
-  width break M4.W.3 and M5.W.3.
+- Top: slew over 320 ps on 438 pins at SS in sign-off (run top-s7, worst
+  824 ps); the tie nets are gone from the list, the rest not yet
+  analysed.
 - Top: 47,671 cells at synthesis against the plan's 17,000 (the limit
   allows 51,000). The reorder window alone is about 23,000.
 - Partition: 1,802 hold buffers at global route on run bank-s7 (4,634 after
