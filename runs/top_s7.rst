@@ -107,6 +107,17 @@ with bank-s7's views, GDS and sign-off report in place of the partition.
        hold -141.5 ps SS, -138.4 ps FF (1,257 endpoints)
      - open: setup -347.1 ps SS (2,700 endpoints), -72.6 ps TT; scan_out
        -83.7 ps SS; hold -9.2 ps SS, -33.5 ps FF (342 endpoints)
+   * - ir
+     - fail, 2.67% VDD and 2.66% VSS
+     - open, 2.68% VDD and 2.67% VSS (limit 1.6%)
+   * - clocks
+     - open: port register skew 74.7 ps SS (7 of 389); clock slew 228.7 ps
+       TT on 425 sinks
+     - open: port register skew 58.1 ps SS, 50.2 ps TT (1 of 389); clock
+       slew 268.2 ps TT on 465 sinks
+   * - exceptions, constrained, sdc
+     - pass
+     - pass
 
 The worst hold path at FF is the one of run top-s6
 (``u_reorder.response_status[0][1]`` into ``u_issue.req_key[247]``'s scan

@@ -52,7 +52,7 @@ partitions and the strip between them.
 | skew over both levels | 100 ps | **258.4 ps** at SS, 202.0 ps at FF flat on sign-off's extraction; partition alone 39.8 ps in sign-off (run bank-s7); new tree 59.0 ps at SS at the tree stage (run clk-4) | run top-s7 |
 | partition utilization | 54% | 54.21% from the synthesized area with taps, 59.48% routed before fill | own check on run bank-s7 |
 | SLVT share | at most 35% of cells | 6.0% partition, 13.3% top (routed) | own check on runs bank-s7 and top-s7 |
-| static IR drop | 2% (0.4% partition, 1.6% top) | 0.302% partition in sign-off (run bank-s7); top **2.67%** in sign-off at 277.7 mW (3.00% in the flow's own analysis at the bumps) | run top-s6 |
+| static IR drop | 2% (0.4% partition, 1.6% top) | 0.302% partition in sign-off (run bank-s7); top **2.68%** in sign-off (2.67% at 277.7 mW on run top-s6; 3.02% in the flow's own analysis at the bumps) | run top-s7 |
 | scan chains | none over 300 flops | 252 chains of 231 to 278 flops over both levels, all 59,628 flops shifted through in the own simulation of the routed netlists | own check on runs top-s7 and bank-s7 |
 | top global route | no overflow | 15 after the congestion iterations, cleared by the detailed router (0 on run top-s6) | run top-s7 |
 
@@ -161,10 +161,10 @@ the checkout. A stage is redone when the content of its inputs changes.
   (`runs/top_clock_trunk.rst`). Review row R6's double width is not met
   in the flow: the global-route stage drops the rule from the trunk's
   runs in the strip.
-- Top: static IR drop 2.67% on VDD and 2.66% on VSS in sign-off at
-  277.7 mW on run top-s6 (the flow's own analysis at the bumps reads
-  3.02% on run top-s7), against the top's 1.6% share; the cause is not
-  yet analysed.
+- Top: static IR drop 2.68% on VDD and 2.67% on VSS in sign-off on run
+  top-s7 (2.67% at 277.7 mW on run top-s6; the flow's own analysis at the
+  bumps reads 3.02%), against the top's 1.6% share; the cause is not yet
+  analysed.
 - Top: slew over 320 ps on 438 pins at SS in sign-off (run top-s7, worst
   824 ps); the tie nets are gone from the list, the rest not yet
   analysed.
