@@ -83,7 +83,10 @@ Sign-off
 --------
 
 ``signoff run signoff/tse_top.toml --record`` on the run's build folder,
-with bank-s7's views, GDS and sign-off report in place of the partition.
+with bank-s7's views, GDS and sign-off report in place of the partition,
+took 107 minutes and ended with ``SIGNOFF OPEN tse_top (not signed off):
+24 passed; open: rtl, ir, slack, clocks, electrical``, every miss under a
+row of ``signoff/pending``. Power is 277.89 mW.
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +121,15 @@ with bank-s7's views, GDS and sign-off report in place of the partition.
    * - exceptions, constrained, sdc
      - pass
      - pass
+   * - routing, goals
+     - pass, not judged (second call without the bench)
+     - pass, pass (946 beats per 1000 cycles, latency 7 to 7 cycles)
+   * - levels
+     - fail (bank-s6 had failed)
+     - pass (bank-s7)
+   * - record
+     - not written
+     - written: the ``tse_top`` rows of ``runs/signoff.csv``
 
 The worst hold path at FF is the one of run top-s6
 (``u_reorder.response_status[0][1]`` into ``u_issue.req_key[247]``'s scan

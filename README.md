@@ -19,8 +19,9 @@ setup +4.3 ps at SS, hold +8.1 ps at FF, 32.19 mW, drop 0.30%. Its
 synthesis, floorplan, placement and tree came from run bank-s6b, whose
 scripts for those stages are unchanged. Run top-s7 routed the top on the
 partition's abstract (detailed route with no violation) and was signed
-off on bank-s7's views and GDS, whose LEF is the one it was built on. It
-misses setup by 347 ps at SS, hold by 34 ps at FF, the insertion and
+off on bank-s7's views and GDS, whose LEF is the one it was built on:
+`SIGNOFF OPEN tse_top`, 24 checks passed (levels and goals among them)
+and five open. It misses setup by 347 ps at SS, hold by 34 ps at FF, the insertion and
 skew limits, slew on 438 pins, the port register skew and clock slew,
 and static IR drop; its misses are in `signoff/pending`
 (`runs/top_s7.rst`). The last `make signoff` from a clean checkout,
@@ -42,7 +43,7 @@ partitions and the strip between them.
 | lookup latency | at most 7 cycles, equal for every bank | 7 to 7 cycles | top bench `+test=latency`, frozen RTL |
 | 6,000 distinct needles stored | all | all 6,000 stored and found | top bench `+test=capacity`, RTL |
 | partition cells | about 19,000 | 20,196 synthesized, 1,802 hold buffers at global route | run bank-s7; `runs/bank_hold_s7.rst` |
-| top cells | about 17,000 (limit 51,000 synthesized) | 47,671 synthesized (flat); 73,546 after global route (10,480 hold cells, 12,888 repeaters) | run top-s7 |
+| top cells | about 17,000 (limit 51,000 synthesized) | 47,663 synthesized (flat; 47,671 on run top-s6); 73,546 after global route (10,480 hold cells, 12,888 repeaters) | run top-s7 |
 | partition setup at SS, 5% OCV | met | +4.3 ps in sign-off (+2.8 ps on run bank-s6) | run bank-s7 |
 | partition hold at SS, TT and FF | met | +8.1 ps in sign-off, no ECO swap needed (-12.3 ps at FF on run bank-s6) | run bank-s7 |
 | top setup at SS | met | -274.3 ps after the tree; -345.7 ps at global route after repair; **-347.1 ps** in sign-off (2,700 endpoints) | run top-s7 (-327.5 ps on run top-s6) |
