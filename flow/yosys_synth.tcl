@@ -45,6 +45,13 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
   }
 }
 
+# Register arrays are mapped here, one register per element. Left to synth,
+# they are widened first (eight banks' response registers into two 144-bit
+# words) and their flops take other elements' names.
+yosys proc
+memory_collect
+memory_map
+
 # Generic synthesis, module by module; flops are named after their registers
 synth -top $top -noabc
 opt_clean -purge
