@@ -278,6 +278,15 @@ hold is at FF.
      - 205
      -
      - clock over both levels 484.3 to 561.2 ps at SS (skew 76.8 ps), 325.2 to 398.7 ps at FF (skew 73.5 ps), on the global route's estimate
+   * - ``top-rtl-3`` (``make top-synth top-place THREADS=2`` with register arrays mapped per element, on ``bank-s6``'s views; sign-off rtl and equiv on its netlists, ``top-rtl-1`` on ``s6c``'s synthesis; see the record "Top: register arrays renamed by synthesis")
+     - ``tse_top``
+     - placement; rtl passes on the synthesized and placed netlists
+     - -122.0 placed
+     - -98,892 placed
+     - -29.5 (SS), -174.8 (FF) placed
+     -
+     -
+     - 47,619 cells synthesized (47,671 in ``s6c``), 60,361 placed, 69.25% utilization
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The
