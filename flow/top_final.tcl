@@ -43,47 +43,44 @@ report_bank_paths 8_final ff
 report_clock_levels [report_file 8_final_clock.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file 8_final_electrical.rpt]
 
-# Supply drop in the top grid, fed at the bumps. Every rail has a bump each
-# 50 um, VSS offset by half a pitch both ways, and each bump is modelled as
-# points along its M9 strap under a 16 um pad. The platform gives M8 and M9
-# no resistance, which stops the analysis, so they take the extraction
-# rules' figures here.
+# Supply drop in the top grid, fed at the bumps. Each bump is modelled as
+# points every 4 um along its M9 strap under the pad. The platform gives M8
+# and M9 no resistance, which stops the analysis, so they take the
+# extraction rules' figures here.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
 set supply_volts {VDD 0.7 VSS 0.0}
-set bump_pitch 50.0
-set pad_size 16.0
 set die [$block getDieArea]
 set die_width [to_microns [$die xMax]]
 set die_height [to_microns [$die yMax]]
 
-# Centres of the M9 straps of one net
-proc strap_centres {net_name} {
-  set found {}
+# Does an M9 strap of the net cover the span x0 to x1 (um)?
+proc strap_under {net_name x0 x1} {
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend found [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"
+          && [to_microns [$box xMin]] <= $x0 && [to_microns [$box xMax]] >= $x1} {
+        return 1
       }
     }
   }
-  return [lsort -real -unique $found]
+  return 0
 }
 
-# Every other strap of a net carries bumps, from the first strap that
-# leaves half a pad to the die edge. The bumps go to a report for sign-off's
-# sources, and each becomes feed points every 4 um along the strap.
+# The bumps go to a report for sign-off's sources, and each becomes feed
+# points of 1.6 um every 4 um along its strap
+set half_pad [expr {$bump_pad_size / 2}]
 set bump_channel [open [report_file 8_final_bumps.csv] w]
 puts $bump_channel "net,x_um,y_um"
-foreach net {VDD VSS} y_start [list [expr {$bump_pitch / 2}] $bump_pitch] {
+foreach net {VDD VSS} {
   set source_channel [open [report_file 8_final_sources_$net.csv] w]
-  set x_last -1e9
-  foreach x [strap_centres $net] {
-    if {$x < $pad_size / 2 || $x > $die_width - $pad_size / 2 || $x - $x_last < $bump_pitch - 1.0} continue
-    set x_last $x
-    for {set y $y_start} {$y <= $die_height - $pad_size / 2} {set y [expr {$y + $bump_pitch}]} {
+  for {set x [dict get $bump_columns $net]} {$x <= $die_width - $half_pad} {set x [expr {$x + $bump_pitch}]} {
+    if {![strap_under $net [expr {$x - 0.8}] [expr {$x + 0.8}]]} {
+      error "no M9 strap of $net under the bump column at x = $x um"
+    }
+    for {set y [dict get $bump_rows $net]} {$y <= $die_height - $half_pad} {set y [expr {$y + $bump_pitch}]} {
       puts $bump_channel [format "%s,%.3f,%.3f" $net $x $y]
-      for {set point [expr {-$pad_size / 2}]} {$point <= $pad_size / 2} {set point [expr {$point + 4.0}]} {
+      for {set point [expr {-$half_pad}]} {$point <= $half_pad} {set point [expr {$point + 4.0}]} {
         puts $source_channel [format "%.3f, %.3f, 1.6, %.2f" $x [expr {$y + $point}] [dict get $supply_volts $net]]
       }
     }

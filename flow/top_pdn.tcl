@@ -23,9 +23,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
   -pitch $m7_strap_pitch -offset $m7_strap_offset
 
-# Mesh under the bumps, which stand 50 um apart for each rail
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0
+# Mesh under the bumps
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing \
+  -pitch $m8_strap_pitch -offset $m8_strap_offset -number_of_straps $m8_strap_count
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing \
+  -pitch $m9_strap_pitch -offset $m9_strap_offset
 
 # The kit's default via arrays break the cut spacing from V6 upwards, so the
 # cut pitch is set on those connections

@@ -55,6 +55,31 @@ set m7_strap_spacing 0.48
 set m7_strap_pitch 10.8
 set m7_strap_offset 2.0
 
+# Mesh on M8 and M9, at the kit's widest strap of 2 um on both. Sign-off's
+# solver puts each partition's whole current on the centre column of its
+# M6 pins, and the mesh carries it sideways from the bump columns: at
+# 1.6 um on a 25 um pitch it dropped 1.53% of the top's 1.6% (run
+# top-ir-1). M9 keeps its strap centres, which the bumps sit on. pdngen
+# trims each M7 strap to its last via, so the M8 pairs end inside the M7
+# straps' span (4.0 to 446.7 um) to leave M7, which carries signals, as
+# it was.
+set m8_strap_width 2.0
+set m8_strap_spacing 1.2
+set m8_strap_pitch 6.4
+set m8_strap_offset 6.0
+set m8_strap_count 69
+set m9_strap_width 2.0
+set m9_strap_spacing 1.2
+set m9_strap_pitch 12.5
+set m9_strap_offset 6.0
+
+# Bumps: one column each 50 um for each rail, VSS offset by half a pitch
+# in y, and a 16 um pad each, centred on an M9 strap of its net
+set bump_pitch 50.0
+set bump_pad_size 16.0
+set bump_columns {VDD 10.28 VSS 32.08}
+set bump_rows {VDD 25.0 VSS 50.0}
+
 # Detailed routing passes at most
 set droute_end_iter 30
 
