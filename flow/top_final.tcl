@@ -45,10 +45,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_f
 
 # Supply drop in the top grid, fed at the bumps. Each bump is modelled as
 # points every 4 um along its M9 strap under the pad. The platform gives M8
-# and M9 no resistance, which stops the analysis, so they take the
-# extraction rules' figures here.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+# and M9 no resistance, which stops the analysis, so they take M7's sheet
+# resistance, as sign-off does. The extraction rules' figures set per
+# micron of a minimum wire made the mesh about a thousand times too good.
+set tech [ord::get_db_tech]
+foreach layer {M8 M9} {
+  [$tech findLayer $layer] setResistance [[$tech findLayer M7] getResistance]
+}
 set supply_volts {VDD 0.7 VSS 0.0}
 set die [$block getDieArea]
 set die_width [to_microns [$die xMax]]
@@ -56,10 +59,11 @@ set die_height [to_microns [$die yMax]]
 
 # Does an M9 strap of the net cover the span x0 to x1 (um)?
 proc strap_under {net_name x0 x1} {
+  set left [to_dbu $x0]
+  set right [to_dbu $x1]
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"
-          && [to_microns [$box xMin]] <= $x0 && [to_microns [$box xMax]] >= $x1} {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box xMin] <= $left && [$box xMax] >= $right} {
         return 1
       }
     }
