@@ -287,6 +287,15 @@ hold is at FF.
      -
      -
      - 47,619 cells synthesized (47,671 in ``s6c``), 60,361 placed, 69.25% utilization
+   * - ``top-ir-1`` and ``top-ir-2`` (own drop analysis on ``top-s7``'s routed database, then its copy with the M8 and M9 mesh of commit 696586f, written as the finish stage does and signed off with ``--only ir``; see ``top_ir.rst``)
+     - ``tse_top``
+     - supply grid only, on a routed database
+     -
+     -
+     -
+     -
+     - sign-off's not run; the kit's deck on M7 to M9 alone finds no M8 or M9 marker
+     - static drop 2.68% VDD and 2.67% VSS in sign-off on ``top-s7``, 1.20% and 1.22% on ``top-ir-2``
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The

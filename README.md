@@ -53,7 +53,7 @@ partitions and the strip between them.
 | skew over both levels | 100 ps | **258.4 ps** at SS, 202.0 ps at FF flat on sign-off's extraction; partition alone 39.8 ps in sign-off (run bank-s7); new tree 59.0 ps at SS at the tree stage (run clk-4) | run top-s7 |
 | partition utilization | 54% | 54.21% from the synthesized area with taps, 59.48% routed before fill | own check on run bank-s7 |
 | SLVT share | at most 35% of cells | 6.0% partition, 13.3% top (routed) | own check on runs bank-s7 and top-s7 |
-| static IR drop | 2% (0.4% partition, 1.6% top) | 0.302% partition in sign-off (run bank-s7); top **2.68%** in sign-off (2.67% at 277.7 mW on run top-s6; 3.02% in the flow's own analysis at the bumps) | run top-s7 |
+| static IR drop | 2% (0.4% partition, 1.6% top) | 0.302% partition in sign-off (run bank-s7); top **2.68%** in sign-off on run top-s7, 1.22% with the denser M8 and M9 mesh on a copy of top-s7's database, not yet in a full run | runs top-s7, top-ir-2 (`runs/top_ir.rst`) |
 | scan chains | none over 300 flops | 252 chains of 231 to 278 flops over both levels, all 59,628 flops shifted through in the own simulation of the routed netlists | own check on runs top-s7 and bank-s7 |
 | top global route | no overflow | 15 after the congestion iterations, cleared by the detailed router (0 on run top-s6) | run top-s7 |
 
@@ -163,9 +163,12 @@ the checkout. A stage is redone when the content of its inputs changes.
   in the flow: the global-route stage drops the rule from the trunk's
   runs in the strip.
 - Top: static IR drop 2.68% on VDD and 2.67% on VSS in sign-off on run
-  top-s7 (2.67% at 277.7 mW on run top-s6; the flow's own analysis at the
-  bumps reads 3.02%), against the top's 1.6% share; the cause is not yet
-  analysed.
+  top-s7, against the top's 1.6% share. Sign-off puts each partition's
+  current on the centre column of its M6 pins, and the M8 and M9 mesh
+  took 1.53% of the drop carrying it from the bump columns. The denser
+  mesh now in the flow reads 1.20% and 1.22% in sign-off on a copy of
+  top-s7's database (run top-ir-2, `runs/top_ir.rst`); no full run has
+  it yet.
 - Top: slew over 320 ps on 438 pins at SS in sign-off (run top-s7, worst
   824 ps); the tie nets are gone from the list, the rest not yet
   analysed.
