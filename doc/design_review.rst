@@ -67,7 +67,11 @@ named by its plusargs (``top: test=records`` is the top testbench's run
      - serious
      - 0.4% of drop inside the partition and 1.6% in the top, bumps modelled
        as feed points over 16 um pads, M8 and M9 pitch set at the SRAM rows
-     - the sign-off ``ir`` check at both levels
+     - the sign-off ``ir`` check at both levels: the partition passes
+       (0.302%, run bank-s7); the top read 2.68% on run top-s7, most of it
+       in the M8 and M9 mesh, and 1.22% with the denser mesh now in the
+       flow on a copy of that database (run top-ir-2), not yet in a full
+       run
    * - R8
      - under output back-pressure a configuration packet overtakes a
        matching record
