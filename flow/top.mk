@@ -3,6 +3,7 @@
 TOP_DESIGN ?= design.json
 TOP_BUILD ?= build/tse_top
 TOP_SDC ?= constraints/tse_top.func.sdc
+TOP_SHIFT_SDC ?= constraints/tse_top.shift.sdc
 TOP_BANK_VIEWS ?= build/tse_bank/abstract
 TOP_BANK_CLOCK_REPORT ?= build/tse_bank/reports/5_cts_clock.rpt
 TOP_BANK_GDS ?= build/tse_bank/final.gds
@@ -17,6 +18,9 @@ TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_RTL = $(shell $(PYTHON_EXE) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 TOP_COMMON := flow/common.tcl flow/scan.tcl flow/top_common.tcl flow/top_settings.tcl
 TOP_BANK_FILES = $(TOP_BANK_VIEWS)/tse_bank.lef $(TOP_BANK_VIEWS)/tse_bank_ss.lib $(TOP_BANK_VIEWS)/tse_bank_ff.lib
+TOP_ECO_DATABASE = $(TOP_BUILD)/9_eco.odb
+# Another extraction of the same 8_final.odb may be named on the command line
+TOP_ECO_SPEF_DIR ?= $(TOP_BUILD)/spef_8_final/parasitics
 
 # The partitions' own insertion delay at SS and FF (mean over their flops),
 # which the top's register clusters are balanced to
@@ -40,7 +44,7 @@ define top_run
 	fi
 endef
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds top-clean \
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final top-gds top-clean \
   top-stamp-force top-bank-latency
 
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -50,7 +54,8 @@ top-place: $(TOP_BUILD)/4_place.odb
 top-cts: $(TOP_BUILD)/5_cts.odb
 top-grt: $(TOP_BUILD)/6_grt.odb
 top-route: $(TOP_BUILD)/7_route.odb
-top-final: $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/final.gds
+top-eco: $(TOP_ECO_DATABASE) $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v
+top-final: $(TOP_BUILD)/8_final.odb top-eco $(TOP_BUILD)/final.gds
 top-gds: $(TOP_BUILD)/final.gds
 
 # Placement and the tree need the partitions' insertion delay
@@ -92,7 +97,20 @@ $(TOP_STAMPS)/final: $(TOP_BUILD)/7_route.odb top-stamp-force top-bank-latency
 	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/top_final.tcl flow/top_clock.tcl $(TOP_COMMON) $(TOP_SDC) \
 	  $(TOP_BANK_FILES) $(TOP_BANK_CLOCK_REPORT) $(TOP_BUILD)/7_route.odb
 
-$(TOP_STAMPS)/gds: $(TOP_BUILD)/8_final.odb top-stamp-force
+# The ECO is timed on sign-off's parasitics of the database that it edits
+$(TOP_STAMPS)/spef_8_final: $(TOP_BUILD)/8_final.odb top-stamp-force
+	@scripts/stamp.sh $@ $(TOP_BUILD)/8_final.odb
+
+$(TOP_STAMPS)/eco: $(TOP_BUILD)/8_final.odb $(TOP_ECO_SPEF_DIR)/SS.spef top-stamp-force
+	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/top_eco.tcl flow/top_eco_route.tcl $(TOP_COMMON) $(TOP_SDC) \
+	  $(TOP_SHIFT_SDC) $(TOP_BANK_FILES) $(TOP_BANK_VIEWS)/tse_bank_tt.lib $(TOP_BUILD)/8_final.odb
+
+# The finish stage writes final.def and final.v too, so a new finish also
+# brings the ECO's views back
+$(TOP_STAMPS)/views: $(TOP_ECO_DATABASE) $(TOP_STAMPS)/final top-stamp-force
+	@scripts/stamp.sh $@ $(TOP_ECO_DATABASE) $(TOP_STAMPS)/final
+
+$(TOP_STAMPS)/gds: $(TOP_BUILD)/final.def top-stamp-force
 	@scripts/stamp.sh $@ scripts/stream_gds.py $(TOP_BANK_VIEWS)/tse_bank.lef $(TOP_BANK_GDS) $(TOP_BUILD)/final.def
 
 # Stages
@@ -124,6 +142,22 @@ $(TOP_BUILD)/7_route.odb: $(TOP_STAMPS)/route
 $(TOP_BUILD)/8_final.odb: $(TOP_STAMPS)/final
 	$(call top_run,8_final,$(TOP_ENV) $(TOP_GUI) $(OPENROAD) -no_init -no_splash -gui -exit flow/top_final.tcl)
 
+# ECO: sign-off's extraction of the finished database, the repair, then
+# the detailed route in a session of its own
+$(TOP_BUILD)/spef_8_final/parasitics/SS.spef: $(TOP_STAMPS)/spef_8_final
+	$(call top_run,spef_8_final,signoff run signoff/tse_top.toml --only parasitics -D top_build=$(TOP_BUILD) \
+	  -D top_stage=8_final --out $(TOP_BUILD)/spef_8_final)
+	@test -s $(TOP_BUILD)/spef_8_final/parasitics/TT.spef && test -s $(TOP_BUILD)/spef_8_final/parasitics/FF.spef
+
+$(TOP_ECO_DATABASE): $(TOP_STAMPS)/eco
+	$(call top_run,9_eco,$(TOP_ENV) ECO_STAGE=9_eco ECO_SOURCE=$(TOP_BUILD)/8_final.odb ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) \
+	  SHIFT_SDC=$(TOP_SHIFT_SDC) $(OPENROAD) -no_init -no_splash -exit flow/top_eco.tcl)
+	$(call top_run,9_eco_route,$(TOP_ENV) ECO_STAGE=9_eco $(OPENROAD) -no_init -no_splash -exit flow/top_eco_route.tcl)
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_STAMPS)/views
+	cp $(TOP_ECO_DATABASE:.odb=.def) $(TOP_BUILD)/final.def
+	cp $(TOP_ECO_DATABASE:.odb=.v) $(TOP_BUILD)/final.v
+
 # The partitions' own GDS takes the place of their abstract; the SRAMs have
 # no layout in the kit and stay black boxes
 TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -136,4 +170,5 @@ $(TOP_BUILD)/final.gds: $(TOP_STAMPS)/gds
 	  --block $(TOP_BANK_GDS) --allow-empty 'fakeram*')
 
 top-clean:
-	rm -rf $(TOP_STAMPS) $(TOP_BUILD)/*.odb $(TOP_BUILD)/1_synth.* $(TOP_BUILD)/*.png $(TOP_BUILD)/final.*
+	rm -rf $(TOP_STAMPS) $(TOP_BUILD)/*.odb $(TOP_BUILD)/1_synth.* $(TOP_BUILD)/*.png $(TOP_BUILD)/final.* \
+	  $(TOP_BUILD)/9_eco.* $(TOP_BUILD)/spef_*

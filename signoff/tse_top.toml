@@ -3,10 +3,16 @@ include = ["signoff/tse_top.limits.toml", "signoff/tse_top.power.toml"]
 design = "design.json"
 patience = 4
 
+# The ECO stage gives the signed-off database. Its parasitics come from a
+# run on the routed database before it: -D top_stage=8_final
+[vars]
+top_build = "build/tse_top"
+top_stage = "9_eco"
+
 [files]
-synth = "build/tse_top/1_synth.v"
-odb = "build/tse_top/8_final.odb"
-gds = "build/tse_top/final.gds"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/$top_stage.odb"
+gds = "$top_build/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,39 @@
+# Top timing ECO, second session: detailed route of the rerouted nets, fill
+# and the views. The router alone takes some 20 GB on the full top, so it
+# runs apart from the repair and its three corners of parasitics.
+source [file join [file dirname [info script]] top_common.tcl]
+
+set stage $::env(ECO_STAGE)
+open_checkpoint ${stage}_grt.odb
+set block [ord::get_db_block]
+
+detailed_route -droute_end_iter $droute_end_iter -output_drc [report_file ${stage}_drc.rpt] -verbose 1
+step_done detailed_route
+
+set violations 0
+if {[file exists [report_file ${stage}_drc.rpt]]} {
+  set channel [open [report_file ${stage}_drc.rpt]]
+  set violations [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+}
+utl::report "Detailed route: $violations violations"
+set channel [open [report_file ${stage}_violations.rpt] w]
+puts $channel "detailed route violations $violations"
+close $channel
+
+# Fill and supply pins as in the finish stage
+set fill_cells {}
+foreach tag $vt_tags {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+step_done fill
+
+write_db $build_dir/$stage.odb.part
+file rename -force $build_dir/$stage.odb.part $build_dir/$stage.odb
+write_def $build_dir/$stage.def
+write_verilog -remove_cells [concat $tap_cell $fill_cells] $build_dir/$stage.v
+report_cell_counts $stage
+step_done views

@@ -106,7 +106,8 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make bank-final` | the partition to GDS: tree, global and detailed route, fill, ECO, `build/tse_bank/final.gds` |
 | `make bank-eco` | the partition's timing ECO on its routed database, on sign-off's parasitics (runs `signoff run --only parasitics` first) |
 | `make bank-abstract` | the partition's LEF and Liberty views for the top, from its ECO database |
-| `make top-place`, `make top-cts`, `make top-grt`, `make top-final` | the top's flow with the partition's abstract, to `build/tse_top/final.gds` |
+| `make top-place`, `make top-cts`, `make top-grt`, `make top-final` | the top's flow with the partition's abstract, to `build/tse_top/final.gds`, ECO included |
+| `make top-eco` | the top's timing ECO on its routed database, on sign-off's parasitics (runs `signoff run --only parasitics` first): hold and slew repair, then an incremental route of the touched nets |
 | `make signoff` | both levels from an empty build folder to GDS, `signoff run --record` at each level (the partition's beside the top's flow), then `make checks` |
 | `make checks` | the own checks on both levels' final data: utilization, SLVT share, four-state and scan shift simulations, clock tree report, flat timing |
 | `make model` | both Rumur protocol models (about four minutes, outside CI) |
