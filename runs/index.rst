@@ -233,6 +233,15 @@ hold is at FF.
      - 15 after the congestion iterations
      - 0 router violations after 5 passes (84 min)
      - 73,546 cells after global route, 10,480 hold cells
+   * - ``top-s7-eco`` (stage ``9_eco`` on a copy of ``top-s7``'s ``8_final.odb`` and its sign-off SPEF, 4 threads, commit 6f04150; see ``top_eco.rst``)
+     - ``tse_top``
+     - ECO routed, not streamed
+     - -347.1 before; -264.9 after the repair on the parasitics left (not a result, see the record)
+     - -227,648 before
+     - -33.5 (FF) before; +5.0 (FF) after the repair, same parasitics
+     - 0 (incremental)
+     - 0 router violations after 7 passes (96 min)
+     - 1,139 new or resized cells (1,110 buffers), 2,244 nets routed again
    * - ``grt-s6`` (trial: ``flow/top_grt.tcl`` repairing on the global route's estimate, from ``top-s5c``'s tree, 6 threads; see ``top_grt_repair.rst``)
      - ``tse_top``
      - global route and its repair

@@ -1,0 +1,166 @@
+Top: timing ECO on the routed database (run top-s7-eco)
+=======================================================
+
+Run top-s7 routed the top with 0 router violations, but sign-off left
+hold short at SS, TT and FF and 438 pins over the 320 ps slew limit at
+SS. The new stage ``9_eco`` (``flow/top_eco.tcl`` and
+``flow/top_eco_route.tcl``, ``make top-eco``) repairs the routed, filled
+``8_final.odb`` on sign-off's own parasitics of that database and routes
+the touched nets again. Run top-s7-eco is that stage on a copy of
+top-s7's ``8_final.odb``, with bank-s7's abstract, at 4 threads.
+
+Cause
+-----
+
+The two worst slew pins, ``_71807_/B2`` and ``_69034_/B2`` (824 and
+822 ps at SS), are loads of one net, ``_30834_``. It is driven by a
+``BUFx2_ASAP7_75t_R`` from synthesis (``_68492_``) and has ten loads, all
+in one row of the reorder window at y = 221 um, from x = 249 to 364 um.
+The driver sits at x = 279 um, so the two pins are the far end of an
+85 um branch. The net is on the worst setup path of the top
+(``u_reorder.response_postings[1][125]`` into the window's entries).
+Sign-off extracted 59.3 fF of wire on it, and the routed wire is 296 um
+long (M3 112 um, M2 60 um, M4 44 um, M5 42 um, M7 24 um, M6 14 um, 206
+vias), where the loads need about 115 um. The route runs down to y =
+169 um and back, through the congested centre of the strip.
+
+The global route stage did not leave it so on purpose. None of the
+eleven cells moved between the tree and the routed database. The guides
+in the databases of run s6c show when the detour came:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - guides of ``_30834_``
+     - lowest guide
+   * - ``6_grt_overflow.odb`` (first global route, before the repair)
+     - 54, 151 um of long sides
+     - y = 220.6 um
+   * - ``6_grt.odb`` (after the repair and the incremental route)
+     - 206, 423 um of long sides
+     - y = 168.7 um
+
+``repair_design`` at the global route stage saw the first route, which
+stays in the row, and left the net alone. The repair then added 2,679
+hold buffers and 190 setup buffers in the strip, and the closing
+``global_route -end_incremental -allow_congestion`` rerouted the net
+round the crowded centre. Nothing repairs after that call, so the stage's
+own electrical report already showed 756 ps at ``_71807_/B2``, and the
+detailed route kept the detour.
+
+The rest of the list has two other causes. 32 pins are the inputs of the
+``buffer_scan_channel_*`` buffers and 29 the inputs of the ``output*``
+port buffers on the scan chains of the partitions. Both sit on the
+channel stretches of those scan wires, which the placement stage marks
+do-not-touch. ``net355`` (``scan_in[1]`` of ``u_bank1``), for example,
+is driven by a ``BUFx12f`` and runs 178 um straight down the channel, 171
+um of it on M3, and reaches 483 ps. No repair may touch these nets.
+
+Hold missed on the scan hops from the window's status registers into the
+issue stage, as in run top-s7's record, and on five to twelve
+``u_axis_out`` hops at SS and TT.
+
+Fix
+---
+
+``flow/top_eco.tcl`` loads SS, TT and FF, reads sign-off's SPEF for each
+corner with ``read_spef -corner``, and times the functional SDC with
+``scan_en`` left free, as every stage of the top does. Its own figures
+before any change equal sign-off's (``9_eco_before_timing.rpt``)::
+
+  ss  setup WNS   -347.1 ps  TNS  -227648.1 ps   2765 endpoints  hold WNS     -9.2 ps     5 endpoints
+  tt  setup WNS    -72.6 ps  TNS    -7056.1 ps    152 endpoints  hold WNS     -9.4 ps    12 endpoints
+  ff  setup WNS     14.4 ps  TNS        0.0 ps      0 endpoints  hold WNS    -33.5 ps   342 endpoints
+
+The stage then removes the fill, opens an incremental global route and
+runs ``repair_design`` (10% slew and capacitance margin) and
+``repair_timing -hold`` (5 ps margin, no setup loss). It reads the shift
+SDC on top and repairs hold again, then reads the functional SDC back.
+Cells that were there before and kept their master are locked while
+``detailed_placement`` legalises the rest, so only new and resized cells
+move. Every signal net on one of them loses its wires, and the closing
+incremental global route gives them guides. A second OpenROAD session
+routes them with ``detailed_route``, fills the rows, runs
+``global_connect`` and writes ``9_eco.odb``, ``9_eco.def`` and
+``9_eco.v``. The detailed router needs some 20 GB on the full top, so it
+runs without the three corners of parasitics in memory. ``final.def``,
+``final.v``, the GDS and the sign-off configuration follow ``9_eco.odb``,
+and ``make top-final`` and ``make signoff`` run the stage.
+
+The repair in run top-s7-eco (``9_eco.log``, ``9_eco_cells.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``repair_design``
+     - 288 slew misses found, 301 buffers in 286 nets, 29 cells resized
+   * - ``repair_timing -hold``, functional SDC
+     - 558 endpoints, 808 hold buffers, -33.5 to +5.0 ps at FF
+   * - ``repair_timing -hold``, shift SDC
+     - 1 endpoint (``u_axis_out.write_pointer`` at FF, -1.9 ps), 1 buffer
+   * - legalisation
+     - 1,139 new or resized cells, largest move 10.6 um
+   * - incremental global route
+     - 2,244 nets without wires routed, 22 s
+   * - detailed route, 4 threads
+     - 16,632 violations after the first pass, then 950, 596, 22, 6, 6 and
+       0 after the seventh (96 min)
+
+On the parasitics that are left, the repair reads (``9_eco_repaired_timing.rpt``)::
+
+  ss  setup WNS   -264.9 ps  TNS  -214261.4 ps   2644 endpoints  hold WNS     14.6 ps     0 endpoints
+  tt  setup WNS    -72.6 ps  TNS    -6585.8 ps    143 endpoints  hold WNS      8.8 ps     0 endpoints
+  ff  setup WNS     26.7 ps  TNS        0.0 ps      0 endpoints  hold WNS      5.0 ps     0 endpoints
+  pins or nets over a slew or capacitance limit: 90
+
+These figures are optimistic where nets changed. A changed net loses its
+SPEF and is timed without wire (``EST-0027``, wire load models, of which
+the kit has none), so the setup gain of 82 ps at SS, which comes from the
+new buffers on ``_30834_`` and the like, must not be read as a result.
+Only sign-off on the routed ECO decides it.
+
+Of the 90 pins still listed, 61 are on the channel stretches above.
+Most of the rest, ``_71807_/B2`` (670 ps) among them, are nets whose
+driver was resized but which still carry their old, detoured wire in
+the SPEF: ``repair_design`` plans from the Steiner estimate of the
+net, which for ``_30834_`` is about 115 um, and finds a larger driver
+enough. Those nets are routed again, so their slew depends on whether the
+new route detours again.
+
+Result
+------
+
+Run top-s7-eco was first started as ``make -o build/tse_top/8_final.odb
+TOP_ECO_SPEF_DIR=<top-s7's sign-off parasitics> build/tse_top/9_eco.odb``
+on the copied data, the SPEF taken read-only from top-s7's sign-off
+output. The repair session took 10 minutes. The route session was killed
+by the kernel for want of memory at 17.5 GB, 3 minutes into the first
+pass, while other runs on the machine held some 30 GB. It was run again
+by hand, with make's environment, from the saved ``9_eco_grt.odb``, and
+ended with 0 router violations after 96 minutes. Most of that is the
+router's first pass over the whole die (about 40 minutes, as long as for
+the full route), and the new cells that legalisation put under old wires
+gave the 16,632 violations after it.
+
+The ECO database was judged with ``signoff run signoff/tse_top.toml
+--only parasitics,slack,electrical,clocks``.
+
+Not checked
+-----------
+
+* Port register skew (58.1 ps at SS against 47.05 ps on
+  ``u_reorder.response_status[1][0]``) and clock slew were not repaired;
+  the stage does not touch the clock tree.
+* The channel stretches of the partitions' scan wires stay over the slew
+  limit. They need a repeater in each channel or a higher layer, which is
+  a change to the placement stage.
+* The ECO's own shift-mode setup figures (``9_eco_shift_timing.rpt``) are
+  not meaningful: the shift SDC is read on top of the functional one, and
+  only its hold figures were used.
+* ``make top-eco`` was not run from an empty build folder, so the rule
+  that extracts ``8_final.odb`` through ``signoff run --only parasitics
+  -D top_stage=8_final`` did not run here, nor did the GDS, DRC, LVS,
+  IR drop, equivalence and gate-level simulation on the ECO database.
