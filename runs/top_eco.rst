@@ -127,8 +127,7 @@ Most of the rest, ``_71807_/B2`` (670 ps) among them, are nets whose
 driver was resized but which still carry their old, detoured wire in
 the SPEF: ``repair_design`` plans from the Steiner estimate of the
 net, which for ``_30834_`` is about 115 um, and finds a larger driver
-enough. Those nets are routed again, so their slew depends on whether the
-new route detours again.
+enough. Those nets are routed again, so their slew depends on the new route.
 
 Result
 ------
@@ -146,7 +145,57 @@ the full route), and the new cells that legalisation put under old wires
 gave the 16,632 violations after it.
 
 The ECO database was judged with ``signoff run signoff/tse_top.toml
---only parasitics,slack,electrical,clocks``.
+--only parasitics,slack,electrical,clocks`` into a folder of its own.
+Parasitics pass (0 nets without parasitics at each corner). Hold is met
+at every corner in both modes, and nothing else got better:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off item
+     - top-s7 (``8_final.odb``)
+     - top-s7-eco (``9_eco.odb``)
+   * - hold, func and shift, SS / TT / FF
+     - -9.2 / -9.4 / -33.5 ps (342 endpoints at FF)
+     - +13.7 / +7.9 / +2.4 ps
+   * - setup, func SS
+     - -347.1 ps, 2,700 endpoints, 221.7 ns in all
+     - -345.8 ps, 2,792 endpoints, 249.9 ns in all
+   * - setup, func TT
+     - -72.6 ps, 146 endpoints
+     - -85.6 ps, 159 endpoints
+   * - partition ``scan_out`` to ports, SS
+     - -83.7 ps
+     - -95.4 ps
+   * - slew over 320 ps, SS / TT / FF
+     - 438 / 118 / 93 pins, worst 824 ps
+     - 332 / 165 / 141 pins, worst 677 ps
+   * - worst slew pins
+     - ``_71807_/B2`` 824 ps, ``_69034_/B2`` 822 ps
+     - the same pins, 677 and 675 ps
+
+The worst FF hold path is now ``scan_in[24]`` into
+``u_tokenizer.s1_token_byte[12]``, at +2.4 ps. The worst setup paths are
+those of top-s7 (window responses into the entries at SS, head select
+into the sequencer's decode register at TT).
+
+The slew list got shorter at SS and longer at TT and FF. The 61 channel
+pins are unchanged. ``_30834_`` still misses: ``repair_design`` judged it
+on its 115 um estimate and only sized its driver up to ``BUFx4``. The
+net lost its wires and was routed again, but along its old guides, which
+the incremental global route kept: 296.1 um in ``9_eco.def``, down to
+y = 169.1 um as before. At TT the list gained 35 pins on ``B2`` inputs,
+most likely nets of the same kind (not traced one by one). The setup
+losses at TT (13 ps) and on the partitions' ``scan_out`` paths (12 ps)
+are more than the few picoseconds the ECO may cost. They were not traced.
+Rerouted nets and hold buffers beside the critical paths are the likely
+cause, since no setup path was edited on purpose.
+
+The next step for slew is to buffer each net that still misses on
+sign-off's parasitics after ``repair_design``, at the centre of its far
+loads (``insert_buffer -load_pins``), instead of trusting the estimate,
+and to drop the guides of every net whose wires the ECO destroys, so that
+the global router finds them a new path.
 
 Not checked
 -----------
@@ -160,6 +209,7 @@ Not checked
 * The ECO's own shift-mode setup figures (``9_eco_shift_timing.rpt``) are
   not meaningful: the shift SDC is read on top of the functional one, and
   only its hold figures were used.
+* The TT setup and ``scan_out`` losses were not traced to their nets.
 * ``make top-eco`` was not run from an empty build folder, so the rule
   that extracts ``8_final.odb`` through ``signoff run --only parasitics
   -D top_stage=8_final`` did not run here, nor did the GDS, DRC, LVS,
