@@ -235,10 +235,10 @@ hold is at FF.
      - 73,546 cells after global route, 10,480 hold cells
    * - ``top-s7-eco`` (stage ``9_eco`` on a copy of ``top-s7``'s ``8_final.odb`` and its sign-off SPEF, 4 threads, commit 6f04150; see ``top_eco.rst``)
      - ``tse_top``
-     - ECO routed, not streamed
-     - -347.1 before; -264.9 after the repair on the parasitics left (not a result, see the record)
-     - -227,648 before
-     - -33.5 (FF) before; +5.0 (FF) after the repair, same parasitics
+     - ECO routed, not streamed; sign-off's parasitics, slack and electrical (clocks stopped)
+     - -347.1 before, -345.8 in sign-off after (TT -72.6 to -85.6)
+     - -221,700 before, -249,900 after (sign-off)
+     - -33.5 (FF) before, +2.4 (FF), +13.7 (SS) after (sign-off)
      - 0 (incremental)
      - 0 router violations after 7 passes (96 min)
      - 1,139 new or resized cells (1,110 buffers), 2,244 nets routed again

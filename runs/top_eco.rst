@@ -146,6 +146,8 @@ gave the 16,632 violations after it.
 
 The ECO database was judged with ``signoff run signoff/tse_top.toml
 --only parasitics,slack,electrical,clocks`` into a folder of its own.
+The clocks check had not ended 40 minutes in and was stopped, so port
+register skew and clock slew were not judged on the ECO database.
 Parasitics pass (0 nets without parasitics at each corner). Hold is met
 at every corner in both modes, and nothing else got better:
 
@@ -201,8 +203,9 @@ Not checked
 -----------
 
 * Port register skew (58.1 ps at SS against 47.05 ps on
-  ``u_reorder.response_status[1][0]``) and clock slew were not repaired;
-  the stage does not touch the clock tree.
+  ``u_reorder.response_status[1][0]``) and clock slew were not repaired,
+  since the stage does not touch the clock tree. Sign-off's clocks check
+  on the ECO database was stopped before it ended.
 * The channel stretches of the partitions' scan wires stay over the slew
   limit. They need a repeater in each channel or a higher layer, which is
   a change to the placement stage.
