@@ -233,7 +233,7 @@ hold is at FF.
      - 15 after the congestion iterations
      - 0 router violations after 5 passes (84 min)
      - 73,546 cells after global route, 10,480 hold cells
-   * - ``top-s7-eco`` (stage ``9_eco`` on a copy of ``top-s7``'s ``8_final.odb`` and its sign-off SPEF, 4 threads, commit 6f04150; see ``top_eco.rst``)
+   * - ``top-s7-eco`` (stage ``9_eco`` on a copy of ``top-s7``'s ``8_final.odb`` and its sign-off SPEF, 4 threads, commit 3b89294; see ``top_eco.rst``)
      - ``tse_top``
      - ECO routed, not streamed; sign-off's parasitics, slack and electrical (clocks stopped)
      - -347.1 before, -345.8 in sign-off after (TT -72.6 to -85.6)
@@ -296,7 +296,7 @@ hold is at FF.
      -
      -
      - 47,619 cells synthesized (47,671 in ``s6c``), 60,361 placed, 69.25% utilization
-   * - ``top-ir-1`` and ``top-ir-2`` (own drop analysis on ``top-s7``'s routed database, then its copy with the M8 and M9 mesh of commit 696586f, written as the finish stage does and signed off with ``--only ir``; see ``top_ir.rst``)
+   * - ``top-ir-1`` and ``top-ir-2`` (own drop analysis on ``top-s7``'s routed database, then its copy with the M8 and M9 mesh of commit 7f09059, written as the finish stage does and signed off with ``--only ir``; see ``top_ir.rst``)
      - ``tse_top``
      - supply grid only, on a routed database
      -
