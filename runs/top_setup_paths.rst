@@ -87,11 +87,29 @@ The stage then stopped at the scan port check (``scan_in[123]`` no longer
 reaches one partition pin alone, since the placer's resizer had buffered
 it). No timing was measured. The trial is not in the flow.
 
+Trial g1-slew: slew repair after the timing repairs
+----------------------------------------------------
+
+From run top-s7's tree database, the global-route stage was run with a
+second ``repair_design -slew_margin 20 -cap_margin 20`` after the hold
+repair, at 4 threads (top-s7 ran at 8, so the two global routes differ:
+overflow 30 against 15, and -326.5 ps against -323.4 ps at SS before
+repair). The second repair found nothing to mend (0 of 74,919 nets), yet
+76 slew misses stood after the stage, the worst 660 ps. The misses come
+only from the closing ``global_route -end_incremental``, which reroutes
+the repaired nets round the congested centre, so a repair before it
+cannot see them. This agrees with what the ECO stage found on net
+``_30834_`` (run top-s7-eco, ``top_eco.rst``). After the stage, setup was
+-284.6 ps at SS and hold -3.9 ps at FF, but with the different thread
+count this is no comparison with top-s7, and the change was not kept.
+
 What follows
 ------------
 
-Slew repair after the timing repairs, at the global route and in a
-routed ECO, is the part that can be done without moving cells. The rest
+Slew repair on the nets as the closing incremental global route leaves
+them (a repair on the global route's own estimate after that route, or
+the routed ECO with the detoured nets' guides removed) is the part that
+can be done without moving cells. The rest
 needs the window's entries ordered by bit (the head multiplexer and its
 bit's entries together), and the head select and the decode logic placed
 together, which a placement region for the window has not yet managed
