@@ -305,6 +305,24 @@ hold is at FF.
      -
      - sign-off's not run; the kit's deck on M7 to M9 alone finds no M8 or M9 marker
      - static drop 2.68% VDD and 2.67% VSS in sign-off on ``top-s7``, 1.20% and 1.22% on ``top-ir-2``
+   * - ``e1-td`` (placement stage with ``global_placement -timing_driven`` from ``top-s7``'s supply grid database, 3 threads; see ``top_setup_paths.rst``)
+     - ``tse_top``
+     - global placement diverged; stopped at the scan port check
+     -
+     -
+     -
+     -
+     -
+     - not measured
+   * - ``g1-slew`` (global-route stage from ``top-s7``'s tree database with a second slew repair after the timing repairs, 4 threads; see ``top_setup_paths.rst``)
+     - ``tse_top``
+     - global route and repair
+     - -284.6
+     - -330,136
+     - -3.9 (FF)
+     - 30
+     -
+     - 73,860 cells, 10,834 hold cells; the second repair mended nothing, 76 slew misses after the closing route
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The
