@@ -323,6 +323,15 @@ hold is at FF.
      - 30
      -
      - 73,860 cells, 10,834 hold cells; the second repair mended nothing, 76 slew misses after the closing route
+   * - ``win-0`` to ``win-4`` (``make top-pdn top-place THREADS=3`` at commit e187561 on run s8's partition views, then trials of the window ordered by bit, each judged by a global route without repair and without a tree; see the record "Top: reorder window placed by bit")
+     - ``tse_top``
+     - placement and a trial global route
+     - -122.0 placed, -309.9 on the global route (``win-0``); -79.7 and -335.8 (``win-2``)
+     - -98,892 placed, -195,988 on the global route (``win-0``); -31,389 and -169,596 (``win-2``)
+     - -29.5 (SS), -174.8 (FF) placed (``win-0``)
+     - 0 (``win-0``, ``win-2``), 21 (``win-1``), 1 (``win-4``)
+     -
+     - 60,361 cells placed (``win-0``), 59,188 (``win-2``); response paths met with the bit order, the head select path not, so the flow is unchanged and ``win-2`` is kept as ``runs/patches/top_window_placement.patch``
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The
