@@ -323,7 +323,7 @@ hold is at FF.
      - 30
      -
      - 73,860 cells, 10,834 hold cells; the second repair mended nothing, 76 slew misses after the closing route
-   * - ``win-0`` to ``win-4`` (``make top-pdn top-place THREADS=3`` at commit e187561 on run s8's partition views, then trials of the window ordered by bit, each judged by a global route without repair and without a tree; see the record "Top: reorder window placed by bit")
+   * - ``win-0`` to ``win-4`` (``make top-pdn top-place THREADS=3`` at commit e187561 on run bank-s8's partition views, then trials of the window ordered by bit, each judged by a global route without repair and without a tree; see the record "Top: reorder window placed by bit")
      - ``tse_top``
      - placement and a trial global route
      - -122.0 placed, -309.9 on the global route (``win-0``); -79.7 and -335.8 (``win-2``)

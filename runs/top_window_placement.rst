@@ -19,7 +19,7 @@ How the trials were run
 
 All trials start from one supply grid database, built by ``make top-pdn
 THREADS=3`` at commit e187561 with the partition views (abstract, clock
-report, GDS) of run s8's partition, whose insertion delay is 221.5 ps at
+report, GDS) of run bank-s8's partition, whose insertion delay is 221.5 ps at
 SS and 132.4 ps at FF. Run win-0 is ``make top-place THREADS=3`` as the
 flow stands. Each later trial ran ``flow/top_place.tcl`` with one more
 change in the working tree, into a folder of its own, on 3 threads.
