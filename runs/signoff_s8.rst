@@ -1,0 +1,80 @@
+Full rebuild from a clean checkout (runs bank-s8 and top-s8)
+============================================================
+
+Runs bank-s8 and top-s8 are one ``make signoff THREADS=8`` on a clean
+clone of commit a0bdadb, into an empty build folder. It is the first
+full run with the partition's second hold repair and ECO swap (commit
+716da83) and with the top's four-tap clock tree (commit 8c74303). The
+later commits of this record's own landing (register arrays kept by
+synthesis, the denser M8 and M9 mesh, the top's ECO stage) are not in
+it.
+
+Partition (bank-s8)
+-------------------
+
+The partition went through every stage in 70 minutes (detailed route
+49 minutes) and its sign-off gave ``SIGNOFF PASS tse_bank`` with 27
+checks passed. Every figure equals run bank-s7's, which had started
+from bank-s6b's tree: setup +4.3 ps at SS, hold +8.1 ps at FF, 32.19 mW,
+drop 0.302%, clock skew 39.8 ps, port skew 17.1 ps, 99.3% of lines and
+98.9% of branches covered, 29 of 30 mutants and 16 of 20 control
+mutants killed. Its ``--record`` rewrote the ``tse_bank`` rows of
+``runs/signoff.csv`` with the same figures.
+
+Top (top-s8)
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top-s7
+     - top-s8
+   * - tree, SS setup / FF hold
+     - -274.3 ps / +8.0 ps
+     - -207.8 ps / +8.0 ps, tree skew 59.0 ps
+   * - global route
+     - overflow 15; -323.4 ps SS before repair, -345.7 ps after
+     - overflow 14; -391.3 ps SS before repair, -274.4 ps after, hold
+       +7.5 ps FF (66 minutes)
+   * - cells after global route
+     - 73,546, 10,480 hold cells
+     - 68,496, 5,542 hold cells, 12,687 repeaters, 1,686 clock buffers
+   * - detailed route
+     - 84 min, 0 violations
+     - 86 min, 0 violations
+   * - finish, flow's extraction: setup SS / hold FF
+     - -347.1 ps / -33.5 ps (sign-off)
+     - -294.0 ps / -9.7 ps
+   * - finish: insertion at SS, skew SS / FF
+     - 588.8 to 791.0 ps, 202.2 / 179.9 ps
+     - 570.6 to 659.7 ps, 89.1 / 83.2 ps
+   * - finish: slew over 320 ps
+     - 438 pins in sign-off, worst 824 ps
+     - 209 pins in the flow's report, worst 721 ps
+   * - flow's drop at the bumps
+     - 3.02%
+     - 3.00% (old mesh; the flow's M8 and M9 resistance then too low)
+
+The four-tap tree did what the trials clk-1 to clk-4 had shown at the
+tree stage and held it through routing: skew over both levels falls
+from about 200 ps to 89.1 ps at SS, within the 100 ps limit, and the
+latest register from 791 ps to 660 ps, still over the 595 ps limit. The
+setup repair at global route ended 71 ps better than on top-s7, and
+hold at FF needed half the hold cells. The worst setup path is now the
+head select into the sequencer's decode register
+(``u_reorder.head_select[10]`` to ``u_sequencer.decode_positions[343]``).
+
+.. image:: ../doc/images/tse_top_congestion_s8.png
+   :width: 600
+
+The global route's congestion map of top-s8: the reorder window's
+wiring fills the centre of the strip.
+
+Sign-off
+--------
+
+``make signoff`` runs the top's sign-off after the top's flow, and it was
+still running when this record was written. A second call,
+``signoff run signoff/tse_top.toml --only parasitics,slack,clocks,electrical,ir``
+with its own output folder on the same build folder, ran beside it.

@@ -13,26 +13,30 @@ the two rows of banks.
 
 The routed partition of run bank-3171ba6, without the supply grid and fill.
 
-**Status: the partition is signed off; the top is not.** Run bank-s7
-(commit 716da83) gives `SIGNOFF PASS tse_bank` with 27 checks passed:
-setup +4.3 ps at SS, hold +8.1 ps at FF, 32.19 mW, drop 0.30%. Its
-synthesis, floorplan, placement and tree came from run bank-s6b, whose
-scripts for those stages are unchanged. Run top-s7 routed the top on the
-partition's abstract (detailed route with no violation) and was signed
-off on bank-s7's views and GDS, whose LEF is the one it was built on:
-`SIGNOFF OPEN tse_top`, 24 checks passed (levels and goals among them)
-and five open. It misses setup by 347 ps at SS, hold by 34 ps at FF, the insertion and
-skew limits, slew on 438 pins, the port register skew and clock slew,
-and static IR drop; its misses are in `signoff/pending`
-(`runs/top_s7.rst`). The last `make signoff` from a clean checkout,
-bank-s6/top-s6 on commit 441ca08, took both levels to GDS and through
-every sign-off check; the current commit has not yet been run that way,
-and the top's new clock tree (commit 8c74303) has not yet been routed.
-The RTL is frozen (commit 2c06d1e; one assertion-only change since).
+**Status: the partition is signed off; the top is not.** The last
+`make signoff THREADS=8` from a clean checkout, runs bank-s8 and top-s8
+on commit a0bdadb, rebuilt both levels to GDS (`runs/signoff_s8.rst`).
+The partition gives `SIGNOFF PASS tse_bank` with 27 checks passed:
+setup +4.3 ps at SS, hold +8.1 ps at FF, 32.19 mW, drop 0.30%, the same
+figures as run bank-s7. The top routed with no violation and, with the
+four-tap clock tree, skew over both levels of 89.1 ps at SS (limit
+100 ps). It still misses setup (-294.0 ps at SS in the flow's own
+extraction), the 595 ps insertion limit (659.7 ps at SS), slew on about
+200 pins and the static drop. The last complete sign-off of the top is
+run top-s7's, `SIGNOFF OPEN tse_top` with 24 checks passed and rtl,
+ir, slack, clocks and electrical open (`runs/top_s7.rst`); each miss
+is in `signoff/pending`. Three changes came after run top-s8 and are
+not yet in a full run: synthesis keeps the register arrays' names, with
+which the rtl check passes on the synthesized and placed netlists
+(`runs/top_rtl_check.rst`); a denser M8 and M9 mesh, which reads 1.22%
+drop in sign-off on a copy of top-s7's database (`runs/top_ir.rst`);
+and the top's ECO stage, which met hold at every corner on top-s7's
+database (`runs/top_eco.rst`). The RTL is frozen (commit 2c06d1e; one
+assertion-only change since).
 
 ![Routed top](doc/images/tse_top_routed.png)
 
-The routed top of run top-s7, without the supply grid: the eight
+The routed top of run top-s8, without the supply grid: the eight
 partitions and the strip between them.
 
 ## Targets and results
@@ -139,40 +143,41 @@ the checkout. A stage is redone when the content of its inputs changes.
 
 ## Open items
 
-- Top: run top-s7 is not signed off; each miss is listed with its cause
-  in `signoff/pending`. The rtl check's 5,221 differing registers (equiv
-  passes) have no cause found (the same on runs top-s5c, top-s6 and
-  top-s7).
-- Top: setup misses by 347 ps at SS in sign-off (run top-s7). The worst
-  paths run from the window's responses into its entries and from the
-  head select into the sequencer's decode register. A head register in
-  the window made it worse and was taken out (`runs/top_rtl_timing.rst`);
-  a head queue whose ready is a flop is the next candidate, as an ECO.
-- Top: hold misses by 33.5 ps at FF in sign-off (run top-s7, 342
-  endpoints), after the repair on the global route's estimate took it
-  from -138.4 ps on run top-s6. The misses are scan hops across the
-  clock skew between the window and the issue stage.
-- Top: insertion reaches 802.7 ps at SS over both levels routed (limit
-  595 ps), skew 258.4 ps (limit 100 ps), run top-s7. The four-tap tree of
-  commit 8c74303 brings the skew to 59.0 ps at the tree stage and 99.1 ps
-  on the global route's estimate, with insertion still over the limit
-  (`runs/top_clock_tree.rst`); it is in the flow but not yet routed. The
-  trunk held on M6 and M7 at double width meets both limits on the
-  global route's estimate but raises the overflow from 11 to 205, so it
-  is kept as `runs/patches/top_clock_trunk.patch`
+- Top: not signed off; each miss is listed with its figure and cause in
+  `signoff/pending`. The full sign-off of run top-s8 had not ended when
+  this commit landed, so the rows still give run top-s7's sign-off
+  figures where top-s8's were not yet measured.
+- Top: setup misses by 294.0 ps at SS in the flow's extraction of run
+  top-s8 (347.1 ps in sign-off on run top-s7). The failing endpoints lie
+  in four groups (`runs/top_setup_paths.rst`): the window's responses
+  into its entries, the head select into the sequencer's decode
+  register, the response hits into the entries, and the tokenizer's
+  skid into its carry and key registers. Holding the window's entries in
+  one column per bit meets the response paths on the global route's
+  estimate but makes the head path worse (trials win-0 to win-4,
+  `runs/top_window_placement.rst`, kept as a patch); a copy of the head
+  select for each half of the window would be an RTL ECO.
+- Top: insertion reaches 659.7 ps at SS over both levels on run top-s8
+  (limit 595 ps). The trunk held on M6 and M7 at double width meets the
+  limit on the global route's estimate but raises the overflow from 11
+  to 205, so it is kept as `runs/patches/top_clock_trunk.patch`
   (`runs/top_clock_trunk.rst`). Review row R6's double width is not met
   in the flow: the global-route stage drops the rule from the trunk's
   runs in the strip.
-- Top: static IR drop 2.68% on VDD and 2.67% on VSS in sign-off on run
-  top-s7, against the top's 1.6% share. Sign-off puts each partition's
-  current on the centre column of its M6 pins, and the M8 and M9 mesh
-  took 1.53% of the drop carrying it from the bump columns. The denser
-  mesh now in the flow reads 1.20% and 1.22% in sign-off on a copy of
-  top-s7's database (run top-ir-2, `runs/top_ir.rst`); no full run has
-  it yet.
-- Top: slew over 320 ps on 438 pins at SS in sign-off (run top-s7, worst
-  824 ps); the tie nets are gone from the list, the rest not yet
-  analysed.
+- Top: slew over 320 ps on about 200 pins (run top-s8, flow's report).
+  The worst nets are repaired at global route and then rerouted round
+  the congested centre by the closing incremental route, and the ECO
+  stage reroutes them along the same guides (`runs/top_eco.rst`,
+  `runs/top_setup_paths.rst`).
+- Top: hold at FF was -9.7 ps in the flow's extraction of run top-s8;
+  the ECO stage, not in that run, met hold at every corner in sign-off
+  on top-s7's database and costs about 13 ps of setup at TT.
+- Top: static IR drop 2.68% on VDD in sign-off on run top-s7, whose mesh
+  run top-s8 also has. The denser mesh now in the flow reads 1.22% on a
+  copy of top-s7's database and has not been through a full run.
+- Top: the rtl check's differing registers came from synthesis renaming
+  register arrays; the changed synthesis passes rtl on its synthesized
+  and placed netlists and has not been routed.
 - Top: 47,671 cells at synthesis against the plan's 17,000 (the limit
   allows 51,000). The reorder window alone is about 23,000.
 - Partition: 1,802 hold buffers at global route on run bank-s7 (4,634 after
