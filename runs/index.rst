@@ -332,6 +332,24 @@ hold is at FF.
      - 0 (``win-0``, ``win-2``), 21 (``win-1``), 1 (``win-4``)
      -
      - 60,361 cells placed (``win-0``), 59,188 (``win-2``); response paths met with the bit order, the head select path not, so the flow is unchanged and ``win-2`` is kept as ``runs/patches/top_window_placement.patch``
+   * - ``bank-s8`` (``make signoff THREADS=8`` on a clean clone of commit a0bdadb; see ``signoff_s8.rst``)
+     - ``tse_bank``
+     - GDS, ECO, abstract; ``SIGNOFF PASS tse_bank``, 27 checks
+     - +4.3 (sign-off)
+     - 0
+     - +8.1 (FF, sign-off)
+     - 0
+     - 0 router violations
+     - 20,196 cells synthesized, 59.48% routed
+   * - ``top-s8`` (the same ``make signoff``, top on ``bank-s8``'s views; see ``signoff_s8.rst``)
+     - ``tse_top``
+     - GDS; sign-off not ended at landing
+     - -294.0 (finish, flow's extraction)
+     - -317,969
+     - -9.7 (FF, flow's extraction)
+     - 14, cleared by the detailed router
+     - 0 router violations
+     - 68,496 cells after global route (5,542 hold cells); skew 89.1 ps at SS over both levels, insertion up to 659.7 ps
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The
