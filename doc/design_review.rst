@@ -97,8 +97,9 @@ named by its plusargs (``top: test=records`` is the top testbench's run
      - moderate
      - balance at SS and FF, minimum input delay in the partition budgets
      - flat hold at FF after the clock tree, and on the routed design with
-       sign-off's extraction (``make checks``, run top-s6: hold across the
-       partition pins down to -43.7 ps over SS and FF, open)
+       sign-off's extraction (own flat timing): -43.7 ps across the
+       partition pins on run top-s6, met on run top-s8 (at least +5.5 ps
+       over SS and FF)
    * - R12
      - crossbar repeaters and boundary hold cells are missing from the top's
        cell estimate
