@@ -46,22 +46,26 @@ partitions and the strip between them.
 | sustained throughput | at least 0.9 beats a cycle | 0.946 (946 per 1000 cycles) | top bench `+test=workload`, frozen RTL |
 | lookup latency | at most 7 cycles, equal for every bank | 7 to 7 cycles | top bench `+test=latency`, frozen RTL |
 | 6,000 distinct needles stored | all | all 6,000 stored and found | top bench `+test=capacity`, RTL |
-| partition cells | about 19,000 | 20,196 synthesized, 1,802 hold buffers at global route | run bank-s7; `runs/bank_hold_s7.rst` |
-| top cells | about 17,000 (limit 51,000 synthesized) | 47,663 synthesized (flat; 47,671 on run top-s6); 73,546 after global route (10,480 hold cells, 12,888 repeaters) | run top-s7 |
-| partition setup at SS, 5% OCV | met | +4.3 ps in sign-off (+2.8 ps on run bank-s6) | run bank-s7 |
-| partition hold at SS, TT and FF | met | +8.1 ps in sign-off, no ECO swap needed (-12.3 ps at FF on run bank-s6) | run bank-s7 |
-| top setup at SS | met | -274.3 ps after the tree; -345.7 ps at global route after repair; **-347.1 ps** in sign-off (2,700 endpoints) | run top-s7 (-327.5 ps on run top-s6) |
-| top hold at FF | met | +8.0 ps after the tree; +6.8 ps at global route after repair; **-33.5 ps** in sign-off (342 endpoints, the window's status into the issue stage's scan inputs) | run top-s7 (-138.4 ps on run top-s6) |
-| flat timing over both levels | met | setup **-347.1 ps** at SS; hold -9.2 ps at SS, **-38.8 ps** at FF; worst across partition pins -151.2 ps setup and -15.4 ps hold (out of u_bank6) | run top-s7 on bank-s7, own flat timing (`runs/excerpts/top-s7_flat_timing.txt`) |
-| clock insertion, both levels | at most 595 ps | **544.3 to 802.7 ps** at SS, 399.7 to 601.7 ps at FF, flat on sign-off's extraction; the new tree reads 589.8 to 648.7 ps at SS at the tree stage (run clk-4) | run top-s7 (`runs/excerpts/top-s7_clock_tree.txt`) |
-| skew over both levels | 100 ps | **258.4 ps** at SS, 202.0 ps at FF flat on sign-off's extraction; partition alone 39.8 ps in sign-off (run bank-s7); new tree 59.0 ps at SS at the tree stage (run clk-4) | run top-s7 |
+| partition cells | about 19,000 | 20,196 synthesized, 1,802 hold buffers at global route | runs bank-s7 and bank-s8; `runs/bank_hold_s7.rst` |
+| top cells | about 17,000 (limit 51,000 synthesized) | 47,671 synthesized (flat); 68,496 after global route (5,542 hold cells, 12,687 repeaters) | run top-s8 (73,546 on run top-s7) |
+| partition setup at SS, 5% OCV | met | +4.3 ps in sign-off | runs bank-s7 and bank-s8 |
+| partition hold at SS, TT and FF | met | +8.1 ps in sign-off, no ECO swap needed | runs bank-s7 and bank-s8 |
+| top setup at SS | met | -207.8 ps after the tree; -274.4 ps at global route after repair; **-294.0 ps** in sign-off (3,025 endpoints, head select into the decode register first) | run top-s8 (-347.1 ps on run top-s7) |
+| top hold at FF | met | +7.5 ps at global route after repair; **-9.7 ps** in sign-off on one endpoint; met at every corner after the ECO stage on top-s7's database | runs top-s8 and top-s7-eco (-33.5 ps on run top-s7) |
+| flat timing over both levels | met | setup **-294.7 ps** at SS; hold **-9.4 ps** at FF; across the partition pins hold met (+5.5 ps at least), setup -162.6 ps out of u_bank6 | run top-s8 on bank-s8, own flat timing (`runs/excerpts/top-s8_flat_timing.txt`) |
+| clock insertion, both levels | at most 595 ps | **533.8 to 670.8 ps** at SS, 405.3 to 504.3 ps at FF, flat on sign-off's extraction | run top-s8 (`runs/excerpts/top-s8_clock_tree.txt`; 802.7 ps on run top-s7) |
+| skew over both levels | 100 ps | **137.0 ps** at SS, 99.0 ps at FF flat on sign-off's extraction (89.1 ps at SS in the flow's own); partition alone 39.8 ps in sign-off | run top-s8 (258.4 ps on run top-s7) |
 | partition utilization | 54% | 54.21% from the synthesized area with taps, 59.48% routed before fill | own check on run bank-s7 |
 | SLVT share | at most 35% of cells | 6.0% partition, 13.3% top (routed) | own check on runs bank-s7 and top-s7 |
 | static IR drop | 2% (0.4% partition, 1.6% top) | 0.302% partition in sign-off (run bank-s7); top **2.68%** in sign-off on run top-s7, 1.22% with the denser M8 and M9 mesh on a copy of top-s7's database, not yet in a full run | runs top-s7, top-ir-2 (`runs/top_ir.rst`) |
 | scan chains | none over 300 flops | 252 chains of 231 to 278 flops over both levels, all 59,628 flops shifted through in the own simulation of the routed netlists | own check on runs top-s7 and bank-s7 |
-| top global route | no overflow | 15 after the congestion iterations, cleared by the detailed router (0 on run top-s6) | run top-s7 |
+| top global route | no overflow | 14 after the congestion iterations, cleared by the detailed router | run top-s8 |
 
-Run bank-s7 is `make bank-final bank-abstract THREADS=8` on commit 716da83
+Runs bank-s8 and top-s8 are one `make signoff THREADS=8` on a clean
+clone of commit a0bdadb; the top's figures in sign-off come from a second
+`signoff run --only parasitics,slack,clocks,electrical,ir` on its build
+folder, and the own checks from the command lines of `make checks` on that
+output (`runs/signoff_s8.rst`). Run bank-s7 is `make bank-final bank-abstract THREADS=8` on commit 716da83
 from run bank-s6b's tree, with `signoff run --record`. Run top-s7 is `make
 top-final THREADS=8` of the top's scripts as they stand at commit 1c7844d
 on run bank-s6's views (synthesis to the tree in run s6c), signed off with
