@@ -78,3 +78,45 @@ Sign-off
 still running when this record was written. A second call,
 ``signoff run signoff/tse_top.toml --only parasitics,slack,clocks,electrical,ir``
 with its own output folder on the same build folder, ran beside it.
+
+The second call's slack check (``OPEN``, 24 of 30 items passed, 28
+minutes) gives the top's timing in sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top-s7
+     - top-s8
+   * - setup, func, SS
+     - -347.1 ps, 2,700 endpoints
+     - -294.0 ps, 3,025 endpoints, 316.8 ns in all
+   * - setup, func, TT
+     - -72.6 ps
+     - -83.6 ps, 244 endpoints
+   * - partition scan_out to ports, SS
+     - -83.7 ps
+     - -127.1 ps, 36 of 319 endpoints
+   * - hold, func and shift, FF
+     - -33.5 ps, 342 endpoints
+     - -9.7 ps, 1 endpoint
+       (``u_reorder.response_parity_error[4]`` into the scan input of
+       ``u_reorder.response_postings[1][32]``)
+
+The own checks ran by hand on that output with the partition's sign-off
+output of bank-s8, with the command lines of ``make checks``
+(``runs/excerpts/top-s8_*.txt``). Flat timing fails: setup -294.7 ps at
+SS and hold -9.4 ps at FF, both levels flat. Hold across the partition
+pins is met at every partition (at least +5.5 ps, out of ``u_bank5``),
+where run top-s7 missed by 15.4 ps. The flat clock report fails:
+insertion 533.8 to 670.8 ps at SS (limit 595 ps) and skew 137.0 ps at SS
+and 99.0 ps at FF (limit 100 ps). Over sign-off's extraction the SRAM
+clock pins come earliest and the window's gated entry registers latest,
+so the skew reads wider than the flow's own 89.1 ps.
+
+At the time of landing the second call's clocks, electrical and ir
+checks and the first call's remaining checks had not ended. Their
+figures are not in this record, and the pending rows for clocks,
+electrical and ir still give run top-s7's (or top-s7-eco's) sign-off
+figures.
+
