@@ -114,8 +114,12 @@ and 99.0 ps at FF (limit 100 ps). Over sign-off's extraction the SRAM
 clock pins come earliest and the window's gated entry registers latest,
 so the skew reads wider than the flow's own 89.1 ps.
 
-At the time of landing the second call's clocks, electrical and ir
-checks and the first call's remaining checks had not ended. Their
+The first call (``make signoff``'s own) had passed lock, size, design,
+bench, structure, equiv, coverage, crossings, gatesim (24 runs),
+mutants, lvs, placement, grid and drc, and rtl was open as on top-s7
+(the run has the old synthesis). At the time of landing the second
+call's clocks, electrical and ir checks and the first call's remaining
+checks had not ended. Their
 figures are not in this record, and the pending rows for clocks,
 electrical and ir still give run top-s7's (or top-s7-eco's) sign-off
 figures.
