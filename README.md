@@ -190,6 +190,9 @@ the checkout. A stage is redone when the content of its inputs changes.
 - Weakness: the partition's assertion start flag is written twice, in
   `tse_bank` and `tse_bank_queue` (duplicates tool); the tokenizer's
   stage 2 and stage 3 word fields are declared twice. Both are left as
-  they are under the freeze.
+  they are under the freeze. The top's ECO stage repeats the slack report
+  of the partition's ECO and the fill step of the top's finish stage
+  (duplicates tool); they are not yet shared, so that the partition's
+  signed-off flow stays as it ran.
 - The own SRAM model takes `+sram_flip`, a fault hook used by the
   partition bench to show parity errors; it does nothing without it.
