@@ -120,7 +120,7 @@ mutants, lvs, placement, grid and drc, and rtl was open as on top-s7
 (the run has the old synthesis). At the time of landing the second
 call's clocks, electrical and ir checks and the first call's remaining
 checks had not ended. Their
-figures are not in this record, and the pending rows for clocks,
-electrical and ir still give run top-s7's (or top-s7-eco's) sign-off
+figures are not in this record, and the pending rows for clocks and ir
+still give run top-s7's (or top-s7-eco's) sign-off
 figures.
 

@@ -21,8 +21,8 @@ setup +4.3 ps at SS, hold +8.1 ps at FF, 32.19 mW, drop 0.30%, the same
 figures as run bank-s7. The top routed with no violation and, with the
 four-tap clock tree, skew over both levels of 89.1 ps at SS (limit
 100 ps). It still misses setup (-294.0 ps at SS in the flow's own
-extraction), the 595 ps insertion limit (659.7 ps at SS), slew on about
-200 pins and the static drop. The last complete sign-off of the top is
+extraction; -294.0 ps in sign-off), the 595 ps insertion limit (670.8 ps
+at SS over both levels), slew on 203 pins and the static drop. The last complete sign-off of the top is
 run top-s7's, `SIGNOFF OPEN tse_top` with 24 checks passed and rtl,
 ir, slack, clocks and electrical open (`runs/top_s7.rst`); each miss
 is in `signoff/pending`. Three changes came after run top-s8 and are
@@ -168,7 +168,8 @@ the checkout. A stage is redone when the content of its inputs changes.
   (`runs/top_clock_trunk.rst`). Review row R6's double width is not met
   in the flow: the global-route stage drops the rule from the trunk's
   runs in the strip.
-- Top: slew over 320 ps on about 200 pins (run top-s8, flow's report).
+- Top: slew over 320 ps on 203 pins at SS in sign-off (run top-s8,
+  worst 721 ps).
   The worst nets are repaired at global route and then rerouted round
   the congested centre by the closing incremental route, and the ECO
   stage reroutes them along the same guides (`runs/top_eco.rst`,
