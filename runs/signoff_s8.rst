@@ -117,10 +117,10 @@ so the skew reads wider than the flow's own 89.1 ps.
 The first call (``make signoff``'s own) had passed lock, size, design,
 bench, structure, equiv, coverage, crossings, gatesim (24 runs),
 mutants, lvs, placement, grid and drc, and rtl was open as on top-s7
-(the run has the old synthesis). At the time of landing the second
-call's clocks, electrical and ir checks and the first call's remaining
-checks had not ended. Their
-figures are not in this record, and the pending rows for clocks and ir
-still give run top-s7's (or top-s7-eco's) sign-off
-figures.
+(the run has the old synthesis). The second call's electrical check is
+open with 203 slew pins at SS, 103 at TT and 97 at FF, worst 721 ps at
+``_76883_/C2`` (438 pins and 824 ps on top-s7). At the time of landing
+the second call's clocks and ir checks and the first call's remaining
+checks had not ended. Their figures are not in this record, and the
+pending rows for clocks and ir still give run top-s7's sign-off figures.
 

@@ -19,8 +19,9 @@ on commit a0bdadb, rebuilt both levels to GDS (`runs/signoff_s8.rst`).
 The partition gives `SIGNOFF PASS tse_bank` with 27 checks passed:
 setup +4.3 ps at SS, hold +8.1 ps at FF, 32.19 mW, drop 0.30%, the same
 figures as run bank-s7. The top routed with no violation and, with the
-four-tap clock tree, skew over both levels of 89.1 ps at SS (limit
-100 ps). It still misses setup (-294.0 ps at SS in the flow's own
+four-tap clock tree, skew over both levels of 89.1 ps at SS in the
+flow's own extraction and 137.0 ps flat on sign-off's (limit 100 ps),
+against 258.4 ps on run top-s7. It still misses setup (-294.0 ps at SS in the flow's own
 extraction; -294.0 ps in sign-off), the 595 ps insertion limit (670.8 ps
 at SS over both levels), slew on 203 pins and the static drop. The last complete sign-off of the top is
 run top-s7's, `SIGNOFF OPEN tse_top` with 24 checks passed and rtl,
