@@ -119,8 +119,12 @@ bench, structure, equiv, coverage, crossings, gatesim (24 runs),
 mutants, lvs, placement, grid and drc, and rtl was open as on top-s7
 (the run has the old synthesis). The second call's electrical check is
 open with 203 slew pins at SS, 103 at TT and 97 at FF, worst 721 ps at
-``_76883_/C2`` (438 pins and 824 ps on top-s7). At the time of landing
-the second call's clocks and ir checks and the first call's remaining
-checks had not ended. Their figures are not in this record, and the
-pending rows for clocks and ir still give run top-s7's sign-off figures.
+``_76883_/C2`` (438 pins and 824 ps on top-s7). Its clocks check is open
+on clock slew alone: 230.1 ps at TT (limit 60 ps) on 526 of 7,780 top
+sinks, the worst at the window's gated entry registers (268.2 ps on
+465 sinks on top-s7). The port register skew, open on top-s7 at 58.1 ps,
+passes. At the time of landing the second call's ir check and the first
+call's remaining checks had not ended. Their figures are not in this
+record, and the pending row for ir still gives run top-s7's sign-off
+figure.
 
