@@ -162,8 +162,9 @@ the checkout. A stage is redone when the content of its inputs changes.
   estimate but makes the head path worse (trials win-0 to win-4,
   `runs/top_window_placement.rst`, kept as a patch); a copy of the head
   select for each half of the window would be an RTL ECO.
-- Top: insertion reaches 659.7 ps at SS over both levels on run top-s8
-  (limit 595 ps). The trunk held on M6 and M7 at double width meets the
+- Top: insertion reaches 670.8 ps at SS over both levels on run top-s8
+  (limit 595 ps), and clock slew 230.1 ps at TT on 526 sinks under the
+  window's gated clocks (limit 60 ps); the port register skew passes. The trunk held on M6 and M7 at double width meets the
   limit on the global route's estimate but raises the overflow from 11
   to 205, so it is kept as `runs/patches/top_clock_trunk.patch`
   (`runs/top_clock_trunk.rst`). Review row R6's double width is not met
