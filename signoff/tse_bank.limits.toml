@@ -30,3 +30,8 @@ name = "clk"
 modes = ["func"]
 period_ns = 0.941
 uncertainty_ns = [0.008, 0.028]
+
+# Outline fixed at RTL freeze: 130.032 x 163.620 um, from the synthesized area with taps at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 21280

@@ -64,6 +64,12 @@ output_ns = [0.0, 0.470]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
 
+# Outline about 1.4:1 wide: four partitions with their channels give 574.1 um, so
+# 1.4:1 is 235,400 um2 and 240,000 um2 allows 1.37:1 (a strip of about 67 um)
+[[goal]]
+figure = "die_area_um2"
+max = 240000
+
 # Sustained log workload: at least 0.9 beats per cycle
 [[goal]]
 figure = "bench_workload_beats_per_kcycle"
