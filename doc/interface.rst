@@ -76,7 +76,8 @@ Ports
 
 The engine accepts a log beat every cycle as long as its pipeline is not
 held. ``s_axis_tready`` falls when a beat needs two groups, when a lane has no
-credit for its bank or the reorder window is full, while a configuration
+credit for its bank, the reorder window is full or a bank's result store
+has no room for the group's lookups, while a configuration
 packet waits at the barrier or for its dictionary writes, and during reset
 and the clear sweep. ``m_axis_tready`` may be held low for any time; records
 then wait in the output queue and the window, and the input stalls once they
@@ -170,7 +171,7 @@ Partition ``tse_bank``
    * - ``req_tag``, ``req_write``, ``req_posting``
      - 5 ``LANES``, ``LANES``, 9 ``LANES``
      - in
-     - window tag, needle write or clear, needle posting
+     - tag (returned with the response), needle write or clear, needle posting
    * - ``rsp_valid``, ``rsp_lane``, ``rsp_tag``
      - 1, 2, 5
      - out
@@ -228,8 +229,9 @@ Requests that meet
 Two lanes on one bank
   Each lane has its own queue in every bank, so both requests are taken in
   the same cycle. The bank grants one a cycle, round robin over the lanes
-  with a request, and the second answer comes a cycle later. The window puts
-  both back in token order, so the order of grants is free and never seen
+  with a request, and the second answer comes a cycle later. Both results
+  wait in the bank's result store, and the window puts them back in token
+  order, so the order of grants is free and never seen
   at ``m_axis``.
 
 One token in two lanes of a group
