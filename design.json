@@ -2,6 +2,7 @@
   "top": "tse_top",
   "files": [
     "rtl/tse_pkg.sv",
+    "rtl/tse_store_pkg.sv",
     "rtl/tse_clock_gate.sv",
     "rtl/tse_sram_256x128.sv",
     "rtl/tse_bank_input.sv",
@@ -16,6 +17,7 @@
     "rtl/tse_hash.sv",
     "rtl/tse_config.sv",
     "rtl/tse_issue.sv",
+    "rtl/tse_result_store.sv",
     "rtl/tse_reorder.sv",
     "rtl/tse_sequencer.sv",
     "rtl/tse_axis_out.sv",

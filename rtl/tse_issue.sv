@@ -1,11 +1,13 @@
 // Group issue into the lane request registers.
 // A token group from the hash stage issues as a whole when every token that needs a lookup holds
-// a credit for its bank and the reorder window has a free slot, so groups keep their order. The
-// lane request registers drive the request links of all eight banks directly, with one valid bit
-// for each (lane, bank) pair. Configuration writes use lane 0 while the configuration barrier
-// holds the token stream.
+// a credit for its bank, the reorder window has a free slot and every bank's result store has room
+// for the group's lookups there, so groups keep their order. Each lookup takes the next entries of
+// its bank's store in lane order, and the entry travels in the tag. The lane request registers
+// drive the request links of all eight banks directly, with one valid bit for each (lane, bank)
+// pair. Configuration writes use lane 0 while the configuration barrier holds the token stream.
 module tse_issue
   import tse_pkg::*;
+  import tse_store_pkg::*;
 (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -33,12 +35,16 @@ module tse_issue
 
   // Reorder window allocation
   input  logic                          window_free,
-  input  logic [WINDOW_BITS-1:0]        window_tail,
   output logic                          alloc_valid,
   output logic [ENDS_BITS-1:0]          alloc_ends_before,
   output logic [LANES-1:0]              alloc_token_valid,
   output logic [LANES-1:0]              alloc_lookup,
   output logic [LANES*ENDS_BITS-1:0]    alloc_ends_after,
+  output logic [LANES*BANK_BITS-1:0]    alloc_bank,
+  output logic [LANES*STORE_BITS-1:0]   alloc_entry,
+
+  // Store entries taken by the head register
+  input  logic [BANKS*RELEASE_BITS-1:0] store_release,
 
   // Request links, the valid bit of lane l to bank b at b*LANES + l
   output logic [BANKS*LANES-1:0]        req_valid,
@@ -92,8 +98,45 @@ module tse_issue
     end
   end
 
+  // Store entries: the next free one and the count in use for each bank
+  logic [STORE_BITS-1:0]   store_next [BANKS];
+  logic [STORE_BITS:0]     store_used [BANKS];
+  logic [RELEASE_BITS-1:0] release_q [BANKS];
+  logic [RELEASE_BITS-1:0] bank_need [BANKS];
+  logic [BANKS-1:0]        bank_room;
+  logic [STORE_BITS-1:0]   lane_entry [LANES];
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_need[bank] = '0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [STORE_BITS-1:0] rank;
+
+      rank = '0;
+      for (int lower = 0; lower < lane; lower++) begin
+        if (lookup[lower] && lane_bank[lower] == lane_bank[lane]) begin
+          rank = rank + 1'b1;
+        end
+      end
+      lane_entry[lane] = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (lane_bank[lane][bank]) begin
+          lane_entry[lane] = store_next[bank] + rank;
+        end
+        if (lookup[lane] && lane_bank[lane][bank]) begin
+          bank_need[bank] = bank_need[bank] + 1'b1;
+        end
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_room[bank] = (STORE_BITS+2)'(store_used[bank]) + (STORE_BITS+2)'(bank_need[bank])
+                        <= (STORE_BITS+2)'(STORE_ENTRIES);
+    end
+  end
+
   // Issue rule: the whole group or nothing, and configuration writes first
-  assign group_ready = window_free && (&lane_credit_ok) && !cfg_write_valid;
+  assign group_ready = window_free && (&lane_credit_ok) && (&bank_room) && !cfg_write_valid;
   assign issue = group_valid && group_ready;
 
   always_comb begin
@@ -117,6 +160,28 @@ module tse_issue
     for (int lane = 0; lane < LANES; lane++) begin
       alloc_ends_after[lane*ENDS_BITS +: ENDS_BITS] =
         token_ends_after[lane*ENDS_BITS +: ENDS_BITS] & {ENDS_BITS{token_valid[lane]}};
+      alloc_entry[lane*STORE_BITS +: STORE_BITS] = lane_entry[lane];
+    end
+  end
+
+  assign alloc_bank = token_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        store_next[bank] <= '0;
+        store_used[bank] <= '0;
+        release_q[bank] <= '0;
+      end
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        release_q[bank] <= store_release[bank*RELEASE_BITS +: RELEASE_BITS];
+        if (issue) begin
+          store_next[bank] <= store_next[bank] + STORE_BITS'(bank_need[bank]);
+        end
+        store_used[bank] <= store_used[bank] + (STORE_BITS+1)'(issue ? bank_need[bank] : '0)
+                            - (STORE_BITS+1)'(release_q[bank]);
+      end
     end
   end
 
@@ -173,7 +238,7 @@ module tse_issue
         end else begin
           key_q <= token_key[0 +: KEY_BITS];
           length_q <= token_length[0 +: LEN_BITS];
-          tag_q <= {1'b0, window_tail};
+          tag_q <= {1'b0, lane_entry[lane]};
           write_q <= 1'b0;
           posting_q <= '0;
         end
@@ -185,7 +250,7 @@ module tse_issue
       always_ff @(posedge lane_clk[lane]) begin
         key_q <= token_key[lane*KEY_BITS +: KEY_BITS];
         length_q <= token_length[lane*LEN_BITS +: LEN_BITS];
-        tag_q <= {1'b0, window_tail};
+        tag_q <= {1'b0, lane_entry[lane]};
       end
 
       // Lanes above 0 carry lookups only
@@ -221,6 +286,14 @@ module tse_issue
   end
 
   assign busy = |req_valid;
+
+  // Store bounds
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_store_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     store_used[bank] <= (STORE_BITS+1)'(STORE_ENTRIES));
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     (STORE_BITS+1)'(release_q[bank]) <= store_used[bank]);
+  end
 
   // Credit bounds
   for (genvar index = 0; index < BANKS*LANES; index++) begin : g_credit_check

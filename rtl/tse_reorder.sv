@@ -1,10 +1,11 @@
-// Response registers and reorder window.
-// Each bank's response outputs are registered here first. A lookup response is then written into
-// the window slot named by its tag, at its lane, while configuration write responses (tag bit 4)
-// go to the configuration unit. The window holds 16 token groups in issue order, and the head group
-// is offered to the sequencer once every token in it that needed a lookup has its result.
+// Result stores, reorder window and head register.
+// Each bank's responses are registered and stored beside the bank in its own result store, at the
+// entry that the issue stage allocated and sent in the tag. The window keeps the issued groups in
+// order with each lane's bank and entry. The oldest group moves into the prefetch register, which
+// loads the stores' read selects, and then into the head register once all its results are in.
 module tse_reorder
   import tse_pkg::*;
+  import tse_store_pkg::*;
 (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -16,8 +17,9 @@ module tse_reorder
   input  logic [LANES-1:0]                  alloc_token_valid,
   input  logic [LANES-1:0]                  alloc_lookup,
   input  logic [LANES*ENDS_BITS-1:0]        alloc_ends_after,
+  input  logic [LANES*BANK_BITS-1:0]        alloc_bank,
+  input  logic [LANES*STORE_BITS-1:0]       alloc_entry,
   output logic                              window_free,
-  output logic [WINDOW_BITS-1:0]            window_tail,
   output logic                              window_empty,
 
   // Bank responses, straight from the partitions
@@ -38,6 +40,9 @@ module tse_reorder
   output logic [LANES*ENDS_BITS-1:0]        head_ends_after,
   output logic [LANES*RSP_POSTING_BITS-1:0] head_postings,
 
+  // Store entries taken by the head register
+  output logic [BANKS*RELEASE_BITS-1:0]     store_release,
+
   // Configuration write responses and parity errors
   output logic [BANKS-1:0]                  cfg_response_valid,
   output logic [2:0]                        cfg_response_status,
@@ -48,53 +53,125 @@ module tse_reorder
   input  logic [LANES*TAG_BITS-1:0]         request_tag
 );
 
-  // Response registers
-  logic [BANKS-1:0]            response_valid;
-  logic [LANE_BITS-1:0]        response_lane [BANKS];
-  logic [TAG_BITS-1:0]         response_tag [BANKS];
-  logic [RSP_POSTING_BITS-1:0] response_postings [BANKS];
-  logic [2:0]                  response_status [BANKS];
-  logic [BANKS-1:0]            response_parity_error;
+  localparam int SLOT_BITS = ENDS_BITS + 2*LANES + LANES*ENDS_BITS + LANES*BANK_BITS
+                             + LANES*STORE_BITS;
 
-  // Window slot and lane of each lookup response, decoded ahead of the register, since the
-  // entry clock gates' enables would otherwise compare every bank's tag and lane in one cycle
-  logic [WINDOW_GROUPS-1:0]    response_slot_hit [BANKS];
-  logic [LANES-1:0]            response_lane_hit [BANKS];
+  // Window state
+  logic [WINDOW_GROUPS-1:0] slot_valid;
+  logic [WINDOW_GROUPS-1:0] head_select;
+  logic [WINDOW_GROUPS-1:0] tail_select;
+  logic [SLOT_BITS-1:0]     slot_data [WINDOW_GROUPS];
+  logic [SLOT_BITS-1:0]     alloc_data;
+  logic [SLOT_BITS-1:0]     oldest_data;
+  logic                     oldest_valid;
+
+  // Head state
+  logic                     prefetch_valid;
+  logic                     prefetch_load;
+  logic                     head_load;
+  logic                     complete;
+
+  assign alloc_data = {alloc_ends_before, alloc_token_valid, alloc_lookup, alloc_ends_after,
+                       alloc_bank, alloc_entry};
+
+  // Slots, each clocked only when its group is allocated
+  for (genvar slot = 0; slot < WINDOW_GROUPS; slot++) begin : g_slot
+    logic                 slot_clk;
+    logic [SLOT_BITS-1:0] data_q;
+
+    tse_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (alloc_valid && tail_select[slot]),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      data_q <= alloc_data;
+    end
+
+    assign slot_data[slot] = data_q;
+  end
+
+  assign window_free = (slot_valid & tail_select) == '0;
+  assign oldest_valid = (slot_valid & head_select) != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      response_valid <= '0;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        response_slot_hit[bank] <= '0;
-      end
+      head_select <= WINDOW_GROUPS'(1);
+      tail_select <= WINDOW_GROUPS'(1);
+      slot_valid <= '0;
     end else begin
-      response_valid <= rsp_valid;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        for (int slot = 0; slot < WINDOW_GROUPS; slot++) begin
-          response_slot_hit[bank][slot] <= rsp_valid[bank]
-                                           && !rsp_tag[bank*TAG_BITS + TAG_BITS - 1]
-                                           && rsp_tag[bank*TAG_BITS +: WINDOW_BITS] == WINDOW_BITS'(slot);
+      if (alloc_valid) begin
+        tail_select <= {tail_select[WINDOW_GROUPS-2:0], tail_select[WINDOW_GROUPS-1]};
+      end
+      if (prefetch_load) begin
+        head_select <= {head_select[WINDOW_GROUPS-2:0], head_select[WINDOW_GROUPS-1]};
+      end
+      for (int slot = 0; slot < WINDOW_GROUPS; slot++) begin
+        if (alloc_valid && tail_select[slot]) begin
+          slot_valid[slot] <= 1'b1;
+        end else if (prefetch_load && head_select[slot]) begin
+          slot_valid[slot] <= 1'b0;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        response_lane_hit[bank][lane] <= rsp_lane[bank*LANE_BITS +: LANE_BITS] == LANE_BITS'(lane);
-      end
+  // Oldest slot, an AND-OR multiplexer on the one-hot head
+  always_comb begin
+    oldest_data = '0;
+    for (int slot = 0; slot < WINDOW_GROUPS; slot++) begin
+      oldest_data = oldest_data | (slot_data[slot] & {SLOT_BITS{head_select[slot]}});
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      response_lane[bank] <= rsp_lane[bank*LANE_BITS +: LANE_BITS];
-      response_tag[bank] <= rsp_tag[bank*TAG_BITS +: TAG_BITS];
-      response_postings[bank] <= rsp_postings[bank*RSP_POSTING_BITS +: RSP_POSTING_BITS];
-      response_status[bank] <= rsp_status[bank*3 +: 3];
-      response_parity_error[bank] <= rsp_parity_error[bank];
-    end
+  logic [ENDS_BITS-1:0]        oldest_ends_before;
+  logic [LANES-1:0]            oldest_token_valid;
+  logic [LANES-1:0]            oldest_lookup;
+  logic [LANES*ENDS_BITS-1:0]  oldest_ends_after;
+  logic [LANES*BANK_BITS-1:0]  oldest_bank;
+  logic [LANES*STORE_BITS-1:0] oldest_entry;
+
+  assign {oldest_ends_before, oldest_token_valid, oldest_lookup, oldest_ends_after,
+          oldest_bank, oldest_entry} = oldest_data;
+
+  // Result stores
+  logic [BANKS-1:0]                  response_valid;
+  logic [LANE_BITS-1:0]              response_lane [BANKS];
+  logic [TAG_BITS-1:0]               response_tag [BANKS];
+  logic [2:0]                        response_status [BANKS];
+  logic [BANKS-1:0]                  response_parity_error;
+  logic [LANES*RSP_POSTING_BITS-1:0] store_postings [BANKS];
+  logic [LANES-1:0]                  store_full [BANKS];
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_store
+    tse_result_store #(
+      .BANK (bank)
+    ) u_store (
+      .clk                   (clk),
+      .rst_n                 (rst_n),
+      .scan_en               (scan_en),
+      .rsp_valid             (rsp_valid[bank]),
+      .rsp_lane              (rsp_lane[bank*LANE_BITS +: LANE_BITS]),
+      .rsp_tag               (rsp_tag[bank*TAG_BITS +: TAG_BITS]),
+      .rsp_postings          (rsp_postings[bank*RSP_POSTING_BITS +: RSP_POSTING_BITS]),
+      .rsp_status            (rsp_status[bank*3 +: 3]),
+      .rsp_parity_error      (rsp_parity_error[bank]),
+      .response_valid        (response_valid[bank]),
+      .response_lane         (response_lane[bank]),
+      .response_tag          (response_tag[bank]),
+      .response_status       (response_status[bank]),
+      .response_parity_error (response_parity_error[bank]),
+      .prefetch_load         (prefetch_load),
+      .slot_lookup           (oldest_lookup),
+      .slot_bank             (oldest_bank),
+      .slot_entry            (oldest_entry),
+      .head_load             (head_load),
+      .lane_postings         (store_postings[bank]),
+      .lane_full             (store_full[bank]),
+      .release_count         (store_release[bank*RELEASE_BITS +: RELEASE_BITS])
+    );
   end
 
   // Configuration responses and parity errors
@@ -109,155 +186,82 @@ module tse_reorder
     end
   end
 
-  // Window state
-  logic [WINDOW_GROUPS-1:0]    slot_valid;
-  logic [LANES-1:0]            slot_done [WINDOW_GROUPS];
-  logic [WINDOW_BITS-1:0]      tail;
-  logic [ENDS_BITS-1:0]        slot_ends_before [WINDOW_GROUPS];
-  logic [LANES-1:0]            slot_token_valid [WINDOW_GROUPS];
-  logic [LANES-1:0]            slot_lookup [WINDOW_GROUPS];
-  logic [LANES*ENDS_BITS-1:0]  slot_ends_after [WINDOW_GROUPS];
-  logic [RSP_POSTING_BITS-1:0] slot_postings [WINDOW_GROUPS][LANES];
+  // Prefetch register: the oldest group, whose read selects the stores load at the same edge
+  logic [ENDS_BITS-1:0]       prefetch_ends_before;
+  logic [LANES-1:0]           prefetch_token_valid;
+  logic [LANES-1:0]           prefetch_lookup;
+  logic [LANES*ENDS_BITS-1:0] prefetch_ends_after;
+  logic                       prefetch_clk;
 
-  // Lookup responses to (slot, lane) entries. Any bank can answer any entry, and under contention
-  // several banks answer the same lane in one cycle, so each entry selects among all eight
-  // response registers. One bank at most writes an entry in a cycle.
-  logic [LANES-1:0]            entry_write [WINDOW_GROUPS];
-  logic [RSP_POSTING_BITS-1:0] entry_data [WINDOW_GROUPS][LANES];
-  logic [BANKS-1:0]            lookup_response;
-
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      lookup_response[bank] = response_valid[bank] && !response_tag[bank][TAG_BITS-1];
-    end
-    for (int slot = 0; slot < WINDOW_GROUPS; slot++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        entry_write[slot][lane] = 1'b0;
-        entry_data[slot][lane] = '0;
-        for (int bank = 0; bank < BANKS; bank++) begin
-          if (response_slot_hit[bank][slot] && response_lane_hit[bank][lane]) begin
-            entry_write[slot][lane] = 1'b1;
-            entry_data[slot][lane] = entry_data[slot][lane] | response_postings[bank];
-          end
-        end
-      end
-    end
-  end
-
-  // Head and tail. Both are also kept one-hot, since the head selects the wide read multiplexer
-  // and the tail enables the slot clocks.
-  logic [WINDOW_GROUPS-1:0] head_select;
-  logic [WINDOW_GROUPS-1:0] tail_select;
-  logic [WINDOW_GROUPS-1:0] slot_complete;
-
-  always_comb begin
-    for (int slot = 0; slot < WINDOW_GROUPS; slot++) begin
-      slot_complete[slot] = slot_valid[slot] && ((slot_done[slot] | ~slot_lookup[slot]) == '1);
-    end
-  end
-
-  assign window_tail = tail;
-  assign window_free = (slot_valid & tail_select) == '0;
-  assign window_empty = slot_valid == '0;
-  assign head_valid = (slot_complete & head_select) != '0;
+  assign prefetch_load = oldest_valid && (!prefetch_valid || head_load);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tail <= '0;
-      head_select <= WINDOW_GROUPS'(1);
-      tail_select <= WINDOW_GROUPS'(1);
-      slot_valid <= '0;
-      for (int slot = 0; slot < WINDOW_GROUPS; slot++) begin
-        slot_done[slot] <= '0;
-      end
-    end else begin
-      if (alloc_valid) begin
-        tail <= tail + 1'b1;
-        tail_select <= {tail_select[WINDOW_GROUPS-2:0], tail_select[WINDOW_GROUPS-1]};
-      end
-      if (head_take) begin
-        head_select <= {head_select[WINDOW_GROUPS-2:0], head_select[WINDOW_GROUPS-1]};
-      end
-      for (int slot = 0; slot < WINDOW_GROUPS; slot++) begin
-        if (alloc_valid && tail_select[slot]) begin
-          slot_valid[slot] <= 1'b1;
-          slot_done[slot] <= '0;
-        end else begin
-          if (head_take && head_select[slot]) begin
-            slot_valid[slot] <= 1'b0;
-          end
-          slot_done[slot] <= slot_done[slot] | entry_write[slot];
-        end
-      end
+      prefetch_valid <= 1'b0;
+    end else if (prefetch_load) begin
+      prefetch_valid <= 1'b1;
+    end else if (head_load) begin
+      prefetch_valid <= 1'b0;
     end
   end
 
-  // Window entries, each clocked only when written
-  for (genvar slot = 0; slot < WINDOW_GROUPS; slot++) begin : g_slot
-    logic                       group_clk;
-    logic [ENDS_BITS-1:0]       ends_before_q;
-    logic [LANES-1:0]           token_valid_q;
-    logic [LANES-1:0]           lookup_q;
-    logic [LANES*ENDS_BITS-1:0] ends_after_q;
+  tse_clock_gate u_prefetch_gate (
+    .clk       (clk),
+    .enable    (prefetch_load),
+    .scan_en   (scan_en),
+    .gated_clk (prefetch_clk)
+  );
 
-    tse_clock_gate u_group_gate (
-      .clk       (clk),
-      .enable    (alloc_valid && tail_select[slot]),
-      .scan_en   (scan_en),
-      .gated_clk (group_clk)
-    );
-
-    always_ff @(posedge group_clk) begin
-      ends_before_q <= alloc_ends_before;
-      token_valid_q <= alloc_token_valid;
-      lookup_q <= alloc_lookup;
-      ends_after_q <= alloc_ends_after;
-    end
-
-    assign slot_ends_before[slot] = ends_before_q;
-    assign slot_token_valid[slot] = token_valid_q;
-    assign slot_lookup[slot] = lookup_q;
-    assign slot_ends_after[slot] = ends_after_q;
-
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      logic                        entry_clk;
-      logic [RSP_POSTING_BITS-1:0] postings_q;
-
-      tse_clock_gate u_entry_gate (
-        .clk       (clk),
-        .enable    (entry_write[slot][lane]),
-        .scan_en   (scan_en),
-        .gated_clk (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        postings_q <= entry_data[slot][lane];
-      end
-
-      assign slot_postings[slot][lane] = postings_q;
-    end
+  always_ff @(posedge prefetch_clk) begin
+    prefetch_ends_before <= oldest_ends_before;
+    prefetch_token_valid <= oldest_token_valid;
+    prefetch_lookup <= oldest_lookup;
+    prefetch_ends_after <= oldest_ends_after;
   end
 
-  // Head group, an AND-OR multiplexer on the one-hot head
+  // Head register, loaded once every looked-up lane's entry is full
+  logic [LANES-1:0]                  lane_full;
+  logic [LANES*RSP_POSTING_BITS-1:0] lane_postings;
+  logic                              head_clk;
+
   always_comb begin
-    head_ends_before = '0;
-    head_token_valid = '0;
-    head_lookup = '0;
-    head_ends_after = '0;
-    head_postings = '0;
-    for (int slot = 0; slot < WINDOW_GROUPS; slot++) begin
-      head_ends_before = head_ends_before | (slot_ends_before[slot] & {ENDS_BITS{head_select[slot]}});
-      head_token_valid = head_token_valid | (slot_token_valid[slot] & {LANES{head_select[slot]}});
-      head_lookup = head_lookup | (slot_lookup[slot] & {LANES{head_select[slot]}});
-      head_ends_after = head_ends_after
-                        | (slot_ends_after[slot] & {(LANES*ENDS_BITS){head_select[slot]}});
-      for (int lane = 0; lane < LANES; lane++) begin
-        head_postings[lane*RSP_POSTING_BITS +: RSP_POSTING_BITS] =
-          head_postings[lane*RSP_POSTING_BITS +: RSP_POSTING_BITS]
-          | (slot_postings[slot][lane] & {RSP_POSTING_BITS{head_select[slot]}});
-      end
+    lane_full = '0;
+    lane_postings = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      lane_full = lane_full | store_full[bank];
+      lane_postings = lane_postings | store_postings[bank];
     end
   end
+
+  assign complete = prefetch_valid && ((lane_full | ~prefetch_lookup) == '1);
+  assign head_load = complete && (!head_valid || head_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= 1'b1;
+    end else if (head_take) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  tse_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_ends_before <= prefetch_ends_before;
+    head_token_valid <= prefetch_token_valid;
+    head_lookup <= prefetch_lookup;
+    head_ends_after <= prefetch_ends_after;
+    head_postings <= lane_postings;
+  end
+
+  assign window_empty = slot_valid == '0 && !prefetch_valid && !head_valid;
 
   // Protocol checks
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_response_check
@@ -266,31 +270,23 @@ module tse_reorder
                      |-> rsp_postings[bank*RSP_POSTING_BITS +: RSP_POSTING_BITS] == '0);
   end
 
-  for (genvar slot = 0; slot < WINDOW_GROUPS; slot++) begin : g_entry_check
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      logic [BANKS-1:0] writers;
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   head_take |-> head_valid);
 
-      always_comb begin
-        for (int bank = 0; bank < BANKS; bank++) begin
-          writers[bank] = lookup_response[bank]
-                          && response_tag[bank][WINDOW_BITS-1:0] == WINDOW_BITS'(slot)
-                          && response_lane[bank] == LANE_BITS'(lane);
-        end
-      end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_reader_check
+    logic [BANKS-1:0] readers;
 
-      assert property (@(posedge clk) disable iff (!rst_n)
-                       $onehot0(writers));
-      assert property (@(posedge clk) disable iff (!rst_n)
-                       entry_write[slot][lane] == (writers != '0));
-      assert property (@(posedge clk) disable iff (!rst_n)
-                       entry_write[slot][lane] |-> slot_valid[slot] && slot_lookup[slot][lane]
-                                                   && !slot_done[slot][lane]);
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      assign readers[bank] = store_full[bank][lane];
     end
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     $onehot0(readers));
   end
 
   // Lookup latency at the registers. A lookup that leaves its lane request register while no other
   // request to its bank is in flight must be in the response register 6 cycles later, so that its
-  // window entry is written at the 7th edge after the request register was loaded.
+  // store entry is written at the 7th edge after the request register was loaded.
   localparam int FLIGHT_BITS = 7;
   localparam logic [3:0] RESPONSE_AGE = 4'd6;
 

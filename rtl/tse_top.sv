@@ -1,6 +1,7 @@
 // Token search engine top level
 module tse_top
   import tse_pkg::*;
+  import tse_store_pkg::*;
 (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -230,12 +231,14 @@ module tse_top
 
   // Issue into the lane request registers
   logic                          window_free;
-  logic [WINDOW_BITS-1:0]        window_tail;
   logic                          alloc_valid;
   logic [ENDS_BITS-1:0]          alloc_ends_before;
   logic [LANES-1:0]              alloc_token_valid;
   logic [LANES-1:0]              alloc_lookup;
   logic [LANES*ENDS_BITS-1:0]    alloc_ends_after;
+  logic [LANES*BANK_BITS-1:0]    alloc_bank;
+  logic [LANES*STORE_BITS-1:0]   alloc_entry;
+  logic [BANKS*RELEASE_BITS-1:0] store_release;
   logic [BANKS*LANES-1:0]        req_valid;
   logic [LANES*KEY_BITS-1:0]     req_key;
   logic [LANES*LEN_BITS-1:0]     req_length;
@@ -265,12 +268,14 @@ module tse_top
     .cfg_write_bank    (cfg_write_bank),
     .cfg_write_tag     (cfg_write_tag),
     .window_free       (window_free),
-    .window_tail       (window_tail),
     .alloc_valid       (alloc_valid),
     .alloc_ends_before (alloc_ends_before),
     .alloc_token_valid (alloc_token_valid),
     .alloc_lookup      (alloc_lookup),
     .alloc_ends_after  (alloc_ends_after),
+    .alloc_bank        (alloc_bank),
+    .alloc_entry       (alloc_entry),
+    .store_release     (store_release),
     .req_valid         (req_valid),
     .req_key           (req_key),
     .req_length        (req_length),
@@ -483,7 +488,7 @@ module tse_top
   assign unused_scan_in = ^scan_in[SCAN_CHAINS_TOP-1:0];
   assign scan_out[SCAN_CHAINS_TOP-1:0] = '0;
 
-  // Response registers and reorder window
+  // Result stores, reorder window and head register
   logic                              head_valid;
   logic                              head_take;
   logic [ENDS_BITS-1:0]              head_ends_before;
@@ -501,8 +506,9 @@ module tse_top
     .alloc_token_valid   (alloc_token_valid),
     .alloc_lookup        (alloc_lookup),
     .alloc_ends_after    (alloc_ends_after),
+    .alloc_bank          (alloc_bank),
+    .alloc_entry         (alloc_entry),
     .window_free         (window_free),
-    .window_tail         (window_tail),
     .window_empty        (window_empty),
     .rsp_valid           (rsp_valid),
     .rsp_lane            (rsp_lane),
@@ -518,6 +524,7 @@ module tse_top
     .head_lookup         (head_lookup),
     .head_ends_after     (head_ends_after),
     .head_postings       (head_postings),
+    .store_release       (store_release),
     .cfg_response_valid  (cfg_response_valid),
     .cfg_response_status (cfg_response_status),
     .parity_error        (parity_error),

@@ -1,0 +1,228 @@
+// Result store of one bank, placed beside the bank's lane ports.
+// The bank's responses are registered here and each lookup result is written into the entry named
+// by its tag, so no other bank ever writes this store. The entries are read for the head group
+// through four sub-banks (entry i in sub-bank i mod 4, row i div 4), whose selects are loaded with
+// the prefetch register, and an entry's full bit falls one edge after the head register took it.
+module tse_result_store
+  import tse_pkg::*;
+  import tse_store_pkg::*;
+#(
+  parameter int BANK = 0
+)
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+
+  // Bank response pins
+  input  logic                              rsp_valid,
+  input  logic [LANE_BITS-1:0]              rsp_lane,
+  input  logic [TAG_BITS-1:0]               rsp_tag,
+  input  logic [RSP_POSTING_BITS-1:0]       rsp_postings,
+  input  logic [2:0]                        rsp_status,
+  input  logic                              rsp_parity_error,
+
+  // Response register
+  output logic                              response_valid,
+  output logic [LANE_BITS-1:0]              response_lane,
+  output logic [TAG_BITS-1:0]               response_tag,
+  output logic [2:0]                        response_status,
+  output logic                              response_parity_error,
+
+  // Head group to read, from the oldest window slot
+  input  logic                              prefetch_load,
+  input  logic [LANES-1:0]                  slot_lookup,
+  input  logic [LANES*BANK_BITS-1:0]        slot_bank,
+  input  logic [LANES*STORE_BITS-1:0]       slot_entry,
+  input  logic                              head_load,
+
+  // Selected entries of each lane, zero where the lane reads another bank
+  output logic [LANES*RSP_POSTING_BITS-1:0] lane_postings,
+  output logic [LANES-1:0]                  lane_full,
+
+  // Entries taken by the head register, counted back by the issue stage
+  output logic [RELEASE_BITS-1:0]           release_count
+);
+
+  localparam int SUBBANKS = STORE_SUBBANKS;
+  localparam int STORE_ROW_COUNT = STORE_ROWS;
+
+  // Response register, with the entry decoded ahead of it
+  logic [RSP_POSTING_BITS-1:0] response_postings;
+  logic [STORE_ENTRIES-1:0]    response_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+      response_entry <= '0;
+    end else begin
+      response_valid <= rsp_valid;
+      for (int entry = 0; entry < STORE_ENTRIES; entry++) begin
+        response_entry[entry] <= rsp_valid && !rsp_tag[TAG_BITS-1]
+                                 && rsp_tag[STORE_BITS-1:0] == STORE_BITS'(entry);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_lane <= rsp_lane;
+    response_tag <= rsp_tag;
+    response_postings <= rsp_postings;
+    response_status <= rsp_status;
+    response_parity_error <= rsp_parity_error;
+  end
+
+  // Entries
+  logic [STORE_ENTRIES-1:0]    full;
+  logic [STORE_ENTRIES-1:0]    released;
+  logic [RSP_POSTING_BITS-1:0] entry_postings [STORE_ENTRIES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full <= '0;
+    end else begin
+      full <= (full & ~released) | response_entry;
+    end
+  end
+
+  for (genvar entry = 0; entry < STORE_ENTRIES; entry++) begin : g_entry
+    logic                        entry_clk;
+    logic [RSP_POSTING_BITS-1:0] postings_q;
+
+    tse_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (response_entry[entry]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      postings_q <= response_postings;
+    end
+
+    assign entry_postings[entry] = postings_q;
+  end
+
+  // Read selects of the prefetched group: each lane's sub-bank in this store, and each sub-bank's row
+  logic [SUBBANKS-1:0] lane_select [LANES];
+  logic [STORE_ROW_COUNT-1:0]     row_select [SUBBANKS];
+  logic [SUBBANKS-1:0] lane_select_next [LANES];
+  logic [STORE_ROW_COUNT-1:0]     row_select_next [SUBBANKS];
+
+  always_comb begin
+    for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
+      row_select_next[subbank] = '0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [STORE_BITS-1:0] entry;
+      logic                  here;
+
+      entry = slot_entry[lane*STORE_BITS +: STORE_BITS];
+      here = slot_lookup[lane] && slot_bank[lane*BANK_BITS +: BANK_BITS] == BANK_BITS'(BANK);
+      for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
+        lane_select_next[lane][subbank] = here && entry[1:0] == 2'(subbank);
+        if (lane_select_next[lane][subbank]) begin
+          row_select_next[subbank] = row_select_next[subbank] | (STORE_ROW_COUNT'(1) << entry[STORE_BITS-1:2]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_select[lane] <= '0;
+      end
+      for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
+        row_select[subbank] <= '0;
+      end
+    end else if (prefetch_load) begin
+      lane_select <= lane_select_next;
+      row_select <= row_select_next;
+    end
+  end
+
+  // Sub-bank read ports, then each lane's pick of the four
+  logic [RSP_POSTING_BITS-1:0] subbank_postings [SUBBANKS];
+  logic [SUBBANKS-1:0]         subbank_full;
+
+  always_comb begin
+    for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
+      subbank_postings[subbank] = '0;
+      subbank_full[subbank] = 1'b0;
+      for (int row = 0; row < STORE_ROW_COUNT; row++) begin
+        if (row_select[subbank][row]) begin
+          subbank_postings[subbank] = subbank_postings[subbank] | entry_postings[row*SUBBANKS + subbank];
+          subbank_full[subbank] = subbank_full[subbank] | full[row*SUBBANKS + subbank];
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_postings[lane*RSP_POSTING_BITS +: RSP_POSTING_BITS] = '0;
+      lane_full[lane] = 1'b0;
+      for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
+        if (lane_select[lane][subbank]) begin
+          lane_postings[lane*RSP_POSTING_BITS +: RSP_POSTING_BITS] =
+            lane_postings[lane*RSP_POSTING_BITS +: RSP_POSTING_BITS] | subbank_postings[subbank];
+          lane_full[lane] = lane_full[lane] | subbank_full[subbank];
+        end
+      end
+    end
+  end
+
+  // Release one edge after the head register took the entries
+  logic [SUBBANKS-1:0] subbank_read;
+  logic [SUBBANKS-1:0] subbank_release;
+
+  always_comb begin
+    subbank_read = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      subbank_read = subbank_read | lane_select[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      subbank_release <= '0;
+    end else begin
+      subbank_release <= head_load ? subbank_read : '0;
+    end
+  end
+
+  logic [STORE_ROW_COUNT-1:0] release_row [SUBBANKS];
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      release_row <= row_select;
+    end
+  end
+
+  always_comb begin
+    release_count = '0;
+    for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
+      release_count = release_count + RELEASE_BITS'(subbank_release[subbank]);
+      for (int row = 0; row < STORE_ROW_COUNT; row++) begin
+        released[row*SUBBANKS + subbank] = subbank_release[subbank] && release_row[subbank][row];
+      end
+    end
+  end
+
+  // Store checks
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (response_entry & full) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (response_entry & released) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   $onehot0(response_entry));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   head_load |-> (subbank_read & ~subbank_full) == '0);
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_select_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     $onehot0(lane_select[lane]));
+  end
+  for (genvar subbank = 0; subbank < SUBBANKS; subbank++) begin : g_row_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     $onehot0(row_select[subbank]));
+  end
+
+endmodule
