@@ -50,10 +50,13 @@ fit one group and find the pipeline empty.
      - head register
      - ``tse_reorder``
    * - 14
+     - decode register
+     - ``tse_sequencer``
+   * - 15
      - sequencer state and record word
      - ``tse_sequencer``
-   * - 15, 16
-     - output queue, output register slice
+   * - 16
+     - output register slice (an empty output queue is passed by)
      - ``tse_axis_out``
    * - 17
      - the record word transfers on ``m_axis`` with ``m_axis_tready`` high
@@ -353,7 +356,10 @@ Result stores. Each bank has its own store (``tse_result_store``) in the
 strip below or above its lane ports. It holds the bank's response register
 and ``STORE_ENTRIES`` (16) entries of 36 posting bits and a full bit. Only
 its bank writes it, at the entry named by the tag, one cycle after the
-response register, and the entry's full bit is set with it. The entries
+response register, and the entry's full bit is set with it. A response with
+tag bit 4 high (a needle write or a clear) writes no entry. Its status, and
+every response's parity flag, go from the response register to the
+configuration unit as before. The entries
 form four sub-banks of four rows, entry i lying in sub-bank i mod 4 and
 row i div 4. The entries of a bank are allocated in issue order and freed
 in the same order, so the lookups of one group at one bank occupy
@@ -369,13 +375,18 @@ of lower lanes of the group that look up in the same bank, and the pointer
 then advances by the group's count at that bank. The entry goes out in the
 request's tag.
 
-Store size. The window's 16 slots allow 64 lookups in flight, but the
-sustained workload puts them on few banks at a time: from the throughput
-model, stores of 8, 10, 12 and 16 entries a bank give 0.841, 0.916, 0.940
-and 0.946 beats a cycle at four lanes, the last equal to the figure without
-stores. Sixteen entries also fill the 4-bit tag exactly. The eight stores
-hold 4,736 flops (8 x 16 x 37), against the 2,368 entry and done flops of
-the window they replace, and need no multiplexer on the write side.
+Store size. The window's 16 slots and the prefetch register allow 68 lookups
+in flight, and the sustained workload puts many of them on one bank at a
+time: from the throughput model, stores of 8, 10, 12 and 16 entries a bank
+give 0.807, 0.902, 0.935 and 0.946 beats a cycle at four lanes, the last
+equal to the figure without stores. Sixteen entries also fill the 4-bit tag
+exactly. The eight stores hold 4,736 flops (8 x 16 x 37), against the 2,368
+entry and done flops of the window they replace, and need no multiplexer on
+the write side. With the slots' locations, the read selects, the head
+register and the allocation counters the top gains about 3,500 flops in all
+(11,278 against 7,780 in the synthesized netlists of runs top-s9a and
+top-s8). The four sub-banks serve at most four lanes, so ``LANES`` above 4
+needs more sub-banks.
 
 Reorder window. Groups issue in order and occupy the 16 window slots in
 order. A slot holds the group's ``ends_before``, ``token_valid``,
@@ -399,10 +410,19 @@ slots, the prefetch register and the head register are all empty.
 
 Take. The sequencer takes the head group into its decode register when the
 head register is valid and the decode register is empty or its group
-enters the loop. Every term of the take is a register or comes from
-registers in the sequencer and the output queue, so the take reaches the
-head register early in the cycle. The head register adds one edge between
-the registered result and the sequencer, and none to the lookup latency.
+enters the loop. A group enters the loop when at most one word of the
+previous group is still pending and that word leaves now, so a group that
+closes two matching records holds back the group after it. Every term of
+the take is therefore a register or comes from registers in the sequencer
+and the output queue, and the take reaches the head register early in the
+cycle. The head register adds one edge between the registered result and
+the sequencer, and none to the lookup latency.
+
+Timing. The stores lie at both ends of the strip and the head register in
+its middle, so the head load is the one path that crosses half the strip
+twice in a cycle: from a store's full bits to the head register's enable,
+and back to the stores' select and release registers. The postings run once
+from the selects through a store's read port to the head register.
 
 Each query q has a phrase length len_q (1 to 4), an enable bit and a 4-bit
 vector of active phrase positions. For each token of a group, in lane
@@ -589,7 +609,9 @@ until the reset has ended and every bank has finished its clear sweep
 minimum reset length is 16 cycles.
 
 Reset clears every valid bit and pipeline, the queues, the credits (to
-``QUEUE_DEPTH``), the window, the sequencer vectors and mask, the record
+``QUEUE_DEPTH``), the window, the result stores' full bits and read selects,
+the store allocation pointers and counts (to 0), the prefetch, head and
+decode registers, the sequencer vectors and mask, the record
 number (to 0), the status counters, the LFSRs (to 0xACE1), and the
 configuration registers to: the delimiters and record end above, every
 query disabled with phrase length 1. The SRAMs are cleared by the sweep
@@ -618,8 +640,9 @@ the freeze to its own commit. ECOs are changes asked for after release. They are
 on the signed-off database with their own sign-off configuration. The
 outlines below are fixed at the freeze. The partition's comes from its
 synthesized area with taps at 54% utilization on a fixed width. The top's
-follows from the eight partitions, 12 um edge channels, 10 um channels
-between partitions and the strip.
+follows from the eight partitions, 12 um channels at the west and east
+edges, 5 um at the north and south edges, 10 um channels between partitions
+and the strip.
 
 .. list-table::
    :header-rows: 1
