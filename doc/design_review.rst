@@ -222,3 +222,132 @@ named by its plusargs (``top: test=records`` is the top testbench's run
        open
      - the top bench, coverage and mutants on the frozen RTL, and the
        top's routed timing in the sign-off record
+   * - C1
+     - 2,304 window entry flops each select among all eight banks' response
+       registers and lie unordered over 220 x 100 um, so every response bit
+       is a 64-sink net across the strip; setup missed by 294 ps, the strip
+       grew to 120 um, and the window's gated clocks reached 230 ps of slew
+       (run top-s8)
+     - serious
+     - a result store beside each bank, written by that bank alone, with
+       the window holding only each lane's bank and entry; the entry flops
+       are held in one column per bit beside the bank's response pins
+     - the top bench on the new RTL; the setup, outline and clock figures
+       of the top's next routed run
+   * - C2
+     - the head select, the 16-way head multiplexer and the sequencer's
+       decode share one cycle (-264.9 ps on top-s7); a head register failed
+       because the take came late
+     - serious
+     - a prefetch register and a head register between the window and the
+       sequencer; the take is made from registers in the sequencer and the
+       output queue
+     - ``top: test=workload`` (945 beats a kcycle) and ``test=latency``;
+       the setup figure of the next routed run
+   * - C3
+     - 47.7k cells at synthesis against the plan's 17k, the window about 23k
+     - moderate
+     - recounted by unit at synthesis (``scripts/synth_units.py``): 44.1k
+       cells with the hierarchy kept, of which 14.7k in the stores and 2.8k
+       in the window and head; 42.5k flat. The design stays over the plan's
+       estimate, mainly in the tokenizer (10.5k) and the sequencer (7.0k)
+     - the count in the top's closure record
+   * - C4
+     - 1,802 hold buffers, 9% of the partition's cells, sit on scan hops
+       between clock branches
+     - minor
+     - the partition is not rebuilt, since its interface is unchanged; the
+       chains would be ordered by clock branch at its next rebuild
+     - listed as a weakness in the README
+   * - C5
+     - the partitions' chain ends reach the top's scan_out ports at
+       -127.1 ps at SS in functional mode against the 470 ps output budget
+     - moderate
+     - each chain ends at a flop beside its port
+     - the slack check of the top's next routed run
+   * - C6
+     - the specification called every RTL change after the freeze an ECO,
+       so a closure fix would need an ECO configuration
+     - minor
+     - closure changes give their run record's reason and move the freeze;
+       ECOs are changes asked for after release
+     - the specification's freeze section
+   * - C7
+     - the README's partition picture is from an older run than its figures
+     - minor
+     - both pictures from the release run
+     - the release record
+   * - W1
+     - a configuration write's response (tag 5'b10000) would write entry 0
+       of its bank's store and set its full bit
+     - moderate
+     - a response with tag bit 4 high writes no entry; its status and every
+       parity flag go to the configuration unit from the response register
+     - the assertion in ``tse_result_store`` that no response writes a full
+       entry; ``top: test=reload`` and the workload's needle packet
+   * - W2
+     - the data-flow table left out the sequencer's decode register, so the
+       back depth disagreed with the take
+     - moderate
+     - the decode register at edge 14 and the back depth of 5
+     - ``top: test=latency`` measures 7 cycles for every bank
+   * - W3
+     - the head load crosses half the strip twice in one cycle, from a
+       far store's full bits to the head register and back to the stores'
+       selects, and the plan gave it no budget
+     - moderate
+     - the stores are placed beside their banks and the path is stated in
+       the specification's timing paragraph; it is judged on the placed
+       and routed top
+     - the head-load paths in the top's closure record
+   * - W4
+     - the store-size figures came from a model that reused entries one
+       edge earlier than the design
+     - moderate
+     - figures from the committed throughput model with reuse three edges
+       after the head load
+     - ``make model-throughput``
+   * - W5
+     - the reset rules did not name the stores' full bits, the allocation
+       pointers and counts, or the prefetch and head registers
+     - moderate
+     - listed in the reset section, and all reset in the RTL
+     - ``top: test=reset``
+   * - W6
+     - the take's "enters the loop" term seemed to depend on the counter
+       loop of the same cycle
+     - minor
+     - stated: a group that closes two matching records holds back the next
+       group through the registered pending words
+     - ``top: test=workload`` and ``test=records``
+   * - W7
+     - the top's height did not follow from the stated edge channels
+     - minor
+     - the north and south edge channels (5 um) stated
+     - the floorplan's own check
+   * - W8
+     - the store-size paragraph left out the other new flops and counted 64
+       lookups in flight where 68 can hold entries
+     - minor
+     - the whole flop count from synthesis and 68 stated
+     - the top's synthesis count
+   * - W9
+     - the parity-error counter had no stated source once responses stop at
+       the stores
+     - minor
+     - every parity flag leaves its store's response register for the
+       configuration unit
+     - not covered at the top: the partition's parity flags are tested in
+       ``bank: test=writes`` and ``test=clear`` with a flipped SRAM bit, and
+       no top run flips one
+   * - W10
+     - four sub-banks serve four lanes only
+     - minor
+     - stated as a limit of the store; ``LANES`` is 4
+     - the specification's store size paragraph
+   * - W11
+     - the bank's response timing was worded two ways
+     - minor
+     - left as written: the table counts edges and the protocol counts
+       cycles, and both give lookup cycle 5 for the bank response register
+     - ``bank: test=bypass`` and the latency assertion in ``tse_reorder``

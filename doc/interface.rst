@@ -69,9 +69,9 @@ Ports
      - in
      - scan shift enable, low in functional use; forces every clock gate on
    * - ``scan_in``, ``scan_out``
-     - 252, 252
+     - 264, 264
      - in, out
-     - chain ends: bits 27:0 the top's own chains, bit 28 + 28b + c chain c
+     - chain ends: bits 39:0 the top's own chains, bit 40 + 28b + c chain c
        of bank b
 
 The engine accepts a log beat every cycle as long as its pipeline is not

@@ -622,10 +622,12 @@ Scan
 
 Both levels declare ``scan_en``, ``scan_in`` and ``scan_out`` in the RTL,
 with ``scan_out`` tied low there. The chains are stitched after synthesis,
-``SCAN_CHAINS_BANK`` (28) in each bank and ``SCAN_CHAINS_TOP`` (28) in the
-top's own logic, no chain longer than 300 flops. The top's ``scan_in`` and
-``scan_out`` are ``SCAN_PORTS_TOP`` (252) bits wide: bits 27:0 are the top's
-chains and bits 28 + 28b + c are chain c of bank b. ``scan_en`` forces every
+``SCAN_CHAINS_BANK`` (28) in each bank and ``SCAN_CHAINS_TOP`` (40) in the
+top's own logic, no chain longer than 300 flops. The result stores took the
+top's flops from 7,780 to 11,278, more than 28 chains of 300 hold, so the top
+has 40 chains. The top's ``scan_in`` and ``scan_out`` are ``SCAN_PORTS_TOP``
+(264) bits wide: bits 39:0 are the top's chains and bits 40 + 28b + c are
+chain c of bank b. ``scan_en`` forces every
 clock gate on. ``scan_en`` is held low in functional use.
 
 RTL freeze and outlines

@@ -58,7 +58,7 @@ package tse_pkg;
 
   // Scan chains, fixed after the first synthesis
   localparam int SCAN_CHAINS_BANK = 28;
-  localparam int SCAN_CHAINS_TOP = 28;
+  localparam int SCAN_CHAINS_TOP = 40;
   localparam int SCAN_PORTS_TOP = SCAN_CHAINS_TOP + BANKS * SCAN_CHAINS_BANK;
 
   // H3 token hash: row i is XORed into the hash when input bit i is set.
