@@ -50,8 +50,87 @@ for {set column 0} {$column < [llength $columns] - 1} {incr column} {
 }
 cut_channel_rows $channels [to_dbu $strip_bottom] [to_dbu $strip_top]
 
+# Result stores. Each bank's entries are held in a band beside its
+# response pins, one column per posting bit, with the bit's response flop
+# at the end nearest the partition, so that a response bit's 16 loads lie
+# within a few microns of its pin. Global placement then pulls each
+# store's read logic to it.
+set core [$block getCoreArea]
+set core_left [to_microns [$core xMin]]
+set core_bottom [to_microns [$core yMin]]
+proc on_site {x y} {
+  global core_left core_bottom
+  set x [expr {$core_left + round(($x - $core_left) / 0.054) * 0.054}]
+  set y [expr {$core_bottom + round(($y - $core_bottom) / 0.27) * 0.27}]
+  return [list [to_dbu $x] [to_dbu $y]]
+}
+
+# Synthesis names the entry flops after the store's flattened array, so an
+# entry flop's entry and bit are read from its clock and D nets.
+proc pin_net {inst pin} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq $pin && [$iterm getNet] ne "NULL"} {
+      return [string map {\\ {}} [[$iterm getNet] getName]]
+    }
+  }
+  return ""
+}
+set store_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_reorder\.g_store\[([0-9]+)\]\.u_store\.entry_postings\[} $name -> bank]} {
+    if {![regexp {g_entry\[([0-9]+)\]\.entry_clk$} [pin_net $inst CLK] -> entry]
+        || ![regexp {response_postings\[([0-9]+)\]$} [pin_net $inst D] -> bit]} {
+      error "result store entry flop $name: clock [pin_net $inst CLK], data [pin_net $inst D]"
+    }
+    dict lappend store_cells $bank [list $inst $entry $bit]
+  } elseif {[regexp {^u_reorder\.g_store\[([0-9]+)\]\.u_store\.response_postings\[([0-9]+)\]} $name -> bank bit]} {
+    dict lappend store_cells $bank [list $inst response $bit]
+  }
+}
+
+set store_bits 36
+set store_entries 16
+set held {}
+foreach inst [bank_instances] {
+  set bank [bank_number $inst]
+  if {![dict exists $store_cells $bank] || [llength [dict get $store_cells $bank]] != ($store_entries + 1) * $store_bits} {
+    error "result store $bank: found [expr {[dict exists $store_cells $bank] ? [llength [dict get $store_cells $bank]] : 0}] entry and response flops, not [expr {($store_entries + 1) * $store_bits}]"
+  }
+  set first_x [lindex [pin_centre $inst rsp_postings\[0\]] 0]
+  set last_x [lindex [pin_centre $inst rsp_postings\[[expr {$store_bits - 1}]\]] 0]
+  set left [expr {($first_x + $last_x - $store_width) / 2.0}]
+  set column_width [expr {$store_width / $store_bits}]
+  set row_pitch [expr {$store_depth / ($store_entries / 2 + 1)}]
+  if {$bank < 4} {
+    set edge [expr {$strip_top - $bank_halo - 0.27}]
+    set direction -1.0
+  } else {
+    set edge [expr {$strip_bottom + $bank_halo}]
+    set direction 1.0
+  }
+  foreach cell [dict get $store_cells $bank] {
+    lassign $cell flop entry bit
+    set width [to_microns [[$flop getMaster] getWidth]]
+    set x [expr {$left + ($bit + 0.5) * $column_width - $width / 2.0}]
+    if {$entry eq "response"} {
+      set y $edge
+    } else {
+      set x [expr {$x + ($entry % 2 - 0.5) * $width}]
+      set y [expr {$edge + $direction * (1 + $entry / 2) * $row_pitch}]
+    }
+    $flop setLocation {*}[on_site $x $y]
+    $flop setPlacementStatus FIRM
+    lappend held $flop
+  }
+}
+utl::report "Result stores: [llength $held] flops held beside their banks' response pins"
+
 # Global placement
 global_placement -density $place_density -pad_left 1 -pad_right 1
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 step_done global_placement
 
 # Scan chains by location; the RTL's constant on scan_out then drives nothing

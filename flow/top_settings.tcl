@@ -4,11 +4,10 @@
 set edge_channel 12.0
 set bank_channel 10.0
 # The strip carries every horizontal wire of the top, since only M7 crosses
-# a partition. At 50 um the global route overflowed it by 439,000 gcell
-# edges and detoured over the partitions. At 100 um the reorder window's
-# wiring still took 1.1 times the capacity over a band of 40 um, so the
-# strip is 120 um and the outline 574 x 457 um (1.26:1).
-set strip_height 120.0
+# a partition. The old reorder window's wiring had held it at 120 um. With
+# the results stored beside their banks the strip is 64 um and the outline
+# 574 x 401 um (1.43:1).
+set strip_height 64.0
 set row_margin 5.0
 set core_margin 1.08
 set bank_halo 2.0
@@ -28,7 +27,7 @@ set min_clock_layer M4
 set top_supply_layer M9
 
 # Scan
-set scan_chain_count 28
+set scan_chain_count 40
 set scan_chain_limit 300
 set bank_scan_chains 28
 
@@ -38,8 +37,17 @@ set bank_scan_chains 28
 # up to 1.3 times the capacity over it, at 0.40 up to 1.17 times. On the
 # current partition views, 0.30 left 16,300 overflowing gcell edges in the
 # strip after two congestion iterations and 0.20 left 5,900 (with channel
-# rows cut, no crossbar columns), for 51 ps of WNS after placement.
-set place_density 0.20
+# rows cut, no crossbar columns), for 51 ps of WNS after placement. With
+# the 64 um strip, 0.20 asked for more room than the strip has, and the
+# placer spread 6,800 cells into the margin rows north and south of the
+# partitions (-1,312 ps after placement): 0.30 keeps them in the strip.
+set place_density 0.30
+
+# Result stores: each bank's entry flops are held beside its response pins,
+# in one column per posting bit, over this width and depth of rows from the
+# partition's edge
+set store_width 80.0
+set store_depth 6.0
 
 # Crossbar columns: one buffer for each request bit and column of two
 # partitions, kept this far from the port edges, and a buffer on each
