@@ -105,6 +105,8 @@ module tse_issue
   logic [RELEASE_BITS-1:0] bank_need [BANKS];
   logic [BANKS-1:0]        bank_room;
   logic [STORE_BITS-1:0]   lane_entry [LANES];
+  logic [LANES-1:0]        store_room [BANKS];
+  logic [STORE_BITS:0]     store_used_next [BANKS];
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -130,8 +132,7 @@ module tse_issue
       end
     end
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_room[bank] = (STORE_BITS+2)'(store_used[bank]) + (STORE_BITS+2)'(bank_need[bank])
-                        <= (STORE_BITS+2)'(STORE_ENTRIES);
+      bank_room[bank] = bank_need[bank] == '0 || store_room[bank][LANE_BITS'(bank_need[bank] - 1'b1)];
     end
   end
 
@@ -166,11 +167,21 @@ module tse_issue
 
   assign alloc_bank = token_bank;
 
+  // Room for one to four more lookups is registered with the count, so that the issue rule
+  // reads a flag instead of an adder
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      store_used_next[bank] = store_used[bank] + (STORE_BITS+1)'(issue ? bank_need[bank] : '0)
+                              - (STORE_BITS+1)'(release_q[bank]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         store_next[bank] <= '0;
         store_used[bank] <= '0;
+        store_room[bank] <= '1;
         release_q[bank] <= '0;
       end
     end else begin
@@ -179,8 +190,10 @@ module tse_issue
         if (issue) begin
           store_next[bank] <= store_next[bank] + STORE_BITS'(bank_need[bank]);
         end
-        store_used[bank] <= store_used[bank] + (STORE_BITS+1)'(issue ? bank_need[bank] : '0)
-                            - (STORE_BITS+1)'(release_q[bank]);
+        store_used[bank] <= store_used_next[bank];
+        for (int count = 1; count <= LANES; count++) begin
+          store_room[bank][count-1] <= store_used_next[bank] <= (STORE_BITS+1)'(STORE_ENTRIES - count);
+        end
       end
     end
   end
@@ -289,6 +302,10 @@ module tse_issue
 
   // Store bounds
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_store_check
+    for (genvar count = 1; count <= LANES; count++) begin : g_room
+      assert property (@(posedge clk) disable iff (!rst_n)
+                       store_room[bank][count-1] == (store_used[bank] <= (STORE_BITS+1)'(STORE_ENTRIES - count)));
+    end
     assert property (@(posedge clk) disable iff (!rst_n)
                      store_used[bank] <= (STORE_BITS+1)'(STORE_ENTRIES));
     assert property (@(posedge clk) disable iff (!rst_n)

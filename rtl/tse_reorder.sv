@@ -186,12 +186,13 @@ module tse_reorder
     end
   end
 
-  // Prefetch register: the oldest group, whose read selects the stores load at the same edge
+  // Prefetch register: the oldest group, whose read selects the stores load at the same edge.
+  // It and the head register take load enables rather than a clock gate, because their enables
+  // come from the stores at the ends of the strip, late for a gate's early clock.
   logic [ENDS_BITS-1:0]       prefetch_ends_before;
   logic [LANES-1:0]           prefetch_token_valid;
   logic [LANES-1:0]           prefetch_lookup;
   logic [LANES*ENDS_BITS-1:0] prefetch_ends_after;
-  logic                       prefetch_clk;
 
   assign prefetch_load = oldest_valid && (!prefetch_valid || head_load);
 
@@ -205,24 +206,18 @@ module tse_reorder
     end
   end
 
-  tse_clock_gate u_prefetch_gate (
-    .clk       (clk),
-    .enable    (prefetch_load),
-    .scan_en   (scan_en),
-    .gated_clk (prefetch_clk)
-  );
-
-  always_ff @(posedge prefetch_clk) begin
-    prefetch_ends_before <= oldest_ends_before;
-    prefetch_token_valid <= oldest_token_valid;
-    prefetch_lookup <= oldest_lookup;
-    prefetch_ends_after <= oldest_ends_after;
+  always_ff @(posedge clk) begin
+    if (prefetch_load) begin
+      prefetch_ends_before <= oldest_ends_before;
+      prefetch_token_valid <= oldest_token_valid;
+      prefetch_lookup <= oldest_lookup;
+      prefetch_ends_after <= oldest_ends_after;
+    end
   end
 
   // Head register, loaded once every looked-up lane's entry is full
   logic [LANES-1:0]                  lane_full;
   logic [LANES*RSP_POSTING_BITS-1:0] lane_postings;
-  logic                              head_clk;
 
   always_comb begin
     lane_full = '0;
@@ -246,19 +241,14 @@ module tse_reorder
     end
   end
 
-  tse_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (head_load),
-    .scan_en   (scan_en),
-    .gated_clk (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head_ends_before <= prefetch_ends_before;
-    head_token_valid <= prefetch_token_valid;
-    head_lookup <= prefetch_lookup;
-    head_ends_after <= prefetch_ends_after;
-    head_postings <= lane_postings;
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_ends_before <= prefetch_ends_before;
+      head_token_valid <= prefetch_token_valid;
+      head_lookup <= prefetch_lookup;
+      head_ends_after <= prefetch_ends_after;
+      head_postings <= lane_postings;
+    end
   end
 
   assign window_empty = slot_valid == '0 && !prefetch_valid && !head_valid;
