@@ -10,6 +10,7 @@ all: top-place
 -include flow/top.mk
 -include model/model.mk
 -include flow/signoff.mk
+-include flow/handoff.mk
 
 # Checks that CI runs on every landing
 ci:
