@@ -6,7 +6,7 @@ HANDOFF_TOP_SIGNOFF ?= build/signoff/tse_top
 HANDOFF_BANK_ABSTRACT ?= $(BANK_BUILD)/abstract
 PYTHON_EXE ?= python3
 
-.PHONY: handoff handoff-selftest
+.PHONY: handoff handoff-selftest budget-table latency-table tables-selftest table-run-named
 
 # Copies one input into the hand-off folder and records both commands: the
 # copy, and the make target that wrote its source
@@ -64,4 +64,26 @@ handoff:
 
 # Bad inputs for the hand-off checks, made from a finished hand-off folder
 handoff-selftest:
-	scripts/handoff_selftest.sh $(HANDOFF_DIR) $(TOP_BUILD)/final.def
+	scripts/handoff_selftest.sh views $(HANDOFF_DIR) $(TOP_BUILD)/final.def
+
+# Tables of the integration and floorplan notes from a run's flat timing,
+# written into doc/generated under the run's name
+TABLE_RUN ?=
+TABLE_DIR ?= doc/generated
+
+table-run-named:
+	@test -n "$(TABLE_RUN)" || { echo "name the run: make $(MAKECMDGOALS) TABLE_RUN=NAME"; exit 1; }
+
+budget-table: table-run-named
+	$(PYTHON_EXE) scripts/budget_table.py --run $(TABLE_RUN) --top $(HANDOFF_TOP_SIGNOFF) --bank $(HANDOFF_BANK_SIGNOFF) \
+	  --work build/checks/budget --out $(TABLE_DIR)/budget_$(TABLE_RUN).rst
+
+latency-table: table-run-named
+	$(PYTHON_EXE) scripts/latency_table.py --run $(TABLE_RUN) --top $(HANDOFF_TOP_SIGNOFF) --bank $(HANDOFF_BANK_SIGNOFF) \
+	  --top-def $(TOP_BUILD)/final.def --bank-def $(BANK_BUILD)/final.def \
+	  --bank-lef $(HANDOFF_BANK_ABSTRACT)/tse_bank.lef --work build/checks/latency \
+	  --out $(TABLE_DIR)/latency_$(TABLE_RUN).rst
+
+# Damaged reports for both tables, made from the last reports of each
+tables-selftest:
+	scripts/handoff_selftest.sh tables build/checks

@@ -119,6 +119,10 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make top-eco` | the top's timing ECO on its routed database, on sign-off's parasitics (runs `signoff run --only parasitics` first): hold and slew repair, then an incremental route of the touched nets |
 | `make signoff` | both levels from an empty build folder to GDS, `signoff run --record` at each level (the partition's beside the top's flow), then `make checks` |
 | `make checks` | the own checks on both levels' final data: utilization, SLVT share, four-state and scan shift simulations, clock tree report, flat timing |
+| `make handoff` | the views for chip integration in `build/handoff/` from both levels' final databases and sign-off's extraction: top GDS with the partitions merged in and checked against the floorplan's placements, partition LEF and Liberty per corner, netlists, SPEF per corner and SDC by mode of both levels, and `MANIFEST.txt`; it rebuilds nothing |
+| `make handoff-selftest` | the hand-off checks on a flipped partition and a swapped Liberty view |
+| `make budget-table TABLE_RUN=NAME`, `make latency-table TABLE_RUN=NAME` | the partition port budget table and the lookup latency table from the flat timing of a run, into `doc/generated/` |
+| `make tables-selftest` | both table scripts on damaged path reports |
 | `make model` | both Rumur protocol models (about four minutes, outside CI) |
 | `make model-throughput` | the model's beats a cycle at 3, 4 and 5 lanes |
 
@@ -141,9 +145,9 @@ the checkout. A stage is redone when the content of its inputs changes.
 | `tests/cases/` | generated bench vectors (from `model/gen_*_cases.py`) and the floorplan check's bad inputs |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their make fragments |
-| `scripts/` | own checks: floorplan, scan shift, four-state simulation, flat timing, Vt share, utilization |
+| `scripts/` | own checks: floorplan, scan shift, four-state simulation, flat timing, Vt share, utilization; hand-off views and the budget and latency tables |
 | `signoff/` | sign-off configurations; `*.limits.toml` are the specification's limits |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, floorplan and integration notes; `doc/generated/` holds tables written by scripts from a named run |
 | `runs/` | run table and run records |
 
 ## Open items
