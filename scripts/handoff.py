@@ -31,13 +31,16 @@ class HandoffError(Exception):
     pass
 
 
-def def_placements(path, master):
-    """Instances of one master in a DEF: {name: (x, y, orientation)} in microns."""
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s*(?:FIXED|PLACED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
+
+
+def def_components(path, names=None, master=None):
+    """Placed components of a DEF, those named or those of one master:
+    {name: (x, y, master, orientation)} with the lower-left corner in microns.
+    DEF escapes the brackets of a name, and the names here are unescaped."""
     units = None
-    placements = {}
+    found = {}
     in_components = False
-    pattern = re.compile(r"^\s*-\s+(\S+)\s+" + re.escape(master)
-                         + r"\s.*\+\s*(?:FIXED|PLACED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
     with open(path) as stream:
         for line in stream:
             if units is None and line.startswith("UNITS DISTANCE MICRONS"):
@@ -46,17 +49,26 @@ def def_placements(path, master):
                 in_components = True
             elif line.startswith("END COMPONENTS"):
                 break
-            elif in_components and master in line:
-                found = pattern.match(line)
-                if found is None:
-                    raise HandoffError(f"{path}: unparsed component line: {line.strip()}")
-                name, x, y, orientation = found.groups()
-                placements[name] = (int(x) / units, int(y) / units, orientation)
+            elif in_components and line.lstrip().startswith("- "):
+                parts = line.split()
+                name = parts[1].replace("\\[", "[").replace("\\]", "]")
+                if (names is not None and name not in names) or (master is not None and parts[2] != master):
+                    continue
+                match = COMPONENT.match(line)
+                if match is None or units is None:
+                    raise HandoffError(f"{path}: unparsed or unplaced component line: {line.strip()}")
+                found[name] = (int(match.group(3)) / units, int(match.group(4)) / units, match.group(2),
+                               match.group(5))
     if units is None:
         raise HandoffError(f"{path}: no UNITS DISTANCE MICRONS line")
     if not in_components:
         raise HandoffError(f"{path}: no COMPONENTS section")
-    return placements
+    return found
+
+
+def def_placements(path, master):
+    """Instances of one master in a DEF: {name: (x, y, orientation)} in microns."""
+    return {name: (x, y, orientation) for name, (x, y, _, orientation) in def_components(path, master=master).items()}
 
 
 def lef_size(path, macro):

@@ -11,6 +11,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from flat_report import (ROOT, ReportError, fail, parse_path, read_sections, report_basis, run_sessions,
                          table_arguments, write_table)
+from handoff import HandoffError, def_components
 
 # Registers of the lookup path in lookup cycles 0 to 7: a regular expression
 # on instance names within the level ({bank} stands for the bank's number),
@@ -76,29 +77,12 @@ def oriented(point, size, orientation):
     return flips[orientation]
 
 
-def def_locations(path, names, macros):
-    """Placed components by name (DEF escapes brackets): lower-left corner,
-    master and orientation."""
-    wanted = {name.replace("[", "\\[").replace("]", "\\]"): name for name in names}
-    found = {}
-    units = None
-    in_components = False
-    with open(path) as stream:
-        for line in stream:
-            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
-                units = int(line.split()[3])
-            elif line.startswith("COMPONENTS"):
-                in_components = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif in_components:
-                parts = line.split()
-                if len(parts) > 2 and parts[0] == "-" and parts[1] in wanted:
-                    location = re.search(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", line)
-                    if location is None or units is None:
-                        raise ReportError(f"{path}: unplaced component {parts[1]}")
-                    found[wanted[parts[1]]] = (int(location.group(1)) / units, int(location.group(2)) / units,
-                                               parts[2], location.group(3))
+def def_locations(path, names):
+    """Placed components by name: lower-left corner, master and orientation."""
+    try:
+        found = def_components(path, names=set(names))
+    except HandoffError as error:
+        raise ReportError(str(error))
     missing = sorted(set(names) - set(found))
     if missing:
         raise ReportError(f"{path}: no placed component {missing[0]} (and {len(missing) - 1} more)")
@@ -173,8 +157,8 @@ def add_distances(rows, top_def, bank_def, bank_lef, sram_lef):
                 bank_names.add(instance.split("/", 1)[1])
             else:
                 top_names.add(instance)
-    top_found = def_locations(top_def, sorted(top_names), macros)
-    bank_found = def_locations(bank_def, sorted(bank_names), macros)
+    top_found = def_locations(top_def, sorted(top_names))
+    bank_found = def_locations(bank_def, sorted(bank_names))
     for bank in BANKS:
         if top_found[bank][2] != "tse_bank" or top_found[bank][3] not in ("N", "FS"):
             raise ReportError(f"{top_def}: {bank} is {top_found[bank][2]} placed {top_found[bank][3]}")
