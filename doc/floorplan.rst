@@ -52,6 +52,24 @@ strip:
      - 1.43:1
      - 1.26:1
 
+The 64 um floorplan, not to scale (y in um):
+
+.. code-block:: text
+
+   401.240 +------------------------------------------------------------------+
+           |      +----------+  +----------+  +----------+  +----------+      |
+           |      | u_bank0  |  | u_bank1  |  | u_bank2  |  | u_bank3  |      |
+           |      |    R0    |  |    R0    |  |    R0    |  |    R0    |      |
+   232.620 |      +--ports---+  +--ports---+  +--ports---+  +--ports---+      |
+    s_axis | strip: input slice, tokenizer, hash, issue, result stores,       | m_axis
+    (west) | window, head, sequencer, output queue                            | (east)
+   168.620 |      +--ports---+  +--ports---+  +--ports---+  +--ports---+      |
+           |      |    MX    |  |    MX    |  |    MX    |  |    MX    |      |
+           |      | u_bank4  |  | u_bank5  |  | u_bank6  |  | u_bank7  |      |
+     5.000 |      +----------+  +----------+  +----------+  +----------+      |
+         0 +-clk---------------------------rst_n------------------------------+
+            x = 0 at the west edge, 574.128 um at the east edge
+
 The requirements ask for about 1.4:1, which the 64 um strip meets. The core
 is inset by 1.08 um and snapped to the row and site grid.
 
@@ -83,16 +101,16 @@ floorplan script stops if a port edge does not face the strip.
 
 The columns are the same in both rows: x = 12.000, 152.064, 292.080 and
 432.096 um for banks 0 to 3 and 4 to 7 in turn (top-s8's DEF), so a
-column of two partitions shares one stretch of the strip. The placer snaps
-each partition to the site grid, which makes the channels 10.032, 9.984 and
-9.984 um wide. The hand-off check reads these positions and orientations
+column of two partitions shares one stretch of the strip. The macro placer
+snaps each partition to a 0.048 um grid, which makes the channels 10.032,
+9.984 and 9.984 um wide. The hand-off check reads these positions and orientations
 from the top's final DEF and requires the eight copies in the top GDS to
 match them.
 
 Channels
 --------
 
-The channels hold no standard cells. Rows are cut 2 um around every
+Outside the strip the channels hold no standard cells. Rows are cut 2 um around every
 partition, and the placement stage cuts the rows of the inner channels
 outside the strip with their taps, so every repeater of the crossbar sits
 in the strip. Repair had put repeaters up to 90 um down these channels, and
@@ -171,8 +189,9 @@ which fills a small part of the 130 um of strip in front of its bank.
 The other units are left where their wires pull them, at a placement
 density of 0.20. Only the output slice is held in a region, 20 um wide at
 the east edge of the strip, because left to the placer it sat 175 um from
-``m_axis_tready`` and that wire alone took 180 ps of its 410 ps. Regions beside the centre, as first
-planned, overflowed the global route 3.6 times as much. In run top-s8
+``m_axis_tready`` and that wire alone took 180 ps of its 410 ps. Regions
+beside the centre, as first planned, overflowed the global route 3.6 times
+as much. In run top-s8
 (old floorplan) the reorder window's entries, about 2,300 flops, spread
 over about 220 x 100 um of the strip's centre, and the window's wiring
 filled the centre of the strip in the global route's congestion map
@@ -195,15 +214,15 @@ into balanced branches, centre to half and half to column, with the same
 repeaters on both sides. The last repeater of each column drives the clock
 pins of its two partitions (north and south), which sit at the centre of
 each port edge, so all eight pins see the same path. The trunk uses SLVT
-buffers to keep the insertion within its limit and is routed on M6 and M7
-at double width and spacing. The top's own registers and clock gates hang
+buffers to keep the insertion within its limit, and the tree stage gives
+the trunk and branches double width and spacing on M6 and M7. The top's own registers and clock gates hang
 on four taps, one on each column's last repeater, each taking the sinks
 nearest to it along the strip, so no gated branch runs the length of the
 strip. Each tap's registers are set to meet the partitions' flops at SS,
 by a delay chain before the tap, or before every partition pin when the
 latest tap comes late, and each gate's clock input is delayed until its
-flops meet the free registers under the same tap. Inside the partition the SRAM clock pins are
-set 20 ps early to absorb the SRAM's hold time.
+flops meet the free registers under the same tap. Inside the partition the
+SRAM clock pins are set 20 ps early to absorb the SRAM's hold time.
 
 .. list-table::
    :header-rows: 1
@@ -226,10 +245,11 @@ set 20 ps early to absorb the SRAM's hold time.
 
 The limits are 595 ps of insertion and 100 ps of skew over both levels.
 In top-s8 the latest pins were the reorder window's gated entry registers
-and the earliest the SRAM clock pins. The trunk at double width met the
-insertion on the global route's estimate but raised the overflow from 11 to
-205, so it is not in the flow (``runs/top_clock_trunk.rst``), and the global
-route drops the width rule from the trunk's runs in the strip.
+and the earliest the SRAM clock pins. The global route drops the width rule
+from the trunk's runs in the strip under congestion. Holding the trunk on
+M6 and M7 met the insertion limit on the global route's estimate but raised
+the overflow from 11 to 205, so it is kept as a patch
+(``runs/patches/top_clock_trunk.patch``, ``runs/top_clock_trunk.rst``).
 
 Supply mesh and bumps
 ---------------------
@@ -272,8 +292,8 @@ bumps, since one row of each rail no longer fits.
 The static drop limit of 2% is shared out as 0.4% in the partition and 1.6%
 in the top grid, since the drops add. The partition drops 0.302% in
 sign-off (run bank-s7, the same on bank-s8). The top dropped 2.68% in
-sign-off on run top-s7, most of it in the M8 and M9 mesh over ``u_bank0``
-and ``u_bank6``. The mesh above, denser on M8, reads 1.22% on a copy of
+sign-off on run top-s7, worst at ``u_bank0`` and ``u_bank6``, where the
+M8 and M9 mesh took 1.53% of it (run top-ir-1). The mesh above, denser on M8, reads 1.22% on a copy of
 top-s7's database (run top-ir-2, ``runs/top_ir.rst``) and has not been
 through a full run.
 

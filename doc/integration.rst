@@ -9,11 +9,11 @@ integration needs to place, connect, time and power it. What is seen at
 the ports is specified in the interface document, and the layout in the
 floorplan note.
 
-The design is not signed off. The views of the current hand-off come from
-runs bank-s8 (partition, ``SIGNOFF PASS``) and top-s8 (top, with the
-misses listed under "Known limits"), whose outline has a 120 um strip
-(574.128 x 457.240 um). The specification's outline with a 64 um strip
-(574.128 x 401.240 um) has not been through a run yet.
+The design is not signed off. The figures here are from runs bank-s8
+(partition, ``SIGNOFF PASS``) and top-s8 (top, with the misses listed under
+"Known limits"), whose outline has a 120 um strip (574.128 x 457.240 um).
+The specification's outline with a 64 um strip (574.128 x 401.240 um) has
+not been through a run yet.
 
 Hand-off views
 --------------
@@ -126,7 +126,7 @@ and SRAM of both levels. Its insertion in run top-s8 was:
    * - mean of the top's registers
      - 612.4 ps
      - 448.1 ps
-   * - mean of each partition's flops
+   * - mean over each partition's sinks
      - 585.5 to 596.8 ps
      - 430.2 to 439.0 ps
    * - skew over both levels
@@ -251,15 +251,19 @@ copy, setup at SS and hold at FF).
 
 In run top-s8 the top's side overran several budgets while the flat paths
 still met: the requests of the far banks ``u_bank3`` and ``u_bank7`` took
-up to 763.5 ps of their 450 ps (flat slack +53.7 and +46.6 ps), the reset took 479.8
-to 719.9 ps at every placement, and the responses of ``u_bank4`` took 568.3
-ps of 500 ps. The input registers at the port edge leave that room. At FF
+up to 763.5 ps of their 450 ps (flat slack +53.7 and +46.6 ps), the
+reset took 479.8 to 719.9 ps at every placement, and the responses of
+``u_bank4`` took 568.3 ps of 500 ps. The input registers at the port edge leave that room. At FF
 the top's capturing registers ask for the responses up to 45.1 ps after
 the partition's mean arrival (``u_bank5``), where its SDC promises 0 ps,
 because the top's registers are clocked later than the partitions' flops
 at FF. Flat hold across the pins was still met by 5.5 ps. A partition
 signed off alone therefore does not guarantee these paths in this top;
-flat timing does.
+flat timing does. The table leaves out the scan ports, which carry no
+functional data. In ``func`` the top's SDC still gives them 470 ps outside,
+and the chain ends of the partitions to the top's ``scan_out`` ports are
+the worst flat paths across the pins (-162.6 ps out of ``u_bank6``, and
+-52.2 ps from ``scan_in`` into it, run top-s8).
 
 Timing exceptions
 -----------------
@@ -322,8 +326,8 @@ README, with their runs. The partition has none.
      - top-s8, sign-off; top-s7-eco
    * - flat timing over both levels
      - setup -294.7 ps at SS, hold -9.4 ps at FF; across the partition pins
-       hold is met (+5.5 ps at least) and setup is -162.6 ps out of
-       ``u_bank6``
+       hold is met (+5.5 ps at least) and setup is -162.6 ps, from a chain
+       end of ``u_bank6`` to its ``scan_out`` port
      - top-s8 on bank-s8, own flat timing
    * - clock insertion and skew
      - 670.8 ps (limit 595 ps) and 137.0 ps (limit 100 ps) at SS
