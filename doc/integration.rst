@@ -46,12 +46,15 @@ missing input stops it with the name of the make target that writes it.
    * - ``tse_bank.func.sdc``, ``tse_bank.shift.sdc``
      - the partition's constraints by mode, with its port budgets
 
-Two checks run on the way. The top GDS is read back and must hold exactly
-eight instances of ``tse_bank``, each at the box and orientation that the
-top's final DEF gives its placement, with the partition's own cells in
-them. Each Liberty view must carry its own corner's operating conditions.
-``make handoff-selftest`` shows both checks failing on a bad input (one
-south partition turned to R0, and the FF view handed over as the SS one).
+Three checks run on the way. The top GDS is read back and must hold
+exactly eight instances of ``tse_bank``, each at the box and orientation
+that the top's final DEF gives its placement, with the partition's own
+cells in them. Each Liberty view must carry its own corner's operating
+conditions. Each level's netlist must be the one that sign-off exported
+and extracted, less the cells that connect nothing (fill, decap and taps).
+``make handoff-selftest`` shows each check failing on a bad input (one
+south partition turned to R0, the partition's netlist against the top's
+extraction, and the FF view handed over as the SS one).
 The kit's extraction has one rule set, so the three SPEF files of a level
 are identical.
 
@@ -251,9 +254,9 @@ copy, setup at SS and hold at FF).
 
 In run top-s8 the top's side overran several budgets while the flat paths
 still met: the requests of the far banks ``u_bank3`` and ``u_bank7`` took
-up to 763.5 ps of their 450 ps (flat slack +53.7 and +46.6 ps), the
-reset took 479.8 to 719.9 ps at every placement, and the responses of
-``u_bank4`` took 568.3 ps of 500 ps. The input registers at the port edge leave that room. At FF
+up to 763.4 ps of their 450 ps (flat slack +53.7 and +46.6 ps), the
+reset took 479.8 to 719.8 ps at every placement, and the responses of
+``u_bank4`` took 568.4 ps of 500 ps. The input registers at the port edge leave that room. At FF
 the top's capturing registers ask for the responses up to 45.1 ps after
 the partition's mean arrival (``u_bank5``), where its SDC promises 0 ps,
 because the top's registers are clocked later than the partitions' flops

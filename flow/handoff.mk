@@ -24,7 +24,7 @@ HANDOFF_TOP_SPEF_ORIGIN = signoff run signoff/tse_top.toml --record --out $(HAND
 
 # Nothing is rebuilt here: a missing input names the target that makes it.
 # The SPEF of each corner comes from sign-off's extraction of the final
-# database, whose netlist must be the flow's final one.
+# database, so the netlist that sign-off exported must be the flow's final one.
 handoff:
 	rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/origin
@@ -39,6 +39,7 @@ handoff:
 
 	@# Partition netlist, parasitics and constraints
 	$(call handoff_copy,$(BANK_BUILD)/final.v,tse_bank.v,make bank-eco (flow/bank_eco.tcl on $(BANK_BUILD)/8_final.odb))
+	$(PYTHON_EXE) scripts/handoff.py netlist --final $(HANDOFF_DIR)/tse_bank.v --signoff $(HANDOFF_BANK_SIGNOFF)/layout/final.v
 	$(call handoff_copy,$(HANDOFF_BANK_SIGNOFF)/parasitics/SS.spef,tse_bank_ss.spef,$(HANDOFF_BANK_SPEF_ORIGIN))
 	$(call handoff_copy,$(HANDOFF_BANK_SIGNOFF)/parasitics/TT.spef,tse_bank_tt.spef,$(HANDOFF_BANK_SPEF_ORIGIN))
 	$(call handoff_copy,$(HANDOFF_BANK_SIGNOFF)/parasitics/FF.spef,tse_bank_ff.spef,$(HANDOFF_BANK_SPEF_ORIGIN))
@@ -47,8 +48,7 @@ handoff:
 
 	@# Top netlist, parasitics and constraints
 	$(call handoff_copy,$(TOP_BUILD)/final.v,tse_top.v,make top-final (flow/top_eco.tcl and flow/top_eco_route.tcl on $(TOP_BUILD)/8_final.odb))
-	@cmp -s $(TOP_BUILD)/final.v $(HANDOFF_TOP_SIGNOFF)/layout/final.v || \
-	  { echo "handoff: sign-off's netlist $(HANDOFF_TOP_SIGNOFF)/layout/final.v is not $(TOP_BUILD)/final.v"; exit 1; }
+	$(PYTHON_EXE) scripts/handoff.py netlist --final $(HANDOFF_DIR)/tse_top.v --signoff $(HANDOFF_TOP_SIGNOFF)/layout/final.v
 	$(call handoff_copy,$(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef,tse_top_ss.spef,$(HANDOFF_TOP_SPEF_ORIGIN))
 	$(call handoff_copy,$(HANDOFF_TOP_SIGNOFF)/parasitics/TT.spef,tse_top_tt.spef,$(HANDOFF_TOP_SPEF_ORIGIN))
 	$(call handoff_copy,$(HANDOFF_TOP_SIGNOFF)/parasitics/FF.spef,tse_top_ff.spef,$(HANDOFF_TOP_SPEF_ORIGIN))
@@ -64,7 +64,7 @@ handoff:
 
 # Bad inputs for the hand-off checks, made from a finished hand-off folder
 handoff-selftest:
-	scripts/handoff_selftest.sh views $(HANDOFF_DIR) $(TOP_BUILD)/final.def
+	scripts/handoff_selftest.sh views $(HANDOFF_DIR) $(TOP_BUILD)/final.def $(HANDOFF_TOP_SIGNOFF)
 
 # Tables of the integration and floorplan notes from a run's flat timing,
 # written into doc/generated under the run's name

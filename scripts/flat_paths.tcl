@@ -1,6 +1,5 @@
-# Path reports on the flat design for the budget and latency tables, in sta, one corner a session.
-# Environment: PATHS_KIND (prepare, budget or latency), PATHS_CORNER (ss or ff), PATHS_WORK,
-# PATHS_TOP and PATHS_BANK (sign-off output folders), PATHS_STAGES (latency: Tcl file of stages).
+# Flat path reports for the budget and latency tables, one corner a session in sta, set by
+# PATHS_KIND (prepare, budget or latency), PATHS_CORNER, PATHS_WORK, PATHS_TOP, PATHS_BANK, PATHS_STAGES
 set ::flat_library_only 1
 source [file join [file dirname [file normalize [info script]]] flat_timing.tcl]
 set flat_work $::env(PATHS_WORK)
@@ -33,7 +32,9 @@ proc note {report line} {
   close $channel
 }
 
-# Mean arrival over each partition's flops, midway between early and late
+# Mean arrival over each partition's flops, midway between early and late.
+# The SRAMs are left out, as the sign-off command's mean arrival leaves out
+# macros.
 proc mean_arrival {bank} {
   set prefix "[get_full_name $bank]/"
   set sum 0.0
@@ -41,6 +42,7 @@ proc mean_arrival {bank} {
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
     if {![string equal -length [string length $prefix] $prefix $name]} continue
+    if {[get_property [$pin instance] ref_name] eq $::flat_sram} continue
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {![string is double -strict $early] || ![string is double -strict $late]} continue

@@ -4,6 +4,7 @@ the Liberty corner check and the manifest.
 usage: handoff.py gds --top-gds FILE --bank-gds FILE --def FILE --lef FILE --out FILE
        handoff.py check-gds --gds FILE --def FILE --lef FILE
        handoff.py liberty CORNER=FILE...
+       handoff.py netlist --final FILE --signoff FILE
        handoff.py manifest FOLDER
 """
 
@@ -236,6 +237,24 @@ def command_liberty(args):
     print(f"HANDOFF PASS liberty {len(args.views)} views, each at its own corner")
 
 
+def logical_lines(path):
+    """A netlist's lines without the cells that connect nothing (fill, decap,
+    taps), which sign-off's export leaves out."""
+    with open(path) as stream:
+        return [line for line in stream if not line.rstrip().endswith(" ();")]
+
+
+def command_netlist(args):
+    final = logical_lines(args.final)
+    signoff = logical_lines(args.signoff)
+    if final != signoff:
+        differing = next((index for index, (a, b) in enumerate(zip(final, signoff)) if a != b),
+                         min(len(final), len(signoff)))
+        raise HandoffError(f"{args.final} and sign-off's {args.signoff} differ from logical line {differing + 1}, "
+                           f"so the SPEF of sign-off is not of this netlist")
+    print(f"HANDOFF PASS netlist {args.final} is the one that sign-off extracted ({len(final)} logical lines)")
+
+
 def command_manifest(args):
     folder = args.folder
     origins = os.path.join(folder, "origin")
@@ -279,11 +298,14 @@ def main():
     check.add_argument("--lef", required=True)
     liberty = commands.add_parser("liberty")
     liberty.add_argument("views", nargs="+")
+    netlist = commands.add_parser("netlist")
+    netlist.add_argument("--final", required=True)
+    netlist.add_argument("--signoff", required=True)
     manifest = commands.add_parser("manifest")
     manifest.add_argument("folder")
     args = parser.parse_args()
     handlers = {"gds": command_gds, "check-gds": command_check_gds, "liberty": command_liberty,
-                "manifest": command_manifest}
+                "netlist": command_netlist, "manifest": command_manifest}
     try:
         handlers[args.command](args)
     except (HandoffError, OSError) as error:

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Bad inputs for the hand-off checks and the table scripts:
-#   scripts/handoff_selftest.sh views [HANDOFF_DIR [TOP_DEF]]
+#   scripts/handoff_selftest.sh views [HANDOFF_DIR [TOP_DEF [TOP_SIGNOFF]]]
 #   scripts/handoff_selftest.sh tables [CHECKS_DIR]
 # The views cases start from a finished hand-off folder, the tables cases
 # from the path reports of one run of each table script.
@@ -58,10 +58,12 @@ case $tier in
 views)
   handoff=${2:-build/handoff}
   top_def=${3:-build/tse_top/final.def}
+  top_signoff=${4:-build/signoff/tse_top}
   work=$handoff.selftest
   rm -rf "$work"
   mkdir -p "$work"
-  need "$handoff/tse_top.gds" "$handoff/tse_bank.lef" "$handoff/tse_bank_ss.lib" "$handoff/tse_bank_ff.lib" "$top_def"
+  need "$handoff/tse_top.gds" "$handoff/tse_bank.lef" "$handoff/tse_bank_ss.lib" "$handoff/tse_bank_ff.lib" "$top_def" \
+    "$handoff/tse_bank.v" "$top_signoff/layout/final.v"
 
   # One south partition turned back to R0, everything else as built
   "$python" - "$handoff/tse_top.gds" "$work/flipped.gds" <<'EOF'
@@ -81,6 +83,10 @@ EOF
   bad_case gds_flipped HANDOFF "no tse_bank at u_bank[4-7]'s .* FS" \
     "$python" scripts/handoff.py check-gds --gds "$work/flipped.gds" --def "$top_def" --lef "$handoff/tse_bank.lef"
   rm -f "$work/flipped.gds"
+
+  # The partition's netlist against the top's extraction
+  bad_case netlist_other HANDOFF "differ from logical line" \
+    "$python" scripts/handoff.py netlist --final "$handoff/tse_bank.v" --signoff "$top_signoff/layout/final.v"
 
   # The fast view handed over as the slow one
   bad_case liberty_swapped HANDOFF "tse_bank_ff at 0.77 V, 0.0 C, not tse_bank_ss" \
