@@ -254,19 +254,19 @@ copy, setup at SS and hold at FF).
 
 In run top-s8 the top's side overran several budgets while the flat paths
 still met: the requests of the far banks ``u_bank3`` and ``u_bank7`` took
-up to 763.4 ps of their 450 ps (flat slack +53.7 and +46.6 ps), the
-reset took 479.8 to 719.8 ps at every placement, and the responses of
-``u_bank4`` took 568.4 ps of 500 ps. The input registers at the port edge leave that room. At FF
-the top's capturing registers ask for the responses up to 45.1 ps after
-the partition's mean arrival (``u_bank5``), where its SDC promises 0 ps,
-because the top's registers are clocked later than the partitions' flops
-at FF. Flat hold across the pins was still met by 5.5 ps. A partition
-signed off alone therefore does not guarantee these paths in this top;
-flat timing does. The table leaves out the scan ports, which carry no
-functional data. In ``func`` the top's SDC still gives them 470 ps outside,
-and the chain ends of the partitions to the top's ``scan_out`` ports are
-the worst flat paths across the pins (-162.6 ps out of ``u_bank6``, and
--52.2 ps from ``scan_in`` into it, run top-s8).
+up to 763.4 ps of their 450 ps (flat slack +53.7 and +46.6 ps), the reset
+took 479.8 to 719.8 ps at every placement, and the responses of ``u_bank4``
+took 568.4 ps of 500 ps. The input registers at the port edge leave that
+room. At FF the top's capturing registers ask for the responses up to 45.1
+ps after the partition's mean arrival (``u_bank5``), where its SDC promises
+0 ps, because the top's registers are clocked later than the partitions'
+flops at FF. Flat hold across the pins was still met by 5.5 ps. A partition
+signed off alone therefore does not guarantee these paths in this top; flat
+timing does. The table leaves out the scan ports, which carry no functional
+data. In ``func`` the top's SDC still gives them 470 ps outside, and the
+chain ends of the partitions to the top's ``scan_out`` ports are the worst
+flat paths across the pins (-162.6 ps out of ``u_bank6``, and -52.2 ps from
+``scan_in`` into it, run top-s8).
 
 Timing exceptions
 -----------------
