@@ -314,7 +314,10 @@ floorplan replaces it with its own.
 
 In run top-s8 every bank's path has the same seven stages, as the
 requirements ask, and the stages inside the partition are the same for
-every placement to within 3 ps. The distance that changes is the top's
+every placement to within 3 ps. The tight ones there are the grant into
+the key SRAM addresses (+4.2 ps) and the key compare into the meta SRAM
+address (+12.7 ps at least), both of which the partition's floorplan keeps
+short. The distance that changes is the top's
 part: the request from the lane registers covers 117 to 471 um, most for
 the far banks ``u_bank3`` and ``u_bank7``, which still meet setup by 46.6
 ps and more. The stage that fails is the last, from the top's response
