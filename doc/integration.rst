@@ -354,6 +354,11 @@ README, with their runs. The partition has none.
      - 262,514 um2 over the goal of 240,000 um2; the 64 um strip gives
        230,363 um2
      - top-s7 and top-s8
+   * - top cells
+     - 47,671 at synthesis against the planned 17,000 (the limit allows
+       51,000), about 23,000 of them in the reorder window; 68,496 after
+       global route
+     - top-s8
 
 The result stores, the window of result locations and the 64 um strip of
 the specification are meant to remove the window's wiring, which causes the
