@@ -304,7 +304,10 @@ The port budgets of both levels are written against the sign-off command's
 nearest the mean at every corner as the delays' reference pin. A chip
 timing run without that file must replace ``{*}$outside`` with ``-clock
 clk`` and a reference pin or a clock latency of its own, using the means
-above.
+above. The clock is propagated only when the Tcl variable
+``clock_tree_built`` is set to 1 before the SDC is read (the partition's
+SDC sets it propagated, and ``at_mean_arrival`` does so for the top), so a
+timing run of the routed views must set it.
 
 Known limits
 ------------
