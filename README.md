@@ -120,7 +120,7 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make signoff` | both levels from an empty build folder to GDS, `signoff run --record` at each level (the partition's beside the top's flow), then `make checks` |
 | `make checks` | the own checks on both levels' final data: utilization, SLVT share, four-state and scan shift simulations, clock tree report, flat timing |
 | `make handoff` | the views for chip integration in `build/handoff/` from both levels' final databases and sign-off's extraction: top GDS with the partitions merged in and checked against the floorplan's placements, partition LEF and Liberty per corner, netlists, SPEF per corner and SDC by mode of both levels, and `MANIFEST.txt`; it rebuilds nothing |
-| `make handoff-selftest` | the hand-off checks on a flipped partition and a swapped Liberty view |
+| `make handoff-selftest` | the hand-off checks on a flipped partition, a netlist against the other level's extraction and a swapped Liberty view |
 | `make budget-table TABLE_RUN=NAME`, `make latency-table TABLE_RUN=NAME` | the partition port budget table and the lookup latency table from the flat timing of a run, into `doc/generated/` |
 | `make tables-selftest` | both table scripts on damaged path reports |
 | `make model` | both Rumur protocol models (about four minutes, outside CI) |
