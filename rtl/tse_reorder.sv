@@ -1,8 +1,10 @@
 // Result stores, reorder window and head register.
 // Each bank's responses are registered and stored beside the bank in its own result store, at the
 // entry that the issue stage allocated and sent in the tag. The window keeps the issued groups in
-// order with each lane's bank and entry. The oldest group moves into the prefetch register, which
-// loads the stores' read selects, and then into the head register once all its results are in.
+// order with each lane's bank and entry. The oldest group moves into one of two prefetch sets in
+// turn, whose read selects the stores load, and the older set's group moves into the head register
+// once all its results are in. A set is refilled only once it is empty, so the stores' selects never
+// wait for the head register's decision of the same cycle.
 module tse_reorder
   import tse_pkg::*;
   import tse_store_pkg::*;
@@ -66,10 +68,14 @@ module tse_reorder
   logic                     oldest_valid;
 
   // Head state
-  logic                     prefetch_valid;
-  logic                     prefetch_load;
+  logic [PREFETCH_SETS-1:0] prefetch_valid;
+  logic [PREFETCH_SETS-1:0] prefetch_load;
+  logic                     fill_set;
+  logic                     head_set;
   logic                     head_load;
   logic                     complete;
+  logic                     taken;
+  logic                     taken_set;
 
   assign alloc_data = {alloc_ends_before, alloc_token_valid, alloc_lookup, alloc_ends_after,
                        alloc_bank, alloc_entry};
@@ -105,13 +111,13 @@ module tse_reorder
       if (alloc_valid) begin
         tail_select <= {tail_select[WINDOW_GROUPS-2:0], tail_select[WINDOW_GROUPS-1]};
       end
-      if (prefetch_load) begin
+      if (prefetch_load != '0) begin
         head_select <= {head_select[WINDOW_GROUPS-2:0], head_select[WINDOW_GROUPS-1]};
       end
       for (int slot = 0; slot < WINDOW_GROUPS; slot++) begin
         if (alloc_valid && tail_select[slot]) begin
           slot_valid[slot] <= 1'b1;
-        end else if (prefetch_load && head_select[slot]) begin
+        end else if (prefetch_load != '0 && head_select[slot]) begin
           slot_valid[slot] <= 1'b0;
         end
       end
@@ -142,8 +148,8 @@ module tse_reorder
   logic [TAG_BITS-1:0]               response_tag [BANKS];
   logic [2:0]                        response_status [BANKS];
   logic [BANKS-1:0]                  response_parity_error;
-  logic [LANES*RSP_POSTING_BITS-1:0] store_postings [BANKS];
-  logic [LANES-1:0]                  store_full [BANKS];
+  logic [LANES*RSP_POSTING_BITS-1:0] store_postings [BANKS][PREFETCH_SETS];
+  logic [LANES-1:0]                  store_full [BANKS][PREFETCH_SETS];
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_store
     tse_result_store #(
@@ -167,9 +173,10 @@ module tse_reorder
       .slot_lookup           (oldest_lookup),
       .slot_bank             (oldest_bank),
       .slot_entry            (oldest_entry),
-      .head_load             (head_load),
       .lane_postings         (store_postings[bank]),
       .lane_full             (store_full[bank]),
+      .taken                 (taken),
+      .taken_set             (taken_set),
       .release_count         (store_release[bank*RELEASE_BITS +: RELEASE_BITS])
     );
   end
@@ -186,72 +193,98 @@ module tse_reorder
     end
   end
 
-  // Prefetch register: the oldest group, whose read selects the stores load at the same edge.
-  // It and the head register take load enables rather than a clock gate, because their enables
+  // Prefetch sets, filled in turn from the oldest slot whenever the next one to fill is empty.
+  // They and the head register take load enables rather than a clock gate, because their enables
   // come from the stores at the ends of the strip, late for a gate's early clock.
-  logic [ENDS_BITS-1:0]       prefetch_ends_before;
-  logic [LANES-1:0]           prefetch_token_valid;
-  logic [LANES-1:0]           prefetch_lookup;
-  logic [LANES*ENDS_BITS-1:0] prefetch_ends_after;
+  logic [ENDS_BITS-1:0]       prefetch_ends_before [PREFETCH_SETS];
+  logic [LANES-1:0]           prefetch_token_valid [PREFETCH_SETS];
+  logic [LANES-1:0]           prefetch_lookup [PREFETCH_SETS];
+  logic [LANES*ENDS_BITS-1:0] prefetch_ends_after [PREFETCH_SETS];
 
-  assign prefetch_load = oldest_valid && (!prefetch_valid || head_load);
+  always_comb begin
+    for (int set = 0; set < PREFETCH_SETS; set++) begin
+      prefetch_load[set] = oldest_valid && fill_set == 1'(set) && !prefetch_valid[set];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prefetch_valid <= 1'b0;
-    end else if (prefetch_load) begin
-      prefetch_valid <= 1'b1;
-    end else if (head_load) begin
-      prefetch_valid <= 1'b0;
+      prefetch_valid <= '0;
+      fill_set <= 1'b0;
+      head_set <= 1'b0;
+    end else begin
+      for (int set = 0; set < PREFETCH_SETS; set++) begin
+        if (prefetch_load[set]) begin
+          prefetch_valid[set] <= 1'b1;
+        end else if (head_load && head_set == 1'(set)) begin
+          prefetch_valid[set] <= 1'b0;
+        end
+      end
+      if (prefetch_load != '0) begin
+        fill_set <= !fill_set;
+      end
+      if (head_load) begin
+        head_set <= !head_set;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (prefetch_load) begin
-      prefetch_ends_before <= oldest_ends_before;
-      prefetch_token_valid <= oldest_token_valid;
-      prefetch_lookup <= oldest_lookup;
-      prefetch_ends_after <= oldest_ends_after;
+    for (int set = 0; set < PREFETCH_SETS; set++) begin
+      if (prefetch_load[set]) begin
+        prefetch_ends_before[set] <= oldest_ends_before;
+        prefetch_token_valid[set] <= oldest_token_valid;
+        prefetch_lookup[set] <= oldest_lookup;
+        prefetch_ends_after[set] <= oldest_ends_after;
+      end
     end
   end
 
-  // Head register, loaded once every looked-up lane's entry is full
-  logic [LANES-1:0]                  lane_full;
-  logic [LANES*RSP_POSTING_BITS-1:0] lane_postings;
+  // Head register, loaded from the older set once every looked-up lane's entry is full
+  logic [LANES-1:0]                  lane_full [PREFETCH_SETS];
+  logic [LANES*RSP_POSTING_BITS-1:0] lane_postings [PREFETCH_SETS];
 
   always_comb begin
-    lane_full = '0;
-    lane_postings = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      lane_full = lane_full | store_full[bank];
-      lane_postings = lane_postings | store_postings[bank];
+    for (int set = 0; set < PREFETCH_SETS; set++) begin
+      lane_full[set] = '0;
+      lane_postings[set] = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        lane_full[set] = lane_full[set] | store_full[bank][set];
+        lane_postings[set] = lane_postings[set] | store_postings[bank][set];
+      end
     end
   end
 
-  assign complete = prefetch_valid && ((lane_full | ~prefetch_lookup) == '1);
+  assign complete = prefetch_valid[head_set]
+                    && ((lane_full[head_set] | ~prefetch_lookup[head_set]) == '1);
   assign head_load = complete && (!head_valid || head_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-    end else if (head_load) begin
-      head_valid <= 1'b1;
-    end else if (head_take) begin
-      head_valid <= 1'b0;
+      taken <= 1'b0;
+    end else begin
+      taken <= head_load;
+      if (head_load) begin
+        head_valid <= 1'b1;
+      end else if (head_take) begin
+        head_valid <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head_ends_before <= prefetch_ends_before;
-      head_token_valid <= prefetch_token_valid;
-      head_lookup <= prefetch_lookup;
-      head_ends_after <= prefetch_ends_after;
-      head_postings <= lane_postings;
+      taken_set <= head_set;
+      head_ends_before <= prefetch_ends_before[head_set];
+      head_token_valid <= prefetch_token_valid[head_set];
+      head_lookup <= prefetch_lookup[head_set];
+      head_ends_after <= prefetch_ends_after[head_set];
+      head_postings <= lane_postings[head_set];
     end
   end
 
-  assign window_empty = slot_valid == '0 && !prefetch_valid && !head_valid;
+  assign window_empty = slot_valid == '0 && prefetch_valid == '0 && !head_valid;
 
   // Protocol checks
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_response_check
@@ -263,16 +296,21 @@ module tse_reorder
   assert property (@(posedge clk) disable iff (!rst_n)
                    head_take |-> head_valid);
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_reader_check
-    logic [BANKS-1:0] readers;
+  for (genvar set = 0; set < PREFETCH_SETS; set++) begin : g_reader_check
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic [BANKS-1:0] readers;
 
-    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-      assign readers[bank] = store_full[bank][lane];
+      for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+        assign readers[bank] = store_full[bank][set][lane];
+      end
+
+      assert property (@(posedge clk) disable iff (!rst_n)
+                       $onehot0(readers));
     end
-
-    assert property (@(posedge clk) disable iff (!rst_n)
-                     $onehot0(readers));
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   prefetch_valid[head_set] || !prefetch_valid[!head_set]);
 
   // Lookup latency at the registers. A lookup that leaves its lane request register while no other
   // request to its bank is in flight must be in the response register 6 cycles later, so that its

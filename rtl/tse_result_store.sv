@@ -1,8 +1,8 @@
 // Result store of one bank, placed beside the bank's lane ports.
 // The bank's responses are registered here and each lookup result is written into the entry named
 // by its tag, so no other bank ever writes this store. The entries are read for the head group
-// through four sub-banks (entry i in sub-bank i mod 4, row i div 4), whose selects are loaded with
-// the prefetch register, and an entry's full bit falls one edge after the head register took it.
+// through four sub-banks (entry i in sub-bank i mod 4, row i div 4), for both groups that the two
+// prefetch sets hold, and an entry's full bit falls one edge after the head register took it.
 module tse_result_store
   import tse_pkg::*;
   import tse_store_pkg::*;
@@ -29,18 +29,20 @@ module tse_result_store
   output logic [2:0]                        response_status,
   output logic                              response_parity_error,
 
-  // Head group to read, from the oldest window slot
-  input  logic                              prefetch_load,
+  // Groups to read, from the oldest window slot into one of the two prefetch sets
+  input  logic [PREFETCH_SETS-1:0]          prefetch_load,
   input  logic [LANES-1:0]                  slot_lookup,
   input  logic [LANES*BANK_BITS-1:0]        slot_bank,
   input  logic [LANES*STORE_BITS-1:0]       slot_entry,
-  input  logic                              head_load,
 
-  // Selected entries of each lane, zero where the lane reads another bank
-  output logic [LANES*RSP_POSTING_BITS-1:0] lane_postings,
-  output logic [LANES-1:0]                  lane_full,
+  // Selected entries of each set's lanes, zero where a lane reads another bank
+  output logic [LANES*RSP_POSTING_BITS-1:0] lane_postings [PREFETCH_SETS],
+  output logic [LANES-1:0]                  lane_full [PREFETCH_SETS],
 
-  // Entries taken by the head register, counted back by the issue stage
+  // The set that the head register took at the last edge, and the entries counted back by the
+  // issue stage
+  input  logic                              taken,
+  input  logic                              taken_set,
   output logic [RELEASE_BITS-1:0]           release_count
 );
 
@@ -103,11 +105,13 @@ module tse_result_store
     assign entry_postings[entry] = postings_q;
   end
 
-  // Read selects of the prefetched group: each lane's sub-bank in this store, and each sub-bank's row
-  logic [SUBBANKS-1:0] lane_select [LANES];
-  logic [STORE_ROW_COUNT-1:0]     row_select [SUBBANKS];
-  logic [SUBBANKS-1:0] lane_select_next [LANES];
-  logic [STORE_ROW_COUNT-1:0]     row_select_next [SUBBANKS];
+  // Read selects of the two prefetched groups: each lane's sub-bank in this store, and each
+  // sub-bank's row. Both groups are read all the time, so that the head register's choice between
+  // them is made at the middle of the strip and never has to come back here within the cycle.
+  logic [SUBBANKS-1:0]        lane_select [PREFETCH_SETS][LANES];
+  logic [STORE_ROW_COUNT-1:0] row_select [PREFETCH_SETS][SUBBANKS];
+  logic [SUBBANKS-1:0]        lane_select_next [LANES];
+  logic [STORE_ROW_COUNT-1:0] row_select_next [SUBBANKS];
 
   always_comb begin
     for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
@@ -130,79 +134,72 @@ module tse_result_store
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        lane_select[lane] <= '0;
+      for (int set = 0; set < PREFETCH_SETS; set++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          lane_select[set][lane] <= '0;
+        end
+        for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
+          row_select[set][subbank] <= '0;
+        end
       end
-      for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
-        row_select[subbank] <= '0;
+    end else begin
+      for (int set = 0; set < PREFETCH_SETS; set++) begin
+        if (prefetch_load[set]) begin
+          lane_select[set] <= lane_select_next;
+          row_select[set] <= row_select_next;
+        end
       end
-    end else if (prefetch_load) begin
-      lane_select <= lane_select_next;
-      row_select <= row_select_next;
     end
   end
 
-  // Sub-bank read ports, then each lane's pick of the four
-  logic [RSP_POSTING_BITS-1:0] subbank_postings [SUBBANKS];
-  logic [SUBBANKS-1:0]         subbank_full;
+  // Sub-bank read ports of each group, then each lane's pick of the four
+  logic [RSP_POSTING_BITS-1:0] subbank_postings [PREFETCH_SETS][SUBBANKS];
+  logic [SUBBANKS-1:0]         subbank_full [PREFETCH_SETS];
 
   always_comb begin
-    for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
-      subbank_postings[subbank] = '0;
-      subbank_full[subbank] = 1'b0;
-      for (int row = 0; row < STORE_ROW_COUNT; row++) begin
-        if (row_select[subbank][row]) begin
-          subbank_postings[subbank] = subbank_postings[subbank] | entry_postings[row*SUBBANKS + subbank];
-          subbank_full[subbank] = subbank_full[subbank] | full[row*SUBBANKS + subbank];
+    for (int set = 0; set < PREFETCH_SETS; set++) begin
+      for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
+        subbank_postings[set][subbank] = '0;
+        subbank_full[set][subbank] = 1'b0;
+        for (int row = 0; row < STORE_ROW_COUNT; row++) begin
+          if (row_select[set][subbank][row]) begin
+            subbank_postings[set][subbank] = subbank_postings[set][subbank]
+                                             | entry_postings[row*SUBBANKS + subbank];
+            subbank_full[set][subbank] = subbank_full[set][subbank] | full[row*SUBBANKS + subbank];
+          end
         end
       end
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_postings[lane*RSP_POSTING_BITS +: RSP_POSTING_BITS] = '0;
-      lane_full[lane] = 1'b0;
-      for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
-        if (lane_select[lane][subbank]) begin
-          lane_postings[lane*RSP_POSTING_BITS +: RSP_POSTING_BITS] =
-            lane_postings[lane*RSP_POSTING_BITS +: RSP_POSTING_BITS] | subbank_postings[subbank];
-          lane_full[lane] = lane_full[lane] | subbank_full[subbank];
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_postings[set][lane*RSP_POSTING_BITS +: RSP_POSTING_BITS] = '0;
+        lane_full[set][lane] = 1'b0;
+        for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
+          if (lane_select[set][lane][subbank]) begin
+            lane_postings[set][lane*RSP_POSTING_BITS +: RSP_POSTING_BITS] =
+              lane_postings[set][lane*RSP_POSTING_BITS +: RSP_POSTING_BITS] | subbank_postings[set][subbank];
+            lane_full[set][lane] = lane_full[set][lane] | subbank_full[set][subbank];
+          end
         end
       end
     end
   end
 
-  // Release one edge after the head register took the entries
-  logic [SUBBANKS-1:0] subbank_read;
+  // Release of the entries that the head register took at the last edge. The taken group's set is
+  // refilled one edge after the take at the earliest, so its selects still name the entries here.
   logic [SUBBANKS-1:0] subbank_release;
 
   always_comb begin
-    subbank_read = '0;
+    subbank_release = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      subbank_read = subbank_read | lane_select[lane];
+      subbank_release = subbank_release | lane_select[taken_set][lane];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      subbank_release <= '0;
-    end else begin
-      subbank_release <= head_load ? subbank_read : '0;
+    if (!taken) begin
+      subbank_release = '0;
     end
-  end
-
-  logic [STORE_ROW_COUNT-1:0] release_row [SUBBANKS];
-
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      release_row <= row_select;
-    end
-  end
-
-  always_comb begin
     release_count = '0;
     for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
       release_count = release_count + RELEASE_BITS'(subbank_release[subbank]);
       for (int row = 0; row < STORE_ROW_COUNT; row++) begin
-        released[row*SUBBANKS + subbank] = subbank_release[subbank] && release_row[subbank][row];
+        released[row*SUBBANKS + subbank] = subbank_release[subbank] && row_select[taken_set][subbank][row];
       end
     end
   end
@@ -215,14 +212,16 @@ module tse_result_store
   assert property (@(posedge clk) disable iff (!rst_n)
                    $onehot0(response_entry));
   assert property (@(posedge clk) disable iff (!rst_n)
-                   head_load |-> (subbank_read & ~subbank_full) == '0);
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_select_check
-    assert property (@(posedge clk) disable iff (!rst_n)
-                     $onehot0(lane_select[lane]));
-  end
-  for (genvar subbank = 0; subbank < SUBBANKS; subbank++) begin : g_row_check
-    assert property (@(posedge clk) disable iff (!rst_n)
-                     $onehot0(row_select[subbank]));
+                   (released & ~full) == '0);
+  for (genvar set = 0; set < PREFETCH_SETS; set++) begin : g_set_check
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_select_check
+      assert property (@(posedge clk) disable iff (!rst_n)
+                       $onehot0(lane_select[set][lane]));
+    end
+    for (genvar subbank = 0; subbank < SUBBANKS; subbank++) begin : g_row_check
+      assert property (@(posedge clk) disable iff (!rst_n)
+                       $onehot0(row_select[set][subbank]));
+    end
   end
 
 endmodule
