@@ -375,8 +375,8 @@ of lower lanes of the group that look up in the same bank, and the pointer
 then advances by the group's count at that bank. The entry goes out in the
 request's tag.
 
-Store size. The window's 16 slots and the prefetch register allow 68 lookups
-in flight, and the sustained workload puts many of them on one bank at a
+Store size. The window's 16 slots and the two prefetch sets allow 72
+lookups in flight, and the sustained workload puts many of them on one bank at a
 time: from the throughput model, stores of 8, 10, 12 and 16 entries a bank
 give 0.807, 0.902, 0.935 and 0.946 beats a cycle at four lanes, the last
 equal to the figure without stores. Sixteen entries also fill the 4-bit tag
@@ -392,21 +392,27 @@ Reorder window. Groups issue in order and occupy the 16 window slots in
 order. A slot holds the group's ``ends_before``, ``token_valid``,
 ``lookup`` and ``ends_after`` and, for each lane, the bank and store entry
 of its lookup. It is written once, at issue, and freed when the group moves
-to the prefetch register.
+to a prefetch set.
 
-Head. Two registers lie between the window and the sequencer. The prefetch
-register takes the oldest slot whenever it is empty or its group moves on,
-and holds each lane's store read select as a one-hot (bank, sub-bank) code
-and a row. The head register loads the prefetched group once the full bit
-of every selected entry is set and the head register is empty or being
-taken. At that edge the entries' postings enter the head register, and
-their full bits are cleared one edge later from a registered copy of the
-selects. The issue stage counts the entries free one further edge later, so
-an entry goes out in a request register at the earliest three edges after
-its group left, two edges after its full bit fell.
+Head. Two prefetch sets and the head register lie between the window and
+the sequencer. The sets are filled in turn from the oldest slot, each once
+it is empty, and every store loads the read selects of the set's group,
+each lane's one-hot (bank, sub-bank) code and each sub-bank's row. Every
+store reads both sets' entries all the time. The head register loads the
+older set's group once the full bit of every selected entry is set and the
+head register is empty or being taken. At that edge the entries' postings
+enter the head register and the take is registered. One edge later the
+stores clear the taken entries' full bits, from the registered take and the
+set's selects, which still name them since an emptied set is refilled one
+edge later at the earliest. The issue stage counts the entries free one
+further edge later, so an entry goes out in a request register at the
+earliest three edges after its group left, two edges after its full bit
+fell. A set that is taken at edge E is refilled at E + 1 and its group can
+be taken at E + 2, while the other set's group is taken at E + 1, so the
+head register still loads a group every cycle.
 
 The window counts as empty for the configuration barrier only when its
-slots, the prefetch register and the head register are all empty.
+slots, both prefetch sets and the head register are all empty.
 
 Take. The sequencer takes the head group into its decode register when the
 head register is valid and the decode register is empty or its group
@@ -418,11 +424,14 @@ and the output queue, and the take reaches the head register early in the
 cycle. The head register adds one edge between the registered result and
 the sequencer, and none to the lookup latency.
 
-Timing. The stores lie at both ends of the strip and the head register in
-its middle, so the head load is the one path that crosses half the strip
-twice in a cycle: from a store's full bits to the head register's enable,
-and back to the stores' select and release registers. The postings run once
-from the selects through a store's read port to the head register.
+Timing. The stores lie along the strip and the head register in its
+middle. Every path between them crosses half the strip once in a cycle:
+from a store's selects and full bits to the head register's enable, from
+the selects through a store's read port to the head register's postings,
+from the window's oldest slot to the stores' selects, and from the
+registered take to the stores' full bits. The prefetch sets and the head
+register use load enables, since a clock gate's early clock would shorten
+the head load's cycle by the tree's depth below the gate.
 
 Each query q has a phrase length len_q (1 to 4), an enable bit and a 4-bit
 vector of active phrase positions. For each token of a group, in lane

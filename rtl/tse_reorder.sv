@@ -148,7 +148,7 @@ module tse_reorder
   logic [TAG_BITS-1:0]               response_tag [BANKS];
   logic [2:0]                        response_status [BANKS];
   logic [BANKS-1:0]                  response_parity_error;
-  logic [LANES*RSP_POSTING_BITS-1:0] store_postings [BANKS][PREFETCH_SETS];
+  logic [LANES*RSP_POSTING_BITS-1:0] store_postings [BANKS];
   logic [LANES-1:0]                  store_full [BANKS][PREFETCH_SETS];
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_store
@@ -173,8 +173,9 @@ module tse_reorder
       .slot_lookup           (oldest_lookup),
       .slot_bank             (oldest_bank),
       .slot_entry            (oldest_entry),
-      .lane_postings         (store_postings[bank]),
+      .head_set              (head_set),
       .lane_full             (store_full[bank]),
+      .lane_postings         (store_postings[bank]),
       .taken                 (taken),
       .taken_set             (taken_set),
       .release_count         (store_release[bank*RELEASE_BITS +: RELEASE_BITS])
@@ -242,15 +243,17 @@ module tse_reorder
 
   // Head register, loaded from the older set once every looked-up lane's entry is full
   logic [LANES-1:0]                  lane_full [PREFETCH_SETS];
-  logic [LANES*RSP_POSTING_BITS-1:0] lane_postings [PREFETCH_SETS];
+  logic [LANES*RSP_POSTING_BITS-1:0] lane_postings;
 
   always_comb begin
+    lane_postings = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      lane_postings = lane_postings | store_postings[bank];
+    end
     for (int set = 0; set < PREFETCH_SETS; set++) begin
       lane_full[set] = '0;
-      lane_postings[set] = '0;
       for (int bank = 0; bank < BANKS; bank++) begin
         lane_full[set] = lane_full[set] | store_full[bank][set];
-        lane_postings[set] = lane_postings[set] | store_postings[bank][set];
       end
     end
   end
@@ -280,7 +283,7 @@ module tse_reorder
       head_token_valid <= prefetch_token_valid[head_set];
       head_lookup <= prefetch_lookup[head_set];
       head_ends_after <= prefetch_ends_after[head_set];
-      head_postings <= lane_postings[head_set];
+      head_postings <= lane_postings;
     end
   end
 

@@ -1,8 +1,9 @@
 // Result store of one bank, placed beside the bank's lane ports.
 // The bank's responses are registered here and each lookup result is written into the entry named
 // by its tag, so no other bank ever writes this store. The entries are read for the head group
-// through four sub-banks (entry i in sub-bank i mod 4, row i div 4), for both groups that the two
-// prefetch sets hold, and an entry's full bit falls one edge after the head register took it.
+// through four sub-banks (entry i in sub-bank i mod 4, row i div 4). The full bits are read for
+// both groups that the two prefetch sets hold and the postings for the older one, and an entry's
+// full bit falls one edge after the head register took it.
 module tse_result_store
   import tse_pkg::*;
   import tse_store_pkg::*;
@@ -35,9 +36,11 @@ module tse_result_store
   input  logic [LANES*BANK_BITS-1:0]        slot_bank,
   input  logic [LANES*STORE_BITS-1:0]       slot_entry,
 
-  // Selected entries of each set's lanes, zero where a lane reads another bank
-  output logic [LANES*RSP_POSTING_BITS-1:0] lane_postings [PREFETCH_SETS],
+  // Full bits of each set's selected entries, and the head set's postings, zero where a lane
+  // reads another bank
+  input  logic                              head_set,
   output logic [LANES-1:0]                  lane_full [PREFETCH_SETS],
+  output logic [LANES*RSP_POSTING_BITS-1:0] lane_postings,
 
   // The set that the head register took at the last edge, and the entries counted back by the
   // issue stage
@@ -106,8 +109,8 @@ module tse_result_store
   end
 
   // Read selects of the two prefetched groups: each lane's sub-bank in this store, and each
-  // sub-bank's row. Both groups are read all the time, so that the head register's choice between
-  // them is made at the middle of the strip and never has to come back here within the cycle.
+  // sub-bank's row. A set is loaded only while empty, so that the head register's choice, made in
+  // the middle of the strip, never has to come back here within the cycle.
   logic [SUBBANKS-1:0]        lane_select [PREFETCH_SETS][LANES];
   logic [STORE_ROW_COUNT-1:0] row_select [PREFETCH_SETS][SUBBANKS];
   logic [SUBBANKS-1:0]        lane_select_next [LANES];
@@ -152,32 +155,44 @@ module tse_result_store
     end
   end
 
-  // Sub-bank read ports of each group, then each lane's pick of the four
-  logic [RSP_POSTING_BITS-1:0] subbank_postings [PREFETCH_SETS][SUBBANKS];
+  // Full bits of both groups, for the head register's choice. Postings are read for the older
+  // group only, named by the head set, since the head register loads no other.
   logic [SUBBANKS-1:0]         subbank_full [PREFETCH_SETS];
+  logic [SUBBANKS-1:0]         head_lane_select [LANES];
+  logic [STORE_ROW_COUNT-1:0]  head_row_select [SUBBANKS];
+  logic [RSP_POSTING_BITS-1:0] subbank_postings [SUBBANKS];
 
   always_comb begin
     for (int set = 0; set < PREFETCH_SETS; set++) begin
       for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
-        subbank_postings[set][subbank] = '0;
         subbank_full[set][subbank] = 1'b0;
         for (int row = 0; row < STORE_ROW_COUNT; row++) begin
           if (row_select[set][subbank][row]) begin
-            subbank_postings[set][subbank] = subbank_postings[set][subbank]
-                                             | entry_postings[row*SUBBANKS + subbank];
             subbank_full[set][subbank] = subbank_full[set][subbank] | full[row*SUBBANKS + subbank];
           end
         end
       end
       for (int lane = 0; lane < LANES; lane++) begin
-        lane_postings[set][lane*RSP_POSTING_BITS +: RSP_POSTING_BITS] = '0;
-        lane_full[set][lane] = 1'b0;
-        for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
-          if (lane_select[set][lane][subbank]) begin
-            lane_postings[set][lane*RSP_POSTING_BITS +: RSP_POSTING_BITS] =
-              lane_postings[set][lane*RSP_POSTING_BITS +: RSP_POSTING_BITS] | subbank_postings[set][subbank];
-            lane_full[set][lane] = lane_full[set][lane] | subbank_full[set][subbank];
-          end
+        lane_full[set][lane] = (lane_select[set][lane] & subbank_full[set]) != '0;
+      end
+    end
+
+    head_lane_select = lane_select[head_set];
+    head_row_select = row_select[head_set];
+    for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
+      subbank_postings[subbank] = '0;
+      for (int row = 0; row < STORE_ROW_COUNT; row++) begin
+        if (head_row_select[subbank][row]) begin
+          subbank_postings[subbank] = subbank_postings[subbank] | entry_postings[row*SUBBANKS + subbank];
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_postings[lane*RSP_POSTING_BITS +: RSP_POSTING_BITS] = '0;
+      for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
+        if (head_lane_select[lane][subbank]) begin
+          lane_postings[lane*RSP_POSTING_BITS +: RSP_POSTING_BITS] =
+            lane_postings[lane*RSP_POSTING_BITS +: RSP_POSTING_BITS] | subbank_postings[subbank];
         end
       end
     end
