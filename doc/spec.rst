@@ -394,22 +394,23 @@ order. A slot holds the group's ``ends_before``, ``token_valid``,
 of its lookup. It is written once, at issue, and freed when the group moves
 to a prefetch set.
 
-Head. Two prefetch sets and the head register lie between the window and
-the sequencer. The sets are filled in turn from the oldest slot, each once
-it is empty, and every store loads the read selects of the set's group,
-each lane's one-hot (bank, sub-bank) code and each sub-bank's row. Every
-store reads both sets' entries all the time. The head register loads the
-older set's group once the full bit of every selected entry is set and the
-head register is empty or being taken. At that edge the entries' postings
-enter the head register and the take is registered. One edge later the
-stores clear the taken entries' full bits, from the registered take and the
-set's selects, which still name them since an emptied set is refilled one
-edge later at the earliest. The issue stage counts the entries free one
-further edge later, so an entry goes out in a request register at the
-earliest three edges after its group left, two edges after its full bit
-fell. A set that is taken at edge E is refilled at E + 1 and its group can
-be taken at E + 2, while the other set's group is taken at E + 1, so the
-head register still loads a group every cycle.
+Head. Two prefetch sets and the head register lie between the window and the
+sequencer. The sets are filled in turn from the oldest slot, each once it is
+empty, and every store loads the read selects of the set's group, each
+lane's one-hot (bank, sub-bank) code and each sub-bank's row. The head
+register loads the older set's group once the full bit of every selected
+entry is set and the head register is empty or being taken. The stores read
+the full bits of both sets all the time and the postings of the older set,
+which a register beside the head register names. At the head load the
+entries' postings enter the head register and the take is registered. One
+edge later the stores clear the taken entries' full bits, from the
+registered take and the set's selects, which still name them since an
+emptied set is refilled one edge later at the earliest. The issue stage
+counts the entries free one further edge later, so an entry goes out in a
+request register at the earliest three edges after its group left, two edges
+after its full bit fell. A set that is taken at edge E is refilled at E + 1
+and its group can be taken at E + 2, while the other set's group is taken at
+E + 1, so the head register still loads a group every cycle.
 
 The window counts as empty for the configuration barrier only when its
 slots, both prefetch sets and the head register are all empty.
@@ -425,11 +426,12 @@ cycle. The head register adds one edge between the registered result and
 the sequencer, and none to the lookup latency.
 
 Timing. The stores lie along the strip and the head register in its
-middle. Every path between them crosses half the strip once in a cycle:
-from a store's selects and full bits to the head register's enable, from
-the selects through a store's read port to the head register's postings,
-from the window's oldest slot to the stores' selects, and from the
-registered take to the stores' full bits. The prefetch sets and the head
+middle. The head load crosses half the strip once in a cycle, from a
+store's selects and full bits to the head register's enable, as do the
+paths from the window's oldest slot to the stores' selects and from the
+registered take to the stores' full bits. The postings cross it twice,
+from the head set register to a store's read port and back to the head
+register, with no decision on the way. The prefetch sets and the head
 register use load enables, since a clock gate's early clock would shorten
 the head load's cycle by the tree's depth below the gate.
 
