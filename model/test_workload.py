@@ -3,6 +3,8 @@
 import os
 import sys
 
+import pytest
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import throughput  # noqa: E402
@@ -62,3 +64,30 @@ def test_one_bank_limits_throughput():
     beats, cycles, statistics = throughput.simulate(trace, 4)
     assert abs(beats / cycles - 0.25) < 0.01
     assert statistics["queue_max"] <= model.QUEUE_DEPTH
+
+
+def test_store_size_option():
+    figures = throughput.store_figures(store_sizes=(8, 16))
+    rates = {entries: beats / cycles for entries, (beats, cycles, _) in figures.items()}
+    assert rates[16] >= rates[8]
+    assert figures[8][2]["store_stall"] > figures[16][2]["store_stall"]
+    assert figures[8][2]["store_max"] <= 8
+
+
+def test_one_entry_store_stalls():
+    # One lookup a beat at one bank: an entry leaves for the head register 8 edges after its
+    # issue and is reused 3 edges later, so a single entry admits one lookup every 11 cycles.
+    trace = [((0,), 0)]
+    _, short, statistics = throughput.simulate(trace * 100, 4, store_entries=1)
+    _, long, _ = throughput.simulate(trace * 200, 4, store_entries=1)
+    assert statistics["store_stall"] > 0
+    assert long - short == 100 * 11
+
+    beats, cycles, statistics = throughput.simulate(trace * 100, 4, store_entries=model.STORE_ENTRIES)
+    assert beats == cycles
+    assert statistics["store_stall"] == 0
+
+
+def test_group_larger_than_store_is_refused():
+    with pytest.raises(ValueError):
+        throughput.simulate([((0, 0), 0)] * 4, 4, store_entries=1)
