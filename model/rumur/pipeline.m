@@ -1,20 +1,28 @@
--- Bank pipeline, credit return path and reorder window, cycle by cycle
+-- Bank pipeline, credit return path, result stores and reorder window, cycle by cycle
 --
 -- One rule is one clock edge. The issue stage chooses freely each cycle between
--- no group, any group its credits and the window allow, and the steps of a
--- configuration packet. Left out: everything before the lane request
--- registers, the hash and the SRAM contents (a hit or miss takes the same
--- cycles), the steps inside a needle write (it runs for any number of cycles),
--- the sequencer's records and output queue (a group retires in the cycle after
--- its last result), and sizes: 2 lanes, 2 banks, 2 credits and queue entries,
--- 3 window slots.
+-- no group, any group its credits, the window and the result stores allow, and
+-- the steps of a configuration packet, and the sequencer chooses freely whether
+-- it takes the head register (its stalls on the output queue). A lookup's
+-- result is the lookup itself (its group and lane), so the head register can
+-- check that it read the right entry. Left out: everything before the lane
+-- request registers, the hash and the SRAM contents (a hit or miss takes the
+-- same cycles), the steps inside a needle write (it runs for any number of
+-- cycles), the sequencer's records and output queue, the store's sub-banks
+-- (every entry can be read at once), and sizes: 2 lanes, 2 banks, 2 credits and
+-- queue entries, 2 window slots and 2 store entries a bank. With two entries a
+-- bank no lane holds more requests at a bank than its credits allow, so a
+-- request never joins an older one of its lane in a bank's queue. Three slots
+-- or three entries take the run past five minutes.
 
 const
   LANES: 2;
   BANKS: 2;
   DEPTH: 2;
-  SLOTS: 3;
-  SEQUENCES: 6;
+  SLOTS: 2;
+  ENTRIES: 2;
+  -- groups in the window, the prefetch register and the head register
+  SEQUENCES: 4;
   TARGETS: 3;
   GROUP_ACTIONS: 9;
 
@@ -29,28 +37,43 @@ type
   lane_t: 0..LANES-1;
   bank_t: 0..BANKS-1;
   slot_t: 0..SLOTS-1;
+  entry_t: 0..ENTRIES-1;
   sequence_t: 0..SEQUENCES-1;
   credit_t: 0..DEPTH;
   action_t: 0..ACTIONS-1;
   age_t: 0..7;
 
-  -- one request or response as it moves through the registers
+  -- one request or response as it moves through the registers; entry is the tag
   stage_t: record
     valid: boolean;
     write: boolean;
     lane: lane_t;
-    slot: slot_t;
+    entry: entry_t;
     sequence: sequence_t;
     waited: boolean;
     age: age_t;
   end;
 
-  lane_state_t: enum { NO_LOOKUP, WAITING, DONE };
-
-  entry_t: record
+  -- a window slot or the prefetch register: where each lane's result sits
+  group_t: record
+    valid: boolean;
     sequence: sequence_t;
-    state: array [lane_t] of lane_state_t;
+    lookup: array [lane_t] of boolean;
+    bank: array [lane_t] of bank_t;
+    entry: array [lane_t] of entry_t;
   end;
+
+  -- a result store entry; owned is the model's own record of the allocation
+  store_entry_t: record
+    full: boolean;
+    sequence: sequence_t;
+    lane: lane_t;
+    owned: boolean;
+    owner_sequence: sequence_t;
+    owner_lane: lane_t;
+  end;
+
+  entry_set_t: array [entry_t] of boolean;
 
   mode_t: enum { LOOKUPS, DRAIN, CONFIG, WRITE_OUT };
 
@@ -77,12 +100,24 @@ var
   credit: array [lane_t] of array [bank_t] of credit_t;
   top_response: array [bank_t] of stage_t;
   top_credit: array [bank_t] of array [lane_t] of boolean;
-  window: array [slot_t] of entry_t;
-  head: slot_t;
+  window: array [slot_t] of group_t;
+  window_head: slot_t;
   count: 0..SLOTS;
   issue_sequence: sequence_t;
   retire_sequence: sequence_t;
   mode: mode_t;
+
+  -- result stores and their bookkeeping in the issue stage
+  store: array [bank_t] of array [entry_t] of store_entry_t;
+  allocate: array [bank_t] of entry_t;
+  used: array [bank_t] of 0..ENTRIES;
+  release: array [bank_t] of entry_t;
+  clear_select: array [bank_t] of entry_set_t;
+  free_select: array [bank_t] of entry_set_t;
+
+  -- prefetch and head registers
+  prefetch: group_t;
+  head_valid: boolean;
 
   -- banks
   bank: array [bank_t] of bank_state_t;
@@ -93,6 +128,26 @@ procedure empty_stage(var s: stage_t);
 begin
   undefine s;
   s.valid := false;
+end;
+
+procedure empty_group(var g: group_t);
+begin
+  undefine g;
+  g.valid := false;
+end;
+
+procedure empty_entry(var e: store_entry_t);
+begin
+  undefine e;
+  e.full := false;
+  e.owned := false;
+end;
+
+procedure no_entries(var s: entry_set_t);
+begin
+  for e: entry_t do
+    s[e] := false;
+  end;
 end;
 
 function next_sequence(s: sequence_t): sequence_t;
@@ -125,10 +180,55 @@ begin
   return action >= 1 & action <= GROUP_ACTIONS;
 end;
 
+-- lookups of a group at one bank
+function at_bank(action: action_t; b: bank_t): 0..LANES;
+var
+  n: 0..LANES;
+begin
+  n := 0;
+  for l: lane_t do
+    if group_target(action, l) = b + 1 then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function set_size(s: entry_set_t): 0..ENTRIES;
+var
+  n: 0..ENTRIES;
+begin
+  n := 0;
+  for e: entry_t do
+    if s[e] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function owned_entries(b: bank_t): 0..ENTRIES;
+var
+  n: 0..ENTRIES;
+begin
+  n := 0;
+  for e: entry_t do
+    if store[b][e].owned then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 function bank_empty(b: bank_t): boolean;
 begin
   return !bank[b].writing & !bank[b].sram.valid & !bank[b].match.valid
          & !bank[b].meta.valid & !bank[b].response.valid;
+end;
+
+function window_empty(): boolean;
+begin
+  return count = 0 & !prefetch.valid & !head_valid;
 end;
 
 function nothing_in_flight(): boolean;
@@ -147,16 +247,24 @@ begin
         return false;
       end;
     end;
+    for e: entry_t do
+      if store[b][e].full | store[b][e].owned then
+        return false;
+      end;
+    end;
   end;
   return true;
 end;
 
-function allowed(action: action_t; finish: boolean): boolean;
+function allowed(action: action_t; finish: boolean; take: boolean): boolean;
 var
   t: 0..TARGETS-1;
 begin
-  -- a write finishes only while one runs
+  -- a write finishes only while one runs, and the sequencer takes only a valid head
   if finish & !(exists b: bank_t do bank[b].writing end) then
+    return false;
+  end;
+  if take & !head_valid then
     return false;
   end;
   if is_group(action) then
@@ -169,6 +277,11 @@ begin
         if credit[l][t - 1] = 0 then
           return false;
         end;
+      end;
+    end;
+    for b: bank_t do
+      if used[b] + at_bank(action, b) > ENTRIES then
+        return false;
       end;
     end;
     return true;
@@ -298,27 +411,38 @@ end;
 
 -- One clock edge of the whole design
 
-ruleset action: action_t; finish: boolean do
+ruleset action: action_t; finish: boolean; take: boolean do
   rule "clock"
-    allowed(action, finish)
+    allowed(action, finish, take)
   ==>
   var
     next_bank: array [bank_t] of bank_state_t;
     next_request: array [lane_t] of stage_t;
     next_request_bank: array [lane_t] of bank_t;
-    next_window: array [slot_t] of entry_t;
-    next_head: slot_t;
+    next_window: array [slot_t] of group_t;
+    next_window_head: slot_t;
     next_count: 0..SLOTS;
+    next_store: array [bank_t] of array [entry_t] of store_entry_t;
+    next_used: array [bank_t] of 0..ENTRIES;
+    next_clear_select: array [bank_t] of entry_set_t;
+    next_prefetch: group_t;
+    next_head_valid: boolean;
+    load_head: boolean;
     t: 0..TARGETS-1;
     s: slot_t;
+    e: entry_t;
+    k: 0..LANES;
     r: stage_t;
-    retire: boolean;
   begin
     next_window := window;
-    next_head := head;
+    next_window_head := window_head;
     next_count := count;
+    next_store := store;
+    next_used := used;
+    next_prefetch := prefetch;
+    next_head_valid := head_valid;
 
-    -- window entries written from the top response registers (lookup cycle 7)
+    -- store entries written from the top response registers (lookup cycle 7)
     for b: bank_t do
       r := top_response[b];
       if r.valid then
@@ -329,33 +453,93 @@ ruleset action: action_t; finish: boolean do
           mode := CONFIG;
         else
           if !r.waited & r.age != 6 then
-            error "uncontended lookup not written into the window in cycle 7";
+            error "uncontended lookup not written into its store in cycle 7";
           end;
-          s := r.slot;
-          if (s + SLOTS - head) % SLOTS >= count then
-            error "response for a free window slot";
+          e := r.entry;
+          if !store[b][e].owned then
+            error "result written into a free store entry";
           end;
-          if window[s].sequence != r.sequence then
-            error "response of another group";
+          if store[b][e].owner_sequence != r.sequence | store[b][e].owner_lane != r.lane then
+            error "result written into another lookup's store entry";
           end;
-          if next_window[s].state[r.lane] != WAITING then
-            error "second response for one token";
+          if store[b][e].full then
+            error "second result for one store entry";
           end;
-          next_window[s].state[r.lane] := DONE;
+          next_store[b][e].full := true;
+          next_store[b][e].sequence := r.sequence;
+          next_store[b][e].lane := r.lane;
         end;
       end;
     end;
 
-    -- sequencer retires the head group once its results are registered
-    retire := count > 0 & forall l: lane_t do window[head].state[l] != WAITING end;
-    if retire then
-      if window[head].sequence != retire_sequence then
-        error "groups retire out of order";
+    -- head register loads the prefetched group once every selected full bit is set
+    load_head := prefetch.valid & (!head_valid | take);
+    if load_head then
+      for l: lane_t do
+        if prefetch.lookup[l] then
+          if !store[prefetch.bank[l]][prefetch.entry[l]].full then
+            load_head := false;
+          end;
+        end;
+      end;
+    end;
+    for b: bank_t do
+      no_entries(next_clear_select[b]);
+    end;
+    if load_head then
+      if prefetch.sequence != retire_sequence then
+        error "groups leave the window out of order";
       end;
       retire_sequence := next_sequence(retire_sequence);
-      undefine next_window[head];
-      next_head := (head + 1) % SLOTS;
-      next_count := next_count - 1;
+      for l: lane_t do
+        if prefetch.lookup[l] then
+          e := prefetch.entry[l];
+          alias result: store[prefetch.bank[l]][e] do
+            if result.sequence != prefetch.sequence | result.lane != l then
+              error "head register takes another lookup's result";
+            end;
+          end;
+          if e != release[prefetch.bank[l]] then
+            error "store entries freed out of order";
+          end;
+          release[prefetch.bank[l]] := (e + 1) % ENTRIES;
+          next_clear_select[prefetch.bank[l]][e] := true;
+        end;
+      end;
+      next_head_valid := true;
+    elsif take then
+      next_head_valid := false;
+    end;
+
+    -- full bits fall one edge after the head load, from the registered selects
+    for b: bank_t do
+      for i: entry_t do
+        if clear_select[b][i] then
+          if !store[b][i].full then
+            error "full bit cleared twice";
+          end;
+          empty_entry(next_store[b][i]);
+        end;
+      end;
+    end;
+
+    -- the issue stage counts the entries free one further edge later
+    for b: bank_t do
+      next_used[b] := used[b] - set_size(free_select[b]);
+    end;
+    free_select := clear_select;
+    clear_select := next_clear_select;
+
+    -- prefetch register takes the oldest slot and frees it
+    if !prefetch.valid | load_head then
+      empty_group(next_prefetch);
+      if count > 0 then
+        next_prefetch := window[window_head];
+        undefine next_window[window_head];
+        next_window[window_head].valid := false;
+        next_window_head := (window_head + 1) % SLOTS;
+        next_count := next_count - 1;
+      end;
     end;
 
     -- credit counters take the registered returns
@@ -383,30 +567,51 @@ ruleset action: action_t; finish: boolean do
       end;
     end;
 
-    -- issue: lane request registers, credits and window allocation
+    -- issue: lane request registers, credits, window slot and store entries
     for l: lane_t do
       empty_stage(next_request[l]);
       undefine next_request_bank[l];
     end;
     if is_group(action) then
-      s := (head + count) % SLOTS;
+      s := (window_head + count) % SLOTS;
+      empty_group(next_window[s]);
+      next_window[s].valid := true;
       next_window[s].sequence := issue_sequence;
       for l: lane_t do
         t := group_target(action, l);
-        if t = 0 then
-          next_window[s].state[l] := NO_LOOKUP;
-        else
-          next_window[s].state[l] := WAITING;
+        next_window[s].lookup[l] := t > 0;
+        if t > 0 then
+          -- lane l takes the entry after those of the lower lanes at its bank
+          k := 0;
+          for m: lane_t do
+            if m < l & group_target(action, m) = t then
+              k := k + 1;
+            end;
+          end;
+          e := (allocate[t - 1] + k) % ENTRIES;
+          if next_store[t - 1][e].owned then
+            error "store entry allocated twice";
+          end;
+          next_store[t - 1][e].owned := true;
+          next_store[t - 1][e].owner_sequence := issue_sequence;
+          next_store[t - 1][e].owner_lane := l;
+          next_window[s].bank[l] := t - 1;
+          next_window[s].entry[l] := e;
+
           credit[l][t - 1] := credit[l][t - 1] - 1;
           next_request[l].valid := true;
           next_request[l].write := false;
           next_request[l].lane := l;
-          next_request[l].slot := s;
+          next_request[l].entry := e;
           next_request[l].sequence := issue_sequence;
           next_request[l].waited := false;
           next_request[l].age := 0;
           next_request_bank[l] := t - 1;
         end;
+      end;
+      for b: bank_t do
+        allocate[b] := (allocate[b] + at_bank(action, b)) % ENTRIES;
+        next_used[b] := next_used[b] + at_bank(action, b);
       end;
       next_count := next_count + 1;
       issue_sequence := next_sequence(issue_sequence);
@@ -416,7 +621,7 @@ ruleset action: action_t; finish: boolean do
     if action = PACKET_ARRIVES then
       mode := DRAIN;
     end;
-    if mode = DRAIN & count = 0 then
+    if mode = DRAIN & window_empty() then
       if !nothing_in_flight() then
         error "window empty with a lookup in flight";
       end;
@@ -439,8 +644,12 @@ ruleset action: action_t; finish: boolean do
     request := next_request;
     request_bank := next_request_bank;
     window := next_window;
-    head := next_head;
+    window_head := next_window_head;
     count := next_count;
+    store := next_store;
+    used := next_used;
+    prefetch := next_prefetch;
+    head_valid := next_head_valid;
   end;
 end;
 
@@ -471,10 +680,23 @@ begin
     empty_stage(bank[b].match);
     empty_stage(bank[b].meta);
     empty_stage(bank[b].response);
+
+    for e: entry_t do
+      empty_entry(store[b][e]);
+    end;
+    allocate[b] := 0;
+    used[b] := 0;
+    release[b] := 0;
+    no_entries(clear_select[b]);
+    no_entries(free_select[b]);
   end;
-  undefine window;
-  head := 0;
+  for s: slot_t do
+    empty_group(window[s]);
+  end;
+  window_head := 0;
   count := 0;
+  empty_group(prefetch);
+  head_valid := false;
   issue_sequence := 0;
   retire_sequence := 0;
   mode := LOOKUPS;
@@ -511,13 +733,16 @@ invariant "a write runs alone in its bank"
   end;
 
 invariant "no lookup in flight while a configuration write is out"
-  mode = WRITE_OUT -> count = 0;
+  mode = WRITE_OUT -> window_empty();
+
+invariant "the issue stage counts every store entry in use"
+  forall b: bank_t do used[b] = owned_entries(b) + set_size(free_select[b]) end;
+
+invariant "a full store entry is owned"
+  forall b: bank_t do forall e: entry_t do store[b][e].full -> store[b][e].owned end end;
 
 cover "a request waits in a queue"
   exists b: bank_t do exists l: lane_t do bank[b].queue[l].used > 0 end end;
-
-cover "a request joins a waiting one"
-  exists b: bank_t do exists l: lane_t do bank[b].queue[l].used > 0 & bank[b].input[l].valid end end;
 
 cover "two banks answer one lane in one cycle"
   top_response[0].valid & top_response[1].valid & !top_response[0].write & !top_response[1].write
@@ -526,8 +751,18 @@ cover "two banks answer one lane in one cycle"
 cover "the window is full"
   count = SLOTS;
 
+cover "every entry of a store is counted in use"
+  exists b: bank_t do used[b] = ENTRIES end;
+
+cover "an entry is allocated while another is counted free"
+  exists b: bank_t do set_size(free_select[b]) > 0 & owned_entries(b) > 0 end;
+
+cover "a complete group waits behind the head register"
+  head_valid & prefetch.valid
+  & forall l: lane_t do prefetch.lookup[l] -> store[prefetch.bank[l]][prefetch.entry[l]].full end;
+
 liveness "the window drains"
-  count = 0;
+  window_empty();
 
 liveness "lookups resume after a configuration packet"
   mode = LOOKUPS;
