@@ -21,8 +21,11 @@ extra operands in 143:128 and data in 127:0. The bench reads it with $readmemh.
                    bit 1 drop the expected words still missing (reset in mid-traffic)
     0x06  mode     7:0 percent of cycles with a beat offered, 15:8 percent with m_axis_tready high
     0x07  hold     m_axis_tready low for 31:0 cycles from now
-    0x08  mark     7:0 1 workload start, 2 workload end, 3 full-rate start, 4 full-rate end;
-                   47:16 cycles allowed over one a beat at a full-rate end
+    0x08  mark     7:0 1 workload start, 2 workload end, 3 full-rate start, 4 full-rate end,
+                   5 end of a window held to the throughput model, 6 stall watch start, 7 stall watch end;
+                   47:16 cycles allowed over one a beat at a full-rate end, the model's cycles at
+                   mark 5, or the longest input stall that must have been seen at mark 7;
+                   79:48 cycles allowed either side of the model's at mark 5
     0x00  end
 """
 
@@ -34,6 +37,7 @@ MODEL_DIR = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(MODEL_DIR)
 sys.path.insert(0, MODEL_DIR)
 
+import throughput  # noqa: E402
 import tse_model as model  # noqa: E402
 import workload  # noqa: E402
 
@@ -55,12 +59,18 @@ MARK_WORKLOAD_START = 1
 MARK_WORKLOAD_END = 2
 MARK_RATE_START = 3
 MARK_RATE_END = 4
+MARK_MODEL_END = 5
+MARK_STALL_START = 6
+MARK_STALL_END = 7
 
 VECTOR_MAGIC = 0x54534531
 PROGRAM_LINES = 65536
 EXPECTED_WORDS = 32768
 RESET_CYCLES = 16
 FULL_RATE_SLACK = 2
+# A window held to the throughput model may differ from it by 4 cycles and 2%
+MODEL_SLACK_CYCLES = 4
+MODEL_SLACK_PERCENT = 2
 
 LETTERS = b"abcdefghijklmnopqrstuvwxyz"
 WORD_BYTES = LETTERS + b"0123456789_.-"
@@ -145,8 +155,8 @@ class Vectors:
     def hold(self, cycles):
         self._line(LINE_HOLD, data=cycles)
 
-    def mark(self, mark, slack=0):
-        self._line(LINE_MARK, data=mark | slack << 16)
+    def mark(self, mark, slack=0, tolerance=0):
+        self._line(LINE_MARK, data=mark | slack << 16 | tolerance << 48)
 
     def full_rate(self, beats):
         """Stream beats that the specification lets through at one a cycle, and check the rate."""
@@ -154,6 +164,27 @@ class Vectors:
         self.mark(MARK_RATE_START)
         words = self.send(beats)
         self.mark(MARK_RATE_END, FULL_RATE_SLACK)
+        return words
+
+    def model_rate(self, beats):
+        """Stream log beats from an empty pipeline and hold their cycles to the throughput model's."""
+        self.sync(20)
+        self.mark(MARK_RATE_START)
+        self.engine.trace_enabled = True
+        start = len(self.engine.trace)
+        words = self.send(beats)
+        self.engine.trace_enabled = False
+        count, cycles, statistics = throughput.simulate(self.engine.trace[start:], model.LANES)
+        assert count == len(beats)
+        tolerance = MODEL_SLACK_CYCLES + cycles * MODEL_SLACK_PERCENT // 100
+        self.mark(MARK_MODEL_END, cycles, tolerance)
+        return words, statistics
+
+    def stall_watch(self, beats, longest):
+        """Send beats and check that the input was held for at least longest cycles in a row."""
+        self.mark(MARK_STALL_START)
+        words = self.send(beats)
+        self.mark(MARK_STALL_END, longest)
         return words
 
     def write(self):
@@ -879,6 +910,24 @@ def case_barrier():
         if index % 5 == 0:
             vectors.config(model.cfg_query(0, 1, index % 2 == 0), model.cfg_status())
     vectors.mode()
+
+    # A query change and a status request while results wait in the stores and the head register: the
+    # output is held, one bank's store is full and the other banks hold entries when the packet arrives.
+    rng = random.Random(51)
+    text = BankText(rng, hot_banks=(5,))
+    vectors.config(*text.commands())
+    changed = [query for query, phrase in enumerate(text.phrases) if len(phrase) > 1][:2]
+    for hold in (30, 60, 110, 180, 270, 400):
+        vectors.sync(20)
+        vectors.hold(hold)
+        beats = [text.matching_beat(bank) for bank in range(model.BANKS)]
+        beats += text.beats(8, lambda index: [5] * 4)
+        beats += text.beats(4, lambda index: rng.sample(range(model.BANKS), 4))
+        vectors.send(beats)
+        vectors.config(model.cfg_query(changed[0], 1, True), model.cfg_query(changed[1], 1, False),
+                       model.cfg_status())
+        vectors.send(beats)
+        vectors.config(*[model.cfg_query(query, len(text.phrases[query]), True) for query in changed])
     return vectors
 
 
@@ -948,6 +997,12 @@ def case_backpressure():
             ending = b"\n" if index % 4 == 3 else b" "
             beats.append(beat(b" ".join(tokens).ljust(15) + ending))
         vectors.send(beats)
+
+    # Result stores, window and head register
+    text = store_full(vectors, rng)
+    lane_collisions(vectors, rng)
+    held_window(vectors, rng, text)
+    head_takes(vectors, rng, text)
     return vectors
 
 
@@ -975,6 +1030,255 @@ def random_text(rng, pool, records, match_rate=0.5):
         data += b"".join(token + separator for token, separator in zip(tokens, separators))
         data += rng.choice([b"\n", b"\n", b"\r\n", b"\n\n"])
     return data
+
+
+class BankText:
+    """Token pools by bank and phrase queries over them, for beats whose lanes look up in chosen banks.
+
+    Tokens are two or three bytes, so four of them and their delimiters fit one beat.
+    """
+
+    def __init__(self, rng, hot_banks=(), hot_tokens=8, cold_tokens=3):
+        self.rng = rng
+        self.pools = {}
+        seen = set()
+        for bank in range(model.BANKS):
+            pool = []
+            for _ in range(hot_tokens if bank in hot_banks else cold_tokens):
+                token = token_in_bank(rng, bank, 2, 3, avoid=seen)
+                seen.add(token)
+                pool.append(token)
+            self.pools[bank] = pool
+
+        # Singles and pairs inside each bank's pool, and pairs across banks, at most four queries a token
+        use = {token: 0 for token in seen}
+        phrases = []
+        banks = list(hot_banks) + [bank for bank in range(model.BANKS) if bank not in hot_banks]
+        while len(phrases) < model.QUERIES:
+            bank = banks[len(phrases) % len(banks)]
+            other = rng.choice(banks)
+            length = rng.choice([1, 2, 2, 2, 3])
+            candidates = [token for token in self.pools[bank] + self.pools[other] if use[token] < 4]
+            if len(candidates) < length:
+                length = 1
+                candidates = [token for token in seen if use[token] < 4]
+            phrase = rng.sample(sorted(candidates), length)
+            for token in phrase:
+                use[token] += 1
+            phrases.append(phrase)
+        self.phrases = phrases
+        self.singles = [phrase[0] for phrase in phrases if len(phrase) == 1]
+
+    def commands(self):
+        """A clear, then every query with its phrase."""
+        commands = [model.cfg_clear()]
+        for query, phrase in enumerate(self.phrases):
+            commands += enable(query, phrase)
+        return commands
+
+    def beat(self, banks, end=None):
+        """One beat that ends a token for each entry of banks, with a record end after lane end."""
+        tokens = [self.rng.choice(self.pools[bank]) for bank in banks]
+        data = b"".join(token + (b"\n" if lane == end else b" ") for lane, token in enumerate(tokens))
+        return beat(data.ljust(16, b" "))
+
+    def beats(self, count, pattern, end_rate=0.8):
+        """count beats whose lanes go to the banks that pattern(index) gives, at most one record end a beat."""
+        result = []
+        for index in range(count):
+            banks = pattern(index)
+            end = self.rng.randrange(len(banks)) if self.rng.random() < end_rate else None
+            result.append(self.beat(banks, end))
+        return result
+
+    def matching_beat(self, bank):
+        """A one-token record that matches a single-token query, in the given bank when it has one."""
+        tokens = [token for token in self.singles if bank_of(token) == bank] or self.singles
+        return beat(self.rng.choice(tokens) + b"\n")
+
+
+def other_bank(rng, hot):
+    return rng.choice([bank for bank in range(model.BANKS) if bank not in hot])
+
+
+def grant_cycles(groups, pointers):
+    """Grant cycles of the lookups of groups that issue in consecutive cycles, from known round-robin turns.
+
+    A request issued in cycle c is in the bank input register at c + 1 and may be granted there. Returns
+    {(group, lane): cycle} and the pointers (last granted lane of each bank) afterwards.
+    """
+    pointers = list(pointers)
+    waiting = [[[] for _ in range(model.LANES)] for _ in range(model.BANKS)]
+    arrivals = {}
+    for index, banks in enumerate(groups):
+        for lane, bank in enumerate(banks):
+            if bank is not None:
+                arrivals.setdefault(index + 1, []).append((bank, lane, index))
+    remaining = sum(len(entries) for entries in arrivals.values())
+    grants = {}
+    cycle = 0
+    while remaining:
+        for bank, lane, index in arrivals.pop(cycle, []):
+            waiting[bank][lane].append(index)
+        for bank in range(model.BANKS):
+            lanes = [lane for lane in range(model.LANES) if waiting[bank][lane]]
+            if lanes:
+                lane = min(lanes, key=lambda candidate: (candidate - pointers[bank] - 1) % model.LANES)
+                pointers[bank] = lane
+                grants[(waiting[bank][lane].pop(0), lane)] = cycle
+                remaining -= 1
+        cycle += 1
+    return grants, pointers
+
+
+def burst_events(groups, pointers):
+    """Per the grant order: the largest number of banks that answer one lane in one cycle for each lane,
+    and for each group after the first, its last grant less the previous group's."""
+    grants, _ = grant_cycles(groups, pointers)
+    answering = {}
+    for (index, lane), cycle in grants.items():
+        answering.setdefault((cycle, lane), set()).add(groups[index][lane])
+    most = [0] * model.LANES
+    for (_, lane), banks in answering.items():
+        most[lane] = max(most[lane], len(banks))
+    last = [max(cycle for (index, _), cycle in grants.items() if index == group) for group in range(len(groups))]
+    return most, [last[index] - last[index - 1] for index in range(1, len(groups))]
+
+
+def priming_beats(text):
+    """Two beats whose lookups reach every bank alone, lane l at banks l and l + 4, so that each bank's
+    last granted lane is known: bank b's is lane b mod 4."""
+    return [text.beat([lane for lane in range(model.LANES)]),
+            text.beat([lane + model.LANES for lane in range(model.LANES)])]
+
+
+def store_full(vectors, rng):
+    """Consecutive groups whose lookups crowd one or two banks, so that issue waits for store room."""
+    text = BankText(rng, hot_banks=(3, 6))
+    vectors.config(*text.commands())
+    patterns = [
+        ("four lanes at bank 3", lambda index: [3] * 4),
+        ("four lanes at bank 6", lambda index: [6] * 4),
+        ("three lanes at bank 3", lambda index: [other_bank(rng, (3,)) if lane == index % 4 else 3
+                                                 for lane in range(4)]),
+        ("two lanes at bank 6", lambda index: [6 if (lane + index) % 2 else other_bank(rng, (6,))
+                                               for lane in range(4)]),
+        ("banks 3 and 6 alternating", lambda index: [3, 6, 3, 6] if index % 2 else [6, 6, 3, 3]),
+        ("bank 3 in 40% of lanes", lambda index: [3 if rng.random() < 0.4 else other_bank(rng, (3,))
+                                                  for _ in range(4)]),
+    ]
+    stalled = 0
+    for name, pattern in patterns:
+        _, statistics = vectors.model_rate(text.beats(48, pattern))
+        assert statistics["store_stall"] > 0, name
+        stalled += statistics["store_stall"]
+    assert stalled > 100
+
+    # Groups of one to three tokens in a store-bound stream
+    beats = []
+    for index in range(60):
+        banks = [3] * rng.randint(1, 4) if index % 3 else [3, 3, other_bank(rng, (3,))]
+        beats.append(text.beat(banks, rng.randrange(len(banks))))
+    vectors.model_rate(beats)
+    return text
+
+
+def lane_collisions(vectors, rng):
+    """Short bursts, each from known round-robin turns, in which several banks answer one lane in one cycle
+    and groups complete out of order, in order and at once; the pipeline drains between bursts."""
+    text = BankText(rng, hot_banks=range(model.BANKS), hot_tokens=4)
+    vectors.config(*text.commands())
+    start = [bank % model.LANES for bank in range(model.BANKS)]
+    best = [0] * model.LANES
+    steps = {"earlier": 0, "same": 0, "next": 0}
+    bursts = 0
+    tries = 0
+    while min(best) < 3 or max(best) < 4 or min(steps.values()) < 8 or bursts < 12:
+        tries += 1
+        assert tries < 200000, "no burst search converged"
+        busy = rng.sample(range(model.BANKS), rng.randint(2, 4))
+        groups = []
+        for _ in range(rng.randint(3, 6)):
+            groups.append([rng.choice(busy) if rng.random() < 0.6 else rng.randrange(model.BANKS)
+                           for _ in range(model.LANES)])
+        per_bank = [sum(group.count(bank) for group in groups) for bank in range(model.BANKS)]
+        if max(per_bank) > model.STORE_ENTRIES:
+            continue
+        most, differences = burst_events(groups, start)
+        gain = any(most[lane] > best[lane] and most[lane] >= 3 for lane in range(model.LANES))
+        gain = gain or (max(most) == 4 and max(best) < 4)
+        earlier = sum(difference < 0 for difference in differences)
+        same = differences.count(0)
+        following = differences.count(1)
+        gain = gain or (earlier and steps["earlier"] < 8) or (same and steps["same"] < 8)
+        gain = gain or (following and steps["next"] < 8)
+        if not gain and bursts >= 12:
+            continue
+        bursts += 1
+        best = [max(old, new) for old, new in zip(best, most)]
+        steps["earlier"] += earlier
+        steps["same"] += same
+        steps["next"] += following
+        vectors.idle(30)
+        vectors.send(priming_beats(text))
+        vectors.idle(30)
+        vectors.send([text.beat(group, rng.choice([None, rng.randrange(model.LANES)])) for group in groups])
+    return bursts
+
+
+def held_window(vectors, rng, text):
+    """m_axis_tready low for long stretches: the output queue, head register, window and stores fill and
+    the input stalls; then the output is released."""
+    vectors.config(*text.commands())
+    hold = 2500
+    first = [text.matching_beat(bank) for bank in range(4)]
+    fills = [
+        [text.matching_beat(index % model.BANKS) for index in range(60)],
+        first + [text.beat([3] * 4, index % 4) for index in range(40)],
+        [text.matching_beat(index % model.BANKS) if index % 2 else beat(b"\n\n") for index in range(60)],
+        first + [many_tokens(text, 5, (6,)) for _ in range(24)],
+    ]
+    for beats in fills:
+        vectors.sync(20)
+        vectors.hold(hold)
+        vectors.stall_watch(beats, hold - 300)
+
+    # Short releases inside a long stretch
+    vectors.sync(20)
+    for index in range(12):
+        vectors.hold(rng.randint(20, 200))
+        vectors.send(text.beats(6, lambda lane_index: [3, 3, other_bank(rng, (3,)), 6]))
+    vectors.sync()
+
+
+def head_takes(vectors, rng, text):
+    """Back-to-back groups while the head is taken, held by the sequencer or refilled in the same cycle."""
+    vectors.config(*text.commands())
+
+    # Groups that complete in consecutive cycles, the head taken every cycle
+    pattern = lambda index: rng.sample(range(model.BANKS), 4)
+    vectors.model_rate(text.beats(64, pattern))
+
+    # Beats of five to eight tokens give back-to-back groups from one beat
+    vectors.send([many_tokens(text, rng.randint(5, 8), range(model.BANKS)) for _ in range(40)])
+
+    # Groups that close two matching records, so that the sequencer holds the head for a cycle
+    beats = []
+    for _ in range(40):
+        first, second = rng.sample(text.singles, 2)
+        beats.append(beat((first + b"\n" + second + b"\n").ljust(16, b" ")))
+    vectors.send(beats)
+    vectors.send([beat(b" ".join(rng.sample(text.singles, 3)) + b"\n\n") for _ in range(20)])
+
+
+def many_tokens(text, count, banks):
+    """A beat that ends five to eight tokens, two-byte ones from the pools of banks and single letters."""
+    pairs = [token for bank in banks for token in text.pools[bank] if len(token) == 2]
+    doubles = min(count, 16 - 2 * count)
+    tokens = [text.rng.choice(pairs) for _ in range(doubles)]
+    tokens += [bytes([text.rng.choice(LETTERS)]) for _ in range(count - doubles)]
+    text.rng.shuffle(tokens)
+    return beat(b" ".join(tokens) + b"\n")
 
 
 def case_reset():
@@ -1031,6 +1335,41 @@ def case_reset():
         vectors.mode()
         pool = load()
         vectors.text(random_text(rng, pool, 30, 0.7))
+        vectors.config(model.cfg_status())
+
+    # Reset of the minimum length with the output held, a full store and lookups still in flight, at
+    # several points of the traffic. The first beat after it is offered in the first cycle after the reset
+    # ends, and the traffic after the sweep crowds the same bank.
+    text = BankText(rng, hot_banks=(2,))
+    for delay in (0, 1, 3, 6, 10, 15):
+        vectors.config(*text.commands())
+        vectors.hold(700)
+        beats = [text.matching_beat(bank) for bank in range(3)]
+        beats += text.beats(3 + delay % 3, lambda index: [2] * 4)
+        vectors.send(beats)
+        vectors.idle(delay)
+        vectors.reset(cut=True, poison=delay % 2 == 0)
+        vectors.send(text.beats(1, lambda index: [2] * 4))
+        vectors.config(*text.commands())
+        vectors.send(text.beats(40, lambda index: [2, 2, 2, other_bank(rng, (2,))] if index % 2 else [2] * 4))
+        vectors.config(model.cfg_status())
+
+    # Minimum-length reset from a random start with crowded stores and random back-pressure
+    for _ in range(3):
+        vectors.config(*text.commands())
+        vectors.mode(rng.randint(60, 100), rng.randint(5, 60))
+        for _ in range(4):
+            vectors.send(text.beats(rng.randint(4, 12), lambda index: [2 if rng.random() < 0.6 else
+                                                                      rng.randrange(model.BANKS)
+                                                                      for _ in range(4)]))
+            vectors.send(random_beats(rng, pool, 4))
+            vectors.config(*random_commands(rng, pool, 2))
+        vectors.idle(rng.randint(0, 12))
+        vectors.reset(cut=True, poison=rng.random() < 0.5)
+        vectors.mode()
+        vectors.send(text.beats(1, lambda index: [2] * 4))
+        vectors.config(*text.commands())
+        vectors.send(text.beats(24, lambda index: [2] * 4))
         vectors.config(model.cfg_status())
     return vectors
 

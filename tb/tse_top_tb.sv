@@ -22,6 +22,9 @@ module tse_top_tb;
   localparam logic [7:0] MARK_WORKLOAD_END = 8'd2;
   localparam logic [7:0] MARK_RATE_START = 8'd3;
   localparam logic [7:0] MARK_RATE_END = 8'd4;
+  localparam logic [7:0] MARK_MODEL_END = 8'd5;
+  localparam logic [7:0] MARK_STALL_START = 8'd6;
+  localparam logic [7:0] MARK_STALL_END = 8'd7;
 
   localparam logic [31:0] VECTOR_MAGIC = 32'h54534531;
   localparam int PROGRAM_LINES = 65536;
@@ -29,7 +32,7 @@ module tse_top_tb;
   localparam int RESET_CYCLES = 16;
   localparam int SWEEP_ROWS = 256;
   localparam int FRONT_DEPTH = 5;
-  localparam int BACK_DEPTH = 4;
+  localparam int BACK_DEPTH = 5;
   localparam int LOOKUP_LATENCY = 7;
   localparam int STALL_CYCLES = 20000;
   localparam longint WATCHDOG_CYCLES = 4000000;
@@ -129,6 +132,13 @@ module tse_top_tb;
   longint       workload_cycles;
   realtime      workload_start_time;
   realtime      workload_end_time;
+  longint       model_beats;
+  longint       model_cycles;
+
+  // Input stall windows
+  logic         stall_watch;
+  longint       stall_run;
+  longint       stall_longest;
 
   // Latency probes
   longint       probe_cycle;
@@ -242,6 +252,14 @@ module tse_top_tb;
     end
     s_transfer = s_axis_tvalid && (s_axis_tready === 1'b1);
     s_taken = s_transfer;
+    if (stall_watch) begin
+      if (rst_n && s_axis_tvalid && !s_axis_tuser && !s_transfer)
+        stall_run = stall_run + 1;
+      else
+        stall_run = 0;
+      if (stall_run > stall_longest)
+        stall_longest = stall_run;
+    end
     if (s_transfer) begin
       if (verbose)
         $display("cycle %0d: s_axis beat tuser %0d tlast %0d tkeep %04h tdata %032h", cycle, s_axis_tuser,
@@ -350,8 +368,11 @@ module tse_top_tb;
     repeat (length - 1) @(negedge clk);
     rst_n = 1'b1;
     drive_idle();
-    if (cut && received < expected_issued)
+    if (cut && received < expected_issued) begin
+      $display("reset at cycle %0d with %0d of %0d words still to come", cycle, expected_issued - received,
+               expected_issued);
       received = expected_issued;
+    end
   endtask
 
   // Vectors into the two lists
@@ -387,7 +408,7 @@ module tse_top_tb;
     expected_total = words;
   endtask
 
-  task automatic finish_mark(input logic [7:0] mark, input logic [31:0] slack);
+  task automatic finish_mark(input logic [7:0] mark, input logic [31:0] slack, input logic [31:0] tolerance);
     longint cycles;
     measuring = 1'b0;
     if (measure_beats == 0)
@@ -399,6 +420,14 @@ module tse_top_tb;
       workload_cycles = cycles;
       workload_start_time = measure_first_time;
       workload_end_time = measure_last_time;
+    end else if (mark == MARK_MODEL_END) begin
+      // slack holds the throughput model's cycles for the window
+      $display("model window: %0d beats in %0d cycles, the model's %0d cycles", measure_beats, cycles, slack);
+      model_beats = model_beats + measure_beats;
+      model_cycles = model_cycles + cycles;
+      if (cycles > longint'(slack) + longint'(tolerance) || cycles + longint'(tolerance) < longint'(slack))
+        fail($sformatf("window took %0d cycles for %0d beats, the throughput model %0d (tolerance %0d)",
+                       cycles, measure_beats, slack, tolerance));
     end else begin
       $display("full-rate window: %0d beats in %0d cycles", measure_beats, cycles);
       if (cycles > measure_beats + longint'(slack))
@@ -440,6 +469,11 @@ module tse_top_tb;
     measure_first = 0;
     measure_last = 0;
     workload_done = 1'b0;
+    model_beats = 0;
+    model_cycles = 0;
+    stall_watch = 1'b0;
+    stall_run = 0;
+    stall_longest = 0;
     probe_cycle = 0;
     probe_armed = 1'b0;
     latency_count = 0;
@@ -494,8 +528,20 @@ module tse_top_tb;
           if (line[7:0] == MARK_WORKLOAD_START || line[7:0] == MARK_RATE_START) begin
             measuring = 1'b1;
             measure_beats = 0;
-          end else if (line[7:0] == MARK_WORKLOAD_END || line[7:0] == MARK_RATE_END) begin
-            finish_mark(line[7:0], line[47:16]);
+          end else if (line[7:0] == MARK_WORKLOAD_END || line[7:0] == MARK_RATE_END ||
+                       line[7:0] == MARK_MODEL_END) begin
+            finish_mark(line[7:0], line[47:16], line[79:48]);
+          end else if (line[7:0] == MARK_STALL_START) begin
+            stall_watch = 1'b1;
+            stall_run = 0;
+            stall_longest = 0;
+          end else if (line[7:0] == MARK_STALL_END) begin
+            // The input must have stalled that long with a log beat offered, or the window never filled.
+            stall_watch = 1'b0;
+            $display("stall window: input held for at most %0d cycles in a row", stall_longest);
+            if (stall_longest < longint'(line[47:16]))
+              fail($sformatf("input held for at most %0d cycles in a row, at least %0d expected",
+                             stall_longest, line[47:16]));
           end else begin
             fail("unknown mark");
           end
@@ -526,6 +572,8 @@ module tse_top_tb;
       $display("FIGURE workload_stream_end_ns %0d", longint'(workload_end_time));
       $display("workload: %0d log beats in %0d cycles", workload_beats, workload_cycles);
     end
+    if (model_cycles > 0)
+      $display("FIGURE model_windows_beats_per_kcycle %0d", (model_beats * 1000) / model_cycles);
     if (latency_count > 0) begin
       $display("FIGURE lookup_latency_max_cycles %0d", latency_max);
       $display("FIGURE lookup_latency_min_cycles %0d", latency_min);
