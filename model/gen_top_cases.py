@@ -23,8 +23,9 @@ extra operands in 143:128 and data in 127:0. The bench reads it with $readmemh.
     0x07  hold     m_axis_tready low for 31:0 cycles from now
     0x08  mark     7:0 1 workload start, 2 workload end, 3 full-rate start, 4 full-rate end,
                    5 end of a window held to the throughput model, 6 stall watch start, 7 stall watch end;
-                   47:16 cycles allowed over one a beat at a full-rate end, the model's cycles at
-                   mark 5, or the longest input stall that must have been seen at mark 7;
+                   47:16 log beats of warm-up before the window opens at mark 3, cycles allowed over
+                   one a beat at a full-rate end, the model's cycles at mark 5, or the longest input
+                   stall that must have been seen at mark 7;
                    79:48 cycles allowed either side of the model's at mark 5
     0x00  end
 """
@@ -68,9 +69,12 @@ PROGRAM_LINES = 65536
 EXPECTED_WORDS = 32768
 RESET_CYCLES = 16
 FULL_RATE_SLACK = 2
-# A window held to the throughput model may differ from it by 4 cycles and 2%
+# A window held to the throughput model may differ from it by 4 cycles and 2%. It opens after a
+# warm-up of 16 beats, by when a stalled front end is full, because the model holds fewer beats in
+# the input slice and tokenizer than the RTL and so reaches the stall later.
 MODEL_SLACK_CYCLES = 4
 MODEL_SLACK_PERCENT = 2
+MODEL_WARM_UP = 16
 
 LETTERS = b"abcdefghijklmnopqrstuvwxyz"
 WORD_BYTES = LETTERS + b"0123456789_.-"
@@ -167,15 +171,20 @@ class Vectors:
         return words
 
     def model_rate(self, beats):
-        """Stream log beats from an empty pipeline and hold their cycles to the throughput model's."""
+        """Stream log beats from an empty pipeline and hold their cycles after a warm-up to the throughput
+        model's. The model's first beats do not depend on later ones, so a run of the warm-up alone gives
+        the cycles to subtract."""
+        assert len(beats) > 2 * MODEL_WARM_UP
         self.sync(20)
-        self.mark(MARK_RATE_START)
+        self.mark(MARK_RATE_START, MODEL_WARM_UP)
         self.engine.trace_enabled = True
         start = len(self.engine.trace)
         words = self.send(beats)
         self.engine.trace_enabled = False
-        count, cycles, statistics = throughput.simulate(self.engine.trace[start:], model.LANES)
+        trace = self.engine.trace[start:]
+        count, cycles, statistics = throughput.simulate(trace, model.LANES)
         assert count == len(beats)
+        cycles -= throughput.simulate(trace[:MODEL_WARM_UP + 1], model.LANES)[1] - 1
         tolerance = MODEL_SLACK_CYCLES + cycles * MODEL_SLACK_PERCENT // 100
         self.mark(MARK_MODEL_END, cycles, tolerance)
         return words, statistics

@@ -123,6 +123,8 @@ module tse_top_tb;
   // Throughput windows
   logic         measuring;
   longint       measure_beats;
+  longint       measure_skip;
+  longint       measure_start;
   longint       measure_first;
   longint       measure_last;
   realtime      measure_first_time;
@@ -269,7 +271,13 @@ module tse_top_tb;
         probe_cycle = cycle;
         probe_armed = 1'b1;
       end
-      if (measuring && !s_axis_tuser) begin
+      if (measuring && !s_axis_tuser && measure_skip > 0) begin
+        if (measure_start < 0)
+          measure_start = cycle;
+        measure_skip = measure_skip - 1;
+      end else if (measuring && !s_axis_tuser) begin
+        if (measure_start < 0)
+          measure_start = cycle;
         if (measure_beats == 0) begin
           measure_first = cycle;
           measure_first_time = $realtime;
@@ -422,7 +430,8 @@ module tse_top_tb;
       workload_end_time = measure_last_time;
     end else if (mark == MARK_MODEL_END) begin
       // slack holds the throughput model's cycles for the window
-      $display("model window: %0d beats in %0d cycles, the model's %0d cycles", measure_beats, cycles, slack);
+      $display("model window: %0d beats in %0d cycles after the warm-up (%0d from its first beat), the model's %0d cycles",
+               measure_beats, cycles, measure_last - measure_start + 1, slack);
       model_beats = model_beats + measure_beats;
       model_cycles = model_cycles + cycles;
       if (cycles > longint'(slack) + longint'(tolerance) || cycles + longint'(tolerance) < longint'(slack))
@@ -466,6 +475,8 @@ module tse_top_tb;
     ready_delay_max = 0;
     measuring = 1'b0;
     measure_beats = 0;
+    measure_skip = 0;
+    measure_start = 0;
     measure_first = 0;
     measure_last = 0;
     workload_done = 1'b0;
@@ -526,8 +537,11 @@ module tse_top_tb;
         LINE_HOLD: hold_until = cycle + longint'(line[31:0]);
         LINE_MARK: begin
           if (line[7:0] == MARK_WORKLOAD_START || line[7:0] == MARK_RATE_START) begin
+            // 47:16 beats of warm-up before the window opens
             measuring = 1'b1;
             measure_beats = 0;
+            measure_skip = longint'(line[47:16]);
+            measure_start = -1;
           end else if (line[7:0] == MARK_WORKLOAD_END || line[7:0] == MARK_RATE_END ||
                        line[7:0] == MARK_MODEL_END) begin
             finish_mark(line[7:0], line[47:16], line[79:48]);
