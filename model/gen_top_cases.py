@@ -177,10 +177,11 @@ class Vectors:
         assert len(beats) > 2 * MODEL_WARM_UP
         self.sync(20)
         self.mark(MARK_RATE_START, MODEL_WARM_UP)
+        tracing = self.engine.trace_enabled
         self.engine.trace_enabled = True
         start = len(self.engine.trace)
         words = self.send(beats)
-        self.engine.trace_enabled = False
+        self.engine.trace_enabled = tracing
         trace = self.engine.trace[start:]
         count, cycles, statistics = throughput.simulate(trace, model.LANES)
         assert count == len(beats)
@@ -458,7 +459,51 @@ def case_tokens():
         data += rng.choice(pool) + rng.choice([b" ", b" ", b"\t", b"\n", b"\r\n", b"  "])
     vectors.text(data, last=True)
     vectors.config(model.cfg_status())
+
+    longest_in_lanes(vectors, rng)
     return vectors
+
+
+def longest_in_lanes(vectors, rng):
+    """Stored tokens of the longest length that each lane can carry, looked up in that lane of every bank.
+
+    Lane l's token follows a carried token ended at byte 0 and l - 1 one-byte tokens, and tlast ends it,
+    so it is 16 - 2l + (l > 0) bytes long. Each bank's tokens for a lane set and clear every key bit of
+    that length between them, so a lane's row hash in any bank is checked bit by bit.
+    """
+    alphabet = bytes(byte for byte in range(1, 256) if byte not in (0x09, 0x0A, 0x0D, 0x20))
+    commands = [model.cfg_clear()]
+    beats = []
+    count = 0
+    for lane in range(model.LANES):
+        length = 16 - 2 * lane + (lane > 0)
+        for bank_index in range(model.BANKS):
+            ones = [False] * (8 * length)
+            zeros = [False] * (8 * length)
+            while not (all(ones) and all(zeros)):
+                token = bytes(rng.choice(alphabet) for _ in range(length))
+                if bank_of(token) != bank_index:
+                    continue
+                word = model.key_word(token)
+                bits = [word >> bit & 1 for bit in range(8 * length)]
+                if not any(bit and not ones[index] or not bit and not zeros[index]
+                           for index, bit in enumerate(bits)):
+                    continue
+                for index, bit in enumerate(bits):
+                    ones[index] |= bool(bit)
+                    zeros[index] |= not bit
+                query = count % model.QUERIES
+                commands.append(model.cfg_needle(query, 0, token))
+                count += 1
+                if lane == 0:
+                    beats.append(beat(token, last=True))
+                else:
+                    prefix = b" " + b"".join(bytes([byte]) + b" " for byte in b"bcd"[:lane - 1])
+                    beats += [beat(b"x", keep_bytes=1), beat(prefix + token, last=True)]
+    commands += [model.cfg_query(query, 1, True) for query in range(model.QUERIES)]
+    vectors.config(*commands)
+    vectors.send(beats)
+    vectors.config(model.cfg_status())
 
 
 def carried_text(rng, hits, beats):
@@ -854,6 +899,7 @@ def case_capacity():
 
 def case_barrier():
     vectors = Vectors("barrier")
+    vectors.engine.trace_enabled = True
     vectors.config(*enable(0, [b"alarm"]), *enable(1, [b"disk", b"full"]), model.cfg_query(2, 1, True))
 
     # A query change and a status request under output back-pressure
@@ -937,6 +983,27 @@ def case_barrier():
                        model.cfg_status())
         vectors.send(beats)
         vectors.config(*[model.cfg_query(query, len(text.phrases[query]), True) for query in changed])
+
+    # Needle writes and clears answer with tag 5'b10000 and must write no store entry, so each bank's
+    # allocation pointer is moved off entry 0 before its write and the lookups after it pass entry 0.
+    # Each of those lookups follows an idle pipeline, so that a full bit set by a write would let the
+    # head register load before the lookup's own result.
+    for bank in range(model.BANKS):
+        vectors.sync(20)
+        used = sum(banks.count(bank) for banks, _ in vectors.engine.trace) % model.STORE_ENTRIES
+        filler = [token for token in text.pools[bank] if token not in text.singles] or text.pools[bank]
+        steps = (bank + 3 - used) % model.STORE_ENTRIES
+        vectors.send([beat(rng.choice(filler) + b" ") for _ in range(steps)])
+        token = token_in_bank(rng, bank, 4, 6)
+        if bank % 2:
+            vectors.config(model.cfg_needle(31, 0, token), model.cfg_query(31, 1, True))
+        else:
+            vectors.config(model.cfg_clear(), *text.commands()[1:], model.cfg_needle(31, 0, token),
+                           model.cfg_query(31, 1, True))
+        for index in range(18):
+            vectors.send([beat(token + b"\n") if index % 2 else text.matching_beat(bank)])
+            vectors.idle(12)
+        vectors.send([text.beat([bank] * 4, 3) for _ in range(6)])
     return vectors
 
 
@@ -1059,14 +1126,14 @@ class BankText:
                 pool.append(token)
             self.pools[bank] = pool
 
-        # Singles and pairs inside each bank's pool, and pairs across banks, at most four queries a token
+        # Eight singles, then phrases inside each bank's pool and across banks, at most four queries a token
         use = {token: 0 for token in seen}
         phrases = []
         banks = list(hot_banks) + [bank for bank in range(model.BANKS) if bank not in hot_banks]
         while len(phrases) < model.QUERIES:
             bank = banks[len(phrases) % len(banks)]
             other = rng.choice(banks)
-            length = rng.choice([1, 2, 2, 2, 3])
+            length = 1 if len(phrases) < 8 else rng.choice([1, 2, 2, 2, 3])
             candidates = [token for token in self.pools[bank] + self.pools[other] if use[token] < 4]
             if len(candidates) < length:
                 length = 1
@@ -1104,6 +1171,30 @@ class BankText:
         """A one-token record that matches a single-token query, in the given bank when it has one."""
         tokens = [token for token in self.singles if bank_of(token) == bank] or self.singles
         return beat(self.rng.choice(tokens) + b"\n")
+
+
+class RecordText:
+    """Tokens on a query of their own, eight in one bank and one in each other bank, for beats of four
+    one-token records, so that a result read from the wrong entry shows in the record words."""
+
+    def __init__(self, rng, bank):
+        self.rng = rng
+        self.hot = []
+        while len(self.hot) < 8:
+            self.hot.append(token_in_bank(rng, bank, 3, 3, avoid=self.hot))
+        self.cold = [token_in_bank(rng, other, 3, 3) for other in range(model.BANKS) if other != bank]
+
+    def commands(self):
+        commands = [model.cfg_clear()]
+        for query, token in enumerate(self.hot + self.cold):
+            commands += enable(query, [token])
+        return commands
+
+    def beat(self, count):
+        """Four one-token records, count of them in the hot bank."""
+        tokens = self.rng.sample(self.hot, count) + self.rng.sample(self.cold, 4 - count)
+        self.rng.shuffle(tokens)
+        return beat(b"".join(token + b"\n" for token in tokens))
 
 
 def other_bank(rng, hot):
@@ -1259,6 +1350,20 @@ def held_window(vectors, rng, text):
         vectors.send(text.beats(6, lambda lane_index: [3, 3, other_bank(rng, (3,)), 6]))
     vectors.sync()
 
+    # One to four lookups of a group in bank 3, so that a result written over one that still waits in a
+    # store shows in the record words
+    records = RecordText(rng, 3)
+    vectors.config(*records.commands())
+    for hold in (2500, 400, 150, 60, 20):
+        vectors.sync(20)
+        vectors.hold(hold)
+        beats = [records.beat(rng.randint(1, 4)) for _ in range(24)]
+        if hold > 1000:
+            vectors.stall_watch(beats, hold - 300)
+        else:
+            vectors.send(beats)
+    vectors.sync()
+
 
 def head_takes(vectors, rng, text):
     """Back-to-back groups while the head is taken, held by the sequencer or refilled in the same cycle."""
@@ -1277,7 +1382,9 @@ def head_takes(vectors, rng, text):
         first, second = rng.sample(text.singles, 2)
         beats.append(beat((first + b"\n" + second + b"\n").ljust(16, b" ")))
     vectors.send(beats)
-    vectors.send([beat(b" ".join(rng.sample(text.singles, 3)) + b"\n\n") for _ in range(20)])
+    for records in (2, 3, 4, 3, 2, 4) * 4:
+        data = b"".join(token + b"\n" for token in rng.sample(text.singles, records))
+        vectors.send([beat(data.ljust(16, b" "))])
 
 
 def many_tokens(text, count, banks):
@@ -1349,19 +1456,18 @@ def case_reset():
     # Reset of the minimum length with the output held, a full store and lookups still in flight, at
     # several points of the traffic. The first beat after it is offered in the first cycle after the reset
     # ends, and the traffic after the sweep crowds the same bank.
-    text = BankText(rng, hot_banks=(2,))
+    records = RecordText(rng, 2)
     for delay in (0, 1, 3, 6, 10, 15):
-        vectors.config(*text.commands())
+        vectors.config(*records.commands())
         vectors.hold(700)
-        beats = [text.matching_beat(bank) for bank in range(3)]
-        beats += text.beats(3 + delay % 3, lambda index: [2] * 4)
-        vectors.send(beats)
+        vectors.send([records.beat(4) for _ in range(3 + delay % 3)])
         vectors.idle(delay)
         vectors.reset(cut=True, poison=delay % 2 == 0)
-        vectors.send(text.beats(1, lambda index: [2] * 4))
-        vectors.config(*text.commands())
-        vectors.send(text.beats(40, lambda index: [2, 2, 2, other_bank(rng, (2,))] if index % 2 else [2] * 4))
+        vectors.send([records.beat(4)])
+        vectors.config(*records.commands())
+        vectors.send([records.beat(rng.randint(1, 4)) for _ in range(40)])
         vectors.config(model.cfg_status())
+    text = BankText(rng, hot_banks=(2,))
 
     # Minimum-length reset from a random start with crowded stores and random back-pressure
     for _ in range(3):
