@@ -11,14 +11,17 @@ extra operands in 143:128 and data in 127:0. The bench reads it with $readmemh.
 
     kind  line     operands
     0x0f  header   31:0 lines in the file, 63:32 expected words, 95:64 magic 0x54534531
-    0x01  beat     flags bit 0 tuser, bit 1 tlast, bit 2 latency probe; 143:128 tkeep; 127:0 tdata
+    0x01  beat     flags bit 0 tuser, bit 1 tlast, bit 2 latency probe, bit 3 optional (withdrawn if the
+                   input holds it for 50 cycles, and the optional beats after it skipped, before a
+                   reset in mid-traffic); 143:128 tkeep; 127:0 tdata
     0x09  needle   the two beats of OP_NEEDLE: flags bit 0 and 1 tlast of each beat;
                    143:136 query, 135:133 position, 132:128 length, 127:0 key
     0x02  expect   flags bit 0 tuser, bit 1 tlast, bit 2 latency probe; 63:0 tdata
     0x03  idle     31:0 cycles with s_axis_tvalid low
     0x04  sync     wait for every expected word so far, then 31:0 more cycles
     0x05  reset    31:0 cycles of rst_n low; flags bit 0 offer a status beat during reset,
-                   bit 1 drop the expected words still missing (reset in mid-traffic)
+                   bit 1 drop the expected words still missing (reset in mid-traffic), bit 2 an
+                   optional beat must have been withdrawn before it
     0x06  mode     7:0 percent of cycles with a beat offered, 15:8 percent with m_axis_tready high
     0x07  hold     m_axis_tready low for 31:0 cycles from now
     0x08  mark     7:0 1 workload start, 2 workload end, 3 full-rate start, 4 full-rate end,
@@ -95,13 +98,17 @@ class Vectors:
     def _line(self, kind, flags=0, keep=0, data=0):
         self.lines.append(kind << 152 | flags << 144 | keep << 128 | data)
 
-    def send(self, beats, probe=False):
-        """Offer beats in order; return the words the model expects from them."""
+    def send(self, beats, probe=False, optional=False):
+        """Offer beats in order; return the words the model expects from them.
+
+        Optional beats are given to the model whole, since the reset in mid-traffic that must follow
+        them drops the words of the beats that the engine refused.
+        """
         beats = list(beats)
         index = 0
         while index < len(beats):
             tdata, tkeep, tlast, tuser = beats[index]
-            if tuser and not self.pending_key and self._needle_pair(beats, index):
+            if tuser and not optional and not self.pending_key and self._needle_pair(beats, index):
                 key_beat = beats[index + 1]
                 header = tdata.to_bytes(16, "little")
                 extra = header[1] << 8 | header[2] << 5 | header[3]
@@ -114,7 +121,7 @@ class Vectors:
                     self.pending_key = False
                 elif tdata & 0xFF == model.OP_NEEDLE:
                     self.pending_key = True
-            flags = int(tuser) | int(tlast) << 1 | int(probe) << 2
+            flags = int(tuser) | int(tlast) << 1 | int(probe) << 2 | int(optional) << 3
             self._line(LINE_BEAT, flags, tkeep, tdata)
             index += 1
 
@@ -146,10 +153,10 @@ class Vectors:
     def sync(self, cycles=0):
         self._line(LINE_SYNC, data=cycles)
 
-    def reset(self, poison=True, cut=False, length=RESET_CYCLES):
+    def reset(self, poison=True, cut=False, length=RESET_CYCLES, after_refusal=False):
         if not cut:
             self.sync()
-        self._line(LINE_RESET, int(poison) | int(cut) << 1, 0, length)
+        self._line(LINE_RESET, int(poison) | int(cut) << 1 | int(after_refusal) << 2, 0, length)
         self.engine.reset()
         self.pending_key = False
 
@@ -363,7 +370,36 @@ def case_records():
     vectors.text(data, last=True)
 
     vectors.config(model.cfg_status())
+    phrase_lanes(vectors, rng)
     return vectors
+
+
+def phrase_lanes(vectors, rng):
+    """Every query as a phrase of three and then of four tokens, each prefix and the whole phrase starting
+    in every lane after one to three other tokens, so that each lane's phrase chain is checked for every
+    query and phrase length. A record starts at a beat edge and a beat holds four tokens."""
+    pool = []
+    while len(pool) < 4 * model.QUERIES + 3:
+        token = random_token(rng, 2, 2)
+        if token not in pool:
+            pool.append(token)
+    fillers = pool[-3:]
+    for length in (3, 4):
+        phrases = [pool[query * length:(query + 1) * length] for query in range(model.QUERIES)]
+        commands = [model.cfg_clear()]
+        for query, phrase in enumerate(phrases):
+            commands += enable(query, phrase)
+        vectors.config(*commands)
+        beats = []
+        for phrase in phrases:
+            for start in range(model.LANES):
+                for count in range(1, length + 1):
+                    tokens = fillers[:start] + phrase[:count]
+                    for first in range(0, len(tokens), model.LANES):
+                        part = tokens[first:first + model.LANES]
+                        ending = b"\n" if first + model.LANES >= len(tokens) else b" "
+                        beats.append(beat((b" ".join(part) + ending).ljust(16, b" ")))
+        vectors.send(beats)
 
 
 def case_tokens():
@@ -866,6 +902,17 @@ def case_capacity():
     words = vectors.config(model.cfg_status())
     assert status_fields(words[-1])[2] == 0, "the model stored fewer than 6,000 needles"
     assert vectors.engine.stored_needles() == 6000
+
+    # Queued lookups of tokens in right half-rows, all four lanes at one bank, so that each lane's queue
+    # in every bank offers a right row from each of its entries
+    for bank_index in range(model.BANKS):
+        bank = vectors.engine.banks[bank_index]
+        right = sorted({model.key_bytes(entry[0])[:3] for entry in
+                        (bank.way_entry(row, way) for row in range(model.ROWS) for way in (2, 3))
+                        if entry is not None and entry[1] == 3})
+        assert len(right) >= 8
+        beats = [beat(b" ".join(rng.sample(right, 4)) + (b"\n" if index % 2 else b" ")) for index in range(32)]
+        vectors.send(beats)
 
     # Every needle found: 32 of them a record, one for each query
     misses = []
@@ -1468,6 +1515,18 @@ def case_reset():
         vectors.send([records.beat(rng.randint(1, 4)) for _ in range(40)])
         vectors.config(model.cfg_status())
     text = BankText(rng, hot_banks=(2,))
+
+    # Minimum-length reset while the input holds a beat: the output is held until the input stalls, and
+    # the beat that waits in the input slice from before the reset must be discarded
+    for poison in (False, True):
+        vectors.config(*records.commands())
+        vectors.hold(3000)
+        vectors.send([records.beat(rng.randint(1, 4)) for _ in range(80)], optional=True)
+        vectors.reset(cut=True, poison=poison, after_refusal=True)
+        vectors.send([records.beat(4)])
+        vectors.config(*records.commands())
+        vectors.send([records.beat(rng.randint(1, 4)) for _ in range(20)])
+        vectors.config(model.cfg_status())
 
     # Minimum-length reset from a random start with crowded stores and random back-pressure
     for _ in range(3):

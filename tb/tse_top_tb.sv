@@ -37,6 +37,7 @@ module tse_top_tb;
   localparam int STALL_CYCLES = 20000;
   localparam longint WATCHDOG_CYCLES = 4000000;
   localparam int DRAIN_CYCLES = 200;
+  localparam int REFUSE_CYCLES = 50;
 
   // Ports
   logic                      clk;
@@ -157,6 +158,9 @@ module tse_top_tb;
   logic         previous_s_valid;
   logic         previous_s_ready;
   logic [145:0] previous_s_beat;
+
+  // Optional beats ahead of a reset
+  logic         refused;
 
   logic         bench_failed;
   logic         verbose;
@@ -342,6 +346,30 @@ module tse_top_tb;
     drive_idle();
   endtask
 
+  // An optional beat is offered until taken, or withdrawn once the input has held it for REFUSE_CYCLES;
+  // after that every optional beat up to the next reset is skipped, and the reset withdraws the last one.
+  task automatic offer_beat(input logic user, input logic last, input logic [15:0] keep,
+                            input logic [127:0] data);
+    int waited;
+    if (refused)
+      return;
+    s_axis_tvalid = 1'b1;
+    s_axis_tuser = user;
+    s_axis_tlast = last;
+    s_axis_tkeep = keep;
+    s_axis_tdata = data;
+    s_probe = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited = waited + 1;
+    end while (!s_taken && waited < REFUSE_CYCLES);
+    if (s_taken)
+      drive_idle();
+    else
+      refused = 1'b1;
+  endtask
+
   task automatic wait_for_words(input int count);
     int   waited;
     int   last_received;
@@ -359,9 +387,16 @@ module tse_top_tb;
     end
   endtask
 
-  task automatic apply_reset(input int length, input logic poison, input logic cut);
+  task automatic apply_reset(input int length, input logic poison, input logic cut, input logic after_refusal);
     if (!cut && received != expected_issued)
       fail($sformatf("reset with %0d of %0d words received", received, expected_issued));
+    if (after_refusal && !refused)
+      fail("every optional beat was taken, so the input never stalled ahead of the reset");
+    if (after_refusal)
+      $display("reset at cycle %0d with a beat held at the input", cycle);
+    if (refused)
+      drive_idle();
+    refused = 1'b0;
     rst_n = 1'b0;
     @(negedge clk);
 
@@ -465,6 +500,7 @@ module tse_top_tb;
     s_valid_percent = 100;
     m_ready_percent = 100;
     hold_until = 0;
+    refused = 1'b0;
     s_taken = 1'b0;
     beats_sent = 0;
     reset_acted = 1'b0;
@@ -518,7 +554,14 @@ module tse_top_tb;
       flags = line[151:144];
       case (kind)
         LINE_END: running = 1'b0;
-        LINE_BEAT: send_beat(flags[0], flags[1], line[143:128], line[127:0], flags[2]);
+        LINE_BEAT: begin
+          if (flags[3])
+            offer_beat(flags[0], flags[1], line[143:128], line[127:0]);
+          else if (refused)
+            fail("a beat that must be taken follows a refused optional beat");
+          else
+            send_beat(flags[0], flags[1], line[143:128], line[127:0], flags[2]);
+        end
         LINE_EXPECT: expected_issued = expected_issued + 1;
         LINE_IDLE: begin
           drive_idle();
@@ -529,7 +572,7 @@ module tse_top_tb;
           wait_for_words(expected_issued);
           repeat (int'(line[31:0])) @(negedge clk);
         end
-        LINE_RESET: apply_reset(int'(line[31:0]), flags[0], flags[1]);
+        LINE_RESET: apply_reset(int'(line[31:0]), flags[0], flags[1], flags[2]);
         LINE_MODE: begin
           s_valid_percent = int'(line[7:0]);
           m_ready_percent = int'(line[15:8]);
