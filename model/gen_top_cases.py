@@ -376,7 +376,7 @@ def case_records():
 
 def phrase_lanes(vectors, rng):
     """Every query as a phrase of three and then of four tokens, each prefix and the whole phrase starting
-    in every lane after one to three other tokens, so that each lane's phrase chain is checked for every
+    in every lane after none to three other tokens, so that each lane's phrase chain is checked for every
     query and phrase length. A record starts at a beat edge and a beat holds four tokens."""
     pool = []
     while len(pool) < 4 * model.QUERIES + 3:
