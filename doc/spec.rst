@@ -606,7 +606,7 @@ the workload's definition.
    * - 4
      - 0.946
    * - 5
-     - 0.996
+     - 0.995
 
 Reset
 -----

@@ -40,14 +40,16 @@ set bank_scan_chains 28
 # rows cut, no crossbar columns), for 51 ps of WNS after placement. With
 # the 64 um strip, 0.20 asked for more room than the strip has, and the
 # placer spread 6,800 cells into the margin rows north and south of the
-# partitions (-1,312 ps after placement): 0.30 keeps them in the strip.
-set place_density 0.30
+# partitions (-1,312 ps after placement). At 0.25 and 0.30 global
+# placement then diverged at 15% overflow, at 0.35 it converges.
+set place_density 0.35
 
 # Result stores: each bank's entry flops are held beside its response pins,
 # in one column per posting bit, over this width and depth of rows from the
-# partition's edge
-set store_width 80.0
-set store_depth 6.0
+# partition's edge. Held at 80 x 6 um they filled their band to 37%, above
+# the placement density, and global placement stopped at 15% overflow.
+set store_width 100.0
+set store_depth 8.0
 
 # Crossbar columns: one buffer for each request bit and column of two
 # partitions, kept this far from the port edges, and a buffer on each

@@ -98,41 +98,72 @@ module tse_issue
     end
   end
 
-  // Store entries: the next free one and the count in use for each bank
+  // Store entries: the next free one and the count in use for each bank. The issue rule sits on the
+  // ready chain back to the input slice, so it reads only registered flags: room for one to four
+  // more lookups in each store, and the next entry plus 0 to 3 for the lanes' ranks.
   logic [STORE_BITS-1:0]   store_next [BANKS];
+  logic [STORE_BITS-1:0]   store_next_plus [BANKS][LANES];
   logic [STORE_BITS:0]     store_used [BANKS];
   logic [RELEASE_BITS-1:0] release_q [BANKS];
   logic [RELEASE_BITS-1:0] bank_need [BANKS];
+  logic [LANES:1]          bank_need_at_least [BANKS];
   logic [BANKS-1:0]        bank_room;
+  logic [LANES-1:0]        lane_rank [LANES];
   logic [STORE_BITS-1:0]   lane_entry [LANES];
   logic [LANES-1:0]        store_room [BANKS];
   logic [STORE_BITS:0]     store_used_next [BANKS];
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_need[bank] = '0;
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [STORE_BITS-1:0] rank;
+      logic [LANES-1:0] hits;
 
-      rank = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        hits[lane] = lookup[lane] && lane_bank[lane][bank];
+      end
+      bank_need[bank] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        bank_need[bank] = bank_need[bank] + RELEASE_BITS'(hits[lane]);
+      end
+      for (int count = 1; count <= LANES; count++) begin
+        bank_need_at_least[bank][count] = 1'b0;
+        for (int mask = 1; mask < 2**LANES; mask++) begin
+          if ($countones(mask) == count && (hits & LANES'(mask)) == LANES'(mask)) begin
+            bank_need_at_least[bank][count] = 1'b1;
+          end
+        end
+      end
+      bank_room[bank] = 1'b1;
+      for (int count = 1; count <= LANES; count++) begin
+        if (bank_need_at_least[bank][count] && !store_room[bank][count-1]) begin
+          bank_room[bank] = 1'b0;
+        end
+      end
+    end
+
+    // A lane's rank is the number of lower lanes that look up in its bank, one-hot
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [LANES-1:0] same;
+
+      same = '0;
       for (int lower = 0; lower < lane; lower++) begin
-        if (lookup[lower] && lane_bank[lower] == lane_bank[lane]) begin
-          rank = rank + 1'b1;
+        same[lower] = lookup[lower] && (lane_bank[lower] & lane_bank[lane]) != '0;
+      end
+      for (int rank = 0; rank < LANES; rank++) begin
+        lane_rank[lane][rank] = 1'b0;
+        for (int mask = 0; mask < 2**LANES; mask++) begin
+          if ($countones(mask) == rank && same == LANES'(mask)) begin
+            lane_rank[lane][rank] = 1'b1;
+          end
         end
       end
       lane_entry[lane] = '0;
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (lane_bank[lane][bank]) begin
-          lane_entry[lane] = store_next[bank] + rank;
-        end
-        if (lookup[lane] && lane_bank[lane][bank]) begin
-          bank_need[bank] = bank_need[bank] + 1'b1;
+        for (int rank = 0; rank < LANES; rank++) begin
+          if (lane_bank[lane][bank] && lane_rank[lane][rank]) begin
+            lane_entry[lane] = lane_entry[lane] | store_next_plus[bank][rank];
+          end
         end
       end
-    end
-    for (int bank = 0; bank < BANKS; bank++) begin
-      bank_room[bank] = bank_need[bank] == '0 || store_room[bank][LANE_BITS'(bank_need[bank] - 1'b1)];
     end
   end
 
@@ -167,12 +198,21 @@ module tse_issue
 
   assign alloc_bank = token_bank;
 
-  // Room for one to four more lookups is registered with the count, so that the issue rule
-  // reads a flag instead of an adder
+  // Counts with and without this cycle's issue, so that the issue only picks between them
+  logic [STORE_BITS:0] store_used_kept [BANKS];
+  logic [STORE_BITS:0] store_used_taken [BANKS];
+  logic [LANES-1:0]    store_room_kept [BANKS];
+  logic [LANES-1:0]    store_room_taken [BANKS];
+
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      store_used_next[bank] = store_used[bank] + (STORE_BITS+1)'(issue ? bank_need[bank] : '0)
-                              - (STORE_BITS+1)'(release_q[bank]);
+      store_used_kept[bank] = store_used[bank] - (STORE_BITS+1)'(release_q[bank]);
+      store_used_taken[bank] = store_used_kept[bank] + (STORE_BITS+1)'(bank_need[bank]);
+      for (int count = 1; count <= LANES; count++) begin
+        store_room_kept[bank][count-1] = store_used_kept[bank] <= (STORE_BITS+1)'(STORE_ENTRIES - count);
+        store_room_taken[bank][count-1] = store_used_taken[bank] <= (STORE_BITS+1)'(STORE_ENTRIES - count);
+      end
+      store_used_next[bank] = issue ? store_used_taken[bank] : store_used_kept[bank];
     end
   end
 
@@ -180,6 +220,9 @@ module tse_issue
     if (!rst_n) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         store_next[bank] <= '0;
+        for (int rank = 0; rank < LANES; rank++) begin
+          store_next_plus[bank][rank] <= STORE_BITS'(rank);
+        end
         store_used[bank] <= '0;
         store_room[bank] <= '1;
         release_q[bank] <= '0;
@@ -189,11 +232,12 @@ module tse_issue
         release_q[bank] <= store_release[bank*RELEASE_BITS +: RELEASE_BITS];
         if (issue) begin
           store_next[bank] <= store_next[bank] + STORE_BITS'(bank_need[bank]);
+          for (int rank = 0; rank < LANES; rank++) begin
+            store_next_plus[bank][rank] <= store_next[bank] + STORE_BITS'(bank_need[bank]) + STORE_BITS'(rank);
+          end
         end
         store_used[bank] <= store_used_next[bank];
-        for (int count = 1; count <= LANES; count++) begin
-          store_room[bank][count-1] <= store_used_next[bank] <= (STORE_BITS+1)'(STORE_ENTRIES - count);
-        end
+        store_room[bank] <= issue ? store_room_taken[bank] : store_room_kept[bank];
       end
     end
   end
@@ -305,6 +349,10 @@ module tse_issue
     for (genvar count = 1; count <= LANES; count++) begin : g_room
       assert property (@(posedge clk) disable iff (!rst_n)
                        store_room[bank][count-1] == (store_used[bank] <= (STORE_BITS+1)'(STORE_ENTRIES - count)));
+    end
+    for (genvar rank = 0; rank < LANES; rank++) begin : g_next
+      assert property (@(posedge clk) disable iff (!rst_n)
+                       store_next_plus[bank][rank] == store_next[bank] + STORE_BITS'(rank));
     end
     assert property (@(posedge clk) disable iff (!rst_n)
                      store_used[bank] <= (STORE_BITS+1)'(STORE_ENTRIES));

@@ -173,7 +173,7 @@ module tse_reorder
       .slot_lookup           (oldest_lookup),
       .slot_bank             (oldest_bank),
       .slot_entry            (oldest_entry),
-      .head_set              (head_set),
+      .head_load             (head_load),
       .lane_full             (store_full[bank]),
       .lane_postings         (store_postings[bank]),
       .taken                 (taken),
@@ -314,6 +314,11 @@ module tse_reorder
 
   assert property (@(posedge clk) disable iff (!rst_n)
                    prefetch_valid[head_set] || !prefetch_valid[!head_set]);
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_head_set_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     g_store[bank].u_store.head_set == head_set);
+  end
 
   // Lookup latency at the registers. A lookup that leaves its lane request register while no other
   // request to its bank is in flight must be in the response register 6 cycles later, so that its

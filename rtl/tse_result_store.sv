@@ -37,8 +37,9 @@ module tse_result_store
   input  logic [LANES*STORE_BITS-1:0]       slot_entry,
 
   // Full bits of each set's selected entries, and the head set's postings, zero where a lane
-  // reads another bank
-  input  logic                              head_set,
+  // reads another bank. Each store keeps its own copy of the head set, turned by the head load,
+  // so that the postings' read port starts from a register here.
+  input  logic                              head_load,
   output logic [LANES-1:0]                  lane_full [PREFETCH_SETS],
   output logic [LANES*RSP_POSTING_BITS-1:0] lane_postings,
 
@@ -157,6 +158,16 @@ module tse_result_store
 
   // Full bits of both groups, for the head register's choice. Postings are read for the older
   // group only, named by the head set, since the head register loads no other.
+  logic head_set;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_set <= 1'b0;
+    end else if (head_load) begin
+      head_set <= !head_set;
+    end
+  end
+
   logic [SUBBANKS-1:0]         subbank_full [PREFETCH_SETS];
   logic [SUBBANKS-1:0]         head_lane_select [LANES];
   logic [STORE_ROW_COUNT-1:0]  head_row_select [SUBBANKS];
