@@ -284,7 +284,8 @@ named by its plusargs (``top: test=records`` is the top testbench's run
      - a response with tag bit 4 high writes no entry; its status and every
        parity flag go to the configuration unit from the response register
      - the assertion in ``tse_result_store`` that no response writes a full
-       entry; ``top: test=reload`` and the workload's needle packet
+       entry; ``top: test=barrier`` (needle and clear writes while the
+       allocation pointers stand away from entry 0)
    * - W2
      - the data-flow table left out the sequencer's decode register, so the
        back depth disagreed with the take
@@ -296,9 +297,9 @@ named by its plusargs (``top: test=records`` is the top testbench's run
        far store's full bits to the head register and back to the stores'
        selects, and the plan gave it no budget
      - moderate
-     - the stores are placed beside their banks and the path is stated in
-       the specification's timing paragraph; it is judged on the placed
-       and routed top
+     - two prefetch sets, filled only while empty, so that no store register
+       waits for the head load; each store keeps its own copy of the head
+       set; the paths are stated in the specification's timing paragraph
      - the head-load paths in the top's closure record
    * - W4
      - the store-size figures came from a model that reused entries one
@@ -312,7 +313,8 @@ named by its plusargs (``top: test=records`` is the top testbench's run
        pointers and counts, or the prefetch and head registers
      - moderate
      - listed in the reset section, and all reset in the RTL
-     - ``top: test=reset``
+     - ``top: test=reset`` (minimum resets over full stores, from random
+       start states and with a beat held at the input)
    * - W6
      - the take's "enters the loop" term seemed to depend on the counter
        loop of the same cycle
