@@ -126,8 +126,10 @@ foreach inst [bank_instances] {
 }
 utl::report "Result stores: [llength $held] flops held beside their banks' response pins"
 
-# Global placement
-global_placement -density $place_density -pad_left 1 -pad_right 1
+# Global placement. With the stores held, the placer's default step
+# diverged at 15% overflow and fell back to an earlier snapshot (-224 ps
+# after the stage); the smaller step bound converges.
+global_placement -density $place_density -pad_left 1 -pad_right 1 -max_phi_coef 1.03
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

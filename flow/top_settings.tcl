@@ -40,8 +40,7 @@ set bank_scan_chains 28
 # rows cut, no crossbar columns), for 51 ps of WNS after placement. With
 # the 64 um strip, 0.20 asked for more room than the strip has, and the
 # placer spread 6,800 cells into the margin rows north and south of the
-# partitions (-1,312 ps after placement). At 0.25 and 0.30 global
-# placement then diverged at 15% overflow, at 0.35 it converges.
+# partitions (-1,312 ps after placement). At 0.35 they stay in the strip.
 set place_density 0.35
 
 # Result stores: each bank's entry flops are held beside its response pins,
