@@ -1,0 +1,150 @@
+Top: result stores beside the banks (runs top-s9a to top-s9c)
+=============================================================
+
+The top's setup misses of runs top-s7 and top-s8 came from the reorder
+window. Its 2,304 entry flops each chose among all eight banks' response
+registers, so every response bit was a net of 64 sinks across the strip,
+and the head select, the 16-way head multiplexer and the sequencer's decode
+shared one cycle (run record "Where the top's setup misses come from").
+The window's wiring had also held the strip at 120 um. The design now
+stores each result beside the bank that answered it and keeps only each
+lane's bank and entry in the window (specification, "Result stores,
+reorder window and sequencer"). This record follows the change from
+synthesis to the first routed run.
+
+All runs are ``make`` targets of the top on the partition views of run
+bank-s8, at 8 threads, in the working tree of the commits named.
+
+Synthesis
+---------
+
+Cells by unit from the synthesis report that keeps the hierarchy
+(``scripts/synth_units.py build/tse_top/reports/synth_stat.txt``), and the
+flat netlist's cells and flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - top-s8
+     - top-s9a
+     - top-s9b
+   * - ``u_reorder`` result stores
+     - 0
+     - 14,691
+     - 15,435
+   * - ``u_reorder`` window, prefetch and head
+     - 23,825
+     - 2,829
+     - 3,136
+   * - ``u_tokenizer``
+     - 10,433
+     - 10,486
+     - 10,474
+   * - ``u_sequencer``
+     - 6,901
+     - 6,959
+     - 6,922
+   * - ``u_issue``
+     - 2,774
+     - 3,866
+     - 3,896
+   * - ``u_hash``, ``u_config``, ``u_axis_in``, ``u_axis_out``, glue
+     - 5,290
+     - 5,313
+     - 5,299
+   * - total with the hierarchy kept
+     - 49,223
+     - 44,144
+     - 45,162
+   * - flat netlist
+     - 47,671
+     - 42,513
+     - 43,165
+   * - flops
+     - 7,780
+     - 11,278
+     - 11,441
+
+The window and its response side went from 23,825 cells to 18,571,
+although the stores hold twice the window's flops, since no entry selects
+among banks any more. The top is still 2.5 times the plan's estimate of
+17,000, mainly in the tokenizer and the sequencer, which this change does
+not touch. The top's flops no longer fit 28 chains of 300, so the top has
+40 chains (commit fc1b356).
+
+Placement and the tree
+----------------------
+
+The strip is 64 um, so the top is 574.128 x 401.240 um (230,363 um2,
+1.43:1). The stores' entry flops and response flops (4,896) are held in
+one column per posting bit beside each bank's response pins through
+global placement, and then legalised with the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit and change
+     - after placement, SS
+     - failing endpoints
+   * - top-s9a, density 0.20
+     - cbb4309 with 0.20
+     - -1,312.0 ps: 6,829 cells in the margin rows north and south of the
+       partitions
+     - 2,731
+   * - top-s9a
+     - cbb4309, density 0.30
+     - -78.0 ps, from a store's row select through the head load to
+       another store's lane select
+     - 330
+   * - top-s9b
+     - 397323b: load enables, room flags, two prefetch sets
+     - -188.1 ps; global placement diverged at 15% overflow and reverted
+     - 1,946
+   * - d035 (trial, 4 threads)
+     - 397323b, density 0.35
+     - -223.9 ps, issue's need count and room mux into the credit
+       counters
+     - 1,914
+   * - phi (trial, 3 threads)
+     - ef7cc2b with a step bound of 1.03: registered entries and room
+       flags, local head set
+     - -31.1 ps
+     - 773
+
+After run top-s9a's tree (``reports/5_cts_*``), the worst paths were clock
+gate enables, whose gates sit high in the tree and see the clock about
+200 ps before their flops: the head register's gate at -240.8 ps, the
+tokenizer's carry gate and the issue stage's lane gates, both on the issue
+rule, at -191.4 and -150.3 ps. The head load into a far store's lane
+selects was -150.6 ps, 99 ps of it skew between store 0 (640.8 ps) and
+store 4 (541.9 ps). The tree met skew over both levels (48.1 ps at SS)
+but not insertion (607.3 ps at SS, limit 595 ps).
+
+The fixes, each in the RTL and the specification:
+
+- prefetch and head registers on load enables (commit 5a06a62);
+- two prefetch sets filled in turn only while empty, so that no store
+  register waits for the head load (commit 00855d6); the stores read the
+  postings of the head set only (commit 397323b), which saved the 6,000
+  cells of a second read port;
+- issue reads registered room flags chosen by at-least counts, and
+  registered next entries plus 0 to 3 for the lanes' ranks, so that the
+  issue rule and the tags carry no adder; each store keeps its own copy of
+  the head set (commit ef7cc2b);
+- global placement with a step bound of 1.03 (commit 0a1a6a7), since the
+  default diverged at densities 0.25 to 0.35 with the stores held.
+
+The phi trial's failing endpoints at SS after placement, by start and end
+(own histogram of the placed database):
+
+::
+
+     56    -21.0 u_reorder.g_store[].u_store.head_set -> u_reorder.head_postings[]
+     39    -13.9 u_tokenizer.skid_valid -> u_tokenizer.carry_data[]
+     23    -24.7 u_hash.token_bank[] -> u_issue.credit_count[][]
+     22    -12.4 u_tokenizer.skid_valid -> u_tokenizer.token_key[]
+     12    -21.7 u_hash.token_bank[] -> u_issue.store_next_plus[][]
+      5    -51.9 u_bank1/scan_out[] -> scan_out[]
+      4    -67.5 u_bank3/scan_out[] -> scan_out[]
