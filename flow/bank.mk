@@ -6,6 +6,9 @@ BANK_SDC ?= constraints/tse_bank.func.sdc
 BANK_SETTINGS ?= flow/bank_settings.tcl
 BANK_ECO_DATABASE = $(BANK_BUILD)/9_eco.odb
 BANK_ABSTRACT_SOURCE ?= $(BANK_ECO_DATABASE)
+# The LEF holds only the outline, pins and supply pins, which the power grid
+# stage has fixed, so the top can start on it while the partition routes
+BANK_LEF_SOURCE ?= $(BANK_BUILD)/3_pdn.odb
 THREADS ?= 4
 # ABC's delay target: it sees no SRAM clock-to-output (240 ps with the
 # derate) and no wires, so a 941 ps target leaves the SRAM paths to repair
@@ -45,7 +48,7 @@ bank-route: $(BANK_BUILD)/7_route.odb
 bank-final: $(BANK_BUILD)/8_final.odb $(BANK_BUILD)/final.gds
 bank-eco: $(BANK_ECO_DATABASE) $(BANK_BUILD)/final.def $(BANK_BUILD)/final.v
 bank-abstract: $(BANK_BUILD)/abstract/tse_bank.lef $(BANK_BUILD)/abstract/tse_bank_ss.lib \
-  $(BANK_BUILD)/abstract/tse_bank_tt.lib $(BANK_BUILD)/abstract/tse_bank_ff.lib
+  $(BANK_BUILD)/abstract/tse_bank_tt.lib $(BANK_BUILD)/abstract/tse_bank_ff.lib $(BANK_BUILD)/abstract/tse_bank_final.lef
 
 .DELETE_ON_ERROR:
 
@@ -96,6 +99,9 @@ $(BANK_STAMPS)/gds: $(BANK_BUILD)/final.def bank-stamp-force
 $(BANK_STAMPS)/abstract: $(BANK_ABSTRACT_SOURCE) bank-stamp-force
 	@scripts/stamp.sh $@ -s "source $(BANK_ABSTRACT_SOURCE)" flow/bank_abstract.tcl $(BANK_COMMON) $(BANK_SDC) \
 	  $(BANK_ABSTRACT_SOURCE)
+
+$(BANK_STAMPS)/abstract_lef: $(BANK_LEF_SOURCE) bank-stamp-force
+	@scripts/stamp.sh $@ -s "source $(BANK_LEF_SOURCE)" flow/bank_abstract.tcl $(BANK_COMMON) $(BANK_LEF_SOURCE)
 
 # Stages
 $(BANK_BUILD)/1_synth.v: $(BANK_STAMPS)/synth
@@ -149,14 +155,39 @@ $(BANK_BUILD)/final.gds: $(BANK_STAMPS)/gds
 	  $(BANK_PLATFORM)/lef/fakeram_256x128.lef --gds $(BANK_CELL_GDS) \
 	  --allow-empty 'fakeram_*')
 
-# Abstract: the LEF, then each corner's timing view in a session of its own
-$(BANK_BUILD)/abstract/tse_bank.lef: $(BANK_STAMPS)/abstract
-	$(call bank_run,abstract_lef,$(BANK_ENV) ABSTRACT_SOURCE=$(BANK_ABSTRACT_SOURCE) ABSTRACT_VIEW=lef \
+# Abstract: the LEF from the power grid stage, then each corner's timing
+# view in a session of its own. The three sessions run side by side on a
+# third of the threads each.
+$(BANK_BUILD)/abstract/tse_bank.lef: $(BANK_STAMPS)/abstract_lef
+	$(call bank_run,abstract_lef,$(BANK_ENV) ABSTRACT_SOURCE=$(BANK_LEF_SOURCE) ABSTRACT_VIEW=lef \
+	  ABSTRACT_LEF=tse_bank.lef $(OPENROAD) -no_init -no_splash -exit flow/bank_abstract.tcl)
+
+BANK_VIEW_THREADS = $(shell echo $$(( $(THREADS) > 3 ? $(THREADS) / 3 : 1 )))
+$(BANK_BUILD)/abstract/tse_bank_ss.lib $(BANK_BUILD)/abstract/tse_bank_tt.lib $(BANK_BUILD)/abstract/tse_bank_ff.lib &: \
+  $(BANK_STAMPS)/abstract
+	@status=0; \
+	for view in ss tt ff; do \
+	  $(MAKE) --no-print-directory bank-abstract-view VIEW=$$view THREADS=$(BANK_VIEW_THREADS) & \
+	done; \
+	for view in ss tt ff; do wait -n || status=1; done; \
+	exit $$status
+
+.PHONY: bank-abstract-view
+bank-abstract-view:
+	$(call bank_run,abstract_$(VIEW),$(BANK_ENV) ABSTRACT_SOURCE=$(BANK_ABSTRACT_SOURCE) ABSTRACT_VIEW=$(VIEW) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/bank_abstract.tcl)
 
-$(BANK_BUILD)/abstract/tse_bank_%.lib: $(BANK_STAMPS)/abstract
-	$(call bank_run,abstract_$*,$(BANK_ENV) ABSTRACT_SOURCE=$(BANK_ABSTRACT_SOURCE) ABSTRACT_VIEW=$* \
-	  $(OPENROAD) -no_init -no_splash -exit flow/bank_abstract.tcl)
+# The routed partition must give the LEF that the top was built on
+$(BANK_BUILD)/abstract/tse_bank_final.lef: $(BANK_STAMPS)/abstract $(BANK_BUILD)/abstract/tse_bank.lef
+	$(call bank_run,abstract_final_lef,$(BANK_ENV) ABSTRACT_SOURCE=$(BANK_ABSTRACT_SOURCE) ABSTRACT_VIEW=lef \
+	  ABSTRACT_LEF=tse_bank_final.lef $(OPENROAD) -no_init -no_splash -exit flow/bank_abstract.tcl)
+	@cmp -s $@ $(BANK_BUILD)/abstract/tse_bank.lef || { \
+	  echo "bank: the LEF of $(BANK_ABSTRACT_SOURCE) differs from the one of $(BANK_LEF_SOURCE), which the top read"; \
+	  diff $@ $(BANK_BUILD)/abstract/tse_bank.lef | head -n 20; rm -f $@; exit 1; }
+
+# The partitions' insertion delay, which the top balances to
+$(BANK_BUILD)/reports/5_cts_clock.rpt: $(BANK_BUILD)/5_cts.odb
+	@test -s $@
 
 # Floorplan and scan targets on the placed design, and the check seen failing
 check-floorplan-bank: $(BANK_BUILD)/4_place.odb

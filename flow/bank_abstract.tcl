@@ -11,20 +11,40 @@ set_threads
 read_physical_views
 
 if {$view eq "lef"} {
+  set lef_file $out_dir/$::env(ABSTRACT_LEF)
   read_db $source
-  write_abstract_lef -bloat_occupied_layers $out_dir/tse_bank.lef.part
+  write_abstract_lef -bloat_occupied_layers $lef_file.part
 
   # The top places the partition R0 or MX, so its LEF allows the flip
-  set channel [open $out_dir/tse_bank.lef.part]
+  set channel [open $lef_file.part]
   set text [read $channel]
   close $channel
   if {![regsub {(\n  CLASS BLOCK ;\n)} $text "\\1  SYMMETRY X ;\n" text]} {
     error "no CLASS BLOCK line in the abstract LEF"
   }
-  set channel [open $out_dir/tse_bank.lef w]
+
+  # The top's floorplan reads the LEF of the partition's power grid stage,
+  # while the partition is still being routed. Its obstructions reach the
+  # outline's full height, so the routed partition gives the same LEF: on
+  # the grid stage they ended 0.5 um lower than on the routed one.
+  if {![regexp {\n  SIZE [0-9.]+ BY ([0-9.]+) ;} $text -> height]} {
+    error "no SIZE line in the abstract LEF"
+  }
+  if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text obstructions]} {
+    error "no OBS section in the abstract LEF"
+  }
+  lassign $obstructions from to
+  set section [string range $text $from $to]
+  set count [regsub -all {RECT +([0-9.]+) +0 +([0-9.]+) +[0-9.]+ ;} $section "RECT  \\1 0 \\2 $height ;" section]
+  if {$count != [regexp -all {RECT} $section]} {
+    error "an obstruction of the abstract LEF does not start at the outline's lower edge"
+  }
+  set text [string replace $text $from $to $section]
+
+  set channel [open $lef_file w]
   puts -nonewline $channel $text
   close $channel
-  file delete $out_dir/tse_bank.lef.part
+  file delete $lef_file.part
   exit
 }
 

@@ -4,6 +4,9 @@ TOP_DESIGN ?= design.json
 TOP_BUILD ?= build/tse_top
 TOP_SDC ?= constraints/tse_top.func.sdc
 TOP_SHIFT_SDC ?= constraints/tse_top.shift.sdc
+# The partition's views, which make builds when they are the partition's
+# own. Copied views from another run go in a folder of their own, named
+# here with the clock report and the GDS beside them.
 TOP_BANK_VIEWS ?= build/tse_bank/abstract
 TOP_BANK_CLOCK_REPORT ?= build/tse_bank/reports/5_cts_clock.rpt
 TOP_BANK_GDS ?= build/tse_bank/final.gds
@@ -15,9 +18,20 @@ OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 
 TOP_STAMPS := $(TOP_BUILD)/stamps
+
+# Under make -j the top's synthesis, floorplan and power grid can run beside
+# a partition stage that holds THREADS, and the supply drop beside the ECO,
+# so they take what the machine has left, at most 4
+CORES ?= $(shell nproc)
+TOP_EARLY_THREADS ?= $(if $(filter -j%,$(MAKEFLAGS)),$(shell n=$$(( $(CORES) - $(THREADS) - 1 )); \
+  echo $$(( n < 1 ? 1 : n > 4 ? 4 : n ))),$(THREADS))
 TOP_RTL = $(shell $(PYTHON_EXE) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 TOP_COMMON := flow/common.tcl flow/scan.tcl flow/top_common.tcl flow/top_settings.tcl
-TOP_BANK_FILES = $(TOP_BANK_VIEWS)/tse_bank.lef $(TOP_BANK_VIEWS)/tse_bank_ss.lib $(TOP_BANK_VIEWS)/tse_bank_ff.lib
+TOP_BANK_LEF = $(TOP_BANK_VIEWS)/tse_bank.lef
+TOP_BANK_FILES = $(TOP_BANK_LEF) $(TOP_BANK_VIEWS)/tse_bank_ss.lib $(TOP_BANK_VIEWS)/tse_bank_ff.lib
+# With the partition's own views, placement also waits for the check that
+# the routed partition gives the LEF that the floorplan read
+TOP_BANK_LEF_CHECK = $(filter $(BANK_BUILD)/abstract/%,$(TOP_BANK_VIEWS)/tse_bank_final.lef)
 TOP_ECO_DATABASE = $(TOP_BUILD)/9_eco.odb
 # Another extraction of the same 8_final.odb may be named on the command line
 TOP_ECO_SPEF_DIR ?= $(TOP_BUILD)/spef_8_final/parasitics
@@ -55,7 +69,7 @@ top-cts: $(TOP_BUILD)/5_cts.odb
 top-grt: $(TOP_BUILD)/6_grt.odb
 top-route: $(TOP_BUILD)/7_route.odb
 top-eco: $(TOP_ECO_DATABASE) $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v
-top-final: $(TOP_BUILD)/8_final.odb top-eco $(TOP_BUILD)/final.gds
+top-final: $(TOP_BUILD)/8_final.odb top-eco $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/8_final_ir.rpt
 top-gds: $(TOP_BUILD)/final.gds
 
 # Placement and the tree need the partitions' insertion delay
@@ -63,45 +77,49 @@ top-bank-latency:
 	@if [ -z "$(TOP_BANK_LATENCY_SS)" ] || [ -z "$(TOP_BANK_LATENCY_FF)" ]; then \
 	  echo "top: no partition insertion delay in $(TOP_BANK_CLOCK_REPORT); run make bank-cts"; exit 1; fi
 
-# Stamps follow the content of each stage's inputs
+# Stamps follow the content of each stage's inputs. Synthesis, floorplan
+# and power grid give the same result at any thread count, so their stamps
+# leave it out, and they can run on fewer threads beside the partition.
 top-stamp-force:
 
 $(TOP_STAMPS)/synth: top-stamp-force
-	@scripts/stamp.sh $@ -s "threads $(THREADS)" $(TOP_SYNTH_SCRIPT) flow/common.tcl $(TOP_DESIGN) $(TOP_RTL)
+	@scripts/stamp.sh $@ $(TOP_SYNTH_SCRIPT) flow/common.tcl $(TOP_DESIGN) $(TOP_RTL)
 
-$(TOP_STAMPS)/floorplan: $(TOP_BUILD)/1_synth.v top-stamp-force
-	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/top_floorplan.tcl $(TOP_COMMON) $(TOP_SDC) \
-	  $(TOP_BANK_FILES) $(TOP_BUILD)/1_synth.v
+$(TOP_STAMPS)/floorplan: $(TOP_BUILD)/1_synth.v $(TOP_BANK_LEF) top-stamp-force
+	@scripts/stamp.sh $@ flow/top_floorplan.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BUILD)/1_synth.v
 
-$(TOP_STAMPS)/pdn: $(TOP_BUILD)/2_floorplan.odb top-stamp-force
-	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/top_pdn.tcl $(TOP_COMMON) $(TOP_BANK_FILES) \
-	  $(TOP_BUILD)/2_floorplan.odb
+$(TOP_STAMPS)/pdn: $(TOP_BUILD)/2_floorplan.odb $(TOP_BANK_LEF) top-stamp-force
+	@scripts/stamp.sh $@ flow/top_pdn.tcl $(TOP_COMMON) $(TOP_BANK_LEF) $(TOP_BUILD)/2_floorplan.odb
 
-$(TOP_STAMPS)/place: $(TOP_BUILD)/3_pdn.odb top-stamp-force top-bank-latency
+$(TOP_STAMPS)/place: $(TOP_BUILD)/3_pdn.odb $(TOP_BANK_FILES) $(TOP_BANK_CLOCK_REPORT) $(TOP_BANK_LEF_CHECK) \
+  top-stamp-force top-bank-latency
 	@scripts/stamp.sh $@ -s "threads $(THREADS) latency $(TOP_BANK_LATENCY_SS)" flow/top_place.tcl $(TOP_COMMON) \
 	  $(TOP_SDC) $(TOP_BANK_FILES) $(TOP_BUILD)/3_pdn.odb
 
-$(TOP_STAMPS)/cts: $(TOP_BUILD)/4_place.odb top-stamp-force top-bank-latency
+$(TOP_STAMPS)/cts: $(TOP_BUILD)/4_place.odb $(TOP_BANK_FILES) $(TOP_BANK_CLOCK_REPORT) top-stamp-force top-bank-latency
 	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/top_cts.tcl flow/top_clock.tcl $(TOP_COMMON) $(TOP_SDC) \
 	  $(TOP_BANK_FILES) $(TOP_BANK_CLOCK_REPORT) $(TOP_BUILD)/4_place.odb
 
-$(TOP_STAMPS)/grt: $(TOP_BUILD)/5_cts.odb top-stamp-force
+$(TOP_STAMPS)/grt: $(TOP_BUILD)/5_cts.odb $(TOP_BANK_FILES) top-stamp-force
 	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/top_grt.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_BANK_FILES) \
 	  $(TOP_BUILD)/5_cts.odb
 
-$(TOP_STAMPS)/route: $(TOP_BUILD)/6_grt.odb top-stamp-force
+$(TOP_STAMPS)/route: $(TOP_BUILD)/6_grt.odb $(TOP_BANK_FILES) top-stamp-force
 	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/top_route.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_BANK_FILES) \
 	  $(TOP_BUILD)/6_grt.odb
 
-$(TOP_STAMPS)/final: $(TOP_BUILD)/7_route.odb top-stamp-force top-bank-latency
+$(TOP_STAMPS)/final: $(TOP_BUILD)/7_route.odb $(TOP_BANK_FILES) $(TOP_BANK_CLOCK_REPORT) top-stamp-force top-bank-latency
 	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/top_final.tcl flow/top_clock.tcl $(TOP_COMMON) $(TOP_SDC) \
 	  $(TOP_BANK_FILES) $(TOP_BANK_CLOCK_REPORT) $(TOP_BUILD)/7_route.odb
+
+$(TOP_STAMPS)/drop: $(TOP_BUILD)/8_final.odb top-stamp-force
+	@scripts/stamp.sh $@ flow/top_drop.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_BUILD)/8_final.odb
 
 # The ECO is timed on sign-off's parasitics of the database that it edits
 $(TOP_STAMPS)/spef_8_final: $(TOP_BUILD)/8_final.odb top-stamp-force
 	@scripts/stamp.sh $@ $(TOP_BUILD)/8_final.odb
 
-$(TOP_STAMPS)/eco: $(TOP_BUILD)/8_final.odb $(TOP_ECO_SPEF_DIR)/SS.spef top-stamp-force
+$(TOP_STAMPS)/eco: $(TOP_BUILD)/8_final.odb $(TOP_ECO_SPEF_DIR)/SS.spef $(TOP_BANK_FILES) top-stamp-force
 	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/top_eco.tcl flow/top_eco_route.tcl $(TOP_COMMON) $(TOP_SDC) \
 	  $(TOP_SHIFT_SDC) $(TOP_BANK_FILES) $(TOP_BANK_VIEWS)/tse_bank_tt.lib $(TOP_BUILD)/8_final.odb
 
@@ -110,7 +128,7 @@ $(TOP_STAMPS)/eco: $(TOP_BUILD)/8_final.odb $(TOP_ECO_SPEF_DIR)/SS.spef top-stam
 $(TOP_STAMPS)/views: $(TOP_ECO_DATABASE) $(TOP_STAMPS)/final top-stamp-force
 	@scripts/stamp.sh $@ $(TOP_ECO_DATABASE) $(TOP_STAMPS)/final
 
-$(TOP_STAMPS)/gds: $(TOP_BUILD)/final.def top-stamp-force
+$(TOP_STAMPS)/gds: $(TOP_BUILD)/final.def $(TOP_BANK_GDS) top-stamp-force
 	@scripts/stamp.sh $@ scripts/stream_gds.py $(TOP_BANK_VIEWS)/tse_bank.lef $(TOP_BANK_GDS) $(TOP_BUILD)/final.def
 
 # Stages
@@ -120,10 +138,10 @@ $(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth
 	@cp $(TOP_SDC) $(TOP_BUILD)/1_synth.sdc
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
-	$(call top_run,2_floorplan,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top_floorplan.tcl)
+	$(call top_run,2_floorplan,$(TOP_ENV) THREADS=$(TOP_EARLY_THREADS) $(OPENROAD) -no_init -no_splash -exit flow/top_floorplan.tcl)
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_STAMPS)/pdn
-	$(call top_run,3_pdn,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top_pdn.tcl)
+	$(call top_run,3_pdn,$(TOP_ENV) THREADS=$(TOP_EARLY_THREADS) $(OPENROAD) -no_init -no_splash -exit flow/top_pdn.tcl)
 
 $(TOP_BUILD)/4_place.odb: $(TOP_STAMPS)/place
 	$(call top_run,4_place,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/top_place.tcl)
@@ -141,6 +159,10 @@ $(TOP_BUILD)/7_route.odb: $(TOP_STAMPS)/route
 # The final stage also draws the routed layout
 $(TOP_BUILD)/8_final.odb: $(TOP_STAMPS)/final
 	$(call top_run,8_final,$(TOP_ENV) $(TOP_GUI) $(OPENROAD) -no_init -no_splash -gui -exit flow/top_final.tcl)
+
+# The flow's own supply drop, beside the ECO under make -j
+$(TOP_BUILD)/reports/8_final_ir.rpt: $(TOP_STAMPS)/drop
+	$(call top_run,8_final_drop,$(TOP_ENV) THREADS=$(TOP_EARLY_THREADS) $(OPENROAD) -no_init -no_splash -exit flow/top_drop.tcl)
 
 # ECO: sign-off's extraction of the finished database, the repair, then
 # the detailed route in a session of its own

@@ -15,12 +15,15 @@ proc read_bank_timing {} {
   read_liberty -corner ff $bank_views/tse_bank_ff.lib
 }
 
-# Restart from the previous stage's checkpoint
-proc open_checkpoint {name} {
+# Restart from the previous stage's checkpoint. The stages before placement
+# need no timing of the partition, so they can run while it is routed.
+proc open_checkpoint {name {bank_timing 1}} {
   global build_dir sdc_file
   set_threads
   read_corners {SS FF}
-  read_bank_timing
+  if {$bank_timing} {
+    read_bank_timing
+  }
   read_db $build_dir/$name
   read_flow_sdc $sdc_file
 

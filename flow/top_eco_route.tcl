@@ -3,11 +3,30 @@
 # runs apart from the repair and its three corners of parasitics.
 source [file join [file dirname [info script]] top_common.tcl]
 
+# The router needs no timing, so the session holds only the layout.
 set stage $::env(ECO_STAGE)
-open_checkpoint ${stage}_grt.odb
+set_threads
+read_db $build_dir/${stage}_grt.odb
 set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-detailed_route -droute_end_iter $droute_end_iter -output_drc [report_file ${stage}_drc.rpt] -verbose 1
+# Signal nets that the repair left without wires
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+utl::report "ECO: $unrouted nets to route"
+file delete -force [report_file ${stage}_drc.rpt]
+
+# On a routed database the router rips up and routes every net again in
+# its first pass, however few lost their wires (40 minutes of run
+# top-s7-eco's 96), so it runs only when some net needs it.
+if {$unrouted} {
+  detailed_route -droute_end_iter $droute_end_iter -output_drc [report_file ${stage}_drc.rpt] -verbose 1
+}
 step_done detailed_route
 
 set violations 0

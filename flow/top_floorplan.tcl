@@ -5,7 +5,6 @@ set_threads
 read_physical_views
 read_lef $bank_views/tse_bank.lef
 read_corners {SS FF}
-read_bank_timing
 read_verilog $build_dir/1_synth.v
 link_design tse_top
 read_flow_sdc $sdc_file

@@ -2,7 +2,7 @@
 # on the partitions' M6 supply pins, and an M8/M9 mesh for the bumps
 source [file join [file dirname [info script]] top_common.tcl]
 
-open_checkpoint 2_floorplan.odb
+open_checkpoint 2_floorplan.odb 0
 
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
