@@ -101,8 +101,8 @@ $(TOP_STAMPS)/cts: $(TOP_BUILD)/4_place.odb $(TOP_BANK_FILES) $(TOP_BANK_CLOCK_R
 	  $(TOP_BANK_FILES) $(TOP_BANK_CLOCK_REPORT) $(TOP_BUILD)/4_place.odb
 
 $(TOP_STAMPS)/grt: $(TOP_BUILD)/5_cts.odb $(TOP_BANK_FILES) top-stamp-force
-	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/top_grt.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_BANK_FILES) \
-	  $(TOP_BUILD)/5_cts.odb
+	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/top_grt.tcl flow/top_clock.tcl $(TOP_COMMON) $(TOP_SDC) \
+	  $(TOP_BANK_FILES) $(TOP_BUILD)/5_cts.odb
 
 $(TOP_STAMPS)/route: $(TOP_BUILD)/6_grt.odb $(TOP_BANK_FILES) top-stamp-force
 	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/top_route.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_BANK_FILES) \

@@ -1,5 +1,12 @@
-# Clock arrivals at the top's registers and the partitions' pins, and the
-# insertion and skew of both levels
+# Clock trunk settings, clock arrivals at the top's registers and the
+# partitions' pins, and the insertion and skew of both levels
+
+# The trunk keeps double width and spacing on M6 and M7 from the tree stage
+# to the detailed route, and the tree stage estimates it there. With 0 its
+# runs along the strip go back to single width at global route and the
+# clock layers to M4 to M7, as in run top-s8.
+set clock_trunk_double_width 1
+set clock_trunk_layers {M6 M7}
 
 # Clock arrival of a pin at one corner in ps, midway between early and late
 proc clock_arrival {pin scene} {

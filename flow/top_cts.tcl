@@ -200,6 +200,36 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
+# Trunk estimate on its own layers
+set upper_trunk_nets {}
+foreach net $trunk_nets {
+  if {$net ni $column_nets} {
+    lappend upper_trunk_nets [$net getName]
+  }
+}
+
+# The global route holds the trunk on M6 and M7, but the placement's
+# estimate puts every clock wire on M5, and read the partition pins of run
+# clk-4 at 394 ps. The trunk's nets are estimated again on their own layers
+# after every estimate, at single width: 331 ps in run trunk-3, against 286
+# to 301 ps on the global route's estimate, which counts the double width
+# (trial trunk-6). The column nets stay on M5, since they end on the
+# partitions' clock pins and the router gives them the signal layers. The
+# timer sees a net estimated alone only once its delays are invalidated.
+proc estimate_tree_parasitics {} {
+  global upper_trunk_nets clock_trunk_layers clock_trunk_double_width
+  estimate_parasitics -placement
+  if {!$clock_trunk_double_width} {
+    return
+  }
+  set_wire_rc -clock -layers $clock_trunk_layers
+  foreach name $upper_trunk_nets {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+  set_wire_rc -clock -layer M5
+  sta::delays_invalid
+}
+
 # The trees under the taps are built with the clock defined at the taps, so
 # the builder leaves the trunk alone and still balances the gated branches
 # against the free ones, level by level. Its own nets get no rule: on gated
@@ -211,7 +241,7 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 set ::clock_tree_built 1
 read_flow_sdc $sdc_file
-estimate_parasitics -placement
+estimate_tree_parasitics
 step_done clock_tree_synthesis
 
 # Lengthen the way into an instance's clock input by some buffers, set in
@@ -331,7 +361,7 @@ for {set round 0} {$round < 3} {incr round} {
     [join $targets ", "] $added $gate_buffer_delay]
   if {!$added} break
   detailed_placement
-  estimate_parasitics -placement
+  estimate_tree_parasitics
   foreach inst [$block getInsts] {
     if {[string match *_delay_0 [$inst getName]]} {
       set name [$inst getName]
@@ -377,7 +407,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
   if {!$added} break
   detailed_placement
-  estimate_parasitics -placement
+  estimate_tree_parasitics
   foreach tap $taps {
     if {[$block findInst ${tap}_delay_0] ne "NULL"} {
       set buffer_delay [expr {[clock_arrival ${tap}_delay_0/Y ss] - [clock_arrival ${tap}_delay_0/A ss]}]
@@ -393,13 +423,14 @@ report_clock_skew -hold >> [report_file 5_cts_skew.rpt]
 report_timing_summary 5_cts_tree
 
 # Hold at SS and FF. Setup is repaired on the routed estimate, since the
-# estimate here puts the trunk on M5 at single width. The hold margin leaves
-# room for flat timing, which reads hold inside a partition a few ps worse.
+# estimate here puts the trunk at single width and the trees under the taps
+# on M5. The hold margin leaves room for flat timing, which reads hold
+# inside a partition a few ps worse.
 repair_timing -hold -hold_margin 8 -allow_setup_violations
 step_done repair_hold
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+estimate_tree_parasitics
 write_db $build_dir/5_cts.odb
 
 report_cell_counts 5_cts

@@ -17,19 +17,33 @@ if {[gui::enabled]} {
   save_die_image $build_dir/tse_top_placed.png
 }
 
-# The clock trunk's runs along the strip lose their double width and
-# spacing here. Under the centre's congestion the router dropped that rule
-# itself, one net a round of ten congestion iterations (nine minutes each),
-# and had dropped two after half an hour. The root and the run up the west
-# channel keep it.
-set single_width 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[regexp {^clock_(trunk_east|west_half|west_near|west_far|east_half|east_near|east_far)_[0-9]+_out$} [$net getName]]} {
-    $net setNonDefaultRule NULL
-    incr single_width
+# The clock trunk keeps its double width and spacing, and the clock layers
+# are M6 and M7, where the tree stage estimates the trunk. On M4 and M5 the
+# trunk shared the strip's congestion: the way from the centre to the half
+# repeaters took 588 um for about 220, and the partition pins of run clk-4
+# came at up to 528 ps (trial trunk-1). The router gives the clock layers to
+# every clock net that drives no register, so the upper levels of the trees
+# under the taps move up with the trunk. Neither a signal type on those nets
+# nor disabled arcs at the taps kept them off (trials trunk-4 and trunk-5).
+source $flow_dir/top_clock.tcl
+if {$clock_trunk_double_width} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock [lindex $clock_trunk_layers 0]-[lindex $clock_trunk_layers end]
+  utl::report "Clock trunk: double width, clock layers $clock_trunk_layers"
+} else {
+  # Under the centre's congestion the router dropped the rule itself, one
+  # net a round of ten congestion iterations (nine minutes each), so the
+  # runs along the strip lose it here. The root and the run up the west
+  # channel keep it.
+  set single_width 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^clock_(trunk_east|west_half|west_near|west_far|east_half|east_near|east_far)_[0-9]+_out$} [$net getName]]} {
+      $net setNonDefaultRule NULL
+      incr single_width
+    }
   }
+  utl::report "Clock trunk: $single_width runs in the strip at single width"
 }
-utl::report "Clock trunk: $single_width runs in the strip at single width"
 
 # Every layer keeps some room for the detailed router. M2 keeps less than
 # half, which it had at first: it then carried half of the overflow, and

@@ -187,11 +187,43 @@ Not done
   of wire on the global route against 25.5 ps estimated).
 - ``make top-grt`` with its repair was not run. The flow's change there is
   the trials' setting, but the repair on top of it is unmeasured.
-- The change is not in the flow. Its overflow of 205 edges (11 before)
-  must be located and removed before a full run, so it is kept as
-  ``runs/patches/top_clock_trunk.patch`` (``git apply`` on commit bcf4b21)
-  and the flow builds the tree of run clk-4. The patch's
+- The change was first kept out of the flow, since its overflow of 205
+  edges (11 before) had to be located and removed before a full run. It
+  was kept as ``runs/patches/top_clock_trunk.patch`` (``git apply`` on
+  commit bcf4b21). The patch's
   ``flow/top_cts.tcl`` differs from the one run trunk-3 ran only in one
   comment. A first start of trunk-3 had a new setting in
   ``flow/top_settings.tcl``, which every stage's stamp reads, and was
   stopped in the floorplan stage before it wrote anything.
+
+Switch in the flow
+------------------
+
+The patch is now in the flow, behind the variable
+``clock_trunk_double_width`` in ``flow/top_clock.tcl``, with the trunk's
+layers in ``clock_trunk_layers`` beside it. It is 1 by default. The tree
+stage then estimates the trunk on M6 and M7, and the global route stage
+keeps the rule on every trunk net and routes clock nets on M6 and M7
+alone. With 0 the tree stage estimates every clock wire on M5, and the
+global route stage takes the rule off the runs along the strip and routes
+clock nets on M4 to M7, as in run top-s8. The global route stage now
+sources ``flow/top_clock.tcl``, so its stamp hashes that file too. The
+switch is judged on the floorplan with the 64 um strip. No run of it on
+that floorplan is in this record.
+
+Two runs of this session used the switch at its default on the 120 um
+strip, with the top's end flops of the partition chains (record "Top:
+partition chain ends at the scan_out ports"), 4 threads and the partition
+views of ``/var/cache/tse_build/tse_bank``. Run c5-strip's tree stage read
+the partition pins at 332.1 to 333.2 ps and both levels at 531.1 to
+602.5 ps at SS (skew 71.4 ps), against 393.4 to 394.9 ps and 589.6 to
+648.6 ps on top-s8's tree, which was estimated on M5. Trial r6-on, the
+start of the global route stage on run c5-edge's tree without its hold
+repair, did not finish. After the ninth of its ten congestion iterations
+the router took the rule off one trunk net and began the ten again::
+
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_east_far_1_out
+
+It was stopped 13 minutes in. This is the hazard that the strip runs'
+single width had avoided, and it must be looked for on the 64 um strip.
+
