@@ -641,6 +641,14 @@ has 40 chains. The top's ``scan_in`` and ``scan_out`` are ``SCAN_PORTS_TOP``
 chain c of bank b. ``scan_en`` forces every
 clock gate on. ``scan_en`` is held low in functional use.
 
+Each bank chain ends on a scan flop of the top's own, placed in the strip
+at the mouth of the channel that leads to its ``scan_out`` port, so every
+``scan_out`` port is driven from a register. Straight from the bank pin,
+the chain end crossed the strip and the channel within the port's output
+budget, which it missed at SS. The flop takes the chain's bit on D and on
+SI alike, so it shifts in both modes, and a bank chain is one flop longer
+at the top's ports than inside the bank.
+
 RTL freeze and outlines
 -----------------------
 

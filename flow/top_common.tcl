@@ -126,6 +126,62 @@ proc stitch_top_chains {chain_count chain_limit} {
     lappend lengths [llength $order]
   }
   utl::report "Scan stitch: $total flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+  end_bank_chains $chain_count
+}
+
+# Each partition chain ends on a top scan flop, so that its scan_out port
+# has a whole cycle less the port's budget from a register. Straight from
+# the partition pin, the chain end crossed the strip and the channel
+# within the port's 470 ps and missed it by 127 ps at SS (run top-s8). The
+# flop stands in the strip at the mouth of the port's channel, 1 um inside
+# the channel's buffer. Beside the port at the die edge (run c5-edge) the
+# tree builder cloned the taps onto the column nets out to the die edges,
+# and the partitions' clock pins came 52 to 92 ps later. The flop's D and
+# SI share the chain's net, so it takes the chain's bit in either mode, and
+# each partition chain grows by one flop.
+proc end_bank_chains {first_port} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::scan_flop_cell]
+  set enable_net [[$block findBTerm scan_en] getNet]
+  set clock_net [[$block findBTerm clk] getNet]
+  set die [$block getDieArea]
+  lassign [strip_box] strip_left strip_bottom strip_right strip_top
+  set half_width [expr {[$master getWidth] / 2}]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> port] || $port < $first_port} {
+      continue
+    }
+    set net [$bterm getNet]
+    set bank_iterm NULL
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+      set bank_iterm [lindex [$net getITerms] 0]
+    }
+    if {$bank_iterm eq "NULL" || ![[[$bank_iterm getInst] getMaster] isBlock]} {
+      error "scan port [$bterm getName] is not driven by a partition pin alone"
+    }
+    set flop [odb::dbInst_create $block $master scan_end_$port]
+    set chain_net [odb::dbNet_create $block scan_end_${port}_in]
+    $bank_iterm disconnect
+    $bank_iterm connect $chain_net
+    [$flop findITerm SI] connect $chain_net
+    [$flop findITerm D] connect $chain_net
+    [$flop findITerm SE] connect $enable_net
+    [$flop findITerm CLK] connect $clock_net
+    [$flop findITerm QN] connect $net
+
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - $half_width}]
+    if {[$box yMin] < [$die yMax] / 2} {
+      set y [to_dbu [expr {$strip_bottom + 4.0}]]
+    } else {
+      set y [to_dbu [expr {$strip_top - 4.0}]]
+    }
+    $flop setLocation $x $y
+    $flop setPlacementStatus PLACED
+    incr count
+  }
+  utl::report "Scan chain ends: $count partition chains end on a top flop in the strip"
 }
 
 # Centre of an instance pin in microns
@@ -408,10 +464,10 @@ proc cut_channel_rows {channels y_low y_high} {
 
 # The partitions' scan ports stand in the channels beside the partitions,
 # and no wire can cross a partition. Each port's net between its port
-# buffer and the partition pin gets a buffer in the strip at the top of the
-# channel, and the channel's stretch of the net is kept from repair, which
-# had put its repeaters under the partitions, straight between the port
-# and the pin. The channel stretch stays marked do-not-touch in the
+# buffer and the partition pin, or an output's chain end flop, gets a
+# buffer in the strip at the top of the channel, and the channel's stretch
+# of the net is kept from repair, which had put its repeaters under the
+# partitions, straight between the port and the pin. The channel stretch stays marked do-not-touch in the
 # database for every later stage.
 proc buffer_scan_channels {cell first_port strip_bottom strip_top clearance} {
   set block [ord::get_db_block]
@@ -440,16 +496,18 @@ proc buffer_scan_channels {cell first_port strip_bottom strip_top clearance} {
     if {$kind eq "in"} {
       $port_buffer swapMaster $master
     }
+    # An output's channel stretch starts at the chain's end flop
     set side [expr {$kind eq "in" ? "Y" : "A"}]
     set net [[$port_buffer findITerm $side] getNet]
-    set bank_iterm NULL
+    set inner_iterm NULL
     foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set bank_iterm $iterm
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst getName] eq "scan_end_$port"} {
+        set inner_iterm $iterm
       }
     }
-    if {$bank_iterm eq "NULL" || [llength [$net getITerms]] != 2} {
-      error "scan port [$bterm getName] does not reach one partition pin alone"
+    if {$inner_iterm eq "NULL" || [llength [$net getITerms]] != 2} {
+      error "scan port [$bterm getName] does not reach one partition pin or chain end flop alone"
     }
     set box [$bterm getBBox]
     set x [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
@@ -458,14 +516,14 @@ proc buffer_scan_channels {cell first_port strip_bottom strip_top clearance} {
     set strip_net [odb::dbNet_create $block buffer_scan_channel_net_$count]
     if {$kind eq "in"} {
       # port buffer -> channel -> buffer -> strip -> partition pin
-      $bank_iterm disconnect
-      $bank_iterm connect $strip_net
+      $inner_iterm disconnect
+      $inner_iterm connect $strip_net
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $strip_net
     } else {
-      # partition pin -> strip -> buffer -> channel -> port buffer
-      $bank_iterm disconnect
-      $bank_iterm connect $strip_net
+      # partition pin -> end flop -> strip -> buffer -> channel -> port buffer
+      $inner_iterm disconnect
+      $inner_iterm connect $strip_net
       [$buffer findITerm A] connect $strip_net
       [$buffer findITerm Y] connect $net
     }

@@ -350,6 +350,24 @@ hold is at FF.
      - 14, cleared by the detailed router
      - 0 router violations
      - 68,496 cells after global route (5,542 hold cells); skew 89.1 ps at SS over both levels, insertion up to 659.7 ps
+   * - ``c5-edge`` (``make top-cts THREADS=4`` at commit c428c97 on the partition views of ``/var/cache/tse_build/tse_bank``, partition chains ending on top flops at the die edge; see ``top_scan_out.rst``)
+     - ``tse_top``
+     - tree
+     - -211.5
+     - -203,147
+     - +12.8 (SS), +7.8 (FF)
+     -
+     -
+     - 67,071 cells, 4,684 hold cells; partition pins 445.6 to 486.3 ps at SS, both levels 573.1 to 726.6 ps
+   * - ``c5-strip`` (the placement and tree scripts from ``c5-edge``'s power grid, end flops in the strip, clock trunk switch on; see ``top_scan_out.rst``)
+     - ``tse_top``
+     - tree
+     - -184.0
+     - -220,657
+     - +12.8 (SS), +7.8 (FF)
+     -
+     -
+     - 66,939 cells, 4,548 hold cells; partition scan_out +126.7 ps at SS; partition pins 332.1 to 333.2 ps on the trunk's M6 and M7 estimate
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The
