@@ -113,15 +113,17 @@ all 243,509 wires, and the first tenth of the first pass took 2 min 7 s
 and 6.0 GB, against 31 s and 5.0 GB at 8 threads in the partition's own
 full route. The probe was stopped at 9.3 GB, 8 minutes in.
 
-Two further probes held every routed net as special wiring so that the
-router would route only the stripped ones. With the held nets' pins
-connected, the router's own pin access crashed while writing the access
+Further probes held every routed net as special wiring, a copy of its
+shapes, so that the router would route only the stripped ones. With the
+held nets' pins connected, the router crashed while writing the access
 points back (signal 11 in ``updateDbAccessPoints``), and with pin access
 run first, the first pass was as slow as before. With the held nets' pins
-disconnected the route took 207 s with 0 violations and a peak of 4.9 GB,
-but the router then deleted the wires of every held net. The method needs
-the held nets' wires saved and written back, and a sign-off extraction on
-the result, before the flow can use it.
+disconnected the route took 207 s with 0 violations, but the router then
+deleted the wire of every held net. With the wires also detached from
+their nets during the route and attached again after it, the route took
+146 s with 0 violations and a peak of 4.9 GB, and every one of the 32,425
+held nets came back with its pins and wiring as in the partition's
+``9_eco.def``.
 
 Fix
 ---
@@ -168,10 +170,21 @@ beside the ECO, since nothing later in the flow reads it. On a copy of
 top-s8's ``8_final.odb`` at 3 threads it read 3.18% on VDD.
 
 The ECO's route session now opens the layout alone, without the timing
-views and the SDC, counts the signal nets that the repair left without
-wires, and runs the detailed router only when there is one. On a copy of
-top-s8's ``8_final.odb`` it found 0 such nets and went on to the fill and
-the views without routing (7.8 s for the check).
+views and the SDC, and counts the signal nets that the repair left without
+wires. With none it goes on to the fill and the views without routing (on
+a copy of top-s8's ``8_final.odb``, 7.8 s for the check). Otherwise it
+holds every routed net in the way the last probe did and routes the rest.
+On a copy of top-s8's ``8_final.odb`` with the wires of 50 signal nets
+destroyed, at 4 threads, the session held 68,887 nets and routed the 50
+in 691 s with 0 violations and a peak of 11.8 GB, against 96 minutes and
+more than 17.5 GB for top-s7-eco's route. Every held net (68,895 with the
+special nets aside) came out with the pins and wiring of top-s8's
+``final.def``::
+
+  ECO: 50 nets to route
+  ECO: 68887 routed nets held
+  Step detailed_route done in 691.4 s
+  Detailed route: 0 violations
 
 Estimate
 --------
@@ -193,25 +206,28 @@ They are estimates: no full ``make signoff`` has run with this change.
      - 180 min, the supply drop beside the ECO
    * - top ECO, repair and detailed route
      - about 106 min
-     - about 106 min with a repair; about 12 min and sign-off's
-       extraction when the repair changes nothing
+     - about 22 min and sign-off's extraction; 12 min when the repair
+       changes nothing
    * - top sign-off and checks
      - about 90 + 15 min
      - about 90 + 10 min
    * - total
      - about 8.0 h
-     - about 7.6 h, or 6.0 h when the ECO changes nothing
+     - about 6.1 h
 
 So the change does not reach the aim of well under six hours on its own.
-What remains is the ECO's detailed route (held nets with their wires kept,
-as above) and the global route stage's repair (an hour of it).
+What remains is the global route stage's repair, an hour of the top's
+flow, and the top's sign-off.
 
 Not done or not checked
 -----------------------
 
 * No ``make signoff`` ran with this change, so the steps' overlap and the
   thread split are not measured. ``make -n`` was read for the commands.
-* The held-net route of the ECO is not in the flow.
+* The held-net route ran on a test database of 50 stripped nets, not on
+  a real ECO's database, and no extraction or sign-off ran on its result.
+  The ECO's 1,139 changed cells of top-s7-eco would leave some 2,200 nets
+  to route, against 50 here.
 * The repair at global route is unchanged.
 * The supply drop stage ran on a copy of top-s8's database, not inside
   make.
