@@ -153,6 +153,11 @@ the timing views and the partition's clock report as before, and make now
 has them as prerequisites, so ``make -j2 top-final`` from an empty folder
 builds in the right order. The partition's three timing views are one
 target, written side by side on a third of the threads each.
+``make bank-abstract THREADS=4`` on copies of the ``3_pdn.odb`` and
+``9_eco.odb`` of the build in ``/var/cache/tse_build/tse_bank`` wrote the
+LEF in 1 s and the three views in 36 s (41, 44 and 47 s one after another
+on bank-s8). The views equal that build's, less their date lines, and the
+final LEF equals the early one. A second call did nothing.
 
 Threads are split wherever two jobs run at once. Under ``make -j`` the
 top's synthesis, floorplan and power grid take what the machine has left
@@ -223,7 +228,8 @@ Not done or not checked
 -----------------------
 
 * No ``make signoff`` ran with this change, so the steps' overlap and the
-  thread split are not measured. ``make -n`` was read for the commands.
+  thread split are not measured. ``make -n -j2 top-final`` from an empty
+  build folder was read for the order and the thread counts.
 * The held-net route ran on a test database of 50 stripped nets, not on
   a real ECO's database, and no extraction or sign-off ran on its result.
   The ECO's 1,139 changed cells of top-s7-eco would leave some 2,200 nets
