@@ -368,6 +368,15 @@ hold is at FF.
      -
      -
      - 66,939 cells, 4,548 hold cells; partition scan_out +126.7 ps at SS; partition pins 332.1 to 333.2 ps on the trunk's M6 and M7 estimate
+   * - ``r6-64-on``, ``r6-64-off`` (``make top-place THREADS=4`` at commit cbb4309 with this branch, the tree stage's script without its hold repair, then the start of the global route stage with the trunk switch on and off, 2 threads; see ``top_clock_trunk.rst``)
+     - ``tse_top``
+     - trial global route
+     - -306.6 (on), -310.8 (off), before repair
+     -
+     - -56.5 (on), -72.8 (off) at SS, no hold repair
+     - 0 (both)
+     -
+     - both levels 474.3 to 538.8 ps at SS with the switch on, 572.6 to 644.6 ps off
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The

@@ -227,3 +227,53 @@ the router took the rule off one trunk net and began the ten again::
 It was stopped 13 minutes in. This is the hazard that the strip runs'
 single width had avoided, and it must be looked for on the 64 um strip.
 
+On the 64 um strip
+------------------
+
+Runs r6-64-on and r6-64-off share one tree: ``make top-place THREADS=4``
+at commit cbb4309 with this session's changes, on the partition views of
+``/var/cache/tse_build/tse_bank``, then the tree stage's script with the
+switch on and without its hold repair. Each trial then ran the start of
+the global route stage (layer adjustments, ten congestion iterations, no
+repair) at 2 threads, with the switch on and off, and read the clock
+levels on the global route's estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - r6-64-off
+     - r6-64-on
+   * - overflow, rules dropped by the router
+     - 0, none
+     - 0, none
+   * - nets with the trunk's rule
+     - 3
+     - 11
+   * - ``clock_trunk_east_2_out``
+     - 295.8 um, 237.7 um of it on M6, the rest on M2, M4 and M5
+     - 292.4 um, M6 281.0 and M7 11.4 um
+   * - partition pins, SS
+     - 364.3 to 369.0 ps
+     - 267.3 to 273.5 ps
+   * - both levels with SRAMs, SS
+     - 572.6 to 644.6 ps, skew 72.0 ps
+     - 474.3 to 538.8 ps, skew 64.5 ps
+   * - both levels with SRAMs, FF
+     - 403.2 to 475.7 ps, skew 72.5 ps
+     - 310.7 to 373.3 ps, skew 62.6 ps
+   * - M7 usage
+     - 1.11%
+     - 1.56%
+   * - setup WNS at SS before repair
+     - -310.8 ps
+     - -306.6 ps
+
+On the narrower strip the global route took 36 s in both trials and kept
+every rule, so the hazard of the 120 um strip did not appear. With the
+switch on both levels meet the 595 ps limit with 56 ps to spare at SS,
+where the single-width trunk reads 644.6 ps. These are estimates of a
+global route without repair, on a tree without its hold repair. The
+flow's global route stage with its repair, the detailed route and
+sign-off's extraction have not run with the switch.
+

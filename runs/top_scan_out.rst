@@ -115,4 +115,10 @@ Not checked
 * The flops are not in the RTL. Sign-off's ``rtl`` and ``equiv`` checks
   did not run on a netlist with them.
 * The scan shift simulation ran on placed databases, not on a routed
-  netlist.
+  netlist. On the placement of the 64 um strip with 40 top chains (commit
+  cbb4309, ``make top-place THREADS=4`` on the same partition views) the
+  script stops before its trace, since it still takes 28 top chains from
+  the specification (``the package gives tse_top 40 chains of its own,
+  the specification 28``). A scratch copy with 40 in that line passed:
+  ``264 chains of 232 to 287 flops, 63513 of 63513 flops``. The script
+  itself is left for the change that set the 40 chains.
