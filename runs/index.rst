@@ -373,7 +373,7 @@ hold is at FF.
      - trial global route
      - -306.6 (on), -310.8 (off), before repair
      -
-     - -56.5 (on), -72.8 (off) at SS, no hold repair
+     - -46.6 (on), -63.6 (off) at FF, no hold repair
      - 0 (both)
      -
      - both levels 474.3 to 538.8 ps at SS with the switch on, 572.6 to 644.6 ps off
