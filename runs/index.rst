@@ -377,6 +377,15 @@ hold is at FF.
      - 0 (both)
      -
      - both levels 474.3 to 538.8 ps at SS with the switch on, 572.6 to 644.6 ps off
+   * - ``grt-64`` (``flow/top_grt.tcl`` with make's environment on ``r6-64``'s tree, 4 threads; stopped in the hold repair; see ``signoff_runtime.rst``)
+     - ``tse_top``
+     - global route, slew and setup repair
+     - -158.9 on the repair's own estimate
+     - -188,278
+     - -56.5 (SS) before the hold repair
+     - 0
+     -
+     - 112 buffers in 60 nets, 4,803 cells resized; route 65.9 s, repair_design 82.5 s, repair_setup 620.4 s
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The

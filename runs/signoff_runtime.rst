@@ -102,8 +102,22 @@ placement and 1,331 in 1,436.2 s on the global route:
 Most of the setup repair's moves are threshold swaps (1,125 of 1,331) made
 while it works through all 3,045 failing endpoints (``-repair_tns 100``).
 The repair is left as it is here, since its settings decide the top's
-slack and a trial takes the whole stage. A fewer congestion iterations in
-incremental mode and a lower ``-repair_tns`` are the two candidates.
+slack and a trial takes the whole stage.
+
+The 64 um strip takes most of this away. The global route stage's script
+on the tree of run r6-64 (commit cbb4309 with this branch, 4 threads, a
+tree without its own hold repair) routed with no overflow and repaired at
+about a tenth of the cost for each move::
+
+  Step global_route done in 65.9 s
+  [INFO RSZ-0038] Inserted 112 buffers in 60 nets.
+  Step repair_design done in 82.5 s
+  [INFO RSZ-0051] Resized 4803 instances: 666 up, 10 up match, 0 down, 4127 VT
+  Step repair_setup done in 620.4 s
+
+that is 0.13 s for each resize against 1.08 s on top-s8. Its hold repair
+(4,916 endpoints, since the tree's own hold repair was left out) had not
+ended when the run was stopped.
 
 The ECO stage's second detailed route is the largest single item. The
 router does not route a routed database incrementally. A probe on the
@@ -220,9 +234,11 @@ They are estimates: no full ``make signoff`` has run with this change.
      - about 8.0 h
      - about 6.1 h
 
-So the change does not reach the aim of well under six hours on its own.
-What remains is the global route stage's repair, an hour of the top's
-flow, and the top's sign-off.
+So the change does not reach the aim of well under six hours on its own
+with top-s8's stage times. On the 64 um strip the global route stage's
+route, slew repair and setup repair took 13 minutes at 4 threads where
+top-s8's took 50 at 8, which would bring the total to about 5.5 hours,
+but no full stage or full run has measured that.
 
 Not done or not checked
 -----------------------
