@@ -365,7 +365,7 @@ def trace(name, chain):
 
 
 # Chain counts from the package: each level has its own, and the top's
-# bits 28 + 28b + c carry chain c of bank b
+# bits 40 + 28b + c carry chain c of bank b
 package = open(f"{root}/rtl/tse_pkg.sv").read()
 constants = {}
 for key in ("SCAN_CHAINS_BANK", "SCAN_CHAINS_TOP", "BANKS"):
@@ -374,8 +374,9 @@ for key in ("SCAN_CHAINS_BANK", "SCAN_CHAINS_TOP", "BANKS"):
         stop(f"{key} not found in the package")
     constants[key] = int(match.group(1))
 own_chains = constants["SCAN_CHAINS_BANK"] if level == "tse_bank" else constants["SCAN_CHAINS_TOP"]
-if own_chains != 28:
-    stop(f"the package gives {level} {own_chains} chains of its own, the specification 28")
+specified_chains = 28 if level == "tse_bank" else 40
+if own_chains != specified_chains:
+    stop(f"the package gives {level} {own_chains} chains of its own, the specification {specified_chains}")
 expected_chains = own_chains if level == "tse_bank" else own_chains + constants["BANKS"] * constants["SCAN_CHAINS_BANK"]
 top = modules[level]
 if "scan_in" not in top.ports or "scan_out" not in top.ports:
