@@ -247,10 +247,11 @@ named by its plusargs (``top: test=records`` is the top testbench's run
    * - C3
      - 47.7k cells at synthesis against the plan's 17k, the window about 23k
      - moderate
-     - recounted by unit at synthesis (``scripts/synth_units.py``): 44.1k
-       cells with the hierarchy kept, of which 14.7k in the stores and 2.8k
-       in the window and head; 42.5k flat. The design stays over the plan's
-       estimate, mainly in the tokenizer (10.5k) and the sequencer (7.0k)
+     - recounted by unit at synthesis (``scripts/synth_units.py``): 46.7k
+       cells with the hierarchy kept, of which 16.7k in the stores and 3.1k
+       in the window and head, against 23.8k in the old window; 43.5k flat
+       (run top-s9e). The design stays over the plan's estimate, mainly in
+       the tokenizer (10.5k) and the sequencer (6.9k)
      - the count in the top's closure record
    * - C4
      - 1,802 hold buffers, 9% of the partition's cells, sit on scan hops
@@ -263,8 +264,11 @@ named by its plusargs (``top: test=records`` is the top testbench's run
      - the partitions' chain ends reach the top's scan_out ports at
        -127.1 ps at SS in functional mode against the 470 ps output budget
      - moderate
-     - each chain ends at a flop beside its port
-     - the slack check of the top's next routed run
+     - each partition chain ends on a top scan flop in the strip at the
+       mouth of its port's channel; beside the port itself the tree builder
+       cloned its taps out to the die edges (runs c5-edge and c5-strip)
+     - scan_out +126.7 ps at SS after the tree of run c5-strip (record of
+       the scan outputs); the slack check of the top's next routed run
    * - C6
      - the specification called every RTL change after the freeze an ECO,
        so a closure fix would need an ECO configuration
