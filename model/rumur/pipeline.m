@@ -1,4 +1,5 @@
--- Bank pipeline, credit return path, result stores and reorder window, cycle by cycle
+-- Bank pipeline, credit return path, result stores, reorder window, prefetch
+-- sets and head register, cycle by cycle
 --
 -- One rule is one clock edge. The issue stage chooses freely each cycle between
 -- no group, any group its credits, the window and the result stores allow, and
@@ -9,20 +10,31 @@
 -- request registers, the hash and the SRAM contents (a hit or miss takes the
 -- same cycles), the steps inside a needle write (it runs for any number of
 -- cycles), the sequencer's records and output queue, the store's sub-banks
--- (every entry can be read at once), and sizes: 2 lanes, 2 banks, 2 credits and
--- queue entries, 2 window slots and 2 store entries a bank. With two entries a
--- bank no lane holds more requests at a bank than its credits allow, so a
--- request never joins an older one of its lane in a bank's queue. Three slots
--- or three entries take the run past five minutes.
-
+-- (a set's selects are its group's bank and entry for each lane, and every
+-- entry can be read at once), and sizes: 2 lanes, 2 banks, 2 credits and queue
+-- entries, 2 window slots, 2 prefetch sets and 2 store entries a bank. With two
+-- entries a bank no lane holds more requests at a bank than its credits allow,
+-- so a request never joins an older one of its lane in a bank's queue.
+--
+-- The sequence numbers are the model's own. They count from the oldest group
+-- that has not reached the head register, since every head load renumbers
+-- them down by one, so the group whose entries wait for their release is
+-- SEQUENCES - 1. Counting from the oldest group rather than from reset divides
+-- the states by SEQUENCES and changes no cycle.
+--
+-- The liveness properties are checked on this model with one window slot (see
+-- pipeline_liveness.m), because Rumur proves them after the search on one
+-- thread. This model takes 131 s for its search alone, and the one-set model
+-- before it took 312 s with both properties at half the states.
 const
   LANES: 2;
   BANKS: 2;
   DEPTH: 2;
   SLOTS: 2;
+  SETS: 2;
   ENTRIES: 2;
-  -- groups in the window, the prefetch register and the head register
-  SEQUENCES: 4;
+  -- groups in the window, the prefetch sets and the head register
+  SEQUENCES: 5;
   TARGETS: 3;
   GROUP_ACTIONS: 9;
 
@@ -37,6 +49,7 @@ type
   lane_t: 0..LANES-1;
   bank_t: 0..BANKS-1;
   slot_t: 0..SLOTS-1;
+  set_t: 0..SETS-1;
   entry_t: 0..ENTRIES-1;
   sequence_t: 0..SEQUENCES-1;
   credit_t: 0..DEPTH;
@@ -54,7 +67,7 @@ type
     age: age_t;
   end;
 
-  -- a window slot or the prefetch register: where each lane's result sits
+  -- a window slot or a prefetch set: where each lane's result sits
   group_t: record
     valid: boolean;
     sequence: sequence_t;
@@ -72,8 +85,6 @@ type
     owner_sequence: sequence_t;
     owner_lane: lane_t;
   end;
-
-  entry_set_t: array [entry_t] of boolean;
 
   mode_t: enum { LOOKUPS, DRAIN, CONFIG, WRITE_OUT };
 
@@ -104,7 +115,6 @@ var
   window_head: slot_t;
   count: 0..SLOTS;
   issue_sequence: sequence_t;
-  retire_sequence: sequence_t;
   mode: mode_t;
 
   -- result stores and their bookkeeping in the issue stage
@@ -112,12 +122,16 @@ var
   allocate: array [bank_t] of entry_t;
   used: array [bank_t] of 0..ENTRIES;
   release: array [bank_t] of entry_t;
-  clear_select: array [bank_t] of entry_set_t;
-  free_select: array [bank_t] of entry_set_t;
+  release_count: array [bank_t] of 0..LANES;
 
-  -- prefetch and head registers
-  prefetch: group_t;
+  -- prefetch sets and head register; an emptied set keeps its group while it
+  -- is the taken set, since its selects name the entries to release
+  prefetch: array [set_t] of group_t;
+  fill_set: set_t;
+  head_set: set_t;
   head_valid: boolean;
+  taken: boolean;
+  taken_set: set_t;
 
   -- banks
   bank: array [bank_t] of bank_state_t;
@@ -143,11 +157,9 @@ begin
   e.owned := false;
 end;
 
-procedure no_entries(var s: entry_set_t);
+function other(s: set_t): set_t;
 begin
-  for e: entry_t do
-    s[e] := false;
-  end;
+  return (s + 1) % SETS;
 end;
 
 function next_sequence(s: sequence_t): sequence_t;
@@ -194,19 +206,6 @@ begin
   return n;
 end;
 
-function set_size(s: entry_set_t): 0..ENTRIES;
-var
-  n: 0..ENTRIES;
-begin
-  n := 0;
-  for e: entry_t do
-    if s[e] then
-      n := n + 1;
-    end;
-  end;
-  return n;
-end;
-
 function owned_entries(b: bank_t): 0..ENTRIES;
 var
   n: 0..ENTRIES;
@@ -228,7 +227,23 @@ end;
 
 function window_empty(): boolean;
 begin
-  return count = 0 & !prefetch.valid & !head_valid;
+  return count = 0 & !prefetch[0].valid & !prefetch[1].valid & !head_valid;
+end;
+
+-- the older set holds a group and every selected full bit is set
+function complete(): boolean;
+begin
+  if !prefetch[head_set].valid then
+    return false;
+  end;
+  for l: lane_t do
+    if prefetch[head_set].lookup[l] then
+      if !store[prefetch[head_set].bank[l]][prefetch[head_set].entry[l]].full then
+        return false;
+      end;
+    end;
+  end;
+  return true;
 end;
 
 function nothing_in_flight(): boolean;
@@ -296,6 +311,62 @@ begin
     return mode = CONFIG;
   end;
   return action = IDLE;
+end;
+
+-- Sequence numbers count down by one at each head load
+
+function earlier(s: sequence_t): sequence_t;
+begin
+  return (s + SEQUENCES - 1) % SEQUENCES;
+end;
+
+procedure renumber_stage(var s: stage_t);
+begin
+  if s.valid & !s.write then
+    s.sequence := earlier(s.sequence);
+  end;
+end;
+
+procedure renumber_group(var g: group_t);
+begin
+  if !isundefined(g.sequence) then
+    g.sequence := earlier(g.sequence);
+  end;
+end;
+
+procedure renumber();
+begin
+  issue_sequence := earlier(issue_sequence);
+  for l: lane_t do
+    renumber_stage(request[l]);
+  end;
+  for s: slot_t do
+    renumber_group(window[s]);
+  end;
+  for s: set_t do
+    renumber_group(prefetch[s]);
+  end;
+  for b: bank_t do
+    renumber_stage(top_response[b]);
+    for l: lane_t do
+      renumber_stage(bank[b].input[l]);
+      for i: 0..DEPTH-1 do
+        renumber_stage(bank[b].queue[l].entries[i]);
+      end;
+    end;
+    renumber_stage(bank[b].sram);
+    renumber_stage(bank[b].match);
+    renumber_stage(bank[b].meta);
+    renumber_stage(bank[b].response);
+    for e: entry_t do
+      if store[b][e].full then
+        store[b][e].sequence := earlier(store[b][e].sequence);
+      end;
+      if store[b][e].owned then
+        store[b][e].owner_sequence := earlier(store[b][e].owner_sequence);
+      end;
+    end;
+  end;
 end;
 
 -- Bank: grant, queue, pipeline registers and credit return register, one clock edge
@@ -424,12 +495,17 @@ ruleset action: action_t; finish: boolean; take: boolean do
     next_count: 0..SLOTS;
     next_store: array [bank_t] of array [entry_t] of store_entry_t;
     next_used: array [bank_t] of 0..ENTRIES;
-    next_clear_select: array [bank_t] of entry_set_t;
-    next_prefetch: group_t;
+    next_release_count: array [bank_t] of 0..LANES;
+    next_prefetch: array [set_t] of group_t;
+    next_fill_set: set_t;
+    next_head_set: set_t;
     next_head_valid: boolean;
+    next_taken: boolean;
+    next_taken_set: set_t;
     load_head: boolean;
     t: 0..TARGETS-1;
     s: slot_t;
+    b: bank_t;
     e: entry_t;
     k: 0..LANES;
     r: stage_t;
@@ -440,11 +516,13 @@ ruleset action: action_t; finish: boolean; take: boolean do
     next_store := store;
     next_used := used;
     next_prefetch := prefetch;
+    next_fill_set := fill_set;
+    next_head_set := head_set;
     next_head_valid := head_valid;
 
     -- store entries written from the top response registers (lookup cycle 7)
-    for b: bank_t do
-      r := top_response[b];
+    for rb: bank_t do
+      r := top_response[rb];
       if r.valid then
         if r.write then
           if mode != WRITE_OUT | r.lane != 0 then
@@ -456,114 +534,122 @@ ruleset action: action_t; finish: boolean; take: boolean do
             error "uncontended lookup not written into its store in cycle 7";
           end;
           e := r.entry;
-          if !store[b][e].owned then
+          if !store[rb][e].owned then
             error "result written into a free store entry";
           end;
-          if store[b][e].owner_sequence != r.sequence | store[b][e].owner_lane != r.lane then
+          if store[rb][e].owner_sequence != r.sequence | store[rb][e].owner_lane != r.lane then
             error "result written into another lookup's store entry";
           end;
-          if store[b][e].full then
+          if store[rb][e].full then
             error "second result for one store entry";
           end;
-          next_store[b][e].full := true;
-          next_store[b][e].sequence := r.sequence;
-          next_store[b][e].lane := r.lane;
+          next_store[rb][e].full := true;
+          next_store[rb][e].sequence := r.sequence;
+          next_store[rb][e].lane := r.lane;
         end;
       end;
     end;
 
-    -- head register loads the prefetched group once every selected full bit is set
-    load_head := prefetch.valid & (!head_valid | take);
+    -- head register loads the older set's group once every selected full bit is set
+    load_head := complete() & (!head_valid | take);
+    next_taken := load_head;
+    undefine next_taken_set;
     if load_head then
-      for l: lane_t do
-        if prefetch.lookup[l] then
-          if !store[prefetch.bank[l]][prefetch.entry[l]].full then
-            load_head := false;
-          end;
+      cover "the head register loads on consecutive edges from alternating sets"
+        taken & taken_set != head_set;
+      alias group: prefetch[head_set] do
+        if group.sequence != 0 then
+          error "groups leave the window out of order";
         end;
-      end;
-    end;
-    for b: bank_t do
-      no_entries(next_clear_select[b]);
-    end;
-    if load_head then
-      if prefetch.sequence != retire_sequence then
-        error "groups leave the window out of order";
-      end;
-      retire_sequence := next_sequence(retire_sequence);
-      for l: lane_t do
-        if prefetch.lookup[l] then
-          e := prefetch.entry[l];
-          alias result: store[prefetch.bank[l]][e] do
-            if result.sequence != prefetch.sequence | result.lane != l then
-              error "head register takes another lookup's result";
+        for l: lane_t do
+          if group.lookup[l] then
+            alias result: store[group.bank[l]][group.entry[l]] do
+              if result.sequence != group.sequence | result.lane != l then
+                error "head register takes another lookup's result";
+              end;
             end;
           end;
-          if e != release[prefetch.bank[l]] then
-            error "store entries freed out of order";
-          end;
-          release[prefetch.bank[l]] := (e + 1) % ENTRIES;
-          next_clear_select[prefetch.bank[l]][e] := true;
         end;
       end;
+      next_prefetch[head_set].valid := false;
+      next_head_set := other(head_set);
+      next_taken_set := head_set;
       next_head_valid := true;
     elsif take then
       next_head_valid := false;
     end;
 
-    -- full bits fall one edge after the head load, from the registered selects
-    for b: bank_t do
-      for i: entry_t do
-        if clear_select[b][i] then
-          if !store[b][i].full then
-            error "full bit cleared twice";
+    -- full bits fall one edge after the head load, from the taken set's selects
+    for rb: bank_t do
+      next_release_count[rb] := 0;
+    end;
+    if taken then
+      alias group: prefetch[taken_set] do
+        for l: lane_t do
+          if group.lookup[l] then
+            b := group.bank[l];
+            e := group.entry[l];
+            if !store[b][e].full then
+              error "released entry is not full";
+            end;
+            if store[b][e].sequence != SEQUENCES - 1 | store[b][e].lane != l then
+              error "released entry holds another lookup's result";
+            end;
+            if e != release[b] then
+              error "store entries freed out of order";
+            end;
+            release[b] := (e + 1) % ENTRIES;
+            empty_entry(next_store[b][e]);
+            next_release_count[b] := next_release_count[b] + 1;
           end;
-          empty_entry(next_store[b][i]);
         end;
       end;
     end;
 
     -- the issue stage counts the entries free one further edge later
-    for b: bank_t do
-      next_used[b] := used[b] - set_size(free_select[b]);
+    for rb: bank_t do
+      next_used[rb] := used[rb] - release_count[rb];
     end;
-    free_select := clear_select;
-    clear_select := next_clear_select;
 
-    -- prefetch register takes the oldest slot and frees it
-    if !prefetch.valid | load_head then
-      empty_group(next_prefetch);
-      if count > 0 then
-        next_prefetch := window[window_head];
-        undefine next_window[window_head];
-        next_window[window_head].valid := false;
-        next_window_head := (window_head + 1) % SLOTS;
-        next_count := next_count - 1;
+    -- the set to fill takes the oldest slot once it is empty, which frees the slot
+    if count > 0 & !prefetch[fill_set].valid then
+      cover "a set is refilled one edge after its group was taken"
+        taken & taken_set = fill_set;
+      next_prefetch[fill_set] := window[window_head];
+      undefine next_window[window_head];
+      next_window[window_head].valid := false;
+      next_window_head := (window_head + 1) % SLOTS;
+      next_count := next_count - 1;
+      next_fill_set := other(fill_set);
+    end;
+    for p: set_t do
+      if !next_prefetch[p].valid & !(next_taken & next_taken_set = p) then
+        empty_group(next_prefetch[p]);
       end;
     end;
 
     -- credit counters take the registered returns
-    for b: bank_t do
+    for rb: bank_t do
       for l: lane_t do
-        if top_credit[b][l] then
-          if credit[l][b] = DEPTH then
+        if top_credit[rb][l] then
+          if credit[l][rb] = DEPTH then
             error "credit counter overflow";
           end;
-          credit[l][b] := credit[l][b] + 1;
+          credit[l][rb] := credit[l][rb] + 1;
         end;
       end;
     end;
 
     -- banks
-    for b: bank_t do
-      bank_cycle(b, finish, next_bank[b]);
+    for rb: bank_t do
+      bank_cycle(rb, finish, next_bank[rb]);
     end;
 
     -- top response and credit registers
-    for b: bank_t do
-      top_response[b] := older(bank[b].response);
+    for rb: bank_t do
+      top_response[rb] := older(bank[rb].response);
       for l: lane_t do
-        top_credit[b][l] := bank[b].credit[l];
+        top_credit[rb][l] := bank[rb].credit[l];
       end;
     end;
 
@@ -609,9 +695,9 @@ ruleset action: action_t; finish: boolean; take: boolean do
           next_request_bank[l] := t - 1;
         end;
       end;
-      for b: bank_t do
-        allocate[b] := (allocate[b] + at_bank(action, b)) % ENTRIES;
-        next_used[b] := next_used[b] + at_bank(action, b);
+      for rb: bank_t do
+        allocate[rb] := (allocate[rb] + at_bank(action, rb)) % ENTRIES;
+        next_used[rb] := next_used[rb] + at_bank(action, rb);
       end;
       next_count := next_count + 1;
       issue_sequence := next_sequence(issue_sequence);
@@ -648,8 +734,20 @@ ruleset action: action_t; finish: boolean; take: boolean do
     count := next_count;
     store := next_store;
     used := next_used;
+    release_count := next_release_count;
     prefetch := next_prefetch;
+    fill_set := next_fill_set;
+    head_set := next_head_set;
     head_valid := next_head_valid;
+    taken := next_taken;
+    if next_taken then
+      taken_set := next_taken_set;
+    else
+      undefine taken_set;
+    end;
+    if load_head then
+      renumber();
+    end;
   end;
 end;
 
@@ -687,18 +785,22 @@ begin
     allocate[b] := 0;
     used[b] := 0;
     release[b] := 0;
-    no_entries(clear_select[b]);
-    no_entries(free_select[b]);
+    release_count[b] := 0;
   end;
   for s: slot_t do
     empty_group(window[s]);
   end;
   window_head := 0;
   count := 0;
-  empty_group(prefetch);
+  for p: set_t do
+    empty_group(prefetch[p]);
+  end;
+  fill_set := 0;
+  head_set := 0;
   head_valid := false;
+  taken := false;
+  undefine taken_set;
   issue_sequence := 0;
-  retire_sequence := 0;
   mode := LOOKUPS;
 end;
 
@@ -736,10 +838,13 @@ invariant "no lookup in flight while a configuration write is out"
   mode = WRITE_OUT -> window_empty();
 
 invariant "the issue stage counts every store entry in use"
-  forall b: bank_t do used[b] = owned_entries(b) + set_size(free_select[b]) end;
+  forall b: bank_t do used[b] = owned_entries(b) + release_count[b] end;
 
 invariant "a full store entry is owned"
   forall b: bank_t do forall e: entry_t do store[b][e].full -> store[b][e].owned end end;
+
+invariant "the younger set holds a group only behind the older one"
+  prefetch[other(head_set)].valid -> prefetch[head_set].valid;
 
 cover "a request waits in a queue"
   exists b: bank_t do exists l: lane_t do bank[b].queue[l].used > 0 end end;
@@ -751,18 +856,14 @@ cover "two banks answer one lane in one cycle"
 cover "the window is full"
   count = SLOTS;
 
+cover "both prefetch sets hold a group"
+  prefetch[0].valid & prefetch[1].valid;
+
 cover "every entry of a store is counted in use"
   exists b: bank_t do used[b] = ENTRIES end;
 
 cover "an entry is allocated while another is counted free"
-  exists b: bank_t do set_size(free_select[b]) > 0 & owned_entries(b) > 0 end;
+  exists b: bank_t do release_count[b] > 0 & owned_entries(b) > 0 end;
 
 cover "a complete group waits behind the head register"
-  head_valid & prefetch.valid
-  & forall l: lane_t do prefetch.lookup[l] -> store[prefetch.bank[l]][prefetch.entry[l]].full end;
-
-liveness "the window drains"
-  window_empty();
-
-liveness "lookups resume after a configuration packet"
-  mode = LOOKUPS;
+  head_valid & complete();
