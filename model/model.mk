@@ -9,9 +9,9 @@ PROTOCOL_MODELS := links pipeline pipeline_liveness
 
 model: $(addprefix model-,$(PROTOCOL_MODELS))
 
-# The liveness model is the pipeline model with one window slot, and its
-# invariants and covers replaced by the liveness properties. The grep stops the
-# run when the constant or the section heading is no longer there to edit.
+# The liveness model is the pipeline model with one window slot, and the
+# properties at its end replaced by those of pipeline_liveness.m. The greps
+# stop the run when the constant or the heading is no longer there to edit.
 $(MODEL_BUILD)/pipeline_liveness.m: model/rumur/pipeline.m model/rumur/pipeline_liveness.m
 	mkdir -p $(MODEL_BUILD)
 	grep -q '^  SLOTS: 2;$$' model/rumur/pipeline.m

@@ -24,8 +24,9 @@
 --
 -- The liveness properties are checked on this model with one window slot (see
 -- pipeline_liveness.m), because Rumur proves them after the search on one
--- thread. This model takes 131 s for its search alone, and the one-set model
--- before it took 312 s with both properties at half the states.
+-- thread. Here the search alone takes 132 s for 2,696,688 states on two
+-- threads, while the one-set model took 312 s for 1,622,560 states with both
+-- properties, three quarters of it in the proof.
 const
   LANES: 2;
   BANKS: 2;

@@ -123,7 +123,7 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make handoff-selftest` | the hand-off checks on a flipped partition, a netlist against the other level's extraction and a swapped Liberty view |
 | `make budget-table TABLE_RUN=NAME`, `make latency-table TABLE_RUN=NAME` | the partition port budget table and the lookup latency table from the flat timing of a run, into `doc/generated/` |
 | `make tables-selftest` | both table scripts on damaged path reports |
-| `make model` | both Rumur protocol models (about four minutes, outside CI) |
+| `make model` | the three Rumur protocol models (about six minutes on two threads, outside CI) |
 | `make model-throughput` | the model's beats a cycle at 3, 4 and 5 lanes |
 
 `make test` runs `signoff run ... --only lock,design,bench,coverage,mutants` at both
