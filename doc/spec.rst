@@ -435,6 +435,22 @@ register, with no decision on the way. The prefetch sets and the head
 register use load enables, since a clock gate's early clock would shorten
 the head load's cycle by the tree's depth below the gate.
 
+Protocol model. The pipeline model (``model/rumur/pipeline.m``, ``make
+model``) runs the lane request registers, the banks' queues and grants, the
+credits, the stores, the window, both prefetch sets, the head register and
+the registered release cycle by cycle at 2 lanes, 2 banks, 2 credits, 2
+window slots and 2 store entries a bank, with a free take by the sequencer.
+It checks that no entry is allocated twice or written by another lookup,
+that the head register takes exactly each lane's own result, that groups
+leave and entries are freed in order, that the issue stage's counts match
+the entries held, and that an empty window means no lookup in flight. Its
+liveness properties (the window drains, lookups resume after a
+configuration packet) run as a second model at one window slot, since the
+proof runs on one thread after the search. It found no fault in the
+design. Writing it fixed one rule: the set that the head register took is
+refilled one edge later at the earliest, so that the release still reads
+its selects.
+
 Each query q has a phrase length len_q (1 to 4), an enable bit and a 4-bit
 vector of active phrase positions. For each token of a group, in lane
 order, ``positions_q`` is the OR of the position masks of the token's
