@@ -447,9 +447,9 @@ the entries held, and that an empty window means no lookup in flight. Its
 liveness properties (the window drains, lookups resume after a
 configuration packet) run as a second model at one window slot, since the
 proof runs on one thread after the search. It found no fault in the
-design. Writing it fixed one rule: the set that the head register took is
-refilled one edge later at the earliest, so that the release still reads
-its selects.
+design. A copy of the model that refills a set at the edge of its own
+head load fails its release check, which shows why the design refills it
+one edge later.
 
 Each query q has a phrase length len_q (1 to 4), an enable bit and a 4-bit
 vector of active phrase positions. For each token of a group, in lane
