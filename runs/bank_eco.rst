@@ -156,7 +156,7 @@ whose net the repair had not touched::
 The router computed the pin access of every instance afresh in that run,
 so dropping the stored access points did not help. A second run, with
 that net (``input_request[21]``) unwired first, had 584 violations after
-its first pass and ended with the session that ran it. Each route pass over the whole partition takes about 25
+its first pass and was stopped. Each route pass over the whole partition takes about 25
 minutes at 8 threads, though few nets changed, because the router works
 over every tile in its first passes.
 

@@ -350,7 +350,7 @@ hold is at FF.
      - 14, cleared by the detailed router
      - 0 router violations
      - 68,496 cells after global route (5,542 hold cells); skew 89.1 ps at SS over both levels, insertion up to 659.7 ps
-   * - ``c5-edge`` (``make top-cts THREADS=4`` at commit c428c97 on the partition views of ``/var/cache/tse_build/tse_bank``, partition chains ending on top flops at the die edge; see ``top_scan_out.rst``)
+   * - ``c5-edge`` (``make top-cts THREADS=4`` at commit c428c97 on the partition copied views of a routed partition build, partition chains ending on top flops at the die edge; see ``top_scan_out.rst``)
      - ``tse_top``
      - tree
      - -211.5

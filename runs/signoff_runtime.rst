@@ -168,7 +168,7 @@ has them as prerequisites, so ``make -j2 top-final`` from an empty folder
 builds in the right order. The partition's three timing views are one
 target, written side by side on a third of the threads each.
 ``make bank-abstract THREADS=4`` on copies of the ``3_pdn.odb`` and
-``9_eco.odb`` of the build in ``/var/cache/tse_build/tse_bank`` wrote the
+``9_eco.odb`` of a routed partition build wrote the
 LEF in 1 s and the three views in 36 s (41, 44 and 47 s one after another
 on bank-s8). The views equal that build's, less their date lines, and the
 final LEF equals the early one. A second call did nothing.

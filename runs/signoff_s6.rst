@@ -89,7 +89,7 @@ scan_out ports -129.9 ps at SS, hold -141.5 ps at SS and -138.4 ps at FF
 (1,257 endpoints, scan hops from the window into the issue stage). Also
 passed: macros, parasitics, corners.
 
-The run was stopped by the end of a working session after corners. The
+The run was stopped after corners. The
 checks it had not reached were run on the same build folder with
 ``signoff run signoff/tse_top.toml --only routing,antenna,power,ir,clocks,sdc,constrained,exceptions,frozen,rebuilt,levels,goals,faults,record``
 into a folder of their own (about 95 minutes):

@@ -211,10 +211,10 @@ sources ``flow/top_clock.tcl``, so its stamp hashes that file too. The
 switch is judged on the floorplan with the 64 um strip. No run of it on
 that floorplan is in this record.
 
-Two runs of this session used the switch at its default on the 120 um
+Two runs used the switch at its default on the 120 um
 strip, with the top's end flops of the partition chains (record "Top:
 partition chain ends at the scan_out ports"), 4 threads and the partition
-views of ``/var/cache/tse_build/tse_bank``. Run c5-strip's tree stage read
+copied views of a routed partition build. Run c5-strip's tree stage read
 the partition pins at 332.1 to 333.2 ps and both levels at 531.1 to
 602.5 ps at SS (skew 71.4 ps), against 393.4 to 394.9 ps and 589.6 to
 648.6 ps on top-s8's tree, which was estimated on M5. Trial r6-on, the
@@ -231,8 +231,8 @@ On the 64 um strip
 ------------------
 
 Runs r6-64-on and r6-64-off share one tree: ``make top-place THREADS=4``
-at commit cbb4309 with this session's changes, on the partition views of
-``/var/cache/tse_build/tse_bank``, then the tree stage's script with the
+at commit cbb4309 with the changes of commit e4a1542, on copied views of
+run bank-s8's partition, then the tree stage's script with the
 switch on and without its hold repair. Each trial then ran the start of
 the global route stage (layer adjustments, ten congestion iterations, no
 repair) at 2 threads, with the switch on and off, and read the clock

@@ -3,7 +3,7 @@ Top: first full pass
 
 Runs of ``make top-final THREADS=8`` on the partition views of run
 bank-eco-17d7d10 (``build/tse_bank/abstract``, unchanged by the partition's
-finish stage being run again on this session's commits: its database and
+finish stage being run again on later commits: its database and
 views came out equal, so the ECO and the views were not redone). Each run
 has a build folder of its own; ``top-s4a`` ran in ``build/tse_top``.
 Figures are from each run's own reports: ``4_place_timing.rpt``,
@@ -81,7 +81,7 @@ repair.
   channels' tops, 2,202 crossbar column buffers.
 * Two-iteration global route on the placement (the diagnostic copy):
   3,990 overflowing gcell edges, nearly all horizontal in the centre of the
-  strip (M2 1,580, M4 1,545, M6 761), 62 on M3. At the session's start the
+  strip (M2 1,580, M4 1,545, M6 761), 62 on M3. Before that the
   same count was 34,763.
 
 .. image:: ../doc/images/tse_top_congestion_s4d.png

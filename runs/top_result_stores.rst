@@ -148,3 +148,64 @@ The phi trial's failing endpoints at SS after placement, by start and end
      12    -21.7 u_hash.token_bank[] -> u_issue.store_next_plus[][]
       5    -51.9 u_bank1/scan_out[] -> scan_out[]
       4    -67.5 u_bank3/scan_out[] -> scan_out[]
+
+Run top-s9e to global route
+---------------------------
+
+Run top-s9e is ``make top-grt THREADS=8`` at commit 0a1a6a7 in the
+working tree, without the clock trunk's double width (review row R6) and
+the chain end flops of finding C5, which landed beside it. Its placement
+equals the phi trial's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-s8
+     - top-s9e
+   * - after placement, SS
+     - (win-0 trial: -122.0 ps)
+     - -31.1 ps, 773 endpoints
+   * - after the tree, SS / FF hold
+     - -207.8 ps / +8.0 ps
+     - -157.4 ps / +7.9 ps, 6,880 hold cells
+   * - insertion, both levels at SS (tree stage)
+     - 570.6 to 659.7 ps at finish
+     - 566.9 to 606.5 ps, skew 39.6 ps
+   * - global route overflow
+     - 14
+     - 0
+   * - global route, SS before repair
+     - -391.3 ps
+     - -203.4 ps
+   * - global route, SS after repair / FF hold
+     - -274.4 ps / +7.5 ps
+     - -82.6 ps (TNS -13.5 ns) / +8.0 ps
+   * - cells after global route
+     - 68,496
+     - 66,144 (12,003 repeaters, 7,751 hold cells, 1,986 clock buffers)
+
+.. image:: ../doc/images/tse_top_congestion_s9e.png
+   :width: 600
+
+The congestion map of run top-s9e's global route. The strip is busy along
+its whole length, with the worst at the stores of banks 2 and 6, but the
+router's congestion iterations leave no overflow.
+
+The worst internal paths after the repair, on the global route's
+estimate with propagated clocks (own histogram of ``6_grt.odb``):
+
+::
+
+    137    -82.7 u_reorder.g_store[].u_store.head_set -> u_reorder.head_postings[]
+    142    -42.1 u_axis_out.count[] -> u_axis_in.skid_fields[]
+     66    -37.1 u_tokenizer.skid_valid -> u_tokenizer.carry_data[]
+     62    -32.8 u_tokenizer.skid_valid -> u_tokenizer.token_key[]
+     17    -12.9 u_hash.token_bank[] -> u_reorder.g_slot[].data_q[]
+
+The worst path starts at store 0's head set, clocked at 643.4 ps, and ends
+at the head register, clocked at 552.0 ps: 91 ps of the 82.7 ps is clock
+skew between the west end of the strip and its middle, which the trunk of
+review row R6 takes down (next section). The rest is the head set's fan
+out to the store's read selects (250 ps of buffers) and the way to the
+middle (240 ps).

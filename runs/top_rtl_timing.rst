@@ -116,7 +116,7 @@ Run top-s5b: the head register taken out
 ----------------------------------------
 
 Run top-s5b is ``make top-final THREADS=8`` on commit 73e2329 (RTL of
-fe0adb5) in a clone of its own, on the partition of this session's
+fe0adb5) in a clone of its own, on the partition of the same
 ``make signoff`` run. The head register made the head path worse, not
 better: the sequencer's take arrives late (the output queue's count, the
 word registers' state) and now selected the register's hold multiplexers
@@ -160,7 +160,7 @@ Run top-s5c: the frozen RTL through global route
 
 Run top-s5c is ``make top-final THREADS=8`` on the frozen RTL (commit
 2c06d1e; flow of commits 10a1dad to e24bfb5, each stage rerun from the one
-that changed) in a clone of its own, on the partition of this session's
+that changed) in a clone of its own, on the partition of the same
 ``make signoff`` run. Two stops on the way were flow faults, both fixed and
 committed: the end of the incremental global route refused the congestion
 that its start had allowed (GRT-0116; 7f8fee0), and the detailed router

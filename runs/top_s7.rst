@@ -7,8 +7,8 @@ buffered tie net, and the global-route stage repairs on the global
 route's own estimate. It is ``make top-final THREADS=8`` of the top flow
 as it stands at commit 1c7844d (the top's scripts are the same since
 commit 50f9b1c), on the partition views of run bank-s6. Synthesis to the
-tree ran in run s6c, whose global route was stopped by the end of a
-working session; top-s7 resumed at the global route in the same build
+tree ran in run s6c, whose global route was stopped before it ended;
+top-s7 resumed at the global route in the same build
 folder.
 
 Sign-off ran on the partition of run bank-s7 (``SIGNOFF PASS``) instead:

@@ -56,9 +56,9 @@ Results
 -------
 
 Run c5-edge is ``make top-cts THREADS=4`` at commit c428c97 on the
-partition views of the build in ``/var/cache/tse_build/tse_bank``. Run
+copied partition views of a routed partition build. Run
 c5-strip ran the placement and tree scripts with make's environment from
-c5-edge's power grid database, with the clock trunk switch of this session
+c5-edge's power grid database, with the clock trunk switch of commit e4a1542
 on. Slack and clock on the placement estimate of each tree stage, with
 every clock wire on M5, in ps.
 
