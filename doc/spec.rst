@@ -651,11 +651,11 @@ Both levels declare ``scan_en``, ``scan_in`` and ``scan_out`` in the RTL,
 with ``scan_out`` tied low there. The chains are stitched after synthesis,
 ``SCAN_CHAINS_BANK`` (28) in each bank and ``SCAN_CHAINS_TOP`` (40) in the
 top's own logic, no chain longer than 300 flops. The result stores took the
-top's flops from 7,780 to 11,278, more than 28 chains of 300 hold, so the top
-has 40 chains. The top's ``scan_in`` and ``scan_out`` are ``SCAN_PORTS_TOP``
-(264) bits wide: bits 39:0 are the top's chains and bits 40 + 28b + c are
-chain c of bank b. ``scan_en`` forces every
-clock gate on. ``scan_en`` is held low in functional use.
+top's flops from 7,780 to 11,278, more than 28 chains of 300 hold, so the
+top has 40 chains. The top's ``scan_in`` and ``scan_out`` are
+``SCAN_PORTS_TOP`` (264) bits wide: bits 39:0 are the top's chains and bits
+40 + 28b + c are chain c of bank b. ``scan_en`` forces every clock gate on.
+``scan_en`` is held low in functional use.
 
 Each bank chain ends on a scan flop of the top's own, placed in the strip
 at the mouth of the channel that leads to its ``scan_out`` port, so every
