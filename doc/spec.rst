@@ -668,9 +668,9 @@ at the top's ports than inside the bank.
 RTL freeze and outlines
 -----------------------
 
-The RTL was frozen at commit 2c06d1e. The result stores and the head
-register replaced the old reorder window after the freeze, as a closure
-change, because the top's setup misses and its 120 um strip came from the
+The RTL was frozen at commit 2c06d1e and the freeze now stands at commit
+ef7cc2b. The result stores and the head register replaced the old reorder
+window after the first freeze, as a closure change, because the top's setup misses and its 120 um strip came from the
 window's wiring (run record "Where the top's setup misses come from"). A
 change that is made to close the design gives its record's reason and moves
 the freeze to its own commit. ECOs are changes asked for after release. They are scripts

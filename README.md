@@ -13,27 +13,21 @@ the two rows of banks.
 
 The routed partition of run bank-3171ba6, without the supply grid and fill.
 
-**Status: the partition is signed off; the top is not.** The last
-`make signoff THREADS=8` from a clean checkout, runs bank-s8 and top-s8
-on commit a0bdadb, rebuilt both levels to GDS (`runs/signoff_s8.rst`).
-The partition gives `SIGNOFF PASS tse_bank` with 27 checks passed:
-setup +4.3 ps at SS, hold +8.1 ps at FF, 32.19 mW, drop 0.30%, the same
-figures as run bank-s7. The top routed with no violation and, with the
-four-tap clock tree, skew over both levels of 89.1 ps at SS in the
-flow's own extraction and 137.0 ps flat on sign-off's (limit 100 ps),
-against 258.4 ps on run top-s7. It still misses setup (-294.0 ps at SS in the flow's own
-extraction; -294.0 ps in sign-off), the 595 ps insertion limit (670.8 ps
-at SS over both levels), slew on 203 pins and the static drop. The last complete sign-off of the top is
-run top-s7's, `SIGNOFF OPEN tse_top` with 24 checks passed and rtl,
-ir, slack, clocks and electrical open (`runs/top_s7.rst`); each miss
-is in `signoff/pending`. Three changes came after run top-s8 and are
-not yet in a full run: synthesis keeps the register arrays' names, with
-which the rtl check passes on the synthesized and placed netlists
-(`runs/top_rtl_check.rst`); a denser M8 and M9 mesh, which reads 1.22%
-drop in sign-off on a copy of top-s7's database (`runs/top_ir.rst`);
-and the top's ECO stage, which met hold at every corner on top-s7's
-database (`runs/top_eco.rst`). The RTL is frozen (commit 2c06d1e; one
-assertion-only change since).
+**Status: the partition is signed off; the top is not.** The partition's
+last full run, bank-s8 (`make signoff THREADS=8` on a clean clone of
+commit a0bdadb, `runs/signoff_s8.rst`), gives `SIGNOFF PASS tse_bank` with
+27 checks passed: setup +4.3 ps at SS, hold +8.1 ps at FF, 32.19 mW, drop
+0.30%. The top has been rebuilt around result stores beside each bank in
+place of the old reorder window's entries (specification, "Result stores,
+reorder window and sequencer"; `runs/top_result_stores.rst`), on a 64 um
+strip: the die is 574.128 x 401.240 um (1.43:1). Run top-s9f, the top's
+flow at commit edb7360 on bank-s8's partition views, routes the strip with
+no global route overflow, meets insertion and skew over both levels after
+the tree (547.6 ps and 39.6 ps at SS) and misses setup by 52.8 ps at SS on
+the global route's estimate, against 274.4 ps on run top-s8. The top has
+not been through sign-off since run top-s8 (`runs/signoff_s8.rst`), whose
+misses on the old window stay in `signoff/pending` until a sign-off of the
+new design replaces them, and a `make signoff` of this design has not run.
 
 ![Routed top](doc/images/tse_top_routed.png)
 
@@ -44,26 +38,31 @@ partitions and the strip between them.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sustained throughput | at least 0.9 beats a cycle | 0.946 (946 per 1000 cycles) | top bench `+test=workload`, frozen RTL |
-| lookup latency | at most 7 cycles, equal for every bank | 7 to 7 cycles | top bench `+test=latency`, frozen RTL |
+| sustained throughput | at least 0.9 beats a cycle | 0.945 (945 per 1000 cycles; the model gives 0.946) | top bench `+test=workload` on the result stores' RTL (commit ef7cc2b) |
+| lookup latency | at most 7 cycles, equal for every bank | 7 to 7 cycles | top bench `+test=latency`, commit ef7cc2b |
 | 6,000 distinct needles stored | all | all 6,000 stored and found | top bench `+test=capacity`, RTL |
 | partition cells | about 19,000 | 20,196 synthesized, 1,802 hold buffers at global route | runs bank-s7 and bank-s8; `runs/bank_hold_s7.rst` |
-| top cells | about 17,000 (limit 51,000 synthesized) | 47,671 synthesized (flat); 68,496 after global route (5,542 hold cells, 12,687 repeaters) | run top-s8 (73,546 on run top-s7) |
+| top cells | about 17,000 (limit 51,000 synthesized) | 43,526 synthesized (flat, sign-off's count; 46,693 with the hierarchy kept, 16,654 of them in the result stores); 65,220 after global route (6,651 hold cells, 11,939 repeaters) | run top-s9f (47,671 and 68,496 on run top-s8 with the old window) |
 | partition setup at SS, 5% OCV | met | +4.3 ps in sign-off | runs bank-s7 and bank-s8 |
 | partition hold at SS, TT and FF | met | +8.1 ps in sign-off, no ECO swap needed | runs bank-s7 and bank-s8 |
-| top setup at SS | met | -207.8 ps after the tree; -274.4 ps at global route after repair; **-294.0 ps** in sign-off (3,025 endpoints, head select into the decode register first) | run top-s8 (-347.1 ps on run top-s7) |
-| top hold at FF | met | +7.5 ps at global route after repair; **-9.7 ps** in sign-off on one endpoint; met at every corner after the ECO stage on top-s7's database | runs top-s8 and top-s7-eco (-33.5 ps on run top-s7) |
+| top setup at SS | met | -31.2 ps after placement, -133.5 ps after the tree, **-52.8 ps** at global route after repair (flow's estimate; the head register's postings from the stores) | run top-s9f; the last sign-off, -294.0 ps, was run top-s8 on the old window |
+| top hold at FF | met | +8.0 ps at global route after repair (flow's estimate) | run top-s9f; -9.7 ps in sign-off on run top-s8 |
 | flat timing over both levels | met | setup **-294.7 ps** at SS; hold **-9.4 ps** at FF; across the partition pins hold met (+5.5 ps at least), setup -162.6 ps out of u_bank6 | run top-s8 on bank-s8, own flat timing (`runs/excerpts/top-s8_flat_timing.txt`) |
-| clock insertion, both levels | at most 595 ps | **533.8 to 670.8 ps** at SS, 405.3 to 504.3 ps at FF, flat on sign-off's extraction | run top-s8 (`runs/excerpts/top-s8_clock_tree.txt`; 802.7 ps on run top-s7) |
-| skew over both levels | 100 ps | **137.0 ps** at SS, 99.0 ps at FF flat on sign-off's extraction (89.1 ps at SS in the flow's own); partition alone 39.8 ps in sign-off | run top-s8 (258.4 ps on run top-s7) |
+| clock insertion, both levels | at most 595 ps | 508.0 to 547.6 ps at SS, 350.4 to 383.8 ps at FF after the tree (flow's estimate, with the trunk at double width on M6 and M7) | run top-s9f; flat on sign-off's extraction last on run top-s8, 670.8 ps |
+| skew over both levels | 100 ps | 39.6 ps at SS, 33.5 ps at FF after the tree (flow's estimate) | run top-s9f; 137.0 ps flat on sign-off's extraction of run top-s8 |
 | partition utilization | 54% | 54.21% from the synthesized area with taps, 59.48% routed before fill | own check on run bank-s7 |
 | SLVT share | at most 35% of cells | 6.0% partition, 13.3% top (routed) | own check on runs bank-s7 and top-s7 |
 | static IR drop | 2% (0.4% partition, 1.6% top) | 0.302% partition in sign-off (run bank-s7); top **2.68%** in sign-off on run top-s7, 1.22% with the denser M8 and M9 mesh on a copy of top-s7's database, not yet in a full run | runs top-s7, top-ir-2 (`runs/top_ir.rst`) |
-| scan chains | none over 300 flops | 252 chains of 231 to 278 flops over both levels, all 59,628 flops shifted through in the own simulation of the routed netlists | own check on runs top-s7 and bank-s7 |
-| top global route | no overflow | 14 after the congestion iterations, cleared by the detailed router | run top-s8 |
+| scan chains | none over 300 flops | top: 40 chains of 288 to 289 flops, and each of the 224 partition chains ends on a top flop in the strip; partition: 28 chains of 231 to 278 | run top-s9f (placement); the last own shift simulation of both levels was on runs top-s7 and bank-s7 |
+| top global route | no overflow | 0 after the congestion iterations | runs top-s9e and top-s9f (14 on run top-s8) |
+| top die area | at most 240,000 um2 | 230,363 um2, 574.128 x 401.240 um, 1.43:1 | floorplan of runs top-s9a to top-s9f (262,514 um2 before) |
 
-Runs bank-s8 and top-s8 are one `make signoff THREADS=8` on a clean
-clone of commit a0bdadb; the top's figures in sign-off come from a second
+Runs top-s9e and top-s9f are the top's flow (`make top-grt` and `make
+build/tse_top/8_final.odb`, 8 threads) in the working tree at commits
+0a1a6a7 and edb7360, on copied views of run bank-s8's partition; top-s9f
+has the clock trunk at double width and the chain end flops, top-s9e has
+neither (`runs/top_result_stores.rst`). Runs bank-s8 and top-s8 are one
+`make signoff THREADS=8` on a clean clone of commit a0bdadb; the top's figures in sign-off come from a second
 `signoff run --only parasitics,slack,clocks,electrical,ir` on its build
 folder, and the own checks from the command lines of `make checks` on that
 output (`runs/signoff_s8.rst`). Run bank-s7 is `make bank-final bank-abstract THREADS=8` on commit 716da83
@@ -81,23 +80,18 @@ from the RTL testbench.
 
 ## Outlines and RTL freeze
 
-The RTL is frozen at commit 2c06d1e; later changes to `rtl/` are ECOs.
-One change since touches assertions alone: the partition's assertions start
-at the first reset cycle (commit 6ca6c81), since the top's gate
-simulations start from random states and the partition's registered reset
-is not yet low in the first cycles. The flag is read only by assertions,
-which synthesis ignores; the partition's synthesized netlist still came
-out 7 cells apart (run bank-s6 against bank-s5). Sign-off's rtl check
-passes on run bank-s6 (final netlist against the RTL, by proof and 20,000
-random cycles where the proof is incomplete).
-The partition's outline is set by its floorplan script from the
+The RTL was frozen at commit 2c06d1e. The result stores, the prefetch sets
+and the head register replaced the old window's entries as a closure
+change, with the reason from the record of the top's setup paths, and the
+freeze now stands at commit ef7cc2b, the last of them. ECOs are changes asked for
+after release. The partition's RTL and netlist are unchanged since run
+bank-s8. The partition's outline is set by its floorplan script from the
 synthesized area with taps at 54% utilization, on a fixed width of
 130.032 um: 130.032 x 163.620 um (21,276 um2). The top's outline follows
-from eight partitions, 12 um edge channels, 10 um channels between
-partitions and a 120 um strip: 574.128 x 457.240 um (262,514 um2, 1.26:1).
-The strip is 120 um rather than the planned 50 um because the reorder
-window's wiring overflowed the global route at 50 and 100 um, so the die is
-1.26:1 rather than about 1.4:1.
+from eight partitions, 12 um channels at the west and east edges, 5 um at
+the north and south edges, 10 um channels between partitions and a 64 um
+strip: 574.128 x 401.240 um (230,363 um2, 1.43:1). The old window's wiring
+had held the strip at 120 um (1.26:1).
 
 ## Using the repository
 
