@@ -146,48 +146,36 @@ the checkout. A stage is redone when the content of its inputs changes.
 
 ## Open items
 
-- Top: not signed off; each miss is listed with its figure and cause in
-  `signoff/pending`. The full sign-off of run top-s8 had not ended when
-  this commit landed, so the rows still give run top-s7's sign-off
-  figures where top-s8's were not yet measured.
-- Top: setup misses by 294.0 ps at SS in the flow's extraction of run
-  top-s8 (347.1 ps in sign-off on run top-s7). The failing endpoints lie
-  in four groups (`runs/top_setup_paths.rst`): the window's responses
-  into its entries, the head select into the sequencer's decode
-  register, the response hits into the entries, and the tokenizer's
-  skid into its carry and key registers. Holding the window's entries in
-  one column per bit meets the response paths on the global route's
-  estimate but makes the head path worse (trials win-0 to win-4,
-  `runs/top_window_placement.rst`, kept as a patch); a copy of the head
-  select for each half of the window would be an RTL ECO.
-- Top: insertion reaches 670.8 ps at SS over both levels on run top-s8
-  (limit 595 ps), and clock slew 230.1 ps at TT on 526 sinks under the
-  window's gated clocks (limit 60 ps); the port register skew passes. The trunk held on M6 and M7 at double width meets the
-  limit on the global route's estimate but raises the overflow from 11
-  to 205, so it is kept as `runs/patches/top_clock_trunk.patch`
-  (`runs/top_clock_trunk.rst`). Review row R6's double width is not met
-  in the flow: the global-route stage drops the rule from the trunk's
-  runs in the strip.
-- Top: slew over 320 ps on 203 pins at SS in sign-off (run top-s8,
-  worst 721 ps).
-  The worst nets are repaired at global route and then rerouted round
-  the congested centre by the closing incremental route, and the ECO
-  stage reroutes them along the same guides (`runs/top_eco.rst`,
-  `runs/top_setup_paths.rst`).
-- Top: hold at FF was -9.7 ps in the flow's extraction of run top-s8;
-  the ECO stage, not in that run, met hold at every corner in sign-off
-  on top-s7's database and costs about 13 ps of setup at TT.
-- Top: static IR drop 2.68% on VDD in sign-off on run top-s7, whose mesh
-  run top-s8 also has. The denser mesh now in the flow reads 1.22% on a
-  copy of top-s7's database and has not been through a full run.
-- Top: the rtl check's differing registers came from synthesis renaming
-  register arrays; the changed synthesis passes rtl on its synthesized
-  and placed netlists and has not been routed.
-- Top: 47,671 cells at synthesis against the plan's 17,000 (the limit
-  allows 51,000). The reorder window alone is about 23,000.
-- Partition: 1,802 hold buffers at global route on run bank-s7 (4,634 after
-  the tree and global route on run bank-s5), almost all on scan hops
-  between clock branches (`runs/bank_tree_route.rst`).
+- Top: not signed off. The result-store design has been through the
+  flow (runs top-s9e and top-s9f) but not through sign-off; the rows of
+  `signoff/pending` still give run top-s8's sign-off figures on the old
+  window where no newer sign-off figure exists. A `make signoff` of this
+  design has not run.
+- Top: setup misses by 52.8 ps at SS on the global route's estimate of
+  run top-s9f, all on the head register's postings: the head set's
+  fan-out to a store's read selects and the way from the far stores to the
+  middle of the strip (`runs/top_result_stores.rst`). After the tree the
+  worst paths were clock gate enables (the sequencer's state gate, the
+  tokenizer's carry gate, the hash stage's data gate, the issue stage's
+  lane gates), whose gates see the clock about 150 ps before their flops;
+  load enables or a gate per placed group are the next step.
+- Top: clock slew at TT, electrical limits, IR drop with the denser mesh,
+  flat timing and the flat clock report have not been measured on the
+  new design; the last figures are run top-s8's and run top-s7's.
+- Top: the chain end flops and the clock trunk at double width are in run
+  top-s9f only to global route so far; sign-off's port register skew
+  has not seen the end flops.
+- Top: 43,526 cells at synthesis against the plan's 17,000, mainly in the
+  tokenizer (10.5k), the sequencer (6.9k) and the result stores (16.7k).
+- Partition: 1,802 hold buffers at global route on run bank-s7, almost
+  all on scan hops between clock branches (finding C4); the partition was
+  not rebuilt, since its interface is unchanged, so its chains are still
+  ordered by placement alone.
+- `make signoff` is estimated at about 6 h at 8 threads after its
+  restructuring (`runs/signoff_runtime.rst`), not measured.
+- The pipeline protocol model checks its liveness properties at one
+  window slot only, and one of its checks (a released entry holding
+  another lookup's result) was never seen to fail on its own.
 - Weakness: the partition's assertion start flag is written twice, in
   `tse_bank` and `tse_bank_queue` (duplicates tool); the tokenizer's
   stage 2 and stage 3 word fields are declared twice. Both are left as
@@ -195,5 +183,8 @@ the checkout. A stage is redone when the content of its inputs changes.
   of the partition's ECO and the fill step of the top's finish stage
   (duplicates tool); they are not yet shared, so that the partition's
   signed-off flow stays as it ran.
+- Weakness (duplicates tool): the hand-off self-test's bad-case helper
+  repeats the one in `scripts/checks_selftest.sh`, and the pipeline
+  model repeats one rule body for its two lanes.
 - The own SRAM model takes `+sram_flip`, a fault hook used by the
   partition bench to show parity errors; it does nothing without it.
