@@ -386,6 +386,24 @@ hold is at FF.
      - 0
      -
      - 112 buffers in 60 nets, 4,803 cells resized; route 65.9 s, repair_design 82.5 s, repair_setup 620.4 s
+   * - ``top-s9a`` (``make top-grt THREADS=8`` at commit cbb4309 on run bank-s8's partition, 64 um strip, density 0.30; stopped in the global route; see ``top_result_stores.rst``)
+     - ``tse_top``
+     - tree
+     - -78.0 after placement; -240.8 after the tree, before its repairs
+     - -9,777 after placement
+     - -77.6 (FF) after the tree, before its hold repair
+     -
+     -
+     - 52,620 placed cells, 11,278 flops
+   * - ``top-s9e`` (``make top-grt THREADS=8`` at commit 0a1a6a7 on run bank-s8's partition, without the trunk switch and chain end flops; see ``top_result_stores.rst``)
+     - ``tse_top``
+     - global route
+     - -31.1 after placement; -157.4 after the tree; -82.6 at global route after repair
+     - -13,540 at global route
+     - +8.0 (FF)
+     - 0
+     -
+     - 66,144 cells, 7,751 hold cells, 12,003 repeaters
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The

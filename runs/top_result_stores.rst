@@ -209,3 +209,59 @@ skew between the west end of the strip and its middle, which the trunk of
 review row R6 takes down (next section). The rest is the head set's fan
 out to the store's read selects (250 ps of buffers) and the way to the
 middle (240 ps).
+
+Run top-s9f
+-----------
+
+Run top-s9f is ``make build/tse_top/8_final.odb THREADS=8`` on a clean clone
+of commit edb7360, with ``TOP_BANK_VIEWS``, ``TOP_BANK_CLOCK_REPORT`` and
+``TOP_BANK_GDS`` pointing at copied views of run bank-s8. Against top-s9e
+it adds the clock trunk at double width on M6 and M7 (review row R6,
+commit e4a1542) and the top flops that end the partitions' scan chains
+(finding C5, commit 71bc12c).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-s9e
+     - top-s9f
+   * - after placement, SS / FF hold
+     - -31.1 ps
+     - -31.2 ps / -195.2 ps before the tree's hold repair
+   * - insertion, both levels at SS after the tree
+     - 566.9 to 606.5 ps
+     - 508.0 to 547.6 ps
+   * - skew, both levels at SS / FF after the tree
+     - 39.6 ps / 49.2 ps
+     - 39.6 ps / 33.5 ps
+   * - after the tree, SS / FF hold
+     - -157.4 ps / +7.9 ps
+     - -133.5 ps / +7.9 ps
+   * - global route overflow
+     - 0
+     - 0
+   * - global route, SS before repair
+     - -203.4 ps
+     - -179.8 ps
+   * - global route, SS after repair / FF hold
+     - -82.6 ps / +8.0 ps
+     - -52.8 ps / +8.0 ps
+   * - cells after global route
+     - 66,144
+     - 65,220 (11,939 repeaters, 6,651 hold cells, 2,008 clock buffers)
+   * - global route stage
+     - 31 min
+     - 15 min
+
+The trunk takes about 60 ps off every register's insertion, so the stores
+at the ends of the strip no longer clock 90 ps after the head register.
+Every failing endpoint at global route is a bit of the head register's
+postings (-52.8 to -40 ps): the head set's fan-out to a store's read
+selects, and the way from the stores of banks 0, 3, 4 and 7 to the middle.
+
+Sign-off's rtl and equiv checks pass on top-s9f's global route database
+(``signoff run signoff/tse_top.toml --only rtl,equiv -D top_stage=6_grt``),
+with the chain end flops, and so do size, structure, crossings,
+placement and macros. Its grid check fails there only because the supplies
+of late cells are connected in the finish stage.
