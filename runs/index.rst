@@ -404,6 +404,15 @@ hold is at FF.
      - 0
      -
      - 66,144 cells, 7,751 hold cells, 12,003 repeaters
+   * - ``top-s9f`` (``make build/tse_top/8_final.odb THREADS=8`` on a clean clone of commit edb7360 on copied views of run bank-s8, trunk at double width and chain end flops; see ``top_result_stores.rst``)
+     - ``tse_top``
+     - routed and finished, no ECO stage
+     - -31.2 after placement; -133.5 after the tree; -52.8 at global route; -85.9 routed (flow's extraction)
+     - -14,329 routed
+     - -7.3 (FF) routed; +8.0 at global route
+     - 0
+     - 0 router violations
+     - 65,220 cells, 6,651 hold cells, 11,939 repeaters, 2,008 clock buffers
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The

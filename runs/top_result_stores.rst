@@ -265,3 +265,62 @@ Sign-off's rtl and equiv checks pass on top-s9f's global route database
 with the chain end flops, and so do size, structure, crossings,
 placement and macros. Its grid check fails there only because the supplies
 of late cells are connected in the finish stage.
+
+Run top-s9f routed
+------------------
+
+The detailed route ended with no violation after 69 minutes (31,745
+violations after the first pass, 4,909 after the second), and the finish
+stage took 3.5 minutes. From the finish stage's reports, on the flow's own
+extraction (``reports/8_final_*``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-s8
+     - top-s9f
+   * - setup at SS
+     - -294.0 ps
+     - -85.9 ps, TNS -14.3 ns, 20 endpoints listed, all head register
+       postings
+   * - hold at FF
+     - -9.7 ps
+     - -7.3 ps
+   * - insertion over both levels, SS
+     - 570.6 to 659.7 ps
+     - 488.9 to 537.3 ps
+   * - skew over both levels, SS / FF
+     - 89.1 ps / 83.2 ps
+     - 48.4 ps / 54.4 ps
+   * - slew over 320 ps
+     - 209 pins, worst 721 ps
+     - 81 pins, worst 489 ps; 44 on the scan channel buffers' inputs and
+       33 on scan output port buffers
+   * - cells (without fill)
+     - 68,496
+     - 65,220
+
+.. image:: ../doc/images/tse_top_routed.png
+   :width: 600
+
+The routed top of run top-s9f, without the supply grid.
+
+The worst path, from the finish stage's report:
+
+::
+
+  u_reorder.g_store[7].u_store.head_set/CLK      clock 561.9 ps
+    head set's fan-out to the read selects     651.6 -> 976.0
+    sub-bank read (OA222, OAI21)               976.0 -> 1069.9
+    way to the middle (five wire buffers)     1069.9 -> 1250.0
+    lane pick and the OR over the stores      1250.0 -> 1501.7
+  u_reorder.head_postings[109]/D                 clock 466.8 ps
+  slack -85.9 ps (CRPR +54.7 ps)
+
+The head register is clocked 95 ps before store 7's head set. Useful skew
+on the head register's clock, a head set copy for each sub-bank to cut the
+fan-out, or both, are the next steps, with the clock gate enables of the
+tree stage. The slew misses sit on the scan wires that run down the
+channels from the chain end flops and on the scan output port buffers,
+which repair leaves alone since the channel stretches are kept from it.
