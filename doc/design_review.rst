@@ -232,8 +232,9 @@ named by its plusargs (``top: test=records`` is the top testbench's run
      - a result store beside each bank, written by that bank alone, with
        the window holding only each lane's bank and entry; the entry flops
        are held in one column per bit beside the bank's response pins
-     - the top bench on the new RTL; the setup, outline and clock figures
-       of the top's next routed run
+     - the top bench on the new RTL; run top-s9f: a 64 um strip (die
+       1.43:1) with no global route overflow, setup -85.9 ps at SS routed
+       on the flow's extraction (-294.0 ps on top-s8); its sign-off is open
    * - C2
      - the head select, the 16-way head multiplexer and the sequencer's
        decode share one cycle (-264.9 ps on top-s7); a head register failed
@@ -243,7 +244,8 @@ named by its plusargs (``top: test=records`` is the top testbench's run
        sequencer; the take is made from registers in the sequencer and the
        output queue
      - ``top: test=workload`` (945 beats a kcycle) and ``test=latency``;
-       the setup figure of the next routed run
+       in run top-s9f the decode register meets setup and the remaining
+       misses are the head register's postings from the far stores
    * - C3
      - 47.7k cells at synthesis against the plan's 17k, the window about 23k
      - moderate
