@@ -244,8 +244,10 @@ named by its plusargs (``top: test=records`` is the top testbench's run
        sequencer; the take is made from registers in the sequencer and the
        output queue
      - ``top: test=workload`` (945 beats a kcycle) and ``test=latency``;
-       in run top-s9f the decode register meets setup and the remaining
-       misses are the head register's postings from the far stores
+       in run top-s9f, routed on the flow's extraction, the head register
+       into the decode register misses by 33.2 ps on 3 endpoints, and the
+       worst misses are the head register's postings from the far stores
+       (-85.9 ps)
    * - C3
      - 47.7k cells at synthesis against the plan's 17k, the window about 23k
      - moderate

@@ -318,6 +318,22 @@ The worst path, from the finish stage's report:
   u_reorder.head_postings[109]/D                 clock 466.8 ps
   slack -85.9 ps (CRPR +54.7 ps)
 
+All 648 failing endpoints of the routed database on the flow's extraction,
+by start and end (own histogram with the finish stage's SPEF):
+
+::
+
+    143    -85.9 u_reorder.g_store[].u_store.head_set -> u_reorder.head_postings[]
+    118    -21.9 u_sequencer.word_pending[] -> u_axis_in.skid_fields[]
+    115    -32.3 u_tokenizer.skid_valid -> u_tokenizer.token_key[]
+     70    -40.0 u_tokenizer.skid_valid -> u_tokenizer.carry_data[]
+     35    -10.6 u_sequencer.word_pending[] -> u_axis_in.beat_data[]
+     34    -29.8 reset_n -> u_sequencer.vector[]
+     23    -30.7 reset_n -> u_sequencer.number[]
+     14    -21.7 u_reorder.head_select[] -> u_reorder.g_store[].u_store.row_select[][]
+      3    -33.2 u_reorder.head_ends_before[] -> u_sequencer.decode_offset[][]
+      1    -55.2 reset_n -> u_sequencer.word_pending[]
+
 The head register is clocked 95 ps before store 7's head set. Useful skew
 on the head register's clock, a head set copy for each sub-bank to cut the
 fan-out, or both, are the next steps, with the clock gate enables of the

@@ -155,7 +155,9 @@ the checkout. A stage is redone when the content of its inputs changes.
   design has not run.
 - Top: setup misses by 85.9 ps at SS on the flow's extraction of the
   routed run top-s9f (52.8 ps at global route), all on the head
-  register's postings, clocked 95 ps before the far stores: the head set's
+  register's postings (648 endpoints in all, the others within 56 ps:
+  the input's ready chain, the tokenizer's skid, the reset's fan-out),
+  the head register clocked 95 ps before the far stores: the head set's
   fan-out to a store's read selects and the way from the far stores to the
   middle of the strip (`runs/top_result_stores.rst`). After the tree the
   worst paths were clock gate enables (the sequencer's state gate, the
