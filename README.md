@@ -24,8 +24,9 @@ strip: the die is 574.128 x 401.240 um (1.43:1). Run top-s9f, the top's
 flow at commit edb7360 on bank-s8's partition views, routes with no
 global route overflow and no router violation. On the flow's own
 extraction it meets insertion and skew over both levels (488.9 to
-537.3 ps and 48.4 ps at SS) and misses setup by 85.9 ps at SS, all on the
-head register's postings, against 294.0 ps on run top-s8, and hold by
+537.3 ps and 48.4 ps at SS) and misses setup by 85.9 ps at SS (648
+endpoints, the worst on the head register's postings), against 294.0 ps
+on run top-s8, and hold by
 7.3 ps at FF without the ECO stage. The top has
 not been through sign-off since run top-s8 (`runs/signoff_s8.rst`), whose
 misses on the old window stay in `signoff/pending` until a sign-off of the
@@ -47,7 +48,7 @@ partitions and the 64 um strip between them.
 | top cells | about 17,000 (limit 51,000 synthesized) | 43,526 synthesized (flat, sign-off's count; 46,693 with the hierarchy kept, 16,654 of them in the result stores); 65,220 after global route (6,651 hold cells, 11,939 repeaters) | run top-s9f (47,671 and 68,496 on run top-s8 with the old window) |
 | partition setup at SS, 5% OCV | met | +4.3 ps in sign-off | runs bank-s7 and bank-s8 |
 | partition hold at SS, TT and FF | met | +8.1 ps in sign-off, no ECO swap needed | runs bank-s7 and bank-s8 |
-| top setup at SS | met | -31.2 ps after placement, -133.5 ps after the tree, -52.8 ps at global route after repair, **-85.9 ps** routed on the flow's extraction (20 endpoints, the head register's postings from the stores) | run top-s9f; the last sign-off, -294.0 ps, was run top-s8 on the old window |
+| top setup at SS | met | -31.2 ps after placement, -133.5 ps after the tree, -52.8 ps at global route after repair, **-85.9 ps** routed on the flow's extraction (648 endpoints; the worst 143 are the head register's postings from the stores) | run top-s9f; the last sign-off, -294.0 ps, was run top-s8 on the old window |
 | top hold at FF | met | +8.0 ps at global route after repair, **-7.3 ps** routed on the flow's extraction, without the ECO stage | run top-s9f; -9.7 ps in sign-off on run top-s8 |
 | flat timing over both levels | met | setup **-294.7 ps** at SS; hold **-9.4 ps** at FF; across the partition pins hold met (+5.5 ps at least), setup -162.6 ps out of u_bank6 | run top-s8 on bank-s8, own flat timing (`runs/excerpts/top-s8_flat_timing.txt`) |
 | clock insertion, both levels | at most 595 ps | 488.9 to 537.3 ps at SS, 337.7 to 392.1 ps at FF routed on the flow's extraction (trunk at double width on M6 and M7) | run top-s9f; flat on sign-off's extraction last on run top-s8, 670.8 ps |
@@ -154,7 +155,7 @@ the checkout. A stage is redone when the content of its inputs changes.
   window where no newer sign-off figure exists. A `make signoff` of this
   design has not run.
 - Top: setup misses by 85.9 ps at SS on the flow's extraction of the
-  routed run top-s9f (52.8 ps at global route), all on the head
+  routed run top-s9f (52.8 ps at global route), worst on the head
   register's postings (648 endpoints in all, the others within 56 ps:
   the input's ready chain, the tokenizer's skid, the reset's fan-out),
   the head register clocked 95 ps before the far stores: the head set's
