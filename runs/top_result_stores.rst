@@ -282,8 +282,8 @@ extraction (``reports/8_final_*``):
      - top-s9f
    * - setup at SS
      - -294.0 ps
-     - -85.9 ps, TNS -14.3 ns, 20 endpoints listed, all head register
-       postings
+     - -85.9 ps, TNS -14.3 ns, 648 endpoints (the worst 143 on the head
+       register's postings)
    * - hold at FF
      - -9.7 ps
      - -7.3 ps
