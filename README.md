@@ -54,11 +54,12 @@ partitions and the 64 um strip between them.
 | clock insertion, both levels | at most 595 ps | 488.9 to 537.3 ps at SS, 337.7 to 392.1 ps at FF routed on the flow's extraction (trunk at double width on M6 and M7) | run top-s9f; flat on sign-off's extraction last on run top-s8, 670.8 ps |
 | skew over both levels | 100 ps | 48.4 ps at SS, 54.4 ps at FF routed on the flow's extraction | run top-s9f; 137.0 ps flat on sign-off's extraction of run top-s8 |
 | partition utilization | 54% | 54.21% from the synthesized area with taps, 59.48% routed before fill | own check on run bank-s7 |
-| SLVT share | at most 35% of cells | 6.0% partition, 13.3% top (routed) | own check on runs bank-s7 and top-s7 |
+| SLVT share | at most 35% of cells | 6.0% partition (run bank-s7), 21.2% top (13,858 of 65,220 logic cells, routed) | own check on runs bank-s7 and top-s9f |
 | static IR drop | 2% (0.4% partition, 1.6% top) | 0.302% partition in sign-off (run bank-s7); top **2.68%** in sign-off on run top-s7, 1.22% with the denser M8 and M9 mesh on a copy of top-s7's database, not yet in a full run | runs top-s7, top-ir-2 (`runs/top_ir.rst`) |
-| scan chains | none over 300 flops | top: 40 chains of 288 to 289 flops, and each of the 224 partition chains ends on a top flop in the strip; partition: 28 chains of 231 to 278 | run top-s9f (placement); the last own shift simulation of both levels was on runs top-s7 and bank-s7 |
+| scan chains | none over 300 flops | 264 chains of 232 to 289 flops over both levels: the top's 40 of 288 to 289, and the 224 partition chains, each ending on a top flop in the strip; all 63,601 flops shifted through in the own simulation of the routed netlists | own check on runs top-s9f and bank-s8 |
 | top global route | no overflow | 0 after the congestion iterations | runs top-s9e and top-s9f (14 on run top-s8) |
 | top die area | at most 240,000 um2 | 230,363 um2, 574.128 x 401.240 um, 1.43:1 | floorplan of runs top-s9a to top-s9f (262,514 um2 before) |
+| four-state simulation | no control output unknown after reset | passes, 337 cycles, `s_axis_tready` high 262 cycles after reset | own check on the routed netlists of runs top-s9f and bank-s8 |
 
 Runs top-s9e and top-s9f are the top's flow (`make top-grt` and `make
 build/tse_top/8_final.odb`, 8 threads) in the working tree at commits
