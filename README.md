@@ -24,13 +24,15 @@ strip: the die is 574.128 x 401.240 um (1.43:1). Run top-s9f, the top's
 flow at commit edb7360 on bank-s8's partition views, routes with no
 global route overflow and no router violation. On the flow's own
 extraction it meets insertion and skew over both levels (488.9 to
-537.3 ps and 48.4 ps at SS) and misses setup by 85.9 ps at SS (648
-endpoints, the worst on the head register's postings), against 294.0 ps
-on run top-s8, and hold by
-7.3 ps at FF without the ECO stage. The top has
-not been through sign-off since run top-s8 (`runs/signoff_s8.rst`), whose
-misses on the old window stay in `signoff/pending` until a sign-off of the
-new design replaces them, and a `make signoff` of this design has not run.
+537.3 ps and 48.4 ps at SS). Sign-off's slack and electrical checks
+(`signoff run --only parasitics,slack,clocks,electrical` on its finished
+database) and the own flat checks on sign-off's extraction give: insertion
+(545.8 ps) and skew (98.3 ps) over both levels within the limits, setup
+-85.9 ps at SS (649 endpoints, the worst on the head register's postings;
+-294.0 ps on run top-s8), hold -7.3 ps at FF without the ECO stage, and
+slew over the limit on 80 pins of the scan wires. The other sign-off
+checks of the top last ran on run top-s7 and top-s8 with the old window,
+and a `make signoff` of this design has not run.
 
 ![Routed top](doc/images/tse_top_routed.png)
 
@@ -48,11 +50,11 @@ partitions and the 64 um strip between them.
 | top cells | about 17,000 (limit 51,000 synthesized) | 43,526 synthesized (flat, sign-off's count; 46,693 with the hierarchy kept, 16,654 of them in the result stores); 65,220 after global route (6,651 hold cells, 11,939 repeaters) | run top-s9f (47,671 and 68,496 on run top-s8 with the old window) |
 | partition setup at SS, 5% OCV | met | +4.3 ps in sign-off | runs bank-s7 and bank-s8 |
 | partition hold at SS, TT and FF | met | +8.1 ps in sign-off, no ECO swap needed | runs bank-s7 and bank-s8 |
-| top setup at SS | met | -31.2 ps after placement, -133.5 ps after the tree, -52.8 ps at global route after repair, **-85.9 ps** routed on the flow's extraction (648 endpoints; the worst 143 are the head register's postings from the stores) | run top-s9f; the last sign-off, -294.0 ps, was run top-s8 on the old window |
-| top hold at FF | met | +8.0 ps at global route after repair, **-7.3 ps** routed on the flow's extraction, without the ECO stage | run top-s9f; -9.7 ps in sign-off on run top-s8 |
-| flat timing over both levels | met | setup **-294.7 ps** at SS; hold **-9.4 ps** at FF; across the partition pins hold met (+5.5 ps at least), setup -162.6 ps out of u_bank6 | run top-s8 on bank-s8, own flat timing (`runs/excerpts/top-s8_flat_timing.txt`) |
-| clock insertion, both levels | at most 595 ps | 488.9 to 537.3 ps at SS, 337.7 to 392.1 ps at FF routed on the flow's extraction (trunk at double width on M6 and M7) | run top-s9f; flat on sign-off's extraction last on run top-s8, 670.8 ps |
-| skew over both levels | 100 ps | 48.4 ps at SS, 54.4 ps at FF routed on the flow's extraction | run top-s9f; 137.0 ps flat on sign-off's extraction of run top-s8 |
+| top setup at SS | met | -31.2 ps after placement, -133.5 ps after the tree, -52.8 ps at global route after repair; **-85.9 ps** routed in sign-off (649 of 27,829 endpoints; the worst 143 are the head register's postings from the stores); TT setup and scan_out pass | run top-s9f, no ECO stage (-294.0 ps on run top-s8 with the old window) |
+| top hold at FF | met | +8.0 ps at global route after repair; **-7.3 ps** routed in sign-off on 16 endpoints (scan inputs between stores), without the ECO stage | run top-s9f (-9.7 ps on run top-s8) |
+| flat timing over both levels | met | func setup **-85.9 ps** at SS, hold **-8.3 ps** at FF; shift hold -7.6 ps at FF; into the partitions setup -25.5 to -48.8 ps at SS | run top-s9f on bank-s8, own flat timing on sign-off's extraction |
+| clock insertion, both levels | at most 595 ps | 545.8 ps at SS and 399.4 ps at FF at the latest, flat on sign-off's extraction (trunk at double width on M6 and M7) | run top-s9f on bank-s8, own clock report (670.8 ps on run top-s8) |
+| skew over both levels | 100 ps | 98.3 ps at SS, 73.5 ps at FF flat on sign-off's extraction (48.4 ps at SS on the flow's) | run top-s9f on bank-s8, own clock report (137.0 ps on run top-s8) |
 | partition utilization | 54% | 54.21% from the synthesized area with taps, 59.48% routed before fill | own check on run bank-s7 |
 | SLVT share | at most 35% of cells | 6.0% partition (run bank-s7), 21.2% top (13,858 of 65,220 logic cells, routed) | own check on runs bank-s7 and top-s9f |
 | static IR drop | 2% (0.4% partition, 1.6% top) | 0.302% partition in sign-off (run bank-s7); top **2.68%** in sign-off on run top-s7, 1.22% with the denser M8 and M9 mesh on a copy of top-s7's database, not yet in a full run | runs top-s7, top-ir-2 (`runs/top_ir.rst`) |
