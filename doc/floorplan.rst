@@ -10,14 +10,15 @@ match records leave at its east end. The floorplan scripts compute every
 position below from the partition's outline and the settings of the top's
 flow, and find the partitions and pins by query.
 
-The outline is changing. Runs up to top-s8 used a 120 um strip, because
-the old reorder window's wiring overflowed the global route at 50 and
-100 um. The specification now puts a result store beside each bank and
-keeps only result locations in the window (section "Result stores, reorder
-window and sequencer"), and fixes the strip at 64 um (section "RTL freeze
-and outlines"). This note describes the 64 um floorplan. Where a figure can
-only come from a run, it is taken from run top-s8 and marked as from the
-old floorplan.
+Runs up to top-s8 used a 120 um strip, because the old reorder window's
+wiring overflowed the global route at 50 and 100 um. The specification now
+puts a result store beside each bank and keeps only result locations in
+the window (section "Result stores, reorder window and sequencer"), and
+fixes the strip at 64 um (section "RTL freeze and outlines"). Runs top-s9a
+to top-s9f use it, and top-s9f routed it with no overflow. This note
+describes the 64 um floorplan. The generated tables below still come from
+run top-s8 on the old floorplan, since the table scripts have not yet been
+run on a sign-off output of the new one.
 
 Outline
 -------
