@@ -340,3 +340,48 @@ fan-out, or both, are the next steps, with the clock gate enables of the
 tree stage. The slew misses sit on the scan wires that run down the
 channels from the chain end flops and on the scan output port buffers,
 which repair leaves alone since the channel stretches are kept from it.
+
+Run top-s9f in sign-off and the own checks
+------------------------------------------
+
+``signoff run signoff/tse_top.toml --only parasitics,slack,clocks,electrical
+-D top_stage=8_final`` with its own output folder, on the finished
+database (no ECO stage), and the own checks with the command lines of
+``make checks`` on that output and run bank-s8's sign-off output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - parasitics
+     - passes (18 minutes)
+   * - slack
+     - open, 27 of 30 items: setup -85.9 ps at SS in func mode (649 of
+       27,829 endpoints), hold -7.3 ps at FF in both modes (16 endpoints,
+       scan inputs between stores); TT setup and scan_out pass
+   * - electrical
+     - open, 7 of 13 items: slew on 80 pins at SS (75 at TT, 73 at FF),
+       worst 489 ps at ``buffer_scan_channel_144/A``; capacitance and
+       fanout pass
+   * - own flat timing
+     - fails: func setup -85.9 ps at SS, hold -8.3 ps at FF, shift hold
+       -7.6 ps at FF
+   * - own flat clock report
+     - passes: insertion 545.8 ps at SS and 399.4 ps at FF, skew 98.3 ps
+       and 73.5 ps
+   * - own scan shift simulation
+     - passes: 264 chains of 232 to 289 flops, all 63,601 flops
+   * - own four-state simulation
+     - passes: 337 cycles, ``s_axis_tready`` high 262 cycles after reset
+   * - own SLVT share
+     - passes: 21.2% of 65,220 logic cells
+
+Sign-off's ir check could not run on top-s9f with the committed feed
+points, which were written for the old outline (``power.sources: ['M9',
+10.28, 417.0] lies on no wire of VDD``). The finish stage's drop analysis
+(``make build/tse_top/reports/8_final_ir.rpt``, 8 minutes) writes the
+bump points of the new outline, and ``signoff/tse_top.power.toml`` is
+generated again from them by ``scripts/top_power_sources.py``. That
+analysis reads a worst drop of 14.9 mV (2.13%) on VDD and 51.0 mV (7.28%)
+on VSS at SS, with the M8 and M9 mesh of commit 7f09059.
