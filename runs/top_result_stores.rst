@@ -360,6 +360,9 @@ database (no ECO stage), and the own checks with the command lines of
      - open, 27 of 30 items: setup -85.9 ps at SS in func mode (649 of
        27,829 endpoints), hold -7.3 ps at FF in both modes (16 endpoints,
        scan inputs between stores); TT setup and scan_out pass
+   * - clocks
+     - passes all 11 items (clock slew, port register skew and the rest;
+       230.1 ps of clock slew at TT on run top-s8), 34 minutes
    * - electrical
      - open, 7 of 13 items: slew on 80 pins at SS (75 at TT, 73 at FF),
        worst 489 ps at ``buffer_scan_channel_144/A``; capacitance and

@@ -24,9 +24,10 @@ strip: the die is 574.128 x 401.240 um (1.43:1). Run top-s9f, the top's
 flow at commit edb7360 on bank-s8's partition views, routes with no
 global route overflow and no router violation. On the flow's own
 extraction it meets insertion and skew over both levels (488.9 to
-537.3 ps and 48.4 ps at SS). Sign-off's slack and electrical checks
+537.3 ps and 48.4 ps at SS). Sign-off's slack, clocks and electrical checks
 (`signoff run --only parasitics,slack,clocks,electrical` on its finished
-database) and the own flat checks on sign-off's extraction give: insertion
+database) and the own flat checks on sign-off's extraction give: the
+clocks check passed (clock slew and port register skew), insertion
 (545.8 ps) and skew (98.3 ps) over both levels within the limits, setup
 -85.9 ps at SS (649 endpoints, the worst on the head register's postings;
 -294.0 ps on run top-s8), hold -7.3 ps at FF without the ECO stage, and
@@ -168,9 +169,10 @@ the checkout. A stage is redone when the content of its inputs changes.
   tokenizer's carry gate, the hash stage's data gate, the issue stage's
   lane gates), whose gates see the clock about 150 ps before their flops;
   load enables or a gate per placed group are the next step.
-- Top: clock slew at TT, electrical limits, IR drop with the denser mesh,
-  flat timing and the flat clock report have not been measured on the
-  new design; the last figures are run top-s8's and run top-s7's.
+- Top: slew on 80 pins of the scan wires from the chain end flops down
+  the channels (worst 489 ps at SS in sign-off), and IR drop: the
+  finish stage's analysis reads 2.13% on VDD and 7.28% on VSS on the
+  new outline (run top-s9f).
 - Top: the chain end flops and the clock trunk at double width are in run
   top-s9f only to global route so far; sign-off's port register skew
   has not seen the end flops.
