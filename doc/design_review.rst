@@ -233,8 +233,9 @@ named by its plusargs (``top: test=records`` is the top testbench's run
        the window holding only each lane's bank and entry; the entry flops
        are held in one column per bit beside the bank's response pins
      - the top bench on the new RTL; run top-s9f: a 64 um strip (die
-       1.43:1) with no global route overflow, setup -85.9 ps at SS routed
-       on the flow's extraction (-294.0 ps on top-s8); its sign-off is open
+       1.43:1) with no global route overflow, sign-off's clocks check
+       passed (230.1 ps of clock slew at TT on top-s8), setup -85.9 ps at
+       SS in sign-off (-294.0 ps on top-s8), still open
    * - C2
      - the head select, the 16-way head multiplexer and the sequencer's
        decode share one cycle (-264.9 ps on top-s7); a head register failed
