@@ -413,6 +413,15 @@ hold is at FF.
      - 0
      - 0 router violations
      - 65,220 cells, 6,651 hold cells, 11,939 repeaters, 2,008 clock buffers
+   * - ``top-s9f`` in sign-off (``signoff run signoff/tse_top.toml --only parasitics,slack,clocks,electrical -D top_stage=8_final`` with its own output folder; own checks on that output)
+     - ``tse_top``
+     - sign-off of the finished database
+     - -85.9 (SS, 649 endpoints); TT passes
+     - -14,420
+     - -7.3 (FF, 16 endpoints)
+     -
+     -
+     - clocks pass; slew on 80 pins; flat clock report 545.8 ps, skew 98.3 ps
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The
