@@ -388,3 +388,10 @@ bump points of the new outline, and ``signoff/tse_top.power.toml`` is
 generated again from them by ``scripts/top_power_sources.py``. That
 analysis reads a worst drop of 14.9 mV (2.13%) on VDD and 51.0 mV (7.28%)
 on VSS at SS, with the M8 and M9 mesh of commit 7f09059.
+
+With those feed points, ``signoff run signoff/tse_top.toml --only ir -D
+top_stage=8_final`` (16 minutes) passes VDD at 0.68% (4.73 mV) and fails
+VSS at 5.34% (37.4 mV) at ``u_reorder.g_store[4].u_store.response_postings[18]``
+(78.5, 170.6 um), in the store band at the south edge of the strip under
+bank 4. The VSS feed of the strip on the new outline is the next thing to
+look at, with the finish stage's own figure of 7.28%.

@@ -58,7 +58,7 @@ partitions and the 64 um strip between them.
 | skew over both levels | 100 ps | 98.3 ps at SS, 73.5 ps at FF flat on sign-off's extraction (48.4 ps at SS on the flow's) | run top-s9f on bank-s8, own clock report (137.0 ps on run top-s8) |
 | partition utilization | 54% | 54.21% from the synthesized area with taps, 59.48% routed before fill | own check on run bank-s7 |
 | SLVT share | at most 35% of cells | 6.0% partition (run bank-s7), 21.2% top (13,858 of 65,220 logic cells, routed) | own check on runs bank-s7 and top-s9f |
-| static IR drop | 2% (0.4% partition, 1.6% top) | 0.302% partition in sign-off (run bank-s7); top **2.13% on VDD and 7.28% on VSS** in the finish stage's own analysis on the 401 um outline (run top-s9f); 2.68% on VDD in sign-off on run top-s7 with the old outline | runs bank-s7, top-s9f and top-s7 |
+| static IR drop | 2% (0.4% partition, 1.6% top) | 0.302% partition in sign-off (run bank-s7); top 0.68% on VDD and **5.34% on VSS** in sign-off on the 401 um outline, worst at the result store of bank 4 (run top-s9f; the finish stage's own analysis reads 2.13% and 7.28%) | runs bank-s7 and top-s9f |
 | scan chains | none over 300 flops | 264 chains of 232 to 289 flops over both levels: the top's 40 of 288 to 289, and the 224 partition chains, each ending on a top flop in the strip; all 63,601 flops shifted through in the own simulation of the routed netlists | own check on runs top-s9f and bank-s8 |
 | top global route | no overflow | 0 after the congestion iterations | runs top-s9e and top-s9f (14 on run top-s8) |
 | top die area | at most 240,000 um2 | 230,363 um2, 574.128 x 401.240 um, 1.43:1 | floorplan of runs top-s9a to top-s9f (262,514 um2 before) |
@@ -170,9 +170,9 @@ the checkout. A stage is redone when the content of its inputs changes.
   lane gates), whose gates see the clock about 150 ps before their flops;
   load enables or a gate per placed group are the next step.
 - Top: slew on 80 pins of the scan wires from the chain end flops down
-  the channels (worst 489 ps at SS in sign-off), and IR drop: the
-  finish stage's analysis reads 2.13% on VDD and 7.28% on VSS on the
-  new outline (run top-s9f).
+  the channels (worst 489 ps at SS in sign-off), and static drop on VSS,
+  5.34% in sign-off at the store of bank 4 on the south edge of the strip
+  (VDD 0.68%, run top-s9f): the VSS feed of the new outline's strip.
 - Top: the chain end flops and the clock trunk at double width are in run
   top-s9f only to global route so far; sign-off's port register skew
   has not seen the end flops.
