@@ -38,8 +38,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: their M6 supply pins join the M7 straps above them
-define_pdn_grid -name partitions -macro -cells $bank_cell -voltage_domains CORE -halo {2 2 2 2} -grid_over_boundary
+# Partitions: their M6 supply pins join the M7 straps above them. The core
+# grid keeps 2 um from a partition's sides but only 1 um from its edges
+# towards the strip: with 2 um there the strip's first and last rows begin
+# 2.02 um from the partitions, too close for an M5 strap to reach their
+# outer VSS rail, which then drew its current along the rail from the
+# channels (5.34% of drop at sign-off on run top-s9f, 0.61% elsewhere)
+define_pdn_grid -name partitions -macro -cells $bank_cell -voltage_domains CORE -halo {2 1 2 1} -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.08
 
 pdngen
