@@ -16,10 +16,11 @@ from handoff import HandoffError, def_components
 # Registers of the lookup path in lookup cycles 0 to 7: a regular expression
 # on instance names within the level ({bank} stands for the bank's number),
 # and whether only the registers that the stage before drives are kept. The
-# top's response registers are found that way, since synthesis named some of
-# their flops after other banks' (the rtl check of runs top-s5c to top-s8).
-# With the result stores, cycles 6 and 7 become the response register and
-# entries of u_reorder.g_store[{bank}].u_store.
+# store's response register keeps that filter from the time when it sat in the
+# reorder window and synthesis named some of its flops after other banks' (the
+# rtl check of runs top-s5c to top-s8). The registered result is an entry's
+# postings and full bit, and synthesis merges the entries' postings into one
+# array, entry_postings.
 STAGES = [
     (0, "lane request register", "top", r"^u_issue\.req_", False),
     (1, "bank input register", "bank", r"^u_input\.input_", False),
@@ -29,9 +30,9 @@ STAGES = [
      r"^(u_store\.u_meta_sram\.u_macro$|u_match\.(way_match|match_))", False),
     (4, "meta read data register", "bank", r"^u_match\.meta_", False),
     (5, "bank response register", "bank", r"^u_match\.rsp_", False),
-    (6, "top response register", "top", r"^u_reorder\.response_", True),
-    (7, "window entry, the registered result", "top",
-     r"^u_reorder\.(g_slot\[\d+\]\.g_lane\[\d+\]\.postings_q|slot_done)", False),
+    (6, "top response register", "top", r"^u_reorder\.g_store\[{bank}\]\.u_store\.response_", True),
+    (7, "result store entry, the registered result", "top",
+     r"^u_reorder\.g_store\[{bank}\]\.u_store\.(entry_postings|full)\[", False),
 ]
 
 BANKS = [f"u_bank{number}" for number in range(8)]
