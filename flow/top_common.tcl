@@ -462,6 +462,42 @@ proc cut_channel_rows {channels y_low y_high} {
   utl::report "Channel rows: $cut rows cut, $removed_taps taps removed"
 }
 
+# Only the scan stretches run in the channels between the partitions, and
+# the router put them on M3, where 170 um gave up to 489 ps of slew at
+# sign-off (run top-s9f), or on the free 1.08 um at the partitions' sides.
+# Routing blockages on M2 to M6 over the channels and those margins leave
+# them M7, with about a third of M3's resistance a micron. The partitions
+# have no pin on these sides, and the blockages stay in the database for
+# every later routing stage.
+proc keep_channels_for_m7 {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set columns {}
+  foreach inst [bank_instances] {
+    set box [$inst getBBox]
+    lappend columns [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+  set columns [lsort -integer -index 0 $columns]
+  set margin [to_dbu 1.5]
+  set count 0
+  foreach west $columns {
+    lassign $west -> west_right west_bottom west_top
+    foreach east $columns {
+      lassign $east east_left -> east_bottom
+      set gap [expr {$east_left - $west_right}]
+      if {$gap <= 0 || $gap > [to_dbu 20] || $west_bottom != $east_bottom} {
+        continue
+      }
+      foreach layer {M2 M3 M4 M5 M6} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] [expr {$west_right - $margin}] $west_bottom \
+          [expr {$east_left + $margin}] $west_top
+      }
+      incr count
+    }
+  }
+  utl::report "Channels: $count kept for M7"
+}
+
 # The partitions' scan ports stand in the channels beside the partitions,
 # and no wire can cross a partition. Each port's net between its port
 # buffer and the partition pin, or an output's chain end flop, gets a

@@ -49,6 +49,7 @@ for {set column 0} {$column < [llength $columns] - 1} {incr column} {
   lappend channels [list [lindex $columns $column 1] [lindex $columns [expr {$column + 1}] 0]]
 }
 cut_channel_rows $channels [to_dbu $strip_bottom] [to_dbu $strip_top]
+keep_channels_for_m7
 
 # Result stores. Each bank's entries are held in a band beside its
 # response pins, one column per posting bit, with the bit's response flop
