@@ -218,3 +218,31 @@ blocks break too, and sign-off left them unjudged on top-s7 (60,298 and
 22,078 markers in its windows). Current density was
 not judged. The partitions' drop inside their own grid (0.302% on
 bank-s7) adds to the top's figure and stays within its own share.
+
+The strip's outer VSS rails (run top-s9f)
+------------------------------------------
+
+On the 401 um outline, sign-off's ir check on run top-s9f read 0.68% on
+VDD and 5.34% on VSS. The VSS figure is not spread over the strip. Of
+the 1.16 million nodes in ``ir/VSS.voltage.csv``, the 4,603 above 1.6%
+all lie on two M1 rails, the strip's first row at y = 170.64 um (2,392)
+and its last at y = 230.58 um (2,211), across the whole width. Every other
+node reads at most 4.3 mV (0.61%, at the tree buffer
+``clkbuf_2_2_0_clock_tap_2_out_regs``)::
+
+  u_reorder.g_store\[4\].u_store.response_postings\[18\]$_DFF_P_,VSS,M1,78.5430,170.6400,0.037409
+  clkbuf_2_2_0_clock_tap_2_out_regs,VSS,M1,387.9900,197.1000,0.004300
+
+The grid stage keeps the core grid 2 um from every partition. The strip's
+rows begin 2.02 um above the southern partitions (y = 168.62 um), so the
+M5 straps, which pdngen cuts at 170.62 um, had no room for a via onto the
+first rail. The VSS straps began at the next VSS rail (171.157 um in the
+database), the VDD straps at 170.887 um, and the same happened at the
+strip's northern edge. Both outer rails were VSS and drew their current
+along 140 um of M1 and M2 from the channels.
+
+The grid now keeps 1 um from the partitions' edges towards the strip and
+2 um from their sides (``-halo {2 1 2 1}``). The grid stage on top-s9f's
+floorplan then puts the M2 to M5 stack on both rails: the VSS straps run
+from 170.617 to 230.724 um. The drop of a full run with this grid is in
+the release record.
