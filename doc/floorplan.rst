@@ -10,15 +10,14 @@ match records leave at its east end. The floorplan scripts compute every
 position below from the partition's outline and the settings of the top's
 flow, and find the partitions and pins by query.
 
-Runs up to top-s8 used a 120 um strip, because the old reorder window's
-wiring overflowed the global route at 50 and 100 um. The specification now
-puts a result store beside each bank and keeps only result locations in
-the window (section "Result stores, reorder window and sequencer"), and
-fixes the strip at 64 um (section "RTL freeze and outlines"). Runs top-s9a
-to top-s9f use it, and top-s9f routed it with no overflow. This note
-describes the 64 um floorplan. The generated tables below still come from
-run top-s8 on the old floorplan, since the table scripts have not yet been
-run on a sign-off output of the new one.
+The strip is 64 um high. Each bank has its own result store in the strip in
+front of its response pins, and the reorder window keeps only where each
+result sits (specification, "Result stores, reorder window and
+sequencer"). Run top-s9f is the latest routed top on this floorplan: the
+top's flow at commit edb7360 on the partition views of run bank-s8. The
+figures below are from that run unless another run is named. Runs up to
+top-s8 used a 120 um strip (574.128 x 457.240 um, 1.26:1), because the
+old window's wiring overflowed the global route at 50 and 100 um.
 
 Outline
 -------
@@ -34,26 +33,21 @@ strip:
 
    * - size
      - derivation
-     - 64 um strip
-     - 120 um strip (run top-s8)
+     - value
    * - width
      - 2 x 12 + 4 x 130.032 + 3 x 10
      - 574.128 um
-     - 574.128 um
    * - height
-     - 2 x 5 + 2 x 163.620 + strip
+     - 2 x 5 + 2 x 163.620 + 64
      - 401.240 um
-     - 457.240 um
    * - area
      -
      - 230,363 um2
-     - 262,514 um2
    * - aspect ratio
      -
      - 1.43:1
-     - 1.26:1
 
-The 64 um floorplan, not to scale (y in um):
+The floorplan, not to scale (y in um):
 
 .. code-block:: text
 
@@ -82,46 +76,79 @@ east. One abstract serves every placement. The north row is placed R0,
 with the port edge on the south side as in the partition's own frame, and
 the south row MX, so that its port edge faces north. No partition is
 rotated. The partitions are fixed before anything else is placed, and the
-floorplan script stops if a port edge does not face the strip.
+floorplan script stops if a port edge does not face the strip. The lower-left
+corners from the final DEF of run top-s9f:
 
 .. list-table::
    :header-rows: 1
 
-   * - instances
+   * - instance
      - orientation
-     - lower-left y, 64 um strip
-     - lower-left y, run top-s8
-   * - ``u_bank0`` to ``u_bank3``
+     - lower-left x (um)
+     - lower-left y (um)
+   * - ``u_bank0``
      - R0 (DEF ``N``)
-     - 232.620 um
-     - 288.620 um
-   * - ``u_bank4`` to ``u_bank7``
+     - 12.000
+     - 232.620
+   * - ``u_bank1``
+     - R0 (DEF ``N``)
+     - 152.064
+     - 232.620
+   * - ``u_bank2``
+     - R0 (DEF ``N``)
+     - 292.080
+     - 232.620
+   * - ``u_bank3``
+     - R0 (DEF ``N``)
+     - 432.096
+     - 232.620
+   * - ``u_bank4``
      - MX (DEF ``FS``)
-     - 5.000 um
-     - 5.000 um
+     - 12.000
+     - 5.000
+   * - ``u_bank5``
+     - MX (DEF ``FS``)
+     - 152.064
+     - 5.000
+   * - ``u_bank6``
+     - MX (DEF ``FS``)
+     - 292.080
+     - 5.000
+   * - ``u_bank7``
+     - MX (DEF ``FS``)
+     - 432.096
+     - 5.000
 
-The columns are the same in both rows: x = 12.000, 152.064, 292.080 and
-432.096 um for banks 0 to 3 and 4 to 7 in turn (top-s8's DEF), so a
-column of two partitions shares one stretch of the strip. The macro placer
-snaps each partition to a 0.048 um grid, which makes the channels 10.032,
-9.984 and 9.984 um wide. The hand-off check reads these positions and orientations
-from the top's final DEF and requires the eight copies in the top GDS to
-match them.
+The columns are the same in both rows, so a column of two partitions shares
+one stretch of the strip, which runs from y = 168.620 to 232.620 um. The
+macro placer snaps each partition to a 0.048 um grid, which makes the
+channels 10.032, 9.984 and 9.984 um wide. The hand-off check reads these
+positions and orientations from the top's final DEF and requires the eight
+copies in the top GDS to match them.
 
 Channels
 --------
 
-Outside the strip the channels hold no standard cells. Rows are cut 2 um around every
-partition, and the placement stage cuts the rows of the inner channels
-outside the strip with their taps, so every repeater of the crossbar sits
-in the strip. Repair had put repeaters up to 90 um down these channels, and
-their wires then ran along the port edges, which only M7 crosses. Each
-channel carries the scan wires of its neighbours: half of a partition's 28
-chains leave through the channel on its west side and half through the one
-on its east side, on M7, to ports on the north or south die edge beyond the
-partition. The M7 supply straps run in pairs on a 10.8 um pitch, and the
-ports sit on the free M7 tracks between them. No plain channel is wider
-than 12 um.
+Outside the strip the channels hold no standard cells. Rows are cut 2 um
+around every partition, and the placement stage cuts the rows of the inner
+channels outside the strip with their taps, so every repeater of the
+crossbar sits in the strip. Repair had put repeaters up to 90 um down these
+channels, and their wires then ran along the port edges, which only M7
+crosses. No plain channel is wider than 12 um.
+
+Each channel carries the scan wires of its neighbours. Half of a
+partition's 28 chains leave through the channel on its west side and half
+through the one on its east side, to ports on the north or south die edge
+beyond the partition. A buffer in the strip at the top of each channel
+drives the channel's stretch, and that stretch is kept from repair. In run
+top-s9f the router put these stretches on M3 over about 170 um, and 80
+pins on them exceeded the slew limit in sign-off (worst 489 ps at SS).
+The current flow (commit 84ad53a) puts routing blockages on M2 to M6 over
+the inner channels and the outer 1.5 um of the partitions beside them, so
+these stretches run on M7. The partitions have no pins on those sides. A global
+route of this on top-s9f's tree put 56 of the channel nets' 81 mm on M7
+with no overflow. It has not been through a full run, so its slew is not
+measured on this floorplan yet.
 
 Pins
 ----
@@ -133,37 +160,40 @@ Pins
      - edge
      - layer
      - place
-   * - ``s_axis_*``, ``scan_en``, ``scan_in[27:0]``
+   * - ``s_axis_*``, ``scan_en``, ``scan_in[39:0]``
      - west
      - M4
      - spread over the strip's height less 2 um at each end
-   * - ``m_axis_*``, ``scan_out[27:0]``
+   * - ``m_axis_*``, ``scan_out[39:0]``
      - east
      - M4
      - spread over the strip's height less 2 um at each end
    * - ``clk``
      - south
      - M5
-     - in the west edge channel, x = 2 to 10 um, beside the chip's PLL
+     - in the west edge channel (x = 6.012 um), beside the chip's PLL
    * - ``rst_n``
      - south
      - M5
-     - at the foot of the middle channel (x = 287.064 um)
-   * - ``scan_in[251:28]``, ``scan_out[251:28]``
+     - at the foot of the middle channel (x = 287.052 um)
+   * - ``scan_in[263:40]``, ``scan_out[263:40]``
      - north and south
      - M7
-     - in the channels beside each partition, in the order of its pins
+     - in the channels beside each partition, in the order of its pins,
+       224 on each edge
    * - ``VDD``, ``VSS``
      - top face
      - M9
      - the M9 straps under the bumps
 
-At 64 um the west edge carries 177 pins over 60 um and the east edge 96.
-The reset pin was moved from the south-west corner to the middle channel so
-that its pin register and the two port enables that sample it directly,
-for ``s_axis_tready`` in the west and ``m_axis_tvalid`` in the east, are
-both about 450 um away. From the corner the east enable was 600 um away
-and missed setup by 163 ps after placement.
+In run top-s9f the west edge carries 189 pins between y = 170.796 and
+230.460 um and the east edge 108. The reset pin sits at the middle
+channel, and the placement stage moves the two port enables that sample
+``rst_n`` directly (for ``s_axis_tready`` and ``m_axis_tvalid``), with the
+logic that feeds only them, to the strip's edge at the top of that
+channel. From there each has a full cycle to its port. With the pin at the
+south-west corner the east enable was 600 um away and missed setup by 163
+ps after placement.
 
 Inside the partition the signal pins are on M5 along the port edge, the
 clock pin at the centre of that edge, and the supply pins on M6.
@@ -175,35 +205,40 @@ Data flows west to east through the strip. A beat enters at the west edge
 into the input slice, is cut into tokens, hashed and issued from the lane
 request registers. Each lane register drives its 148-bit request to all
 eight banks, so the request wires fan out from the issue stage into the
-four columns. The responses come back out of each partition's port edge,
-and the results go through the window, the head register and the sequencer
-to the output queue at the east edge.
+four columns, with one buffer for each bit and column between the column's
+two partitions. The responses come back out of each partition's port edge
+into its result store, and the head group goes through the head register
+and the sequencer to the output queue at the east edge.
 
-With result stores, each bank's response register and its 16 store
-entries sit in the strip directly below a north bank or above a south
-bank, in front of its response pins. A response therefore travels a few
-microns from the bank to storage, and only the head group's postings run
-along the strip to the sequencer. A store holds about 640 flops (16 entries
-of 37 bits and the response register), about 235 um2 of SDFHx1 cells,
-which fills a small part of the 130 um of strip in front of its bank.
+Each bank's response register and its 16 store entries sit directly below
+a north bank or above a south bank, in front of its response pins. A
+response therefore travels a few microns from the bank to storage, and only
+the head group's postings run along the strip to the head register in its
+middle. A store holds about 640 flops (16 entries of 37 bits and the
+response register). Through global placement the entry flops are held in a
+band 100 um wide and 8 um deep beside the response pins, one column per
+posting bit with the bit's response flop nearest the partition, and then
+legalised with the rest.
 
 The other units are left where their wires pull them, at a placement
-density of 0.20. Only the output slice is held in a region, 20 um wide at
-the east edge of the strip, because left to the placer it sat 175 um from
-``m_axis_tready`` and that wire alone took 180 ps of its 410 ps. Regions
-beside the centre, as first planned, overflowed the global route 3.6 times
-as much. In run top-s8
-(old floorplan) the reorder window's entries, about 2,300 flops, spread
-over about 220 x 100 um of the strip's centre, and the window's wiring
-filled the centre of the strip in the global route's congestion map
-(``runs/top_global_route.rst``, ``runs/top_setup_paths.rst``). That is the
-wiring that the result stores take out.
+density of 0.35. At 0.20 the placer spread 6,800 cells into the margin rows
+north and south of the partitions (run top-s9a). Global placement uses a
+step bound of 1.03, since at the default it diverged with the stores held
+(run top-s9b). Only the output slice is held in a region, 20 um wide at the
+east edge of the strip, because left to the placer it sat 175 um from
+``m_axis_tready`` and that wire alone took 180 ps of its 410 ps.
+
+The global route of run top-s9f ended with no overflow (14 on run top-s8,
+where the old window's 2,300 entry flops filled the centre of the strip).
+In the congestion map of run top-s9e, which has the same placement flow,
+the strip is busy along its whole length and worst at the stores of banks
+2 and 6 (run record "Top: result stores beside the banks", section "Run
+top-s9e to global route").
 
 .. image:: images/tse_top_routed.png
    :width: 600
 
-The routed top of run top-s8, 120 um strip (old floorplan), without the
-supply grid.
+The routed top of run top-s9f, without the supply grid.
 
 Clock
 -----
@@ -215,42 +250,43 @@ into balanced branches, centre to half and half to column, with the same
 repeaters on both sides. The last repeater of each column drives the clock
 pins of its two partitions (north and south), which sit at the centre of
 each port edge, so all eight pins see the same path. The trunk uses SLVT
-buffers to keep the insertion within its limit, and the tree stage gives
-the trunk and branches double width and spacing on M6 and M7. The top's own registers and clock gates hang
-on four taps, one on each column's last repeater, each taking the sinks
-nearest to it along the strip, so no gated branch runs the length of the
-strip. Each tap's registers are set to meet the partitions' flops at SS,
-by a delay chain before the tap, or before every partition pin when the
-latest tap comes late, and each gate's clock input is delayed until its
-flops meet the free registers under the same tap. Inside the partition the
-SRAM clock pins are set 20 ps early to absorb the SRAM's hold time.
+buffers to keep the insertion within its limit, and the trunk and branches
+keep double width and spacing on M6 and M7 from the tree stage to the
+detailed route. The global route of run top-s9f dropped the rule from no
+net. The top's own registers and clock gates hang on four taps, one on each
+column's last repeater, each taking the sinks nearest to it along the
+strip, so no gated branch runs the length of the strip. Each tap's
+registers are set to meet the partitions' flops at SS, by a delay chain
+before the tap, or before every partition pin when the latest tap comes
+late, and each gate's clock input is delayed until its flops meet the free
+registers under the same tap. Inside the partition the SRAM clock pins are
+set 20 ps early to absorb the SRAM's hold time.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (run top-s8, old floorplan)
+   * - figure (run top-s9f on bank-s8)
      - SS
      - FF
    * - partition clock pins, flow's extraction
-     - 372.3 to 381.2 ps
-     - 293.9 to 301.8 ps
+     - 290.3 to 300.6 ps
+     - 217.5 to 228.0 ps
    * - top registers, flow's extraction
-     - 570.6 to 659.7 ps
-     - 415.3 to 497.3 ps
+     - 490.8 to 535.8 ps
+     - 343.5 to 392.1 ps
    * - insertion over both levels, sign-off's extraction
-     - 533.8 to 670.8 ps
-     - 405.3 to 504.3 ps
+     - 447.4 to 545.8 ps
+     - 325.9 to 399.4 ps
    * - skew over both levels, sign-off's extraction
-     - 137.0 ps
-     - 99.0 ps
+     - 98.3 ps
+     - 73.5 ps
 
-The limits are 595 ps of insertion and 100 ps of skew over both levels.
-In top-s8 the latest pins were the reorder window's gated entry registers
-and the earliest the SRAM clock pins. The global route drops the width rule
-from the trunk's runs in the strip under congestion. Holding the trunk on
-M6 and M7 met the insertion limit on the global route's estimate but raised
-the overflow from 11 to 205, so it is kept as a patch
-(``runs/patches/top_clock_trunk.patch``, ``runs/top_clock_trunk.rst``).
+The limits are 595 ps of insertion and 100 ps of skew over both levels,
+and run top-s9f meets both. The latest pins are the full bits of the store
+of ``u_bank3`` and the earliest the key SRAM clock pins of ``u_bank4``. The
+last two rows come from the project's flat clock report on sign-off's
+extraction of both levels. Run top-s8, with a single-width trunk and the old
+window's gated entry registers, read 670.8 ps and 137.0 ps at SS there.
 
 Supply mesh and bumps
 ---------------------
@@ -276,27 +312,36 @@ The top's grid is built in layers, from the rails up to the bumps:
      - pairs of 0.544 um, 0.48 um apart, on a 10.8 um pitch
      - cross the partitions and land on their M6 supply pins
    * - M8
-     - 69 pairs of 2.0 um, 1.2 um apart, on a 6.4 um pitch
+     - pairs of 2.0 um, 1.2 um apart, on a 6.4 um pitch (61 VDD and 62 VSS
+       straps in run top-s9f)
      - mesh under the bumps
    * - M9
-     - pairs of 2.0 um, 1.2 um apart, on a 12.5 um pitch
+     - pairs of 2.0 um, 1.2 um apart, on a 12.5 um pitch (46 pairs)
      - mesh and top supply pins, under the bumps
 
 The partition has its own M1 and M2 rails and M5 and M6 straps, and its
-M6 straps are its supply pins. The chip feeds the top at bumps on a 50 um
-pitch for each rail: VDD columns from x = 10.28 um and rows from y =
-25 um, VSS columns from x = 32.08 um and rows from y = 50 um, each bump a
-16 um pad centred on an M9 strap of its net. Run top-s8 had 108 VDD and 88
-VSS bumps. By the same rule the 401.240 um outline has 96 VDD and 77 VSS
-bumps, since one row of each rail no longer fits.
+M6 straps are its supply pins. The core grid keeps 2 um from the sides of
+every partition and, in the current flow (commit 225403c), 1 um from the
+edges that face the strip. Run top-s9f kept 2 um there too. The strip's
+first and last rows then began 2.02 um from the partitions, no M5 strap
+reached their outer VSS rails, and those rails drew their current along
+M1 and M2 from the channels (run record "Static drop in the top grid",
+section "The strip's outer VSS rails"). With 1 um the grid stage on
+top-s9f's floorplan puts the M2 to M5 stack on both rails.
+
+The chip feeds the top at bumps on a 50 um pitch for each rail: VDD columns
+from x = 10.28 um and rows from y = 25 um, VSS columns from x = 32.08 um
+and rows from y = 50 um, each bump a 16 um pad centred on an M9 strap of its
+net. On this outline that gives 96 VDD and 77 VSS bumps (run top-s9f), and
+sign-off's feed points are generated from the finish stage's bump list.
 
 The static drop limit of 2% is shared out as 0.4% in the partition and 1.6%
 in the top grid, since the drops add. The partition drops 0.302% in
-sign-off (run bank-s7, the same on bank-s8). The top dropped 2.68% in
-sign-off on run top-s7, worst at ``u_bank0`` and ``u_bank6``, where the
-M8 and M9 mesh took 1.53% of it (run top-ir-1). The mesh above, denser on M8, reads 1.22% on a copy of
-top-s7's database (run top-ir-2, ``runs/top_ir.rst``) and has not been
-through a full run.
+sign-off (run bank-s7, the same on bank-s8). On run top-s9f sign-off's ir
+check reads 0.68% on VDD and 5.34% on VSS, at the store of ``u_bank4``
+(78.5, 170.6 um). Every VSS node above 1.6% lies on the strip's two outer
+rails, and every other VSS node reads at most 0.61%. The top's drop with
+the 1 um halo of the current flow is not measured on this floorplan yet.
 
 Latency paths
 -------------
@@ -306,21 +351,29 @@ is made by ``scripts/latency_table.py`` from a run's flat timing: both
 netlists with each level's sign-off parasitics, setup at SS and hold at FF.
 For each stage of the lookup it gives the distance from the launching to the
 capturing cell of the worst setup path and the worst slack at each corner.
-The 64 um floorplan has no run yet, so the table below is that of run
-top-s8, with the old floorplan and the old reorder window, in which the
-registered result (lookup cycle 7) is a window entry. A run of the new
-floorplan replaces it with its own.
+The registered result (lookup cycle 7) is an entry of the bank's own
+result store.
 
-.. include:: generated/latency_top-s8.rst
+.. include:: generated/latency_top-s9f.rst
 
-In run top-s8 every bank's path has the same seven stages, as the
-requirements ask, and the stages inside the partition are the same for
-every placement to within 3 ps. The tight ones there are the grant into
-the key SRAM addresses (+4.2 ps) and the key compare into the meta SRAM
-address (+12.7 ps at least), both of which the partition's floorplan keeps
-short. The distance that changes is the top's
-part: the request from the lane registers covers 117 to 471 um, most for
-the far banks ``u_bank3`` and ``u_bank7``, which still meet setup by 46.6
-ps and more. The stage that fails is the last, from the top's response
-register into the old window's entries (-35.3 to -280.9 ps), which is the
-wiring that the result stores remove.
+In run top-s9f every bank's path has the same seven stages, as the
+requirements ask, and every stage meets setup at SS and hold at FF. The
+stages inside the partition are the same for every placement to within 2
+ps. The tight ones there are the grant into the key SRAM addresses (+4.3
+ps) and the key compare into the meta SRAM address (+14.4 ps at least),
+both of which the partition's floorplan keeps short. These stages rest on
+the kit's typical-only SRAM view with a 10% derate, so their slack is an
+estimate. The distance that changes is the top's part. The request from the
+lane registers covers 114 to 375 um, most for the far banks ``u_bank3`` and
+``u_bank7``, which still meet setup by 175.9 ps and more. The response
+reaches the store's response register over 98 to 146 um with +134.5 ps at
+least, and the store's entries follow with +577.4 ps at least. In run
+top-s8 that last stage went into the old window's entries and missed by
+35.3 to 280.9 ps. The tightest hold is +3.3 ps, into the response register
+of the store of ``u_bank2``.
+
+The head register and the sequencer come after the registered result and
+add nothing to the lookup latency. The head register's postings hold the
+top's worst setup path (-85.9 ps at SS in run top-s9f, from the head set
+of the store of ``u_bank7``), which is listed with the integration notes'
+known limits.

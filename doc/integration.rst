@@ -10,10 +10,13 @@ the ports is specified in the interface document, and the layout in the
 floorplan note.
 
 The design is not signed off. The figures here are from runs bank-s8
-(partition, ``SIGNOFF PASS``) and top-s8 (top, with the misses listed under
-"Known limits"), whose outline has a 120 um strip (574.128 x 457.240 um).
-The specification's outline with a 64 um strip (574.128 x 401.240 um) has
-not been through a run yet.
+(partition, ``SIGNOFF PASS``) and top-s9f (top, with the misses listed
+under "Known limits"). Run top-s9f is the top's flow at commit edb7360 on
+bank-s8's partition views, with result stores beside the banks and the
+64 um strip (574.128 x 401.240 um). On its finished database, without the
+ECO stage, sign-off ran its parasitics, slack, clocks, electrical and ir
+checks, and the project ran its own checks. A ``make signoff`` of this
+design has not run.
 
 Hand-off views
 --------------
@@ -62,10 +65,10 @@ Ports
 -----
 
 Every port budget below is the time outside the macro, counted from the
-mean clock arrival at the top's registers. In run top-s8 that mean is
-612.4 ps after the clock pin at SS and 448.1 ps at FF (sign-off's
-extraction). The chip's clock must therefore reach its own registers on
-these interfaces about that much after ``clk`` reaches this macro's pin.
+mean clock arrival at the top's registers. In run top-s9f sign-off puts
+that mean 507.7 ps after the clock pin at SS, 409.4 ps at TT and 358.6 ps
+at FF. The chip's clock must therefore reach its own registers on these
+interfaces about that much after ``clk`` reaches this macro's pin.
 
 .. list-table::
    :header-rows: 1
@@ -86,18 +89,18 @@ these interfaces about that much after ``clk`` reaches this macro's pin.
      - 470 ps (the writer sits across the die); hold 0 ps
    * - clock
      - ``clk``
-     - south, M5, in the west edge channel (x = 2 to 10 um)
+     - south, M5, in the west edge channel (x = 6.012 um)
      - see "Clock"
    * - reset
      - ``rst_n``
-     - south, M5, at the foot of the middle channel
+     - south, M5, at the foot of the middle channel (x = 287.052 um)
      - 470 ps; hold 0 ps
    * - scan, top chains
-     - ``scan_en``, ``scan_in[27:0]`` in; ``scan_out[27:0]`` out
+     - ``scan_en``, ``scan_in[39:0]`` in; ``scan_out[39:0]`` out
      - west (``scan_en``, ``scan_in``) and east (``scan_out``), M4
      - 470 ps in ``func``, 3 ns in ``shift``
    * - scan, partition chains
-     - ``scan_in[251:28]`` in, ``scan_out[251:28]`` out
+     - ``scan_in[263:40]`` in, ``scan_out[263:40]`` out
      - north and south, M7, in the channels beside each partition
      - 470 ps in ``func``, 3 ns in ``shift``
    * - supply
@@ -115,33 +118,35 @@ Clock
 ``clk`` is the only clock: 941 ps (1.0625 GHz) in ``func`` and 10 ns in
 ``shift``. There are no generated clocks and no asynchronous domains. The
 macro's own tree runs from the pin at the south-west corner to every flop
-and SRAM of both levels. Its insertion in run top-s8 was:
+and SRAM of both levels. Its insertion in run top-s9f was:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (run top-s8 on bank-s8, sign-off's extraction)
+   * - figure (run top-s9f on bank-s8, sign-off's extraction)
      - SS
      - FF
    * - insertion, earliest to latest sink of both levels
-     - 533.8 to 670.8 ps
-     - 405.3 to 504.3 ps
+     - 447.4 to 545.8 ps
+     - 325.9 to 399.4 ps
    * - mean of the top's registers
-     - 612.4 ps
-     - 448.1 ps
+     - 516.7 ps
+     - 364.4 ps
    * - mean over each partition's sinks
-     - 585.5 to 596.8 ps
-     - 430.2 to 439.0 ps
+     - 499.2 to 511.9 ps
+     - 350.8 to 362.7 ps
    * - skew over both levels
-     - 137.0 ps
-     - 99.0 ps
+     - 98.3 ps
+     - 73.5 ps
 
 The figures are from the project's flat clock report
-(``runs/excerpts/top-s8_clock_tree.txt``). The SDC's driving cell puts
-5.4 ps at SS ahead of the tree's root. The limits are 595 ps of insertion
-and 100 ps of skew, and run top-s8 misses both at SS. The SRAM timing
-rests on the kit's typical-only SRAM view with a 10% derate, so every
-figure that includes SRAM paths is an estimate.
+(``scripts/clock_tree_report.tcl``), which counts the 5.5 ps at SS that
+the SDC's driving cell puts ahead of the tree's root. The limits are 595
+ps of insertion and 100 ps of skew, and run top-s9f meets both (run
+top-s8, with the old window, read 670.8 ps and 137.0 ps at SS). Sign-off's
+clocks check gives a clock slew of 50.9 ps at TT, within the limit of 60
+ps. The SRAM timing rests on the kit's typical-only SRAM view with a 10%
+derate, so every figure that includes SRAM paths is an estimate.
 
 Reset
 -----
@@ -158,12 +163,14 @@ taken. A reset is also needed after a scan shift before functional use.
 Scan
 ----
 
-The macro has 252 scan chains: 28 in the top's own logic (``scan_in`` and
-``scan_out`` bits 27:0) and 28 in each partition (bit 28 + 28b + c is chain
-c of bank b). No chain is longer than 300 flops. Runs top-s7 and bank-s7
-had 231 to 278 flops a chain and 59,628 flops in all, every one shifted
-through in the project's own simulation of the routed netlists. Every flop
-is an SDFHx1, which has an inverted output only, so the data inverts at
+The macro has 264 scan chains: 40 in the top's own logic (``scan_in`` and
+``scan_out`` bits 39:0) and 28 in each partition (bit 40 + 28b + c is chain
+c of bank b). Each partition chain ends on a flop of the top in the strip,
+so it is one flop longer at the macro's ports than inside the partition.
+No chain is longer than 300 flops. Runs top-s9f and bank-s8 have 232 to
+289 flops a chain and 63,601 flops in all, every one shifted through in
+the project's own simulation of the routed netlists. Every flop is an
+SDFHx1, which has an inverted output only, so the data inverts at
 each stage of a chain. ``scan_en`` is high for the whole shift and forces
 every clock gate on. Shift runs at 100 MHz with 3 ns outside each port.
 
@@ -179,17 +186,18 @@ The macro assumes bumps on a 50 um pitch for each rail, each a 16 um pad
 centred on an M9 strap of its net: VDD columns from x = 10.28 um and rows
 from y = 25 um, VSS columns from x = 32.08 um and rows from y = 50 um, in
 the macro's frame. The finish stage writes the bump list
-(``build/tse_top/reports/8_final_bumps.csv``), 108 VDD and 88 VSS bumps in
-run top-s8. The chip's bump map must give at least these, or the drop
+(``build/tse_top/reports/8_final_bumps.csv``), 96 VDD and 77 VSS bumps in
+run top-s9f. The chip's bump map must give at least these, or the drop
 figures below do not hold.
 
 The static drop limit of 2% a rail is shared out between the levels, since
 their drops add: 0.4% inside the partition and 1.6% in the top's grid, each
 SRAM counted at 3 mW. The partition drops 0.302% in sign-off (run bank-s7,
-the same on bank-s8) at 32.19 mW. The top dropped 2.68% on VDD and 2.67% on
-VSS in sign-off on run top-s7. The denser M8 and M9 mesh now in the flow
-reads 1.20% and 1.22% on a copy of top-s7's database (run top-ir-2) and has
-not been through a full run.
+the same on bank-s8) at 32.19 mW. In sign-off on run top-s9f the top drops
+0.68% on VDD and 5.34% on VSS. The VSS drop lies on the strip's two outer
+rails, which no M5 strap reached, and the current flow's grid (commit
+225403c) puts straps on them. The top's drop with that grid is not
+measured yet.
 
 The partition abstract
 ----------------------
@@ -247,26 +255,31 @@ the partition's mean.
 
 The table below holds each placement to these budgets on the routed flat
 design. It is generated by ``scripts/budget_table.py`` from the flat timing
-of run top-s8 on bank-s8 (both netlists, each level's sign-off SPEF on every
+of run top-s9f on bank-s8 (both netlists, each level's sign-off SPEF on every
 copy, setup at SS and hold at FF).
 
-.. include:: generated/budget_top-s8.rst
+.. include:: generated/budget_top-s9f.rst
 
-In run top-s8 the top's side overran several budgets while the flat paths
-still met: the requests of the far banks ``u_bank3`` and ``u_bank7`` took
-up to 763.4 ps of their 450 ps (flat slack +53.7 and +46.6 ps), the reset
-took 479.8 to 719.8 ps at every placement, and the responses of ``u_bank4``
-took 568.4 ps of 500 ps. The input registers at the port edge leave that
-room. At FF the top's capturing registers ask for the responses up to 45.1
-ps after the partition's mean arrival (``u_bank5``), where its SDC promises
-0 ps, because the top's registers are clocked later than the partitions'
-flops at FF. Flat hold across the pins was still met by 5.5 ps. A partition
-signed off alone therefore does not guarantee these paths in this top; flat
-timing does. The table leaves out the scan ports, which carry no functional
-data. In ``func`` the top's SDC still gives them 470 ps outside, and the
-chain ends of the partitions to the top's ``scan_out`` ports are the worst
-flat paths across the pins (-162.6 ps out of ``u_bank6``, and -52.2 ps from
-``scan_in`` into it, run top-s8).
+In run top-s9f the top's side overran several budgets while every flat
+path across the pins still met. The requests of the far banks ``u_bank3``
+and ``u_bank7`` took up to 614.6 ps of their 450 ps (flat slack +175.9 and
++181.8 ps), and those of ``u_bank2`` and ``u_bank6`` about 500 ps. The reset
+took 601.5 to 749.0 ps at every placement (flat slack +89.2 ps at least).
+The input registers at the port edge leave that room. Every response met
+its 500 ps, since each goes only to the store in front of its bank. At FF
+the top's capturing registers ask for the responses up to 49.7 ps after
+the partition's mean arrival (``u_bank6``), where its SDC promises 0 ps,
+and the requests of ``u_bank1`` arrive 1.1 ps earlier than the 30 ps that
+the SDC asks for. Flat hold on these pins was still met by 3.3 ps (the
+responses of ``u_bank2``). A partition signed off alone therefore does not
+guarantee these paths in this top; flat timing does.
+
+The table leaves out the scan ports, which carry no functional data. In
+``func`` the top's SDC still gives them 470 ps outside, and the paths from
+``scan_in`` into the partitions' chains are the worst flat setup paths
+across the pins (-25.5 to -48.8 ps at SS, worst from ``scan_in[132]`` into
+``u_bank3``). At FF the chain ends of ``u_bank1`` and ``u_bank5`` miss hold
+into the top's end flops by 8.3 and 5.9 ps (run top-s9f).
 
 Timing exceptions
 -----------------
@@ -322,48 +335,40 @@ README, with their runs. The partition has none.
      - figure
      - run
    * - setup, ``func``
-     - -294.0 ps at SS on 3,025 endpoints (head select into the sequencer's
-       decode register, then the window's responses into its entries);
-       -83.6 ps at TT
-     - top-s8, sign-off
+     - -85.9 ps at SS on 649 of 27,829 endpoints, the worst 143 on the head
+       register's postings from the far result stores; TT passes
+     - top-s9f, sign-off
    * - hold
-     - -9.7 ps at FF on one endpoint, a scan input in the window; the ECO
-       stage met hold at every corner on top-s7's database
-     - top-s8, sign-off; top-s7-eco
+     - -7.3 ps at FF on 16 endpoints, scan inputs between stores. Run
+       top-s9f has no ECO stage, so hold after the ECO is not measured on
+       this floorplan yet
+     - top-s9f, sign-off
    * - flat timing over both levels
-     - setup -294.7 ps at SS, hold -9.4 ps at FF; across the partition pins
-       hold is met (+5.5 ps at least) and setup is -162.6 ps, from a chain
-       end of ``u_bank6`` to its ``scan_out`` port
-     - top-s8 on bank-s8, own flat timing
-   * - clock insertion and skew
-     - 670.8 ps (limit 595 ps) and 137.0 ps (limit 100 ps) at SS
-     - top-s8 on bank-s8, own flat clock report
-   * - clock slew
-     - 230.1 ps at TT (limit 60 ps) on 526 of 7,780 top sinks, under the
-       window's gated clocks
-     - top-s8, sign-off
+     - setup -85.9 ps at SS, hold -8.3 ps at FF in ``func`` and -7.6 ps in
+       ``shift``; across the partition pins only scan paths miss (see
+       "The partition abstract")
+     - top-s9f on bank-s8, own flat timing
    * - slew
-     - over 320 ps on 203 pins at SS, worst 721 ps
-     - top-s8, sign-off
+     - over 320 ps on 80 pins at SS, worst 489 ps, on the scan wires down
+       the channels; the current flow's routing blockages over the inner
+       channels are not yet in a full run
+     - top-s9f, sign-off
    * - static drop
-     - 2.68% on VDD (top share 1.6%); 1.22% with the denser mesh, not yet
-       in a full run
-     - top-s7; top-ir-2
-   * - rtl check
-     - synthesis renamed register arrays; the changed synthesis passes on
-       its synthesized and placed netlists and is not yet routed
-     - top-s5c to top-s7; top-rtl-2 and top-rtl-3
-   * - die area
-     - 262,514 um2 over the goal of 240,000 um2; the 64 um strip gives
-       230,363 um2
-     - top-s7 and top-s8
+     - 5.34% on VSS (top share 1.6%) on the strip's outer rails, VDD 0.68%;
+       the current flow's grid with straps on those rails is not yet in a
+       full run
+     - top-s9f, sign-off
+   * - other sign-off checks
+     - routing, antenna, DRC, LVS, power and the grid have not run on the
+       finished database of this floorplan; sign-off's rtl and equiv checks
+       pass on its global route database
+     - top-s9f; top-s7 and top-s8 last ran them on the old floorplan
    * - top cells
-     - 47,671 at synthesis against the planned 17,000 (the limit allows
-       51,000), about 23,000 of them in the reorder window; 68,496 after
-       global route
-     - top-s8
+     - 43,526 at synthesis against the planned 17,000 (the limit allows
+       51,000); with the hierarchy kept, 16,654 of 46,693 are in the
+       result stores; 65,220 after global route
+     - top-s9f
 
-The result stores, the window of result locations and the 64 um strip of
-the specification are meant to remove the window's wiring, which causes the
-setup, clock slew and strip misses. Until a run of them is signed off, the
-figures above stand.
+Clock insertion, skew and clock slew, which run top-s8 missed, pass on run
+top-s9f, and so does the die area (230,363 um2 against the goal of
+240,000 um2).
