@@ -160,6 +160,13 @@ SRAMs, one row a cycle, for 256 cycles and more, and ``s_axis_tready``
 rises only when every bank has finished. A beat offered before then is not
 taken. A reset is also needed after a scan shift before functional use.
 
+The top testbench covers the three cases that the specification's reset
+rules name. Every test starts from a random register state (Verilator's
+random reset), holds ``rst_n`` low for exactly 16 cycles and offers its
+first beat in the first cycle after the reset ends. The ``reset`` test
+adds twenty resets of 16 cycles in mid-traffic, some with a beat held at the
+input or a word still to come at the output.
+
 Scan
 ----
 

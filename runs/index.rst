@@ -422,6 +422,42 @@ hold is at FF.
      -
      -
      - clocks pass; slew on 80 pins; flat clock report 545.8 ps, skew 98.3 ps
+   * - ``chan-a`` to ``chan-d`` (``global_route`` alone on run top-s9f's tree database, 2 or 3 threads; see ``top_scan_channels.rst``)
+     - ``tse_top``
+     - global route trials of the channel blockages
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - channel nets on M7: none (a), 56,404 um of 81,000 (d)
+   * - ``eco-s9f-1`` (the ECO stage's scripts at commit 073c6cc by hand on run top-s9f's finish database, 4 threads; see ``top_eco.rst``)
+     - ``tse_top``
+     - ECO repair on sign-off's parasitics; detailed route stopped by hand after 17 passes
+     - -85.9 (repair's timer on sign-off's SPEF)
+     - -14,271
+     - +5.1 (FF), from -7.3
+     - -
+     - 6 to 11 shorts on M2 from the sixth pass on, 25 GB
+     - 77 hold buffers, 1 resize, 155 nets routed again
+   * - ``s10a-place`` (``make top-place THREADS=4`` on a clean clone of commit 84ad53a on copied views of run bank-s8; the run was stopped in its tree stage)
+     - ``tse_top``
+     - placement
+     - -31.2
+     - -4,909
+     - -195.2 (FF, before the tree)
+     - -
+     - -
+     - 56,343 cells
+   * - ``dup-1`` (``make top-place THREADS=4``, commit 1081580 with duplicated high fan-out registers; see ``top_fanout_duplication.rst``)
+     - ``tse_top``
+     - placement
+     - -155.9
+     - -84,045
+     - -195.2 (FF, before the tree)
+     - -
+     - -
+     - 56,891 cells; not taken
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The

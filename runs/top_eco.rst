@@ -217,3 +217,46 @@ Not checked
   that extracts ``8_final.odb`` through ``signoff run --only parasitics
   -D top_stage=8_final`` did not run here, nor did the GDS, DRC, LVS,
   IR drop, equivalence and gate-level simulation on the ECO database.
+
+The ECO stage on the 64 um strip (runs eco-s9f-1 to eco-s9f-3)
+---------------------------------------------------------------
+
+The stage ran by hand on run top-s9f's finish database and sign-off's
+extraction of it (``--only parasitics``), 4 threads, with the machine
+shared with other runs. The repair is the same in all three runs: 77 hold
+buffers and one resize, 155 nets routed again. On sign-off's SPEF it took
+hold at FF from -7.3 ps (17 endpoints) to +5.1 ps and left setup at SS
+where it was (-85.9 ps), since the stage does no setup repair::
+
+  ss  setup WNS    -85.9 ps  TNS   -14271.4 ps    648 endpoints  hold WNS     19.4 ps     0 endpoints
+  ff  setup WNS     96.4 ps  TNS        0.0 ps      0 endpoints  hold WNS      5.1 ps     0 endpoints
+  pins or nets over a slew or capacitance limit: 77
+
+The 77 pins over the slew limit are the channel stretches that the stage
+may not touch (``top_scan_channels.rst``).
+
+The detailed route held every routed net, as on top-s7. Run eco-s9f-1
+(the stage as it stood) went 455, 93, 52, 29, 25, 25 violations in its
+first six passes and then 6 to 11 shorts on M2 from the sixth pass on,
+each later pass several minutes at 25 GB. It was stopped by hand after
+the 17th pass. A held net cannot move, and with new cells under held M2
+wires the router had no way round.
+
+Run eco-s9f-2 (commit 073c6cc's ECO scripts with a second round for every
+net in a violation) routed the named nets again in a second round with the
+rest held, and that round started at 1,216 violations. It was stopped;
+the nets were not traced.
+
+Run eco-s9f-3 routes again every signal wire on M1 or M2 over a new or
+resized cell (133 nets), as the repair stage now lists those cells in
+``9_eco_changed_cells.txt``, and stops the router after its first stubborn
+tiles pass. It went 1,299, 234, 159, 15, 11, 11 and 1 violations, in
+27 min with a peak of 12.6 GB. The one left is a short on M2 between two
+signal nets::
+
+  violation type: Short
+	srcs: net:_31408_ net:net17338
+	bbox = (310.7830, 203.6520) - (310.8110, 203.6700) on Layer M2
+
+The stage now runs a second round for the signal nets of up to 20 pins
+named in what the first round leaves, with every other net held.
