@@ -126,6 +126,11 @@ dict for {name net} $rerouted {
   }
 }
 utl::report "ECO: [llength $changed] new or resized cells, [dict size $rerouted] nets to route again"
+set channel [open [report_file ${stage}_changed_cells.txt] w]
+foreach inst $changed {
+  puts $channel [$inst getName]
+}
+close $channel
 
 tee -file [report_file ${stage}_incremental.rpt] "global_route -end_incremental -allow_congestion \
   -congestion_report_file [report_file ${stage}_incremental_cells.rpt]"
