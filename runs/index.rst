@@ -440,6 +440,15 @@ hold is at FF.
      - -
      - 6 to 11 shorts on M2 from the sixth pass on, 25 GB
      - 77 hold buffers, 1 resize, 155 nets routed again
+   * - ``eco-s9f-2`` to ``eco-s9f-4`` (changes to the ECO route by hand on eco-s9f-1's repair, 4 threads; see ``top_eco.rst``)
+     - ``tse_top``
+     - ECO detailed route
+     - -
+     - -
+     - -
+     - -
+     - 1,216 (second round, stopped); 1 short in 27 min at 12.6 GB (wires over new cells routed again, commit c123013); 5,154 (second round, stopped)
+     - 133 wires over new or resized cells routed again
    * - ``s10a-place`` (``make top-place THREADS=4`` on a clean clone of commit 84ad53a on copied views of run bank-s8; the run was stopped in its tree stage)
      - ``tse_top``
      - placement

@@ -258,5 +258,10 @@ signal nets::
 	srcs: net:_31408_ net:net17338
 	bbox = (310.7830, 203.6520) - (310.8110, 203.6700) on Layer M2
 
-The stage now runs a second round for the signal nets of up to 20 pins
-named in what the first round leaves, with every other net held.
+Run eco-s9f-4 added a second round for the signal nets of up to 20 pins
+named in what the first round left (here the two above), with every other
+net held again. Its first pass started at 5,154 violations, so holding
+the nets that the first round had just routed went wrong in a way we did
+not trace, and the run was stopped. The stage keeps the single round of
+eco-s9f-3, and the one short that it may leave is counted by sign-off's
+routing and DRC checks.
