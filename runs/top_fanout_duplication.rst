@@ -53,3 +53,41 @@ place of the select's mask) and the kept processes, which also keep
 their next-state logic from being shared, are the likely causes. We did
 not trace the path further, and the change is not in the design. A
 second trial would duplicate only the reset and the stores' head set.
+
+Trial dup-2
+-----------
+
+Trial dup-2 keeps only the strip reset's copies and the stores' head set
+for each sub-bank, with the tokenizer and sequencer as they were (same
+flow and views, ``make top-place THREADS=4``). The worst setup paths at
+placement, by class (endpoint and startpoint), against s10a-place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class at SS, placement
+     - s10a-place
+     - dup-2
+   * - WNS after setup repair
+     - -31.2 ps
+     - -40.0 ps
+   * - ``head_postings`` from the stores' head set
+     - -21.0 ps (56)
+     - -34.4 ps (65)
+   * - tokenizer from ``skid_valid``
+     - -13.9 ps (39)
+     - -38.8 ps (178)
+   * - from the strip reset register
+     - -3.9 ps (11)
+     - none
+   * - ``credit_count`` from ``u_hash.token_bank``
+     - -24.7 ps (23)
+     - -18.9 ps (2)
+
+The reset class goes, but the head register's class gets worse, and the
+other differences are of the size that two placements of nearly the same
+netlist give. The head set's copies do not shorten the store's read path
+enough to show through, so this change is not taken either. The classes
+come from a script that lists every failing endpoint with its startpoint
+after ``estimate_parasitics -placement``; it was run by hand and is not
+part of the flow.
