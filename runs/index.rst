@@ -467,6 +467,15 @@ hold is at FF.
      - -
      - -
      - 56,891 cells; not taken
+   * - ``dup-2`` (as ``dup-1`` with only the reset copies and the stores' head set copies; see ``top_fanout_duplication.rst``)
+     - ``tse_top``
+     - placement
+     - -40.0
+     - -9,553
+     - -195.2 (FF, before the tree)
+     - -
+     - -
+     - not taken
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The
