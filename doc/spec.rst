@@ -400,8 +400,10 @@ empty, and every store loads the read selects of the set's group, each
 lane's one-hot (bank, sub-bank) code and each sub-bank's row. The head
 register loads the older set's group once the full bit of every selected
 entry is set and the head register is empty or being taken. The stores read
-the full bits of both sets all the time and the postings of the older set,
-which a register beside the head register names. At the head load the
+the full bits of both sets all the time and the postings of the older set.
+Each store keeps its own copy of the head set and, in registers of their
+own, the older set's read selects, loaded with the value that the set's
+selects will have after the edge. At the head load the
 entries' postings enter the head register and the take is registered. One
 edge later the stores clear the taken entries' full bits, from the
 registered take and the set's selects, which still name them since an
@@ -429,8 +431,8 @@ Timing. The stores lie along the strip and the head register in its
 middle. The head load crosses half the strip once in a cycle, from a
 store's selects and full bits to the head register's enable, as do the
 paths from the window's oldest slot to the stores' selects and from the
-registered take to the stores' full bits. The postings cross it twice,
-from the head set register to a store's read port and back to the head
+registered take to the stores' full bits. The postings cross it once, from
+a store's registered read selects through its read port to the head
 register, with no decision on the way. The prefetch sets and the head
 register use load enables, since a clock gate's early clock would shorten
 the head load's cycle by the tree's depth below the gate.

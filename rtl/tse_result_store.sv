@@ -168,9 +168,37 @@ module tse_result_store
     end
   end
 
-  logic [SUBBANKS-1:0]         subbank_full [PREFETCH_SETS];
+  // Read selects of the head set, registered. Each takes the value that the set's selects will
+  // have after the edge, so the head set and its multiplexer stay out of the postings' path.
   logic [SUBBANKS-1:0]         head_lane_select [LANES];
   logic [STORE_ROW_COUNT-1:0]  head_row_select [SUBBANKS];
+  logic [SUBBANKS-1:0]         same_lane_select [LANES];
+  logic [STORE_ROW_COUNT-1:0]  same_row_select [SUBBANKS];
+  logic [SUBBANKS-1:0]         other_lane_select [LANES];
+  logic [STORE_ROW_COUNT-1:0]  other_row_select [SUBBANKS];
+
+  always_comb begin
+    same_lane_select = prefetch_load[head_set] ? lane_select_next : lane_select[head_set];
+    same_row_select = prefetch_load[head_set] ? row_select_next : row_select[head_set];
+    other_lane_select = prefetch_load[!head_set] ? lane_select_next : lane_select[!head_set];
+    other_row_select = prefetch_load[!head_set] ? row_select_next : row_select[!head_set];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        head_lane_select[lane] <= '0;
+      end
+      for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
+        head_row_select[subbank] <= '0;
+      end
+    end else begin
+      head_lane_select <= head_load ? other_lane_select : same_lane_select;
+      head_row_select <= head_load ? other_row_select : same_row_select;
+    end
+  end
+
+  logic [SUBBANKS-1:0]         subbank_full [PREFETCH_SETS];
   logic [RSP_POSTING_BITS-1:0] subbank_postings [SUBBANKS];
 
   always_comb begin
@@ -188,8 +216,6 @@ module tse_result_store
       end
     end
 
-    head_lane_select = lane_select[head_set];
-    head_row_select = row_select[head_set];
     for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
       subbank_postings[subbank] = '0;
       for (int row = 0; row < STORE_ROW_COUNT; row++) begin
@@ -231,6 +257,14 @@ module tse_result_store
   end
 
   // Store checks
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_head_lane_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     head_lane_select[lane] == lane_select[head_set][lane]);
+  end
+  for (genvar subbank = 0; subbank < SUBBANKS; subbank++) begin : g_head_row_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     head_row_select[subbank] == row_select[head_set][subbank]);
+  end
   assert property (@(posedge clk) disable iff (!rst_n)
                    (response_entry & full) == '0);
   assert property (@(posedge clk) disable iff (!rst_n)
