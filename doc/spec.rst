@@ -671,9 +671,12 @@ RTL freeze and outlines
 -----------------------
 
 The RTL was frozen at commit 2c06d1e and the freeze now stands at commit
-ef7cc2b. The result stores and the head register replaced the old reorder
+5b31c18. The result stores and the head register replaced the old reorder
 window after the first freeze, as a closure change, because the top's setup misses and its 120 um strip came from the
-window's wiring (run record "Where the top's setup misses come from"). A
+window's wiring (run record "Where the top's setup misses come from"). The
+stores' registered head read selects (commit 5b31c18) are a closure change
+too, for the head register's setup paths (run record "Top: the head read
+selects in registers"). A
 change that is made to close the design gives its record's reason and moves
 the freeze to its own commit. ECOs are changes asked for after release. They are scripts
 on the signed-off database with their own sign-off configuration. The
