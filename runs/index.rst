@@ -476,6 +476,15 @@ hold is at FF.
      - -
      - -
      - not taken
+   * - ``hsel-1`` (``make top-place THREADS=4`` on bank-s8's views, commit a72d609 with the stores' registered head read selects, taken as commit 5b31c18; see ``top_head_selects.rst``)
+     - ``tse_top``
+     - placement
+     - -21.9 (the partitions' scan and reset inputs); the worst register path -13.0
+     - -1,002
+     - -195.2 (FF, before the tree)
+     - -
+     - -
+     - 46,363 cells at synthesis (flat), 11,785 flops
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The
