@@ -354,10 +354,13 @@ capturing cell of the worst setup path and the worst slack at each corner.
 The registered result (lookup cycle 7) is an entry of the bank's own
 result store.
 
-.. include:: generated/latency_top-s9f.rst
+.. include:: generated/latency_release-1.0.rst
 
-In run top-s9f every bank's path has the same seven stages, as the
-requirements ask, and every stage meets setup at SS and hold at FF. The
+In run release-1.0 every bank's path has the same seven stages, as the
+requirements ask, and every stage meets setup at SS (+4.3 ps at least) and
+hold at FF (+2.7 ps at least, into the store of ``u_bank6``). The figures
+below are run top-s9f's, which release-1.0 repeats to within a few
+picoseconds on every stage. The
 stages inside the partition are the same for every placement to within 2
 ps. The tight ones there are the grant into the key SRAM addresses (+4.3
 ps) and the key compare into the meta SRAM address (+14.4 ps at least),
@@ -374,6 +377,7 @@ of the store of ``u_bank2``.
 
 The head register and the sequencer come after the registered result and
 add nothing to the lookup latency. The head register's postings hold the
-top's worst setup path (-85.9 ps at SS in run top-s9f, from the head set
+top's worst setup path (-86.1 ps at SS in run release-1.0, -85.9 ps in
+run top-s9f, from the head set
 of the store of ``u_bank7``), which is listed with the integration notes'
 known limits.

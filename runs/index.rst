@@ -485,6 +485,15 @@ hold is at FF.
      - -
      - -
      - 46,363 cells at synthesis (flat), 11,785 flops
+   * - ``hsel-grt`` (``hsel-1`` continued with ``make top-grt THREADS=4``; see ``top_head_selects.rst``)
+     - ``tse_top``
+     - global route with repair
+     - -110.6 after the tree; -2.7 at global route after repair
+     - -4.9
+     - +8.0 (FF)
+     - 0
+     - -
+     -
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The

@@ -60,5 +60,34 @@ a script run by hand on each database after ``estimate_parasitics
      - 11,785, 46,363
 
 The stage report's worst paths of both runs are the partitions' scan and
-reset inputs, which the class script does not list. The change is taken
-as a closure change. Its routed figures need a full run.
+reset inputs, which the class script does not list.
+
+Global route
+------------
+
+Trial hsel-grt continues hsel-1 through the tree and the global route
+stage (``make top-grt THREADS=4``). Against release-1.0, whose flow is the
+same without the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - release-1.0
+     - hsel-grt
+   * - after the tree
+     - -133.5 ps
+     - -110.6 ps
+   * - global route, before repair
+     - -176.5 ps (TNS -73.2 ns)
+     - -116.8 ps (TNS -55.6 ns)
+   * - global route, after repair
+     - -80.3 ps (TNS -3.1 ns)
+     - -2.7 ps (TNS -4.9 ps)
+   * - overflow
+     - 0
+     - 0
+
+Hold at FF after the repair is +5.4 and +8.0 ps. The change is taken as a
+closure change (commit 5b31c18). Its routed and signed-off figures need a
+full run.

@@ -6,99 +6,82 @@ every token up in a hashed dictionary spread over eight banks, and reports
 on a 64-bit AXI4-Stream each log record in which one of 32 phrase queries
 matched. The top level, `tse_top`, holds eight placements of one hardened
 partition, `tse_bank` (five 256x128 SRAMs each, 40 in all), with the
-tokenizer, request crossbar, reorder window and sequencer in a strip between
-the two rows of banks.
+tokenizer, request crossbar, result stores, reorder window and sequencer in
+a 64 um strip between the two rows of banks (574.128 x 401.240 um).
 
-![Partition layout](doc/images/tse_bank_layout.png)
+![Routed top](doc/images/tse_top_routed_release_1_0.png)
 
-The routed partition of run bank-3171ba6, without the supply grid and fill.
+The routed top of release 1.0 (run release-1.0), without the supply grid:
+the eight partitions, the strip, and the scan stretches on M7 in the
+channels.
 
-**Status: the partition is signed off; the top is not.** The partition's
-last full run, bank-s8 (`make signoff THREADS=8` on a clean clone of
-commit a0bdadb, `runs/signoff_s8.rst`), gives `SIGNOFF PASS tse_bank` with
-27 checks passed: setup +4.3 ps at SS, hold +8.1 ps at FF, 32.19 mW, drop
-0.30%. The top has been rebuilt around result stores beside each bank in
-place of the old reorder window's entries (specification, "Result stores,
-reorder window and sequencer"; `runs/top_result_stores.rst`), on a 64 um
-strip: the die is 574.128 x 401.240 um (1.43:1). Run top-s9f, the top's
-flow at commit edb7360 on bank-s8's partition views, routes with no
-global route overflow and no router violation. On the flow's own
-extraction it meets insertion and skew over both levels (488.9 to
-537.3 ps and 48.4 ps at SS). Sign-off's slack, clocks and electrical checks
-(`signoff run --only parasitics,slack,clocks,electrical` on its finished
-database) and the own flat checks on sign-off's extraction give: the
-clocks check passed (clock slew and port register skew), insertion
-(545.8 ps) and skew (98.3 ps) over both levels within the limits, setup
--85.9 ps at SS (649 endpoints, the worst on the head register's postings;
--294.0 ps on run top-s8), hold -7.3 ps at FF without the ECO stage, and
-slew over the limit on 80 pins of the scan wires. The other sign-off
-checks of the top last ran on run top-s7 and top-s8 with the old window,
-and a `make signoff` of this design has not run.
+**Release 1.0 (commit d40e710, tag `v1.0`): the partition is signed off;
+the top is not.** Run release-1.0 is one `make signoff THREADS=8` from an
+empty build folder, 5 h 22 min (`runs/release_1_0.rst`, which also says
+how its checkout moved forward twice ahead of the stages it changed). It
+gives `SIGNOFF PASS tse_bank` (28 passed) and `SIGNOFF FAIL tse_top` with
+24 checks passed: setup misses by 86.1 ps at SS on the head register's
+postings and the strip reset's fan-out, one scan stretch on the west edge
+is over the slew limit, and sign-off's routing and DRC checks find 173 and
+131 hits beside the ECO stage's held wiring and on the clock trunk's double
+width. Hold, the static drop, the clocks check, LVS and power pass. The
+own checks pass except flat timing (the same setup miss, and -0.3 ps hold
+on one endpoint) and the skew over both levels (103.9 ps against 100 ps).
+`make handoff` built every view from that run.
 
-![Routed top](doc/images/tse_top_routed.png)
-
-The routed top of run top-s9f, without the supply grid: the eight
-partitions and the 64 um strip between them.
+After the release, commit 5b31c18 put each result store's head read
+selects in registers (a closure change, `runs/top_head_selects.rst`); on
+its own placement and global route the head register's paths are gone and
+setup at SS reads -2.7 ps after repair, against -80.3 ps in the release run
+at the same stage. It has not been through a full run.
 
 ## Targets and results
 
+Figures from run release-1.0 unless another run is named.
+
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sustained throughput | at least 0.9 beats a cycle | 0.945 (945 per 1000 cycles; the model gives 0.946) | top bench `+test=workload` on the result stores' RTL (commit ef7cc2b) |
-| lookup latency | at most 7 cycles, equal for every bank | 7 to 7 cycles | top bench `+test=latency`, commit ef7cc2b |
-| 6,000 distinct needles stored | all | all 6,000 stored and found | top bench `+test=capacity`, RTL |
-| partition cells | about 19,000 | 20,196 synthesized, 1,802 hold buffers at global route | runs bank-s7 and bank-s8; `runs/bank_hold_s7.rst` |
-| top cells | about 17,000 (limit 51,000 synthesized) | 43,526 synthesized (flat, sign-off's count; 46,693 with the hierarchy kept, 16,654 of them in the result stores); 65,220 after global route (6,651 hold cells, 11,939 repeaters) | run top-s9f (47,671 and 68,496 on run top-s8 with the old window) |
-| partition setup at SS, 5% OCV | met | +4.3 ps in sign-off | runs bank-s7 and bank-s8 |
-| partition hold at SS, TT and FF | met | +8.1 ps in sign-off, no ECO swap needed | runs bank-s7 and bank-s8 |
-| top setup at SS | met | -31.2 ps after placement, -133.5 ps after the tree, -52.8 ps at global route after repair; **-85.9 ps** routed in sign-off (649 of 27,829 endpoints; the worst 143 are the head register's postings from the stores); TT setup and scan_out pass | run top-s9f, no ECO stage (-294.0 ps on run top-s8 with the old window) |
-| top hold at FF | met | +8.0 ps at global route after repair; **-7.3 ps** routed in sign-off on 16 endpoints (scan inputs between stores), without the ECO stage | run top-s9f (-9.7 ps on run top-s8) |
-| flat timing over both levels | met | func setup **-85.9 ps** at SS, hold **-8.3 ps** at FF; shift hold -7.6 ps at FF; into the partitions setup -25.5 to -48.8 ps at SS | run top-s9f on bank-s8, own flat timing on sign-off's extraction |
-| clock insertion, both levels | at most 595 ps | 545.8 ps at SS and 399.4 ps at FF at the latest, flat on sign-off's extraction (trunk at double width on M6 and M7) | run top-s9f on bank-s8, own clock report (670.8 ps on run top-s8) |
-| skew over both levels | 100 ps | 98.3 ps at SS, 73.5 ps at FF flat on sign-off's extraction (48.4 ps at SS on the flow's) | run top-s9f on bank-s8, own clock report (137.0 ps on run top-s8) |
-| partition utilization | 54% | 54.21% from the synthesized area with taps, 59.48% routed before fill | own check on run bank-s7 |
-| SLVT share | at most 35% of cells | 6.0% partition (run bank-s7), 21.2% top (13,858 of 65,220 logic cells, routed) | own check on runs bank-s7 and top-s9f |
-| static IR drop | 2% (0.4% partition, 1.6% top) | 0.302% partition in sign-off (run bank-s7); top 0.68% on VDD and **5.34% on VSS** in sign-off on the 401 um outline, worst at the result store of bank 4 (run top-s9f; the finish stage's own analysis reads 2.13% and 7.28%) | runs bank-s7 and top-s9f |
-| scan chains | none over 300 flops | 264 chains of 232 to 289 flops over both levels: the top's 40 of 288 to 289, and the 224 partition chains, each ending on a top flop in the strip; all 63,601 flops shifted through in the own simulation of the routed netlists | own check on runs top-s9f and bank-s8 |
-| top global route | no overflow | 0 after the congestion iterations | runs top-s9e and top-s9f (14 on run top-s8) |
-| top die area | at most 240,000 um2 | 230,363 um2, 574.128 x 401.240 um, 1.43:1 | floorplan of runs top-s9a to top-s9f (262,514 um2 before) |
-| four-state simulation | no control output unknown after reset | passes, 337 cycles, `s_axis_tready` high 262 cycles after reset | own check on the routed netlists of runs top-s9f and bank-s8 |
+| sustained throughput | at least 0.9 beats a cycle | 0.945 (945 per 1000 cycles; the model gives 0.946) | top bench `+test=workload`, sign-off's bench check in release-1.0 |
+| lookup latency | at most 7 cycles, equal for every bank | 7 to 7 cycles; every stage of every bank's path meets setup (+4.3 ps) and hold (+2.7 ps) on the routed flat design | bench; `doc/floorplan.rst` latency table |
+| 6,000 distinct needles stored | all | all 6,000 stored and found | top bench `+test=capacity` |
+| partition cells | about 19,000 | 20,196 synthesized | release-1.0 |
+| top cells | about 17,000 (limit 51,000 synthesized) | 43,526 synthesized (sign-off's count), 65,478 placed; 46,363 at synthesis with commit 5b31c18 | release-1.0, trial hsel-1 |
+| partition setup at SS, 5% OCV | met | +4.3 ps in sign-off | release-1.0 |
+| partition hold | met | +8.1 ps in sign-off | release-1.0 |
+| top setup at SS | met | **-86.1 ps** in sign-off (305 of 27,829 endpoints); TT +51.3 ps | release-1.0 |
+| top hold at FF | met | +4.1 ps in sign-off after the ECO stage | release-1.0 |
+| flat timing over both levels | met | func setup **-87.0 ps** at SS, hold **-0.3 ps** at FF; shift met | release-1.0, own flat timing |
+| clock insertion, both levels | at most 595 ps | 552.5 ps at SS, 404.9 ps at FF | release-1.0, own clock report |
+| skew over both levels | 100 ps | **103.9 ps** at SS, 77.8 ps at FF | release-1.0, own clock report |
+| static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.30%, top 1.19% on VDD and 1.20% on VSS | release-1.0 |
+| slew | 320 ps | **one pin at 472.6 ps** (a scan stretch on the west edge) | release-1.0 |
+| routing and DRC | clean | **173** routing rule hits, **131** DRC markers (top); partition clean | release-1.0 |
+| partition utilization | 54% | 54.21% from the synthesized area with taps | release-1.0 |
+| SLVT share | at most 35% of cells | 6.0% partition, 21.0% top | release-1.0 |
+| scan chains | none over 300 flops | 264 chains of 232 to 289 flops, all 63,601 flops shifted through in the own simulation | release-1.0 |
+| top die area | at most 240,000 um2 | 230,363 um2, 1.43:1 | release-1.0 |
+| four-state simulation | no control output unknown after reset | passes at both levels | release-1.0 |
+| `make signoff` run time | well under 6 h | 5 h 22 min at 8 threads, machine shared | release-1.0 |
 
-Runs top-s9e and top-s9f are the top's flow (`make top-grt` and `make
-build/tse_top/8_final.odb`, 8 threads) in the working tree at commits
-0a1a6a7 and edb7360, on copied views of run bank-s8's partition; top-s9f
-has the clock trunk at double width and the chain end flops, top-s9e has
-neither (`runs/top_result_stores.rst`). Runs bank-s8 and top-s8 are one
-`make signoff THREADS=8` on a clean clone of commit a0bdadb; the top's figures in sign-off come from a second
-`signoff run --only parasitics,slack,clocks,electrical,ir` on its build
-folder, and the own checks from the command lines of `make checks` on that
-output (`runs/signoff_s8.rst`). Run bank-s7 is `make bank-final bank-abstract THREADS=8` on commit 716da83
-from run bank-s6b's tree, with `signoff run --record`. Run top-s7 is `make
-top-final THREADS=8` of the top's scripts as they stand at commit 1c7844d
-on run bank-s6's views (synthesis to the tree in run s6c), signed off with
-`--record` on bank-s7's views, and the own checks run by hand with the
-command lines of `make checks` (`runs/top_s7.rst`). Runs bank-s6 and
-top-s6 are one `make signoff THREADS=8` on a clean clone of commit
-441ca08 (`runs/signoff_s6.rst`). Runs clk-1 to clk-4 and trunk-1 to
-trunk-7 are trials of the top's clock tree at the tree stage and on the
-global route's estimate (`runs/top_clock_tree.rst`,
-`runs/top_clock_trunk.rst`). The throughput and latency figures come
-from the RTL testbench.
+Earlier runs, among them top-s9f (the same floorplan without the ECO stage)
+and the placement and global route trials of this release's fixes, are in
+`runs/index.rst`.
 
 ## Outlines and RTL freeze
 
-The RTL was frozen at commit 2c06d1e. The result stores, the prefetch sets
-and the head register replaced the old window's entries as a closure
-change, with the reason from the record of the top's setup paths, and the
-freeze now stands at commit ef7cc2b, the last of them. ECOs are changes asked for
-after release. The partition's RTL and netlist are unchanged since run
-bank-s8. The partition's outline is set by its floorplan script from the
-synthesized area with taps at 54% utilization, on a fixed width of
-130.032 um: 130.032 x 163.620 um (21,276 um2). The top's outline follows
-from eight partitions, 12 um channels at the west and east edges, 5 um at
-the north and south edges, 10 um channels between partitions and a 64 um
-strip: 574.128 x 401.240 um (230,363 um2, 1.43:1). The old window's wiring
-had held the strip at 120 um (1.26:1).
+The RTL was frozen at commit 2c06d1e. The result stores and the head
+register replaced the old reorder window's entries as a closure change, and
+the stores' registered head read selects followed as another. The freeze
+now stands at commit 5b31c18; release 1.0 (d40e710) has the RTL of the
+freeze before it, ef7cc2b. ECOs are changes asked for after release. The
+partition's RTL and netlist are unchanged since run bank-s8, and
+release-1.0 rebuilt it to the same figures. The partition's outline is set
+by its floorplan script from the synthesized area with taps at 54%
+utilization on a fixed width of 130.032 um: 130.032 x 163.620 um (21,276
+um2). The top's outline follows from eight partitions, 12 um channels at the
+west and east edges, 5 um at the north and south edges, 10 um channels
+between partitions and a 64 um strip: 574.128 x 401.240 um (230,363 um2,
+1.43:1).
 
 ## Using the repository
 
@@ -153,40 +136,34 @@ the checkout. A stage is redone when the content of its inputs changes.
 
 ## Open items
 
-- Top: not signed off. The result-store design has been through the
-  flow (runs top-s9e and top-s9f) but not through sign-off; the rows of
-  `signoff/pending` still give run top-s8's sign-off figures on the old
-  window where no newer sign-off figure exists. A `make signoff` of this
-  design has not run.
-- Top: setup misses by 85.9 ps at SS on the flow's extraction of the
-  routed run top-s9f (52.8 ps at global route), worst on the head
-  register's postings (648 endpoints in all, the others within 56 ps:
-  the input's ready chain, the tokenizer's skid, the reset's fan-out),
-  the head register clocked 95 ps before the far stores: the head set's
-  fan-out to a store's read selects and the way from the far stores to the
-  middle of the strip (`runs/top_result_stores.rst`). After the tree the
-  worst paths were clock gate enables (the sequencer's state gate, the
-  tokenizer's carry gate, the hash stage's data gate, the issue stage's
-  lane gates), whose gates see the clock about 150 ps before their flops;
-  load enables or a gate per placed group are the next step.
-- Top: slew on 80 pins of the scan wires from the chain end flops down
-  the channels (worst 489 ps at SS in sign-off), and static drop on VSS,
-  5.34% in sign-off at the store of bank 4 on the south edge of the strip
-  (VDD 0.68%, run top-s9f): the VSS feed of the new outline's strip.
-- Top: the chain end flops and the clock trunk at double width are in run
-  top-s9f only to global route so far; sign-off's port register skew
-  has not seen the end flops.
+- Top: not signed off (release-1.0). The misses and their causes are in
+  `signoff/pending`.
+- Top setup: -86.1 ps at SS, the head register's postings from the
+  stores' head set and the strip reset register's fan-out. Commit 5b31c18
+  (registered head read selects) reads -2.7 ps at global route in trial
+  hsel-grt and needs a full run. Duplicating the high fan-out registers
+  was tried at placement (trials dup-1 and dup-2) and not taken
+  (`runs/top_fanout_duplication.rst`).
+- Top routing and DRC: the ECO stage's detailed route holds every routed
+  net as fixed wiring, and the router does not check corner spacing and
+  end-of-line rules against it (173 routing hits, 121 DRC markers in the
+  middle of the strip). The clock trunk's double width on M6 and M7 is an
+  even multiple of the layers' minimum width (10 markers); a width of
+  three times the minimum is the next step.
+- Top skew over both levels 103.9 ps at SS, 3.9 ps over, and one scan
+  stretch on the west edge at 472.6 ps slew.
 - Top: 43,526 cells at synthesis against the plan's 17,000, mainly in the
-  tokenizer (10.5k), the sequencer (6.9k) and the result stores (16.7k).
-- Partition: 1,802 hold buffers at global route on run bank-s7, almost
-  all on scan hops between clock branches (finding C4); the partition was
-  not rebuilt, since its interface is unchanged, so its chains are still
-  ordered by placement alone.
-- `make signoff` is estimated at about 6 h at 8 threads after its
-  restructuring (`runs/signoff_runtime.rst`), not measured.
+  tokenizer, the sequencer and the result stores.
+- Partition: 1,802 hold buffers at global route, almost all on scan hops
+  between clock branches (finding C4); the partition was not rebuilt,
+  since its interface is unchanged, so its chains are still ordered by
+  placement alone.
+- `make signoff` took 5 h 22 min, under six hours but not well under.
 - The pipeline protocol model checks its liveness properties at one
   window slot only, and one of its checks (a released entry holding
   another lookup's result) was never seen to fail on its own.
+- The latency table's hold column includes scan hops between stage
+  registers, so it can understate the lookup path's own hold slack.
 - Weakness: the partition's assertion start flag is written twice, in
   `tse_bank` and `tse_bank_queue` (duplicates tool); the tokenizer's
   stage 2 and stage 3 word fields are declared twice. Both are left as
