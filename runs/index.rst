@@ -422,6 +422,15 @@ hold is at FF.
      -
      -
      - clocks pass; slew on 80 pins; flat clock report 545.8 ps, skew 98.3 ps
+   * - ``release-1.0`` (``make signoff THREADS=8`` from an empty build folder, clean clone moved from 225403c to d40e710 during the run, tag ``v1.0``; see ``release_1_0.rst``)
+     - both
+     - signed off (partition); routed, ECO and sign-off (top)
+     - partition +4.3 (sign-off); top -80.3 at global route, -86.1 in sign-off after the ECO
+     - top -8,450 (sign-off)
+     - partition +8.1; top +4.1 (FF) after the ECO
+     - 0
+     - top: 0 router violations; sign-off 173 routing hits, 131 DRC markers
+     - top 65,478 placed cells, 279.5 mW, drop 1.20%
    * - ``chan-a`` to ``chan-d`` (``global_route`` alone on run top-s9f's tree database, 2 or 3 threads; see ``top_scan_channels.rst``)
      - ``tse_top``
      - global route trials of the channel blockages
