@@ -510,7 +510,17 @@ proc buffer_scan_channels {cell first_port strip_bottom strip_top clearance} {
   set master [[ord::get_db] findMaster $cell]
   set half_width [expr {[to_microns [$master getWidth]] / 2}]
   set count 0
+  set edge_count 0
   set kept {}
+  set first_column_left {}
+  set last_column_right {}
+  foreach inst [bank_instances] {
+    set bank_box [$inst getBBox]
+    lappend first_column_left [to_microns [$bank_box xMin]]
+    lappend last_column_right [to_microns [$bank_box xMax]]
+  }
+  set first_column_left [tcl::mathfunc::min {*}$first_column_left]
+  set last_column_right [tcl::mathfunc::max {*}$last_column_right]
   foreach bterm [$block getBTerms] {
     if {![regexp {^scan_(in|out)\[([0-9]+)\]$} [$bterm getName] -> kind port]} {
       continue
@@ -567,8 +577,36 @@ proc buffer_scan_channels {cell first_port strip_bottom strip_top clearance} {
     $buffer setPlacementStatus PLACED
     $net setDoNotTouch 1
     lappend kept [$net getName]
+    # The edge channels, between the die's west and east edges and the
+    # outer partitions, carry the clock trunk and its buffers, so they get
+    # no routing blockages and their stretches run on M3: one of 170 um
+    # reached 472.6 ps of slew at sign-off (run release-1.0). Each gets a
+    # second buffer half way, which quarters the wire's share of the slew.
+    if {$x < $first_column_left || $x > $last_column_right} {
+      set port_y [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set middle [odb::dbInst_create $block $master buffer_scan_edge_$count]
+      set middle_net [odb::dbNet_create $block buffer_scan_edge_net_$count]
+      if {$kind eq "in"} {
+        # port buffer -> net -> middle -> middle_net -> strip buffer
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $middle_net
+        [$middle findITerm A] connect $net
+        [$middle findITerm Y] connect $middle_net
+      } else {
+        # strip buffer -> middle_net -> middle -> net -> port buffer
+        [$buffer findITerm Y] disconnect
+        [$buffer findITerm Y] connect $middle_net
+        [$middle findITerm A] connect $middle_net
+        [$middle findITerm Y] connect $net
+      }
+      $middle setLocation [to_dbu [expr {$x - $half_width}]] [to_dbu [expr {($port_y + $y) / 2}]]
+      $middle setPlacementStatus PLACED
+      $middle_net setDoNotTouch 1
+      lappend kept [$middle_net getName]
+      incr edge_count
+    }
     incr count
   }
-  utl::report "Scan channels: $count partition scan ports buffered at the strip"
+  utl::report "Scan channels: $count partition scan ports buffered at the strip, $edge_count edge channel stretches split"
   return $kept
 }

@@ -194,8 +194,10 @@ step_done trunk
 # Double width and spacing on the trunk and the branches. Double width only on
 # M6 and M7, where the trunk runs: the deck forbids even multiples of the
 # minimum width on M4 and M5 (M4.W.3, M5.W.3), where the stubs reach the
-# partitions' clock pins (8 markers on run top-s5c)
-create_ndr -name clock_trunk -spacing {*2} -width {M6 *2 M7 *2}
+# partitions' clock pins (8 markers on run top-s5c), and on M6 and M7 too
+# (M6.W.3, M7.W.3): at twice the width, run release-1.0 had 10 markers on
+# the trunk's short pieces. Three times the width is the nearest allowed.
+create_ndr -name clock_trunk -spacing {*2} -width {M6 *3 M7 *3}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

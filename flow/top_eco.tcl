@@ -75,9 +75,13 @@ global_route -start_incremental -allow_congestion
 # Slew and capacitance, then hold. The margins leave room for the detour of
 # the rerouted nets, whose new stretches are timed on the placement's
 # estimate until sign-off extracts them.
+# Hold at 10 ps: at 5 ps, the flat timing of run release-1.0 missed hold
+# by 0.3 ps at FF on a scan input into a result store, and flat timing
+# reads paths into the partitions some ps worse than the top alone.
+set eco_hold_margin 10
 repair_design -slew_margin 10 -cap_margin 10
 step_done repair_design
-repair_timing -hold -hold_margin 5 -setup_margin 0 -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -skip_buffer_removal
 step_done repair_hold_func
 report_eco_timing ${stage}_func
 
@@ -87,7 +91,7 @@ report_eco_timing ${stage}_func
 source $shift_sdc
 set_max_transition 320 [current_design]
 report_eco_timing ${stage}_shift
-repair_timing -hold -hold_margin 5 -setup_margin 0 -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -skip_buffer_removal
 step_done repair_hold_shift
 read_flow_sdc $sdc_file
 set_max_transition 320 [current_design]

@@ -101,7 +101,10 @@ repair_design -slew_margin 20 -cap_margin 20
 step_done repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 step_done repair_setup
-repair_timing -hold -hold_margin 8 -setup_margin 0 -skip_buffer_removal
+# Hold margin: at 8 ps, run release-1.0 still missed hold at FF on
+# sign-off's extraction by up to 10.4 ps (23 endpoints, scan hops between
+# the result stores), which left the ECO stage to mend them
+repair_timing -hold -hold_margin 15 -setup_margin 0 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 tee -file [report_file 6_grt_incremental.rpt] "global_route -end_incremental -allow_congestion \
