@@ -419,6 +419,36 @@ for {set round 0} {$round < 4} {incr round} {
 }
 step_done balance
 
+# Trim at the partitions' clock pins. In the routed flat timing of run
+# release-1.0 the top's latest flops came 21.7 ps after the partitions'
+# latest (552.5 against 530.8 ps at SS), and the partitions' SRAMs were the
+# earliest sinks (448.6 ps): a skew of 103.9 ps over both levels, where
+# the partition's own spread is 82.2 ps. One small buffer before each
+# partition pin moves all of a partition's sinks later together, which
+# takes that much off the skew as long as the top's flops stay the latest,
+# and never makes it worse than the partition's own spread. It also gives
+# the partitions' inputs that much more setup (u_bank4's were -35.6 ps at
+# SS flat) and their outputs that much more hold (+0.2 ps at FF flat),
+# for as much less hold on the inputs (27.3 ps at FF flat at the least).
+set trim_buffer BUFx2_ASAP7_75t_SL
+set saved_delay_buffer $delay_buffer
+set delay_buffer $trim_buffer
+foreach inst [bank_instances] {
+  lassign [pin_centre $inst clk] x y
+  set y [expr {$y < $branch_y ? $y + 2.0 : $y - 2.0}]
+  delay_input [$inst getName] clk 1 clock_pin_trim_[bank_number $inst] [list $x $y]
+}
+set delay_buffer $saved_delay_buffer
+detailed_placement
+estimate_tree_parasitics
+set trims [lmap inst [bank_instances] {
+  set name clock_pin_trim_[bank_number $inst]_delay_0
+  expr {[clock_arrival $name/Y ss] - [clock_arrival $name/A ss]}
+}]
+utl::report [format "Clock pin trim: %s, %.1f to %.1f ps at SS" $trim_buffer \
+  [tcl::mathfunc::min {*}$trims] [tcl::mathfunc::max {*}$trims]]
+step_done pin_trim
+
 report_clock_levels [report_file 5_cts_clock.rpt]
 report_clock_skew -setup > [report_file 5_cts_skew.rpt]
 report_clock_skew -hold >> [report_file 5_cts_skew.rpt]
