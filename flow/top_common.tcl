@@ -575,8 +575,6 @@ proc buffer_scan_channels {cell first_port strip_bottom strip_top clearance} {
     }
     $buffer setLocation [to_dbu [expr {$x - $half_width}]] [to_dbu $y]
     $buffer setPlacementStatus PLACED
-    $net setDoNotTouch 1
-    lappend kept [$net getName]
     # The edge channels, between the die's west and east edges and the
     # outer partitions, carry the clock trunk and its buffers, so they get
     # no routing blockages and their stretches run on M3: one of 170 um
@@ -605,6 +603,8 @@ proc buffer_scan_channels {cell first_port strip_bottom strip_top clearance} {
       lappend kept [$middle_net getName]
       incr edge_count
     }
+    $net setDoNotTouch 1
+    lappend kept [$net getName]
     incr count
   }
   utl::report "Scan channels: $count partition scan ports buffered at the strip, $edge_count edge channel stretches split"
