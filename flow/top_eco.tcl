@@ -75,13 +75,57 @@ global_route -start_incremental -allow_congestion
 # Slew and capacitance, then hold. The margins leave room for the detour of
 # the rerouted nets, whose new stretches are timed on the placement's
 # estimate until sign-off extracts them.
-# Hold at 10 ps: at 5 ps, the flat timing of run release-1.0 missed hold
-# by 0.3 ps at FF on a scan input into a result store, and flat timing
-# reads paths into the partitions some ps worse than the top alone.
-set eco_hold_margin 10
-repair_design -slew_margin 10 -cap_margin 10
+# Every change costs a detailed route beside held wiring, where the router
+# misses some spacing rules, so the stage repairs only what sign-off's
+# timing misses: hold below zero at some corner in either mode, or a pin
+# over a slew or capacitance limit that is not on a do-not-touch net. A
+# hold margin of 10 ps mended 1,315 endpoints on run release-1.0's
+# database (trial eco-rel-plain), 5 ps mended 77 on run top-s9f's.
+set eco_hold_margin 5
+proc hold_misses {} {
+  set count 0
+  foreach corner $::corners {
+    incr count [llength [sta::find_timing_paths -path_delay min -scenes [string tolower $corner] \
+                           -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+  }
+  return $count
+}
+proc electrical_misses {} {
+  set path [report_file ${::stage}_electrical_scan.rpt]
+  report_check_types -max_slew -max_capacitance -violators > $path
+  set channel [open $path]
+  set count 0
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      incr count
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL" || ![$net isDoNotTouch]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+set func_hold_misses [hold_misses]
+source $shift_sdc
+set_max_transition 320 [current_design]
+set shift_hold_misses [hold_misses]
+read_flow_sdc $sdc_file
+set_max_transition 320 [current_design]
+set repair_electrical [electrical_misses]
+utl::report "ECO: $func_hold_misses func and $shift_hold_misses shift hold misses, $repair_electrical slew misses outside do-not-touch nets"
+
+if {$repair_electrical} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 step_done repair_design
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -skip_buffer_removal
+if {$func_hold_misses || $shift_hold_misses} {
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -skip_buffer_removal
+}
 step_done repair_hold_func
 report_eco_timing ${stage}_func
 
@@ -91,7 +135,9 @@ report_eco_timing ${stage}_func
 source $shift_sdc
 set_max_transition 320 [current_design]
 report_eco_timing ${stage}_shift
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -skip_buffer_removal
+if {$func_hold_misses || $shift_hold_misses} {
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -skip_buffer_removal
+}
 step_done repair_hold_shift
 read_flow_sdc $sdc_file
 set_max_transition 320 [current_design]

@@ -21,17 +21,119 @@ foreach net [$block getNets] {
 utl::report "ECO: $unrouted nets to route"
 file delete -force [report_file ${stage}_drc.rpt]
 
-# The router runs on the whole routed database, the nets that the repair
-# left without wires having guides from the incremental global route.
-# It rips up and routes every net again in its first pass, so the stage
-# takes about as long as the first detailed route, but every wire is
-# checked against every other. Until run release-1.0 the stage held each
-# routed net as fixed special wiring and routed only the rest (17 min):
-# the router then left 121 corner-spacing and end-of-line markers between
-# the held and the new wires, which sign-off's rule deck found and the
-# router did not (runs/top_eco.rst).
+# On a routed database the router rips up and routes every net again in
+# its first pass, however few lost their wires (40 minutes of run
+# top-s7-eco's 96). Trial eco-rel-plain let it do so on run release-1.0's
+# ECO (2,676 nets without wires): 29 minutes a pass at 4 threads, and in
+# the third pass it stopped with DRT-1231 on a pin of a net that kept its
+# wires, far from any changed cell (runs/top_eco.rst). So every net that keeps its wires is held while the
+# router runs: its shapes are copied into special wiring, which the router
+# only avoids, and its own wire is detached and its pins disconnected. The
+# router deletes the wire of every net that it does not route, and with
+# the pins connected it crashed writing back their access points. A
+# do-not-touch net lets go of its pins only with that mark cleared. Its
+# guides go too, since the router refuses a guide that reaches no pin
+# (DRT-0218). On the routed partition with 20 nets stripped this took
+# 146 s with 0 violations, and every held net came back as it was.
+proc hold_routed_nets {block cells} {
+  set held {}
+  set freed 0
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set shapes [odb::dbWirePathItr]
+    $shapes begin [$net getWire]
+    set boxes {}
+    set over_cell 0
+    while {[$shapes getNextPath $path]} {
+      while {[$shapes getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          lappend boxes [list $via $x $y]
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {!$over_cell && $layer in {M1 M2} && [$net getSigType] ne "CLOCK"} {
+          foreach cell $cells {
+            lassign $cell left bottom right top
+            if {[$shape xMax] > $left && [$shape xMin] < $right && [$shape yMax] > $bottom && [$shape yMin] < $top} {
+              set over_cell 1
+              break
+            }
+          }
+        }
+      }
+    }
+    if {$over_cell} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach box $boxes {
+      odb::dbSBox_create $swire {*}$box NONE
+    }
+    set wire [$net getWire]
+    $wire detach
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set pins [$net getITerms]
+    foreach iterm $pins {
+      $iterm disconnect
+    }
+    $net clearGuides
+    $net setSpecial
+    lappend held [list $net $wire $pins $kept]
+  }
+  utl::report "ECO: $freed routed nets over new or resized cells routed again"
+  return $held
+}
+
+proc release_nets {held} {
+  foreach entry $held {
+    lassign $entry net wire pins kept
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    $wire attach $net
+    $net setDoNotTouch $kept
+  }
+}
+
+# A held wire over a new or resized cell's pins cannot move, and on run
+# top-s9f's ECO six M2 shorts of that kind stayed through 17 passes of
+# several minutes each at 25 GB. So signal wires on M1 and M2 over those
+# cells are routed again too, and the router stops at its first stubborn
+# tiles pass. The router does not check corner spacing and end-of-line
+# rules against the held wires: run release-1.0 had 121 such markers at
+# sign-off, so the ECO stage changes nothing where sign-off's timing has
+# no miss that it mends (flow/top_eco.tcl).
+set eco_droute_end_iter 7
+set cells {}
+set channel [open [report_file ${stage}_changed_cells.txt]]
+foreach name [split [string trim [read $channel]] "\n"] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "changed cell $name is not in the database"
+  }
+  set box [$inst getBBox]
+  lappend cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+close $channel
 if {$unrouted} {
-  detailed_route -droute_end_iter $droute_end_iter -output_drc [report_file ${stage}_drc.rpt] -verbose 1
+  set held [hold_routed_nets $block $cells]
+  utl::report "ECO: [llength $held] routed nets held"
+  detailed_route -droute_end_iter $eco_droute_end_iter -output_drc [report_file ${stage}_drc.rpt] -verbose 1
+  release_nets $held
 }
 step_done detailed_route
 

@@ -265,3 +265,45 @@ the nets that the first round had just routed went wrong in a way we did
 not trace, and the run was stopped. The stage keeps the single round of
 eco-s9f-3, and the one short that it may leave is counted by sign-off's
 routing and DRC checks.
+
+The ECO route on run release-1.0 (trials eco-rel-plain and eco-rel-cond)
+------------------------------------------------------------------------
+
+Run release-1.0's ECO stage held every routed net as fixed special wiring
+(eco-s9f-3's scheme) and routed 194 nets beside it in 17 min with no
+violation that the router reported. Sign-off's routing check found 173
+hits and its rule deck 121 markers in the middle of the strip (x 267 to
+406 um): corner spacing on M2 (23) and M3 (90), spacing on M4 (8). A probe
+of the ECO database at six markers found each between a net that the ECO
+stage routed and a held one, mostly the line end of one against the via
+of the other on the next track (for example ``net2835`` and ``_35718_``
+on M3 at 328.09, 219.07 um, 7 nm apart at the corners, where the rule
+asks 20). The technology LEF carries these rules (``LEF58_CORNERSPACING``,
+``LEF58_SPACING ... ENDOFLINE``), and the router keeps them between its
+own wires, but not against the held special wiring.
+
+Trial eco-rel-plain (commit 3af47e4's ECO scripts, 4 threads, by hand on
+copies of run release-1.0's ``8_final.odb`` and sign-off's extraction)
+dropped the holding: the router ran on the whole routed database, the
+repaired nets without wires. The repair, at a hold margin of 10 ps, mended
+1,315 endpoints with 1,324 hold buffers (21 buffers for slew), so 1,345
+cells changed and 2,676 nets lost their wires. The router's passes took
+29 min each at 4 threads (peak 15.3 GB); after two passes (2,072 and 381
+violations) the third stopped with::
+
+  [ERROR DRT-1231] Pin u_sequencer.decode_positions\[5\]$_DFF_P_/D does not have access point
+
+on a net that kept its wires and lies some 7 um from the nearest changed
+cell. So the router does not give access points to pins whose nets are
+already routed, and fails when a later pass rips such a net up. The
+scheme was dropped after 63 min.
+
+The stage now (commit of this record) keeps the held scheme and changes
+nothing where sign-off's timing needs no repair: it counts hold misses at
+every corner in both modes and slew or capacitance misses outside the
+do-not-touch channel stretches, and runs ``repair_design`` and
+``repair_timing -hold`` (5 ps margin) only when there are some. The
+global route stage's hold margin went from 8 to 15 ps (commit 3af47e4),
+so that fewer misses reach the ECO stage. Where the stage does repair, the
+held wiring can still leave spacing markers beside the new wires; that
+stays open.

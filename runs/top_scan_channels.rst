@@ -62,3 +62,28 @@ the tree, global route, detailed route and ECO stages. The trials only
 show where the router puts the nets. The slew itself needs sign-off's
 extraction of a routed run, which is in the release record. The west-edge
 pin is expected to stay over the limit.
+
+The edge channels (commit 3af47e4)
+----------------------------------
+
+Run release-1.0 left one pin over the slew limit in sign-off's
+electrical check, ``buffer_scan_channel_59/A`` at 472.6 ps at SS. A probe
+of its ECO database: the net runs from the port buffer ``input216`` at
+the south edge (7.3, 1.1 um) 170 um up M3 at x = 6.5 um, in the channel
+between the die's west edge and u_bank4, to its buffer at the strip's
+lower edge. The edge channels get no routing blockages like the inner
+ones, because the clock trunk runs north in the west channel with its
+repeaters there (``clock_trunk_north_1`` at 6.0, 106.4 um), and the east
+channel holds the output port buffers that spill below and above the
+strip (69 cells between y = 166 and 169 um and 232 and 235 um on run
+release-1.0's global route database).
+
+Each stretch in an edge channel now gets a second buffer half way
+(``buffer_scan_edge_N``, the strong cell of the channel buffers), which
+quarters the wire's share of its slew; both halves stay do-not-touch.
+Trial pin-trim-1 (a clean clone of commit 6bd5496, through the tree
+stage) placed it: ``Scan channels: 448 partition scan ports buffered at
+the strip, 112 edge channel stretches split``. The first placement trial
+of commit 3af47e4 stopped with ODB-0372, since the stretch's net was
+already marked do-not-touch when the split tried to disconnect it; commit
+6bd5496 splits it first.
