@@ -356,6 +356,13 @@ result store.
 
 .. include:: generated/latency_release-1.0.rst
 
+The same table from run release-1.1 (release 1.1, commit 30cfae2), whose
+latency path is the same seven stages with every stage meeting setup at SS
+by +4.3 ps at least; the text below this table still describes run
+release-1.0 and run top-s9f:
+
+.. include:: generated/latency_release-1.1.rst
+
 In run release-1.0 every bank's path has the same seven stages, as the
 requirements ask, and every stage meets setup at SS (+4.3 ps at least) and
 hold at FF (+2.7 ps at least, into the store of ``u_bank6``). The figures

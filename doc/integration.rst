@@ -9,6 +9,18 @@ integration needs to place, connect, time and power it. What is seen at
 the ports is specified in the interface document, and the layout in the
 floorplan note.
 
+Release 1.1 is commit 30cfae2 (tag ``v1.1``), from run release-1.1, one
+``make signoff THREADS=8`` of both levels (record ``runs/release_1_1.rst``).
+The partition is signed off in it again; the top is not, with setup at SS
+missed by 88.5 ps on the strip reset register's fan-out and sign-off's
+routing and DRC checks failing beside the ECO stage's held wiring. Hold,
+slew, the skew and insertion over both levels (79.7 ps and 560.0 ps at SS)
+and the static drop pass in it. Its port budget and latency tables are
+``doc/generated/budget_release-1.1.rst`` and
+``doc/generated/latency_release-1.1.rst``; the text and the known limits
+below are those of release 1.0 unless they name release 1.1, and
+``signoff/pending`` holds release 1.1's open misses.
+
 Release 1.0 is commit d40e710 (tag ``v1.0``), from run release-1.0, one
 ``make signoff THREADS=8`` of both levels (record ``runs/release_1_0.rst``).
 The partition is signed off in it (``SIGNOFF PASS``); the top is not, with
@@ -266,6 +278,10 @@ budget, worst by 281.3 ps; the figures in the text below are run
 top-s9f's (22 over budget, worst by 299.0 ps).
 
 .. include:: generated/budget_release-1.0.rst
+
+The same table from run release-1.1:
+
+.. include:: generated/budget_release-1.1.rst
 
 In run top-s9f the top's side overran several budgets while every flat
 path across the pins still met. The requests of the far banks ``u_bank3``

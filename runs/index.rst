@@ -503,6 +503,60 @@ hold is at FF.
      - 0
      - -
      -
+   * - ``eco-rel-plain`` (ECO stage of commit 3af47e4 by hand at 4 threads on copies of release-1.0's ``8_final.odb`` and sign-off's extraction; see ``top_eco.rst``)
+     - ``tse_top``
+     - ECO route over the whole routed design, stopped by DRT-1231 in its third pass after 63 min
+     - -86.1 before the ECO
+     - -8.52 ns
+     - -10.4 (FF) before, +10.0 after the repair
+     -
+     - 2,072 and 381 router violations after two passes
+     - 1,345 changed cells
+   * - ``eco-rel-cond`` (ECO stage of commit 30cfae2, 5 threads, same copies; see ``top_eco.rst``)
+     - ``tse_top``
+     - ECO repair and held route
+     - -86.1
+     - -8.52 ns
+     - +5.0 (FF)
+     -
+     - 0 router violations, 20 min; no sign-off
+     - 97 changed cells, 192 nets routed
+   * - ``eco-rel-hybrid`` (as ``eco-rel-cond``, nets near the new nets' guides routed again; see ``top_eco.rst``)
+     - ``tse_top``
+     - ECO route, stopped after two passes (53 min)
+     -
+     -
+     -
+     -
+     - 22,633 and 6,495 router violations
+     - 30,616 nets routed again
+   * - ``vt-swap-1`` (setup repair by threshold swaps, by hand on release-1.0's ``8_final.odb`` with sign-off's SS extraction, 6 threads; see ``release_1_1.rst``)
+     - ``tse_top``
+     - ECO setup repair only, not routed
+     - -86.1 to -73.8
+     - -8.52 ns before; 137 endpoints left
+     -
+     -
+     -
+     - 810 threshold swaps, 218 resizes, 222 pin swaps
+   * - ``pin-trim-1`` (clean clone of commit 6bd5496, ``make top-cts THREADS=3`` with bank-s8's views; see ``top_skew.rst``)
+     - ``tse_top``
+     - tree
+     - -21.2 after placement; -109.1 after the tree
+     - -24.85 ns after the tree
+     - +7.9 (FF) after the tree
+     -
+     -
+     - 65,719 cells; both levels' skew 75.1 ps on the tree's estimate
+   * - ``release-1.1`` (``make signoff THREADS=8`` from an empty build folder, clean clone of 6bd5496 moved to 30cfae2 during global route, tag ``v1.1``; see ``release_1_1.rst``)
+     - both
+     - sign-off of both levels, own checks, hand-off
+     - partition +4.3; top -88.5 (sign-off), -15.8 at global route
+     - top -7.39 ns
+     - partition +8.1, top +2.5 (FF)
+     - 0
+     - top 175 routing hits, 101 DRC markers; partition clean
+     - top 69,862 placed cells, 79.57% utilization
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The

@@ -11,22 +11,23 @@ tse_bank,setup_slack_ns,0.004253
 tse_bank,synth_cells,20196
 tse_bank,timed_endpoints,27554
 tse_bank,wire_length_um,299420
-tse_top,bench_cycles,41382
+tse_top,bench_cycles,41389
 tse_top,bench_lookup_latency_max_cycles,7
 tse_top,bench_lookup_latency_min_cycles,7
-tse_top,bench_workload_beats_per_kcycle,946
-tse_top,bench_workload_stream_end_ns,38731
+tse_top,bench_model_windows_beats_per_kcycle,430
+tse_top,bench_workload_beats_per_kcycle,945
+tse_top,bench_workload_stream_end_ns,38737
 tse_top,bench_workload_stream_start_ns,25006
-tse_top,cell_area_um2,11054.3
-tse_top,core_area_um2,260217
-tse_top,die_area_um2,262514
+tse_top,cell_area_um2,11170.5
+tse_top,core_area_um2,228250
+tse_top,die_area_um2,230363
 tse_top,excepted_endpoints,0
 tse_top,exceptions,2
-tse_top,hold_slack_ns,-0.033477
+tse_top,hold_slack_ns,0.002548
 tse_top,lookup_latency_spread_cycles,0
 tse_top,period_ns,0.941
-tse_top,power_mw,277.89
-tse_top,setup_slack_ns,-0.347068
-tse_top,synth_cells,47663
-tse_top,timed_endpoints,40264
-tse_top,wire_length_um,2.02035e+06
+tse_top,power_mw,280.234
+tse_top,setup_slack_ns,-0.088547
+tse_top,synth_cells,46355
+tse_top,timed_endpoints,57344
+tse_top,wire_length_um,1.25068e+06

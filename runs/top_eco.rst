@@ -307,3 +307,28 @@ global route stage's hold margin went from 8 to 15 ps (commit 3af47e4),
 so that fewer misses reach the ECO stage. Where the stage does repair, the
 held wiring can still leave spacing markers beside the new wires; that
 stays open.
+
+Trial eco-rel-cond ran that stage (commit 30cfae2's ECO scripts, 5
+threads, on the same copies). Its counts before any change: 23 hold
+misses in the functional mode and 21 in shift mode, 3 slew misses outside
+the do-not-touch stretches (``9_eco.log``). It then mended 19 slew misses
+with 21 buffers and 79 hold endpoints with 76 buffers, 97 cells in all and
+192 nets without wires, and the held route took 20 min (peak 13.1 GB) with
+302, 160, 20, 15, 15 and 0 violations. On the parasitics that are left::
+
+  ss  setup WNS    -86.1 ps  TNS    -8515.5 ps    300 endpoints  hold WNS     19.4 ps     0 endpoints
+  tt  setup WNS     52.3 ps  TNS        0.0 ps      0 endpoints  hold WNS     10.6 ps     0 endpoints
+  ff  setup WNS    100.8 ps  TNS        0.0 ps      0 endpoints  hold WNS      5.0 ps     0 endpoints
+
+No GDS, sign-off or DRC was run on the trial's database.
+
+Trial eco-rel-hybrid tried to keep held wiring away from the new wires:
+on the same database as eco-rel-cond, every signal net with a wire in a
+2 um tile that the new nets' guides cross (with a ring of one tile) was
+routed again instead of held. That freed 30,616 nets and held 35,135,
+since the slew repair's long nets cross much of the strip. The router's
+first pass left 22,633 violations and its second 6,495, after 53 min at
+5 threads beside the full run; the trial was stopped there to leave the
+machine to that run, with no GDS or sign-off. A tile ring this wide makes
+the ECO route as slow as a full detailed route; a narrower one, or one
+over the hold buffers' short nets alone, was not tried.
