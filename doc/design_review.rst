@@ -59,9 +59,12 @@ named by its plusargs (``top: test=records`` is the top testbench's run
        which leaves no margin under 595 ps with RVT buffers
      - serious
      - designed LVT/SLVT trunk on M6 and M7, 300 ps to the partition pin
-       and 250 ps inside
+       and 250 ps inside; its rule is three times the minimum width on M6
+       and M7 and twice the spacing, since the deck forbids even multiples
+       of the minimum width
      - trial clock trees at both levels; insertion and skew from the routed
-       flat design
+       flat design: 560.0 ps and 79.7 ps at SS in run release-1.1, with no
+       width marker on the trunk in sign-off's DRC
    * - R7
      - the SRAM rows put about 1.4 W/mm2 along the die edges
      - serious
