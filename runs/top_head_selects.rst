@@ -91,3 +91,14 @@ same without the change:
 Hold at FF after the repair is +5.4 and +8.0 ps. The change is taken as a
 closure change (commit 5b31c18). Its routed and signed-off figures need a
 full run.
+
+Routed in run release-1.1
+-------------------------
+
+Run release-1.1 routed the change at full size and signed it off
+(``release_1_1.rst``). The head set's class is gone from sign-off's
+failing paths; the head register's postings now miss from the stores'
+registered row selects, -52.1 ps at SS on 106 endpoints (probe on the
+routed database with sign-off's SS extraction), against -86.1 ps on 142
+endpoints from the head set in run release-1.0. The worst path of the
+top is now the strip reset register's fan-out (-88.5 ps).
