@@ -1,5 +1,7 @@
 # Top timing ECO on the routed database, timed on sign-off's parasitics:
-# hold and slew repair, then legalisation and the incremental global route
+# setup by threshold swaps and slower clock buffers (no new wires), then
+# hold and slew repair where misses remain, legalisation and the
+# incremental global route
 source [file join [file dirname [info script]] top_common.tcl]
 
 set stage $::env(ECO_STAGE)
@@ -59,6 +61,257 @@ proc report_eco_timing {name} {
 report_eco_timing ${stage}_before
 step_done read
 
+proc nets_without_wires {} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
+set unrouted_before_swaps [nets_without_wires]
+
+# Setup by threshold swaps, before the incremental global route opens: a
+# swap made while it is open cost the nets of every swapped cell their
+# wires (6,476 nets in a first try of trial eco-vt).
+# A cell and its SLVT twin have the same
+# outline and pins (the kit's LEFs differ only in the implant layers), so
+# a swap keeps every wire and needs no route. On run release-1.1's routed
+# database, swapping the LVT and RVT cells of every path within 10 ps of
+# failing at SS, flops included, took setup from -87.6 to -8.9 ps in two
+# rounds (2,803 cells), with hold at FF from +2.6 to +1.1 ps (trial eco-vt
+# in the record of the timing ECO). A swap on a path that then misses hold
+# at some corner in either mode is undone.
+proc base_master {name} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> base]} {
+    return $base
+  }
+  return $name
+}
+proc failing_setup_paths {{margin 0}} {
+  return [sta::find_timing_paths -path_delay max -scenes ss -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $margin]
+}
+# Sign-off read run release-1.1's slack 0.9 ps below the flow's, so the
+# swaps take paths within 10 ps of failing and the leaves those within 5
+set swap_setup_margin 10.0
+set leaf_setup_margin 5.0
+proc swappable_path_cells {path_ends} {
+  set found [dict create]
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set inst [$pin instance]
+      set name [get_full_name $inst]
+      if {[regexp {^(clkbuf|clock_|delaybuf)} $name]} continue
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {$db_inst eq "NULL" || [$db_inst isDoNotTouch]} continue
+      set master [[$db_inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base]} continue
+      if {[regexp {^ICG} $master]} continue
+      dict set found $name $master
+    }
+  }
+  return $found
+}
+set vt_swapped [dict create]
+for {set round 0} {$round < 4} {incr round} {
+  set cells [swappable_path_cells [failing_setup_paths $swap_setup_margin]]
+  if {[dict size $cells] == 0} break
+  dict for {name master} $cells {
+    set twin [get_lib_cells -quiet */[base_master $master]SL]
+    if {$twin eq ""} continue
+    replace_cell [get_cells $name] [lindex $twin 0]
+    if {![dict exists $vt_swapped $name]} {
+      dict set vt_swapped $name $master
+    }
+  }
+  lassign [slack_figures ss] setup
+  utl::report "ECO: threshold swap round $round, [dict size $cells] cells, [dict size $vt_swapped] in all, setup $setup ps at SS"
+}
+# Undo swaps on paths that miss hold at some corner in either mode
+proc undo_swaps_on_hold_misses {} {
+  set undone 0
+  foreach corner $::corners {
+    foreach path_end [sta::find_timing_paths -path_delay min -scenes [string tolower $corner] \
+                        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port]} continue
+        set name [get_full_name [$pin instance]]
+        if {[dict exists $::vt_swapped $name]} {
+          set master [dict get $::vt_swapped $name]
+          replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+          dict unset ::vt_swapped $name
+          incr undone
+        }
+      }
+    }
+  }
+  return $undone
+}
+set undone 0
+for {set round 0} {$round < 3} {incr round} {
+  set count [undo_swaps_on_hold_misses]
+  source $shift_sdc
+  set_max_transition 320 [current_design]
+  incr count [undo_swaps_on_hold_misses]
+  read_flow_sdc $sdc_file
+  set_max_transition 320 [current_design]
+  incr undone $count
+  if {$count == 0} break
+}
+utl::report "ECO: [dict size $vt_swapped] threshold swaps kept, $undone undone for hold"
+
+# What swaps leave is taken by useful skew at the capture side: the leaf
+# buffer that clocks a failing endpoint gets its next slower twin (SLVT to
+# LVT, LVT to RVT), which delays that leaf's flops by some 5 to 10 ps at
+# SS and keeps the wires. A swap stays only if setup at SS gets better and
+# hold at no corner gets worse than before or below the margin.
+set leaf_hold_margin 3.0
+proc slower_twin {master} {
+  if {[regexp {^(.*_ASAP7_75t_)SL$} $master -> base]} {
+    return ${base}L
+  }
+  if {[regexp {^(.*_ASAP7_75t_)L$} $master -> base]} {
+    return ${base}R
+  }
+  return ""
+}
+proc hold_worst {} {
+  set worst {}
+  foreach corner $::corners {
+    lappend worst [sta::time_sta_ui [sta::worst_slack_scene [get_scenes [string tolower $corner]] min]]
+  }
+  return $worst
+}
+# Worst slack at SS, and the sum of what paths lack to the margin
+proc setup_state {} {
+  set scene [get_scenes ss]
+  set short 0.0
+  foreach path_end [failing_setup_paths $::leaf_setup_margin] {
+    set short [expr {$short + [sta::time_sta_ui [$path_end slack]] - $::leaf_setup_margin}]
+  }
+  return [list [sta::time_sta_ui [sta::worst_slack_scene $scene max]] $short]
+}
+# The clock buffers of a flop's own branch, from its leaf up to its tap.
+# Where a leaf cannot be slowed because a short path between two of its
+# own flops then misses hold, a buffer higher up delays both ends alike.
+proc capture_clock_buffers {inst} {
+  set found {}
+  set pin [get_pins -quiet [get_full_name $inst]/CLK]
+  for {set level 0} {$level < 12 && $pin ne ""} {incr level} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} break
+    set name [get_full_name [$driver instance]]
+    if {![regexp {^(clkbuf_|delaybuf_|clock_tap_)} $name]} break
+    lappend found $name
+    set pin [get_pins -quiet $name/A]
+  }
+  return $found
+}
+set leaf_swapped [dict create]
+set leaf_tried [dict create]
+for {set round 0} {$round < 80} {incr round} {
+  set path_ends [failing_setup_paths $leaf_setup_margin]
+  if {$path_ends eq ""} break
+  set leaf ""
+  foreach path_end $path_ends {
+    foreach name [capture_clock_buffers [[$path_end pin] instance]] {
+      if {[dict exists $leaf_tried $name]} continue
+      set leaf $name
+      break
+    }
+    if {$leaf ne ""} break
+  }
+  if {$leaf eq ""} break
+  dict set leaf_tried $leaf 1
+  set master [get_property [get_cells $leaf] ref_name]
+  set twin [slower_twin $master]
+  if {$twin eq "" || [get_lib_cells -quiet */$twin] eq ""} continue
+  lassign [setup_state] wns tns
+  set hold_before [hold_worst]
+  replace_cell [get_cells $leaf] [lindex [get_lib_cells */$twin] 0]
+  lassign [setup_state] new_wns new_tns
+  set keep [expr {$new_wns >= $wns && $new_tns > $tns}]
+  foreach before $hold_before after [hold_worst] {
+    if {$after < $before && $after < $leaf_hold_margin} {
+      set keep 0
+    }
+  }
+  if {$keep} {
+    if {![dict exists $leaf_swapped $leaf]} {
+      dict set leaf_swapped $leaf $master
+    }
+    # The same leaf may go one step slower still
+    dict unset leaf_tried $leaf
+  } else {
+    replace_cell [get_cells $leaf] [lindex [get_lib_cells */$master] 0]
+  }
+  utl::report [format "ECO: clock buffer %s %s -> %s %s, setup %.1f -> %.1f ps, short of the margin %.1f -> %.1f ps" \
+                 $leaf $master $twin [expr {$keep ? "kept" : "undone"}] $wns $new_wns $tns $new_tns]
+}
+# Scan shift paths into a slowed leaf's flops: a leaf whose flops then
+# miss hold in shift mode goes back to its own threshold
+if {[dict size $leaf_swapped]} {
+  source $shift_sdc
+  set_max_transition 320 [current_design]
+  set undone_leaves 0
+  foreach corner $::corners {
+    foreach path_end [sta::find_timing_paths -path_delay min -scenes [string tolower $corner] \
+                        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      foreach name [capture_clock_buffers [[$path_end pin] instance]] {
+        if {[dict exists $leaf_swapped $name]} {
+          replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $leaf_swapped $name]] 0]
+          dict unset leaf_swapped $name
+          incr undone_leaves
+        }
+      }
+    }
+  }
+  read_flow_sdc $sdc_file
+  set_max_transition 320 [current_design]
+  utl::report "ECO: $undone_leaves slowed leaves undone for shift hold"
+}
+utl::report "ECO: [dict size $leaf_swapped] clock buffers slowed"
+step_done vt_swap
+report_eco_timing ${stage}_swapped
+
+# A driver over the slew limit first gets its SLVT twin, which keeps the wires
+proc swap_slew_drivers {} {
+  set path [report_file ${::stage}_electrical_swap.rpt]
+  report_check_types -max_slew -violators > $path
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set count 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst_name [get_full_name [$driver instance]]
+      set db_inst [sta::sta_to_db_inst [$driver instance]]
+      if {$db_inst eq "NULL" || [$db_inst isDoNotTouch]} continue
+      set master [[$db_inst getMaster] getName]
+      if {![regexp {_ASAP7_75t_(R|L)$} $master]} continue
+      set twin [get_lib_cells -quiet */[base_master $master]SL]
+      if {$twin eq ""} continue
+      replace_cell [get_cells $inst_name] [lindex $twin 0]
+      if {![dict exists $::vt_swapped $inst_name]} {
+        dict set ::vt_swapped $inst_name $master
+      }
+      incr count
+    }
+  }
+  return $count
+}
+utl::report "ECO: [swap_slew_drivers] slew drivers swapped to SLVT"
+if {[nets_without_wires] != $unrouted_before_swaps} {
+  error "threshold swaps left [expr {[nets_without_wires] - $unrouted_before_swaps}] more nets without wires"
+}
+
 # Cells as routed, so that only new and resized cells move later
 remove_fillers
 set masters_before [dict create]
@@ -75,7 +328,7 @@ global_route -start_incremental -allow_congestion
 # Slew and capacitance, then hold. The margins leave room for the detour of
 # the rerouted nets, whose new stretches are timed on the placement's
 # estimate until sign-off extracts them.
-# Every change costs a detailed route beside held wiring, where the router
+# Every new or resized cell costs a detailed route beside held wiring, where the router
 # misses some spacing rules, so the stage repairs only what sign-off's
 # timing misses: hold below zero at some corner in either mode, or a pin
 # over a slew or capacitance limit that is not on a do-not-touch net. A
@@ -110,6 +363,7 @@ proc electrical_misses {} {
   close $channel
   return $count
 }
+
 set func_hold_misses [hold_misses]
 source $shift_sdc
 set_max_transition 320 [current_design]
@@ -146,7 +400,9 @@ set_max_transition 320 [current_design]
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+  # A threshold twin keeps the outline and pins, so it neither moves nor
+  # needs new wires
+  if {![dict exists $masters_before $name] || [base_master [dict get $masters_before $name]] ne [base_master [[$inst getMaster] getName]]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -194,6 +450,20 @@ foreach inst $changed {
   dict incr changes "$before -> [[$inst getMaster] getName]"
 }
 dict for {change count} $changes {
+  puts $channel [format "%-64s %5d" $change $count]
+}
+set swaps [dict create]
+dict for {name master} $vt_swapped {
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+    dict incr swaps "threshold swap [string range $master [string last _ $master] end] -> _SL"
+  }
+}
+dict for {name master} $leaf_swapped {
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  dict incr swaps "clock buffer $master -> [[$inst getMaster] getName]"
+}
+dict for {change count} $swaps {
   puts $channel [format "%-64s %5d" $change $count]
 }
 puts $channel [format "%-64s %5d" "cells changed" [llength $changed]]

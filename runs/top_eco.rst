@@ -332,3 +332,88 @@ first pass left 22,633 violations and its second 6,495, after 53 min at
 machine to that run, with no GDS or sign-off. A tile ring this wide makes
 the ECO route as slow as a full detailed route; a narrower one, or one
 over the hold buffers' short nets alone, was not tried.
+
+Setup by threshold swaps and slower clock buffers (trial eco-vt)
+-----------------------------------------------------------------
+
+Run release-1.1's top failed sign-off's slack check by 88.5 ps at SS, and
+its routing and DRC checks only where the ECO stage had routed 58 nets
+beside held wiring. That stage had routed them for 17 pins over the slew
+limit (on five nets driven by ``OA21x2`` cells, 340 ps routed against
+249 ps on the global route's estimate); it found no hold miss.
+
+The setup paths were read on the routed database with sign-off's SS
+extraction (``8_final.odb``, by hand, 4 threads). The worst, from the
+strip's reset register to the tokenizer's ``group_valid``, was 87.6 ps
+short there and 10.7 ps to spare on the global route's estimate: the
+launch clock came 49 ps later (508.1 to 557.5 ps) and the data 90 ps
+later. The data path's long wires took the difference, for example
+``wire2532`` 66.6 to 89.5 ps and ``wire1955`` 91.9 to 109.5 ps, with
+their loads 25 to 40% above the estimate. Over all 70,317 nets the
+routed wire capacitance is 2% above the global route's, but 15% above it
+on nets of more than 20 fF, which the strip's long paths are made of.
+
+A cell and its SLVT twin have the same outline and pins in the kit's LEFs
+(only the implant layers differ), so a swap on the routed database needs
+no new wire. The ECO stage (this commit) now starts with two steps that
+keep every wire, before its incremental global route opens:
+
+1. Threshold swaps: every LVT and RVT cell, flops included, on a path
+   within 10 ps of failing at SS goes to its SLVT twin, in rounds until
+   none is left; a swap on a path that then misses hold at any corner in
+   either mode is undone.
+2. Slower clock buffers: for each endpoint still within 5 ps of failing,
+   the clock buffers of its own branch, from its leaf up to its tap, are
+   tried in turn one threshold slower (SLVT to LVT, LVT to RVT). One
+   stays if setup at SS gets no worse and the sum of what paths lack to
+   the 5 ps margin gets smaller, and hold at no corner gets worse than
+   before and below 3 ps; one whose flops then miss hold in shift mode
+   goes back.
+
+Then a driver over the slew limit gets its SLVT twin, and only what is
+left goes to the old repairs. The trial ran the stage by hand on copies of
+run release-1.1's ``8_final.odb`` and sign-off's extraction (6 threads,
+``9_eco.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup at SS
+     - hold at FF
+     - cells
+   * - before
+     - -87.6 ps (331 endpoints)
+     - +2.6 ps
+     -
+   * - threshold swaps, round 1
+     - -13.7 ps
+     -
+     - 2,770
+   * - threshold swaps, round 2
+     - -8.9 ps
+     - +1.1 ps
+     - 2,803 in all, none undone
+   * - slower clock buffers
+     - +4.0 ps (0 endpoints)
+     - +2.5 ps
+     - 6 buffers kept, 11 tried and undone
+   * - slew drivers
+     - +4.0 ps
+     - +2.5 ps
+     - 5 drivers; 17 slew pins to 0
+
+TT setup rose from +112.3 to +129.4 ps and TT hold fell from +12.6 to
++7.9 ps. No cell was added or resized and no net lost its wires, so the
+ECO route has nothing to route.
+
+A first try made the swaps after the incremental global route had opened;
+6,476 nets then reached the ECO route without wires (the nets of the
+swapped cells). The swaps now come before it, and the stage stops with an
+error if the swaps leave any net without wires that had them.
+
+Slowing a leaf alone did not serve the head row selects of store 0: a
+short path between two flops of that leaf (``response_entry[0]`` to
+``head_row_select[13]``, +1.1 ps hold at FF) then missed hold. The buffer
+two levels up (``clkbuf_2_3__f_clock_tap_0_out_regs``) delays both ends
+alike and gave 2.4 ps.
