@@ -557,6 +557,15 @@ hold is at FF.
      - 0
      - top 175 routing hits, 101 DRC markers; partition clean
      - top 69,862 placed cells, 79.57% utilization
+   * - ``eco-vt`` (ECO stage of commit e3b0f81 by hand on copies of run release-1.1's ``8_final.odb`` and sign-off's extraction, 6 threads; see ``top_eco.rst``)
+     - ``tse_top``
+     - ECO, no net to route
+     - -87.6 to +4.0 (flow's timing on sign-off's extraction)
+     - 0.0
+     - +2.5 (FF)
+     -
+     - no route
+     - 2,803 threshold swaps, 5 slew drivers swapped, 6 clock buffers slowed
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The
