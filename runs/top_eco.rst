@@ -417,3 +417,16 @@ short path between two flops of that leaf (``response_entry[0]`` to
 ``head_row_select[13]``, +1.1 ps hold at FF) then missed hold. The buffer
 two levels up (``clkbuf_2_3__f_clock_tap_0_out_regs``) delays both ends
 alike and gave 2.4 ps.
+
+Sign-off read the trial's database (``signoff run signoff/tse_top.toml -D
+top_build=<trial folder> --only parasitics,slack,electrical``, from a
+checkout of commit 30cfae2, whose pending list still had rows for the
+slack and electrical checks): parasitics pass, setup +4.0 ps at SS
+(``setup_slack_ns=0.003991``) and hold +2.5 ps
+(``hold_slack_ns=0.002475``) with no item failing, and no pin over a
+limit. Both checks failed only on those two pending rows, which sign-off
+asks to remove when nothing fails under them.
+
+The guard against lost wires was seen to fail once: a copy of the stage
+that destroys the wire of one routed net (``_33623_``) after the swaps
+stopped with ``threshold swaps left 1 more nets without wires``.
