@@ -430,3 +430,10 @@ asks to remove when nothing fails under them.
 The guard against lost wires was seen to fail once: a copy of the stage
 that destroys the wire of one routed net (``_33623_``) after the swaps
 stopped with ``threshold swaps left 1 more nets without wires``.
+
+The trial's database was streamed to GDS (``scripts/stream_gds.py`` as
+the flow calls it) and judged by ``--only routing,drc,lvs`` from the same
+checkout: LVS passes (7 of 7), and routing and DRC fail only on their
+pending rows, with no rule hit and no marker in the 476 windows that the
+deck drew. The routing and DRC hits of releases 1.0 and 1.1 came from
+the ECO route beside held wiring, which this stage no longer needs.
