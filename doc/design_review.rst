@@ -207,7 +207,9 @@ named by its plusargs (``top: test=records`` is the top testbench's run
      - the reset pin stands at the foot of the middle channel, about
        450 um from each enable, and both enables with their own logic are
        placed at the top of that channel
-     - the top's placed and routed timing; whether it closes is open
+     - the top's placed and routed timing; the reset register's fan-out
+       was the worst class of run release-1.1 (-88.5 ps) and passes in
+       run release-1.2 after the ECO stage's threshold swaps
    * - F9
      - the top's ready chain ran from the issue stage's credit counters
        through the hash and the tokenizer's three stages to the input
@@ -238,7 +240,9 @@ named by its plusargs (``top: test=records`` is the top testbench's run
      - the top bench on the new RTL; run top-s9f: a 64 um strip (die
        1.43:1) with no global route overflow, sign-off's clocks check
        passed (230.1 ps of clock slew at TT on top-s8), setup -85.9 ps at
-       SS in sign-off (-294.0 ps on top-s8), still open
+       SS in sign-off (-294.0 ps on top-s8); run release-1.2: SIGNOFF PASS
+       for the top, setup +4.0 ps at SS after the ECO stage's threshold
+       swaps (-87.6 ps on the routed database before them)
    * - C2
      - the head select, the 16-way head multiplexer and the sequencer's
        decode share one cycle (-264.9 ps on top-s7); a head register failed
@@ -251,7 +255,8 @@ named by its plusargs (``top: test=records`` is the top testbench's run
        in run top-s9f, routed on the flow's extraction, the head register
        into the decode register misses by 33.2 ps on 3 endpoints, and the
        worst misses are the head register's postings from the far stores
-       (-85.9 ps)
+       (-85.9 ps); in run release-1.2 they pass sign-off after the ECO
+       stage's threshold swaps (setup +4.0 ps at SS over the whole top)
    * - C3
      - 47.7k cells at synthesis against the plan's 17k, the window about 23k
      - moderate

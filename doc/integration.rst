@@ -9,6 +9,17 @@ integration needs to place, connect, time and power it. What is seen at
 the ports is specified in the interface document, and the layout in the
 floorplan note.
 
+Release 1.2 is commit 1e30801 (tag ``v1.2``), from run release-1.2, one
+``make signoff THREADS=8`` of both levels from a clean checkout that did
+not move (record ``runs/release_1_2.rst``). Both levels are signed off in
+it (``SIGNOFF PASS tse_bank``, ``SIGNOFF PASS tse_top``): the top's setup
+at SS is +4.0 ps and its hold at FF +2.5 ps after the ECO stage's
+threshold swaps and slower clock buffers, and its routing and DRC are
+clean. Its routed database, and so its port budget and latency figures up
+to the ECO stage, equal release 1.1's; the tables of release 1.1 below
+stand for it, since the ECO stage changed only thresholds (no table was
+generated from run release-1.2). ``signoff/pending`` is empty.
+
 Release 1.1 is commit 30cfae2 (tag ``v1.1``), from run release-1.1, one
 ``make signoff THREADS=8`` of both levels (record ``runs/release_1_1.rst``).
 The partition is signed off in it again; the top is not, with setup at SS
@@ -18,8 +29,7 @@ slew, the skew and insertion over both levels (79.7 ps and 560.0 ps at SS)
 and the static drop pass in it. Its port budget and latency tables are
 ``doc/generated/budget_release-1.1.rst`` and
 ``doc/generated/latency_release-1.1.rst``; the text and the known limits
-below are those of release 1.0 unless they name release 1.1, and
-``signoff/pending`` holds release 1.1's open misses.
+below are those of release 1.0 unless they name release 1.1 or 1.2.
 
 Release 1.0 is commit d40e710 (tag ``v1.0``), from run release-1.0, one
 ``make signoff THREADS=8`` of both levels (record ``runs/release_1_0.rst``).
@@ -348,9 +358,11 @@ timing run of the routed views must set it.
 Known limits
 ------------
 
-These are the open misses of the top in ``signoff/pending`` and the
-README, from release 1.0 (run release-1.0, commit d40e710). The partition
-has none.
+In release 1.2 both levels pass sign-off and nothing is pending; the
+smallest margins are the top's setup at SS (+4.0 ps, reached only by the
+ECO stage's threshold swaps) and its hold at FF (+2.5 ps). The table
+below keeps the open misses of release 1.0 (run release-1.0, commit
+d40e710), which release 1.2 closed.
 
 .. list-table::
    :header-rows: 1

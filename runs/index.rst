@@ -566,6 +566,15 @@ hold is at FF.
      -
      - no route
      - 2,803 threshold swaps, 5 slew drivers swapped, 6 clock buffers slowed
+   * - ``release-1.2`` (``make signoff THREADS=8`` from an empty build folder, clean clone of 1e30801 that did not move, tag ``v1.2``; see ``release_1_2.rst``)
+     - both
+     - sign-off of both levels, own checks, hand-off
+     - partition +4.3; top +4.0 (sign-off), -87.6 on the routed database before the ECO stage
+     - 0.0
+     - partition +8.1, top +2.5 (FF)
+     - 0
+     - clean at both levels
+     - top 69,832 placed cells, 79.57% utilization; 2,808 threshold swaps and 6 slower clock buffers in the ECO stage
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The

@@ -18,16 +18,16 @@ tse_top,bench_model_windows_beats_per_kcycle,430
 tse_top,bench_workload_beats_per_kcycle,945
 tse_top,bench_workload_stream_end_ns,38737
 tse_top,bench_workload_stream_start_ns,25006
-tse_top,cell_area_um2,11170.5
+tse_top,cell_area_um2,11168.3
 tse_top,core_area_um2,228250
 tse_top,die_area_um2,230363
 tse_top,excepted_endpoints,0
 tse_top,exceptions,2
-tse_top,hold_slack_ns,0.002548
+tse_top,hold_slack_ns,0.002475
 tse_top,lookup_latency_spread_cycles,0
 tse_top,period_ns,0.941
-tse_top,power_mw,280.234
-tse_top,setup_slack_ns,-0.088547
+tse_top,power_mw,280.38
+tse_top,setup_slack_ns,0.003991
 tse_top,synth_cells,46355
 tse_top,timed_endpoints,57344
-tse_top,wire_length_um,1.25068e+06
+tse_top,wire_length_um,1.25032e+06

@@ -11,52 +11,50 @@ a 64 um strip between the two rows of banks (574.128 x 401.240 um).
 
 ![Routed top](doc/images/tse_top_routed_release_1_1.png)
 
-The routed top of release 1.1 (run release-1.1), without the supply grid:
+The routed top of release 1.2 (run release-1.2), without the supply grid:
 the eight partitions, the strip, and the scan stretches on M7 in the
-channels.
+channels. Run release-1.2's picture is byte for byte the one of run
+release-1.1, which is the file shown: both runs routed the same database,
+and release 1.2's ECO stage changes no wire.
 
-**Release 1.1 (commit 30cfae2, tag `v1.1`): the partition is signed off;
-the top is not.** Run release-1.1 is one `make signoff THREADS=8` from an
-empty build folder, 4 h 20 min (`runs/release_1_1.rst`, which also says
-how its checkout moved forward once, during the top's global route, ahead
-of the ECO stage that the new commit changed). It gives `SIGNOFF PASS
-tse_bank` (28 passed) and `SIGNOFF FAIL tse_top` with 25 checks passed:
-setup misses by 88.5 ps at SS, on the strip reset register's fan-out, and
-sign-off's routing and DRC checks find 175 and 101 hits where the ECO
-stage routed 58 nets beside held wiring. Hold, slew, the static drop, the
-clocks check, LVS and power pass, and so do the own checks except flat
-timing (the same setup miss): the skew over both levels is 79.7 ps and
-the insertion 560.0 ps. `make handoff` built every view from that run.
-Release 1.0 (commit d40e710, tag `v1.0`, `runs/release_1_0.rst`) stays
-recorded.
+**Release 1.2 (commit 1e30801, tag `v1.2`): both levels are signed off.**
+Run release-1.2 is one `make signoff THREADS=8` from an empty build folder
+on a clean clone of that commit, whose checkout did not move
+(`runs/release_1_2.rst`). It gives `SIGNOFF PASS tse_bank` (28 passed) and
+`SIGNOFF PASS tse_top`, and the own checks pass. The top's ECO stage now
+closes setup on the routed database by threshold swaps and slower clock
+buffers, which keep every wire, so the ECO route beside held wiring that
+left routing and DRC hits in releases 1.0 and 1.1 is gone
+(`runs/top_eco.rst`). Releases 1.0 (commit d40e710, tag `v1.0`) and 1.1
+(commit 30cfae2, tag `v1.1`) stay recorded.
 
 ## Targets and results
 
-Figures from run release-1.1 unless another run is named.
+Figures from run release-1.2 unless another run is named.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sustained throughput | at least 0.9 beats a cycle | 0.945 (945 per 1000 cycles; the model gives 0.946) | top bench `+test=workload`, sign-off's bench check in release-1.1 |
+| sustained throughput | at least 0.9 beats a cycle | 0.945 (945 per 1000 cycles; the model gives 0.946) | top bench `+test=workload`, sign-off's bench check in release-1.2 |
 | lookup latency | at most 7 cycles, equal for every bank | 7 to 7 cycles; every stage of every bank's path meets setup (+4.3 ps) on the routed flat design | bench; `doc/floorplan.rst` latency table |
 | 6,000 distinct needles stored | all | all 6,000 stored and found | top bench `+test=capacity` |
-| partition cells | about 19,000 | 20,196 synthesized | release-1.1 |
-| top cells | about 17,000 (limit 51,000 synthesized) | 46,355 synthesized (sign-off's count), 69,862 placed | release-1.1 |
-| partition setup at SS, 5% OCV | met | +4.3 ps in sign-off | release-1.1 |
-| partition hold | met | +8.1 ps in sign-off | release-1.1 |
-| top setup at SS | met | **-88.5 ps** in sign-off (314 of 28,341 endpoints), the strip reset's fan-out; TT +110.7 ps | release-1.1 |
-| top hold at FF | met | +2.5 ps in sign-off; the ECO stage found no hold miss | release-1.1 |
-| flat timing over both levels | met | func setup **-88.5 ps** at SS; hold +1.6 ps at FF; shift met | release-1.1, own flat timing |
-| clock insertion, both levels | at most 595 ps | 560.0 ps at SS, 396.7 ps at FF | release-1.1, own clock report |
-| skew over both levels | 100 ps | 79.7 ps at SS, 56.7 ps at FF | release-1.1, own clock report |
-| static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.30%, top 1.20% | release-1.1 |
-| slew, capacitance, fanout | 320 ps slew | met | release-1.1 |
-| routing and DRC | clean | **175** routing rule hits, **101** DRC markers (top), beside the ECO stage's held wiring; partition clean | release-1.1 |
-| partition utilization | 54% | 54.21% from the synthesized area with taps | release-1.1 |
-| SLVT share | at most 35% of cells | 6.0% partition, 11.7% top | release-1.1 |
-| scan chains | none over 300 flops | 264 chains of 232 to 295 flops, all 63,857 flops shifted through in the own simulation | release-1.1 |
-| top die area | at most 240,000 um2 | 230,363 um2, 1.43:1 | release-1.1 |
-| four-state simulation | no control output unknown after reset | passes at both levels | release-1.1 |
-| `make signoff` run time | well under 6 h | 4 h 20 min at 8 threads, machine shared with trials for its first 3 h | release-1.1 |
+| partition cells | about 19,000 | 20,196 synthesized | release-1.2 |
+| top cells | about 17,000 (limit 51,000 synthesized) | 46,355 synthesized (sign-off's count), 69,832 placed | release-1.2 |
+| partition setup at SS, 5% OCV | met | +4.3 ps in sign-off | release-1.2 |
+| partition hold | met | +8.1 ps in sign-off | release-1.2 |
+| top setup at SS | met | +4.0 ps in sign-off after the ECO stage's threshold swaps and slower clock buffers (-87.6 ps on the routed database before it); TT +129.5 ps | release-1.2 |
+| top hold at FF | met | +2.5 ps in sign-off; the ECO stage found no hold miss | release-1.2 |
+| flat timing over both levels | met | func setup +4.0 ps at SS; hold +1.2 ps at FF | release-1.2, own flat timing |
+| clock insertion, both levels | at most 595 ps | 560.0 ps at SS, 396.8 ps at FF | release-1.2, own clock report |
+| skew over both levels | 100 ps | 79.7 ps at SS, 56.7 ps at FF | release-1.2, own clock report |
+| static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.30%, top 1.20% | release-1.2 |
+| slew, capacitance, fanout | 320 ps slew | met (five slew drivers swapped to SLVT by the ECO stage) | release-1.2 |
+| routing and DRC | clean | clean at both levels (0 router violations; no rule hit or deck marker in sign-off) | release-1.2 |
+| partition utilization | 54% | 54.21% from the synthesized area with taps | release-1.2 |
+| SLVT share | at most 35% of cells | 6.0% partition, 15.8% top (11,000 of 69,832 cells, after the ECO stage's swaps) | release-1.2 |
+| scan chains | none over 300 flops | 264 chains of 232 to 295 flops, all 63,857 flops shifted through in the own simulation | release-1.2 |
+| top die area | at most 240,000 um2 | 230,363 um2, 1.43:1 | release-1.2 |
+| four-state simulation | no control output unknown after reset | passes at both levels | release-1.2 |
+| `make signoff` run time | well under 6 h | 4 h 59 min at 8 threads, machine shared with trial sign-off runs and a CI dry run for its first 70 min | release-1.2 |
 
 Earlier runs, among them release-1.0 and the trials of this release's
 fixes, are in `runs/index.rst`.
@@ -69,7 +67,7 @@ the stores' registered head read selects followed as another. The freeze
 now stands at commit 5b31c18, which release 1.1 has; release 1.0 (d40e710)
 has the RTL of the freeze before it, ef7cc2b. ECOs are changes asked for after release. The
 partition's RTL and netlist are unchanged since run bank-s8, and
-release-1.0 and release-1.1 rebuilt it to the same figures. The partition's outline is set
+release-1.0, release-1.1 and release-1.2 rebuilt it to the same figures. The partition's outline is set
 by its floorplan script from the synthesized area with taps at 54%
 utilization on a fixed width of 130.032 um: 130.032 x 163.620 um (21,276
 um2). The top's outline follows from eight partitions, 12 um channels at the
@@ -130,32 +128,23 @@ the checkout. A stage is redone when the content of its inputs changes.
 
 ## Open items
 
-- Top: not signed off (release-1.1). The misses and their causes are in
-  `signoff/pending`.
-- Top setup: -88.5 ps at SS, the strip reset register's fan-out over the
-  whole strip in one cycle (about 100 endpoints), then the head register's
-  postings from the stores' registered row selects (-52.1 ps) and the
-  sequencer's state gate enable (-53.9 ps). Global route read -15.8 ps
-  after repair; the routed clock's 5% derates over some 500 ps of
-  insertion cost the reset paths about 50 ps. Duplicating the high
-  fan-out registers (trials dup-1, dup-2) and threshold swaps in the ECO
-  stage (trial vt-swap-1, -86.1 to -73.8 ps on release-1.0) were tried and
-  not taken (`runs/top_fanout_duplication.rst`, `runs/release_1_1.rst`).
-- Top routing and DRC: the ECO stage's detailed route holds every routed
-  net as fixed wiring, and the router does not check corner spacing and
-  end-of-line rules against it (175 routing hits, 101 DRC markers beside
-  58 rerouted nets in release-1.1). Routing the whole design instead
-  stopped with DRT-1231, and routing again every net near the new ones
-  was as slow as a full route (trials eco-rel-plain and eco-rel-hybrid,
-  `runs/top_eco.rst`). The ECO stage now changes nothing unless sign-off's
-  timing misses; in release-1.1 it had 17 slew misses to mend.
+- Top setup margin: +4.0 ps at SS in sign-off, reached only in the ECO
+  stage. The routed database itself misses by 87.6 ps (the strip reset
+  register's fan-out, the head register's postings, the sequencer's state
+  gate enable), because the strip's long wires come out 15% heavier than
+  on the global route's estimate. The stage takes it back by 2,808
+  threshold swaps to SLVT and six clock buffers one threshold slower
+  (`runs/top_eco.rst`); a larger change upstream would need the global
+  route stage to see the routed wire loads.
+- Top hold at FF is +2.5 ps in sign-off, the smallest margin of the
+  release.
 - Top: 46,355 cells at synthesis against the plan's 17,000, mainly in the
   tokenizer, the sequencer and the result stores.
 - Partition: 1,802 hold buffers at global route, almost all on scan hops
   between clock branches (finding C4); the partition was not rebuilt,
   since its interface is unchanged, so its chains are still ordered by
   placement alone.
-- `make signoff` took 4 h 20 min in release-1.1 (5 h 22 min in release-1.0).
+- `make signoff` took 4 h 59 min in release-1.2 (4 h 20 min in release-1.1, 5 h 22 min in release-1.0).
 - The pipeline protocol model checks its liveness properties at one
   window slot only, and one of its checks (a released entry holding
   another lookup's result) was never seen to fail on its own.
