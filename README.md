@@ -64,7 +64,7 @@ fixes, are in `runs/index.rst`.
 The RTL was frozen at commit 2c06d1e. The result stores and the head
 register replaced the old reorder window's entries as a closure change, and
 the stores' registered head read selects followed as another. The freeze
-now stands at commit 5b31c18, which release 1.1 has; release 1.0 (d40e710)
+now stands at commit 5b31c18, which releases 1.1 and 1.2 have; release 1.0 (d40e710)
 has the RTL of the freeze before it, ef7cc2b. ECOs are changes asked for after release. The
 partition's RTL and netlist are unchanged since run bank-s8, and
 release-1.0, release-1.1 and release-1.2 rebuilt it to the same figures. The partition's outline is set
@@ -92,7 +92,7 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make bank-eco` | the partition's timing ECO on its routed database, on sign-off's parasitics (runs `signoff run --only parasitics` first) |
 | `make bank-abstract` | the partition's LEF for the top from its power grid stage, checked against the ECO database's, and its Liberty views from the ECO database |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-final` | the top's flow with the partition's abstract, to `build/tse_top/final.gds`, ECO included; it builds the partition's views first, or takes copied ones from a folder outside `build/tse_bank` named in `TOP_BANK_VIEWS`, `TOP_BANK_CLOCK_REPORT` and `TOP_BANK_GDS` |
-| `make top-eco` | the top's timing ECO on its routed database, on sign-off's parasitics (runs `signoff run --only parasitics` first): hold and slew repair, then an incremental route of the touched nets |
+| `make top-eco` | the top's timing ECO on its routed database, on sign-off's parasitics (runs `signoff run --only parasitics` first): setup by threshold swaps and slower clock buffers, which keep every wire, then hold and slew repair and an incremental route of the touched nets only where misses remain |
 | `make signoff` | both levels from an empty build folder to GDS, `signoff run --record` at each level and `make checks`, with the work off the critical path run beside it (the top's first stages beside the partition, the partition's sign-off and checks beside the top's flow, the top's checks beside its sign-off) |
 | `make checks` | the own checks on both levels' final data: utilization, SLVT share, four-state and scan shift simulations, clock tree report, flat timing (also `checks-bank`, `checks-top`, `checks-flat`) |
 | `make handoff` | the views for chip integration in `build/handoff/` from both levels' final databases and sign-off's extraction: top GDS with the partitions merged in and checked against the floorplan's placements, partition LEF and Liberty per corner, netlists, SPEF per corner and SDC by mode of both levels, and `MANIFEST.txt`; it rebuilds nothing |
