@@ -363,6 +363,12 @@ release-1.0 and run top-s9f:
 
 .. include:: generated/latency_release-1.1.rst
 
+The same table from run release-1.2 (release 1.2, commit 1e30801), the
+signed-off release, made by ``make latency-table TABLE_RUN=release-1.2``
+(``LATENCY DONE 56 stages, worst setup +4.3 ps``):
+
+.. include:: generated/latency_release-1.2.rst
+
 In run release-1.0 every bank's path has the same seven stages, as the
 requirements ask, and every stage meets setup at SS (+4.3 ps at least) and
 hold at FF (+2.7 ps at least, into the store of ``u_bank6``). The figures

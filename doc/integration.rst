@@ -15,10 +15,10 @@ not move (record ``runs/release_1_2.rst``). Both levels are signed off in
 it (``SIGNOFF PASS tse_bank``, ``SIGNOFF PASS tse_top``): the top's setup
 at SS is +4.0 ps and its hold at FF +2.5 ps after the ECO stage's
 threshold swaps and slower clock buffers, and its routing and DRC are
-clean. Its routed database, and so its port budget and latency figures up
-to the ECO stage, equal release 1.1's; the tables of release 1.1 below
-stand for it, since the ECO stage changed only thresholds (no table was
-generated from run release-1.2). ``signoff/pending`` is empty.
+clean. Its routed database equals release 1.1's up to the ECO stage,
+which changed only thresholds. Its port budget and latency tables are
+``doc/generated/budget_release-1.2.rst`` and
+``doc/generated/latency_release-1.2.rst``. ``signoff/pending`` is empty.
 
 Release 1.1 is commit 30cfae2 (tag ``v1.1``), from run release-1.1, one
 ``make signoff THREADS=8`` of both levels (record ``runs/release_1_1.rst``).
@@ -292,6 +292,11 @@ top-s9f's (22 over budget, worst by 299.0 ps).
 The same table from run release-1.1:
 
 .. include:: generated/budget_release-1.1.rst
+
+The same table from run release-1.2, the signed-off release (``make
+budget-table TABLE_RUN=release-1.2``):
+
+.. include:: generated/budget_release-1.2.rst
 
 In run top-s9f the top's side overran several budgets while every flat
 path across the pins still met. The requests of the far banks ``u_bank3``

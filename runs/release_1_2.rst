@@ -146,8 +146,10 @@ sign-off's extraction, and its checks passed::
   HANDOFF PASS manifest 17 files in build/handoff/MANIFEST.txt
 
 The files are those of release 1.0 (``release_1_0.rst``), rebuilt. The
-port budget and latency tables were not generated from this run; those of
-release 1.1 describe the same routed database before the ECO stage. The
+tables ``doc/generated/budget_release-1.2.rst`` and
+``doc/generated/latency_release-1.2.rst`` come from this run's flat
+timing (``make budget-table latency-table TABLE_RUN=release-1.2``, 8 min;
+``LATENCY DONE 56 stages, worst setup +4.3 ps``). The
 routed picture of the flow (``tse_top_routed.png``) is byte for byte
 release-1.1's, so the README shows that file.
 
