@@ -159,6 +159,8 @@ Release runs
 ``signoff run signoff/tse_bank.toml --release`` on this run's build gave
 ``SIGNOFF PASS tse_bank: 29 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults`` (the record check passed, 14 of 14 items).
-``signoff run signoff/tse_top.toml --release`` was started on the same
-build at 04:40, beside the top's own sign-off and at low priority; its
-result is written below if it ended before this record was committed.
+``signoff run signoff/tse_top.toml --release`` on the same build (04:40
+to about 06:00, beside the top's own sign-off and at low priority) gave
+``SIGNOFF PASS tse_top: 30 passed; not applicable: frozen, antenna,
+rebuilt, faults``, with the same figures (setup +4.0 ps, hold +2.5 ps,
+280.4 mW). Both levels pass the release bars.
