@@ -21,7 +21,7 @@ and release 1.2's ECO stage changes no wire.
 Run release-1.2 is one `make signoff THREADS=8` from an empty build folder
 on a clean clone of that commit, whose checkout did not move
 (`runs/release_1_2.rst`). It gives `SIGNOFF PASS tse_bank` (28 passed) and
-`SIGNOFF PASS tse_top`, and the own checks pass. The top's ECO stage now
+`SIGNOFF PASS tse_top`, and the own checks pass; `signoff run --release` on that build passes at both levels. The top's ECO stage now
 closes setup on the routed database by threshold swaps and slower clock
 buffers, which keep every wire, so the ECO route beside held wiring that
 left routing and DRC hits in releases 1.0 and 1.1 is gone
