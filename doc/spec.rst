@@ -186,21 +186,23 @@ r. Each 32-bit field is:
      - field
    * - 0
      - valid
-   * - 5:1
-     - token length (1 to 16)
-   * - 14:6
+   * - 9:1
      - posting 0: query (4:0) and position mask (8:5)
-   * - 23:15
+   * - 18:10
      - posting 1, same layout
-   * - 24
+   * - 27:19
+     - posting 2, same layout
+   * - 28
      - parity
-   * - 31:25
+   * - 31:29
      - zero
 
 A posting whose position mask is zero is empty. The parity bit is the XOR of
-the way's 128 key bits, its length and both postings, so a way whose key,
-length, postings and parity are read back unchanged has even parity over
-all of them.
+the way's 128 key bits and its three postings, so a way whose key, postings
+and parity are read back unchanged has even parity over all of them. The
+field holds no length, because the key gives it: no token holds byte 0x00,
+so the length is the number of key bytes before the first zero byte (16 if
+there is none).
 
 Dictionary rules
 ~~~~~~~~~~~~~~~~
@@ -209,23 +211,41 @@ These hold after every completed write and are what the lookup relies on:
 
 * every way of one token lies in one half-row, so a lookup finds at most one
   half-row that holds the token;
-* a token occupies one or two ways, and both hold the same key and length;
+* a token occupies one or two ways, and both hold the same key;
+* a token in one way has one to three postings, filled from posting 0 up; a
+  token in two ways has exactly four, three in one way and one in posting 0
+  of the other;
 * an invalid way holds an all-zero key word and an all-zero meta field;
-* a token has at most one posting for each query.
+* a token has at most one posting for each query, so at most four queries.
 
 Lookup
 ~~~~~~
 
 A lookup compares the request key with the four key words read. Because no
 token holds byte 0x00 and invalid ways hold zero keys, a key match alone
-picks the half-row. That half-row's row then addresses the meta SRAM. A way
-hits when its key matches, its valid bit is set, its length equals the
-request's and its parity is even. A valid, key-matching way with odd parity
-is dropped and reported by ``rsp_parity_error``. The response carries the
-four postings of the half-row in ``rsp_postings``: bits 8:0 and 17:9 are
-postings 0 and 1 of the half-row's first way (way 0 or 2), bits 26:18 and
-35:27 those of its second way. The postings of a way that does not hit are
-zero. ``rsp_hit`` is set when any way hits.
+picks the half-row, and it also implies equal lengths. That half-row's row
+then addresses the meta SRAM. A way hits when its key matches, its valid bit
+is set and its parity is even. A valid, key-matching way with odd parity is
+dropped and reported by ``rsp_parity_error``. ``rsp_hit`` is set when any
+way hits. The response carries the token's postings in ``rsp_postings``, in
+four 9-bit slots. With the half-row's first way (way 0 or 2) as A and its
+second as B, and the postings of a way that does not hit taken as zero:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - slot
+   * - 8:0
+     - posting 0 of A
+   * - 17:9
+     - posting 1 of A OR posting 1 of B
+   * - 26:18
+     - posting 2 of A OR posting 2 of B
+   * - 35:27
+     - posting 0 of B
+
+The dictionary rules leave at most one operand of each OR non-zero.
 
 Needle write
 ~~~~~~~~~~~~
@@ -236,50 +256,54 @@ posting is (q, 1 << p). The bank reads both half-rows of T and then:
 1. If T is stored and has a posting of query q: if that posting's mask
    already has bit p, the outcome is ``STATUS_DUPLICATE`` and nothing is
    written. Otherwise bit p is ORed in: ``STATUS_MERGED``.
-2. Else if T is stored and one of its ways has an empty posting (ways in
-   order, posting 0 before posting 1), (q, 1 << p) is written there:
-   ``STATUS_MERGED``.
-3. Else if T is stored in one way and the other way of its half-row is
-   free, T is copied into that way with the posting in posting 0:
-   ``STATUS_MERGED``.
+2. Else if T is stored in one way and that way has an empty posting,
+   (q, 1 << p) is written into its first empty posting: ``STATUS_MERGED``.
+3. Else if T is stored in one way (with three postings) and the other way of
+   its half-row is free, T is copied into that way with the posting in
+   posting 0: ``STATUS_MERGED``.
 4. Else if T is stored in one way and the other way holds a different token
    U, U is moved out by the relocation walk below, starting with U as the
    first token carried and T's half-row as the first half-row left. T then
    takes the freed way as in 3, ``STATUS_MERGED``. If the walk fails, every
    move is undone and the outcome is ``STATUS_POSTINGS_FULL``.
-5. Else if T is stored (in both ways, all four postings used):
+5. Else T is stored in both ways with four postings:
    ``STATUS_POSTINGS_FULL``.
 6. Else T is new. If either half-row has a free way, T goes to the
    half-row with more free ways (the left one on a tie), into its
    lower-numbered free way, with the posting in posting 0:
    ``STATUS_ADDED``.
-7. Else T enters by the relocation walk, with T as the token carried into
-   its left half-row, or into its right half-row when the left one has no
-   movable token. If neither has one, or the walk fails, every move is
-   undone and the outcome is ``STATUS_DICTIONARY_FULL``; otherwise
-   ``STATUS_ADDED``.
+7. Else T enters by the relocation walk, carried into its left half-row. If
+   the walk fails, every move is undone and the outcome is
+   ``STATUS_DICTIONARY_FULL``; otherwise ``STATUS_ADDED``.
 
-Relocation walk. A token is movable when it occupies one way of its
-half-row. Each step has a carried token C and a full half-row H to place it
-in:
+Relocation walk. Every token can be moved, with all of its ways. Each step
+has a carried token C, in one or two ways, and a half-row H that has fewer
+free ways than C needs:
 
-1. The candidates are the ways of H whose token is movable. With two
-   candidates, bit 0 of the bank's LFSR picks the way (0 the lower way);
-   with one, it is taken. The LFSR advances once for every step.
-2. The occupant V of the picked way is evicted and C is written there.
+1. The candidates are the tokens of H whose eviction leaves room for C. For
+   a C in one way, that is every token of H. For a C in two ways, it is a
+   token in two ways, or a token in one way beside a free way. With two
+   candidates (two tokens in one way each), bit 0 of the bank's LFSR picks
+   the way (0 the lower way); with one, it is taken. The LFSR advances once
+   for every step.
+2. The occupant V of the picked ways is evicted and C is written into H. A
+   C in one way takes V's way, or the lower way of a V in two ways, whose
+   upper way is then cleared. A C in two ways takes both ways of H, in the
+   order it had.
 3. V's other half-row H' is the half-row of V's hash on the other side (left
    if H is a right half-row, else right), computed in the bank from V's key
-   and length. If H' has a free way, V goes into its lower-numbered free way
-   and the walk succeeds.
+   and the length that the key gives. If H' has at least as many free ways as V
+   occupies, V goes into its lower-numbered free way, or into both ways in
+   its order, and the walk succeeds.
 4. Otherwise V becomes the carried token, H' becomes H, and the walk goes
    on. After 64 evictions without success the walk fails.
 
-A walk that reaches a half-row with no movable token (one token in both
-ways) fails at once. In write 4 the first eviction is forced: U is the first
-V and T's copy is written into U's way, so no LFSR bit picks it, although
-the LFSR still advances. A failed walk restores every way it wrote, in
-reverse order, so the dictionary is as before the needle. The LFSR is not
-restored.
+A walk that carries a token in two ways into a half-row of two tokens in
+one way each has no candidate and fails at once. In write 4 the first
+eviction is forced: U is the first V and T's copy is written into U's way,
+so no LFSR bit picks it, although the LFSR still advances. A failed walk
+restores every way it wrote, in reverse order, so the dictionary is as
+before the needle. The LFSR is not restored.
 
 The LFSR is 16 bits, Fibonacci form for x^16 + x^14 + x^13 + x^11 + 1:
 it shifts left, and the new bit 0 is the XOR of bits 15, 13, 12 and 10. A

@@ -1,4 +1,4 @@
-"""Stored needles against the number of distinct needles loaded, from random trials."""
+"""Stored needles against the number of needles loaded, from random trials of the dictionary."""
 
 import os
 import random
@@ -11,6 +11,25 @@ import tse_model as model  # noqa: E402
 ALPHABET = b"abcdefghijklmnopqrstuvwxyz0123456789_.-"
 LOADS = (5000, 6000, 6500, 7000, 7500, 8000)
 TRIALS = 5
+SHARED_TRIALS = 3
+
+# Token mixes of 6,000 needles: (name, list of (share of tokens, queries a token))
+MIXES = (
+    ("1,500 tokens on four queries", ((1.0, 4),)),
+    ("4,800 on one query, 400 on three", None),
+    ("a quarter of the tokens on three queries", ((0.75, 1), (0.25, 3))),
+    ("a quarter of the tokens on two queries", ((0.75, 1), (0.25, 2))),
+    ("one to four queries, evenly", ((0.25, 1), (0.25, 2), (0.25, 3), (0.25, 4))),
+    ("a tenth of the tokens on four queries", ((0.9, 1), (0.1, 4))),
+)
+
+
+def random_token(rng, seen):
+    while True:
+        token = bytes(rng.choice(ALPHABET) for _ in range(rng.randint(2, 16)))
+        if token not in seen:
+            seen.add(token)
+            return token
 
 
 def trial(load, seed):
@@ -21,10 +40,7 @@ def trial(load, seed):
     stored = 0
     longest = 0
     while len(seen) < load:
-        token = bytes(rng.choice(ALPHABET) for _ in range(rng.randint(2, 16)))
-        if token in seen:
-            continue
-        seen.add(token)
+        token = random_token(rng, seen)
         bank = banks[model.hash_bank(token, len(token))]
         if bank.write(token, rng.randrange(32), rng.randrange(4)) == model.STATUS_ADDED:
             stored += 1
@@ -32,7 +48,50 @@ def trial(load, seed):
     return stored, longest
 
 
+def shared_needles(mix, rng):
+    """Return the 6,000 needles of a mix, token after token, queries 0 up."""
+    seen = set()
+    if mix is None:
+        tokens = [(random_token(rng, seen), 1) for _ in range(4800)]
+        tokens += [(random_token(rng, seen), 3) for _ in range(400)]
+        rng.shuffle(tokens)
+    else:
+        tokens = []
+        total = 0
+        while total < 6000:
+            pick = rng.random()
+            for share, queries in mix:
+                if pick < share:
+                    break
+                pick -= share
+            queries = min(queries, 6000 - total)
+            total += queries
+            tokens.append((random_token(rng, seen), queries))
+    return [(token, query) for token, queries in tokens for query in range(queries)]
+
+
+def shared_trial(mix, seed):
+    """Return (refused with outcome 4, refused with outcome 5, first refusal, longest walk)."""
+    rng = random.Random(seed)
+    banks = [model.Bank() for _ in range(model.BANKS)]
+    refused = {model.STATUS_POSTINGS_FULL: 0, model.STATUS_DICTIONARY_FULL: 0}
+    first = None
+    longest = 0
+    for index, (token, query) in enumerate(shared_needles(mix, rng)):
+        bank = banks[model.hash_bank(token, len(token))]
+        outcome = bank.write(token, query, 0)
+        longest = max(longest, bank.last_evictions)
+        if outcome in refused:
+            refused[outcome] += 1
+            if first is None:
+                first = index + 1
+    for bank in banks:
+        bank.check_rules()
+    return refused[model.STATUS_POSTINGS_FULL], refused[model.STATUS_DICTIONARY_FULL], first, longest
+
+
 def main():
+    print("distinct needles, one query each")
     print("needles  fill   stored (min of trials)  failed (worst)  longest walk")
     for load in LOADS:
         results = [trial(load, seed) for seed in range(TRIALS)]
@@ -40,6 +99,16 @@ def main():
         longest = max(result[1] for result in results)
         print(f"{load:7d}  {load / (model.BANKS * model.ROWS * 4):4.0%}  {stored:22d}  {load - stored:14d}  "
               f"{longest:12d}")
+    print()
+    print("6,000 needles on shared tokens, seeds 0 to", SHARED_TRIALS - 1)
+    print("mix                                        refused (4 + 5, worst)  first refusal  longest walk")
+    for name, mix in MIXES:
+        results = [shared_trial(mix, seed) for seed in range(SHARED_TRIALS)]
+        worst = max(results, key=lambda result: result[0] + result[1])
+        firsts = [result[2] for result in results if result[2] is not None]
+        first = min(firsts) if firsts else "-"
+        longest = max(result[3] for result in results)
+        print(f"{name:43s}  {worst[0]:5d} + {worst[1]:5d}  {first!s:>15}  {longest:12d}")
 
 
 if __name__ == "__main__":

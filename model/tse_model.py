@@ -120,6 +120,12 @@ def key_bytes(word):
     return word.to_bytes(KEY_BYTES, "little")
 
 
+def word_length(word):
+    """Return the length of a stored key word: its bytes before the first zero byte."""
+    data = key_bytes(word)
+    return data.index(0) if 0 in data else len(data)
+
+
 def make_posting(query, position_mask):
     """Return a 9-bit posting: query in bits 4:0 and position mask in bits 8:5."""
     return (query & 31) | (position_mask & 15) << 5
@@ -170,11 +176,14 @@ class Bank:
         return self.meta[row] >> (32 * way) & 0xFFFFFFFF
 
     def way_entry(self, row, way):
-        """Return (key word, length, posting 0, posting 1) of a valid way, or None."""
+        """Return (key word, length, posting 0, posting 1, posting 2) of a valid way, or None.
+
+        The length is the one that the key word gives."""
         field = self.way_field(row, way)
         if not field & 1:
             return None
-        return (self.keys[way][row], field >> 1 & 31, field >> 6 & 0x1FF, field >> 15 & 0x1FF)
+        word = self.keys[way][row]
+        return (word, word_length(word), field >> 1 & 0x1FF, field >> 10 & 0x1FF, field >> 19 & 0x1FF)
 
     def _write_way(self, row, way, entry, undo):
         if undo is not None:
@@ -182,9 +191,14 @@ class Bank:
         if entry is None:
             word, field = 0, 0
         else:
-            word, length, posting0, posting1 = entry
-            parity = _parity(word) ^ _parity(length) ^ _parity(posting0) ^ _parity(posting1)
-            field = 1 | length << 1 | posting0 << 6 | posting1 << 15 | parity << 24
+            word, _, *postings = entry
+            postings = (list(postings) + [0, 0, 0])[:3]
+            parity = _parity(word)
+            field = 1
+            for slot, posting in enumerate(postings):
+                parity ^= _parity(posting)
+                field |= posting << (1 + 9 * slot)
+            field |= parity << 28
         self._store(row, way, word, field)
 
     def _store(self, row, way, word, field):
@@ -215,20 +229,17 @@ class Bank:
     def _free_ways(self, side, row):
         return [way for way in self._ways(side) if self.way_entry(row, way) is None]
 
-    def _movable(self, side, row, way):
-        entry = self.way_entry(row, way)
-        if entry is None:
-            return False
+    def _token_ways(self, row, way):
+        """Return the ways that the token in a valid way occupies, in order."""
         other = self.way_entry(row, way ^ 1)
-        return other is None or other[0] != entry[0] or other[1] != entry[1]
+        if other is not None and other[0] == self.keys[way][row]:
+            return sorted((way, way ^ 1))
+        return [way]
 
-    def _find(self, word, length, left, right):
+    def _find(self, word, left, right):
         for side, row in ((0, left), (1, right)):
-            ways = []
-            for way in self._ways(side):
-                entry = self.way_entry(row, way)
-                if entry is not None and entry[0] == word and entry[1] == length:
-                    ways.append(way)
+            ways = [way for way in self._ways(side)
+                    if self.way_entry(row, way) is not None and self.keys[way][row] == word]
             if ways:
                 return side, row, ways
         return None
@@ -251,22 +262,28 @@ class Bank:
 
         hit = False
         parity_error = False
-        postings = 0
+        slots = [0, 0, 0, 0]
         for index, way in enumerate(self._ways(side)):
             if self.keys[way][row] != word:
                 continue
             field = self.way_field(row, way)
             if not field & 1:
                 continue
-            odd = _parity(word) ^ _parity(field & 0xFFFFFE) ^ (field >> 24 & 1)
-            if odd:
+            if _parity(word) ^ _parity(field >> 1 & 0xFFFFFFF):
                 parity_error = True
                 continue
-            if field >> 1 & 31 != length:
-                continue
             hit = True
-            postings |= (field >> 6 & 0x3FFFF) << (18 * index)
-        return hit, postings, parity_error
+            postings = [field >> (1 + 9 * slot) & 0x1FF for slot in range(3)]
+            if index == 0:
+                slots[0] |= postings[0]
+            else:
+                slots[3] |= postings[0]
+            slots[1] |= postings[1]
+            slots[2] |= postings[2]
+        value = 0
+        for slot, posting in enumerate(slots):
+            value |= posting << (9 * slot)
+        return hit, value, parity_error
 
     # Needle write
 
@@ -282,14 +299,14 @@ class Bank:
         new_posting = make_posting(query, bit)
         self.last_evictions = 0
 
-        found = self._find(word, length, left, right)
+        found = self._find(word, left, right)
         if found is not None:
             side, row, ways = found
 
             # existing posting of the query
             for way in ways:
                 entry = self.way_entry(row, way)
-                for slot in (2, 3):
+                for slot in (2, 3, 4):
                     posting = entry[slot]
                     if posting >> 5 and posting & 31 == query:
                         if posting >> 5 & bit:
@@ -299,31 +316,30 @@ class Bank:
                         self._write_way(row, way, tuple(updated), None)
                         return STATUS_MERGED
 
-            # empty posting in a way of the token
-            for way in ways:
-                entry = self.way_entry(row, way)
-                for slot in (2, 3):
-                    if not entry[slot] >> 5:
-                        updated = list(entry)
-                        updated[slot] = new_posting
-                        self._write_way(row, way, tuple(updated), None)
-                        return STATUS_MERGED
-
             if len(ways) == 2:
                 return STATUS_POSTINGS_FULL
 
+            # empty posting in the token's way
+            entry = self.way_entry(row, ways[0])
+            for slot in (2, 3, 4):
+                if not entry[slot] >> 5:
+                    updated = list(entry)
+                    updated[slot] = new_posting
+                    self._write_way(row, ways[0], tuple(updated), None)
+                    return STATUS_MERGED
+
             # second way of the half-row
             other = ways[0] ^ 1
-            copy = (word, length, new_posting, 0)
+            copy = (word, length, new_posting, 0, 0)
             if self.way_entry(row, other) is None:
                 self._write_way(row, other, copy, None)
                 return STATUS_MERGED
-            if self._walk(copy, side, row, forced_way=other):
+            if self._walk([copy], side, row, forced_way=other):
                 return STATUS_MERGED
             return STATUS_POSTINGS_FULL
 
         # new token
-        entry = (word, length, new_posting, 0)
+        entry = (word, length, new_posting, 0, 0)
         free_left = self._free_ways(0, left)
         free_right = self._free_ways(1, right)
         if free_left or free_right:
@@ -332,39 +348,52 @@ class Bank:
             else:
                 self._write_way(right, free_right[0], entry, None)
             return STATUS_ADDED
-
-        for side, row in ((0, left), (1, right)):
-            if any(self._movable(side, row, way) for way in self._ways(side)):
-                if self._walk(entry, side, row):
-                    return STATUS_ADDED
-                return STATUS_DICTIONARY_FULL
+        if self._walk([entry], 0, left):
+            return STATUS_ADDED
         return STATUS_DICTIONARY_FULL
 
     def _walk(self, carried, side, row, forced_way=None):
-        """Relocation walk: place carried into the full half-row (side, row); undo on failure."""
+        """Relocation walk: place the carried token (a list of its way entries, in order) into the
+        half-row (side, row), which has fewer free ways than it needs; undo on failure."""
         undo = []
         evictions = 0
         while True:
             if evictions == 0 and forced_way is not None:
-                way = forced_way
+                evicted = [forced_way]
             else:
-                candidates = [way for way in self._ways(side) if self._movable(side, row, way)]
+                free = self._free_ways(side, row)
+                candidates = []
+                for way in self._ways(side):
+                    if self.way_entry(row, way) is None:
+                        continue
+                    ways = self._token_ways(row, way)
+                    if ways not in candidates and len(free) + len(ways) >= len(carried):
+                        candidates.append(ways)
                 if not candidates:
                     self._undo(undo)
                     self.last_evictions = evictions
                     return False
-                way = candidates[self.lfsr & 1] if len(candidates) == 2 else candidates[0]
+                evicted = candidates[self.lfsr & 1] if len(candidates) == 2 else candidates[0]
             self.lfsr = lfsr_next(self.lfsr)
 
-            victim = self.way_entry(row, way)
-            self._write_way(row, way, carried, undo)
+            victim = [self.way_entry(row, way) for way in evicted]
+            if len(carried) == 1:
+                targets = [evicted[0]]
+            else:
+                targets = list(self._ways(side))
+            for way in evicted:
+                if way not in targets:
+                    self._write_way(row, way, None, undo)
+            for way, entry in zip(targets, carried):
+                self._write_way(row, way, entry, undo)
             evictions += 1
 
             side = 1 - side
-            row = self._row_of(victim[0], victim[1], side)
+            row = self._row_of(victim[0][0], victim[0][1], side)
             free = self._free_ways(side, row)
-            if free:
-                self._write_way(row, free[0], victim, undo)
+            if len(free) >= len(victim):
+                for way, entry in zip(free, victim):
+                    self._write_way(row, way, entry, undo)
                 self.last_evictions = evictions
                 return True
             if evictions == RELOCATION_STEPS:
@@ -403,14 +432,22 @@ class Bank:
                 if entry is None:
                     assert self.keys[way][row] == 0 and self.way_field(row, way) == 0
                     continue
-                places.setdefault((entry[0], entry[1]), []).append((way // 2, row, way, entry))
-        for (word, length), where in places.items():
+                assert self.way_field(row, way) >> 29 == 0
+                places.setdefault(entry[0], []).append((way // 2, row, way, entry))
+        for word, where in places.items():
             assert len(where) <= 2
             assert len({(side, row) for side, row, _, _ in where}) == 1
             side, row = where[0][0], where[0][1]
+            length = word_length(word)
             assert self._row_of(word, length, side) == row
+            used = [[posting >> 5 != 0 for posting in entry[2:]] for *_, entry in where]
+            for slots in used:
+                assert slots in ([True, False, False], [True, True, False], [True, True, True]) or \
+                    (len(where) == 2 and slots == [True, False, False])
+            if len(where) == 2:
+                assert sorted(sum(slots) for slots in used) == [1, 3]
             queries = [posting & 31 for *_, entry in where for posting in entry[2:] if posting >> 5]
-            assert len(queries) == len(set(queries))
+            assert len(queries) == len(set(queries)) <= 4
 
 
 # Beats

@@ -46,7 +46,6 @@ module tse_bank
   logic                          grant_write;
   logic [LANE_BITS-1:0]          grant_lane;
   logic [KEY_BITS-1:0]           grant_key;
-  logic [LEN_BITS-1:0]           grant_length;
   logic [TAG_BITS-1:0]           grant_tag;
   logic [POSTING_BITS-1:0]       grant_posting;
 
@@ -62,7 +61,6 @@ module tse_bank
   logic [ROW_BITS-1:0]           grant_right_row;
 
   logic [KEY_BITS-1:0]           request_key;
-  logic [LEN_BITS-1:0]           request_length;
   logic [POSTING_BITS-1:0]       request_posting;
   logic [ROW_BITS-1:0]           request_left_row;
   logic [ROW_BITS-1:0]           request_right_row;
@@ -77,7 +75,6 @@ module tse_bank
   logic                          store_active;
   logic                          carry_load;
   logic [KEY_BITS-1:0]           carry_key;
-  logic [LEN_BITS-1:0]           carry_length;
   logic                          store_response_valid;
   logic [2:0]                    store_response_status;
   logic                          write_done;
@@ -148,7 +145,6 @@ module tse_bank
     .grant_write     (grant_write),
     .grant_lane      (grant_lane),
     .grant_key       (grant_key),
-    .grant_length    (grant_length),
     .grant_tag       (grant_tag),
     .grant_posting   (grant_posting),
     .credit_return   (credit_return)
@@ -157,7 +153,7 @@ module tse_bank
   // Rows of the granted request, or of the store's carried token
   tse_bank_hash u_carry_hash (
     .key       (request_key),
-    .length    (request_length),
+    .length    (key_length(request_key)),
     .left_row  (carry_left_row),
     .right_row (carry_right_row)
   );
@@ -186,7 +182,6 @@ module tse_bank
     .grant_write           (grant_write),
     .grant_lane            (grant_lane),
     .grant_key             (grant_key),
-    .grant_length          (grant_length),
     .grant_tag             (grant_tag),
     .grant_posting         (grant_posting),
     .left_row              (left_row),
@@ -194,11 +189,9 @@ module tse_bank
     .store_active          (store_active),
     .carry_load            (carry_load),
     .carry_key             (carry_key),
-    .carry_length          (carry_length),
     .key_read_data         (key_read_data),
     .meta_read_data        (meta_read_data),
     .request_key           (request_key),
-    .request_length        (request_length),
     .request_posting       (request_posting),
     .request_left_row      (request_left_row),
     .request_right_row     (request_right_row),
@@ -233,7 +226,6 @@ module tse_bank
     .lookup_meta_enable (lookup_meta_enable),
     .lookup_meta_row    (lookup_meta_row),
     .request_key        (request_key),
-    .request_length     (request_length),
     .request_posting    (request_posting),
     .way_match          (way_match),
     .key_parity         (key_parity),
@@ -242,7 +234,6 @@ module tse_bank
     .store_active       (store_active),
     .carry_load         (carry_load),
     .carry_key          (carry_key),
-    .carry_length       (carry_length),
     .response_valid     (store_response_valid),
     .response_status    (store_response_status),
     .bank_ready         (bank_ready)

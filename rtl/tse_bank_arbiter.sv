@@ -23,7 +23,6 @@ module tse_bank_arbiter
   output logic                          grant_write,
   output logic [LANE_BITS-1:0]          grant_lane,
   output logic [KEY_BITS-1:0]           grant_key,
-  output logic [LEN_BITS-1:0]           grant_length,
   output logic [TAG_BITS-1:0]           grant_tag,
   output logic [POSTING_BITS-1:0]       grant_posting,
 
@@ -80,7 +79,6 @@ module tse_bank_arbiter
 
   assign grant_select = winner;
   assign grant_key = granted_request[KEY_BITS-1:0];
-  assign grant_length = granted_request[LENGTH_LSB +: LEN_BITS];
   assign grant_tag = granted_request[TAG_LSB +: TAG_BITS];
   assign grant_write = granted_request[WRITE_BIT];
   assign grant_posting = granted_request[POSTING_LSB +: POSTING_BITS];

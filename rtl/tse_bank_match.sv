@@ -1,8 +1,9 @@
 // Lookup compare and response: key match of four ways, meta row select, hit, parity and postings.
 // The granted request is held in the request register while the key SRAMs are read, and the
 // matching half's row addresses the meta SRAM at the next edge. The meta fields of that half are
-// then checked for valid, length and parity, and the hit and postings go to the response register,
-// which also carries the store's write responses.
+// then checked for valid and parity, and the hit and postings go to the response register, which
+// also carries the store's write responses. A key match implies equal lengths, since no token holds
+// a zero byte.
 module tse_bank_match
   import tse_pkg::*;
 (
@@ -15,7 +16,6 @@ module tse_bank_match
   input  logic                        grant_write,
   input  logic [LANE_BITS-1:0]        grant_lane,
   input  logic [KEY_BITS-1:0]         grant_key,
-  input  logic [LEN_BITS-1:0]         grant_length,
   input  logic [TAG_BITS-1:0]         grant_tag,
   input  logic [POSTING_BITS-1:0]     grant_posting,
   input  logic [ROW_BITS-1:0]         left_row,
@@ -25,7 +25,6 @@ module tse_bank_match
   input  logic                        store_active,
   input  logic                        carry_load,
   input  logic [KEY_BITS-1:0]         carry_key,
-  input  logic [LEN_BITS-1:0]         carry_length,
 
   // SRAM read data
   input  logic [WAYS*KEY_BITS-1:0]    key_read_data,
@@ -33,7 +32,6 @@ module tse_bank_match
 
   // Request register and compare results for the store
   output logic [KEY_BITS-1:0]         request_key,
-  output logic [LEN_BITS-1:0]         request_length,
   output logic [POSTING_BITS-1:0]     request_posting,
   output logic [ROW_BITS-1:0]         request_left_row,
   output logic [ROW_BITS-1:0]         request_right_row,
@@ -74,7 +72,6 @@ module tse_bank_match
   logic                    match_right;
   logic [LANE_BITS-1:0]    match_lane;
   logic [TAG_BITS-1:0]     match_tag;
-  logic [LEN_BITS-1:0]     match_length;
 
   // Meta read data register
   logic                    meta_valid;
@@ -83,7 +80,6 @@ module tse_bank_match
   logic                    meta_key_parity;
   logic [LANE_BITS-1:0]    meta_lane;
   logic [TAG_BITS-1:0]     meta_tag;
-  logic [LEN_BITS-1:0]     meta_length;
 
   logic [WAYS-1:0]         key_equal;
   logic [1:0]              way_hit;
@@ -102,13 +98,7 @@ module tse_bank_match
   // The store's loads select by its active flag rather than by the late carry_load, since no
   // grant comes while the store is active
   always_ff @(posedge key_clk) begin
-    if (store_active) begin
-      request_key <= carry_key;
-      request_length <= carry_length;
-    end else begin
-      request_key <= grant_key;
-      request_length <= grant_length;
-    end
+    request_key <= store_active ? carry_key : grant_key;
   end
 
   tse_clock_gate u_request_gate (
@@ -166,7 +156,6 @@ module tse_bank_match
       key_parity <= ^request_key;
       match_lane <= request_lane;
       match_tag <= request_tag;
-      match_length <= request_length;
     end
   end
 
@@ -185,22 +174,28 @@ module tse_bank_match
     meta_key_parity <= key_parity;
     meta_lane <= match_lane;
     meta_tag <= match_tag;
-    meta_length <= match_length;
   end
 
-  // Hit and parity of the two ways of the half
+  // Hit and parity of the two ways of the half. The first way's postings fill slots 0 to 2 and
+  // the second way's slots 3, 1 and 2; a token in two ways has postings 1 and 2 in one way only.
   always_comb begin
+    logic [3*POSTING_BITS-1:0] way_postings [2];
+
     for (int way = 0; way < 2; way++) begin
-      logic [24:0] field;
+      logic [28:0] field;
       logic        parity_odd;
       logic        present;
-      field = meta_half[way*META_WAY_BITS +: 25];
-      parity_odd = meta_key_parity ^ (^field[24:1]);
+      field = meta_half[way*META_WAY_BITS +: 29];
+      parity_odd = meta_key_parity ^ (^field[28:1]);
       present = meta_way_match[way] && field[0];
-      way_hit[way] = present && field[5:1] == meta_length && !parity_odd;
+      way_hit[way] = present && !parity_odd;
       way_parity_error[way] = present && parity_odd;
-      hit_postings[way*2*POSTING_BITS +: 2*POSTING_BITS] = way_hit[way] ? field[23:6] : '0;
+      way_postings[way] = way_hit[way] ? field[27:1] : '0;
     end
+    hit_postings[0 +: POSTING_BITS] = way_postings[0][0 +: POSTING_BITS];
+    hit_postings[POSTING_BITS +: 2*POSTING_BITS] = way_postings[0][POSTING_BITS +: 2*POSTING_BITS]
+                                                   | way_postings[1][POSTING_BITS +: 2*POSTING_BITS];
+    hit_postings[3*POSTING_BITS +: POSTING_BITS] = way_postings[1][0 +: POSTING_BITS];
   end
 
   // Response register

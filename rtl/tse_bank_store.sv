@@ -1,7 +1,8 @@
 // Dictionary store: the five SRAMs, the clear sweep and the needle write sequence.
 // After reset and on a clear request every row of every SRAM is written with zeros. A needle write
 // reads both half-rows of its token, decides the outcome, and then updates one way or runs the
-// relocation walk, which logs the way of each eviction so that a failed walk can be undone.
+// relocation walk. The walk moves tokens of one or two ways and logs, for each eviction, the way
+// and whether the token it wrote had two ways, so that a failed walk can be undone.
 module tse_bank_store
   import tse_pkg::*;
 (
@@ -26,7 +27,6 @@ module tse_bank_store
 
   // Request register and compare results
   input  logic [KEY_BITS-1:0]           request_key,
-  input  logic [LEN_BITS-1:0]           request_length,
   input  logic [POSTING_BITS-1:0]       request_posting,
   input  logic [WAYS-1:0]               way_match,
   input  logic                          key_parity,
@@ -39,7 +39,6 @@ module tse_bank_store
   output logic                          store_active,
   output logic                          carry_load,
   output logic [KEY_BITS-1:0]           carry_key,
-  output logic [LEN_BITS-1:0]           carry_length,
 
   // Write response and readiness
   output logic                          response_valid,
@@ -50,9 +49,9 @@ module tse_bank_store
   localparam int META_BITS = WAYS * META_WAY_BITS;
   localparam int COUNT_BITS = $clog2(RELOCATION_STEPS + 1);
   localparam int MASK_LSB = QUERY_BITS;
-  localparam int POSTING0_LSB = 6;
-  localparam int POSTING1_LSB = 6 + POSTING_BITS;
-  localparam int PARITY_BIT = 24;
+  localparam int SLOTS = 3;
+  localparam int POSTING_LSB = 1;
+  localparam int PARITY_BIT = POSTING_LSB + SLOTS * POSTING_BITS;
   localparam logic [15:0] LFSR_SEED = 16'hACE1;
 
   typedef enum logic [4:0] {
@@ -93,16 +92,18 @@ module tse_bank_store
   logic [2:0]              success_status;
   logic [COUNT_BITS-1:0]   evictions;
   logic [RELOCATION_STEPS-1:0] way_log;
-  logic [1:0]              pair_equal;
+  logic [RELOCATION_STEPS-1:0] pair_log;
   logic [2*META_WAY_BITS-1:0] left_fields;
   logic [2*META_WAY_BITS-1:0] right_fields;
   logic [META_WAY_BITS-1:0] carry_meta;
+  logic [META_WAY_BITS-1:0] carry_meta_upper;
+  logic                    carry_pair;
 
   // SRAM ports
   logic [WAYS-1:0]         key_enable;
   logic [WAYS-1:0]         key_write;
   logic [ROW_BITS-1:0]     key_address [WAYS];
-  logic [KEY_BITS-1:0]     key_write_data;
+  logic [KEY_BITS-1:0]     key_write_data [WAYS];
   logic                    meta_enable;
   logic                    meta_write;
   logic [ROW_BITS-1:0]     meta_address;
@@ -116,17 +117,25 @@ module tse_bank_store
   logic [1:0]              access_field;
   logic [WAYS-1:0]         key_store_access;
   logic [WAYS-1:0]         key_store_write;
+  logic [WAYS-1:0]         key_store_clear;
   logic                    meta_store_read;
   logic                    meta_store_write;
   logic [ROW_BITS-1:0]     store_row;
   logic [META_WAY_BITS-1:0] carry_field;
+  logic [META_WAY_BITS-1:0] carry_field_upper;
   logic [2:0]              failure_status;
 
-  // Walk step decision
+  // Walk step decision, registered in WALK_CHECK
   logic                    walk_place;
+  logic                    walk_blocked;
+  logic                    victim_pair;
   logic                    walk_fail;
   logic                    walk_evict;
   logic                    picked_way;
+  logic                    side_pair;
+  logic                    write_both;
+  logic                    displaced_pair;
+  logic                    clear_other;
 
   // Token's ways and postings in the bucket, registered before the decision
   logic [META_WAY_BITS-1:0] bucket_field [WAYS];
@@ -134,17 +143,17 @@ module tse_bank_store
   logic [WAYS-1:0]         find_stored;
   logic                    find_query_found;
   logic [1:0]              find_query_way;
-  logic                    find_query_slot;
+  logic [1:0]              find_query_slot;
   logic                    find_empty_found;
   logic [1:0]              find_empty_way;
-  logic                    find_empty_slot;
+  logic [1:0]              find_empty_slot;
   logic [WAYS-1:0]         stored;
   logic                    query_found;
   logic [1:0]              query_way;
-  logic                    query_slot;
+  logic [1:0]              query_slot;
   logic                    empty_found;
   logic [1:0]              empty_way;
-  logic                    empty_slot;
+  logic [1:0]              empty_slot;
 
   // Needle decision
   action_t                 decide_action;
@@ -158,32 +167,48 @@ module tse_bank_store
   assign sweep_last = sweep_row == '1;
   assign store_active = state != IDLE;
 
-  // Walk step: place into a free way, fail, or evict the picked way
-  assign walk_fail = !walk_place && (evictions == COUNT_BITS'(RELOCATION_STEPS) || (!forced && pair_equal[side]));
+  // Walk step: place the carried token into free ways, fail, or evict a token that leaves room.
+  // A token in two ways goes only where two ways can be had, so it fails at once in a half-row of
+  // two tokens in one way each.
+  assign walk_fail = !walk_place && (evictions == COUNT_BITS'(RELOCATION_STEPS) || walk_blocked);
   assign walk_evict = state == WALK_STEP && !walk_place && !walk_fail;
   assign picked_way = forced ? way : lfsr[0];
+
+  // Tokens of both ways are written together; the other way is cleared where a token in one way
+  // takes the place of one in two
+  assign write_both = carry_pair;
+  assign displaced_pair = (state == UNDO_WRITE) ? pair_log[0] : victim_pair;
+  assign clear_other = !carry_pair && displaced_pair;
 
   assign access_field = {side, access_way};
   assign free_lower_way = side ? !meta_read_data[2*META_WAY_BITS] : !meta_read_data[0];
   assign free_upper_way = side ? !meta_read_data[3*META_WAY_BITS] : !meta_read_data[META_WAY_BITS];
+  assign side_pair = !free_lower_way && !free_upper_way
+                     && (side ? key_read_data[2*KEY_BITS +: KEY_BITS] == key_read_data[3*KEY_BITS +: KEY_BITS]
+                              : key_read_data[0 +: KEY_BITS] == key_read_data[KEY_BITS +: KEY_BITS]);
 
   // Key SRAM control. The store addresses the SRAMs from the registered rows of its carried token,
   // so a read waits one cycle after the token changes. This keeps the grant and the hash off the
-  // meta SRAM address.
+  // meta SRAM address. The walk reads its half-row again in WALK_CHECK, because the step after it
+  // writes from that read and the SRAM data does not survive an edge with the SRAM disabled.
   always_comb begin
     for (int sram = 0; sram < WAYS; sram++) begin
       logic on_side;
       logic on_way;
+      logic moving;
       on_side = (sram >= 2) == side;
       on_way = on_side && (sram % 2 == 1) == access_way;
-      key_store_write[sram] = on_way && ((state == WALK_STEP && !walk_fail)
-                                         || (state == PLACE_WRITE && write_key)
-                                         || state == UNDO_WRITE);
+      moving = (state == WALK_STEP && !walk_fail) || state == UNDO_WRITE;
+      key_store_clear[sram] = moving && on_side && !on_way && clear_other;
+      key_store_write[sram] = (moving && (on_way || (on_side && write_both)))
+                              || key_store_clear[sram]
+                              || (state == PLACE_WRITE && write_key && on_way);
       key_store_access[sram] = key_store_write[sram]
-                               || (state == WALK_READ && on_side)
+                               || ((state == WALK_READ || state == WALK_CHECK) && on_side)
                                || (state == UNDO_READ && on_way);
       key_enable[sram] = grant_valid || sweeping || key_store_access[sram];
       key_write[sram] = sweeping || key_store_write[sram];
+      key_write_data[sram] = (sweeping || key_store_clear[sram]) ? '0 : request_key;
       if (sweeping) begin
         key_address[sram] = sweep_row;
       end else if (store_active) begin
@@ -194,11 +219,9 @@ module tse_bank_store
     end
   end
 
-  assign key_write_data = sweeping ? '0 : request_key;
-
   // Meta SRAM control; a lookup's row comes late from the key compare
   assign meta_store_read = state == READ_LEFT || state == READ_RIGHT || state == PLACE_READ
-                           || state == WALK_READ || state == UNDO_READ;
+                           || state == WALK_READ || state == WALK_CHECK || state == UNDO_READ;
   assign meta_store_write = sweeping || state == PLACE_WRITE || (state == WALK_STEP && !walk_fail)
                             || state == UNDO_WRITE;
   assign meta_enable = lookup_meta_enable || meta_store_read || meta_store_write;
@@ -216,13 +239,19 @@ module tse_bank_store
 
   assign meta_address = store_active ? store_row : lookup_meta_row;
 
-  // Meta rows are written back whole, with one field replaced
+  // Meta rows are written back whole, with the fields of the written token replaced
   always_comb begin
     for (int field = 0; field < WAYS; field++) begin
+      logic on_side;
+      on_side = (field >= 2) == side;
       if (sweeping) begin
         meta_write_data[field*META_WAY_BITS +: META_WAY_BITS] = '0;
+      end else if (on_side && write_both && state != PLACE_WRITE) begin
+        meta_write_data[field*META_WAY_BITS +: META_WAY_BITS] = (field % 2 == 1) ? carry_meta_upper : carry_meta;
       end else if (2'(field) == access_field) begin
         meta_write_data[field*META_WAY_BITS +: META_WAY_BITS] = carry_meta;
+      end else if (on_side && clear_other && state != PLACE_WRITE) begin
+        meta_write_data[field*META_WAY_BITS +: META_WAY_BITS] = '0;
       end else begin
         meta_write_data[field*META_WAY_BITS +: META_WAY_BITS] = meta_read_data[field*META_WAY_BITS +: META_WAY_BITS];
       end
@@ -236,7 +265,7 @@ module tse_bank_store
       .enable     (key_enable[sram]),
       .write      (key_write[sram]),
       .address    (key_address[sram]),
-      .write_data (key_write_data),
+      .write_data (key_write_data[sram]),
       .read_data  (key_read_data[sram*KEY_BITS +: KEY_BITS])
     );
   end
@@ -250,11 +279,12 @@ module tse_bank_store
     .read_data  (meta_read_data)
   );
 
-  // Token evicted, or restored by the undo
+  // Token evicted, or restored by the undo; the key of a token in two ways is read at its lower way
   assign carry_load = walk_evict || state == UNDO_WRITE;
   assign carry_key = key_read_data[access_field*KEY_BITS +: KEY_BITS];
-  assign carry_field = meta_read_data[access_field*META_WAY_BITS +: META_WAY_BITS];
-  assign carry_length = carry_field[5:1];
+  assign carry_field = displaced_pair ? meta_read_data[{side, 1'b0}*META_WAY_BITS +: META_WAY_BITS]
+                                      : meta_read_data[access_field*META_WAY_BITS +: META_WAY_BITS];
+  assign carry_field_upper = meta_read_data[{side, 1'b1}*META_WAY_BITS +: META_WAY_BITS];
 
   // Fields of the bucket, left half-row in ways 0 and 1
   always_comb begin
@@ -271,7 +301,7 @@ module tse_bank_store
     logic side_right;
 
     for (int field = 0; field < WAYS; field++) begin
-      find_stored[field] = way_match[field] && bucket_valid[field] && bucket_field[field][5:1] == request_length;
+      find_stored[field] = way_match[field] && bucket_valid[field];
     end
     side_right = !(find_stored[0] || find_stored[1]);
     if (side_right) begin
@@ -282,25 +312,25 @@ module tse_bank_store
 
     find_query_found = 1'b0;
     find_query_way = '0;
-    find_query_slot = 1'b0;
+    find_query_slot = '0;
     find_empty_found = 1'b0;
     find_empty_way = '0;
-    find_empty_slot = 1'b0;
+    find_empty_slot = '0;
     for (int field = 0; field < WAYS; field++) begin
-      for (int slot = 0; slot < 2; slot++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
         logic [POSTING_BITS-1:0] posting;
-        posting = bucket_field[field][6 + slot*POSTING_BITS +: POSTING_BITS];
+        posting = bucket_field[field][POSTING_LSB + slot*POSTING_BITS +: POSTING_BITS];
         if (find_stored[field]) begin
           if (!find_query_found && posting[MASK_LSB +: PHRASE_MAX] != '0
               && posting[QUERY_BITS-1:0] == request_posting[QUERY_BITS-1:0]) begin
             find_query_found = 1'b1;
             find_query_way = 2'(field);
-            find_query_slot = 1'(slot);
+            find_query_slot = 2'(slot);
           end
           if (!find_empty_found && posting[MASK_LSB +: PHRASE_MAX] == '0) begin
             find_empty_found = 1'b1;
             find_empty_way = 2'(field);
-            find_empty_slot = 1'(slot);
+            find_empty_slot = 2'(slot);
           end
         end
       end
@@ -326,7 +356,7 @@ module tse_bank_store
     logic [1:0]               half_valid;
     logic [PHRASE_MAX-1:0]    mask;
     logic [PHRASE_MAX-1:0]    old_mask;
-    logic                     merge_slot;
+    logic [1:0]               merge_slot;
     logic [META_WAY_BITS-1:0] merge_field;
     logic [META_WAY_BITS-1:0] new_field;
     logic [1:0]               free_left;
@@ -342,23 +372,27 @@ module tse_bank_store
     merge_slot = query_found ? query_slot : empty_slot;
     // Constant selects: a variable part-select here came out of Yosys
     // wrongly in simulation of its netlist.
-    old_mask = merge_slot ? merge_field[POSTING1_LSB + MASK_LSB +: PHRASE_MAX] : merge_field[POSTING0_LSB + MASK_LSB +: PHRASE_MAX];
-    if (query_found && merge_slot) begin
-      merge_field[POSTING1_LSB + MASK_LSB +: PHRASE_MAX] = old_mask | mask;
-    end else if (query_found) begin
-      merge_field[POSTING0_LSB + MASK_LSB +: PHRASE_MAX] = old_mask | mask;
-    end else if (merge_slot) begin
-      merge_field[POSTING1_LSB +: POSTING_BITS] = request_posting;
-    end else begin
-      merge_field[POSTING0_LSB +: POSTING_BITS] = request_posting;
+    old_mask = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (merge_slot == 2'(slot)) begin
+        old_mask = merge_field[POSTING_LSB + slot*POSTING_BITS + MASK_LSB +: PHRASE_MAX];
+      end
     end
-    merge_field[PARITY_BIT] = key_parity ^ (^merge_field[PARITY_BIT-1:1]);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (merge_slot == 2'(slot)) begin
+        if (query_found) begin
+          merge_field[POSTING_LSB + slot*POSTING_BITS + MASK_LSB +: PHRASE_MAX] = old_mask | mask;
+        end else begin
+          merge_field[POSTING_LSB + slot*POSTING_BITS +: POSTING_BITS] = request_posting;
+        end
+      end
+    end
+    merge_field[PARITY_BIT] = key_parity ^ (^merge_field[PARITY_BIT-1:POSTING_LSB]);
 
     new_field = '0;
     new_field[0] = 1'b1;
-    new_field[5:1] = request_length;
-    new_field[14:6] = request_posting;
-    new_field[PARITY_BIT] = key_parity ^ (^request_length) ^ (^request_posting);
+    new_field[POSTING_LSB +: POSTING_BITS] = request_posting;
+    new_field[PARITY_BIT] = key_parity ^ (^request_posting);
 
     free_left = 2'(!bucket_valid[0]) + 2'(!bucket_valid[1]);
     free_right = 2'(!bucket_valid[2]) + 2'(!bucket_valid[3]);
@@ -379,12 +413,14 @@ module tse_bank_store
           decide_way = query_way[0];
           decide_field = merge_field;
         end
+      end else if (half_stored == 2'b11) begin
+        decide_status = STATUS_POSTINGS_FULL;
       end else if (empty_found) begin
         decide_action = ACTION_PLACE;
         decide_status = STATUS_MERGED;
         decide_way = empty_way[0];
         decide_field = merge_field;
-      end else if (half_stored != 2'b11) begin
+      end else begin
         // Copy into the other way of the half-row, moving its token out first when it holds one
         decide_status = STATUS_MERGED;
         decide_way = half_stored[0];
@@ -395,8 +431,6 @@ module tse_bank_store
           decide_action = ACTION_PLACE;
           decide_write_key = 1'b1;
         end
-      end else begin
-        decide_status = STATUS_POSTINGS_FULL;
       end
     end else if (free_left != '0 || free_right != '0) begin
       decide_action = ACTION_PLACE;
@@ -404,12 +438,10 @@ module tse_bank_store
       decide_side = free_right > free_left;
       decide_way = (free_right > free_left) ? bucket_valid[2] : bucket_valid[0];
       decide_write_key = 1'b1;
-    end else if (pair_equal != 2'b11) begin
+    end else begin
       decide_action = ACTION_WALK;
       decide_status = STATUS_ADDED;
-      decide_side = pair_equal[0];
-    end else begin
-      decide_status = STATUS_DICTIONARY_FULL;
+      decide_side = 1'b0;
     end
   end
 
@@ -486,7 +518,7 @@ module tse_bank_store
           if (walk_place) begin
             state <= IDLE;
           end else if (walk_fail) begin
-            state <= (evictions == '0) ? IDLE : UNDO_READ;
+            state <= UNDO_READ;
           end else begin
             state <= WALK_HASH;
             evictions <= evictions + 1'b1;
@@ -525,12 +557,10 @@ module tse_bank_store
     if (walk_evict || (state == WALK_STEP && walk_fail) || state == UNDO_WRITE) begin
       side <= !side;
     end
-    if (state == READ_LEFT || state == WALK_CHECK) begin
-      pair_equal[0] <= key_read_data[0 +: KEY_BITS] == key_read_data[KEY_BITS +: KEY_BITS];
-      pair_equal[1] <= key_read_data[2*KEY_BITS +: KEY_BITS] == key_read_data[3*KEY_BITS +: KEY_BITS];
-    end
     if (state == WALK_CHECK) begin
-      walk_place <= free_lower_way || free_upper_way;
+      walk_place <= carry_pair ? (free_lower_way && free_upper_way) : (free_lower_way || free_upper_way);
+      walk_blocked <= carry_pair && !free_lower_way && !free_upper_way && !side_pair;
+      victim_pair <= !forced && side_pair;
     end
 
     // Way that the next write or undo step accesses, registered ahead so that the SRAM write
@@ -538,11 +568,18 @@ module tse_bank_store
     if (state == DECIDE) begin
       access_way <= decide_way;
     end
+    // A token in one way goes to the lower free way or replaces the picked token; a token in two
+    // ways evicts the one token beside a free way. Tokens in two ways are read and written from
+    // their lower way.
     if (state == WALK_CHECK) begin
-      if (free_lower_way) begin
+      if (carry_pair) begin
+        access_way <= free_lower_way;
+      end else if (free_lower_way) begin
         access_way <= 1'b0;
       end else if (free_upper_way) begin
         access_way <= 1'b1;
+      end else if (side_pair && !forced) begin
+        access_way <= 1'b0;
       end else begin
         access_way <= picked_way;
       end
@@ -564,9 +601,11 @@ module tse_bank_store
 
   always_ff @(posedge log_clk) begin
     if (walk_evict) begin
-      way_log <= {way_log[RELOCATION_STEPS-2:0], picked_way};
+      way_log <= {way_log[RELOCATION_STEPS-2:0], access_way};
+      pair_log <= {pair_log[RELOCATION_STEPS-2:0], carry_pair};
     end else begin
       way_log <= {1'b0, way_log[RELOCATION_STEPS-1:1]};
+      pair_log <= {1'b0, pair_log[RELOCATION_STEPS-1:1]};
     end
   end
 
@@ -596,7 +635,7 @@ module tse_bank_store
     right_fields <= meta_read_data[META_BITS-1:2*META_WAY_BITS];
   end
 
-  // Meta field of the carried token
+  // Meta fields of the carried token; a token in two ways keeps its upper way's field beside
   logic carry_clk;
 
   tse_clock_gate u_carry_gate (
@@ -607,7 +646,14 @@ module tse_bank_store
   );
 
   always_ff @(posedge carry_clk) begin
-    carry_meta <= (state == DECIDE) ? decide_field : carry_field;
+    if (state == DECIDE) begin
+      carry_meta <= decide_field;
+      carry_pair <= 1'b0;
+    end else begin
+      carry_meta <= carry_field;
+      carry_meta_upper <= carry_field_upper;
+      carry_pair <= (state == UNDO_WRITE) ? pair_log[0] : victim_pair;
+    end
   end
 
   // Write response
@@ -625,12 +671,7 @@ module tse_bank_store
         response_valid = 1'b1;
       end
       WALK_STEP: begin
-        if (walk_place) begin
-          response_valid = 1'b1;
-        end else if (walk_fail && evictions == '0) begin
-          response_valid = 1'b1;
-          response_status = failure_status;
-        end
+        response_valid = walk_place;
       end
       UNDO_WRITE: begin
         response_valid = evictions == 1;

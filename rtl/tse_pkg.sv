@@ -107,6 +107,16 @@ package tse_pkg;
   };
   // end H3 matrix
 
+  // Length of a key word: its bytes before the first zero byte
+  function automatic logic [LEN_BITS-1:0] key_length(input logic [KEY_BITS-1:0] key);
+    key_length = LEN_BITS'(KEY_BYTES);
+    for (int index = KEY_BYTES - 1; index >= 0; index--) begin
+      if (key[8*index +: 8] == 8'h00) begin
+        key_length = LEN_BITS'(index);
+      end
+    end
+  endfunction
+
   function automatic logic [HASH_BITS-1:0] token_hash(input logic [KEY_BITS-1:0] key,
                                                       input logic [LEN_BITS-1:0] len);
     logic [HASH_BITS-1:0] hash;
