@@ -37,6 +37,11 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 450 $inputs
 set_input_delay {*}$outside -min 30 $inputs
 
+# The scan inputs come from the top's scan_in ports, which are given 0 ps.
+# Scan enable blocks them here, but the flow frees it for hold repair, so the
+# shift paths are repaired against the same 0 ps as in the shift constraints.
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+
 # Responses, credits, readiness and scan outputs leave from registers at the port edge
 set_output_delay {*}$outside -max 500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

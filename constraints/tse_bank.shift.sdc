@@ -29,9 +29,14 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Every port gets 3 ns outside. Inputs come from the same top registers as
-# in func, so they change no earlier than 30 ps after the clock.
+# Every port gets 3 ns outside. Requests and reset come from top registers
+# as in func, so they change no earlier than 30 ps after the clock.
 set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 30 $inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# The scan inputs are driven from the top's own scan_in ports through port
+# buffers, and the top gives those ports 0 ps. They get 0 ps here too, with
+# the buffers' delay left out.
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]

@@ -164,9 +164,13 @@ named by its plusargs (``top: test=records`` is the top testbench's run
      - the partition's shift-mode budget let its inputs change at the
        clock edge, and 392 port paths missed hold at FF in shift
      - moderate
-     - the shift budget takes the same 30 ps minimum input delay as func,
-       since the same top registers drive the ports
-     - the partition's sign-off ``slack`` check in shift mode
+     - the shift budget gives the request and reset inputs the same 30 ps
+       minimum input delay as func, since top registers drive them. The
+       ``scan_in`` pins are driven from the top's ``scan_in`` ports through
+       port buffers and get the top ports' 0 ps, with the buffers' delay
+       left out
+     - the partition's sign-off ``slack`` check in shift mode, and the
+       top's flat shift timing for the ``scan_in`` paths
    * - F5
      - after the top's clock tree each window entry's clock-gate enable
        compared all eight banks' tags and lanes in one cycle and missed

@@ -1,11 +1,11 @@
 # Clock trunk settings, clock arrivals at the top's registers and the
 # partitions' pins, and the insertion and skew of both levels
 
-# The trunk keeps double width and spacing on M6 and M7 from the tree stage
-# to the detailed route, and the tree stage estimates it there. With 0 its
-# runs along the strip go back to single width at global route and the
-# clock layers to M4 to M7, as in run top-s8.
-set clock_trunk_double_width 1
+# The trunk keeps three times the width on M6 and M7 and double spacing
+# from the tree stage to the detailed route, and the tree stage estimates
+# it on those two layers. With 0 its runs along the strip go back to single
+# width at global route and the clock layers to M4 to M7, as in run top-s8.
+set clock_trunk_wide 1
 set clock_trunk_layers {M6 M7}
 
 # Clock arrival of a pin at one corner in ps, midway between early and late

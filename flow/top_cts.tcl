@@ -191,12 +191,13 @@ foreach tap_net $tap_nets {
 detailed_placement
 step_done trunk
 
-# Double width and spacing on the trunk and the branches. Double width only on
-# M6 and M7, where the trunk runs: the deck forbids even multiples of the
-# minimum width on M4 and M5 (M4.W.3, M5.W.3), where the stubs reach the
-# partitions' clock pins (8 markers on run top-s5c), and on M6 and M7 too
-# (M6.W.3, M7.W.3): at twice the width, run release-1.0 had 10 markers on
-# the trunk's short pieces. Three times the width is the nearest allowed.
+# Double spacing on the trunk and the branches, and three times the width
+# on M6 and M7, where the trunk runs. The width stays minimum on M4 and M5,
+# where the stubs reach the partitions' clock pins, since the deck forbids
+# even multiples of the minimum width (M4.W.3, M5.W.3; 8 markers on run
+# top-s5c). It forbids them on M6 and M7 too (M6.W.3, M7.W.3): at twice the
+# width, run release-1.0 had 10 markers on the trunk's short pieces. Three
+# times the width is the nearest allowed.
 create_ndr -name clock_trunk -spacing {*2} -width {M6 *3 M7 *3}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
@@ -214,14 +215,14 @@ foreach net $trunk_nets {
 # estimate puts every clock wire on M5, and read the partition pins of run
 # clk-4 at 394 ps. The trunk's nets are estimated again on their own layers
 # after every estimate, at single width: 331 ps in run trunk-3, against 286
-# to 301 ps on the global route's estimate, which counts the double width
+# to 301 ps on the global route's estimate, which counts the wide trunk
 # (trial trunk-6). The column nets stay on M5, since they end on the
 # partitions' clock pins and the router gives them the signal layers. The
 # timer sees a net estimated alone only once its delays are invalidated.
 proc estimate_tree_parasitics {} {
-  global upper_trunk_nets clock_trunk_layers clock_trunk_double_width
+  global upper_trunk_nets clock_trunk_layers clock_trunk_wide
   estimate_parasitics -placement
-  if {!$clock_trunk_double_width} {
+  if {!$clock_trunk_wide} {
     return
   }
   set_wire_rc -clock -layers $clock_trunk_layers

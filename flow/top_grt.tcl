@@ -17,7 +17,7 @@ if {[gui::enabled]} {
   save_die_image $build_dir/tse_top_placed.png
 }
 
-# The clock trunk keeps its double width and spacing, and the clock layers
+# The clock trunk keeps its wide rule, and the clock layers
 # are M6 and M7, where the tree stage estimates the trunk. On M4 and M5 the
 # trunk shared the strip's congestion: the way from the centre to the half
 # repeaters took 588 um for about 220, and the partition pins of run clk-4
@@ -26,10 +26,10 @@ if {[gui::enabled]} {
 # under the taps move up with the trunk. Neither a signal type on those nets
 # nor disabled arcs at the taps kept them off (trials trunk-4 and trunk-5).
 source $flow_dir/top_clock.tcl
-if {$clock_trunk_double_width} {
+if {$clock_trunk_wide} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock [lindex $clock_trunk_layers 0]-[lindex $clock_trunk_layers end]
-  utl::report "Clock trunk: double width, clock layers $clock_trunk_layers"
+  utl::report "Clock trunk: three times the width, clock layers $clock_trunk_layers"
 } else {
   # Under the centre's congestion the router dropped the rule itself, one
   # net a round of ten congestion iterations (nine minutes each), so the

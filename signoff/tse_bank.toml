@@ -21,9 +21,9 @@ sdc = ["constraints/tse_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/tse_bank.shift.sdc"]
 
-# Scan shift at 100 MHz: every port gets 3 ns outside. The inputs come
-# from the same top registers as in func, so their earliest change is the
-# same 30 ps after the clock.
+# Scan shift at 100 MHz: every port gets 3 ns outside. Requests and reset
+# come from top registers and change no earlier than 30 ps after the clock;
+# the scan inputs are given 0 ps in the constraints, within this bound.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
