@@ -103,11 +103,13 @@ status word.
      - 0x20, 0x09, 0x0D, five 0x00; record end 0x0A
    * - 0x02 query
      - byte 1 query, byte 2 phrase length (1 to 4), byte 3 bit 0 enable
+       (bits 7:1 ignored)
      - sets one query's phrase length and enable
      - length 1, disabled
    * - 0x03 needle
      - byte 1 query, byte 2 position (0 to 3), byte 3 length (1 to 16); the
-       next configuration beat holds the key bytes
+       next beat on ``s_axis`` holds the key bytes and must be a
+       configuration beat; a log beat between the two beats is forbidden
      - adds a posting to the dictionary
      - empty dictionary
    * - 0x04 status
@@ -136,7 +138,7 @@ and the query mask in bits 31:0, bit q for query q. A status word
    * - bits
      - field
    * - 63:32
-     - number of the next record
+     - number of the next record (inside a record, the record in progress)
    * - 31:28
      - kind: 1 reply to a status command, 2 record number wrap
    * - 27:24

@@ -103,8 +103,9 @@ Records
 
 A record ends at each record-end byte. It also ends at ``s_axis_tlast``,
 unless the last log byte received before the end of that beat was a
-record-end byte (then ``tlast`` adds nothing). After reset the engine is at
-the start of a record, as if a record-end byte had just been received, so a
+record-end byte (by the record-end byte in force when that byte arrived).
+In that case ``tlast`` adds nothing. After reset the engine is at the start
+of a record, as if a record-end byte had just been received, so a
 lone ``tlast`` before any byte adds no record. The rule looks at bytes
 only, so a beat with no kept bytes and ``tlast`` that follows a record ended
 by ``tlast`` ends another, empty, record. Empty records count: in
@@ -511,7 +512,7 @@ Every word on ``m_axis`` has ``m_axis_tlast`` high.
      - query mask, bit q for query q
    * - status
      - 1
-     - record number of the next record
+     - number of the next record (inside a record, the record in progress)
      - kind (31:28), last needle outcome (27:24), failed needles (23:12),
        parity errors (11:0)
 
@@ -520,14 +521,19 @@ Kind is ``KIND_REPLY`` (1) for a reply to ``OP_STATUS`` and ``KIND_WRAP``
 ``rsp_status`` code of the most recent needle write. Failed needles counts
 ``STATUS_POSTINGS_FULL`` and ``STATUS_DICTIONARY_FULL`` outcomes, and
 parity errors counts responses with ``rsp_parity_error``, both since reset
-and saturating at all ones.
+and saturating at all ones. A reply carries these three fields as they
+stood when its ``OP_STATUS`` command was taken, however long it waits in the
+output queue. A wrap word takes them when it is queued, so its parity errors
+may already count lookups of the records after the wrap.
 
 Configuration packets
 ---------------------
 
 A beat with ``s_axis_tuser`` high is a configuration beat. Each carries one
 command in byte 0, except the second beat of a needle. ``s_axis_tkeep`` is
-ignored on configuration beats. Unknown opcodes are ignored.
+ignored on configuration beats. Unknown opcodes are ignored. Bytes above a
+command's operands are ignored, and tlast on a needle's opcode beat does not
+cancel the needle.
 
 .. list-table::
    :header-rows: 1
@@ -542,9 +548,11 @@ ignored on configuration beats. Unknown opcodes are ignored.
    * - 0x02 ``OP_QUERY``
      - set one query
      - byte 1: query (0 to 31); byte 2: phrase length (1 to 4); byte 3 bit
-       0: enable
+       0: enable (bits 7:1 ignored)
    * - 0x03 ``OP_NEEDLE``
-     - add a needle; the next beat holds the 16 key bytes, zero-padded
+     - add a needle; the next beat on ``s_axis`` holds the 16 key bytes,
+       zero-padded, and must be a configuration beat; a log beat between
+       the two beats is forbidden
      - byte 1: query; byte 2: position (0 to 3); byte 3: length (1 to 16)
    * - 0x04 ``OP_STATUS``
      - queue a status word of kind ``KIND_REPLY``
@@ -573,8 +581,8 @@ not in flight and are kept; tokens after the packet are judged by the new
 settings. The commands then act in stream order. A needle or clear command
 sends its write on lane 0 and waits for its response before the next beat
 is taken, so the log stream resumes only after every write of the packet has
-been answered. The input slice may take the log beat that follows the
-packet, and that beat then waits there. Needles accumulate in the dictionary until ``OP_CLEAR``; to
+been answered. The input slice may take the next beat, of either kind, and
+that beat then waits there. Needles accumulate in the dictionary until ``OP_CLEAR``; to
 replace a query, send ``OP_CLEAR`` and load the remaining needles again.
 
 A status word queued by ``OP_STATUS`` leaves after every record word of
@@ -665,7 +673,8 @@ Reset clears every valid bit and pipeline, the queues, the credits (to
 ``QUEUE_DEPTH``), the window, the result stores' full bits and read selects,
 the store allocation pointers and counts (to 0), the prefetch, head and
 decode registers, the sequencer vectors and mask, the record
-number (to 0), the status counters, the LFSRs (to 0xACE1), and the
+number (to 0), the status counters and the last needle outcome (to 0), the
+LFSRs (to 0xACE1), and the
 configuration registers to: the delimiters and record end above, every
 query disabled with phrase length 1. The SRAMs are cleared by the sweep
 that follows. After a scan shift a reset is needed before functional use.

@@ -1,7 +1,8 @@
 // Output queue and m_axis register slice.
 // Words from the sequencer enter a short queue, or go straight to the output register when the
-// queue is empty. Status words get their counter fields as they enter the output register, and a
-// record word marked wrap_after is followed by a wrap status word made here.
+// queue is empty. A record word marked wrap_after is followed by a wrap status word made here,
+// which takes the status counters as it enters the output register. Every other word comes
+// complete from the sequencer.
 module tse_axis_out
   import tse_pkg::*;
 (
@@ -17,7 +18,7 @@ module tse_axis_out
   input  logic [63:0] word_data,
   input  logic        word_wrap_after,
 
-  // Last needle outcome, failed needles and parity errors
+  // Status counters for the wrap word
   input  logic [27:0] status_fields,
 
   output logic [63:0] m_axis_tdata,
@@ -66,7 +67,7 @@ module tse_axis_out
     pop = 1'b0;
     bypass = 1'b0;
     out_load = 1'b0;
-    out_next = {1'b1, 1'b0, 32'h0, KIND_WRAP, 28'h0};
+    out_next = {1'b1, 1'b0, 32'h0, KIND_WRAP, status_fields};
     if (out_free) begin
       if (out_valid && out_wrap_after) begin
         out_load = 1'b1;
@@ -79,9 +80,6 @@ module tse_axis_out
         out_load = 1'b1;
         out_next = {word_user, word_wrap_after, word_data};
       end
-    end
-    if (out_next[ENTRY_BITS-1]) begin
-      out_next[27:0] = status_fields;
     end
   end
 

@@ -2,7 +2,8 @@
 // A configuration beat waits at the input slice until nothing from earlier log beats is left in
 // the engine, then its command is applied. Needle and clear commands send their writes on lane 0
 // and take their last beat only when every response is back, so the log stream resumes after the
-// dictionary has settled. The status counters feed the status words at the output.
+// dictionary has settled. The sequencer copies the status counters into a reply when it takes
+// the command, and wrap words take them on their way out.
 module tse_config
   import tse_pkg::*;
 (

@@ -29,6 +29,7 @@ module tse_sequencer
   input  logic [31:0]                       number_value,
   input  logic                              status_request,
   output logic                              status_ack,
+  input  logic [27:0]                       status_fields,
 
   // Record and status words to the output queue
   output logic                              word_valid,
@@ -279,7 +280,8 @@ module tse_sequencer
   end
 
   // Word registers, one a point, loaded with the whole group so that the choice of the next word
-  // to send is made from registers in the following cycle. A status reply uses point 0.
+  // to send is made from registers in the following cycle. A status reply uses point 0 and keeps
+  // the status counters of its command in the mask field.
   logic [POINTS-1:0]  word_record;
   logic [POINTS-1:0]  word_wrap;
   logic               word_reply;
@@ -327,14 +329,19 @@ module tse_sequencer
   for (genvar point = 0; point < POINTS; point++) begin : g_word
     logic               word_clk;
     logic               word_load;
+    logic [QUERIES-1:0] mask_load;
     logic [31:0]        number_q;
     logic [QUERIES-1:0] mask_q;
 
-    // Only points with record ends can have a word
+    // Only points with record ends can have a word. A reply is taken only while the decode
+    // register is empty, so the mask field's source is picked by decode_valid, a register, rather
+    // than by status_ack, which settles late in the cycle.
     if (point == 0) begin : g_reply
       assign word_load = (loop_fire && decode_has_end[point]) || status_ack;
+      assign mask_load = decode_valid ? point_mask[point] : QUERIES'(status_fields);
     end else begin : g_record
       assign word_load = loop_fire && decode_has_end[point];
+      assign mask_load = point_mask[point];
     end
 
     tse_clock_gate u_gate (
@@ -346,14 +353,15 @@ module tse_sequencer
 
     always_ff @(posedge word_clk) begin
       number_q <= point_number[point];
-      mask_q <= point_mask[point];
+      mask_q <= mask_load;
     end
 
     assign word_number[point] = number_q;
     assign word_mask[point] = mask_q;
   end
 
-  // Word to the output queue
+  // Word to the output queue. A wrap word takes the live counters, because the barrier holds
+  // back every command until it has left.
   always_comb begin
     word_user = 1'b0;
     word_wrap_after = 1'b0;
@@ -365,10 +373,10 @@ module tse_sequencer
           word_data = {word_number[point], word_mask[point]};
         end else if (point == 0 && word_reply) begin
           word_user = 1'b1;
-          word_data = {word_number[point], KIND_REPLY, 28'h0};
+          word_data = {word_number[point], KIND_REPLY, word_mask[point][27:0]};
         end else begin
           word_user = 1'b1;
-          word_data = {32'h0, KIND_WRAP, 28'h0};
+          word_data = {32'h0, KIND_WRAP, status_fields};
         end
       end
     end

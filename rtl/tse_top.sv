@@ -556,6 +556,7 @@ module tse_top
     .number_value     (number_value),
     .status_request   (status_request),
     .status_ack       (status_ack),
+    .status_fields    (status_fields),
     .word_valid       (word_valid),
     .word_ready       (word_ready),
     .word_user        (word_user),
