@@ -16,9 +16,6 @@ set block [ord::get_db_block]
 proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-9) * $grid}]
 }
-proc snap_up {value grid} {
-  return [expr {ceil($value / $grid - 1e-9) * $grid}]
-}
 
 # Scan flops
 scan_swap_flops scan_en
@@ -49,7 +46,7 @@ if {[llength $meta] == 1} {
   utl::warn FLW 1 "no single meta SRAM among [lmap inst $macros {$inst getName}]; row kept in name order"
 }
 
-# Outline: the width is set by the SRAM row, the height by the utilization
+# Outline: the SRAM row and its slots
 set core_width [expr {$die_width - 2 * $core_margin}]
 set slot_width [expr {$core_width / $macro_count}]
 set macro_width [to_microns [$macro_master_object getWidth]]
@@ -77,23 +74,6 @@ proc macro_row_y {top} {
 }
 if {$slot_width - $macro_width < $pin_channel_width} {
   error "a core $core_width um wide leaves no $pin_channel_width um pin channel beside each SRAM"
-}
-
-proc placed_area {} {
-  set area 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    set area [expr {$area + [to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
-  }
-  return $area
-}
-
-proc remove_taps {} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-      odb::dbInst_destroy $inst
-    }
-  }
 }
 
 # The checkerboard leaves the short rows in the pin channels untapped. A tap
@@ -146,46 +126,34 @@ proc tap_channel_rows {} {
   utl::report "Taps: $added more in the pin channel rows"
 }
 
-set row_pair 0.54
-set area [placed_area]
-set core_height [snap_up [expr {100.0 * $area / $target_utilization / $core_width}] $row_pair]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 
-for {set attempt 0} {$attempt < 6} {incr attempt} {
-  set die_height [expr {$core_height + 2 * $core_margin}]
-  initialize_floorplan -site $site_name \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
-
-  # SRAM row along the north edge, each right-aligned in its slot so that
-  # its pins on the west edge face a channel
-  set core_top [expr {$die_height - $core_margin}]
-  set macro_y [macro_row_y $core_top]
-  set slot 0
-  foreach inst $row_order {
-    set slot_right [expr {$core_margin + ($slot + 1) * $slot_width}]
-    set macro_x [expr {$core_margin + [snap_down [expr {$slot_right - $macro_width - $core_margin}] 0.054]}]
-    $inst setOrient $macro_orientation
-    $inst setLocation [to_dbu $macro_x] [to_dbu $macro_y]
-    $inst setPlacementStatus FIRM
-    incr slot
-  }
-
-  # Taps, with rows cut around the SRAMs. The kit needs no end caps.
-  tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
-  tap_channel_rows
-
-  set utilization [core_utilization]
-  utl::report [format "Outline %.3f x %.3f um: utilization %.2f%%" $die_width $die_height $utilization]
-  if {abs($utilization - $target_utilization) <= 0.3} break
-  set area [placed_area]
-  set core_height [snap_up [expr {100.0 * $area / $target_utilization / $core_width}] $row_pair]
-  remove_taps
-  foreach inst $row_order {
-    $inst setPlacementStatus NONE
-  }
+# SRAM row along the north edge, each right-aligned in its slot so that
+# its pins on the west edge face a channel
+set core_top [expr {$die_height - $core_margin}]
+set macro_y [macro_row_y $core_top]
+set slot 0
+foreach inst $row_order {
+  set slot_right [expr {$core_margin + ($slot + 1) * $slot_width}]
+  set macro_x [expr {$core_margin + [snap_down [expr {$slot_right - $macro_width - $core_margin}] 0.054]}]
+  $inst setOrient $macro_orientation
+  $inst setLocation [to_dbu $macro_x] [to_dbu $macro_y]
+  $inst setPlacementStatus FIRM
+  incr slot
 }
-if {abs($utilization - $target_utilization) > 0.3} {
-  error [format "utilization %.2f%% did not settle at %.1f%%" $utilization $target_utilization]
+
+# Taps, with rows cut around the SRAMs. The kit needs no end caps.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+tap_channel_rows
+
+# The outline stays as frozen, so the synthesized area must still fit it
+# within half a point of the target
+set utilization [core_utilization]
+utl::report [format "Outline %.3f x %.3f um: utilization %.2f%%" $die_width $die_height $utilization]
+if {abs($utilization - $target_utilization) > 0.5} {
+  error [format "utilization %.2f%% is more than half a point off %.1f%%" $utilization $target_utilization]
 }
 odb::dbDoubleProperty_create $block floorplan_utilization $utilization
 
@@ -211,7 +179,7 @@ source $flow_dir/bank_pins.tcl
 write_db $build_dir/2_floorplan.odb
 report_cells_by_module 2_floorplan
 set channel [open [report_file 2_floorplan.rpt] w]
-puts $channel [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+puts $channel [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width [expr {$die_height - 2 * $core_margin}]]
 puts $channel [format "utilization %.2f%% (cells, taps and SRAMs over the core)" $utilization]
 foreach inst $row_order {
   set box [$inst getBBox]

@@ -1,7 +1,9 @@
 # Partition implementation settings
 
-# Floorplan
+# Floorplan. The outline was set at RTL freeze from the synthesized area
+# with taps at 54% utilization, and is fixed since.
 set die_width 130.032
+set die_height 163.620
 set target_utilization 54.0
 set core_margin 1.08
 set macro_master fakeram_256x128

@@ -103,7 +103,7 @@ module tse_bank_store
   logic [WAYS-1:0]         key_enable;
   logic [WAYS-1:0]         key_write;
   logic [ROW_BITS-1:0]     key_address [WAYS];
-  logic [KEY_BITS-1:0]     key_write_data [WAYS];
+  logic [KEY_BITS-1:0]     key_write_data;
   logic                    meta_enable;
   logic                    meta_write;
   logic [ROW_BITS-1:0]     meta_address;
@@ -136,6 +136,8 @@ module tse_bank_store
   logic                    write_both;
   logic                    displaced_pair;
   logic                    clear_other;
+  logic                    clear_pending;
+  logic                    key_clearing;
 
   // Token's ways and postings in the bucket, registered before the decision
   logic [META_WAY_BITS-1:0] bucket_field [WAYS];
@@ -174,11 +176,15 @@ module tse_bank_store
   assign walk_evict = state == WALK_STEP && !walk_place && !walk_fail;
   assign picked_way = forced ? way : lfsr[0];
 
-  // Tokens of both ways are written together; the other way is cleared where a token in one way
-  // takes the place of one in two
+  // Tokens of both ways are written together. Where a token in one way takes the place of one in
+  // two, the other way's meta field is cleared at once and its key word in the hash cycle after,
+  // when the rows still address that half-row, so that every key SRAM takes the same write data.
+  // The last step of an undo restores the first token carried, which has one way and so needs no
+  // clear.
   assign write_both = carry_pair;
   assign displaced_pair = (state == UNDO_WRITE) ? pair_log[0] : victim_pair;
   assign clear_other = !carry_pair && displaced_pair;
+  assign key_clearing = clear_pending && (state == WALK_HASH || state == UNDO_HASH);
 
   assign access_field = {side, access_way};
   assign free_lower_way = side ? !meta_read_data[2*META_WAY_BITS] : !meta_read_data[0];
@@ -199,7 +205,7 @@ module tse_bank_store
       on_side = (sram >= 2) == side;
       on_way = on_side && (sram % 2 == 1) == access_way;
       moving = (state == WALK_STEP && !walk_fail) || state == UNDO_WRITE;
-      key_store_clear[sram] = moving && on_side && !on_way && clear_other;
+      key_store_clear[sram] = key_clearing && (sram >= 2) != side && (sram % 2 == 1) != access_way;
       key_store_write[sram] = (moving && (on_way || (on_side && write_both)))
                               || key_store_clear[sram]
                               || (state == PLACE_WRITE && write_key && on_way);
@@ -208,7 +214,6 @@ module tse_bank_store
                                || (state == UNDO_READ && on_way);
       key_enable[sram] = grant_valid || sweeping || key_store_access[sram];
       key_write[sram] = sweeping || key_store_write[sram];
-      key_write_data[sram] = (sweeping || key_store_clear[sram]) ? '0 : request_key;
       if (sweeping) begin
         key_address[sram] = sweep_row;
       end else if (store_active) begin
@@ -218,6 +223,8 @@ module tse_bank_store
       end
     end
   end
+
+  assign key_write_data = (sweeping || key_clearing) ? '0 : request_key;
 
   // Meta SRAM control; a lookup's row comes late from the key compare
   assign meta_store_read = state == READ_LEFT || state == READ_RIGHT || state == PLACE_READ
@@ -265,7 +272,7 @@ module tse_bank_store
       .enable     (key_enable[sram]),
       .write      (key_write[sram]),
       .address    (key_address[sram]),
-      .write_data (key_write_data[sram]),
+      .write_data (key_write_data),
       .read_data  (key_read_data[sram*KEY_BITS +: KEY_BITS])
     );
   end
@@ -557,6 +564,7 @@ module tse_bank_store
     if (walk_evict || (state == WALK_STEP && walk_fail) || state == UNDO_WRITE) begin
       side <= !side;
     end
+    clear_pending <= ((state == WALK_STEP && !walk_fail) || state == UNDO_WRITE) && clear_other;
     if (state == WALK_CHECK) begin
       walk_place <= carry_pair ? (free_lower_way && free_upper_way) : (free_lower_way || free_upper_way);
       walk_blocked <= carry_pair && !free_lower_way && !free_upper_way && !side_pair;
