@@ -219,7 +219,8 @@ Write outcomes on ``rsp_status``:
    * - 3
      - duplicate: the posting was there already, nothing was written
    * - 4
-     - postings full: the token has no room for another query
+     - postings full: the token has four queries, or the token in the
+       other way of its half-row could not be moved to give it a second way
    * - 5
      - dictionary full: no way could be freed for a new token
    * - 6

@@ -263,10 +263,12 @@ posting is (q, 1 << p). The bank reads both half-rows of T and then:
    its half-row is free, T is copied into that way with the posting in
    posting 0: ``STATUS_MERGED``.
 4. Else if T is stored in one way and the other way holds a different token
-   U, U is moved out by the relocation walk below, starting with U as the
-   first token carried and T's half-row as the first half-row left. T then
-   takes the freed way as in 3, ``STATUS_MERGED``. If the walk fails, every
-   move is undone and the outcome is ``STATUS_POSTINGS_FULL``.
+   U, T's copy with the posting in posting 0 is carried by the relocation
+   walk below into T's half-row, and the walk's first eviction is U's way.
+   If the walk succeeds, the outcome is ``STATUS_MERGED``; a later step may
+   have moved T, with both its ways. If it fails, every move is undone and
+   the outcome is ``STATUS_POSTINGS_FULL``, although T holds only three
+   queries.
 5. Else T is stored in both ways with four postings:
    ``STATUS_POSTINGS_FULL``.
 6. Else T is new. If either half-row has a free way, T goes to the
@@ -286,11 +288,12 @@ free ways than C needs:
    token in two ways, or a token in one way beside a free way. With two
    candidates (two tokens in one way each), bit 0 of the bank's LFSR picks
    the way (0 the lower way); with one, it is taken. The LFSR advances once
-   for every step.
+   for every eviction.
 2. The occupant V of the picked ways is evicted and C is written into H. A
    C in one way takes V's way, or the lower way of a V in two ways, whose
    upper way is then cleared. A C in two ways takes both ways of H, in the
-   order it had.
+   order it had. Ways move as read, parity bit included, so a way with a
+   parity error keeps it.
 3. V's other half-row H' is the half-row of V's hash on the other side (left
    if H is a right half-row, else right), computed in the bank from V's key
    and the length that the key gives. If H' has at least as many free ways as V
@@ -300,11 +303,56 @@ free ways than C needs:
    on. After 64 evictions without success the walk fails.
 
 A walk that carries a token in two ways into a half-row of two tokens in
-one way each has no candidate and fails at once. In write 4 the first
-eviction is forced: U is the first V and T's copy is written into U's way,
-so no LFSR bit picks it, although the LFSR still advances. A failed walk
+one way each has no candidate and fails at once. In write 4 no LFSR bit
+picks the first eviction, although the LFSR still advances. A failed walk
 restores every way it wrote, in reverse order, so the dictionary is as
 before the needle. The LFSR is not restored.
+
+A write without a walk holds the bank for about 7 cycles after its grant.
+Each eviction adds 4 cycles, and each eviction undone 3 more, so the
+longest write, a walk that fails after 64 evictions, holds it for about 460
+cycles. The configuration unit holds ``s_axis`` meanwhile.
+
+Capacity. Tokens of one to three queries take one way, so 6,000 needles fit
+as they do on 6,000 distinct tokens. A token of four queries takes a whole
+half-row, and with many such tokens the half-rows behave like buckets of
+one entry with two choices, which some random sets of tokens cannot fill.
+A token in two ways also cannot displace two tokens in one way each, which
+is what refuses most needles when four-query tokens sit among one-query
+tokens. From ``model/capacity.py``, over 20 random token sets (seeds 0 to
+19) of 6,000 needles, loaded token by token or one query at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tokens
+     - sets with a refusal, token by token
+     - sets with a refusal, query by query
+     - most needles refused in one set
+   * - 6,000 on one query
+     - 0
+     - 0
+     - 0
+   * - 4,800 on one query, 400 on three
+     - 0
+     - 0
+     - 0
+   * - a quarter on three queries, the rest on one
+     - 0
+     - 0
+     - 0
+   * - 1,500 on four queries
+     - 2
+     - 8
+     - 6
+   * - one to four queries, evenly
+     - 13
+     - 16
+     - 5
+   * - a tenth on four queries, the rest on one
+     - 20
+     - 20
+     - 45
 
 The LFSR is 16 bits, Fibonacci form for x^16 + x^14 + x^13 + x^11 + 1:
 it shifts left, and the new bit 0 is the XOR of bits 15, 13, 12 and 10. A
@@ -323,6 +371,9 @@ Writes ignore parity. A write's response carries its outcome in
 ``rsp_status`` with ``rsp_parity_error`` low; its ``rsp_hit`` and
 ``rsp_postings`` are undefined. A request key that holds 0x00 within its
 length, or non-zero bytes above it, is not a token and must not be sent.
+The walk takes a moved token's length from its key, so such a key, once
+stored, can be moved to the rows of another length, and an undo can then
+write over other tokens.
 
 Bank interface protocol
 -----------------------
@@ -567,7 +618,9 @@ cancel the needle.
 
 ``s_axis_tlast`` on a configuration beat only ends the packet, never a record.
 Operands outside their stated range give undefined results and must not be
-sent. ``OP_CLEAR`` sends one clear request to each of the eight banks and
+sent. A needle key is the token's bytes zero-padded after the length in
+byte 3, so a key with 0x00 within that length, or a non-zero byte after it,
+is such an operand. ``OP_CLEAR`` sends one clear request to each of the eight banks and
 waits for all eight answers. ``STATUS_CLEARED`` is not a needle outcome, and
 a clear resets no status counter. ``OP_RECORD_NUMBER`` inside a record gives
 the record in progress the new number.

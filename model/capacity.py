@@ -11,10 +11,12 @@ import tse_model as model  # noqa: E402
 ALPHABET = b"abcdefghijklmnopqrstuvwxyz0123456789_.-"
 LOADS = (5000, 6000, 6500, 7000, 7500, 8000)
 TRIALS = 5
-SHARED_TRIALS = 3
+SHARED_TRIALS = 20
+ORDERS = ("token by token", "query by query")
 
 # Token mixes of 6,000 needles: (name, list of (share of tokens, queries a token))
 MIXES = (
+    ("6,000 tokens on one query", ((1.0, 1),)),
     ("1,500 tokens on four queries", ((1.0, 4),)),
     ("4,800 on one query, 400 on three", None),
     ("a quarter of the tokens on three queries", ((0.75, 1), (0.25, 3))),
@@ -48,8 +50,8 @@ def trial(load, seed):
     return stored, longest
 
 
-def shared_needles(mix, rng):
-    """Return the 6,000 needles of a mix, token after token, queries 0 up."""
+def shared_needles(mix, rng, order=ORDERS[0]):
+    """Return the 6,000 needles of a mix, queries 0 up, token after token or each query in turn."""
     seen = set()
     if mix is None:
         tokens = [(random_token(rng, seen), 1) for _ in range(4800)]
@@ -67,17 +69,19 @@ def shared_needles(mix, rng):
             queries = min(queries, 6000 - total)
             total += queries
             tokens.append((random_token(rng, seen), queries))
-    return [(token, query) for token, queries in tokens for query in range(queries)]
+    if order == ORDERS[0]:
+        return [(token, query) for token, queries in tokens for query in range(queries)]
+    return [(token, query) for query in range(4) for token, queries in tokens if query < queries]
 
 
-def shared_trial(mix, seed):
+def shared_trial(mix, seed, order=ORDERS[0]):
     """Return (refused with outcome 4, refused with outcome 5, first refusal, longest walk)."""
     rng = random.Random(seed)
     banks = [model.Bank() for _ in range(model.BANKS)]
     refused = {model.STATUS_POSTINGS_FULL: 0, model.STATUS_DICTIONARY_FULL: 0}
     first = None
     longest = 0
-    for index, (token, query) in enumerate(shared_needles(mix, rng)):
+    for index, (token, query) in enumerate(shared_needles(mix, rng, order)):
         bank = banks[model.hash_bank(token, len(token))]
         outcome = bank.write(token, query, 0)
         longest = max(longest, bank.last_evictions)
@@ -100,15 +104,19 @@ def main():
         print(f"{load:7d}  {load / (model.BANKS * model.ROWS * 4):4.0%}  {stored:22d}  {load - stored:14d}  "
               f"{longest:12d}")
     print()
-    print("6,000 needles on shared tokens, seeds 0 to", SHARED_TRIALS - 1)
-    print("mix                                        refused (4 + 5, worst)  first refusal  longest walk")
+    print(f"6,000 needles on shared tokens, seeds 0 to {SHARED_TRIALS - 1}")
+    print("mix                                        order            sets refusing  refused (4 + 5, worst)"
+          "  first refusal  longest walk")
     for name, mix in MIXES:
-        results = [shared_trial(mix, seed) for seed in range(SHARED_TRIALS)]
-        worst = max(results, key=lambda result: result[0] + result[1])
-        firsts = [result[2] for result in results if result[2] is not None]
-        first = min(firsts) if firsts else "-"
-        longest = max(result[3] for result in results)
-        print(f"{name:43s}  {worst[0]:5d} + {worst[1]:5d}  {first!s:>15}  {longest:12d}")
+        for order in ORDERS:
+            results = [shared_trial(mix, seed, order) for seed in range(SHARED_TRIALS)]
+            refusing = sum(1 for result in results if result[0] + result[1])
+            worst = max(results, key=lambda result: result[0] + result[1])
+            firsts = [result[2] for result in results if result[2] is not None]
+            first = min(firsts) if firsts else "-"
+            longest = max(result[3] for result in results)
+            print(f"{name:43s}  {order:15s}  {refusing:5d} of {SHARED_TRIALS:2d}  {worst[0]:9d} + {worst[1]:5d}"
+                  f"  {first!s:>13}  {longest:12d}")
 
 
 if __name__ == "__main__":

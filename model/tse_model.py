@@ -185,21 +185,27 @@ class Bank:
         word = self.keys[way][row]
         return (word, word_length(word), field >> 1 & 0x1FF, field >> 10 & 0x1FF, field >> 19 & 0x1FF)
 
+    @staticmethod
+    def _raw(entry):
+        """Return the (key word, meta field) of an entry, with its parity."""
+        if entry is None:
+            return 0, 0
+        word, _, *postings = entry
+        postings = (list(postings) + [0, 0, 0])[:3]
+        parity = _parity(word)
+        field = 1
+        for slot, posting in enumerate(postings):
+            parity ^= _parity(posting)
+            field |= posting << (1 + 9 * slot)
+        return word, field | parity << 28
+
     def _write_way(self, row, way, entry, undo):
+        self._move_way(row, way, self._raw(entry), undo)
+
+    def _move_way(self, row, way, raw, undo):
         if undo is not None:
             undo.append((row, way, self.keys[way][row], self.way_field(row, way)))
-        if entry is None:
-            word, field = 0, 0
-        else:
-            word, _, *postings = entry
-            postings = (list(postings) + [0, 0, 0])[:3]
-            parity = _parity(word)
-            field = 1
-            for slot, posting in enumerate(postings):
-                parity ^= _parity(posting)
-                field |= posting << (1 + 9 * slot)
-            field |= parity << 28
-        self._store(row, way, word, field)
+        self._store(row, way, *raw)
 
     def _store(self, row, way, word, field):
         self.keys[way][row] = word
@@ -354,7 +360,9 @@ class Bank:
 
     def _walk(self, carried, side, row, forced_way=None):
         """Relocation walk: place the carried token (a list of its way entries, in order) into the
-        half-row (side, row), which has fewer free ways than it needs; undo on failure."""
+        half-row (side, row), which has fewer free ways than it needs; undo on failure. Ways move as
+        read, parity bit included."""
+        carried = [self._raw(entry) for entry in carried]
         undo = []
         evictions = 0
         while True:
@@ -376,24 +384,24 @@ class Bank:
                 evicted = candidates[self.lfsr & 1] if len(candidates) == 2 else candidates[0]
             self.lfsr = lfsr_next(self.lfsr)
 
-            victim = [self.way_entry(row, way) for way in evicted]
+            victim = [(self.keys[way][row], self.way_field(row, way)) for way in evicted]
             if len(carried) == 1:
                 targets = [evicted[0]]
             else:
                 targets = list(self._ways(side))
             for way in evicted:
                 if way not in targets:
-                    self._write_way(row, way, None, undo)
-            for way, entry in zip(targets, carried):
-                self._write_way(row, way, entry, undo)
+                    self._move_way(row, way, (0, 0), undo)
+            for way, raw in zip(targets, carried):
+                self._move_way(row, way, raw, undo)
             evictions += 1
 
             side = 1 - side
-            row = self._row_of(victim[0][0], victim[0][1], side)
+            row = self._row_of(victim[0][0], word_length(victim[0][0]), side)
             free = self._free_ways(side, row)
             if len(free) >= len(victim):
-                for way, entry in zip(free, victim):
-                    self._write_way(row, way, entry, undo)
+                for way, raw in zip(free, victim):
+                    self._move_way(row, way, raw, undo)
                 self.last_evictions = evictions
                 return True
             if evictions == RELOCATION_STEPS:
