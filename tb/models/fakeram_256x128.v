@@ -1,6 +1,7 @@
-// Simulation model of fakeram_256x128: a write replaces the word.
-// The kit's own model ORs the new word into the old one, which leaves
-// cleared words unknown and keeps a parity bit from ever falling.
+// Simulation model of fakeram_256x128: a write replaces the word, and the read
+// data turns unknown at every edge with ce_in low, as in the kit's own model.
+// The kit's model ORs the new word into the old one, which leaves cleared words
+// unknown and keeps a parity bit from ever falling, so that write is not copied.
 module fakeram_256x128 (
   output reg [127:0] rd_out,
   input      [7:0]   addr_in,
@@ -17,6 +18,8 @@ module fakeram_256x128 (
       if (we_in)
         mem[addr_in] <= wd_in;
       rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
     end
   end
 
