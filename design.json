@@ -52,6 +52,7 @@
       "+test=workload",
       "+test=latency",
       "+test=capacity",
+      "+test=capacity_shared",
       "+test=records",
       "+test=postings",
       "+test=barrier",
@@ -60,7 +61,8 @@
       "+test=backpressure",
       "+test=reset",
       "+test=reload",
-      "+test=random"
+      "+test=random",
+      "+test=status_order +sram_flip=u_bank1.u_store.u_meta_sram.u_macro,107,20,5"
     ]
   },
   "spec": "doc/spec.rst",

@@ -381,8 +381,15 @@ def ping_pong(stream, issue_last=True):
     return tokens
 
 
+def give(stream, token, queries, lane=0, position=0, first=model.STATUS_ADDED):
+    """Needles of one token on the given queries, the first with outcome first and the rest merged."""
+    for index, query in enumerate(queries):
+        stream.write((lane + index) % LANES, token, query, position,
+                     first if index == 0 else model.STATUS_MERGED)
+
+
 def neighbour_move(stream):
-    """Scenario: a token's third query moves the token that holds the other way of its half-row."""
+    """Scenario: a token's fourth query moves the token that holds the other way of its half-row."""
     z = feeder(stream)
     a, b, c, d = stream.fresh_rows(4)
     token = stream.find_token(left=a, right=b)
@@ -395,8 +402,7 @@ def neighbour_move(stream):
     neighbour = stream.find_token(left=a, right=c)
     stream.write(3, neighbour, 4, 1, model.STATUS_ADDED)
     assert stream.where(neighbour) == (0, a, [1])
-    stream.write(0, token, 5, 1, model.STATUS_MERGED)
-    stream.write(0, token, 6, 2, model.STATUS_MERGED)
+    give(stream, token, (5, 6, 13), position=1, first=model.STATUS_MERGED)
     assert stream.where(token) == (0, a, [0, 1]) and stream.where(neighbour) == (1, c, [3])
     assert stream.bank.last_evictions == 1
 
@@ -409,38 +415,48 @@ def neighbour_move(stream):
     stream.write(2, neighbour, 9, 0, model.STATUS_ADDED)
     place_right(stream, z, c, 10)
     assert stream.where(neighbour) == (0, a, [1])
-    stream.write(1, token, 11, 3, model.STATUS_MERGED)
-    stream.write(1, token, 12, 3, model.STATUS_MERGED)
+    give(stream, token, (11, 12), lane=1, position=3, first=model.STATUS_MERGED)
+    assert stream.where(token) == (0, a, [0]) and stream.bank.last_evictions == 0
+    stream.write(1, token, 14, 3, model.STATUS_MERGED)
     assert stream.where(token) == (0, a, [0, 1]) and stream.bank.last_evictions == 3
     return [token, neighbour]
 
 
 def neighbour_stuck(stream):
-    """Scenario: the neighbour's other half-row holds one two-way token, so the walk fails and is undone."""
+    """Scenario: the neighbour's other half-row holds a token in both ways. The neighbour takes its lower
+    way and clears the upper one, and that pair finds two tokens in one way each in its left half-row z,
+    so the walk fails there and both moves are undone."""
     z = feeder(stream)
     a, b, c = stream.fresh_rows(3)
     token = stream.find_token(left=a, right=b)
     stream.write(0, token, 1, 0, model.STATUS_ADDED)
     blocker = place_right(stream, z, c, 2)
-    stream.write(1, blocker, 3, 0, model.STATUS_MERGED)
-    stream.write(2, blocker, 4, 0, model.STATUS_MERGED)
+    give(stream, blocker, (3, 4, 15), lane=1, position=2, first=model.STATUS_MERGED)
     assert stream.where(blocker) == (1, c, [2, 3])
     neighbour = stream.find_token(left=a, right=c)
     stream.write(3, neighbour, 5, 0, model.STATUS_ADDED)
     assert stream.where(neighbour) == (0, a, [1])
-    stream.write(0, token, 6, 0, model.STATUS_MERGED)
+    give(stream, token, (6, 16), first=model.STATUS_MERGED)
     stream.write(0, token, 7, 0, model.STATUS_POSTINGS_FULL)
+    assert stream.bank.last_evictions == 2
     assert stream.where(token) == (0, a, [0]) and stream.where(neighbour) == (0, a, [1])
+    assert stream.where(blocker) == (1, c, [2, 3])
+    look_all(stream, [token, blocker, neighbour])
+
+    # the restored upper way still holds the blocker's fourth posting
+    stream.write(2, blocker, 15, 0, model.STATUS_MERGED)
+    stream.write(3, blocker, 15, 2, model.STATUS_DUPLICATE)
     return [token, blocker, neighbour]
 
 
-def right_first(stream):
-    """Scenario: the left half-row is one two-way token, so a new token walks from its right half-row."""
+def pair_evicted(stream):
+    """Scenario: a new token finds its left half-row held by a token in both ways. It takes way 0, way 1 is
+    cleared, key and meta, and the pair moves to its free right half-row e in its order."""
     z = feeder(stream)
     a, b, e = stream.fresh_rows(3)
     owner = stream.find_token(left=a, right=e)
-    for query in (1, 2, 3):
-        stream.write(query % LANES, owner, query, 0)
+    for query in (1, 2, 3, 4):
+        stream.write(query % LANES, owner, query, query - 1)
     assert stream.where(owner) == (0, a, [0, 1])
     s2 = place_right(stream, z, b, 5, lane=1)
     s3 = place_right(stream, z, b, 6, lane=2)
@@ -459,13 +475,121 @@ def right_first(stream):
 
     token = stream.find_token(left=a, right=b)
     stream.write(3, token, 7, 0, model.STATUS_ADDED)
-    assert stream.where(token)[:2] == (1, b) and stream.bank.last_evictions >= 1
-    return [owner, s2, s3, x1, x2, y1, y2, token]
+    assert stream.bank.last_evictions == 1
+    assert stream.where(token) == (0, a, [0]) and stream.where(owner) == (1, e, [2, 3])
+
+    # A key left in way 1 would make the owner miss, since a key match picks the half-row, and a
+    # valid bit left there would send the next token of these rows on a walk
+    look_all(stream, [owner, token, s2, s3, x1, x2, y1, y2], latency=True)
+    late = stream.find_token(left=a, right=b)
+    stream.write(0, late, 13, 1, model.STATUS_ADDED)
+    assert stream.where(late) == (0, a, [1]) and stream.bank.last_evictions == 0
+    return [owner, s2, s3, x1, x2, y1, y2, token, late]
+
+
+def pair_past_single(stream, issue_last=True):
+    """Scenario: a new token evicts a pair whose three postings are in way 1. The pair evicts the token in
+    one way beside the free way of its right half-row b, keeps its order there, and the evicted token
+    moves to the free way of its own left half-row y."""
+    z = feeder(stream)
+    a, b, c, u, y, f = stream.fresh_rows(6)
+    full = [place_right(stream, z, c, 20, lane=1), place_right(stream, z, c, 21, lane=2)]
+    filler = stream.find_token(left=y, right=f)
+    stream.write(0, filler, 22, 0, model.STATUS_ADDED)
+    single = stream.find_token(left=y, right=b)
+    stream.write(1, single, 23, 1, model.STATUS_ADDED)
+    assert stream.where(filler) == (0, y, [0]) and stream.where(single) == (1, b, [2])
+    resident = stream.find_token(left=a, right=u)
+    stream.write(2, resident, 24, 2, model.STATUS_ADDED)
+    pair = stream.find_token(left=a, right=b)
+    give(stream, pair, (1, 2, 3), lane=3, position=1)
+    assert stream.where(resident) == (0, a, [0]) and stream.where(pair) == (0, a, [1])
+    stream.write(0, pair, 4, 2, model.STATUS_MERGED)
+    assert stream.bank.last_evictions == 1
+    assert stream.where(pair) == (0, a, [0, 1]) and stream.where(resident) == (1, u, [2])
+    tokens = full + [filler, single, resident, pair]
+    look_all(stream, tokens)
+
+    token = stream.find_token(left=a, right=c)
+    if issue_last:
+        stream.write(1, token, 5, 3, model.STATUS_ADDED)
+        check_pair_past_single(stream, token, pair, single)
+    return tokens + [token]
+
+
+def check_pair_past_single(stream, token, pair, single):
+    a = model.hash_rows(token, len(token))[0]
+    b = model.hash_rows(pair, len(pair))[1]
+    y = model.hash_rows(single, len(single))[0]
+    assert stream.bank.last_evictions == 2
+    assert stream.where(token) == (0, a, [0]) and stream.where(pair) == (1, b, [2, 3])
+    assert stream.where(single) == (0, y, [1])
+
+
+def pair_swap(stream):
+    """Scenario: a new token evicts a pair, which takes the ways of another pair in its right half-row b.
+    That pair goes to its left half-row w, where it evicts the token beside the free way."""
+    z = feeder(stream)
+    a, b, c, w, v = stream.fresh_rows(5)
+    full = [place_right(stream, z, c, 25, lane=2), place_right(stream, z, c, 26, lane=3)]
+    single = stream.find_token(left=w, right=v)
+    stream.write(0, single, 27, 3, model.STATUS_ADDED)
+    held = stream.find_token(left=w, right=b)
+    give(stream, held, (1, 2, 3, 4), lane=1, position=2)
+    assert stream.where(single) == (0, w, [0]) and stream.where(held) == (1, b, [2, 3])
+    pair = stream.find_token(left=a, right=b)
+    give(stream, pair, (5, 6, 7, 8), lane=2, position=3)
+    assert stream.where(pair) == (0, a, [0, 1])
+    look_all(stream, [held, pair])
+
+    token = stream.find_token(left=a, right=c)
+    stream.write(3, token, 9, 0, model.STATUS_ADDED)
+    assert stream.bank.last_evictions == 3
+    assert stream.where(token) == (0, a, [0]) and stream.where(pair) == (1, b, [2, 3])
+    assert stream.where(held) == (0, w, [0, 1]) and stream.where(single) == (1, v, [2])
+    return full + [single, held, pair, token]
+
+
+def pair_blocked(stream):
+    """Scenario: a new token evicts a pair, which finds two tokens in one way each in its right half-row b,
+    so the walk fails at once; the pair's way 1, cleared by the walk, is restored."""
+    z = feeder(stream)
+    a, b, c = stream.fresh_rows(3)
+    full = [place_right(stream, z, c, 17, lane=1), place_right(stream, z, c, 18, lane=2)]
+    singles = [place_right(stream, z, b, 19, lane=3), place_right(stream, z, b, 20, lane=0)]
+    pair = stream.find_token(left=a, right=b)
+    give(stream, pair, (1, 2, 3, 4), lane=1, position=1)
+    assert stream.where(pair) == (0, a, [0, 1])
+    token = stream.find_token(left=a, right=c)
+    stream.write(2, token, 5, 0, model.STATUS_DICTIONARY_FULL)
+    assert stream.bank.last_evictions == 1 and stream.where(pair) == (0, a, [0, 1])
+    tokens = full + singles + [pair, token]
+    look_all(stream, tokens, latency=True)
+
+    # way 1 holds the pair's fourth posting again
+    stream.write(3, pair, 4, 3, model.STATUS_MERGED)
+    stream.write(0, pair, 1, 1, model.STATUS_DUPLICATE)
+    look_all(stream, tokens)
+    return tokens
+
+
+def pair_ping_pong(stream, issue_last=True):
+    """Scenario: two pairs of one row pair fill both half-rows, so a third token of those rows moves them
+    round for 64 evictions and fails; every way is restored."""
+    a, b = stream.fresh_rows(2)
+    first, second, token = [stream.find_token(left=a, right=b) for _ in range(3)]
+    give(stream, first, (1, 2, 3, 4), position=0)
+    give(stream, second, (5, 6, 7, 8), lane=2, position=3)
+    assert stream.where(first) == (0, a, [0, 1]) and stream.where(second) == (1, b, [2, 3])
+    if issue_last:
+        stream.write(1, token, 9, 1, model.STATUS_DICTIONARY_FULL)
+        assert stream.bank.last_evictions == model.RELOCATION_STEPS
+    return [first, second, token]
 
 
 def upper_way_first(stream, z):
-    """Scenario: a token that took way 3 first gets a second position for its posting 1 query, then
-    a copy into way 2, whose posting 1 is then its first empty one although way 3 comes later."""
+    """Scenario: a token that took way 3 first fills its postings there, then its fourth query moves the
+    token in way 2 out and puts the copy there. Later positions merge into either way."""
     c, y, d, e = stream.fresh_rows(4)
     resident = stream.find_token(left=y, right=d)
     stream.write(0, resident, 3, 0, model.STATUS_ADDED)
@@ -479,14 +603,16 @@ def upper_way_first(stream, z):
     other = stream.find_token(left=d, right=e)
     stream.write(3, other, 9, 0, model.STATUS_ADDED)
     stream.write(0, upper, 5, 2, model.STATUS_MERGED)
+    stream.write(1, upper, 7, 0, model.STATUS_MERGED)
     look_all(stream, [lower, upper, other])
 
-    stream.write(1, upper, 7, 0, model.STATUS_MERGED)
+    stream.write(2, upper, 8, 3, model.STATUS_MERGED)
     assert stream.where(upper) == (1, c, [2, 3]) and stream.where(lower) == (0, y, [1])
     assert stream.bank.last_evictions == 1
-    stream.write(2, upper, 8, 3, model.STATUS_MERGED)
-    stream.write(3, upper, 7, 2, model.STATUS_MERGED)
-    stream.write(0, upper, 9, 1, model.STATUS_POSTINGS_FULL)
+    stream.write(3, upper, 8, 0, model.STATUS_MERGED)
+    stream.write(0, upper, 7, 2, model.STATUS_MERGED)
+    stream.write(1, upper, 5, 1, model.STATUS_DUPLICATE)
+    stream.write(2, upper, 9, 1, model.STATUS_POSTINGS_FULL)
     look_all(stream, [resident, lower, upper, other], latency=True)
     return [resident, lower, upper, other]
 
@@ -495,40 +621,46 @@ def upset_repair(stream):
     """Scenario: an upset in a valid way is dropped and reported, and the next needle repairs it."""
     _, row, bit, writes = UPSETS["clear"]
 
-    # The token takes way 1 first and is copied into way 0 later, so way 0 holds one posting
-    resident = stream.find_token(left=row)
-    stream.write(0, resident, 3, 0, model.STATUS_ADDED)
+    # The fourth write to the meta row is the neighbour's, in the right half-row, and the token then
+    # holds two postings in way 0. Bit 12 is bit 2 of the query of way 0's posting 1, so query 6
+    # reads as query 2 and the parity is odd.
+    token = stream.find_token(left=row)
+    stream.write(0, token, 3, 0, model.STATUS_ADDED)
+    stream.write(1, token, 6, 1, model.STATUS_MERGED)
     z = feeder(stream)
-    right = stream.fresh_rows(1)[0]
-    place_right(stream, z, right, 4)
-    token = stream.find_token(left=row, right=right)
-    stream.write(1, token, 5, 2, model.STATUS_ADDED)
-    stream.write(2, token, 6, 3, model.STATUS_MERGED)
-    assert stream.where(token) == (0, row, [1])
-    stream.write(3, token, 7, 1, model.STATUS_MERGED)
-    assert stream.where(token) == (0, row, [0, 1]) and stream.bank.last_evictions == 1
-
-    # The copy was the fourth write to the meta row. Bit 12 is the only mask bit of way 0's
-    # posting 0, so both its postings read as empty and its parity is odd.
-    assert writes == 4
+    neighbour = stream.find_token(left=z, right=row)
+    stream.write(2, neighbour, 8, 0, model.STATUS_ADDED)
+    stream.write(3, neighbour, 9, 2, model.STATUS_MERGED)
+    assert stream.where(token) == (0, row, [0]) and stream.where(neighbour) == (1, row, [2])
+    assert writes == 4 and bit == 10 + 2
     stream.upset(row, 0, meta_bit=bit)
-    look_all(stream, [token, resident], latency=True)
+    look_all(stream, [token, neighbour], latency=True)
     for lane in range(LANES):
         stream.lookup(lane, token)
 
-    # a token in the right half-row of the same meta row keeps its parity
-    neighbour = stream.find_token(left=z, right=row)
-    stream.write(0, neighbour, 8, 0, model.STATUS_ADDED)
-    assert stream.where(neighbour) == (1, row, [2])
-    pool = [token, resident, neighbour, stream.new_token()]
+    # the neighbour in the right half-row of the same meta row keeps its parity
+    pool = [token, neighbour, stream.new_token()]
     full_groups(stream, range(LANES), 6, pool)
     stream.quiet()
 
-    # the first empty posting is way 0's posting 0, and the write makes its parity even again
-    stream.write(1, token, 9, 0, model.STATUS_MERGED)
+    # A walk moves the upset way as read, so the error goes with it: the fourth query of a token in
+    # way 1 evicts the upset token to its right half-row
+    mover = stream.find_token(left=row, right=row)
+    give(stream, mover, (13, 14, 15, 16), lane=1)
+    assert stream.bank.last_evictions == 1 and stream.where(mover) == (0, row, [0, 1])
+    right = model.hash_rows(token, len(token))[1]
+    assert stream.where(token) == (1, right, [2])
+    pool.append(mover)
     look_all(stream, pool, latency=True)
-    stream.write(2, token, 10, 2, model.STATUS_MERGED)
-    stream.write(3, token, 11, 0, model.STATUS_POSTINGS_FULL)
+
+    # Writes ignore parity: a new position of query 2 merges into the upset posting, and the write
+    # makes the parity even again. Query 6 is then new to the token and takes posting 2.
+    stream.write(1, token, 2, 3, model.STATUS_MERGED)
+    look_all(stream, pool, latency=True)
+    stream.write(2, token, 6, 1, model.STATUS_MERGED)
+    stream.write(3, token, 11, 0, model.STATUS_MERGED)
+    assert stream.where(token) == (1, right, [2, 3])
+    stream.write(0, token, 12, 0, model.STATUS_POSTINGS_FULL)
     full_groups(stream, range(LANES), 6, pool)
     look_all(stream, pool)
     return pool
@@ -677,11 +809,14 @@ def test_writes(stream):
     stream.write(next_lane(), token, 7, 1, model.STATUS_MERGED)
     look_all(stream, [token])
     stream.write(next_lane(), token, 9, 3, model.STATUS_MERGED)
-    assert stream.where(token) == (0, a, [0, 1])
+    assert stream.where(token) == (0, a, [0])
+    look_all(stream, [token])
     stream.write(next_lane(), token, 11, 0, model.STATUS_MERGED)
+    assert stream.where(token) == (0, a, [0, 1])
     stream.write(next_lane(), token, 12, 0, model.STATUS_POSTINGS_FULL)
     stream.write(next_lane(), token, 9, 0, model.STATUS_MERGED)
     stream.write(next_lane(), token, 11, 0, model.STATUS_DUPLICATE)
+    stream.write(next_lane(), token, 11, 2, model.STATUS_MERGED)
     stream.write(next_lane(), token, 7, 1, model.STATUS_DUPLICATE)
     look_all(stream, [token], latency=True)
 
@@ -693,17 +828,18 @@ def test_writes(stream):
     stream.write(next_lane(), second, 2, 1, model.STATUS_ADDED)
     assert stream.where(second) == (0, d, [0])
 
-    # a token of both ways in the right half-row, then a token with no room and nothing movable
+    # Two tokens in one way each in the right half-row, then a new token of both rows. Its walk
+    # evicts the token in both ways of the left half-row, which has no candidate on the right.
     owner = stream.find_token(left=a, right=b)
     stream.write(next_lane(), owner, 4, 0, model.STATUS_ADDED)
-    assert stream.where(owner) == (1, b, [2])
     stream.write(next_lane(), owner, 5, 1, model.STATUS_MERGED)
-    stream.write(next_lane(), owner, 6, 2, model.STATUS_MERGED)
-    assert stream.where(owner) == (1, b, [2, 3])
+    other = stream.find_token(left=a, right=b)
+    stream.write(next_lane(), other, 6, 2, model.STATUS_ADDED)
+    assert stream.where(owner) == (1, b, [2]) and stream.where(other) == (1, b, [3])
     full = stream.find_token(left=a, right=b)
     stream.write(next_lane(), full, 8, 0, model.STATUS_DICTIONARY_FULL)
-    assert stream.bank.last_evictions == 0
-    look_all(stream, [token, right, second, owner, full], latency=True)
+    assert stream.bank.last_evictions == 1 and stream.where(token) == (0, a, [0, 1])
+    look_all(stream, [token, right, second, owner, other, full], latency=True)
     upper_way_first(stream, z)
 
     # shortest and longest tokens, and tokens sharing a prefix
@@ -751,12 +887,22 @@ def test_relocation(stream):
     look_all(stream, moved)
     blocked = neighbour_stuck(stream)
     look_all(stream, blocked)
-    first = right_first(stream)
-    look_all(stream, first)
 
-    # the LFSR has moved on by every step, failed walks included
+    # walks that move tokens in two ways
+    first = pair_evicted(stream)
+    look_all(stream, first)
+    past = pair_past_single(stream)
+    look_all(stream, past, latency=True)
+    swapped = pair_swap(stream)
+    look_all(stream, swapped, latency=True)
+    undone = pair_blocked(stream)
+    round_trip = pair_ping_pong(stream)
+    look_all(stream, round_trip, latency=True)
+    moved += first + past + swapped + undone + round_trip
+
+    # the LFSR has moved on by every eviction, failed walks included
     again = chain_walk(stream)
-    look_all(stream, chain + shared + stuck + moved + blocked + first + again)
+    look_all(stream, chain + shared + stuck + moved + blocked + again)
 
 
 def test_serialize(stream):
@@ -816,6 +962,18 @@ def test_serialize(stream):
     stream.quiet()
     assert stream.last_status == model.STATUS_ADDED
 
+    # a walk that moves a token in two ways and one in one way, both looked up meanwhile
+    tokens = pair_past_single(stream, issue_last=False)
+    token, pair, single = tokens[-1], tokens[-2], tokens[-4]
+    watch = [token, pair, single] + tokens[:2]
+    stream.quiet()
+    full_groups(stream, (0, 2, 3), 4, watch)
+    stream.issue([(0, pair, None), (1, token, model.make_posting(9, 2)), (2, single, None), (3, pair, None)])
+    full_groups(stream, (0, 2, 3), 10, watch)
+    stream.quiet()
+    assert stream.last_status == model.STATUS_ADDED
+    check_pair_past_single(stream, token, pair, single)
+
     # a failing walk holds every other lane until it is undone
     stuck = ping_pong(stream, issue_last=False)
     stream.quiet()
@@ -825,6 +983,17 @@ def test_serialize(stream):
     full_groups(stream, (0, 1, 3), 12, stuck + pool)
     stream.quiet()
     assert stream.last_status == model.STATUS_DICTIONARY_FULL
+
+    # and so does one that moves tokens in two ways round for 64 evictions
+    stuck = pair_ping_pong(stream, issue_last=False)
+    stream.quiet()
+    full_groups(stream, (0, 2, 3), 3, stuck + pool)
+    stream.issue([(0, stuck[0], None), (1, stuck[2], model.make_posting(21, 8)), (2, stuck[1], None),
+                  (3, stuck[2], None)])
+    full_groups(stream, (0, 2, 3), 12, stuck + pool)
+    stream.quiet()
+    assert stream.last_status == model.STATUS_DICTIONARY_FULL
+    assert stream.bank.last_evictions == model.RELOCATION_STEPS
 
     # several writes queued on one lane behind and between its own lookups
     stream.quiet()
@@ -849,9 +1018,10 @@ def test_load(stream):
         outcomes[status] = outcomes.get(status, 0) + 1
         walks[0] += stream.bank.last_evictions > 0
 
-    # second and third queries on stored tokens; a third moves a neighbour when its half-row is full
+    # Up to three more queries on stored tokens. A fourth takes the token's second way and moves a
+    # neighbour out when the half-row is full.
     for token in rng.sample(tokens, 100):
-        for query in rng.sample(range(model.QUERIES), 2):
+        for query in rng.sample(range(model.QUERIES), 3):
             status = stream.write(rng.randrange(LANES), token, query, rng.randrange(4))
             outcomes[status] = outcomes.get(status, 0) + 1
             walks[1] += stream.bank.last_evictions > 0

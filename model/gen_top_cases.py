@@ -33,6 +33,7 @@ extra operands in 143:128 and data in 127:0. The bench reads it with $readmemh.
     0x00  end
 """
 
+import json
 import os
 import random
 import sys
@@ -41,6 +42,7 @@ MODEL_DIR = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(MODEL_DIR)
 sys.path.insert(0, MODEL_DIR)
 
+import capacity  # noqa: E402
 import throughput  # noqa: E402
 import tse_model as model  # noqa: E402
 import workload  # noqa: E402
@@ -611,69 +613,91 @@ def case_postings():
         vectors.config(model.cfg_needle(7, position, token))
     vectors.text(b"ab cd ab ef\nab cd cd ef\nab ab cd ab ef\ncd ab ef\n")
 
-    # The third query of a token T whose half-row neighbour is another token U
+    # The fourth query of a token T whose half-row neighbour is another token U
     token, filler, neighbour = relocation_tokens(rng)
     for query in (8, 9, 10, 11):
         vectors.config(model.cfg_query(query, 1, True))
     bank = vectors.engine.banks[bank_of(token)]
     assert needle_status(model.cfg_needle(8, 0, token))[1] == model.STATUS_ADDED
     assert needle_status(model.cfg_needle(9, 0, token))[1] == model.STATUS_MERGED
+    assert needle_status(model.cfg_needle(10, 0, token))[1] == model.STATUS_MERGED
     assert needle_status(model.cfg_needle(11, 0, filler))[1] == model.STATUS_ADDED
     assert needle_status(model.cfg_needle(11, 0, neighbour))[1] == model.STATUS_ADDED
     left = model.hash_rows(token, len(token))[0]
     assert bank.way_entry(left, 1) is not None and bank.way_entry(left, 1)[0] == model.key_word(neighbour)
     vectors.text(token + b" x\n" + neighbour + b"\n" + filler + b"\n")
-    assert needle_status(model.cfg_needle(10, 0, token))[1] == model.STATUS_MERGED
+    assert needle_status(model.cfg_needle(12, 0, token))[1] == model.STATUS_MERGED
     assert bank.last_evictions == 1
     assert bank.way_entry(left, 1)[0] == model.key_word(token)
     vectors.text(token + b"\n" + neighbour + b"\n" + filler + b"\n" + neighbour + b" " + token + b"\n")
-    assert needle_status(model.cfg_needle(12, 0, token))[1] == model.STATUS_MERGED
+    assert needle_status(model.cfg_needle(12, 1, token))[1] == model.STATUS_MERGED
     assert needle_status(model.cfg_needle(13, 0, token))[1] == model.STATUS_POSTINGS_FULL
     vectors.config(model.cfg_query(12, 1, True), model.cfg_query(13, 1, True))
     vectors.text(token + b"\n")
 
-    # A forced walk that fails: U's other half-row holds a token in both ways, so the move is undone
-    for query in range(14, 27):
+    # A forced walk that fails: U's other half-row holds a token in both ways, whose own other half-row
+    # holds two tokens in one way each, so the walk stops there and every move is undone
+    for query in range(14, 32):
         vectors.config(model.cfg_query(query, 1, True))
-    token, filler, neighbour = relocation_tokens(rng)
-    bank = vectors.engine.banks[bank_of(token)]
-    left = model.hash_rows(token, len(token))[0]
-    assert needle_status(model.cfg_needle(14, 0, token))[1] == model.STATUS_ADDED
-    assert needle_status(model.cfg_needle(15, 0, token))[1] == model.STATUS_MERGED
-    assert needle_status(model.cfg_needle(16, 0, filler))[1] == model.STATUS_ADDED
-    assert needle_status(model.cfg_needle(17, 0, filler))[1] == model.STATUS_MERGED
-    assert needle_status(model.cfg_needle(18, 0, filler))[1] == model.STATUS_MERGED
-    assert needle_status(model.cfg_needle(16, 0, neighbour))[1] == model.STATUS_ADDED
+    bank_index = rng.randrange(model.BANKS)
+    bank = vectors.engine.banks[bank_index]
+    left, right, blocker_left, spare, token_right = empty_rows(rng, bank, 5)
+    fill = []
+    for _ in range(3):
+        fill.append(token_on(rng, bank_index, blocker_left, spare, avoid=fill))
+    for token in fill:
+        assert needle_status(model.cfg_needle(14, 0, token))[1] == model.STATUS_ADDED
+    blocker = token_on(rng, bank_index, blocker_left, right)
+    token = token_on(rng, bank_index, left, token_right)
+    neighbour = token_on(rng, bank_index, left, right)
+    for query in (15, 16, 17, 18):
+        assert needle_status(model.cfg_needle(query, 0, blocker))[1] in (model.STATUS_ADDED, model.STATUS_MERGED)
+    for query in (14, 15, 16):
+        assert needle_status(model.cfg_needle(query, 0, token))[1] in (model.STATUS_ADDED, model.STATUS_MERGED)
+    assert needle_status(model.cfg_needle(19, 0, neighbour))[1] == model.STATUS_ADDED
+    assert [bank.way_entry(right, way)[0] for way in (2, 3)] == [model.key_word(blocker)] * 2
     assert bank.way_entry(left, 1)[0] == model.key_word(neighbour)
-    failed = needle_status(model.cfg_needle(19, 0, token))
-    assert failed[1] == model.STATUS_POSTINGS_FULL and bank.last_evictions == 1
-    assert bank.way_entry(left, 1)[0] == model.key_word(neighbour)
-    vectors.text(token + b"\n" + neighbour + b"\n" + filler + b"\n" + token + b" " + filler + b"\n")
+    looked_up = [bank.lookup(item) for item in fill + [blocker, token, neighbour]]
+    vectors.text(token + b"\n" + neighbour + b"\n" + blocker + b"\n")
+    failed = needle_status(model.cfg_needle(20, 0, token))
+    assert failed[1] == model.STATUS_POSTINGS_FULL and bank.last_evictions == 2
+    assert [bank.lookup(item) for item in fill + [blocker, token, neighbour]] == looked_up
+    vectors.text(b"\n".join([token, neighbour, blocker, token + b" " + blocker] + fill) + b"\n")
 
-    # A new token whose half-rows are held by tokens in both ways: dictionary full, no walk
-    single, pair_first, pair_second = relocation_tokens(rng)
-    for query in (20, 21, 22):
+    # A new token whose half-rows are held by tokens in both ways: the walk moves the pair of its left
+    # half-row to that pair's free right half-row
+    bank_index = rng.randrange(model.BANKS)
+    bank = vectors.engine.banks[bank_index]
+    left, single_right, pair_right = empty_rows(rng, bank, 3)
+    single = token_on(rng, bank_index, left, single_right)
+    pair_first = token_on(rng, bank_index, left, pair_right)
+    pair_second = token_on(rng, bank_index, left, pair_right, avoid=(pair_first,))
+    for query in (20, 21, 22, 23):
         assert needle_status(model.cfg_needle(query, 0, single))[1] in (model.STATUS_ADDED, model.STATUS_MERGED)
-    for query in (23, 24, 25):
+    for query in (24, 25, 26, 27):
         assert needle_status(model.cfg_needle(query, 0, pair_first))[1] in (model.STATUS_ADDED, model.STATUS_MERGED)
-    full = needle_status(model.cfg_needle(26, 0, pair_second))
-    assert full[1] == model.STATUS_DICTIONARY_FULL
+    assert [bank.way_entry(left, way)[0] for way in (0, 1)] == [model.key_word(single)] * 2
+    added = needle_status(model.cfg_needle(28, 0, pair_second))
+    assert added[1] == model.STATUS_ADDED and bank.last_evictions == 1
+    assert [bank.way_entry(single_right, way)[0] for way in (2, 3)] == [model.key_word(single)] * 2
     vectors.text(single + b"\n" + pair_first + b"\n" + pair_second + b"\n")
 
-    # A new token whose walk fails after one eviction and is undone
-    triple, mover, holder = walk_failure_tokens(rng)
-    for query in (27, 28, 29):
-        vectors.config(model.cfg_query(query, 1, True))
-        assert needle_status(model.cfg_needle(query, 0, holder))[1] in (model.STATUS_ADDED, model.STATUS_MERGED)
-    for query in (27, 28, 29):
-        assert needle_status(model.cfg_needle(query, 0, mover))[1] in (model.STATUS_ADDED, model.STATUS_MERGED)
-    for query, token in zip((30, 31), triple[:2]):
-        vectors.config(model.cfg_query(query, 1, True))
-        assert needle_status(model.cfg_needle(query, 0, token))[1] == model.STATUS_ADDED
-    bank = vectors.engine.banks[bank_of(triple[2])]
-    full = needle_status(model.cfg_needle(30, 0, triple[2]))
-    assert full[1] == model.STATUS_DICTIONARY_FULL and bank.last_evictions == 1
-    vectors.text(b"\n".join(list(triple) + [mover, holder]) + b"\n")
+    # A new token whose walk moves two pairs round for 64 evictions and fails; every way is restored
+    bank_index = rng.randrange(model.BANKS)
+    bank = vectors.engine.banks[bank_index]
+    left, right = empty_rows(rng, bank, 2)
+    walkers = []
+    for _ in range(3):
+        walkers.append(token_on(rng, bank_index, left, right, avoid=walkers))
+    first, second, token = walkers
+    for query in (27, 28, 29, 30):
+        assert needle_status(model.cfg_needle(query, 0, first))[1] in (model.STATUS_ADDED, model.STATUS_MERGED)
+    for query in (28, 29, 30, 31):
+        assert needle_status(model.cfg_needle(query, 0, second))[1] in (model.STATUS_ADDED, model.STATUS_MERGED)
+    assert bank.way_entry(left, 1)[0] == model.key_word(first) and bank.way_entry(right, 3)[0] == model.key_word(second)
+    full = needle_status(model.cfg_needle(31, 0, token))
+    assert full[1] == model.STATUS_DICTIONARY_FULL and bank.last_evictions == model.RELOCATION_STEPS
+    vectors.text(b"\n".join(walkers) + b"\n" + second + b" " + first + b"\n")
 
     # The write rules once in every bank, from an empty dictionary
     vectors.config(model.cfg_clear(), *[model.cfg_query(query, 1, True) for query in range(32)])
@@ -684,6 +708,50 @@ def case_postings():
     for bank_index in range(8):
         posting_layouts(vectors, needle_status, rng, bank_index)
     return vectors
+
+
+_LETTER_PAIRS = {}
+
+
+def _letter_pairs(length, mask):
+    """The last three letters of a token of a length: {hash bits of the first two under mask: [pairs]} and
+    {third letter: its hash bits}, both without the length's share."""
+    key = (length, mask)
+    if key not in _LETTER_PAIRS:
+        empty = model.token_hash(b"", length)
+        parts = [{letter: model.token_hash(bytes(position) + bytes([letter]), length) ^ empty for letter in LETTERS}
+                 for position in range(length - 3, length)]
+        pairs = {}
+        for one, first in parts[0].items():
+            for two, second in parts[1].items():
+                pairs.setdefault((first ^ second) & mask, []).append(bytes([one, two]))
+        _LETTER_PAIRS[key] = pairs, parts[2]
+    return _LETTER_PAIRS[key]
+
+
+def token_on(rng, bank, left=None, right=None, low=4, high=9, avoid=()):
+    """A token of letters in a bank and on a given left row, right row or both. The hash is linear in the
+    key bits, so the last three letters are solved for the rows after a random prefix."""
+    mask = 7 | (0xFF << 3 if left is not None else 0) | (0xFF << 11 if right is not None else 0)
+    target = bank | (left or 0) << 3 | (right or 0) << 11
+    while True:
+        length = rng.randint(max(low, 4), high)
+        pairs, thirds = _letter_pairs(length, mask)
+        prefix = random_token(rng, length - 3, length - 3)
+        base = model.token_hash(prefix, length)
+        for three, third in thirds.items():
+            found = pairs.get((target ^ base ^ third) & mask)
+            if found:
+                token = prefix + rng.choice(found) + bytes([three])
+                assert model.token_hash(token, length) & mask == target
+                if token not in avoid:
+                    return token
+
+
+def empty_rows(rng, bank, count):
+    """Distinct rows of a bank's model whose four ways are all free."""
+    rows = [row for row in range(model.ROWS) if all(bank.way_entry(row, way) is None for way in range(4))]
+    return rng.sample(rows, count)
 
 
 def free_token(rng, bank, bank_index, left=None):
@@ -717,11 +785,11 @@ def twin_tokens(rng, bank, bank_index):
 def posting_layouts(vectors, needle_status, rng, bank_index):
     """Every posting of a token in both ways of each half-row, found by duplicates and merges.
 
-    The first token fills ways 0 and 1 of its left half-row. The second fills ways 2 and 3 of its
-    right half-row, because the filler took its left row first. The last token goes to way 1 beside
-    the neighbour, since the blocker, a token of the same hash, holds one way of its right half-row.
-    Its third query moves the neighbour out, so its copy in way 0 holds an empty posting that comes
-    before its own posting of query 0.
+    The first token fills ways 0 and 1 of its left half-row, three postings and one. The second fills
+    ways 2 and 3 of its right half-row, because the filler took its left row first. The last token goes
+    to way 1 beside the neighbour, since the blocker, a token of the same hash, holds one way of its
+    right half-row. Its fourth query moves the neighbour out, so its copy in way 0 holds one posting
+    and way 1 the first three, the other order of the lookup's slots.
     """
     bank = vectors.engine.banks[bank_index]
 
@@ -756,11 +824,12 @@ def posting_layouts(vectors, needle_status, rng, bank_index):
     neighbour = free_token(rng, bank, bank_index, left=shared_left)[0]
     load(neighbour, (15,), ((shared_left, 0),))
     load(blocker, (15,), ((token_right, 2),))
-    load(token, (0, 7, 8), ((shared_left, 1), (shared_left, 0)))
+    load(token, (0, 7, 8, 9), ((shared_left, 1), (shared_left, 0)))
     assert bank.last_evictions == 1
     assert needle_status(model.cfg_needle(0, 0, token))[1] == model.STATUS_DUPLICATE
     assert needle_status(model.cfg_needle(0, 1, token))[1] == model.STATUS_MERGED
-    assert needle_status(model.cfg_needle(9, 0, token))[1] == model.STATUS_MERGED
+    assert needle_status(model.cfg_needle(9, 1, token))[1] == model.STATUS_MERGED
+    assert needle_status(model.cfg_needle(8, 2, token))[1] == model.STATUS_MERGED
     vectors.text(b"\n".join([first, second, filler, neighbour, blocker, token]) + b"\n")
 
 
@@ -778,91 +847,37 @@ def neighbours(vectors, needle_status, token, bank_index):
 
 
 def forced_walk_undo(vectors, needle_status, rng, bank_index):
-    """Forced walks that fail at their second eviction and undo both moves.
+    """Forced walks that fail at their third eviction and undo all three moves.
 
-    The token and the mover share one hash, and so do the first and second tokens, on the same
-    right row. The holder fills the left half-row of the first and second tokens in both ways, so
-    those two sit in the right half-row. The token takes way 0 of its left half-row and the mover
-    way 1. The token's third query evicts the mover into the first or second token's way, whichever
-    the LFSR picks, and the token moved out finds no movable way beside the holder, so both moves
-    are undone. Four such needles each see another LFSR bit. The holder is 8 to 15 bytes long and
-    the others 3 to 7, so the walk also depends on the length bits of the hash.
+    The holder, the first and the second token share one hash. The holder takes both ways of its left
+    half-row, so the other two sit in their right half-row. The token and the mover share a left row,
+    and the mover's right row is the first and second token's. The token's fourth query evicts the
+    mover, which takes the first or the second token's way, whichever the LFSR picks. That token takes
+    the holder's lower way, and the holder finds the mover and the other token in one way each in its
+    right half-row, so the walk fails there. Four such needles each see another LFSR bit. The holder is
+    8 to 15 bytes long and the others 5 to 7, so the walk also depends on the length that the bank
+    takes from each key.
     """
-    token, mover, first, second, pair_row, right_row = walk_undo_tokens(rng, bank_index)
-    holder = walk_holder(rng, bank_index, pair_row)
     bank = vectors.engine.banks[bank_index]
-    for query in (16, 17, 18):
+    pair_row, right_row, left_row, token_right = empty_rows(rng, bank, 4)
+    holder = token_on(rng, bank_index, pair_row, right_row, 8, 15)
+    first = token_on(rng, bank_index, pair_row, right_row, 5, 7)
+    second = token_on(rng, bank_index, pair_row, right_row, 5, 7, avoid=(first,))
+    token = token_on(rng, bank_index, left_row, token_right, 5, 7)
+    mover = token_on(rng, bank_index, left_row, right_row, 5, 7)
+    for query in (16, 17, 18, 19):
         assert needle_status(model.cfg_needle(query, 0, holder))[1] in (model.STATUS_ADDED, model.STATUS_MERGED)
-    assert bank.way_entry(pair_row, 1)[0] == model.key_word(holder)
-    for query, entry in ((19, first), (20, second), (21, token), (22, mover)):
+    assert [bank.way_entry(pair_row, way)[0] for way in (0, 1)] == [model.key_word(holder)] * 2
+    for query, entry in ((20, first), (21, second), (22, token), (23, mover)):
         assert needle_status(model.cfg_needle(query, 0, entry))[1] == model.STATUS_ADDED
-    assert {bank.way_entry(right_row, way)[0] for way in (2, 3)} == {model.key_word(first), model.key_word(second)}
-    left_row = model.hash_rows(token, len(token))[0]
+    assert [bank.way_entry(right_row, way)[0] for way in (2, 3)] == [model.key_word(first), model.key_word(second)]
     assert [bank.way_entry(left_row, way)[0] for way in (0, 1)] == [model.key_word(token), model.key_word(mover)]
-    assert needle_status(model.cfg_needle(23, 0, token))[1] == model.STATUS_MERGED
-    for query in (24, 25, 26, 27):
+    for query in (24, 25):
+        assert needle_status(model.cfg_needle(query, 0, token))[1] == model.STATUS_MERGED
+    for query in (26, 27, 28, 29):
         outcome = needle_status(model.cfg_needle(query, 0, token))
-        assert outcome[1] == model.STATUS_POSTINGS_FULL and bank.last_evictions == 2
+        assert outcome[1] == model.STATUS_POSTINGS_FULL and bank.last_evictions == 3
         vectors.text(b"\n".join([holder, first, second, token, mover]) + b"\n")
-
-
-def walk_undo_tokens(rng, bank_index):
-    """Two pairs of tokens, each pair of one hash, both pairs on one bank and right row.
-
-    Returns the first pair, the second pair, the second pair's left row and the common right row.
-    """
-    buckets = {}
-    while True:
-        token = random_token(rng, 3, 7)
-        value = model.token_hash(token, len(token))
-        if value & 7 != bank_index:
-            continue
-        lefts = buckets.setdefault(value >> 11, {})
-        tokens = lefts.setdefault(value >> 3 & 0xFF, [])
-        if token in tokens:
-            continue
-        tokens.append(token)
-        pairs = [(left, found[:2]) for left, found in lefts.items() if len(found) >= 2]
-        if len(pairs) >= 2:
-            (_, (token, mover)), (pair_row, (first, second)) = pairs[:2]
-            return token, mover, first, second, pair_row, value >> 11
-
-
-def walk_holder(rng, bank_index, row):
-    """A token of 8 to 15 bytes on a bank and left row."""
-    while True:
-        holder = random_token(rng, 8, 15)
-        value = model.token_hash(holder, len(holder))
-        if value & 0x7FF == bank_index | row << 3:
-            return holder
-
-
-def walk_failure_tokens(rng):
-    """Three tokens of one hash, a token on their bank and right row, and one on its bank and left row.
-
-    The holder fills its left half-row in both ways, so the mover goes to the triple's right half-row and
-    fills it in both ways. The first two of the triple then fill their left half-row, one way each.
-    """
-    by_hash = {}
-    while True:
-        token = random_token(rng, 6, 8)
-        tokens = by_hash.setdefault(model.token_hash(token, len(token)), [])
-        if token not in tokens:
-            tokens.append(token)
-        if len(tokens) == 3:
-            break
-    value = model.token_hash(tokens[0], len(tokens[0]))
-    bank, left, right = value & 7, value >> 3 & 0xFF, value >> 11
-    while True:
-        mover = random_token(rng, 6, 8)
-        other = model.token_hash(mover, len(mover))
-        if other & 7 == bank and other >> 11 == right and other >> 3 & 0xFF != left:
-            break
-    while True:
-        holder = random_token(rng, 6, 8)
-        third = model.token_hash(holder, len(holder))
-        if third & 0x7FF == other & 0x7FF and third >> 11 != right:
-            return tokens, mover, holder
 
 
 def relocation_tokens(rng):
@@ -940,6 +955,34 @@ def case_capacity():
         data += rng.choice(tokens) + b" " + rng.choice(shared) + b" " + rng.choice(misses) + b"\n"
         data += rng.choice(shared) + b"\n"
     vectors.text(data, last=True)
+    vectors.config(model.cfg_status())
+    return vectors
+
+
+def case_capacity_shared():
+    """6,000 needles on shared tokens from reset, then again after a clear: 1,500 tokens on four queries,
+    then 4,800 tokens on one query and 400 on three, shuffled. Every needle comes in a packet of its own
+    followed by a status request, and every token is then looked up in a record of its own."""
+    vectors = Vectors("capacity_shared")
+    rng = random.Random(53)
+    vectors.config(*[model.cfg_query(query, 1, True) for query in range(model.QUERIES)])
+    for mix, token_count in ((((1.0, 4),), 1500), (None, 5200)):
+        if mix is None:
+            vectors.config(model.cfg_clear())
+        queries = {}
+        for token, query in capacity.shared_needles(mix, rng):
+            vectors.config(model.cfg_needle(query, 0, token))
+            words = vectors.config(model.cfg_status())
+            assert status_fields(words[-1])[1:3] in ((model.STATUS_ADDED, 0), (model.STATUS_MERGED, 0)), \
+                "the model refused a needle"
+            queries.setdefault(token, []).append(query)
+        assert len(queries) == token_count and sum(map(len, queries.values())) == 6000
+        assert vectors.engine.stored_needles() == token_count
+
+        first = vectors.engine.record_number
+        words = vectors.text(b"".join(token + b"\n" for token in queries))
+        assert words == [model.record_word(first + index, sum(1 << query for query in found))
+                         for index, found in enumerate(queries.values())]
     vectors.config(model.cfg_status())
     return vectors
 
@@ -1659,10 +1702,62 @@ def case_workload():
     return vectors
 
 
+def case_status_order():
+    """Status replies held at the output while later commands change the counters."""
+    vectors = Vectors("status_order")
+    engine = vectors.engine
+    token = b"full"
+    bank = engine.banks[bank_of(token)]
+    row = model.hash_rows(token, len(token))[0]
+    assert bank_of(b"new") != bank_of(token)
+
+    # One token on four queries, from reset
+    vectors.config(*[model.cfg_needle(query, 0, token) for query in range(4)])
+    assert engine.outcomes == [model.STATUS_ADDED] + [model.STATUS_MERGED] * 3
+    assert [bank.way_entry(row, way)[0] for way in (0, 1)] == [model.key_word(token)] * 2
+
+    # Each reply keeps the counters of its own command, although the needles after it have been
+    # answered before m_axis_tready rises
+    vectors.mode(100, 0)
+    words = vectors.config(model.cfg_needle(4, 0, token), model.cfg_status(),
+                           model.cfg_needle(0, 0, b"new"), model.cfg_status(),
+                           model.cfg_needle(0, 0, b"new"), model.cfg_needle(5, 0, token))
+    vectors.idle(200)
+    vectors.mode()
+    assert engine.outcomes[4:] == [model.STATUS_POSTINGS_FULL, model.STATUS_ADDED, model.STATUS_DUPLICATE,
+                                   model.STATUS_POSTINGS_FULL]
+    assert [status_fields(word) for word in words] == [(model.KIND_REPLY, model.STATUS_POSTINGS_FULL, 1, 0),
+                                                       (model.KIND_REPLY, model.STATUS_ADDED, 1, 0)]
+
+    # The run's +sram_flip upsets way 0 of the token's meta row right after the needle below, the
+    # fifth write to that row, since the refused needles wrote nothing
+    vectors.sync()
+    vectors.config(model.cfg_needle(1, 1, token))
+    assert engine.outcomes[-1] == model.STATUS_MERGED
+    bit = 20
+    bank.corrupt(row, 0, meta_bit=bit)
+    upset = f"+sram_flip=u_bank{bank_of(token)}.u_store.u_meta_sram.u_macro,{row},{bit},5"
+    with open(os.path.join(ROOT, "design.json"), encoding="ascii") as handle:
+        runs = [entry.split() for entry in json.load(handle)["bench"]["plusargs"]]
+    runs = [run for run in runs if "+test=status_order" in run]
+    if not runs or any([word for word in run if word.startswith("+sram_flip=")] != [upset] for run in runs):
+        raise SystemExit(f"design.json: every run of test status_order needs {upset}")
+
+    # A parity error counted while two replies wait, and a reply after it
+    vectors.hold(400)
+    words = vectors.config(model.cfg_status(), model.cfg_status())
+    words += vectors.text(token + b"\n")
+    words += vectors.config(model.cfg_status())
+    assert [status_fields(word) for word in words] == [(model.KIND_REPLY, model.STATUS_MERGED, 2, 0)] * 2 + \
+        [(model.KIND_REPLY, model.STATUS_MERGED, 2, 1)]
+    return vectors
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
     "capacity": case_capacity,
+    "capacity_shared": case_capacity_shared,
     "records": case_records,
     "postings": case_postings,
     "barrier": case_barrier,
@@ -1672,6 +1767,7 @@ CASES = {
     "reset": case_reset,
     "reload": case_reload,
     "random": case_random,
+    "status_order": case_status_order,
 }
 
 

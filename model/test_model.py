@@ -4,8 +4,6 @@ import os
 import random
 import sys
 
-import pytest
-
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import tse_model as m  # noqa: E402
@@ -31,21 +29,93 @@ def records(engine, text, last=True):
             if not tuser]
 
 
-def tokens_by_place(count=6000):
-    """Deterministic tokens indexed by (bank, left row) and (bank, right row)."""
-    by_left, by_right = {}, {}
-    for index in range(count):
-        token = b"t%d" % index
-        value = m.token_hash(token, len(token))
-        bank, left, right = value & 7, value >> 3 & 0xFF, value >> 11 & 0xFF
-        by_left.setdefault((bank, left), []).append(token)
-        by_right.setdefault((bank, right), []).append(token)
-    return by_left, by_right
+# Tokens on chosen rows. H3 is linear, so the last two bytes of a token can be solved for rows.
+
+TOKEN_BYTES = bytes(range(0x21, 0x7F))
 
 
-def place(token):
-    value = m.token_hash(token, len(token))
-    return value & 7, value >> 3 & 0xFF, value >> 11 & 0xFF
+class Tokens:
+    """New tokens of one length on a given left row, right row or both, never the same twice."""
+
+    def __init__(self, length=10):
+        self.length = length
+        self.count = 0
+        empty = m.token_hash(b"", length)
+        self.second = {value: m.token_hash(bytes(length - 2) + bytes([value]), length) ^ empty
+                       for value in TOKEN_BYTES}
+        self.last = {value: m.token_hash(bytes(length - 1) + bytes([value]), length) ^ empty
+                     for value in TOKEN_BYTES}
+
+    def make(self, left=None, right=None):
+        mask = (0xFF << 3 if left is not None else 0) | (0xFF << 11 if right is not None else 0)
+        target = (left or 0) << 3 | (right or 0) << 11
+        by_last = {}
+        for value, part in self.last.items():
+            by_last.setdefault(part & mask, []).append(value)
+        while True:
+            self.count += 1
+            prefix = (b"w%d." % self.count).ljust(self.length - 2, b"x")
+            base = m.token_hash(prefix, self.length)
+            for value, part in self.second.items():
+                for last in by_last.get((target ^ base ^ part) & mask, []):
+                    token = prefix + bytes([value, last])
+                    rows = m.hash_rows(token, len(token))
+                    assert left in (None, rows[0]) and right in (None, rows[1])
+                    return token
+
+
+def posting(query, position=0):
+    return m.make_posting(query, 1 << position)
+
+
+def slots(*postings):
+    """rsp_postings from its four slots, slot 0 first."""
+    return sum(value << (9 * index) for index, value in enumerate(postings))
+
+
+def snapshot(bank):
+    return [list(keys) for keys in bank.keys], list(bank.meta)
+
+
+def written(bank, token, queries, outcomes, position=0):
+    """Needles of one token, checking each outcome and the dictionary rules after each."""
+    for query, outcome in zip(queries, outcomes, strict=True):
+        assert bank.write(token, query, position) == outcome, (token, query)
+        bank.check_rules()
+
+
+def added(bank, token, queries=(0,), position=0):
+    written(bank, token, queries, [m.STATUS_ADDED] + [m.STATUS_MERGED] * (len(queries) - 1), position)
+
+
+def entry(bank, row, way):
+    """(key bytes, postings) of a valid way, or None."""
+    found = bank.way_entry(row, way)
+    if found is None:
+        assert bank.keys[way][row] == 0 and bank.way_field(row, way) == 0
+        return None
+    return m.key_bytes(found[0])[:found[1]], found[2:]
+
+
+def fill_left(bank, tokens, row, spare):
+    """Fill the left half-row at row with two tokens, so that later tokens of that left row go right.
+
+    The second of three tokens on (row, spare) goes to the right half-row spare, since the left one
+    has fewer free ways by then."""
+    first, second, third = (tokens.make(left=row, right=spare) for _ in range(3))
+    for token in (first, second, third):
+        added(bank, token, (31,))
+    assert entry(bank, row, 0)[0] == first and entry(bank, row, 1)[0] == third
+    assert entry(bank, spare, 2)[0] == second
+    return [first, second, third]
+
+
+def placed_right(bank, tokens, full_left, right, queries=(30,)):
+    """A new token in the right half-row at row right, sent there by the full left half-row."""
+    token = tokens.make(left=full_left, right=right)
+    added(bank, token, queries)
+    assert any(entry(bank, right, way) and entry(bank, right, way)[0] == token for way in (2, 3))
+    return token
 
 
 # Hash and LFSR
@@ -233,87 +303,293 @@ def test_duplicate_needle():
     assert bank.valid_ways() == 1
 
 
+def test_fourth_posting_takes_the_second_way():
+    tokens = Tokens()
+    bank = m.Bank()
+    token = tokens.make(left=10, right=20)
+
+    # three postings in one way, posting 0 up
+    added(bank, token, (4, 5, 6))
+    assert entry(bank, 10, 0) == (token, (posting(4), posting(5), posting(6)))
+    assert entry(bank, 10, 1) is None and bank.valid_ways() == 1
+
+    # the fourth goes to posting 0 of the other way
+    written(bank, token, (7,), [m.STATUS_MERGED], position=2)
+    assert bank.last_evictions == 0
+    assert entry(bank, 10, 1) == (token, (posting(7, 2), 0, 0))
+    assert bank.lookup(token) == (True, slots(posting(4), posting(5), posting(6), posting(7, 2)), False)
+
+    # new positions merge in either way, and a fifth query is refused
+    written(bank, token, (7, 5), [m.STATUS_MERGED, m.STATUS_DUPLICATE], position=0)
+    written(bank, token, (5,), [m.STATUS_MERGED], position=3)
+    expected = slots(posting(4), m.make_posting(5, 0b1001), posting(6), m.make_posting(7, 0b0101))
+    assert bank.lookup(token) == (True, expected, False)
+    before = snapshot(bank)
+    for query, position in ((8, 0), (31, 3)):
+        written(bank, token, (query,), [m.STATUS_POSTINGS_FULL], position)
+        assert snapshot(bank) == before and bank.last_evictions == 0
+    written(bank, token, (4,), [m.STATUS_DUPLICATE])
+    assert bank.lookup(token) == (True, expected, False)
+
+
 def test_relocation_of_neighbouring_token():
-    by_left, by_right = tokens_by_place()
+    tokens = Tokens()
+    bank = m.Bank()
+    fill_left(bank, tokens, 30, 31)
 
-    # T and U share a left half-row; X already holds one way of U's right half-row,
-    # put there by Y, which fills one way of X's left half-row first
-    for (bank, left), group in by_left.items():
-        if len(group) < 2:
+    # T and U share left half-row 50; U's right half-row 40 already holds one token
+    other = placed_right(bank, tokens, 30, 40)
+    token = tokens.make(left=50, right=60)
+    neighbour = tokens.make(left=50, right=40)
+    added(bank, token, (1, 3, 4))
+    added(bank, neighbour, (2,))
+    assert entry(bank, 50, 0)[0] == token and entry(bank, 50, 1)[0] == neighbour
+
+    # T's fourth query moves U to way 3 of its right half-row; the first eviction is forced, so an
+    # LFSR bit that would pick way 0 changes nothing
+    bank.lfsr = 0x1234
+    written(bank, token, (5,), [m.STATUS_MERGED])
+    assert bank.last_evictions == 1 and bank.lfsr == m.lfsr_next(0x1234)
+    assert entry(bank, 50, 1) == (token, (posting(5), 0, 0))
+    assert entry(bank, 40, 2)[0] == other and entry(bank, 40, 3) == (neighbour, (posting(2), 0, 0))
+    assert bank.lookup(neighbour) == (True, slots(0, 0, 0, posting(2)), False)
+    assert bank.lookup(token) == (True, slots(posting(1), posting(3), posting(4), posting(5)), False)
+
+
+def test_lookup_slots_of_a_token_in_two_ways_in_either_order():
+    tokens = Tokens()
+    bank = m.Bank()
+
+    # three postings in the first way, then in the second: A.p0, A.p1 | B.p1, A.p2 | B.p2, B.p0
+    first = tokens.make(left=10, right=11)
+    added(bank, first, (1, 2, 3, 4), position=1)
+    assert bank.lookup(first) == (True, slots(posting(1, 1), posting(2, 1), posting(3, 1), posting(4, 1)), False)
+
+    resident = tokens.make(left=20, right=21)
+    added(bank, resident, (9,))
+    fill_left(bank, tokens, 40, 41)
+    placed_right(bank, tokens, 40, 22)
+    second = tokens.make(left=20, right=22)
+    added(bank, second, (5, 6, 7), position=2)
+    assert entry(bank, 20, 1)[0] == second
+    written(bank, second, (8,), [m.STATUS_MERGED], position=3)
+    assert entry(bank, 20, 0) == (second, (posting(8, 3), 0, 0))
+    assert entry(bank, 20, 1) == (second, (posting(5, 2), posting(6, 2), posting(7, 2)))
+    assert bank.lookup(second) == (True, slots(posting(8, 3), posting(6, 2), posting(7, 2), posting(5, 2)), False)
+    assert entry(bank, 21, 2) == (resident, (posting(9), 0, 0))
+
+    # a merge into either way leaves the layout
+    written(bank, second, (5, 8), [m.STATUS_MERGED, m.STATUS_MERGED], position=0)
+    assert bank.lookup(second) == (True, slots(m.make_posting(8, 9), posting(6, 2), posting(7, 2),
+                                               m.make_posting(5, 5)), False)
+
+
+def two_way_setup(tokens, bank):
+    """Left half-row 50 full, so that tokens (50, x) go right; right half-row 60 holds two tokens in one
+    way each, so that a new token on (50 or 70, 60) must walk from its left half-row."""
+    fill_left(bank, tokens, 50, 51)
+    return [placed_right(bank, tokens, 50, 60) for _ in range(2)]
+
+
+def test_walk_moves_a_token_in_two_ways_to_a_free_half_row():
+    tokens = Tokens()
+    bank = m.Bank()
+    full = two_way_setup(tokens, bank)
+    pair = tokens.make(left=70, right=80)
+    added(bank, pair, (1, 2, 3, 4))
+    looked_up = bank.lookup(pair)
+    assert looked_up[1] == slots(posting(1), posting(2), posting(3), posting(4))
+
+    # the new token takes way 0 and clears way 1; the pair moves to the right half-row in its order
+    token = tokens.make(left=70, right=60)
+    lfsr = bank.lfsr
+    written(bank, token, (5,), [m.STATUS_ADDED])
+    assert bank.last_evictions == 1 and bank.lfsr == m.lfsr_next(lfsr)
+    assert entry(bank, 70, 0) == (token, (posting(5), 0, 0)) and entry(bank, 70, 1) is None
+    assert entry(bank, 80, 2) == (pair, (posting(1), posting(2), posting(3)))
+    assert entry(bank, 80, 3) == (pair, (posting(4), 0, 0))
+    assert bank.lookup(pair) == looked_up
+    assert all(bank.lookup(other)[0] for other in full + [token])
+
+    # the cleared way is free again: a token on the same rows takes it without a walk
+    late = tokens.make(left=70, right=60)
+    written(bank, late, (6,), [m.STATUS_ADDED])
+    assert bank.last_evictions == 0 and entry(bank, 70, 1) == (late, (posting(6), 0, 0))
+
+
+def test_walk_carries_a_token_in_two_ways_past_a_token_in_one_way():
+    tokens = Tokens()
+    bank = m.Bank()
+    two_way_setup(tokens, bank)
+
+    # one token in right half-row 40 beside a free way; its left half-row 90 keeps a free way
+    added(bank, tokens.make(left=90, right=91), (9,))
+    single = tokens.make(left=90, right=40)
+    added(bank, single, (10,))
+    assert entry(bank, 40, 2)[0] == single
+
+    # a pair in left half-row 70 whose three postings are in way 1
+    resident = tokens.make(left=70, right=71)
+    added(bank, resident, (11,))
+    pair = tokens.make(left=70, right=40)
+    added(bank, pair, (1, 2, 3))
+    written(bank, pair, (4,), [m.STATUS_MERGED])
+    assert bank.last_evictions == 1 and entry(bank, 71, 2)[0] == resident
+    assert entry(bank, 70, 0) == (pair, (posting(4), 0, 0))
+    looked_up = bank.lookup(pair)
+    assert looked_up[1] == slots(posting(4), posting(2), posting(3), posting(1))
+
+    # the new token evicts the pair, which evicts the single token and keeps its order
+    token = tokens.make(left=70, right=60)
+    lfsr = bank.lfsr
+    written(bank, token, (5,), [m.STATUS_ADDED])
+    assert bank.last_evictions == 2 and bank.lfsr == m.lfsr_next(m.lfsr_next(lfsr))
+    assert entry(bank, 70, 0) == (token, (posting(5), 0, 0)) and entry(bank, 70, 1) is None
+    assert entry(bank, 40, 2) == (pair, (posting(4), 0, 0))
+    assert entry(bank, 40, 3) == (pair, (posting(1), posting(2), posting(3)))
+    assert entry(bank, 90, 1) == (single, (posting(10), 0, 0))
+    assert bank.lookup(pair) == looked_up
+    assert bank.lookup(single) == (True, slots(0, 0, 0, posting(10)), False)
+
+
+def test_walk_swaps_two_tokens_in_two_ways():
+    tokens = Tokens()
+    bank = m.Bank()
+    two_way_setup(tokens, bank)
+
+    # a pair in right half-row 80, sent there by a token in its left half-row 100, and a pair in 70
+    single = tokens.make(left=100, right=101)
+    added(bank, single, (9,))
+    held = tokens.make(left=100, right=80)
+    added(bank, held, (1, 2, 3, 4))
+    assert entry(bank, 80, 2)[0] == held and entry(bank, 80, 3) == (held, (posting(4), 0, 0))
+    pair = tokens.make(left=70, right=80)
+    added(bank, pair, (5, 6, 7, 8))
+    assert entry(bank, 70, 1) == (pair, (posting(8), 0, 0))
+    looked_up = {token: bank.lookup(token) for token in (held, pair)}
+
+    # the new token evicts the pair, the pair takes the other pair's ways, and that pair evicts the
+    # single token beside the free way of its left half-row
+    token = tokens.make(left=70, right=60)
+    written(bank, token, (10,), [m.STATUS_ADDED])
+    assert bank.last_evictions == 3
+    assert entry(bank, 70, 0) == (token, (posting(10), 0, 0)) and entry(bank, 70, 1) is None
+    assert entry(bank, 80, 2) == (pair, (posting(5), posting(6), posting(7)))
+    assert entry(bank, 80, 3) == (pair, (posting(8), 0, 0))
+    assert entry(bank, 100, 0) == (held, (posting(1), posting(2), posting(3)))
+    assert entry(bank, 100, 1) == (held, (posting(4), 0, 0))
+    assert entry(bank, 101, 2) == (single, (posting(9), 0, 0))
+    assert {token: bank.lookup(token) for token in looked_up} == looked_up
+
+
+def test_walk_of_a_token_in_two_ways_fails_at_once_on_two_tokens_in_one_way():
+    tokens = Tokens()
+    bank = m.Bank()
+    two_way_setup(tokens, bank)
+    singles = [placed_right(bank, tokens, 50, 80) for _ in range(2)]
+    pair = tokens.make(left=70, right=80)
+    added(bank, pair, (1, 2, 3, 4))
+    assert entry(bank, 70, 1)[0] == pair
+    before = snapshot(bank)
+    looked_up = {token: bank.lookup(token) for token in singles + [pair]}
+
+    # a new token evicts the pair, which finds no candidate; way 1, cleared by the walk, comes back
+    token = tokens.make(left=70, right=60)
+    lfsr = bank.lfsr
+    written(bank, token, (5,), [m.STATUS_DICTIONARY_FULL])
+    assert bank.last_evictions == 1 and bank.lfsr == m.lfsr_next(lfsr)
+    assert snapshot(bank) == before
+    assert {token: bank.lookup(token) for token in looked_up} == looked_up
+    assert bank.lookup(token) == (False, 0, False)
+
+    # a fourth posting whose forced walk evicts a pair that fails the same way
+    fill_left(bank, tokens, 120, 121)
+    blocker = placed_right(bank, tokens, 120, 130, (1, 2, 3, 4))
+    assert entry(bank, 130, 3)[0] == blocker
+    owner = tokens.make(left=140, right=141)
+    added(bank, owner, (6, 7, 8))
+    neighbour = tokens.make(left=140, right=130)
+    added(bank, neighbour, (9,))
+    assert entry(bank, 140, 1)[0] == neighbour
+    before = snapshot(bank)
+    lfsr = bank.lfsr
+    written(bank, owner, (10,), [m.STATUS_POSTINGS_FULL])
+    assert bank.last_evictions == 2 and bank.lfsr == m.lfsr_next(m.lfsr_next(lfsr))
+    assert snapshot(bank) == before
+
+
+def test_walk_of_tokens_in_two_ways_fails_after_64_evictions():
+    tokens = Tokens()
+    bank = m.Bank()
+
+    # two pairs fill both half-rows of one row pair, so a third token on it moves them round and round
+    first, second, token = (tokens.make(left=150, right=160) for _ in range(3))
+    added(bank, first, (1, 2, 3, 4))
+    added(bank, second, (5, 6, 7, 8))
+    assert entry(bank, 150, 1)[0] == first and entry(bank, 160, 3)[0] == second
+    before = snapshot(bank)
+    lfsr = bank.lfsr
+    written(bank, token, (9,), [m.STATUS_DICTIONARY_FULL])
+    assert bank.last_evictions == m.RELOCATION_STEPS == 64
+    assert snapshot(bank) == before
+    for _ in range(64):
+        lfsr = m.lfsr_next(lfsr)
+    assert bank.lfsr == lfsr
+
+
+def test_walk_moves_a_way_with_a_parity_error_as_read():
+    tokens = Tokens()
+    bank = m.Bank()
+    upset = tokens.make(left=10, right=20)
+    added(bank, upset, (3, 6))
+    bank.corrupt(10, 0, meta_bit=12)
+    assert bank.lookup(upset) == (False, 0, True)
+
+    # the fourth query of the token beside it evicts the upset token, which keeps its odd parity
+    fill_left(bank, tokens, 40, 41)
+    placed_right(bank, tokens, 40, 30)
+    mover = tokens.make(left=10, right=30)
+    added(bank, mover, (1, 2, 4, 5))
+    assert bank.last_evictions == 1 and entry(bank, 10, 0)[0] == mover
+    assert bank.keys[2][20] == m.key_word(upset)
+    assert bank.lookup(upset) == (False, 0, True)
+
+    # a write rebuilds the parity: query 6 reads as query 2 after the upset
+    assert bank.write(upset, 2, 0) == m.STATUS_DUPLICATE
+    assert bank.write(upset, 2, 3) == m.STATUS_MERGED
+    assert bank.lookup(upset) == (True, slots(posting(3), m.make_posting(2, 0b1001), 0, 0), False)
+    bank.check_rules()
+
+
+def test_overfilled_bank_of_shared_tokens_undoes_failed_walks():
+    """Tokens on one to four queries into one bank until many needles are refused: a refused needle
+    leaves the dictionary as it was, and every needle taken is found."""
+    bank = m.Bank()
+    rng = random.Random(17)
+    taken = {}
+    outcomes = {}
+    index = 0
+    while outcomes.get(m.STATUS_DICTIONARY_FULL, 0) + outcomes.get(m.STATUS_POSTINGS_FULL, 0) < 80:
+        token = b"s%d" % index
+        index += 1
+        if m.hash_bank(token, len(token)) != 0:
             continue
-        token, neighbour = group[:2]
-        _, _, neighbour_right = place(neighbour)
-        for other in by_right.get((bank, neighbour_right), []):
-            if other in (token, neighbour):
-                continue
-            _, other_left, _ = place(other)
-            fillers = [y for y in by_left[(bank, other_left)] if y not in (token, neighbour, other)]
-            if fillers and other_left != left:
-                filler = fillers[0]
-                break
-        else:
-            continue
-        break
-    else:
-        pytest.fail("no token set found")
-
-    dictionary = m.Bank()
-    assert dictionary.write(filler, 0, 0) == m.STATUS_ADDED
-    assert dictionary.write(other, 0, 0) == m.STATUS_ADDED
-    _, _, other_right = place(other)
-    assert dictionary.way_entry(other_right, 2) is not None
-    assert dictionary.write(token, 1, 0) == m.STATUS_ADDED
-    assert dictionary.write(neighbour, 2, 0) == m.STATUS_ADDED
-    assert dictionary.way_entry(left, 0)[0] == m.key_word(token)
-    assert dictionary.way_entry(left, 1)[0] == m.key_word(neighbour)
-
-    # third query on T moves U to its right half-row; the first eviction is forced,
-    # so an LFSR bit that would pick way 0 changes nothing
-    assert dictionary.write(token, 3, 0) == m.STATUS_MERGED
-    dictionary.lfsr = 0x1234
-    lfsr = dictionary.lfsr
-    assert dictionary.write(token, 5, 0) == m.STATUS_MERGED
-    assert dictionary.last_evictions == 1
-    assert dictionary.lfsr == m.lfsr_next(lfsr)
-    assert dictionary.way_entry(left, 1)[0] == m.key_word(token)
-    assert dictionary.way_entry(neighbour_right, 3)[0] == m.key_word(neighbour)
-    assert dictionary.lookup(neighbour)[:2] == (True, m.make_posting(2, 1) << 18)
-    assert dictionary.lookup(token)[0]
-    dictionary.check_rules()
-
-
-def test_dictionary_full_without_movable_token():
-    by_left, by_right = tokens_by_place()
-    for (bank, left), group in by_left.items():
-        if len(group) < 2:
-            continue
-        token, left_owner = group[:2]
-        _, _, right = place(token)
-        right_group = [t for t in by_right.get((bank, right), []) if t not in (token, left_owner)]
-        if not right_group:
-            continue
-        right_owner = right_group[0]
-        _, right_owner_left, _ = place(right_owner)
-        fillers = [t for t in by_left[(bank, right_owner_left)]
-                   if t not in (token, left_owner, right_owner)]
-        if fillers and right_owner_left != left:
-            filler = fillers[0]
-            break
-    else:
-        pytest.fail("no token set found")
-
-    dictionary = m.Bank()
-    assert dictionary.write(left_owner, 0, 0) == m.STATUS_ADDED
-    assert dictionary.write(filler, 0, 0) == m.STATUS_ADDED
-    assert dictionary.write(right_owner, 0, 0) == m.STATUS_ADDED
-    for query in (1, 2):
-        assert dictionary.write(left_owner, query, 0) == m.STATUS_MERGED
-        assert dictionary.write(right_owner, query, 0) == m.STATUS_MERGED
-    assert len(dictionary.tokens()) == 3 and dictionary.valid_ways() == 5
-
-    keys, meta, lfsr = [list(k) for k in dictionary.keys], list(dictionary.meta), dictionary.lfsr
-    assert dictionary.write(token, 0, 0) == m.STATUS_DICTIONARY_FULL
-    assert dictionary.keys == keys and dictionary.meta == meta and dictionary.lfsr == lfsr
+        for query in rng.sample(range(32), rng.randint(1, 4)):
+            before = snapshot(bank)
+            outcome = bank.write(token, query, 0)
+            outcomes[outcome] = outcomes.get(outcome, 0) + 1
+            if outcome in (m.STATUS_ADDED, m.STATUS_MERGED):
+                taken.setdefault(token, set()).add(query)
+            else:
+                assert outcome in (m.STATUS_DICTIONARY_FULL, m.STATUS_POSTINGS_FULL)
+                assert snapshot(bank) == before
+    bank.check_rules()
+    assert outcomes[m.STATUS_DICTIONARY_FULL] and outcomes[m.STATUS_POSTINGS_FULL]
+    for token, queries in taken.items():
+        hit, value, parity_error = bank.lookup(token)
+        assert hit and not parity_error
+        assert {query for query, mask in m.split_postings(value) if mask} == queries
+    assert bank.valid_ways() == sum(1 + (len(queries) == 4) for queries in taken.values())
 
 
 def test_overfilled_bank_undoes_failed_walks():
