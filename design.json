@@ -52,17 +52,15 @@
       "+test=workload",
       "+test=latency",
       "+test=capacity",
-      "+test=capacity_shared",
       "+test=records",
       "+test=postings",
-      "+test=barrier",
+      "+test=barrier +sram_flip=u_bank1.u_store.u_meta_sram.u_macro,107,20,5",
       "+test=wrap",
       "+test=tokens",
       "+test=backpressure",
       "+test=reset",
       "+test=reload",
-      "+test=random",
-      "+test=status_order +sram_flip=u_bank1.u_store.u_meta_sram.u_macro,107,20,5"
+      "+test=random"
     ]
   },
   "spec": "doc/spec.rst",

@@ -956,14 +956,17 @@ def case_capacity():
         data += rng.choice(shared) + b"\n"
     vectors.text(data, last=True)
     vectors.config(model.cfg_status())
+
+    # The same run goes on with the tokens shared by queries, after a reset
+    vectors.reset()
+    capacity_shared(vectors)
     return vectors
 
 
-def case_capacity_shared():
+def capacity_shared(vectors):
     """6,000 needles on shared tokens from reset, then again after a clear: 1,500 tokens on four queries,
     then 4,800 tokens on one query and 400 on three, shuffled. Every needle comes in a packet of its own
     followed by a status request, and every token is then looked up in a record of its own."""
-    vectors = Vectors("capacity_shared")
     rng = random.Random(53)
     vectors.config(*[model.cfg_query(query, 1, True) for query in range(model.QUERIES)])
     for mix, token_count in ((((1.0, 4),), 1500), (None, 5200)):
@@ -990,6 +993,10 @@ def case_capacity_shared():
 def case_barrier():
     vectors = Vectors("barrier")
     vectors.engine.trace_enabled = True
+
+    # Held status replies from reset, then a reset before the barrier cases
+    status_order(vectors)
+    vectors.reset()
     vectors.config(*enable(0, [b"alarm"]), *enable(1, [b"disk", b"full"]), model.cfg_query(2, 1, True))
 
     # A query change and a status request under output back-pressure
@@ -1702,9 +1709,8 @@ def case_workload():
     return vectors
 
 
-def case_status_order():
-    """Status replies held at the output while later commands change the counters."""
-    vectors = Vectors("status_order")
+def status_order(vectors):
+    """Status replies held at the output while later commands change the counters, from reset."""
     engine = vectors.engine
     token = b"full"
     bank = engine.banks[bank_of(token)]
@@ -1739,9 +1745,9 @@ def case_status_order():
     upset = f"+sram_flip=u_bank{bank_of(token)}.u_store.u_meta_sram.u_macro,{row},{bit},5"
     with open(os.path.join(ROOT, "design.json"), encoding="ascii") as handle:
         runs = [entry.split() for entry in json.load(handle)["bench"]["plusargs"]]
-    runs = [run for run in runs if "+test=status_order" in run]
+    runs = [run for run in runs if f"+test={vectors.name}" in run]
     if not runs or any([word for word in run if word.startswith("+sram_flip=")] != [upset] for run in runs):
-        raise SystemExit(f"design.json: every run of test status_order needs {upset}")
+        raise SystemExit(f"design.json: every run of test {vectors.name} needs {upset}")
 
     # A parity error counted while two replies wait, and a reply after it
     vectors.hold(400)
@@ -1750,14 +1756,12 @@ def case_status_order():
     words += vectors.config(model.cfg_status())
     assert [status_fields(word) for word in words] == [(model.KIND_REPLY, model.STATUS_MERGED, 2, 0)] * 2 + \
         [(model.KIND_REPLY, model.STATUS_MERGED, 2, 1)]
-    return vectors
 
 
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
     "capacity": case_capacity,
-    "capacity_shared": case_capacity_shared,
     "records": case_records,
     "postings": case_postings,
     "barrier": case_barrier,
@@ -1767,7 +1771,6 @@ CASES = {
     "reset": case_reset,
     "reload": case_reload,
     "random": case_random,
-    "status_order": case_status_order,
 }
 
 
