@@ -371,9 +371,9 @@ Writes ignore parity. A write's response carries its outcome in
 ``rsp_status`` with ``rsp_parity_error`` low; its ``rsp_hit`` and
 ``rsp_postings`` are undefined. A request key that holds 0x00 within its
 length, or non-zero bytes above it, is not a token and must not be sent.
-The walk takes a moved token's length from its key, so such a key, once
-stored, can be moved to the rows of another length, and an undo can then
-write over other tokens.
+The store takes the length of every token it handles from its key, so such
+a request would be written at rows that were not read. The top drops such
+needles (Configuration packets).
 
 Bank interface protocol
 -----------------------
@@ -618,9 +618,10 @@ cancel the needle.
 
 ``s_axis_tlast`` on a configuration beat only ends the packet, never a record.
 Operands outside their stated range give undefined results and must not be
-sent. A needle key is the token's bytes zero-padded after the length in
-byte 3, so a key with 0x00 within that length, or a non-zero byte after it,
-is such an operand. ``OP_CLEAR`` sends one clear request to each of the eight banks and
+sent. A needle is dropped, with nothing written and no status field changed,
+when its length in byte 3 is outside 1 to 16 or its key is not the token's
+bytes zero-padded after that length (0x00 within the length, or a non-zero
+byte after it). ``OP_CLEAR`` sends one clear request to each of the eight banks and
 waits for all eight answers. ``STATUS_CLEARED`` is not a needle outcome, and
 a clear resets no status counter. ``OP_RECORD_NUMBER`` inside a record gives
 the record in progress the new number.

@@ -698,7 +698,7 @@ class Engine:
             self.query_enable[query] = bool(enable)
         elif opcode == OP_NEEDLE:
             query, position, length = data[1], data[2], data[3]
-            if query >= QUERIES or position > 3 or not 1 <= length <= 16:
+            if query >= QUERIES or position > 3:
                 raise ValueError("OP_NEEDLE operand out of range")
             self.pending_needle = (query, position, length)
         elif opcode == OP_STATUS:
@@ -710,8 +710,9 @@ class Engine:
                 bank.clear()
 
     def _needle(self, key, padding, query, position, length):
-        if 0 in key or any(data_byte for data_byte in padding):
-            raise ValueError("needle key must be non-zero bytes for its length, zero above")
+        # a key that is not a token of the stated length is dropped, nothing written or counted
+        if not 1 <= length <= 16 or 0 in key or any(data_byte for data_byte in padding):
+            return
         bank = hash_bank(key, length)
         outcome = self.banks[bank].write(key, query, position, length)
         self.last_outcome = outcome

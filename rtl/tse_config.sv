@@ -74,6 +74,9 @@ module tse_config
   logic [QUERY_BITS-1:0]   needle_query;
   logic [1:0]              needle_position;
   logic [LEN_BITS-1:0]     needle_length;
+  logic                    needle_length_valid;
+  logic                    needle_token;
+  logic                    needle_key_token;
   logic [BANK_BITS-1:0]    needle_bank;
   logic [KEY_BITS-1:0]     needle_key;
   logic                    key_clk;
@@ -145,7 +148,11 @@ module tse_config
           endcase
         end
       end
-      NEEDLE_SEND, CLEAR_SEND: begin
+      NEEDLE_SEND: begin
+        cfg_write_valid = needle_token;
+        beat_ready = !needle_token;
+      end
+      CLEAR_SEND: begin
         cfg_write_valid = 1'b1;
       end
       NEEDLE_WAIT: begin
@@ -206,7 +213,9 @@ module tse_config
           state <= NEEDLE_SEND;
         end
         NEEDLE_SEND: begin
-          if (cfg_write_ready) begin
+          if (!needle_token) begin
+            state <= IDLE;
+          end else if (cfg_write_ready) begin
             state <= NEEDLE_WAIT;
           end
         end
@@ -237,15 +246,28 @@ module tse_config
     end
   end
 
+  // A needle is written only if its key is a token of the stated length, non-zero bytes up to it
+  // and zeros above, because a walk in the bank takes a moved token's length from its key
+  always_comb begin
+    needle_key_token = needle_length_valid;
+    for (int index = 0; index < KEY_BYTES; index++) begin
+      if ((LEN_BITS'(index) < needle_length) != (needle_key[8*index +: 8] != 8'h00)) begin
+        needle_key_token = 1'b0;
+      end
+    end
+  end
+
   // Needle operands, and the bank from a copy of the key beat
   always_ff @(posedge clk) begin
     if (state == IDLE && start && opcode == OP_NEEDLE) begin
       needle_query <= beat_data[8 +: QUERY_BITS];
       needle_position <= beat_data[16 +: 2];
       needle_length <= beat_data[24 +: LEN_BITS];
+      needle_length_valid <= beat_data[31:24] >= 8'd1 && beat_data[31:24] <= 8'(KEY_BYTES);
     end
     if (state == NEEDLE_HASH) begin
       needle_bank <= BANK_BITS'(token_hash(needle_key, needle_length));
+      needle_token <= needle_key_token;
     end
   end
 
