@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed by reading it against the requirements, before any
 design work, and again later by a second reading that worked concrete cases
-through it. Each row below is a fault that held for the plan, with the case
+through it. The dictionary rules of three postings a way and movable
+two-way tokens, which replaced the plan's rules, were reviewed the same way
+against an independent implementation of the text (rows D1 to D9). Each row
+below is a fault that held for the plan or for those rules, with the case
 that shows it, its severity, the fix and what covers it now. A bench run is
 named by its plusargs (``top: test=records`` is the top testbench's run
 ``+test=records``).
@@ -23,8 +26,9 @@ named by its plusargs (``top: test=records`` is the top testbench's run
      - serious
      - two-choice bucket (left and right half-rows read in one access) and
        a relocation walk of up to 64 evictions with undo
-     - ``top: test=capacity`` loads 6,000 needles and finds each; the
-       model's fill test
+     - ``top: test=capacity`` loads 6,000 needles and finds each, and
+       ``top: test=capacity_shared`` does so for tokens shared by queries
+       (rows D1 and D2); the model's fill test
    * - R2
      - a beat holding several short records takes one group per record, and
        a record end with no token of its own shifts the record number
@@ -36,8 +40,9 @@ named by its plusargs (``top: test=records`` is the top testbench's run
      - a token used by three queries, or by one phrase at three positions,
        has no room for its third posting
      - serious
-     - postings are a query with a position mask, and a token may take the
-       second way of its half-row; a fifth query is reported as postings full
+     - postings are a query with a position mask, a way holds three of
+       them, and a token takes the second way of its half-row for its fourth
+       query; a fifth query is reported as postings full
      - ``top: test=postings``
    * - R4
      - a register in front of the SRAM puts the window write in cycle 8
@@ -127,7 +132,7 @@ named by its plusargs (``top: test=records`` is the top testbench's run
        way of its half-row
      - serious
      - the neighbouring token is moved by the relocation walk, and postings
-       full is reported only if that fails
+       full is reported only if that fails (now for the fourth query)
      - ``top: test=postings``, ``bank: test=writes``
    * - S3
      - loading a new needle for a query leaves its old needles in the
@@ -271,12 +276,19 @@ named by its plusargs (``top: test=records`` is the top testbench's run
        the tokenizer (10.5k) and the sequencer (6.9k)
      - the count in the top's closure record
    * - C4
-     - 1,802 hold buffers, 9% of the partition's cells, sit on scan hops
-       between clock branches
+     - most of the partition's hold buffers sit on scan hops
      - minor
-     - the partition is not rebuilt, since its interface is unchanged; the
-       chains would be ordered by clock branch at its next rebuild
-     - listed as a weakness in the README
+     - the tree stage restitches every chain by each flop's clock arrival
+       at FF, in 6 ps bins, latest first, before hold repair. That cut the
+       tree stage's hold buffers only from 4,948 to 4,462 when it came in
+       (commit 81ae23a): a hop is a short wire from one flop's output to the
+       next flop's scan input, and the early and late derates on the two
+       clock paths and the repair's 12 ps margin still leave it short of
+       the hold requirement. Run s13's partition has 6,248 hold buffers,
+       4,908 of them driving a scan input and 1,151 more in chains in
+       front of those
+     - the hold buffer count in the partition's run record, listed in the
+       README
    * - C5
      - the partitions' chain ends reach the top's scan_out ports at
        -127.1 ps at SS in functional mode against the 470 ps output budget
@@ -374,3 +386,74 @@ named by its plusargs (``top: test=records`` is the top testbench's run
      - left as written: the table counts edges and the protocol counts
        cycles, and both give lookup cycle 5 for the bank response register
      - ``bank: test=bypass`` and the latency assertion in ``tse_reorder``
+   * - D1
+     - tokens on four queries among one-query tokens still lose needles:
+       with a tenth of the tokens on four queries, every one of 20 token
+       sets refuses, up to 45 of 6,000 needles, because a two-way token
+       carried into a half-row of two one-way tokens has no candidate
+     - serious
+     - not fixed: it needs a walk that can carry two tokens at once, with a
+       branching undo. The capacity of each mix is stated in the
+       specification, and the miss is listed in the README
+     - ``model/capacity.py`` (20 token sets a mix and order);
+       ``top: test=capacity_shared`` for 1,500 tokens on four queries and
+       for 4,800 on one with 400 on three
+   * - D2
+     - the capacity figures came from three token sets in one load order,
+       so 1,500 four-query tokens seemed never to refuse
+     - moderate
+     - 20 token sets in two load orders, worst and count of refusing sets
+       in the specification: 2 of 20 sets refuse (at most 4 needles) token
+       by token, 8 of 20 (at most 6) query by query
+     - ``model/capacity.py``
+   * - D3
+     - a needle key that does not match its length byte (key ``ab``, length
+       5) was read at the rows of length 5 and written at those of length
+       2, which the store takes from the key, over another token
+     - serious
+     - the configuration unit drops a needle whose key is not a token of
+       the stated length, or whose length is outside 1 to 16
+     - ``top: test=postings`` (malformed needles between stored ones); the
+       model test of a key that does not match its length
+   * - D4
+     - the model rewrote a moved way's parity bit while the RTL copies the
+       field as read, so a way with a parity error became a clean hit in
+       the model after a move
+     - moderate
+     - ways move as read, parity bit included, in the specification and the
+       model
+     - ``bank: test=clear`` (a flipped bit in a way that a walk then moves,
+       and a lookup that reports it); the model test of a moved way with a
+       parity error
+   * - D5
+     - outcome 4 was said to mean that the token has no room for another
+       query, but it also reports a neighbour that could not be moved
+     - minor
+     - both meanings stated in the interface and the specification
+     - ``bank: test=writes`` (a neighbour that cannot be moved);
+       ``top: test=postings``
+   * - D6
+     - nothing bounds how long a needle write holds the bank, and a
+       64-eviction walk of pairs arises at a third of the ways in use
+     - minor
+     - the write time and its longest case stated in the specification
+     - ``bank: test=relocation`` (64 evictions of two-way tokens, then the
+       undo)
+   * - D7
+     - write 4 named U both the first token carried and the first evicted,
+       and said that T takes the freed way, though a later step can move T
+     - minor
+     - write 4 carries T's copy into T's half-row with U's way as the first
+       eviction, and says that T may be moved
+     - the model test of a neighbour's relocation
+   * - D8
+     - "the LFSR advances once for every step" left a blocked step open
+     - minor
+     - once for every eviction
+     - the model tests of walks that fail at once, which check the LFSR
+   * - D9
+     - the bench vectors encoded the old rules
+     - moderate
+     - every generator case brought to the new rules and the vectors
+       regenerated
+     - every partition and top run

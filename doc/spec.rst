@@ -308,10 +308,11 @@ picks the first eviction, although the LFSR still advances. A failed walk
 restores every way it wrote, in reverse order, so the dictionary is as
 before the needle. The LFSR is not restored.
 
-A write without a walk holds the bank for about 7 cycles after its grant.
-Each eviction adds 4 cycles, and each eviction undone 3 more, so the
-longest write, a walk that fails after 64 evictions, holds it for about 460
-cycles. The configuration unit holds ``s_axis`` meanwhile.
+Counting the cycle of a write's grant as cycle 0, ``rsp_valid`` is high in
+cycle 7 for a needle that writes nothing, 8 for one that writes a way
+without a walk, 9 + 4k for a walk that succeeds after k evictions and
+8 + 7k for one that fails after k evictions and is undone, so at most in
+cycle 456. The configuration unit holds ``s_axis`` meanwhile.
 
 Capacity. Tokens of one to three queries take one way, so 6,000 needles fit
 as they do on 6,000 distinct tokens. A token of four queries takes a whole

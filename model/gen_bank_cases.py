@@ -61,6 +61,17 @@ def result_bits(hit, postings, status, parity):
     return (int(hit) << 40) | (postings << 4) | (status << 1) | int(parity)
 
 
+def write_time(status, evictions):
+    """Cycles from a needle write's credit to its response at the bench: 6 when nothing is written,
+    7 for a write of one way, 8 + 4k for a walk that succeeds after k evictions, and 7 + 7k for one
+    that fails after k evictions and undoes them."""
+    if evictions == 0:
+        return 7 if status in (model.STATUS_ADDED, model.STATUS_MERGED) else 6
+    if status in (model.STATUS_ADDED, model.STATUS_MERGED):
+        return 8 + 4 * evictions
+    return 7 + 7 * evictions
+
+
 class Stream:
     """One test: a list of bench commands with the model's expected results."""
 
@@ -200,6 +211,7 @@ class Stream:
         else:
             position = (posting >> 5).bit_length() - 1
             status = self.bank.write(token, posting & 31, position)
+            request["time"] = write_time(status, self.bank.last_evictions)
         self.statuses[status] = self.statuses.get(status, 0) + 1
         self.last_status = status
         return result_bits(False, 0, status, False)
@@ -260,8 +272,9 @@ class Stream:
 
     # Request word: opcode 255:252, lane 251:250, write 249, chained to the next request 248,
     # latency check 247, result window 246, epoch 245:234, key 233:106, length 105:101,
-    # posting 100:92, result at the epoch 91:51, result one write later 50:10. A result is
-    # hit 40, postings 39:4, status 3:1, parity error 0. Other words carry an argument in 31:0.
+    # posting 100:92, result at the epoch 91:51, result one write later 50:10, and for a needle write
+    # the cycles from its credit to its response 9:0. A result is hit 40, postings 39:4, status 3:1,
+    # parity error 0. Other words carry an argument in 31:0.
     def encode(self, entry):
         op = entry["op"]
         if op != OP_REQUEST:
@@ -271,7 +284,7 @@ class Stream:
         word = (OP_REQUEST << 252 | entry["lane"] << 250 | int(entry["write"]) << 249
                 | int(entry["chain"]) << 248 | int(entry["latency"]) << 247 | int(entry["window"]) << 246
                 | entry["epoch"] << 234 | model.key_word(token) << 106 | len(token) << 101
-                | entry["posting"] << 92 | expect0 << 51 | expect1 << 10)
+                | entry["posting"] << 92 | expect0 << 51 | expect1 << 10 | entry.get("time", 0))
         kind = "write" if entry["write"] else "lookup"
         text = token.decode("ascii").replace("/", ".").replace("*", ".")
         return word, f"lane {entry['lane']} {kind} {text}"
@@ -617,6 +630,28 @@ def upper_way_first(stream, z):
     return [resident, lower, upper, other]
 
 
+def posting_order(stream):
+    """Scenario: a token in each of ways 0 to 3, in one way with one posting, takes a second query and then
+    a third. Each must fill the lowest empty posting, so the lookups between them find slot 2 still empty."""
+    a, spare, c = stream.fresh_rows(3)
+    tokens = [stream.find_token(left=a, right=spare) for _ in range(3)]
+    tokens += [stream.find_token(left=a, right=c) for _ in range(2)]
+    for index, token in enumerate(tokens):
+        stream.write(index % LANES, token, index, index % 4, model.STATUS_ADDED)
+    places = [(0, a, [0]), (1, spare, [2]), (0, a, [1]), (1, c, [2]), (1, c, [3])]
+    assert [stream.where(token) for token in tokens] == places
+
+    for count in (2, 3):
+        for index, token in enumerate(tokens):
+            lane = (index + count) % LANES
+            stream.write(lane, token, 8 * count + index, lane, model.STATUS_MERGED)
+        for token in tokens:
+            masks = [mask for _, mask in model.split_postings(stream.bank.lookup(token)[1])]
+            assert all(masks[1:count]) and not any(masks[count:3])
+        look_all(stream, tokens)
+    return tokens
+
+
 def upset_repair(stream):
     """Scenario: an upset in a valid way is dropped and reported, and the next needle repairs it."""
     _, row, bit, writes = UPSETS["clear"]
@@ -841,6 +876,7 @@ def test_writes(stream):
     assert stream.bank.last_evictions == 1 and stream.where(token) == (0, a, [0, 1])
     look_all(stream, [token, right, second, owner, other, full], latency=True)
     upper_way_first(stream, z)
+    posting_order(stream)
 
     # shortest and longest tokens, and tokens sharing a prefix
     short = [stream.new_token(1) for _ in range(6)]

@@ -4,6 +4,8 @@ import os
 import random
 import sys
 
+import pytest
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import tse_model as m  # noqa: E402
@@ -559,6 +561,46 @@ def test_walk_moves_a_way_with_a_parity_error_as_read():
     assert bank.write(upset, 2, 3) == m.STATUS_MERGED
     assert bank.lookup(upset) == (True, slots(posting(3), m.make_posting(2, 0b1001), 0, 0), False)
     bank.check_rules()
+
+
+def test_undefined_behaviour_of_a_key_shorter_than_its_length():
+    """Undefined behaviour of a forbidden operand, as the model gives it: a needle key ``ab`` sent with
+    length 5 is stored at the rows of hash(ab, 5), and a walk that evicts it takes the length from the
+    key and moves it to a row of hash(ab, 2)."""
+    tokens = Tokens()
+    bank = m.Bank()
+    stated = m.hash_rows(b"ab", 5)
+    own = m.hash_rows(b"ab", 2)
+    assert stated[0] not in (50, 51) and len({*stated, *own, 50, 51, 60}) == 7
+
+    # right half-row 60 full, so that a token of left row hash(ab, 5) takes the way beside the key
+    fill_left(bank, tokens, 50, 51)
+    placed_right(bank, tokens, 50, 60)
+    placed_right(bank, tokens, 50, 60)
+
+    assert bank.write(b"ab", 9, 1, length=5) == m.STATUS_ADDED
+    assert entry(bank, stated[0], 0) == (b"ab", (posting(9, 1), 0, 0))
+    assert bank.lookup(b"ab", 5) == (True, slots(posting(9, 1)), False)
+    assert bank.lookup(b"ab") == (False, 0, False)
+    with pytest.raises(AssertionError):
+        bank.check_rules()
+
+    # the fourth query of the token beside it evicts the key, which goes to the right row of length 2
+    token = tokens.make(left=stated[0], right=60)
+    for query, outcome in zip((1, 2, 3, 4), (m.STATUS_ADDED,) + (m.STATUS_MERGED,) * 3):
+        assert bank.write(token, query, 0) == outcome
+    assert bank.last_evictions == 1
+    assert entry(bank, stated[0], 0) == (token, (posting(4), 0, 0))
+    assert entry(bank, own[1], 2) == (b"ab", (posting(9, 1), 0, 0))
+    assert bank.lookup(b"ab", 5) == (False, 0, False)
+    assert bank.lookup(b"ab") == (True, slots(posting(9, 1)), False)
+    bank.check_rules()
+
+    # the same needle again finds nothing at its stated rows and stores a second copy of the key
+    assert bank.write(b"ab", 9, 2, length=5) == m.STATUS_ADDED
+    assert entry(bank, stated[1], 2) == (b"ab", (posting(9, 2), 0, 0))
+    with pytest.raises(AssertionError):
+        bank.check_rules()
 
 
 def test_overfilled_bank_of_shared_tokens_undoes_failed_walks():

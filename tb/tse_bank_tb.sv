@@ -178,6 +178,10 @@ module tse_bank_tb;
     return word[249] && word[100:97] == '0;
   endfunction
 
+  function automatic longint write_time_of(input logic [255:0] word);
+    return longint'(word[9:0]);
+  endfunction
+
   // Bench state
   longint edge_count;
   int errors;
@@ -235,6 +239,7 @@ module tse_bank_tb;
   int latency_min;
   int latency_max;
   int write_latency_max;
+  int writes_timed;
   int resets_done;
   int clears_done;
   int bypass_checked;
@@ -293,6 +298,7 @@ module tse_bank_tb;
     latency_min = 1 << 30;
     latency_max = 0;
     write_latency_max = 0;
+    writes_timed = 0;
     resets_done = 0;
     clears_done = 0;
     bypass_checked = 0;
@@ -399,8 +405,12 @@ module tse_bank_tb;
     int latency;
     int which;
     logic [40:0] expected;
-    if (!rsp_valid)
+    if (rsp_valid !== 1'b1)
       return;
+    if ($isunknown(rsp_lane) || $isunknown(rsp_tag)) begin
+      fail($sformatf("response with lane %b tag %b", rsp_lane, rsp_tag));
+      return;
+    end
     lane = int'(rsp_lane);
     if (lane >= LANES || fifo_count[lane] == 0) begin
       fail($sformatf("response on lane %0d tag %0d with no request outstanding", lane, rsp_tag));
@@ -417,7 +427,13 @@ module tse_bank_tb;
     else if (!is_write(word) && edge_count - fifo_credit[lane][slot] != CREDIT_TO_RESPONSE)
       fail($sformatf("lookup on lane %0d answered %0d cycles after its credit, not %0d", lane,
                      edge_count - fifo_credit[lane][slot], CREDIT_TO_RESPONSE));
-    if (rsp_tag != fifo_tag[lane][slot])
+    else if (is_write(word) && write_time_of(word) != 0) begin
+      writes_timed++;
+      if (edge_count - fifo_credit[lane][slot] != write_time_of(word))
+        fail($sformatf("write command %0d on lane %0d answered %0d cycles after its credit, not %0d", command,
+                       lane, edge_count - fifo_credit[lane][slot], write_time_of(word)));
+    end
+    if (rsp_tag !== fifo_tag[lane][slot])
       fail($sformatf("lane %0d: tag %0d, expected %0d (command %0d)", lane, rsp_tag, fifo_tag[lane][slot], command));
 
     // epoch: the number of writes answered so far
@@ -433,7 +449,7 @@ module tse_bank_tb;
       writes_seen++;
       if (latency > write_latency_max)
         write_latency_max = latency;
-      if (rsp_status != expected[3:1] || rsp_parity_error)
+      if (rsp_status !== expected[3:1] || rsp_parity_error !== 1'b0)
         fail($sformatf("write command %0d on lane %0d: status %0d parity %0d, expected status %0d", command, lane,
                        rsp_status, rsp_parity_error, expected[3:1]));
       if (!write_running)
@@ -455,7 +471,7 @@ module tse_bank_tb;
         latency_min = latency;
       if (latency > latency_max)
         latency_max = latency;
-      if ({rsp_hit, rsp_postings, rsp_status, rsp_parity_error} != expected)
+      if ({rsp_hit, rsp_postings, rsp_status, rsp_parity_error} !== expected)
         fail($sformatf("lookup command %0d on lane %0d: %s, expected %s", command, lane,
                        result_text(rsp_hit, rsp_postings, rsp_status, rsp_parity_error),
                        result_text(expected[40], expected[39:4], expected[3:1], expected[0])));
@@ -507,8 +523,8 @@ module tse_bank_tb;
           fail("bank_ready fell with no reset or clear");
       end
       READY_RESET: begin
-        if (reset_age > RESET_GRACE && bank_ready)
-          fail("bank_ready high during reset");
+        if (reset_age > RESET_GRACE && bank_ready !== 1'b0)
+          fail($sformatf("bank_ready %b during reset", bank_ready));
       end
       READY_SWEEP: begin
         if (!bank_ready) begin
@@ -669,8 +685,8 @@ module tse_bank_tb;
     // reset in progress
     if (ready_state == READY_RESET) begin
       reset_age++;
-      if (reset_age > RESET_GRACE && (rsp_valid || credit_return != '0))
-        fail("response or credit during reset");
+      if (reset_age > RESET_GRACE && (rsp_valid !== 1'b0 || credit_return !== '0))
+        fail($sformatf("rsp_valid %b credit_return %b during reset", rsp_valid, credit_return));
       watch_ready();
       if (reset_left > 0)
         reset_left--;
@@ -682,6 +698,8 @@ module tse_bank_tb;
         last_progress = edge_count;
       end
     end else begin
+      if ($isunknown(rsp_valid) || $isunknown(credit_return) || $isunknown(bank_ready))
+        fail($sformatf("rsp_valid %b credit_return %b bank_ready %b", rsp_valid, credit_return, bank_ready));
       take_credits(returned);
       take_response();
       watch_ready();
@@ -723,7 +741,8 @@ module tse_bank_tb;
                  latency_min, latency_max, bypass_checked, BYPASS_LATENCY, write_latency_max);
         $display("deepest queue %0d; closest grants: write %0d after a lookup, lookup answered %0d after a write",
                  deepest_queue, write_after_lookup_min, lookup_after_write_min);
-        $display("%0d grants checked against the round robin", turns_checked);
+        $display("%0d grants checked against the round robin, %0d write times checked", turns_checked,
+                 writes_timed);
         if (errors == 0 && pc == command_count)
           $display("BENCH PASS");
         else

@@ -224,7 +224,8 @@ module tse_top_tb;
     end
     m_transfer = reset_acted && (m_axis_tvalid === 1'b1) && m_axis_tready;
     if (m_transfer) begin
-      if ($isunknown({m_axis_tuser, m_axis_tlast, m_axis_tdata}))
+      // Icarus 13 calls every known concatenation wider than 64 bits unknown, so the word is split
+      if ($isunknown({m_axis_tuser, m_axis_tlast}) || $isunknown(m_axis_tdata))
         fail("m_axis word holds unknown bits");
       if (received >= expected_total)
         fail($sformatf("unexpected m_axis word tuser %0d tdata %016h", m_axis_tuser, m_axis_tdata));
