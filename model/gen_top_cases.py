@@ -707,7 +707,96 @@ def case_postings():
         forced_walk_undo(vectors, needle_status, rng, bank_index)
     for bank_index in range(8):
         posting_layouts(vectors, needle_status, rng, bank_index)
+
+    vectors.config(model.cfg_clear())
+    dropped_needles(vectors, needle_status, rng)
     return vectors
+
+
+def needle_beats(query, position, length, key):
+    """The two beats of OP_NEEDLE with the length byte and the 16 key bytes given apart."""
+    header = bytes([model.OP_NEEDLE, query, position, length]).ljust(16, b"\0")
+    return [(int.from_bytes(header, "little"), 0xFFFF, False, True),
+            (int.from_bytes(bytes(key).ljust(16, b"\0"), "little"), 0xFFFF, True, True)]
+
+
+# Malformed needles as (length byte, key bytes)
+MALFORMED_NEEDLES = [
+    (5, b"ab"),
+    (3, b"a\0b"),
+    (2, b"abc"),
+    (0, b""),
+    (17, b"abcdefghijklmnop"),
+    (200, b"abcdefgh"),
+]
+
+
+def dropped_needles(vectors, needle_status, rng):
+    """Needles whose key is not a token of the stated length, each dropped with nothing written.
+
+    A bank takes a stored token's length from its key, so a needle read at the rows of its stated
+    length (five bits of it) would be written at the rows of its key's own length. A token of four
+    queries holds both ways of that left half-row in the stated bank, and for ``ab`` a token of one
+    query also holds a way of the right half-row. The length 200 keeps an 8-byte key whose low five
+    length bits agree with it.
+    """
+    placed = []
+    for length, key in MALFORMED_NEEDLES:
+        word = model.key_word(key)
+        stated = model.hash_rows(model.key_bytes(word), length & 31)
+        own = model.hash_rows(model.key_bytes(word), model.word_length(word))
+        if stated == own:
+            continue
+        bank_index = model.hash_bank(model.key_bytes(word), length & 31)
+        bank = vectors.engine.banks[bank_index]
+        assert all(bank.way_entry(row, way) is None for row, way in ((stated[0], 0), (stated[0], 1),
+                                                                     (stated[1], 2), (stated[1], 3)))
+        avoid = [token for _, token, _, _ in placed]
+        shared = token_on(rng, bank_index, own[0], avoid=avoid)
+        placed.append((bank_index, shared, 4, ((own[0], 0), (own[0], 1))))
+        if key == b"ab":
+            single = token_on(rng, bank_index, own[0], own[1], avoid=avoid + [shared])
+            placed.append((bank_index, single, 1, ((own[1], 2),)))
+
+    # Tokens on those rows, and a duplicate as the last outcome
+    stored = []
+    first = 0
+    for bank_index, token, count, places in placed:
+        bank = vectors.engine.banks[bank_index]
+        queries = range(first, first + count)
+        outcomes = [needle_status(model.cfg_needle(query, 0, token))[1] for query in queries]
+        assert outcomes == [model.STATUS_ADDED] + [model.STATUS_MERGED] * (count - 1)
+        assert [bank.way_entry(row, way)[0] for row, way in places] == [model.key_word(token)] * len(places)
+        stored.append((token, sum(1 << query for query in queries)))
+        first += count
+    assert first < 30
+    baseline = needle_status(model.cfg_needle(0, 0, stored[0][0]))
+    assert baseline[1] == model.STATUS_DUPLICATE
+
+    def lookups():
+        for token, mask in stored:
+            words = vectors.text(token + b"\n")
+            assert words == [model.record_word(vectors.engine.record_number - 1, mask)]
+        known = {token for token, _ in stored}
+        for _, key in MALFORMED_NEEDLES:
+            for token in sorted({key, key.split(b"\0")[0], key.replace(b"\0", b"")} - known - {b""}):
+                assert not vectors.text(token + b"\n")
+
+    # Each needle alone with a status request, then the whole dictionary looked up
+    banks = [(list(map(list, bank.keys)), list(bank.meta)) for bank in vectors.engine.banks]
+    for length, key in MALFORMED_NEEDLES:
+        assert needle_status(needle_beats(31, 0, length, key)) == baseline
+    assert [(list(map(list, bank.keys)), list(bank.meta)) for bank in vectors.engine.banks] == banks
+    lookups()
+
+    # A needle of the same packet after a dropped one is written
+    added = needle_status(needle_beats(31, 0, 5, b"ab"), model.cfg_needle(30, 0, b"ab"))
+    assert added[1] == model.STATUS_ADDED and added[2] == baseline[2]
+    assert vectors.text(b"ab\n") == [model.record_word(vectors.engine.record_number - 1, 1 << 30)]
+    stored.append((b"ab", 1 << 30))
+    again = [needle_beats(31, 1, length, key) for length, key in MALFORMED_NEEDLES]
+    assert needle_status(*again) == added
+    lookups()
 
 
 _LETTER_PAIRS = {}

@@ -680,6 +680,40 @@ def test_six_thousand_needles_all_stored():
     assert len(found) == 6000 and all(mask == 1 << 7 for _, mask in found)
 
 
+def needle_beats(query, position, length, key):
+    """OP_NEEDLE with the length byte and the key bytes given apart."""
+    header = bytes([m.OP_NEEDLE, query, position, length]).ljust(16, b"\0")
+    return [(int.from_bytes(header, "little"), 0xFFFF, False, True),
+            (int.from_bytes(key.ljust(16, b"\0"), "little"), 0xFFFF, True, True)]
+
+
+def test_needle_whose_key_is_not_a_token_of_its_length_is_dropped():
+    engine = loaded_engine({3: [b"disk"]})
+    engine.run(m.cfg_needle(3, 0, b"disk"))
+    baseline = engine.run(m.cfg_status())
+    assert baseline == [(True, m.KIND_REPLY << 28 | m.STATUS_DUPLICATE << 24)]
+    banks = [snapshot(bank) for bank in engine.banks]
+    outcomes = list(engine.outcomes)
+
+    # short key, zero inside the length, byte after it, lengths 0, 17 and 200
+    malformed = [(5, b"ab"), (3, b"a\0b"), (2, b"abc"), (0, b""), (17, b"abcdefghijklmnop"), (200, b"abcdefgh")]
+    for length, key in malformed:
+        assert engine.run(m.cfg_packet(needle_beats(4, 0, length, key), m.cfg_status())) == baseline
+        assert engine.pending_needle is None
+    assert [snapshot(bank) for bank in engine.banks] == banks
+    assert engine.outcomes == outcomes and engine.stored_needles() == 1
+
+    engine.run(m.cfg_query(4, 1, True))
+    assert records(engine, b"ab\na\nb\nabc\nabcdefghijklmnop\nabcdefgh\ndisk\n") == [(6, 1 << 3)]
+
+    # the needle after a dropped one in the same packet is written
+    reply = engine.run(m.cfg_packet(needle_beats(4, 0, 5, b"ab"), m.cfg_needle(4, 0, b"ab"), m.cfg_status()))
+    assert reply == [(True, 7 << 32 | m.KIND_REPLY << 28 | m.STATUS_ADDED << 24)]
+    assert records(engine, b"ab\ndisk\n") == [(7, 1 << 4), (8, 1 << 3)]
+    for bank in engine.banks:
+        bank.check_rules()
+
+
 def test_record_number_wrap():
     engine = loaded_engine({0: [b"x"]})
     engine.run(m.cfg_record_number(0xFFFFFFFE))
