@@ -232,6 +232,23 @@ for {set round 0} {$round < 4} {incr round} {
   utl::report "Threshold swaps, round $round: $changed"
   if {!$changed} break
 }
+
+# A driver over the slew limit gets its SLVT twin, which keeps the wires
+set swapped_slew 0
+set path [report_file ${stage}_electrical_swap.rpt]
+report_check_types -max_slew -violators > $path
+set channel [open $path]
+set violators [read $channel]
+close $channel
+foreach line [split $violators "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    incr swapped_slew [swap_threshold [sta::sta_to_db_inst [$driver instance]] SL]
+  }
+}
+utl::report "Slew drivers swapped to SLVT: $swapped_slew"
 step_done swap
 
 set channel [open [report_file ${stage}_cells.rpt] w]
@@ -249,6 +266,7 @@ dict for {change count} $swaps {
 puts $channel [format "%-64s %5d" "swapped for setup" $swapped_setup]
 puts $channel [format "%-64s %5d" "swapped for hold" $swapped_hold]
 puts $channel [format "%-64s %5d" "of which capturing leaves to SLVT" $swapped_capture]
+puts $channel [format "%-64s %5d" "slew drivers to SLVT" $swapped_slew]
 close $channel
 puts [exec cat [report_file ${stage}_cells.rpt]]
 report_eco_timing ${stage}_swapped
