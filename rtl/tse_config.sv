@@ -86,6 +86,8 @@ module tse_config
   logic                    delimiters_load;
   logic                    delimiters_clk;
   logic                    needle_response;
+  logic                    needle_dropped;
+  logic                    needle_done;
   logic [BANKS-1:0]        response_valid_q;
   logic [2:0]              response_status_q;
   logic [3:0]              last_outcome;
@@ -150,13 +152,12 @@ module tse_config
       end
       NEEDLE_SEND: begin
         cfg_write_valid = needle_token;
-        beat_ready = !needle_token;
       end
       CLEAR_SEND: begin
         cfg_write_valid = 1'b1;
       end
       NEEDLE_WAIT: begin
-        beat_ready = needle_response;
+        beat_ready = needle_done;
       end
       CLEAR_WAIT: begin
         beat_ready = clear_responses_next == (BANK_BITS+2)'(BANKS);
@@ -178,6 +179,14 @@ module tse_config
   end
 
   assign needle_response = response_valid_q != '0;
+
+  // A dropped needle ends like an answered one, from a register, so that beat_ready stays a
+  // function of registers on its way to the input slice
+  always_ff @(posedge clk) begin
+    needle_dropped <= state == NEEDLE_SEND && !needle_token;
+  end
+
+  assign needle_done = needle_response || needle_dropped;
 
   always_comb begin
     clear_responses_next = clear_responses;
@@ -213,14 +222,12 @@ module tse_config
           state <= NEEDLE_SEND;
         end
         NEEDLE_SEND: begin
-          if (!needle_token) begin
-            state <= IDLE;
-          end else if (cfg_write_ready) begin
+          if (!needle_token || cfg_write_ready) begin
             state <= NEEDLE_WAIT;
           end
         end
         NEEDLE_WAIT: begin
-          if (needle_response) begin
+          if (needle_done) begin
             state <= IDLE;
           end
         end
