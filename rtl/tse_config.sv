@@ -57,6 +57,7 @@ module tse_config
     NEEDLE_KEY,
     NEEDLE_HASH,
     NEEDLE_SEND,
+    NEEDLE_DROP,
     NEEDLE_WAIT,
     CLEAR_SEND,
     CLEAR_WAIT
@@ -75,7 +76,6 @@ module tse_config
   logic [1:0]              needle_position;
   logic [LEN_BITS-1:0]     needle_length;
   logic                    needle_length_valid;
-  logic                    needle_token;
   logic                    needle_key_token;
   logic [BANK_BITS-1:0]    needle_bank;
   logic [KEY_BITS-1:0]     needle_key;
@@ -150,10 +150,7 @@ module tse_config
           endcase
         end
       end
-      NEEDLE_SEND: begin
-        cfg_write_valid = needle_token;
-      end
-      CLEAR_SEND: begin
+      NEEDLE_SEND, CLEAR_SEND: begin
         cfg_write_valid = 1'b1;
       end
       NEEDLE_WAIT: begin
@@ -183,7 +180,7 @@ module tse_config
   // A dropped needle ends like an answered one, from a register, so that beat_ready stays a
   // function of registers on its way to the input slice
   always_ff @(posedge clk) begin
-    needle_dropped <= state == NEEDLE_SEND && !needle_token;
+    needle_dropped <= state == NEEDLE_DROP;
   end
 
   assign needle_done = needle_response || needle_dropped;
@@ -219,12 +216,15 @@ module tse_config
           end
         end
         NEEDLE_HASH: begin
-          state <= NEEDLE_SEND;
+          state <= needle_key_token ? NEEDLE_SEND : NEEDLE_DROP;
         end
         NEEDLE_SEND: begin
-          if (!needle_token || cfg_write_ready) begin
+          if (cfg_write_ready) begin
             state <= NEEDLE_WAIT;
           end
+        end
+        NEEDLE_DROP: begin
+          state <= NEEDLE_WAIT;
         end
         NEEDLE_WAIT: begin
           if (needle_done) begin
@@ -254,7 +254,8 @@ module tse_config
   end
 
   // A needle is written only if its key is a token of the stated length, non-zero bytes up to it
-  // and zeros above, because a walk in the bank takes a moved token's length from its key
+  // and zeros above, because a walk in the bank takes a moved token's length from its key. The
+  // check picks the next state, so that the write valid and beat_ready decode the state alone.
   always_comb begin
     needle_key_token = needle_length_valid;
     for (int index = 0; index < KEY_BYTES; index++) begin
@@ -274,7 +275,6 @@ module tse_config
     end
     if (state == NEEDLE_HASH) begin
       needle_bank <= BANK_BITS'(token_hash(needle_key, needle_length));
-      needle_token <= needle_key_token;
     end
   end
 
