@@ -707,6 +707,9 @@ def case_postings():
         forced_walk_undo(vectors, needle_status, rng, bank_index)
     for bank_index in range(8):
         posting_layouts(vectors, needle_status, rng, bank_index)
+    walk_rng = random.Random(43)
+    for bank_index in range(8):
+        moved_pair(vectors, needle_status, walk_rng, bank_index)
 
     vectors.config(model.cfg_clear())
     dropped_needles(vectors, needle_status, rng)
@@ -920,6 +923,60 @@ def posting_layouts(vectors, needle_status, rng, bank_index):
     assert needle_status(model.cfg_needle(9, 1, token))[1] == model.STATUS_MERGED
     assert needle_status(model.cfg_needle(8, 2, token))[1] == model.STATUS_MERGED
     vectors.text(b"\n".join([first, second, filler, neighbour, blocker, token]) + b"\n")
+
+
+def moved_pair(vectors, needle_status, rng, bank_index):
+    """A token in both ways with its three postings in the upper way, moved by a walk, then looked up.
+
+    The neighbour takes way 0 of the token's left half-row and the blocker, of the token's hash, way 2 of
+    its right half-row, so the token lands in way 1 and its fourth query moves the neighbour out. Way 1
+    then holds queries 22, 23 and 24, an odd one in posting 1, and way 0 query 25. A new token on the
+    same left row, whose right half-row holds two tokens, evicts the pair, which evicts the blocker and
+    takes both ways of the right half-row in its order. The blocker goes back to way 1 of the left row.
+    """
+    bank = vectors.engine.banks[bank_index]
+    left, right, neighbour_right, pair_left, pair_right, fill_right = empty_rows(rng, bank, 6)
+    neighbour = token_on(rng, bank_index, left, neighbour_right)
+    blocker = token_on(rng, bank_index, left, right)
+    token = token_on(rng, bank_index, left, right, avoid=(blocker,))
+    pair = token_on(rng, bank_index, pair_left, pair_right)
+    first_fill = token_on(rng, bank_index, pair_left, fill_right)
+    second_fill = token_on(rng, bank_index, pair_left, fill_right, avoid=(first_fill,))
+    newcomer = token_on(rng, bank_index, left, fill_right)
+
+    def entries(row, ways):
+        return [bank.way_entry(row, way) for way in ways]
+
+    # The token in ways 1 and 0 of its left half-row
+    assert needle_status(model.cfg_needle(20, 0, neighbour))[1] == model.STATUS_ADDED
+    assert needle_status(model.cfg_needle(21, 0, blocker))[1] == model.STATUS_ADDED
+    assert bank.way_entry(left, 0)[0] == model.key_word(neighbour)
+    assert bank.way_entry(right, 2)[0] == model.key_word(blocker)
+    outcomes = [needle_status(model.cfg_needle(query, 0, token))[1] for query in (22, 23, 24, 25)]
+    assert outcomes == [model.STATUS_ADDED] + [model.STATUS_MERGED] * 3 and bank.last_evictions == 1
+    word = model.key_word(token)
+    upper = (word, len(token), model.make_posting(22, 1), model.make_posting(23, 1), model.make_posting(24, 1))
+    lower = (word, len(token), model.make_posting(25, 1), 0, 0)
+    assert entries(left, (0, 1)) == [lower, upper]
+    assert bank.way_entry(neighbour_right, 2)[0] == model.key_word(neighbour)
+
+    # A pair and two single tokens fill the newcomer's right half-row
+    outcomes = [needle_status(model.cfg_needle(query, 0, pair))[1] for query in (26, 27, 28, 29)]
+    assert outcomes == [model.STATUS_ADDED] + [model.STATUS_MERGED] * 3
+    for fill in (first_fill, second_fill):
+        assert needle_status(model.cfg_needle(30, 0, fill))[1] == model.STATUS_ADDED
+    assert [entry[0] for entry in entries(fill_right, (2, 3))] == [model.key_word(first_fill),
+                                                                   model.key_word(second_fill)]
+
+    # The walk moves the pair with both fields
+    assert needle_status(model.cfg_needle(31, 0, newcomer))[1] == model.STATUS_ADDED
+    assert bank.last_evictions == 2
+    assert entries(right, (2, 3)) == [lower, upper]
+    assert [entry[0] for entry in entries(left, (0, 1))] == [model.key_word(newcomer), model.key_word(blocker)]
+    words = vectors.text(b"\n".join([token, newcomer, blocker, neighbour, first_fill, second_fill, pair]) + b"\n")
+    first = vectors.engine.record_number - 7
+    assert words[0] == model.record_word(first, 0xF << 22)
+    assert len(words) == 7
 
 
 def neighbours(vectors, needle_status, token, bank_index):
