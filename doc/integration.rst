@@ -9,6 +9,17 @@ integration needs to place, connect, time and power it. What is seen at
 the ports is specified in the interface document, and the layout in the
 floorplan note.
 
+Run s13 lays out the RTL after the repairs to release 1.2 (commit
+6867f86 for the layout, record ``runs/repair_s13.rst``): the dictionary holds three
+postings a way and moves tokens of two ways, a status reply keeps the
+counters of its command, and the configuration unit drops a needle whose
+key is not a token of its length byte. The partition's pins and outline
+are those of release 1.2; its timing views and the top's netlist are new.
+The partition is signed off in it (``SIGNOFF PASS tse_bank``); the top is
+not, with setup at SS missed by 76.2 ps after the ECO stage, so the
+hand-off views and tables below remain those of release 1.2 until a run of
+the repaired RTL passes.
+
 Release 1.2 is commit 1e30801 (tag ``v1.2``), from run release-1.2, one
 ``make signoff THREADS=8`` of both levels from a clean checkout that did
 not move (record ``runs/release_1_2.rst``). Both levels are signed off in

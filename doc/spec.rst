@@ -759,7 +759,11 @@ RTL freeze and outlines
 -----------------------
 
 The RTL was frozen at commit 2c06d1e and the freeze now stands at commit
-5b31c18. The result stores and the head register replaced the old reorder
+a61ec03. The repairs after release 1.2 (needles on shared tokens, the
+walk's SRAM read, status replies, malformed needles) change the dictionary
+rules and most of the partition's store, so they were laid out again at
+both levels as a new run rather than as an ECO (run record "Run s13"). The
+result stores and the head register replaced the old reorder
 window after the first freeze, as a closure change, because the top's setup misses and its 120 um strip came from the
 window's wiring (run record "Where the top's setup misses come from"). The
 stores' registered head read selects (commit 5b31c18) are a closure change
@@ -768,8 +772,9 @@ selects in registers"). A
 change that is made to close the design gives its record's reason and moves
 the freeze to its own commit. ECOs are changes asked for after release. They are scripts
 on the signed-off database with their own sign-off configuration. The
-outlines below are fixed at the freeze. The partition's comes from its
-synthesized area with taps at 54% utilization on a fixed width. The top's
+outlines below are fixed at the freeze. The partition's came from its
+synthesized area with taps at 54% utilization on a fixed width, and stays
+as the repairs grew the netlist (54.33% in run s13). The top's
 follows from the eight partitions, 12 um channels at the west and east
 edges, 5 um at the north and south edges, 10 um channels between partitions
 and the strip.

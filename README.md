@@ -9,71 +9,66 @@ partition, `tse_bank` (five 256x128 SRAMs each, 40 in all), with the
 tokenizer, request crossbar, result stores, reorder window and sequencer in
 a 64 um strip between the two rows of banks (574.128 x 401.240 um).
 
-![Routed top](doc/images/tse_top_routed_release_1_1.png)
+![Routed top](doc/images/tse_top_routed_s13.png)
 
-The routed top of release 1.2 (run release-1.2), without the supply grid:
-the eight partitions, the strip, and the scan stretches on M7 in the
-channels. Run release-1.2's picture is byte for byte the one of run
-release-1.1, which is the file shown: both runs routed the same database,
-and release 1.2's ECO stage changes no wire.
+The routed top of run s13, without the supply grid: the eight partitions,
+the strip, and the scan stretches on M7 in the channels.
 
-**Release 1.2 (commit 1e30801, tag `v1.2`): both levels are signed off.**
-Run release-1.2 is one `make signoff THREADS=8` from an empty build folder
-on a clean clone of that commit, whose checkout did not move
-(`runs/release_1_2.rst`). It gives `SIGNOFF PASS tse_bank` (28 passed) and
-`SIGNOFF PASS tse_top`, and the own checks pass; `signoff run --release` on that build passes at both levels. The top's ECO stage now
-closes setup on the routed database by threshold swaps and slower clock
-buffers, which keep every wire, so the ECO route beside held wiring that
-left routing and DRC hits in releases 1.0 and 1.1 is gone
-(`runs/top_eco.rst`). Releases 1.0 (commit d40e710, tag `v1.0`) and 1.1
-(commit 30cfae2, tag `v1.1`) stay recorded.
+**Run s13 (commit 6867f86 for the layout): the partition is signed off, the top is not.** Run s13 lays out both levels
+again after the repairs to release 1.2's RTL: three postings a way and
+movable two-way tokens in the dictionary, the walk's second SRAM read, status
+replies that keep the counters of their command, and the drop of a needle
+whose key is not a token of its length (`runs/repair_s13.rst`). It gives
+`SIGNOFF PASS tse_bank` (27 passed) and `SIGNOFF FAIL tse_top` on setup alone (-76.2 ps at SS after the ECO stage); the open items below and `signoff/pending` give the figures. Releases 1.0
+(commit d40e710, tag `v1.0`), 1.1 (30cfae2, `v1.1`) and 1.2 (1e30801,
+`v1.2`) stay recorded; release 1.2 has the old dictionary rules.
 
 ## Targets and results
 
-Figures from run release-1.2 unless another run is named.
+Figures from run s13 unless another run is named.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sustained throughput | at least 0.9 beats a cycle | 0.945 (945 per 1000 cycles; the model gives 0.946) | top bench `+test=workload`, sign-off's bench check in release-1.2 |
-| lookup latency | at most 7 cycles, equal for every bank | 7 to 7 cycles; every stage of every bank's path meets setup (+4.3 ps) on the routed flat design | bench; `doc/floorplan.rst` latency table |
-| 6,000 distinct needles stored | all | all 6,000 stored and found | top bench `+test=capacity` |
-| partition cells | about 19,000 | 20,196 synthesized | release-1.2 |
-| top cells | about 17,000 (limit 51,000 synthesized) | 46,355 synthesized (sign-off's count), 69,832 placed | release-1.2 |
-| partition setup at SS, 5% OCV | met | +4.3 ps in sign-off | release-1.2 |
-| partition hold | met | +8.1 ps in sign-off | release-1.2 |
-| top setup at SS | met | +4.0 ps in sign-off after the ECO stage's threshold swaps and slower clock buffers (-87.6 ps on the routed database before it); TT +129.5 ps | release-1.2 |
-| top hold at FF | met | +2.5 ps in sign-off; the ECO stage found no hold miss | release-1.2 |
-| flat timing over both levels | met | func setup +4.0 ps at SS; hold +1.2 ps at FF | release-1.2, own flat timing |
-| clock insertion, both levels | at most 595 ps | 560.0 ps at SS, 396.8 ps at FF | release-1.2, own clock report |
-| skew over both levels | 100 ps | 79.7 ps at SS, 56.7 ps at FF | release-1.2, own clock report |
-| static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.30%, top 1.20% | release-1.2 |
-| slew, capacitance, fanout | 320 ps slew | met (five slew drivers swapped to SLVT by the ECO stage) | release-1.2 |
-| routing and DRC | clean | clean at both levels (0 router violations; no rule hit or deck marker in sign-off) | release-1.2 |
-| partition utilization | 54% | 54.21% from the synthesized area with taps | release-1.2 |
-| SLVT share | at most 35% of cells | 6.0% partition, 15.8% top (11,000 of 69,832 cells, after the ECO stage's swaps) | release-1.2 |
-| scan chains | none over 300 flops | 264 chains of 232 to 295 flops, all 63,857 flops shifted through in the own simulation | release-1.2 |
-| top die area | at most 240,000 um2 | 230,363 um2, 1.43:1 | release-1.2 |
-| four-state simulation | no control output unknown after reset | passes at both levels | release-1.2 |
-| `make signoff` run time | well under 6 h | 4 h 59 min at 8 threads, machine shared with trial sign-off runs and a CI dry run for its first 70 min | release-1.2 |
+| sustained throughput | at least 0.9 beats a cycle | 0.945 (945 per 1000 cycles; the model gives 0.946) | top bench `+test=workload`, sign-off's bench check |
+| lookup latency | at most 7 cycles, equal for every bank | 7 to 7 cycles | bench `+test=latency` |
+| up to 6,000 needles stored | all | missed for some mixes: all 6,000 stored and found for 6,000 one-query tokens, for 1,500 tokens on four queries and for 4,800 one-query with 400 three-query tokens (top bench, one token set each); in the model over 20 token sets a mix, none refused on tokens of one to three queries, 1,500 four-query tokens refused in 2 sets of 20 (at most 4 needles) loaded token by token, and every set with a tenth of the tokens on four queries refused up to 45 | top bench `+test=capacity`; `model/capacity.py` |
+| partition cells | about 19,000 | missed: 29,927 placed logic cells (1.58 times; taps and fill left out), 20,735 synthesized | s13, own SLVT check and sign-off's count |
+| top cells | about 17,000 (limit 51,000 synthesized) | missed: 69,787 placed logic cells (4.1 times), 47,048 synthesized (Yosys) | s13 |
+| engine cells as placed | about 170,000 | missed: 309,203 (8 x 29,927 + 69,787, 1.82 times) | s13 |
+| partition setup at SS, 5% OCV | met | +1.6 ps in sign-off | s13 |
+| partition hold | met | +0.9 ps at FF in sign-off | s13 |
+| top setup at SS | met | missed: -76.2 ps in sign-off after the ECO stage (259 endpoints), -105.8 ps on the routed database; TT +109.7 ps | s13 |
+| top hold at FF | met | +2.8 ps in sign-off | s13 |
+| flat timing over both levels | met | missed: func setup -76.2 ps at SS; hold -1.0 ps at FF on the top's `s_axis_tdata` inputs, met across the partition pins (at least +4.9 ps) | s13, own flat timing |
+| clock insertion, both levels | at most 595 ps | 576.1 ps at SS, 403.6 ps at FF | s13, own clock report |
+| skew over both levels | 100 ps | 85.4 ps at SS, 56.5 ps at FF | s13, own clock report |
+| static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.28%, top 1.21% | s13 |
+| slew, capacitance, fanout | 320 ps slew | met (one partition driver and four top drivers swapped to SLVT by the ECO stages) | s13 |
+| routing and DRC | clean | 0 router violations at both levels; sign-off routing and DRC clean at the partition, DRC clean at the top | s13 |
+| partition utilization | 54% | 54.33% from the synthesized area with taps in the outline fixed at RTL freeze | s13 |
+| SLVT share | at most 35% of cells | 8.6% partition, 17.4% top | s13 |
+| scan chains | none over 300 flops | 28 chains of 229 to 230 flops a partition; 264 chains of 230 to 296 flops at the top, all 63,347 flops shifted through in the own simulation | s13 |
+| top die area | at most 240,000 um2 | 230,363 um2, 1.43:1 | s13 |
+| four-state simulation | no control output unknown after reset | passes at both levels | s13 |
+| `make signoff` run time | well under 6 h | 4 h 59 min at 8 threads in release-1.2; run s13 was made stage by stage (`runs/repair_s13.rst`) | release-1.2 |
 
-Earlier runs, among them release-1.0 and the trials of this release's
-fixes, are in `runs/index.rst`.
+Earlier runs, among them the three releases, are in `runs/index.rst`.
 
 ## Outlines and RTL freeze
 
 The RTL was frozen at commit 2c06d1e. The result stores and the head
 register replaced the old reorder window's entries as a closure change, and
-the stores' registered head read selects followed as another. The freeze
-now stands at commit 5b31c18, which releases 1.1 and 1.2 have; release 1.0 (d40e710)
-has the RTL of the freeze before it, ef7cc2b. ECOs are changes asked for after release. The
-partition's RTL and netlist are unchanged since run bank-s8, and
-release-1.0, release-1.1 and release-1.2 rebuilt it to the same figures. The partition's outline is set
-by its floorplan script from the synthesized area with taps at 54%
+the stores' registered head read selects followed as another (commit
+5b31c18, which releases 1.1 and 1.2 have; release 1.0, d40e710, has the
+freeze before it, ef7cc2b). The repairs after release 1.2 were laid out
+again at both levels as a new run, run s13, and the freeze now stands at
+commit a61ec03. ECOs are changes asked for after release. The partition's
+outline was set at the freeze from the synthesized area with taps at 54%
 utilization on a fixed width of 130.032 um: 130.032 x 163.620 um (21,276
-um2). The top's outline follows from eight partitions, 12 um channels at the
-west and east edges, 5 um at the north and south edges, 10 um channels
-between partitions and a 64 um strip: 574.128 x 401.240 um (230,363 um2,
-1.43:1).
+um2), which the floorplan keeps (54.33% utilization in run s13). The
+top's outline follows from eight partitions, 12 um channels at the west and
+east edges, 5 um at the north and south edges, 10 um channels between
+partitions and a 64 um strip: 574.128 x 401.240 um (230,363 um2, 1.43:1).
 
 ## Using the repository
 
@@ -101,6 +96,7 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make tables-selftest` | both table scripts on damaged path reports |
 | `make model` | the three Rumur protocol models (about six minutes on two threads, outside CI) |
 | `make model-throughput` | the model's beats a cycle at 3, 4 and 5 lanes |
+| `python3 model/capacity.py` | stored needles against load, and refusals over 20 token sets for each shared-token mix (the specification's capacity table; about 40 s) |
 
 `make test` runs `signoff run ... --only lock,design,bench,coverage,mutants` at both
 levels, the model's unit tests, the partition's flow through placement with
@@ -128,22 +124,53 @@ the checkout. A stage is redone when the content of its inputs changes.
 
 ## Open items
 
-- Top setup margin: +4.0 ps at SS in sign-off, reached only in the ECO
-  stage. The routed database itself misses by 87.6 ps (the strip reset
-  register's fan-out, the head register's postings, the sequencer's state
-  gate enable), because the strip's long wires come out 15% heavier than
-  on the global route's estimate. The stage takes it back by 2,808
-  threshold swaps to SLVT and six clock buffers one threshold slower
-  (`runs/top_eco.rst`); a larger change upstream would need the global
-  route stage to see the routed wire loads.
-- Top hold at FF is +2.5 ps in sign-off, the smallest margin of the
-  release.
-- Top: 46,355 cells at synthesis against the plan's 17,000, mainly in the
-  tokenizer, the sequencer and the result stores.
-- Partition: 1,802 hold buffers at global route, almost all on scan hops
-  between clock branches (finding C4); the partition was not rebuilt,
-  since its interface is unchanged, so its chains are still ordered by
-  placement alone.
+- Miss: top setup at SS, -76.2 ps in sign-off of run s13 (259 endpoints),
+  after the ECO stage took the routed database's -105.8 ps back by 3,444
+  threshold swaps and 23 slower clock buffers. The worst class is a round
+  trip from the input slice's beat register through the configuration
+  unit's opcode decode to `beat_ready` and back into the slice, mostly
+  repeaters and wire; then the strip reset register's fan-out. Own flat
+  timing agrees (-76.2 ps) and reads hold -1.0 ps at FF from the
+  `s_axis_tdata` ports into the beat register. Both are in `signoff/pending` (`runs/repair_s13.rst`).
+- Miss: capacity on tokens of four queries. Tokens of one to three queries
+  take one way and store 6,000 needles in every token set tried, but a
+  token of four queries takes a whole half-row. Many of them make the
+  half-rows buckets of one entry with two choices, which some random sets
+  cannot fill (1,500 four-query tokens: 2 of 20 sets refuse, at most 4
+  needles), and a token in two ways cannot displace two one-way tokens, so
+  four-query tokens among one-query tokens refuse in every set (a tenth of
+  the tokens on four queries: up to 45 needles). Figures from
+  `model/capacity.py`, stated in the specification's Dictionary section;
+  a fix needs a walk that carries two tokens at once with a branching undo
+  (design review row D1).
+- Miss: cells as placed. The engine places 309,203 logic cells against the
+  requirement's about 170,000 (1.82 times). In the partition,
+  29,927 against about 19,000: 20,735 synthesized (the lane queues, the
+  SRAM datapath and the relocation walk with its undo log), 6,248 hold
+  buffers (row C4), about 1,400 repair buffers and 881 clock buffers. In
+  the top, 69,787 against about 17,000: 47,048 synthesized,
+  mainly the tokenizer, the sequencer and the result stores, and
+  22,739 added by repair, the clock tree and the ECO stage.
+- Partition: 6,248 hold buffers, 4,908 of them driving a scan input and
+  1,151 more in chains in front of those. The tree stage restitches every
+  chain by each flop's clock arrival before hold repair, but a scan hop is
+  still a short wire, and the derates and the 12 ps repair margin leave
+  it short of the hold requirement (row C4).
+- Smallest margins: partition hold +0.9 ps at FF and setup +1.6 ps at SS
+  in sign-off; top hold +2.8 ps at FF in sign-off.
+- Surviving mutants. Partition: 14 and 95 change the first-empty-posting
+  search only when a valid way has an empty posting 0, which the rules
+  never allow and only a parity upset on a posting mask could make; the
+  bench's fault hook allows one upset a run, and the run list has no free
+  run for the two that would be needed. 100 keeps the response register's
+  clock gate on, which changes only fields that the specification leaves
+  undefined while `rsp_valid` is low. Top: 23, 25 and 101 change no
+  reachable output (a store entry that only a configuration tag could
+  select, a room check bit that its values never use, a full lane queue
+  that round robin and the credits prevent); 92 shows only on a key SRAM
+  upset in bank 4, which no top run injects.
+- A wrap status word takes the counters when it is queued, so its parity
+  errors may already count lookups of the records after the wrap.
 - `make signoff` took 4 h 59 min in release-1.2 (4 h 20 min in release-1.1, 5 h 22 min in release-1.0).
 - The pipeline protocol model checks its liveness properties at one
   window slot only, and one of its checks (a released entry holding
@@ -161,4 +188,6 @@ the checkout. A stage is redone when the content of its inputs changes.
   repeats the one in `scripts/checks_selftest.sh`, and the pipeline
   model repeats one rule body for its two lanes.
 - The own SRAM model takes `+sram_flip`, a fault hook used by the
-  partition bench to show parity errors; it does nothing without it.
+  partition bench and the top's barrier run to show parity errors; it does
+  nothing without it. Its read data goes unknown at an edge with `ce_in`
+  low, as the kit's model states.
