@@ -586,13 +586,13 @@ hold is at FF.
      - 20,735 cells synthesized, 29,927 logic cells placed, 6,248 hold buffers, 54.33% utilization at the fixed outline; 96 threshold swaps and one slew driver in the ECO stage
    * - ``top-s13`` (``make -j2 top-final THREADS=8`` on the same clone at 6867f86, views of ``bank-s13``; see ``repair_s13.rst``)
      - ``tse_top``
-     - GDS after the ECO stage, full sign-off: ``SIGNOFF FAIL`` on setup at SS alone
+     - GDS after the ECO stage, full sign-off: ``SIGNOFF FAIL`` (28 passed) on setup at SS alone
      - -40.4 after the global route repair; -105.8 on the routed database; -76.2 in sign-off after the ECO stage
      - -3,238 at global route; -26,867 routed; -5,883 in sign-off
      - +2.8 (FF) in sign-off; own flat timing -1.0 on s_axis_tdata inputs
      - 0
-     - 0 router violations; DRC clean in sign-off
-     - 47,048 cells synthesized, 69,787 logic cells placed, 79.57% utilization; 3,444 threshold swaps, 23 slower clock buffers and 4 slew drivers in the ECO stage
+     - 0 router violations; routing and DRC clean in sign-off
+     - 47,040 cells synthesized, 69,787 logic cells placed, 79.57% utilization; 3,444 threshold swaps, 23 slower clock buffers and 4 slew drivers in the ECO stage
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The

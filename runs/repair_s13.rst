@@ -171,11 +171,12 @@ slice was not traced. Registering the opcode class at the input slice, or
 fencing the decode beside it, is the next step for this class.
 
 ``signoff run signoff/tse_top.toml --record`` on the ECO database:
-``SIGNOFF FAIL tse_top`` on slack alone. Setup at SS -76.2 ps
+``SIGNOFF FAIL tse_top``, 28 passed, failed slack alone. Setup at SS -76.2 ps
 (``u_axis_in.beat_data[1]`` to ``u_axis_in.ready_register``, 259 of 28,394
 endpoints, 5.88 ns in all); TT +109.7 ps; hold +14.7 ps at SS, +2.8 ps at
 FF; shift met. Electrical, DRC, LVS, rtl, equiv, gatesim (24 runs),
-mutants, crossings, power, corners and ir (drop 1.21%) pass; @TOP_REST@
+mutants, crossings, power (284.1 mW), corners, ir (drop 1.21%), routing
+and the goals pass.
 
 .. list-table::
    :header-rows: 1
@@ -183,9 +184,9 @@ mutants, crossings, power, corners and ir (drop 1.21%) pass; @TOP_REST@
    * - figure
      - release 1.2
      - run s13
-   * - cells, synthesized (Yosys)
-     - 46,355 (sign-off's count)
-     - 47,048
+   * - cells, synthesized (sign-off's count)
+     - 46,355
+     - 47,040
    * - logic cells placed
      - 69,832
      - 69,787

@@ -1,16 +1,16 @@
 name,figure,value
-tse_bank,cell_area_um2,5213.55
+tse_bank,cell_area_um2,5115.22
 tse_bank,core_area_um2,20646.2
 tse_bank,die_area_um2,21275.8
 tse_bank,excepted_endpoints,0
 tse_bank,exceptions,2
-tse_bank,hold_slack_ns,0.008142
+tse_bank,hold_slack_ns,0.000896
 tse_bank,period_ns,0.941
-tse_bank,power_mw,32.1922
-tse_bank,setup_slack_ns,0.004253
-tse_bank,synth_cells,20196
-tse_bank,timed_endpoints,27554
-tse_bank,wire_length_um,299420
+tse_bank,power_mw,32.6425
+tse_bank,setup_slack_ns,0.001564
+tse_bank,synth_cells,20735
+tse_bank,timed_endpoints,27286
+tse_bank,wire_length_um,334772
 tse_top,bench_cycles,41389
 tse_top,bench_lookup_latency_max_cycles,7
 tse_top,bench_lookup_latency_min_cycles,7
@@ -18,16 +18,16 @@ tse_top,bench_model_windows_beats_per_kcycle,430
 tse_top,bench_workload_beats_per_kcycle,945
 tse_top,bench_workload_stream_end_ns,38737
 tse_top,bench_workload_stream_start_ns,25006
-tse_top,cell_area_um2,11168.3
+tse_top,cell_area_um2,11178.3
 tse_top,core_area_um2,228250
 tse_top,die_area_um2,230363
 tse_top,excepted_endpoints,0
 tse_top,exceptions,2
-tse_top,hold_slack_ns,0.002475
+tse_top,hold_slack_ns,0.002812
 tse_top,lookup_latency_spread_cycles,0
 tse_top,period_ns,0.941
-tse_top,power_mw,280.38
-tse_top,setup_slack_ns,0.003991
-tse_top,synth_cells,46355
-tse_top,timed_endpoints,57344
-tse_top,wire_length_um,1.25032e+06
+tse_top,power_mw,284.052
+tse_top,setup_slack_ns,-0.076229
+tse_top,synth_cells,47040
+tse_top,timed_endpoints,57450
+tse_top,wire_length_um,1.25813e+06

@@ -19,7 +19,7 @@ again after the repairs to release 1.2's RTL: three postings a way and
 movable two-way tokens in the dictionary, the walk's second SRAM read, status
 replies that keep the counters of their command, and the drop of a needle
 whose key is not a token of its length (`runs/repair_s13.rst`). It gives
-`SIGNOFF PASS tse_bank` (27 passed) and `SIGNOFF FAIL tse_top` on setup alone (-76.2 ps at SS after the ECO stage); the open items below and `signoff/pending` give the figures. Releases 1.0
+`SIGNOFF PASS tse_bank` (27 passed) and `SIGNOFF FAIL tse_top` (28 passed) on setup alone (-76.2 ps at SS after the ECO stage); the open items below and `signoff/pending` give the figures. Releases 1.0
 (commit d40e710, tag `v1.0`), 1.1 (30cfae2, `v1.1`) and 1.2 (1e30801,
 `v1.2`) stay recorded; release 1.2 has the old dictionary rules.
 
@@ -33,7 +33,7 @@ Figures from run s13 unless another run is named.
 | lookup latency | at most 7 cycles, equal for every bank | 7 to 7 cycles | bench `+test=latency` |
 | up to 6,000 needles stored | all | missed for some mixes: all 6,000 stored and found for 6,000 one-query tokens, for 1,500 tokens on four queries and for 4,800 one-query with 400 three-query tokens (top bench, one token set each); in the model over 20 token sets a mix, none refused on tokens of one to three queries, 1,500 four-query tokens refused in 2 sets of 20 (at most 4 needles) loaded token by token, and every set with a tenth of the tokens on four queries refused up to 45 | top bench `+test=capacity`; `model/capacity.py` |
 | partition cells | about 19,000 | missed: 29,927 placed logic cells (1.58 times; taps and fill left out), 20,735 synthesized | s13, own SLVT check and sign-off's count |
-| top cells | about 17,000 (limit 51,000 synthesized) | missed: 69,787 placed logic cells (4.1 times), 47,048 synthesized (Yosys) | s13 |
+| top cells | about 17,000 (limit 51,000 synthesized) | missed: 69,787 placed logic cells (4.1 times), 47,040 synthesized (sign-off's count) | s13 |
 | engine cells as placed | about 170,000 | missed: 309,203 (8 x 29,927 + 69,787, 1.82 times) | s13 |
 | partition setup at SS, 5% OCV | met | +1.6 ps in sign-off | s13 |
 | partition hold | met | +0.9 ps at FF in sign-off | s13 |
@@ -44,7 +44,7 @@ Figures from run s13 unless another run is named.
 | skew over both levels | 100 ps | 85.4 ps at SS, 56.5 ps at FF | s13, own clock report |
 | static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.28%, top 1.21% | s13 |
 | slew, capacitance, fanout | 320 ps slew | met (one partition driver and four top drivers swapped to SLVT by the ECO stages) | s13 |
-| routing and DRC | clean | 0 router violations at both levels; sign-off routing and DRC clean at the partition, DRC clean at the top | s13 |
+| routing and DRC | clean | 0 router violations at both levels; routing and DRC clean in sign-off at both levels | s13 |
 | partition utilization | 54% | 54.33% from the synthesized area with taps in the outline fixed at RTL freeze | s13 |
 | SLVT share | at most 35% of cells | 8.6% partition, 17.4% top | s13 |
 | scan chains | none over 300 flops | 28 chains of 229 to 230 flops a partition; 264 chains of 230 to 296 flops at the top, all 63,347 flops shifted through in the own simulation | s13 |
@@ -150,7 +150,7 @@ the checkout. A stage is redone when the content of its inputs changes.
   buffers (row C4), about 1,400 repair buffers and 881 clock buffers. In
   the top, 69,787 against about 17,000: 47,048 synthesized,
   mainly the tokenizer, the sequencer and the result stores, and
-  22,739 added by repair, the clock tree and the ECO stage.
+  22,747 added by repair, the clock tree and the ECO stage.
 - Partition: 6,248 hold buffers, 4,908 of them driving a scan input and
   1,151 more in chains in front of those. The tree stage restitches every
   chain by each flop's clock arrival before hold repair, but a scan hop is
