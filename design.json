@@ -3,6 +3,7 @@
   "files": [
     "rtl/tse_pkg.sv",
     "rtl/tse_store_pkg.sv",
+    "rtl/tse_command_pkg.sv",
     "rtl/tse_clock_gate.sv",
     "rtl/tse_sram_256x128.sv",
     "rtl/tse_bank_input.sv",

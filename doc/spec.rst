@@ -25,7 +25,8 @@ fit one group and find the pipeline empty.
      - register
      - unit
    * - 0
-     - input register slice
+     - input register slice, with the command class of a configuration beat decoded from its
+       first four bytes
      - ``tse_axis_in``
    * - 1, 2
      - delimiter classification, token extraction into lanes (a skid entry after edge 2 holds one

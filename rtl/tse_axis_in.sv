@@ -1,5 +1,8 @@
-// Register slice on the log stream input, with s_axis_tready from a register
-module tse_axis_in (
+// Register slice on the log stream input, with s_axis_tready from a register. Each beat's
+// configuration command class is decoded on the way in and kept beside it.
+module tse_axis_in
+  import tse_command_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         accept_enable,
@@ -18,7 +21,8 @@ module tse_axis_in (
   output logic [127:0] beat_data,
   output logic [15:0]  beat_keep,
   output logic         beat_last,
-  output logic         beat_user
+  output logic         beat_user,
+  output command_class_t beat_class
 );
 
   localparam int FIELD_BITS = 128 + 16 + 1 + 1;
@@ -32,6 +36,8 @@ module tse_axis_in (
   logic [FIELD_BITS-1:0] input_fields;
   logic [FIELD_BITS-1:0] main_fields;
   logic [FIELD_BITS-1:0] skid_fields;
+  command_class_t        input_class;
+  command_class_t        skid_class;
 
   // Handshake
   assign s_axis_tready = ready_register && accept_enable;
@@ -55,17 +61,21 @@ module tse_axis_in (
   // Main and skid registers. They take plain load enables, not clock gates: a gate is clocked
   // about 180 ps ahead of its 146 flops, and the enable comes from the tokenizer's ready across the
   // strip. The main register may load a beat that was not accepted, but only while beat_valid falls
-  // or stays low.
+  // or stays low. The command class is loaded with the fields, so it is always the class of
+  // beat_data's first four bytes.
   assign input_fields = {s_axis_tuser, s_axis_tlast, s_axis_tkeep, s_axis_tdata};
+  assign input_class = command_class(s_axis_tdata[31:0]);
   assign main_load = main_open;
   assign skid_load = !main_open && accept;
 
   always_ff @(posedge clk) begin
     if (main_load) begin
       main_fields <= skid_valid ? skid_fields : input_fields;
+      beat_class <= skid_valid ? skid_class : input_class;
     end
     if (skid_load) begin
       skid_fields <= input_fields;
+      skid_class <= input_class;
     end
   end
 

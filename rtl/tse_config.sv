@@ -6,6 +6,7 @@
 // the command, and wrap words take them on their way out.
 module tse_config
   import tse_pkg::*;
+  import tse_command_pkg::*;
 (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -15,6 +16,7 @@ module tse_config
   input  logic                    beat_valid,
   output logic                    beat_ready,
   input  logic [127:0]            beat_data,
+  input  command_class_t          beat_class,
   input  logic                    log_beat_taken,
 
   // Barrier: every stage empty of earlier log beats
@@ -47,7 +49,7 @@ module tse_config
   output logic                    number_write,
   output logic [31:0]             number_value,
   output logic                    status_request,
-  input  logic                    status_ack,
+  input  logic                    status_free,
 
   output logic [27:0]             status_fields
 );
@@ -70,7 +72,6 @@ module tse_config
   logic                    quiet;
   logic                    quiet_q;
   logic                    start;
-  logic [7:0]              opcode;
   logic                    query_command_valid;
   logic [QUERY_BITS-1:0]   needle_query;
   logic [1:0]              needle_position;
@@ -99,7 +100,6 @@ module tse_config
   assign quiet = !tokenizer_busy && !hash_busy && !issue_busy && window_empty && sequencer_idle
                  && output_empty;
   assign start = state == IDLE && beat_valid && (!barrier_armed || quiet_q);
-  assign opcode = beat_data[7:0];
 
   // The barrier reads a registered copy of quiet, since output_empty comes from the east edge. Each
   // stage's valid rises at the edge where the stage before it lets the beat go, so an engine that
@@ -123,46 +123,15 @@ module tse_config
     end
   end
 
-  // Command sequence
-  always_comb begin
-    beat_ready = 1'b0;
-    status_request = 1'b0;
-    number_write = 1'b0;
-    cfg_write_valid = 1'b0;
-    case (state)
-      IDLE: begin
-        if (start) begin
-          case (opcode)
-            OP_STATUS: begin
-              status_request = 1'b1;
-              beat_ready = status_ack;
-            end
-            OP_RECORD_NUMBER: begin
-              number_write = 1'b1;
-              beat_ready = 1'b1;
-            end
-            OP_CLEAR: begin
-              beat_ready = 1'b0;
-            end
-            default: begin
-              beat_ready = 1'b1;
-            end
-          endcase
-        end
-      end
-      NEEDLE_SEND, CLEAR_SEND: begin
-        cfg_write_valid = 1'b1;
-      end
-      NEEDLE_WAIT: begin
-        beat_ready = needle_done;
-      end
-      CLEAR_WAIT: begin
-        beat_ready = clear_responses_next == (BANK_BITS+2)'(BANKS);
-      end
-      default: begin
-      end
-    endcase
-  end
+  // Command sequence. beat_ready and the command strobes decode registers alone: the state, the
+  // barrier, the slice's beat_valid and command class, the registered write answers and the
+  // sequencer's status_free. A status command is taken when the sequencer takes its reply.
+  assign status_request = start && beat_class.status;
+  assign number_write = start && beat_class.record_number;
+  assign cfg_write_valid = state == NEEDLE_SEND || state == CLEAR_SEND;
+  assign beat_ready = (start && (beat_class.status ? status_free : !beat_class.clear))
+                      || (state == NEEDLE_WAIT && needle_done)
+                      || (state == CLEAR_WAIT && clear_responses_next == (BANK_BITS+2)'(BANKS));
 
   // The window's responses are registered here first, because the wait states' beat_ready goes
   // on to the input slice's clock gates at the west edge. A write's answer takes one cycle more.
@@ -202,9 +171,9 @@ module tse_config
         IDLE: begin
           clear_bank <= '0;
           clear_responses <= '0;
-          if (start && opcode == OP_NEEDLE) begin
+          if (start && beat_class.needle) begin
             state <= NEEDLE_KEY;
-          end else if (start && opcode == OP_CLEAR) begin
+          end else if (start && beat_class.clear) begin
             state <= CLEAR_SEND;
           end
         end
@@ -267,7 +236,7 @@ module tse_config
 
   // Needle operands, and the bank from a copy of the key beat
   always_ff @(posedge clk) begin
-    if (state == IDLE && start && opcode == OP_NEEDLE) begin
+    if (start && beat_class.needle) begin
       needle_query <= beat_data[8 +: QUERY_BITS];
       needle_position <= beat_data[16 +: 2];
       needle_length <= beat_data[24 +: LEN_BITS];
@@ -307,7 +276,7 @@ module tse_config
   end
 
   // Delimiters and record end
-  assign delimiters_load = start && opcode == OP_DELIMITERS;
+  assign delimiters_load = start && beat_class.delimiters;
 
   tse_clock_gate u_delimiters_gate (
     .clk       (clk),
@@ -327,8 +296,7 @@ module tse_config
   end
 
   // Queries; a query number or phrase length out of range leaves the settings unchanged
-  assign query_command_valid = start && opcode == OP_QUERY && beat_data[15:8] < 8'(QUERIES)
-                               && beat_data[23:16] >= 8'd1 && beat_data[23:16] <= 8'(PHRASE_MAX);
+  assign query_command_valid = start && beat_class.query;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

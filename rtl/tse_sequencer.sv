@@ -28,7 +28,7 @@ module tse_sequencer
   input  logic                              number_write,
   input  logic [31:0]                       number_value,
   input  logic                              status_request,
-  output logic                              status_ack,
+  output logic                              status_free,
   input  logic [27:0]                       status_fields,
 
   // Record and status words to the output queue
@@ -299,7 +299,11 @@ module tse_sequencer
     end
   end
 
-  assign status_ack = status_request && !decode_valid && word_free;
+  // A reply is taken while the decode register is empty and the word registers are free
+  logic status_ack;
+
+  assign status_free = !decode_valid && word_free;
+  assign status_ack = status_request && status_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -2,6 +2,7 @@
 module tse_top
   import tse_pkg::*;
   import tse_store_pkg::*;
+  import tse_command_pkg::*;
 (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -73,6 +74,7 @@ module tse_top
   logic [15:0]  beat_keep;
   logic         beat_last;
   logic         beat_user;
+  command_class_t beat_class;
 
   tse_axis_in u_axis_in (
     .clk           (clk),
@@ -89,7 +91,8 @@ module tse_top
     .beat_data     (beat_data),
     .beat_keep     (beat_keep),
     .beat_last     (beat_last),
-    .beat_user     (beat_user)
+    .beat_user     (beat_user),
+    .beat_class    (beat_class)
   );
 
   // Configuration beats to tse_config, log beats to the tokenizer
@@ -118,7 +121,7 @@ module tse_top
   logic                    number_write;
   logic [31:0]             number_value;
   logic                    status_request;
-  logic                    status_ack;
+  logic                    status_free;
   logic [27:0]             status_fields;
   logic                    tokenizer_busy;
   logic                    hash_busy;
@@ -134,6 +137,7 @@ module tse_top
     .beat_valid          (beat_valid && beat_user),
     .beat_ready          (config_beat_ready),
     .beat_data           (beat_data),
+    .beat_class          (beat_class),
     .log_beat_taken      (log_beat_taken),
     .tokenizer_busy      (tokenizer_busy),
     .hash_busy           (hash_busy),
@@ -158,7 +162,7 @@ module tse_top
     .number_write        (number_write),
     .number_value        (number_value),
     .status_request      (status_request),
-    .status_ack          (status_ack),
+    .status_free         (status_free),
     .status_fields       (status_fields)
   );
 
@@ -555,7 +559,7 @@ module tse_top
     .number_write     (number_write),
     .number_value     (number_value),
     .status_request   (status_request),
-    .status_ack       (status_ack),
+    .status_free      (status_free),
     .status_fields    (status_fields),
     .word_valid       (word_valid),
     .word_ready       (word_ready),
