@@ -30,6 +30,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The input slice stays by the west edge, at the s_axis ports. Left to the
+# placer, its control and command class flops sat beside their loads (the
+# valid flop beside the configuration unit 170 um east, one class flop by
+# the sequencer 380 um east), so that beat_ready ran from them to the
+# configuration unit, back to the slice's load enables at the west edge
+# and out again to those flops' own enables (-105.5 ps at placement).
+set input_slice_width 20.0
+set region [odb::dbRegion_create $block input_slice]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [to_dbu [expr {$strip_left + $core_margin}]] [to_dbu [expr {$strip_bottom + 2.0}]] \
+  [to_dbu [expr {$strip_left + $core_margin + $input_slice_width}]] [to_dbu [expr {$strip_top - 2.0}]]
+set group [odb::dbGroup_create $region input_slice]
+foreach inst [$block getInsts] {
+  if {[string match u_axis_in.* [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+
 # No cell between the partitions outside the strip: the rows there are cut
 # away with their taps. Repair had put crossbar repeaters up to 90 um down
 # these channels, and their wires then ran along the channels and the port

@@ -61,8 +61,10 @@ register replaced the old reorder window's entries as a closure change, and
 the stores' registered head read selects followed as another (commit
 5b31c18, which releases 1.1 and 1.2 have; release 1.0, d40e710, has the
 freeze before it, ef7cc2b). The repairs after release 1.2 were laid out
-again at both levels as a new run, run s13, and the freeze now stands at
-commit a61ec03. ECOs are changes asked for after release. The partition's
+again at both levels as a new run, run s13. The input slice's command
+class (commit 2fd93b4) is a closure change at the top, laid out in run
+s14, and the freeze now stands at that commit. ECOs are changes asked for
+after release. The partition's
 outline was set at the freeze from the synthesized area with taps at 54%
 utilization on a fixed width of 130.032 um: 130.032 x 163.620 um (21,276
 um2), which the floorplan keeps (54.33% utilization in run s13). The
