@@ -42,11 +42,79 @@ $region setRegionType EXCLUSIVE
 odb::dbBox_create $region [to_dbu [expr {$strip_left + $core_margin}]] [to_dbu [expr {$strip_bottom + 2.0}]] \
   [to_dbu [expr {$strip_left + $core_margin + $input_slice_width}]] [to_dbu [expr {$strip_top - 2.0}]]
 set group [odb::dbGroup_create $region input_slice]
+set slice_flops {}
 foreach inst [$block getInsts] {
   if {[string match u_axis_in.* [$inst getName]]} {
     $group addInst $inst
+    lappend slice_flops $inst
   }
 }
+
+# The gates on a path from a slice flop to a slice flop join them: the
+# load enables, the data muxes and the last gates of beat_ready, where the
+# slice's valid, user and command class flops meet the configuration
+# unit's, the sequencer's and the tokenizer's terms. Placed beside those
+# units, they made beat_ready a round trip from the west edge and back
+# (-65 ps at SS after the tree from the class flops alone). Only terms of
+# remote registers then cross the strip, once.
+proc stops_trace {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 1
+  }
+  return [regexp {^(DFF|SDF|ICG|DLL|DHL|ASYNC)} [$master getName]]
+}
+proc slice_cone {flops direction} {
+  set seen [dict create]
+  set front {}
+  foreach flop $flops {
+    foreach iterm [$flop getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+        continue
+      }
+      if {($direction eq "forward") == [$iterm isOutputSignal]} {
+        lappend front $net
+      }
+    }
+  }
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]] || [stops_trace $inst]} {
+          continue
+        }
+        dict set seen [$inst getName] $inst
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net eq "NULL" || [$other_net getSigType] ni {SIGNAL}} {
+            continue
+          }
+          if {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend next $other_net
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $seen
+}
+set slice_fanout [slice_cone $slice_flops forward]
+set slice_fanin [slice_cone $slice_flops backward]
+set slice_gates 0
+dict for {name inst} $slice_fanout {
+  if {[dict exists $slice_fanin $name]} {
+    $group addInst $inst
+    incr slice_gates
+  }
+}
+utl::report "Input slice region: [llength $slice_flops] flops and $slice_gates gates between them"
 
 # No cell between the partitions outside the strip: the rows there are cut
 # away with their taps. Repair had put crossbar repeaters up to 90 um down

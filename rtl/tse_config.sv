@@ -82,8 +82,8 @@ module tse_config
   logic [KEY_BITS-1:0]     needle_key;
   logic                    key_clk;
   logic [BANK_BITS-1:0]    clear_bank;
-  logic [BANK_BITS+1:0]    clear_responses;
-  logic [BANK_BITS+1:0]    clear_responses_next;
+  logic [BANKS-1:0]        clear_answered;
+  logic                    clear_done;
   logic                    delimiters_load;
   logic                    delimiters_clk;
   logic                    needle_response;
@@ -131,10 +131,10 @@ module tse_config
   assign cfg_write_valid = state == NEEDLE_SEND || state == CLEAR_SEND;
   assign beat_ready = (start && (beat_class.status ? status_free : !beat_class.clear))
                       || (state == NEEDLE_WAIT && needle_done)
-                      || (state == CLEAR_WAIT && clear_responses_next == (BANK_BITS+2)'(BANKS));
+                      || (state == CLEAR_WAIT && clear_done);
 
   // The window's responses are registered here first, because the wait states' beat_ready goes
-  // on to the input slice's clock gates at the west edge. A write's answer takes one cycle more.
+  // on to the input slice's load enables at the west edge. A write's answer takes one cycle more.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_valid_q <= '0;
@@ -154,23 +154,20 @@ module tse_config
 
   assign needle_done = needle_response || needle_dropped;
 
-  always_comb begin
-    clear_responses_next = clear_responses;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      clear_responses_next = clear_responses_next + (BANK_BITS+2)'(response_valid_q[bank]);
-    end
-  end
+  // Each bank answers its clear once, so the clear is done when every bank has answered, counted
+  // as a mask rather than a sum so that beat_ready stays a few gates from the registers
+  assign clear_done = &(clear_answered | response_valid_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       clear_bank <= '0;
-      clear_responses <= '0;
+      clear_answered <= '0;
     end else begin
       case (state)
         IDLE: begin
           clear_bank <= '0;
-          clear_responses <= '0;
+          clear_answered <= '0;
           if (start && beat_class.needle) begin
             state <= NEEDLE_KEY;
           end else if (start && beat_class.clear) begin
@@ -201,7 +198,7 @@ module tse_config
           end
         end
         CLEAR_SEND: begin
-          clear_responses <= clear_responses_next;
+          clear_answered <= clear_answered | response_valid_q;
           if (cfg_write_ready) begin
             clear_bank <= clear_bank + 1'b1;
             if (clear_bank == BANK_BITS'(BANKS - 1)) begin
@@ -210,7 +207,7 @@ module tse_config
           end
         end
         CLEAR_WAIT: begin
-          clear_responses <= clear_responses_next;
+          clear_answered <= clear_answered | response_valid_q;
           if (beat_ready) begin
             state <= IDLE;
           end

@@ -299,10 +299,12 @@ module tse_sequencer
     end
   end
 
-  // A reply is taken while the decode register is empty and the word registers are free
+  // A reply is taken while the decode register and the word registers are empty. It does not
+  // wait on word_ready, which comes from the output queue at the east edge, because status_free
+  // goes on to the input slice's load enables at the west edge in the same cycle.
   logic status_ack;
 
-  assign status_free = !decode_valid && word_free;
+  assign status_free = !decode_valid && word_pending == '0;
   assign status_ack = status_request && status_free;
 
   always_ff @(posedge clk) begin
