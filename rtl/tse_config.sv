@@ -72,6 +72,7 @@ module tse_config
   logic                    quiet;
   logic                    quiet_q;
   logic                    start;
+  logic                    idle_open;
   logic                    query_command_valid;
   logic [QUERY_BITS-1:0]   needle_query;
   logic [1:0]              needle_position;
@@ -124,12 +125,16 @@ module tse_config
   end
 
   // Command sequence. beat_ready and the command strobes decode registers alone: the state, the
-  // barrier, the slice's beat_valid and command class, the registered write answers and the
+  // barrier, the slice's command class and beat_valid, the registered write answers and the
   // sequencer's status_free. A status command is taken when the sequencer takes its reply.
+  // beat_ready leaves out beat_valid, since the slice loads a new beat whenever it has none: the
+  // gates where the slice's class flops meet it then sit in the slice's region at the west edge,
+  // and start, which the strobes and clock gates here take, stays beside this unit.
+  assign idle_open = state == IDLE && (!barrier_armed || quiet_q);
   assign status_request = start && beat_class.status;
   assign number_write = start && beat_class.record_number;
   assign cfg_write_valid = state == NEEDLE_SEND || state == CLEAR_SEND;
-  assign beat_ready = (start && (beat_class.status ? status_free : !beat_class.clear))
+  assign beat_ready = (idle_open && (beat_class.status ? status_free : !beat_class.clear))
                       || (state == NEEDLE_WAIT && needle_done)
                       || (state == CLEAR_WAIT && clear_done);
 
