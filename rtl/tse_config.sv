@@ -242,7 +242,7 @@ module tse_config
       needle_query <= beat_data[8 +: QUERY_BITS];
       needle_position <= beat_data[16 +: 2];
       needle_length <= beat_data[24 +: LEN_BITS];
-      needle_length_valid <= beat_data[31:24] >= 8'd1 && beat_data[31:24] <= 8'(KEY_BYTES);
+      needle_length_valid <= beat_class.needle_length_valid;
     end
     if (state == NEEDLE_HASH) begin
       needle_bank <= BANK_BITS'(token_hash(needle_key, needle_length));
@@ -306,9 +306,9 @@ module tse_config
       query_last <= '0;
     end else if (query_command_valid) begin
       for (int query = 0; query < QUERIES; query++) begin
-        if (beat_data[8 +: QUERY_BITS] == QUERY_BITS'(query)) begin
-          query_enable[query] <= beat_data[24];
-          query_last[query*2 +: 2] <= 2'(beat_data[23:16] - 8'd1);
+        if (beat_class.query_select[query]) begin
+          query_enable[query] <= beat_class.query_enable;
+          query_last[query*2 +: 2] <= beat_class.query_last;
         end
       end
     end
