@@ -760,13 +760,15 @@ RTL freeze and outlines
 -----------------------
 
 The RTL was frozen at commit 2c06d1e and the freeze now stands at commit
-2fd93b4. The repairs after release 1.2 (needles on shared tokens, the
+f15d325. The repairs after release 1.2 (needles on shared tokens, the
 walk's SRAM read, status replies, malformed needles) change the dictionary
 rules and most of the partition's store, so they were laid out again at
 both levels as a new run rather than as an ECO (run record "Run s13").
-The input slice's command class (commit 2fd93b4) is a closure change at
-the top, for the round trip from the slice through the configuration
-unit's opcode decode back into the slice (run record "Run s14"). The
+The input slice's command class and the configuration unit's
+``beat_ready`` from local gates (commits 2fd93b4 to f15d325) are a closure
+change at the top, for the round trip from the slice through the
+configuration unit's opcode decode back into the slice (run record "Runs
+s14 and s15"). The
 result stores and the head register replaced the old reorder
 window after the first freeze, as a closure change, because the top's setup misses and its 120 um strip came from the
 window's wiring (run record "Where the top's setup misses come from"). The

@@ -14,18 +14,27 @@ a 64 um strip between the two rows of banks (574.128 x 401.240 um).
 The routed top of run s13, without the supply grid: the eight partitions,
 the strip, and the scan stretches on M7 in the channels.
 
-**Run s13 (commit 6867f86 for the layout): the partition is signed off, the top is not.** Run s13 lays out both levels
-again after the repairs to release 1.2's RTL: three postings a way and
-movable two-way tokens in the dictionary, the walk's second SRAM read, status
-replies that keep the counters of their command, and the drop of a needle
-whose key is not a token of its length (`runs/repair_s13.rst`). It gives
-`SIGNOFF PASS tse_bank` (27 passed) and `SIGNOFF FAIL tse_top` (28 passed) on setup alone (-76.2 ps at SS after the ECO stage); the open items below and `signoff/pending` give the figures. Releases 1.0
+**The partition is signed off, the top is not.** Run s13 laid out both
+levels again after the repairs to release 1.2's RTL: three postings a way
+and movable two-way tokens in the dictionary, the walk's second SRAM read,
+status replies that keep the counters of their command, and the drop of a
+needle whose key is not a token of its length (`runs/repair_s13.rst`). It
+gave `SIGNOFF PASS tse_bank` (27 passed; 28 with the lock check when signed
+off again in run s14's clone) and `SIGNOFF FAIL tse_top` (28 passed) on
+setup alone, -76.2 ps at SS after the ECO stage, of RTL commit 6867f86.
+The top's RTL has changed since, to mend that miss: the input slice decodes
+a configuration beat's command class, and `beat_ready` comes from gates
+beside the slice (commits 2fd93b4 to f15d325). Run s14's top flows of
+those commits were stopped once their paths were read, and run s15 lays
+out f15d325 (`runs/repair_s14.rst`); until it is signed off, the top's
+figures below are run s13's and name it. Releases 1.0
 (commit d40e710, tag `v1.0`), 1.1 (30cfae2, `v1.1`) and 1.2 (1e30801,
 `v1.2`) stay recorded; release 1.2 has the old dictionary rules.
 
 ## Targets and results
 
-Figures from run s13 unless another run is named.
+Figures from run s13 unless another run is named. Run s13's top is the
+layout of RTL commit 6867f86, before the top's closure change.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -62,9 +71,9 @@ the stores' registered head read selects followed as another (commit
 5b31c18, which releases 1.1 and 1.2 have; release 1.0, d40e710, has the
 freeze before it, ef7cc2b). The repairs after release 1.2 were laid out
 again at both levels as a new run, run s13. The input slice's command
-class (commit 2fd93b4) is a closure change at the top, laid out in run
-s14, and the freeze now stands at that commit. ECOs are changes asked for
-after release. The partition's
+class and the local `beat_ready` (commits 2fd93b4 to f15d325) are a
+closure change at the top, laid out in runs s14 and s15, and the freeze
+now stands at commit f15d325. ECOs are changes asked for after release. The partition's
 outline was set at the freeze from the synthesized area with taps at 54%
 utilization on a fixed width of 130.032 um: 130.032 x 163.620 um (21,276
 um2), which the floorplan keeps (54.33% utilization in run s13). The
@@ -166,7 +175,7 @@ the checkout. A stage is redone when the content of its inputs changes.
   bench's fault hook allows one upset a run, and the run list has no free
   run for the two that would be needed. 100 keeps the response register's
   clock gate on, which changes only fields that the specification leaves
-  undefined while `rsp_valid` is low. Top: 23, 25 and 101 change no
+  undefined while `rsp_valid` is low. Top: 24, 27 and 101 change no
   reachable output (a store entry that only a configuration tag could
   select, a room check bit that its values never use, a full lane queue
   that round robin and the credits prevent); 92 shows only on a key SRAM
