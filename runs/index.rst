@@ -593,6 +593,24 @@ hold is at FF.
      - 0
      - 0 router violations; routing and DRC clean in sign-off
      - 47,040 cells synthesized, 69,787 logic cells placed, 79.57% utilization; 3,444 threshold swaps, 23 slower clock buffers and 4 slew drivers in the ECO stage
+   * - ``top-s14`` (``make -j2 top-final THREADS=8`` on a clone of 2fd93b4, moved to 1da7a23, 77e41df and c13f434, views of ``bank-s13``; see ``repair_s14.rst``)
+     - ``tse_top``
+     - four flows stopped at placement, after the tree, after the tree and in detailed route; the last reached global route
+     - at c13f434: -94.8 after the global route repair
+     - -1,112 at global route
+     - +14.6 (FF) at global route
+     - 0
+     - -
+     - 46,893 cells synthesized at c13f434 and f15d325
+   * - ``top-s15`` (``make -j2 top-final THREADS=8`` on a clone of f15d325, views of ``bank-s13``; see ``repair_s14.rst``)
+     - ``tse_top``
+     - global route; detailed route was still running when the session's records were written
+     - -61.7 after the global route repair
+     - -2,166 at global route
+     - +8.1 (FF) at global route
+     - 0
+     - -
+     - 46,893 cells synthesized, 70,629 cells at global route (10,546 hold buffers, 2,062 clock buffers), 79.61% utilization
 
 Records of the partition's key address path and of its tree and route
 are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The

@@ -99,3 +99,35 @@ passed this time, with the locked limits beside the clone), setup +1.6 ps
 at SS, hold +0.9 ps at FF, 32.64 mW, the figures of run s13. ``make
 checks-bank``: 4 passed (utilization, SLVT share, four-state, scan shift of
 28 chains, 6,414 flops).
+
+Run s15
+-------
+
+The flow of f15d325 placed 377 slice flops and 1,199 gates between them in
+the slice's region. Global route had no overflow. Setup at SS after the
+global route stage's repair read -61.7 ps (TNS -2.17 ns; -94.8 ps in run
+s14 at c13f434, -40.4 ps in run s13), hold +21.6 ps at SS and +8.1 ps at
+FF. The slice's paths from the tokenizer and the sequencer were met, and
+the tokenizer's start counts no longer fail. What fails:
+
+- the strip reset register's fan-out into the sequencer's match vector
+  (-61.7 ps, 6 endpoints): the path from ``reset_n`` runs through 18
+  buffers, east and west along the strip four times (x = 260, 440, 185,
+  390, 70, 345 and 432 um), 835 ps of buffers and wire. Its tree comes
+  from synthesis: ABC buffers the reset net into a tree of BUFx2 and
+  inverter pairs without locations, the placer puts each node at the
+  centre of its loads, which lie all along the strip, and repair then
+  adds repeaters on those long nets;
+- lane 0's request clock gate enable in the issue stage (-50.8 ps);
+- the slice's skid registers (-25.7 ps, 11 endpoints), whose hold buffers
+  from the ``s_axis`` ports sit on the D pin behind the load enable's mux.
+
+Next for the top's setup: give the reset net a tree with locality. A
+trial placement at 4 threads (not kept) that split the reset register's
+net into bins along the strip found only four loads on it behind the
+first buffer, since synthesis had already built the tree; the bins must
+therefore be made after that tree is taken apart (its buffers removed and
+its inverters' loads kept on their own polarity), or each unit can
+register the strip reset once more, which changes the reset timing stated
+in the specification and needs its review. The skid registers' hold
+delay belongs ahead of the load enable's mux, on the port side.

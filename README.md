@@ -135,14 +135,21 @@ the checkout. A stage is redone when the content of its inputs changes.
 
 ## Open items
 
-- Miss: top setup at SS, -76.2 ps in sign-off of run s13 (259 endpoints),
-  after the ECO stage took the routed database's -105.8 ps back by 3,444
-  threshold swaps and 23 slower clock buffers. The worst class is a round
-  trip from the input slice's beat register through the configuration
-  unit's opcode decode to `beat_ready` and back into the slice, mostly
-  repeaters and wire; then the strip reset register's fan-out. Own flat
-  timing agrees (-76.2 ps) and reads hold -1.0 ps at FF from the
-  `s_axis_tdata` ports into the beat register. Both are in `signoff/pending` (`runs/repair_s13.rst`).
+- Miss: top setup at SS. The last sign-off of the top is run s13's, of
+  RTL commit 6867f86: -76.2 ps (259 endpoints) after the ECO stage took
+  the routed database's -105.8 ps back by 3,444 threshold swaps and 23
+  slower clock buffers. Its worst class, a round trip from the input
+  slice's beat register through the configuration unit's opcode decode
+  to `beat_ready` and back, is gone in the closure change (commits
+  2fd93b4 to f15d325): in run s15 the slice's paths meet setup at global
+  route. Run s15 reads -61.7 ps after the global route stage's repair, on
+  the strip reset register's fan-out (a buffer tree from synthesis that
+  runs east and west along the strip four times), lane 0's request clock
+  gate enable and the slice's skid registers; it was not signed off
+  (`runs/repair_s14.rst`). Own flat timing of run s13 agrees with its
+  sign-off (-76.2 ps) and reads hold -1.0 ps at FF from the
+  `s_axis_tdata` ports into the beat register. Both are in
+  `signoff/pending`.
 - Miss: capacity on tokens of four queries. Tokens of one to three queries
   take one way and store 6,000 needles in every token set tried, but a
   token of four queries takes a whole half-row. Many of them make the
