@@ -122,6 +122,14 @@ the tokenizer's start counts no longer fail. What fails:
 - the slice's skid registers (-25.7 ps, 11 endpoints), whose hold buffers
   from the ``s_axis`` ports sit on the D pin behind the load enable's mux.
 
+Detailed route ended with 0 violations. On the routed database the
+finish stage's timing (the flow's own extraction) read -137.4 ps at SS
+(TNS -13.69 ns), hold +3.3 ps at FF: the reset fan-out into the match
+vector at -137.4 ps, then the head register's postings at -91.6 ps
+(-105.8 ps and -87.6 ps on the routed databases of runs s13 and
+release-1.2). The ECO stage was still running when these records were
+written, and the database was not signed off.
+
 Next for the top's setup: give the reset net a tree with locality. A
 trial placement at 4 threads (not kept) that split the reset register's
 net into bins along the strip found only four loads on it behind the

@@ -142,10 +142,12 @@ the checkout. A stage is redone when the content of its inputs changes.
   slice's beat register through the configuration unit's opcode decode
   to `beat_ready` and back, is gone in the closure change (commits
   2fd93b4 to f15d325): in run s15 the slice's paths meet setup at global
-  route. Run s15 reads -61.7 ps after the global route stage's repair, on
-  the strip reset register's fan-out (a buffer tree from synthesis that
-  runs east and west along the strip four times), lane 0's request clock
-  gate enable and the slice's skid registers; it was not signed off
+  route. Run s15 reads -61.7 ps after the global route stage's repair and
+  -137.4 ps on its routed database, on the strip reset register's fan-out
+  (a buffer tree from synthesis that runs east and west along the strip
+  four times), then the head register's postings (-91.6 ps routed), lane
+  0's request clock gate enable and the slice's skid registers; its ECO
+  stage did not finish within the session and it was not signed off
   (`runs/repair_s14.rst`). Own flat timing of run s13 agrees with its
   sign-off (-76.2 ps) and reads hold -1.0 ps at FF from the
   `s_axis_tdata` ports into the beat register. Both are in
