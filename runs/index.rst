@@ -604,10 +604,10 @@ hold is at FF.
      - 46,893 cells synthesized at c13f434 and f15d325
    * - ``top-s15`` (``make -j2 top-final THREADS=8`` on a clone of f15d325, views of ``bank-s13``; see ``repair_s14.rst``)
      - ``tse_top``
-     - routed and finished (``8_final``); the ECO stage was still running when the session's records were written, and no sign-off was run
-     - -61.7 after the global route repair; -137.4 on the routed database
-     - -2,166 at global route; -13,687 routed
-     - +8.1 (FF) at global route; +3.3 (FF) routed
+     - GDS after the ECO stage; no sign-off was run
+     - -61.7 after the global route repair; -137.4 on the routed database; -91.9 after the ECO stage on sign-off's extraction of the routed database (8 endpoints)
+     - -2,166 at global route; -13,687 routed; -580 after the ECO stage
+     - +8.1 (FF) at global route; +3.3 (FF) routed and after the ECO stage
      - 0
      - 0 router violations
      - 46,893 cells synthesized, 70,629 cells at global route (10,546 hold buffers, 2,062 clock buffers), 79.61% utilization

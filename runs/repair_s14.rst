@@ -127,8 +127,13 @@ finish stage's timing (the flow's own extraction) read -137.4 ps at SS
 (TNS -13.69 ns), hold +3.3 ps at FF: the reset fan-out into the match
 vector at -137.4 ps, then the head register's postings at -91.6 ps
 (-105.8 ps and -87.6 ps on the routed databases of runs s13 and
-release-1.2). The ECO stage was still running when these records were
-written, and the database was not signed off.
+release-1.2). The ECO stage, timed on sign-off's extraction of the routed
+database, kept 3,313 threshold swaps, slowed 13 clock buffers and swapped
+3 slew drivers: -91.9 ps at SS on 8 endpoints, TNS -0.58 ns (run s13:
+-76.2 ps on 259 endpoints, TNS -5.88 ns), TT +48.1 ps, hold +3.3 ps at FF,
+no slew miss (``9_eco_repaired_timing.rpt``). The worst path is still
+``reset_n`` into ``u_sequencer.vector[106]``. The ECO database was not
+signed off and the own checks were not run on it.
 
 Next for the top's setup: give the reset net a tree with locality. A
 trial placement at 4 threads (not kept) that split the reset register's
