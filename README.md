@@ -147,7 +147,7 @@ the checkout. A stage is redone when the content of its inputs changes.
   (a buffer tree from synthesis that runs east and west along the strip
   four times), then the head register's postings (-91.6 ps routed), lane
   0's request clock gate enable and the slice's skid registers. Its ECO
-  stage reads -91.9 ps on 8 endpoints, all on the reset fan-out (TNS
+  stage reads -91.9 ps on 8 endpoints, the worst five on the reset fan-out (TNS
   -0.58 ns, against run s13's -5.88 ns on 259); it was not signed off
   (`runs/repair_s14.rst`). Own flat timing of run s13 agrees with its
   sign-off (-76.2 ps) and reads hold -1.0 ps at FF from the
