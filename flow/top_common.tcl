@@ -610,3 +610,137 @@ proc buffer_scan_channels {cell first_port strip_bottom strip_top clearance} {
   utl::report "Scan channels: $count partition scan ports buffered at the strip, $edge_count edge channel stretches split"
   return $kept
 }
+
+# Takes apart the buffer and inverter tree that synthesis built on the
+# output of one register, and hangs its loads again by location. Synthesis
+# builds the tree without locations, so that one branch served loads at
+# both ends of the strip. Each load keeps its polarity: those behind an odd
+# number of inverters go to one new inverter beside the register. With
+# bin_width above 0, the loads of each polarity are cut into bins of that
+# width along x, each bin behind a buffer of the given cell at its loads'
+# centre; repair then buffers the nets by their placed pins.
+proc rebuild_register_fanout {register_name buffer_cell inverter_cell bin_width} {
+  set block [ord::get_db_block]
+  set register [$block findInst $register_name]
+  if {$register eq "NULL"} {
+    error "register $register_name not found"
+  }
+  set root ""
+  foreach iterm [$register getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set root [$iterm getNet]
+    }
+  }
+  if {$root eq ""} {
+    error "register $register_name drives no net"
+  }
+  set tree {}
+  set leaves [dict create 0 {} 1 {}]
+  set front [list [list $root 0]]
+  while {[llength $front]} {
+    set next {}
+    foreach item $front {
+      lassign $item net polarity
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set output ""
+        if {![$master isBlock] && [regexp {^(BUF|INV)x} [$master getName] -> kind]} {
+          foreach other [$inst getITerms] {
+            if {[$other isOutputSignal]} {
+              set output [$other getNet]
+            }
+          }
+        }
+        if {$output ne "" && $output ne "NULL" && [llength [$output getBTerms]] == 0} {
+          lappend tree $inst
+          lappend next [list $output [expr {$polarity ^ ($kind eq "INV")}]]
+        } else {
+          dict lappend leaves $polarity $iterm
+        }
+      }
+    }
+    set front $next
+  }
+  if {[llength [$root getBTerms]]} {
+    error "register $register_name drives a port"
+  }
+
+  # Remove the tree with its nets
+  set inverters 0
+  foreach inst $tree {
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      incr inverters
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          $load disconnect
+        }
+        odb::dbNet_destroy $net
+      } elseif {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+
+  set db [ord::get_db]
+  lassign [$register getLocation] register_x register_y
+  set nets [dict create 0 $root]
+  set counts {}
+  foreach polarity {0 1} {
+    set loads [dict get $leaves $polarity]
+    lappend counts [llength $loads]
+    if {![llength $loads]} {
+      continue
+    }
+    if {$polarity} {
+      set inverter [odb::dbInst_create $block [$db findMaster $inverter_cell] ${register_name}_fanout_inverter]
+      set net [odb::dbNet_create $block ${register_name}_fanout_inverted]
+      [$inverter findITerm A] connect $root
+      [$inverter findITerm Y] connect $net
+      $inverter setLocation $register_x $register_y
+      $inverter setPlacementStatus PLACED
+      dict set nets 1 $net
+    }
+    set net [dict get $nets $polarity]
+    if {$bin_width <= 0} {
+      foreach load $loads {
+        $load disconnect
+        $load connect $net
+      }
+      continue
+    }
+    set bins [dict create]
+    foreach load $loads {
+      set centre [pin_centre [$load getInst] [[$load getMTerm] getName]]
+      dict lappend bins [expr {int(floor([lindex $centre 0] / $bin_width))}] [list $load {*}$centre]
+    }
+    dict for {bin members} $bins {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $members {
+        set sum_x [expr {$sum_x + [lindex $member 1]}]
+        set sum_y [expr {$sum_y + [lindex $member 2]}]
+      }
+      set name ${register_name}_fanout_p${polarity}_$bin
+      set buffer [odb::dbInst_create $block [$db findMaster $buffer_cell] $name]
+      set bin_net [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $bin_net
+      foreach member $members {
+        set load [lindex $member 0]
+        $load disconnect
+        $load connect $bin_net
+      }
+      $buffer setLocation [to_dbu [expr {$sum_x / [llength $members]}]] [to_dbu [expr {$sum_y / [llength $members]}]]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  utl::report "Fan-out of $register_name: [llength $tree] synthesis buffers and inverters ($inverters inverters) removed, [lindex $counts 0] loads direct and [lindex $counts 1] inverted, bins of $bin_width um"
+}

@@ -228,6 +228,15 @@ eliminate_dead_logic
 step_done scan_stitch
 report_cell_counts 4_place_global
 
+# The strip's reset register drives every unit's synchronous resets and
+# the partitions' reset pins, over the strip's whole length. Synthesis
+# buffered it as if without locations: one branch from the register at
+# x 260 um served loads at 13 and at 548 um, and the worst load was
+# reached through 20 buffers that ran the strip's length four times
+# (-137 ps at SS on the routed database of run s15).
+rebuild_register_fanout {reset_n$_DFF_P_} $reset_fanout_buffer_cell $reset_fanout_inverter_cell \
+  $reset_fanout_bin_width
+
 # The port enables sample rst_n directly, and the placer set the output's
 # 250 um east of the reset pin, which left the pin's 470 ps budget short by
 # 148 ps after the tree. Both go with the logic that feeds their D pins

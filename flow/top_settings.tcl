@@ -99,3 +99,12 @@ set grt_congestion_iterations 10
 # The buffer at the top of each channel on a partition's scan wire, which
 # drives the 170 um up or down the channel
 set crossbar_buffer_strong_cell BUFx12f_ASAP7_75t_R
+
+# Strip reset fan-out, hung again by location after global placement: one
+# buffer per bin of this width along the strip. Without bins, repair
+# buffered the whole net from the register and reached a partition's reset
+# pin through six BUFx16f (-26.8 ps at SS at placement, trial s16a); with
+# 40 um bins the reset's worst path was +2.3 ps there (trial s16b).
+set reset_fanout_buffer_cell BUFx6f_ASAP7_75t_R
+set reset_fanout_inverter_cell INVx5_ASAP7_75t_R
+set reset_fanout_bin_width 40.0
