@@ -224,9 +224,25 @@ The other units are left where their wires pull them, at a placement
 density of 0.35. At 0.20 the placer spread 6,800 cells into the margin rows
 north and south of the partitions (run top-s9a). Global placement uses a
 step bound of 1.03, since at the default it diverged with the stores held
-(run top-s9b). Only the output slice is held in a region, 20 um wide at the
-east edge of the strip, because left to the placer it sat 175 um from
-``m_axis_tready`` and that wire alone took 180 ps of its 410 ps.
+(run top-s9b). Two units are held in regions, each 20 um wide and as tall
+as the strip. The output slice sits at the east edge, because left to the
+placer it sat 175 um from ``m_axis_tready`` and that wire alone took 180
+ps of its 410 ps. The input slice sits at the west edge, by the ``s_axis``
+ports, with its flops and every gate on a path from one of its flops to
+another (1,199 gates in run top-s15): left to the placer, its valid and
+command class flops sat beside their loads up to 380 um east, and
+``beat_ready`` ran from them to the configuration unit, back to the
+slice's load enables and out again (-105.5 ps at placement, run top-s14).
+
+After global placement the strip reset register's fan-out is built again
+by location. Synthesis buffers its 1,117 loads (every unit's synchronous
+resets and the partitions' reset pins) as if without locations, and in
+run top-s15 the worst load was reached through 20 buffers that ran the
+strip's length four times (-137.4 ps at SS on the routed database). The
+placement stage removes that tree, keeps each load's polarity (one
+inverter beside the register serves the inverted loads), and gives the
+loads in each 40 um bin along the strip a buffer at their centre; repair
+then buffers the nets by their placed pins.
 
 The global route of run top-s9f ended with no overflow (14 on run top-s8,
 where the old window's 2,300 entry flops filled the centre of the strip).
