@@ -10,7 +10,7 @@ the ports is specified in the interface document, and the layout in the
 floorplan note.
 
 Run s13 lays out the RTL after the repairs to release 1.2 (commit
-6867f86 for the layout, record ``runs/repair_s13.rst``): the dictionary holds three
+6867f86 for the layout, run record "Run s13: the dictionary, SRAM read and status repairs laid out"): the dictionary holds three
 postings a way and moves tokens of two ways, a status reply keeps the
 counters of its command, and the configuration unit drops a needle whose
 key is not a token of its length byte. The partition's pins and outline
@@ -22,28 +22,28 @@ the repaired RTL passes.
 
 Release 1.2 is commit 1e30801 (tag ``v1.2``), from run release-1.2, one
 ``make signoff THREADS=8`` of both levels from a clean checkout that did
-not move (record ``runs/release_1_2.rst``). Both levels are signed off in
+not move (run record "Release 1.2"). Both levels are signed off in
 it (``SIGNOFF PASS tse_bank``, ``SIGNOFF PASS tse_top``): the top's setup
 at SS is +4.0 ps and its hold at FF +2.5 ps after the ECO stage's
 threshold swaps and slower clock buffers, and its routing and DRC are
 clean. Its routed database equals release 1.1's up to the ECO stage,
 which changed only thresholds. Its port budget and latency tables are
-``doc/generated/budget_release-1.2.rst`` and
-``doc/generated/latency_release-1.2.rst``. ``signoff/pending`` is empty.
+the release 1.2 tables in the section "The partition abstract" below and
+in the floorplan note's section "Latency paths". ``signoff/pending`` is empty.
 
 Release 1.1 is commit 30cfae2 (tag ``v1.1``), from run release-1.1, one
-``make signoff THREADS=8`` of both levels (record ``runs/release_1_1.rst``).
+``make signoff THREADS=8`` of both levels (run record "Release 1.1").
 The partition is signed off in it again; the top is not, with setup at SS
 missed by 88.5 ps on the strip reset register's fan-out and sign-off's
 routing and DRC checks failing beside the ECO stage's held wiring. Hold,
 slew, the skew and insertion over both levels (79.7 ps and 560.0 ps at SS)
 and the static drop pass in it. Its port budget and latency tables are
-``doc/generated/budget_release-1.1.rst`` and
-``doc/generated/latency_release-1.1.rst``; the text and the known limits
+the release 1.1 tables in the section "The partition abstract" below and
+in the floorplan note's section "Latency paths"; the text and the known limits
 below are those of release 1.0 unless they name release 1.1 or 1.2.
 
 Release 1.0 is commit d40e710 (tag ``v1.0``), from run release-1.0, one
-``make signoff THREADS=8`` of both levels (record ``runs/release_1_0.rst``).
+``make signoff THREADS=8`` of both levels (run record "Release 1.0").
 The partition is signed off in it (``SIGNOFF PASS``); the top is not, with
 the misses listed under "Known limits". Much of the text below gives the
 figures of run top-s9f, the earlier routed top on the same floorplan

@@ -2,7 +2,7 @@ Partition: timing ECO on the routed database
 ============================================
 
 The first sign-off run of ``tse_bank`` (run ``bank-3171ba6``, see
-``bank_signoff.rst``) passed every check but slack. This run repairs the
+run record "Partition: first full sign-off run") passed every check but slack. This run repairs the
 routed, filled database ``8_final.odb`` with ``make bank-eco THREADS=8``
 (run ``bank-eco-17d7d10``), timed on sign-off's own parasitics of that database,
 and gives ``9_eco.odb``, from which ``final.def``, ``final.v``,

@@ -26,7 +26,7 @@ hold is at FF.
      -
      -
      - 55.21% utilization, 17,239 cells
-   * - ``bank-3171ba6`` (``make bank-final bank-abstract``, 8 threads, commit 3171ba6; see ``bank_tree_route.rst``)
+   * - ``bank-3171ba6`` (``make bank-final bank-abstract``, 8 threads, commit 3171ba6; see run record "Partition: clock tree, global and detailed route")
      - ``tse_bank``
      - routed, GDS and abstract
      - +129.3 (routed, platform extraction); +5.8 after the tree
@@ -35,7 +35,7 @@ hold is at FF.
      - 0
      - 0 router violations
      - 58.13% utilization before fill, 21,760 placed cells, 4,634 hold buffers
-   * - ``bank-eco-17d7d10`` (``make bank-final bank-eco bank-abstract THREADS=8``, commit 17d7d10; see ``bank_eco.rst``)
+   * - ``bank-eco-17d7d10`` (``make bank-final bank-eco bank-abstract THREADS=8``, commit 17d7d10; see run record "Partition: timing ECO on the routed database")
      - ``tse_bank``
      - ECO by threshold swaps on the routed database, GDS and abstract
      - 0.0 (met) at SS on the stage's extraction read back; -16.0 before on sign-off's
@@ -44,7 +44,7 @@ hold is at FF.
      -
      - routes unchanged
      - 40 threshold swaps, no cell added
-   * - ``bank-eco-buffers`` (first version of the ECO stage; see ``bank_eco.rst``)
+   * - ``bank-eco-buffers`` (first version of the ECO stage; see run record "Partition: timing ECO on the routed database")
      - ``tse_bank``
      - repair with 169 hold buffers; detailed route not finished
      - +7.6 estimated after repair
@@ -53,7 +53,7 @@ hold is at FF.
      -
      - 584 router violations after the first pass
      - 4 cells resized, 169 hold buffers
-   * - ``top-trial`` (see ``top_trial_place_cts_grt.rst``)
+   * - ``top-trial`` (see run record "Top: first placement, trial clock tree and global route")
      - ``tse_top``
      - placement, trial clock tree; global route stopped
      - -37.6
@@ -62,7 +62,7 @@ hold is at FF.
      - not finished
      -
      - 81.8% of the strip, 54,868 cells
-   * - ``top-b811aca`` (``make top-cts THREADS=4`` on the views of ``bank-3171ba6``, commit b811aca; see ``top_place_tree.rst``)
+   * - ``top-b811aca`` (``make top-cts THREADS=4`` on the views of ``bank-3171ba6``, commit b811aca; see run record "Top: placement and clock tree on the partition's abstract")
      - ``tse_top``
      - placement, clock tree with hold repair
      - -42.0 placed; -159.2 after the tree, before setup repair
@@ -71,7 +71,7 @@ hold is at FF.
      -
      -
      - 69.71% of the core with the partitions, 68,980 cells, 9,715 hold buffers
-   * - ``top-b811aca-grt`` (``flow/top_grt.tcl`` at 8 threads, outside make; see ``top_global_route.rst``)
+   * - ``top-b811aca-grt`` (``flow/top_grt.tcl`` at 8 threads, outside make; see run record "Top: global route and congestion")
      - ``tse_top``
      - global route stopped in its 11th congestion iteration after 50 minutes
      -
@@ -80,7 +80,7 @@ hold is at FF.
      - 34,763 after two iterations (diagnostic copy)
      -
      -
-   * - ``top-8d798a6`` (``make top-cts THREADS=4`` in a build folder of its own, views of ``bank-eco-17d7d10``, commit 8d798a6; see ``top_place_tree.rst``)
+   * - ``top-8d798a6`` (``make top-cts THREADS=4`` in a build folder of its own, views of ``bank-eco-17d7d10``, commit 8d798a6; see run record "Top: placement and clock tree on the partition's abstract")
      - ``tse_top``
      - placement (tree not finished when recorded)
      - -48.2
@@ -89,7 +89,7 @@ hold is at FF.
      -
      -
      - 57,881 cells, 11,029 repeaters
-   * - ``top-routability`` (placement with ``-routability_driven``, diagnostic; see ``top_global_route.rst``)
+   * - ``top-routability`` (placement with ``-routability_driven``, diagnostic; see run record "Top: global route and congestion")
      - ``tse_top``
      - placement, global route (two iterations)
      - -106.0
@@ -98,7 +98,7 @@ hold is at FF.
      - 9,047
      -
      - 59,311 cells, 12,448 repeaters
-   * - ``top_e1``, ``top_v3``, ``top_e2``, ``top_e3`` (placements of commit f42b59c's power grid with the channel rows cut, 4 threads, scripts outside make; see ``top_global_route.rst``)
+   * - ``top_e1``, ``top_v3``, ``top_e2``, ``top_e3`` (placements of commit f42b59c's power grid with the channel rows cut, 4 threads, scripts outside make; see run record "Top: global route and congestion")
      - ``tse_top``
      - placement, global route (two iterations)
      - -111.8 to -163.3
@@ -107,7 +107,7 @@ hold is at FF.
      - 67,159 to 93,957 (strip alone 5,915 to 16,382)
      -
      - see the record
-   * - ``top-s4a`` (``make top-final THREADS=8``, commit cae2b79; see ``top_first_pass.rst``)
+   * - ``top-s4a`` (``make top-final THREADS=8``, commit cae2b79; see run record "Top: first full pass")
      - ``tse_top``
      - clock tree with hold repair; global route stopped in its 22nd iteration
      - -163.3 placed; -288.2 after the tree
@@ -116,7 +116,7 @@ hold is at FF.
      - 62,988 after two iterations on the placement (diagnostic)
      -
      - 68,990 cells, 8,016 hold buffers, 1,607 clock buffers
-   * - ``top-s4b`` (``make top-final THREADS=8``, commit f92d3c6; see ``top_first_pass.rst``)
+   * - ``top-s4b`` (``make top-final THREADS=8``, commit f92d3c6; see run record "Top: first full pass")
      - ``tse_top``
      - clock tree; global route stopped in its second round
      - -92.2 placed; -231.4 after the tree
@@ -125,7 +125,7 @@ hold is at FF.
      - 63,777 after two iterations on the placement (diagnostic)
      -
      - 69,471 cells after the tree
-   * - ``top-s4c`` (``make top-final THREADS=8``, commit d3d470f; see ``top_first_pass.rst``)
+   * - ``top-s4c`` (``make top-final THREADS=8``, commit d3d470f; see run record "Top: first full pass")
      - ``tse_top``
      - clock tree (-292.8 at SS, -99.3 at FF); global route stopped, superseded by ``top-s4d``
      - -371.6 placed (scan_in ports in func mode); -92.3 on the functional registers
@@ -134,7 +134,7 @@ hold is at FF.
      - 13,320 after two iterations on the placement (diagnostic)
      -
      -
-   * - ``top-s4d`` (``make top-final THREADS=8``, commit c719f1c; see ``top_first_pass.rst``)
+   * - ``top-s4d`` (``make top-final THREADS=8``, commit c719f1c; see run record "Top: first full pass")
      - ``tse_top``
      - placement; tree and later stages running at the time of writing
      - -92.3 placed
@@ -152,7 +152,7 @@ hold is at FF.
      - 0
      - 0
      - the same figures as ``bank-eco-17d7d10``: 20,203 cells synthesized, 32.2 mW
-   * - ``top-s5a`` (``make top-final THREADS=6``, commit 54481c6, views of ``bank-s5``'s twin in ``build/``; see ``top_rtl_timing.rst``)
+   * - ``top-s5a`` (``make top-final THREADS=6``, commit 54481c6, views of ``bank-s5``'s twin in ``build/``; see run record "Top: the last RTL timing changes")
      - ``tse_top``
      - global route; stopped in the repair after it
      - -98.5 placed; -256.7 after the tree; -317.8 at global route before repair
@@ -170,7 +170,7 @@ hold is at FF.
      - not read
      -
      -
-   * - ``top-s5b`` (``make top-final THREADS=8``, commit 73e2329 to 17cc555, RTL of fe0adb5; see ``top_rtl_timing.rst``)
+   * - ``top-s5b`` (``make top-final THREADS=8``, commit 73e2329 to 17cc555, RTL of fe0adb5; see run record "Top: the last RTL timing changes")
      - ``tse_top``
      - global route; stopped in the repair after it
      - -268.9 placed; -357.0 after the tree; -600.1 at global route before repair
@@ -179,16 +179,16 @@ hold is at FF.
      - 2,849 after ten iterations
      -
      - 72,882 cells after the tree, 8,410 hold cells
-   * - ``top-s5c`` (``make top-final THREADS=8``, frozen RTL of 2c06d1e, flow to e24bfb5; see ``top_rtl_timing.rst``)
+   * - ``top-s5c`` (``make top-final THREADS=8``, frozen RTL of 2c06d1e, flow to e24bfb5; see run record "Top: the last RTL timing changes")
      - ``tse_top``
-     - GDS; sign-off run (see ``top_rtl_timing.rst``)
+     - GDS; sign-off run (see run record "Top: the last RTL timing changes")
      - -133.4 placed; -235.4 after the tree; -325.7 at global route; -305.8 routed (finish stage's extraction)
      - -128,638 placed; -259,871 after the tree; -370,972 routed
      - +13.5 (SS), +8.0 (FF) after the tree; -34.5 (SS), -71.4 (FF) routed
      - 32 after ten iterations
      - 0 router violations after 26 passes
      - 69,272 cells, 8,157 hold cells
-   * - ``bank-s6`` (``make signoff THREADS=8`` on a clean clone of commit 441ca08; the partition part, with its sign-off run beside the top's flow; see ``signoff_s6.rst``)
+   * - ``bank-s6`` (``make signoff THREADS=8`` on a clean clone of commit 441ca08; the partition part, with its sign-off run beside the top's flow; see run record "Sign-off of both levels from a clean checkout (runs bank-s6 and top-s6)")
      - ``tse_bank``
      - GDS, ECO, abstract, full sign-off: ``SIGNOFF FAIL`` on slack alone (26 checks passed)
      - +2.8 at SS in sign-off
@@ -206,7 +206,7 @@ hold is at FF.
      - 0
      - 0
      - detailed route 60 min
-   * - ``bank-s7`` (``make bank-final bank-abstract THREADS=8`` on commit 716da83 from ``bank-s6b``'s tree, then ``signoff run signoff/tse_bank.toml --record``; see ``bank_hold_s7.rst``)
+   * - ``bank-s7`` (``make bank-final bank-abstract THREADS=8`` on commit 716da83 from ``bank-s6b``'s tree, then ``signoff run signoff/tse_bank.toml --record``; see run record "Partition hold at global route (run bank-s7)")
      - ``tse_bank``
      - GDS, ECO, abstract, full sign-off: ``SIGNOFF PASS`` (27 checks)
      - -5.6 at global route; +4.3 in sign-off
@@ -215,7 +215,7 @@ hold is at FF.
      - 0
      - 0 router violations (53 min)
      - 20,196 cells synthesized, 5,213.5 um2 cell area, 32.19 mW
-   * - ``top-s6`` (the top part of ``bank-s6``'s ``make signoff``, commit 441ca08, on ``bank-s6``'s views; see ``signoff_s6.rst``)
+   * - ``top-s6`` (the top part of ``bank-s6``'s ``make signoff``, commit 441ca08, on ``bank-s6``'s views; see run record "Sign-off of both levels from a clean checkout (runs bank-s6 and top-s6)")
      - ``tse_top``
      - GDS with the eight partitions in place; sign-off run
      - -133.4 placed; -273.8 after the tree; -240.0 at global route; -327.5 routed (finish stage's extraction)
@@ -224,7 +224,7 @@ hold is at FF.
      - 0 after the congestion iterations
      - 0 router violations after 5 passes (61 min)
      - 69,258 cells after global route, 8,140 hold cells
-   * - ``top-s7`` (``make top-final THREADS=8`` of the top scripts at commit 1c7844d on ``bank-s6``'s views, resumed at the global route from run ``s6c``; signed off with ``--record`` on ``bank-s7``'s views and GDS; see ``top_s7.rst``)
+   * - ``top-s7`` (``make top-final THREADS=8`` of the top scripts at commit 1c7844d on ``bank-s6``'s views, resumed at the global route from run ``s6c``; signed off with ``--record`` on ``bank-s7``'s views and GDS; see run record "Top with tie cells and repair on the global route (run top-s7)")
      - ``tse_top``
      - GDS with the eight partitions in place; sign-off run
      - -274.3 after the tree; -345.7 at global route after repair; -347.1 in sign-off
@@ -233,7 +233,7 @@ hold is at FF.
      - 15 after the congestion iterations
      - 0 router violations after 5 passes (84 min)
      - 73,546 cells after global route, 10,480 hold cells
-   * - ``top-s7-eco`` (stage ``9_eco`` on a copy of ``top-s7``'s ``8_final.odb`` and its sign-off SPEF, 4 threads, commit 3b89294; see ``top_eco.rst``)
+   * - ``top-s7-eco`` (stage ``9_eco`` on a copy of ``top-s7``'s ``8_final.odb`` and its sign-off SPEF, 4 threads, commit 3b89294; see run record "Top: timing ECO on the routed database (run top-s7-eco)")
      - ``tse_top``
      - ECO routed, not streamed; sign-off's parasitics, slack and electrical (clocks stopped)
      - -347.1 before, -345.8 in sign-off after (TT -72.6 to -85.6)
@@ -242,7 +242,7 @@ hold is at FF.
      - 0 (incremental)
      - 0 router violations after 7 passes (96 min)
      - 1,139 new or resized cells (1,110 buffers), 2,244 nets routed again
-   * - ``grt-s6`` (trial: ``flow/top_grt.tcl`` repairing on the global route's estimate, from ``top-s5c``'s tree, 6 threads; see ``top_grt_repair.rst``)
+   * - ``grt-s6`` (trial: ``flow/top_grt.tcl`` repairing on the global route's estimate, from ``top-s5c``'s tree, 6 threads; see run record "Top: repair after global route on the global route's estimate")
      - ``tse_top``
      - global route and its repair
      - -236.9 at global route after repair
@@ -251,7 +251,7 @@ hold is at FF.
      - 32 (``top-s5c``'s route)
      -
      - 72,520 cells, 10,245 hold cells
-   * - ``clk-4`` (``make top-cts THREADS=4`` on ``s6c``'s placement and partition views, the tree of commit 8c74303; ``clk-1`` to ``clk-3`` led up to it; see ``top_clock_tree.rst``)
+   * - ``clk-4`` (``make top-cts THREADS=4`` on ``s6c``'s placement and partition views, the tree of commit 8c74303; ``clk-1`` to ``clk-3`` led up to it; see run record "Top: clock tree with a tap on each column")
      - ``tse_top``
      - clock tree
      - -207.8 after the tree
@@ -296,7 +296,7 @@ hold is at FF.
      -
      -
      - 47,619 cells synthesized (47,671 in ``s6c``), 60,361 placed, 69.25% utilization
-   * - ``top-ir-1`` and ``top-ir-2`` (own drop analysis on ``top-s7``'s routed database, then its copy with the M8 and M9 mesh of commit 7f09059, written as the finish stage does and signed off with ``--only ir``; see ``top_ir.rst``)
+   * - ``top-ir-1`` and ``top-ir-2`` (own drop analysis on ``top-s7``'s routed database, then its copy with the M8 and M9 mesh of commit 7f09059, written as the finish stage does and signed off with ``--only ir``; see run record "Static drop in the top grid (runs top-ir-1 and top-ir-2)")
      - ``tse_top``
      - supply grid only, on a routed database
      -
@@ -305,7 +305,7 @@ hold is at FF.
      -
      - sign-off's not run; the kit's deck on M7 to M9 alone finds no M8 or M9 marker
      - static drop 2.68% VDD and 2.67% VSS in sign-off on ``top-s7``, 1.20% and 1.22% on ``top-ir-2``
-   * - ``e1-td`` (placement stage with ``global_placement -timing_driven`` from ``top-s7``'s supply grid database, 3 threads; see ``top_setup_paths.rst``)
+   * - ``e1-td`` (placement stage with ``global_placement -timing_driven`` from ``top-s7``'s supply grid database, 3 threads; see run record "Where the top's setup misses come from (run top-s7)")
      - ``tse_top``
      - global placement diverged; stopped at the scan port check
      -
@@ -314,7 +314,7 @@ hold is at FF.
      -
      -
      - not measured
-   * - ``g1-slew`` (global-route stage from ``top-s7``'s tree database with a second slew repair after the timing repairs, 4 threads; see ``top_setup_paths.rst``)
+   * - ``g1-slew`` (global-route stage from ``top-s7``'s tree database with a second slew repair after the timing repairs, 4 threads; see run record "Where the top's setup misses come from (run top-s7)")
      - ``tse_top``
      - global route and repair
      - -284.6
@@ -332,7 +332,7 @@ hold is at FF.
      - 0 (``win-0``, ``win-2``), 21 (``win-1``), 1 (``win-4``)
      -
      - 60,361 cells placed (``win-0``), 59,188 (``win-2``); response paths met with the bit order, the head select path not, so the flow is unchanged and ``win-2`` is kept as ``runs/patches/top_window_placement.patch``
-   * - ``bank-s8`` (``make signoff THREADS=8`` on a clean clone of commit a0bdadb; see ``signoff_s8.rst``)
+   * - ``bank-s8`` (``make signoff THREADS=8`` on a clean clone of commit a0bdadb; see run record "Full rebuild from a clean checkout (runs bank-s8 and top-s8)")
      - ``tse_bank``
      - GDS, ECO, abstract; ``SIGNOFF PASS tse_bank``, 27 checks
      - +4.3 (sign-off)
@@ -341,7 +341,7 @@ hold is at FF.
      - 0
      - 0 router violations
      - 20,196 cells synthesized, 59.48% routed
-   * - ``top-s8`` (the same ``make signoff``, top on ``bank-s8``'s views; see ``signoff_s8.rst``)
+   * - ``top-s8`` (the same ``make signoff``, top on ``bank-s8``'s views; see run record "Full rebuild from a clean checkout (runs bank-s8 and top-s8)")
      - ``tse_top``
      - GDS; sign-off not ended at landing
      - -294.0 (finish, flow's extraction)
@@ -350,7 +350,7 @@ hold is at FF.
      - 14, cleared by the detailed router
      - 0 router violations
      - 68,496 cells after global route (5,542 hold cells); skew 89.1 ps at SS over both levels, insertion up to 659.7 ps
-   * - ``c5-edge`` (``make top-cts THREADS=4`` at commit c428c97 on the partition copied views of a routed partition build, partition chains ending on top flops at the die edge; see ``top_scan_out.rst``)
+   * - ``c5-edge`` (``make top-cts THREADS=4`` at commit c428c97 on the partition copied views of a routed partition build, partition chains ending on top flops at the die edge; see run record "Top: partition chain ends at the scan_out ports")
      - ``tse_top``
      - tree
      - -211.5
@@ -359,7 +359,7 @@ hold is at FF.
      -
      -
      - 67,071 cells, 4,684 hold cells; partition pins 445.6 to 486.3 ps at SS, both levels 573.1 to 726.6 ps
-   * - ``c5-strip`` (the placement and tree scripts from ``c5-edge``'s power grid, end flops in the strip, clock trunk switch on; see ``top_scan_out.rst``)
+   * - ``c5-strip`` (the placement and tree scripts from ``c5-edge``'s power grid, end flops in the strip, clock trunk switch on; see run record "Top: partition chain ends at the scan_out ports")
      - ``tse_top``
      - tree
      - -184.0
@@ -368,7 +368,7 @@ hold is at FF.
      -
      -
      - 66,939 cells, 4,548 hold cells; partition scan_out +126.7 ps at SS; partition pins 332.1 to 333.2 ps on the trunk's M6 and M7 estimate
-   * - ``r6-64-on``, ``r6-64-off`` (``make top-place THREADS=4`` at commit cbb4309 with this branch, the tree stage's script without its hold repair, then the start of the global route stage with the trunk switch on and off, 2 threads; see ``top_clock_trunk.rst``)
+   * - ``r6-64-on``, ``r6-64-off`` (``make top-place THREADS=4`` at commit cbb4309 with this branch, the tree stage's script without its hold repair, then the start of the global route stage with the trunk switch on and off, 2 threads; see run record "Top: clock trunk on M6 and M7")
      - ``tse_top``
      - trial global route
      - -306.6 (on), -310.8 (off), before repair
@@ -377,7 +377,7 @@ hold is at FF.
      - 0 (both)
      -
      - both levels 474.3 to 538.8 ps at SS with the switch on, 572.6 to 644.6 ps off
-   * - ``grt-64`` (``flow/top_grt.tcl`` with make's environment on ``r6-64``'s tree, 4 threads; stopped in the hold repair; see ``signoff_runtime.rst``)
+   * - ``grt-64`` (``flow/top_grt.tcl`` with make's environment on ``r6-64``'s tree, 4 threads; stopped in the hold repair; see run record "Run time of make signoff")
      - ``tse_top``
      - global route, slew and setup repair
      - -158.9 on the repair's own estimate
@@ -386,7 +386,7 @@ hold is at FF.
      - 0
      -
      - 112 buffers in 60 nets, 4,803 cells resized; route 65.9 s, repair_design 82.5 s, repair_setup 620.4 s
-   * - ``top-s9a`` (``make top-grt THREADS=8`` at commit cbb4309 on run bank-s8's partition, 64 um strip, density 0.30; stopped in the global route; see ``top_result_stores.rst``)
+   * - ``top-s9a`` (``make top-grt THREADS=8`` at commit cbb4309 on run bank-s8's partition, 64 um strip, density 0.30; stopped in the global route; see run record "Top: result stores beside the banks (runs top-s9a to top-s9c)")
      - ``tse_top``
      - tree
      - -78.0 after placement; -240.8 after the tree, before its repairs
@@ -395,7 +395,7 @@ hold is at FF.
      -
      -
      - 52,620 placed cells, 11,278 flops
-   * - ``top-s9e`` (``make top-grt THREADS=8`` at commit 0a1a6a7 on run bank-s8's partition, without the trunk switch and chain end flops; see ``top_result_stores.rst``)
+   * - ``top-s9e`` (``make top-grt THREADS=8`` at commit 0a1a6a7 on run bank-s8's partition, without the trunk switch and chain end flops; see run record "Top: result stores beside the banks (runs top-s9a to top-s9c)")
      - ``tse_top``
      - global route
      - -31.1 after placement; -157.4 after the tree; -82.6 at global route after repair
@@ -404,7 +404,7 @@ hold is at FF.
      - 0
      -
      - 66,144 cells, 7,751 hold cells, 12,003 repeaters
-   * - ``top-s9f`` (``make build/tse_top/8_final.odb THREADS=8`` on a clean clone of commit edb7360 on copied views of run bank-s8, trunk at double width and chain end flops; see ``top_result_stores.rst``)
+   * - ``top-s9f`` (``make build/tse_top/8_final.odb THREADS=8`` on a clean clone of commit edb7360 on copied views of run bank-s8, trunk at double width and chain end flops; see run record "Top: result stores beside the banks (runs top-s9a to top-s9c)")
      - ``tse_top``
      - routed and finished, no ECO stage
      - -31.2 after placement; -133.5 after the tree; -52.8 at global route; -85.9 routed (flow's extraction)
@@ -422,7 +422,7 @@ hold is at FF.
      -
      -
      - clocks pass; slew on 80 pins; flat clock report 545.8 ps, skew 98.3 ps
-   * - ``release-1.0`` (``make signoff THREADS=8`` from an empty build folder, clean clone moved from 225403c to d40e710 during the run, tag ``v1.0``; see ``release_1_0.rst``)
+   * - ``release-1.0`` (``make signoff THREADS=8`` from an empty build folder, clean clone moved from 225403c to d40e710 during the run, tag ``v1.0``; see run record "Release 1.0")
      - both
      - signed off (partition); routed, ECO and sign-off (top)
      - partition +4.3 (sign-off); top -80.3 at global route, -86.1 in sign-off after the ECO
@@ -431,7 +431,7 @@ hold is at FF.
      - 0
      - top: 0 router violations; sign-off 173 routing hits, 131 DRC markers
      - top 65,478 placed cells, 279.5 mW, drop 1.20%
-   * - ``chan-a`` to ``chan-d`` (``global_route`` alone on run top-s9f's tree database, 2 or 3 threads; see ``top_scan_channels.rst``)
+   * - ``chan-a`` to ``chan-d`` (``global_route`` alone on run top-s9f's tree database, 2 or 3 threads; see run record "Top: scan stretches in the channels on M7")
      - ``tse_top``
      - global route trials of the channel blockages
      - -
@@ -440,7 +440,7 @@ hold is at FF.
      - 0
      - -
      - channel nets on M7: none (a), 56,404 um of 81,000 (d)
-   * - ``eco-s9f-1`` (the ECO stage's scripts at commit 073c6cc by hand on run top-s9f's finish database, 4 threads; see ``top_eco.rst``)
+   * - ``eco-s9f-1`` (the ECO stage's scripts at commit 073c6cc by hand on run top-s9f's finish database, 4 threads; see run record "Top: timing ECO on the routed database (run top-s7-eco)")
      - ``tse_top``
      - ECO repair on sign-off's parasitics; detailed route stopped by hand after 17 passes
      - -85.9 (repair's timer on sign-off's SPEF)
@@ -449,7 +449,7 @@ hold is at FF.
      - -
      - 6 to 11 shorts on M2 from the sixth pass on, 25 GB
      - 77 hold buffers, 1 resize, 155 nets routed again
-   * - ``eco-s9f-2`` to ``eco-s9f-4`` (changes to the ECO route by hand on eco-s9f-1's repair, 4 threads; see ``top_eco.rst``)
+   * - ``eco-s9f-2`` to ``eco-s9f-4`` (changes to the ECO route by hand on eco-s9f-1's repair, 4 threads; see run record "Top: timing ECO on the routed database (run top-s7-eco)")
      - ``tse_top``
      - ECO detailed route
      - -
@@ -467,7 +467,7 @@ hold is at FF.
      - -
      - -
      - 56,343 cells
-   * - ``dup-1`` (``make top-place THREADS=4``, commit 1081580 with duplicated high fan-out registers; see ``top_fanout_duplication.rst``)
+   * - ``dup-1`` (``make top-place THREADS=4``, commit 1081580 with duplicated high fan-out registers; see run record "Top: duplicated high fan-out registers (placement trial dup-1)")
      - ``tse_top``
      - placement
      - -155.9
@@ -476,7 +476,7 @@ hold is at FF.
      - -
      - -
      - 56,891 cells; not taken
-   * - ``dup-2`` (as ``dup-1`` with only the reset copies and the stores' head set copies; see ``top_fanout_duplication.rst``)
+   * - ``dup-2`` (as ``dup-1`` with only the reset copies and the stores' head set copies; see run record "Top: duplicated high fan-out registers (placement trial dup-1)")
      - ``tse_top``
      - placement
      - -40.0
@@ -485,7 +485,7 @@ hold is at FF.
      - -
      - -
      - not taken
-   * - ``hsel-1`` (``make top-place THREADS=4`` on bank-s8's views, commit a72d609 with the stores' registered head read selects, taken as commit 5b31c18; see ``top_head_selects.rst``)
+   * - ``hsel-1`` (``make top-place THREADS=4`` on bank-s8's views, commit a72d609 with the stores' registered head read selects, taken as commit 5b31c18; see run record "Top: the head read selects in registers (placement trial hsel-1)")
      - ``tse_top``
      - placement
      - -21.9 (the partitions' scan and reset inputs); the worst register path -13.0
@@ -494,7 +494,7 @@ hold is at FF.
      - -
      - -
      - 46,363 cells at synthesis (flat), 11,785 flops
-   * - ``hsel-grt`` (``hsel-1`` continued with ``make top-grt THREADS=4``; see ``top_head_selects.rst``)
+   * - ``hsel-grt`` (``hsel-1`` continued with ``make top-grt THREADS=4``; see run record "Top: the head read selects in registers (placement trial hsel-1)")
      - ``tse_top``
      - global route with repair
      - -110.6 after the tree; -2.7 at global route after repair
@@ -503,7 +503,7 @@ hold is at FF.
      - 0
      - -
      -
-   * - ``eco-rel-plain`` (ECO stage of commit 3af47e4 by hand at 4 threads on copies of release-1.0's ``8_final.odb`` and sign-off's extraction; see ``top_eco.rst``)
+   * - ``eco-rel-plain`` (ECO stage of commit 3af47e4 by hand at 4 threads on copies of release-1.0's ``8_final.odb`` and sign-off's extraction; see run record "Top: timing ECO on the routed database (run top-s7-eco)")
      - ``tse_top``
      - ECO route over the whole routed design, stopped by DRT-1231 in its third pass after 63 min
      - -86.1 before the ECO
@@ -512,7 +512,7 @@ hold is at FF.
      -
      - 2,072 and 381 router violations after two passes
      - 1,345 changed cells
-   * - ``eco-rel-cond`` (ECO stage of commit 30cfae2, 5 threads, same copies; see ``top_eco.rst``)
+   * - ``eco-rel-cond`` (ECO stage of commit 30cfae2, 5 threads, same copies; see run record "Top: timing ECO on the routed database (run top-s7-eco)")
      - ``tse_top``
      - ECO repair and held route
      - -86.1
@@ -521,7 +521,7 @@ hold is at FF.
      -
      - 0 router violations, 20 min; no sign-off
      - 97 changed cells, 192 nets routed
-   * - ``eco-rel-hybrid`` (as ``eco-rel-cond``, nets near the new nets' guides routed again; see ``top_eco.rst``)
+   * - ``eco-rel-hybrid`` (as ``eco-rel-cond``, nets near the new nets' guides routed again; see run record "Top: timing ECO on the routed database (run top-s7-eco)")
      - ``tse_top``
      - ECO route, stopped after two passes (53 min)
      -
@@ -530,7 +530,7 @@ hold is at FF.
      -
      - 22,633 and 6,495 router violations
      - 30,616 nets routed again
-   * - ``vt-swap-1`` (setup repair by threshold swaps, by hand on release-1.0's ``8_final.odb`` with sign-off's SS extraction, 6 threads; see ``release_1_1.rst``)
+   * - ``vt-swap-1`` (setup repair by threshold swaps, by hand on release-1.0's ``8_final.odb`` with sign-off's SS extraction, 6 threads; see run record "Release 1.1")
      - ``tse_top``
      - ECO setup repair only, not routed
      - -86.1 to -73.8
@@ -539,7 +539,7 @@ hold is at FF.
      -
      -
      - 810 threshold swaps, 218 resizes, 222 pin swaps
-   * - ``pin-trim-1`` (clean clone of commit 6bd5496, ``make top-cts THREADS=3`` with bank-s8's views; see ``top_skew.rst``)
+   * - ``pin-trim-1`` (clean clone of commit 6bd5496, ``make top-cts THREADS=3`` with bank-s8's views; see run record "Top: skew over both levels and the partitions' clock pins")
      - ``tse_top``
      - tree
      - -21.2 after placement; -109.1 after the tree
@@ -548,7 +548,7 @@ hold is at FF.
      -
      -
      - 65,719 cells; both levels' skew 75.1 ps on the tree's estimate
-   * - ``release-1.1`` (``make signoff THREADS=8`` from an empty build folder, clean clone of 6bd5496 moved to 30cfae2 during global route, tag ``v1.1``; see ``release_1_1.rst``)
+   * - ``release-1.1`` (``make signoff THREADS=8`` from an empty build folder, clean clone of 6bd5496 moved to 30cfae2 during global route, tag ``v1.1``; see run record "Release 1.1")
      - both
      - sign-off of both levels, own checks, hand-off
      - partition +4.3; top -88.5 (sign-off), -15.8 at global route
@@ -557,7 +557,7 @@ hold is at FF.
      - 0
      - top 175 routing hits, 101 DRC markers; partition clean
      - top 69,862 placed cells, 79.57% utilization
-   * - ``eco-vt`` (ECO stage of commit e3b0f81 by hand on copies of run release-1.1's ``8_final.odb`` and sign-off's extraction, 6 threads; see ``top_eco.rst``)
+   * - ``eco-vt`` (ECO stage of commit e3b0f81 by hand on copies of run release-1.1's ``8_final.odb`` and sign-off's extraction, 6 threads; see run record "Top: timing ECO on the routed database (run top-s7-eco)")
      - ``tse_top``
      - ECO, no net to route
      - -87.6 to +4.0 (flow's timing on sign-off's extraction)
@@ -566,7 +566,7 @@ hold is at FF.
      -
      - no route
      - 2,803 threshold swaps, 5 slew drivers swapped, 6 clock buffers slowed
-   * - ``release-1.2`` (``make signoff THREADS=8`` from an empty build folder, clean clone of 1e30801 that did not move, tag ``v1.2``; see ``release_1_2.rst``)
+   * - ``release-1.2`` (``make signoff THREADS=8`` from an empty build folder, clean clone of 1e30801 that did not move, tag ``v1.2``; see run record "Release 1.2")
      - both
      - sign-off of both levels, own checks, hand-off
      - partition +4.3; top +4.0 (sign-off), -87.6 on the routed database before the ECO stage
@@ -575,7 +575,7 @@ hold is at FF.
      - 0
      - clean at both levels
      - top 69,832 placed cells, 79.57% utilization; 2,808 threshold swaps and 6 slower clock buffers in the ECO stage
-   * - ``bank-s13`` (``make -j2 bank-final bank-abstract THREADS=8`` on a clone of e929109, ECO and views again at 876912d, then ``signoff run signoff/tse_bank.toml --record``; see ``repair_s13.rst``)
+   * - ``bank-s13`` (``make -j2 bank-final bank-abstract THREADS=8`` on a clone of e929109, ECO and views again at 876912d, then ``signoff run signoff/tse_bank.toml --record``; see run record "Run s13: the dictionary, SRAM read and status repairs laid out")
      - ``tse_bank``
      - GDS, ECO, abstract, full sign-off: ``SIGNOFF FAIL`` on electrical alone (one pin at 322.1 ps), then ``SIGNOFF PASS`` (27 passed) after the ECO's slew driver swap
      - -20.5 on the routed database; +1.6 in sign-off
@@ -584,7 +584,7 @@ hold is at FF.
      - 0
      - 0 router violations; DRC clean in sign-off
      - 20,735 cells synthesized, 29,927 logic cells placed, 6,248 hold buffers, 54.33% utilization at the fixed outline; 96 threshold swaps and one slew driver in the ECO stage
-   * - ``top-s13`` (``make -j2 top-final THREADS=8`` on the same clone at 6867f86, views of ``bank-s13``; see ``repair_s13.rst``)
+   * - ``top-s13`` (``make -j2 top-final THREADS=8`` on the same clone at 6867f86, views of ``bank-s13``; see run record "Run s13: the dictionary, SRAM read and status repairs laid out")
      - ``tse_top``
      - GDS after the ECO stage, full sign-off: ``SIGNOFF FAIL`` (28 passed) on setup at SS alone
      - -40.4 after the global route repair; -105.8 on the routed database; -76.2 in sign-off after the ECO stage
@@ -593,7 +593,7 @@ hold is at FF.
      - 0
      - 0 router violations; routing and DRC clean in sign-off
      - 47,040 cells synthesized, 69,787 logic cells placed, 79.57% utilization; 3,444 threshold swaps, 23 slower clock buffers and 4 slew drivers in the ECO stage
-   * - ``top-s14`` (``make -j2 top-final THREADS=8`` on a clone of 2fd93b4, moved to 1da7a23, 77e41df and c13f434, views of ``bank-s13``; see ``repair_s14.rst``)
+   * - ``top-s14`` (``make -j2 top-final THREADS=8`` on a clone of 2fd93b4, moved to 1da7a23, 77e41df and c13f434, views of ``bank-s13``; see run record "Runs s14 and s15: the top laid out again for the input slice's round trip")
      - ``tse_top``
      - four flows stopped at placement, after the tree, after the tree and in detailed route; the last reached global route
      - at c13f434: -94.8 after the global route repair
@@ -602,7 +602,7 @@ hold is at FF.
      - 0
      - -
      - 46,893 cells synthesized at c13f434 and f15d325
-   * - ``top-s15`` (``make -j2 top-final THREADS=8`` on a clone of f15d325, views of ``bank-s13``; see ``repair_s14.rst``)
+   * - ``top-s15`` (``make -j2 top-final THREADS=8`` on a clone of f15d325, views of ``bank-s13``; see run record "Runs s14 and s15: the top laid out again for the input slice's round trip")
      - ``tse_top``
      - GDS after the ECO stage; no sign-off was run
      - -61.7 after the global route repair; -137.4 on the routed database; -91.9 after the ECO stage on sign-off's extraction of the routed database (8 endpoints)
@@ -613,7 +613,7 @@ hold is at FF.
      - 46,893 cells synthesized, 70,629 cells at global route (10,546 hold buffers, 2,062 clock buffers), 79.61% utilization
 
 Records of the partition's key address path and of its tree and route
-are in ``bank_key_address_path.rst`` and ``bank_tree_route.rst``. The
+are in run record "Partition: the key SRAM address path after the clock tree" and run record "Partition: clock tree, global and detailed route". The
 ``top-trial`` run used a hand-made stand-in for the partition's
 abstract, so its figures across the partition boundary are estimates.
 

@@ -121,7 +121,7 @@ The top's lines that fail::
 
 The ir check failed only on its pending row: the drop itself passes at
 1.19% on VDD and 1.20% on VSS against the top's 1.6%, with the grid's new
-1 um halo on the strip side (``top_ir.rst``). The row is removed.
+1 um halo on the strip side (run record "Static drop in the top grid (runs top-ir-1 and top-ir-2)"). The row is removed.
 
 The routing and DRC hits lie in the middle of the strip, between nets
 that the ECO stage's detailed route held as fixed wiring and the nets it
@@ -279,8 +279,8 @@ extraction uses one set of RC rules for the slow and the fast corner.
 Tables and pictures
 -------------------
 
-The budget and latency tables in ``doc/generated`` (``budget_release-1.0.rst``,
-``latency_release-1.0.rst``) come from this run's flat timing, made by
+The release 1.0 budget and latency tables (integration notes, section "The
+partition abstract"; floorplan note, section "Latency paths") come from this run's flat timing, made by
 ``make budget-table latency-table TABLE_RUN=release-1.0`` in the run's
 checkout. The pictures ``doc/images/tse_top_routed_release_1_0.png`` (the
 finish stage's own, before the ECO), ``tse_top_congestion_release_1_0.png``

@@ -28,7 +28,7 @@ commit 30cfae2 (``git pull --ff-only``). The new commit changed only
 alone reads, and run records; the ECO stage started at 21:06. Trial
 eco-rel-plain had shown that the ECO route of commit 6bd5496 (the whole
 routed design through the router) stops with DRT-1231
-(``top_eco.rst``). So no stage that had finished read a file that changed
+(run record "Top: timing ECO on the routed database (run top-s7-eco)"). So no stage that had finished read a file that changed
 later, and the build is the one that a clean run of 30cfae2 gives at 8
 threads; it is still not literally one run of a single checkout. The
 machine was shared with 3- to 6-thread trials up to 20:40 and with short
@@ -38,16 +38,16 @@ Changes since release 1.0
 -------------------------
 
 * 5b31c18 (RTL, the freeze): each result store's head read selects in
-  registers of their own (``top_head_selects.rst``).
+  registers of their own (run record "Top: the head read selects in registers (placement trial hsel-1)").
 * 3af47e4: the clock trunk's rule at three times the minimum width on M6
   and M7 (twice is an even multiple, which the deck forbids); hold margin
   15 ps at global route (was 8); the edge channels' scan stretches split
-  by a second buffer (``top_scan_channels.rst``).
+  by a second buffer (run record "Top: scan stretches in the channels on M7").
 * 897d4a6: one small buffer before each partition clock pin
-  (``top_skew.rst``).
+  (run record "Top: skew over both levels and the partitions' clock pins").
 * 6bd5496: the split made before the stretch is marked do-not-touch.
 * 30cfae2: the ECO stage repairs only what sign-off's timing misses, and
-  routes beside held wiring as in release 1.0 (``top_eco.rst``).
+  routes beside held wiring as in release 1.0 (run record "Top: timing ECO on the routed database (run top-s7-eco)").
 
 Time
 ----
@@ -247,9 +247,9 @@ sign-off's extraction in 16 s, and its checks passed::
   HANDOFF PASS gds build/handoff/tse_top.gds: eight tse_bank at the floorplan's places, 452535 cells each
   HANDOFF PASS manifest 17 files in build/handoff/MANIFEST.txt
 
-The files are those of release 1.0 (``release_1_0.rst``), rebuilt. The
-tables ``doc/generated/budget_release-1.1.rst`` and
-``doc/generated/latency_release-1.1.rst`` come from this run's flat timing
+The files are those of release 1.0 (run record "Release 1.0"), rebuilt. The
+release 1.1 budget and latency tables (integration notes, section "The
+partition abstract"; floorplan note, section "Latency paths") come from this run's flat timing
 (``LATENCY DONE 56 stages, worst setup +4.3 ps``). The picture
 ``doc/images/tse_top_routed_release_1_1.png`` is the flow's routed picture
 of the top; the partition's picture stays release-1.0's, since the

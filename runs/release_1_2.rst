@@ -25,7 +25,7 @@ in the partition's tree stage, and started again from 1e30801, which
 only empties the pending list (the top's slack, routing and DRC rows and
 the flat timing row): sign-off fails a check whose pending row has
 nothing under it, and trial eco-vt had shown those checks passing
-(``top_eco.rst``). The run started at 00:48. The machine was shared with
+(run record "Top: timing ECO on the routed database (run top-s7-eco)"). The run started at 00:48. The machine was shared with
 the trial's sign-off runs (to 01:35), a CI dry run (01:36 to 01:56) and
 the partition's release run (02:06 to 02:20).
 
@@ -37,7 +37,7 @@ Changes since release 1.1
   then slows clock buffers on the capture branch of what is left, and
   mends slew misses by swapping their drivers; all before its incremental
   global route, so no net loses its wires and nothing is routed again
-  (``top_eco.rst``, trial eco-vt).
+  (run record "Top: timing ECO on the routed database (run top-s7-eco)", trial eco-vt).
 * 1e30801: the pending list emptied.
 
 Time
@@ -145,9 +145,9 @@ sign-off's extraction, and its checks passed::
   HANDOFF PASS gds build/handoff/tse_top.gds: eight tse_bank at the floorplan's places, 452535 cells each
   HANDOFF PASS manifest 17 files in build/handoff/MANIFEST.txt
 
-The files are those of release 1.0 (``release_1_0.rst``), rebuilt. The
-tables ``doc/generated/budget_release-1.2.rst`` and
-``doc/generated/latency_release-1.2.rst`` come from this run's flat
+The files are those of release 1.0 (run record "Release 1.0"), rebuilt. The
+release 1.2 budget and latency tables (integration notes, section "The
+partition abstract"; floorplan note, section "Latency paths") come from this run's flat
 timing (``make budget-table latency-table TABLE_RUN=release-1.2``, 8 min;
 ``LATENCY DONE 56 stages, worst setup +4.3 ps``). The
 routed picture of the flow (``tse_top_routed.png``) is byte for byte

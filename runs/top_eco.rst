@@ -233,7 +233,7 @@ where it was (-85.9 ps), since the stage does no setup repair::
   pins or nets over a slew or capacitance limit: 77
 
 The 77 pins over the slew limit are the channel stretches that the stage
-may not touch (``top_scan_channels.rst``).
+may not touch (run record "Top: scan stretches in the channels on M7").
 
 The detailed route held every routed net, as on top-s7. Run eco-s9f-1
 (the stage as it stood) went 455, 93, 52, 29, 25, 25 violations in its

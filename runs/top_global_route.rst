@@ -2,7 +2,7 @@ Top: global route and congestion
 ================================
 
 The top's global route on the placement and tree of
-``top_place_tree.rst`` (commit b811aca) did not converge. The stage
+run record "Top: placement and clock tree on the partition's abstract" (commit b811aca) did not converge. The stage
 (``flow/top_grt.tcl``, 30 congestion iterations, 8 threads) was still in
 its eleventh extra iteration after 50 minutes, with each iteration taking
 longer, and was stopped. To read the congestion, the same script was run

@@ -96,7 +96,7 @@ Routed in run release-1.1
 -------------------------
 
 Run release-1.1 routed the change at full size and signed it off
-(``release_1_1.rst``). The head set's class is gone from sign-off's
+(run record "Release 1.1"). The head set's class is gone from sign-off's
 failing paths; the head register's postings now miss from the stores'
 registered row selects, -52.1 ps at SS on 106 endpoints (probe on the
 routed database with sign-off's SS extraction), against -86.1 ps on 142

@@ -119,7 +119,7 @@ are missing and the figures are somewhat optimistic.
      - +353.0
 
 The key-to-meta SRAM path lies inside the partition and is timed in its
-own runs (``bank_key_address_path.rst``, ``bank_eco.rst``).
+own runs (run record "Partition: the key SRAM address path after the clock tree", run record "Partition: timing ECO on the routed database").
 
 .. image:: ../doc/images/tse_top_placed.png
 

@@ -21,7 +21,7 @@ signoff`` from a clean checkout does, which would build the top on
 bank-s7's views from the start.
 
 The top's tree of commit 8c74303 (four taps, run clk-4 in
-``top_clock_tree.rst``) came later and is not in this run.
+run record "Top: clock tree with a tap on each column") came later and is not in this run.
 
 Flow
 ----

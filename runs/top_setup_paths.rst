@@ -99,7 +99,7 @@ repair). The second repair found nothing to mend (0 of 74,919 nets), yet
 only from the closing ``global_route -end_incremental``, which reroutes
 the repaired nets round the congested centre, so a repair before it
 cannot see them. This agrees with what the ECO stage found on net
-``_30834_`` (run top-s7-eco, ``top_eco.rst``). After the stage, setup was
+``_30834_`` (run top-s7-eco, run record "Top: timing ECO on the routed database (run top-s7-eco)"). After the stage, setup was
 -284.6 ps at SS and hold -3.9 ps at FF, but with the different thread
 count this is no comparison with top-s7, and the change was not kept.
 

@@ -18,7 +18,7 @@ the strip, and the scan stretches on M7 in the channels.
 levels again after the repairs to release 1.2's RTL: three postings a way
 and movable two-way tokens in the dictionary, the walk's second SRAM read,
 status replies that keep the counters of their command, and the drop of a
-needle whose key is not a token of its length (`runs/repair_s13.rst`). It
+needle whose key is not a token of its length (run record "Run s13: the dictionary, SRAM read and status repairs laid out"). It
 gave `SIGNOFF PASS tse_bank` (27 passed; 28 with the lock check when signed
 off again in run s14's clone) and `SIGNOFF FAIL tse_top` (28 passed) on
 setup alone, -76.2 ps at SS after the ECO stage, of RTL commit 6867f86.
@@ -26,7 +26,7 @@ The top's RTL has changed since, to mend that miss: the input slice decodes
 a configuration beat's command class, and `beat_ready` comes from gates
 beside the slice (commits 2fd93b4 to f15d325). Run s14's top flows of
 those commits were stopped once their paths were read, and run s15 lays
-out f15d325 (`runs/repair_s14.rst`); until it is signed off, the top's
+out f15d325 (run record "Runs s14 and s15: the top laid out again for the input slice's round trip"); until it is signed off, the top's
 figures below are run s13's and name it. Releases 1.0
 (commit d40e710, tag `v1.0`), 1.1 (30cfae2, `v1.1`) and 1.2 (1e30801,
 `v1.2`) stay recorded; release 1.2 has the old dictionary rules.
@@ -59,9 +59,9 @@ layout of RTL commit 6867f86, before the top's closure change.
 | scan chains | none over 300 flops | 28 chains of 229 to 230 flops a partition; 264 chains of 230 to 296 flops at the top, all 63,347 flops shifted through in the own simulation | s13 |
 | top die area | at most 240,000 um2 | 230,363 um2, 1.43:1 | s13 |
 | four-state simulation | no control output unknown after reset | passes at both levels | s13 |
-| `make signoff` run time | well under 6 h | 4 h 59 min at 8 threads in release-1.2; run s13 was made stage by stage (`runs/repair_s13.rst`) | release-1.2 |
+| `make signoff` run time | well under 6 h | 4 h 59 min at 8 threads in release-1.2; run s13 was made stage by stage (run record "Run s13: the dictionary, SRAM read and status repairs laid out") | release-1.2 |
 
-Earlier runs, among them the three releases, are in `runs/index.rst`.
+Earlier runs, among them the three releases, are in the run index ("Runs").
 
 ## Outlines and RTL freeze
 
@@ -149,7 +149,7 @@ the checkout. A stage is redone when the content of its inputs changes.
   0's request clock gate enable and the slice's skid registers. Its ECO
   stage reads -91.9 ps on 8 endpoints, the worst five on the reset fan-out (TNS
   -0.58 ns, against run s13's -5.88 ns on 259); it was not signed off
-  (`runs/repair_s14.rst`). Own flat timing of run s13 agrees with its
+  (run record "Runs s14 and s15: the top laid out again for the input slice's round trip"). Own flat timing of run s13 agrees with its
   sign-off (-76.2 ps) and reads hold -1.0 ps at FF from the
   `s_axis_tdata` ports into the beat register. Both are in
   `signoff/pending`.
