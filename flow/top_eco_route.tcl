@@ -129,11 +129,23 @@ foreach name [split [string trim [read $channel]] "\n"] {
   lappend cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 close $channel
+#
+# The held wires cost sign-off's DRC where new or resized cells moved: run
+# s17's sizing step (35 moved cells, 70 nets) left 35 corner and spacing
+# markers on M2 to M4 beside held wires, which the router had reported
+# clean. So where any cell moved or is new, every signal wire is destroyed
+# and the whole top is routed again from its guides, as the route stage
+# routes it, with every rule checked; a routed database whose ECO changed
+# only thresholds keeps its wires.
 if {$unrouted} {
-  set held [hold_routed_nets $block $cells]
-  utl::report "ECO: [llength $held] routed nets held"
-  detailed_route -droute_end_iter $eco_droute_end_iter -output_drc [report_file ${stage}_drc.rpt] -verbose 1
-  release_nets $held
+  set rerouted_all 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted_all
+  }
+  utl::report "ECO: every signal wire destroyed ($rerouted_all nets), the top routed again from its guides"
+  detailed_route -droute_end_iter $droute_end_iter -output_drc [report_file ${stage}_drc.rpt] -verbose 1
 }
 step_done detailed_route
 
