@@ -1,7 +1,7 @@
 # Top timing ECO on the routed database, timed on sign-off's parasitics:
 # setup by threshold swaps and slower clock buffers (no new wires), then
-# sizing and buffering where setup misses remain, hold and slew repair
-# where misses remain, legalisation and the incremental global route
+# sizing on what setup misses remain, hold and slew repair where misses
+# remain, legalisation and the incremental global route
 source [file join [file dirname [info script]] top_common.tcl]
 
 set stage $::env(ECO_STAGE)
@@ -326,23 +326,22 @@ set_global_routing_layer_adjustment M3-M7 0.2
 global_route -start_incremental -allow_congestion
 
 # Setup misses that the swaps and slower clock buffers leave: the gates on
-# the failing paths are sized up and buffered, with no pin swaps and no
+# the failing paths are sized up, with no new buffers, no pin swaps and no
 # threshold swaps (done above, and a swap or a pin swap here would cost
-# wires that the changed-cell list below does not name), so that only new
-# and resized cells move and only their nets are routed again. On run
-# s17's routed database one endpoint was left after the swaps, lane 0's
-# column clock gate enable at -25.2 ps, behind an INVx1 and an AND4x1 that
-# drive long wires and a four-level buffer tree from synthesis. Sizing
-# alone with a margin of 10 ps stopped at +6.6 ps on the stage's timing,
-# which sign-off read as -1.9 ps once the 35 moved cells' nets were routed
-# again (commit 975b902); buffering is therefore allowed, and the margin
-# leaves room for the new and moved cells' wires.
-set eco_setup_margin 20
+# wires that the changed-cell list below does not name), so that only the
+# resized cells move and only their nets are routed again. On run s17's
+# routed database one endpoint was left after the swaps, lane 0's column
+# clock gate enable at -25.2 ps, behind an INVx1 and an AND4x1 that drive
+# long wires. The margin leaves room for the resized cells' moves in
+# legalisation. Buffering is left out: on the same database repair's
+# buffering stopped the stage with RSZ-0074 (no tree from the global
+# routes for a net that it meant to buffer).
+set eco_setup_margin 10
 set setup_misses [llength [failing_setup_paths]]
 utl::report "ECO: $setup_misses setup misses at SS before sizing"
 if {$setup_misses} {
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal \
-    -skip_last_gasp -skip_pin_swap -skip_vt_swap -skip_crit_vt_swap
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_last_gasp -skip_pin_swap -skip_vt_swap -skip_crit_vt_swap
 }
 step_done repair_setup
 report_eco_timing ${stage}_sized
