@@ -18,16 +18,16 @@ tse_top,bench_model_windows_beats_per_kcycle,430
 tse_top,bench_workload_beats_per_kcycle,945
 tse_top,bench_workload_stream_end_ns,38737
 tse_top,bench_workload_stream_start_ns,25006
-tse_top,cell_area_um2,11178.3
+tse_top,cell_area_um2,11230.6
 tse_top,core_area_um2,228250
 tse_top,die_area_um2,230363
 tse_top,excepted_endpoints,0
 tse_top,exceptions,2
-tse_top,hold_slack_ns,0.002812
+tse_top,hold_slack_ns,0.003151
 tse_top,lookup_latency_spread_cycles,0
 tse_top,period_ns,0.941
-tse_top,power_mw,284.052
-tse_top,setup_slack_ns,-0.076229
-tse_top,synth_cells,47040
-tse_top,timed_endpoints,57450
-tse_top,wire_length_um,1.25813e+06
+tse_top,power_mw,284.194
+tse_top,setup_slack_ns,-0.001949
+tse_top,synth_cells,46885
+tse_top,timed_endpoints,57788
+tse_top,wire_length_um,1.26395e+06

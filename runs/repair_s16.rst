@@ -1,0 +1,167 @@
+Runs s16 and s17: the strip reset's fan-out built again by location
+====================================================================
+
+Run s15 left the top's setup at SS 137.4 ps short on its routed database
+and 91.9 ps short after its ECO stage, on the strip reset register's
+fan-out into the sequencer's match vector (run record "Runs s14 and s15:
+the top laid out again for the input slice's round trip"). Its tree came
+from synthesis, which buffers the reset register's 1,117 loads as if
+without locations: in run s15's placement the worst load was reached
+through 20 buffers, from the register at x = 260 um east to 440, west to
+185, east to 390, west to 70 and east again to 345 and 432 um.
+
+Commit 3952edc takes that tree apart after global placement: every
+buffer and inverter that synthesis put between the register and its loads
+is removed (124 cells, one of them an inverter), each load keeps its
+polarity (530 loads take the register's output, 587 its inverse through
+one new inverter beside the register), and the loads of each polarity in
+each 40 um bin along x get a buffer at their centre. Repair then buffers
+the register's and the inverter's nets to the bin buffers, and each bin's
+net, by their placed pins. RTL, constraints and every other stage are
+those of run s15 (f15d325).
+
+How the runs were made
+----------------------
+
+Each run is a clone of the repository under ``/var/cache/tse_runs`` with
+``build`` a link to a folder beside it. Synthesis, floorplan and supply
+grid databases were copied from run s15 (same RTL and synthesis script);
+the partition's build folder of run s13 was copied whole, and ``make
+bank-abstract THREADS=8`` found it current, so the partition was not run
+again.
+
+::
+
+  # trials s16a and s16b: placement stage alone, from run s15's supply grid
+  openroad -exit flow/top_place.tcl     # make's environment; s16a without bins (8 threads), s16b 40 um bins (6 threads)
+  # run s17, commit 3952edc
+  git clone <repository> r17 && cd r17 && ln -s <folder> build
+  cp -a <run s13's build>/tse_bank build/
+  make -j2 top-final THREADS=8
+
+Trials s16a and s16b
+--------------------
+
+Both trials read the placed database with an own STA script (the
+placement stage's estimate, partitions' clock pins set early by their
+insertion delay as in the stage).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - reset fan-out
+     - reset's worst path at SS
+     - worst setup at SS, all paths
+   * - run s15's placement
+     - synthesis's tree
+     - -108.6 ps (into ``u_sequencer.vector[106]``, 20 buffers)
+     - -108.6 ps
+   * - s16a
+     - tree removed, no bins, left to repair
+     - -26.8 ps (into a partition's ``rst_n`` through six BUFx16f repeaters behind the inverter)
+     - -86.5 ps (``scan_in`` ports into the partitions' scan inputs, met after the tree in every run)
+   * - s16b
+     - tree removed, 40 um bins
+     - +2.3 ps (into ``u_sequencer.number[26]``)
+     - -86.5 ps (the same ``scan_in`` paths)
+
+The paths that follow the scan inputs in both trials are the tokenizer's
+carry register (-63.4 ps), the sequencer's word count (-58.8 ps), the head
+postings (-56.6 ps) and the output slice's data (-51.2 ps), all with
+ideal clocks and all met or repaired after the tree in run s15. The bins
+were taken (commit 3952edc).
+
+Run s17
+-------
+
+Placement found the same 530 and 587 loads and gave the same slack as
+trial s16b (-86.5 ps at SS on the ``scan_in`` paths, TNS -15.22 ns).
+After the tree and its hold repair, setup at SS read -295.2 ps on the
+tree stage's single-width estimate (run s15: -294.8 ps), TNS -36.45 ns
+(s15: -46.42 ns).
+
+The global route ended with no overflow. After its repair, setup at SS
+read -42.0 ps (TNS -2.86 ns; run s15: -61.7 ps, -2.17 ns), hold +30.8 ps
+at SS and +14.4 ps at FF, 70,335 cells at 79.59% utilization (10,499 hold
+cells, 9,929 repeaters, 2,062 clock buffers). No reset path is among the
+failing ones. What fails:
+
+- lane 0's column clock gate enable in the issue stage (-42.0 ps), from
+  the hash stage's token valid through the request decision; the gate's
+  clock comes 100 ps before its flops';
+- the input slice's skid registers (-34.4 ps, 12 endpoints), from the
+  sequencer's word count through ``status_free`` and ``beat_ready`` to
+  the skid load enable: six repeaters (270 ps) from the sequencer to the
+  slice, and a hold buffer on each D pin behind the load enable's mux
+  (34 ps).
+
+Detailed route ended with 0 violations (71 minutes, 17.4 GB at the
+peak). On the routed database the finish stage's timing (the flow's own
+extraction) read -78.4 ps at SS (TNS -10.97 ns; run s15: -137.4 ps and
+-13.69 ns), hold +4.3 ps at FF. No reset path is among the worst: they
+are the head register's postings (-78.4 ps, run s15 -91.6 ps), lane 0's
+column clock gate enable (-68.7 ps) and the skid registers (-58.5 ps).
+The finish stage's own drop analysis read 1.41% on VDD and 1.43% on VSS.
+
+The ECO stage of 3952edc, on sign-off's extraction of that database, kept
+2,820 threshold swaps, slowed 7 clock buffers and swapped one slew
+driver: -25.2 ps at SS on one endpoint, lane 0's column clock gate enable
+(TT +120.7 ps; hold +7.4 ps at SS and +3.2 ps at FF). Each of its clock
+buffers on that gate's branch was slowed as far as hold and the other
+paths allowed. Commit 975b902 adds a step to the ECO stage: gates on the
+paths that still miss setup are sized up, with no new buffers, pin swaps
+or further threshold swaps, so that the stage's legalisation and
+incremental route take the resized cells as they take its hold buffers.
+The ECO stage and the GDS were made again at 975b902 in a second clone
+(``r17e``) with run s17's build folder copied whole; ``make -j2 top-final
+THREADS=8`` there found every stage up to the finish current (the flow's
+files for them are unchanged) and ran the ECO stage and the GDS only.
+There the sizing step resized 53 gates on 7 paths within 10 ps of failing
+(35 of them changed outline and moved, 70 nets routed again, 0 router
+violations): +6.6 ps at SS, TT +120.7 ps, hold +7.4 ps at SS and +3.2 ps
+at FF, no slew miss (``9_eco_repaired_timing.rpt``).
+
+Sign-off of 975b902
+-------------------
+
+``signoff run signoff/tse_top.toml --record`` in the second clone, with
+the partition's sign-off output of run s14's clone copied beside it
+(``SIGNOFF PASS tse_bank``, 28 passed): ``SIGNOFF FAIL tse_top`` (26
+passed; failed: routing, drc; open: slack).
+
+- slack: setup -1.9 ps at SS in func mode on one endpoint of 28,563, lane
+  0's column clock gate enable, from ``u_hash.token_bank[11]`` (the
+  stage's own timing read +6.6 ps; the 35 moved cells' nets were routed
+  again beside held wires). Hold +3.2 ps at FF. It stays open under the
+  ``tse_top:slack`` row of ``signoff/pending``.
+- drc: 10 markers of M2.S.6 and 23 of M3.S.6 (corner-to-corner spacing)
+  at x = 220 to 234 um, y = 181 to 195 um, where the resized gates of the
+  clock gate's enable path stand, and 2 of M4.S.2 at (115.2, 224.4) um.
+- routing: end-of-line keep-out and spacing on M4 between ``_31654_`` and
+  ``net3067`` at (115.18, 224.36) um, the same place as the M4 markers.
+- Passed: lock, size, design, structure, bench (15), equivalence, RTL,
+  gate-level simulation (24), placement, crossings, coverage, mutants,
+  grid, LVS, macros, power (284.19 mW), IR drop (1.21% on VSS, 1.21% on
+  VDD), corners, parasitics, electrical, exceptions, clocks, constrained,
+  SDC, levels, goals.
+
+The own checks of that database: ``make checks-top`` 3 passed (14.9%
+SLVT, 10,494 of 70,335 logic cells; four-state 337 cycles; 264 scan
+chains of 230 to 298 flops, 63,432 of 63,432 flops shifted through);
+``make checks-bank`` 4 passed on the partition (54.33% utilization, 8.6%
+SLVT, four-state, 28 chains, 6,414 flops). ``make checks-flat`` was not
+run on it.
+
+Both failures come from the ECO stage's route beside held wires, which
+the router does not check against corner and end-of-line rules (the
+ECO stage's route script names the same weakness from run release-1.0).
+Commit 5ae06fa therefore routes the whole top again from its guides
+where the ECO moved or added cells.
+
+A trial of sizing with buffering (bd5baf6, clone ``r17f``, margin 20 ps)
+stopped in the ECO stage with RSZ-0074 (no tree from the global routes
+for a net that repair meant to buffer); 3606d3c takes the sizing of
+975b902 back. Its setup step therefore gives the same database as
+975b902's, and the full route of 5ae06fa was run by hand, with make's
+environment, on a copy of that database (clone ``r17g``).

@@ -18,23 +18,29 @@ the strip, and the scan stretches on M7 in the channels.
 levels again after the repairs to release 1.2's RTL: three postings a way
 and movable two-way tokens in the dictionary, the walk's second SRAM read,
 status replies that keep the counters of their command, and the drop of a
-needle whose key is not a token of its length (run record "Run s13: the dictionary, SRAM read and status repairs laid out"). It
-gave `SIGNOFF PASS tse_bank` (27 passed; 28 with the lock check when signed
-off again in run s14's clone) and `SIGNOFF FAIL tse_top` (28 passed) on
-setup alone, -76.2 ps at SS after the ECO stage, of RTL commit 6867f86.
-The top's RTL has changed since, to mend that miss: the input slice decodes
-a configuration beat's command class, and `beat_ready` comes from gates
-beside the slice (commits 2fd93b4 to f15d325). Run s14's top flows of
-those commits were stopped once their paths were read, and run s15 lays
-out f15d325 (run record "Runs s14 and s15: the top laid out again for the input slice's round trip"); until it is signed off, the top's
-figures below are run s13's and name it. Releases 1.0
-(commit d40e710, tag `v1.0`), 1.1 (30cfae2, `v1.1`) and 1.2 (1e30801,
-`v1.2`) stay recorded; release 1.2 has the old dictionary rules.
+needle whose key is not a token of its length (run record "Run s13: the
+dictionary, SRAM read and status repairs laid out"). It gave `SIGNOFF PASS
+tse_bank` (27 passed; 28 with the lock check when signed off again in run
+s14's clone). The top's RTL has changed since as a closure change (the
+input slice decodes a configuration beat's command class, and
+`beat_ready` comes from gates beside the slice, commits 2fd93b4 to
+f15d325), and its flow since (the strip reset register's fan-out built
+again by location after global placement, 3952edc; sizing in the ECO
+stage, 975b902). Run s17 lays out f15d325 on run s13's partition and
+gave `SIGNOFF FAIL tse_top` (26 passed) at 975b902: setup -1.9 ps at SS
+on one endpoint, and routing and DRC markers beside the ECO stage's
+route, which held the other wires (run record "Runs s16 and s17: the
+strip reset's fan-out built again by location"). Commit 5ae06fa routes
+the whole top again where the ECO stage moves cells; that layout is not
+yet signed off. Releases 1.0 (commit d40e710, tag `v1.0`), 1.1 (30cfae2,
+`v1.1`) and 1.2 (1e30801, `v1.2`) stay recorded; release 1.2 has the old
+dictionary rules.
 
 ## Targets and results
 
 Figures from run s13 unless another run is named. Run s13's top is the
-layout of RTL commit 6867f86, before the top's closure change.
+layout of RTL commit 6867f86, before the top's closure change; run s17's
+is the layout of f15d325, signed off at 975b902 (not passed).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -42,21 +48,21 @@ layout of RTL commit 6867f86, before the top's closure change.
 | lookup latency | at most 7 cycles, equal for every bank | 7 to 7 cycles | bench `+test=latency` |
 | up to 6,000 needles stored | all | missed for some mixes: all 6,000 stored and found for 6,000 one-query tokens, for 1,500 tokens on four queries and for 4,800 one-query with 400 three-query tokens (top bench, one token set each); in the model over 20 token sets a mix, none refused on tokens of one to three queries, 1,500 four-query tokens refused in 2 sets of 20 (at most 4 needles) loaded token by token, and every set with a tenth of the tokens on four queries refused up to 45 | top bench `+test=capacity`; `model/capacity.py` |
 | partition cells | about 19,000 | missed: 29,927 placed logic cells (1.58 times; taps and fill left out), 20,735 synthesized | s13, own SLVT check and sign-off's count |
-| top cells | about 17,000 (limit 51,000 synthesized) | missed: 69,787 placed logic cells (4.1 times), 47,040 synthesized (sign-off's count) | s13 |
-| engine cells as placed | about 170,000 | missed: 309,203 (8 x 29,927 + 69,787, 1.82 times) | s13 |
+| top cells | about 17,000 (limit 51,000 synthesized) | missed: 70,335 logic cells at global route (4.1 times), 46,885 synthesized (sign-off's count) | s17 |
+| engine cells as placed | about 170,000 | missed: 309,751 (8 x 29,927 + 70,335, 1.82 times) | s13 partition, s17 top |
 | partition setup at SS, 5% OCV | met | +1.6 ps in sign-off | s13 |
 | partition hold | met | +0.9 ps at FF in sign-off | s13 |
-| top setup at SS | met | missed: -76.2 ps in sign-off after the ECO stage (259 endpoints), -105.8 ps on the routed database; TT +109.7 ps | s13 |
-| top hold at FF | met | +2.8 ps in sign-off | s13 |
+| top setup at SS | met | missed: -1.9 ps in sign-off after the ECO stage (1 endpoint), -78.4 ps on the routed database; TT +120.7 ps in the ECO stage's timing | s17 at 975b902 |
+| top hold at FF | met | +3.2 ps in sign-off | s17 at 975b902 |
 | flat timing over both levels | met | missed: func setup -76.2 ps at SS; hold -1.0 ps at FF on the top's `s_axis_tdata` inputs, met across the partition pins (at least +4.9 ps) | s13, own flat timing |
 | clock insertion, both levels | at most 595 ps | 576.1 ps at SS, 403.6 ps at FF | s13, own clock report |
 | skew over both levels | 100 ps | 85.4 ps at SS, 56.5 ps at FF | s13, own clock report |
-| static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.28%, top 1.21% | s13 |
+| static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.28% (s13), top 1.21% | s17 at 975b902 |
 | slew, capacitance, fanout | 320 ps slew | met (one partition driver and four top drivers swapped to SLVT by the ECO stages) | s13 |
-| routing and DRC | clean | 0 router violations at both levels; routing and DRC clean in sign-off at both levels | s13 |
+| routing and DRC | clean | partition clean in sign-off (s13); top 0 router violations, but 35 DRC markers and 4 routing markers in sign-off beside the ECO stage's held-wire route | s17 at 975b902 |
 | partition utilization | 54% | 54.33% from the synthesized area with taps in the outline fixed at RTL freeze | s13 |
-| SLVT share | at most 35% of cells | 8.6% partition, 17.4% top | s13 |
-| scan chains | none over 300 flops | 28 chains of 229 to 230 flops a partition; 264 chains of 230 to 296 flops at the top, all 63,347 flops shifted through in the own simulation | s13 |
+| SLVT share | at most 35% of cells | 8.6% partition (s13), 14.9% top | s17 at 975b902, own check |
+| scan chains | none over 300 flops | 28 chains of 229 to 230 flops a partition (s13); 264 chains of 230 to 298 flops at the top, all 63,432 flops shifted through in the own simulation | s17 at 975b902 |
 | top die area | at most 240,000 um2 | 230,363 um2, 1.43:1 | s13 |
 | four-state simulation | no control output unknown after reset | passes at both levels | s13 |
 | `make signoff` run time | well under 6 h | 4 h 59 min at 8 threads in release-1.2; run s13 was made stage by stage (run record "Run s13: the dictionary, SRAM read and status repairs laid out") | release-1.2 |
@@ -98,7 +104,7 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make bank-eco` | the partition's timing ECO on its routed database, on sign-off's parasitics (runs `signoff run --only parasitics` first) |
 | `make bank-abstract` | the partition's LEF for the top from its power grid stage, checked against the ECO database's, and its Liberty views from the ECO database |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-final` | the top's flow with the partition's abstract, to `build/tse_top/final.gds`, ECO included; it builds the partition's views first, or takes copied ones from a folder outside `build/tse_bank` named in `TOP_BANK_VIEWS`, `TOP_BANK_CLOCK_REPORT` and `TOP_BANK_GDS` |
-| `make top-eco` | the top's timing ECO on its routed database, on sign-off's parasitics (runs `signoff run --only parasitics` first): setup by threshold swaps and slower clock buffers, which keep every wire, then hold and slew repair and an incremental route of the touched nets only where misses remain |
+| `make top-eco` | the top's timing ECO on its routed database, on sign-off's parasitics (runs `signoff run --only parasitics` first): setup by threshold swaps and slower clock buffers, which keep every wire, then sizing and buffering of gates on paths that still miss setup, hold and slew repair, and an incremental route of the touched nets, each only where misses remain |
 | `make signoff` | both levels from an empty build folder to GDS, `signoff run --record` at each level and `make checks`, with the work off the critical path run beside it (the top's first stages beside the partition, the partition's sign-off and checks beside the top's flow, the top's checks beside its sign-off) |
 | `make checks` | the own checks on both levels' final data: utilization, SLVT share, four-state and scan shift simulations, clock tree report, flat timing (also `checks-bank`, `checks-top`, `checks-flat`) |
 | `make handoff` | the views for chip integration in `build/handoff/` from both levels' final databases and sign-off's extraction: top GDS with the partitions merged in and checked against the floorplan's placements, partition LEF and Liberty per corner, netlists, SPEF per corner and SDC by mode of both levels, and `MANIFEST.txt`; it rebuilds nothing |
@@ -135,24 +141,20 @@ the checkout. A stage is redone when the content of its inputs changes.
 
 ## Open items
 
-- Miss: top setup at SS. The last sign-off of the top is run s13's, of
-  RTL commit 6867f86: -76.2 ps (259 endpoints) after the ECO stage took
-  the routed database's -105.8 ps back by 3,444 threshold swaps and 23
-  slower clock buffers. Its worst class, a round trip from the input
-  slice's beat register through the configuration unit's opcode decode
-  to `beat_ready` and back, is gone in the closure change (commits
-  2fd93b4 to f15d325): in run s15 the slice's paths meet setup at global
-  route. Run s15 reads -61.7 ps after the global route stage's repair and
-  -137.4 ps on its routed database, on the strip reset register's fan-out
-  (a buffer tree from synthesis that runs east and west along the strip
-  four times), then the head register's postings (-91.6 ps routed), lane
-  0's request clock gate enable and the slice's skid registers. Its ECO
-  stage reads -91.9 ps on 8 endpoints, the worst five on the reset fan-out (TNS
-  -0.58 ns, against run s13's -5.88 ns on 259); it was not signed off
-  (run record "Runs s14 and s15: the top laid out again for the input slice's round trip"). Own flat timing of run s13 agrees with its
-  sign-off (-76.2 ps) and reads hold -1.0 ps at FF from the
-  `s_axis_tdata` ports into the beat register. Both are in
-  `signoff/pending`.
+- Miss: top sign-off. Run s17 (layout of f15d325 on run s13's partition,
+  flow of 975b902) gave `SIGNOFF FAIL tse_top`: setup -1.9 ps at SS on
+  one endpoint, lane 0's column clock gate enable, whose path runs
+  through a four-level buffer tree from synthesis (the stage's own timing
+  read +6.6 ps after sizing 53 gates); routing and DRC fail with 4 and 35
+  markers beside the ECO stage's route, which held the other wires and
+  does not check corner and end-of-line rules against them. The strip
+  reset register's fan-out, run s15's worst class (-137.4 ps routed), is
+  met since 3952edc. Commit 5ae06fa routes the whole top again from its
+  guides where the ECO stage moves or adds cells; that layout is not yet
+  signed off. The last own flat timing is run s13's (-76.2 ps at SS;
+  hold -1.0 ps at FF on `s_axis_tdata`). All three top rows and the flat
+  timing are in `signoff/pending` (run record "Runs s16 and s17: the
+  strip reset's fan-out built again by location").
 - Miss: capacity on tokens of four queries. Tokens of one to three queries
   take one way and store 6,000 needles in every token set tried, but a
   token of four queries takes a whole half-row. Many of them make the
@@ -164,21 +166,23 @@ the checkout. A stage is redone when the content of its inputs changes.
   `model/capacity.py`, stated in the specification's Dictionary section;
   a fix needs a walk that carries two tokens at once with a branching undo
   (design review row D1).
-- Miss: cells as placed. The engine places 309,203 logic cells against the
-  requirement's about 170,000 (1.82 times). In the partition,
+- Miss: cells as placed. The engine places 309,751 logic cells against the
+  requirement's about 170,000 (1.82 times; the top's count of run s17 at
+  global route). In the partition,
   29,927 against about 19,000: 20,735 synthesized (the lane queues, the
   SRAM datapath and the relocation walk with its undo log), 6,248 hold
   buffers (row C4), about 1,400 repair buffers and 881 clock buffers. In
-  the top, 69,787 against about 17,000: 47,048 synthesized,
-  mainly the tokenizer, the sequencer and the result stores, and
-  22,747 added by repair, the clock tree and the ECO stage.
+  the top, 70,335 against about 17,000 (run s17): 46,885 synthesized,
+  mainly the tokenizer, the sequencer and the result stores, and the
+  rest added by repair (10,499 hold cells, 9,929 repeaters) and the clock
+  tree (2,062 buffers).
 - Partition: 6,248 hold buffers, 4,908 of them driving a scan input and
   1,151 more in chains in front of those. The tree stage restitches every
   chain by each flop's clock arrival before hold repair, but a scan hop is
   still a short wire, and the derates and the 12 ps repair margin leave
   it short of the hold requirement (row C4).
 - Smallest margins: partition hold +0.9 ps at FF and setup +1.6 ps at SS
-  in sign-off; top hold +2.8 ps at FF in sign-off.
+  in sign-off; top hold +3.2 ps at FF in sign-off (run s17).
 - Surviving mutants. Partition: 14 and 95 change the first-empty-posting
   search only when a valid way has an empty posting 0, which the rules
   never allow and only a parity upset on a posting mask could make; the
