@@ -9,10 +9,12 @@ partition, `tse_bank` (five 256x128 SRAMs each, 40 in all), with the
 tokenizer, request crossbar, result stores, reorder window and sequencer in
 a 64 um strip between the two rows of banks (574.128 x 401.240 um).
 
-![Routed top](doc/images/tse_top_routed_s13.png)
+![Routed top](doc/images/tse_top_routed_s17.png)
 
-The routed top of run s13, without the supply grid: the eight partitions,
-the strip, and the scan stretches on M7 in the channels.
+The routed top of run s17 (finish stage, before the ECO stage), without
+the supply grid: the eight partitions, the strip, and the scan stretches
+on M7 in the channels. Short excerpts of its reports are in
+`runs/excerpts/s17_top_*.txt`.
 
 **The partition is signed off, the top is not.** Run s13 laid out both
 levels again after the repairs to release 1.2's RTL: three postings a way
