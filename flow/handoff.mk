@@ -20,7 +20,7 @@ HANDOFF_BANK_LIB_ORIGIN = make bank-abstract (flow/bank_abstract.tcl with ABSTRA
 HANDOFF_BANK_SPEF_ORIGIN = signoff run signoff/tse_bank.toml --record --out $(HANDOFF_BANK_SIGNOFF) (parasitics of $(BANK_ECO_DATABASE))
 HANDOFF_GDS_ARGUMENTS = --top-gds $(TOP_BUILD)/final.gds --bank-gds $(BANK_BUILD)/final.gds \
   --def $(TOP_BUILD)/final.def --lef $(HANDOFF_BANK_ABSTRACT)/tse_bank.lef --out $(HANDOFF_DIR)/tse_top.gds
-HANDOFF_TOP_SPEF_ORIGIN = signoff run signoff/tse_top.toml --record --out $(HANDOFF_TOP_SIGNOFF) (parasitics of $(TOP_ECO_DATABASE))
+HANDOFF_TOP_SPEF_ORIGIN = signoff run signoff/tse_top.toml --record --out $(HANDOFF_TOP_SIGNOFF) (parasitics of $(TOP_SIGNED_DATABASE))
 
 # Nothing is rebuilt here: a missing input names the target that makes it.
 # The SPEF of each corner comes from sign-off's extraction of the final

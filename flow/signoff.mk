@@ -8,7 +8,7 @@ export CHECK_THREADS
 # Final data of each level. Flat timing and the clock report read the
 # netlists and parasitics that sign-off writes into its output folders.
 CHECK_BANK_ODB = $(BANK_ECO_DATABASE)
-CHECK_TOP_ODB = $(TOP_ECO_DATABASE)
+CHECK_TOP_ODB = $(TOP_SIGNED_DATABASE)
 CHECK_BANK_NETLIST = $(BANK_BUILD)/final.v
 CHECK_TOP_NETLIST = $(TOP_BUILD)/final.v
 CHECK_BANK_SIGNOFF = $(SIGNOFF_DIR)/tse_bank

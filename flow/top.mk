@@ -33,6 +33,9 @@ TOP_BANK_FILES = $(TOP_BANK_LEF) $(TOP_BANK_VIEWS)/tse_bank_ss.lib $(TOP_BANK_VI
 # the routed partition gives the LEF that the floorplan read
 TOP_BANK_LEF_CHECK = $(filter $(BANK_BUILD)/abstract/%,$(TOP_BANK_VIEWS)/tse_bank_final.lef)
 TOP_ECO_DATABASE = $(TOP_BUILD)/9_eco.odb
+# The signed-off database: the ECO stage's, with the drivers of pins that
+# sign-off's extraction of it puts over the slew limit on their SLVT twins
+TOP_SIGNED_DATABASE = $(TOP_BUILD)/9_eco_slew.odb
 # Another extraction of the same 8_final.odb may be named on the command line
 TOP_ECO_SPEF_DIR ?= $(TOP_BUILD)/spef_8_final/parasitics
 
@@ -68,7 +71,7 @@ top-place: $(TOP_BUILD)/4_place.odb
 top-cts: $(TOP_BUILD)/5_cts.odb
 top-grt: $(TOP_BUILD)/6_grt.odb
 top-route: $(TOP_BUILD)/7_route.odb
-top-eco: $(TOP_ECO_DATABASE) $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v
+top-eco: $(TOP_ECO_DATABASE) $(TOP_SIGNED_DATABASE) $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v
 top-final: $(TOP_BUILD)/8_final.odb top-eco $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/8_final_ir.rpt
 top-gds: $(TOP_BUILD)/final.gds
 
@@ -125,8 +128,16 @@ $(TOP_STAMPS)/eco: $(TOP_BUILD)/8_final.odb $(TOP_ECO_SPEF_DIR)/SS.spef $(TOP_BA
 
 # The finish stage writes final.def and final.v too, so a new finish also
 # brings the ECO's views back
-$(TOP_STAMPS)/views: $(TOP_ECO_DATABASE) $(TOP_STAMPS)/final top-stamp-force
-	@scripts/stamp.sh $@ $(TOP_ECO_DATABASE) $(TOP_STAMPS)/final
+$(TOP_STAMPS)/views: $(TOP_SIGNED_DATABASE) $(TOP_STAMPS)/final top-stamp-force
+	@scripts/stamp.sh $@ $(TOP_SIGNED_DATABASE) $(TOP_STAMPS)/final
+
+# The slew ECO is timed on sign-off's parasitics of the ECO stage's database
+$(TOP_STAMPS)/spef_9_eco: $(TOP_ECO_DATABASE) top-stamp-force
+	@scripts/stamp.sh $@ $(TOP_ECO_DATABASE)
+
+$(TOP_STAMPS)/eco_slew: $(TOP_ECO_DATABASE) $(TOP_BUILD)/spef_9_eco/parasitics/SS.spef $(TOP_BANK_FILES) top-stamp-force
+	@scripts/stamp.sh $@ -s "threads $(THREADS)" flow/top_eco_slew.tcl $(TOP_COMMON) $(TOP_SDC) \
+	  $(TOP_BANK_FILES) $(TOP_BANK_VIEWS)/tse_bank_tt.lib $(TOP_ECO_DATABASE) $(TOP_BUILD)/spef_9_eco/parasitics/SS.spef
 
 $(TOP_STAMPS)/gds: $(TOP_BUILD)/final.def $(TOP_BANK_GDS) top-stamp-force
 	@scripts/stamp.sh $@ scripts/stream_gds.py $(TOP_BANK_VIEWS)/tse_bank.lef $(TOP_BANK_GDS) $(TOP_BUILD)/final.def
@@ -176,9 +187,18 @@ $(TOP_ECO_DATABASE): $(TOP_STAMPS)/eco
 	  SHIFT_SDC=$(TOP_SHIFT_SDC) $(OPENROAD) -no_init -no_splash -exit flow/top_eco.tcl)
 	$(call top_run,9_eco_route,$(TOP_ENV) ECO_STAGE=9_eco $(OPENROAD) -no_init -no_splash -exit flow/top_eco_route.tcl)
 
+$(TOP_BUILD)/spef_9_eco/parasitics/SS.spef: $(TOP_STAMPS)/spef_9_eco
+	$(call top_run,spef_9_eco,signoff run signoff/tse_top.toml --only parasitics -D top_build=$(TOP_BUILD) \
+	  -D top_stage=9_eco --out $(TOP_BUILD)/spef_9_eco)
+	@test -s $(TOP_BUILD)/spef_9_eco/parasitics/TT.spef && test -s $(TOP_BUILD)/spef_9_eco/parasitics/FF.spef
+
+$(TOP_SIGNED_DATABASE): $(TOP_STAMPS)/eco_slew
+	$(call top_run,9_eco_slew,$(TOP_ENV) ECO_SPEF_DIR=$(TOP_BUILD)/spef_9_eco/parasitics $(OPENROAD) -no_init \
+	  -no_splash -exit flow/top_eco_slew.tcl)
+
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_STAMPS)/views
-	cp $(TOP_ECO_DATABASE:.odb=.def) $(TOP_BUILD)/final.def
-	cp $(TOP_ECO_DATABASE:.odb=.v) $(TOP_BUILD)/final.v
+	cp $(TOP_SIGNED_DATABASE:.odb=.def) $(TOP_BUILD)/final.def
+	cp $(TOP_SIGNED_DATABASE:.odb=.v) $(TOP_BUILD)/final.v
 
 # The partitions' own GDS takes the place of their abstract; the SRAMs have
 # no layout in the kit and stay black boxes

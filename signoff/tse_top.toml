@@ -3,11 +3,12 @@ include = ["signoff/tse_top.limits.toml", "signoff/tse_top.power.toml"]
 design = "design.json"
 patience = 4
 
-# The ECO stage gives the signed-off database. Its parasitics come from a
-# run on the routed database before it: -D top_stage=8_final
+# The slew ECO after the ECO stage gives the signed-off database. The ECO
+# stages' parasitics come from runs on the databases before them:
+# -D top_stage=8_final and -D top_stage=9_eco
 [vars]
 top_build = "build/tse_top"
-top_stage = "9_eco"
+top_stage = "9_eco_slew"
 
 [files]
 synth = "$top_build/1_synth.v"
