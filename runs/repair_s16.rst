@@ -165,3 +165,32 @@ for a net that repair meant to buffer); 3606d3c takes the sizing of
 975b902 back. Its setup step therefore gives the same database as
 975b902's, and the full route of 5ae06fa was run by hand, with make's
 environment, on a copy of that database (clone ``r17g``).
+
+The full ECO route and the slew stage
+-------------------------------------
+
+In clone ``r17g`` (commit 3606d3c, build folder of the second clone
+copied), the ECO route of 5ae06fa was run by hand with make's
+environment on the sized database: every signal wire destroyed (70,705
+nets) and the top routed again from its guides: 33,516 violations after
+the first pass, 0 after the fifth (86 minutes, beside other jobs). The ECO
+stage's stamp was then written by ``scripts/stamp.sh`` with make's input
+list, and ``make -j2 top-final THREADS=8`` made the views and the GDS.
+
+Sign-off of that database (interrupted once its verdict was clear):
+slack passed (30 of 30), DRC passed (3 of 3), routing, LVS, power,
+macros, grid and the rest that had run passed, but electrical failed: 6
+pins over the 320 ps slew limit at SS by 0.04 to 0.51 ps (worst
+``_69331_/B1`` at 320.5 ps), in func and shift mode. The ECO stage's own
+slew swaps are timed before its route, which here moved wires everywhere.
+
+Commit e05a485 adds a stage after the ECO stage: sign-off's extraction
+of ``9_eco.odb`` (``signoff run --only parasitics -D top_stage=9_eco``),
+then the drivers of pins over the slew limit go to their SLVT twins,
+which keep outline, pins and wires, into ``9_eco_slew.odb``, now the
+signed-off database (``signoff/tse_top.toml``). In ``r17g`` the
+extraction from the interrupted sign-off was put in the stage's folder
+and stamped by hand; ``make -j2 top-final THREADS=8`` then ran the slew
+stage itself (154 s): two OA21x2 drivers, ``_67121_`` and ``_67558_``,
+went from RVT to SLVT, which took all 6 pins under the limit; setup
++4.1 ps and hold +3.2 ps on sign-off's parasitics, before and after.
