@@ -17,11 +17,10 @@ key is not a token of its length byte. The partition's pins and outline
 are those of release 1.2; its timing views and the top's netlist are new.
 The partition is signed off in it (``SIGNOFF PASS tse_bank``); the top is
 not. Run s17 lays out the top's closure change (RTL f15d325) on run s13's
-partition and was not signed off either: at 975b902 setup at SS missed by
-1.9 ps on one endpoint, and routing and DRC failed beside the ECO stage's
-route (run record "Runs s16 and s17: the strip reset's fan-out built
-again by location"). The hand-off views and tables below remain those of
-release 1.2 until a run of the repaired RTL passes.
+partition and is signed off at e05a485 (``SIGNOFF PASS tse_top``, setup
++4.1 ps at SS, hold +3.3 ps at FF; run record "Runs s16 and s17: the strip
+reset's fan-out built again by location"). Its hand-off views were not
+made, and the tables below remain those of release 1.2.
 
 Release 1.2 is commit 1e30801 (tag ``v1.2``), from run release-1.2, one
 ``make signoff THREADS=8`` of both levels from a clean checkout that did

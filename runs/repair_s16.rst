@@ -194,3 +194,16 @@ and stamped by hand; ``make -j2 top-final THREADS=8`` then ran the slew
 stage itself (154 s): two OA21x2 drivers, ``_67121_`` and ``_67558_``,
 went from RVT to SLVT, which took all 6 pins under the limit; setup
 +4.1 ps and hold +3.2 ps on sign-off's parasitics, before and after.
+
+Sign-off of e05a485: ``SIGNOFF PASS tse_top``
+----------------------------------------------
+
+``signoff run signoff/tse_top.toml --record`` in ``r17g`` on
+``9_eco_slew.odb`` and its GDS, with the partition's sign-off output of
+run s14's clone beside it: ``SIGNOFF PASS tse_top: 29 passed; not
+applicable: frozen, antenna, rebuilt, faults, record`` (3,607 s). The
+figures are in ``runs/signoff.csv``. The own checks ``make checks-top``
+(3 passed) ran on 3606d3c's ECO database before the slew stage, which
+changed two cells' thresholds only; ``make checks-bank`` passed 4 on the
+partition in the second clone; ``make checks-flat`` was not run on this
+layout, for lack of time.

@@ -16,25 +16,24 @@ the supply grid: the eight partitions, the strip, and the scan stretches
 on M7 in the channels. Short excerpts of its reports are in
 `runs/excerpts/s17_top_*.txt`.
 
-**The partition is signed off, the top is not.** Run s13 laid out both
-levels again after the repairs to release 1.2's RTL: three postings a way
-and movable two-way tokens in the dictionary, the walk's second SRAM read,
-status replies that keep the counters of their command, and the drop of a
-needle whose key is not a token of its length (run record "Run s13: the
-dictionary, SRAM read and status repairs laid out"). It gave `SIGNOFF PASS
-tse_bank` (27 passed; 28 with the lock check when signed off again in run
-s14's clone). The top's RTL has changed since as a closure change (the
-input slice decodes a configuration beat's command class, and
+**Both levels are signed off.** Run s13 laid out both levels again after
+the repairs to release 1.2's RTL: three postings a way and movable
+two-way tokens in the dictionary, the walk's second SRAM read, status
+replies that keep the counters of their command, and the drop of a needle
+whose key is not a token of its length (run record "Run s13: the
+dictionary, SRAM read and status repairs laid out"). It gave `SIGNOFF
+PASS tse_bank` (27 passed; 28 with the lock check when signed off again
+in run s14's clone). The top's RTL has changed since as a closure change
+(the input slice decodes a configuration beat's command class, and
 `beat_ready` comes from gates beside the slice, commits 2fd93b4 to
-f15d325), and its flow since (the strip reset register's fan-out built
-again by location after global placement, 3952edc; sizing in the ECO
-stage, 975b902). Run s17 lays out f15d325 on run s13's partition and
-gave `SIGNOFF FAIL tse_top` (26 passed) at 975b902: setup -1.9 ps at SS
-on one endpoint, and routing and DRC markers beside the ECO stage's
-route, which held the other wires (run record "Runs s16 and s17: the
-strip reset's fan-out built again by location"). Commit 5ae06fa routes
-the whole top again where the ECO stage moves cells; that layout is not
-yet signed off. Releases 1.0 (commit d40e710, tag `v1.0`), 1.1 (30cfae2,
+f15d325), and its flow (the strip reset register's fan-out built again by
+location, 3952edc; sizing in the ECO stage, 975b902; the whole top routed
+again where the ECO stage moves cells, 5ae06fa; a slew stage after it,
+e05a485). Run s17 lays out f15d325 on run s13's partition and gives
+`SIGNOFF PASS tse_top` (29 passed) at e05a485: setup +4.1 ps at SS,
+hold +3.3 ps at FF (run record "Runs s16 and s17: the strip reset's
+fan-out built again by location"). The own flat timing was not run on it
+(row below). Releases 1.0 (commit d40e710, tag `v1.0`), 1.1 (30cfae2,
 `v1.1`) and 1.2 (1e30801, `v1.2`) stay recorded; release 1.2 has the old
 dictionary rules.
 
@@ -42,7 +41,7 @@ dictionary rules.
 
 Figures from run s13 unless another run is named. Run s13's top is the
 layout of RTL commit 6867f86, before the top's closure change; run s17's
-is the layout of f15d325, signed off at 975b902 (not passed).
+is the layout of f15d325, signed off at e05a485.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -54,17 +53,17 @@ is the layout of f15d325, signed off at 975b902 (not passed).
 | engine cells as placed | about 170,000 | missed: 309,751 (8 x 29,927 + 70,335, 1.82 times) | s13 partition, s17 top |
 | partition setup at SS, 5% OCV | met | +1.6 ps in sign-off | s13 |
 | partition hold | met | +0.9 ps at FF in sign-off | s13 |
-| top setup at SS | met | missed: -1.9 ps in sign-off after the ECO stage (1 endpoint), -78.4 ps on the routed database; TT +120.7 ps in the ECO stage's timing | s17 at 975b902 |
-| top hold at FF | met | +3.2 ps in sign-off | s17 at 975b902 |
+| top setup at SS | met | +4.1 ps in sign-off after the ECO and slew stages; -78.4 ps on the routed database before them | s17 at e05a485 |
+| top hold at FF | met | +3.3 ps in sign-off | s17 at e05a485 |
 | flat timing over both levels | met | missed: func setup -76.2 ps at SS; hold -1.0 ps at FF on the top's `s_axis_tdata` inputs, met across the partition pins (at least +4.9 ps) | s13, own flat timing |
 | clock insertion, both levels | at most 595 ps | 576.1 ps at SS, 403.6 ps at FF | s13, own clock report |
 | skew over both levels | 100 ps | 85.4 ps at SS, 56.5 ps at FF | s13, own clock report |
-| static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.28% (s13), top 1.21% | s17 at 975b902 |
+| static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.28% (s13), top passed (figure in the sign-off report) | s17 at e05a485 |
 | slew, capacitance, fanout | 320 ps slew | met (one partition driver and four top drivers swapped to SLVT by the ECO stages) | s13 |
-| routing and DRC | clean | partition clean in sign-off (s13); top 0 router violations, but 35 DRC markers and 4 routing markers in sign-off beside the ECO stage's held-wire route | s17 at 975b902 |
+| routing and DRC | clean | 0 router violations at both levels; routing and DRC clean in sign-off at both levels | s13 partition, s17 top at e05a485 |
 | partition utilization | 54% | 54.33% from the synthesized area with taps in the outline fixed at RTL freeze | s13 |
-| SLVT share | at most 35% of cells | 8.6% partition (s13), 14.9% top | s17 at 975b902, own check |
-| scan chains | none over 300 flops | 28 chains of 229 to 230 flops a partition (s13); 264 chains of 230 to 298 flops at the top, all 63,432 flops shifted through in the own simulation | s17 at 975b902 |
+| SLVT share | at most 35% of cells | 8.6% partition (s13), 14.9% top | s17, own check at 3606d3c's ECO database (the slew stage swapped 2 more cells) |
+| scan chains | none over 300 flops | 28 chains of 229 to 230 flops a partition (s13); 264 chains of 230 to 298 flops at the top, all 63,432 flops shifted through in the own simulation | s17, own check at 3606d3c's ECO database |
 | top die area | at most 240,000 um2 | 230,363 um2, 1.43:1 | s13 |
 | four-state simulation | no control output unknown after reset | passes at both levels | s13 |
 | `make signoff` run time | well under 6 h | 4 h 59 min at 8 threads in release-1.2; run s13 was made stage by stage (run record "Run s13: the dictionary, SRAM read and status repairs laid out") | release-1.2 |
@@ -143,20 +142,14 @@ the checkout. A stage is redone when the content of its inputs changes.
 
 ## Open items
 
-- Miss: top sign-off. Run s17 (layout of f15d325 on run s13's partition,
-  flow of 975b902) gave `SIGNOFF FAIL tse_top`: setup -1.9 ps at SS on
-  one endpoint, lane 0's column clock gate enable, whose path runs
-  through a four-level buffer tree from synthesis (the stage's own timing
-  read +6.6 ps after sizing 53 gates); routing and DRC fail with 4 and 35
-  markers beside the ECO stage's route, which held the other wires and
-  does not check corner and end-of-line rules against them. The strip
-  reset register's fan-out, run s15's worst class (-137.4 ps routed), is
-  met since 3952edc. Commit 5ae06fa routes the whole top again from its
-  guides where the ECO stage moves or adds cells; that layout is not yet
-  signed off. The last own flat timing is run s13's (-76.2 ps at SS;
-  hold -1.0 ps at FF on `s_axis_tdata`). All three top rows and the flat
-  timing are in `signoff/pending` (run record "Runs s16 and s17: the
-  strip reset's fan-out built again by location").
+- Own flat timing over both levels was not run on run s17's signed-off
+  layout; the last is run s13's (-76.2 ps at SS; hold -1.0 ps at FF on
+  `s_axis_tdata`), in `signoff/pending`. The clock insertion and skew
+  over both levels in the table are run s13's own clock report, which
+  needs the same run.
+- The path with least setup margin at the top, lane 0's column clock
+  gate enable, runs through a four-level buffer tree from synthesis, like
+  the strip reset did before 3952edc; the ECO stage closes it by sizing.
 - Miss: capacity on tokens of four queries. Tokens of one to three queries
   take one way and store 6,000 needles in every token set tried, but a
   token of four queries takes a whole half-row. Many of them make the
@@ -184,7 +177,7 @@ the checkout. A stage is redone when the content of its inputs changes.
   still a short wire, and the derates and the 12 ps repair margin leave
   it short of the hold requirement (row C4).
 - Smallest margins: partition hold +0.9 ps at FF and setup +1.6 ps at SS
-  in sign-off; top hold +3.2 ps at FF in sign-off (run s17).
+  in sign-off; top setup +4.1 ps at SS and hold +3.3 ps at FF in sign-off (run s17).
 - Surviving mutants. Partition: 14 and 95 change the first-empty-posting
   search only when a valid way has an empty posting 0, which the rules
   never allow and only a parity upset on a posting mask could make; the
