@@ -47,3 +47,8 @@ set_input_delay {*}$outside -max 470 $other_inputs
 set_input_delay {*}$outside -min 0 $other_inputs
 set_output_delay {*}$outside -max 470 $other_outputs
 set_output_delay {*}$outside -min 0 $other_outputs
+
+# Every path from a scan input ends at the SI pin of a chain's first flop
+# (264 endpoints), which scan_en low leaves unused here, so the setup of
+# those paths is false in this mode. Their hold checks stay.
+set_false_path -setup -from [get_ports scan_in*]
