@@ -26,9 +26,9 @@ named by its plusargs (``top: test=records`` is the top testbench's run
      - serious
      - two-choice bucket (left and right half-rows read in one access) and
        a relocation walk of up to 64 evictions with undo
-     - ``top: test=capacity`` loads 6,000 needles and finds each, and
-       ``top: test=capacity_shared`` does so for tokens shared by queries
-       (rows D1 and D2); the model's fill test
+     - ``top: test=capacity`` loads 6,000 needles and finds each, for
+       distinct tokens and for tokens shared by queries (rows D1 and D2);
+       the model's fill test
    * - R2
      - a beat holding several short records takes one group per record, and
        a record end with no token of its own shifts the record number
@@ -392,12 +392,17 @@ named by its plusargs (``top: test=records`` is the top testbench's run
        sets refuses, up to 45 of 6,000 needles, because a two-way token
        carried into a half-row of two one-way tokens has no candidate
      - serious
-     - not fixed: it needs a walk that can carry two tokens at once, with a
-       branching undo. The capacity of each mix is stated in the
+     - not fixed. Two sets of 1,500 four-query tokens have no placement
+       in the SRAMs at all, so storing every set needs room outside the
+       half-rows. A stash of eight tokens a bank stored every set of the
+       capacity model but took the partition to 60.81% utilization in the
+       fixed outline against the requirement's 54% (run record "Trial
+       s18: a stash for the tokens that the walk cannot place"), so it
+       was not taken. The capacity of each mix is stated in the
        specification, and the miss is listed in the README
      - ``model/capacity.py`` (20 token sets a mix and order);
-       ``top: test=capacity_shared`` for 1,500 tokens on four queries and
-       for 4,800 on one with 400 on three
+       ``top: test=capacity`` for 1,500 tokens on four queries and for
+       4,800 on one with 400 on three
    * - D2
      - the capacity figures came from three token sets in one load order,
        so 1,500 four-query tokens seemed never to refuse

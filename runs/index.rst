@@ -629,6 +629,15 @@ hold is at FF.
      - 0
      - 0 router violations; in sign-off at 975b902 35 DRC markers and 4 routing markers beside the ECO stage's held-wire route; routing and DRC clean in sign-off at e05a485
      - 46,893 cells synthesized, 70,335 cells at global route (10,499 hold cells, 2,062 clock buffers), 79.59% utilization; 2,820 threshold swaps, 7 slower clock buffers, 1 slew driver and 53 sized gates in the ECO stage
+   * - ``bank-s18`` (trial, ``make bank-abstract THREADS=8`` on a clone of b5e2f18, an eight-entry stash a bank, not on main; see run record "Trial s18: a stash for the tokens that the walk cannot place")
+     - ``tse_bank``
+     - global route; detailed route killed by the out-of-memory handler at 20% of its first pass
+     - -46.4 before the global route repair, -15.5 after it
+     - -37.0 after the global route repair
+     - +5.7 (FF) after the global route repair
+     - 0
+     - -
+     - 29,234 cells synthesized, 7,989 flops, 60.81% utilization at the fixed outline (run s13: 54.33%)
 
 Records of the partition's key address path and of its tree and route
 are in run record "Partition: the key SRAM address path after the clock tree" and run record "Partition: clock tree, global and detailed route". The

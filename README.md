@@ -158,9 +158,13 @@ the checkout. A stage is redone when the content of its inputs changes.
   needles), and a token in two ways cannot displace two one-way tokens, so
   four-query tokens among one-query tokens refuse in every set (a tenth of
   the tokens on four queries: up to 45 needles). Figures from
-  `model/capacity.py`, stated in the specification's Dictionary section;
-  a fix needs a walk that carries two tokens at once with a branching undo
-  (design review row D1).
+  `model/capacity.py`, stated in the specification's Dictionary section.
+  Two of the 20 sets of 1,500 four-query tokens have no placement in the
+  SRAMs at all, so a fix needs room outside the half-rows. A stash of
+  eight tokens a bank stores every set of the capacity model but takes
+  the partition to 60.81% utilization in the fixed outline against the
+  requirement's 54%, so it was not taken (trial s18, design review row
+  D1); it needs a larger outline or a lower utilization target.
 - Miss: cells as placed. The engine places 309,751 logic cells against the
   requirement's about 170,000 (1.82 times; the top's count of run s17 at
   global route). In the partition,
