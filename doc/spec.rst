@@ -325,8 +325,9 @@ tokens. Two of the 20 sets of 1,500 four-query tokens below have no
 placement at all, because one bank holds a group of such tokens confined
 to fewer half-rows than the group has tokens (208 tokens in bank 4 of seed
 8, of which at most 207 can have a half-row of their own). No rule within
-the SRAMs can store those sets. From ``model/capacity.py``, over 20 random token sets (seeds 0 to
-19) of 6,000 needles, loaded token by token or one query at a time:
+the SRAMs can store those sets. From ``model/capacity.py``, over 20
+random token sets (seeds 0 to 19) of 6,000 needles, loaded token by token
+or one query at a time:
 
 .. list-table::
    :header-rows: 1
