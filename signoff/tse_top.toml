@@ -39,6 +39,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
 
+# The functional SDC makes the setup of the scan ports' paths false, which
+# makes them asynchronous inputs here
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func"]
+reason = "scan_en is low in functional mode, so no scan flop takes its SI input: every path from a scan port ends at a chain's first SI pin, and shift mode times them"
+
 [[allow]]
 what = "constant_output"
 names = ["m_axis_tlast"]
