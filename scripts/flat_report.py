@@ -105,17 +105,18 @@ def parse_path(lines, where):
 
 
 def sdc_figures(path):
-    """Period, uncertainties and port delays of a partition SDC, as written there."""
+    """Period, uncertainties and port delays of a partition SDC, as written there. The scan
+    inputs' own minimum is left out, as the tables leave out the scan ports."""
     text = open(path).read()
     figures = {}
     patterns = {
         "period": r"^create_clock .*-period\s+([\d.]+)",
         "setup_uncertainty": r"^set_clock_uncertainty\s+-setup\s+([\d.]+)",
         "hold_uncertainty": r"^set_clock_uncertainty\s+-hold\s+([\d.]+)",
-        "input_max": r"^set_input_delay\s+\{\*\}\$outside\s+-max\s+([\d.]+)",
-        "input_min": r"^set_input_delay\s+\{\*\}\$outside\s+-min\s+([\d.]+)",
-        "output_max": r"^set_output_delay\s+\{\*\}\$outside\s+-max\s+([\d.]+)",
-        "output_min": r"^set_output_delay\s+\{\*\}\$outside\s+-min\s+([\d.]+)",
+        "input_max": r"^set_input_delay\s+\{\*\}\$outside\s+-max\s+([\d.]+)\s+\$inputs\s*$",
+        "input_min": r"^set_input_delay\s+\{\*\}\$outside\s+-min\s+([\d.]+)\s+\$inputs\s*$",
+        "output_max": r"^set_output_delay\s+\{\*\}\$outside\s+-max\s+([\d.]+)\s+\[all_outputs\]\s*$",
+        "output_min": r"^set_output_delay\s+\{\*\}\$outside\s+-min\s+([\d.]+)\s+\[all_outputs\]\s*$",
     }
     for key, pattern in patterns.items():
         found = re.findall(pattern, text, re.M)
