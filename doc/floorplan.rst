@@ -385,6 +385,12 @@ signed-off release, made by ``make latency-table TABLE_RUN=release-1.2``
 
 .. include:: generated/latency_release-1.2.rst
 
+The same table from run top-s17, the signed-off layout of the top on run
+s13's partition, made by ``make latency-table TABLE_RUN=top-s17`` on its
+sign-off outputs (``LATENCY DONE 56 stages, worst setup +4.3 ps``):
+
+.. include:: generated/latency_top-s17.rst
+
 In run release-1.0 every bank's path has the same seven stages, as the
 requirements ask, and every stage meets setup at SS (+4.3 ps at least) and
 hold at FF (+2.7 ps at least, into the store of ``u_bank6``). The figures

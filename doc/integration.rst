@@ -311,6 +311,12 @@ budget-table TABLE_RUN=release-1.2``):
 
 .. include:: generated/budget_release-1.2.rst
 
+The same table from run top-s17, the signed-off layout of the top on run
+s13's partition (``make budget-table TABLE_RUN=top-s17`` on its sign-off
+outputs). It has 13 groups over budget, worst by 130.6 ps:
+
+.. include:: generated/budget_top-s17.rst
+
 In run top-s9f the top's side overran several budgets while every flat
 path across the pins still met. The requests of the far banks ``u_bank3``
 and ``u_bank7`` took up to 614.6 ps of their 450 ps (flat slack +175.9 and

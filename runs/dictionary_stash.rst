@@ -83,6 +83,16 @@ pass, while another job on the machine held most of the memory, and was
 not run again. Nothing of the trial was signed off, and the top was not
 laid out with its partition.
 
+An independent implementation of the trial's rules, written from its
+specification text, matched the model on every stream tried. Over 1,000
+sets a mix it still found 2 to 5 sets that refuse (up to 6 needles) when
+15 to 30% of the tokens are on four queries, with eight stash entries;
+sixteen entries refused none in 2,000 sets. It also found 17 of 2 million
+random 8-letter strings that share one whole 19-bit hash, so they share
+both half-rows: 13 of them on one query, or 11 on four, overflow any
+stash of eight. No hashed dictionary with a finite stash stores every
+set, and a capacity figure can only be a measured rate.
+
 Decision
 --------
 

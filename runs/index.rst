@@ -622,7 +622,7 @@ hold is at FF.
      - -
    * - ``top-s17`` (``make -j2 top-final THREADS=8`` on a clone of 3952edc, views of ``bank-s13``, synthesis of ``top-s15``; ECO stage and GDS again at 975b902 in a second clone of the same build; see run record "Runs s16 and s17: the strip reset's fan-out built again by location")
      - ``tse_top``
-     - GDS after the ECO stage; at 975b902 ``SIGNOFF FAIL tse_top`` (26 passed; failed: routing, drc; open: slack); at e05a485 (full ECO route and slew stage, clone ``r17g``) ``SIGNOFF PASS tse_top`` (29 passed)
+     - GDS after the ECO stage; at 975b902 ``SIGNOFF FAIL tse_top`` (26 passed; failed: routing, drc; open: slack); at e05a485 (full ECO route and slew stage, clone ``r17g``) ``SIGNOFF PASS tse_top`` (29 passed); own flat timing there -2.8 ps at SS on one scan input in func mode, and with the scan ports' functional setup false (92bfe4b) +4.1 ps, hold +3.3 ps; at b1020ee ``SIGNOFF PASS tse_top`` (29 passed) on the same database
      - -42.0 after the global route repair; -78.4 on the routed database; -25.2 after the ECO stage of 3952edc and +6.6 after that of 975b902, on sign-off's extraction of the routed database; -1.9 in sign-off at 975b902 (1 endpoint); +4.1 in sign-off at e05a485
      - -2,862 at global route; -10,967 routed; 0 after the ECO stage of 975b902
      - +14.4 (FF) at global route; +4.3 (FF) routed; +3.2 (FF) after the ECO stage and in sign-off at 975b902; +3.3 in sign-off at e05a485

@@ -207,3 +207,89 @@ figures are in ``runs/signoff.csv``. The own checks ``make checks-top``
 changed two cells' thresholds only; ``make checks-bank`` passed 4 on the
 partition in the second clone; ``make checks-flat`` was not run on this
 layout, for lack of time.
+
+Flat timing of e05a485, and the scan ports in functional mode
+-------------------------------------------------------------
+
+``make checks-flat THREADS=6`` in ``r17g`` on the sign-off outputs of
+both levels. The clock report passed (SS insertion 576.1 ps and skew
+89.5 ps, FF 403.5 ps and 59.2 ps, limits 595 and 100 ps), and flat timing
+failed on one endpoint:
+
+::
+
+  CHECK flat_timing FAIL func ss setup -2.8 ps; setup -2.8 ps (func ss), hold 3.3 ps (func ff)
+
+Hold is met in both modes now (func +3.3 ps and shift +4.3 ps at FF; run
+s13 read -1.0 ps on ``s_axis_tdata``), and so is shift setup. The one
+miss runs from the port ``scan_in[56]`` through its port buffer, down the
+channel east of ``u_bank0`` to its channel buffer in the strip, and along
+the strip to ``u_bank0/scan_in[16]``, then through six hold buffers in
+the partition to the SI pin of a lane queue entry. The top's sign-off
+reads the same pin through the partition's timing view and passes it.
+An own STA session on the same netlists and parasitics tried the two top
+buffers in 42 pairs of sizes: none did better than the buffers as placed
+(BUFx16f on both gave -10.2 ps), because the wires set the stage delays.
+
+The same session found that in functional mode every path from a
+``scan_in`` port ends at a SI pin, 264 endpoints for setup and the same
+264 for hold. ``scan_en`` is held low in that mode, so every scan flop
+takes its D input and no value on a scan port reaches a register. Commit
+92bfe4b makes the setup of those paths false in the top's functional
+SDC. Their hold checks stay, and shift mode times them as before. With
+it the same session read +4.1 ps at SS, the top's own worst path (lane
+0's column clock gate enable). The layout stays that of e05a485, whose
+repairs ran with the SDC before the false path.
+
+The session loaded the flat design as ``scripts/flat_timing.tcl`` does
+(both netlists of the sign-off outputs, each level's SS parasitics, the
+functional SDC with the specification's uncertainty and derates, clocks
+propagated), then ran:
+
+::
+
+  replace_cell [get_cells input363] BUFx16f_ASAP7_75t_SL       ;# and the other sizes
+  find_timing_paths -from [get_ports scan_in*] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint
+  set_false_path -setup -from [get_ports scan_in*]
+  report_checks -path_delay max -group_path_count 5 -format end
+
+Sign-off and own checks at b1020ee
+----------------------------------
+
+``signoff run signoff/tse_top.toml --record`` in ``r17g`` at 92bfe4b's
+functional SDC, on the same database and GDS: every check passed but
+crossings, where the false path made the scan ports asynchronous inputs
+(224 crossings into the partitions' ``scan_in`` pins with no entry).
+Commit b1020ee lists them under scheme ``other`` with the reason
+(``--only lock,crossings``: passed, "listed with a reason, and not
+verified: other/scan_in"). The full sign-off at b1020ee, with ``r17g``
+checked out at that commit: ``SIGNOFF PASS tse_top: 29 passed; not
+applicable: frozen, antenna, rebuilt, faults, record`` (4,253 s to the
+routing check). Setup +4.056 ps at SS and hold +3.283 ps at FF as at
+e05a485; 3 exceptions covering 264 endpoints, and 57,524 timed endpoints
+(57,788 at e05a485). The figures are in ``runs/signoff.csv``.
+
+``make checks-flat THREADS=6`` on the sign-off outputs at 92bfe4b's SDC
+passed: ``CHECK flat_timing PASS setup 4.1 ps (func ss), hold 3.3 ps (func
+ff)``, and the clock report as above. ``make checks-top`` on the
+signed-off database passed 3 (14.9% SLVT, 10,496 of 70,335 logic cells;
+four-state 337 cycles; 264 chains of 230 to 298 flops, 63,432 of 63,432
+flops shifted through), and ``make checks-bank`` passed 4 (54.33%
+utilization from the synthesized area, 59.00% as built; 8.6% SLVT;
+four-state 315 cycles; 28 chains of 229 to 230 flops, 6,414 flops).
+
+The partition port budget and lookup latency tables of the integration
+and floorplan notes were made from these sign-off outputs (``make
+budget-table TABLE_RUN=top-s17``, ``make latency-table
+TABLE_RUN=top-s17``) after the fix of the tables' SDC parser in commit
+48705f7, which had stopped on the partition SDC's second minimum
+input delay since e52d4aa.
+
+``make handoff`` then wrote the integration views from these outputs
+and the partition's sign-off output of run s14's clone: ``HANDOFF PASS``
+for the three Liberty views, both netlists against sign-off's extracted
+ones, the top GDS with the eight partitions at the floorplan's places,
+and the manifest of 17 files. ``make handoff-selftest`` refused its
+three bad cases (a flipped partition, a netlist against the other level's
+extraction, a swapped Liberty view).

@@ -21,13 +21,13 @@ tse_top,bench_workload_stream_start_ns,25006
 tse_top,cell_area_um2,11230.6
 tse_top,core_area_um2,228250
 tse_top,die_area_um2,230363
-tse_top,excepted_endpoints,0
-tse_top,exceptions,2
+tse_top,excepted_endpoints,264
+tse_top,exceptions,3
 tse_top,hold_slack_ns,0.003283
 tse_top,lookup_latency_spread_cycles,0
 tse_top,period_ns,0.941
 tse_top,power_mw,284.203
 tse_top,setup_slack_ns,0.004056
 tse_top,synth_cells,46885
-tse_top,timed_endpoints,57788
+tse_top,timed_endpoints,57524
 tse_top,wire_length_um,1.26385e+06

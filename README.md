@@ -32,38 +32,47 @@ again where the ECO stage moves cells, 5ae06fa; a slew stage after it,
 e05a485). Run s17 lays out f15d325 on run s13's partition and gives
 `SIGNOFF PASS tse_top` (29 passed) at e05a485: setup +4.1 ps at SS,
 hold +3.3 ps at FF (run record "Runs s16 and s17: the strip reset's
-fan-out built again by location"). The own flat timing was not run on it
-(row below). Releases 1.0 (commit d40e710, tag `v1.0`), 1.1 (30cfae2,
-`v1.1`) and 1.2 (1e30801, `v1.2`) stay recorded; release 1.2 has the old
-dictionary rules.
+fan-out built again by location"). Its own flat timing missed by 2.8 ps
+on one scan input in functional mode, where `scan_en` is low and every
+path from a scan port ends at a scan flop's SI pin. Commit 92bfe4b makes
+the setup of those paths false in that mode, and b1020ee lists the scan
+ports as asynchronous inputs for sign-off. On the same layout the flat
+timing then passes (+4.1 ps setup at SS, +3.3 ps hold at FF), and
+sign-off at b1020ee gives `SIGNOFF PASS tse_top` (29 passed, setup and
+hold as before, 264 endpoints excepted). A stash for the tokens that
+the walk cannot place was tried and not taken (run record "Trial s18: a
+stash for the tokens that the walk cannot place"). Releases 1.0 (commit
+d40e710, tag `v1.0`), 1.1 (30cfae2, `v1.1`) and 1.2 (1e30801, `v1.2`)
+stay recorded; release 1.2 has the old dictionary rules.
 
 ## Targets and results
 
 Figures from run s13 unless another run is named. Run s13's top is the
 layout of RTL commit 6867f86, before the top's closure change; run s17's
-is the layout of f15d325, signed off at e05a485.
+is the layout of f15d325, signed off at e05a485 and again at b1020ee with
+the scan ports' functional setup made false.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | sustained throughput | at least 0.9 beats a cycle | 0.945 (945 per 1000 cycles; the model gives 0.946) | top bench `+test=workload`, sign-off's bench check |
 | lookup latency | at most 7 cycles, equal for every bank | 7 to 7 cycles | bench `+test=latency` |
-| up to 6,000 needles stored | all | missed for some mixes: all 6,000 stored and found for 6,000 one-query tokens, for 1,500 tokens on four queries and for 4,800 one-query with 400 three-query tokens (top bench, one token set each); in the model over 20 token sets a mix, none refused on tokens of one to three queries, 1,500 four-query tokens refused in 2 sets of 20 (at most 4 needles) loaded token by token, and every set with a tenth of the tokens on four queries refused up to 45 | top bench `+test=capacity`; `model/capacity.py` |
+| up to 6,000 needles stored | all | missed for some mixes: all 6,000 stored and found for 6,000 one-query tokens, for 1,500 tokens on four queries and for 4,800 one-query with 400 three-query tokens (top bench, one token set each); in the model over 20 token sets a mix, none refused on tokens of one to three queries, 1,500 four-query tokens refused in 2 sets of 20 (at most 4 needles; these 2 sets have no placement in the SRAMs at all) loaded token by token, and every set with a tenth of the tokens on four queries refused up to 45 | top bench `+test=capacity`; `model/capacity.py` |
 | partition cells | about 19,000 | missed: 29,927 placed logic cells (1.58 times; taps and fill left out), 20,735 synthesized | s13, own SLVT check and sign-off's count |
 | top cells | about 17,000 (limit 51,000 synthesized) | missed: 70,335 logic cells at global route (4.1 times), 46,885 synthesized (sign-off's count) | s17 |
 | engine cells as placed | about 170,000 | missed: 309,751 (8 x 29,927 + 70,335, 1.82 times) | s13 partition, s17 top |
 | partition setup at SS, 5% OCV | met | +1.6 ps in sign-off | s13 |
 | partition hold | met | +0.9 ps at FF in sign-off | s13 |
-| top setup at SS | met | +4.1 ps in sign-off after the ECO and slew stages; -78.4 ps on the routed database before them | s17 at e05a485 |
-| top hold at FF | met | +3.3 ps in sign-off | s17 at e05a485 |
-| flat timing over both levels | met | missed: func setup -76.2 ps at SS; hold -1.0 ps at FF on the top's `s_axis_tdata` inputs, met across the partition pins (at least +4.9 ps) | s13, own flat timing |
-| clock insertion, both levels | at most 595 ps | 576.1 ps at SS, 403.6 ps at FF | s13, own clock report |
-| skew over both levels | 100 ps | 85.4 ps at SS, 56.5 ps at FF | s13, own clock report |
+| top setup at SS | met | +4.1 ps in sign-off after the ECO and slew stages; -78.4 ps on the routed database before them | s17 at e05a485 and b1020ee |
+| top hold at FF | met | +3.3 ps in sign-off | s17 at e05a485 and b1020ee |
+| flat timing over both levels | met | met: func setup +4.1 ps at SS, hold +3.3 ps at FF; shift hold +4.3 ps at FF, shift setup met by over 6 ns | s17 with the SDC of 92bfe4b, own flat timing (at e05a485's SDC: func setup -2.8 ps on one scan input) |
+| clock insertion, both levels | at most 595 ps | 576.1 ps at SS, 403.5 ps at FF | s17, own clock report |
+| skew over both levels | 100 ps | 89.5 ps at SS, 59.2 ps at FF | s17, own clock report |
 | static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.28% (s13), top passed (figure in the sign-off report) | s17 at e05a485 |
 | slew, capacitance, fanout | 320 ps slew | met (one partition driver and four top drivers swapped to SLVT by the ECO stages) | s13 |
 | routing and DRC | clean | 0 router violations at both levels; routing and DRC clean in sign-off at both levels | s13 partition, s17 top at e05a485 |
 | partition utilization | 54% | 54.33% from the synthesized area with taps in the outline fixed at RTL freeze | s13 |
-| SLVT share | at most 35% of cells | 8.6% partition (s13), 14.9% top | s17, own check at 3606d3c's ECO database (the slew stage swapped 2 more cells) |
-| scan chains | none over 300 flops | 28 chains of 229 to 230 flops a partition (s13); 264 chains of 230 to 298 flops at the top, all 63,432 flops shifted through in the own simulation | s17, own check at 3606d3c's ECO database |
+| SLVT share | at most 35% of cells | 8.6% partition (s13), 14.9% top (10,496 of 70,335 logic cells) | s17, own check on the signed-off database |
+| scan chains | none over 300 flops | 28 chains of 229 to 230 flops a partition (s13); 264 chains of 230 to 298 flops at the top, all 63,432 flops shifted through in the own simulation | s17, own check on the signed-off database |
 | top die area | at most 240,000 um2 | 230,363 um2, 1.43:1 | s13 |
 | four-state simulation | no control output unknown after reset | passes at both levels | s13 |
 | `make signoff` run time | well under 6 h | 4 h 59 min at 8 threads in release-1.2; run s13 was made stage by stage (run record "Run s13: the dictionary, SRAM read and status repairs laid out") | release-1.2 |
@@ -142,11 +151,10 @@ the checkout. A stage is redone when the content of its inputs changes.
 
 ## Open items
 
-- Own flat timing over both levels was not run on run s17's signed-off
-  layout; the last is run s13's (-76.2 ps at SS; hold -1.0 ps at FF on
-  `s_axis_tdata`), in `signoff/pending`. The clock insertion and skew
-  over both levels in the table are run s13's own clock report, which
-  needs the same run.
+- Run s17's layout was made with the functional SDC before 92bfe4b, so
+  its repairs still timed the scan ports' setup in that mode; a rebuild
+  from this commit's files repairs without it. A clean `make signoff` of
+  this commit has not been run.
 - The path with least setup margin at the top, lane 0's column clock
   gate enable, runs through a four-level buffer tree from synthesis, like
   the strip reset did before 3952edc; the ECO stage closes it by sizing.
@@ -164,7 +172,8 @@ the checkout. A stage is redone when the content of its inputs changes.
   eight tokens a bank stores every set of the capacity model but takes
   the partition to 60.81% utilization in the fixed outline against the
   requirement's 54%, so it was not taken (trial s18, design review row
-  D1); it needs a larger outline or a lower utilization target.
+  D1); it needs a larger outline or a lower utilization target. Row
+  `capacity_four_queries` of `signoff/pending`.
 - Miss: cells as placed. The engine places 309,751 logic cells against the
   requirement's about 170,000 (1.82 times; the top's count of run s17 at
   global route). In the partition,
@@ -174,7 +183,7 @@ the checkout. A stage is redone when the content of its inputs changes.
   the top, 70,335 against about 17,000 (run s17): 46,885 synthesized,
   mainly the tokenizer, the sequencer and the result stores, and the
   rest added by repair (10,499 hold cells, 9,929 repeaters) and the clock
-  tree (2,062 buffers).
+  tree (2,062 buffers). Row `cells_as_placed` of `signoff/pending`.
 - Partition: 6,248 hold buffers, 4,908 of them driving a scan input and
   1,151 more in chains in front of those. The tree stage restitches every
   chain by each flop's clock arrival before hold repair, but a scan hop is
@@ -208,6 +217,14 @@ the checkout. A stage is redone when the content of its inputs changes.
   of the partition's ECO and the fill step of the top's finish stage
   (duplicates tool); they are not yet shared, so that the partition's
   signed-off flow stays as it ran.
+- Weakness: a needle write recomputes the parity of the way it writes
+  from what it read, so after an upset on a posting mask the next needle
+  can merge into the posting that now reads empty, and the lost posting
+  is not reported (writes ignore parity, as the specification states).
+- Weakness: the model hashes a moved key only up to its first zero byte,
+  while the store's hash takes the whole key word. They differ only for
+  a key with an upset (for example `user@host` with bit 6 of byte 4
+  flipped), and no bench run shows a difference.
 - Weakness (duplicates tool): the hand-off self-test's bad-case helper
   repeats the one in `scripts/checks_selftest.sh`, and the pipeline
   model repeats one rule body for its two lanes.
