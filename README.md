@@ -171,8 +171,9 @@ the checkout. A stage is redone when the content of its inputs changes.
   SRAMs at all, so a fix needs room outside the half-rows. A stash of
   eight tokens a bank stores every set of the capacity model but takes
   the partition to 60.81% utilization in the fixed outline against the
-  requirement's 54%, so it was not taken (trial s18, design review row
-  D1); it needs a larger outline or a lower utilization target. Row
+  requirement's 54%, so it was not taken (trial s18, kept as
+  `runs/patches/dictionary_stash.patch` on commit cf24be6; design review
+  row D1); it needs a larger outline or a lower utilization target. Row
   `capacity_four_queries` of `signoff/pending`.
 - Miss: cells as placed. The engine places 309,751 logic cells against the
   requirement's about 170,000 (1.82 times; the top's count of run s17 at
