@@ -196,37 +196,59 @@ r. Each 32-bit field is:
      - posting 2, same layout
    * - 28
      - parity
-   * - 31:29
+   * - 29
+     - bit 4 of the packed posting's query
+   * - 31:30
      - zero
 
-A posting whose position mask is zero is empty. The parity bit is the XOR of
-the way's 128 key bits and its three postings, so a way whose key, postings
-and parity are read back unchanged has even parity over all of them. The
-field holds no length, because the key gives it: no token holds byte 0x00,
-so the length is the number of key bytes before the first zero byte (16 if
-there is none).
+A posting whose position mask is zero is empty. The field holds no length,
+because the key gives it: no token holds byte 0x00, so the length is the
+number of key bytes before the first zero byte (16 if there is none).
+
+A token of 14 bytes or less leaves key bytes 14 and 15 zero, and it keeps a
+fourth posting, the packed posting, in its own way: key byte 15 holds the
+position mask in bits 3:0 and query bits 3:0 in bits 7:4, and meta bit 29
+holds query bit 4. Such a key word has byte 14 zero and byte 15 non-zero,
+which no token has, so a packed way is known from its key word alone. The
+token's own key word is the stored word with byte 15 cleared when the word
+is packed. The parity bit is the XOR of the way's 128 stored key bits, its
+three postings and bit 29, so a way whose key, meta field and parity are read
+back unchanged has even parity over all of them.
+
+Stash
+~~~~~
+
+Besides the SRAMs, each bank has a stash of one entry (``STASH_ENTRIES``)
+in registers, for a token that the walk below cannot place. The entry holds
+a stored key word and the meta fields of a token's first and second way, A
+and B, as they would lie in the meta SRAM (B is all zero for a token in one
+way), so a token moves between the SRAMs and the stash with its postings,
+packed posting and parity bits unchanged. It also has a valid bit and a
+side bit. The clear sweep empties the stash.
 
 Dictionary rules
 ~~~~~~~~~~~~~~~~
 
 These hold after every completed write and are what the lookup relies on:
 
-* every way of one token lies in one half-row, so a lookup finds at most one
-  half-row that holds the token;
-* a token occupies one or two ways, and both hold the same key;
-* a token in one way has one to three postings, filled from posting 0 up; a
-  token in two ways has exactly four, three in one way and one in posting 0
-  of the other;
+* a token lies either in one half-row or in the stash, and every way of a
+  token in the SRAMs lies in that half-row, so a lookup finds at most one
+  place that holds the token;
+* a token occupies one or two ways, and both hold the same key word;
+* a token in one way has one to three postings, filled from posting 0 up,
+  and a token of 14 bytes or less with three has a packed posting as its
+  fourth; a token in two ways is 15 or 16 bytes long and has exactly four
+  postings, three in one way and one in posting 0 of the other;
 * an invalid way holds an all-zero key word and an all-zero meta field;
 * a token has at most one posting for each query, so at most four queries.
 
 Lookup
 ~~~~~~
 
-A lookup compares the request key with the four key words read. Because no
-token holds byte 0x00 and invalid ways hold zero keys, a key match alone
-picks the half-row, and it also implies equal lengths. That half-row's row
-then addresses the meta SRAM. A way hits when its key matches, its valid bit
+A lookup compares the request key with the token key words of the four ways
+read. Because no token holds byte 0x00 and invalid ways hold zero keys, a
+key match alone picks the half-row, and it also implies equal lengths. That
+half-row's row then addresses the meta SRAM. A way hits when its key matches, its valid bit
 is set and its parity is even. A valid, key-matching way with odd parity is
 dropped and reported by ``rsp_parity_error``. ``rsp_hit`` is set when any
 way hits. The response carries the token's postings in ``rsp_postings``, in
@@ -239,15 +261,20 @@ second as B, and the postings of a way that does not hit taken as zero:
    * - bits
      - slot
    * - 8:0
-     - posting 0 of A
+     - posting 0 of A OR the packed posting of B
    * - 17:9
      - posting 1 of A OR posting 1 of B
    * - 26:18
      - posting 2 of A OR posting 2 of B
    * - 35:27
-     - posting 0 of B
+     - posting 0 of B OR the packed posting of A
 
-The dictionary rules leave at most one operand of each OR non-zero.
+The dictionary rules leave at most one operand of each OR non-zero. When
+no key word matches, the request key is compared with the stash entry's
+token key word in the same cycle, and a valid matching entry's fields A and
+B, with its stored key word, take the place of the half-row's two ways, with
+the same hit, parity and slot rules. The response leaves at the same cycle
+either way.
 
 Needle write
 ~~~~~~~~~~~~
@@ -257,63 +284,84 @@ posting is (q, 1 << p). The bank reads both half-rows of T and then:
 
 1. If T is stored and has a posting of query q: if that posting's mask
    already has bit p, the outcome is ``STATUS_DUPLICATE`` and nothing is
-   written. Otherwise bit p is ORed in: ``STATUS_MERGED``.
+   written. Otherwise bit p is ORed in: ``STATUS_MERGED``. A packed
+   posting changes in key byte 15, so its way's key word is written with
+   the meta field.
 2. Else if T is stored in one way and that way has an empty posting,
    (q, 1 << p) is written into its first empty posting: ``STATUS_MERGED``.
-3. Else if T is stored in one way (with three postings) and the other way of
-   its half-row is free, T is copied into that way with the posting in
-   posting 0: ``STATUS_MERGED``.
+3. Else if T is stored in one way (with three postings) and is 14 bytes or
+   less, (q, 1 << p) becomes its packed posting: ``STATUS_MERGED``. Else if
+   the other way of its half-row is free, T is copied into that way with the
+   posting in posting 0: ``STATUS_MERGED``.
 4. Else if T is stored in one way and the other way holds a different token
    U, T's copy with the posting in posting 0 is carried by the relocation
    walk below into T's half-row, and the walk's first eviction is U's way.
-   If the walk succeeds, the outcome is ``STATUS_MERGED``; a later step may
-   have moved T, with both its ways. If it fails, every move is undone and
-   the outcome is ``STATUS_POSTINGS_FULL``, although T holds only three
+   The outcome is ``STATUS_MERGED``, and a later step may have moved T, with
+   both its ways, or put it into the stash. If the walk is undone, the
+   outcome is ``STATUS_POSTINGS_FULL``, although T holds only three
    queries.
-5. Else T is stored in both ways with four postings:
+5. Else T has four postings, in two ways or with a packed posting:
    ``STATUS_POSTINGS_FULL``.
+
+   A token T in the stash follows rules 1 to 5 on the entry: rule 1 on the
+   postings of A and B and the packed posting, then
+   ``STATUS_POSTINGS_FULL`` when B is valid or the word is packed, then the
+   first empty posting of A, and else (q, 1 << p) becomes the packed
+   posting of a token of 14 bytes or less, or B is written with it in
+   posting 0 (``STATUS_MERGED``). The entry is written in the cycle in
+   which a way would be.
 6. Else T is new. If either half-row has a free way, T goes to the
    half-row with more free ways (the left one on a tie), into its
    lower-numbered free way, with the posting in posting 0:
    ``STATUS_ADDED``.
 7. Else T enters by the relocation walk, carried into its left half-row. If
-   the walk fails, every move is undone and the outcome is
-   ``STATUS_DICTIONARY_FULL``; otherwise ``STATUS_ADDED``.
+   the walk is undone, the outcome is ``STATUS_DICTIONARY_FULL``; otherwise
+   ``STATUS_ADDED``.
 
 Relocation walk. Every token can be moved, with all of its ways. Each step
-has a carried token C, in one or two ways, and a half-row H that has fewer
-free ways than C needs:
+has a carried token C, in one or two ways, and a half-row H:
 
-1. The candidates are the tokens of H whose eviction leaves room for C. For
-   a C in one way, that is every token of H. For a C in two ways, it is a
-   token in two ways, or a token in one way beside a free way. With two
-   candidates (two tokens in one way each), bit 0 of the bank's LFSR picks
-   the way (0 the lower way); with one, it is taken. The LFSR advances once
-   for every eviction.
-2. The occupant V of the picked ways is evicted and C is written into H. A
+1. If H has as many free ways as C needs, C goes into its lower-numbered
+   free way, or into both ways in its order, and the chain ends.
+2. Otherwise the candidates are the tokens of H whose eviction leaves room
+   for C. For a C in one way, that is every token of H. For a C in two
+   ways, it is a token in two ways, or a token in one way beside a free
+   way. With two candidates (two tokens in one way each), bit 0 of the
+   bank's LFSR picks the way (0 the lower way); with one, it is taken. In
+   write 4 the first step evicts U's way and no LFSR bit picks it.
+3. The occupant V of the picked ways is evicted and C is written into H. A
    C in one way takes V's way, or the lower way of a V in two ways, whose
    upper way is then cleared. A C in two ways takes both ways of H, in the
    order it had. Ways move as read, parity bit included, so a way with a
-   parity error keeps it.
-3. V's other half-row H' is the half-row of V's hash on the other side (left
-   if H is a right half-row, else right), computed in the bank from V's key
-   and the length that the key gives. If H' has at least as many free ways as V
-   occupies, V goes into its lower-numbered free way, or into both ways in
-   its order, and the walk succeeds.
-4. Otherwise V becomes the carried token, H' becomes H, and the walk goes
-   on. After 64 evictions without success the walk fails.
+   parity error keeps it. The LFSR advances once for every eviction.
+4. V becomes the carried token, and H becomes V's other half-row, the
+   half-row of V's hash on the other side (left if H is a right half-row,
+   else right). The bank computes it from V's token key word and the length
+   that the word gives.
 
-A walk that carries a token in two ways into a half-row of two tokens in
-one way each has no candidate and fails at once. In write 4 no LFSR bit
-picks the first eviction, although the LFSR still advances. A failed walk
-restores every way it wrote, in reverse order, so the dictionary is as
-before the needle. The LFSR is not restored.
+A step fails when C has no candidate, which is the case for a C in two
+ways against two tokens in one way each, or when the write has already made
+64 evictions and C does not fit. C then goes into the stash, with the side
+bit naming H's side, and the chain ends. If the stash already holds a
+token, every move of the write is undone in reverse order, so the
+dictionary is as before the needle; the LFSR is not restored. An undo can
+only happen in the write's first chain, because a reinsertion empties the
+stash.
+
+When a chain ends, and only once a write while fewer than 64 evictions have
+been made, the bank reinserts the stashed token: the stash is emptied, its
+token becomes the carried token, and H is its half-row on the side opposite
+to the side bit. The write ends at the first chain end with nothing to
+reinsert. Evictions are counted over the whole write.
 
 Counting the cycle of a write's grant as cycle 0, ``rsp_valid`` is high in
-cycle 7 for a needle that writes nothing, 8 for one that writes a way
-without a walk, 9 + 4k for a walk that succeeds after k evictions and
-8 + 7k for one that fails after k evictions and is undone, so at most in
-cycle 456. The configuration unit holds ``s_axis`` meanwhile.
+cycle 7 for a needle that writes nothing and 8 for one that writes a way or
+the stash entry without a walk. A walk's first step is in cycle 8, every
+eviction adds 4 cycles and the reinsertion 5, and ``rsp_valid`` follows the
+last step by one cycle, so a walk with k evictions and r reinsertions (0 or
+1) answers in cycle 9 + 4k + 5r. A write that is undone after k evictions
+answers in cycle 8 + 7k, so every write answers by cycle 456. The
+configuration unit holds ``s_axis`` meanwhile.
 
 Capacity. Tokens of one to three queries take one way, so 6,000 needles fit
 as they do on 6,000 distinct tokens. A token of four queries takes a whole

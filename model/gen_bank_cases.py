@@ -50,9 +50,11 @@ ROW_MASK_RIGHT = 0xFF << 11
 # plusargs. A one-byte token with one set bit is the only key that an upset of a zero word can equal.
 UPSET_TOKEN = b"@"
 PARITY_ROW = 90
+STASH_PARITY_ROW = 140
 UPSETS = {
     "writes": ("g_key[1].u_key_sram.u_macro", model.hash_rows(UPSET_TOKEN, 1)[0], 6, 0),
     "clear": ("u_meta_sram.u_macro", PARITY_ROW, 12, 4),
+    "stash": ("u_meta_sram.u_macro", STASH_PARITY_ROW, 12, 4),
 }
 DESIGN = os.path.join(ROOT, "designs", "tse_bank.json")
 
@@ -61,15 +63,22 @@ def result_bits(hit, postings, status, parity):
     return (int(hit) << 40) | (postings << 4) | (status << 1) | int(parity)
 
 
-def write_time(status, evictions):
-    """Cycles from a needle write's credit to its response at the bench: 6 when nothing is written,
-    7 for a write of one way, 8 + 4k for a walk that succeeds after k evictions, and 7 + 7k for one
-    that fails after k evictions and undoes them."""
-    if evictions == 0:
-        return 7 if status in (model.STATUS_ADDED, model.STATUS_MERGED) else 6
-    if status in (model.STATUS_ADDED, model.STATUS_MERGED):
-        return 8 + 4 * evictions
-    return 7 + 7 * evictions
+class TracedBank(model.Bank):
+    """The model's bank, noting every token that goes into the stash during a write."""
+
+    def clear(self):
+        super().clear()
+        self.events = []
+
+    def _stash_put(self, raws, side, pending):
+        self.events.append({"kind": "park" if pending else "stash", "word": raws[0][0], "side": side,
+                            "ways": len(raws), "entry": self.stash.index(None)})
+        super()._stash_put(raws, side, pending)
+
+
+def walk_cycle(evictions, reinsertions):
+    """Cycle of rsp_valid, counted from the grant, for a walk that is not undone."""
+    return 9 + 4 * evictions + 5 * reinsertions
 
 
 class Stream:
@@ -78,7 +87,7 @@ class Stream:
     def __init__(self, name, seed):
         self.name = name
         self.rng = random.Random(seed)
-        self.bank = model.Bank()
+        self.bank = TracedBank()
         self.commands = []
         self.region = []
         self.epoch = 0
@@ -135,6 +144,13 @@ class Stream:
         rows, self.free_rows = self.free_rows[:count], self.free_rows[count:]
         return rows
 
+    def take_row(self, row):
+        """A given row for a scenario, as fresh_rows would give it."""
+        self.fresh_rows(0)
+        assert row in self.free_rows
+        self.free_rows.remove(row)
+        return row
+
     def where(self, token):
         """Return (side, row, ways) of a stored token in the model, or None."""
         word = model.key_word(token)
@@ -146,6 +162,19 @@ class Stream:
             if ways:
                 return side, row, ways
         return None
+
+    def stashed(self, token):
+        """Return the stash entry that holds a token in the model, or None."""
+        word = model.key_word(token)
+        for index, entry in enumerate(self.bank.stash):
+            if entry is not None and entry[0] == word:
+                return index
+        return None
+
+    def stash_tokens(self):
+        """Return the tokens of the valid stash entries, by entry."""
+        return {index: model.key_bytes(entry[0])[:model.word_length(entry[0])]
+                for index, entry in enumerate(self.bank.stash) if entry is not None}
 
     # Commands
 
@@ -165,7 +194,7 @@ class Stream:
     def reset(self, cycles=RESET_CYCLES):
         self.resolve()
         self.command(OP_RESET, cycles, note=f"reset {cycles}")
-        self.bank = model.Bank()
+        self.bank = TracedBank()
         self.epoch = 0
 
     def issue(self, group, latency=False):
@@ -185,7 +214,7 @@ class Stream:
     def lookup(self, lane, token, latency=False):
         self.issue([(lane, token, None)], latency)
 
-    def write(self, lane, token, query, position, expect=None):
+    def write(self, lane, token, query, position, expect=None, cycle=None):
         """A needle write on its own, as the top sends it; returns the model's outcome."""
         self.quiet()
         self.issue([(lane, token, model.make_posting(query, 1 << position))])
@@ -193,6 +222,8 @@ class Stream:
         status = self.last_status
         if expect is not None:
             assert status == expect, (self.name, token, query, position, status, expect)
+        if cycle is not None:
+            assert self.bank.last_cycle == cycle, (self.name, token, self.bank.last_cycle, cycle)
         return status
 
     def clear(self, lane, token=b"", query=0):
@@ -210,8 +241,12 @@ class Stream:
             status = model.STATUS_CLEARED
         else:
             position = (posting >> 5).bit_length() - 1
+            self.bank.events = []
             status = self.bank.write(token, posting & 31, position)
-            request["time"] = write_time(status, self.bank.last_evictions)
+
+            # the bench counts from the credit, one cycle after the grant
+            request["time"] = self.bank.last_cycle - 1
+            assert 6 <= request["time"] < 1 << 10
         self.statuses[status] = self.statuses.get(status, 0) + 1
         self.last_status = status
         return result_bits(False, 0, status, False)
@@ -345,8 +380,10 @@ def place_right(stream, z, right, query, lane=0):
     return token
 
 
-def chain_walk(stream, shared_meta_row=False):
-    """Scenario: a new token whose walk takes exactly three evictions whatever the LFSR picks."""
+def chain_walk(stream, shared_meta_row=False, drained=False):
+    """Scenario: a new token whose walk takes exactly three evictions whatever the LFSR picks. With a
+    token stashed by a walk of 64 evictions, the chain end reinserts it, and its walk runs until the
+    write has made 64 evictions."""
     z = feeder(stream)
     a, b, d, e1, e2 = stream.fresh_rows(5)
     c = a if shared_meta_row else stream.fresh_rows(1)[0]
@@ -374,14 +411,21 @@ def chain_walk(stream, shared_meta_row=False):
     place_right(stream, z, b, 8)
 
     token = stream.find_token(left=a, right=b)
-    stream.write(1, token, 9, 2, model.STATUS_ADDED)
-    assert stream.bank.last_evictions == 3
+    used = stream.bank.stash_used()
+    assert drained == (used > 0)
+    if drained:
+        stream.write(1, token, 9, 2, model.STATUS_ADDED, cycle=walk_cycle(model.RELOCATION_STEPS, 1))
+        [event] = stream.bank.events
+        assert event["kind"] == "stash" and event["entry"] == 0 and stream.bank.stash_used() == used
+    else:
+        stream.write(1, token, 9, 2, model.STATUS_ADDED, cycle=walk_cycle(3, 0))
     assert stream.where(token) in ((0, a, [0]), (0, a, [1]))
     return [r1, r2, q1, q2, p1, p2, token]
 
 
-def ping_pong(stream, issue_last=True):
-    """Scenario: four tokens of one row pair fill both half-rows; a fifth walks 64 steps and fails."""
+def ping_pong(stream, issue_last=True, undone=False):
+    """Scenario: four tokens of one row pair fill both half-rows, and a fifth walks 64 steps. The token
+    that it then carries goes into the stash, or with the stash full every move is undone."""
     a, b = stream.fresh_rows(2)
     tokens = [stream.find_token(left=a, right=b) for _ in range(5)]
     for index, token in enumerate(tokens[:4]):
@@ -389,8 +433,27 @@ def ping_pong(stream, issue_last=True):
     assert stream.where(tokens[0]) == (0, a, [0]) and stream.where(tokens[1]) == (1, b, [2])
     assert stream.where(tokens[2]) == (0, a, [1]) and stream.where(tokens[3]) == (1, b, [3])
     if issue_last:
-        stream.write(0, tokens[4], 14, 0, model.STATUS_DICTIONARY_FULL)
-        assert stream.bank.last_evictions == model.RELOCATION_STEPS
+        check_ping_pong(stream, tokens, undone)
+    return tokens
+
+
+def check_ping_pong(stream, tokens, undone=False):
+    """Write the fifth token of a ping_pong and check the end of its walk."""
+    used = stream.bank.stash_used()
+    assert undone == (used == model.STASH_ENTRIES)
+    steps = model.RELOCATION_STEPS
+    if undone:
+        places = [stream.where(token) for token in tokens]
+        stream.write(0, tokens[4], 14, 0, model.STATUS_DICTIONARY_FULL, cycle=8 + 7 * steps)
+        assert [stream.where(token) for token in tokens] == places and not stream.bank.events
+    else:
+        stream.write(0, tokens[4], 14, 0, model.STATUS_ADDED, cycle=walk_cycle(steps, 0))
+        [event] = stream.bank.events
+        assert event["kind"] == "stash" and event["ways"] == 1
+        left = [token for token in tokens if stream.stashed(token) is not None]
+        assert len(left) == 1 and stream.where(left[0]) is None
+        assert stream.bank.stash_used() == used + 1
+    assert stream.bank.last_evictions == steps
     return tokens
 
 
@@ -435,10 +498,44 @@ def neighbour_move(stream):
     return [token, neighbour]
 
 
-def neighbour_stuck(stream):
+def lfsr_after(stream, steps):
+    """The bank's LFSR after the given number of evictions."""
+    value = stream.bank.lfsr
+    for _ in range(steps):
+        value = model.lfsr_next(value)
+    return value
+
+
+def lfsr_step(stream):
+    """A new token whose walk makes exactly one eviction, to move the LFSR on by one."""
+    assert stream.bank.stash_used() == 0
+    row = getattr(stream, "full_right", None)
+    if row is None or any(stream.bank.way_entry(row, way) is None for way in (2, 3)):
+        z = feeder(stream)
+        (row,) = stream.fresh_rows(1)
+        place_right(stream, z, row, 28)
+        place_right(stream, z, row, 29)
+        stream.full_right = row
+    h, e = stream.fresh_rows(2)
+    pair = stream.find_token(left=h, right=e)
+    give(stream, pair, (1, 2, 3, 4))
+    token = stream.find_token(left=h, right=row)
+    before = stream.bank.lfsr
+    stream.write(0, token, 5, 0, model.STATUS_ADDED, cycle=walk_cycle(1, 0))
+    assert stream.bank.lfsr == model.lfsr_next(before) and stream.where(pair) == (1, e, [2, 3])
+
+
+def feeder_tokens(stream, z):
+    """The two tokens that a feeder put into its left half-row z, by way."""
+    return [model.key_bytes(stream.bank.keys[way][z])[:model.word_length(stream.bank.keys[way][z])]
+            for way in (0, 1)]
+
+
+def neighbour_stuck(stream, undone=False):
     """Scenario: the neighbour's other half-row holds a token in both ways. The neighbour takes its lower
-    way and clears the upper one, and that pair finds two tokens in one way each in its left half-row z,
-    so the walk fails there and both moves are undone."""
+    way and clears the upper one, and that pair finds two tokens in one way each in its left half-row z.
+    It evicts the LFSR's pick and parks the other, which is reinserted into its right half-row once the
+    chain ends. With the stash full the walk fails there instead and both moves are undone."""
     z = feeder(stream)
     a, b, c = stream.fresh_rows(3)
     token = stream.find_token(left=a, right=b)
@@ -450,16 +547,31 @@ def neighbour_stuck(stream):
     stream.write(3, neighbour, 5, 0, model.STATUS_ADDED)
     assert stream.where(neighbour) == (0, a, [1])
     give(stream, token, (6, 16), first=model.STATUS_MERGED)
-    stream.write(0, token, 7, 0, model.STATUS_POSTINGS_FULL)
-    assert stream.bank.last_evictions == 2
-    assert stream.where(token) == (0, a, [0]) and stream.where(neighbour) == (0, a, [1])
-    assert stream.where(blocker) == (1, c, [2, 3])
-    look_all(stream, [token, blocker, neighbour])
+    singles = feeder_tokens(stream, z)
 
-    # the restored upper way still holds the blocker's fourth posting
+    if undone:
+        assert stream.bank.stash_used() == model.STASH_ENTRIES
+        stream.write(0, token, 7, 0, model.STATUS_POSTINGS_FULL, cycle=8 + 7 * 2)
+        assert stream.bank.last_evictions == 2 and not stream.bank.events
+        assert stream.where(token) == (0, a, [0]) and stream.where(neighbour) == (0, a, [1])
+        assert stream.where(blocker) == (1, c, [2, 3])
+    else:
+        # The spare right half-row of z is full once the evicted single is there, so the parked one
+        # evicts again, and the walk goes back through z, c and a until the token reaches b.
+        assert stream.bank.stash_used() == 0
+        parked = singles[1 - (lfsr_after(stream, 2) & 1)]
+        stream.write(0, token, 7, 0, model.STATUS_MERGED, cycle=walk_cycle(7, 1))
+        [event] = stream.bank.events
+        assert event == {"kind": "park", "word": model.key_word(parked), "side": 0, "ways": 1, "entry": 0}
+        assert stream.where(token) == (1, b, [2, 3]) and stream.where(neighbour) == (0, a, [0])
+        assert stream.where(blocker) == (1, c, [2, 3]) and stream.where(parked)[0] == 1
+        assert stream.bank.stash_used() == 0
+    look_all(stream, [token, blocker, neighbour] + singles)
+
+    # the blocker's upper way still holds its fourth posting
     stream.write(2, blocker, 15, 0, model.STATUS_MERGED)
     stream.write(3, blocker, 15, 2, model.STATUS_DUPLICATE)
-    return [token, blocker, neighbour]
+    return [token, blocker, neighbour] + singles
 
 
 def pair_evicted(stream):
@@ -563,41 +675,203 @@ def pair_swap(stream):
     return full + [single, held, pair, token]
 
 
-def pair_blocked(stream):
-    """Scenario: a new token evicts a pair, which finds two tokens in one way each in its right half-row b,
-    so the walk fails at once; the pair's way 1, cleared by the walk, is restored."""
+def pair_blocked(stream, stash="park"):
+    """Scenario: a new token evicts a pair, which finds two tokens in one way each in its right half-row b.
+    With two stash entries free, one is parked and the other evicted, and both end in their left
+    half-rows, the second one moving a pair on. With one entry free the pair goes into the stash, and
+    with none the walk is undone and the pair's way 1, cleared by the walk, is restored."""
     z = feeder(stream)
-    a, b, c = stream.fresh_rows(3)
+    a, b, c, y1, y2, e, g = stream.fresh_rows(7)
     full = [place_right(stream, z, c, 17, lane=1), place_right(stream, z, c, 18, lane=2)]
-    singles = [place_right(stream, z, b, 19, lane=3), place_right(stream, z, b, 20, lane=0)]
+    filler = stream.find_token(left=y1, right=g)
+    stream.write(3, filler, 21, 0, model.STATUS_ADDED)
+    first = stream.find_token(left=y1, right=b)
+    stream.write(0, first, 19, 0, model.STATUS_ADDED)
+    held = stream.find_token(left=y2, right=e)
+    give(stream, held, (22, 23, 24, 25), lane=2, position=2)
+    second = stream.find_token(left=y2, right=b)
+    stream.write(1, second, 20, 0, model.STATUS_ADDED)
+    assert stream.where(first) == (1, b, [2]) and stream.where(second) == (1, b, [3])
+    assert stream.where(filler) == (0, y1, [0]) and stream.where(held) == (0, y2, [0, 1])
     pair = stream.find_token(left=a, right=b)
     give(stream, pair, (1, 2, 3, 4), lane=1, position=1)
     assert stream.where(pair) == (0, a, [0, 1])
     token = stream.find_token(left=a, right=c)
-    stream.write(2, token, 5, 0, model.STATUS_DICTIONARY_FULL)
-    assert stream.bank.last_evictions == 1 and stream.where(pair) == (0, a, [0, 1])
-    tokens = full + singles + [pair, token]
+    free = model.STASH_ENTRIES - stream.bank.stash_used()
+
+    if stash == "park":
+        assert free >= 2
+        parked = (first, second)[1 - (lfsr_after(stream, 1) & 1)]
+        entry = stream.bank.stash.index(None)
+        stream.write(2, token, 5, 0, model.STATUS_ADDED, cycle=walk_cycle(3, 1))
+        [event] = stream.bank.events
+        assert event == {"kind": "park", "word": model.key_word(parked), "side": 1, "ways": 1, "entry": entry}
+        assert stream.where(token) == (0, a, [0]) and stream.where(pair) == (1, b, [2, 3])
+        assert stream.where(first) == (0, y1, [1]) and stream.where(second) == (0, y2, [0])
+        assert stream.where(held) == (1, e, [2, 3])
+        assert stream.bank.stash_used() == model.STASH_ENTRIES - free
+    elif stash == "one free":
+        assert free == 1
+        entry = stream.bank.stash.index(None)
+        stream.write(2, token, 5, 0, model.STATUS_ADDED)
+        event = stream.bank.events[0]
+        assert event == {"kind": "stash", "word": model.key_word(pair), "side": 1, "ways": 2, "entry": entry}
+        assert stream.stashed(pair) == entry and stream.where(token) == (0, a, [0])
+
+        # the chain end reinserts the lowest valid entry
+        assert stream.bank.last_cycle == walk_cycle(stream.bank.last_evictions, 1)
+        stream.blocked_walk = (stream.bank.last_evictions, stream.bank.last_cycle,
+                               [event["entry"] for event in stream.bank.events])
+    else:
+        assert free == 0
+        stream.write(2, token, 5, 0, model.STATUS_DICTIONARY_FULL, cycle=8 + 7 * 1)
+        assert stream.bank.last_evictions == 1 and stream.where(pair) == (0, a, [0, 1])
+    tokens = full + [filler, first, held, second, pair, token]
     look_all(stream, tokens, latency=True)
 
-    # way 1 holds the pair's fourth posting again
+    # way B holds the pair's fourth posting, wherever the pair is now
     stream.write(3, pair, 4, 3, model.STATUS_MERGED)
     stream.write(0, pair, 1, 1, model.STATUS_DUPLICATE)
     look_all(stream, tokens)
     return tokens
 
 
-def pair_ping_pong(stream, issue_last=True):
+def park_pick(stream, pick, again=None, issue_last=True):
+    """Scenario: a token's fourth query moves its neighbour X into a right half-row held by a pair P, and
+    P meets two tokens in one way each in its left half-row w. Bit 0 of the LFSR picks the one that P
+    evicts and the other is parked. The evicted one takes the free way beside a resident F in their
+    right half-row r, so the parked one, reinserted into r, finds it full and evicts again, and the
+    walk runs on through w, b and a. Which single sits where afterwards shows in the outcome and the
+    slot order of the first single's fourth query."""
+    a, b, c, w, r = stream.fresh_rows(5)
+    first = stream.find_token(left=w, right=r)
+    give(stream, first, (1, 2, 3), lane=0, position=0)
+    resident = stream.find_token(left=w, right=r)
+    stream.write(1, resident, 4, 1, model.STATUS_ADDED)
+    second = stream.find_token(left=w, right=r)
+    stream.write(2, second, 5, 2, model.STATUS_ADDED)
+    assert stream.where(first) == (0, w, [0]) and stream.where(second) == (0, w, [1])
+    assert stream.where(resident) == (1, r, [2])
+    pair = stream.find_token(left=w, right=b)
+    give(stream, pair, (6, 7, 8, 9), lane=3, position=3)
+    assert stream.where(pair) == (1, b, [2, 3])
+    token = stream.find_token(left=a, right=c)
+    give(stream, token, (10, 11, 12), lane=1, position=1)
+    neighbour = stream.find_token(left=a, right=b)
+    stream.write(2, neighbour, 13, 0, model.STATUS_ADDED)
+    assert stream.where(token) == (0, a, [0]) and stream.where(neighbour) == (0, a, [1])
+
+    # the park is the third eviction, and the reinsertion's pick the fourth
+    while lfsr_after(stream, 2) & 1 != pick or again is not None and lfsr_after(stream, 3) & 1 != again:
+        lfsr_step(stream)
+    tokens = [first, second, resident, pair, token, neighbour]
+    if issue_last:
+        expect = park_expect(stream, tokens, pick)
+        stream.write(3, token, 14, 2)
+        check_park_pick(stream, tokens, expect)
+    return tokens
+
+
+def park_expect(stream, tokens, pick):
+    """Before the write of a park_pick: the single that is evicted, the one that is parked, and the one
+    that the reinsertion evicts from r."""
+    first, second, resident = tokens[:3]
+    evicted, parked = (first, second) if pick == 0 else (second, first)
+    return evicted, parked, (resident, evicted)[lfsr_after(stream, 3) & 1]
+
+
+def check_park_pick(stream, tokens, expect, probe=True):
+    first, second, resident, pair, token, neighbour = tokens
+    evicted, parked, again = expect
+    a, c = model.hash_rows(token, len(token))
+    w, r = model.hash_rows(first, len(first))
+    b = model.hash_rows(pair, len(pair))[1]
+    assert stream.bank.last_cycle == walk_cycle(7, 1) and stream.last_status == model.STATUS_MERGED
+    [event] = stream.bank.events
+    assert event == {"kind": "park", "word": model.key_word(parked), "side": 0, "ways": 1, "entry": 0}
+    assert stream.where(token) == (1, c, [2, 3]) and stream.where(neighbour) == (0, a, [0])
+    assert stream.where(pair) == (1, b, [2, 3]) and stream.where(again) == (0, w, [0])
+    assert stream.where(parked) == (1, r, [2 if again is resident else 3])
+    assert stream.bank.stash_used() == 0
+    look_all(stream, tokens, latency=True)
+    if not probe:
+        return
+
+    # The fourth query of the first single: its copy goes to the other way of its half-row, and the
+    # lookup gives the lower way's posting 0 in slot 0 and the upper way's in slot 3
+    side, row, [way] = stream.where(first)
+    beside = stream.bank.way_entry(row, way ^ 1)
+    stream.write(0, first, 15, 3, model.STATUS_MERGED, cycle=8 if beside is None else walk_cycle(1, 0))
+    slots = model.split_postings(stream.bank.lookup(first)[1])
+    assert (slots[0], slots[3]) == (((1, 1), (15, 8)) if way % 2 == 0 else ((15, 8), (1, 1)))
+    look_all(stream, tokens, latency=True)
+
+
+def pair_ping_pong(stream, issue_last=True, undone=False):
     """Scenario: two pairs of one row pair fill both half-rows, so a third token of those rows moves them
-    round for 64 evictions and fails; every way is restored."""
+    round for 64 evictions. Every step has one candidate, and the first pair is carried at the end. It
+    goes into the stash in both ways, or with the stash full every way is restored."""
     a, b = stream.fresh_rows(2)
     first, second, token = [stream.find_token(left=a, right=b) for _ in range(3)]
     give(stream, first, (1, 2, 3, 4), position=0)
     give(stream, second, (5, 6, 7, 8), lane=2, position=3)
     assert stream.where(first) == (0, a, [0, 1]) and stream.where(second) == (1, b, [2, 3])
     if issue_last:
-        stream.write(1, token, 9, 1, model.STATUS_DICTIONARY_FULL)
-        assert stream.bank.last_evictions == model.RELOCATION_STEPS
+        check_pair_ping_pong(stream, [first, second, token], undone)
     return [first, second, token]
+
+
+def check_pair_ping_pong(stream, tokens, undone=False, query=9):
+    first, second, token = tokens
+    steps = model.RELOCATION_STEPS
+    if undone:
+        stream.write(1, token, query, 1, model.STATUS_DICTIONARY_FULL, cycle=8 + 7 * steps)
+        assert stream.where(first)[2] == [0, 1] and stream.where(second)[2] == [2, 3]
+    else:
+        stream.write(1, token, query, 1, model.STATUS_ADDED, cycle=walk_cycle(steps, 0))
+        [event] = stream.bank.events
+        assert event["kind"] == "stash" and event["ways"] == 2
+        assert event["word"] == model.key_word(first) and stream.where(first) is None
+        assert stream.where(second)[2] in ([0, 1], [2, 3]) and len(stream.where(token)[2]) == 1
+    assert stream.bank.last_evictions == steps
+
+
+def stash_writes(stream, token):
+    """Scenario: needles on a token in one way in the stash, with one posting. Its field A takes them
+    as a way would, the fourth query writes field B, and a fifth is refused. Lookups between them
+    leave at the same cycle as from the SRAMs."""
+    entry = stream.stashed(token)
+    assert entry is not None and stream.where(token) is None
+    [(query, mask)] = [pair for pair in model.split_postings(stream.bank.lookup(token)[1]) if pair[1]]
+    position = mask.bit_length() - 1
+    other = (position + 1) % 4
+    look_all(stream, [token], latency=True)
+
+    stream.write(0, token, query, position, model.STATUS_DUPLICATE, cycle=7)
+    stream.write(1, token, query, other, model.STATUS_MERGED, cycle=8)
+    stream.write(2, token, 20, 1, model.STATUS_MERGED, cycle=8)
+    look_all(stream, [token], latency=True)
+    stream.write(3, token, 21, 2, model.STATUS_MERGED, cycle=8)
+    look_all(stream, [token], latency=True)
+    stream.write(0, token, 22, 3, model.STATUS_MERGED, cycle=8)
+    slots = model.split_postings(stream.bank.lookup(token)[1])
+    assert slots == [(query, 1 << position | 1 << other), (20, 2), (21, 4), (22, 8)]
+    look_all(stream, [token], latency=True)
+    stream.write(1, token, 22, 0, model.STATUS_MERGED, cycle=8)
+    stream.write(2, token, 22, 3, model.STATUS_DUPLICATE, cycle=7)
+    stream.write(3, token, 21, 3, model.STATUS_MERGED, cycle=8)
+    stream.write(0, token, 23, 0, model.STATUS_POSTINGS_FULL, cycle=7)
+    stream.write(1, token, 20, 1, model.STATUS_DUPLICATE, cycle=7)
+    assert stream.stashed(token) == entry and stream.where(token) is None
+    look_all(stream, [token], latency=True)
+
+    # misses: a token of the same rows, and the stashed key one byte short
+    a, b = model.hash_rows(token, len(token))
+    absent = [stream.find_token(left=a, right=b), token[:-1]]
+    assert token[:-1] not in stream.used
+    stream.used.add(token[:-1])
+    look_all(stream, absent + [token], latency=True)
+    return absent
 
 
 def upper_way_first(stream, z):
@@ -777,8 +1051,8 @@ def test_full_rate(stream):
                   (2, rng.choice(tokens), None), (3, rng.choice(mix), None)])
     full_groups(stream, (1, 2, 3), 12, mix + tokens)
     stream.quiet()
-    assert stream.last_status == model.STATUS_DICTIONARY_FULL
-    stream.quiet()
+    assert stream.last_status == model.STATUS_ADDED
+    assert stream.bank.last_cycle == walk_cycle(model.RELOCATION_STEPS, 0)
 
     # random subsets of lanes with gaps
     stream.phase(PHASE_BOUND)
@@ -863,18 +1137,13 @@ def test_writes(stream):
     stream.write(next_lane(), second, 2, 1, model.STATUS_ADDED)
     assert stream.where(second) == (0, d, [0])
 
-    # Two tokens in one way each in the right half-row, then a new token of both rows. Its walk
-    # evicts the token in both ways of the left half-row, which has no candidate on the right.
     owner = stream.find_token(left=a, right=b)
     stream.write(next_lane(), owner, 4, 0, model.STATUS_ADDED)
     stream.write(next_lane(), owner, 5, 1, model.STATUS_MERGED)
     other = stream.find_token(left=a, right=b)
     stream.write(next_lane(), other, 6, 2, model.STATUS_ADDED)
     assert stream.where(owner) == (1, b, [2]) and stream.where(other) == (1, b, [3])
-    full = stream.find_token(left=a, right=b)
-    stream.write(next_lane(), full, 8, 0, model.STATUS_DICTIONARY_FULL)
-    assert stream.bank.last_evictions == 1 and stream.where(token) == (0, a, [0, 1])
-    look_all(stream, [token, right, second, owner, other, full], latency=True)
+    look_all(stream, [token, right, second, owner, other], latency=True)
     upper_way_first(stream, z)
     posting_order(stream)
 
@@ -897,9 +1166,23 @@ def test_writes(stream):
         stream.write(next_lane(), spread[8], 17, position)
     look_all(stream, spread)
 
-    # clear on each lane, then the old tokens are gone
+    # A new token of the rows of the pair in a and of the two tokens in b: the pair meets them, parks
+    # one, and takes b. Five ways' worth in four ways: the walk ends after 64 evictions with the pair in
+    # the stash and every parked token reinserted.
+    assert stream.bank.stash_used() == 0
+    full = stream.find_token(left=a, right=b)
+    stream.write(next_lane(), full, 8, 0, model.STATUS_ADDED)
+    parks = [event for event in stream.bank.events if event["kind"] == "park"]
+    assert parks and stream.bank.events[-1]["kind"] == "stash" and len(parks) + 1 == len(stream.bank.events)
+    assert stream.bank.last_evictions == model.RELOCATION_STEPS
+    assert stream.bank.last_cycle == walk_cycle(model.RELOCATION_STEPS, len(parks))
+    assert stream.stash_tokens() == {0: token}
+    look_all(stream, [token, right, second, owner, other, full], latency=True)
+
+    # clear on each lane, then the old tokens are gone, the stashed one too
     stream.clear(3, token)
-    look_all(stream, [token, right, owner, short[0], long[0]] + spread, latency=True)
+    assert stream.bank.stash_used() == 0
+    look_all(stream, [token, right, owner, full, short[0], long[0]] + spread, latency=True)
     stream.write(next_lane(), token, 3, 0, model.STATUS_ADDED)
     stream.clear(1, b"", 5)
     stream.clear(2, long[1])
@@ -907,7 +1190,10 @@ def test_writes(stream):
     look_all(stream, [token, long[1]], latency=True)
     stream.write(next_lane(), token, 3, 1, model.STATUS_ADDED)
     look_all(stream, [token])
-    assert all(stream.statuses.get(status) for status in range(1, 7)), stream.statuses
+
+    # every outcome but DICTIONARY_FULL, which needs a full stash
+    assert all(stream.statuses.get(status) for status in range(1, 7) if status != model.STATUS_DICTIONARY_FULL), \
+        stream.statuses
 
 
 def test_relocation(stream):
@@ -915,9 +1201,6 @@ def test_relocation(stream):
     look_all(stream, chain)
     shared = chain_walk(stream, shared_meta_row=True)
     look_all(stream, shared)
-
-    stuck = ping_pong(stream)
-    look_all(stream, stuck, latency=True)
 
     moved = neighbour_move(stream)
     look_all(stream, moved)
@@ -931,14 +1214,97 @@ def test_relocation(stream):
     look_all(stream, past, latency=True)
     swapped = pair_swap(stream)
     look_all(stream, swapped, latency=True)
-    undone = pair_blocked(stream)
+    parked = pair_blocked(stream)
+    moved += first + past + swapped + parked
+
+    # each LFSR pick of a park, and of the reinsertion that follows it
+    for pick, again in ((0, 0), (1, 1), (0, 1), (1, 0)):
+        moved += park_pick(stream, pick, again)
+
+    # the LFSR has moved on by every eviction
+    again = chain_walk(stream)
+    look_all(stream, chain + shared + moved + blocked + again)
+
+    # Walks of 64 evictions leave a token in one way and then a pair in the stash. Lookups find them
+    # there at the usual latency, and the next chain end reinserts the first.
+    stuck = ping_pong(stream)
+    look_all(stream, stuck, latency=True)
+    a, b = model.hash_rows(stuck[0], len(stuck[0]))
+    absent = [stream.find_token(left=a, right=b) for _ in range(2)]
+    look_all(stream, absent, latency=True)
     round_trip = pair_ping_pong(stream)
     look_all(stream, round_trip, latency=True)
-    moved += first + past + swapped + undone + round_trip
+    assert stream.bank.stash_used() == 2
+    last = chain_walk(stream, drained=True)
+    look_all(stream, chain + shared + stuck + moved + blocked + again + round_trip + absent + last)
 
-    # the LFSR has moved on by every eviction, failed walks included
-    again = chain_walk(stream)
-    look_all(stream, chain + shared + stuck + moved + blocked + again)
+
+def test_stash(stream):
+    _, row, bit, writes = UPSETS["stash"]
+
+    # The first pair's fourth write to its meta row copies it into way 1, and bit 12, bit 2 of the
+    # query of way 0's posting 1, then turns query 2 into query 6 with odd parity. The pair walk moves
+    # the upset way as read and ends with the first pair in the stash, where the error stays.
+    a = stream.take_row(row)
+    (b,) = stream.fresh_rows(1)
+    first, second, token = [stream.find_token(left=a, right=b) for _ in range(3)]
+    give(stream, first, (1, 2, 3, 4), position=0)
+    assert stream.where(first) == (0, a, [0, 1]) and writes == 4 and bit == 10 + 2
+    stream.upset(a, 0, meta_bit=bit)
+    give(stream, second, (5, 6, 7, 8), lane=2, position=3)
+    assert stream.where(second) == (1, b, [2, 3])
+    look_all(stream, [first, second], latency=True)
+    check_pair_ping_pong(stream, [first, second, token], query=9)
+    assert stream.stashed(first) == 0
+    hit, postings, parity = stream.bank.lookup(first)
+    assert hit and parity and model.split_postings(postings) == [(0, 0), (0, 0), (0, 0), (4, 1)]
+    look_all(stream, [first, second, token], latency=True)
+
+    # Writes ignore parity: query 2 is no longer there, so it is refused, and a new position of
+    # query 6 merges into the upset posting and makes field A's parity even again
+    stream.write(1, first, 2, 1, model.STATUS_POSTINGS_FULL, cycle=7)
+    look_all(stream, [first], latency=True)
+    stream.write(2, first, 6, 2, model.STATUS_MERGED, cycle=8)
+    hit, postings, parity = stream.bank.lookup(first)
+    assert hit and not parity and model.split_postings(postings) == [(1, 1), (6, 5), (3, 1), (4, 1)]
+    look_all(stream, [first, second, token], latency=True)
+    pool = [first, second, token]
+
+    # needles on a token in one way in the stash
+    single = ping_pong(stream)
+    [stashed] = [item for item in single if stream.stashed(item) is not None]
+    assert stream.stashed(stashed) == 1
+    pool += single + stash_writes(stream, stashed)
+
+    # seven entries in use, so a pair that meets two tokens in one way each parks nothing and goes into
+    # the last entry; the chain end then reinserts entry 0, the first pair, which walks to 64 evictions
+    for _ in range(5):
+        pool += ping_pong(stream)
+    assert stream.bank.stash_used() == model.STASH_ENTRIES - 1
+    pool += pair_blocked(stream, stash="one free")
+    assert stream.blocked_walk == (model.RELOCATION_STEPS, walk_cycle(model.RELOCATION_STEPS, 1), [7, 0])
+    assert stream.bank.stash_used() == model.STASH_ENTRIES
+    look_all(stream, pool, latency=True)
+
+    # with the stash full the first chain is undone when it fails
+    pool += ping_pong(stream, undone=True)
+    pool += pair_blocked(stream, stash="none")
+    pool += neighbour_stuck(stream, undone=True)
+    assert stream.bank.stash_used() == model.STASH_ENTRIES
+
+    # a walk that succeeds still reinserts entry 0 at its end
+    pool += chain_walk(stream, drained=True)
+    assert stream.bank.stash_used() == model.STASH_ENTRIES
+    stashed = list(stream.stash_tokens().values())
+    look_all(stream, pool, latency=True)
+
+    # the clear sweep empties the stash
+    stream.clear(2, first, 3)
+    assert stream.bank.stash_used() == 0
+    look_all(stream, stashed, latency=True)
+    stream.write(3, stashed[0], 17, 1, model.STATUS_ADDED, cycle=8)
+    look_all(stream, stashed, latency=True)
+    assert all(stream.statuses.get(status) for status in range(1, 7)), stream.statuses
 
 
 def test_serialize(stream):
@@ -1010,7 +1376,18 @@ def test_serialize(stream):
     assert stream.last_status == model.STATUS_ADDED
     check_pair_past_single(stream, token, pair, single)
 
-    # a failing walk holds every other lane until it is undone
+    # a walk that parks a token and reinserts it, with the parked and evicted tokens looked up meanwhile
+    tokens = park_pick(stream, 1, issue_last=False)
+    first, second, resident, pair, token, neighbour = tokens
+    expect = park_expect(stream, tokens, 1)
+    stream.quiet()
+    full_groups(stream, (0, 1, 2), 4, tokens)
+    stream.issue([(0, first, None), (1, second, None), (2, pair, None), (3, token, model.make_posting(14, 4))])
+    full_groups(stream, (0, 1, 2), 10, tokens)
+    stream.quiet()
+    check_park_pick(stream, tokens, expect, probe=False)
+
+    # a walk of 64 evictions holds every other lane until its carried token is in the stash
     stuck = ping_pong(stream, issue_last=False)
     stream.quiet()
     full_groups(stream, (0, 1, 3), 3, stuck + pool)
@@ -1018,9 +1395,10 @@ def test_serialize(stream):
                   (3, stuck[3], None)])
     full_groups(stream, (0, 1, 3), 12, stuck + pool)
     stream.quiet()
-    assert stream.last_status == model.STATUS_DICTIONARY_FULL
+    assert stream.last_status == model.STATUS_ADDED and stream.bank.stash_used() == 1
+    assert stream.bank.last_cycle == walk_cycle(model.RELOCATION_STEPS, 0)
 
-    # and so does one that moves tokens in two ways round for 64 evictions
+    # and so does one that moves tokens in two ways round and stashes a pair
     stuck = pair_ping_pong(stream, issue_last=False)
     stream.quiet()
     full_groups(stream, (0, 2, 3), 3, stuck + pool)
@@ -1028,8 +1406,8 @@ def test_serialize(stream):
                   (3, stuck[2], None)])
     full_groups(stream, (0, 2, 3), 12, stuck + pool)
     stream.quiet()
-    assert stream.last_status == model.STATUS_DICTIONARY_FULL
-    assert stream.bank.last_evictions == model.RELOCATION_STEPS
+    assert stream.last_status == model.STATUS_ADDED and stream.stashed(stuck[0]) == 1
+    assert stream.bank.last_cycle == walk_cycle(model.RELOCATION_STEPS, 0)
 
     # several writes queued on one lane behind and between its own lookups
     stream.quiet()
@@ -1041,6 +1419,22 @@ def test_serialize(stream):
         stream.issue([(0, rng.choice(pool), model.make_posting(rng.randrange(32), 1 << rng.randrange(4)))])
     stream.quiet()
     look_all(stream, pool + pre)
+
+
+def walk_kinds(stream):
+    """What the last write's walk did: parks, failed steps that stashed a token, whether a chain end
+    reinserted a stashed entry that was not parked, and whether it was undone."""
+    bank = stream.bank
+    parks = sum(event["kind"] == "park" for event in bank.events)
+    failed = len(bank.events) - parks
+    undone = stream.last_status in (model.STATUS_POSTINGS_FULL, model.STATUS_DICTIONARY_FULL) \
+        and bank.last_evictions > 0
+    drained = False
+    if bank.last_evictions and not undone:
+        reinsertions, rest = divmod(bank.last_cycle - walk_cycle(bank.last_evictions, 0), 5)
+        assert rest == 0 and reinsertions - parks in (0, 1)
+        drained = reinsertions > parks
+    return parks, failed, drained, undone
 
 
 def test_load(stream):
@@ -1055,12 +1449,25 @@ def test_load(stream):
         walks[0] += stream.bank.last_evictions > 0
 
     # Up to three more queries on stored tokens. A fourth takes the token's second way and moves a
-    # neighbour out when the half-row is full.
+    # neighbour out when the half-row is full. With a hundred tokens in two ways the walks park
+    # tokens and fill the stash, and the chain ends reinsert them.
+    kinds = {"parks": 0, "stashed": 0, "drained": 0, "drained early": 0, "undone": 0}
     for token in rng.sample(tokens, 100):
         for query in rng.sample(range(model.QUERIES), 3):
             status = stream.write(rng.randrange(LANES), token, query, rng.randrange(4))
             outcomes[status] = outcomes.get(status, 0) + 1
             walks[1] += stream.bank.last_evictions > 0
+            parks, failed, drained, undone = walk_kinds(stream)
+            kinds["parks"] += parks
+            kinds["stashed"] += failed
+            kinds["drained"] += drained
+            kinds["undone"] += undone
+
+            # one reinsertion of a stashed entry a write: another entry stays, though the walk had
+            # evictions left
+            if drained and stream.bank.last_evictions < model.RELOCATION_STEPS and stream.bank.stash_used():
+                kinds["drained early"] += 1
+    assert all(kinds.values()), kinds
     absent = [stream.new_token() for _ in range(250)]
     everything = tokens + absent
     rng.shuffle(everything)
@@ -1071,8 +1478,10 @@ def test_load(stream):
     stream.quiet()
     stream.phase()
     stored = sum(1 for token in tokens if stream.where(token))
-    print(f"  load: {stored} of {len(tokens)} tokens stored, outcomes {outcomes}, "
-          f"{stream.bank.valid_ways()} ways valid, walks {walks[0]} while loading and {walks[1]} for later queries")
+    stashed = sum(1 for token in tokens if stream.stashed(token) is not None)
+    print(f"  load: {stored} of {len(tokens)} tokens in the SRAMs and {stashed} in the stash, outcomes {outcomes}, "
+          f"{stream.bank.valid_ways()} ways valid, walks {walks[0]} while loading and {walks[1]} for later queries, "
+          f"{kinds}")
 
 
 def test_clear(stream):
@@ -1080,9 +1489,14 @@ def test_clear(stream):
     chain = chain_walk(stream)
     look_all(stream, chain)
     stuck = ping_pong(stream)
-    again = chain_walk(stream)
+    look_all(stream, stuck, latency=True)
+    again = chain_walk(stream, drained=True)
     pool = preload(stream, 20, postings=2)
+    assert stream.bank.stash_used() == 1
+
+    # the sweep empties the stash as well
     stream.clear(1, pool[0], 9)
+    assert stream.bank.stash_used() == 0
     stream.quiet()
     stream.phase(PHASE_STREAM | PHASE_BOUND)
     full_groups(stream, range(LANES), 16, upset + chain + stuck + again + pool)
@@ -1122,7 +1536,13 @@ def test_reset(stream):
     stream.quiet()
     stream.phase()
 
-    # during a failing walk, then the LFSR starts from its seed
+    # after a walk that left a token in the stash, which is emptied
+    stuck = ping_pong(stream)
+    look_all(stream, stuck, latency=True)
+    stream.reset()
+    look_all(stream, stuck, latency=True)
+
+    # during a walk of 64 evictions, then the LFSR starts from its seed
     stuck = ping_pong(stream, issue_last=False)
     stream.quiet()
     stream.issue([(1, stuck[4], model.make_posting(3, 2))])
@@ -1201,6 +1621,7 @@ TESTS = {
     "serialize": test_serialize,
     "load": test_load,
     "clear": test_clear,
+    "stash": test_stash,
     "reset": test_reset,
     "random": test_random,
 }

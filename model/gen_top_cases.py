@@ -70,7 +70,7 @@ MARK_STALL_START = 6
 MARK_STALL_END = 7
 
 VECTOR_MAGIC = 0x54534531
-PROGRAM_LINES = 65536
+PROGRAM_LINES = 131072
 EXPECTED_WORDS = 32768
 RESET_CYCLES = 16
 FULL_RATE_SLACK = 2
@@ -80,6 +80,9 @@ FULL_RATE_SLACK = 2
 MODEL_SLACK_CYCLES = 4
 MODEL_SLACK_PERCENT = 2
 MODEL_WARM_UP = 16
+
+# Set of the capacity study's load-order tenth mix in the capacity run
+TENTH_SEED = 11
 
 LETTERS = b"abcdefghijklmnopqrstuvwxyz"
 WORD_BYTES = LETTERS + b"0123456789_.-"
@@ -267,6 +270,12 @@ def needles(query, phrase):
 def enable(query, phrase):
     """Commands that enable a query and load its phrase."""
     return [model.cfg_query(query, len(phrase), True), needles(query, phrase)]
+
+
+def found(bank, token):
+    """A token's lookup with its postings as a set, since a single token's slot follows its way."""
+    hit, value, parity_error = bank.lookup(token)
+    return hit, {pair for pair in model.split_postings(value) if pair[1]}, parity_error
 
 
 def status_fields(word):
@@ -635,8 +644,9 @@ def case_postings():
     vectors.config(model.cfg_query(12, 1, True), model.cfg_query(13, 1, True))
     vectors.text(token + b"\n")
 
-    # A forced walk that fails: U's other half-row holds a token in both ways, whose own other half-row
-    # holds two tokens in one way each, so the walk stops there and every move is undone
+    # A forced walk that parks a token: U's other half-row holds a token in both ways, whose own other
+    # half-row holds two tokens in one way each. The pair evicts one of them and parks the other, whose
+    # reinsertion moves the pair back, U into T's half-row and T, in both ways, to its right half-row
     for query in range(14, 32):
         vectors.config(model.cfg_query(query, 1, True))
     bank_index = rng.randrange(model.BANKS)
@@ -657,11 +667,13 @@ def case_postings():
     assert needle_status(model.cfg_needle(19, 0, neighbour))[1] == model.STATUS_ADDED
     assert [bank.way_entry(right, way)[0] for way in (2, 3)] == [model.key_word(blocker)] * 2
     assert bank.way_entry(left, 1)[0] == model.key_word(neighbour)
-    looked_up = [bank.lookup(item) for item in fill + [blocker, token, neighbour]]
+    looked_up = [found(bank, item) for item in fill + [blocker, neighbour]]
     vectors.text(token + b"\n" + neighbour + b"\n" + blocker + b"\n")
-    failed = needle_status(model.cfg_needle(20, 0, token))
-    assert failed[1] == model.STATUS_POSTINGS_FULL and bank.last_evictions == 2
-    assert [bank.lookup(item) for item in fill + [blocker, token, neighbour]] == looked_up
+    parked = needle_status(model.cfg_needle(20, 0, token))
+    assert parked[1] == model.STATUS_MERGED and bank.last_evictions == 7 and bank.last_cycle == 9 + 4 * 7 + 5
+    assert [found(bank, item) for item in fill + [blocker, neighbour]] == looked_up
+    assert [bank.way_entry(token_right, way)[0] for way in (2, 3)] == [model.key_word(token)] * 2
+    assert bank.way_entry(left, 0)[0] == model.key_word(neighbour) and bank.stash_used() == 0
     vectors.text(b"\n".join([token, neighbour, blocker, token + b" " + blocker] + fill) + b"\n")
 
     # A new token whose half-rows are held by tokens in both ways: the walk moves the pair of its left
@@ -682,7 +694,8 @@ def case_postings():
     assert [bank.way_entry(single_right, way)[0] for way in (2, 3)] == [model.key_word(single)] * 2
     vectors.text(single + b"\n" + pair_first + b"\n" + pair_second + b"\n")
 
-    # A new token whose walk moves two pairs round for 64 evictions and fails; every way is restored
+    # A new token whose walk moves two pairs round until the 64th eviction, when the first pair is carried
+    # and goes to the stash; it is looked up and written there
     bank_index = rng.randrange(model.BANKS)
     bank = vectors.engine.banks[bank_index]
     left, right = empty_rows(rng, bank, 2)
@@ -696,22 +709,32 @@ def case_postings():
         assert needle_status(model.cfg_needle(query, 0, second))[1] in (model.STATUS_ADDED, model.STATUS_MERGED)
     assert bank.way_entry(left, 1)[0] == model.key_word(first) and bank.way_entry(right, 3)[0] == model.key_word(second)
     full = needle_status(model.cfg_needle(31, 0, token))
-    assert full[1] == model.STATUS_DICTIONARY_FULL and bank.last_evictions == model.RELOCATION_STEPS
+    assert full[1] == model.STATUS_ADDED and bank.last_evictions == model.RELOCATION_STEPS
+    assert bank.last_cycle == 9 + 4 * model.RELOCATION_STEPS
+    assert [entry[0] for entry in bank.stash if entry is not None] == [model.key_word(first)]
     vectors.text(b"\n".join(walkers) + b"\n" + second + b" " + first + b"\n")
+    assert needle_status(model.cfg_needle(29, 0, first))[1] == model.STATUS_DUPLICATE
+    assert needle_status(model.cfg_needle(30, 3, first))[1] == model.STATUS_MERGED
+    assert needle_status(model.cfg_needle(20, 0, first))[1] == model.STATUS_POSTINGS_FULL
+    vectors.text(first + b"\n" + token + b" " + first + b"\n")
+    stashed = [first]
 
-    # The write rules once in every bank, from an empty dictionary
+    # The write rules once in every bank, from an empty dictionary and stash
     vectors.config(model.cfg_clear(), *[model.cfg_query(query, 1, True) for query in range(32)])
+    assert not vectors.text(b"\n".join(stashed) + b"\n")
     for bank_index in range(8):
         neighbours(vectors, needle_status, token_in_bank(rng, bank_index, 4, 9), bank_index)
     for bank_index in range(8):
-        forced_walk_undo(vectors, needle_status, rng, bank_index)
+        forced_walk_park(vectors, needle_status, rng, bank_index)
     for bank_index in range(8):
         posting_layouts(vectors, needle_status, rng, bank_index)
     walk_rng = random.Random(43)
     for bank_index in range(8):
         moved_pair(vectors, needle_status, walk_rng, bank_index)
+    stashed = full_stash(vectors, needle_status, rng, rng.randrange(model.BANKS))
 
     vectors.config(model.cfg_clear())
+    assert not vectors.text(b"\n".join(stashed) + b"\n")
     dropped_needles(vectors, needle_status, rng)
     return vectors
 
@@ -992,17 +1015,17 @@ def neighbours(vectors, needle_status, token, bank_index):
     assert words == [model.record_word(vectors.engine.record_number - 1, 3 << even)]
 
 
-def forced_walk_undo(vectors, needle_status, rng, bank_index):
-    """Forced walks that fail at their third eviction and undo all three moves.
+def forced_walk_park(vectors, needle_status, rng, bank_index):
+    """A forced walk that parks a token, then a fifth query refused.
 
     The holder, the first and the second token share one hash. The holder takes both ways of its left
     half-row, so the other two sit in their right half-row. The token and the mover share a left row,
     and the mover's right row is the first and second token's. The token's fourth query evicts the
     mover, which takes the first or the second token's way, whichever the LFSR picks. That token takes
     the holder's lower way, and the holder finds the mover and the other token in one way each in its
-    right half-row, so the walk fails there. Four such needles each see another LFSR bit. The holder is
-    8 to 15 bytes long and the others 5 to 7, so the walk also depends on the length that the bank
-    takes from each key.
+    right half-row. It evicts the LFSR's pick and parks the other, and either way the token ends in both
+    ways of its right half-row after five evictions and one reinsertion. The holder is 8 to 15 bytes
+    long and the others 5 to 7, so the walk also depends on the length that the bank takes from each key.
     """
     bank = vectors.engine.banks[bank_index]
     pair_row, right_row, left_row, token_right = empty_rows(rng, bank, 4)
@@ -1020,10 +1043,87 @@ def forced_walk_undo(vectors, needle_status, rng, bank_index):
     assert [bank.way_entry(left_row, way)[0] for way in (0, 1)] == [model.key_word(token), model.key_word(mover)]
     for query in (24, 25):
         assert needle_status(model.cfg_needle(query, 0, token))[1] == model.STATUS_MERGED
-    for query in (26, 27, 28, 29):
-        outcome = needle_status(model.cfg_needle(query, 0, token))
-        assert outcome[1] == model.STATUS_POSTINGS_FULL and bank.last_evictions == 3
-        vectors.text(b"\n".join([holder, first, second, token, mover]) + b"\n")
+    outcome = needle_status(model.cfg_needle(26, 0, token))
+    assert outcome[1] == model.STATUS_MERGED and bank.last_evictions == 5 and bank.last_cycle == 9 + 4 * 5 + 5
+    assert [bank.way_entry(right_row, way)[0] for way in (2, 3)] == [model.key_word(holder)] * 2
+    assert [bank.way_entry(token_right, way)[0] for way in (2, 3)] == [model.key_word(token)] * 2
+    assert bank.stash_used() == 0
+    vectors.text(b"\n".join([holder, first, second, token, mover]) + b"\n")
+    outcome = needle_status(model.cfg_needle(27, 0, token))
+    assert outcome[1] == model.STATUS_POSTINGS_FULL and bank.last_evictions == 0
+    vectors.text(token + b"\n")
+
+
+def full_stash(vectors, needle_status, rng, bank_index):
+    """One bank's stash filled, then two walks undone, with outcomes 5 and 4. Return the stashed tokens.
+
+    Two pairs on one row pair and a third token on it need five ways of four, so the third token's walk
+    goes round until the 64th eviction and stashes the first pair. Seven such row pairs leave one entry
+    free. A forced walk whose pair meets two single tokens then stashes that pair, since a park needs two
+    free entries, and the chain end reinserts entry 0, which goes round its row pair until the 64th
+    eviction and is stashed again. With the stash full, the walk of an eighth crowded row pair and a
+    second forced walk are undone.
+    """
+    bank = vectors.engine.banks[bank_index]
+    assert bank.stash_used() == 0
+    placed = []
+
+    def load(token, queries):
+        outcomes = [needle_status(model.cfg_needle(query, 0, token))[1] for query in queries]
+        assert outcomes == [model.STATUS_ADDED] + [model.STATUS_MERGED] * (len(queries) - 1)
+        placed.append(token)
+
+    def crowded():
+        left, right = empty_rows(rng, bank, 2)
+        first = token_on(rng, bank_index, left, right, avoid=placed)
+        load(first, (0, 1, 2, 3))
+        second = token_on(rng, bank_index, left, right, avoid=placed)
+        load(second, (4, 5, 6, 7))
+        assert bank.way_entry(left, 1)[0] == model.key_word(first)
+        assert bank.way_entry(right, 3)[0] == model.key_word(second)
+        return first, token_on(rng, bank_index, left, right, avoid=placed)
+
+    def forced():
+        row, spare, blocker_right, owner_left, owner_right = empty_rows(rng, bank, 5)
+        for query in (8, 9, 10):
+            load(token_on(rng, bank_index, row, spare, avoid=placed), (query,))
+        blocker = token_on(rng, bank_index, row, blocker_right, avoid=placed)
+        load(blocker, (11, 12, 13, 14))
+        owner = token_on(rng, bank_index, owner_left, owner_right, avoid=placed)
+        load(owner, (15, 16, 17))
+        neighbour = token_on(rng, bank_index, owner_left, blocker_right, avoid=placed)
+        load(neighbour, (18,))
+        assert [bank.way_entry(blocker_right, way)[0] for way in (2, 3)] == [model.key_word(blocker)] * 2
+        assert bank.way_entry(owner_left, 1)[0] == model.key_word(neighbour)
+        return blocker, owner
+
+    for index in range(model.STASH_ENTRIES - 1):
+        first, third = crowded()
+        assert needle_status(model.cfg_needle(19, 0, third))[1] == model.STATUS_ADDED
+        assert bank.last_evictions == model.RELOCATION_STEPS and bank.stash[index][0] == model.key_word(first)
+        placed.append(third)
+
+    blocker, owner = forced()
+    assert needle_status(model.cfg_needle(20, 0, owner))[1] == model.STATUS_MERGED
+    assert bank.last_evictions == model.RELOCATION_STEPS and bank.last_cycle == 9 + 4 * 64 + 5
+    assert bank.stash[-1][0] == model.key_word(blocker) and bank.stash_used() == model.STASH_ENTRIES
+    stashed = [model.key_bytes(entry[0])[:model.word_length(entry[0])] for entry in bank.stash]
+
+    # Outcomes 5 and 4, each counted, with the dictionary and the stash as they were
+    first, third = crowded()
+    refused = needle_status(model.cfg_needle(21, 0, third))
+    assert refused[1] == model.STATUS_DICTIONARY_FULL
+    assert bank.last_evictions == model.RELOCATION_STEPS and bank.last_cycle == 8 + 7 * 64
+    blocker, owner = forced()
+    failed = needle_status(model.cfg_needle(22, 0, owner))
+    assert failed[1] == model.STATUS_POSTINGS_FULL and failed[2] == refused[2] + 1
+    assert bank.last_evictions == 2 and bank.last_cycle == 8 + 7 * 2
+    assert [entry[0] for entry in bank.stash] == [model.key_word(token) for token in stashed]
+
+    # Every token of the bank in a record of its own, the refused one too
+    words = vectors.text(b"".join(token + b"\n" for token in placed + [third]))
+    assert len(words) == len(placed) and bank.lookup(third) == (False, 0, False)
+    return stashed
 
 
 def relocation_tokens(rng):
@@ -1110,28 +1210,37 @@ def case_capacity():
 
 
 def capacity_shared(vectors):
-    """6,000 needles on shared tokens from reset, then again after a clear: 1,500 tokens on four queries,
-    then 4,800 tokens on one query and 400 on three, shuffled. Every needle comes in a packet of its own
-    followed by a status request, and every token is then looked up in a record of its own."""
+    """6,000 needles on shared tokens from reset, then again after each of two clears: 1,500 tokens on four
+    queries; 4,800 tokens on one query and 400 on three, shuffled; and set 11 of the load-order tenth mix of
+    the capacity study, whose banks hold up to six stash entries after a write and four at the end. Every
+    needle comes in a packet of its own followed by a status request, and every token is then looked up in
+    a record of its own."""
     rng = random.Random(53)
     vectors.config(*[model.cfg_query(query, 1, True) for query in range(model.QUERIES)])
-    for mix, token_count in ((((1.0, 4),), 1500), (None, 5200)):
-        if mix is None:
+    loads = ((((1.0, 4),), 1500, rng), (None, 5200, rng),
+             (capacity.TENTH_IN_LOAD_ORDER, capacity.TENTH_TOKENS, random.Random(TENTH_SEED)))
+    banks = vectors.engine.banks
+    for index, (mix, token_count, mix_rng) in enumerate(loads):
+        if index:
             vectors.config(model.cfg_clear())
         queries = {}
-        for token, query in capacity.shared_needles(mix, rng):
+        peak = 0
+        for token, query in capacity.shared_needles(mix, mix_rng):
             vectors.config(model.cfg_needle(query, 0, token))
             words = vectors.config(model.cfg_status())
             assert status_fields(words[-1])[1:3] in ((model.STATUS_ADDED, 0), (model.STATUS_MERGED, 0)), \
                 "the model refused a needle"
             queries.setdefault(token, []).append(query)
+            peak = max(peak, banks[bank_of(token)].stash_used())
         assert len(queries) == token_count and sum(map(len, queries.values())) == 6000
         assert vectors.engine.stored_needles() == token_count
+        if mix == capacity.TENTH_IN_LOAD_ORDER:
+            assert peak == 6 and sum(bank.stash_used() for bank in banks) == 4
 
         first = vectors.engine.record_number
         words = vectors.text(b"".join(token + b"\n" for token in queries))
-        assert words == [model.record_word(first + index, sum(1 << query for query in found))
-                         for index, found in enumerate(queries.values())]
+        assert words == [model.record_word(first + number, sum(1 << query for query in listed))
+                         for number, listed in enumerate(queries.values())]
     vectors.config(model.cfg_status())
     return vectors
 

@@ -317,7 +317,7 @@ def test_fourth_posting_takes_the_second_way():
 
     # the fourth goes to posting 0 of the other way
     written(bank, token, (7,), [m.STATUS_MERGED], position=2)
-    assert bank.last_evictions == 0
+    assert bank.last_evictions == 0 and bank.last_cycle == 8
     assert entry(bank, 10, 1) == (token, (posting(7, 2), 0, 0))
     assert bank.lookup(token) == (True, slots(posting(4), posting(5), posting(6), posting(7, 2)), False)
 
@@ -329,8 +329,9 @@ def test_fourth_posting_takes_the_second_way():
     before = snapshot(bank)
     for query, position in ((8, 0), (31, 3)):
         written(bank, token, (query,), [m.STATUS_POSTINGS_FULL], position)
-        assert snapshot(bank) == before and bank.last_evictions == 0
+        assert snapshot(bank) == before and bank.last_evictions == 0 and bank.last_cycle == 7
     written(bank, token, (4,), [m.STATUS_DUPLICATE])
+    assert bank.last_cycle == 7
     assert bank.lookup(token) == (True, expected, False)
 
 
@@ -352,6 +353,7 @@ def test_relocation_of_neighbouring_token():
     bank.lfsr = 0x1234
     written(bank, token, (5,), [m.STATUS_MERGED])
     assert bank.last_evictions == 1 and bank.lfsr == m.lfsr_next(0x1234)
+    assert bank.last_cycle == 9 + 4 * 1
     assert entry(bank, 50, 1) == (token, (posting(5), 0, 0))
     assert entry(bank, 40, 2)[0] == other and entry(bank, 40, 3) == (neighbour, (posting(2), 0, 0))
     assert bank.lookup(neighbour) == (True, slots(0, 0, 0, posting(2)), False)
@@ -484,59 +486,155 @@ def test_walk_swaps_two_tokens_in_two_ways():
     assert {token: bank.lookup(token) for token in looked_up} == looked_up
 
 
-def test_walk_of_a_token_in_two_ways_fails_at_once_on_two_tokens_in_one_way():
-    tokens = Tokens()
-    bank = m.Bank()
-    two_way_setup(tokens, bank)
-    singles = [placed_right(bank, tokens, 50, 80) for _ in range(2)]
-    pair = tokens.make(left=70, right=80)
-    added(bank, pair, (1, 2, 3, 4))
-    assert entry(bank, 70, 1)[0] == pair
-    before = snapshot(bank)
-    looked_up = {token: bank.lookup(token) for token in singles + [pair]}
+def steer(bank, bits):
+    """Load the LFSR so that eviction j of the next write reads bit 0 as bits[j], None for either value."""
+    for seed in range(1, 1 << 16):
+        value = seed
+        for bit in bits:
+            if bit is not None and value & 1 != bit:
+                break
+            value = m.lfsr_next(value)
+        else:
+            bank.lfsr = seed
+            return seed
+    raise AssertionError("no LFSR state reads these bits")
 
-    # a new token evicts the pair, which finds no candidate; way 1, cleared by the walk, comes back
-    token = tokens.make(left=70, right=60)
-    lfsr = bank.lfsr
-    written(bank, token, (5,), [m.STATUS_DICTIONARY_FULL])
-    assert bank.last_evictions == 1 and bank.lfsr == m.lfsr_next(lfsr)
-    assert snapshot(bank) == before
-    assert {token: bank.lookup(token) for token in looked_up} == looked_up
-    assert bank.lookup(token) == (False, 0, False)
 
-    # a fourth posting whose forced walk evicts a pair that fails the same way
-    fill_left(bank, tokens, 120, 121)
-    blocker = placed_right(bank, tokens, 120, 130, (1, 2, 3, 4))
-    assert entry(bank, 130, 3)[0] == blocker
-    owner = tokens.make(left=140, right=141)
+def advanced(value, count):
+    for _ in range(count):
+        value = m.lfsr_next(value)
+    return value
+
+
+def found(bank, token):
+    """A lookup with its postings as a set, since a single token's slot follows its way."""
+    hit, value, parity_error = bank.lookup(token)
+    return hit, {pair for pair in m.split_postings(value) if pair[1]}, parity_error
+
+
+def stash_state(bank):
+    return [None if item is None else tuple(item) for item in bank.stash]
+
+
+def stashed(bank, token):
+    """Index of the stash entry that holds a token, or None."""
+    word = m.key_word(token)
+    for index, item in enumerate(bank.stash):
+        if item is not None and item[0] == word:
+            return index
+    return None
+
+
+def crowded_rows(bank, tokens, left, right, queries=(1, 2, 3, 4, 5, 6, 7, 8)):
+    """Two pairs in left half-row left and right half-row right, and a third token of those rows, unwritten.
+
+    The third token needs five ways of four, so its walk moves the three round until the 64th eviction.
+    The carried token is then the first pair, bound for its left half-row."""
+    first, second, third = (tokens.make(left=left, right=right) for _ in range(3))
+    added(bank, first, queries[:4])
+    added(bank, second, queries[4:])
+    assert entry(bank, left, 1)[0] == first and entry(bank, right, 3)[0] == second
+    return first, second, third
+
+
+def forced_pair(bank, tokens, row):
+    """A token on three queries beside a neighbour. Its fourth query carries the neighbour into the right
+    half-row row + 10 of a pair, and that pair into left half-row row, which holds two single tokens."""
+    singles = fill_left(bank, tokens, row, row + 1)
+    blocker = placed_right(bank, tokens, row, row + 10, (1, 2, 3, 4))
+    owner = tokens.make(left=row + 20, right=row + 21)
     added(bank, owner, (6, 7, 8))
-    neighbour = tokens.make(left=140, right=130)
+    neighbour = tokens.make(left=row + 20, right=row + 10)
     added(bank, neighbour, (9,))
-    assert entry(bank, 140, 1)[0] == neighbour
-    before = snapshot(bank)
-    lfsr = bank.lfsr
-    written(bank, owner, (10,), [m.STATUS_POSTINGS_FULL])
-    assert bank.last_evictions == 2 and bank.lfsr == m.lfsr_next(m.lfsr_next(lfsr))
-    assert snapshot(bank) == before
+    assert entry(bank, row + 20, 1)[0] == neighbour and entry(bank, row + 10, 3)[0] == blocker
+    return singles, blocker, owner, neighbour
 
 
-def test_walk_of_tokens_in_two_ways_fails_after_64_evictions():
+def test_token_in_two_ways_parks_one_of_two_tokens_in_one_way():
+    for bit in (0, 1):
+        tokens = Tokens()
+        bank = m.Bank()
+
+        # a pair in left half-row 50 whose right half-row 40 holds two single tokens of left half-row 30,
+        # which a token in two ways holds
+        holder = tokens.make(left=30, right=31)
+        added(bank, holder, (1, 2, 3, 4))
+        singles = [tokens.make(left=30, right=40) for _ in range(2)]
+        for query, single in zip((5, 6), singles):
+            added(bank, single, (query,))
+        pair = tokens.make(left=50, right=40)
+        added(bank, pair, (7, 8, 9, 10))
+        for _ in range(2):
+            placed_right(bank, tokens, 30, 60)
+        assert [entry(bank, 40, way)[0] for way in (2, 3)] == singles
+        assert [entry(bank, 50, way)[0] for way in (0, 1)] == [pair, pair]
+        looked_up = {item: found(bank, item) for item in [holder, pair] + singles}
+
+        # the pair evicts the single token that bit 0 picks and parks the other; the evicted one moves the
+        # holder to its right half-row, and the parked one is reinserted beside it
+        token = tokens.make(left=50, right=60)
+        lfsr = steer(bank, [None, bit])
+        written(bank, token, (11,), [m.STATUS_ADDED])
+        assert bank.last_evictions == 3 and bank.last_cycle == 9 + 4 * 3 + 5 * 1
+        assert bank.lfsr == advanced(lfsr, 3)
+        assert entry(bank, 50, 0) == (token, (posting(11), 0, 0)) and entry(bank, 50, 1) is None
+        assert [entry(bank, 40, way)[0] for way in (2, 3)] == [pair, pair]
+        assert [entry(bank, 30, way)[0] for way in (0, 1)] == [singles[bit], singles[1 - bit]]
+        assert [entry(bank, 31, way)[0] for way in (2, 3)] == [holder, holder]
+        assert stash_state(bank) == [None] * m.STASH_ENTRIES
+        assert {item: found(bank, item) for item in looked_up} == looked_up
+
+
+def test_forced_walk_parks_a_token_and_reinserts_it_through_the_pair():
+    for evicted_bit, reinserted_bit in ((0, 0), (1, 1), (0, 1)):
+        tokens = Tokens()
+        bank = m.Bank()
+        singles, blocker, owner, neighbour = forced_pair(bank, tokens, 120)
+        looked_up = {item: found(bank, item) for item in singles + [blocker, neighbour]}
+
+        # eviction 3 parks one single token of left half-row 120 and moves the other to right half-row 121.
+        # The parked one evicts a token there, which moves the pair on, and the owner ends in both ways of
+        # its own right half-row
+        lfsr = steer(bank, [None, None, evicted_bit, reinserted_bit])
+        written(bank, owner, (10,), [m.STATUS_MERGED])
+        assert bank.last_evictions == 7 and bank.last_cycle == 9 + 4 * 7 + 5 * 1
+        assert bank.lfsr == advanced(lfsr, 7)
+        moved = (singles[0], singles[2])[evicted_bit]
+        parked = (singles[0], singles[2])[1 - evicted_bit]
+        bumped = (singles[1], moved)[reinserted_bit]
+        kept = (singles[1], moved)[1 - reinserted_bit]
+        assert entry(bank, 120, 0)[0] == bumped and entry(bank, 120, 1) is None
+        assert entry(bank, 121, 2 + reinserted_bit)[0] == parked and entry(bank, 121, 3 - reinserted_bit)[0] == kept
+        assert [entry(bank, 130, way)[0] for way in (2, 3)] == [blocker, blocker]
+        assert entry(bank, 140, 0)[0] == neighbour and entry(bank, 140, 1) is None
+        assert entry(bank, 141, 2) == (owner, (posting(6), posting(7), posting(8)))
+        assert entry(bank, 141, 3) == (owner, (posting(10), 0, 0))
+        assert bank.stash_used() == 0
+        assert {item: found(bank, item) for item in looked_up} == looked_up
+        assert bank.lookup(owner) == (True, slots(posting(6), posting(7), posting(8), posting(10)), False)
+
+
+def test_walk_stops_at_64_evictions_and_stashes_the_carried_token():
     tokens = Tokens()
     bank = m.Bank()
+    first, second, token = crowded_rows(bank, tokens, 150, 160)
+    fields = (bank.way_field(150, 0), bank.way_field(150, 1))
+    looked_up = bank.lookup(first)
 
-    # two pairs fill both half-rows of one row pair, so a third token on it moves them round and round
-    first, second, token = (tokens.make(left=150, right=160) for _ in range(3))
-    added(bank, first, (1, 2, 3, 4))
-    added(bank, second, (5, 6, 7, 8))
-    assert entry(bank, 150, 1)[0] == first and entry(bank, 160, 3)[0] == second
-    before = snapshot(bank)
+    # every sixth eviction repeats the dictionary; at the 64th the first pair is bound for left half-row
+    # 150, which the second pair holds, so it goes to stash entry 0 with side bit 0
     lfsr = bank.lfsr
-    written(bank, token, (9,), [m.STATUS_DICTIONARY_FULL])
+    written(bank, token, (9,), [m.STATUS_ADDED])
     assert bank.last_evictions == m.RELOCATION_STEPS == 64
-    assert snapshot(bank) == before
-    for _ in range(64):
-        lfsr = m.lfsr_next(lfsr)
-    assert bank.lfsr == lfsr
+    assert bank.last_cycle == 9 + 4 * 64
+    assert bank.lfsr == advanced(lfsr, 64)
+    assert entry(bank, 150, 0) == (second, (posting(5), posting(6), posting(7)))
+    assert entry(bank, 150, 1) == (second, (posting(8), 0, 0))
+    assert entry(bank, 160, 2) == (token, (posting(9), 0, 0)) and entry(bank, 160, 3) is None
+    assert stash_state(bank) == [(m.key_word(first), *fields, 0, False)] + [None] * 7
+    assert bank.lookup(first) == looked_up
+    assert bank.lookup(token) == (True, slots(posting(9)), False)
+    assert bank.tokens()[first] == [(1, 1), (2, 1), (3, 1), (4, 1)]
 
 
 def test_walk_moves_a_way_with_a_parity_error_as_read():
@@ -603,9 +701,26 @@ def test_undefined_behaviour_of_a_key_shorter_than_its_length():
         bank.check_rules()
 
 
-def test_overfilled_bank_of_shared_tokens_undoes_failed_walks():
-    """Tokens on one to four queries into one bank until many needles are refused: a refused needle
-    leaves the dictionary as it was, and every needle taken is found."""
+def stash_ways(bank):
+    return sum(1 + (item[2] & 1) for item in bank.stash if item is not None)
+
+
+def timed(bank, outcome):
+    """Check a write's response cycle against its evictions and outcome."""
+    evictions, cycle = bank.last_evictions, bank.last_cycle
+    if outcome in (m.STATUS_DICTIONARY_FULL, m.STATUS_POSTINGS_FULL) and evictions:
+        assert cycle == 8 + 7 * evictions
+    elif evictions == 0:
+        assert cycle == (7 if outcome in (m.STATUS_DUPLICATE, m.STATUS_POSTINGS_FULL) else 8)
+    else:
+        reinsertions, rest = divmod(cycle - 9 - 4 * evictions, 5)
+        assert rest == 0 and 0 <= reinsertions <= evictions + 1 and cycle <= 590
+
+
+def test_overfilled_bank_of_shared_tokens_refuses_only_with_a_full_stash():
+    """Tokens on one to four queries into one bank until many needles are refused: a needle is refused only
+    when no stash entry is free, and leaves the dictionary and the stash as they were; every needle taken is
+    found."""
     bank = m.Bank()
     rng = random.Random(17)
     taken = {}
@@ -617,24 +732,27 @@ def test_overfilled_bank_of_shared_tokens_undoes_failed_walks():
         if m.hash_bank(token, len(token)) != 0:
             continue
         for query in rng.sample(range(32), rng.randint(1, 4)):
-            before = snapshot(bank)
+            before = snapshot(bank), stash_state(bank)
             outcome = bank.write(token, query, 0)
+            timed(bank, outcome)
             outcomes[outcome] = outcomes.get(outcome, 0) + 1
             if outcome in (m.STATUS_ADDED, m.STATUS_MERGED):
                 taken.setdefault(token, set()).add(query)
             else:
                 assert outcome in (m.STATUS_DICTIONARY_FULL, m.STATUS_POSTINGS_FULL)
-                assert snapshot(bank) == before
+                assert None not in before[1]
+                assert (snapshot(bank), stash_state(bank)) == before
     bank.check_rules()
     assert outcomes[m.STATUS_DICTIONARY_FULL] and outcomes[m.STATUS_POSTINGS_FULL]
     for token, queries in taken.items():
         hit, value, parity_error = bank.lookup(token)
         assert hit and not parity_error
         assert {query for query, mask in m.split_postings(value) if mask} == queries
-    assert bank.valid_ways() == sum(1 + (len(queries) == 4) for queries in taken.values())
+    assert bank.stash_used() == m.STASH_ENTRIES
+    assert bank.valid_ways() + stash_ways(bank) == sum(1 + (len(queries) == 4) for queries in taken.values())
 
 
-def test_overfilled_bank_undoes_failed_walks():
+def test_overfilled_bank_refuses_only_with_a_full_stash():
     dictionary = m.Bank()
     rng = random.Random(11)
     added, outcomes = [], {}
@@ -644,20 +762,22 @@ def test_overfilled_bank_undoes_failed_walks():
         index += 1
         if m.hash_bank(token, len(token)) != 0:
             continue
-        before = ([list(k) for k in dictionary.keys], list(dictionary.meta))
+        before = snapshot(dictionary), stash_state(dictionary)
         outcome = dictionary.write(token, rng.randrange(32), rng.randrange(4))
+        timed(dictionary, outcome)
         outcomes[outcome] = outcomes.get(outcome, 0) + 1
         if outcome == m.STATUS_ADDED:
             added.append(token)
         else:
             assert outcome == m.STATUS_DICTIONARY_FULL
-            assert ([list(k) for k in dictionary.keys], list(dictionary.meta)) == before
+            assert None not in before[1]
+            assert (snapshot(dictionary), stash_state(dictionary)) == before
         if outcomes.get(m.STATUS_DICTIONARY_FULL, 0) > 50:
             break
     dictionary.check_rules()
     assert outcomes.get(m.STATUS_DICTIONARY_FULL, 0) > 0
     assert all(dictionary.lookup(token)[0] for token in added)
-    assert dictionary.valid_ways() == len(added) > 900
+    assert dictionary.valid_ways() + dictionary.stash_used() == len(added) > 900
 
 
 def test_six_thousand_needles_all_stored():
@@ -678,6 +798,242 @@ def test_six_thousand_needles_all_stored():
     text = b"".join(needle + b"\n" for needle in needles)
     found = records(engine, text)
     assert len(found) == 6000 and all(mask == 1 << 7 for _, mask in found)
+
+
+# Stash
+
+def test_writes_on_a_stashed_token_in_one_way():
+    tokens = Tokens()
+    bank = m.Bank()
+
+    # five single tokens on one row pair; the walk of the fifth stashes one of them at the 64th eviction
+    crowd = [tokens.make(left=80, right=80) for _ in range(5)]
+    for query, token in enumerate(crowd[:4], start=1):
+        added(bank, token, (query,))
+    written(bank, crowd[4], (5,), [m.STATUS_ADDED])
+    assert bank.last_evictions == 64 and bank.last_cycle == 9 + 4 * 64
+    assert bank.stash_used() == 1 and bank.valid_ways() == 4
+    word, lower, upper, _, pending = bank.stash[0]
+    token = m.key_bytes(word)[:10]
+    query = crowd.index(token) + 1
+    assert upper == 0 and not pending
+    assert lower >> 1 & 0x1FF == posting(query)
+    for other in crowd:
+        assert found(bank, other) == (True, {(crowd.index(other) + 1, 1)}, False)
+    before = snapshot(bank)
+
+    def stash_write(item, outcome, cycle, *postings):
+        assert bank.write(token, *item) == outcome
+        assert bank.last_cycle == cycle and bank.last_evictions == 0
+        bank.check_rules()
+        assert snapshot(bank) == before and stashed(bank, token) == 0
+        assert bank.lookup(token) == (True, slots(*postings), False)
+
+    # rule 1, then the first empty posting of field A, then field B, then full
+    stash_write((query, 0), m.STATUS_DUPLICATE, 7, posting(query))
+    merged = m.make_posting(query, 0b0101)
+    stash_write((query, 2), m.STATUS_MERGED, 8, merged)
+    stash_write((20, 1), m.STATUS_MERGED, 8, merged, posting(20, 1))
+    stash_write((21, 0), m.STATUS_MERGED, 8, merged, posting(20, 1), posting(21))
+    stash_write((22, 3), m.STATUS_MERGED, 8, merged, posting(20, 1), posting(21), posting(22, 3))
+    assert bank.stash[0][2] & 1 and bank.stash[0][2] >> 1 & 0x1FF == posting(22, 3)
+    both = m.make_posting(22, 0b1001)
+    stash_write((22, 0), m.STATUS_MERGED, 8, merged, posting(20, 1), posting(21), both)
+    stash_write((22, 3), m.STATUS_DUPLICATE, 7, merged, posting(20, 1), posting(21), both)
+    stash_write((20, 1), m.STATUS_DUPLICATE, 7, merged, posting(20, 1), posting(21), both)
+    stash_write((23, 0), m.STATUS_POSTINGS_FULL, 7, merged, posting(20, 1), posting(21), both)
+    assert sorted(bank.tokens()[token]) == [(query, 0b0101), (20, 2), (21, 1), (22, 0b1001)]
+
+
+def test_stashed_token_in_two_ways_keeps_its_order_and_a_parity_error():
+    tokens = Tokens()
+    bank = m.Bank()
+
+    # the first pair of left half-row 90 has its three postings in way 1, and so does the second pair of
+    # right half-row 95 in way 3: each got its fourth query beside another token
+    fill_left(bank, tokens, 60, 61)
+    resident = tokens.make(left=90, right=91)
+    added(bank, resident, (20,))
+    placed_right(bank, tokens, 60, 95)
+    first, second, token = (tokens.make(left=90, right=95) for _ in range(3))
+    added(bank, first, (1, 2, 3, 4))
+    assert bank.last_evictions == 1 and entry(bank, 91, 2)[0] == resident
+    added(bank, second, (5, 6, 7, 8))
+    assert bank.last_evictions == 2
+    assert entry(bank, 90, 0) == (first, (posting(4), 0, 0))
+    assert entry(bank, 90, 1) == (first, (posting(1), posting(2), posting(3)))
+    assert entry(bank, 95, 2) == (second, (posting(8), 0, 0))
+    assert entry(bank, 95, 3) == (second, (posting(5), posting(6), posting(7)))
+
+    # way 1 of the first pair is upset, so a lookup sees only field A
+    bank.corrupt(90, 1, meta_bit=28)
+    upset = (True, slots(posting(4)), True)
+    assert bank.lookup(first) == upset
+    fields = (bank.way_field(90, 0), bank.way_field(90, 1))
+
+    # the walk stashes the first pair with its fields as read, parity bit included
+    written(bank, token, (9,), [m.STATUS_ADDED])
+    assert bank.last_evictions == 64 and bank.last_cycle == 9 + 4 * 64
+    assert stash_state(bank)[0] == (m.key_word(first), *fields, 0, False)
+    assert bank.lookup(first) == upset
+    assert bank.lookup(second) == (True, slots(posting(8), posting(6), posting(7), posting(5)), False)
+
+    # writes on fields A and B: a merge into B writes its parity again, and a fifth query is refused
+    before = snapshot(bank)
+    written(bank, first, (4,), [m.STATUS_DUPLICATE])
+    assert bank.last_cycle == 7
+    written(bank, first, (1,), [m.STATUS_MERGED], position=2)
+    assert bank.last_cycle == 8
+    assert bank.lookup(first) == (True, slots(posting(4), posting(2), posting(3), m.make_posting(1, 0b0101)), False)
+    written(bank, first, (4,), [m.STATUS_MERGED], position=1)
+    written(bank, first, (10,), [m.STATUS_POSTINGS_FULL])
+    assert bank.last_cycle == 7 and bank.last_evictions == 0
+    assert bank.lookup(first) == (True, slots(m.make_posting(4, 0b0011), posting(2), posting(3),
+                                              m.make_posting(1, 0b0101)), False)
+    assert snapshot(bank) == before and bank.stash_used() == 1
+
+
+def test_stashed_token_is_reinserted_by_the_next_walk_once_a_write():
+    tokens = Tokens()
+    bank = m.Bank()
+
+    # a chain of half-rows: half-row j is left row 10 + j for even j and right row 10 + j for odd j, and
+    # the token placed in half-row j has half-row j + 1 as its other one
+    def rows(j):
+        return (10 + j, 11 + j) if j % 2 == 0 else (11 + j, 10 + j)
+
+    end = tokens.make(left=74, right=201)
+    added(bank, end, (1, 2, 3, 4))
+    carried = tokens.make(*rows(63))
+    added(bank, carried, (5, 6, 7, 8))
+    exit_token = tokens.make(left=72, right=200)
+    added(bank, exit_token, (9,))
+    hop = tokens.make(*rows(62))
+    added(bank, hop, (10,))
+    spare = tokens.make(*rows(61))
+    added(bank, spare, (11,))
+    chain = {}
+    for j in range(60, -1, -1):
+        chain[j] = tokens.make(*rows(j))
+        added(bank, chain[j], (12, 13, 14, 15))
+    assert [entry(bank, 72, way)[0] for way in (0, 1)] == [exit_token, hop]
+    assert entry(bank, 71, 2)[0] == spare and entry(bank, 73, 3)[0] == carried
+    assert all(entry(bank, 10 + j, 2 * (j % 2) + 1)[0] == chain[j] for j in chain)
+
+    # the new token pushes the chain of pairs on by one half-row; the last pair moves the spare token, which
+    # takes the way of the hop, which moves the carried pair; the carried pair is stashed at the 64th eviction
+    token = tokens.make(left=10, right=11)
+    steer(bank, [None] * 62 + [1])
+    written(bank, token, (16,), [m.STATUS_ADDED])
+    assert bank.last_evictions == 64 and bank.last_cycle == 9 + 4 * 64
+    assert entry(bank, 10, 0)[0] == token and entry(bank, 10, 1) is None
+    assert all(entry(bank, 10 + j + 1, 2 * ((j + 1) % 2))[0] == chain[j] for j in chain)
+    assert [entry(bank, 72, way)[0] for way in (0, 1)] == [exit_token, spare]
+    assert entry(bank, 73, 2)[0] == hop and entry(bank, 73, 3) is None
+    assert stashed(bank, carried) == 0 and bank.stash[0][3:] == [0, False]
+
+    # a crowded row pair takes entry 1, and a write that reaches 64 evictions reinserts nothing
+    first, second, third = crowded_rows(bank, tokens, 210, 210)
+    written(bank, third, (17,), [m.STATUS_ADDED])
+    assert bank.last_evictions == 64 and bank.last_cycle == 9 + 4 * 64
+    assert stashed(bank, carried) == 0 and stashed(bank, first) == 1
+    crowded_entry = tuple(bank.stash[1])
+
+    # two new tokens that each evict one pair, whose right half-row is free
+    triggers = []
+    for row in (220, 230):
+        pair = tokens.make(left=row, right=row + 1)
+        added(bank, pair, (18, 19, 20, 21))
+        placed_right(bank, tokens, row, row + 2, (22, 23, 24, 25))
+        triggers.append((tokens.make(left=row, right=row + 2), pair))
+    looked_up = {item: found(bank, item) for item in [carried, exit_token, hop, spare, first, second, third]}
+
+    # the first walk ends at once, and its chain end reinserts entry 0 towards right half-row 73: the
+    # carried pair evicts the hop, which evicts the exit token, and that goes to its free right half-row
+    trigger, pair = triggers[0]
+    steer(bank, [None, None, 0])
+    written(bank, trigger, (26,), [m.STATUS_ADDED])
+    assert bank.last_evictions == 3 and bank.last_cycle == 9 + 4 * 3 + 5 * 1
+    assert [entry(bank, 221, way)[0] for way in (2, 3)] == [pair, pair]
+    assert [entry(bank, 73, way)[0] for way in (2, 3)] == [carried, carried]
+    assert [entry(bank, 72, way)[0] for way in (0, 1)] == [hop, spare]
+    assert entry(bank, 200, 2)[0] == exit_token
+    assert stash_state(bank)[:2] == [None, crowded_entry] and bank.stash_used() == 1
+
+    # the second walk reinserts entry 1, whose pair goes round its row pair until the 64th eviction and is
+    # stashed again, in entry 0
+    trigger, pair = triggers[1]
+    written(bank, trigger, (27,), [m.STATUS_ADDED])
+    assert bank.last_evictions == 64 and bank.last_cycle == 9 + 4 * 64 + 5 * 1
+    assert stash_state(bank) == [crowded_entry] + [None] * 7
+    assert entry(bank, 210, 0)[0] == third and entry(bank, 210, 1) is None
+    assert [entry(bank, 210, way)[0] for way in (2, 3)] == [second, second]
+    assert {item: found(bank, item) for item in looked_up} == looked_up
+
+
+def test_walk_is_undone_only_when_the_stash_is_full():
+    tokens = Tokens()
+    bank = m.Bank()
+
+    # seven crowded row pairs leave their first pairs in stash entries 0 to 6
+    groups = []
+    for row in range(100, 107):
+        group = crowded_rows(bank, tokens, row, row)
+        written(bank, group[2], (9,), [m.STATUS_ADDED])
+        assert bank.last_evictions == 64 and stashed(bank, group[0]) == row - 100
+        groups.append(group)
+    looked_up = {item: found(bank, item) for group in groups for item in group}
+
+    # with one entry free, the pair that meets two single tokens cannot park one and is stashed. The chain
+    # end then reinserts entry 0, whose row pair is still crowded, so its second pair is stashed there at
+    # the 64th eviction, bound for the right half-row
+    singles, blocker, owner, neighbour = forced_pair(bank, tokens, 120)
+    fields = (bank.way_field(130, 2), bank.way_field(130, 3))
+    written(bank, owner, (10,), [m.STATUS_MERGED])
+    assert bank.last_evictions == 64 and bank.last_cycle == 9 + 4 * 64 + 5 * 1
+    assert bank.stash[7] == [m.key_word(blocker), *fields, 0, False]
+    assert stashed(bank, groups[0][1]) == 0 and bank.stash[0][3] == 1
+    assert entry(bank, 100, 0)[0] == groups[0][2] and entry(bank, 100, 1) is None
+    assert [entry(bank, 100, way)[0] for way in (2, 3)] == [groups[0][0]] * 2
+    assert entry(bank, 130, 2) == (neighbour, (posting(9), 0, 0)) and entry(bank, 130, 3) is None
+    assert [entry(bank, 120, way)[0] for way in (0, 1)] == [singles[0], singles[2]]
+    assert bank.lookup(owner) == (True, slots(posting(6), posting(7), posting(8), posting(10)), False)
+    assert bank.lookup(blocker) == (True, slots(posting(1), posting(2), posting(3), posting(4)), False)
+    assert {item: found(bank, item) for item in looked_up} == looked_up
+    assert bank.stash_used() == m.STASH_ENTRIES
+
+    # a full stash: a new token that walks 64 evictions is refused with outcome 5
+    crowded = crowded_rows(bank, tokens, 107, 107)
+    before = snapshot(bank), stash_state(bank)
+    lfsr = bank.lfsr
+    written(bank, crowded[2], (9,), [m.STATUS_DICTIONARY_FULL])
+    assert bank.last_evictions == 64 and bank.last_cycle == 8 + 7 * 64
+    assert (snapshot(bank), stash_state(bank)) == before
+    assert bank.lfsr == advanced(lfsr, 64)
+    assert bank.lookup(crowded[2]) == (False, 0, False)
+
+    # and the fourth query of a token whose forced walk meets two single tokens with outcome 4
+    singles, blocker, owner, neighbour = forced_pair(bank, tokens, 150)
+    before = snapshot(bank), stash_state(bank)
+    written(bank, owner, (10,), [m.STATUS_POSTINGS_FULL])
+    assert bank.last_evictions == 2 and bank.last_cycle == 8 + 7 * 2
+    assert (snapshot(bank), stash_state(bank)) == before
+    assert bank.lookup(owner) == (True, slots(posting(6), posting(7), posting(8)), False)
+
+    # writes without a walk still go in, the stash's own included
+    late = tokens.make(left=240, right=241)
+    written(bank, late, (11,), [m.STATUS_ADDED])
+    assert bank.last_cycle == 8
+    written(bank, groups[1][0], (1,), [m.STATUS_MERGED], position=3)
+    written(bank, groups[1][0], (11,), [m.STATUS_POSTINGS_FULL])
+    assert bank.stash_used() == m.STASH_ENTRIES
+
+    # the clear sweep empties the stash
+    bank.clear()
+    assert stash_state(bank) == [None] * m.STASH_ENTRIES
+    assert bank.valid_ways() == 0 and bank.lfsr == m.LFSR_SEED
+    assert bank.lookup(blocker) == (False, 0, False) and bank.lookup(groups[1][0]) == (False, 0, False)
+    bank.check_rules()
 
 
 def needle_beats(query, position, length, key):

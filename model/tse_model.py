@@ -40,6 +40,9 @@ WINDOW_GROUPS = PACKAGE["WINDOW_GROUPS"]
 # Result store entries a bank: the specification's 16 until the package defines them
 STORE_ENTRIES = PACKAGE.get("STORE_ENTRIES", 16)
 RELOCATION_STEPS = PACKAGE["RELOCATION_STEPS"]
+# Longest token whose fourth posting is packed into its way's key word
+PACK_LENGTH = 14
+STASH_ENTRIES = PACKAGE.get("STASH_ENTRIES", 8)
 
 STATUS_LOOKUP = PACKAGE["STATUS_LOOKUP"]
 STATUS_ADDED = PACKAGE["STATUS_ADDED"]
@@ -126,6 +129,24 @@ def word_length(word):
     return data.index(0) if 0 in data else len(data)
 
 
+def packed_word(word):
+    """Return whether a stored key word holds a fourth posting in byte 15 (byte 14 zero, byte 15 not)."""
+    return word >> 112 & 0xFF == 0 and word >> 120 != 0
+
+
+def token_word(word):
+    """Return the token's key word of a stored word: byte 15 of a packed word cleared."""
+    return word & ~(0xFF << 120) if packed_word(word) else word
+
+
+def packed_posting(word, field):
+    """Return the fourth posting of a packed way (byte 15 and meta bit 29), or 0."""
+    if not packed_word(word):
+        return 0
+    byte = word >> 120
+    return make_posting(byte >> 4 | (field >> 29 & 1) << 4, byte & 15)
+
+
 def make_posting(query, position_mask):
     """Return a 9-bit posting: query in bits 4:0 and position mask in bits 8:5."""
     return (query & 31) | (position_mask & 15) << 5
@@ -142,6 +163,11 @@ def split_postings(postings):
 
 def _parity(value):
     return bin(value).count("1") & 1
+
+
+def way_parity(word, field):
+    """Return the parity bit of a way: the XOR of its key word and meta bits 27:1 and 29."""
+    return _parity(word) ^ _parity(field >> 1 & 0x7FFFFFF) ^ (field >> 29 & 1)
 
 
 def lfsr_next(value):
@@ -168,6 +194,9 @@ class Bank:
         self.meta = [0] * ROWS
         self.lfsr = LFSR_SEED
         self.last_evictions = 0
+        self.last_cycle = 0
+        # stash entries: None, or [stored key word, field A, field B, side]
+        self.stash = [None] * STASH_ENTRIES
 
     # Way access
 
@@ -176,28 +205,31 @@ class Bank:
         return self.meta[row] >> (32 * way) & 0xFFFFFFFF
 
     def way_entry(self, row, way):
-        """Return (key word, length, posting 0, posting 1, posting 2) of a valid way, or None.
-
-        The length is the one that the key word gives."""
+        """Return (key word, length, posting 0, posting 1, posting 2, packed posting) of a valid way,
+        or None. The key word is the stored one, and the length is the one that it gives."""
         field = self.way_field(row, way)
         if not field & 1:
             return None
         word = self.keys[way][row]
-        return (word, word_length(word), field >> 1 & 0x1FF, field >> 10 & 0x1FF, field >> 19 & 0x1FF)
+        return (word, word_length(word), field >> 1 & 0x1FF, field >> 10 & 0x1FF, field >> 19 & 0x1FF,
+                packed_posting(word, field))
 
     @staticmethod
     def _raw(entry):
-        """Return the (key word, meta field) of an entry, with its parity."""
+        """Return the (key word, meta field) of an entry, with its parity; a non-zero sixth element
+        is packed into byte 15 and meta bit 29."""
         if entry is None:
             return 0, 0
         word, _, *postings = entry
-        postings = (list(postings) + [0, 0, 0])[:3]
-        parity = _parity(word)
+        postings = (list(postings) + [0, 0, 0, 0])[:4]
+        word = token_word(word)
         field = 1
-        for slot, posting in enumerate(postings):
-            parity ^= _parity(posting)
+        for slot, posting in enumerate(postings[:3]):
             field |= posting << (1 + 9 * slot)
-        return word, field | parity << 28
+        if postings[3]:
+            word |= ((postings[3] & 15) << 4 | postings[3] >> 5) << 120
+            field |= (postings[3] >> 4 & 1) << 29
+        return word, field | way_parity(word, field) << 28
 
     def _write_way(self, row, way, entry, undo):
         self._move_way(row, way, self._raw(entry), undo)
@@ -245,7 +277,7 @@ class Bank:
     def _find(self, word, left, right):
         for side, row in ((0, left), (1, right)):
             ways = [way for way in self._ways(side)
-                    if self.way_entry(row, way) is not None and self.keys[way][row] == word]
+                    if self.way_entry(row, way) is not None and token_word(self.keys[way][row]) == word]
             if ways:
                 return side, row, ways
         return None
@@ -259,31 +291,36 @@ class Bank:
         word = key_word(key)
         left, right = hash_rows(key_bytes(word), length)
 
-        # the first half-row with a key match addresses the meta row
+        # the first half-row with a key match addresses the meta row; a packed way matches on its
+        # token word
         for side, row in ((0, left), (1, right)):
-            if any(self.keys[way][row] == word for way in self._ways(side)):
+            if any(token_word(self.keys[way][row]) == word for way in self._ways(side)):
+                ways = [(self.keys[way][row], self.way_field(row, way))
+                        if token_word(self.keys[way][row]) == word else (0, 0) for way in self._ways(side)]
                 break
         else:
-            return False, 0, False
+            entry = self._stash_find(word)
+            if entry is None:
+                return False, 0, False
+            ways = [(entry[0], entry[1]), (entry[0], entry[2])]
 
         hit = False
         parity_error = False
         slots = [0, 0, 0, 0]
-        for index, way in enumerate(self._ways(side)):
-            if self.keys[way][row] != word:
-                continue
-            field = self.way_field(row, way)
+        for index, (stored, field) in enumerate(ways):
             if not field & 1:
                 continue
-            if _parity(word) ^ _parity(field >> 1 & 0xFFFFFFF):
+            if way_parity(stored, field) ^ (field >> 28 & 1):
                 parity_error = True
                 continue
             hit = True
             postings = [field >> (1 + 9 * slot) & 0x1FF for slot in range(3)]
             if index == 0:
                 slots[0] |= postings[0]
+                slots[3] |= packed_posting(stored, field)
             else:
                 slots[3] |= postings[0]
+                slots[0] |= packed_posting(stored, field)
             slots[1] |= postings[1]
             slots[2] |= postings[2]
         value = 0
@@ -294,7 +331,10 @@ class Bank:
     # Needle write
 
     def write(self, key, query, position, length=None):
-        """Add the needle (key, query, position) and return its STATUS_* outcome."""
+        """Add the needle (key, query, position) and return its STATUS_* outcome.
+
+        Sets last_evictions (every eviction of the write, reinsertions included) and last_cycle,
+        the cycle of rsp_valid with the grant's cycle as 0."""
         if length is None:
             length = len(key)
         if not 1 <= length <= 16 or not 0 <= query < QUERIES or not 0 <= position < 4:
@@ -304,15 +344,20 @@ class Bank:
         bit = 1 << position
         new_posting = make_posting(query, bit)
         self.last_evictions = 0
+        self.last_cycle = 7
 
         found = self._find(word, left, right)
+        if found is None:
+            entry = self._stash_find(word)
+            if entry is not None:
+                return self._stash_write(entry, word, query, bit, new_posting)
         if found is not None:
             side, row, ways = found
 
-            # existing posting of the query
+            # existing posting of the query, the packed one included
             for way in ways:
                 entry = self.way_entry(row, way)
-                for slot in (2, 3, 4):
+                for slot in (2, 3, 4, 5):
                     posting = entry[slot]
                     if posting >> 5 and posting & 31 == query:
                         if posting >> 5 & bit:
@@ -320,25 +365,36 @@ class Bank:
                         updated = list(entry)
                         updated[slot] = posting | bit << 5
                         self._write_way(row, way, tuple(updated), None)
+                        self.last_cycle = 8
                         return STATUS_MERGED
 
-            if len(ways) == 2:
+            entry = self.way_entry(row, ways[0])
+            if len(ways) == 2 or entry[5]:
                 return STATUS_POSTINGS_FULL
 
             # empty posting in the token's way
-            entry = self.way_entry(row, ways[0])
             for slot in (2, 3, 4):
                 if not entry[slot] >> 5:
                     updated = list(entry)
                     updated[slot] = new_posting
                     self._write_way(row, ways[0], tuple(updated), None)
+                    self.last_cycle = 8
                     return STATUS_MERGED
+
+            # fourth posting packed into the way of a token of up to 14 bytes
+            if length <= PACK_LENGTH:
+                updated = list(entry)
+                updated[5] = new_posting
+                self._write_way(row, ways[0], tuple(updated), None)
+                self.last_cycle = 8
+                return STATUS_MERGED
 
             # second way of the half-row
             other = ways[0] ^ 1
             copy = (word, length, new_posting, 0, 0)
             if self.way_entry(row, other) is None:
                 self._write_way(row, other, copy, None)
+                self.last_cycle = 8
                 return STATUS_MERGED
             if self._walk([copy], side, row, forced_way=other):
                 return STATUS_MERGED
@@ -353,37 +409,139 @@ class Bank:
                 self._write_way(left, free_left[0], entry, None)
             else:
                 self._write_way(right, free_right[0], entry, None)
+            self.last_cycle = 8
             return STATUS_ADDED
         if self._walk([entry], 0, left):
             return STATUS_ADDED
         return STATUS_DICTIONARY_FULL
 
+    # Stash
+
+    def _stash_find(self, word):
+        for entry in self.stash:
+            if entry is not None and token_word(entry[0]) == word:
+                return entry
+        return None
+
+    def _stash_free(self):
+        return sum(1 for entry in self.stash if entry is None)
+
+    def _stash_put(self, raws, side):
+        """Put a token (its raw ways, in order) into the lowest-numbered free stash entry."""
+        index = self.stash.index(None)
+        word, field = raws[0]
+        upper = raws[1][1] if len(raws) == 2 else 0
+        self.stash[index] = [word, field, upper, side]
+
+    def _stash_write(self, entry, word, query, bit, new_posting):
+        """Write rules for a token in the stash: its ways are fields A and B, and a token of up to 14
+        bytes packs its fourth posting into the entry's key word as in a way."""
+        self.last_cycle = 8
+        for index in (1, 2):
+            field = entry[index]
+            if not field & 1:
+                continue
+            for slot in range(3):
+                posting = field >> (1 + 9 * slot) & 0x1FF
+                if posting >> 5 and posting & 31 == query:
+                    if posting >> 5 & bit:
+                        self.last_cycle = 7
+                        return STATUS_DUPLICATE
+                    entry[index] = self._with_posting(entry[0], field, slot, posting | bit << 5)
+                    return STATUS_MERGED
+        postings = [entry[1] >> (1 + 9 * slot) & 0x1FF for slot in range(3)]
+        packed = packed_posting(entry[0], entry[1])
+        if packed >> 5 and packed & 31 == query:
+            if packed >> 5 & bit:
+                self.last_cycle = 7
+                return STATUS_DUPLICATE
+            entry[0], entry[1] = self._raw((entry[0], 0, *postings, packed | bit << 5))
+            return STATUS_MERGED
+        if entry[2] & 1 or packed:
+            self.last_cycle = 7
+            return STATUS_POSTINGS_FULL
+        for slot in range(3):
+            if not postings[slot] >> 5:
+                entry[1] = self._with_posting(entry[0], entry[1], slot, new_posting)
+                return STATUS_MERGED
+        if word_length(entry[0]) <= PACK_LENGTH:
+            entry[0], entry[1] = self._raw((entry[0], 0, *postings, new_posting))
+        else:
+            entry[2] = self._raw((word, 0, new_posting, 0, 0))[1]
+        return STATUS_MERGED
+
+    @staticmethod
+    def _with_posting(word, field, slot, posting):
+        """Return a field with one posting replaced and its parity computed again."""
+        shift = 1 + 9 * slot
+        field = field & ~(0x1FF << shift) & ~(1 << 28) | posting << shift
+        return field | way_parity(word, field) << 28
+
+    # Relocation walk
+
     def _walk(self, carried, side, row, forced_way=None):
-        """Relocation walk: place the carried token (a list of its way entries, in order) into the
-        half-row (side, row), which has fewer free ways than it needs; undo on failure. Ways move as
-        read, parity bit included."""
+        """Relocation walk: carry the token (a list of its way entries, in order) into the half-row
+        (side, row), which has fewer free ways than it needs. Return False when it was undone."""
         carried = [self._raw(entry) for entry in carried]
         undo = []
+        drained = False
         evictions = 0
+        cycle = 8
         while True:
+            # one step: WALK_STEP in this cycle
+            done = False
             if evictions == 0 and forced_way is not None:
                 evicted = [forced_way]
             else:
                 free = self._free_ways(side, row)
-                candidates = []
-                for way in self._ways(side):
-                    if self.way_entry(row, way) is None:
-                        continue
-                    ways = self._token_ways(row, way)
-                    if ways not in candidates and len(free) + len(ways) >= len(carried):
-                        candidates.append(ways)
-                if not candidates:
-                    self._undo(undo)
+                if len(free) >= len(carried):
+                    for way, raw in zip(free if len(carried) == 1 else self._ways(side), carried):
+                        self._move_way(row, way, raw, undo)
+                    done = True
+                    evicted = None
+                else:
+                    candidates = []
+                    for way in self._ways(side):
+                        if self.way_entry(row, way) is None:
+                            continue
+                        ways = self._token_ways(row, way)
+                        if ways not in candidates and len(free) + len(ways) >= len(carried):
+                            candidates.append(ways)
+                    if candidates:
+                        evicted = candidates[self.lfsr & 1] if len(candidates) == 2 else candidates[0]
+                    else:
+                        evicted = []
+                    if evicted and evictions == RELOCATION_STEPS:
+                        evicted = []
+                    if not evicted:
+                        # the step fails
+                        if self._stash_free() >= 1:
+                            self._stash_put(carried, side)
+                            done = True
+                        else:
+                            self._undo(undo)
+                            self.last_evictions = evictions
+                            self.last_cycle = 8 + 7 * evictions
+                            return False
+            if done:
+                # the chain has ended; once a write, a stashed token is walked again from its other side
+                stashed = [index for index, entry in enumerate(self.stash) if entry is not None]
+                if drained or evictions >= RELOCATION_STEPS or not stashed:
                     self.last_evictions = evictions
-                    return False
-                evicted = candidates[self.lfsr & 1] if len(candidates) == 2 else candidates[0]
-            self.lfsr = lfsr_next(self.lfsr)
+                    self.last_cycle = cycle + 1
+                    return True
+                drained = True
+                index = stashed[0]
+                word, field, upper, parked_side = self.stash[index]
+                self.stash[index] = None
+                carried = [(word, field)] + ([(word, upper)] if upper & 1 else [])
+                side = 1 - parked_side
+                row = self._row_of(word, word_length(word), side)
+                undo = None
+                cycle += 5
+                continue
 
+            self.lfsr = lfsr_next(self.lfsr)
             victim = [(self.keys[way][row], self.way_field(row, way)) for way in evicted]
             if len(carried) == 1:
                 targets = [evicted[0]]
@@ -395,20 +553,10 @@ class Bank:
             for way, raw in zip(targets, carried):
                 self._move_way(row, way, raw, undo)
             evictions += 1
-
+            cycle += 4
+            carried = victim
             side = 1 - side
             row = self._row_of(victim[0][0], word_length(victim[0][0]), side)
-            free = self._free_ways(side, row)
-            if len(free) >= len(victim):
-                for way, raw in zip(free, victim):
-                    self._move_way(row, way, raw, undo)
-                self.last_evictions = evictions
-                return True
-            if evictions == RELOCATION_STEPS:
-                self._undo(undo)
-                self.last_evictions = evictions
-                return False
-            carried = victim
 
     # Inspection
 
@@ -429,7 +577,24 @@ class Bank:
                 for posting in entry[2:]:
                     if posting >> 5:
                         postings.append((posting & 31, posting >> 5))
+        for entry in self.stash:
+            if entry is None:
+                continue
+            word = entry[0]
+            postings = stored.setdefault(key_bytes(word)[:word_length(word)], [])
+            for field in entry[1:3]:
+                for slot in range(3):
+                    posting = field >> (1 + 9 * slot) & 0x1FF
+                    if field & 1 and posting >> 5:
+                        postings.append((posting & 31, posting >> 5))
+            packed = packed_posting(word, entry[1])
+            if packed:
+                postings.append((packed & 31, packed >> 5))
         return stored
+
+    def stash_used(self):
+        """Return the number of stash entries in use."""
+        return sum(1 for entry in self.stash if entry is not None)
 
     def check_rules(self):
         """Raise AssertionError if a dictionary rule of the specification is broken."""
@@ -440,15 +605,20 @@ class Bank:
                 if entry is None:
                     assert self.keys[way][row] == 0 and self.way_field(row, way) == 0
                     continue
-                assert self.way_field(row, way) >> 29 == 0
-                places.setdefault(entry[0], []).append((way // 2, row, way, entry))
+                field = self.way_field(row, way)
+                assert field >> 30 == 0 and (not field >> 29 & 1 or packed_word(entry[0]))
+                places.setdefault(token_word(entry[0]), []).append((way // 2, row, way, entry))
         for word, where in places.items():
             assert len(where) <= 2
             assert len({(side, row) for side, row, _, _ in where}) == 1
             side, row = where[0][0], where[0][1]
             length = word_length(word)
             assert self._row_of(word, length, side) == row
-            used = [[posting >> 5 != 0 for posting in entry[2:]] for *_, entry in where]
+            used = [[posting >> 5 != 0 for posting in entry[2:5]] for *_, entry in where]
+            packed = [entry[5] for *_, entry in where if entry[5]]
+            if packed:
+                assert len(where) == 1 and used[0] == [True, True, True] and length <= PACK_LENGTH
+                assert packed[0] >> 5
             for slots in used:
                 assert slots in ([True, False, False], [True, True, False], [True, True, True]) or \
                     (len(where) == 2 and slots == [True, False, False])
@@ -456,6 +626,26 @@ class Bank:
                 assert sorted(sum(slots) for slots in used) == [1, 3]
             queries = [posting & 31 for *_, entry in where for posting in entry[2:] if posting >> 5]
             assert len(queries) == len(set(queries)) <= 4
+        stashed = [entry[0] for entry in self.stash if entry is not None]
+        assert len(stashed) == len(set(stashed))
+        for entry in self.stash:
+            if entry is None:
+                continue
+            word, field, upper, _ = entry
+            assert token_word(word) not in places and word != 0
+            assert field & 1 and field >> 30 == 0 and upper >> 29 == 0
+            assert not field >> 29 & 1 or packed_word(word)
+            if packed_word(word):
+                assert upper == 0 and word_length(word) <= PACK_LENGTH
+            used = [[way >> (1 + 9 * slot) & 0x1FF != 0 for slot in range(3)]
+                    for way in ((field, upper) if upper & 1 else (field,))]
+            for slots in used:
+                assert slots in ([True, False, False], [True, True, False], [True, True, True]) or \
+                    (upper & 1 and slots == [True, False, False])
+            if upper & 1:
+                assert sorted(sum(slots) for slots in used) == [1, 3]
+            else:
+                assert upper == 0
 
 
 # Beats

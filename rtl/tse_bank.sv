@@ -75,6 +75,10 @@ module tse_bank
   logic                          store_active;
   logic                          carry_load;
   logic [KEY_BITS-1:0]           carry_key;
+  logic [STASH_ENTRIES-1:0]      stash_valid;
+  logic [STASH_ENTRIES-1:0]      stash_match;
+  logic [STASH_ENTRIES*KEY_BITS-1:0] stash_keys;
+  logic [STASH_ENTRIES*2*META_WAY_BITS-1:0] stash_fields;
   logic                          store_response_valid;
   logic [2:0]                    store_response_status;
   logic                          write_done;
@@ -191,11 +195,15 @@ module tse_bank
     .carry_key             (carry_key),
     .key_read_data         (key_read_data),
     .meta_read_data        (meta_read_data),
+    .stash_valid           (stash_valid),
+    .stash_keys            (stash_keys),
+    .stash_fields          (stash_fields),
     .request_key           (request_key),
     .request_posting       (request_posting),
     .request_left_row      (request_left_row),
     .request_right_row     (request_right_row),
     .way_match             (way_match),
+    .stash_match           (stash_match),
     .key_parity            (key_parity),
     .lookup_meta_enable    (lookup_meta_enable),
     .lookup_meta_row       (lookup_meta_row),
@@ -228,7 +236,11 @@ module tse_bank
     .request_key        (request_key),
     .request_posting    (request_posting),
     .way_match          (way_match),
+    .stash_match        (stash_match),
     .key_parity         (key_parity),
+    .stash_valid        (stash_valid),
+    .stash_keys         (stash_keys),
+    .stash_fields       (stash_fields),
     .key_read_data      (key_read_data),
     .meta_read_data     (meta_read_data),
     .store_active       (store_active),

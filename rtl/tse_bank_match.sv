@@ -1,9 +1,9 @@
-// Lookup compare and response: key match of four ways, meta row select, hit, parity and postings.
-// The granted request is held in the request register while the key SRAMs are read, and the
-// matching half's row addresses the meta SRAM at the next edge. The meta fields of that half are
-// then checked for valid and parity, and the hit and postings go to the response register, which
-// also carries the store's write responses. A key match implies equal lengths, since no token holds
-// a zero byte.
+// Lookup compare and response: key match of four ways and the stash, meta row select, hit, parity
+// and postings. The granted request is held in the request register while the key SRAMs are read,
+// and the matching half's row addresses the meta SRAM at the next edge. The meta fields of that half,
+// or those of a matching stash entry when no way matches, are then checked for valid and parity, and
+// the hit and postings go to the response register, which also carries the store's write responses.
+// A key match implies equal lengths, since no token holds a zero byte.
 module tse_bank_match
   import tse_pkg::*;
 (
@@ -26,9 +26,12 @@ module tse_bank_match
   input  logic                        carry_load,
   input  logic [KEY_BITS-1:0]         carry_key,
 
-  // SRAM read data
+  // SRAM read data and stash
   input  logic [WAYS*KEY_BITS-1:0]    key_read_data,
   input  logic [WAYS*META_WAY_BITS-1:0] meta_read_data,
+  input  logic [STASH_ENTRIES-1:0]    stash_valid,
+  input  logic [STASH_ENTRIES*KEY_BITS-1:0] stash_keys,
+  input  logic [STASH_ENTRIES*2*META_WAY_BITS-1:0] stash_fields,
 
   // Request register and compare results for the store
   output logic [KEY_BITS-1:0]         request_key,
@@ -36,6 +39,7 @@ module tse_bank_match
   output logic [ROW_BITS-1:0]         request_left_row,
   output logic [ROW_BITS-1:0]         request_right_row,
   output logic [WAYS-1:0]             way_match,
+  output logic [STASH_ENTRIES-1:0]    stash_match,
   output logic                        key_parity,
 
   // Meta SRAM address of a lookup
@@ -70,6 +74,7 @@ module tse_bank_match
   // Way match register: meta read stage
   logic                    match_valid;
   logic                    match_right;
+  logic                    match_stash;
   logic [LANE_BITS-1:0]    match_lane;
   logic [TAG_BITS-1:0]     match_tag;
 
@@ -82,6 +87,8 @@ module tse_bank_match
   logic [TAG_BITS-1:0]     meta_tag;
 
   logic [WAYS-1:0]         key_equal;
+  logic [STASH_ENTRIES-1:0] stash_equal;
+  logic [HALF_BITS-1:0]    stash_half;
   logic [1:0]              way_hit;
   logic [1:0]              way_parity_error;
   logic [RSP_POSTING_BITS-1:0] hit_postings;
@@ -135,6 +142,9 @@ module tse_bank_match
     for (int way = 0; way < WAYS; way++) begin
       key_equal[way] = key_read_data[way*KEY_BITS +: KEY_BITS] == request_key;
     end
+    for (int entry = 0; entry < STASH_ENTRIES; entry++) begin
+      stash_equal[entry] = stash_valid[entry] && stash_keys[entry*KEY_BITS +: KEY_BITS] == request_key;
+    end
   end
 
   assign lookup_meta_enable = lookup_valid;
@@ -152,7 +162,9 @@ module tse_bank_match
   always_ff @(posedge clk) begin
     if (request_valid) begin
       way_match <= key_equal;
+      stash_match <= stash_equal;
       match_right <= !(key_equal[0] || key_equal[1]);
+      match_stash <= key_equal == '0 && stash_equal != '0;
       key_parity <= ^request_key;
       match_lane <= request_lane;
       match_tag <= request_tag;
@@ -168,9 +180,22 @@ module tse_bank_match
     end
   end
 
+  // Ways A and B of the matching stash entry; the store holds still while lookups run
+  always_comb begin
+    stash_half = '0;
+    for (int entry = 0; entry < STASH_ENTRIES; entry++) begin
+      stash_half |= stash_fields[entry*HALF_BITS +: HALF_BITS] & {HALF_BITS{stash_match[entry]}};
+    end
+  end
+
   always_ff @(posedge clk) begin
-    meta_half <= match_right ? meta_read_data[HALF_BITS +: HALF_BITS] : meta_read_data[HALF_BITS-1:0];
-    meta_way_match <= match_right ? way_match[3:2] : way_match[1:0];
+    if (match_stash) begin
+      meta_half <= stash_half;
+      meta_way_match <= 2'b11;
+    end else begin
+      meta_half <= match_right ? meta_read_data[HALF_BITS +: HALF_BITS] : meta_read_data[HALF_BITS-1:0];
+      meta_way_match <= match_right ? way_match[3:2] : way_match[1:0];
+    end
     meta_key_parity <= key_parity;
     meta_lane <= match_lane;
     meta_tag <= match_tag;

@@ -1,8 +1,10 @@
-// Dictionary store: the five SRAMs, the clear sweep and the needle write sequence.
-// After reset and on a clear request every row of every SRAM is written with zeros. A needle write
-// reads both half-rows of its token, decides the outcome, and then updates one way or runs the
-// relocation walk. The walk moves tokens of one or two ways and logs, for each eviction, the way
-// and whether the token it wrote had two ways, so that a failed walk can be undone.
+// Dictionary store: the five SRAMs, the stash, the clear sweep and the needle write sequence.
+// After reset and on a clear request every row of every SRAM is written with zeros and the stash is
+// emptied. A needle write reads both half-rows of its token, decides the outcome, and then updates
+// one way or stash entry or runs the relocation walk. The walk moves tokens of one or two ways,
+// parks a token in the stash where a two-way token meets two one-way ones, puts a token that it
+// cannot place into the stash, and reinserts stashed tokens when a chain ends. It logs the way and
+// pair bit of each eviction, so that a first chain that fails with the stash full can be undone.
 module tse_bank_store
   import tse_pkg::*;
 (
@@ -29,7 +31,13 @@ module tse_bank_store
   input  logic [KEY_BITS-1:0]           request_key,
   input  logic [POSTING_BITS-1:0]       request_posting,
   input  logic [WAYS-1:0]               way_match,
+  input  logic [STASH_ENTRIES-1:0]      stash_match,
   input  logic                          key_parity,
+
+  // Stash contents for the lookup compare
+  output logic [STASH_ENTRIES-1:0]      stash_valid,
+  output logic [STASH_ENTRIES*KEY_BITS-1:0] stash_keys,
+  output logic [STASH_ENTRIES*2*META_WAY_BITS-1:0] stash_fields,
 
   // SRAM read data
   output logic [WAYS*KEY_BITS-1:0]      key_read_data,
@@ -71,7 +79,8 @@ module tse_bank_store
     WALK_STEP,
     UNDO_HASH,
     UNDO_READ,
-    UNDO_WRITE
+    UNDO_WRITE,
+    REINSERT
   } state_t;
 
   typedef enum logic [1:0] {
@@ -98,6 +107,8 @@ module tse_bank_store
   logic [META_WAY_BITS-1:0] carry_meta;
   logic [META_WAY_BITS-1:0] carry_meta_upper;
   logic                    carry_pair;
+  logic                    stash_place;
+  logic                    drained;
 
   // SRAM ports
   logic [WAYS-1:0]         key_enable;
@@ -139,22 +150,47 @@ module tse_bank_store
   logic                    clear_pending;
   logic                    key_clearing;
 
+  // Stash
+  logic [STASH_ENTRIES-1:0] stash_pending;
+  logic [STASH_ENTRIES-1:0] stash_side;
+  logic [STASH_ENTRIES-1:0] stash_free;
+  logic [STASH_ENTRIES-1:0] stash_put;
+  logic [STASH_ENTRIES-1:0] stash_take;
+  logic [STASH_ENTRIES-1:0] stash_write;
+  logic                    stash_free_one;
+  logic                    stash_free_two;
+  logic                    pending_any;
+  logic                    stash_park;
+  logic                    stash_fail;
+  logic                    chain_end;
+  logic                    reinsert_next;
+  logic [KEY_BITS-1:0]     put_key;
+  logic [2*META_WAY_BITS-1:0] put_fields;
+  logic                    put_pending;
+  logic [KEY_BITS-1:0]     take_key;
+  logic [2*META_WAY_BITS-1:0] take_fields;
+  logic                    take_side;
+  logic [2*META_WAY_BITS-1:0] hit_fields;
+
   // Token's ways and postings in the bucket, registered before the decision
-  logic [META_WAY_BITS-1:0] bucket_field [WAYS];
+  // Fields 4 and 5 are ways A and B of the stash entry that holds the token
+  localparam int FIELDS = WAYS + 2;
+
+  logic [META_WAY_BITS-1:0] bucket_field [FIELDS];
   logic [WAYS-1:0]         bucket_valid;
-  logic [WAYS-1:0]         find_stored;
+  logic [FIELDS-1:0]       find_stored;
   logic                    find_query_found;
-  logic [1:0]              find_query_way;
+  logic [2:0]              find_query_way;
   logic [1:0]              find_query_slot;
   logic                    find_empty_found;
-  logic [1:0]              find_empty_way;
+  logic [2:0]              find_empty_way;
   logic [1:0]              find_empty_slot;
-  logic [WAYS-1:0]         stored;
+  logic [FIELDS-1:0]       stored;
   logic                    query_found;
-  logic [1:0]              query_way;
+  logic [2:0]              query_way;
   logic [1:0]              query_slot;
   logic                    empty_found;
-  logic [1:0]              empty_way;
+  logic [2:0]              empty_way;
   logic [1:0]              empty_slot;
 
   // Needle decision
@@ -164,17 +200,27 @@ module tse_bank_store
   logic                    decide_way;
   logic                    decide_forced;
   logic                    decide_write_key;
+  logic                    decide_stash;
   logic [META_WAY_BITS-1:0] decide_field;
 
   assign sweep_last = sweep_row == '1;
   assign store_active = state != IDLE;
 
-  // Walk step: place the carried token into free ways, fail, or evict a token that leaves room.
-  // A token in two ways goes only where two ways can be had, so it fails at once in a half-row of
-  // two tokens in one way each.
-  assign walk_fail = !walk_place && (evictions == COUNT_BITS'(RELOCATION_STEPS) || walk_blocked);
+  // Walk step: place the carried token into free ways, evict a token that leaves room, or fail.
+  // A token in two ways that meets two tokens in one way each evicts the picked one and parks the
+  // other while two stash entries are free, so that a failing step still finds one.
+  assign stash_park = walk_blocked && stash_free_two && evictions != COUNT_BITS'(RELOCATION_STEPS);
+  assign walk_fail = !walk_place && (evictions == COUNT_BITS'(RELOCATION_STEPS) || (walk_blocked && !stash_park));
   assign walk_evict = state == WALK_STEP && !walk_place && !walk_fail;
   assign picked_way = forced ? way : lfsr[0];
+
+  // A failing step puts its carried token into the stash, and only a first chain with the stash
+  // full is undone. A chain end reinserts a parked token, or once a write any stashed one.
+  assign stash_fail = state == WALK_STEP && walk_fail && stash_free_one;
+  assign chain_end = state == WALK_STEP && (walk_place || stash_fail);
+  assign reinsert_next = pending_any
+                         || (!drained && evictions != COUNT_BITS'(RELOCATION_STEPS)
+                             && (stash_valid != '0 || stash_fail));
 
   // Tokens of both ways are written together. Where a token in one way takes the place of one in
   // two, the other way's meta field is cleared at once and its key word in the hash cycle after,
@@ -208,7 +254,7 @@ module tse_bank_store
       key_store_clear[sram] = key_clearing && (sram >= 2) != side && (sram % 2 == 1) != access_way;
       key_store_write[sram] = (moving && (on_way || (on_side && write_both)))
                               || key_store_clear[sram]
-                              || (state == PLACE_WRITE && write_key && on_way);
+                              || (state == PLACE_WRITE && write_key && !stash_place && on_way);
       key_store_access[sram] = key_store_write[sram]
                                || ((state == WALK_READ || state == WALK_CHECK) && on_side)
                                || (state == UNDO_READ && on_way);
@@ -227,9 +273,9 @@ module tse_bank_store
   assign key_write_data = (sweeping || key_clearing) ? '0 : request_key;
 
   // Meta SRAM control; a lookup's row comes late from the key compare
-  assign meta_store_read = state == READ_LEFT || state == READ_RIGHT || state == PLACE_READ
+  assign meta_store_read = state == READ_LEFT || state == READ_RIGHT || (state == PLACE_READ && !stash_place)
                            || state == WALK_READ || state == WALK_CHECK || state == UNDO_READ;
-  assign meta_store_write = sweeping || state == PLACE_WRITE || (state == WALK_STEP && !walk_fail)
+  assign meta_store_write = sweeping || (state == PLACE_WRITE && !stash_place) || (state == WALK_STEP && !walk_fail)
                             || state == UNDO_WRITE;
   assign meta_enable = lookup_meta_enable || meta_store_read || meta_store_write;
   assign meta_write = meta_store_write;
@@ -286,9 +332,10 @@ module tse_bank_store
     .read_data  (meta_read_data)
   );
 
-  // Token evicted, or restored by the undo; the key of a token in two ways is read at its lower way
-  assign carry_load = walk_evict || state == UNDO_WRITE;
-  assign carry_key = key_read_data[access_field*KEY_BITS +: KEY_BITS];
+  // Token evicted, restored by the undo or taken from the stash; the key of a token in two ways is
+  // read at its lower way
+  assign carry_load = walk_evict || state == UNDO_WRITE || state == REINSERT;
+  assign carry_key = (state == REINSERT) ? take_key : key_read_data[access_field*KEY_BITS +: KEY_BITS];
   assign carry_field = displaced_pair ? meta_read_data[{side, 1'b0}*META_WAY_BITS +: META_WAY_BITS]
                                       : meta_read_data[access_field*META_WAY_BITS +: META_WAY_BITS];
   assign carry_field_upper = meta_read_data[{side, 1'b1}*META_WAY_BITS +: META_WAY_BITS];
@@ -300,6 +347,8 @@ module tse_bank_store
                                         : right_fields[(field-2)*META_WAY_BITS +: META_WAY_BITS];
       bucket_valid[field] = bucket_field[field][0];
     end
+    bucket_field[WAYS] = hit_fields[0 +: META_WAY_BITS];
+    bucket_field[WAYS+1] = hit_fields[META_WAY_BITS +: META_WAY_BITS];
   end
 
   // Ways holding the token, its posting of the same query and its first empty posting, ways in
@@ -316,6 +365,8 @@ module tse_bank_store
     end else begin
       find_stored[3:2] = '0;
     end
+    find_stored[WAYS] = find_stored[WAYS-1:0] == '0 && stash_match != '0;
+    find_stored[WAYS+1] = find_stored[WAYS] && hit_fields[META_WAY_BITS];
 
     find_query_found = 1'b0;
     find_query_way = '0;
@@ -323,7 +374,7 @@ module tse_bank_store
     find_empty_found = 1'b0;
     find_empty_way = '0;
     find_empty_slot = '0;
-    for (int field = 0; field < WAYS; field++) begin
+    for (int field = 0; field < FIELDS; field++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         logic [POSTING_BITS-1:0] posting;
         posting = bucket_field[field][POSTING_LSB + slot*POSTING_BITS +: POSTING_BITS];
@@ -331,12 +382,12 @@ module tse_bank_store
           if (!find_query_found && posting[MASK_LSB +: PHRASE_MAX] != '0
               && posting[QUERY_BITS-1:0] == request_posting[QUERY_BITS-1:0]) begin
             find_query_found = 1'b1;
-            find_query_way = 2'(field);
+            find_query_way = 3'(field);
             find_query_slot = 2'(slot);
           end
           if (!find_empty_found && posting[MASK_LSB +: PHRASE_MAX] == '0) begin
             find_empty_found = 1'b1;
-            find_empty_way = 2'(field);
+            find_empty_way = 3'(field);
             find_empty_slot = 2'(slot);
           end
         end
@@ -410,9 +461,30 @@ module tse_bank_store
     decide_way = 1'b0;
     decide_forced = 1'b0;
     decide_write_key = 1'b0;
+    decide_stash = 1'b0;
     decide_field = new_field;
 
-    if (half_stored != '0) begin
+    if (stored[WAYS]) begin
+      // Token in the stash: its way B is the free other way
+      decide_stash = 1'b1;
+      if (query_found) begin
+        if ((old_mask | mask) != old_mask) begin
+          decide_action = ACTION_PLACE;
+          decide_status = STATUS_MERGED;
+          decide_way = query_way[0];
+          decide_field = merge_field;
+        end
+      end else if (stored[WAYS+1]) begin
+        decide_status = STATUS_POSTINGS_FULL;
+      end else begin
+        decide_action = ACTION_PLACE;
+        decide_status = STATUS_MERGED;
+        decide_way = !empty_found;
+        if (empty_found) begin
+          decide_field = merge_field;
+        end
+      end
+    end else if (half_stored != '0) begin
       if (query_found) begin
         if ((old_mask | mask) != old_mask) begin
           decide_action = ACTION_PLACE;
@@ -522,8 +594,8 @@ module tse_bank_store
           state <= WALK_STEP;
         end
         WALK_STEP: begin
-          if (walk_place) begin
-            state <= IDLE;
+          if (chain_end) begin
+            state <= reinsert_next ? REINSERT : IDLE;
           end else if (walk_fail) begin
             state <= UNDO_READ;
           end else begin
@@ -542,6 +614,9 @@ module tse_bank_store
           state <= (evictions == 1) ? IDLE : UNDO_HASH;
           evictions <= evictions - 1'b1;
         end
+        REINSERT: begin
+          state <= WALK_HASH;
+        end
         default: begin
           state <= IDLE;
         end
@@ -556,13 +631,19 @@ module tse_bank_store
       way <= decide_way;
       forced <= decide_forced;
       write_key <= decide_write_key;
+      stash_place <= decide_stash;
       success_status <= decide_status;
+      drained <= 1'b0;
     end
     if (walk_evict) begin
       forced <= 1'b0;
     end
     if (walk_evict || (state == WALK_STEP && walk_fail) || state == UNDO_WRITE) begin
       side <= !side;
+    end
+    if (state == REINSERT) begin
+      side <= !take_side;
+      drained <= drained || !pending_any;
     end
     clear_pending <= ((state == WALK_STEP && !walk_fail) || state == UNDO_WRITE) && clear_other;
     if (state == WALK_CHECK) begin
@@ -581,7 +662,7 @@ module tse_bank_store
     // their lower way.
     if (state == WALK_CHECK) begin
       if (carry_pair) begin
-        access_way <= free_lower_way;
+        access_way <= (free_lower_way || free_upper_way) ? free_lower_way : (!side_pair && picked_way);
       end else if (free_lower_way) begin
         access_way <= 1'b0;
       end else if (free_upper_way) begin
@@ -657,11 +738,113 @@ module tse_bank_store
     if (state == DECIDE) begin
       carry_meta <= decide_field;
       carry_pair <= 1'b0;
+    end else if (state == REINSERT) begin
+      carry_meta <= take_fields[0 +: META_WAY_BITS];
+      carry_meta_upper <= take_fields[META_WAY_BITS +: META_WAY_BITS];
+      carry_pair <= take_fields[META_WAY_BITS];
     end else begin
       carry_meta <= carry_field;
       carry_meta_upper <= carry_field_upper;
       carry_pair <= (state == UNDO_WRITE) ? pair_log[0] : victim_pair;
     end
+  end
+
+  // Stash entries: the lowest free entry takes a parked or failed token, and a reinsertion takes
+  // the lowest pending entry, else the lowest valid one
+  assign stash_free = ~stash_valid;
+  assign stash_put = stash_free & (~stash_free + 1'b1);
+  assign stash_free_one = stash_free != '0;
+  assign stash_free_two = (stash_free & (stash_free - 1'b1)) != '0;
+  assign pending_any = (stash_valid & stash_pending) != '0;
+
+  always_comb begin
+    logic [STASH_ENTRIES-1:0] candidates;
+    candidates = pending_any ? (stash_valid & stash_pending) : stash_valid;
+    stash_take = candidates & (~candidates + 1'b1);
+  end
+
+  always_comb begin
+    take_key = '0;
+    take_fields = '0;
+    take_side = 1'b0;
+    hit_fields = '0;
+    for (int entry = 0; entry < STASH_ENTRIES; entry++) begin
+      take_key |= stash_keys[entry*KEY_BITS +: KEY_BITS] & {KEY_BITS{stash_take[entry]}};
+      take_fields |= stash_fields[entry*2*META_WAY_BITS +: 2*META_WAY_BITS] & {2*META_WAY_BITS{stash_take[entry]}};
+      take_side |= stash_side[entry] && stash_take[entry];
+      hit_fields |= stash_fields[entry*2*META_WAY_BITS +: 2*META_WAY_BITS] & {2*META_WAY_BITS{stash_match[entry]}};
+    end
+  end
+
+  // A parked token is the way beside the evicted one, read in WALK_CHECK; a failed one is the
+  // carried token
+  always_comb begin
+    if (stash_fail) begin
+      put_key = request_key;
+      put_fields = {carry_pair ? carry_meta_upper : '0, carry_meta};
+      put_pending = 1'b0;
+    end else begin
+      put_key = key_read_data[{side, !access_way}*KEY_BITS +: KEY_BITS];
+      put_fields = {{META_WAY_BITS{1'b0}}, meta_read_data[{side, !access_way}*META_WAY_BITS +: META_WAY_BITS]};
+      put_pending = 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < STASH_ENTRIES; entry++) begin
+      stash_write[entry] = ((stash_fail || (walk_evict && stash_park)) && stash_put[entry])
+                           || (state == PLACE_WRITE && stash_place && stash_match[entry]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweeping) begin
+      stash_valid <= '0;
+      stash_pending <= '0;
+    end else begin
+      for (int entry = 0; entry < STASH_ENTRIES; entry++) begin
+        if ((stash_fail || (walk_evict && stash_park)) && stash_put[entry]) begin
+          stash_valid[entry] <= 1'b1;
+          stash_pending[entry] <= put_pending;
+          stash_side[entry] <= side;
+        end else if (state == REINSERT && stash_take[entry]) begin
+          stash_valid[entry] <= 1'b0;
+          stash_pending[entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < STASH_ENTRIES; entry++) begin : g_stash
+    logic                      entry_clk;
+    logic [KEY_BITS-1:0]       key;
+    logic [META_WAY_BITS-1:0]  lower_field;
+    logic [META_WAY_BITS-1:0]  upper_field;
+
+    tse_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (stash_write[entry]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    // A needle on a stashed token writes field A or B from the decision
+    always_ff @(posedge entry_clk) begin
+      if (state == PLACE_WRITE) begin
+        if (access_way) begin
+          upper_field <= carry_meta;
+        end else begin
+          lower_field <= carry_meta;
+        end
+      end else begin
+        key <= put_key;
+        lower_field <= put_fields[0 +: META_WAY_BITS];
+        upper_field <= put_fields[META_WAY_BITS +: META_WAY_BITS];
+      end
+    end
+
+    assign stash_keys[entry*KEY_BITS +: KEY_BITS] = key;
+    assign stash_fields[entry*2*META_WAY_BITS +: 2*META_WAY_BITS] = {upper_field, lower_field};
   end
 
   // Write response
@@ -679,7 +862,7 @@ module tse_bank_store
         response_valid = 1'b1;
       end
       WALK_STEP: begin
-        response_valid = walk_place;
+        response_valid = chain_end && !reinsert_next;
       end
       UNDO_WRITE: begin
         response_valid = evictions == 1;

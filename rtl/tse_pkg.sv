@@ -34,6 +34,7 @@ package tse_pkg;
   localparam int WAYS = 4;
   localparam int META_WAY_BITS = 32;
   localparam int RELOCATION_STEPS = 64;
+  localparam int STASH_ENTRIES = 1;
 
   // Write outcomes on rsp_status
   localparam logic [2:0] STATUS_LOOKUP = 3'd0;

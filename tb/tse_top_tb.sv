@@ -27,7 +27,7 @@ module tse_top_tb;
   localparam logic [7:0] MARK_STALL_END = 8'd7;
 
   localparam logic [31:0] VECTOR_MAGIC = 32'h54534531;
-  localparam int PROGRAM_LINES = 65536;
+  localparam int PROGRAM_LINES = 131072;
   localparam int EXPECTED_WORDS = 32768;
   localparam int RESET_CYCLES = 16;
   localparam int SWEEP_ROWS = 256;
