@@ -66,6 +66,8 @@ module tse_bank
   logic [ROW_BITS-1:0]           request_right_row;
   logic [WAYS-1:0]               way_match;
   logic                          key_parity;
+  logic [7:0]                    packed_byte;
+  logic [KEY_BITS-1:0]           carry_token_key;
   logic                          lookup_meta_enable;
   logic [ROW_BITS-1:0]           lookup_meta_row;
   logic                          pipeline_busy;
@@ -155,8 +157,12 @@ module tse_bank
   );
 
   // Rows of the granted request, or of the store's carried token
+  // A carried packed word is hashed as its token, byte 15 cleared
+  assign carry_token_key = {(request_key[KEY_BITS-9 -: 8] == 8'h00) ? 8'h00 : request_key[KEY_BITS-1 -: 8],
+                            request_key[KEY_BITS-9:0]};
+
   tse_bank_hash u_carry_hash (
-    .key       (request_key),
+    .key       (carry_token_key),
     .length    (key_length(request_key)),
     .left_row  (carry_left_row),
     .right_row (carry_right_row)
@@ -205,6 +211,7 @@ module tse_bank
     .way_match             (way_match),
     .stash_match           (stash_match),
     .key_parity            (key_parity),
+    .packed_byte           (packed_byte),
     .lookup_meta_enable    (lookup_meta_enable),
     .lookup_meta_row       (lookup_meta_row),
     .pipeline_busy         (pipeline_busy),
@@ -238,6 +245,7 @@ module tse_bank
     .way_match          (way_match),
     .stash_match        (stash_match),
     .key_parity         (key_parity),
+    .packed_byte        (packed_byte),
     .stash_valid        (stash_valid),
     .stash_keys         (stash_keys),
     .stash_fields       (stash_fields),

@@ -3,7 +3,9 @@
 // and the matching half's row addresses the meta SRAM at the next edge. The meta fields of that half,
 // or those of a matching stash entry when no way matches, are then checked for valid and parity, and
 // the hit and postings go to the response register, which also carries the store's write responses.
-// A key match implies equal lengths, since no token holds a zero byte.
+// A key match implies equal lengths, since no token holds a zero byte. A packed way matches a
+// request of 14 bytes or less on key bytes 0 to 14, and its byte 15 follows the match to the meta
+// stage, where it gives the packed posting and its share of the parity.
 module tse_bank_match
   import tse_pkg::*;
 (
@@ -41,6 +43,7 @@ module tse_bank_match
   output logic [WAYS-1:0]             way_match,
   output logic [STASH_ENTRIES-1:0]    stash_match,
   output logic                        key_parity,
+  output logic [7:0]                  packed_byte,
 
   // Meta SRAM address of a lookup
   output logic                        lookup_meta_enable,
@@ -87,6 +90,14 @@ module tse_bank_match
   logic [TAG_BITS-1:0]     meta_tag;
 
   logic [WAYS-1:0]         key_equal;
+  logic [WAYS-1:0]         packed_equal;
+  logic                    request_short;
+  logic [7:0]              match_packed_byte;
+  logic                    match_packed_upper;
+  logic                    packed_upper;
+  logic [7:0]              stash_packed_byte;
+  logic [7:0]              meta_packed_byte;
+  logic                    meta_packed_upper;
   logic [STASH_ENTRIES-1:0] stash_equal;
   logic [HALF_BITS-1:0]    stash_half;
   logic [1:0]              way_hit;
@@ -137,13 +148,29 @@ module tse_bank_match
     end
   end
 
-  // Key compare, the path into the meta SRAM address
+  // Key compare, the path into the meta SRAM address. Byte 15 of a stored word may differ from a
+  // short request's only where the word is packed.
+  assign request_short = request_key[KEY_BITS-9 -: 8] == 8'h00;
+
   always_comb begin
+    match_packed_byte = '0;
     for (int way = 0; way < WAYS; way++) begin
-      key_equal[way] = key_read_data[way*KEY_BITS +: KEY_BITS] == request_key;
+      logic [KEY_BITS-1:0] stored;
+      logic                low_equal;
+      logic                high_equal;
+      stored = key_read_data[way*KEY_BITS +: KEY_BITS];
+      low_equal = stored[KEY_BITS-9:0] == request_key[KEY_BITS-9:0];
+      high_equal = stored[KEY_BITS-1 -: 8] == request_key[KEY_BITS-1 -: 8];
+      key_equal[way] = low_equal && (high_equal || request_short);
+      packed_equal[way] = low_equal && !high_equal && request_short;
+      match_packed_byte |= stored[KEY_BITS-1 -: 8] & {8{packed_equal[way]}};
     end
+    match_packed_upper = packed_equal[1] || packed_equal[3];
     for (int entry = 0; entry < STASH_ENTRIES; entry++) begin
-      stash_equal[entry] = stash_valid[entry] && stash_keys[entry*KEY_BITS +: KEY_BITS] == request_key;
+      logic [KEY_BITS-1:0] stored;
+      stored = stash_keys[entry*KEY_BITS +: KEY_BITS];
+      stash_equal[entry] = stash_valid[entry] && stored[KEY_BITS-9:0] == request_key[KEY_BITS-9:0]
+                           && (stored[KEY_BITS-1 -: 8] == request_key[KEY_BITS-1 -: 8] || request_short);
     end
   end
 
@@ -166,6 +193,8 @@ module tse_bank_match
       match_right <= !(key_equal[0] || key_equal[1]);
       match_stash <= key_equal == '0 && stash_equal != '0;
       key_parity <= ^request_key;
+      packed_byte <= match_packed_byte;
+      packed_upper <= match_packed_upper;
       match_lane <= request_lane;
       match_tag <= request_tag;
     end
@@ -183,8 +212,14 @@ module tse_bank_match
   // Ways A and B of the matching stash entry; the store holds still while lookups run
   always_comb begin
     stash_half = '0;
+    stash_packed_byte = '0;
     for (int entry = 0; entry < STASH_ENTRIES; entry++) begin
+      logic [15:0] stored_top;
+      stored_top = stash_keys[entry*KEY_BITS + KEY_BITS - 16 +: 16];
       stash_half |= stash_fields[entry*HALF_BITS +: HALF_BITS] & {HALF_BITS{stash_match[entry]}};
+      if (stash_match[entry] && stored_top[7:0] == 8'h00) begin
+        stash_packed_byte |= stored_top[15:8];
+      end
     end
   end
 
@@ -192,7 +227,11 @@ module tse_bank_match
     if (match_stash) begin
       meta_half <= stash_half;
       meta_way_match <= 2'b11;
+      meta_packed_byte <= stash_packed_byte;
+      meta_packed_upper <= 1'b0;
     end else begin
+      meta_packed_byte <= packed_byte;
+      meta_packed_upper <= packed_upper;
       meta_half <= match_right ? meta_read_data[HALF_BITS +: HALF_BITS] : meta_read_data[HALF_BITS-1:0];
       meta_way_match <= match_right ? way_match[3:2] : way_match[1:0];
     end
@@ -203,24 +242,29 @@ module tse_bank_match
 
   // Hit and parity of the two ways of the half. The first way's postings fill slots 0 to 2 and
   // the second way's slots 3, 1 and 2; a token in two ways has postings 1 and 2 in one way only.
+  // A packed posting takes the slot that the other way's posting 0 would.
   always_comb begin
     logic [3*POSTING_BITS-1:0] way_postings [2];
+    logic [POSTING_BITS-1:0]   way_packed [2];
 
     for (int way = 0; way < 2; way++) begin
-      logic [28:0] field;
+      logic [29:0] field;
+      logic        packed_way;
       logic        parity_odd;
       logic        present;
-      field = meta_half[way*META_WAY_BITS +: 29];
-      parity_odd = meta_key_parity ^ (^field[28:1]);
+      field = meta_half[way*META_WAY_BITS +: 30];
+      packed_way = meta_packed_byte != '0 && meta_packed_upper == 1'(way);
+      parity_odd = meta_key_parity ^ (^field[29:1]) ^ (packed_way && ^meta_packed_byte);
       present = meta_way_match[way] && field[0];
       way_hit[way] = present && !parity_odd;
       way_parity_error[way] = present && parity_odd;
       way_postings[way] = way_hit[way] ? field[27:1] : '0;
+      way_packed[way] = (way_hit[way] && packed_way) ? {meta_packed_byte[3:0], field[29], meta_packed_byte[7:4]} : '0;
     end
-    hit_postings[0 +: POSTING_BITS] = way_postings[0][0 +: POSTING_BITS];
+    hit_postings[0 +: POSTING_BITS] = way_postings[0][0 +: POSTING_BITS] | way_packed[1];
     hit_postings[POSTING_BITS +: 2*POSTING_BITS] = way_postings[0][POSTING_BITS +: 2*POSTING_BITS]
                                                    | way_postings[1][POSTING_BITS +: 2*POSTING_BITS];
-    hit_postings[3*POSTING_BITS +: POSTING_BITS] = way_postings[1][0 +: POSTING_BITS];
+    hit_postings[3*POSTING_BITS +: POSTING_BITS] = way_postings[1][0 +: POSTING_BITS] | way_packed[0];
   end
 
   // Response register

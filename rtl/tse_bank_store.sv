@@ -1,9 +1,9 @@
 // Dictionary store: the five SRAMs, the stash, the clear sweep and the needle write sequence.
 // After reset and on a clear request every row of every SRAM is written with zeros and the stash is
 // emptied. A needle write reads both half-rows of its token, decides the outcome, and then updates
-// one way or stash entry or runs the relocation walk. The walk moves tokens of one or two ways,
-// parks a token in the stash where a two-way token meets two one-way ones, puts a token that it
-// cannot place into the stash, and reinserts stashed tokens when a chain ends. It logs the way and
+// one way or the stash entry, packs a fourth posting into a short token's key word, or runs the
+// relocation walk. The walk moves tokens of one or two ways, puts a token that it cannot place into
+// the stash, and reinserts the stashed token once a write when a chain ends. It logs the way and
 // pair bit of each eviction, so that a first chain that fails with the stash full can be undone.
 module tse_bank_store
   import tse_pkg::*;
@@ -33,6 +33,7 @@ module tse_bank_store
   input  logic [WAYS-1:0]               way_match,
   input  logic [STASH_ENTRIES-1:0]      stash_match,
   input  logic                          key_parity,
+  input  logic [7:0]                    packed_byte,
 
   // Stash contents for the lookup compare
   output logic [STASH_ENTRIES-1:0]      stash_valid,
@@ -60,6 +61,7 @@ module tse_bank_store
   localparam int SLOTS = 3;
   localparam int POSTING_LSB = 1;
   localparam int PARITY_BIT = POSTING_LSB + SLOTS * POSTING_BITS;
+  localparam int PACKED_QUERY_BIT = PARITY_BIT + 1;
   localparam logic [15:0] LFSR_SEED = 16'hACE1;
 
   typedef enum logic [4:0] {
@@ -151,22 +153,15 @@ module tse_bank_store
   logic                    key_clearing;
 
   // Stash
-  logic [STASH_ENTRIES-1:0] stash_pending;
   logic [STASH_ENTRIES-1:0] stash_side;
   logic [STASH_ENTRIES-1:0] stash_free;
   logic [STASH_ENTRIES-1:0] stash_put;
   logic [STASH_ENTRIES-1:0] stash_take;
   logic [STASH_ENTRIES-1:0] stash_write;
   logic                    stash_free_one;
-  logic                    stash_free_two;
-  logic                    pending_any;
-  logic                    stash_park;
   logic                    stash_fail;
   logic                    chain_end;
   logic                    reinsert_next;
-  logic [KEY_BITS-1:0]     put_key;
-  logic [2*META_WAY_BITS-1:0] put_fields;
-  logic                    put_pending;
   logic [KEY_BITS-1:0]     take_key;
   logic [2*META_WAY_BITS-1:0] take_fields;
   logic                    take_side;
@@ -192,6 +187,14 @@ module tse_bank_store
   logic                    empty_found;
   logic [2:0]              empty_way;
   logic [1:0]              empty_slot;
+  logic [7:0]              find_token_byte;
+  logic                    find_packed_query;
+  logic                    find_packed_high;
+  logic [7:0]              stash_byte;
+  logic                    request_short;
+  logic [META_WAY_BITS-1:0] token_field;
+  logic [7:0]              token_byte;
+  logic                    packed_query_found;
 
   // Needle decision
   action_t                 decide_action;
@@ -201,26 +204,27 @@ module tse_bank_store
   logic                    decide_forced;
   logic                    decide_write_key;
   logic                    decide_stash;
+  logic                    decide_packed;
+  logic [7:0]              decide_byte;
   logic [META_WAY_BITS-1:0] decide_field;
+  logic                    write_packed;
+  logic [7:0]              write_byte;
 
   assign sweep_last = sweep_row == '1;
   assign store_active = state != IDLE;
 
   // Walk step: place the carried token into free ways, evict a token that leaves room, or fail.
-  // A token in two ways that meets two tokens in one way each evicts the picked one and parks the
-  // other while two stash entries are free, so that a failing step still finds one.
-  assign stash_park = walk_blocked && stash_free_two && evictions != COUNT_BITS'(RELOCATION_STEPS);
-  assign walk_fail = !walk_place && (evictions == COUNT_BITS'(RELOCATION_STEPS) || (walk_blocked && !stash_park));
+  // A token in two ways fails at once in a half-row of two tokens in one way each.
+  assign walk_fail = !walk_place && (evictions == COUNT_BITS'(RELOCATION_STEPS) || walk_blocked);
   assign walk_evict = state == WALK_STEP && !walk_place && !walk_fail;
   assign picked_way = forced ? way : lfsr[0];
 
   // A failing step puts its carried token into the stash, and only a first chain with the stash
-  // full is undone. A chain end reinserts a parked token, or once a write any stashed one.
+  // full is undone. Once a write, a chain end reinserts the stashed token.
   assign stash_fail = state == WALK_STEP && walk_fail && stash_free_one;
   assign chain_end = state == WALK_STEP && (walk_place || stash_fail);
-  assign reinsert_next = pending_any
-                         || (!drained && evictions != COUNT_BITS'(RELOCATION_STEPS)
-                             && (stash_valid != '0 || stash_fail));
+  assign reinsert_next = !drained && evictions != COUNT_BITS'(RELOCATION_STEPS)
+                         && (stash_valid != '0 || stash_fail);
 
   // Tokens of both ways are written together. Where a token in one way takes the place of one in
   // two, the other way's meta field is cleared at once and its key word in the hash cycle after,
@@ -270,7 +274,16 @@ module tse_bank_store
     end
   end
 
-  assign key_write_data = (sweeping || key_clearing) ? '0 : request_key;
+  // A packed posting replaces byte 15 of the token's key word
+  always_comb begin
+    key_write_data = request_key;
+    if (write_packed) begin
+      key_write_data[KEY_BITS-1 -: 8] = write_byte;
+    end
+    if (sweeping || key_clearing) begin
+      key_write_data = '0;
+    end
+  end
 
   // Meta SRAM control; a lookup's row comes late from the key compare
   assign meta_store_read = state == READ_LEFT || state == READ_RIGHT || (state == PLACE_READ && !stash_place)
@@ -368,6 +381,15 @@ module tse_bank_store
     find_stored[WAYS] = find_stored[WAYS-1:0] == '0 && stash_match != '0;
     find_stored[WAYS+1] = find_stored[WAYS] && hit_fields[META_WAY_BITS];
 
+    // Byte 15 of a packed token's key word, and whether its packed posting has the query
+    find_token_byte = find_stored[WAYS] ? stash_byte : packed_byte;
+    find_packed_high = 1'b0;
+    for (int field = 0; field < FIELDS; field++) begin
+      find_packed_high |= find_stored[field] && bucket_field[field][PACKED_QUERY_BIT];
+    end
+    find_packed_query = find_token_byte[3:0] != '0 && find_token_byte[7:4] == request_posting[3:0]
+                        && find_packed_high == request_posting[4];
+
     find_query_found = 1'b0;
     find_query_way = '0;
     find_query_slot = '0;
@@ -404,6 +426,8 @@ module tse_bank_store
       empty_found <= find_empty_found;
       empty_way <= find_empty_way;
       empty_slot <= find_empty_slot;
+      token_byte <= find_token_byte;
+      packed_query_found <= find_packed_query;
     end
   end
 
@@ -419,11 +443,15 @@ module tse_bank_store
     logic [META_WAY_BITS-1:0] new_field;
     logic [1:0]               free_left;
     logic [1:0]               free_right;
+    logic [7:0]               merged_byte;
+    logic [7:0]               fourth_byte;
+    logic [META_WAY_BITS-1:0] packed_field;
 
     mask = request_posting[MASK_LSB +: PHRASE_MAX];
     token_side = stored[3:2] != '0;
     half_stored = token_side ? stored[3:2] : stored[1:0];
     half_valid = token_side ? bucket_valid[3:2] : bucket_valid[1:0];
+    token_field = stored[WAYS] ? bucket_field[WAYS] : bucket_field[3'({token_side, half_stored[1]})];
 
     // Field with the posting merged in, and the field of a new way
     merge_field = bucket_field[query_found ? query_way : empty_way];
@@ -445,7 +473,18 @@ module tse_bank_store
         end
       end
     end
-    merge_field[PARITY_BIT] = key_parity ^ (^merge_field[PARITY_BIT-1:POSTING_LSB]);
+    merge_field[PARITY_BIT] = key_parity ^ (^token_byte) ^ (^merge_field[PARITY_BIT-1:POSTING_LSB])
+                              ^ merge_field[PACKED_QUERY_BIT];
+
+    // Token's way with a packed posting merged into byte 15, or with a fourth posting packed
+    merged_byte = token_byte | {4'h0, mask};
+    fourth_byte = {request_posting[3:0], mask};
+    packed_field = token_field;
+    if (!packed_query_found) begin
+      packed_field[PACKED_QUERY_BIT] = request_posting[4];
+    end
+    packed_field[PARITY_BIT] = key_parity ^ (^(packed_query_found ? merged_byte : fourth_byte))
+                               ^ (^packed_field[PARITY_BIT-1:POSTING_LSB]) ^ packed_field[PACKED_QUERY_BIT];
 
     new_field = '0;
     new_field[0] = 1'b1;
@@ -462,6 +501,8 @@ module tse_bank_store
     decide_forced = 1'b0;
     decide_write_key = 1'b0;
     decide_stash = 1'b0;
+    decide_packed = 1'b0;
+    decide_byte = packed_query_found ? merged_byte : fourth_byte;
     decide_field = new_field;
 
     if (stored[WAYS]) begin
@@ -474,15 +515,28 @@ module tse_bank_store
           decide_way = query_way[0];
           decide_field = merge_field;
         end
-      end else if (stored[WAYS+1]) begin
+      end else if (packed_query_found) begin
+        if (merged_byte != token_byte) begin
+          decide_action = ACTION_PLACE;
+          decide_status = STATUS_MERGED;
+          decide_packed = 1'b1;
+          decide_field = packed_field;
+        end
+      end else if (stored[WAYS+1] || token_byte != '0) begin
         decide_status = STATUS_POSTINGS_FULL;
+      end else if (empty_found) begin
+        decide_action = ACTION_PLACE;
+        decide_status = STATUS_MERGED;
+        decide_field = merge_field;
+      end else if (request_short) begin
+        decide_action = ACTION_PLACE;
+        decide_status = STATUS_MERGED;
+        decide_packed = 1'b1;
+        decide_field = packed_field;
       end else begin
         decide_action = ACTION_PLACE;
         decide_status = STATUS_MERGED;
-        decide_way = !empty_found;
-        if (empty_found) begin
-          decide_field = merge_field;
-        end
+        decide_way = 1'b1;
       end
     end else if (half_stored != '0) begin
       if (query_found) begin
@@ -492,13 +546,30 @@ module tse_bank_store
           decide_way = query_way[0];
           decide_field = merge_field;
         end
-      end else if (half_stored == 2'b11) begin
+      end else if (packed_query_found) begin
+        if (merged_byte != token_byte) begin
+          decide_action = ACTION_PLACE;
+          decide_status = STATUS_MERGED;
+          decide_way = half_stored[1];
+          decide_write_key = 1'b1;
+          decide_packed = 1'b1;
+          decide_field = packed_field;
+        end
+      end else if (half_stored == 2'b11 || token_byte != '0) begin
         decide_status = STATUS_POSTINGS_FULL;
       end else if (empty_found) begin
         decide_action = ACTION_PLACE;
         decide_status = STATUS_MERGED;
         decide_way = empty_way[0];
         decide_field = merge_field;
+      end else if (request_short) begin
+        // Fourth posting packed into the key word of a token of 14 bytes or less
+        decide_action = ACTION_PLACE;
+        decide_status = STATUS_MERGED;
+        decide_way = half_stored[1];
+        decide_write_key = 1'b1;
+        decide_packed = 1'b1;
+        decide_field = packed_field;
       end else begin
         // Copy into the other way of the half-row, moving its token out first when it holds one
         decide_status = STATUS_MERGED;
@@ -632,6 +703,8 @@ module tse_bank_store
       forced <= decide_forced;
       write_key <= decide_write_key;
       stash_place <= decide_stash;
+      write_packed <= decide_packed;
+      write_byte <= decide_byte;
       success_status <= decide_status;
       drained <= 1'b0;
     end
@@ -643,7 +716,7 @@ module tse_bank_store
     end
     if (state == REINSERT) begin
       side <= !take_side;
-      drained <= drained || !pending_any;
+      drained <= 1'b1;
     end
     clear_pending <= ((state == WALK_STEP && !walk_fail) || state == UNDO_WRITE) && clear_other;
     if (state == WALK_CHECK) begin
@@ -662,7 +735,7 @@ module tse_bank_store
     // their lower way.
     if (state == WALK_CHECK) begin
       if (carry_pair) begin
-        access_way <= (free_lower_way || free_upper_way) ? free_lower_way : (!side_pair && picked_way);
+        access_way <= free_lower_way;
       end else if (free_lower_way) begin
         access_way <= 1'b0;
       end else if (free_upper_way) begin
@@ -749,19 +822,26 @@ module tse_bank_store
     end
   end
 
-  // Stash entries: the lowest free entry takes a parked or failed token, and a reinsertion takes
-  // the lowest pending entry, else the lowest valid one
+  assign request_short = request_key[KEY_BITS-9 -: 8] == 8'h00;
+
+  // Byte 15 of the matching entry's key word where that word is packed
+  always_comb begin
+    stash_byte = '0;
+    for (int entry = 0; entry < STASH_ENTRIES; entry++) begin
+      logic [15:0] stored_top;
+      stored_top = stash_keys[entry*KEY_BITS + KEY_BITS - 16 +: 16];
+      if (stash_match[entry] && stored_top[7:0] == 8'h00) begin
+        stash_byte |= stored_top[15:8];
+      end
+    end
+  end
+
+  // Stash entries: the lowest free entry takes a failed token, and a reinsertion takes the lowest
+  // valid one
   assign stash_free = ~stash_valid;
   assign stash_put = stash_free & (~stash_free + 1'b1);
   assign stash_free_one = stash_free != '0;
-  assign stash_free_two = (stash_free & (stash_free - 1'b1)) != '0;
-  assign pending_any = (stash_valid & stash_pending) != '0;
-
-  always_comb begin
-    logic [STASH_ENTRIES-1:0] candidates;
-    candidates = pending_any ? (stash_valid & stash_pending) : stash_valid;
-    stash_take = candidates & (~candidates + 1'b1);
-  end
+  assign stash_take = stash_valid & (~stash_valid + 1'b1);
 
   always_comb begin
     take_key = '0;
@@ -776,23 +856,9 @@ module tse_bank_store
     end
   end
 
-  // A parked token is the way beside the evicted one, read in WALK_CHECK; a failed one is the
-  // carried token
-  always_comb begin
-    if (stash_fail) begin
-      put_key = request_key;
-      put_fields = {carry_pair ? carry_meta_upper : '0, carry_meta};
-      put_pending = 1'b0;
-    end else begin
-      put_key = key_read_data[{side, !access_way}*KEY_BITS +: KEY_BITS];
-      put_fields = {{META_WAY_BITS{1'b0}}, meta_read_data[{side, !access_way}*META_WAY_BITS +: META_WAY_BITS]};
-      put_pending = 1'b1;
-    end
-  end
-
   always_comb begin
     for (int entry = 0; entry < STASH_ENTRIES; entry++) begin
-      stash_write[entry] = ((stash_fail || (walk_evict && stash_park)) && stash_put[entry])
+      stash_write[entry] = (stash_fail && stash_put[entry])
                            || (state == PLACE_WRITE && stash_place && stash_match[entry]);
     end
   end
@@ -800,16 +866,13 @@ module tse_bank_store
   always_ff @(posedge clk) begin
     if (sweeping) begin
       stash_valid <= '0;
-      stash_pending <= '0;
     end else begin
       for (int entry = 0; entry < STASH_ENTRIES; entry++) begin
-        if ((stash_fail || (walk_evict && stash_park)) && stash_put[entry]) begin
+        if (stash_fail && stash_put[entry]) begin
           stash_valid[entry] <= 1'b1;
-          stash_pending[entry] <= put_pending;
           stash_side[entry] <= side;
         end else if (state == REINSERT && stash_take[entry]) begin
           stash_valid[entry] <= 1'b0;
-          stash_pending[entry] <= 1'b0;
         end
       end
     end
@@ -828,7 +891,8 @@ module tse_bank_store
       .gated_clk (entry_clk)
     );
 
-    // A needle on a stashed token writes field A or B from the decision
+    // A needle on a stashed token writes field A or B from the decision, and a packed posting
+    // byte 15 of the key word. A failed token comes from the carried token's registers.
     always_ff @(posedge entry_clk) begin
       if (state == PLACE_WRITE) begin
         if (access_way) begin
@@ -836,10 +900,13 @@ module tse_bank_store
         end else begin
           lower_field <= carry_meta;
         end
+        if (write_packed) begin
+          key[KEY_BITS-1 -: 8] <= write_byte;
+        end
       end else begin
-        key <= put_key;
-        lower_field <= put_fields[0 +: META_WAY_BITS];
-        upper_field <= put_fields[META_WAY_BITS +: META_WAY_BITS];
+        key <= request_key;
+        lower_field <= carry_meta;
+        upper_field <= carry_pair ? carry_meta_upper : '0;
       end
     end
 
