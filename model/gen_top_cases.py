@@ -1206,6 +1206,10 @@ def case_capacity():
     # The same run goes on with the tokens shared by queries, after a reset
     vectors.reset()
     capacity_shared(vectors)
+
+    # A tenth of the tokens on four queries, after a reset
+    vectors.reset()
+    capacity_four_query_mix(vectors, 55)
     return vectors
 
 
@@ -1243,6 +1247,41 @@ def capacity_shared(vectors):
                          for number, listed in enumerate(queries.values())]
     vectors.config(model.cfg_status())
     return vectors
+
+
+def capacity_four_query_mix(vectors, seed):
+    """6,000 needles on 4,617 tokens of 1 to 16 bytes: every tenth token on queries 0 to 3, and every other
+    token on one of queries 4 to 31. Every needle comes in a packet of its own followed by a status request,
+    and every token is then looked up in a record of its own."""
+    rng = random.Random(seed)
+    vectors.config(*[model.cfg_query(query, 1, True) for query in range(model.QUERIES)])
+
+    tokens = []
+    seen = set()
+    while len(tokens) < 4617:
+        token = random_token(rng, 1, 16, WORD_BYTES)
+        if token not in seen:
+            seen.add(token)
+            tokens.append(token)
+    queries = [[0, 1, 2, 3] if index % 10 == 9 else [4 + index % 28] for index in range(len(tokens))]
+    order = [(index, query) for index, found in enumerate(queries) for query in found]
+    assert sum(len(found) == 4 for found in queries) == 461 and len(order) == 6000
+
+    for number, (index, query) in enumerate(order):
+        vectors.config(model.cfg_needle(query, 0, tokens[index]))
+        words = vectors.config(model.cfg_status())
+        outcome = model.STATUS_ADDED if query == queries[index][0] else model.STATUS_MERGED
+        fields = status_fields(words[-1])
+        assert fields[:3] == (model.KIND_REPLY, outcome, 0), \
+            f"the model refused needle {number} (token {index} {tokens[index]!r}, query {query}): " \
+            f"outcome {fields[1]}, {fields[2]} failed"
+    assert vectors.engine.stored_needles() == len(tokens)
+
+    first = vectors.engine.record_number
+    words = vectors.text(b"".join(token + b"\n" for token in tokens))
+    assert words == [model.record_word(first + index, sum(1 << query for query in found))
+                     for index, found in enumerate(queries)]
+    vectors.config(model.cfg_status())
 
 
 def case_barrier():
