@@ -413,7 +413,15 @@ class Bank:
             return STATUS_ADDED
         if self._walk([entry], 0, left):
             return STATUS_ADDED
-        return STATUS_DICTIONARY_FULL
+
+        # undone from the left half-row: a second walk from the right one, which starts three cycles
+        # after the undo would have answered
+        first = self.last_cycle
+        first_evictions = self.last_evictions
+        placed = self._walk([entry], 1, right)
+        self.last_cycle += first + 3 - 8
+        self.last_evictions += first_evictions
+        return STATUS_ADDED if placed else STATUS_DICTIONARY_FULL
 
     # Stash
 

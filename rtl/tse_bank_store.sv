@@ -111,6 +111,8 @@ module tse_bank_store
   logic                    carry_pair;
   logic                    stash_place;
   logic                    drained;
+  logic                    retried;
+  logic                    retry_walk;
 
   // SRAM ports
   logic [WAYS-1:0]         key_enable;
@@ -225,6 +227,10 @@ module tse_bank_store
   assign chain_end = state == WALK_STEP && (walk_place || stash_fail);
   assign reinsert_next = !drained && evictions != COUNT_BITS'(RELOCATION_STEPS)
                          && (stash_valid != '0 || stash_fail);
+
+  // A new token's walk that is undone from the left half-row runs once more from the right one. The
+  // undo leaves the token carried and the side on the right, and the log empty.
+  assign retry_walk = state == UNDO_WRITE && evictions == 1 && !retried && success_status == STATUS_ADDED;
 
   // Tokens of both ways are written together. Where a token in one way takes the place of one in
   // two, the other way's meta field is cleared at once and its key word in the hash cycle after,
@@ -682,7 +688,11 @@ module tse_bank_store
           state <= UNDO_WRITE;
         end
         UNDO_WRITE: begin
-          state <= (evictions == 1) ? IDLE : UNDO_HASH;
+          if (evictions == 1) begin
+            state <= retry_walk ? WALK_HASH : IDLE;
+          end else begin
+            state <= UNDO_HASH;
+          end
           evictions <= evictions - 1'b1;
         end
         REINSERT: begin
@@ -704,6 +714,7 @@ module tse_bank_store
       write_key <= decide_write_key;
       stash_place <= decide_stash;
       write_packed <= decide_packed;
+      retried <= 1'b0;
       write_byte <= decide_byte;
       success_status <= decide_status;
       drained <= 1'b0;
@@ -717,6 +728,9 @@ module tse_bank_store
     if (state == REINSERT) begin
       side <= !take_side;
       drained <= 1'b1;
+    end
+    if (retry_walk) begin
+      retried <= 1'b1;
     end
     clear_pending <= ((state == WALK_STEP && !walk_fail) || state == UNDO_WRITE) && clear_other;
     if (state == WALK_CHECK) begin
@@ -932,7 +946,7 @@ module tse_bank_store
         response_valid = chain_end && !reinsert_next;
       end
       UNDO_WRITE: begin
-        response_valid = evictions == 1;
+        response_valid = evictions == 1 && !retry_walk;
         response_status = failure_status;
       end
       default: begin
