@@ -91,12 +91,13 @@ def added(bank, token, queries=(0,), position=0):
 
 
 def entry(bank, row, way):
-    """(key bytes, postings) of a valid way, or None."""
+    """(key bytes, postings) of a valid way, or None; a packed posting is a fourth posting."""
     found = bank.way_entry(row, way)
     if found is None:
         assert bank.keys[way][row] == 0 and bank.way_field(row, way) == 0
         return None
-    return m.key_bytes(found[0])[:found[1]], found[2:]
+    postings = found[2:5] + ((found[5],) if found[5] else ())
+    return m.key_bytes(found[0])[:found[1]], postings
 
 
 def fill_left(bank, tokens, row, spare):
@@ -286,6 +287,7 @@ def test_token_on_three_and_four_queries_and_fifth():
     bank = engine.banks[m.hash_bank(token, len(token))]
     stored = bank.tokens()[token]
     assert sorted(stored) == [(0, 1), (1, 1), (2, 1), (3, 1)]
+    assert bank.valid_ways() == 1
     hit, postings, _ = bank.lookup(token)
     assert hit and sorted(m.split_postings(postings)) == [(0, 1), (1, 1), (2, 1), (3, 1)]
 
@@ -305,44 +307,143 @@ def test_duplicate_needle():
     assert bank.valid_ways() == 1
 
 
-def test_fourth_posting_takes_the_second_way():
+# One way, two ways and the packed posting
+
+def test_fourth_posting_is_packed_into_a_token_of_up_to_14_bytes():
+    for length, query, position in ((10, 21, 2), (14, 7, 0)):
+        tokens = Tokens(length)
+        bank = m.Bank()
+        token = tokens.make(left=10, right=20)
+
+        # three postings in one way, posting 0 up
+        added(bank, token, (4, 5, 6))
+        assert entry(bank, 10, 0) == (token, (posting(4), posting(5), posting(6)))
+
+        # the fourth stays in the way, and the other way stays free
+        written(bank, token, (query,), [m.STATUS_MERGED], position)
+        assert bank.last_evictions == 0 and bank.last_cycle == 8
+        assert entry(bank, 10, 0) == (token, (posting(4), posting(5), posting(6), posting(query, position)))
+        assert entry(bank, 10, 1) is None and bank.valid_ways() == 1
+
+        # key byte 15 holds the mask and query bits 3:0, meta bit 29 query bit 4
+        word, field = bank.keys[0][10], bank.way_field(10, 0)
+        assert m.key_bytes(word) == token.ljust(15, b"\0") + bytes([(query & 15) << 4 | 1 << position])
+        assert field >> 29 == query >> 4
+        assert m.packed_word(word) and m.token_word(word) == m.key_word(token)
+
+        # even parity over the stored key word, the postings, bit 29 and the parity bit
+        ones = bin(word).count("1") + bin(field >> 1 & 0x7FFFFFF).count("1") + (field >> 29 & 1)
+        assert field >> 28 & 1 == ones & 1
+        expected = slots(posting(4), posting(5), posting(6), posting(query, position))
+        assert bank.lookup(token) == (True, expected, False)
+
+    # a token of one byte packs as well
+    bank = m.Bank()
+    added(bank, b"k", (16, 17, 18, 19), position=3)
+    assert bank.valid_ways() == 1
+    assert bank.lookup(b"k") == (True, slots(*(posting(query, 3) for query in (16, 17, 18, 19))), False)
+
+
+def test_rule_1_on_a_packed_posting_rewrites_the_key_word():
     tokens = Tokens()
     bank = m.Bank()
-    token = tokens.make(left=10, right=20)
+    token = tokens.make(left=30, right=40)
+    added(bank, token, (4, 5, 6, 21), position=1)
+    word, field = bank.keys[0][30], bank.way_field(30, 0)
+    assert word >> 120 == 5 << 4 | 0b0010 and field >> 29 == 1
 
-    # three postings in one way, posting 0 up
-    added(bank, token, (4, 5, 6))
-    assert entry(bank, 10, 0) == (token, (posting(4), posting(5), posting(6)))
-    assert entry(bank, 10, 1) is None and bank.valid_ways() == 1
+    # a new position of the packed query sets one more bit of byte 15, so the parity bit turns over
+    written(bank, token, (21,), [m.STATUS_MERGED], position=3)
+    assert bank.last_cycle == 8 and bank.last_evictions == 0
+    assert bank.keys[0][30] == word | 0b1000 << 120
+    assert bank.way_field(30, 0) == field ^ 1 << 28
+    field = bank.way_field(30, 0)
+    packed = m.make_posting(21, 0b1010)
+    assert entry(bank, 30, 0) == (token, (posting(4, 1), posting(5, 1), posting(6, 1), packed))
 
-    # the fourth goes to posting 0 of the other way
-    written(bank, token, (7,), [m.STATUS_MERGED], position=2)
-    assert bank.last_evictions == 0 and bank.last_cycle == 8
-    assert entry(bank, 10, 1) == (token, (posting(7, 2), 0, 0))
-    assert bank.lookup(token) == (True, slots(posting(4), posting(5), posting(6), posting(7, 2)), False)
+    # duplicates of the packed posting and of a way's posting write nothing
+    state = snapshot(bank)
+    for query, position in ((21, 3), (21, 1), (5, 1)):
+        written(bank, token, (query,), [m.STATUS_DUPLICATE], position)
+        assert bank.last_cycle == 7 and snapshot(bank) == state
 
-    # new positions merge in either way, and a fifth query is refused
-    written(bank, token, (7, 5), [m.STATUS_MERGED, m.STATUS_DUPLICATE], position=0)
-    written(bank, token, (5,), [m.STATUS_MERGED], position=3)
-    expected = slots(posting(4), m.make_posting(5, 0b1001), posting(6), m.make_posting(7, 0b0101))
+    # a posting of the way still merges in the meta field alone: its mask bit and the parity bit
+    written(bank, token, (5,), [m.STATUS_MERGED], position=0)
+    assert bank.keys[0][30] == word | 0b1000 << 120
+    assert bank.way_field(30, 0) == field ^ 1 << (10 + 5) ^ 1 << 28
+
+    # a fifth query is refused, with the packed posting's query bit 4 set or clear
+    state = snapshot(bank)
+    for query in (0, 20, 31):
+        written(bank, token, (query,), [m.STATUS_POSTINGS_FULL], position=2)
+        assert bank.last_cycle == 7 and bank.last_evictions == 0 and snapshot(bank) == state
+    expected = slots(posting(4, 1), m.make_posting(5, 0b0011), posting(6, 1), packed)
     assert bank.lookup(token) == (True, expected, False)
-    before = snapshot(bank)
-    for query, position in ((8, 0), (31, 3)):
-        written(bank, token, (query,), [m.STATUS_POSTINGS_FULL], position)
-        assert snapshot(bank) == before and bank.last_evictions == 0 and bank.last_cycle == 7
-    written(bank, token, (4,), [m.STATUS_DUPLICATE])
-    assert bank.last_cycle == 7
-    assert bank.lookup(token) == (True, expected, False)
+
+
+def test_lookup_slots_of_packed_tokens_in_ways_a_and_b():
+    tokens = Tokens()
+    bank = m.Bank()
+
+    # four tokens of one row pair take ways 0, 2, 1 and 3 in turn, and each packs a fourth posting
+    group = [tokens.make(left=50, right=60) for _ in range(4)]
+    for index, token in enumerate(group):
+        added(bank, token, [4 * index + slot for slot in range(4)], position=index)
+    assert [entry(bank, row, way)[0] for row, way in ((50, 0), (60, 2), (50, 1), (60, 3))] == group
+    assert bank.valid_ways() == 4
+
+    # way A gives the packed posting in slot 3, way B in slot 0 and its posting 0 in slot 3
+    for index, token in enumerate(group):
+        first, second, third, packed = (posting(4 * index + slot, index) for slot in range(4))
+        if index < 2:
+            expected = slots(first, second, third, packed)
+        else:
+            expected = slots(packed, second, third, first)
+        assert bank.lookup(token) == (True, expected, False)
+
+
+def test_tokens_of_15_and_16_bytes_take_a_second_way():
+    for length in (15, 16):
+        tokens = Tokens(length)
+        bank = m.Bank()
+        token = tokens.make(left=10, right=20)
+
+        # three postings in one way, posting 0 up
+        added(bank, token, (4, 5, 6))
+        assert entry(bank, 10, 0) == (token, (posting(4), posting(5), posting(6)))
+        assert entry(bank, 10, 1) is None and bank.valid_ways() == 1
+
+        # the fourth goes to posting 0 of the other way, and byte 15 is never a packed posting
+        written(bank, token, (7,), [m.STATUS_MERGED], position=2)
+        assert bank.last_evictions == 0 and bank.last_cycle == 8
+        assert entry(bank, 10, 1) == (token, (posting(7, 2), 0, 0))
+        assert bank.keys[0][10] == bank.keys[1][10] == m.key_word(token)
+        assert bank.way_field(10, 0) >> 29 == bank.way_field(10, 1) >> 29 == 0
+        assert bank.lookup(token) == (True, slots(posting(4), posting(5), posting(6), posting(7, 2)), False)
+
+        # new positions merge in either way, and a fifth query is refused
+        written(bank, token, (7, 5), [m.STATUS_MERGED, m.STATUS_DUPLICATE], position=0)
+        written(bank, token, (5,), [m.STATUS_MERGED], position=3)
+        expected = slots(posting(4), m.make_posting(5, 0b1001), posting(6), m.make_posting(7, 0b0101))
+        assert bank.lookup(token) == (True, expected, False)
+        before = snapshot(bank)
+        for query, position in ((8, 0), (31, 3)):
+            written(bank, token, (query,), [m.STATUS_POSTINGS_FULL], position)
+            assert snapshot(bank) == before and bank.last_evictions == 0 and bank.last_cycle == 7
+        written(bank, token, (4,), [m.STATUS_DUPLICATE])
+        assert bank.last_cycle == 7
+        assert bank.lookup(token) == (True, expected, False)
 
 
 def test_relocation_of_neighbouring_token():
     tokens = Tokens()
+    pairs = Tokens(15)
     bank = m.Bank()
     fill_left(bank, tokens, 30, 31)
 
     # T and U share left half-row 50; U's right half-row 40 already holds one token
     other = placed_right(bank, tokens, 30, 40)
-    token = tokens.make(left=50, right=60)
+    token = pairs.make(left=50, right=60)
     neighbour = tokens.make(left=50, right=40)
     added(bank, token, (1, 3, 4))
     added(bank, neighbour, (2,))
@@ -362,10 +463,11 @@ def test_relocation_of_neighbouring_token():
 
 def test_lookup_slots_of_a_token_in_two_ways_in_either_order():
     tokens = Tokens()
+    pairs = Tokens(16)
     bank = m.Bank()
 
     # three postings in the first way, then in the second: A.p0, A.p1 | B.p1, A.p2 | B.p2, B.p0
-    first = tokens.make(left=10, right=11)
+    first = pairs.make(left=10, right=11)
     added(bank, first, (1, 2, 3, 4), position=1)
     assert bank.lookup(first) == (True, slots(posting(1, 1), posting(2, 1), posting(3, 1), posting(4, 1)), False)
 
@@ -373,7 +475,7 @@ def test_lookup_slots_of_a_token_in_two_ways_in_either_order():
     added(bank, resident, (9,))
     fill_left(bank, tokens, 40, 41)
     placed_right(bank, tokens, 40, 22)
-    second = tokens.make(left=20, right=22)
+    second = pairs.make(left=20, right=22)
     added(bank, second, (5, 6, 7), position=2)
     assert entry(bank, 20, 1)[0] == second
     written(bank, second, (8,), [m.STATUS_MERGED], position=3)
@@ -397,9 +499,10 @@ def two_way_setup(tokens, bank):
 
 def test_walk_moves_a_token_in_two_ways_to_a_free_half_row():
     tokens = Tokens()
+    pairs = Tokens(15)
     bank = m.Bank()
     full = two_way_setup(tokens, bank)
-    pair = tokens.make(left=70, right=80)
+    pair = pairs.make(left=70, right=80)
     added(bank, pair, (1, 2, 3, 4))
     looked_up = bank.lookup(pair)
     assert looked_up[1] == slots(posting(1), posting(2), posting(3), posting(4))
@@ -423,6 +526,7 @@ def test_walk_moves_a_token_in_two_ways_to_a_free_half_row():
 
 def test_walk_carries_a_token_in_two_ways_past_a_token_in_one_way():
     tokens = Tokens()
+    pairs = Tokens(15)
     bank = m.Bank()
     two_way_setup(tokens, bank)
 
@@ -435,7 +539,7 @@ def test_walk_carries_a_token_in_two_ways_past_a_token_in_one_way():
     # a pair in left half-row 70 whose three postings are in way 1
     resident = tokens.make(left=70, right=71)
     added(bank, resident, (11,))
-    pair = tokens.make(left=70, right=40)
+    pair = pairs.make(left=70, right=40)
     added(bank, pair, (1, 2, 3))
     written(bank, pair, (4,), [m.STATUS_MERGED])
     assert bank.last_evictions == 1 and entry(bank, 71, 2)[0] == resident
@@ -458,16 +562,17 @@ def test_walk_carries_a_token_in_two_ways_past_a_token_in_one_way():
 
 def test_walk_swaps_two_tokens_in_two_ways():
     tokens = Tokens()
+    pairs = Tokens(16)
     bank = m.Bank()
     two_way_setup(tokens, bank)
 
     # a pair in right half-row 80, sent there by a token in its left half-row 100, and a pair in 70
     single = tokens.make(left=100, right=101)
     added(bank, single, (9,))
-    held = tokens.make(left=100, right=80)
+    held = pairs.make(left=100, right=80)
     added(bank, held, (1, 2, 3, 4))
     assert entry(bank, 80, 2)[0] == held and entry(bank, 80, 3) == (held, (posting(4), 0, 0))
-    pair = tokens.make(left=70, right=80)
+    pair = pairs.make(left=70, right=80)
     added(bank, pair, (5, 6, 7, 8))
     assert entry(bank, 70, 1) == (pair, (posting(8), 0, 0))
     looked_up = {token: bank.lookup(token) for token in (held, pair)}
@@ -476,7 +581,7 @@ def test_walk_swaps_two_tokens_in_two_ways():
     # single token beside the free way of its left half-row
     token = tokens.make(left=70, right=60)
     written(bank, token, (10,), [m.STATUS_ADDED])
-    assert bank.last_evictions == 3
+    assert bank.last_evictions == 3 and bank.last_cycle == 9 + 4 * 3
     assert entry(bank, 70, 0) == (token, (posting(10), 0, 0)) and entry(bank, 70, 1) is None
     assert entry(bank, 80, 2) == (pair, (posting(5), posting(6), posting(7)))
     assert entry(bank, 80, 3) == (pair, (posting(8), 0, 0))
@@ -484,6 +589,75 @@ def test_walk_swaps_two_tokens_in_two_ways():
     assert entry(bank, 100, 1) == (held, (posting(4), 0, 0))
     assert entry(bank, 101, 2) == (single, (posting(9), 0, 0))
     assert {token: bank.lookup(token) for token in looked_up} == looked_up
+
+
+def test_walk_moves_a_packed_token_to_the_row_of_its_token_key_word():
+    tokens = Tokens()
+    pairs = Tokens(15)
+    bank = m.Bank()
+    fill_left(bank, tokens, 30, 31)
+    other = placed_right(bank, tokens, 30, 40)
+    placed_right(bank, tokens, 30, 60)
+
+    # a packed token in way 0 of left half-row 50 beside a token of 15 bytes on three queries
+    packed = tokens.make(left=50, right=40)
+    added(bank, packed, (4, 5, 6, 20), position=3)
+    owner = pairs.make(left=50, right=60)
+    added(bank, owner, (1, 2, 3))
+    assert entry(bank, 50, 0)[0] == packed and entry(bank, 50, 1)[0] == owner
+    raw = (bank.keys[0][50], bank.way_field(50, 0))
+    assert bank.lookup(packed) == (True, slots(*(posting(query, 3) for query in (4, 5, 6, 20))), False)
+
+    # the owner's fourth query evicts it, and the bank takes its right row from the token key word;
+    # the stored word, byte 15 included, would give another row
+    written(bank, owner, (7,), [m.STATUS_MERGED])
+    assert bank.last_evictions == 1 and bank.last_cycle == 9 + 4 * 1
+    assert entry(bank, 50, 0) == (owner, (posting(7), 0, 0))
+    assert entry(bank, 40, 2)[0] == other
+    assert (bank.keys[3][40], bank.way_field(40, 3)) == raw
+    assert m.hash_rows(m.key_bytes(raw[0]), len(packed))[1] != 40
+
+    # in way B its packed posting moves to slot 0 and its posting 0 to slot 3
+    expected = slots(posting(20, 3), posting(5, 3), posting(6, 3), posting(4, 3))
+    assert bank.lookup(packed) == (True, expected, False)
+    assert bank.lookup(owner) == (True, slots(posting(7), posting(2), posting(3), posting(1)), False)
+
+
+def test_parity_upsets_on_packed_ways():
+    tokens = Tokens()
+    bank = m.Bank()
+
+    # ways 0, 2 and 1 of one row pair, each packed
+    lower, right, upper = (tokens.make(left=70, right=80) for _ in range(3))
+    added(bank, lower, (1, 2, 3, 7), position=2)
+    added(bank, right, (4, 5, 6, 16))
+    added(bank, upper, (8, 9, 10, 27), position=1)
+    assert [entry(bank, row, way)[0] for row, way in ((70, 0), (80, 2), (70, 1))] == [lower, right, upper]
+    looked_up = {token: bank.lookup(token) for token in (lower, right, upper)}
+
+    # bit 0 of the packed query in key byte 15 of way 0: the way still matches on its token key word,
+    # and is dropped; the token in way 1 of the same half-row still hits
+    bank.corrupt(70, 0, key_bit=124)
+    assert bank.lookup(lower) == (False, 0, True)
+    assert bank.lookup(upper) == looked_up[upper]
+
+    # writes ignore parity: query 7 now reads as 6, whose new position rewrites the key word with
+    # even parity
+    written(bank, lower, (6,), [m.STATUS_MERGED], position=0)
+    assert bank.keys[0][70] >> 120 == 6 << 4 | 0b0101
+    assert bank.lookup(lower) == (True, slots(posting(1, 2), posting(2, 2), posting(3, 2),
+                                              m.make_posting(6, 0b0101)), False)
+
+    # meta bit 29 of way 1, the packed posting's query bit 4
+    bank.corrupt(70, 1, meta_bit=29)
+    assert bank.lookup(upper) == (False, 0, True)
+
+    # the packed posting (16, 0001) leaves byte 15 one bit: with that bit upset the word reads as not
+    # packed, and still matches with odd parity
+    assert bank.keys[2][80] >> 120 == 0x01 and bank.way_field(80, 2) >> 29 == 1
+    bank.corrupt(80, 2, key_bit=120)
+    assert not m.packed_word(bank.keys[2][80])
+    assert bank.lookup(right) == (False, 0, True)
 
 
 def steer(bank, bits):
@@ -517,32 +691,31 @@ def stash_state(bank):
 
 
 def stashed(bank, token):
-    """Index of the stash entry that holds a token, or None."""
+    """Whether the stash holds a token."""
     word = m.key_word(token)
-    for index, item in enumerate(bank.stash):
-        if item is not None and item[0] == word:
-            return index
-    return None
+    return any(item is not None and m.token_word(item[0]) == word for item in bank.stash)
 
 
-def crowded_rows(bank, tokens, left, right, queries=(1, 2, 3, 4, 5, 6, 7, 8)):
-    """Two pairs in left half-row left and right half-row right, and a third token of those rows, unwritten.
+def crowded_rows(bank, pairs, left, right, queries=(1, 2, 3, 4, 5, 6, 7, 8)):
+    """Two tokens in two ways in left half-row left and right half-row right, and a third token of those
+    rows, unwritten.
 
     The third token needs five ways of four, so its walk moves the three round until the 64th eviction.
     The carried token is then the first pair, bound for its left half-row."""
-    first, second, third = (tokens.make(left=left, right=right) for _ in range(3))
+    first, second, third = (pairs.make(left=left, right=right) for _ in range(3))
     added(bank, first, queries[:4])
     added(bank, second, queries[4:])
     assert entry(bank, left, 1)[0] == first and entry(bank, right, 3)[0] == second
     return first, second, third
 
 
-def forced_pair(bank, tokens, row):
-    """A token on three queries beside a neighbour. Its fourth query carries the neighbour into the right
-    half-row row + 10 of a pair, and that pair into left half-row row, which holds two single tokens."""
+def forced_pair(bank, tokens, pairs, row):
+    """A token of 15 bytes on three queries beside a neighbour. Its fourth query carries the neighbour into
+    the right half-row row + 10 of a pair, and that pair into left half-row row, which holds two single
+    tokens."""
     singles = fill_left(bank, tokens, row, row + 1)
-    blocker = placed_right(bank, tokens, row, row + 10, (1, 2, 3, 4))
-    owner = tokens.make(left=row + 20, right=row + 21)
+    blocker = placed_right(bank, pairs, row, row + 10, (1, 2, 3, 4))
+    owner = pairs.make(left=row + 20, right=row + 21)
     added(bank, owner, (6, 7, 8))
     neighbour = tokens.make(left=row + 20, right=row + 10)
     added(bank, neighbour, (9,))
@@ -550,79 +723,113 @@ def forced_pair(bank, tokens, row):
     return singles, blocker, owner, neighbour
 
 
-def test_token_in_two_ways_parks_one_of_two_tokens_in_one_way():
+def test_pair_against_two_single_tokens_goes_into_the_stash_and_back():
     for bit in (0, 1):
         tokens = Tokens()
+        pairs = Tokens(15)
         bank = m.Bank()
 
         # a pair in left half-row 50 whose right half-row 40 holds two single tokens of left half-row 30,
         # which a token in two ways holds
-        holder = tokens.make(left=30, right=31)
+        holder = pairs.make(left=30, right=31)
         added(bank, holder, (1, 2, 3, 4))
         singles = [tokens.make(left=30, right=40) for _ in range(2)]
         for query, single in zip((5, 6), singles):
             added(bank, single, (query,))
-        pair = tokens.make(left=50, right=40)
+        pair = pairs.make(left=50, right=40)
         added(bank, pair, (7, 8, 9, 10))
-        for _ in range(2):
-            placed_right(bank, tokens, 30, 60)
+        fillers = [placed_right(bank, tokens, 30, 60) for _ in range(2)]
         assert [entry(bank, 40, way)[0] for way in (2, 3)] == singles
         assert [entry(bank, 50, way)[0] for way in (0, 1)] == [pair, pair]
-        looked_up = {item: found(bank, item) for item in [holder, pair] + singles}
+        looked_up = {item: found(bank, item) for item in [holder, pair] + singles + fillers}
 
-        # the pair evicts the single token that bit 0 picks and parks the other; the evicted one moves the
-        # holder to its right half-row, and the parked one is reinserted beside it
+        # The new token evicts the pair, which finds no candidate in 40 and goes into the stash with side
+        # bit 1. The chain end reinserts it into its left half-row, where it evicts the new token; that
+        # evicts the filler that bit 0 picks, which takes the holder's lower way, and the holder moves on
+        # to its free right half-row.
         token = tokens.make(left=50, right=60)
-        lfsr = steer(bank, [None, bit])
+        lfsr = steer(bank, [None, None, bit])
         written(bank, token, (11,), [m.STATUS_ADDED])
-        assert bank.last_evictions == 3 and bank.last_cycle == 9 + 4 * 3 + 5 * 1
-        assert bank.lfsr == advanced(lfsr, 3)
-        assert entry(bank, 50, 0) == (token, (posting(11), 0, 0)) and entry(bank, 50, 1) is None
-        assert [entry(bank, 40, way)[0] for way in (2, 3)] == [pair, pair]
-        assert [entry(bank, 30, way)[0] for way in (0, 1)] == [singles[bit], singles[1 - bit]]
+        assert bank.last_evictions == 4 and bank.last_cycle == 9 + 4 * 4 + 5 * 1
+        assert bank.lfsr == advanced(lfsr, 4)
+        assert [entry(bank, 50, way)[0] for way in (0, 1)] == [pair, pair]
+        assert entry(bank, 60, 2 + bit) == (token, (posting(11), 0, 0))
+        assert entry(bank, 60, 3 - bit)[0] == fillers[1 - bit]
+        assert entry(bank, 30, 0)[0] == fillers[bit] and entry(bank, 30, 1) is None
         assert [entry(bank, 31, way)[0] for way in (2, 3)] == [holder, holder]
-        assert stash_state(bank) == [None] * m.STASH_ENTRIES
+        assert [entry(bank, 40, way)[0] for way in (2, 3)] == singles
+        assert stash_state(bank) == [None] * m.STASH_ENTRIES == [None]
         assert {item: found(bank, item) for item in looked_up} == looked_up
 
 
-def test_forced_walk_parks_a_token_and_reinserts_it_through_the_pair():
-    for evicted_bit, reinserted_bit in ((0, 0), (1, 1), (0, 1)):
-        tokens = Tokens()
-        bank = m.Bank()
-        singles, blocker, owner, neighbour = forced_pair(bank, tokens, 120)
-        looked_up = {item: found(bank, item) for item in singles + [blocker, neighbour]}
+def test_forced_walk_stashes_a_pair_and_reinserts_it():
+    tokens = Tokens()
+    pairs = Tokens(15)
+    bank = m.Bank()
+    singles, blocker, owner, neighbour = forced_pair(bank, tokens, pairs, 120)
+    looked_up = {item: found(bank, item) for item in singles + [blocker, neighbour]}
 
-        # eviction 3 parks one single token of left half-row 120 and moves the other to right half-row 121.
-        # The parked one evicts a token there, which moves the pair on, and the owner ends in both ways of
-        # its own right half-row
-        lfsr = steer(bank, [None, None, evicted_bit, reinserted_bit])
-        written(bank, owner, (10,), [m.STATUS_MERGED])
-        assert bank.last_evictions == 7 and bank.last_cycle == 9 + 4 * 7 + 5 * 1
-        assert bank.lfsr == advanced(lfsr, 7)
-        moved = (singles[0], singles[2])[evicted_bit]
-        parked = (singles[0], singles[2])[1 - evicted_bit]
-        bumped = (singles[1], moved)[reinserted_bit]
-        kept = (singles[1], moved)[1 - reinserted_bit]
-        assert entry(bank, 120, 0)[0] == bumped and entry(bank, 120, 1) is None
-        assert entry(bank, 121, 2 + reinserted_bit)[0] == parked and entry(bank, 121, 3 - reinserted_bit)[0] == kept
-        assert [entry(bank, 130, way)[0] for way in (2, 3)] == [blocker, blocker]
-        assert entry(bank, 140, 0)[0] == neighbour and entry(bank, 140, 1) is None
-        assert entry(bank, 141, 2) == (owner, (posting(6), posting(7), posting(8)))
-        assert entry(bank, 141, 3) == (owner, (posting(10), 0, 0))
-        assert bank.stash_used() == 0
-        assert {item: found(bank, item) for item in looked_up} == looked_up
-        assert bank.lookup(owner) == (True, slots(posting(6), posting(7), posting(8), posting(10)), False)
+    # The neighbour takes the blocker's lower way, and the blocker meets two single tokens in left
+    # half-row 120, so it goes into the stash. Reinserted into right half-row 130, it evicts the
+    # neighbour again, which evicts the owner, now in both ways of 140, to its free right half-row.
+    # No step has two candidates.
+    lfsr = bank.lfsr
+    written(bank, owner, (10,), [m.STATUS_MERGED])
+    assert bank.last_evictions == 4 and bank.last_cycle == 9 + 4 * 4 + 5 * 1
+    assert bank.lfsr == advanced(lfsr, 4)
+    assert [entry(bank, 120, way)[0] for way in (0, 1)] == [singles[0], singles[2]]
+    assert [entry(bank, 130, way)[0] for way in (2, 3)] == [blocker, blocker]
+    assert entry(bank, 140, 0) == (neighbour, (posting(9), 0, 0)) and entry(bank, 140, 1) is None
+    assert entry(bank, 141, 2) == (owner, (posting(6), posting(7), posting(8)))
+    assert entry(bank, 141, 3) == (owner, (posting(10), 0, 0))
+    assert bank.stash_used() == 0
+    assert {item: found(bank, item) for item in looked_up} == looked_up
+    assert bank.lookup(owner) == (True, slots(posting(6), posting(7), posting(8), posting(10)), False)
+
+
+def test_reinsertion_is_once_a_write():
+    tokens = Tokens()
+    pairs = Tokens(16)
+    bank = m.Bank()
+
+    # a pair in left half-row 90 and two single tokens in right half-row 91, all of one row pair
+    pair = pairs.make(left=90, right=91)
+    added(bank, pair, (1, 2, 3, 4))
+    singles = [tokens.make(left=90, right=91) for _ in range(2)]
+    for query, single in zip((5, 6), singles):
+        added(bank, single, (query,))
+    assert [entry(bank, 91, way)[0] for way in (2, 3)] == singles
+    fields = (bank.way_field(90, 0), bank.way_field(90, 1))
+
+    # The new token evicts the pair, which fails against the singles and is stashed. Reinserted into 90,
+    # it evicts the new token, which evicts the single that bit 0 picks; that evicts the pair again, which
+    # fails once more and stays in the stash, since a write reinserts once.
+    for bit in (0, 1):
+        trial = m.Bank()
+        trial.keys, trial.meta = [list(keys) for keys in bank.keys], list(bank.meta)
+        token = tokens.make(left=90, right=91)
+        lfsr = steer(trial, [None, None, bit])
+        written(trial, token, (7,), [m.STATUS_ADDED])
+        assert trial.last_evictions == 4 and trial.last_cycle == 9 + 4 * 4 + 5 * 1
+        assert trial.lfsr == advanced(lfsr, 4)
+        assert stash_state(trial) == [(m.key_word(pair), *fields, 1)]
+        assert entry(trial, 90, 0)[0] == singles[bit] and entry(trial, 90, 1) is None
+        expected = [token, singles[1]] if bit == 0 else [singles[0], token]
+        assert [entry(trial, 91, way)[0] for way in (2, 3)] == expected
+        assert trial.lookup(pair) == (True, slots(posting(1), posting(2), posting(3), posting(4)), False)
+        assert all(trial.lookup(item)[0] for item in singles + [token])
 
 
 def test_walk_stops_at_64_evictions_and_stashes_the_carried_token():
-    tokens = Tokens()
+    pairs = Tokens(15)
     bank = m.Bank()
-    first, second, token = crowded_rows(bank, tokens, 150, 160)
+    first, second, token = crowded_rows(bank, pairs, 150, 160)
     fields = (bank.way_field(150, 0), bank.way_field(150, 1))
     looked_up = bank.lookup(first)
 
     # every sixth eviction repeats the dictionary; at the 64th the first pair is bound for left half-row
-    # 150, which the second pair holds, so it goes to stash entry 0 with side bit 0
+    # 150, which the second pair holds, so it goes into the stash with side bit 0. The write has made 64
+    # evictions, so nothing is reinserted.
     lfsr = bank.lfsr
     written(bank, token, (9,), [m.STATUS_ADDED])
     assert bank.last_evictions == m.RELOCATION_STEPS == 64
@@ -631,7 +838,7 @@ def test_walk_stops_at_64_evictions_and_stashes_the_carried_token():
     assert entry(bank, 150, 0) == (second, (posting(5), posting(6), posting(7)))
     assert entry(bank, 150, 1) == (second, (posting(8), 0, 0))
     assert entry(bank, 160, 2) == (token, (posting(9), 0, 0)) and entry(bank, 160, 3) is None
-    assert stash_state(bank) == [(m.key_word(first), *fields, 0, False)] + [None] * 7
+    assert stash_state(bank) == [(m.key_word(first), *fields, 0)]
     assert bank.lookup(first) == looked_up
     assert bank.lookup(token) == (True, slots(posting(9)), False)
     assert bank.tokens()[first] == [(1, 1), (2, 1), (3, 1), (4, 1)]
@@ -639,6 +846,7 @@ def test_walk_stops_at_64_evictions_and_stashes_the_carried_token():
 
 def test_walk_moves_a_way_with_a_parity_error_as_read():
     tokens = Tokens()
+    pairs = Tokens(15)
     bank = m.Bank()
     upset = tokens.make(left=10, right=20)
     added(bank, upset, (3, 6))
@@ -648,7 +856,7 @@ def test_walk_moves_a_way_with_a_parity_error_as_read():
     # the fourth query of the token beside it evicts the upset token, which keeps its odd parity
     fill_left(bank, tokens, 40, 41)
     placed_right(bank, tokens, 40, 30)
-    mover = tokens.make(left=10, right=30)
+    mover = pairs.make(left=10, right=30)
     added(bank, mover, (1, 2, 4, 5))
     assert bank.last_evictions == 1 and entry(bank, 10, 0)[0] == mover
     assert bank.keys[2][20] == m.key_word(upset)
@@ -666,6 +874,7 @@ def test_undefined_behaviour_of_a_key_shorter_than_its_length():
     length 5 is stored at the rows of hash(ab, 5), and a walk that evicts it takes the length from the
     key and moves it to a row of hash(ab, 2)."""
     tokens = Tokens()
+    pairs = Tokens(15)
     bank = m.Bank()
     stated = m.hash_rows(b"ab", 5)
     own = m.hash_rows(b"ab", 2)
@@ -684,7 +893,7 @@ def test_undefined_behaviour_of_a_key_shorter_than_its_length():
         bank.check_rules()
 
     # the fourth query of the token beside it evicts the key, which goes to the right row of length 2
-    token = tokens.make(left=stated[0], right=60)
+    token = pairs.make(left=stated[0], right=60)
     for query, outcome in zip((1, 2, 3, 4), (m.STATUS_ADDED,) + (m.STATUS_MERGED,) * 3):
         assert bank.write(token, query, 0) == outcome
     assert bank.last_evictions == 1
@@ -708,26 +917,26 @@ def stash_ways(bank):
 def timed(bank, outcome):
     """Check a write's response cycle against its evictions and outcome."""
     evictions, cycle = bank.last_evictions, bank.last_cycle
+    assert evictions <= m.RELOCATION_STEPS and cycle <= 456
     if outcome in (m.STATUS_DICTIONARY_FULL, m.STATUS_POSTINGS_FULL) and evictions:
         assert cycle == 8 + 7 * evictions
     elif evictions == 0:
         assert cycle == (7 if outcome in (m.STATUS_DUPLICATE, m.STATUS_POSTINGS_FULL) else 8)
     else:
-        reinsertions, rest = divmod(cycle - 9 - 4 * evictions, 5)
-        assert rest == 0 and 0 <= reinsertions <= evictions + 1 and cycle <= 590
+        assert cycle - 9 - 4 * evictions in (0, 5)
 
 
 def test_overfilled_bank_of_shared_tokens_refuses_only_with_a_full_stash():
-    """Tokens on one to four queries into one bank until many needles are refused: a needle is refused only
-    when no stash entry is free, and leaves the dictionary and the stash as they were; every needle taken is
-    found."""
+    """Tokens of 2 to 16 bytes on one to four queries into one bank until many needles are refused: a
+    needle is refused only when the stash is full, and leaves the dictionary and the stash as they were;
+    every needle taken is found, and only tokens of 15 or 16 bytes on four queries take two ways."""
     bank = m.Bank()
     rng = random.Random(17)
     taken = {}
     outcomes = {}
     index = 0
     while outcomes.get(m.STATUS_DICTIONARY_FULL, 0) + outcomes.get(m.STATUS_POSTINGS_FULL, 0) < 80:
-        token = b"s%d" % index
+        token = (b"s%d." % index).ljust(rng.choice((2, 8, 14, 15, 16)), b"y")
         index += 1
         if m.hash_bank(token, len(token)) != 0:
             continue
@@ -749,7 +958,8 @@ def test_overfilled_bank_of_shared_tokens_refuses_only_with_a_full_stash():
         assert hit and not parity_error
         assert {query for query, mask in m.split_postings(value) if mask} == queries
     assert bank.stash_used() == m.STASH_ENTRIES
-    assert bank.valid_ways() + stash_ways(bank) == sum(1 + (len(queries) == 4) for queries in taken.values())
+    assert bank.valid_ways() + stash_ways(bank) == sum(1 + (len(queries) == 4 and len(token) > m.PACK_LENGTH)
+                                                       for token, queries in taken.items())
 
 
 def test_overfilled_bank_refuses_only_with_a_full_stash():
@@ -803,50 +1013,109 @@ def test_six_thousand_needles_all_stored():
 # Stash
 
 def test_writes_on_a_stashed_token_in_one_way():
+    """A token of 10 bytes packs its fourth posting into the stash entry's key word, one of 15 bytes
+    writes field B."""
+    for length in (10, 15):
+        tokens = Tokens(length)
+        bank = m.Bank()
+
+        # five single tokens on one row pair; the walk of the fifth stashes one of them at the 64th eviction
+        crowd = [tokens.make(left=80, right=80) for _ in range(5)]
+        for query, token in enumerate(crowd[:4], start=1):
+            added(bank, token, (query,))
+        written(bank, crowd[4], (5,), [m.STATUS_ADDED])
+        assert bank.last_evictions == 64 and bank.last_cycle == 9 + 4 * 64
+        assert bank.stash_used() == 1 and bank.valid_ways() == 4
+        [(word, lower, upper, _)] = stash_state(bank)
+        token = m.key_bytes(word)[:length]
+        query = crowd.index(token) + 1
+        assert upper == 0 and lower >> 1 & 0x1FF == posting(query)
+        for other in crowd:
+            assert found(bank, other) == (True, {(crowd.index(other) + 1, 1)}, False)
+        before = snapshot(bank)
+
+        def stash_write(item, outcome, cycle, *postings):
+            assert bank.write(token, *item) == outcome
+            assert bank.last_cycle == cycle and bank.last_evictions == 0
+            bank.check_rules()
+            assert snapshot(bank) == before and stashed(bank, token)
+            assert bank.lookup(token) == (True, slots(*postings), False)
+
+        # rule 1, then the first empty posting of field A
+        stash_write((query, 0), m.STATUS_DUPLICATE, 7, posting(query))
+        merged = m.make_posting(query, 0b0101)
+        stash_write((query, 2), m.STATUS_MERGED, 8, merged)
+        stash_write((20, 1), m.STATUS_MERGED, 8, merged, posting(20, 1))
+        stash_write((21, 0), m.STATUS_MERGED, 8, merged, posting(20, 1), posting(21))
+
+        # then the packed posting, or field B
+        stash_write((22, 3), m.STATUS_MERGED, 8, merged, posting(20, 1), posting(21), posting(22, 3))
+        word, lower, upper, _ = bank.stash[0]
+        if length <= m.PACK_LENGTH:
+            assert word >> 112 == (6 << 4 | 0b1000) << 8 and lower >> 29 == 1 and upper == 0
+        else:
+            assert word == m.key_word(token) and lower >> 29 == 0
+            assert upper & 1 and upper >> 1 & 0x1FF == posting(22, 3)
+        both = m.make_posting(22, 0b1001)
+        stash_write((22, 0), m.STATUS_MERGED, 8, merged, posting(20, 1), posting(21), both)
+        stash_write((22, 3), m.STATUS_DUPLICATE, 7, merged, posting(20, 1), posting(21), both)
+        stash_write((20, 1), m.STATUS_DUPLICATE, 7, merged, posting(20, 1), posting(21), both)
+        stash_write((23, 0), m.STATUS_POSTINGS_FULL, 7, merged, posting(20, 1), posting(21), both)
+        assert sorted(bank.tokens()[token]) == [(query, 0b0101), (20, 2), (21, 1), (22, 0b1001)]
+
+
+def test_packed_token_in_the_stash():
     tokens = Tokens()
     bank = m.Bank()
 
-    # five single tokens on one row pair; the walk of the fifth stashes one of them at the 64th eviction
+    # four packed tokens on one row pair, and a fifth whose walk carries one of them at the 64th eviction
     crowd = [tokens.make(left=80, right=80) for _ in range(5)]
-    for query, token in enumerate(crowd[:4], start=1):
-        added(bank, token, (query,))
-    written(bank, crowd[4], (5,), [m.STATUS_ADDED])
+    for index, token in enumerate(crowd[:4]):
+        added(bank, token, [4 * index + slot for slot in range(4)], position=index)
+    ways = {entry(bank, 80, way)[0]: (bank.keys[way][80], bank.way_field(80, way)) for way in range(4)}
+    looked_up = {token: found(bank, token) for token in crowd[:4]}
+    written(bank, crowd[4], (16,), [m.STATUS_ADDED])
     assert bank.last_evictions == 64 and bank.last_cycle == 9 + 4 * 64
-    assert bank.stash_used() == 1 and bank.valid_ways() == 4
-    word, lower, upper, _, pending = bank.stash[0]
-    token = m.key_bytes(word)[:10]
-    query = crowd.index(token) + 1
-    assert upper == 0 and not pending
-    assert lower >> 1 & 0x1FF == posting(query)
-    for other in crowd:
-        assert found(bank, other) == (True, {(crowd.index(other) + 1, 1)}, False)
-    before = snapshot(bank)
 
-    def stash_write(item, outcome, cycle, *postings):
-        assert bank.write(token, *item) == outcome
-        assert bank.last_cycle == cycle and bank.last_evictions == 0
-        bank.check_rules()
-        assert snapshot(bank) == before and stashed(bank, token) == 0
-        assert bank.lookup(token) == (True, slots(*postings), False)
+    # the entry holds the stored word, byte 15 included, and field A as they were read
+    [(word, lower, upper, side)] = stash_state(bank)
+    token = m.key_bytes(word)[:m.word_length(word)]
+    assert m.packed_word(word) and (word, lower) == ways[token] and upper == 0
+    assert bank.valid_ways() == 4 and not any(entry(bank, 80, way)[0] == token for way in range(4))
 
-    # rule 1, then the first empty posting of field A, then field B, then full
-    stash_write((query, 0), m.STATUS_DUPLICATE, 7, posting(query))
-    merged = m.make_posting(query, 0b0101)
-    stash_write((query, 2), m.STATUS_MERGED, 8, merged)
-    stash_write((20, 1), m.STATUS_MERGED, 8, merged, posting(20, 1))
-    stash_write((21, 0), m.STATUS_MERGED, 8, merged, posting(20, 1), posting(21))
-    stash_write((22, 3), m.STATUS_MERGED, 8, merged, posting(20, 1), posting(21), posting(22, 3))
-    assert bank.stash[0][2] & 1 and bank.stash[0][2] >> 1 & 0x1FF == posting(22, 3)
-    both = m.make_posting(22, 0b1001)
-    stash_write((22, 0), m.STATUS_MERGED, 8, merged, posting(20, 1), posting(21), both)
-    stash_write((22, 3), m.STATUS_DUPLICATE, 7, merged, posting(20, 1), posting(21), both)
-    stash_write((20, 1), m.STATUS_DUPLICATE, 7, merged, posting(20, 1), posting(21), both)
-    stash_write((23, 0), m.STATUS_POSTINGS_FULL, 7, merged, posting(20, 1), posting(21), both)
-    assert sorted(bank.tokens()[token]) == [(query, 0b0101), (20, 2), (21, 1), (22, 0b1001)]
+    # a lookup finds it there, the packed posting in slot 3 as for way A
+    index = crowd.index(token)
+    first, second, third, packed = (posting(4 * index + slot, index) for slot in range(4))
+    assert bank.lookup(token) == (True, slots(first, second, third, packed), False)
+    assert {item: found(bank, item) for item in looked_up} == looked_up
+
+    # rule 1 on the packed posting writes the entry's key word, and a fifth query is refused
+    written(bank, token, (4 * index + 3,), [m.STATUS_DUPLICATE], index)
+    changed = 1 << (index + 1) % 4
+    written(bank, token, (4 * index + 3,), [m.STATUS_MERGED], (index + 1) % 4)
+    assert bank.last_cycle == 8 and bank.stash[0][0] == word | changed << 120
+    assert bank.stash[0][1] == lower ^ 1 << 28 and bank.stash[0][3] == side
+    written(bank, token, (30,), [m.STATUS_POSTINGS_FULL])
+    assert bank.last_cycle == 7
+    packed |= changed << 5
+    assert bank.lookup(token) == (True, slots(first, second, third, packed), False)
+
+    # The next walk's chain end reinserts it into the crowded row pair, where the walk runs on to the
+    # write's 64th eviction and stashes the token then carried. Every token is still found.
+    looked_up[token] = found(bank, token)
+    fill_left(bank, tokens, 20, 21)
+    placed_right(bank, tokens, 20, 22)
+    placed_right(bank, tokens, 20, 22)
+    trigger = tokens.make(left=20, right=22)
+    written(bank, trigger, (31,), [m.STATUS_ADDED])
+    assert bank.last_evictions == 64 and bank.last_cycle == 9 + 4 * 64 + 5 * 1
+    assert bank.stash_used() == 1
+    assert {item: found(bank, item) for item in looked_up} == looked_up
 
 
 def test_stashed_token_in_two_ways_keeps_its_order_and_a_parity_error():
     tokens = Tokens()
+    pairs = Tokens(16)
     bank = m.Bank()
 
     # the first pair of left half-row 90 has its three postings in way 1, and so does the second pair of
@@ -855,7 +1124,7 @@ def test_stashed_token_in_two_ways_keeps_its_order_and_a_parity_error():
     resident = tokens.make(left=90, right=91)
     added(bank, resident, (20,))
     placed_right(bank, tokens, 60, 95)
-    first, second, token = (tokens.make(left=90, right=95) for _ in range(3))
+    first, second, token = (pairs.make(left=90, right=95) for _ in range(3))
     added(bank, first, (1, 2, 3, 4))
     assert bank.last_evictions == 1 and entry(bank, 91, 2)[0] == resident
     added(bank, second, (5, 6, 7, 8))
@@ -874,7 +1143,7 @@ def test_stashed_token_in_two_ways_keeps_its_order_and_a_parity_error():
     # the walk stashes the first pair with its fields as read, parity bit included
     written(bank, token, (9,), [m.STATUS_ADDED])
     assert bank.last_evictions == 64 and bank.last_cycle == 9 + 4 * 64
-    assert stash_state(bank)[0] == (m.key_word(first), *fields, 0, False)
+    assert stash_state(bank) == [(m.key_word(first), *fields, 0)]
     assert bank.lookup(first) == upset
     assert bank.lookup(second) == (True, slots(posting(8), posting(6), posting(7), posting(5)), False)
 
@@ -893,8 +1162,9 @@ def test_stashed_token_in_two_ways_keeps_its_order_and_a_parity_error():
     assert snapshot(bank) == before and bank.stash_used() == 1
 
 
-def test_stashed_token_is_reinserted_by_the_next_walk_once_a_write():
+def test_stashed_token_is_reinserted_by_the_next_walk():
     tokens = Tokens()
+    pairs = Tokens(15)
     bank = m.Bank()
 
     # a chain of half-rows: half-row j is left row 10 + j for even j and right row 10 + j for odd j, and
@@ -902,9 +1172,9 @@ def test_stashed_token_is_reinserted_by_the_next_walk_once_a_write():
     def rows(j):
         return (10 + j, 11 + j) if j % 2 == 0 else (11 + j, 10 + j)
 
-    end = tokens.make(left=74, right=201)
+    end = pairs.make(left=74, right=201)
     added(bank, end, (1, 2, 3, 4))
-    carried = tokens.make(*rows(63))
+    carried = pairs.make(*rows(63))
     added(bank, carried, (5, 6, 7, 8))
     exit_token = tokens.make(left=72, right=200)
     added(bank, exit_token, (9,))
@@ -914,7 +1184,7 @@ def test_stashed_token_is_reinserted_by_the_next_walk_once_a_write():
     added(bank, spare, (11,))
     chain = {}
     for j in range(60, -1, -1):
-        chain[j] = tokens.make(*rows(j))
+        chain[j] = pairs.make(*rows(j))
         added(bank, chain[j], (12, 13, 14, 15))
     assert [entry(bank, 72, way)[0] for way in (0, 1)] == [exit_token, hop]
     assert entry(bank, 71, 2)[0] == spare and entry(bank, 73, 3)[0] == carried
@@ -930,27 +1200,24 @@ def test_stashed_token_is_reinserted_by_the_next_walk_once_a_write():
     assert all(entry(bank, 10 + j + 1, 2 * ((j + 1) % 2))[0] == chain[j] for j in chain)
     assert [entry(bank, 72, way)[0] for way in (0, 1)] == [exit_token, spare]
     assert entry(bank, 73, 2)[0] == hop and entry(bank, 73, 3) is None
-    assert stashed(bank, carried) == 0 and bank.stash[0][3:] == [0, False]
+    assert stashed(bank, carried) and bank.stash[0][3] == 0
+    held = stash_state(bank)
 
-    # a crowded row pair takes entry 1, and a write that reaches 64 evictions reinserts nothing
-    first, second, third = crowded_rows(bank, tokens, 210, 210)
-    written(bank, third, (17,), [m.STATUS_ADDED])
-    assert bank.last_evictions == 64 and bank.last_cycle == 9 + 4 * 64
-    assert stashed(bank, carried) == 0 and stashed(bank, first) == 1
-    crowded_entry = tuple(bank.stash[1])
+    # writes without a walk leave the stash as it is
+    late = tokens.make(left=230, right=231)
+    written(bank, late, (17,), [m.STATUS_ADDED])
+    written(bank, late, (18,), [m.STATUS_MERGED])
+    assert bank.last_cycle == 8 and stash_state(bank) == held
 
-    # two new tokens that each evict one pair, whose right half-row is free
-    triggers = []
-    for row in (220, 230):
-        pair = tokens.make(left=row, right=row + 1)
-        added(bank, pair, (18, 19, 20, 21))
-        placed_right(bank, tokens, row, row + 2, (22, 23, 24, 25))
-        triggers.append((tokens.make(left=row, right=row + 2), pair))
-    looked_up = {item: found(bank, item) for item in [carried, exit_token, hop, spare, first, second, third]}
+    # a new token that evicts a pair, whose right half-row is free
+    pair = pairs.make(left=220, right=221)
+    added(bank, pair, (18, 19, 20, 21))
+    placed_right(bank, pairs, 220, 222, (22, 23, 24, 25))
+    trigger = tokens.make(left=220, right=222)
+    looked_up = {item: found(bank, item) for item in [carried, exit_token, hop, spare, pair]}
 
-    # the first walk ends at once, and its chain end reinserts entry 0 towards right half-row 73: the
-    # carried pair evicts the hop, which evicts the exit token, and that goes to its free right half-row
-    trigger, pair = triggers[0]
+    # the walk ends at once, and its chain end reinserts the carried pair towards right half-row 73: it
+    # evicts the hop, which evicts the exit token, and that goes to its free right half-row
     steer(bank, [None, None, 0])
     written(bank, trigger, (26,), [m.STATUS_ADDED])
     assert bank.last_evictions == 3 and bank.last_cycle == 9 + 4 * 3 + 5 * 1
@@ -958,62 +1225,34 @@ def test_stashed_token_is_reinserted_by_the_next_walk_once_a_write():
     assert [entry(bank, 73, way)[0] for way in (2, 3)] == [carried, carried]
     assert [entry(bank, 72, way)[0] for way in (0, 1)] == [hop, spare]
     assert entry(bank, 200, 2)[0] == exit_token
-    assert stash_state(bank)[:2] == [None, crowded_entry] and bank.stash_used() == 1
-
-    # the second walk reinserts entry 1, whose pair goes round its row pair until the 64th eviction and is
-    # stashed again, in entry 0
-    trigger, pair = triggers[1]
-    written(bank, trigger, (27,), [m.STATUS_ADDED])
-    assert bank.last_evictions == 64 and bank.last_cycle == 9 + 4 * 64 + 5 * 1
-    assert stash_state(bank) == [crowded_entry] + [None] * 7
-    assert entry(bank, 210, 0)[0] == third and entry(bank, 210, 1) is None
-    assert [entry(bank, 210, way)[0] for way in (2, 3)] == [second, second]
+    assert bank.stash_used() == 0
     assert {item: found(bank, item) for item in looked_up} == looked_up
 
 
 def test_walk_is_undone_only_when_the_stash_is_full():
     tokens = Tokens()
+    pairs = Tokens(15)
     bank = m.Bank()
 
-    # seven crowded row pairs leave their first pairs in stash entries 0 to 6
-    groups = []
-    for row in range(100, 107):
-        group = crowded_rows(bank, tokens, row, row)
-        written(bank, group[2], (9,), [m.STATUS_ADDED])
-        assert bank.last_evictions == 64 and stashed(bank, group[0]) == row - 100
-        groups.append(group)
-    looked_up = {item: found(bank, item) for group in groups for item in group}
+    # a crowded row pair leaves its first pair in the stash
+    group = crowded_rows(bank, pairs, 100, 100)
+    written(bank, group[2], (9,), [m.STATUS_ADDED])
+    assert bank.last_evictions == 64 and stashed(bank, group[0])
+    looked_up = {item: found(bank, item) for item in group}
 
-    # with one entry free, the pair that meets two single tokens cannot park one and is stashed. The chain
-    # end then reinserts entry 0, whose row pair is still crowded, so its second pair is stashed there at
-    # the 64th eviction, bound for the right half-row
-    singles, blocker, owner, neighbour = forced_pair(bank, tokens, 120)
-    fields = (bank.way_field(130, 2), bank.way_field(130, 3))
-    written(bank, owner, (10,), [m.STATUS_MERGED])
-    assert bank.last_evictions == 64 and bank.last_cycle == 9 + 4 * 64 + 5 * 1
-    assert bank.stash[7] == [m.key_word(blocker), *fields, 0, False]
-    assert stashed(bank, groups[0][1]) == 0 and bank.stash[0][3] == 1
-    assert entry(bank, 100, 0)[0] == groups[0][2] and entry(bank, 100, 1) is None
-    assert [entry(bank, 100, way)[0] for way in (2, 3)] == [groups[0][0]] * 2
-    assert entry(bank, 130, 2) == (neighbour, (posting(9), 0, 0)) and entry(bank, 130, 3) is None
-    assert [entry(bank, 120, way)[0] for way in (0, 1)] == [singles[0], singles[2]]
-    assert bank.lookup(owner) == (True, slots(posting(6), posting(7), posting(8), posting(10)), False)
-    assert bank.lookup(blocker) == (True, slots(posting(1), posting(2), posting(3), posting(4)), False)
-    assert {item: found(bank, item) for item in looked_up} == looked_up
-    assert bank.stash_used() == m.STASH_ENTRIES
-
-    # a full stash: a new token that walks 64 evictions is refused with outcome 5
-    crowded = crowded_rows(bank, tokens, 107, 107)
+    # a new token that walks 64 evictions is refused with outcome 5, the stash and the dictionary as
+    # they were, and the LFSR moved on
+    crowded = crowded_rows(bank, pairs, 107, 107)
     before = snapshot(bank), stash_state(bank)
     lfsr = bank.lfsr
     written(bank, crowded[2], (9,), [m.STATUS_DICTIONARY_FULL])
-    assert bank.last_evictions == 64 and bank.last_cycle == 8 + 7 * 64
+    assert bank.last_evictions == 64 and bank.last_cycle == 8 + 7 * 64 == 456
     assert (snapshot(bank), stash_state(bank)) == before
     assert bank.lfsr == advanced(lfsr, 64)
     assert bank.lookup(crowded[2]) == (False, 0, False)
 
     # and the fourth query of a token whose forced walk meets two single tokens with outcome 4
-    singles, blocker, owner, neighbour = forced_pair(bank, tokens, 150)
+    singles, blocker, owner, neighbour = forced_pair(bank, tokens, pairs, 150)
     before = snapshot(bank), stash_state(bank)
     written(bank, owner, (10,), [m.STATUS_POSTINGS_FULL])
     assert bank.last_evictions == 2 and bank.last_cycle == 8 + 7 * 2
@@ -1024,15 +1263,17 @@ def test_walk_is_undone_only_when_the_stash_is_full():
     late = tokens.make(left=240, right=241)
     written(bank, late, (11,), [m.STATUS_ADDED])
     assert bank.last_cycle == 8
-    written(bank, groups[1][0], (1,), [m.STATUS_MERGED], position=3)
-    written(bank, groups[1][0], (11,), [m.STATUS_POSTINGS_FULL])
+    written(bank, group[0], (1,), [m.STATUS_MERGED], position=3)
+    written(bank, group[0], (11,), [m.STATUS_POSTINGS_FULL])
     assert bank.stash_used() == m.STASH_ENTRIES
+    looked_up[group[0]] = found(bank, group[0])
+    assert {item: found(bank, item) for item in looked_up} == looked_up
 
     # the clear sweep empties the stash
     bank.clear()
     assert stash_state(bank) == [None] * m.STASH_ENTRIES
     assert bank.valid_ways() == 0 and bank.lfsr == m.LFSR_SEED
-    assert bank.lookup(blocker) == (False, 0, False) and bank.lookup(groups[1][0]) == (False, 0, False)
+    assert bank.lookup(blocker) == (False, 0, False) and bank.lookup(group[0]) == (False, 0, False)
     bank.check_rules()
 
 
