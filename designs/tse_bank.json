@@ -46,7 +46,7 @@
       "+test=serialize",
       "+test=load",
       "+test=clear +sram_flip=u_meta_sram.u_macro,90,12,4",
-      "+test=stash +sram_flip=u_meta_sram.u_macro,140,12,4",
+      "+test=stash +sram_flip=u_meta_sram.u_macro,140,29,4",
       "+test=reset",
       "+test=random",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+7"

@@ -5,6 +5,7 @@ The vector files are generated: change this script and run it again rather than 
 """
 
 import argparse
+import copy
 import json
 import os
 import random
@@ -48,13 +49,14 @@ ROW_MASK_RIGHT = 0xFF << 11
 
 # Single-bit upsets, made by the SRAM model's +sram_flip=INSTANCE,ROW,BIT,WRITES in a run's
 # plusargs. A one-byte token with one set bit is the only key that an upset of a zero word can equal.
+# The stash run's upset is meta bit 29 of way 0, the query bit 4 of a packed posting.
 UPSET_TOKEN = b"@"
 PARITY_ROW = 90
 STASH_PARITY_ROW = 140
 UPSETS = {
     "writes": ("g_key[1].u_key_sram.u_macro", model.hash_rows(UPSET_TOKEN, 1)[0], 6, 0),
     "clear": ("u_meta_sram.u_macro", PARITY_ROW, 12, 4),
-    "stash": ("u_meta_sram.u_macro", STASH_PARITY_ROW, 12, 4),
+    "stash": ("u_meta_sram.u_macro", STASH_PARITY_ROW, 29, 4),
 }
 DESIGN = os.path.join(ROOT, "designs", "tse_bank.json")
 
@@ -70,15 +72,23 @@ class TracedBank(model.Bank):
         super().clear()
         self.events = []
 
-    def _stash_put(self, raws, side, pending):
-        self.events.append({"kind": "park" if pending else "stash", "word": raws[0][0], "side": side,
-                            "ways": len(raws), "entry": self.stash.index(None)})
-        super()._stash_put(raws, side, pending)
+    def _stash_put(self, raws, side):
+        self.events.append({"word": raws[0][0], "side": side, "ways": len(raws)})
+        super()._stash_put(raws, side)
 
 
 def walk_cycle(evictions, reinsertions):
     """Cycle of rsp_valid, counted from the grant, for a walk that is not undone."""
     return 9 + 4 * evictions + 5 * reinsertions
+
+
+def undo_cycle(evictions):
+    """Cycle of rsp_valid for a walk undone after its evictions."""
+    return 8 + 7 * evictions
+
+
+# Tokens of these lengths take a second way for a fourth query; shorter ones pack it
+PAIR_LENGTHS = (15, 16)
 
 
 class Stream:
@@ -105,6 +115,14 @@ class Stream:
             if token not in self.used:
                 self.used.add(token)
                 return token
+
+    def pair_token(self, left=None, right=None):
+        """A token of 15 or 16 bytes, which takes two ways for four queries."""
+        return self.find_token(left, right, self.rng.choice(PAIR_LENGTHS))
+
+    def packed_token(self, left=None, right=None):
+        """A token of up to 14 bytes, which packs a fourth posting into its way."""
+        return self.find_token(left, right, self.rng.randint(5, model.PACK_LENGTH))
 
     def find_token(self, left=None, right=None, length=None):
         """Search random tokens for one whose rows are the given left and right rows."""
@@ -158,7 +176,7 @@ class Stream:
         for side, row in ((0, left), (1, right)):
             ways = [way for way in (2 * side, 2 * side + 1)
                     if (entry := self.bank.way_entry(row, way)) is not None
-                    and entry[0] == word and entry[1] == len(token)]
+                    and model.token_word(entry[0]) == word and entry[1] == len(token)]
             if ways:
                 return side, row, ways
         return None
@@ -167,9 +185,16 @@ class Stream:
         """Return the stash entry that holds a token in the model, or None."""
         word = model.key_word(token)
         for index, entry in enumerate(self.bank.stash):
-            if entry is not None and entry[0] == word:
+            if entry is not None and model.token_word(entry[0]) == word:
                 return index
         return None
+
+    def packed(self, token):
+        """Return whether a stored or stashed token holds a packed posting."""
+        if self.stashed(token) is not None:
+            return model.packed_word(self.bank.stash[self.stashed(token)][0])
+        side, row, ways = self.where(token)
+        return len(ways) == 1 and model.packed_word(self.bank.keys[ways[0]][row])
 
     def stash_tokens(self):
         """Return the tokens of the valid stash entries, by entry."""
@@ -372,9 +397,9 @@ def feeder(stream):
     return z
 
 
-def place_right(stream, z, right, query, lane=0):
+def place_right(stream, z, right, query, lane=0, length=None):
     """A new token stored in the right half-row at row right, fed through the full left row z."""
-    token = stream.find_token(left=z, right=right)
+    token = stream.find_token(left=z, right=right, length=length)
     stream.write(lane, token, query, 0, model.STATUS_ADDED)
     assert stream.where(token)[:2] == (1, right)
     return token
@@ -382,8 +407,8 @@ def place_right(stream, z, right, query, lane=0):
 
 def chain_walk(stream, shared_meta_row=False, drained=False):
     """Scenario: a new token whose walk takes exactly three evictions whatever the LFSR picks. With a
-    token stashed by a walk of 64 evictions, the chain end reinserts it, and its walk runs until the
-    write has made 64 evictions."""
+    token in the stash, the chain end reinserts it, and its walk runs until the write has made 64
+    evictions, when the token then carried goes into the stash."""
     z = feeder(stream)
     a, b, d, e1, e2 = stream.fresh_rows(5)
     c = a if shared_meta_row else stream.fresh_rows(1)[0]
@@ -415,23 +440,28 @@ def chain_walk(stream, shared_meta_row=False, drained=False):
     assert drained == (used > 0)
     if drained:
         stream.write(1, token, 9, 2, model.STATUS_ADDED, cycle=walk_cycle(model.RELOCATION_STEPS, 1))
-        [event] = stream.bank.events
-        assert event["kind"] == "stash" and event["entry"] == 0 and stream.bank.stash_used() == used
+        assert len(stream.bank.events) == 1 and stream.bank.stash_used() == 1
     else:
         stream.write(1, token, 9, 2, model.STATUS_ADDED, cycle=walk_cycle(3, 0))
     assert stream.where(token) in ((0, a, [0]), (0, a, [1]))
     return [r1, r2, q1, q2, p1, p2, token]
 
 
-def ping_pong(stream, issue_last=True, undone=False):
+def ping_pong(stream, issue_last=True, undone=False, packed=False, length=None):
     """Scenario: four tokens of one row pair fill both half-rows, and a fifth walks 64 steps. The token
-    that it then carries goes into the stash, or with the stash full every move is undone."""
+    that it then carries goes into the stash, or with the stash full every move is undone. With packed,
+    the four hold four queries each, and their fourth postings are packed."""
     a, b = stream.fresh_rows(2)
-    tokens = [stream.find_token(left=a, right=b) for _ in range(5)]
+    if packed:
+        tokens = [stream.packed_token(left=a, right=b) for _ in range(5)]
+    else:
+        tokens = [stream.find_token(left=a, right=b, length=length) for _ in range(5)]
     for index, token in enumerate(tokens[:4]):
-        stream.write(index, token, 10 + index, index, model.STATUS_ADDED)
+        queries = [10 + index, 16 + index, 22 + index, 28 + index] if packed else [10 + index]
+        give(stream, token, queries, lane=index, position=index)
     assert stream.where(tokens[0]) == (0, a, [0]) and stream.where(tokens[1]) == (1, b, [2])
     assert stream.where(tokens[2]) == (0, a, [1]) and stream.where(tokens[3]) == (1, b, [3])
+    assert all(stream.packed(token) == packed for token in tokens[:4])
     if issue_last:
         check_ping_pong(stream, tokens, undone)
     return tokens
@@ -444,12 +474,12 @@ def check_ping_pong(stream, tokens, undone=False):
     steps = model.RELOCATION_STEPS
     if undone:
         places = [stream.where(token) for token in tokens]
-        stream.write(0, tokens[4], 14, 0, model.STATUS_DICTIONARY_FULL, cycle=8 + 7 * steps)
+        stream.write(0, tokens[4], 14, 0, model.STATUS_DICTIONARY_FULL, cycle=undo_cycle(steps))
         assert [stream.where(token) for token in tokens] == places and not stream.bank.events
     else:
         stream.write(0, tokens[4], 14, 0, model.STATUS_ADDED, cycle=walk_cycle(steps, 0))
         [event] = stream.bank.events
-        assert event["kind"] == "stash" and event["ways"] == 1
+        assert event["ways"] == 1
         left = [token for token in tokens if stream.stashed(token) is not None]
         assert len(left) == 1 and stream.where(left[0]) is None
         assert stream.bank.stash_used() == used + 1
@@ -465,10 +495,11 @@ def give(stream, token, queries, lane=0, position=0, first=model.STATUS_ADDED):
 
 
 def neighbour_move(stream):
-    """Scenario: a token's fourth query moves the token that holds the other way of its half-row."""
+    """Scenario: the fourth query of a token of 15 or 16 bytes moves the token that holds the other way of
+    its half-row. A token of up to 14 bytes in the same place packs its fourth query and moves nothing."""
     z = feeder(stream)
     a, b, c, d = stream.fresh_rows(4)
-    token = stream.find_token(left=a, right=b)
+    token = stream.pair_token(left=a, right=b)
     stream.write(0, token, 1, 0, model.STATUS_ADDED)
     w1 = stream.find_token(left=d, right=c)
     w2 = stream.find_token(left=d, right=c)
@@ -480,11 +511,12 @@ def neighbour_move(stream):
     assert stream.where(neighbour) == (0, a, [1])
     give(stream, token, (5, 6, 13), position=1, first=model.STATUS_MERGED)
     assert stream.where(token) == (0, a, [0, 1]) and stream.where(neighbour) == (1, c, [3])
-    assert stream.bank.last_evictions == 1
+    assert stream.bank.last_evictions == 1 and stream.bank.last_cycle == walk_cycle(1, 0)
+    moved = [token, neighbour]
 
     # longer: the neighbour's other half-row is full, and the walk goes on through z
     a, b, c = stream.fresh_rows(3)
-    token = stream.find_token(left=a, right=b)
+    token = stream.pair_token(left=a, right=b)
     stream.write(1, token, 7, 0, model.STATUS_ADDED)
     place_right(stream, z, c, 8)
     neighbour = stream.find_token(left=a, right=c)
@@ -495,7 +527,21 @@ def neighbour_move(stream):
     assert stream.where(token) == (0, a, [0]) and stream.bank.last_evictions == 0
     stream.write(1, token, 14, 3, model.STATUS_MERGED)
     assert stream.where(token) == (0, a, [0, 1]) and stream.bank.last_evictions == 3
-    return [token, neighbour]
+    moved += [token, neighbour]
+
+    # a short token beside a neighbour
+    a, b, c = stream.fresh_rows(3)
+    place_right(stream, z, c, 15)
+    token = stream.packed_token(left=a, right=b)
+    stream.write(2, token, 16, 2, model.STATUS_ADDED)
+    neighbour = stream.find_token(left=a, right=c)
+    stream.write(3, neighbour, 17, 0, model.STATUS_ADDED)
+    assert stream.where(neighbour) == (0, a, [1])
+    give(stream, token, (18, 19), lane=0, position=2, first=model.STATUS_MERGED)
+    stream.write(2, token, 20, 1, model.STATUS_MERGED, cycle=8)
+    assert stream.where(token) == (0, a, [0]) and stream.where(neighbour) == (0, a, [1])
+    assert stream.packed(token) and stream.bank.last_evictions == 0
+    return moved + [token, neighbour]
 
 
 def lfsr_after(stream, steps):
@@ -517,7 +563,7 @@ def lfsr_step(stream):
         place_right(stream, z, row, 29)
         stream.full_right = row
     h, e = stream.fresh_rows(2)
-    pair = stream.find_token(left=h, right=e)
+    pair = stream.pair_token(left=h, right=e)
     give(stream, pair, (1, 2, 3, 4))
     token = stream.find_token(left=h, right=row)
     before = stream.bank.lfsr
@@ -533,14 +579,15 @@ def feeder_tokens(stream, z):
 
 def neighbour_stuck(stream, undone=False):
     """Scenario: the neighbour's other half-row holds a token in both ways. The neighbour takes its lower
-    way and clears the upper one, and that pair finds two tokens in one way each in its left half-row z.
-    It evicts the LFSR's pick and parks the other, which is reinserted into its right half-row once the
-    chain ends. With the stash full the walk fails there instead and both moves are undone."""
+    way and clears the upper one, and that pair finds two tokens in one way each in its left half-row z,
+    so it goes into the stash. The chain end reinserts it into its right half-row, where it evicts the
+    neighbour again, which evicts the token, now in both ways, to its free right half-row. With the stash
+    full the walk fails instead and both moves are undone."""
     z = feeder(stream)
     a, b, c = stream.fresh_rows(3)
-    token = stream.find_token(left=a, right=b)
+    token = stream.pair_token(left=a, right=b)
     stream.write(0, token, 1, 0, model.STATUS_ADDED)
-    blocker = place_right(stream, z, c, 2)
+    blocker = place_right(stream, z, c, 2, length=stream.rng.choice(PAIR_LENGTHS))
     give(stream, blocker, (3, 4, 15), lane=1, position=2, first=model.STATUS_MERGED)
     assert stream.where(blocker) == (1, c, [2, 3])
     neighbour = stream.find_token(left=a, right=c)
@@ -551,20 +598,17 @@ def neighbour_stuck(stream, undone=False):
 
     if undone:
         assert stream.bank.stash_used() == model.STASH_ENTRIES
-        stream.write(0, token, 7, 0, model.STATUS_POSTINGS_FULL, cycle=8 + 7 * 2)
+        stream.write(0, token, 7, 0, model.STATUS_POSTINGS_FULL, cycle=undo_cycle(2))
         assert stream.bank.last_evictions == 2 and not stream.bank.events
         assert stream.where(token) == (0, a, [0]) and stream.where(neighbour) == (0, a, [1])
         assert stream.where(blocker) == (1, c, [2, 3])
     else:
-        # The spare right half-row of z is full once the evicted single is there, so the parked one
-        # evicts again, and the walk goes back through z, c and a until the token reaches b.
         assert stream.bank.stash_used() == 0
-        parked = singles[1 - (lfsr_after(stream, 2) & 1)]
-        stream.write(0, token, 7, 0, model.STATUS_MERGED, cycle=walk_cycle(7, 1))
+        stream.write(0, token, 7, 0, model.STATUS_MERGED, cycle=walk_cycle(4, 1))
         [event] = stream.bank.events
-        assert event == {"kind": "park", "word": model.key_word(parked), "side": 0, "ways": 1, "entry": 0}
+        assert event == {"word": model.key_word(blocker), "side": 0, "ways": 2}
         assert stream.where(token) == (1, b, [2, 3]) and stream.where(neighbour) == (0, a, [0])
-        assert stream.where(blocker) == (1, c, [2, 3]) and stream.where(parked)[0] == 1
+        assert stream.where(blocker) == (1, c, [2, 3]) and feeder_tokens(stream, z) == singles
         assert stream.bank.stash_used() == 0
     look_all(stream, [token, blocker, neighbour] + singles)
 
@@ -579,7 +623,7 @@ def pair_evicted(stream):
     cleared, key and meta, and the pair moves to its free right half-row e in its order."""
     z = feeder(stream)
     a, b, e = stream.fresh_rows(3)
-    owner = stream.find_token(left=a, right=e)
+    owner = stream.pair_token(left=a, right=e)
     for query in (1, 2, 3, 4):
         stream.write(query % LANES, owner, query, query - 1)
     assert stream.where(owner) == (0, a, [0, 1])
@@ -626,7 +670,7 @@ def pair_past_single(stream, issue_last=True):
     assert stream.where(filler) == (0, y, [0]) and stream.where(single) == (1, b, [2])
     resident = stream.find_token(left=a, right=u)
     stream.write(2, resident, 24, 2, model.STATUS_ADDED)
-    pair = stream.find_token(left=a, right=b)
+    pair = stream.pair_token(left=a, right=b)
     give(stream, pair, (1, 2, 3), lane=3, position=1)
     assert stream.where(resident) == (0, a, [0]) and stream.where(pair) == (0, a, [1])
     stream.write(0, pair, 4, 2, model.STATUS_MERGED)
@@ -659,10 +703,10 @@ def pair_swap(stream):
     full = [place_right(stream, z, c, 25, lane=2), place_right(stream, z, c, 26, lane=3)]
     single = stream.find_token(left=w, right=v)
     stream.write(0, single, 27, 3, model.STATUS_ADDED)
-    held = stream.find_token(left=w, right=b)
+    held = stream.pair_token(left=w, right=b)
     give(stream, held, (1, 2, 3, 4), lane=1, position=2)
     assert stream.where(single) == (0, w, [0]) and stream.where(held) == (1, b, [2, 3])
-    pair = stream.find_token(left=a, right=b)
+    pair = stream.pair_token(left=a, right=b)
     give(stream, pair, (5, 6, 7, 8), lane=2, position=3)
     assert stream.where(pair) == (0, a, [0, 1])
     look_all(stream, [held, pair])
@@ -675,136 +719,71 @@ def pair_swap(stream):
     return full + [single, held, pair, token]
 
 
-def pair_blocked(stream, stash="park"):
-    """Scenario: a new token evicts a pair, which finds two tokens in one way each in its right half-row b.
-    With two stash entries free, one is parked and the other evicted, and both end in their left
-    half-rows, the second one moving a pair on. With one entry free the pair goes into the stash, and
-    with none the walk is undone and the pair's way 1, cleared by the walk, is restored."""
+def pair_blocked(stream, stash="empty", picks=(None, None), issue_last=True):
+    """Scenario: a new token evicts a pair, which finds two tokens in one way each in its right half-row b
+    and goes into the stash. The chain end reinserts it into its left half-row, where it evicts the new
+    token again. That evicts the token of its right half-row c that bit 0 picks, which evicts the feeder
+    token of left half-row z that the next bit picks, and that one goes to its right half-row's free way.
+    With the stash full the walk is undone instead, and the pair's way 1, cleared by the walk, is
+    restored."""
     z = feeder(stream)
-    a, b, c, y1, y2, e, g = stream.fresh_rows(7)
+    a, b, c = stream.fresh_rows(3)
     full = [place_right(stream, z, c, 17, lane=1), place_right(stream, z, c, 18, lane=2)]
-    filler = stream.find_token(left=y1, right=g)
-    stream.write(3, filler, 21, 0, model.STATUS_ADDED)
-    first = stream.find_token(left=y1, right=b)
-    stream.write(0, first, 19, 0, model.STATUS_ADDED)
-    held = stream.find_token(left=y2, right=e)
-    give(stream, held, (22, 23, 24, 25), lane=2, position=2)
-    second = stream.find_token(left=y2, right=b)
-    stream.write(1, second, 20, 0, model.STATUS_ADDED)
-    assert stream.where(first) == (1, b, [2]) and stream.where(second) == (1, b, [3])
-    assert stream.where(filler) == (0, y1, [0]) and stream.where(held) == (0, y2, [0, 1])
-    pair = stream.find_token(left=a, right=b)
+    first = place_right(stream, z, b, 19, lane=3)
+    second = place_right(stream, z, b, 20, lane=0)
+    pair = stream.pair_token(left=a, right=b)
     give(stream, pair, (1, 2, 3, 4), lane=1, position=1)
     assert stream.where(pair) == (0, a, [0, 1])
     token = stream.find_token(left=a, right=c)
-    free = model.STASH_ENTRIES - stream.bank.stash_used()
 
-    if stash == "park":
-        assert free >= 2
-        parked = (first, second)[1 - (lfsr_after(stream, 1) & 1)]
-        entry = stream.bank.stash.index(None)
-        stream.write(2, token, 5, 0, model.STATUS_ADDED, cycle=walk_cycle(3, 1))
-        [event] = stream.bank.events
-        assert event == {"kind": "park", "word": model.key_word(parked), "side": 1, "ways": 1, "entry": entry}
-        assert stream.where(token) == (0, a, [0]) and stream.where(pair) == (1, b, [2, 3])
-        assert stream.where(first) == (0, y1, [1]) and stream.where(second) == (0, y2, [0])
-        assert stream.where(held) == (1, e, [2, 3])
-        assert stream.bank.stash_used() == model.STASH_ENTRIES - free
-    elif stash == "one free":
-        assert free == 1
-        entry = stream.bank.stash.index(None)
-        stream.write(2, token, 5, 0, model.STATUS_ADDED)
-        event = stream.bank.events[0]
-        assert event == {"kind": "stash", "word": model.key_word(pair), "side": 1, "ways": 2, "entry": entry}
-        assert stream.stashed(pair) == entry and stream.where(token) == (0, a, [0])
+    # the reinsertion's picks are evictions 3 and 4
+    if stash == "empty":
+        assert stream.bank.stash_used() == 0
+        while any(bit is not None and lfsr_after(stream, 2 + index) & 1 != bit for index, bit in enumerate(picks)):
+            lfsr_step(stream)
+    tokens = full + [first, second, pair] + feeder_tokens(stream, z)
+    if issue_last:
+        expect = blocked_expect(stream, tokens, stash)
+        stream.write(2, token, 5, 0)
+        check_pair_blocked(stream, tokens + [token], expect)
+    return tokens + [token]
 
-        # the chain end reinserts the lowest valid entry
-        assert stream.bank.last_cycle == walk_cycle(stream.bank.last_evictions, 1)
-        stream.blocked_walk = (stream.bank.last_evictions, stream.bank.last_cycle,
-                               [event["entry"] for event in stream.bank.events])
+
+def blocked_expect(stream, tokens, stash):
+    """Before the write of a pair_blocked: the token of c and the feeder token that the walk evicts."""
+    full, feeders = tokens[:2], tokens[5:7]
+    if stash == "empty":
+        return full[lfsr_after(stream, 2) & 1], feeders[lfsr_after(stream, 3) & 1]
+    assert stream.bank.stash_used() == model.STASH_ENTRIES
+    return None
+
+
+def check_pair_blocked(stream, tokens, expect):
+    full, (first, second, pair), feeders, token = tokens[:2], tokens[2:5], tokens[5:7], tokens[7]
+    a, c = model.hash_rows(token, len(token))
+    b = model.hash_rows(pair, len(pair))[1]
+    z, spare = model.hash_rows(feeders[0], len(feeders[0]))
+    assert stream.where(first) == (1, b, [2]) and stream.where(second) == (1, b, [3])
+    assert stream.where(pair) == (0, a, [0, 1])
+    if expect is None:
+        assert stream.last_status == model.STATUS_DICTIONARY_FULL
+        assert stream.bank.last_cycle == undo_cycle(1) and not stream.bank.events
+        assert stream.where(token) is None and stream.stashed(token) is None
     else:
-        assert free == 0
-        stream.write(2, token, 5, 0, model.STATUS_DICTIONARY_FULL, cycle=8 + 7 * 1)
-        assert stream.bank.last_evictions == 1 and stream.where(pair) == (0, a, [0, 1])
-    tokens = full + [filler, first, held, second, pair, token]
+        evicted, moved = expect
+        assert stream.last_status == model.STATUS_ADDED
+        assert stream.bank.last_evictions == 4 and stream.bank.last_cycle == walk_cycle(4, 1)
+        assert stream.bank.events == [{"word": model.key_word(pair), "side": 1, "ways": 2}]
+        assert stream.where(token) == (1, c, [2 + full.index(evicted)])
+        assert stream.where(evicted) == (0, z, [feeders.index(moved)])
+        assert stream.where(moved) == (1, spare, [3])
+        assert stream.bank.stash_used() == 0
     look_all(stream, tokens, latency=True)
 
-    # way B holds the pair's fourth posting, wherever the pair is now
+    # way B holds the pair's fourth posting
     stream.write(3, pair, 4, 3, model.STATUS_MERGED)
     stream.write(0, pair, 1, 1, model.STATUS_DUPLICATE)
     look_all(stream, tokens)
-    return tokens
-
-
-def park_pick(stream, pick, again=None, issue_last=True):
-    """Scenario: a token's fourth query moves its neighbour X into a right half-row held by a pair P, and
-    P meets two tokens in one way each in its left half-row w. Bit 0 of the LFSR picks the one that P
-    evicts and the other is parked. The evicted one takes the free way beside a resident F in their
-    right half-row r, so the parked one, reinserted into r, finds it full and evicts again, and the
-    walk runs on through w, b and a. Which single sits where afterwards shows in the outcome and the
-    slot order of the first single's fourth query."""
-    a, b, c, w, r = stream.fresh_rows(5)
-    first = stream.find_token(left=w, right=r)
-    give(stream, first, (1, 2, 3), lane=0, position=0)
-    resident = stream.find_token(left=w, right=r)
-    stream.write(1, resident, 4, 1, model.STATUS_ADDED)
-    second = stream.find_token(left=w, right=r)
-    stream.write(2, second, 5, 2, model.STATUS_ADDED)
-    assert stream.where(first) == (0, w, [0]) and stream.where(second) == (0, w, [1])
-    assert stream.where(resident) == (1, r, [2])
-    pair = stream.find_token(left=w, right=b)
-    give(stream, pair, (6, 7, 8, 9), lane=3, position=3)
-    assert stream.where(pair) == (1, b, [2, 3])
-    token = stream.find_token(left=a, right=c)
-    give(stream, token, (10, 11, 12), lane=1, position=1)
-    neighbour = stream.find_token(left=a, right=b)
-    stream.write(2, neighbour, 13, 0, model.STATUS_ADDED)
-    assert stream.where(token) == (0, a, [0]) and stream.where(neighbour) == (0, a, [1])
-
-    # the park is the third eviction, and the reinsertion's pick the fourth
-    while lfsr_after(stream, 2) & 1 != pick or again is not None and lfsr_after(stream, 3) & 1 != again:
-        lfsr_step(stream)
-    tokens = [first, second, resident, pair, token, neighbour]
-    if issue_last:
-        expect = park_expect(stream, tokens, pick)
-        stream.write(3, token, 14, 2)
-        check_park_pick(stream, tokens, expect)
-    return tokens
-
-
-def park_expect(stream, tokens, pick):
-    """Before the write of a park_pick: the single that is evicted, the one that is parked, and the one
-    that the reinsertion evicts from r."""
-    first, second, resident = tokens[:3]
-    evicted, parked = (first, second) if pick == 0 else (second, first)
-    return evicted, parked, (resident, evicted)[lfsr_after(stream, 3) & 1]
-
-
-def check_park_pick(stream, tokens, expect, probe=True):
-    first, second, resident, pair, token, neighbour = tokens
-    evicted, parked, again = expect
-    a, c = model.hash_rows(token, len(token))
-    w, r = model.hash_rows(first, len(first))
-    b = model.hash_rows(pair, len(pair))[1]
-    assert stream.bank.last_cycle == walk_cycle(7, 1) and stream.last_status == model.STATUS_MERGED
-    [event] = stream.bank.events
-    assert event == {"kind": "park", "word": model.key_word(parked), "side": 0, "ways": 1, "entry": 0}
-    assert stream.where(token) == (1, c, [2, 3]) and stream.where(neighbour) == (0, a, [0])
-    assert stream.where(pair) == (1, b, [2, 3]) and stream.where(again) == (0, w, [0])
-    assert stream.where(parked) == (1, r, [2 if again is resident else 3])
-    assert stream.bank.stash_used() == 0
-    look_all(stream, tokens, latency=True)
-    if not probe:
-        return
-
-    # The fourth query of the first single: its copy goes to the other way of its half-row, and the
-    # lookup gives the lower way's posting 0 in slot 0 and the upper way's in slot 3
-    side, row, [way] = stream.where(first)
-    beside = stream.bank.way_entry(row, way ^ 1)
-    stream.write(0, first, 15, 3, model.STATUS_MERGED, cycle=8 if beside is None else walk_cycle(1, 0))
-    slots = model.split_postings(stream.bank.lookup(first)[1])
-    assert (slots[0], slots[3]) == (((1, 1), (15, 8)) if way % 2 == 0 else ((15, 8), (1, 1)))
-    look_all(stream, tokens, latency=True)
 
 
 def pair_ping_pong(stream, issue_last=True, undone=False):
@@ -812,7 +791,8 @@ def pair_ping_pong(stream, issue_last=True, undone=False):
     round for 64 evictions. Every step has one candidate, and the first pair is carried at the end. It
     goes into the stash in both ways, or with the stash full every way is restored."""
     a, b = stream.fresh_rows(2)
-    first, second, token = [stream.find_token(left=a, right=b) for _ in range(3)]
+    first, second = [stream.pair_token(left=a, right=b) for _ in range(2)]
+    token = stream.find_token(left=a, right=b)
     give(stream, first, (1, 2, 3, 4), position=0)
     give(stream, second, (5, 6, 7, 8), lane=2, position=3)
     assert stream.where(first) == (0, a, [0, 1]) and stream.where(second) == (1, b, [2, 3])
@@ -825,12 +805,12 @@ def check_pair_ping_pong(stream, tokens, undone=False, query=9):
     first, second, token = tokens
     steps = model.RELOCATION_STEPS
     if undone:
-        stream.write(1, token, query, 1, model.STATUS_DICTIONARY_FULL, cycle=8 + 7 * steps)
+        stream.write(1, token, query, 1, model.STATUS_DICTIONARY_FULL, cycle=undo_cycle(steps))
         assert stream.where(first)[2] == [0, 1] and stream.where(second)[2] == [2, 3]
     else:
         stream.write(1, token, query, 1, model.STATUS_ADDED, cycle=walk_cycle(steps, 0))
         [event] = stream.bank.events
-        assert event["kind"] == "stash" and event["ways"] == 2
+        assert event["ways"] == 2 and event["side"] == 0
         assert event["word"] == model.key_word(first) and stream.where(first) is None
         assert stream.where(second)[2] in ([0, 1], [2, 3]) and len(stream.where(token)[2]) == 1
     assert stream.bank.last_evictions == steps
@@ -838,8 +818,9 @@ def check_pair_ping_pong(stream, tokens, undone=False, query=9):
 
 def stash_writes(stream, token):
     """Scenario: needles on a token in one way in the stash, with one posting. Its field A takes them
-    as a way would, the fourth query writes field B, and a fifth is refused. Lookups between them
-    leave at the same cycle as from the SRAMs."""
+    as a way would, the fourth query is packed into the entry's key word for a token of up to 14 bytes
+    and written into field B for a longer one, and a fifth is refused. Lookups between them leave at the
+    same cycle as from the SRAMs."""
     entry = stream.stashed(token)
     assert entry is not None and stream.where(token) is None
     [(query, mask)] = [pair for pair in model.split_postings(stream.bank.lookup(token)[1]) if pair[1]]
@@ -854,6 +835,11 @@ def stash_writes(stream, token):
     stream.write(3, token, 21, 2, model.STATUS_MERGED, cycle=8)
     look_all(stream, [token], latency=True)
     stream.write(0, token, 22, 3, model.STATUS_MERGED, cycle=8)
+    word, lower, upper, _ = stream.bank.stash[entry]
+    if len(token) <= model.PACK_LENGTH:
+        assert word >> 112 == 0x6800 and lower >> 29 == 1 and upper == 0
+    else:
+        assert word == model.key_word(token) and upper & 1
     slots = model.split_postings(stream.bank.lookup(token)[1])
     assert slots == [(query, 1 << position | 1 << other), (20, 2), (21, 4), (22, 8)]
     look_all(stream, [token], latency=True)
@@ -875,14 +861,14 @@ def stash_writes(stream, token):
 
 
 def upper_way_first(stream, z):
-    """Scenario: a token that took way 3 first fills its postings there, then its fourth query moves the
-    token in way 2 out and puts the copy there. Later positions merge into either way."""
+    """Scenario: a token of 15 or 16 bytes that took way 3 first fills its postings there, then its fourth
+    query moves the token in way 2 out and puts the copy there. Later positions merge into either way."""
     c, y, d, e = stream.fresh_rows(4)
     resident = stream.find_token(left=y, right=d)
     stream.write(0, resident, 3, 0, model.STATUS_ADDED)
     lower = stream.find_token(left=y, right=c)
     stream.write(1, lower, 1, 0, model.STATUS_ADDED)
-    upper = place_right(stream, z, c, 2)
+    upper = place_right(stream, z, c, 2, length=stream.rng.choice(PAIR_LENGTHS))
     assert stream.where(lower) == (1, c, [2]) and stream.where(upper) == (1, c, [3])
 
     # the merge must not take its slot from an earlier write's right half-row
@@ -902,6 +888,100 @@ def upper_way_first(stream, z):
     stream.write(2, upper, 9, 1, model.STATUS_POSTINGS_FULL)
     look_all(stream, [resident, lower, upper, other], latency=True)
     return [resident, lower, upper, other]
+
+
+def packed_ways(stream):
+    """Scenario: four tokens of up to 14 bytes on one row pair take ways 0, 2, 1 and 3, and each packs a
+    fourth query. Way A gives its packed posting in slot 3 and way B in slot 0. Rule 1 then merges into
+    each packed posting, which rewrites the key word, duplicates write nothing, and a fifth query is
+    refused. Queries 16 to 31 set the packed query's bit 4, meta bit 29."""
+    a, b = stream.fresh_rows(2)
+    tokens = [stream.packed_token(left=a, right=b) for _ in range(4)]
+    packed = [20, 9, 31, 14]
+    for index, token in enumerate(tokens):
+        give(stream, token, (index, 4 + index), lane=index, position=index)
+    assert [stream.where(token) for token in tokens] == [(0, a, [0]), (1, b, [2]), (0, a, [1]), (1, b, [3])]
+    look_all(stream, tokens, latency=True)
+
+    # the third posting, with its lookups before the fourth
+    for index, token in enumerate(tokens):
+        stream.write(index, token, 24 + index, (index + 1) % 4, model.STATUS_MERGED, cycle=8)
+    look_all(stream, tokens)
+    ways = stream.bank.valid_ways()
+    for index, token in enumerate(tokens):
+        stream.write(index, token, packed[index], (index + 2) % 4, model.STATUS_MERGED, cycle=8)
+        assert stream.packed(token)
+    assert stream.bank.valid_ways() == ways
+    for index, token in enumerate(tokens):
+        slots = model.split_postings(stream.bank.lookup(token)[1])
+        own = (packed[index], 1 << (index + 2) % 4)
+        assert slots[3 if index < 2 else 0] == own
+    look_all(stream, tokens, latency=True)
+
+    # rule 1 on the packed postings, duplicates and a fifth query
+    for index, token in enumerate(tokens):
+        lane = (index + 1) % LANES
+        stream.write(lane, token, packed[index], (index + 3) % 4, model.STATUS_MERGED, cycle=8)
+        stream.write(lane, token, packed[index], (index + 2) % 4, model.STATUS_DUPLICATE, cycle=7)
+        stream.write(lane, token, index, index, model.STATUS_DUPLICATE, cycle=7)
+        stream.write(lane, token, 10 + index, 0, model.STATUS_POSTINGS_FULL, cycle=7)
+    look_all(stream, tokens, latency=True)
+
+    # a posting of the way merges beside the packed posting, and every way is still one way
+    for index, token in enumerate(tokens):
+        stream.write(index, token, 4 + index, (index + 1) % 4, model.STATUS_MERGED, cycle=8)
+        assert stream.where(token)[2] == [[0], [2], [1], [3]][index]
+    look_all(stream, tokens, latency=True)
+    return tokens
+
+
+def packed_walk(stream):
+    """Scenario: walks that move packed tokens. The fourth query of a token of 15 or 16 bytes evicts the
+    packed token beside it in way 0, which moves to way 3 of its right half-row r, a row that the bank
+    takes from the token key word with byte 15 cleared. Then a new token's walk picks a packed token in
+    way 1 of a left half-row by LFSR and carries it into a full right half-row, from which it moves a
+    token on through the feeder's left half-row."""
+    z = feeder(stream)
+    a, r, c = stream.fresh_rows(3)
+    single = place_right(stream, z, r, 21)
+    packed = stream.packed_token(left=a, right=r)
+    give(stream, packed, (22, 23, 24, 25), position=1)
+    place_right(stream, z, c, 26)
+    owner = stream.pair_token(left=a, right=c)
+    give(stream, owner, (27, 28, 29), lane=1, position=2)
+    assert stream.where(packed) == (0, a, [0]) and stream.where(owner) == (0, a, [1])
+    raw = (stream.bank.keys[0][a], stream.bank.way_field(a, 0))
+    assert model.hash_rows(model.key_bytes(raw[0]), len(packed))[1] != r
+    look_all(stream, [packed, owner, single], latency=True)
+    stream.write(2, owner, 30, 3, model.STATUS_MERGED, cycle=walk_cycle(1, 0))
+    assert stream.where(packed) == (1, r, [3]) and stream.where(owner) == (0, a, [0, 1])
+    assert (stream.bank.keys[3][r], stream.bank.way_field(r, 3)) == raw
+    moved = [packed, owner, single]
+    look_all(stream, moved, latency=True)
+
+    # a packed token picked by the LFSR from way 1, into a right half-row of two single tokens
+    d, e, f, g = stream.fresh_rows(4)
+    resident = stream.find_token(left=d, right=f)
+    stream.write(0, resident, 1, 0, model.STATUS_ADDED)
+    place_right(stream, z, e, 2)
+    carried = stream.packed_token(left=d, right=e)
+    give(stream, carried, (16, 17, 18, 19), lane=1, position=3)
+    assert stream.where(resident) == (0, d, [0]) and stream.where(carried) == (0, d, [1])
+    place_right(stream, z, e, 3)
+    place_right(stream, z, g, 4)
+    place_right(stream, z, g, 5)
+    token = stream.find_token(left=d, right=g)
+    while lfsr_after(stream, 0) & 1 != 1:
+        lfsr_step(stream)
+    raw = (stream.bank.keys[1][d], stream.bank.way_field(d, 1))
+    stream.write(3, token, 6, 0, model.STATUS_ADDED)
+    assert stream.where(token) == (0, d, [1]) and stream.where(carried)[:2] == (1, e)
+    side, row, [way] = stream.where(carried)
+    assert (stream.bank.keys[way][row], stream.bank.way_field(row, way)) == raw
+    assert stream.bank.last_cycle == walk_cycle(3, 0) and stream.bank.stash_used() == 0
+    moved += [resident, carried, token] + feeder_tokens(stream, z)
+    look_all(stream, moved, latency=True)
+    return moved
 
 
 def posting_order(stream):
@@ -933,7 +1013,7 @@ def upset_repair(stream):
     # The fourth write to the meta row is the neighbour's, in the right half-row, and the token then
     # holds two postings in way 0. Bit 12 is bit 2 of the query of way 0's posting 1, so query 6
     # reads as query 2 and the parity is odd.
-    token = stream.find_token(left=row)
+    token = stream.pair_token(left=row)
     stream.write(0, token, 3, 0, model.STATUS_ADDED)
     stream.write(1, token, 6, 1, model.STATUS_MERGED)
     z = feeder(stream)
@@ -954,7 +1034,7 @@ def upset_repair(stream):
 
     # A walk moves the upset way as read, so the error goes with it: the fourth query of a token in
     # way 1 evicts the upset token to its right half-row
-    mover = stream.find_token(left=row, right=row)
+    mover = stream.pair_token(left=row, right=row)
     give(stream, mover, (13, 14, 15, 16), lane=1)
     assert stream.bank.last_evictions == 1 and stream.where(mover) == (0, row, [0, 1])
     right = model.hash_rows(token, len(token))[1]
@@ -1109,7 +1189,7 @@ def test_writes(stream):
     def next_lane():
         return next(lane) % LANES
 
-    token = stream.find_token(left=a, right=b)
+    token = stream.pair_token(left=a, right=b)
     stream.write(next_lane(), token, 3, 0, model.STATUS_ADDED)
     assert stream.where(token) == (0, a, [0])
     look_all(stream, [token], latency=True)
@@ -1146,6 +1226,7 @@ def test_writes(stream):
     look_all(stream, [token, right, second, owner, other], latency=True)
     upper_way_first(stream, z)
     posting_order(stream)
+    packed_ways(stream)
 
     # shortest and longest tokens, and tokens sharing a prefix
     short = [stream.new_token(1) for _ in range(6)]
@@ -1166,16 +1247,15 @@ def test_writes(stream):
         stream.write(next_lane(), spread[8], 17, position)
     look_all(stream, spread)
 
-    # A new token of the rows of the pair in a and of the two tokens in b: the pair meets them, parks
-    # one, and takes b. Five ways' worth in four ways: the walk ends after 64 evictions with the pair in
-    # the stash and every parked token reinserted.
+    # A new token of the rows of the pair in a and of the two tokens in b evicts the pair, which finds
+    # no candidate in b and goes into the stash. Reinserted into a, the pair evicts the new token, which
+    # evicts a token of b, which evicts the pair again, and the pair fails once more. A write reinserts
+    # once, so the pair stays in the stash.
     assert stream.bank.stash_used() == 0
     full = stream.find_token(left=a, right=b)
-    stream.write(next_lane(), full, 8, 0, model.STATUS_ADDED)
-    parks = [event for event in stream.bank.events if event["kind"] == "park"]
-    assert parks and stream.bank.events[-1]["kind"] == "stash" and len(parks) + 1 == len(stream.bank.events)
-    assert stream.bank.last_evictions == model.RELOCATION_STEPS
-    assert stream.bank.last_cycle == walk_cycle(model.RELOCATION_STEPS, len(parks))
+    stream.write(next_lane(), full, 8, 0, model.STATUS_ADDED, cycle=walk_cycle(4, 1))
+    word = model.key_word(token)
+    assert stream.bank.events == [{"word": word, "side": 1, "ways": 2}] * 2
     assert stream.stash_tokens() == {0: token}
     look_all(stream, [token, right, second, owner, other, full], latency=True)
 
@@ -1214,96 +1294,110 @@ def test_relocation(stream):
     look_all(stream, past, latency=True)
     swapped = pair_swap(stream)
     look_all(stream, swapped, latency=True)
-    parked = pair_blocked(stream)
-    moved += first + past + swapped + parked
+    moved += first + past + swapped
 
-    # each LFSR pick of a park, and of the reinsertion that follows it
-    for pick, again in ((0, 0), (1, 1), (0, 1), (1, 0)):
-        moved += park_pick(stream, pick, again)
+    # a pair stashed and reinserted in one write, with each pair of LFSR picks in the reinsertion's walk
+    for picks in ((0, 0), (1, 1), (0, 1), (1, 0)):
+        moved += pair_blocked(stream, picks=picks)
+
+    # packed tokens moved by walks
+    moved += packed_walk(stream)
 
     # the LFSR has moved on by every eviction
     again = chain_walk(stream)
     look_all(stream, chain + shared + moved + blocked + again)
 
-    # Walks of 64 evictions leave a token in one way and then a pair in the stash. Lookups find them
-    # there at the usual latency, and the next chain end reinserts the first.
-    stuck = ping_pong(stream)
+    # A walk of 64 evictions among packed tokens leaves one token in the stash, where lookups find it at
+    # the usual latency. With the stash full, a walk that moves pairs round is undone, and the next chain
+    # end reinserts the stashed token.
+    stuck = ping_pong(stream, packed=True)
     look_all(stream, stuck, latency=True)
     a, b = model.hash_rows(stuck[0], len(stuck[0]))
     absent = [stream.find_token(left=a, right=b) for _ in range(2)]
     look_all(stream, absent, latency=True)
-    round_trip = pair_ping_pong(stream)
+    round_trip = pair_ping_pong(stream, undone=True)
     look_all(stream, round_trip, latency=True)
-    assert stream.bank.stash_used() == 2
+    assert stream.bank.stash_used() == 1
     last = chain_walk(stream, drained=True)
     look_all(stream, chain + shared + stuck + moved + blocked + again + round_trip + absent + last)
+
+
+def carried_to_stash(stream, token, query, position):
+    """The token that a write would leave in the stash, from a copy of the model's bank."""
+    trial = copy.deepcopy(stream.bank)
+    trial.write(token, query, position)
+    return {model.key_bytes(entry[0])[:model.word_length(entry[0])] for entry in trial.stash if entry is not None}
 
 
 def test_stash(stream):
     _, row, bit, writes = UPSETS["stash"]
 
-    # The first pair's fourth write to its meta row copies it into way 1, and bit 12, bit 2 of the
-    # query of way 0's posting 1, then turns query 2 into query 6 with odd parity. The pair walk moves
-    # the upset way as read and ends with the first pair in the stash, where the error stays.
+    # A packed token is the first on meta row 140, and its fourth write there packs query 20. Meta bit 29
+    # then turns the packed query into 4 with odd parity. Four more tokens of its row pair crowd it, and
+    # the walk of the last one, with the LFSR moved on until it does so, carries the packed token at the
+    # 64th eviction into the stash, where the error stays.
     a = stream.take_row(row)
     (b,) = stream.fresh_rows(1)
-    first, second, token = [stream.find_token(left=a, right=b) for _ in range(3)]
-    give(stream, first, (1, 2, 3, 4), position=0)
-    assert stream.where(first) == (0, a, [0, 1]) and writes == 4 and bit == 10 + 2
+    crowd = [stream.packed_token(left=a, right=b) for _ in range(5)]
+    give(stream, crowd[0], (1, 2, 3, 20), position=0)
+    assert stream.where(crowd[0]) == (0, a, [0]) and stream.packed(crowd[0])
+    assert writes == 4 and bit == 29 and stream.bank.way_field(a, 0) >> 29 == 1
     stream.upset(a, 0, meta_bit=bit)
-    give(stream, second, (5, 6, 7, 8), lane=2, position=3)
-    assert stream.where(second) == (1, b, [2, 3])
-    look_all(stream, [first, second], latency=True)
-    check_pair_ping_pong(stream, [first, second, token], query=9)
-    assert stream.stashed(first) == 0
-    hit, postings, parity = stream.bank.lookup(first)
-    assert hit and parity and model.split_postings(postings) == [(0, 0), (0, 0), (0, 0), (4, 1)]
-    look_all(stream, [first, second, token], latency=True)
+    look_all(stream, [crowd[0]], latency=True)
+    for index, token in enumerate(crowd[1:4], start=1):
+        stream.write(index, token, 4 + index, index, model.STATUS_ADDED)
+    while carried_to_stash(stream, crowd[4], 14, 0) != {crowd[0]}:
+        lfsr_step(stream)
+    check_ping_pong(stream, crowd)
+    assert stream.stashed(crowd[0]) == 0 and stream.packed(crowd[0])
+    assert stream.bank.lookup(crowd[0]) == (False, 0, True)
+    look_all(stream, crowd, latency=True)
 
-    # Writes ignore parity: query 2 is no longer there, so it is refused, and a new position of
-    # query 6 merges into the upset posting and makes field A's parity even again
-    stream.write(1, first, 2, 1, model.STATUS_POSTINGS_FULL, cycle=7)
-    look_all(stream, [first], latency=True)
-    stream.write(2, first, 6, 2, model.STATUS_MERGED, cycle=8)
-    hit, postings, parity = stream.bank.lookup(first)
-    assert hit and not parity and model.split_postings(postings) == [(1, 1), (6, 5), (3, 1), (4, 1)]
-    look_all(stream, [first, second, token], latency=True)
-    pool = [first, second, token]
+    # Writes ignore parity: query 20 is no longer there, so it is refused, and a new position of query 4
+    # merges into the packed posting, which writes the entry's key word and field A with even parity
+    stream.write(1, crowd[0], 20, 1, model.STATUS_POSTINGS_FULL, cycle=7)
+    look_all(stream, [crowd[0]], latency=True)
+    stream.write(2, crowd[0], 4, 2, model.STATUS_MERGED, cycle=8)
+    hit, postings, parity = stream.bank.lookup(crowd[0])
+    assert hit and not parity and model.split_postings(postings) == [(1, 1), (2, 1), (3, 1), (4, 5)]
+    look_all(stream, crowd, latency=True)
+    pool = list(crowd)
 
-    # needles on a token in one way in the stash
-    single = ping_pong(stream)
-    [stashed] = [item for item in single if stream.stashed(item) is not None]
-    assert stream.stashed(stashed) == 1
-    pool += single + stash_writes(stream, stashed)
-
-    # seven entries in use, so a pair that meets two tokens in one way each parks nothing and goes into
-    # the last entry; the chain end then reinserts entry 0, the first pair, which walks to 64 evictions
-    for _ in range(5):
-        pool += ping_pong(stream)
-    assert stream.bank.stash_used() == model.STASH_ENTRIES - 1
-    pool += pair_blocked(stream, stash="one free")
-    assert stream.blocked_walk == (model.RELOCATION_STEPS, walk_cycle(model.RELOCATION_STEPS, 1), [7, 0])
-    assert stream.bank.stash_used() == model.STASH_ENTRIES
-    look_all(stream, pool, latency=True)
-
-    # with the stash full the first chain is undone when it fails
+    # with the stash full, walks that fail in their first chain are undone
     pool += ping_pong(stream, undone=True)
-    pool += pair_blocked(stream, stash="none")
+    pool += pair_blocked(stream, stash="full")
     pool += neighbour_stuck(stream, undone=True)
-    assert stream.bank.stash_used() == model.STASH_ENTRIES
+    assert stream.stashed(crowd[0]) == 0
 
-    # a walk that succeeds still reinserts entry 0 at its end
+    # a walk that ends reinserts the packed token into its crowded row pair, where its walk runs on to the
+    # write's 64th eviction and the token then carried goes into the stash
     pool += chain_walk(stream, drained=True)
-    assert stream.bank.stash_used() == model.STASH_ENTRIES
-    stashed = list(stream.stash_tokens().values())
     look_all(stream, pool, latency=True)
 
     # the clear sweep empties the stash
-    stream.clear(2, first, 3)
+    stashed = list(stream.stash_tokens().values())
+    stream.clear(2, crowd[0], 3)
     assert stream.bank.stash_used() == 0
-    look_all(stream, stashed, latency=True)
+    look_all(stream, stashed + crowd, latency=True)
     stream.write(3, stashed[0], 17, 1, model.STATUS_ADDED, cycle=8)
     look_all(stream, stashed, latency=True)
+    stream.free_rows = list(range(model.ROWS))
+    stream.rng.shuffle(stream.free_rows)
+
+    # a pair that fails into the empty stash is reinserted in the same write
+    pool = pair_blocked(stream, picks=(1, 1))
+    pool += neighbour_stuck(stream)
+
+    # needles on a token in one way in the stash: a short one packs its fourth posting in the entry
+    for length in (model.PACK_LENGTH, 16):
+        single = ping_pong(stream, length=length)
+        [token] = [item for item in single if stream.stashed(item) is not None]
+        pool += single + stash_writes(stream, token)
+        look_all(stream, pool, latency=True)
+        if length == model.PACK_LENGTH:
+            stream.clear(0)
+            stream.free_rows = list(range(model.ROWS))
+            stream.rng.shuffle(stream.free_rows)
     assert all(stream.statuses.get(status) for status in range(1, 7)), stream.statuses
 
 
@@ -1376,16 +1470,16 @@ def test_serialize(stream):
     assert stream.last_status == model.STATUS_ADDED
     check_pair_past_single(stream, token, pair, single)
 
-    # a walk that parks a token and reinserts it, with the parked and evicted tokens looked up meanwhile
-    tokens = park_pick(stream, 1, issue_last=False)
-    first, second, resident, pair, token, neighbour = tokens
-    expect = park_expect(stream, tokens, 1)
+    # a walk that stashes a pair and reinserts it, with the pair and the tokens it moves looked up meanwhile
+    tokens = pair_blocked(stream, picks=(1, 0), issue_last=False)
+    pair, token = tokens[4], tokens[-1]
+    expect = blocked_expect(stream, tokens, "empty")
     stream.quiet()
     full_groups(stream, (0, 1, 2), 4, tokens)
-    stream.issue([(0, first, None), (1, second, None), (2, pair, None), (3, token, model.make_posting(14, 4))])
+    stream.issue([(0, pair, None), (1, expect[0], None), (2, expect[1], None), (3, token, model.make_posting(5, 1))])
     full_groups(stream, (0, 1, 2), 10, tokens)
     stream.quiet()
-    check_park_pick(stream, tokens, expect, probe=False)
+    check_pair_blocked(stream, tokens, expect)
 
     # a walk of 64 evictions holds every other lane until its carried token is in the stash
     stuck = ping_pong(stream, issue_last=False)
@@ -1398,7 +1492,7 @@ def test_serialize(stream):
     assert stream.last_status == model.STATUS_ADDED and stream.bank.stash_used() == 1
     assert stream.bank.last_cycle == walk_cycle(model.RELOCATION_STEPS, 0)
 
-    # and so does one that moves tokens in two ways round and stashes a pair
+    # and so does one that moves tokens in two ways round, which the full stash makes undo every move
     stuck = pair_ping_pong(stream, issue_last=False)
     stream.quiet()
     full_groups(stream, (0, 2, 3), 3, stuck + pool)
@@ -1406,8 +1500,8 @@ def test_serialize(stream):
                   (3, stuck[2], None)])
     full_groups(stream, (0, 2, 3), 12, stuck + pool)
     stream.quiet()
-    assert stream.last_status == model.STATUS_ADDED and stream.stashed(stuck[0]) == 1
-    assert stream.bank.last_cycle == walk_cycle(model.RELOCATION_STEPS, 0)
+    assert stream.last_status == model.STATUS_DICTIONARY_FULL and stream.stashed(stuck[0]) is None
+    assert stream.bank.last_cycle == undo_cycle(model.RELOCATION_STEPS)
 
     # several writes queued on one lane behind and between its own lookups
     stream.quiet()
@@ -1422,19 +1516,17 @@ def test_serialize(stream):
 
 
 def walk_kinds(stream):
-    """What the last write's walk did: parks, failed steps that stashed a token, whether a chain end
-    reinserted a stashed entry that was not parked, and whether it was undone."""
+    """What the last write did: failed steps that stashed a token, whether a chain end reinserted the
+    stashed token, and whether the walk was undone."""
     bank = stream.bank
-    parks = sum(event["kind"] == "park" for event in bank.events)
-    failed = len(bank.events) - parks
     undone = stream.last_status in (model.STATUS_POSTINGS_FULL, model.STATUS_DICTIONARY_FULL) \
         and bank.last_evictions > 0
-    drained = False
+    reinserted = False
     if bank.last_evictions and not undone:
         reinsertions, rest = divmod(bank.last_cycle - walk_cycle(bank.last_evictions, 0), 5)
-        assert rest == 0 and reinsertions - parks in (0, 1)
-        drained = reinsertions > parks
-    return parks, failed, drained, undone
+        assert rest == 0 and reinsertions in (0, 1)
+        reinserted = reinsertions == 1
+    return len(bank.events), reinserted, undone
 
 
 def test_load(stream):
@@ -1448,25 +1540,30 @@ def test_load(stream):
         outcomes[status] = outcomes.get(status, 0) + 1
         walks[0] += stream.bank.last_evictions > 0
 
-    # Up to three more queries on stored tokens. A fourth takes the token's second way and moves a
-    # neighbour out when the half-row is full. With a hundred tokens in two ways the walks park
-    # tokens and fill the stash, and the chain ends reinsert them.
-    kinds = {"parks": 0, "stashed": 0, "drained": 0, "drained early": 0, "undone": 0}
-    for token in rng.sample(tokens, 100):
+    # Three more queries on a hundred stored tokens, thirty of them of 15 or 16 bytes. A fourth query is
+    # packed into the way of a token of up to 14 bytes; a longer token takes a second way and moves a
+    # neighbour out when the half-row is full. The walks then fill the stash, and the chain ends
+    # reinsert its token, or a full stash undoes a walk.
+    kinds = {"packed": 0, "second way": 0, "stashed": 0, "reinserted": 0, "stashed after reinsertion": 0,
+             "undone": 0}
+    long = rng.sample([token for token in tokens if len(token) in PAIR_LENGTHS], 30)
+    shared = long + rng.sample([token for token in tokens if token not in long], 70)
+    for token in shared:
         for query in rng.sample(range(model.QUERIES), 3):
             status = stream.write(rng.randrange(LANES), token, query, rng.randrange(4))
             outcomes[status] = outcomes.get(status, 0) + 1
             walks[1] += stream.bank.last_evictions > 0
-            parks, failed, drained, undone = walk_kinds(stream)
-            kinds["parks"] += parks
-            kinds["stashed"] += failed
-            kinds["drained"] += drained
+            stashed, reinserted, undone = walk_kinds(stream)
+            kinds["stashed"] += stashed
+            kinds["reinserted"] += reinserted
             kinds["undone"] += undone
 
-            # one reinsertion of a stashed entry a write: another entry stays, though the walk had
-            # evictions left
-            if drained and stream.bank.last_evictions < model.RELOCATION_STEPS and stream.bank.stash_used():
-                kinds["drained early"] += 1
+            # a write reinserts once, so a token that its reinsertion's walk stashes stays there
+            if reinserted and stream.bank.stash_used():
+                kinds["stashed after reinsertion"] += 1
+        place = stream.where(token)
+        if place is not None and len(stream.bank.tokens()[token]) == 4:
+            kinds["second way" if len(place[2]) == 2 else "packed"] += 1
     assert all(kinds.values()), kinds
     absent = [stream.new_token() for _ in range(250)]
     everything = tokens + absent
