@@ -82,7 +82,10 @@ MODEL_SLACK_PERCENT = 2
 MODEL_WARM_UP = 16
 
 # Set of the capacity study's load-order tenth mix in the capacity run
-TENTH_SEED = 11
+TENTH_SEED = 18
+
+# Tokens of these lengths take a second way for a fourth query; shorter ones pack it
+PAIR_LOW, PAIR_HIGH = 15, 16
 
 LETTERS = b"abcdefghijklmnopqrstuvwxyz"
 WORD_BYTES = LETTERS + b"0123456789_.-"
@@ -608,6 +611,12 @@ def case_postings():
     vectors.text(b"error disk\nerror network\nerror timeout\nerror memory\nerror power\n")
     vectors.text(b"disk error\nerror error disk\nerror  \t timeout\n")
 
+    # five bytes, so the fourth query is packed into the token's one way
+    bank = vectors.engine.banks[bank_of(b"error")]
+    rows = model.hash_rows(b"error", 5)
+    stored = [bank.keys[way][rows[way // 2]] for way in range(4) if bank.way_entry(rows[way // 2], way)]
+    stored = [word for word in stored if model.token_word(word) == model.key_word(b"error")]
+    assert len(stored) == 1 and model.packed_word(stored[0])
     assert needle_status(model.cfg_needle(1, 0, b"error"))[1] == model.STATUS_DUPLICATE
     assert needle_status(model.cfg_needle(2, 1, b"network"))[1] == model.STATUS_DUPLICATE
     fifth = needle_status(model.cfg_needle(5, 0, b"error"), model.cfg_needle(5, 1, b"power"))
@@ -622,8 +631,10 @@ def case_postings():
         vectors.config(model.cfg_needle(7, position, token))
     vectors.text(b"ab cd ab ef\nab cd cd ef\nab ab cd ab ef\ncd ab ef\n")
 
-    # The fourth query of a token T whose half-row neighbour is another token U
-    token, filler, neighbour = relocation_tokens(rng)
+    # The fourth query of a token T of 15 or 16 bytes whose half-row neighbour is another token U
+    filler, neighbour = relocation_tokens(rng)
+    filler_hash = model.token_hash(filler, len(filler))
+    token = token_on(rng, filler_hash & 7, filler_hash >> 3 & 0xFF, None, PAIR_LOW, PAIR_HIGH)
     for query in (8, 9, 10, 11):
         vectors.config(model.cfg_query(query, 1, True))
     bank = vectors.engine.banks[bank_of(token)]
@@ -644,9 +655,9 @@ def case_postings():
     vectors.config(model.cfg_query(12, 1, True), model.cfg_query(13, 1, True))
     vectors.text(token + b"\n")
 
-    # A forced walk that parks a token: U's other half-row holds a token in both ways, whose own other
-    # half-row holds two tokens in one way each. The pair evicts one of them and parks the other, whose
-    # reinsertion moves the pair back, U into T's half-row and T, in both ways, to its right half-row
+    # A forced walk that stashes a token: U's other half-row holds a token in both ways, whose own other
+    # half-row holds two tokens in one way each, so the pair goes into the stash. Its reinsertion moves U
+    # back into T's half-row and T, in both ways, to its right half-row
     for query in range(14, 32):
         vectors.config(model.cfg_query(query, 1, True))
     bank_index = rng.randrange(model.BANKS)
@@ -657,8 +668,8 @@ def case_postings():
         fill.append(token_on(rng, bank_index, blocker_left, spare, avoid=fill))
     for token in fill:
         assert needle_status(model.cfg_needle(14, 0, token))[1] == model.STATUS_ADDED
-    blocker = token_on(rng, bank_index, blocker_left, right)
-    token = token_on(rng, bank_index, left, token_right)
+    blocker = token_on(rng, bank_index, blocker_left, right, PAIR_LOW, PAIR_HIGH)
+    token = token_on(rng, bank_index, left, token_right, PAIR_LOW, PAIR_HIGH)
     neighbour = token_on(rng, bank_index, left, right)
     for query in (15, 16, 17, 18):
         assert needle_status(model.cfg_needle(query, 0, blocker))[1] in (model.STATUS_ADDED, model.STATUS_MERGED)
@@ -669,8 +680,8 @@ def case_postings():
     assert bank.way_entry(left, 1)[0] == model.key_word(neighbour)
     looked_up = [found(bank, item) for item in fill + [blocker, neighbour]]
     vectors.text(token + b"\n" + neighbour + b"\n" + blocker + b"\n")
-    parked = needle_status(model.cfg_needle(20, 0, token))
-    assert parked[1] == model.STATUS_MERGED and bank.last_evictions == 7 and bank.last_cycle == 9 + 4 * 7 + 5
+    outcome = needle_status(model.cfg_needle(20, 0, token))
+    assert outcome[1] == model.STATUS_MERGED and bank.last_evictions == 4 and bank.last_cycle == 9 + 4 * 4 + 5
     assert [found(bank, item) for item in fill + [blocker, neighbour]] == looked_up
     assert [bank.way_entry(token_right, way)[0] for way in (2, 3)] == [model.key_word(token)] * 2
     assert bank.way_entry(left, 0)[0] == model.key_word(neighbour) and bank.stash_used() == 0
@@ -681,8 +692,8 @@ def case_postings():
     bank_index = rng.randrange(model.BANKS)
     bank = vectors.engine.banks[bank_index]
     left, single_right, pair_right = empty_rows(rng, bank, 3)
-    single = token_on(rng, bank_index, left, single_right)
-    pair_first = token_on(rng, bank_index, left, pair_right)
+    single = token_on(rng, bank_index, left, single_right, PAIR_LOW, PAIR_HIGH)
+    pair_first = token_on(rng, bank_index, left, pair_right, PAIR_LOW, PAIR_HIGH)
     pair_second = token_on(rng, bank_index, left, pair_right, avoid=(pair_first,))
     for query in (20, 21, 22, 23):
         assert needle_status(model.cfg_needle(query, 0, single))[1] in (model.STATUS_ADDED, model.STATUS_MERGED)
@@ -700,8 +711,8 @@ def case_postings():
     bank = vectors.engine.banks[bank_index]
     left, right = empty_rows(rng, bank, 2)
     walkers = []
-    for _ in range(3):
-        walkers.append(token_on(rng, bank_index, left, right, avoid=walkers))
+    for low, high in ((PAIR_LOW, PAIR_HIGH), (PAIR_LOW, PAIR_HIGH), (4, 9)):
+        walkers.append(token_on(rng, bank_index, left, right, low, high, avoid=walkers))
     first, second, token = walkers
     for query in (27, 28, 29, 30):
         assert needle_status(model.cfg_needle(query, 0, first))[1] in (model.STATUS_ADDED, model.STATUS_MERGED)
@@ -725,7 +736,7 @@ def case_postings():
     for bank_index in range(8):
         neighbours(vectors, needle_status, token_in_bank(rng, bank_index, 4, 9), bank_index)
     for bank_index in range(8):
-        forced_walk_park(vectors, needle_status, rng, bank_index)
+        forced_walk_stash(vectors, needle_status, rng, bank_index)
     for bank_index in range(8):
         posting_layouts(vectors, needle_status, rng, bank_index)
     walk_rng = random.Random(43)
@@ -761,10 +772,10 @@ def dropped_needles(vectors, needle_status, rng):
     """Needles whose key is not a token of the stated length, each dropped with nothing written.
 
     A bank takes a stored token's length from its key, so a needle read at the rows of its stated
-    length (five bits of it) would be written at the rows of its key's own length. A token of four
-    queries holds both ways of that left half-row in the stated bank, and for ``ab`` a token of one
-    query also holds a way of the right half-row. The length 200 keeps an 8-byte key whose low five
-    length bits agree with it.
+    length (five bits of it) would be written at the rows of its key's own length. A token of 15 or 16
+    bytes on four queries holds both ways of that left half-row in the stated bank, and for ``ab`` a
+    token of one query also holds a way of the right half-row. The length 200 keeps an 8-byte key whose
+    low five length bits agree with it.
     """
     placed = []
     for length, key in MALFORMED_NEEDLES:
@@ -778,7 +789,7 @@ def dropped_needles(vectors, needle_status, rng):
         assert all(bank.way_entry(row, way) is None for row, way in ((stated[0], 0), (stated[0], 1),
                                                                      (stated[1], 2), (stated[1], 3)))
         avoid = [token for _, token, _, _ in placed]
-        shared = token_on(rng, bank_index, own[0], avoid=avoid)
+        shared = token_on(rng, bank_index, own[0], None, PAIR_LOW, PAIR_HIGH, avoid=avoid)
         placed.append((bank_index, shared, 4, ((own[0], 0), (own[0], 1))))
         if key == b"ab":
             single = token_on(rng, bank_index, own[0], own[1], avoid=avoid + [shared])
@@ -869,10 +880,10 @@ def empty_rows(rng, bank, count):
     return rng.sample(rows, count)
 
 
-def free_token(rng, bank, bank_index, left=None):
+def free_token(rng, bank, bank_index, left=None, low=4, high=9):
     """A token of a bank on empty half-rows, or on a given left row and an empty right half-row."""
     while True:
-        token = random_token(rng, 4, 9)
+        token = random_token(rng, low, high)
         value = model.token_hash(token, len(token))
         token_left, token_right = value >> 3 & 0xFF, value >> 11
         if value & 7 != bank_index or (left is not None and token_left != left):
@@ -882,29 +893,17 @@ def free_token(rng, bank, bank_index, left=None):
             return token, token_left, token_right
 
 
-def twin_tokens(rng, bank, bank_index):
-    """Two tokens of a bank with one hash, on empty half-rows."""
-    seen = {}
-    while True:
-        token = random_token(rng, 4, 9)
-        value = model.token_hash(token, len(token))
-        token_left, token_right = value >> 3 & 0xFF, value >> 11
-        if value & 7 != bank_index or any(bank.way_entry(token_left, way) for way in (0, 1)) or \
-                any(bank.way_entry(token_right, way) for way in (2, 3)):
-            continue
-        if value in seen and seen[value] != token:
-            return seen[value], token, token_left, token_right
-        seen[value] = token
-
-
 def posting_layouts(vectors, needle_status, rng, bank_index):
-    """Every posting of a token in both ways of each half-row, found by duplicates and merges.
+    """Every posting of a token in both ways of each half-row, and of packed tokens in ways A and B, found
+    by duplicates and merges.
 
-    The first token fills ways 0 and 1 of its left half-row, three postings and one. The second fills
-    ways 2 and 3 of its right half-row, because the filler took its left row first. The last token goes
-    to way 1 beside the neighbour, since the blocker, a token of the same hash, holds one way of its
-    right half-row. Its fourth query moves the neighbour out, so its copy in way 0 holds one posting
-    and way 1 the first three, the other order of the lookup's slots.
+    The first token, of 15 or 16 bytes, fills ways 0 and 1 of its left half-row, three postings and one.
+    The second fills ways 2 and 3 of its right half-row, because the filler took its left row first. The
+    next token goes to way 1 beside the neighbour, since the blocker, a token of the same hash, holds one
+    way of its right half-row. Its fourth query moves the neighbour out, so its copy in way 0 holds one
+    posting and way 1 the first three, the other order of the lookup's slots. Two tokens of up to 14
+    bytes then pack a fourth posting, one in way 0 of an empty left half-row and one in way 1 beside
+    another neighbour, with the packed query's bit 4 set in meta bit 29 for the second.
     """
     bank = vectors.engine.banks[bank_index]
 
@@ -912,7 +911,7 @@ def posting_layouts(vectors, needle_status, rng, bank_index):
         outcomes = [needle_status(model.cfg_needle(query, position, token))[1] for query in queries]
         assert outcomes == [model.STATUS_ADDED] + [model.STATUS_MERGED] * (len(queries) - 1)
         for row, way in places:
-            assert bank.way_entry(row, way)[0] == model.key_word(token)
+            assert model.token_word(bank.way_entry(row, way)[0]) == model.key_word(token)
 
     # Postings load at position 1, so that the single-token queries match only once a probe has
     # merged position 0 into the right posting
@@ -925,17 +924,18 @@ def posting_layouts(vectors, needle_status, rng, bank_index):
         assert needle_status(model.cfg_needle(full_query, 0, token))[1] == model.STATUS_POSTINGS_FULL
         assert vectors.text(token + b"\n")
 
-    first, first_left, _ = free_token(rng, bank, bank_index)
+    first, first_left, _ = free_token(rng, bank, bank_index, low=PAIR_LOW, high=PAIR_HIGH)
     load(first, (2, 3, 4, 5), ((first_left, 0), (first_left, 1)), 1)
     probe(first, (2, 3, 4, 5), 6)
 
     filler, filler_left, _ = free_token(rng, bank, bank_index)
     load(filler, (15,), ((filler_left, 0),))
-    second, _, second_right = free_token(rng, bank, bank_index, left=filler_left)
+    second, _, second_right = free_token(rng, bank, bank_index, left=filler_left, low=PAIR_LOW, high=PAIR_HIGH)
     load(second, (10, 11, 12, 13), ((second_right, 2), (second_right, 3)), 1)
     probe(second, (10, 11, 12, 13), 14)
 
-    token, blocker, shared_left, token_right = twin_tokens(rng, bank, bank_index)
+    blocker, shared_left, token_right = free_token(rng, bank, bank_index)
+    token = token_on(rng, bank_index, shared_left, token_right, PAIR_LOW, PAIR_HIGH)
     neighbour = free_token(rng, bank, bank_index, left=shared_left)[0]
     load(neighbour, (15,), ((shared_left, 0),))
     load(blocker, (15,), ((token_right, 2),))
@@ -945,11 +945,27 @@ def posting_layouts(vectors, needle_status, rng, bank_index):
     assert needle_status(model.cfg_needle(0, 1, token))[1] == model.STATUS_MERGED
     assert needle_status(model.cfg_needle(9, 1, token))[1] == model.STATUS_MERGED
     assert needle_status(model.cfg_needle(8, 2, token))[1] == model.STATUS_MERGED
-    vectors.text(b"\n".join([first, second, filler, neighbour, blocker, token]) + b"\n")
+
+    # packed tokens in way 0 and in way 1
+    lower, lower_left, _ = free_token(rng, bank, bank_index, low=5, high=14)
+    load(lower, (16, 17, 18, 19), ((lower_left, 0),), 1)
+    assert bank.way_entry(lower_left, 1) is None and model.packed_word(bank.keys[0][lower_left])
+    probe(lower, (16, 17, 18, 19), 20)
+    other_blocker, other_left, other_right = free_token(rng, bank, bank_index)
+    upper = token_on(rng, bank_index, other_left, other_right, 5, 14)
+    other_neighbour = free_token(rng, bank, bank_index, left=other_left)[0]
+    load(other_neighbour, (21,), ((other_left, 0),))
+    load(other_blocker, (21,), ((other_right, 2),))
+    load(upper, (22, 23, 24, 25), ((other_left, 1),), 1)
+    assert bank.way_field(other_left, 1) >> 29 == 1 and bank.last_evictions == 0
+    probe(upper, (22, 23, 24, 25), 26)
+    vectors.text(b"\n".join([first, second, filler, neighbour, blocker, token, lower, upper, other_neighbour,
+                             other_blocker]) + b"\n")
 
 
 def moved_pair(vectors, needle_status, rng, bank_index):
-    """A token in both ways with its three postings in the upper way, moved by a walk, then looked up.
+    """A token of 15 or 16 bytes in both ways with its three postings in the upper way, moved by a walk,
+    then looked up.
 
     The neighbour takes way 0 of the token's left half-row and the blocker, of the token's hash, way 2 of
     its right half-row, so the token lands in way 1 and its fourth query moves the neighbour out. Way 1
@@ -961,8 +977,8 @@ def moved_pair(vectors, needle_status, rng, bank_index):
     left, right, neighbour_right, pair_left, pair_right, fill_right = empty_rows(rng, bank, 6)
     neighbour = token_on(rng, bank_index, left, neighbour_right)
     blocker = token_on(rng, bank_index, left, right)
-    token = token_on(rng, bank_index, left, right, avoid=(blocker,))
-    pair = token_on(rng, bank_index, pair_left, pair_right)
+    token = token_on(rng, bank_index, left, right, PAIR_LOW, PAIR_HIGH)
+    pair = token_on(rng, bank_index, pair_left, pair_right, PAIR_LOW, PAIR_HIGH)
     first_fill = token_on(rng, bank_index, pair_left, fill_right)
     second_fill = token_on(rng, bank_index, pair_left, fill_right, avoid=(first_fill,))
     newcomer = token_on(rng, bank_index, left, fill_right)
@@ -978,8 +994,8 @@ def moved_pair(vectors, needle_status, rng, bank_index):
     outcomes = [needle_status(model.cfg_needle(query, 0, token))[1] for query in (22, 23, 24, 25)]
     assert outcomes == [model.STATUS_ADDED] + [model.STATUS_MERGED] * 3 and bank.last_evictions == 1
     word = model.key_word(token)
-    upper = (word, len(token), model.make_posting(22, 1), model.make_posting(23, 1), model.make_posting(24, 1))
-    lower = (word, len(token), model.make_posting(25, 1), 0, 0)
+    upper = (word, len(token), model.make_posting(22, 1), model.make_posting(23, 1), model.make_posting(24, 1), 0)
+    lower = (word, len(token), model.make_posting(25, 1), 0, 0, 0)
     assert entries(left, (0, 1)) == [lower, upper]
     assert bank.way_entry(neighbour_right, 2)[0] == model.key_word(neighbour)
 
@@ -1015,54 +1031,59 @@ def neighbours(vectors, needle_status, token, bank_index):
     assert words == [model.record_word(vectors.engine.record_number - 1, 3 << even)]
 
 
-def forced_walk_park(vectors, needle_status, rng, bank_index):
-    """A forced walk that parks a token, then a fifth query refused.
+def forced_walk_stash(vectors, needle_status, rng, bank_index):
+    """A forced walk that stashes a pair and reinserts it, moving a packed token twice, then a fifth query
+    refused.
 
-    The holder, the first and the second token share one hash. The holder takes both ways of its left
-    half-row, so the other two sit in their right half-row. The token and the mover share a left row,
-    and the mover's right row is the first and second token's. The token's fourth query evicts the
-    mover, which takes the first or the second token's way, whichever the LFSR picks. That token takes
-    the holder's lower way, and the holder finds the mover and the other token in one way each in its
-    right half-row. It evicts the LFSR's pick and parks the other, and either way the token ends in both
-    ways of its right half-row after five evictions and one reinsertion. The holder is 8 to 15 bytes
-    long and the others 5 to 7, so the walk also depends on the length that the bank takes from each key.
+    Three fill tokens share a left row and a spare right row, so two of them fill that left half-row. The
+    blocker, of 15 or 16 bytes, is of the fill tokens' left row and sits in both ways of its right
+    half-row. The token, also of 15 or 16 bytes, holds three queries in way 0 of its left half-row, and the
+    mover, packed on four queries, way 1, with the blocker's right row. The token's fourth query evicts
+    the mover, which takes the blocker's lower way, and the blocker meets the two fill tokens, so it goes
+    into the stash. Reinserted into its right half-row, it evicts the mover again, which evicts the token,
+    now in both ways, to its free right half-row. The keys are 5 to 16 bytes long, so the walk also
+    depends on the length that the bank takes from each key.
     """
     bank = vectors.engine.banks[bank_index]
-    pair_row, right_row, left_row, token_right = empty_rows(rng, bank, 4)
-    holder = token_on(rng, bank_index, pair_row, right_row, 8, 15)
-    first = token_on(rng, bank_index, pair_row, right_row, 5, 7)
-    second = token_on(rng, bank_index, pair_row, right_row, 5, 7, avoid=(first,))
-    token = token_on(rng, bank_index, left_row, token_right, 5, 7)
-    mover = token_on(rng, bank_index, left_row, right_row, 5, 7)
+    fill_row, spare, right_row, left_row, token_right = empty_rows(rng, bank, 5)
+    fill = []
+    for _ in range(3):
+        fill.append(token_on(rng, bank_index, fill_row, spare, 5, 9, avoid=fill))
+    blocker = token_on(rng, bank_index, fill_row, right_row, PAIR_LOW, PAIR_HIGH)
+    token = token_on(rng, bank_index, left_row, token_right, PAIR_LOW, PAIR_HIGH)
+    mover = token_on(rng, bank_index, left_row, right_row, 5, 9)
+    for entry in fill:
+        assert needle_status(model.cfg_needle(16, 0, entry))[1] == model.STATUS_ADDED
     for query in (16, 17, 18, 19):
-        assert needle_status(model.cfg_needle(query, 0, holder))[1] in (model.STATUS_ADDED, model.STATUS_MERGED)
-    assert [bank.way_entry(pair_row, way)[0] for way in (0, 1)] == [model.key_word(holder)] * 2
-    for query, entry in ((20, first), (21, second), (22, token), (23, mover)):
-        assert needle_status(model.cfg_needle(query, 0, entry))[1] == model.STATUS_ADDED
-    assert [bank.way_entry(right_row, way)[0] for way in (2, 3)] == [model.key_word(first), model.key_word(second)]
-    assert [bank.way_entry(left_row, way)[0] for way in (0, 1)] == [model.key_word(token), model.key_word(mover)]
-    for query in (24, 25):
-        assert needle_status(model.cfg_needle(query, 0, token))[1] == model.STATUS_MERGED
-    outcome = needle_status(model.cfg_needle(26, 0, token))
-    assert outcome[1] == model.STATUS_MERGED and bank.last_evictions == 5 and bank.last_cycle == 9 + 4 * 5 + 5
-    assert [bank.way_entry(right_row, way)[0] for way in (2, 3)] == [model.key_word(holder)] * 2
-    assert [bank.way_entry(token_right, way)[0] for way in (2, 3)] == [model.key_word(token)] * 2
-    assert bank.stash_used() == 0
-    vectors.text(b"\n".join([holder, first, second, token, mover]) + b"\n")
+        assert needle_status(model.cfg_needle(query, 0, blocker))[1] in (model.STATUS_ADDED, model.STATUS_MERGED)
+    assert [bank.way_entry(right_row, way)[0] for way in (2, 3)] == [model.key_word(blocker)] * 2
+    for query in (20, 21, 22):
+        assert needle_status(model.cfg_needle(query, 0, token))[1] in (model.STATUS_ADDED, model.STATUS_MERGED)
+    for query in (23, 24, 25, 26):
+        assert needle_status(model.cfg_needle(query, 0, mover))[1] in (model.STATUS_ADDED, model.STATUS_MERGED)
+    assert [model.token_word(bank.way_entry(left_row, way)[0]) for way in (0, 1)] == \
+        [model.key_word(token), model.key_word(mover)]
+    assert model.packed_word(bank.keys[1][left_row])
+    vectors.text(b"\n".join([token, mover, blocker]) + b"\n")
     outcome = needle_status(model.cfg_needle(27, 0, token))
+    assert outcome[1] == model.STATUS_MERGED and bank.last_evictions == 4 and bank.last_cycle == 9 + 4 * 4 + 5
+    assert [bank.way_entry(right_row, way)[0] for way in (2, 3)] == [model.key_word(blocker)] * 2
+    assert [bank.way_entry(token_right, way)[0] for way in (2, 3)] == [model.key_word(token)] * 2
+    assert model.token_word(bank.way_entry(left_row, 0)[0]) == model.key_word(mover)
+    assert bank.stash_used() == 0
+    vectors.text(b"\n".join([blocker, token, mover] + fill) + b"\n")
+    outcome = needle_status(model.cfg_needle(28, 0, token))
     assert outcome[1] == model.STATUS_POSTINGS_FULL and bank.last_evictions == 0
     vectors.text(token + b"\n")
 
 
 def full_stash(vectors, needle_status, rng, bank_index):
-    """One bank's stash filled, then two walks undone, with outcomes 5 and 4. Return the stashed tokens.
+    """One bank's stash filled, then two walks undone, with outcomes 5 and 4. Return the stashed token.
 
-    Two pairs on one row pair and a third token on it need five ways of four, so the third token's walk
-    goes round until the 64th eviction and stashes the first pair. Seven such row pairs leave one entry
-    free. A forced walk whose pair meets two single tokens then stashes that pair, since a park needs two
-    free entries, and the chain end reinserts entry 0, which goes round its row pair until the 64th
-    eviction and is stashed again. With the stash full, the walk of an eighth crowded row pair and a
-    second forced walk are undone.
+    Two tokens of 15 or 16 bytes in two ways on one row pair and a third token on it need five ways of
+    four, so the third token's walk goes round until the 64th eviction and stashes the first pair. With
+    the stash full, the walk of a second crowded row pair and a forced walk whose pair meets two single
+    tokens are undone.
     """
     bank = vectors.engine.banks[bank_index]
     assert bank.stash_used() == 0
@@ -1075,9 +1096,9 @@ def full_stash(vectors, needle_status, rng, bank_index):
 
     def crowded():
         left, right = empty_rows(rng, bank, 2)
-        first = token_on(rng, bank_index, left, right, avoid=placed)
+        first = token_on(rng, bank_index, left, right, PAIR_LOW, PAIR_HIGH, avoid=placed)
         load(first, (0, 1, 2, 3))
-        second = token_on(rng, bank_index, left, right, avoid=placed)
+        second = token_on(rng, bank_index, left, right, PAIR_LOW, PAIR_HIGH, avoid=placed)
         load(second, (4, 5, 6, 7))
         assert bank.way_entry(left, 1)[0] == model.key_word(first)
         assert bank.way_entry(right, 3)[0] == model.key_word(second)
@@ -1087,9 +1108,9 @@ def full_stash(vectors, needle_status, rng, bank_index):
         row, spare, blocker_right, owner_left, owner_right = empty_rows(rng, bank, 5)
         for query in (8, 9, 10):
             load(token_on(rng, bank_index, row, spare, avoid=placed), (query,))
-        blocker = token_on(rng, bank_index, row, blocker_right, avoid=placed)
+        blocker = token_on(rng, bank_index, row, blocker_right, PAIR_LOW, PAIR_HIGH, avoid=placed)
         load(blocker, (11, 12, 13, 14))
-        owner = token_on(rng, bank_index, owner_left, owner_right, avoid=placed)
+        owner = token_on(rng, bank_index, owner_left, owner_right, PAIR_LOW, PAIR_HIGH, avoid=placed)
         load(owner, (15, 16, 17))
         neighbour = token_on(rng, bank_index, owner_left, blocker_right, avoid=placed)
         load(neighbour, (18,))
@@ -1097,17 +1118,11 @@ def full_stash(vectors, needle_status, rng, bank_index):
         assert bank.way_entry(owner_left, 1)[0] == model.key_word(neighbour)
         return blocker, owner
 
-    for index in range(model.STASH_ENTRIES - 1):
-        first, third = crowded()
-        assert needle_status(model.cfg_needle(19, 0, third))[1] == model.STATUS_ADDED
-        assert bank.last_evictions == model.RELOCATION_STEPS and bank.stash[index][0] == model.key_word(first)
-        placed.append(third)
-
-    blocker, owner = forced()
-    assert needle_status(model.cfg_needle(20, 0, owner))[1] == model.STATUS_MERGED
-    assert bank.last_evictions == model.RELOCATION_STEPS and bank.last_cycle == 9 + 4 * 64 + 5
-    assert bank.stash[-1][0] == model.key_word(blocker) and bank.stash_used() == model.STASH_ENTRIES
-    stashed = [model.key_bytes(entry[0])[:model.word_length(entry[0])] for entry in bank.stash]
+    stashed, third = crowded()
+    assert needle_status(model.cfg_needle(19, 0, third))[1] == model.STATUS_ADDED
+    assert bank.last_evictions == model.RELOCATION_STEPS and bank.last_cycle == 9 + 4 * 64
+    assert [entry[0] for entry in bank.stash] == [model.key_word(stashed)]
+    placed.append(third)
 
     # Outcomes 5 and 4, each counted, with the dictionary and the stash as they were
     first, third = crowded()
@@ -1118,29 +1133,22 @@ def full_stash(vectors, needle_status, rng, bank_index):
     failed = needle_status(model.cfg_needle(22, 0, owner))
     assert failed[1] == model.STATUS_POSTINGS_FULL and failed[2] == refused[2] + 1
     assert bank.last_evictions == 2 and bank.last_cycle == 8 + 7 * 2
-    assert [entry[0] for entry in bank.stash] == [model.key_word(token) for token in stashed]
+    assert [entry[0] for entry in bank.stash] == [model.key_word(stashed)]
 
     # Every token of the bank in a record of its own, the refused one too
     words = vectors.text(b"".join(token + b"\n" for token in placed + [third]))
     assert len(words) == len(placed) and bank.lookup(third) == (False, 0, False)
-    return stashed
+    return [stashed]
 
 
 def relocation_tokens(rng):
-    """Three tokens of one bank and left row, the last two also of one right row."""
+    """Two tokens of 5 to 7 bytes of one hash."""
     places = {}
     while True:
         token = random_token(rng, 5, 7)
         value = model.token_hash(token, len(token))
-        group = places.setdefault(value & 0x7FF, {})
-        rights = group.setdefault(value >> 11, [])
-        if token in rights:
-            continue
-        rights.append(token)
-        pairs = [tokens for tokens in group.values() if len(tokens) >= 2]
-        singles = [tokens[0] for right, tokens in group.items() if len(tokens) == 1]
-        if pairs and singles:
-            return singles[0], pairs[0][0], pairs[0][1]
+        if places.setdefault(value, token) != token:
+            return places[value], token
 
 
 def case_capacity():
@@ -1211,10 +1219,10 @@ def case_capacity():
 
 def capacity_shared(vectors):
     """6,000 needles on shared tokens from reset, then again after each of two clears: 1,500 tokens on four
-    queries; 4,800 tokens on one query and 400 on three, shuffled; and set 11 of the load-order tenth mix of
-    the capacity study, whose banks hold up to six stash entries after a write and four at the end. Every
-    needle comes in a packet of its own followed by a status request, and every token is then looked up in
-    a record of its own."""
+    queries; 4,800 tokens on one query and 400 on three, shuffled; and set 18 of the load-order tenth mix of
+    the capacity study, whose walks put a token into a bank's stash and reinsert it later, and leave every
+    stash empty at the end. Every needle comes in a packet of its own followed by a status request, and
+    every token is then looked up in a record of its own."""
     rng = random.Random(53)
     vectors.config(*[model.cfg_query(query, 1, True) for query in range(model.QUERIES)])
     loads = ((((1.0, 4),), 1500, rng), (None, 5200, rng),
@@ -1235,7 +1243,7 @@ def capacity_shared(vectors):
         assert len(queries) == token_count and sum(map(len, queries.values())) == 6000
         assert vectors.engine.stored_needles() == token_count
         if mix == capacity.TENTH_IN_LOAD_ORDER:
-            assert peak == 6 and sum(bank.stash_used() for bank in banks) == 4
+            assert peak == 1 and sum(bank.stash_used() for bank in banks) == 0
 
         first = vectors.engine.record_number
         words = vectors.text(b"".join(token + b"\n" for token in queries))
@@ -1972,10 +1980,10 @@ def status_order(vectors):
     row = model.hash_rows(token, len(token))[0]
     assert bank_of(b"new") != bank_of(token)
 
-    # One token on four queries, from reset
+    # One token on four queries, from reset, the fourth packed into its way
     vectors.config(*[model.cfg_needle(query, 0, token) for query in range(4)])
     assert engine.outcomes == [model.STATUS_ADDED] + [model.STATUS_MERGED] * 3
-    assert [bank.way_entry(row, way)[0] for way in (0, 1)] == [model.key_word(token)] * 2
+    assert model.packed_word(bank.keys[0][row]) and bank.way_entry(row, 1) is None
 
     # Each reply keeps the counters of its own command, although the needles after it have been
     # answered before m_axis_tready rises
