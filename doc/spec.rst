@@ -315,8 +315,10 @@ posting is (q, 1 << p). The bank reads both half-rows of T and then:
    lower-numbered free way, with the posting in posting 0:
    ``STATUS_ADDED``.
 7. Else T enters by the relocation walk, carried into its left half-row. If
-   the walk is undone, the outcome is ``STATUS_DICTIONARY_FULL``; otherwise
-   ``STATUS_ADDED``.
+   that walk is undone, a second walk carries T into its right half-row,
+   with the LFSR as the first walk left it and its own count of evictions.
+   If the second walk is undone as well, the outcome is
+   ``STATUS_DICTIONARY_FULL``; otherwise ``STATUS_ADDED``.
 
 Relocation walk. Every token can be moved, with all of its ways. Each step
 has a carried token C, in one or two ways, and a half-row H:
@@ -352,7 +354,7 @@ When a chain ends, and only once a write while fewer than 64 evictions have
 been made, the bank reinserts the stashed token: the stash is emptied, its
 token becomes the carried token, and H is its half-row on the side opposite
 to the side bit. The write ends at the first chain end with nothing to
-reinsert. Evictions are counted over the whole write.
+reinsert. Evictions are counted over a walk with its reinsertion.
 
 Counting the cycle of a write's grant as cycle 0, ``rsp_valid`` is high in
 cycle 7 for a needle that writes nothing and 8 for one that writes a way or
@@ -360,7 +362,9 @@ the stash entry without a walk. A walk's first step is in cycle 8, every
 eviction adds 4 cycles and the reinsertion 5, and ``rsp_valid`` follows the
 last step by one cycle, so a walk with k evictions and r reinsertions (0 or
 1) answers in cycle 9 + 4k + 5r. A write that is undone after k evictions
-answers in cycle 8 + 7k, so every write answers by cycle 456. The
+answers in cycle 8 + 7k. The second walk of write 7 starts 3 + 7k cycles
+later than a first walk, k being the first walk's evictions, so every write
+answers by cycle 907 (two walks of 64 evictions, both undone). The
 configuration unit holds ``s_axis`` meanwhile.
 
 Capacity. Tokens of one to three queries take one way, so 6,000 needles fit
