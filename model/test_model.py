@@ -914,26 +914,53 @@ def stash_ways(bank):
     return sum(1 + (item[2] & 1) for item in bank.stash if item is not None)
 
 
+class WalkedBank(m.Bank):
+    """The model's bank, noting each walk of a write: whether it placed its token, and its evictions."""
+
+    def write(self, *args, **kwargs):
+        self.walks = []
+        return super().write(*args, **kwargs)
+
+    def _walk(self, *args, **kwargs):
+        placed = super()._walk(*args, **kwargs)
+        self.walks.append((placed, self.last_evictions))
+        return placed
+
+
 def timed(bank, outcome):
-    """Check a write's response cycle against its evictions and outcome."""
+    """Check a write's response cycle against its walks, their evictions and the outcome."""
     evictions, cycle = bank.last_evictions, bank.last_cycle
-    assert evictions <= m.RELOCATION_STEPS and cycle <= 456
-    if outcome in (m.STATUS_DICTIONARY_FULL, m.STATUS_POSTINGS_FULL) and evictions:
-        assert cycle == 8 + 7 * evictions
-    elif evictions == 0:
+    assert cycle <= 907 and evictions == sum(count for _, count in bank.walks)
+    assert all(count <= m.RELOCATION_STEPS for _, count in bank.walks)
+    if not bank.walks:
         assert cycle == (7 if outcome in (m.STATUS_DUPLICATE, m.STATUS_POSTINGS_FULL) else 8)
+        return
+
+    # one walk, or a new token's walk from its left half-row undone and a second one from its right
+    (first_placed, first), *second = bank.walks
+    if not second:
+        if first_placed:
+            assert outcome in (m.STATUS_ADDED, m.STATUS_MERGED) and cycle - 9 - 4 * first in (0, 5)
+        else:
+            assert outcome == m.STATUS_POSTINGS_FULL and cycle == 8 + 7 * first
+        return
+    [(placed, count)] = second
+    assert not first_placed and first > 0 and count > 0
+    if placed:
+        assert outcome == m.STATUS_ADDED and cycle - (3 + 7 * first) - 9 - 4 * count in (0, 5)
     else:
-        assert cycle - 9 - 4 * evictions in (0, 5)
+        assert outcome == m.STATUS_DICTIONARY_FULL and cycle == 3 + 7 * first + 8 + 7 * count
 
 
 def test_overfilled_bank_of_shared_tokens_refuses_only_with_a_full_stash():
     """Tokens of 2 to 16 bytes on one to four queries into one bank until many needles are refused: a
     needle is refused only when the stash is full, and leaves the dictionary and the stash as they were;
     every needle taken is found, and only tokens of 15 or 16 bytes on four queries take two ways."""
-    bank = m.Bank()
+    bank = WalkedBank()
     rng = random.Random(17)
     taken = {}
     outcomes = {}
+    second_walks = [0, 0]
     index = 0
     while outcomes.get(m.STATUS_DICTIONARY_FULL, 0) + outcomes.get(m.STATUS_POSTINGS_FULL, 0) < 80:
         token = (b"s%d." % index).ljust(rng.choice((2, 8, 14, 15, 16)), b"y")
@@ -945,6 +972,8 @@ def test_overfilled_bank_of_shared_tokens_refuses_only_with_a_full_stash():
             outcome = bank.write(token, query, 0)
             timed(bank, outcome)
             outcomes[outcome] = outcomes.get(outcome, 0) + 1
+            if len(bank.walks) == 2:
+                second_walks[bank.walks[1][0]] += 1
             if outcome in (m.STATUS_ADDED, m.STATUS_MERGED):
                 taken.setdefault(token, set()).add(query)
             else:
@@ -952,7 +981,7 @@ def test_overfilled_bank_of_shared_tokens_refuses_only_with_a_full_stash():
                 assert None not in before[1]
                 assert (snapshot(bank), stash_state(bank)) == before
     bank.check_rules()
-    assert outcomes[m.STATUS_DICTIONARY_FULL] and outcomes[m.STATUS_POSTINGS_FULL]
+    assert outcomes[m.STATUS_DICTIONARY_FULL] and outcomes[m.STATUS_POSTINGS_FULL] and all(second_walks)
     for token, queries in taken.items():
         hit, value, parity_error = bank.lookup(token)
         assert hit and not parity_error
@@ -963,9 +992,10 @@ def test_overfilled_bank_of_shared_tokens_refuses_only_with_a_full_stash():
 
 
 def test_overfilled_bank_refuses_only_with_a_full_stash():
-    dictionary = m.Bank()
+    dictionary = WalkedBank()
     rng = random.Random(11)
     added, outcomes = [], {}
+    second_walks = [0, 0]
     index = 0
     while len(added) < 1300 and index < 40000:
         token = b"n%d" % index
@@ -976,6 +1006,8 @@ def test_overfilled_bank_refuses_only_with_a_full_stash():
         outcome = dictionary.write(token, rng.randrange(32), rng.randrange(4))
         timed(dictionary, outcome)
         outcomes[outcome] = outcomes.get(outcome, 0) + 1
+        if len(dictionary.walks) == 2:
+            second_walks[dictionary.walks[1][0]] += 1
         if outcome == m.STATUS_ADDED:
             added.append(token)
         else:
@@ -985,7 +1017,7 @@ def test_overfilled_bank_refuses_only_with_a_full_stash():
         if outcomes.get(m.STATUS_DICTIONARY_FULL, 0) > 50:
             break
     dictionary.check_rules()
-    assert outcomes.get(m.STATUS_DICTIONARY_FULL, 0) > 0
+    assert outcomes.get(m.STATUS_DICTIONARY_FULL, 0) > 0 and all(second_walks)
     assert all(dictionary.lookup(token)[0] for token in added)
     assert dictionary.valid_ways() + dictionary.stash_used() == len(added) > 900
 
@@ -1240,15 +1272,16 @@ def test_walk_is_undone_only_when_the_stash_is_full():
     assert bank.last_evictions == 64 and stashed(bank, group[0])
     looked_up = {item: found(bank, item) for item in group}
 
-    # a new token that walks 64 evictions is refused with outcome 5, the stash and the dictionary as
-    # they were, and the LFSR moved on
+    # a new token whose walks from both half-rows make 64 evictions each is refused with outcome 5 in
+    # the last cycle that a write can take, the stash and the dictionary as they were, and the LFSR
+    # moved on by both walks
     crowded = crowded_rows(bank, pairs, 107, 107)
     before = snapshot(bank), stash_state(bank)
     lfsr = bank.lfsr
     written(bank, crowded[2], (9,), [m.STATUS_DICTIONARY_FULL])
-    assert bank.last_evictions == 64 and bank.last_cycle == 8 + 7 * 64 == 456
+    assert bank.last_evictions == 2 * 64 and bank.last_cycle == 3 + 7 * 64 + 8 + 7 * 64 == 907
     assert (snapshot(bank), stash_state(bank)) == before
-    assert bank.lfsr == advanced(lfsr, 64)
+    assert bank.lfsr == advanced(lfsr, 2 * 64)
     assert bank.lookup(crowded[2]) == (False, 0, False)
 
     # and the fourth query of a token whose forced walk meets two single tokens with outcome 4
@@ -1275,6 +1308,108 @@ def test_walk_is_undone_only_when_the_stash_is_full():
     assert bank.valid_ways() == 0 and bank.lfsr == m.LFSR_SEED
     assert bank.lookup(blocker) == (False, 0, False) and bank.lookup(group[0]) == (False, 0, False)
     bank.check_rules()
+
+
+def pair_left_in_stash(bank, tokens, pairs, row, right):
+    """A pair of rows (row, row + 1) that a write leaves in the stash, side bit 1, since its reinsertion
+    fails as well. Left half-row row then holds the first of two single tokens of those rows, beside a
+    free way. Before the write, while the pair holds that half-row, two tokens of left row row go to
+    right half-row right; they are returned with the pair."""
+    pair = pairs.make(left=row, right=row + 1)
+    added(bank, pair, (1, 2, 3, 4))
+    movers = [placed_right(bank, tokens, row, right, (query,)) for query in (5, 6)]
+    singles = [tokens.make(left=row, right=row + 1) for _ in range(2)]
+    for query, single in zip((7, 8), singles):
+        added(bank, single, (query,))
+    steer(bank, [None, None, 0])
+    written(bank, tokens.make(left=row, right=row + 1), (9,), [m.STATUS_ADDED])
+    assert bank.last_evictions == 4 and bank.stash[0][:1] == [m.key_word(pair)] and bank.stash[0][3] == 1
+    assert entry(bank, row, 0)[0] == singles[0] and entry(bank, row, 1) is None
+    return pair, movers
+
+
+def blocked_pair(bank, tokens, pairs, row, fill):
+    """A pair in both ways of left half-row row, whose right half-row row + 1 holds two single tokens sent
+    there by the full left half-row fill."""
+    for query in (10, 11):
+        placed_right(bank, tokens, fill, row + 1, (query,))
+    pair = pairs.make(left=row, right=row + 1)
+    added(bank, pair, (12, 13, 14, 15))
+    assert [entry(bank, row, way)[0] for way in (0, 1)] == [pair, pair]
+    return pair
+
+
+def test_new_token_walks_again_from_its_right_half_row():
+    for bit in (0, 1):
+        tokens = Tokens()
+        pairs = Tokens(15)
+        bank = m.Bank()
+        fill_left(bank, tokens, 40, 41)
+        stashed, movers = pair_left_in_stash(bank, tokens, pairs, 90, 60)
+        blocker = blocked_pair(bank, tokens, pairs, 30, 40)
+        entry_before = list(bank.stash[0])
+        looked_up = {item: found(bank, item) for item in bank.tokens()}
+
+        # The walk from left half-row 30 evicts the pair, which meets two single tokens in 31, and the
+        # full stash undoes it after one eviction. The second walk evicts the mover that bit 0 picks
+        # from right half-row 60 into the free way of left half-row 90. The chain end then reinserts the
+        # stashed pair into 90, which now holds two single tokens, so it goes back into the stash with
+        # side bit 0.
+        token = tokens.make(left=30, right=60)
+        lfsr = steer(bank, [None, bit])
+        written(bank, token, (16,), [m.STATUS_ADDED])
+        assert bank.last_evictions == 1 + 1 and bank.last_cycle == 3 + 7 * 1 + 9 + 4 * 1 + 5 == 28
+        assert bank.lfsr == advanced(lfsr, 2)
+        assert [entry(bank, 30, way)[0] for way in (0, 1)] == [blocker, blocker]
+        assert entry(bank, 60, 2 + bit) == (token, (posting(16), 0, 0))
+        assert entry(bank, 60, 3 - bit)[0] == movers[1 - bit]
+        assert entry(bank, 90, 1) == (movers[bit], (posting(5 + bit), 0, 0))
+        assert stash_state(bank) == [tuple(entry_before[:3] + [0])]
+        assert {item: found(bank, item) for item in looked_up} == looked_up
+        assert found(bank, token) == (True, {(16, 1)}, False)
+
+
+def test_new_token_refused_when_both_walks_are_undone():
+    tokens = Tokens()
+    pairs = Tokens(15)
+    bank = m.Bank()
+    fill_left(bank, tokens, 40, 41)
+    pair_left_in_stash(bank, tokens, pairs, 90, 50)
+
+    # the walk from left half-row 30 is undone after one eviction, and the walk from right half-row 60
+    # after two: a single token there evicts the pair of its left half-row 70, which meets two single
+    # tokens in 71
+    blocked_pair(bank, tokens, pairs, 30, 40)
+    blocked_pair(bank, tokens, pairs, 70, 40)
+    for query in (20, 21):
+        placed_right(bank, tokens, 70, 60, (query,))
+    token = tokens.make(left=30, right=60)
+    before = snapshot(bank), stash_state(bank)
+    lfsr = bank.lfsr
+    written(bank, token, (22,), [m.STATUS_DICTIONARY_FULL])
+    assert bank.last_evictions == 1 + 2 and bank.last_cycle == 3 + 7 * 1 + 8 + 7 * 2 == 32
+    assert (snapshot(bank), stash_state(bank)) == before
+    assert bank.lfsr == advanced(lfsr, 3)
+    assert bank.lookup(token) == (False, 0, False)
+
+
+def test_fourth_query_walk_is_not_retried():
+    tokens = Tokens()
+    pairs = Tokens(15)
+    bank = m.Bank()
+    pair_left_in_stash(bank, tokens, pairs, 90, 60)
+
+    # The forced walk of the owner's fourth query is undone after two evictions with outcome 4, and
+    # the owner keeps three queries, although its right half-row 171 is empty
+    singles, blocker, owner, neighbour = forced_pair(bank, tokens, pairs, 150)
+    assert all(entry(bank, 171, way) is None for way in (2, 3))
+    before = snapshot(bank), stash_state(bank)
+    lfsr = bank.lfsr
+    written(bank, owner, (10,), [m.STATUS_POSTINGS_FULL])
+    assert bank.last_evictions == 2 and bank.last_cycle == 8 + 7 * 2
+    assert (snapshot(bank), stash_state(bank)) == before
+    assert bank.lfsr == advanced(lfsr, 2)
+    assert bank.lookup(owner) == (True, slots(posting(6), posting(7), posting(8)), False)
 
 
 def needle_beats(query, position, length, key):
