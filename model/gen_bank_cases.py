@@ -66,15 +66,22 @@ def result_bits(hit, postings, status, parity):
 
 
 class TracedBank(model.Bank):
-    """The model's bank, noting every token that goes into the stash during a write."""
+    """The model's bank, noting every token that goes into the stash during a write, and each walk of the
+    write: whether it placed its token, its evictions and the cycle that it alone would answer in."""
 
     def clear(self):
         super().clear()
         self.events = []
+        self.walks = []
 
     def _stash_put(self, raws, side):
         self.events.append({"word": raws[0][0], "side": side, "ways": len(raws)})
         super()._stash_put(raws, side)
+
+    def _walk(self, *args, **kwargs):
+        placed = super()._walk(*args, **kwargs)
+        self.walks.append((placed, self.last_evictions, self.last_cycle))
+        return placed
 
 
 def walk_cycle(evictions, reinsertions):
@@ -85,6 +92,17 @@ def walk_cycle(evictions, reinsertions):
 def undo_cycle(evictions):
     """Cycle of rsp_valid for a walk undone after its evictions."""
     return 8 + 7 * evictions
+
+
+def second_walk_cycle(first, evictions, reinsertions):
+    """Cycle of rsp_valid for a new token whose walk from its left half-row was undone after first
+    evictions, and whose walk from its right half-row ends."""
+    return 3 + 7 * first + walk_cycle(evictions, reinsertions)
+
+
+def refused_cycle(first, second):
+    """Cycle of rsp_valid for a new token whose walks from both half-rows are undone."""
+    return 3 + 7 * first + undo_cycle(second)
 
 
 # Tokens of these lengths take a second way for a fourth query; shorter ones pack it
@@ -267,6 +285,7 @@ class Stream:
         else:
             position = (posting >> 5).bit_length() - 1
             self.bank.events = []
+            self.bank.walks = []
             status = self.bank.write(token, posting & 31, position)
 
             # the bench counts from the credit, one cycle after the grant
@@ -449,8 +468,9 @@ def chain_walk(stream, shared_meta_row=False, drained=False):
 
 def ping_pong(stream, issue_last=True, undone=False, packed=False, length=None):
     """Scenario: four tokens of one row pair fill both half-rows, and a fifth walks 64 steps. The token
-    that it then carries goes into the stash, or with the stash full every move is undone. With packed,
-    the four hold four queries each, and their fourth postings are packed."""
+    that it then carries goes into the stash. With the stash full every move is undone, and so is the
+    second walk, from the right half-row, which answers in the last cycle that a write can take. With
+    packed, the four hold four queries each, and their fourth postings are packed."""
     a, b = stream.fresh_rows(2)
     if packed:
         tokens = [stream.packed_token(left=a, right=b) for _ in range(5)]
@@ -474,8 +494,10 @@ def check_ping_pong(stream, tokens, undone=False):
     steps = model.RELOCATION_STEPS
     if undone:
         places = [stream.where(token) for token in tokens]
-        stream.write(0, tokens[4], 14, 0, model.STATUS_DICTIONARY_FULL, cycle=undo_cycle(steps))
+        stream.write(0, tokens[4], 14, 0, model.STATUS_DICTIONARY_FULL, cycle=refused_cycle(steps, steps))
+        assert refused_cycle(steps, steps) == 907
         assert [stream.where(token) for token in tokens] == places and not stream.bank.events
+        assert stream.bank.last_evictions == 2 * steps
     else:
         stream.write(0, tokens[4], 14, 0, model.STATUS_ADDED, cycle=walk_cycle(steps, 0))
         [event] = stream.bank.events
@@ -483,7 +505,7 @@ def check_ping_pong(stream, tokens, undone=False):
         left = [token for token in tokens if stream.stashed(token) is not None]
         assert len(left) == 1 and stream.where(left[0]) is None
         assert stream.bank.stash_used() == used + 1
-    assert stream.bank.last_evictions == steps
+        assert stream.bank.last_evictions == steps
     return tokens
 
 
@@ -582,7 +604,8 @@ def neighbour_stuck(stream, undone=False):
     way and clears the upper one, and that pair finds two tokens in one way each in its left half-row z,
     so it goes into the stash. The chain end reinserts it into its right half-row, where it evicts the
     neighbour again, which evicts the token, now in both ways, to its free right half-row. With the stash
-    full the walk fails instead and both moves are undone."""
+    full the walk fails instead and both moves are undone, and no second walk follows, although the
+    token's right half-row is free."""
     z = feeder(stream)
     a, b, c = stream.fresh_rows(3)
     token = stream.pair_token(left=a, right=b)
@@ -598,8 +621,10 @@ def neighbour_stuck(stream, undone=False):
 
     if undone:
         assert stream.bank.stash_used() == model.STASH_ENTRIES
+        assert all(stream.bank.way_entry(b, way) is None for way in (2, 3))
         stream.write(0, token, 7, 0, model.STATUS_POSTINGS_FULL, cycle=undo_cycle(2))
         assert stream.bank.last_evictions == 2 and not stream.bank.events
+        assert [placed for placed, _, _ in stream.bank.walks] == [False]
         assert stream.where(token) == (0, a, [0]) and stream.where(neighbour) == (0, a, [1])
         assert stream.where(blocker) == (1, c, [2, 3])
     else:
@@ -725,7 +750,8 @@ def pair_blocked(stream, stash="empty", picks=(None, None), issue_last=True):
     token again. That evicts the token of its right half-row c that bit 0 picks, which evicts the feeder
     token of left half-row z that the next bit picks, and that one goes to its right half-row's free way.
     With the stash full the walk is undone instead, and the pair's way 1, cleared by the walk, is
-    restored."""
+    restored. The second walk then carries the new token into c, from where it takes the same path as
+    above, and its chain end reinserts the stashed token."""
     z = feeder(stream)
     a, b, c = stream.fresh_rows(3)
     full = [place_right(stream, z, c, 17, lane=1), place_right(stream, z, c, 18, lane=2)]
@@ -750,12 +776,14 @@ def pair_blocked(stream, stash="empty", picks=(None, None), issue_last=True):
 
 
 def blocked_expect(stream, tokens, stash):
-    """Before the write of a pair_blocked: the token of c and the feeder token that the walk evicts."""
+    """Before the write of a pair_blocked: the token of c and the feeder token that the walk evicts, after
+    the three evictions of the pair, the stashed pair and the new token, or after the pair's eviction in
+    the walk that the full stash undoes."""
     full, feeders = tokens[:2], tokens[5:7]
     if stash == "empty":
-        return full[lfsr_after(stream, 2) & 1], feeders[lfsr_after(stream, 3) & 1]
+        return full[lfsr_after(stream, 2) & 1], feeders[lfsr_after(stream, 3) & 1], False
     assert stream.bank.stash_used() == model.STASH_ENTRIES
-    return None
+    return full[lfsr_after(stream, 1) & 1], feeders[lfsr_after(stream, 2) & 1], True
 
 
 def check_pair_blocked(stream, tokens, expect):
@@ -765,19 +793,24 @@ def check_pair_blocked(stream, tokens, expect):
     z, spare = model.hash_rows(feeders[0], len(feeders[0]))
     assert stream.where(first) == (1, b, [2]) and stream.where(second) == (1, b, [3])
     assert stream.where(pair) == (0, a, [0, 1])
-    if expect is None:
-        assert stream.last_status == model.STATUS_DICTIONARY_FULL
-        assert stream.bank.last_cycle == undo_cycle(1) and not stream.bank.events
-        assert stream.where(token) is None and stream.stashed(token) is None
-    else:
-        evicted, moved = expect
-        assert stream.last_status == model.STATUS_ADDED
+    evicted, moved, second_walk = expect
+    assert stream.last_status == model.STATUS_ADDED
+    if not second_walk:
         assert stream.bank.last_evictions == 4 and stream.bank.last_cycle == walk_cycle(4, 1)
         assert stream.bank.events == [{"word": model.key_word(pair), "side": 1, "ways": 2}]
-        assert stream.where(token) == (1, c, [2 + full.index(evicted)])
-        assert stream.where(evicted) == (0, z, [feeders.index(moved)])
-        assert stream.where(moved) == (1, spare, [3])
         assert stream.bank.stash_used() == 0
+    else:
+        # The second walk makes two evictions, and its chain end reinserts the stashed token, whose
+        # evictions count with the second walk's. The stash then holds what that walk left there.
+        [(placed_first, first_evictions, _), (placed, evictions, _)] = stream.bank.walks
+        assert (placed_first, first_evictions, placed) == (False, 1, True) and evictions >= 2
+        assert stream.bank.last_evictions == 1 + evictions
+        assert stream.bank.last_cycle == second_walk_cycle(1, evictions, 1)
+        stash = [entry[0] for entry in stream.bank.stash if entry is not None]
+        assert stash == [event["word"] for event in stream.bank.events]
+    assert stream.where(token) == (1, c, [2 + full.index(evicted)])
+    assert stream.where(evicted) == (0, z, [feeders.index(moved)])
+    assert stream.where(moved) == (1, spare, [3])
     look_all(stream, tokens, latency=True)
 
     # way B holds the pair's fourth posting
@@ -786,10 +819,42 @@ def check_pair_blocked(stream, tokens, expect):
     look_all(stream, tokens)
 
 
+def blocked_both(stream):
+    """Scenario: with the stash full, both walks of a new token are undone. In its left half-row a, a pair
+    meets two single tokens in its right half-row b, so the first walk is undone after one eviction. The
+    second walk evicts one of two single tokens of the right half-row c into their left half-row d, where
+    the token evicts the pair of d and the pair meets two single tokens in its right half-row f, so it is
+    undone after two evictions. Every way is restored."""
+    assert stream.bank.stash_used() == model.STASH_ENTRIES
+    z = feeder(stream)
+    a, b, c, d, f = stream.fresh_rows(5)
+    singles = [place_right(stream, z, row, query, lane=query % LANES) for row in (b, f) for query in (1, 2)]
+    pairs = []
+    for index, (left, right) in enumerate(((a, b), (d, f))):
+        pairs.append(stream.pair_token(left=left, right=right))
+        give(stream, pairs[-1], (3 + 4 * index, 4 + 4 * index, 5 + 4 * index, 6 + 4 * index), lane=index)
+        assert stream.where(pairs[-1]) == (0, left, [0, 1])
+    movers = [place_right(stream, d, c, query, lane=query % LANES) for query in (11, 12)]
+    tokens = singles + pairs + movers
+    look_all(stream, tokens)
+
+    token = stream.find_token(left=a, right=c)
+    places = [stream.where(item) for item in tokens]
+    stash = copy.deepcopy(stream.bank.stash)
+    lfsr = lfsr_after(stream, 3)
+    stream.write(1, token, 13, 2, model.STATUS_DICTIONARY_FULL, cycle=refused_cycle(1, 2))
+    assert [(placed, evictions) for placed, evictions, _ in stream.bank.walks] == [(False, 1), (False, 2)]
+    assert [stream.where(item) for item in tokens] == places and stream.bank.stash == stash
+    assert stream.bank.lfsr == lfsr and not stream.bank.events
+    look_all(stream, tokens + [token], latency=True)
+    return tokens + [token]
+
+
 def pair_ping_pong(stream, issue_last=True, undone=False):
     """Scenario: two pairs of one row pair fill both half-rows, so a third token of those rows moves them
     round for 64 evictions. Every step has one candidate, and the first pair is carried at the end. It
-    goes into the stash in both ways, or with the stash full every way is restored."""
+    goes into the stash in both ways. With the stash full every way is restored, and the second walk,
+    from the right half-row, goes round for 64 evictions as well and is undone."""
     a, b = stream.fresh_rows(2)
     first, second = [stream.pair_token(left=a, right=b) for _ in range(2)]
     token = stream.find_token(left=a, right=b)
@@ -805,15 +870,16 @@ def check_pair_ping_pong(stream, tokens, undone=False, query=9):
     first, second, token = tokens
     steps = model.RELOCATION_STEPS
     if undone:
-        stream.write(1, token, query, 1, model.STATUS_DICTIONARY_FULL, cycle=undo_cycle(steps))
+        stream.write(1, token, query, 1, model.STATUS_DICTIONARY_FULL, cycle=refused_cycle(steps, steps))
         assert stream.where(first)[2] == [0, 1] and stream.where(second)[2] == [2, 3]
+        assert stream.bank.last_evictions == 2 * steps
     else:
         stream.write(1, token, query, 1, model.STATUS_ADDED, cycle=walk_cycle(steps, 0))
         [event] = stream.bank.events
         assert event["ways"] == 2 and event["side"] == 0
         assert event["word"] == model.key_word(first) and stream.where(first) is None
         assert stream.where(second)[2] in ([0, 1], [2, 3]) and len(stream.where(token)[2]) == 1
-    assert stream.bank.last_evictions == steps
+        assert stream.bank.last_evictions == steps
 
 
 def stash_writes(stream, token):
@@ -1308,8 +1374,8 @@ def test_relocation(stream):
     look_all(stream, chain + shared + moved + blocked + again)
 
     # A walk of 64 evictions among packed tokens leaves one token in the stash, where lookups find it at
-    # the usual latency. With the stash full, a walk that moves pairs round is undone, and the next chain
-    # end reinserts the stashed token.
+    # the usual latency. With the stash full, a new token whose walks move pairs round from both of its
+    # half-rows is refused, every move undone, and the next chain end reinserts the stashed token.
     stuck = ping_pong(stream, packed=True)
     look_all(stream, stuck, latency=True)
     a, b = model.hash_rows(stuck[0], len(stuck[0]))
@@ -1363,14 +1429,21 @@ def test_stash(stream):
     look_all(stream, crowd, latency=True)
     pool = list(crowd)
 
-    # with the stash full, walks that fail in their first chain are undone
+    # With the stash full, walks that fail in their first chain are undone. A new token is refused only
+    # when the walks from both of its half-rows are undone, and the fourth query's walk is not tried again.
     pool += ping_pong(stream, undone=True)
-    pool += pair_blocked(stream, stash="full")
+    pool += blocked_both(stream)
     pool += neighbour_stuck(stream, undone=True)
     assert stream.stashed(crowd[0]) == 0
 
-    # a walk that ends reinserts the packed token into its crowded row pair, where its walk runs on to the
-    # write's 64th eviction and the token then carried goes into the stash
+    # A new token's walk from its right half-row places it after the walk from its left one is undone,
+    # and the chain end reinserts the packed token into its crowded row pair. That walk runs on to the
+    # second walk's 64th eviction, and the crowd token then carried goes into the stash.
+    pool += pair_blocked(stream, stash="full")
+    assert stream.stashed(crowd[0]) is None and list(stream.stash_tokens().values())[0] in crowd[1:]
+
+    # a walk that ends reinserts that token into the same row pair, where its walk runs on to the write's
+    # 64th eviction and the token then carried goes into the stash
     pool += chain_walk(stream, drained=True)
     look_all(stream, pool, latency=True)
 
@@ -1492,7 +1565,8 @@ def test_serialize(stream):
     assert stream.last_status == model.STATUS_ADDED and stream.bank.stash_used() == 1
     assert stream.bank.last_cycle == walk_cycle(model.RELOCATION_STEPS, 0)
 
-    # and so does one that moves tokens in two ways round, which the full stash makes undo every move
+    # and so do two that move tokens in two ways round, from both half-rows of a new token, each undone
+    # by the full stash
     stuck = pair_ping_pong(stream, issue_last=False)
     stream.quiet()
     full_groups(stream, (0, 2, 3), 3, stuck + pool)
@@ -1501,7 +1575,7 @@ def test_serialize(stream):
     full_groups(stream, (0, 2, 3), 12, stuck + pool)
     stream.quiet()
     assert stream.last_status == model.STATUS_DICTIONARY_FULL and stream.stashed(stuck[0]) is None
-    assert stream.bank.last_cycle == undo_cycle(model.RELOCATION_STEPS)
+    assert stream.bank.last_cycle == refused_cycle(model.RELOCATION_STEPS, model.RELOCATION_STEPS)
 
     # several writes queued on one lane behind and between its own lookups
     stream.quiet()
@@ -1517,13 +1591,13 @@ def test_serialize(stream):
 
 def walk_kinds(stream):
     """What the last write did: failed steps that stashed a token, whether a chain end reinserted the
-    stashed token, and whether the walk was undone."""
+    stashed token, and whether a walk was undone."""
     bank = stream.bank
-    undone = stream.last_status in (model.STATUS_POSTINGS_FULL, model.STATUS_DICTIONARY_FULL) \
-        and bank.last_evictions > 0
+    undone = any(not placed for placed, _, _ in bank.walks)
     reinserted = False
-    if bank.last_evictions and not undone:
-        reinsertions, rest = divmod(bank.last_cycle - walk_cycle(bank.last_evictions, 0), 5)
+    if bank.walks and bank.walks[-1][0]:
+        _, evictions, cycle = bank.walks[-1]
+        reinsertions, rest = divmod(cycle - walk_cycle(evictions, 0), 5)
         assert rest == 0 and reinsertions in (0, 1)
         reinserted = reinsertions == 1
     return len(bank.events), reinserted, undone
