@@ -82,7 +82,7 @@ MODEL_SLACK_PERCENT = 2
 MODEL_WARM_UP = 16
 
 # Set of the capacity study's load-order tenth mix in the capacity run
-TENTH_SEED = 18
+TENTH_SEED = 11
 
 # Tokens of these lengths take a second way for a fourth query; shorter ones pack it
 PAIR_LOW, PAIR_HIGH = 15, 16
@@ -1078,12 +1078,12 @@ def forced_walk_stash(vectors, needle_status, rng, bank_index):
 
 
 def full_stash(vectors, needle_status, rng, bank_index):
-    """One bank's stash filled, then two walks undone, with outcomes 5 and 4. Return the stashed token.
+    """One bank's stash filled, then walks undone, with outcomes 5 and 4. Return the stashed token.
 
     Two tokens of 15 or 16 bytes in two ways on one row pair and a third token on it need five ways of
     four, so the third token's walk goes round until the 64th eviction and stashes the first pair. With
-    the stash full, the walk of a second crowded row pair and a forced walk whose pair meets two single
-    tokens are undone.
+    the stash full, the walks of a second crowded row pair's third token from both of its half-rows are
+    undone, each after 64 evictions, and so is a forced walk whose pair meets two single tokens.
     """
     bank = vectors.engine.banks[bank_index]
     assert bank.stash_used() == 0
@@ -1128,7 +1128,7 @@ def full_stash(vectors, needle_status, rng, bank_index):
     first, third = crowded()
     refused = needle_status(model.cfg_needle(21, 0, third))
     assert refused[1] == model.STATUS_DICTIONARY_FULL
-    assert bank.last_evictions == model.RELOCATION_STEPS and bank.last_cycle == 8 + 7 * 64
+    assert bank.last_evictions == 2 * model.RELOCATION_STEPS and bank.last_cycle == 3 + 7 * 64 + 8 + 7 * 64
     blocker, owner = forced()
     failed = needle_status(model.cfg_needle(22, 0, owner))
     assert failed[1] == model.STATUS_POSTINGS_FULL and failed[2] == refused[2] + 1
@@ -1214,19 +1214,24 @@ def case_capacity():
     # The same run goes on with the tokens shared by queries, after a reset
     vectors.reset()
     capacity_shared(vectors)
-
-    # A tenth of the tokens on four queries, after a reset
-    vectors.reset()
-    capacity_four_query_mix(vectors, 55)
     return vectors
+
+
+def placed_by_second_walk(bank, outcome):
+    """Whether the bank's last write placed a new token by the walk from its right half-row. Such a write
+    answers 3 + 3k cycles later than one walk with as many evictions and reinsertions would, k >= 1 being
+    the undone walk's evictions, so never 0 or 5 cycles after 9 + 4 cycles an eviction."""
+    residue = bank.last_cycle - 9 - 4 * bank.last_evictions
+    return outcome == model.STATUS_ADDED and bank.last_evictions > 0 and residue not in (0, 5)
 
 
 def capacity_shared(vectors):
     """6,000 needles on shared tokens from reset, then again after each of two clears: 1,500 tokens on four
-    queries; 4,800 tokens on one query and 400 on three, shuffled; and set 18 of the load-order tenth mix of
-    the capacity study, whose walks put a token into a bank's stash and reinsert it later, and leave every
-    stash empty at the end. Every needle comes in a packet of its own followed by a status request, and
-    every token is then looked up in a record of its own."""
+    queries; 4,800 tokens on one query and 400 on three, shuffled; and set 11 of the load-order tenth mix of
+    the capacity study. Its walks put a token into a bank's stash and reinsert it later, one of its new
+    tokens is placed by the walk from its right half-row after the walk from its left one is undone, and it
+    leaves one token in a stash at the end. Every needle comes in a packet of its own followed by a status
+    request, and every token is then looked up in a record of its own."""
     rng = random.Random(53)
     vectors.config(*[model.cfg_query(query, 1, True) for query in range(model.QUERIES)])
     loads = ((((1.0, 4),), 1500, rng), (None, 5200, rng),
@@ -1237,17 +1242,20 @@ def capacity_shared(vectors):
             vectors.config(model.cfg_clear())
         queries = {}
         peak = 0
+        second_walks = 0
         for token, query in capacity.shared_needles(mix, mix_rng):
             vectors.config(model.cfg_needle(query, 0, token))
             words = vectors.config(model.cfg_status())
-            assert status_fields(words[-1])[1:3] in ((model.STATUS_ADDED, 0), (model.STATUS_MERGED, 0)), \
+            outcome, failed = status_fields(words[-1])[1:3]
+            assert (outcome, failed) in ((model.STATUS_ADDED, 0), (model.STATUS_MERGED, 0)), \
                 "the model refused a needle"
             queries.setdefault(token, []).append(query)
             peak = max(peak, banks[bank_of(token)].stash_used())
+            second_walks += placed_by_second_walk(banks[bank_of(token)], outcome)
         assert len(queries) == token_count and sum(map(len, queries.values())) == 6000
         assert vectors.engine.stored_needles() == token_count
         if mix == capacity.TENTH_IN_LOAD_ORDER:
-            assert peak == 1 and sum(bank.stash_used() for bank in banks) == 0
+            assert peak == 1 and sum(bank.stash_used() for bank in banks) == 1 and second_walks == 1
 
         first = vectors.engine.record_number
         words = vectors.text(b"".join(token + b"\n" for token in queries))
@@ -1255,41 +1263,6 @@ def capacity_shared(vectors):
                          for number, listed in enumerate(queries.values())]
     vectors.config(model.cfg_status())
     return vectors
-
-
-def capacity_four_query_mix(vectors, seed):
-    """6,000 needles on 4,617 tokens of 1 to 16 bytes: every tenth token on queries 0 to 3, and every other
-    token on one of queries 4 to 31. Every needle comes in a packet of its own followed by a status request,
-    and every token is then looked up in a record of its own."""
-    rng = random.Random(seed)
-    vectors.config(*[model.cfg_query(query, 1, True) for query in range(model.QUERIES)])
-
-    tokens = []
-    seen = set()
-    while len(tokens) < 4617:
-        token = random_token(rng, 1, 16, WORD_BYTES)
-        if token not in seen:
-            seen.add(token)
-            tokens.append(token)
-    queries = [[0, 1, 2, 3] if index % 10 == 9 else [4 + index % 28] for index in range(len(tokens))]
-    order = [(index, query) for index, found in enumerate(queries) for query in found]
-    assert sum(len(found) == 4 for found in queries) == 461 and len(order) == 6000
-
-    for number, (index, query) in enumerate(order):
-        vectors.config(model.cfg_needle(query, 0, tokens[index]))
-        words = vectors.config(model.cfg_status())
-        outcome = model.STATUS_ADDED if query == queries[index][0] else model.STATUS_MERGED
-        fields = status_fields(words[-1])
-        assert fields[:3] == (model.KIND_REPLY, outcome, 0), \
-            f"the model refused needle {number} (token {index} {tokens[index]!r}, query {query}): " \
-            f"outcome {fields[1]}, {fields[2]} failed"
-    assert vectors.engine.stored_needles() == len(tokens)
-
-    first = vectors.engine.record_number
-    words = vectors.text(b"".join(token + b"\n" for token in tokens))
-    assert words == [model.record_word(first + index, sum(1 << query for query in found))
-                     for index, found in enumerate(queries)]
-    vectors.config(model.cfg_status())
 
 
 def case_barrier():
