@@ -5,7 +5,9 @@ The plan was reviewed by reading it against the requirements, before any
 design work, and again later by a second reading that worked concrete cases
 through it. The dictionary rules of three postings a way and movable
 two-way tokens, which replaced the plan's rules, were reviewed the same way
-against an independent implementation of the text (rows D1 to D9). Each row
+against an independent implementation of the text (rows D1 to D9), and so
+were the packed fourth posting, the one-entry stash and the second walk of
+a new token that followed them (rows D10 to D15). Each row
 below is a fault that held for the plan or for those rules, with the case
 that shows it, its severity, the fix and what covers it now. A bench run is
 named by its plusargs (``top: test=records`` is the top testbench's run
@@ -40,9 +42,10 @@ named by its plusargs (``top: test=records`` is the top testbench's run
      - a token used by three queries, or by one phrase at three positions,
        has no room for its third posting
      - serious
-     - postings are a query with a position mask, a way holds three of
-       them, and a token takes the second way of its half-row for its fourth
-       query; a fifth query is reported as postings full
+     - postings are a query with a position mask, and a way holds three of
+       them; a token of 14 bytes or less packs its fourth into its key word,
+       and a longer one takes the second way of its half-row; a fifth query
+       is reported as postings full
      - ``top: test=postings``
    * - R4
      - a register in front of the SRAM puts the window write in cycle 8
@@ -390,19 +393,22 @@ named by its plusargs (``top: test=records`` is the top testbench's run
      - tokens on four queries among one-query tokens still lose needles:
        with a tenth of the tokens on four queries, every one of 20 token
        sets refuses, up to 45 of 6,000 needles, because a two-way token
-       carried into a half-row of two one-way tokens has no candidate
+       carried into a half-row of two one-way tokens has no candidate; two
+       sets of 1,500 four-query tokens have no placement in the SRAMs at all
      - serious
-     - not fixed. Two sets of 1,500 four-query tokens have no placement
-       in the SRAMs at all, so storing every set needs room outside the
-       half-rows. A stash of eight tokens a bank stored every set of the
-       capacity model but took the partition to 60.81% utilization in the
-       fixed outline against the requirement's 54% (run record "Trial
-       s18: a stash for the tokens that the walk cannot place"), so it
-       was not taken. The capacity of each mix is stated in the
-       specification, and the miss is listed in the README
+     - a token of 14 bytes or less keeps its fourth posting in key byte 15
+       and meta bit 29, so most four-query tokens take one way; a
+       one-entry stash a bank takes the token of a walk step that fails; a
+       new token whose first walk is undone gets a second walk from its
+       right half-row. The row hash's shared XOR terms give back the area,
+       and the partition keeps its outline and utilization. No mix of the
+       capacity model refuses a needle in its 20 token sets (row D10 gives
+       the limit that remains)
      - ``model/capacity.py`` (20 token sets a mix and order);
-       ``top: test=capacity`` for 1,500 tokens on four queries and for
-       4,800 on one with 400 on three
+       ``top: test=capacity`` for 1,500 tokens on four queries, 4,800 on
+       one with 400 on three, and every tenth token on four queries
+       (fails on the RTL of commit b1020ee); ``bank: test=writes``,
+       ``bank: test=stash``
    * - D2
      - the capacity figures came from three token sets in one load order,
        so 1,500 four-query tokens seemed never to refuse
@@ -462,3 +468,51 @@ named by its plusargs (``top: test=records`` is the top testbench's run
      - every generator case brought to the new rules and the vectors
        regenerated
      - every partition and top run
+   * - D10
+     - four-query tokens of 15 or 16 bytes still take two ways: with a
+       tenth of the tokens on four queries, all of them 15 or 16 bytes long
+       (dotted addresses are), every one of 20 token sets refuses, up to
+       22 needles
+     - serious
+     - not fixed: a 16-byte key leaves no byte to pack into, and a packed
+       15-byte word could not be told from a 16-byte token before the meta
+       read. The limit is stated in the specification's capacity table and
+       in the README
+     - ``model/capacity.py`` (the row of four-query tokens of 15 or 16
+       bytes)
+   * - D11
+     - rule 3 read either way broke a rule: a fifth query on a packed token
+       overwrote the fourth, or a 14-byte token took a second way
+     - moderate
+     - rules 3 and 4 name the token's length, its three postings and the
+       absence of a packed posting
+     - the model tests of a fifth query on a packed token;
+       ``bank: test=writes``
+   * - D12
+     - whether a chain end reinserts the token that its own failing step
+       has just stashed was open, and the other reading refuses a needle
+     - minor
+     - it does, stated
+     - the model tests of a pair that fails into the stash and comes back
+       in the same write; ``bank: test=stash``
+   * - D13
+     - text left by the second walk: the undo, the 64 evictions and the end
+       of a walk were worded for a write, and outcome 1 said that a new
+       token always takes a way
+     - minor
+     - worded for a walk; outcome 1 names the stash
+     - the model tests of the second walk
+   * - D14
+     - the parity sentence took in the valid bit, and whether rule 4's
+       forced first eviction advances the LFSR was not said
+     - minor
+     - the bits are named; the LFSR advances
+     - the model tests of parity on packed ways and of an undone rule 4
+   * - D15
+     - a needle written into a way whose meta field was upset recomputes
+       parity and hides the upset, and the model hashes a moved key only up
+       to its first zero byte where the RTL clears only byte 15 of a packed
+       word; both differ only after an upset
+     - moderate
+     - not fixed; listed as weaknesses in the README
+     - not covered: the bench's upsets hit the meta SRAM before a lookup

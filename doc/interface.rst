@@ -213,7 +213,7 @@ Write outcomes on ``rsp_status``:
    * - 0
      - a lookup
    * - 1
-     - added: a new token took a way
+     - added: a new token took a way, or the stash
    * - 2
      - merged: the posting joined a stored token
    * - 3

@@ -213,7 +213,7 @@ which no token has, so a packed way is known from its key word alone. The
 token's own key word is the stored word with byte 15 cleared when the word
 is packed. The parity bit is the XOR of the way's 128 stored key bits, its
 three postings and bit 29, so a way whose key, meta field and parity are read
-back unchanged has even parity over all of them.
+back unchanged has even parity over its key word and meta bits 29:1.
 
 Stash
 ~~~~~
@@ -289,12 +289,13 @@ posting is (q, 1 << p). The bank reads both half-rows of T and then:
    the meta field.
 2. Else if T is stored in one way and that way has an empty posting,
    (q, 1 << p) is written into its first empty posting: ``STATUS_MERGED``.
-3. Else if T is stored in one way (with three postings) and is 14 bytes or
-   less, (q, 1 << p) becomes its packed posting: ``STATUS_MERGED``. Else if
-   the other way of its half-row is free, T is copied into that way with the
-   posting in posting 0: ``STATUS_MERGED``.
-4. Else if T is stored in one way and the other way holds a different token
-   U, T's copy with the posting in posting 0 is carried by the relocation
+3. Else if T is stored in one way with three postings and no packed
+   posting, and is 14 bytes or less, (q, 1 << p) becomes its packed
+   posting: ``STATUS_MERGED``. Else if T is 15 or 16 bytes, stored in one
+   way with three postings, and the other way of its half-row is free, T is
+   copied into that way with the posting in posting 0: ``STATUS_MERGED``.
+4. Else if T is 15 or 16 bytes, stored in one way with three postings, and
+   the other way holds a different token U, T's copy with the posting in posting 0 is carried by the relocation
    walk below into T's half-row, and the walk's first eviction is U's way.
    The outcome is ``STATUS_MERGED``, and a later step may have moved T, with
    both its ways, or put it into the stash. If the walk is undone, the
@@ -330,7 +331,8 @@ has a carried token C, in one or two ways, and a half-row H:
    ways, it is a token in two ways, or a token in one way beside a free
    way. With two candidates (two tokens in one way each), bit 0 of the
    bank's LFSR picks the way (0 the lower way); with one, it is taken. In
-   write 4 the first step evicts U's way and no LFSR bit picks it.
+   write 4 the first step evicts U's way and no LFSR bit picks it, though
+   the LFSR advances as for any eviction.
 3. The occupant V of the picked ways is evicted and C is written into H. A
    C in one way takes V's way, or the lower way of a V in two ways, whose
    upper way is then cleared. A C in two ways takes both ways of H, in the
@@ -342,19 +344,20 @@ has a carried token C, in one or two ways, and a half-row H:
    that the word gives.
 
 A step fails when C has no candidate, which is the case for a C in two
-ways against two tokens in one way each, or when the write has already made
+ways against two tokens in one way each, or when the walk has already made
 64 evictions and C does not fit. C then goes into the stash, with the side
 bit naming H's side, and the chain ends. If the stash already holds a
-token, every move of the write is undone in reverse order, so the
-dictionary is as before the needle; the LFSR is not restored. An undo can
-only happen in the write's first chain, because a reinsertion empties the
+token, every move of the walk is undone in reverse order, so the
+dictionary is as before the walk; the LFSR is not restored. An undo can
+only happen in a walk's first chain, because a reinsertion empties the
 stash.
 
-When a chain ends, and only once a write while fewer than 64 evictions have
-been made, the bank reinserts the stashed token: the stash is emptied, its
-token becomes the carried token, and H is its half-row on the side opposite
-to the side bit. The write ends at the first chain end with nothing to
-reinsert. Evictions are counted over a walk with its reinsertion.
+When a chain ends and the walk has made no reinsertion and fewer than 64
+evictions, the bank reinserts the stashed token, which may be the one that
+the chain has just put there: the stash is emptied, its token becomes the
+carried token, and H is its half-row on the side opposite to the side bit.
+The walk ends at the next chain end, or at once when there is nothing to
+reinsert. A walk counts its evictions over its reinsertion too.
 
 Counting the cycle of a write's grant as cycle 0, ``rsp_valid`` is high in
 cycle 7 for a needle that writes nothing and 8 for one that writes a way or
@@ -367,19 +370,18 @@ later than a first walk, k being the first walk's evictions, so every write
 answers by cycle 907 (two walks of 64 evictions, both undone). The
 configuration unit holds ``s_axis`` meanwhile.
 
-Capacity. Tokens of one to three queries take one way, so 6,000 needles fit
-as they do on 6,000 distinct tokens. A token of four queries takes a whole
-half-row, and with many such tokens the half-rows behave like buckets of
-one entry with two choices, which some random sets of tokens cannot fill.
-A token in two ways also cannot displace two tokens in one way each, which
-is what refuses most needles when four-query tokens sit among one-query
-tokens. Two of the 20 sets of 1,500 four-query tokens below have no
-placement at all, because one bank holds a group of such tokens confined
-to fewer half-rows than the group has tokens (208 tokens in bank 4 of seed
-8, of which at most 207 can have a half-row of their own). No rule within
-the SRAMs can store those sets. From ``model/capacity.py``, over 20
-random token sets (seeds 0 to 19) of 6,000 needles, loaded token by token
-or one query at a time:
+Capacity. Tokens of one to three queries take one way, and so does a token
+of four queries of 14 bytes or less, whose fourth posting is packed. A
+token of four queries of 15 or 16 bytes takes a whole half-row, and it
+cannot displace two tokens in one way each. The walks that meet this, or
+that run out of evictions, leave their carried token in the stash, and a
+new token whose first walk is undone gets a second one from its right
+half-row. From ``model/capacity.py``, over 20 random token sets (seeds 0 to
+19) of 6,000 needles, loaded token by token or one query at a time, no
+needle is refused in any mix of tokens of 2 to 16 bytes, nor in the
+load-order mix of tokens of 1 to 16 bytes. Four-query tokens of 15 or 16
+bytes are the limit: when every one of them is that long, every set
+refuses some needles.
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +390,17 @@ or one query at a time:
      - sets with a refusal, token by token
      - sets with a refusal, query by query
      - most needles refused in one set
+     - most stash entries in a bank, token by token
+     - most stash entries in a bank, query by query
    * - 6,000 on one query
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 1,500 on four queries
+     - 0
+     - 0
      - 0
      - 0
      - 0
@@ -396,22 +408,53 @@ or one query at a time:
      - 0
      - 0
      - 0
+     - 0
+     - 0
    * - a quarter on three queries, the rest on one
      - 0
      - 0
      - 0
-   * - 1,500 on four queries
-     - 2
-     - 8
-     - 6
+     - 0
+     - 0
+   * - a quarter on two queries, the rest on one
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
    * - one to four queries, evenly
-     - 13
-     - 16
-     - 5
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
    * - a tenth on four queries, the rest on one
+     - 0
+     - 0
+     - 0
+     - 1
+     - 1
+   * - every tenth token on four queries, the rest on one
+     - 0
+     - 0
+     - 0
+     - 1
+     - 1
+   * - a tenth on four queries of 15 or 16 bytes, the rest on one
      - 20
      - 20
-     - 45
+     - 22
+     - 1
+     - 1
+
+Over the 200 further sets of seeds 20 to 219 (``model/capacity.py --seeds
+20 219``), three of the 3,200 sets of the other mixes refuse one needle
+each (a tenth on four queries token by token, seed 119, and the load-order
+mix, seeds 201 and 139), so a refusal is a rare measured rate rather than
+a bound. The mix of long four-query tokens refuses in 196 and 200 of 200
+sets, at most 20 needles. A set built so that more tokens share one whole
+19-bit hash than its two half-rows and the stash can hold (five tokens of
+one way) overflows this dictionary, as it would any hashed one.
 
 The LFSR is 16 bits, Fibonacci form for x^16 + x^14 + x^13 + x^11 + 1:
 it shifts left, and the new bit 0 is the XOR of bits 15, 13, 12 and 10. A

@@ -1,5 +1,6 @@
 """Stored needles against the number of needles loaded, from random trials of the dictionary."""
 
+import argparse
 import os
 import random
 import sys
@@ -23,7 +24,8 @@ TENTH_IN_LOAD_ORDER = "tenth in load order"
 TENTH_TOKENS = 4617
 TENTH_SHARED = 461
 
-# Token mixes of 6,000 needles: (name, list of (share of tokens, queries a token), or a named load)
+# Token mixes of 6,000 needles: (name, list of (share of tokens, queries a token[, shortest length]),
+# or a named load)
 MIXES = (
     ("6,000 tokens on one query", ((1.0, 1),)),
     ("1,500 tokens on four queries", ((1.0, 4),)),
@@ -33,6 +35,7 @@ MIXES = (
     ("one to four queries, evenly", ((0.25, 1), (0.25, 2), (0.25, 3), (0.25, 4))),
     ("a tenth of the tokens on four queries", ((0.9, 1), (0.1, 4))),
     ("a tenth on four queries, every tenth token", TENTH_IN_LOAD_ORDER),
+    ("a tenth on four queries, of 15 or 16 bytes", ((0.9, 1), (0.1, 4, 15))),
 )
 
 # Rows of the specification's table
@@ -45,12 +48,13 @@ TABLE_NAMES = (
     "one to four queries, evenly",
     "a tenth on four queries, the rest on one",
     "every tenth token on four queries, the rest on one",
+    "a tenth on four queries of 15 or 16 bytes, the rest on one",
 )
 
 
-def random_token(rng, seen):
+def random_token(rng, seen, shortest=2):
     while True:
-        token = bytes(rng.choice(ALPHABET) for _ in range(rng.randint(2, 16)))
+        token = bytes(rng.choice(ALPHABET) for _ in range(rng.randint(shortest, 16)))
         if token not in seen:
             seen.add(token)
             return token
@@ -104,13 +108,13 @@ def shared_needles(mix, rng, order=ORDERS[0]):
         total = 0
         while total < 6000:
             pick = rng.random()
-            for share, queries in mix:
+            for share, queries, *shortest in mix:
                 if pick < share:
                     break
                 pick -= share
             queries = min(queries, 6000 - total)
             total += queries
-            tokens.append((random_token(rng, seen), queries))
+            tokens.append((random_token(rng, seen, *shortest), queries))
     tokens = [(token, queries if isinstance(queries, list) else list(range(queries))) for token, queries in tokens]
     if order == ORDERS[0]:
         return [(token, query) for token, queries in tokens for query in queries]
@@ -144,6 +148,23 @@ def shared_trial(mix, seed, order=ORDERS[0]):
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--seeds", type=int, nargs=2, metavar=("FIRST", "LAST"),
+                        help="only count the sets that refuse among seeds FIRST to LAST, for every mix and order")
+    arguments = parser.parse_args()
+    if arguments.seeds:
+        first_seed, last_seed = arguments.seeds
+        print(f"6,000 needles on shared tokens, seeds {first_seed} to {last_seed}")
+        for name, mix in MIXES:
+            for order in ORDERS:
+                results = [shared_trial(mix, seed, order) for seed in range(first_seed, last_seed + 1)]
+                refusing = [seed for seed, result in zip(range(first_seed, last_seed + 1), results)
+                            if result[0] + result[1]]
+                worst = max(result[0] + result[1] for result in results)
+                print(f"{name:44s}  {order:15s}  {len(refusing):4d} of {len(results)} sets refuse, "
+                      f"at most {worst} needles (seeds {refusing})")
+        return
+
     print("distinct needles, one query each")
     print("needles  fill   stored (min of trials)  failed (worst)  longest walk")
     for load in LOADS:

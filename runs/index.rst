@@ -638,6 +638,15 @@ hold is at FF.
      - 0
      - -
      - 29,234 cells synthesized, 7,989 flops, 60.81% utilization at the fixed outline (run s13: 54.33%)
+   * - ``bank-s19`` (``make signoff THREADS=8`` on a clean clone of 30c38be: packed fourth posting, one-entry stash, second walk, shared-term row hash; see run record "Run s19: the packed fourth posting and the one-entry stash")
+     - ``tse_bank``
+     - placement when this row was written; the run goes on
+     - -204.5 before the placement repair, +10.1 after it
+     - 0 after the placement repair
+     - +12.0 (SS), +1.4 (FF) at placement
+     - -
+     - -
+     - 3,632.4 um2 synthesized (without SRAMs), 54.17% utilization at the fixed outline
 
 Records of the partition's key address path and of its tree and route
 are in run record "Partition: the key SRAM address path after the clock tree" and run record "Partition: clock tree, global and detailed route". The

@@ -1,0 +1,129 @@
+Run s19: the packed fourth posting and the one-entry stash
+===========================================================
+
+Design review row D1 left needles refused when tokens of four queries sit
+among tokens of one. A four-query token took both ways of a half-row,
+because four postings do not fit a way's meta field, and a two-way token
+carried into a half-row of two one-way tokens has no candidate, so the
+walk was undone (rules 4 and 7). With a tenth of the tokens on four
+queries every one of the capacity model's 20 token sets refused, up to 45
+needles, and two sets of 1,500 four-query tokens had no placement in the
+SRAMs at all. Trial s18's eight-entry stash stored them but took the
+partition to 60.81% utilization against the locked 54%.
+
+Fix
+---
+
+We attacked the cause inside the SRAMs first, so that little room was
+needed outside them.
+
+* A token of 14 bytes or less leaves key bytes 14 and 15 zero, so its
+  fourth posting goes into its own way: position mask and query bits 3:0
+  in key byte 15, query bit 4 in meta bit 29. Byte 14 zero with byte 15
+  non-zero marks the packed word, which no token has. The lookup compares
+  bytes 0 to 14 and lets byte 15 differ for a short request, and the
+  carried token's hash clears byte 15 of a packed word. Only four-query
+  tokens of 15 or 16 bytes still take two ways.
+* Each bank has a stash of one entry (key word and two meta fields). A
+  walk step that fails puts its carried token there, and a chain end
+  reinserts it once a walk. Trial s18's parking of a second one-way token
+  is gone.
+* A new token whose first walk is undone (stash full) gets a second walk
+  from its right half-row. This removed the last refusal of the capacity
+  model's 20 sets (set 11 of the load-order tenth mix refused one needle
+  with the stash alone).
+* The room comes from the partition's row hash. The five hash instances
+  took 150.1 um2 each as separate XOR trees; ``scripts/gen_bank_hash.py``
+  writes them as 446 XOR2 terms shared by the 16 row bits (1,067 as
+  separate trees), each row bit within one level of a balanced tree.
+
+Before and after
+----------------
+
+Synthesis (``make bank-synth``, Yosys area report without the SRAMs) and
+the floorplan stage of run s19:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit b1020ee
+     - one-entry stash and packing, old hash
+     - this run (30c38be)
+   * - std-cell area of ``tse_bank``
+     - 3,684.1 um2
+     - 3,986.0 um2
+     - 3,632.4 um2
+   * - utilization in the fixed outline
+     - 54.33% (run s13)
+     - about 55.8% (estimated from the area; no floorplan run)
+     - 54.17% (floorplan stage)
+
+A two-entry stash with the shared hash synthesized to 3,785.2 um2, about
+54.9%, outside the half-point band, so the stash stays at one entry and
+the second walk does the rest.
+
+``model/capacity.py``, 20 token sets a mix, both load orders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tokens
+     - b1020ee: sets refusing, most needles
+     - this run: sets refusing
+   * - 1,500 on four queries
+     - 2 and 8 of 20, 6
+     - 0
+   * - one to four queries, evenly
+     - 13 and 16 of 20, 5
+     - 0
+   * - a tenth on four queries
+     - 20 and 20 of 20, 45
+     - 0
+   * - every tenth token on four queries (load order, 1 to 16 bytes)
+     - not in the model
+     - 0
+   * - a tenth on four queries, all of 15 or 16 bytes
+     - not in the model
+     - 20 and 20 of 20, 22
+
+The last row is design review row D10: the limit that remains.
+
+Benches
+-------
+
+Both benches pass on this commit (``signoff run ... --only
+lock,design,bench,coverage,mutants``). The new vectors fail on the RTL of
+commit b1020ee (run with this commit's testbench and vectors in a copy of
+that tree):
+
+::
+
+  FAIL  bench  13 of 15 items passed
+    fail run/test=capacity: BENCH FAIL m_axis word 22576: got ... tdata 00001a2c15001000,
+      expected ... tdata 00001a2c11000000 (test capacity, cycle 376853, vector line 68453)
+    fail run/test=postings: BENCH FAIL m_axis word 58 ...
+  tse_bank: fail run/test=stash ..., run/test=reset (write answered 455 cycles after
+    its credit, not 264)
+
+The top's capacity run now also loads every tenth token of 4,617 on four
+queries (set 11 of the capacity model's load-order mix), each needle in a
+packet of its own with a status request, and looks every token up.
+
+Layout
+------
+
+``make signoff THREADS=8`` from a clean clone of 30c38be started at 23:19.
+The partition's floorplan gave 54.17% utilization and its placement
++10.1 ps setup at SS after repair (-204.5 ps before). The run had not
+finished when this record was written.
+
+Not done or not checked
+-----------------------
+
+* The layout of this commit is not finished, so nothing of it is signed
+  off yet.
+* Four-query tokens of 15 or 16 bytes still refuse (row D10).
+* Seeds 20 to 219 were counted for every mix as well (see the
+  specification's capacity paragraph); no exact placement solver was run
+  on the sets that refuse there.

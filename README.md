@@ -16,47 +16,47 @@ the supply grid: the eight partitions, the strip, and the scan stretches
 on M7 in the channels. Short excerpts of its reports are in
 `runs/excerpts/s17_top_*.txt`.
 
-**Both levels are signed off.** Run s13 laid out both levels again after
-the repairs to release 1.2's RTL: three postings a way and movable
-two-way tokens in the dictionary, the walk's second SRAM read, status
-replies that keep the counters of their command, and the drop of a needle
-whose key is not a token of its length (run record "Run s13: the
-dictionary, SRAM read and status repairs laid out"). It gave `SIGNOFF
-PASS tse_bank` (27 passed; 28 with the lock check when signed off again
-in run s14's clone). The top's RTL has changed since as a closure change
-(the input slice decodes a configuration beat's command class, and
-`beat_ready` comes from gates beside the slice, commits 2fd93b4 to
-f15d325), and its flow (the strip reset register's fan-out built again by
-location, 3952edc; sizing in the ECO stage, 975b902; the whole top routed
-again where the ECO stage moves cells, 5ae06fa; a slew stage after it,
-e05a485). Run s17 lays out f15d325 on run s13's partition and gives
-`SIGNOFF PASS tse_top` (29 passed) at e05a485: setup +4.1 ps at SS,
-hold +3.3 ps at FF (run record "Runs s16 and s17: the strip reset's
-fan-out built again by location"). Its own flat timing missed by 2.8 ps
-on one scan input in functional mode, where `scan_en` is low and every
-path from a scan port ends at a scan flop's SI pin. Commit 92bfe4b makes
-the setup of those paths false in that mode, and b1020ee lists the scan
-ports as asynchronous inputs for sign-off. On the same layout the flat
-timing then passes (+4.1 ps setup at SS, +3.3 ps hold at FF), and
-sign-off at b1020ee gives `SIGNOFF PASS tse_top` (29 passed, setup and
-hold as before, 264 endpoints excepted). A stash for the tokens that
-the walk cannot place was tried and not taken (run record "Trial s18: a
-stash for the tokens that the walk cannot place"). Releases 1.0 (commit
-d40e710, tag `v1.0`), 1.1 (30cfae2, `v1.1`) and 1.2 (1e30801, `v1.2`)
-stay recorded; release 1.2 has the old dictionary rules.
+**This commit is not laid out yet; the last signed-off layout is of
+commit b1020ee.** The dictionary now stores every token set of the
+capacity model: a token of 14 bytes or less keeps its fourth posting in
+its own way, a one-entry stash a bank takes the token of a walk step that
+fails, and a new token whose first walk is undone gets a second walk from
+its right half-row. The partition's row hash is built from shared XOR
+terms to pay for the area, so the outline and the 54% utilization stay
+(commits c1be77d to 30c38be; run record "Run s19: the packed fourth
+posting and the one-entry stash"). Run s19 lays out both levels with this
+RTL (`make signoff THREADS=8` from a clean checkout of 30c38be) and had
+not finished when this commit landed.
+
+Commit b1020ee, with the old dictionary rules, is signed off at both
+levels. Run s13 laid out the partition (`SIGNOFF PASS tse_bank`, 28
+passed in run s14's clone; run record "Run s13: the dictionary, SRAM read
+and status repairs laid out"). Run s17 laid out the top's closure change
+(RTL f15d325) on that partition, and sign-off at b1020ee, with the scan
+ports' functional setup made false (92bfe4b, b1020ee), gives `SIGNOFF PASS
+tse_top` (29 passed, setup +4.1 ps at SS, hold +3.3 ps at FF, 264
+endpoints excepted; run record "Runs s16 and s17: the strip reset's
+fan-out built again by location"). The eight-entry stash of trial s18 was
+not taken (run record "Trial s18: a stash for the tokens that the walk
+cannot place"; `runs/patches/dictionary_stash.patch` applies to commit
+cf24be6). Releases 1.0 (commit d40e710, tag `v1.0`), 1.1 (30cfae2,
+`v1.1`) and 1.2 (1e30801, `v1.2`) stay recorded; they have the old
+dictionary rules.
 
 ## Targets and results
 
-Figures from run s13 unless another run is named. Run s13's top is the
-layout of RTL commit 6867f86, before the top's closure change; run s17's
-is the layout of f15d325, signed off at e05a485 and again at b1020ee with
-the scan ports' functional setup made false.
+Function figures (throughput, latency, needles) are of this commit, from
+its benches and model. Layout figures are of commit b1020ee's signed-off
+layout until run s19 finishes: from run s13 unless another run is named.
+Run s13's top is the layout of RTL commit 6867f86, before the top's
+closure change; run s17's is the layout of f15d325, signed off at e05a485
+and again at b1020ee with the scan ports' functional setup made false.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | sustained throughput | at least 0.9 beats a cycle | 0.945 (945 per 1000 cycles; the model gives 0.946) | top bench `+test=workload`, sign-off's bench check |
 | lookup latency | at most 7 cycles, equal for every bank | 7 to 7 cycles | bench `+test=latency` |
-| up to 6,000 needles stored | all | missed for some mixes: all 6,000 stored and found for 6,000 one-query tokens, for 1,500 tokens on four queries and for 4,800 one-query with 400 three-query tokens (top bench, one token set each); in the model over 20 token sets a mix, none refused on tokens of one to three queries, 1,500 four-query tokens refused in 2 sets of 20 (at most 4 needles; these 2 sets have no placement in the SRAMs at all) loaded token by token, and every set with a tenth of the tokens on four queries refused up to 45 | top bench `+test=capacity`; `model/capacity.py` |
+| up to 6,000 needles stored | all | met in the model and the benches at this commit: no refusal in any mix of the capacity model over its 20 token sets a mix and both load orders, tokens of 2 to 16 bytes (and 1 to 16 for the load-order tenth mix); 3 of 3,200 further sets (seeds 20 to 219) refuse one needle each; four-query tokens of 15 or 16 bytes are the limit (open items) | `model/capacity.py`; top bench `+test=capacity` (1,500 four-query tokens, 4,800 one-query with 400 three-query, every tenth token on four queries) |
 | partition cells | about 19,000 | missed: 29,927 placed logic cells (1.58 times; taps and fill left out), 20,735 synthesized | s13, own SLVT check and sign-off's count |
 | top cells | about 17,000 (limit 51,000 synthesized) | missed: 70,335 logic cells at global route (4.1 times), 46,885 synthesized (sign-off's count) | s17 |
 | engine cells as placed | about 170,000 | missed: 309,751 (8 x 29,927 + 70,335, 1.82 times) | s13 partition, s17 top |
@@ -70,7 +70,7 @@ the scan ports' functional setup made false.
 | static IR drop | 2% (0.4% partition, 1.6% top) | partition 0.28% (s13), top passed (figure in the sign-off report) | s17 at e05a485 |
 | slew, capacitance, fanout | 320 ps slew | met (one partition driver and four top drivers swapped to SLVT by the ECO stages) | s13 |
 | routing and DRC | clean | 0 router violations at both levels; routing and DRC clean in sign-off at both levels | s13 partition, s17 top at e05a485 |
-| partition utilization | 54% | 54.33% from the synthesized area with taps in the outline fixed at RTL freeze | s13 |
+| partition utilization | 54% | 54.17% from the synthesized area with taps in the outline fixed at RTL freeze (54.33% in s13) | s19 floorplan stage |
 | SLVT share | at most 35% of cells | 8.6% partition (s13), 14.9% top (10,496 of 70,335 logic cells) | s17, own check on the signed-off database |
 | scan chains | none over 300 flops | 28 chains of 229 to 230 flops a partition (s13); 264 chains of 230 to 298 flops at the top, all 63,432 flops shifted through in the own simulation | s17, own check on the signed-off database |
 | top die area | at most 240,000 um2 | 230,363 um2, 1.43:1 | s13 |
@@ -123,7 +123,8 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make tables-selftest` | both table scripts on damaged path reports |
 | `make model` | the three Rumur protocol models (about six minutes on two threads, outside CI) |
 | `make model-throughput` | the model's beats a cycle at 3, 4 and 5 lanes |
-| `python3 model/capacity.py` | stored needles against load, and refusals over 20 token sets for each shared-token mix (the specification's capacity table; about 40 s) |
+| `python3 model/capacity.py` | stored needles against load, and refusals over 20 token sets for each shared-token mix (the specification's capacity table; about 70 s); `--seeds 20 219` counts the refusing sets of other seeds |
+| `python3 scripts/gen_bank_hash.py` | writes `rtl/tse_bank_hash.sv`, the partition's row hash as shared XOR terms, from the H3 matrix; `--check` fails when the file differs |
 
 `make test` runs `signoff run ... --only lock,design,bench,coverage,mutants` at both
 levels, the model's unit tests, the partition's flow through placement with
@@ -158,23 +159,19 @@ the checkout. A stage is redone when the content of its inputs changes.
 - The path with least setup margin at the top, lane 0's column clock
   gate enable, runs through a four-level buffer tree from synthesis, like
   the strip reset did before 3952edc; the ECO stage closes it by sizing.
-- Miss: capacity on tokens of four queries. Tokens of one to three queries
-  take one way and store 6,000 needles in every token set tried, but a
-  token of four queries takes a whole half-row. Many of them make the
-  half-rows buckets of one entry with two choices, which some random sets
-  cannot fill (1,500 four-query tokens: 2 of 20 sets refuse, at most 4
-  needles), and a token in two ways cannot displace two one-way tokens, so
-  four-query tokens among one-query tokens refuse in every set (a tenth of
-  the tokens on four queries: up to 45 needles). Figures from
-  `model/capacity.py`, stated in the specification's Dictionary section.
-  Two of the 20 sets of 1,500 four-query tokens have no placement in the
-  SRAMs at all, so a fix needs room outside the half-rows. A stash of
-  eight tokens a bank stores every set of the capacity model but takes
-  the partition to 60.81% utilization in the fixed outline against the
-  requirement's 54%, so it was not taken (trial s18, kept as
-  `runs/patches/dictionary_stash.patch` on commit cf24be6; design review
-  row D1); it needs a larger outline or a lower utilization target. Row
-  `capacity_four_queries` of `signoff/pending`.
+- Layout: this commit's RTL (the packed fourth posting, the one-entry
+  stash, the second walk and the shared-term row hash) has not finished
+  its layout. Run s19 (`make signoff THREADS=8` of commit 30c38be) was
+  running when it landed: the partition's floorplan gives 54.17%
+  utilization and its placement +10.1 ps setup at SS. Until it is signed
+  off, the signed-off layout is that of commit b1020ee.
+- Limit: four-query tokens of 15 or 16 bytes still take a whole half-row,
+  because a 16-byte key leaves no byte for a packed posting and a packed
+  15-byte word could not be told from a 16-byte token before the meta
+  read. With a tenth of the tokens on four queries, all of them 15 or 16
+  bytes long, every one of 20 token sets refuses some needles (at most 22;
+  the specification's capacity table, design review row D10). Row
+  `capacity_long_four_queries` of `signoff/pending`.
 - Miss: cells as placed. The engine places 309,751 logic cells against the
   requirement's about 170,000 (1.82 times; the top's count of run s17 at
   global route). In the partition,
@@ -192,11 +189,11 @@ the checkout. A stage is redone when the content of its inputs changes.
   it short of the hold requirement (row C4).
 - Smallest margins: partition hold +0.9 ps at FF and setup +1.6 ps at SS
   in sign-off; top setup +4.1 ps at SS and hold +3.3 ps at FF in sign-off (run s17).
-- Surviving mutants. Partition: 14 and 95 change the first-empty-posting
+- Surviving mutants. Partition: 98 changes the first-empty-posting
   search only when a valid way has an empty posting 0, which the rules
   never allow and only a parity upset on a posting mask could make; the
   bench's fault hook allows one upset a run, and the run list has no free
-  run for the two that would be needed. 100 keeps the response register's
+  run for the one that would be needed. 103 keeps the response register's
   clock gate on, which changes only fields that the specification leaves
   undefined while `rsp_valid` is low. Top: 24, 27 and 101 change no
   reachable output (a store entry that only a configuration tag could
@@ -223,9 +220,10 @@ the checkout. A stage is redone when the content of its inputs changes.
   can merge into the posting that now reads empty, and the lost posting
   is not reported (writes ignore parity, as the specification states).
 - Weakness: the model hashes a moved key only up to its first zero byte,
-  while the store's hash takes the whole key word. They differ only for
-  a key with an upset (for example `user@host` with bit 6 of byte 4
-  flipped), and no bench run shows a difference.
+  while the store's hash takes the whole key word with only byte 15 of a
+  packed word cleared. They differ only for a key with an upset (for
+  example `user@host` with bit 6 of byte 4 flipped), and no bench run
+  shows a difference (design review row D15).
 - Weakness (duplicates tool): the hand-off self-test's bad-case helper
   repeats the one in `scripts/checks_selftest.sh`, and the pipeline
   model repeats one rule body for its two lanes.
