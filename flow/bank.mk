@@ -215,6 +215,17 @@ check-floorplan-selftest:
 	done
 	@echo "check-floorplan-selftest: every bad case was refused"
 
+# Row hash: the generated module, and its check against the generator and
+# against token_hash() of the package
+BANK_HASH_RTL ?= rtl/tse_bank_hash.sv
+.PHONY: bank-hash bank-hash-check
+bank-hash:
+	$(PYTHON_EXE) scripts/gen_bank_hash.py --output $(BANK_HASH_RTL)
+
+bank-hash-check:
+	$(PYTHON_EXE) scripts/gen_bank_hash.py --check --output $(BANK_HASH_RTL)
+	$(call bank_run,hash_equiv,BUILD_DIR=$(BANK_BUILD) BANK_HASH_RTL=$(BANK_HASH_RTL) $(YOSYS) -c scripts/check_bank_hash.tcl)
+
 bank-early: $(BANK_BUILD)/4_place.odb
 	signoff run signoff/tse_bank.toml --early $(BANK_BUILD)/4_place.odb --out $(BANK_BUILD)/early
 

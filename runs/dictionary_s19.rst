@@ -35,7 +35,22 @@ needed outside them.
 * The room comes from the partition's row hash. The five hash instances
   took 150.1 um2 each as separate XOR trees; ``scripts/gen_bank_hash.py``
   writes them as 446 XOR2 terms shared by the 16 row bits (1,067 as
-  separate trees), each row bit within one level of a balanced tree.
+  separate trees), each row bit within one level of a balanced tree (7 or
+  8 levels). ``make bank-hash-check`` proves the module equal to the
+  package's ``token_hash()``: Yosys rewrites each row bit of both into one
+  XOR over its inputs and a SAT miter then finishes at once (a miter of
+  the two structures as they are ran 30 minutes without an answer). A
+  module with one term input changed fails the proof.
+
+The hash lies on the partition's worst path, from a lane's input register
+through its row hash and the row select to a key SRAM address. In
+placement trials at 3 threads outside this run, a variant at the least
+depth (465 terms, 6 or 7 levels, no ``keep`` attribute) ended placement at
++11.9 ps against +8.0 ps for the 446-term variant and +8.7 ps for the old
+trees, and the ``keep`` attribute on the terms added about 114 inverters an
+instance. Run s19 had started with the 446-term variant with ``keep``, so
+it stays in this commit; the least-depth variant is the first remedy if
+the partition's timing misses.
 
 Before and after
 ----------------

@@ -29,6 +29,7 @@ step() {
 step bank_function signoff run signoff/tse_bank.toml --only lock,design,bench,coverage,mutants --out "$out/bank_function"
 step top_function signoff run signoff/tse_top.toml --only lock,design,bench,coverage,mutants --out "$out/top_function"
 step model_tests python3 -m pytest -q model
+step bank_hash make bank-hash-check
 
 # Partition flow through global placement, then early sign-off
 step bank_place make bank-place

@@ -124,7 +124,8 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make model` | the three Rumur protocol models (about six minutes on two threads, outside CI) |
 | `make model-throughput` | the model's beats a cycle at 3, 4 and 5 lanes |
 | `python3 model/capacity.py` | stored needles against load, and refusals over 20 token sets for each shared-token mix (the specification's capacity table; about 70 s); `--seeds 20 219` counts the refusing sets of other seeds |
-| `python3 scripts/gen_bank_hash.py` | writes `rtl/tse_bank_hash.sv`, the partition's row hash as shared XOR terms, from the H3 matrix; `--check` fails when the file differs |
+| `make bank-hash` | `rtl/tse_bank_hash.sv`, the partition's row hash as shared XOR terms, regenerated from the H3 matrix in the package (`scripts/gen_bank_hash.py`) |
+| `make bank-hash-check` | the row hash checked against its generator and, with Yosys, against `token_hash()` |
 
 `make test` runs `signoff run ... --only lock,design,bench,coverage,mutants` at both
 levels, the model's unit tests, the partition's flow through placement with
