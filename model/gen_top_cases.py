@@ -742,7 +742,10 @@ def case_postings():
     walk_rng = random.Random(43)
     for bank_index in range(8):
         moved_pair(vectors, needle_status, walk_rng, bank_index)
-    stashed = full_stash(vectors, needle_status, rng, rng.randrange(model.BANKS))
+    stashed = []
+    for bank_index in range(8):
+        stash_from_right(vectors, needle_status, rng, bank_index)
+        stashed += full_stash(vectors, needle_status, rng, bank_index)
 
     vectors.config(model.cfg_clear())
     assert not vectors.text(b"\n".join(stashed) + b"\n")
@@ -1077,13 +1080,58 @@ def forced_walk_stash(vectors, needle_status, rng, bank_index):
     vectors.text(token + b"\n")
 
 
-def full_stash(vectors, needle_status, rng, bank_index):
-    """One bank's stash filled, then walks undone, with outcomes 5 and 4. Return the stashed token.
+def stash_from_right(vectors, needle_status, rng, bank_index):
+    """A pair stashed from its right half-row and reinserted into its left one, which leaves the stash empty.
 
-    Two tokens of 15 or 16 bytes in two ways on one row pair and a third token on it need five ways of
-    four, so the third token's walk goes round until the 64th eviction and stashes the first pair. With
-    the stash full, the walks of a second crowded row pair's third token from both of its half-rows are
-    undone, each after 64 evictions, and so is a forced walk whose pair meets two single tokens.
+    The pair holds both ways of the new token's left half-row and meets two single tokens in its right
+    half-row, so it goes into the stash with the side bit set. The reinsertion from the left half-row
+    evicts the new token, which evicts a second pair from the new token's right half-row. That pair took
+    its right half-row because a single token held a way of its left one, and it now evicts that token
+    to a free right half-row. Reinserted into its right half-row again, the pair would meet the two
+    single tokens and stay in the stash.
+    """
+    bank = vectors.engine.banks[bank_index]
+    assert bank.stash_used() == 0
+    left, pair_right, token_right, other_left, single_right = empty_rows(rng, bank, 5)
+    single = token_on(rng, bank_index, other_left, single_right)
+    other = token_on(rng, bank_index, other_left, token_right, PAIR_LOW, PAIR_HIGH)
+    pair = token_on(rng, bank_index, left, pair_right, PAIR_LOW, PAIR_HIGH)
+    blockers = [token_on(rng, bank_index, left, pair_right)]
+    blockers.append(token_on(rng, bank_index, left, pair_right, avoid=blockers))
+    token = token_on(rng, bank_index, left, token_right, avoid=blockers)
+
+    def load(item, queries):
+        outcomes = [needle_status(model.cfg_needle(query, 0, item))[1] for query in queries]
+        assert outcomes == [model.STATUS_ADDED] + [model.STATUS_MERGED] * (len(queries) - 1)
+
+    def words(row, side):
+        return [bank.keys[way][row] if bank.way_entry(row, way) else 0 for way in (2 * side, 2 * side + 1)]
+
+    load(single, (23,))
+    load(other, (24, 25, 26, 27))
+    load(pair, (28, 29, 30, 31))
+    for blocker in blockers:
+        load(blocker, (23,))
+    assert words(token_right, 1) == [model.key_word(other)] * 2 and words(left, 0) == [model.key_word(pair)] * 2
+    assert words(pair_right, 1) == [model.key_word(blocker) for blocker in blockers]
+    load(token, (22,))
+    assert bank.last_evictions == 4 and bank.last_cycle == 9 + 4 * 4 + 5 and bank.stash_used() == 0
+    assert words(left, 0) == [model.key_word(pair)] * 2 and words(token_right, 1) == [model.key_word(token), 0]
+    assert words(other_left, 0) == [model.key_word(other)] * 2
+    assert words(single_right, 1) == [model.key_word(single), 0]
+    vectors.text(b"\n".join([token, pair, other, single] + blockers) + b"\n")
+
+
+def full_stash(vectors, needle_status, rng, bank_index):
+    """One bank's stash filled, written and then held full while walks are undone, with outcomes 5 and 4.
+    Return the stashed token.
+
+    Five single tokens of 15 or 16 bytes on one row pair need five ways of four, so the fifth token's
+    walk goes round until the 64th eviction and stashes the token that it carries, in field A alone.
+    Two needles fill the empty postings of field A, which a lookup then shows, a third needle writes
+    field B, and a fourth is refused. With the stash full, the walks of a crowded row pair's third
+    token from both of its half-rows are undone, each after 64 evictions, and so is a forced walk whose
+    pair meets two single tokens.
     """
     bank = vectors.engine.banks[bank_index]
     assert bank.stash_used() == 0
@@ -1118,11 +1166,22 @@ def full_stash(vectors, needle_status, rng, bank_index):
         assert bank.way_entry(owner_left, 1)[0] == model.key_word(neighbour)
         return blocker, owner
 
-    stashed, third = crowded()
-    assert needle_status(model.cfg_needle(19, 0, third))[1] == model.STATUS_ADDED
+    # The fifth single token's walk stashes one of the five
+    left, right = empty_rows(rng, bank, 2)
+    for _ in range(5):
+        load(token_on(rng, bank_index, left, right, PAIR_LOW, PAIR_HIGH, avoid=placed), (19,))
     assert bank.last_evictions == model.RELOCATION_STEPS and bank.last_cycle == 9 + 4 * 64
-    assert [entry[0] for entry in bank.stash] == [model.key_word(stashed)]
-    placed.append(third)
+    held = [token for token in placed if [model.key_word(token)] == [entry[0] for entry in bank.stash]]
+    assert len(held) == 1 and not bank.stash[0][2]
+    stashed = held[0]
+
+    # Fields A and B of the stashed token, then a fifth query refused
+    for query in (20, 21):
+        assert needle_status(model.cfg_needle(query, 0, stashed))[1] == model.STATUS_MERGED
+    assert vectors.text(stashed + b"\n") == [model.record_word(vectors.engine.record_number - 1, 7 << 19)]
+    assert needle_status(model.cfg_needle(22, 0, stashed))[1] == model.STATUS_MERGED
+    assert bank.stash[0][2] & 1
+    assert needle_status(model.cfg_needle(23, 0, stashed))[1] == model.STATUS_POSTINGS_FULL
 
     # Outcomes 5 and 4, each counted, with the dictionary and the stash as they were
     first, third = crowded()
