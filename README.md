@@ -196,11 +196,14 @@ the checkout. A stage is redone when the content of its inputs changes.
   bench's fault hook allows one upset a run, and the run list has no free
   run for the one that would be needed. 103 keeps the response register's
   clock gate on, which changes only fields that the specification leaves
-  undefined while `rsp_valid` is low. Top: 24, 27 and 101 change no
+  undefined while `rsp_valid` is low. Top: 24, 29 and 105 change no
   reachable output (a store entry that only a configuration tag could
   select, a room check bit that its values never use, a full lane queue
-  that round robin and the credits prevent); 92 shows only on a key SRAM
-  upset in bank 4, which no top run injects.
+  that round robin and the credits prevent); 30 changes bit 16 of field B
+  of a one-way token in bank 6's stash, which nothing reads while B's
+  valid bit is 0; 94 holds bank 4's key parity register constant, which
+  both writes and checks every parity bit of that bank, so the constant
+  cancels.
 - A wrap status word takes the counters when it is queued, so its parity
   errors may already count lookups of the records after the wrap.
 - `make signoff` took 4 h 59 min in release-1.2 (4 h 20 min in release-1.1, 5 h 22 min in release-1.0).
