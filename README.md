@@ -228,6 +228,10 @@ the checkout. A stage is redone when the content of its inputs changes.
   packed word cleared. They differ only for a key with an upset (for
   example `user@host` with bit 6 of byte 4 flipped), and no bench run
   shows a difference (design review row D15).
+- Weakness (duplicates tool): the store's needle decision repeats its
+  rule 1 branches (a posting of the query, the packed posting) for a token
+  in the stash and one in the ways (`tse_bank_store`, about 11 lines); it
+  is left as run s19 lays it out.
 - Weakness (duplicates tool): the hand-off self-test's bad-case helper
   repeats the one in `scripts/checks_selftest.sh`, and the pipeline
   model repeats one rule body for its two lanes.
