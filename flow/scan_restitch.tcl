@@ -57,8 +57,11 @@ proc scan_restitch_by_clock {chain_count arrivals bin_ps} {
   utl::report "Scan restitch: $chain_count chains in bins of $bin_ps ps of clock arrival"
 }
 
-# The pin on the last flop's output net that leads to scan_out: the port
-# itself, or the input of the buffer chain in front of it
+# The pin that leads to scan_out from the last flop's output: the port
+# itself, or the input of the buffer chain in front of it. The walk back
+# stops below a buffer whose output also feeds other pins, since repair can
+# share one buffer between the scan path and the flop's functional loads,
+# and moving that buffer's input would move those loads with it.
 proc scan_chain_end_sink {chain last_net} {
   set block [ord::get_db_block]
   set port [$block findBTerm "scan_out\[$chain\]"]
@@ -66,13 +69,19 @@ proc scan_chain_end_sink {chain last_net} {
   set net [$port getNet]
   while {$net ne $last_net} {
     set driver ""
+    set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+      } else {
+        incr loads
       }
     }
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
       error "scan_out\[$chain\] is not reached from its last flop through buffers"
+    }
+    if {$loads + [llength [$net getBTerms]] > 1} {
+      break
     }
     set sink [$driver findITerm A]
     set net [$sink getNet]
