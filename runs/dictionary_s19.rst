@@ -125,6 +125,35 @@ The top's capacity run now also loads every tenth token of 4,617 on four
 queries (set 11 of the capacity model's load-order mix), each needle in a
 packet of its own with a status request, and looks every token up.
 
+Scan restitch
+-------------
+
+The partition of run s19 failed sign-off (``SIGNOFF FAIL tse_bank``, 23
+passed; failed gatesim, equiv, rtl, power, ir), with setup +1.9 ps and
+hold +3.0 ps::
+
+  FAIL  equiv  4 of 6 items passed
+    fail registers: 27 of 6655 registers' next states differ from the
+      synthesised netlist: g_queue[2].u_queue.entries[1095], ...
+    fail macros: 4 of 695 macro inputs differ from the synthesised netlist:
+      u_store.g_key[3].u_key_sram.u_macro/addr_in[1], ...
+  FAIL  gatesim  12 of 24 items passed
+    fail final/test=bypass: ... write command 81 on lane 2: status 1
+      parity 0, expected status 2
+
+Every differing point is fed by lane 2's key bit 59, the output of flop
+``u_input.input_request[355]``. Tracing that net in each stage's database
+showed the cause. After placement the flop drove the hash term directly
+and, through one repair buffer, three functional loads (the inverter to the
+queue entries, a hash term and the grant multiplexer) and the path to its
+chain's ``scan_out``. After the clock tree stage the buffer hung on another
+flop. The restitch walks back from ``scan_out`` through buffers to the
+chain's last flop and moves the pin it reaches to the new last flop; here
+that pin was the shared buffer's input, so the functional loads moved too.
+The walk now stops below a buffer whose output has more than one load and
+moves that net's scan-only pin (commit a06ff5b). The partition was laid out
+again from the placement database of run s19 (run bank-s19b).
+
 Layout
 ------
 

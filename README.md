@@ -164,8 +164,12 @@ the checkout. A stage is redone when the content of its inputs changes.
   stash, the second walk and the shared-term row hash) has not finished
   its layout. Run s19 (`make signoff THREADS=8` of commit 30c38be) was
   running when it landed: the partition's floorplan gives 54.17%
-  utilization and its placement +10.1 ps setup at SS. Until it is signed
-  off, the signed-off layout is that of commit b1020ee.
+  utilization and its placement +10.1 ps setup at SS. Its partition failed
+  sign-off's equivalence and gate simulation because the scan restitch
+  moved a buffer that also drove functional loads; commit a06ff5b fixes
+  the restitch, and run bank-s19b lays the partition out again from run
+  s19's placement. Until both levels are signed off, the signed-off
+  layout is that of commit b1020ee.
 - Limit: four-query tokens of 15 or 16 bytes still take a whole half-row,
   because a 16-byte key leaves no byte for a packed posting and a packed
   15-byte word could not be told from a 16-byte token before the meta
