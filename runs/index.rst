@@ -640,13 +640,22 @@ hold is at FF.
      - 29,234 cells synthesized, 7,989 flops, 60.81% utilization at the fixed outline (run s13: 54.33%)
    * - ``bank-s19`` (``make signoff THREADS=8`` on a clean clone of 30c38be: packed fourth posting, one-entry stash, second walk, shared-term row hash; see run record "Run s19: the packed fourth posting and the one-entry stash")
      - ``tse_bank``
-     - placement when this row was written; the run goes on
-     - -204.5 before the placement repair, +10.1 after it
-     - 0 after the placement repair
-     - +12.0 (SS), +1.4 (FF) at placement
-     - -
-     - -
+     - GDS and abstract; ``SIGNOFF FAIL tse_bank`` (23 passed; failed: gatesim, equiv, rtl, power, ir), the scan restitch had moved functional loads of lane 2's key bit 59
+     - -204.5 before the placement repair, +10.1 after it; +1.9 in sign-off
+     - 0
+     - +3.0 in sign-off
+     - 0
+     - 0 router violations
      - 3,632.4 um2 synthesized (without SRAMs), 54.17% utilization at the fixed outline
+   * - ``bank-s19b`` (``make bank-final bank-abstract THREADS=8`` on a clone of a06ff5b with run s19's database up to placement, the scan restitch fixed; see the same run record)
+     - ``tse_bank``
+     - GDS and abstract; ``SIGNOFF PASS tse_bank`` (28 passed); own checks pass (54.17% utilization, 7.7% SLVT, 28 chains of 237 to 238 flops)
+     - +5.1 after the tree, -4.5 after the global route repair, -4.9 routed, +3.0 after the ECO stage and in sign-off
+     - 0 after the ECO stage
+     - +1.7 (FF) after the ECO stage, +2.9 in sign-off
+     - 0
+     - 0 router violations
+     - 21,386 cells synthesized, 30,277 logic cells placed, 6,655 flops, 32.73 mW
 
 Records of the partition's key address path and of its tree and route
 are in run record "Partition: the key SRAM address path after the clock tree" and run record "Partition: clock tree, global and detailed route". The
