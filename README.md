@@ -16,8 +16,8 @@ the supply grid: the eight partitions, the strip, and the scan stretches
 on M7 in the channels. Short excerpts of its reports are in
 `runs/excerpts/s17_top_*.txt`.
 
-**This commit is not laid out yet; the last signed-off layout is of
-commit b1020ee.** The dictionary now stores every token set of the
+**The partition of this commit is signed off; its top is not yet, and
+the last layout signed off at both levels is of commit b1020ee.** The dictionary now stores every token set of the
 capacity model: a token of 14 bytes or less keeps its fourth posting in
 its own way, a one-entry stash a bank takes the token of a walk step that
 fails, and a new token whose first walk is undone gets a second walk from
@@ -25,8 +25,12 @@ its right half-row. The partition's row hash is built from shared XOR
 terms to pay for the area, so the outline and the 54% utilization stay
 (commits c1be77d to 30c38be; run record "Run s19: the packed fourth
 posting and the one-entry stash"). Run s19 lays out both levels with this
-RTL (`make signoff THREADS=8` from a clean checkout of 30c38be) and had
-not finished when this commit landed.
+RTL (`make signoff THREADS=8` from a clean checkout of 30c38be). Its
+partition failed sign-off's equivalence through a fault of the scan
+restitch (fixed in a06ff5b); run bank-s19b laid the partition out again
+from s19's placement and gives `SIGNOFF PASS tse_bank` (28 passed, setup
++3.0 ps at SS, hold +2.9 ps at FF). The top of run s19 (top RTL
+unchanged) had reached its ECO stage when this commit landed.
 
 Commit b1020ee, with the old dictionary rules, is signed off at both
 levels. Run s13 laid out the partition (`SIGNOFF PASS tse_bank`, 28
@@ -57,11 +61,11 @@ and again at b1020ee with the scan ports' functional setup made false.
 | sustained throughput | at least 0.9 beats a cycle | 0.945 (945 per 1000 cycles; the model gives 0.946) | top bench `+test=workload`, sign-off's bench check |
 | lookup latency | at most 7 cycles, equal for every bank | 7 to 7 cycles | bench `+test=latency` |
 | up to 6,000 needles stored | all | met in the model and the benches at this commit: no refusal in any mix of the capacity model over its 20 token sets a mix and both load orders, tokens of 2 to 16 bytes (and 1 to 16 for the load-order tenth mix); 3 of 3,200 further sets (seeds 20 to 219) refuse one needle each; four-query tokens of 15 or 16 bytes are the limit (open items) | `model/capacity.py`; top bench `+test=capacity` (1,500 four-query tokens, 4,800 one-query with 400 three-query, every tenth token on four queries) |
-| partition cells | about 19,000 | missed: 29,927 placed logic cells (1.58 times; taps and fill left out), 20,735 synthesized | s13, own SLVT check and sign-off's count |
+| partition cells | about 19,000 | missed: 30,277 placed logic cells (1.59 times; taps and fill left out), 21,386 synthesized | bank-s19b, own SLVT check and sign-off's count |
 | top cells | about 17,000 (limit 51,000 synthesized) | missed: 70,335 logic cells at global route (4.1 times), 46,885 synthesized (sign-off's count) | s17 |
 | engine cells as placed | about 170,000 | missed: 309,751 (8 x 29,927 + 70,335, 1.82 times) | s13 partition, s17 top |
-| partition setup at SS, 5% OCV | met | +1.6 ps in sign-off | s13 |
-| partition hold | met | +0.9 ps at FF in sign-off | s13 |
+| partition setup at SS, 5% OCV | met | +3.0 ps in sign-off | bank-s19b |
+| partition hold | met | +2.9 ps at FF in sign-off | bank-s19b |
 | top setup at SS | met | +4.1 ps in sign-off after the ECO and slew stages; -78.4 ps on the routed database before them | s17 at e05a485 and b1020ee |
 | top hold at FF | met | +3.3 ps in sign-off | s17 at e05a485 and b1020ee |
 | flat timing over both levels | met | met: func setup +4.1 ps at SS, hold +3.3 ps at FF; shift hold +4.3 ps at FF, shift setup met by over 6 ns | s17 with the SDC of 92bfe4b, own flat timing (at e05a485's SDC: func setup -2.8 ps on one scan input) |
@@ -160,16 +164,12 @@ the checkout. A stage is redone when the content of its inputs changes.
 - The path with least setup margin at the top, lane 0's column clock
   gate enable, runs through a four-level buffer tree from synthesis, like
   the strip reset did before 3952edc; the ECO stage closes it by sizing.
-- Layout: this commit's RTL (the packed fourth posting, the one-entry
-  stash, the second walk and the shared-term row hash) has not finished
-  its layout. Run s19 (`make signoff THREADS=8` of commit 30c38be) was
-  running when it landed: the partition's floorplan gives 54.17%
-  utilization and its placement +10.1 ps setup at SS. Its partition failed
-  sign-off's equivalence and gate simulation because the scan restitch
-  moved a buffer that also drove functional loads; commit a06ff5b fixes
-  the restitch, and run bank-s19b lays the partition out again from run
-  s19's placement. Until both levels are signed off, the signed-off
-  layout is that of commit b1020ee.
+- Layout: the top of this commit's layout (run top-s19, on the views of
+  run bank-s19b from its finish stage on) has not been signed off. It was
+  routed with 0 violations, -71.7 ps setup at SS before its ECO stage, and
+  was in the ECO stage when this commit landed. Until both levels are
+  signed off, the layout signed off at both levels is that of commit
+  b1020ee.
 - Limit: four-query tokens of 15 or 16 bytes still take a whole half-row,
   because a 16-byte key leaves no byte for a packed posting and a packed
   15-byte word could not be told from a 16-byte token before the meta
