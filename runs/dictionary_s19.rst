@@ -158,15 +158,91 @@ Layout
 ------
 
 ``make signoff THREADS=8`` from a clean clone of 30c38be started at 23:19.
-The partition's floorplan gave 54.17% utilization and its placement
-+10.1 ps setup at SS after repair (-204.5 ps before). The run had not
-finished when this record was written.
+The partition's flow took 67 minutes (detailed route 47 minutes) and
+its sign-off failed as above. Run bank-s19b (``make bank-final
+bank-abstract THREADS=8`` on a clone of a06ff5b, with run s19's build up
+to placement, whose stamps matched) took 68 minutes from the clock tree
+stage, and its results went into run s19's build while the top's detailed
+route ran, so the top's finish stage and everything after it read
+bank-s19b's views. Both partition runs have the same clock insertion
+(225.1 ps mean at SS, 133.9 ps at FF), which the top's tree was built for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bank-s19b
+   * - sign-off
+     - ``SIGNOFF PASS tse_bank``, 28 passed
+   * - setup at SS, hold at FF (sign-off)
+     - +3.0 ps, +2.9 ps
+   * - worst setup path
+     - lane input register through the row hash to key SRAM 0's address
+   * - static IR drop
+     - 0.34% VDD, 0.28% VSS (limit 0.4%)
+   * - power (TT, workload ``test=bypass``)
+     - 32.73 mW
+   * - cells
+     - 21,386 synthesized, 30,277 placed logic cells, 6,655 flops
+   * - own checks
+     - utilization 54.17% (58.75% as built), SLVT 7.7%, 28 chains of 237
+       to 238 flops, four-state simulation passes
+
+The top (RTL unchanged since b1020ee) went through its stages as below
+(times from the make log). Its ECO stage reached +3.6 ps setup at SS and
+0.0 ps hold at FF on sign-off's extraction (951 threshold swaps, 9 slower
+clock buffers, 3 slew drivers, 13 new or resized cells). The stage then
+routes the whole top again from its guides, which takes about as long as
+the first detailed route; that route was running when this record was
+written, and the top's sign-off had not started.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis, floorplan, power grid
+     - 77 s, 14 s, 175 s
+     - 46,893 cells synthesized
+   * - placement
+     - 356 s
+     - -2.7 ps setup at SS after repair
+   * - clock tree
+     - 927 s
+     - -295.3 ps at SS before the global route repair (lane 0's column
+       clock gate enable, as in earlier runs)
+   * - global route with repair
+     - 4,171 s
+     - 0 overflow, -19.2 ps setup at SS, +14.5 ps hold at FF; 70,413
+       cells (10,583 hold cells, 9,923 repeaters, 2,062 clock buffers)
+   * - detailed route
+     - 4,665 s
+     - 0 violations
+   * - finish, sign-off extraction, supply drop
+     - 221 s, 1,142 s, 518 s (beside)
+     - -71.7 ps setup at SS, +3.3 ps hold at FF; 1.43% drop in the flow's
+       own analysis
+   * - ECO
+     - 911 s
+     - +3.6 ps setup at SS, 0.0 ps hold at FF
+   * - ECO route
+     - not finished
+     - the whole top routed again
 
 Not done or not checked
 -----------------------
 
-* The layout of this commit is not finished, so nothing of it is signed
-  off yet.
+* The top of this commit's layout is not finished and not signed off, so
+  the top's sign-off, the own flat timing and clock report, the hand-off
+  views and the budget and latency tables of this layout were not made.
+  From the stage times above a whole ``make signoff`` of this commit
+  takes about 7.5 hours at 8 threads (an estimate: 1.1 hours of partition
+  flow, 3.4 hours of the top to its ECO stage, about 1.3 hours for the ECO
+  route, about 1.3 hours of the top's sign-off and the checks after it),
+  mostly in the top's two detailed routes and its global route repair.
+* The top's ECO stage reached 0.0 ps hold at FF; whether sign-off's hold
+  passes is not known.
 * Four-query tokens of 15 or 16 bytes still refuse (row D10).
 * Seeds 20 to 219 were counted for every mix as well (see the
   specification's capacity paragraph); no exact placement solver was run

@@ -656,6 +656,15 @@ hold is at FF.
      - 0
      - 0 router violations
      - 21,386 cells synthesized, 30,277 logic cells placed, 6,655 flops, 32.73 mW
+   * - ``top-s19`` (``make signoff THREADS=8`` on a clean clone of 30c38be, top RTL as at b1020ee; the partition views of bank-s19b from the finish stage on; see run record "Run s19: the packed fourth posting and the one-entry stash")
+     - ``tse_top``
+     - ECO stage; its route of the whole top was running when the record was written, no sign-off
+     - -295.3 after the tree, -19.2 after the global route repair, -71.7 routed, +3.6 after the ECO stage on sign-off's extraction
+     - -72.5 at global route, -5,763.4 routed, 0 after the ECO stage
+     - +14.5 (FF) at global route, +3.3 routed, 0.0 after the ECO stage
+     - 0
+     - 0 router violations (first route)
+     - 46,893 cells synthesized, 70,413 cells at global route, 79.60% utilization; 951 threshold swaps, 9 slower clock buffers, 3 slew drivers and 13 sized cells in the ECO stage
 
 Records of the partition's key address path and of its tree and route
 are in run record "Partition: the key SRAM address path after the clock tree" and run record "Partition: clock tree, global and detailed route". The

@@ -63,7 +63,7 @@ and again at b1020ee with the scan ports' functional setup made false.
 | up to 6,000 needles stored | all | met in the model and the benches at this commit: no refusal in any mix of the capacity model over its 20 token sets a mix and both load orders, tokens of 2 to 16 bytes (and 1 to 16 for the load-order tenth mix); 3 of 3,200 further sets (seeds 20 to 219) refuse one needle each; four-query tokens of 15 or 16 bytes are the limit (open items) | `model/capacity.py`; top bench `+test=capacity` (1,500 four-query tokens, 4,800 one-query with 400 three-query, every tenth token on four queries) |
 | partition cells | about 19,000 | missed: 30,277 placed logic cells (1.59 times; taps and fill left out), 21,386 synthesized | bank-s19b, own SLVT check and sign-off's count |
 | top cells | about 17,000 (limit 51,000 synthesized) | missed: 70,335 logic cells at global route (4.1 times), 46,885 synthesized (sign-off's count) | s17 |
-| engine cells as placed | about 170,000 | missed: 309,751 (8 x 29,927 + 70,335, 1.82 times) | s13 partition, s17 top |
+| engine cells as placed | about 170,000 | missed: 312,629 (8 x 30,277 + 70,413, 1.84 times) | bank-s19b partition, top-s19 top at global route |
 | partition setup at SS, 5% OCV | met | +3.0 ps in sign-off | bank-s19b |
 | partition hold | met | +2.9 ps at FF in sign-off | bank-s19b |
 | top setup at SS | met | +4.1 ps in sign-off after the ECO and slew stages; -78.4 ps on the routed database before them | s17 at e05a485 and b1020ee |
@@ -166,10 +166,16 @@ the checkout. A stage is redone when the content of its inputs changes.
   the strip reset did before 3952edc; the ECO stage closes it by sizing.
 - Layout: the top of this commit's layout (run top-s19, on the views of
   run bank-s19b from its finish stage on) has not been signed off. It was
-  routed with 0 violations, -71.7 ps setup at SS before its ECO stage, and
-  was in the ECO stage when this commit landed. Until both levels are
-  signed off, the layout signed off at both levels is that of commit
-  b1020ee.
+  routed with 0 violations (-71.7 ps setup at SS), and its ECO stage
+  reached +3.6 ps setup at SS and 0.0 ps hold at FF; the ECO stage's
+  route of the whole top was running when this commit landed. Until both
+  levels are signed off, the layout signed off at both levels is that of
+  commit b1020ee.
+- Run time: from run s19's stage times a whole `make signoff` of this
+  commit takes about 7.5 hours at 8 threads (estimate; the top's global
+  route repair 70 minutes, its detailed route 78 minutes and the ECO
+  stage's second whole route about as long), against the target of well
+  under 6 hours.
 - Limit: four-query tokens of 15 or 16 bytes still take a whole half-row,
   because a 16-byte key leaves no byte for a packed posting and a packed
   15-byte word could not be told from a 16-byte token before the meta
@@ -177,16 +183,16 @@ the checkout. A stage is redone when the content of its inputs changes.
   bytes long, every one of 20 token sets refuses some needles (at most 22;
   the specification's capacity table, design review row D10). Row
   `capacity_long_four_queries` of `signoff/pending`.
-- Miss: cells as placed. The engine places 309,751 logic cells against the
-  requirement's about 170,000 (1.82 times; the top's count of run s17 at
-  global route). In the partition,
-  29,927 against about 19,000: 20,735 synthesized (the lane queues, the
-  SRAM datapath and the relocation walk with its undo log), 6,248 hold
+- Miss: cells as placed. The engine places 312,629 logic cells against the
+  requirement's about 170,000 (1.84 times; run bank-s19b's partition and
+  run top-s19's top at global route). In the partition, 30,277 against
+  about 19,000: 21,386 synthesized (the lane queues, the SRAM datapath and
+  the relocation walk with its undo log), and in run s13 6,248 hold
   buffers (row C4), about 1,400 repair buffers and 881 clock buffers. In
-  the top, 70,335 against about 17,000 (run s17): 46,885 synthesized,
-  mainly the tokenizer, the sequencer and the result stores, and the
-  rest added by repair (10,499 hold cells, 9,929 repeaters) and the clock
-  tree (2,062 buffers). Row `cells_as_placed` of `signoff/pending`.
+  the top, 70,413 against about 17,000: 46,893 synthesized, mainly the
+  tokenizer, the sequencer and the result stores, and the rest added by
+  repair (10,583 hold cells, 9,923 repeaters) and the clock tree (2,062
+  buffers). Row `cells_as_placed` of `signoff/pending`.
 - Partition: 6,248 hold buffers, 4,908 of them driving a scan input and
   1,151 more in chains in front of those. The tree stage restitches every
   chain by each flop's clock arrival before hold repair, but a scan hop is
