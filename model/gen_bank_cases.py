@@ -169,6 +169,33 @@ class Stream:
                         self.used.add(token)
                         return token
 
+    def byte_one_token(self, left=None, right=None):
+        """A token of 16 bytes whose byte 14 is 0x01, on the given rows. The carried token's hash
+        clears byte 15 of a packed word, which byte 14 = 0x00 marks; 0x01 differs from that mark in
+        bit 0 alone, and byte 15 of this token is key. Bytes 12, 13 and 15 are solved for the rows."""
+        mask = (ROW_MASK_LEFT if left is not None else 0) | (ROW_MASK_RIGHT if right is not None else 0)
+        target = ((left or 0) << 3 | (right or 0) << 11) & mask
+        while True:
+            prefix = bytes(self.rng.choice(ALPHABET) for _ in range(12))
+            base = model.token_hash(prefix + b"\0\0\x01", 16)
+            pairs = {}
+            for one in ALPHABET:
+                for two in ALPHABET:
+                    value = (_CONTRIBUTION[12][one] ^ _CONTRIBUTION[13][two]) & mask
+                    pairs.setdefault(value, []).append((one, two))
+            lasts = list(ALPHABET)
+            self.rng.shuffle(lasts)
+            for last in lasts:
+                need = (target ^ base ^ _CONTRIBUTION[15][last]) & mask
+                for one, two in pairs.get(need, []):
+                    token = prefix + bytes([one, two, 0x01, last])
+                    rows = model.hash_rows(token, 16)
+                    assert left is None or rows[0] == left
+                    assert right is None or rows[1] == right
+                    if token not in self.used:
+                        self.used.add(token)
+                        return token
+
     def fresh_rows(self, count):
         """Rows that no earlier scenario of this stream used and that hold nothing on either side."""
         if not hasattr(self, "free_rows"):
@@ -1121,6 +1148,39 @@ def upset_repair(stream):
     return pool
 
 
+def carried_byte_one(stream):
+    """Scenario: walks carry tokens of 16 bytes whose byte 14 is 0x01, so their carried hash must keep
+    byte 15. A new token evicts such a token in both ways of its left half-row a to its free right
+    half-row e. Two such tokens in one way each fill a left half-row c, the second there because its
+    right half-row h holds a token; a new token evicts one of them, whichever the LFSR picks, to the
+    free way of its right half-row. Every token is then looked up."""
+    z = feeder(stream)
+    a, e, b, c, r, h = stream.fresh_rows(6)
+    pair = stream.byte_one_token(left=a, right=e)
+    give(stream, pair, (1, 2, 3, 4), lane=1, position=1)
+    assert stream.where(pair) == (0, a, [0, 1])
+    full = [place_right(stream, z, b, 5, lane=2), place_right(stream, z, b, 6, lane=3)]
+    token = stream.find_token(left=a, right=b)
+    stream.write(0, token, 7, 2, model.STATUS_ADDED, cycle=walk_cycle(1, 0))
+    assert stream.where(token) == (0, a, [0]) and stream.where(pair) == (1, e, [2, 3])
+    look_all(stream, [pair, token] + full, latency=True)
+
+    held = place_right(stream, z, h, 8, lane=1)
+    first = stream.byte_one_token(left=c, right=r)
+    second = stream.byte_one_token(left=c, right=h)
+    stream.write(2, first, 9, 0, model.STATUS_ADDED)
+    stream.write(3, second, 10, 3, model.STATUS_ADDED)
+    assert stream.where(first) == (0, c, [0]) and stream.where(second) == (0, c, [1])
+    newcomer = stream.find_token(left=c, right=b)
+    stream.write(1, newcomer, 11, 1, model.STATUS_ADDED, cycle=walk_cycle(1, 0))
+    assert stream.where(first) in ((0, c, [0]), (1, r, [2]))
+    assert stream.where(second) in ((0, c, [1]), (1, h, [3]))
+    assert stream.where(newcomer)[:2] == (0, c)
+    singles = [held, first, second, newcomer]
+    look_all(stream, singles, latency=True)
+    return [pair, token] + full + singles
+
+
 def look_all(stream, tokens, latency=False):
     stream.quiet()
     for index, token in enumerate(tokens):
@@ -1386,6 +1446,11 @@ def test_relocation(stream):
     assert stream.bank.stash_used() == 1
     last = chain_walk(stream, drained=True)
     look_all(stream, chain + shared + stuck + moved + blocked + again + round_trip + absent + last)
+
+    # tokens of 16 bytes with byte 14 = 0x01 carried by walks, from an empty dictionary and stash
+    stream.clear(2)
+    carried = carried_byte_one(stream)
+    look_all(stream, carried)
 
 
 def carried_to_stash(stream, token, query, position):

@@ -750,6 +750,12 @@ def case_postings():
     vectors.config(model.cfg_clear())
     assert not vectors.text(b"\n".join(stashed) + b"\n")
     dropped_needles(vectors, needle_status, rng)
+
+    # Tokens of 16 bytes with byte 14 = 0x01 carried by walks, in every bank from an empty dictionary
+    vectors.config(model.cfg_clear(), *[model.cfg_query(query, 1, True) for query in range(32)])
+    carry_rng = random.Random(47)
+    for bank_index in range(8):
+        carried_byte_one(vectors, needle_status, carry_rng, bank_index)
     return vectors
 
 
@@ -873,6 +879,38 @@ def token_on(rng, bank, left=None, right=None, low=4, high=9, avoid=()):
             if found:
                 token = prefix + rng.choice(found) + bytes([three])
                 assert model.token_hash(token, length) & mask == target
+                if token not in avoid:
+                    return token
+
+
+_BYTE_ONE_PAIRS = {}
+
+
+def byte_one_token(rng, bank, left=None, right=None, avoid=()):
+    """A token of 16 bytes, letters but for byte 14, which is 0x01, in a bank and on a given left row,
+    right row or both. The carried token's hash clears byte 15 of a packed word, which byte 14 = 0x00
+    marks; 0x01 differs from that mark in bit 0 alone, and byte 15 of this token is key. Bytes 12, 13
+    and 15 are solved for the rows after a random prefix."""
+    mask = 7 | (0xFF << 3 if left is not None else 0) | (0xFF << 11 if right is not None else 0)
+    target = bank | (left or 0) << 3 | (right or 0) << 11
+    empty = model.token_hash(b"", 16)
+    if mask not in _BYTE_ONE_PAIRS:
+        parts = [{letter: model.token_hash(bytes(position) + bytes([letter]), 16) ^ empty for letter in LETTERS}
+                 for position in (12, 13, 15)]
+        pairs = {}
+        for one, first in parts[0].items():
+            for two, second in parts[1].items():
+                pairs.setdefault((first ^ second) & mask, []).append(bytes([one, two]))
+        _BYTE_ONE_PAIRS[mask] = pairs, parts[2]
+    pairs, lasts = _BYTE_ONE_PAIRS[mask]
+    while True:
+        prefix = random_token(rng, 12, 12)
+        base = model.token_hash(prefix + b"\0\0\x01", 16)
+        for last, part in lasts.items():
+            found = pairs.get((target ^ base ^ part) & mask)
+            if found:
+                token = prefix + rng.choice(found) + b"\x01" + bytes([last])
+                assert len(token) == 16 and model.token_hash(token, 16) & mask == target
                 if token not in avoid:
                     return token
 
@@ -1019,6 +1057,61 @@ def moved_pair(vectors, needle_status, rng, bank_index):
     first = vectors.engine.record_number - 7
     assert words[0] == model.record_word(first, 0xF << 22)
     assert len(words) == 7
+
+
+def carried_byte_one(vectors, needle_status, rng, bank_index):
+    """Walks carry tokens of 16 bytes whose byte 14 is 0x01, whose carried hash must keep byte 15.
+
+    A token of four queries fills both ways of its left half-row; a new token whose right half-row holds
+    two tokens evicts it to its empty right half-row. Two such tokens of one query fill one way each of
+    another left half-row, the second there because its right half-row holds a token; a new token
+    evicts one of them, whichever the LFSR picks, to the free way of its right half-row. Every token is
+    then looked up in a record of its own.
+    """
+    bank = vectors.engine.banks[bank_index]
+    left, right, fill_right, held_right, second_left, first_right = empty_rows(rng, bank, 6)
+    tokens = []
+
+    def load(token, queries):
+        outcomes = [needle_status(model.cfg_needle(query, 0, token))[1] for query in queries]
+        assert outcomes == [model.STATUS_ADDED] + [model.STATUS_MERGED] * (len(queries) - 1)
+        tokens.append((token, sum(1 << query for query in queries)))
+
+    def entry(row, way):
+        return model.token_word(bank.way_entry(row, way)[0])
+
+    pair = byte_one_token(rng, bank_index, left, right)
+    load(pair, (0, 1, 2, 3))
+    assert [entry(left, way) for way in (0, 1)] == [model.key_word(pair)] * 2
+    fills = []
+    for _ in range(2):
+        fills.append(token_on(rng, bank_index, left, fill_right, avoid=fills))
+        load(fills[-1], (4,))
+    assert [entry(fill_right, way) for way in (2, 3)] == [model.key_word(fill) for fill in fills]
+    held = token_on(rng, bank_index, left, held_right, avoid=fills)
+    load(held, (5,))
+    assert entry(held_right, 2) == model.key_word(held)
+    newcomer = token_on(rng, bank_index, left, fill_right, avoid=fills + [held])
+    load(newcomer, (6,))
+    assert bank.last_evictions == 1 and entry(left, 0) == model.key_word(newcomer)
+    assert bank.way_entry(left, 1) is None
+    assert [entry(right, way) for way in (2, 3)] == [model.key_word(pair)] * 2
+
+    first = byte_one_token(rng, bank_index, second_left, first_right, avoid=(pair,))
+    second = byte_one_token(rng, bank_index, second_left, held_right, avoid=(pair, first))
+    load(first, (7,))
+    load(second, (8,))
+    assert [entry(second_left, way) for way in (0, 1)] == [model.key_word(first), model.key_word(second)]
+    other = token_on(rng, bank_index, second_left, fill_right, avoid=fills + [held, newcomer])
+    load(other, (9,))
+    assert bank.last_evictions == 1
+    moved = [token for token, row, way in ((first, first_right, 2), (second, held_right, 3))
+             if bank.way_entry(row, way) is not None and entry(row, way) == model.key_word(token)]
+    assert len(moved) == 1
+
+    for token, mask in tokens:
+        words = vectors.text(token + b"\n")
+        assert words == [model.record_word(vectors.engine.record_number - 1, mask)]
 
 
 def neighbours(vectors, needle_status, token, bank_index):
