@@ -24,6 +24,10 @@ TENTH_IN_LOAD_ORDER = "tenth in load order"
 TENTH_TOKENS = 4617
 TENTH_SHARED = 461
 
+# The same load with the four-query tokens spread evenly, token floor(j * 4,617 / 461) for j = 0 to 460, and
+# each of them 15 or 16 bytes long, so that it takes two ways; the other tokens are 1 to 16 bytes long.
+LONG_TENTH_IN_LOAD_ORDER = "long tenth in load order"
+
 # Token mixes of 6,000 needles: (name, list of (share of tokens, queries a token[, shortest length]),
 # or a named load)
 MIXES = (
@@ -36,6 +40,7 @@ MIXES = (
     ("a tenth of the tokens on four queries", ((0.9, 1), (0.1, 4))),
     ("a tenth on four queries, every tenth token", TENTH_IN_LOAD_ORDER),
     ("a tenth on four queries, of 15 or 16 bytes", ((0.9, 1), (0.1, 4, 15))),
+    ("every tenth token on four, of 15 or 16 bytes", LONG_TENTH_IN_LOAD_ORDER),
 )
 
 # Rows of the specification's table
@@ -49,6 +54,7 @@ TABLE_NAMES = (
     "a tenth on four queries, the rest on one",
     "every tenth token on four queries, the rest on one",
     "a tenth on four queries of 15 or 16 bytes, the rest on one",
+    "every tenth token on four queries, of 15 or 16 bytes, the rest on one",
 )
 
 
@@ -76,17 +82,21 @@ def trial(load, seed):
     return stored, longest
 
 
-def tenth_tokens(rng):
-    """The load-order tenth mix: (token, its queries) in load order."""
+def tenth_tokens(rng, long=False):
+    """The load-order tenth mixes: (token, its queries) in load order. With long, the four-query tokens are
+    tokens floor(j * 4,617 / 461) and 15 or 16 bytes long; else tokens 0, 10, ... 4,600 of 1 to 16 bytes."""
+    shared = {j * TENTH_TOKENS // TENTH_SHARED for j in range(TENTH_SHARED)} if long else \
+        set(range(0, 10 * TENTH_SHARED, 10))
     seen = set()
     tokens = []
     while len(tokens) < TENTH_TOKENS:
-        token = bytes(rng.choice(TOKEN_BYTES) for _ in range(rng.randint(1, 16)))
+        index = len(tokens)
+        low = 15 if long and index in shared else 1
+        token = bytes(rng.choice(TOKEN_BYTES) for _ in range(rng.randint(low, 16)))
         if token in seen:
             continue
         seen.add(token)
-        index = len(tokens)
-        if index % 10 == 0 and index < 10 * TENTH_SHARED:
+        if index in shared:
             tokens.append((token, [0, 1, 2, 3]))
         else:
             tokens.append((token, [4 + index % 28]))
@@ -97,8 +107,8 @@ def shared_needles(mix, rng, order=ORDERS[0]):
     """Return the 6,000 needles of a mix, token after token or each token's first, second, third and
     fourth query in turn. A token of the random mixes takes queries 0 up."""
     seen = set()
-    if mix == TENTH_IN_LOAD_ORDER:
-        tokens = tenth_tokens(rng)
+    if mix in (TENTH_IN_LOAD_ORDER, LONG_TENTH_IN_LOAD_ORDER):
+        tokens = tenth_tokens(rng, mix == LONG_TENTH_IN_LOAD_ORDER)
     elif mix is None:
         tokens = [(random_token(rng, seen), 1) for _ in range(4800)]
         tokens += [(random_token(rng, seen), 3) for _ in range(400)]

@@ -71,7 +71,7 @@ MARK_STALL_END = 7
 
 VECTOR_MAGIC = 0x54534531
 PROGRAM_LINES = 131072
-EXPECTED_WORDS = 32768
+EXPECTED_WORDS = 49152
 RESET_CYCLES = 16
 FULL_RATE_SLACK = 2
 # A window held to the throughput model may differ from it by 4 cycles and 2%. It opens after a
@@ -83,6 +83,11 @@ MODEL_WARM_UP = 16
 
 # Set of the capacity study's load-order tenth mix in the capacity run
 TENTH_SEED = 11
+
+# Set of the capacity study's load-order mix of long four-query tokens in the capacity run, and the stash
+# that the model's banks are given for that load so that they store every needle, as the requirements ask
+LONG_TENTH_SEED = 9
+UNBOUNDED_STASH = 64
 
 # Tokens of these lengths take a second way for a fourth query; shorter ones pack it
 PAIR_LOW, PAIR_HIGH = 15, 16
@@ -1366,6 +1371,10 @@ def case_capacity():
     # The same run goes on with the tokens shared by queries, after a reset
     vectors.reset()
     capacity_shared(vectors)
+
+    # and with four-query tokens of 15 or 16 bytes, after another reset
+    vectors.reset()
+    capacity_long(vectors)
     return vectors
 
 
@@ -1413,6 +1422,41 @@ def capacity_shared(vectors):
         words = vectors.text(b"".join(token + b"\n" for token in queries))
         assert words == [model.record_word(first + number, sum(1 << query for query in listed))
                          for number, listed in enumerate(queries.values())]
+    vectors.config(model.cfg_status())
+    return vectors
+
+
+def capacity_long(vectors):
+    """From reset, the 32 queries, then 4,617 distinct tokens in load order, token floor(j * 4,617 / 461) for
+    j = 0 to 460 of 15 or 16 bytes with needles for queries 0 to 3 at position 0, one after the other, and
+    every other token of 1 to 16 bytes with one needle, for query 4 + (i mod 28): 6,000 needles, each in a
+    packet of its own followed by a status request. Every token is then looked up in a record of its own.
+
+    The expected words are those of a dictionary that stores every needle: every status reports
+    STATUS_ADDED or STATUS_MERGED and no failed needle, and every record matches its token's queries. They
+    come from the reference model with a stash of UNBOUNDED_STASH entries a bank for this load. The model
+    with the specification's stash refuses needles of this set (the capacity study, set LONG_TENTH_SEED),
+    so the run fails on a design that does."""
+    vectors.config(*[model.cfg_query(query, 1, True) for query in range(model.QUERIES)])
+    banks = vectors.engine.banks
+    for bank in banks:
+        bank.stash = [None] * UNBOUNDED_STASH
+    queries = {}
+    for token, query in capacity.shared_needles(capacity.LONG_TENTH_IN_LOAD_ORDER, random.Random(LONG_TENTH_SEED)):
+        vectors.config(model.cfg_needle(query, 0, token))
+        words = vectors.config(model.cfg_status())
+        outcome, failed = status_fields(words[-1])[1:3]
+        expected = model.STATUS_MERGED if token in queries else model.STATUS_ADDED
+        assert (outcome, failed) == (expected, 0), "the model refused a needle"
+        queries.setdefault(token, []).append(query)
+    assert len(queries) == capacity.TENTH_TOKENS and sum(map(len, queries.values())) == 6000
+    assert sum(len(listed) == 4 and len(token) >= 15 for token, listed in queries.items()) == capacity.TENTH_SHARED
+    assert vectors.engine.stored_needles() == capacity.TENTH_TOKENS
+
+    first = vectors.engine.record_number
+    words = vectors.text(b"".join(token + b"\n" for token in queries))
+    assert words == [model.record_word(first + number, sum(1 << query for query in listed))
+                     for number, listed in enumerate(queries.values())]
     vectors.config(model.cfg_status())
     return vectors
 

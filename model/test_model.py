@@ -1495,3 +1495,21 @@ def test_results_do_not_depend_on_lanes():
         engine = loaded_engine({0: [b"disk", b"full"], 1: [b"a"], 2: [b"bb", b"a", b"bb"]}, lanes)
         outputs.append(engine.run(m.log_beats(text)))
     assert outputs[0] == outputs[1] == outputs[2]
+
+
+def test_capacity_load_order_mixes():
+    import capacity
+
+    for long in (False, True):
+        tokens = capacity.tenth_tokens(random.Random(9), long)
+        shared = [index for index, (_, queries) in enumerate(tokens) if queries == [0, 1, 2, 3]]
+        assert len(tokens) == len({token for token, _ in tokens}) == capacity.TENTH_TOKENS
+        assert sum(len(queries) for _, queries in tokens) == 6000
+        if long:
+            assert shared == [j * capacity.TENTH_TOKENS // capacity.TENTH_SHARED for j in range(capacity.TENTH_SHARED)]
+            assert all(15 <= len(tokens[index][0]) <= 16 for index in shared)
+        else:
+            assert shared == list(range(0, 10 * capacity.TENTH_SHARED, 10))
+        assert {len(token) for index, (token, _) in enumerate(tokens) if index not in shared} == set(range(1, 17))
+        assert all(queries == [4 + index % 28] for index, (_, queries) in enumerate(tokens) if index not in shared)
+        assert all(not set(token) & {0x00, 0x09, 0x0A, 0x0D, 0x20} for token, _ in tokens)

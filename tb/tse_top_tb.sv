@@ -28,7 +28,7 @@ module tse_top_tb;
 
   localparam logic [31:0] VECTOR_MAGIC = 32'h54534531;
   localparam int PROGRAM_LINES = 131072;
-  localparam int EXPECTED_WORDS = 32768;
+  localparam int EXPECTED_WORDS = 49152;
   localparam int RESET_CYCLES = 16;
   localparam int SWEEP_ROWS = 256;
   localparam int FRONT_DEPTH = 5;
