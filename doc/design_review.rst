@@ -401,9 +401,9 @@ named by its plusargs (``top: test=records`` is the top testbench's run
        one-entry stash a bank takes the token of a walk step that fails; a
        new token whose first walk is undone gets a second walk from its
        right half-row. The row hash's shared XOR terms give back the area,
-       and the partition keeps its outline and utilization. No mix of the
-       capacity model refuses a needle in its 20 token sets (row D10 gives
-       the limit that remains)
+       and the partition keeps its outline and utilization. Every mix of
+       the capacity model stores all 6,000 needles in its 20 token sets
+       except the two of long four-query tokens (row D10)
      - ``model/capacity.py`` (20 token sets a mix and order);
        ``top: test=capacity`` for 1,500 tokens on four queries, 4,800 on
        one with 400 on three, and every tenth token on four queries
@@ -472,14 +472,20 @@ named by its plusargs (``top: test=records`` is the top testbench's run
      - four-query tokens of 15 or 16 bytes still take two ways: with a
        tenth of the tokens on four queries, all of them 15 or 16 bytes long
        (dotted addresses are), every one of 20 token sets refuses, up to
-       22 needles
+       22 needles in a random mix and 23 with every tenth token in load
+       order
      - serious
-     - not fixed: a 16-byte key leaves no byte to pack into, and a packed
-       15-byte word could not be told from a 16-byte token before the meta
-       read. The limit is stated in the specification's capacity table and
-       in the README
-     - ``model/capacity.py`` (the row of four-query tokens of 15 or 16
-       bytes)
+     - not fixed, a miss of the requirements: a 16-byte key leaves no byte
+       to pack into, and a packed 15-byte word could not be told from a
+       16-byte token before the meta read. No walk rule tried stores every
+       set with the one-entry stash, an eight-entry stash misses the
+       partition's utilization, and a pool shared by the banks at the top
+       misses its cell limit (run record "Trial s20: room for four-query
+       tokens of 15 or 16 bytes"). Stated in the specification's capacity
+       table and in the README
+     - ``model/capacity.py`` (the two rows of four-query tokens of 15 or
+       16 bytes); ``top: test=capacity`` ends with set 9 of the load-order
+       mix and fails on this RTL (a listed miss)
    * - D11
      - rule 3 read either way broke a rule: a fifth query on a packed token
        overwrote the fourth, or a 14-byte token took a second way

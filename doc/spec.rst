@@ -379,9 +379,11 @@ new token whose first walk is undone gets a second one from its right
 half-row. From ``model/capacity.py``, over 20 random token sets (seeds 0 to
 19) of 6,000 needles, loaded token by token or one query at a time, no
 needle is refused in any mix of tokens of 2 to 16 bytes, nor in the
-load-order mix of tokens of 1 to 16 bytes. Four-query tokens of 15 or 16
-bytes are the limit: when every one of them is that long, every set
-refuses some needles.
+load-order mix of tokens of 1 to 16 bytes. The requirements ask for all
+6,000 needles in every mix, and this dictionary misses that for four-query
+tokens of 15 or 16 bytes: with a tenth of the tokens on four queries, all
+of them that long, every one of the 20 sets refuses some needles, in a
+random mix (up to 22) and in load order, every tenth token (up to 23).
 
 .. list-table::
    :header-rows: 1
@@ -446,14 +448,22 @@ refuses some needles.
      - 22
      - 1
      - 1
+   * - every tenth token on four queries, of 15 or 16 bytes, the rest on one
+     - 20
+     - 20
+     - 23
+     - 1
+     - 1
 
 Over the 200 further sets of seeds 20 to 219 (``model/capacity.py --seeds
 20 219``), three of the 3,200 sets of the other mixes refuse one needle
 each (a tenth on four queries token by token, seed 119, and the load-order
-mix, seeds 201 and 139), so a refusal is a rare measured rate rather than
-a bound. The mix of long four-query tokens refuses in 196 and 200 of 200
-sets, at most 20 needles. A set built so that more tokens share one whole
-19-bit hash than its two half-rows and the stash can hold (five tokens of
+mix, seeds 201 and 139), so a refusal there is a rare measured rate rather
+than a bound. The mixes of long four-query tokens refuse, token by token
+and query by query, in 196 and 200 of 200 sets (random, at most 20
+needles) and in 189 and 198 of 200 (load order, at most 24). A set built
+so that more tokens share one whole 19-bit hash than its two half-rows and
+the stash can hold (five tokens of
 one way) overflows this dictionary, as it would any hashed one.
 
 The LFSR is 16 bits, Fibonacci form for x^16 + x^14 + x^13 + x^11 + 1:

@@ -1418,12 +1418,17 @@ def capacity_shared(vectors):
         if mix == capacity.TENTH_IN_LOAD_ORDER:
             assert peak == 1 and sum(bank.stash_used() for bank in banks) == 1 and second_walks == 1
 
-        first = vectors.engine.record_number
-        words = vectors.text(b"".join(token + b"\n" for token in queries))
-        assert words == [model.record_word(first + number, sum(1 << query for query in listed))
-                         for number, listed in enumerate(queries.values())]
+        look_up_each(vectors, queries)
     vectors.config(model.cfg_status())
     return vectors
+
+
+def look_up_each(vectors, queries):
+    """Look every token of {token: its queries} up in a record of its own, each record matching them."""
+    first = vectors.engine.record_number
+    words = vectors.text(b"".join(token + b"\n" for token in queries))
+    assert words == [model.record_word(first + number, sum(1 << query for query in listed))
+                     for number, listed in enumerate(queries.values())]
 
 
 def capacity_long(vectors):
@@ -1452,11 +1457,7 @@ def capacity_long(vectors):
     assert len(queries) == capacity.TENTH_TOKENS and sum(map(len, queries.values())) == 6000
     assert sum(len(listed) == 4 and len(token) >= 15 for token, listed in queries.items()) == capacity.TENTH_SHARED
     assert vectors.engine.stored_needles() == capacity.TENTH_TOKENS
-
-    first = vectors.engine.record_number
-    words = vectors.text(b"".join(token + b"\n" for token in queries))
-    assert words == [model.record_word(first + number, sum(1 << query for query in listed))
-                     for number, listed in enumerate(queries.values())]
+    look_up_each(vectors, queries)
     vectors.config(model.cfg_status())
     return vectors
 

@@ -16,21 +16,32 @@ the supply grid: the eight partitions, the strip, and the scan stretches
 on M7 in the channels. Short excerpts of its reports are in
 `runs/excerpts/s17_top_*.txt`.
 
-**The partition of this commit is signed off; its top is not yet, and
-the last layout signed off at both levels is of commit b1020ee.** The dictionary now stores every token set of the
-capacity model: a token of 14 bytes or less keeps its fourth posting in
+**The partition of this RTL is signed off; its top is not, and the last
+layout signed off at both levels is of commit b1020ee. The dictionary
+misses the requirement of 6,000 needles when four-query tokens are 15 or
+16 bytes long.** A token of 14 bytes or less keeps its fourth posting in
 its own way, a one-entry stash a bank takes the token of a walk step that
 fails, and a new token whose first walk is undone gets a second walk from
-its right half-row. The partition's row hash is built from shared XOR
+its right half-row; the partition's row hash is built from shared XOR
 terms to pay for the area, so the outline and the 54% utilization stay
 (commits c1be77d to 30c38be; run record "Run s19: the packed fourth
-posting and the one-entry stash"). Run s19 lays out both levels with this
-RTL (`make signoff THREADS=8` from a clean checkout of 30c38be). Its
-partition failed sign-off's equivalence through a fault of the scan
-restitch (fixed in a06ff5b); run bank-s19b laid the partition out again
-from s19's placement and gives `SIGNOFF PASS tse_bank` (28 passed, setup
-+3.0 ps at SS, hold +2.9 ps at FF). The top of run s19 (top RTL
-unchanged) had reached its ECO stage when this commit landed.
+posting and the one-entry stash"). With these rules every mix of the
+capacity model stores all 6,000 needles in its 20 token sets, except the
+two mixes in which a tenth of the tokens are on four queries and all of
+those are 15 or 16 bytes long: they refuse in every set (at most 23
+needles). The top bench's capacity run ends with such a load and fails on
+this RTL (open items). Trial s20 measured what would store them and found
+no rule within the SRAMs and no room within the locked targets that does
+(run record "Trial s20: room for four-query tokens of 15 or 16 bytes").
+
+Run s19 laid out this RTL (`make signoff THREADS=8` from a clean checkout
+of 30c38be). Its partition failed sign-off's equivalence through a fault
+of the scan restitch (fixed in a06ff5b); run bank-s19b laid the partition
+out again from s19's placement and gives `SIGNOFF PASS tse_bank` (28
+passed, setup +3.0 ps at SS, hold +2.9 ps at FF). The top of run s19
+reached its ECO stage (+3.6 ps setup at SS, 0.0 ps hold at FF) and was
+not finished. While the top bench's capacity run fails, the top of this
+RTL cannot give `SIGNOFF PASS`.
 
 Commit b1020ee, with the old dictionary rules, is signed off at both
 levels. Run s13 laid out the partition (`SIGNOFF PASS tse_bank`, 28
@@ -51,7 +62,7 @@ dictionary rules.
 
 Function figures (throughput, latency, needles) are of this commit, from
 its benches and model. Layout figures are of commit b1020ee's signed-off
-layout until run s19 finishes: from run s13 unless another run is named.
+layout where the top of this RTL has none: from run s13 unless another run is named.
 Run s13's top is the layout of RTL commit 6867f86, before the top's
 closure change; run s17's is the layout of f15d325, signed off at e05a485
 and again at b1020ee with the scan ports' functional setup made false.
@@ -60,7 +71,7 @@ and again at b1020ee with the scan ports' functional setup made false.
 | --- | --- | --- | --- |
 | sustained throughput | at least 0.9 beats a cycle | 0.945 (945 per 1000 cycles; the model gives 0.946) | top bench `+test=workload`, sign-off's bench check |
 | lookup latency | at most 7 cycles, equal for every bank | 7 to 7 cycles | bench `+test=latency` |
-| up to 6,000 needles stored | all | met in the model and the benches at this commit: no refusal in any mix of the capacity model over its 20 token sets a mix and both load orders, tokens of 2 to 16 bytes (and 1 to 16 for the load-order tenth mix); 3 of 3,200 further sets (seeds 20 to 219) refuse one needle each; four-query tokens of 15 or 16 bytes are the limit (open items) | `model/capacity.py`; top bench `+test=capacity` (1,500 four-query tokens, 4,800 one-query with 400 three-query, every tenth token on four queries) |
+| up to 6,000 needles stored | all | missed: with a tenth of the tokens on four queries, all of them 15 or 16 bytes long, every one of the capacity model's 20 token sets refuses some needles, in a random mix (at most 14 token by token, 22 query by query) and in load order, every tenth token (at most 16 and 23); every other mix stores all 6,000 needles in its 20 sets and both load orders, tokens of 2 to 16 bytes (1 to 16 for the load-order mixes), and 3 of 3,200 further sets of those mixes (seeds 20 to 219) refuse one needle each | `model/capacity.py`; top bench `+test=capacity` (1,500 four-query tokens, 4,800 one-query with 400 three-query, every tenth token on four queries, then every tenth token on four queries of 15 or 16 bytes, which fails at word 34,237) |
 | partition cells | about 19,000 | missed: 30,277 placed logic cells (1.59 times; taps and fill left out), 21,386 synthesized | bank-s19b, own SLVT check and sign-off's count |
 | top cells | about 17,000 (limit 51,000 synthesized) | missed: 70,335 logic cells at global route (4.1 times), 46,885 synthesized (sign-off's count) | s17 |
 | engine cells as placed | about 170,000 | missed: 312,629 (8 x 30,277 + 70,413, 1.84 times) | bank-s19b partition, top-s19 top at global route |
@@ -135,7 +146,10 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 levels, the model's unit tests, the partition's flow through placement with
 early sign-off on its placed database, the own floorplan check and its
 self-test, and the top's synthesis with early sign-off on its netlist. It
-prints one line a step and closes with `ci: N passed, M failed`.
+prints one line a step and closes with `ci: N passed, M failed`. A step
+passes on `SIGNOFF OPEN` or `PARTIAL`, whose failures are all on the
+pending list: at this commit the top's function step is open on its
+capacity run, coverage and mutants (open items).
 
 Build results go to `build/`, which is best made a link to a folder outside
 the checkout. A stage is redone when the content of its inputs changes.
@@ -176,13 +190,30 @@ the checkout. A stage is redone when the content of its inputs changes.
   route repair 70 minutes, its detailed route 78 minutes and the ECO
   stage's second whole route about as long), against the target of well
   under 6 hours.
-- Limit: four-query tokens of 15 or 16 bytes still take a whole half-row,
-  because a 16-byte key leaves no byte for a packed posting and a packed
-  15-byte word could not be told from a 16-byte token before the meta
-  read. With a tenth of the tokens on four queries, all of them 15 or 16
-  bytes long, every one of 20 token sets refuses some needles (at most 22;
-  the specification's capacity table, design review row D10). Row
-  `capacity_long_four_queries` of `signoff/pending`.
+- Miss: up to 6,000 needles. Four-query tokens of 15 or 16 bytes take a
+  whole half-row, because a 16-byte key leaves no byte for a packed
+  posting and a packed 15-byte word could not be told from a 16-byte token
+  before the meta read, and such a token cannot displace two tokens in one
+  way each. With a tenth of the tokens on four queries, all of them that
+  long, every one of 20 token sets refuses some needles: at most 14 token
+  by token and 22 query by query in a random mix, 16 and 23 with every
+  tenth token in load order (the specification's capacity table, design
+  review row D10). Trial s20 found that a larger stash in the partition
+  (eight entries store every set) misses the partition's 54% utilization,
+  that no walk rule tried stores every set with the one-entry stash, and
+  that a pool shared by the banks at the top needs up to 23 entries with
+  the present walk, about 32,000 cells against the 4,100 that the top's
+  synthesized limit leaves (run record "Trial s20: room for four-query
+  tokens of 15 or 16 bytes"). Row `capacity_long_four_queries` of
+  `signoff/pending`.
+- Miss: the top bench's capacity run fails on this RTL. It ends with set 9
+  of the load-order mix above, whose expected words store every needle,
+  and stops at the first refused needle (m_axis word 34,237). While it
+  fails, sign-off judges neither the top's coverage nor its mutants, which
+  need every run to pass, and the top cannot give `SIGNOFF PASS`. Rows
+  `tse_top:bench:run/test=capacity`, `tse_top:coverage` and
+  `tse_top:mutants` of `signoff/pending`. The top's bench runs now take 47
+  s together on this RTL, over the 40 s that sign-off asks for.
 - Miss: cells as placed. The engine places 312,629 logic cells against the
   requirement's about 170,000 (1.84 times; run bank-s19b's partition and
   run top-s19's top at global route). In the partition, 30,277 against
@@ -206,7 +237,8 @@ the checkout. A stage is redone when the content of its inputs changes.
   bench's fault hook allows one upset a run, and the run list has no free
   run for the one that would be needed. 103 keeps the response register's
   clock gate on, which changes only fields that the specification leaves
-  undefined while `rsp_valid` is low. Top: 24, 29 and 105 change no
+  undefined while `rsp_valid` is low. Top (judged last at commit
+  5120114, whose RTL this commit has; not judged now, see above): 24, 29 and 105 change no
   reachable output (a store entry that only a configuration tag could
   select, a room check bit that its values never use, a full lane queue
   that round robin and the credits prevent); 30 changes bit 16 of field B
