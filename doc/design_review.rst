@@ -477,12 +477,12 @@ named by its plusargs (``top: test=records`` is the top testbench's run
      - serious
      - not fixed, a miss of the requirements: a 16-byte key leaves no byte
        to pack into, and a packed 15-byte word could not be told from a
-       16-byte token before the meta read. No walk rule tried stores every
-       set with the one-entry stash, an eight-entry stash misses the
-       partition's utilization, and a pool shared by the banks at the top
-       misses its cell limit (run record "Trial s20: room for four-query
-       tokens of 15 or 16 bytes"). Stated in the specification's capacity
-       table and in the README
+       16-byte token before the meta read. Every set has a placement in
+       the SRAMs with the one-entry stash, but no walk rule tried finds it,
+       an eight-entry stash misses the partition's utilization, and a pool
+       shared by the banks at the top misses its cell limit (run record
+       "Trial s20: room for four-query tokens of 15 or 16 bytes"). Stated
+       in the specification's capacity table and in the README
      - ``model/capacity.py`` (the two rows of four-query tokens of 15 or
        16 bytes); ``top: test=capacity`` ends with set 9 of the load-order
        mix and fails on this RTL (a listed miss)

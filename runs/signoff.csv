@@ -1,16 +1,16 @@
 name,figure,value
-tse_bank,cell_area_um2,5115.22
+tse_bank,cell_area_um2,5063.68
 tse_bank,core_area_um2,20646.2
 tse_bank,die_area_um2,21275.8
 tse_bank,excepted_endpoints,0
 tse_bank,exceptions,2
-tse_bank,hold_slack_ns,0.000896
+tse_bank,hold_slack_ns,0.002871
 tse_bank,period_ns,0.941
-tse_bank,power_mw,32.6425
-tse_bank,setup_slack_ns,0.001564
-tse_bank,synth_cells,20735
-tse_bank,timed_endpoints,27286
-tse_bank,wire_length_um,334772
+tse_bank,power_mw,32.7296
+tse_bank,setup_slack_ns,0.002983
+tse_bank,synth_cells,21386
+tse_bank,timed_endpoints,28252
+tse_bank,wire_length_um,334632
 tse_top,bench_cycles,41389
 tse_top,bench_lookup_latency_max_cycles,7
 tse_top,bench_lookup_latency_min_cycles,7

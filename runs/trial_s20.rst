@@ -8,7 +8,9 @@ whole half-row, and a walk that carries it into a half-row of two tokens in
 one way each has no candidate, so it goes to the stash; with the stash
 full, the walk is undone and the needle refused. This trial looked for a
 rule or for room, within the locked targets, that stores every such set.
-It found none. Nothing of it is in the RTL.
+It found that a placement exists for every set with the one-entry stash,
+but no walk rule that finds it and no room for the present walk. Nothing
+of it is in the RTL.
 
 The bench case
 --------------
@@ -125,8 +127,18 @@ stash. A randomized search (``placement_search.py``: after each load with
 a stash large enough for all, 3,000 further chains a bank of up to 3,000
 evictions with random choices, parking allowed) still left up to 4 tokens
 outside the SRAMs in 4 of the 40 random-mix sets and 8 of the 40
-load-order sets, all 4 in one bank at most, so these sets may have no
-placement in the SRAMs at all; no exact solver was run.
+load-order sets, all 4 in one bank at most.
+
+An exact check settles whether a placement exists
+(``placement_exact.py``: for each set and bank, an integer program of the
+tokens' choices of half-row or stash, at most two ways a half-row, given to
+the z3 solver). Without a stash, 2 banks of the 20 random-mix sets (seed
+10 bank 3, seed 16 bank 2) and 4 banks of the 20 load-order sets (seed 1
+bank 7, seed 2 bank 2, seed 13 bank 3, seed 16 bank 3) have no placement
+at all; with a stash of one token every bank of all 40 sets has one. So
+the SRAMs and the one-entry stash can hold every set of both mixes; what
+refuses is the walk, a random chain of local moves that does not find the
+placement that exists.
 
 Room
 ----
@@ -173,11 +185,15 @@ place").
 Decision
 --------
 
-The mend was not made: neither level has the room within its locked
-targets for what stores every set, and no rule within the SRAMs and the
-one-entry stash was found that does. The miss stays open (design review
-row D10, the README's open items, ``signoff/pending``), and the top bench's
-capacity run stays in, failing.
+The mend was not made. The placements exist within the SRAMs and the
+one-entry stash, but no walk rule tried finds them, and the room that
+makes the present walk store every set, an eight-entry stash in each
+partition or a pool of about 23 entries at the top, does not fit the
+locked targets. A search in the partition that finds a placement whenever
+one exists (a breadth-first search of the moves instead of one random
+chain, for example) was not designed, and its area was not estimated. The
+miss stays open (design review row D10, the README's open items,
+``signoff/pending``), and the top bench's capacity run stays in, failing.
 
 Not done or not checked
 -----------------------
@@ -187,14 +203,16 @@ Not done or not checked
 * The pool's control (filling it from refused writes, the choice between
   a bank's outcome 4 for a token of three postings and one of four) was
   not designed, so its cells are more than the table's.
-* Whether the refusing sets have any placement in the SRAMs is not known.
+* The exact check covers the 20 sets of each long mix only, not seeds 20
+  to 219 or the other mixes.
 
 How it was run
 --------------
 
 ::
 
-  runs/patches/trial_s20/run_all.sh          # JOBS=8; writes results.txt
+  runs/patches/trial_s20/run_all.sh          # JOBS=8; writes results.txt (its last
+                                             # section came from placement_exact.py alone)
   runs/patches/trial_s20/pool_synth.sh
   python3 model/capacity.py
   python3 model/capacity.py --seeds 20 219

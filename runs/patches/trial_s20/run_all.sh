@@ -18,5 +18,7 @@ v() { python3 $here/walk_variants.py "$@" --jobs "$jobs"; }
   v drain+park+swap --pool --seeds 0 199
   echo "# randomized placement search"
   python3 $here/placement_search.py --jobs "$jobs"
+  echo "# exact placement (z3)"
+  python3 $here/placement_exact.py --jobs 3
 } > $out 2>&1
 cat $out

@@ -30,9 +30,11 @@ capacity model stores all 6,000 needles in its 20 token sets, except the
 two mixes in which a tenth of the tokens are on four queries and all of
 those are 15 or 16 bytes long: they refuse in every set (at most 23
 needles). The top bench's capacity run ends with such a load and fails on
-this RTL (open items). Trial s20 measured what would store them and found
-no rule within the SRAMs and no room within the locked targets that does
-(run record "Trial s20: room for four-query tokens of 15 or 16 bytes").
+this RTL (open items). Trial s20 found that the SRAMs and the one-entry
+stash can hold every one of these sets (an exact check), but that no walk
+rule tried finds the placement and that the room that would make the
+present walk store them does not fit the locked targets (run record
+"Trial s20: room for four-query tokens of 15 or 16 bytes").
 
 Run s19 laid out this RTL (`make signoff THREADS=8` from a clean checkout
 of 30c38be). Its partition failed sign-off's equivalence through a fault
@@ -138,7 +140,7 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make tables-selftest` | both table scripts on damaged path reports |
 | `make model` | the three Rumur protocol models (about six minutes on two threads, outside CI) |
 | `make model-throughput` | the model's beats a cycle at 3, 4 and 5 lanes |
-| `python3 model/capacity.py` | stored needles against load, and refusals over 20 token sets for each shared-token mix (the specification's capacity table; about 70 s); `--seeds 20 219` counts the refusing sets of other seeds |
+| `python3 model/capacity.py` | stored needles against load, and refusals over 20 token sets for each shared-token mix (the specification's capacity table; about 90 s); `--seeds 20 219` counts the refusing sets of other seeds |
 | `make bank-hash` | `rtl/tse_bank_hash.sv`, the partition's row hash as shared XOR terms, regenerated from the H3 matrix in the package (`scripts/gen_bank_hash.py`) |
 | `make bank-hash-check` | the row hash checked against its generator and, with Yosys, against `token_hash()` |
 
@@ -198,12 +200,13 @@ the checkout. A stage is redone when the content of its inputs changes.
   long, every one of 20 token sets refuses some needles: at most 14 token
   by token and 22 query by query in a random mix, 16 and 23 with every
   tenth token in load order (the specification's capacity table, design
-  review row D10). Trial s20 found that a larger stash in the partition
-  (eight entries store every set) misses the partition's 54% utilization,
-  that no walk rule tried stores every set with the one-entry stash, and
-  that a pool shared by the banks at the top needs up to 23 entries with
-  the present walk, about 32,000 cells against the 4,100 that the top's
-  synthesized limit leaves (run record "Trial s20: room for four-query
+  review row D10). Trial s20 found that every one of these sets has a
+  placement in the SRAMs with the one-entry stash (z3 on each bank), but
+  that the walk does not find it: no walk rule tried stores every set, a
+  larger stash in the partition (eight entries store every set) misses its
+  54% utilization, and a pool shared by the banks at the top needs up to
+  23 entries with the present walk, about 32,000 cells against the 4,100
+  that the top's synthesized limit leaves (run record "Trial s20: room for four-query
   tokens of 15 or 16 bytes"). Row `capacity_long_four_queries` of
   `signoff/pending`.
 - Miss: the top bench's capacity run fails on this RTL. It ends with set 9
@@ -229,8 +232,9 @@ the checkout. A stage is redone when the content of its inputs changes.
   chain by each flop's clock arrival before hold repair, but a scan hop is
   still a short wire, and the derates and the 12 ps repair margin leave
   it short of the hold requirement (row C4).
-- Smallest margins: partition hold +0.9 ps at FF and setup +1.6 ps at SS
-  in sign-off; top setup +4.1 ps at SS and hold +3.3 ps at FF in sign-off (run s17).
+- Smallest margins: partition setup +3.0 ps at SS and hold +2.9 ps at FF
+  in sign-off (runs bank-s19b and s20); top setup +4.1 ps at SS and hold
+  +3.3 ps at FF in sign-off (run s17, the last signed-off top).
 - Surviving mutants. Partition: 98 changes the first-empty-posting
   search only when a valid way has an empty posting 0, which the rules
   never allow and only a parity upset on a posting mask could make; the
