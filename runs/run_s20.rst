@@ -52,7 +52,27 @@ same slacks, and sign-off the same result.
 Top
 ---
 
-TOP_STATUS
+The top's first stages ran beside the partition's detailed route, and
+came out as in run s19: 46,893 cells synthesized, -2.7 ps setup at SS
+after placement (57,406 cells), -295.3 ps at SS after the tree (65,699
+cells; lane 0's column clock gate enable, as in earlier runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+   * - synthesis, floorplan, power grid
+     - 119 s, 19 s, 198 s
+   * - placement
+     - 348 s
+   * - clock tree
+     - 1,074 s
+   * - global route with repair
+     - stopped at once the first time: the stage draws its congestion map
+       with ``xvfb-run``, which the machine did not have (Debian's
+       ``xvfb``, a requirement that the README names); started again after
+       it was installed, and running when this record was written
 
 Not done or not checked
 -----------------------
