@@ -665,6 +665,24 @@ hold is at FF.
      - 0
      - 0 router violations (first route)
      - 46,893 cells synthesized, 70,413 cells at global route, 79.60% utilization; 951 threshold swaps, 9 slower clock buffers, 3 slew drivers and 13 sized cells in the ECO stage
+   * - ``bank-s20`` (``make signoff THREADS=10`` on a clean clone of 5120114, this RTL; see run record "Run s20: this RTL laid out again from a clean checkout")
+     - ``tse_bank``
+     - GDS and abstract; ``SIGNOFF PASS tse_bank`` (27 passed, lock not applicable in that clone); own checks pass
+     - +5.1 after the tree, -4.5 after the global route repair, -4.9 routed, +3.0 after the ECO stage and in sign-off
+     - 0 after the ECO stage
+     - +1.7 (FF) after the ECO stage, +2.9 in sign-off
+     - 0
+     - 0 router violations
+     - the same as bank-s19b: 21,386 cells synthesized, 30,277 logic cells placed, 32.73 mW
+   * - ``top-s20`` (the same run, on bank-s20's views)
+     - ``tse_top``
+     - global route with repair, running when this row was written
+     - -2.7 after placement, -295.3 after the tree
+     -
+     -
+     -
+     -
+     - 46,893 cells synthesized, 65,699 cells after the tree
 
 Records of the partition's key address path and of its tree and route
 are in run record "Partition: the key SRAM address path after the clock tree" and run record "Partition: clock tree, global and detailed route". The
