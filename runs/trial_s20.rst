@@ -138,7 +138,13 @@ bank 7, seed 2 bank 2, seed 13 bank 3, seed 16 bank 3) have no placement
 at all; with a stash of one token every bank of all 40 sets has one. So
 the SRAMs and the one-entry stash can hold every set of both mixes; what
 refuses is the walk, a random chain of local moves that does not find the
-placement that exists.
+placement that exists. A breadth-first search of eviction chains in place
+of the walk (``chain_search.py``, up to 1,024 half-rows, from both of the
+carried token's half-rows, a stashed token searched for again after every
+write) refuses in 14 and 20 of the random-mix sets and 17 and 20 of the
+load-order sets (at most 15 and 17 needles): a chain moves one token at a
+time, and a token in two ways still needs a move that splits a half-row of
+two tokens in one way, which no chain makes.
 
 Room
 ----
@@ -190,8 +196,8 @@ one-entry stash, but no walk rule tried finds them, and the room that
 makes the present walk store every set, an eight-entry stash in each
 partition or a pool of about 23 entries at the top, does not fit the
 locked targets. A search in the partition that finds a placement whenever
-one exists (a breadth-first search of the moves instead of one random
-chain, for example) was not designed, and its area was not estimated. The
+one exists, with moves that split a half-row's two tokens, was not
+designed, and its area was not estimated. The
 miss stays open (design review row D10, the README's open items,
 ``signoff/pending``), and the top bench's capacity run stays in, failing.
 
@@ -212,7 +218,9 @@ How it was run
 ::
 
   runs/patches/trial_s20/run_all.sh          # JOBS=8; writes results.txt (its last
-                                             # section came from placement_exact.py alone)
+                                             # two sections came from placement_exact.py and
+                                             # chain_search.py alone)
+  NODES=1024 J=4 python3 runs/patches/trial_s20/chain_search.py 8,9 0 20
   runs/patches/trial_s20/pool_synth.sh
   python3 model/capacity.py
   python3 model/capacity.py --seeds 20 219
