@@ -144,7 +144,10 @@ carried token's half-rows, a stashed token searched for again after every
 write) refuses in 14 and 20 of the random-mix sets and 17 and 20 of the
 load-order sets (at most 15 and 17 needles): a chain moves one token at a
 time, and a token in two ways still needs a move that splits a half-row of
-two tokens in one way, which no chain makes.
+two tokens in one way, which no chain makes. Letting such a token evict
+both when one of them has a free way in its other half-row (``SPLIT=1``,
+256 half-rows) still refuses in 6 and 11 of 20 and 2 and 10 of 20 sets (at
+most 3 and 5 needles).
 
 Room
 ----
@@ -218,9 +221,10 @@ How it was run
 ::
 
   runs/patches/trial_s20/run_all.sh          # JOBS=8; writes results.txt (its last
-                                             # two sections came from placement_exact.py and
+                                             # three sections came from placement_exact.py and
                                              # chain_search.py alone)
   NODES=1024 J=4 python3 runs/patches/trial_s20/chain_search.py 8,9 0 20
+  SPLIT=1 NODES=256 J=4 python3 runs/patches/trial_s20/chain_search.py 8,9 0 20
   runs/patches/trial_s20/pool_synth.sh
   python3 model/capacity.py
   python3 model/capacity.py --seeds 20 219

@@ -1,8 +1,10 @@
-"""Trial s20: the walk replaced by a breadth-first search of eviction chains (no token parked), up to NODES
-half-rows (environment, default 64), from the carried token's half-row and then its other one; a rule 4
-token whose search fails puts the evicted token into the stash when it is free; with DRAIN=1 a stashed
-token is searched for again after every write. Usage from the project's root:
-NODES=1024 J=4 python3 runs/patches/trial_s20/chain_search.py 8,9 0 20 (mixes, first seed, seed after last)."""
+"""Trial s20: the walk replaced by a breadth-first search of eviction chains, up to NODES half-rows
+(environment, default 64), from the carried token's half-row and then its other one; a rule 4 token whose
+search fails puts the evicted token into the stash when it is free; with DRAIN=1 (default) a stashed token is
+searched for again after every write. With SPLIT=1 a token in two ways may also evict two tokens in one way
+each when one of them has a free way in its other half-row, which it takes, the chain going on with the other.
+Usage from the project's root: NODES=1024 J=4 python3 runs/patches/trial_s20/chain_search.py 8,9 0 20
+(mixes, first seed, seed after last)."""
 import sys, os, random, copy
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', '..', 'model'))
 import tse_model as model, capacity
@@ -10,6 +12,7 @@ from tse_model import word_length, lfsr_next
 from multiprocessing import Pool
 NODES = int(os.environ.get('NODES', '64'))
 DRAIN = os.environ.get('DRAIN', '1') == '1'
+SPLIT = os.environ.get('SPLIT', '0') == '1'
 Bank = model.Bank
 
 def occupants(b, side, row):
@@ -32,19 +35,36 @@ def bfs(b, carried, side, row, forced_way=None):
         toks, free = occupants(b, s, r)
         first = not path and forced_way is not None
         if not first and len(free) >= len(c):
-            return list(path) + [(s, r, None)]
+            return list(path) + [(s, r, None, None)]
         cands = [[forced_way]] if first else [t for t in toks if len(free) + len(t) >= len(c)]
+        if SPLIT and not first and len(c) == 2 and not cands and len(toks) == 2:
+            for keep, other in ((toks[0], toks[1]), (toks[1], toks[0])):
+                ow = other[0]
+                oword = b.keys[ow][r]
+                os_ = 1 - s
+                orow = b._row_of(oword, word_length(oword), os_)
+                if b._free_ways(os_, orow) and (os_, orow) not in seen:
+                    cands.append((keep, ow, os_, orow))
         for t in cands:
+            side_move = None
+            if isinstance(t, tuple):
+                t, ow, os_, orow = t
+                side_move = (ow, os_, orow)
             vw = [(b.keys[w][r], b.way_field(r, w)) for w in t]
             ns = 1 - s
             nr = b._row_of(vw[0][0], word_length(vw[0][0]), ns)
             if (ns, nr) in seen: continue
             seen.add((ns, nr))
-            queue.append((tuple(vw), ns, nr, path + ((s, r, t),)))
+            queue.append((tuple(vw), ns, nr, path + ((s, r, t, side_move),)))
     return None
 
 def apply_path(b, carried, path):
-    for s, r, t in path:
+    for s, r, t, side_move in path:
+        if side_move is not None:
+            ow, os_, orow = side_move
+            raw = (b.keys[ow][r], b.way_field(r, ow))
+            b._move_way(r, ow, (0, 0), None)
+            b._move_way(orow, b._free_ways(os_, orow)[0], raw, None)
         if t is None:
             free = b._free_ways(s, r)
             for way, raw in zip(free if len(carried) == 1 else b._ways(s), carried):
