@@ -676,13 +676,13 @@ hold is at FF.
      - the same as bank-s19b: 21,386 cells synthesized, 30,277 logic cells placed, 32.73 mW
    * - ``top-s20`` (the same run, on bank-s20's views)
      - ``tse_top``
-     - global route with repair, running when this row was written
-     - -2.7 after placement, -295.3 after the tree
+     - detailed route, running when this row was written
+     - -2.7 after placement, -295.3 after the tree, -21.9 after the global route repair
+     - -530.3 at global route
+     - +14.5 (FF) at global route
+     - 0
      -
-     -
-     -
-     -
-     - 46,893 cells synthesized, 65,699 cells after the tree
+     - 46,893 cells synthesized, 65,699 cells after the tree, 70,461 at global route
 
 Records of the partition's key address path and of its tree and route
 are in run record "Partition: the key SRAM address path after the clock tree" and run record "Partition: clock tree, global and detailed route". The

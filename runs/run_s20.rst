@@ -69,10 +69,18 @@ cells; lane 0's column clock gate enable, as in earlier runs).
    * - clock tree
      - 1,074 s
    * - global route with repair
-     - stopped at once the first time: the stage draws its congestion map
-       with ``xvfb-run``, which the machine did not have (Debian's
-       ``xvfb``, a requirement that the README names); started again after
-       it was installed, and running when this record was written
+     - 3,575 s (stopped at once the first time: the stage draws its
+       congestion map with ``xvfb-run``, which the machine did not have,
+       Debian's ``xvfb``, a requirement that the README names; started
+       again after it was installed)
+   * - detailed route
+     - running when this record was written
+
+After the global route repair: overflow 0, -21.9 ps setup at SS (TNS
+-530.3 ps), +14.5 ps hold at FF, 70,461 cells (10,590 hold cells; 4,409
+hold buffers, 228 repair buffers and 1,058 resizes, 765 of them threshold
+swaps, in this stage). Run s19, the same RTL at 8 threads, had -19.2 ps
+and 70,413 cells here; the flow repeats exactly only at one thread count.
 
 Not done or not checked
 -----------------------
