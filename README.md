@@ -42,8 +42,13 @@ of the scan restitch (fixed in a06ff5b); run bank-s19b laid the partition
 out again from s19's placement and gives `SIGNOFF PASS tse_bank` (28
 passed, setup +3.0 ps at SS, hold +2.9 ps at FF). The top of run s19
 reached its ECO stage (+3.6 ps setup at SS, 0.0 ps hold at FF) and was
-not finished. While the top bench's capacity run fails, the top of this
-RTL cannot give `SIGNOFF PASS`.
+not finished. Run s20 (`make signoff THREADS=10` from a clean checkout of
+5120114, this RTL) gives the same partition, `SIGNOFF PASS tse_bank`
+with the same figures; its top had reached its detailed route when this
+commit landed (run record "Run s20: this RTL laid out again from a clean
+checkout"). A whole `make signoff` takes longer than the time that run
+had. While the top bench's capacity run fails, the top of this RTL cannot
+give `SIGNOFF PASS`.
 
 Commit b1020ee, with the old dictionary rules, is signed off at both
 levels. Run s13 laid out the partition (`SIGNOFF PASS tse_bank`, 28
