@@ -74,6 +74,10 @@ cells; lane 0's column clock gate enable, as in earlier runs).
        Debian's ``xvfb``, a requirement that the README names; started
        again after it was installed)
    * - detailed route
+     - 4,399 s
+   * - finish
+     - 197 s
+   * - sign-off extraction for the ECO stage
      - running when this record was written
 
 After the global route repair: overflow 0, -21.9 ps setup at SS (TNS
@@ -81,6 +85,11 @@ After the global route repair: overflow 0, -21.9 ps setup at SS (TNS
 hold buffers, 228 repair buffers and 1,058 resizes, 765 of them threshold
 swaps, in this stage). Run s19, the same RTL at 8 threads, had -19.2 ps
 and 70,413 cells here; the flow repeats exactly only at one thread count.
+The detailed route ended with 0 violations (6,807 after its first pass, 153
+before its last). At the finish stage, on the flow's own extraction: -90.0
+ps setup at SS (TNS -7,586.1 ps) and +3.3 ps hold at FF, against -71.7 ps
+and +3.3 ps in run s19; the ECO stage, which closed run s19's top to +3.6
+ps, had not started.
 
 Not done or not checked
 -----------------------
