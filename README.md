@@ -25,16 +25,11 @@ fails, and a new token whose first walk is undone gets a second walk from
 its right half-row; the partition's row hash is built from shared XOR
 terms to pay for the area, so the outline and the 54% utilization stay
 (commits c1be77d to 30c38be; run record "Run s19: the packed fourth
-posting and the one-entry stash"). With these rules every mix of the
-capacity model stores all 6,000 needles in its 20 token sets, except the
-two mixes in which a tenth of the tokens are on four queries and all of
-those are 15 or 16 bytes long: they refuse in every set (at most 23
-needles). The top bench's capacity run ends with such a load and fails on
-this RTL (open items). Trial s20 found that the SRAMs and the one-entry
-stash can hold every one of these sets (an exact check), but that no walk
-rule tried finds the placement and that the room that would make the
-present walk store them does not fit the locked targets (run record
-"Trial s20: room for four-query tokens of 15 or 16 bytes").
+posting and the one-entry stash"). The mixes of the capacity model in
+which the four-query tokens are 15 or 16 bytes long still refuse needles,
+and the top bench's capacity run, which ends with such a load, fails on
+this RTL (open items; run record "Trial s20: room for four-query tokens
+of 15 or 16 bytes").
 
 Run s19 laid out this RTL (`make signoff THREADS=8` from a clean checkout
 of 30c38be). Its partition failed sign-off's equivalence through a fault
@@ -197,7 +192,9 @@ the checkout. A stage is redone when the content of its inputs changes.
   commit takes about 7.5 hours at 8 threads (estimate; the top's global
   route repair 70 minutes, its detailed route 78 minutes and the ECO
   stage's second whole route about as long), against the target of well
-  under 6 hours.
+  under 6 hours. Run s20 at 10 threads took 60 minutes for the top's
+  global route with repair and 73 for its detailed route, and 72 minutes
+  for the partition's flow beside the top's first stages.
 - Miss: up to 6,000 needles. Four-query tokens of 15 or 16 bytes take a
   whole half-row, because a 16-byte key leaves no byte for a packed
   posting and a packed 15-byte word could not be told from a 16-byte token
