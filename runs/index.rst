@@ -676,12 +676,12 @@ hold is at FF.
      - the same as bank-s19b: 21,386 cells synthesized, 30,277 logic cells placed, 32.73 mW
    * - ``top-s20`` (the same run, on bank-s20's views)
      - ``tse_top``
-     - finish stage; sign-off extraction for the ECO stage running when this row was written, no ECO stage, no sign-off
-     - -2.7 after placement, -295.3 after the tree, -21.9 after the global route repair, -90.0 routed
+     - ECO stage; its route of the whole top running when this row was written, no sign-off
+     - -2.7 after placement, -295.3 after the tree, -21.9 after the global route repair, -90.0 routed, +3.7 after the ECO stage on sign-off's extraction
      - -530.3 at global route, -7,586.1 routed
-     - +14.5 (FF) at global route, +3.3 routed
+     - +14.5 (FF) at global route, +3.3 routed, +2.6 after the ECO stage
      - 0
-     - 0 router violations
+     - 0 router violations (first route)
      - 46,893 cells synthesized, 65,699 cells after the tree, 70,461 at global route
 
 Records of the partition's key address path and of its tree and route

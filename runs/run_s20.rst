@@ -78,6 +78,10 @@ cells; lane 0's column clock gate enable, as in earlier runs).
    * - finish
      - 197 s
    * - sign-off extraction for the ECO stage
+     - 998 s
+   * - ECO
+     - 793 s
+   * - ECO route (the whole top again)
      - running when this record was written
 
 After the global route repair: overflow 0, -21.9 ps setup at SS (TNS
@@ -88,8 +92,12 @@ and 70,413 cells here; the flow repeats exactly only at one thread count.
 The detailed route ended with 0 violations (6,807 after its first pass, 153
 before its last). At the finish stage, on the flow's own extraction: -90.0
 ps setup at SS (TNS -7,586.1 ps) and +3.3 ps hold at FF, against -71.7 ps
-and +3.3 ps in run s19; the ECO stage, which closed run s19's top to +3.6
-ps, had not started.
+and +3.3 ps in run s19. The ECO stage, on sign-off's extraction, reached
++3.7 ps setup at SS and +2.6 ps hold at FF in the functional mode (2,426
+threshold swaps, 1 slew driver swapped to SLVT, 18 gates sized up; 14 new
+or resized cells and 41 nets to route again), against +3.6 ps and 0.0 ps
+in run s19. Its route of the whole top was running when the session that
+ran it ended, so the top has no sign-off.
 
 Not done or not checked
 -----------------------

@@ -39,9 +39,10 @@ passed, setup +3.0 ps at SS, hold +2.9 ps at FF). The top of run s19
 reached its ECO stage (+3.6 ps setup at SS, 0.0 ps hold at FF) and was
 not finished. Run s20 (`make signoff THREADS=10` from a clean checkout of
 5120114, this RTL) gives the same partition, `SIGNOFF PASS tse_bank`
-with the same figures; its top was routed with 0 violations (-90.0 ps
-setup at SS, +3.3 ps hold at FF before the ECO stage) and had not reached
-its ECO stage when this commit landed (run record "Run s20: this RTL laid out again from a clean
+with the same figures; its top was routed with 0 violations, and its ECO
+stage reached +3.7 ps setup at SS and +2.6 ps hold at FF on sign-off's
+extraction, but the ECO stage's route of the whole top was still running
+when this commit landed (run record "Run s20: this RTL laid out again from a clean
 checkout"). A whole `make signoff` takes longer than the time that run
 had. While the top bench's capacity run fails, the top of this RTL cannot
 give `SIGNOFF PASS`.
